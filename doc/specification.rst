@@ -1,0 +1,625 @@
+==============================
+Kazbek-SRU Block Specification
+==============================
+
+Kazbek-SRU is the segmented reduction unit of a long-vector analytics
+processor. It receives a stream of 16-element beats, drops the inactive
+elements, packs the rest into groups of ``LANES`` elements, sums every
+segment and writes one tagged 48-bit total per segment into eight
+single-port SRAM banks. A drain port reads the banks back one row of eight
+results per cycle, and an AXI4-Lite port on a half-rate clock starts the
+passes and reports their status.
+
+The block is hardened once as the flat ASAP7 macro ``kazbek_sru`` and placed
+four times in the processor, one beside each vector core's register file.
+The core clock runs at 1.1 GHz (909 ps) at the SS corner, 0.63 V and 100 C.
+The ports, their timing, the register map and the resets are specified in
+the Kazbek-SRU Interface document (``doc/interface.rst``).
+
+1 Units
+=======
+
+The RTL is one module per file. The units below are listed in data-flow
+order.
+
+===================  ========================================================
+Module               Function
+===================  ========================================================
+``sru_ingress``      Input register, element positions, head resolution,
+                     vector and pass counting, length errors
+``sru_compact``      Packs the active elements of each beat
+``sru_repack``       Merges packed elements into groups of ``LANES``
+``sru_tree``         Segmented prefix sums and head tags over a group
+``sru_carry``        Carries an open segment's sum into the next group
+``sru_scatter``      Numbers the results and writes them into the banks
+``sru_drain``        Reads rows for the drain port and owns the bank ports
+``sru_pass``         Core side of the start and done handshakes
+``sru_control``      AXI4-Lite registers and interrupt
+``sru_clock_reset``  Control clock gate, reset synchronizers, ``ctl_phase``
+``sru_sram``         Wrapper of one ``fakeram_256x64`` bank
+``sru_clock_gate``   Wrapper of the ASAP7 ``ICG`` cell
+``sru_sync``         Two-register synchronizer wrapper
+``kazbek_sru``       Top level
+===================  ========================================================
+
+``LANES`` is the reduction width. It is 8 in the plan and may be set to 6
+or 7, which lowers the area of the repacker, the tree and the carry stage
+and scales the throughput by the same factor.
+
+2 Function
+==========
+
+2.1 Passes and segments
+-----------------------
+
+A pass is started from the control port and covers ``VECTORS`` vectors.
+Each vector is a sequence of beats ended by a beat with ``elem_last``. A
+beat carries 16 signed 32-bit elements, an active mask and a head flag for
+each lane. The position of an element within its vector is
+16 times the index of its beat in the vector plus its lane, kept in 16 bits.
+
+The first element of a pass opens a segment whose tag is that element's
+position. A head flag on an element closes the open segment and opens a new
+one tagged with the position of that element. The head acts whether or not
+the element is active. Segments run across beat and vector boundaries, and
+the end of the pass closes the segment that is still open. A closed segment
+that holds at least one active element receives the next segment number n,
+counted from 0 in each pass, and produces result n. A segment without any
+active element produces no result and takes no number.
+
+2.2 Result format
+-----------------
+
+Each result is one 64-bit bank word, laid out as shown below.
+
+=======  ==========  ========================================================
+Bits     Field       Content
+=======  ==========  ========================================================
+63:48    ``tag``     Position of the segment's head within its vector
+47:0     ``sum``     Two's complement sum of the segment's active elements
+=======  ==========  ========================================================
+
+Result n is written to bank n mod 8 at row n div 8, so a row holds eight
+consecutive results and one drain response returns them in bank order. The
+banks hold 256 rows, which gives 2,048 results per pass. Rows that the pass
+does not write keep their old contents, because neither a reset nor a start
+clears the banks.
+
+The sum is exact for segments of up to 65,536 elements. The largest
+magnitude is 65,536 times 2\ :sup:`31`, which is 2\ :sup:`47` and fits in
+48 signed bits.
+
+2.3 Errors and overflow
+-----------------------
+
+The pass continues through every error, and the errors are reported in the
+status register. The conditions are listed below.
+
+==================  =========================================================
+Status              Condition and effect
+==================  =========================================================
+``LENGTH_ERROR``    A vector of more than 65,536 elements (4,096 beats), or a
+                    segment that spans more than 65,536 element positions
+                    from its head to its last element, active or not and
+                    across vectors. Sums and tags of the affected results
+                    wrap.
+``OVERFLOW``        More than 2,048 non-empty segments in the pass. Results
+                    from number 2,048 on are dropped and only counted.
+``SEGMENTS``        Number of non-empty segments closed in the pass,
+                    including dropped ones, wrapping at 2\ :sup:`32`.
+``RESULTS``         Number of results written in the pass, 0 to 2,048.
+==================  =========================================================
+
+All four clear when a pass starts and at a core reset, and hold their
+values after the pass ends.
+
+3 Pipeline
+==========
+
+3.1 Stages
+----------
+
+The datapath is a pipeline of eleven stages. A beat accepted at a clock
+edge is in I0 for the following cycle, and its results reach the bank write
+registers ten cycles later. The stages are listed below.
+
+========  ==================  ==============================================
+Stage     Unit                Work
+========  ==================  ==============================================
+I0        ``sru_ingress``     Input register, element position counter,
+                              end-of-vector and pass counting
+I1        ``sru_ingress``     For each active lane, whether a head lies
+                              between the previous active element and it,
+                              and that head's position, with a head pending
+                              from earlier beats
+C1, C2    ``sru_compact``     Four-level shift network that packs the active
+                              elements, two levels a cycle
+R         ``sru_repack``      32-element buffer that emits one group of
+                              ``LANES`` elements a cycle, and a closing group
+                              at the end of a pass
+T1 to T3  ``sru_tree``        Segmented prefix sums and head tags over the
+                              group, one doubling level a cycle
+K         ``sru_carry``       Carry register and the last level of the tree
+X1, X2    ``sru_scatter``     Segment numbering, rotation by the bank of the
+                              first result, and the write register beside
+                              each bank
+========  ==================  ==============================================
+
+Every element that leaves the compaction network carries its 32-bit value,
+an open flag and a 16-bit head position. Inside a group, a head at element
+i closes the segment that ends at element i-1. A head at element 0 closes
+the segment carried in from the previous group.
+
+3.2 Carry
+---------
+
+The carry stage holds one open segment between groups. Its register holds
+the 48-bit running sum, the tag and the open flag. The next carry is the
+group's tail sum if the group holds a head, and the carry plus the group's
+sum if it does not. This is a single cycle with a 48-bit add and a select
+that feed the carry register directly. The open flag steers the last level
+of the tree, which adds the carry into the first segment that closes in the
+group.
+
+A group closes at most ``LANES`` segments. Their numbers are consecutive,
+so they fall into different banks, and the scatter stage never meets a bank
+conflict. X1 counts the results of the group and rotates them by the bank of
+the first one, and X2 holds one write register for each bank.
+
+3.3 End of a pass
+-----------------
+
+At the end of a pass the repacker emits a closing group. It holds the r
+elements left in the buffer (r is less than ``LANES``) in lanes 0 to r-1
+and a closing head in lane r, so it closes at most r+1 segments. The
+closing head opens no segment, and the carry stage clears the carry, its
+tag and its open flag after the closing group, so the next pass starts with
+nothing carried. The scatter stage raises ``pass_flushed`` when the last
+write of the pass has been issued, which ends the pass.
+
+3.4 Front control
+-----------------
+
+The stages I0 to C2 form the front of the pipeline. They advance together
+under one registered signal, and I0 takes a bubble in a cycle that accepts
+no beat, so the front empties at the end of a pass without taking beats of
+the next one. ``elem_ready`` is the advance signal and a registered
+pass-open flag, gated by the core reset, so it has no combinational path
+from any input. The pass-open flag is cleared at the edge that accepts the
+last beat of the last vector of the pass.
+
+The repacker computes the advance signal for the next cycle. It takes the
+buffer fill that remains after this cycle's emission and the active count
+of the beat that will be in C2 in the next cycle. That beat is C2's own
+while the front is stalled and C1's while the front advances. The front is
+allowed to advance only if that beat fits into the 32-element buffer. A
+buffer of 32 covers ``LANES``-1 left-over elements and a full beat of 16
+for every ``LANES`` from 6 to 8, so the front needs no skid buffer and the
+buffer never overflows.
+
+3.5 Throughput
+--------------
+
+The front accepts one beat a cycle while each beat holds at most ``LANES``
+active elements, because the repacker then emits at least as many elements
+as enter it. Beats with more active elements fill the buffer, and the
+front then stalls until the repacker has emitted ``LANES`` elements a
+cycle. Over a pass in which beat j holds k\ :sub:`j` active elements, the
+block needs at most the allowance A cycles from the first to the last
+accepted beat, counted inclusively.
+
+.. math::
+
+   A = 1 + \sum_j \max\left(1, \frac{k_j}{\mathrm{LANES}}\right)
+
+The workload test of the testbench measures the actual cycle count C of
+each pass and prints ``FIGURE rate_pct`` as 100 A / C. The figure must be
+at least 100.
+
+4 Banks and drain
+=================
+
+The results are held in eight ``fakeram_256x64`` macros of 256 words of 64
+bits, each behind the wrapper ``sru_sram`` (instances ``u_bank0`` to
+``u_bank7``). The macros are clocked by the ungated core clock. A macro is
+16.72 um wide and 42 um tall, with every signal pin on its left edge in M4
+and an obstruction over M1 to M4. The kit provides only a typical Liberty
+view (218 ps from clock to output, 50 ps setup and hold), so the macro is
+timed with a 10% derate, and every figure that rests on it is an estimate.
+
+The kit's simulation model ORs each write into the old word and drives
+unknown data in a cycle without a read. Every simulation of the project
+therefore uses the model ``sim/fakeram_256x64.sv``, which has the LEF's pins,
+a plain write, returns the old word on a write and holds its output in a
+cycle without a read.
+
+``sru_drain`` owns the bank ports. It passes the scatter stage's writes
+through while a pass is busy and reads one row from all eight banks at once
+for a drain request. The drain accepts requests only while no pass is busy
+and the core is out of reset. A request is registered at the edge that
+accepts it, the banks are read at the next edge, and the row is registered
+into the response queue at the edge after, so data can appear on
+``drain_rsp_data`` three cycles after acceptance. The queue holds four rows,
+which covers the requests in flight when ``drain_rsp_ready`` falls, so the
+drain accepts a request every cycle while ``drain_rsp_ready`` is high and
+loses nothing under backpressure.
+
+Drain reads and scatter writes never meet on a bank. A request accepted at
+the edge where a pass starts reads its banks within two cycles, and the
+first write of the pass reaches the banks at least ten cycles after the
+start. Once the pass is flushed, its last write is in the banks before the
+first new request reads them.
+
+5 Control
+=========
+
+``sru_control`` is an AXI4-Lite slave on ``clk_ctl``. It holds the pass
+control bits (start and interrupt enable), the pass length in vectors, the
+status bits (busy, done, core in reset, overflow, length error, start
+ignored, start pending) and the result and segment counts of the last pass.
+``irq`` is the done bit masked by its enable and stays high until software
+clears the done bit. The core side of the pass state lives in ``sru_pass``
+on ``clk``. A start is a four-phase handshake from control to core, and a
+done is a four-phase handshake from core to control. Both cross between
+the two synchronous clocks and are timed by static timing analysis.
+
+The register map, the access rules and the outcome of every request that
+can meet another are given in the Kazbek-SRU Interface document, sections
+on the control port and the handshakes.
+
+6 Clocks and resets
+===================
+
+6.1 Control clock
+-----------------
+
+``clk`` is the core clock. ``clk_ctl`` clocks the control domain and is
+``clk`` passed through the clock gate ``sru_clock_gate``. Its enable is the
+core register ``ctl_enable``, which toggles every core cycle. ``clk_ctl``
+therefore has a period of 1,818 ps and a high phase of about 454 ps, and
+each of its edges is derived from a ``clk`` edge through one gate. A
+register that drives a clock net as a divider is not used, for two reasons.
+In zero-delay simulation the divided domain would capture core signals one
+cycle early, and its clock-to-output delay would push the ``clk_ctl``
+insertion delay over its cap. The gate's test enable is ``test_mode``, so
+every register shifts on ``clk`` in scan mode.
+
+``ctl_phase`` is a separate register equal to ``ctl_enable``. It is high in
+the core cycle that ends with a rising edge of ``clk_ctl``, and lets the
+fabric sample the control port on the core clock. Paths between the two
+clocks are synchronous and need no synchronizer.
+
+6.2 Resets
+----------
+
+``rst_n`` resets the core domain and ``ctl_rst_n`` resets the control
+domain. Both pins may change at any time. Each is synchronized by
+``sru_sync`` (two registers on ``clk``, which always runs), and every other
+register uses a synchronous reset, because no ASAP7 scan register has an
+asynchronous one. The ready and valid outputs of each port are gated by its
+domain's reset, so no port completes a transfer while the logic behind it
+is in reset.
+
+While the control domain is in reset, ``ctl_enable`` is held high, so
+``clk_ctl`` runs at the core rate and the synchronous reset takes effect at
+once. The entry into and the exit from the forced state are stretched so
+that the AXI outputs are low before the clock changes rate, and stay low
+until a fabric that retimes ``ctl_phase`` has seen the half-rate phase
+again. The control reset leaves a running pass going, and the core reset
+leaves the control registers alone. The reset sequences, the minimum
+lengths and the outcome of each reset for every transfer are given in the
+Kazbek-SRU Interface document.
+
+6.3 Modes
+---------
+
+The block has two modes. In ``func``, ``clk`` has a period of 909 ps and
+``clk_ctl`` 1,818 ps, with ``scan_en`` and ``test_mode`` at 0. In ``shift``,
+``clk`` has a period of 10 ns, with ``scan_en`` and ``test_mode`` at 1.
+
+7 Size and area
+===============
+
+7.1 Register and cell estimate
+------------------------------
+
+The estimate below is for ``LANES`` of 8 and is counted stage by stage from
+the pipeline. Register counts follow from the widths held in each stage.
+I0 holds 546 registers (512 data, 16 mask, 16 head, last and valid bits),
+and I1 holds about 800 (a 32-bit value, a 16-bit head position and two flags
+for each of 16 lanes). The drain holds four 512-bit queue rows. The other
+cells are estimated from the logic of each stage and are the less certain
+figure.
+
+==========================================  ===========  ===========
+Unit                                        Registers    Other cells
+==========================================  ===========  ===========
+Ingress and head resolution (I0, I1)            1,350        2,000
+Compaction (C1, C2)                             1,600        6,500
+Repacker (R)                                    1,900        9,000
+Tree and carry (T1 to T3, K)                    2,000        5,500
+Scatter and bank write (X1, X2)                 1,200        6,500
+Drain                                           2,100        2,500
+Control, clocks and resets                        450        1,500
+**Total**                                      10,600       33,500
+==========================================  ===========  ===========
+
+.. Synthesized count: the first synthesis run's registers and cells, by
+   unit, are entered here beside the estimate, with the run's name.
+
+7.2 Placed cells
+----------------
+
+Placement adds buffers to the 44,100 synthesized cells. The placed count is
+estimated below.
+
+==========================================  ===========  =====================
+Addition                                    Cells        Basis
+==========================================  ===========  =====================
+Synthesized cells                              44,100    section 7.1
+Hold buffers at the SRAM inputs                 2,500    592 macro inputs,
+                                                         about 4 each
+Hold buffers on scan shift paths                2,900    about 0.27 per
+                                                         register
+Port buffers                                    1,208    one per signal pin
+Timing repair and clock tree                    4,000    about 9% of the cells
+**Placed total**                               55,000
+==========================================  ===========  =====================
+
+The 592 SRAM inputs are the 8 address, 64 data, write enable and chip
+enable pins of each of the eight macros. The macro's 50 ps hold time, with
+its 10% derate, needs about four buffers on each. The placed total is
+about 10% over the 50,000 cells planned for the block. If synthesis
+confirms it, ``LANES`` comes down to 7, which removes about a seventh of
+the repacker, tree and carry logic.
+
+7.3 Area
+--------
+
+The area follows from the cell count. A scan register (``SDFHx1``) is 1.35
+um by 0.27 um, 0.36 um\ :sup:`2`, and the other cells average about 0.09
+um\ :sup:`2`. The derivation is shown below.
+
+==========================================  ====================
+Item                                        Area (um\ :sup:`2`)
+==========================================  ====================
+10,600 registers at 0.36                            3,820
+44,400 other placed cells at 0.09                   4,000
+Eight macros at 16.72 by 42                         5,618
+**Cells and macros**                               13,440
+**Core at 46% utilization**                        29,200
+==========================================  ====================
+
+The utilization counts the macros, as the sign-off placement check does.
+The outline is fixed at RTL freeze from the synthesized count.
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The floorplan follows the data flow from the north edge to the south edge.
+The core is planned at 151 um by 193 um (29,143 um\ :sup:`2`, aspect ratio
+1.28), inside the allowed range of 1 to 1.3. The height is set by the bank
+columns. Four banks stacked with a gap of about 2.7 um take 176 um, and the
+remaining 17 um at the north end leaves a full-width band above the
+columns for the ingress, wider than the 14 um below which rows beside a
+macro receive no tap cells.
+
+The column height also sets the smallest block for which this floorplan
+works. At the aspect limit of 1.3, a core 176 um tall is at least 135 um
+wide, or 23,800 um\ :sup:`2`, which at 46% holds 10,950 um\ :sup:`2` of
+cells and macros. If synthesis gives less, the banks are arranged three on
+each side and two along the south edge.
+
+8.2 Placement
+-------------
+
+The placement plan is listed below.
+
+- The banks stand in two columns of four along the west and east core
+  edges, flush with them and with the south edge. The east column is in R0
+  and the west column in MY, so the pin edge of every bank faces the
+  center.
+- A channel of about 8 um beside each column's pin edge holds the X2 write
+  registers and the hold buffers of the bank inputs. The space between the
+  channels is 151 - 2 x (16.72 + 8), or about 101 um.
+- The ingress registers, head resolution and compaction fill the north
+  band. The repacker, tree and carry stage fill the middle, and the scatter
+  stage lies below them, between the columns.
+- The drain request and response registers lie along the south edge.
+- The control domain, the ``clk_ctl`` gate and the reset synchronizers lie
+  on the west side of the center, at mid-height.
+
+The floorplan is judged at placement by the congestion map and the worst
+paths, and it changes where those show a cause. The compaction network,
+repacker and scatter crossbar carry buses of about 500 bits through the
+center, so congestion is expected on the middle layers there.
+
+8.3 Pins
+--------
+
+The pins are placed as listed below. Pin layers follow the routing
+direction of each edge.
+
+=======  =====  ======  ====================================================
+Edge     Pins   Layer   Content and spacing
+=======  =====  ======  ====================================================
+North      547  M5      Element input, 0.24 um apart (five tracks), over
+                        131 um centered on the edge
+South      524  M5      Drain request and response, 0.24 um apart, over
+                        126 um centered on the edge
+West       137  M6      Clock, resets, ``ctl_phase``, AXI4-Lite, ``irq``,
+                        test, 0.32 um apart (five tracks), over 44 um around
+                        mid-height
+=======  =====  ======  ====================================================
+
+M5 and M6 pass over the macros, whose obstruction ends at M4, so north and
+south pins may lie above the bank columns and the west pins cross the west
+column to the control domain. The supply pins are the M9 straps of the
+power grid (section 10).
+
+9 Clock tree
+============
+
+The core clock enters on the west edge at mid-height. The tree is built
+from that root by the tree builder, with the clock wires' resistance and
+capacitance taken from M5, and serves the registers and the SRAM clock pins
+at matched latency. The tree uses LVT buffers and is routed on M5 to M7.
+
+About 11,000 sinks at a leaf fanout of about 25 need about 440 leaf
+buffers, and a fanout of about 8 above them gives four levels of buffers
+above the leaves. At about 50 ps a level at the slow corner, with the wire
+from the west edge across 151 um, the insertion delay is expected near 300
+ps. That leaves about 50 ps against the cap of 350 ps on ``clk``.
+
+The ``clk_ctl`` gate sits near the root, and the tree below it is balanced
+with the ``clk`` leaves, so paths between the two clocks see little skew.
+The gate adds one cell of about 40 ps to a branch of about 450 registers,
+which needs one level fewer than the ``clk`` branches, so ``clk_ctl`` is
+expected at about the ``clk`` insertion delay and well inside its cap of 420
+ps.
+
+Port registers are never clock-gated. Their enables act through the D
+input, so they stay on ungated branches and stay balanced with each other.
+Sign-off holds the registers on port paths within 5% of the period (45 ps)
+of the mean arrival, and the tree aims at 30 ps. Clock gates inside the
+datapath use ``sru_clock_gate`` with ``scan_en`` as the test enable.
+
+10 Power grid and IR drop
+=========================
+
+10.1 Grid
+---------
+
+Signals route on M1 to M7, and M8 and M9 carry only power. The grid is
+built in four parts, as listed below.
+
+- Rails on M1 and M2 follow the standard cell rows (0.27 um tall, so each
+  rail is shared by two rows and the rails of one net repeat every 0.54
+  um).
+- M5 straps, with M6 straps above them, connect the rails to the mesh. They
+  are placed where they are needed to reach the rails and the SRAM supply
+  pins and stay clear of the bank pin edges.
+- A mesh on M8 (horizontal) and M9 (vertical) covers the core. The vias
+  from M6 to M8 pass M7 through small landing pads.
+- The M9 straps are the block's supply pins ``VDD`` and ``VSS``.
+
+The macros' supply pins are horizontal M4 stripes across the whole macro,
+which the M5 straps above each bank join.
+
+10.2 IR budget
+--------------
+
+Static IR drop must stay at most 2% of the supply per rail, measured from
+the block's M9 pins. The drop is analyzed at the typical corner (0.7 V), so
+2% is 14 mV. The SRAM power is taken from the macro's Liberty clock energy
+of 1.345 pJ on each clock edge, which gives 2 x 1.345 pJ x 1.1 GHz = 2.96
+mW per macro at full activity. The macro clock pins are on the ungated core
+clock and toggle in every cycle of the workload, so that figure matches the
+assumed 3 mW per macro, and no power is added for the macros in the
+analysis.
+
+The block's power is planned at about 50 mW, which is about 70 mA at 0.7
+V. The eight macros draw 23.7 mW, the register clock pins about 7 mW (about
+0.6 fJ a cycle for each of 10,600 registers at the typical corner), and the
+logic and clock tree the rest. Spread over 29,200 um\ :sup:`2`, that is
+about 2.4 uA per um\ :sup:`2`, or 0.65 uA per um of rail for one 0.27 um
+row. Rails of M1 and M2 in parallel have about 28 ohm per um. Between M5
+straps 10.8 um apart, fed from both ends, a rail then drops
+0.65 uA x 28 ohm x 10.8\ :sup:`2` / 8, about 0.3 mV, or 0.04% of the
+supply. The rest of the 14 mV is left to the vias and the M5 to M9 mesh, so
+the rails do not set the grid.
+
+The block's drop adds to the processor's drop up to the block's M9 pins.
+How the two levels share the processor's budget is stated in the
+integration notes (``doc/integration.rst``).
+
+11 Scan
+=======
+
+Every register except the SRAM arrays is a scan register (ASAP7 ``SDFH``,
+whose only output is inverted, so each stage of a chain inverts). The
+registers are swapped for scan registers after the floorplan, and 16 chains
+are stitched by location after the first global placement. About 10,600
+registers give about 663 registers a chain, and the chain lengths must lie
+within 5% of each other. At the 100 MHz shift clock a full load takes
+about 6.6 us.
+
+No chain ends on the first register of a synchronizer. Clock gates are
+ASAP7 ``ICG`` cells behind ``sru_clock_gate``, with ``scan_en`` as the test
+enable, except the ``clk_ctl`` gate, whose test enable is ``test_mode``. In
+the RTL, ``scan_out`` is tied to 0 and ``scan_in`` is not read. The chains
+are stitched in the layout and are checked by a shift simulation through
+every chain on the routed netlist.
+
+The Vt mix allows at most 35% SLVT cells. LVT and RVT are unrestricted.
+
+12 Timing budgets
+=================
+
+12.1 Core clock
+---------------
+
+The budgets below are at the slow corner, with 5% OCV and the stated clock
+uncertainty. Port delays are those given in the Kazbek-SRU Interface
+document and count from the mean clock arrival at the registers.
+
+============================================  ==============================
+Path                                          Budget
+============================================  ==============================
+``elem_*`` pin to I0 register                 909 - 365 - 25 = 519 ps
+``drain_req_*`` pin to request register       909 - 410 - 25 = 474 ps
+Response register to ``drain_rsp_*`` pin      909 - 410 - 25 = 474 ps
+``ctl_phase`` register to pin                 909 - 410 - 25 = 474 ps
+SRAM clock to response queue                  909 - 25 - 240 = 644 ps of
+                                              wire and setup
+X2 write register to SRAM input               909 - 25 - 55 = 829 ps of
+                                              clock-to-output and wire
+Carry register to carry register              909 - 25 = 884 ps for the
+                                              48-bit add and select
+Core reset to every core register             884 ps
+============================================  ==============================
+
+The SRAM figures derate the macro's 218 ps clock-to-output and 50 ps setup
+by 10%, which gives 240 ps and 55 ps. The 48-bit carry add is the longest
+arithmetic in one cycle and needs a prefix adder of six levels, which fits
+the 884 ps with room for the select and the register.
+
+12.2 Control clock and crossings
+--------------------------------
+
+The control budgets are listed below. A path from ``clk`` into the control
+domain is captured at the next ``clk_ctl`` edge, which can be the next core
+edge. A path from the control domain into the core is captured at the next
+core edge.
+
+============================================  ==============================
+Path                                          Budget
+============================================  ==============================
+AXI pin to control register                   1,818 - 910 - 50 = 858 ps
+Control register to AXI pin or ``irq``        1,818 - 910 - 50 = 858 ps
+Core register to control register             909 - 50 = 859 ps
+Control register to core register             909 - 25 = 884 ps
+``ctl_reset`` to every control register       909 - 50 = 859 ps
+============================================  ==============================
+
+The AXI ready, valid and ``irq`` outputs are registers ANDed with
+``ctl_reset``, which is itself a ``clk_ctl`` register, so the output budget
+holds. While the control domain is in reset, ``clk_ctl`` runs at the core
+period, so the path from ``ctl_reset`` to the reset input of every control
+register is constrained to one core period. Other control paths keep the
+1,818 ps period, because their results are overwritten by the reset while
+the clock runs fast.
+
+13 Sign-off configuration
+=========================
+
+The block is one flat level, ``kazbek_sru``, configured in
+``signoff/kazbek_sru.toml``, which includes the locked limits in
+``signoff/kazbek_sru.limits.toml``. The modes are ``func`` and ``shift``. The
+clocks are ``clk`` (port ``clk``) and the generated clock ``clk_ctl`` on the
+output of the clock gate. The throughput goal is the figure
+``bench_rate_pct``, taken from the workload test. Flat timing across a
+hierarchy does not apply, because the block has one level.

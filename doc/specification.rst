@@ -592,8 +592,8 @@ the 884 ps with room for the select and the register.
 
 The control budgets are listed below. A path from ``clk`` into the control
 domain is captured at the next ``clk_ctl`` edge, which can be the next core
-edge. A path from the control domain into the core is captured at the next
-core edge.
+edge, and a path from the control domain into the core is captured at the
+next core edge. Both directions take the 50 ps uncertainty of ``clk_ctl``.
 
 ============================================  ==============================
 Path                                          Budget
@@ -601,17 +601,18 @@ Path                                          Budget
 AXI pin to control register                   1,818 - 910 - 50 = 858 ps
 Control register to AXI pin or ``irq``        1,818 - 910 - 50 = 858 ps
 Core register to control register             909 - 50 = 859 ps
-Control register to core register             909 - 25 = 884 ps
-``ctl_reset`` to every control register       909 - 50 = 859 ps
+Control register to core register             909 - 50 = 859 ps
+Release counter to itself and ``ctl_reset``   909 - 50 = 859 ps
 ============================================  ==============================
 
-The AXI ready, valid and ``irq`` outputs are registers ANDed with
-``ctl_reset``, which is itself a ``clk_ctl`` register, so the output budget
-holds. While the control domain is in reset, ``clk_ctl`` runs at the core
-period, so the path from ``ctl_reset`` to the reset input of every control
-register is constrained to one core period. Other control paths keep the
-1,818 ps period, because their results are overwritten by the reset while
-the clock runs fast.
+The AXI ready, valid and ``irq`` outputs are registers ANDed with the
+inverse of ``ctl_reset``, which is itself a ``clk_ctl`` register, so the
+output budget holds. While the control domain is in reset, ``clk_ctl`` runs
+at the core period. ``ctl_reset`` only changes at half-rate edges and the
+other control registers hold their reset values, so those paths keep the
+1,818 ps period. The 3-bit release counter in ``sru_clock_reset`` is the
+exception. It counts down at the first two fast edges after the reset
+request falls, so its paths must meet the core period.
 
 13 Sign-off configuration
 =========================

@@ -1,0 +1,185 @@
+===============================
+Kazbek-SRU Integration Notes
+===============================
+
+``kazbek_sru`` is a flat ASAP7 hard macro that the processor places four
+times, once beside each vector core's register file. Each copy is clocked
+from the core clock spine and reached by its control fabric over AXI4-Lite.
+These notes state what the processor top must provide and what it may
+assume. The ports and their timing are specified in the Kazbek-SRU
+Interface document (``doc/interface.rst``).
+
+1 Hand-off views
+================
+
+The views below are built from the routed database by ``make views``.
+Timing views are written in one session per corner, from a constraint file
+without the driving cell of the clock port, so that the clock-to-output of
+the fast view is the fast one and no driver delay is counted twice.
+
+==================  =====================================================
+View                Content
+==================  =====================================================
+GDS                 Merged layout of the macro, SRAM macros included
+LEF                 Outline, pins, supply pins on M9 and obstructions
+Liberty SS          Timing model at SS, 0.63 V, 100 C
+Liberty FF          Timing model at FF, for hold at the top
+Netlist             Routed netlist with scan chains, for gate simulation
+SPEF                Parasitics of the routed block, for flat timing
+SDC                 Functional and shift constraints of the block
+==================  =====================================================
+
+The SRAM macros have a typical view only. Block figures that rest on it
+(the drain path, the bank write path and the SRAM power) are estimates,
+and the block's own sign-off times the macros with a 10% derate.
+
+2 Clocks
+========
+
+2.1 Core clock and spine latency
+--------------------------------
+
+``clk`` enters on the west edge at mid-height. The vector register file and
+the load-store unit share the core clock spine with the block, at matched
+latency, so the spine must deliver ``clk`` to each copy's pin early by the
+block's own insertion delay. That delay is at most 350 ps from the ``clk``
+pin to any register or SRAM clock pin of the block, and the value of the
+routed block is given by its Liberty views. The top balances to the value
+of the final routed views, not to an early abstract, because the tree is
+rebuilt in every layout run.
+
+The registers on port paths arrive within 45 ps of the block's mean
+arrival, and the port budgets of the interface count from that mean. The
+top may therefore treat each port as timed from one clock arrival.
+
+2.2 Control clock
+-----------------
+
+``clk_ctl`` is generated inside the block by a clock gate near the ``clk``
+root and never leaves it. Its insertion delay is at most 420 ps, and its
+leaves are balanced with the ``clk`` leaves. The top sees ``clk_ctl`` only
+through ``ctl_phase``, which is high in the core cycle that ends with a
+rising edge of ``clk_ctl``.
+
+3 Control fabric
+================
+
+3.1 Sampling on the core clock
+------------------------------
+
+The fabric runs on the core clock. It launches AXI inputs only at the
+rising ``clk`` edges that end a cycle with ``ctl_phase`` high, holds them
+for the two core cycles up to the next such edge, and samples the block's
+AXI outputs and ``irq`` at those edges. The AXI signals have 910 ps of the
+1,818 ps control period on the fabric's side in each direction, which
+allows for the distance between the fabric and the block.
+
+3.2 Retiming of ``ctl_phase``
+-----------------------------
+
+``ctl_phase`` changes every core cycle and has a 410 ps output budget, so a
+distant fabric cannot use it in the cycle in which it leaves the block. The
+fabric may retime it through a chain of core registers beside the block,
+and uses the chain's output as its phase. The number of registers in the
+chain must be even, because the phase repeats every two core cycles, and
+at most 4, because the block holds its control domain in reset after a
+control reset only long enough to cover four. The 410 ps budget applies to
+the path from the pin to the first register of the chain. An odd count
+inverts the phase. After a control reset, the retimed phase lags the
+block's by the length of the chain and shows the fabric false ``clk_ctl``
+edges, and the block keeps its readies low long enough to cover a chain of
+four with two control cycles to spare.
+
+3.3 Reset of the AXI master
+---------------------------
+
+The fabric must reset its AXI master with ``ctl_rst_n``, as the reset rule
+of the AMBA AXI and ACE Protocol Specification (section A3.1.2, Reset)
+requires. A transfer that completes at the edge where the block enters
+control reset takes effect, but its response is not returned, and a master
+that was not reset would wait for it. While ``ctl_rst_n`` is low the master
+must keep its valids low. The edge at which the block can first accept a
+transfer after the reset is given in the Interface document.
+
+4 Resets
+========
+
+Both reset pins are asynchronous and are synchronized inside the block.
+They must be asserted at power-up, because the control clock enable has no
+defined value until the control reset sets it. The minimum lengths are
+4 ``clk`` cycles for ``rst_n`` and 8 for ``ctl_rst_n``, with ``clk``
+running. The wire from each pin to the first synchronizer register is
+bounded to one core period.
+
+The two pins are independent. A core reset aborts a running pass and
+leaves the control registers alone. A control reset resets the registers
+and the AXI port and leaves a running pass going, whose done is reported
+after the control reset ends.
+
+5 Pins and placement
+====================
+
+The signal pins lie on three edges, as listed below. The east edge has no
+signal pins.
+
+=======  =====  ======  ===================================================
+Edge     Pins   Layer   Interfaces
+=======  =====  ======  ===================================================
+North      547  M5      Element input, from the vector register file
+South      524  M5      Drain request and response
+West       137  M6      Clock, resets, ``ctl_phase``, AXI4-Lite, ``irq``,
+                        scan
+=======  =====  ======  ===================================================
+
+The copies may be placed in R0 or mirrored about the vertical axis (MY),
+which keeps the element port on the north side and moves the control
+pins to the east. A copy placed rotated or mirrored about the horizontal
+axis puts the element port on the south side and is not planned for.
+
+Signals route inside the block on M1 to M7, and the LEF obstructs those
+layers and M8 over the whole outline, so the top routes no signal across a
+copy.
+
+6 Power
+=======
+
+6.1 Supply pins
+---------------
+
+The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, which run
+north to south at a fixed pitch and offset from the block's origin. The
+top connects to them from its own M9 grid or bumps placed on them, and
+places no other supply shape on M9 over the block. Each strap is a pin, and
+every strap must be connected, because the block's grid is analyzed with
+every strap fed.
+
+6.2 SRAM power assumption
+-------------------------
+
+The block's power and drop analysis assumes 3 mW per SRAM macro at full
+activity. The macro's Liberty clock energy gives 2.96 mW at 1.1 GHz, and
+its clock pin is on the ungated core clock, so the analysis counts the
+Liberty figure and adds nothing. A top that stops ``clk`` to a copy lowers
+that copy's SRAM power with it.
+
+6.3 IR drop between levels
+--------------------------
+
+The block's static IR drop is held to 2% of the supply per rail, measured
+from its M9 pins with every pin taken as an ideal source. The drop of the
+top's grid up to those pins adds to it, because the two are in series. The
+processor's total budget for static drop is therefore split between the
+levels, and the top must hold its own drop at the block's pins to that
+budget less 2%. For a total of 5% of the supply, the top keeps 3% for its
+grid, its bumps and the package side of M9.
+
+7 Scan
+======
+
+The block holds 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``,
+balanced within 5% and shifted on ``clk`` with ``scan_en`` and
+``test_mode`` high, at 100 MHz. The scan pins have 40% of the shift period
+outside the block in each direction. In functional mode ``scan_en`` and ``test_mode`` must
+be held low. Each stage of a chain inverts, because the ASAP7 scan register
+has only an inverted output, and the chain order is given by the routed
+netlist.

@@ -1,0 +1,173 @@
+=========================
+Kazbek-SRU Design Review
+=========================
+
+The plan of the block was reviewed before design work began, by working
+concrete cases through it and recomputing its budgets. Every finding below
+was shown with a failing case, and the plan was fixed as stated. Rows R1 to
+R13 come from the review of the plan. Rows S1 to S3 come from a second
+review of the control reset and the repacker, made after those parts of
+the architecture changed.
+
+Each row names the testbench run (``+test=`` on the simulator's command
+line) or the layout run that covers it. The severity is high where data or
+a transfer is lost or the block cannot meet a target, medium where a case
+at a boundary or under reset misbehaves, and low where a figure of the plan
+was wrong without a functional effect.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A one-vector pass ends while the source keeps ``elem_valid`` high for
+       the next pass. The front stages advanced only with ``elem_ready``, so
+       the last beat either pulled four beats of the unstarted pass in
+       behind it or, with ready low, never left I0, and done never came.
+     - High
+     - The front advances on its own registered signal and takes bubbles.
+       ``elem_ready`` is that signal and a registered pass-open flag, which
+       clears at the edge that accepts the last beat of the pass.
+     - ``+test=passend``
+   * - R2
+     - A beat with 13 active elements and heads at lanes 0 and 10 ends a
+       pass. Five elements stay in the repacker, the closing group held only
+       a head, so result 0 missed two elements and result 1 was never
+       written.
+     - High
+     - The closing group carries the r left-over elements in lanes 0 to r-1
+       and the closing head in lane r.
+     - ``+test=remainder``, with every remainder from 0 to ``LANES``-1
+   * - R3
+     - After a closing group the carry was zero with its open flag set. The
+       first head of the next pass closed that empty segment and wrote a
+       zero result 0, which moved every later result by one bank.
+     - High
+     - The closing head opens no segment, and the carry stage clears the
+       carry, its tag and its open flag after the closing group.
+     - ``+test=backtoback``, results checked one by one across passes
+       without a reset
+   * - R4
+     - Both resets released together at power-up, from an all-ones state.
+       The control reset stopped the divided clock, so the start request,
+       AXI valids and ``irq`` kept their old values until the first restart
+       edge and stayed unknown in a four-state simulation.
+     - High
+     - The control clock never stops for a reset. Its enable is held high
+       during the control reset, so the synchronous reset acts at once, and
+       the AXI valids, readies and ``irq`` come from reset registers.
+     - ``+test=ctlreset``, and the four-state power-up simulation on RTL and
+       netlist
+   * - R5
+     - A core register and a register-driven divider update at the same
+       edge. In zero-delay simulation the divided domain saw the new core
+       value one cycle early, so a one-cycle done pulse raised ``irq`` in
+       simulation and not in silicon.
+     - High
+     - ``clk_ctl`` is ``clk`` through a clock-gate cell whose enable toggles
+       every core cycle, with the generated clock defined on the gate
+       output.
+     - ``+test=crossing``, on RTL and on the synthesized and routed
+       netlists
+   * - R6
+     - With the divider at the leaves of the core tree, about 300 ps of
+       tree, 65 ps of clock-to-output, 40 ps of mux and 115 ps of second
+       tree put ``clk_ctl`` at 480 to 570 ps, over the 420 ps cap.
+     - High
+     - The clock gate sits near the root, and the ``clk_ctl`` leaves are
+       balanced with the ``clk`` leaves.
+     - First clock-tree run, insertion delay of both clocks
+   * - R7
+     - ``rst_n`` falls during a burst of beats. The synchronizer takes two
+       edges and the registers reset at the third, so beats accepted in
+       between were lost without notice, and a registered ready was still
+       high in the first cycle of the reset.
+     - Medium
+     - A domain is specified to be in reset from the third edge after its
+       pin falls, and every port's ready and valid outputs are gated by the
+       synchronized reset.
+     - ``+test=resets``, each reset in mid-traffic on every port and an
+       access in the first cycle after it ends
+   * - R8
+     - ``rst_n`` falls and a start is written at the control edge where the
+       core reset takes hold. The write got an OKAY response and the start
+       vanished with no status.
+     - Medium
+     - The control domain holds the start request until the core answers,
+       and reports it as ignored when it sees the core in reset first.
+     - ``+test=resets``, the core reset in each cycle of a start handshake
+   * - R9
+     - The fabric is far enough away to need 910 ps for the AXI signals, yet
+       ``ctl_phase`` changes every 909 ps with a 410 ps budget, so the
+       fabric could not use it in time.
+     - Medium
+     - The fabric may retime ``ctl_phase`` through an even number of core
+       registers, and the 410 ps budget applies to the first of them.
+     - ``+test=workload +retime=2``
+   * - R10
+     - A result is written to a row that already holds data. The kit's SRAM
+       model ORs the new word into the old one, and from an all-ones start
+       every read returned all ones.
+     - Medium
+     - The project simulates the macro with its own model, which has the
+       LEF's pins and a plain write, and names it as the macro's model.
+     - ``+test=backtoback``, rows overwritten in every simulation
+   * - R11
+     - Port registers on gated branches, with a trunk that left the gated
+       branches unbalanced, gave 84 ps of skew against the 45 ps bar for
+       registers on port paths.
+     - Medium
+     - Port registers are never clock-gated, and the tree is built from
+       the root by the tree builder.
+     - First clock-tree run, sign-off clocks check
+   * - R12
+     - I0 alone holds 546 registers and I1 about 800, and the hold and port
+       buffers were missing, so the plan counted too few cells and the first
+       outline came out at 50% utilization.
+     - Low
+     - The size was recounted stage by stage to about 10,600 registers and
+       55,000 placed cells, and synthesis sets ``LANES`` and the outline.
+     - First synthesis run, cell count against the planned 50,000
+   * - R13
+     - The macro's Liberty clock energy already gives 2.96 mW per SRAM at
+       1.1 GHz, so adding 3 mW per macro counted the SRAM power twice.
+     - Low
+     - No SRAM power is added where the workload clocks the SRAM every
+       cycle, and only the difference is added where it does not.
+     - First routed run, sign-off power and IR checks
+   * - S1
+     - A fabric retimes ``ctl_phase`` through two registers. After a
+       control reset the block resumes at half rate while the retimed
+       phase still shows a rising edge every core cycle, so the fabric
+       takes a ready at a false edge and an AXI write is lost.
+     - High
+     - The control domain stays in reset, with its readies low, for 4
+       control cycles after the clock enable starts toggling again. That
+       covers retiming through up to 4 core registers and leaves two
+       control cycles to spare.
+     - ``+test=ctlreset +retime=2`` and ``+retime=4``
+   * - S2
+     - On entry to a control reset, the AXI port could complete transfers
+       that the reset then discarded, and once the clock enable was forced
+       high the fabric could sample stale outputs at the faster rate.
+     - High
+     - The AXI ready and valid outputs are cleared at a half-rate
+       ``clk_ctl`` edge through the register ``ctl_reset``, and the clock
+       enable is forced high only 4 core cycles later.
+     - ``+test=ctlreset``, the reset entered in each cycle of an AXI read,
+       an AXI write and a start
+   * - S3
+     - With ``LANES`` of 7 or 6, the front was stalled with a full beat in
+       C2. The admission rule used the count of the beat in C1, which was
+       smaller, let the front advance and overflowed the 32-element buffer.
+     - High
+     - Admission uses the count of the beat that will be in C2 in the next
+       cycle, which is C2's own while the front is stalled and C1's while it
+       advances.
+     - ``+test=workload +lanes=6`` and ``+lanes=7``, with the buffer
+       assertion of the repacker

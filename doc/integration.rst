@@ -105,11 +105,11 @@ transfer after the reset is given in the Interface document.
 ========
 
 Both reset pins are asynchronous and are synchronized inside the block.
-They must be asserted at power-up, because the control clock enable has no
-defined value until the control reset sets it. The minimum lengths are
-4 ``clk`` cycles for ``rst_n`` and 8 for ``ctl_rst_n``, with ``clk``
-running. The wire from each pin to the first synchronizer register is
-bounded to one core period.
+They must be asserted at power-up, with ``clk`` running, because the
+control clock enable has no defined value until the control reset sets it.
+The minimum length of each reset is given in the Interface document. The
+wire from each pin to the first synchronizer register is bounded to one
+core period.
 
 The two pins are independent. A core reset aborts a running pass and
 leaves the control registers alone. A control reset resets the registers

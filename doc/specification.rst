@@ -58,8 +58,7 @@ beat carries 16 signed 32-bit elements, an active mask and a head flag for
 each lane. The position of an element within its vector is
 16 times the index of its beat in the vector plus its lane, kept in 16 bits.
 
-The first element of a pass opens a segment whose tag is that element's
-position. A head flag on an element closes the open segment and opens a new
+The first element of a pass, at position 0, opens a segment with tag 0. A head flag on an element closes the open segment and opens a new
 one tagged with the position of that element. The head acts whether or not
 the element is active. Segments run across beat and vector boundaries, and
 the end of the pass closes the segment that is still open. A closed segment
@@ -188,14 +187,17 @@ pass-open flag, gated by the core reset, so it has no combinational path
 from any input. The pass-open flag is cleared at the edge that accepts the
 last beat of the last vector of the pass.
 
-The repacker computes the advance signal for the next cycle. It takes the
-buffer fill that remains after this cycle's emission and the active count
-of the beat that will be in C2 in the next cycle. That beat is C2's own
-while the front is stalled and C1's while the front advances. The front is
-allowed to advance only if that beat fits into the 32-element buffer. A
-buffer of 32 covers ``LANES``-1 left-over elements and a full beat of 16
-for every ``LANES`` from 6 to 8, so the front needs no skid buffer and the
-buffer never overflows.
+The repacker computes the advance signal for the next cycle from two
+values. F is the fill that the buffer holds at the start of the next cycle,
+after this cycle's emission and arrival. k is the active count of the beat
+that will be in C2 in the next cycle, which is C2's own beat while the
+front is stalled and C1's beat while it advances. The front advances in the
+next cycle only if F + k is at most 32 + ``LANES``, which is the condition
+for that beat to fit after the next cycle's emission of ``LANES`` elements.
+A fill below ``LANES`` always leaves room for a full beat, because
+``LANES``-1 + 16 is at most 23. The buffer therefore never overflows for
+any ``LANES`` from 6 to 8, and the front needs no skid buffer. The repacker
+holds an assertion on the fill, which every simulation checks.
 
 3.5 Throughput
 --------------
@@ -236,19 +238,22 @@ cycle without a read.
 ``sru_drain`` owns the bank ports. It passes the scatter stage's writes
 through while a pass is busy and reads one row from all eight banks at once
 for a drain request. The drain accepts requests only while no pass is busy
-and the core is out of reset. A request is registered at the edge that
-accepts it, the banks are read at the next edge, and the row is registered
-into the response queue at the edge after, so data can appear on
-``drain_rsp_data`` three cycles after acceptance. The queue holds four rows,
-which covers the requests in flight when ``drain_rsp_ready`` falls, so the
-drain accepts a request every cycle while ``drain_rsp_ready`` is high and
-loses nothing under backpressure.
+and the core is out of reset. The read path has three registers, which are
+the request register, the SRAM output and the response register by the
+south edge, so a response is offered from the second edge after the
+request is accepted. The response register and three queue rows behind it
+hold four rows in all. They cover the requests in flight when
+``drain_rsp_ready`` falls, because the registered request ready needs a
+cycle to follow. The drain therefore accepts a request every cycle while
+``drain_rsp_ready`` is high and loses nothing under backpressure.
 
-Drain reads and scatter writes never meet on a bank. A request accepted at
-the edge where a pass starts reads its banks within two cycles, and the
-first write of the pass reaches the banks at least ten cycles after the
-start. Once the pass is flushed, its last write is in the banks before the
-first new request reads them.
+Drain reads and scatter writes never meet on a bank. A request can be
+accepted at the latest at the edge where a pass starts, and it reads the
+banks at the next edge, long before the pass's first write arrives through
+the eleven stages of the pipeline. Requests are accepted again only after
+the last write of the pass has been stored. An assertion in the drain
+checks that no bank is read and written in one cycle. The cycle numbers
+are given in the Kazbek-SRU Interface document.
 
 5 Control
 =========

@@ -1,0 +1,558 @@
+===========================
+Kazbek-SRU Interface
+===========================
+
+``kazbek_sru`` has four interfaces. They are an element input port on the
+north edge, a drain port on the south edge, an AXI4-Lite control port with an
+interrupt on the west edge, and the clock, reset and test pins, also on the
+west edge. The element and drain ports are synchronous to ``clk``. The
+control port is synchronous to ``clk_ctl``, which is generated inside the
+block at half the ``clk`` rate and is seen at the boundary through
+``ctl_phase``. The results that a pass writes, and their format, are
+defined in section 2 of the Kazbek-SRU Block Specification.
+
+In this document an edge is a rising edge of ``clk``. A value said to be
+set "at" an edge is the register's value after that edge.
+
+1 Ports
+=======
+
+1.1 Element input
+-----------------
+
+The element input port has the signals listed below. Lane i is
+``elem_data[32*i+31:32*i]``, a signed 32-bit element.
+
+================  =====  =====  ==============================================
+Port              Dir    Width  Function
+================  =====  =====  ==============================================
+``elem_valid``    in         1  A beat is offered
+``elem_ready``    out        1  The block takes a beat at the next edge
+``elem_data``     in       512  Sixteen elements, lane 0 in bits 31:0
+``elem_mask``     in        16  Bit i high when lane i is active
+``elem_head``     in        16  Bit i high when a segment starts at lane i
+``elem_last``     in         1  The beat ends a vector
+================  =====  =====  ==============================================
+
+1.2 Drain
+---------
+
+The drain port has the signals listed below. Word b of the response is
+``drain_rsp_data[64*b+63:64*b]`` and comes from bank b.
+
+===================  =====  =====  ===========================================
+Port                 Dir    Width  Function
+===================  =====  =====  ===========================================
+``drain_req_valid``  in         1  A row read is requested
+``drain_req_ready``  out        1  The block takes the request at the next
+                                   edge
+``drain_req_row``    in         8  Row to read, 0 to 255
+``drain_rsp_valid``  out        1  A row is offered
+``drain_rsp_ready``  in         1  The receiver takes the row at the next
+                                   edge
+``drain_rsp_data``   out      512  Eight 64-bit results, bank 0 in bits 63:0
+===================  =====  =====  ===========================================
+
+1.3 Control
+-----------
+
+The control port is an AXI4-Lite slave with an 8-bit byte address and
+32-bit data, and has the signals listed below.
+
+===================  =====  =====  ===========================================
+Port                 Dir    Width  Function
+===================  =====  =====  ===========================================
+``axi_awvalid``      in         1  Write address valid
+``axi_awready``      out        1  Write address ready
+``axi_awaddr``       in         8  Write byte address, bits 1:0 ignored
+``axi_wvalid``       in         1  Write data valid
+``axi_wready``       out        1  Write data ready
+``axi_wdata``        in        32  Write data
+``axi_wstrb``        in         4  Write byte strobes
+``axi_bvalid``       out        1  Write response valid
+``axi_bready``       in         1  Write response ready
+``axi_bresp``        out        2  Write response, always OKAY (0)
+``axi_arvalid``      in         1  Read address valid
+``axi_arready``      out        1  Read address ready
+``axi_araddr``       in         8  Read byte address, bits 1:0 ignored
+``axi_rvalid``       out        1  Read data valid
+``axi_rready``       in         1  Read data ready
+``axi_rdata``        out       32  Read data
+``axi_rresp``        out        2  Read response, always OKAY (0)
+``irq``              out        1  Done interrupt, ``DONE`` and ``IRQ_ENABLE``
+===================  =====  =====  ===========================================
+
+1.4 Clock, reset and test
+-------------------------
+
+The remaining pins are listed below.
+
+===================  =====  =====  ===========================================
+Port                 Dir    Width  Function
+===================  =====  =====  ===========================================
+``clk``              in         1  Core clock, 909 ps
+``rst_n``            in         1  Core reset, active low, asynchronous
+``ctl_rst_n``        in         1  Control reset, active low, asynchronous
+``ctl_phase``        out        1  High in the core cycle that ends with a
+                                   rising edge of ``clk_ctl``
+``scan_en``          in         1  Scan shift enable, 0 in functional mode
+``test_mode``        in         1  Test mode, 0 in functional mode
+``scan_in``          in        16  Scan chain inputs
+``scan_out``         out       16  Scan chain outputs
+===================  =====  =====  ===========================================
+
+``scan_en`` and ``test_mode`` must be 0 in functional mode. With both at 1,
+every register shifts on ``clk``. The 16 scan chains are inserted in the
+layout, so ``scan_out`` is 0 in the RTL and ``scan_in`` is not read there.
+
+1.5 Port timing
+---------------
+
+The budgets below are the delays outside the block, counted from the mean
+clock arrival at the block's registers. Inputs are driven by a
+``BUFx4_ASAP7_75t_R`` and outputs see the stated load.
+
+==========================  ===========  ========  ========  ======
+Ports                       Clock        Input     Output    Load
+==========================  ===========  ========  ========  ======
+``elem_*``                  ``clk``      365 ps    365 ps    4 fF
+``drain_*``                 ``clk``      410 ps    410 ps    4 fF
+``axi_*``, ``irq``          ``clk_ctl``  910 ps    910 ps    8 fF
+``ctl_phase``               ``clk``                410 ps    4 fF
+``scan_in``, ``scan_out``   ``clk``      40%       40%       4 fF
+                            (shift)
+==========================  ===========  ========  ========  ======
+
+``rst_n`` and ``ctl_rst_n`` may change at any time. Their wire to the first
+synchronizer register is bounded to 909 ps. ``scan_en`` and ``test_mode``
+are static in each mode.
+
+2 Element input port
+====================
+
+A beat is transferred at an edge where ``elem_valid`` and ``elem_ready``
+are both high. ``elem_ready`` is driven from registers and is never a
+function of the port's inputs in the same cycle. The source may raise or
+drop ``elem_valid`` in any cycle, and the block never relies on a beat
+being held.
+
+``elem_ready`` is low unless a pass is open. A pass opens one edge after
+the start is accepted by the core (section 5.1) and closes at the edge that
+transfers the beat with ``elem_last`` of the last vector of the pass. Beats
+offered after that edge wait until the next pass opens, so the source may
+keep ``elem_valid`` high across the end of a pass. While a pass is open,
+``elem_ready`` falls only when the block cannot take more elements, which
+never happens while each beat holds at most ``LANES`` active elements.
+
+A beat with no active lane is legal. Its head flags still act, and its
+``elem_last`` still ends the vector. The data of inactive lanes is ignored.
+A vector may be a single beat.
+
+3 Drain port
+============
+
+3.1 Requests
+------------
+
+A request is transferred at an edge where ``drain_req_valid`` and
+``drain_req_ready`` are both high, and reads row ``drain_req_row`` of all
+eight banks. ``drain_req_ready`` is high when the response queue has room,
+no pass is busy and the core is out of reset. A pass is busy from the edge
+at which the core accepts its start until the edge after its last write is
+issued (section 5.2). A request can be transferred at every edge while
+``drain_rsp_ready`` stays high.
+
+3.2 Responses
+-------------
+
+A response is transferred at an edge where ``drain_rsp_valid`` and
+``drain_rsp_ready`` are both high. Responses are returned in request order.
+For a request transferred at edge A, the banks are read at edge A+1 and the
+row is loaded into the response register at edge A+2, when the register is
+free. With ``drain_rsp_ready`` high, the response is therefore transferred
+at edge A+3. While ``drain_rsp_valid`` is high, ``drain_rsp_data`` holds
+its value until the transfer. When ``drain_rsp_ready`` is low, up to four
+rows wait in the block, none is lost, and ``drain_req_ready`` falls before
+the queue is full.
+
+The response holds the bank words as they were at edge A+1. Rows to which
+no result has been written hold whatever they held before, because neither
+a reset nor a start clears the banks.
+
+4 Control port
+==============
+
+4.1 Clocking at the boundary
+----------------------------
+
+``clk_ctl`` has a period of two core cycles and is not a pin. Every rising
+edge of ``clk_ctl`` is a rising edge of ``clk`` through one gate. The
+fabric works on the core clock and uses ``ctl_phase``. An edge of ``clk``
+that ends a cycle with ``ctl_phase`` high is a rising edge of ``clk_ctl``,
+and only at those edges does the block sample the AXI inputs and change
+the AXI outputs and ``irq``. The fabric must hold its AXI outputs from one
+such edge to the next. The waveform in normal operation is shown below.
+
+===================  ======  ======  ======  ======  ======  ======
+Core cycle ending    k       k+1     k+2     k+3     k+4     k+5
+at edge
+===================  ======  ======  ======  ======  ======  ======
+``ctl_phase``        1       0       1       0       1       0
+``clk_ctl`` rises    yes     no      yes     no      yes     no
+===================  ======  ======  ======  ======  ======  ======
+
+The fabric may retime ``ctl_phase`` through an even number of core
+registers, at most 4, and use the last one's output as its phase. The
+integration notes (``doc/integration.rst``) describe the arrangement.
+
+4.2 Write channel
+-----------------
+
+The block takes the write address and the write data together. When both
+``axi_awvalid`` and ``axi_wvalid`` are seen high at a ``clk_ctl`` edge and
+no write response is pending, ``axi_awready`` and ``axi_wready`` rise
+together for one control cycle, and the write is transferred at the next
+``clk_ctl`` edge. The master must hold both valids until then, as AXI
+requires. At the transfer, the register is written and ``axi_bvalid``
+rises with ``axi_bresp`` OKAY. ``axi_bvalid`` stays high until the edge
+where ``axi_bready`` is high. The readies can rise again at the edge after
+the response is taken, so one write takes at least three control cycles.
+
+4.3 Read channel
+----------------
+
+``axi_arready`` is high while no read response is pending. A read is
+transferred at a ``clk_ctl`` edge where ``axi_arvalid`` and
+``axi_arready`` are high. At that edge the register value is captured into
+``axi_rdata`` and ``axi_rvalid`` rises with ``axi_rresp`` OKAY, and
+``axi_arready`` falls. ``axi_rvalid`` stays high until the edge where
+``axi_rready`` is high, and ``axi_arready`` is high again after that edge,
+so one read takes at least two control cycles. The read and write channels
+are independent and may transfer at the same edge.
+
+4.4 Register map
+----------------
+
+The registers are listed below. Offsets are byte addresses. Every other
+offset reads 0 and ignores writes, and every access returns OKAY.
+
+======  ============  ======  =====================================  =======
+Offset  Register      Access  Content                                Reset
+======  ============  ======  =====================================  =======
+0x00    ``CONTROL``   RW      Start and interrupt enable             0
+0x04    ``VECTORS``   RW      Vectors per pass, bits 15:0            1
+0x08    ``STATUS``    mixed   Pass status                            0
+0x0C    ``RESULTS``   RO      Results written, bits 11:0             0
+0x10    ``SEGMENTS``  RO      Non-empty segments, bits 31:0          0
+======  ============  ======  =====================================  =======
+
+The fields are listed below. Bits not listed read 0 and ignore writes.
+
+============  ====  ===================  ======  ==============================
+Register      Bit   Field                Access  Function
+============  ====  ===================  ======  ==============================
+``CONTROL``   0     ``START``            W       Writing 1 requests a pass.
+                                                 Reads 0.
+``CONTROL``   1     ``IRQ_ENABLE``       RW      ``irq`` follows ``DONE``
+``STATUS``    0     ``BUSY``             RO      A pass is running
+``STATUS``    1     ``DONE``             W1C     A pass has finished
+``STATUS``    2     ``CORE_RESET``       RO      The core is in reset
+``STATUS``    3     ``OVERFLOW``         RO      More than 2,048 non-empty
+                                                 segments in the pass
+``STATUS``    4     ``LENGTH_ERROR``     RO      A vector or segment was over
+                                                 65,536 elements
+``STATUS``    5     ``START_IGNORED``    W1C     A start was not carried out
+``STATUS``    6     ``START_PENDING``    RO      A start awaits the core's
+                                                 answer
+============  ====  ===================  ======  ==============================
+
+Writes honour ``axi_wstrb`` byte by byte. ``CONTROL`` and the W1C bits of
+``STATUS`` are written only with ``axi_wstrb[0]`` set, and ``VECTORS``
+takes bits 7:0 with ``axi_wstrb[0]`` and bits 15:8 with ``axi_wstrb[1]``.
+A write to a read-only register or field has no effect.
+
+``BUSY``, ``CORE_RESET``, ``OVERFLOW``, ``LENGTH_ERROR``, ``RESULTS`` and
+``SEGMENTS`` are sampled from the core at every ``clk_ctl`` edge, and a
+read returns the sample taken at the ``clk_ctl`` edge before the one that
+transfers the read. While the core is in reset they read 0, except
+``CORE_RESET``, which reads 1. ``OVERFLOW``, ``LENGTH_ERROR``, ``RESULTS``
+and ``SEGMENTS`` clear when a pass starts and keep their values after it
+ends. ``RESULTS`` stops at 2,048 and ``SEGMENTS`` wraps at 2\ :sup:`32`.
+
+4.5 Start, done and interrupt
+-----------------------------
+
+Writing 1 to ``START`` sets ``START_PENDING`` and passes the request to the
+core, which accepts it if it is idle and ``VECTORS`` is not 0. An accepted
+start clears ``START_PENDING`` and shows ``BUSY``. A start that the core
+does not accept clears ``START_PENDING`` and sets ``START_IGNORED``. A
+``START`` written while ``START_PENDING`` is 1 or while the core is in
+reset is not passed on and sets ``START_IGNORED`` at once. A pending start
+that meets a core reset is dropped and sets ``START_IGNORED``.
+
+A pass is done when its last result has been written. ``DONE`` is then
+set, and ``BUSY`` reads 0 in the same sample. ``irq`` is ``DONE`` and
+``IRQ_ENABLE``, taken from registers, and stays high until ``DONE`` is
+cleared or ``IRQ_ENABLE`` is written 0. ``VECTORS`` may be written during
+a pass and applies to the next start.
+
+5 Handshakes between the clocks
+===============================
+
+5.1 Start
+---------
+
+The start is a four-phase handshake. In the table below the ``START``
+write is transferred at ``clk_ctl`` edge n, the core is idle and out of
+reset, and n+1 is a core edge between two control edges.
+
+=====  ===========  ==========================================================
+Edge   Clock        Effect
+=====  ===========  ==========================================================
+n      ``clk_ctl``  Write transferred, ``START_PENDING`` (the start request)
+                    set, ``axi_bvalid`` set
+n+1    ``clk``      Core sees the request and sets its acknowledge with the
+                    answer. If accepted, ``BUSY`` is set in the core and
+                    ``drain_req_ready`` falls.
+n+2    ``clk_ctl``  Control sees the acknowledge and clears
+                    ``START_PENDING``. If ignored, ``START_IGNORED`` is set.
+                    ``BUSY`` is sampled. The pass opens and ``elem_ready``
+                    can rise.
+n+3    ``clk``      Core sees the request low and clears its acknowledge. The
+                    first beat can be transferred.
+n+4    ``clk_ctl``  A new ``START`` can be passed on.
+=====  ===========  ==========================================================
+
+5.2 Done
+--------
+
+The done is a four-phase handshake. In the table below the last writes of
+the pass are issued to the banks after edge P.
+
+=====  ===========  ==========================================================
+Edge   Clock        Effect
+=====  ===========  ==========================================================
+P+1    ``clk``      Last writes stored. ``BUSY`` cleared in the core, done
+                    request set, ``drain_req_ready`` can rise.
+D      ``clk_ctl``  First control edge after P+1 (P+2 or P+3). ``DONE`` set,
+                    done acknowledge set, ``BUSY`` sampled as 0, ``irq`` rises
+                    if enabled.
+D+1    ``clk``      Core sees the acknowledge and clears the done request.
+D+2    ``clk_ctl``  Control sees the request low and clears the acknowledge.
+=====  ===========  ==========================================================
+
+The first drain request after the pass can be transferred at P+2 and reads
+the banks at P+3, after the last write. A pass lasts far longer than a done
+handshake, so a new done never meets the previous one.
+
+6 Resets
+========
+
+6.1 Synchronization
+-------------------
+
+Each reset pin passes through two registers on ``clk``. In the sequences
+below, the pin changes between edge 0 and edge 1 and is sampled at edge 1.
+A sample at edge 1 that goes metastable and resolves to the old value
+delays every later step by one edge. ``clk`` must run during every reset.
+Both pins must be asserted at power-up, because the control clock enable
+has no defined value until the control reset sets it.
+
+6.2 Core reset
+--------------
+
+The core reset aborts a running pass and clears the whole core domain:
+the datapath, the drain queue, the pass state and the core side of both
+handshakes. The banks keep their contents. The control registers keep
+their values, and the control domain reports the core reset in
+``CORE_RESET``. The sequence on entry is listed below.
+
+=====  ======================================================================
+Edge   Effect of ``rst_n`` falling
+=====  ======================================================================
+1      First synchronizer register low
+2      ``core_reset`` high. ``elem_ready``, ``drain_req_ready`` and
+       ``drain_rsp_valid`` fall.
+3      Every core register takes its reset value. The core is in reset from
+       this edge. A ``clk_ctl`` edge at 3 or 4 samples the core reset.
+=====  ======================================================================
+
+Transfers at edges 1 and 2 complete on the port, and the reset at edge 3
+then discards the beats and drain requests taken, so a drain request
+transferred at edge 1 or 2 gets no response. No port transfers at edge 3 or
+later while the core is in reset. The core reset's effect on the handshakes
+is as follows.
+
+- A start that is pending at a ``clk_ctl`` edge that samples the core reset
+  is dropped and sets ``START_IGNORED``, even if the core had accepted it.
+- A ``START`` written while the core is in reset sets ``START_IGNORED``.
+- ``BUSY`` clears, and the aborted pass reports no ``DONE``.
+- A done request that no ``clk_ctl`` edge sampled before edge 3 is lost, so
+  a pass that finished just before the reset reports no ``DONE``. A done
+  already sampled stays in ``DONE``.
+
+The sequence on exit, with ``rst_n`` rising between edge r and edge r+1, is
+listed below.
+
+=====  ======================================================================
+Edge   Effect of ``rst_n`` rising
+=====  ======================================================================
+r+1    First synchronizer register high
+r+2    Last edge at which core registers take their reset values.
+       ``core_reset`` low, ``drain_req_ready`` rises.
+r+3    First edge out of reset. A drain request can be transferred. A
+       ``START`` written at this or a later ``clk_ctl`` edge is passed on.
+=====  ======================================================================
+
+``rst_n`` must stay low for at least 4 ``clk`` cycles. The core domain
+needs the reset at one edge only, but the control domain must sample it at
+a ``clk_ctl`` edge to drop a pending start. That takes the core reset high
+at two consecutive edges, since every second edge is a ``clk_ctl`` edge.
+With a metastable first sample, a pin low for L cycles gives at least L-1
+such edges, so 3 cycles are needed, and the fourth is kept in hand.
+
+6.3 Control reset
+-----------------
+
+The control reset clears every control register and the AXI port, and the
+control side of both handshakes. A running pass continues, a pending start
+that the core has already accepted starts its pass, and a done request that
+the control domain has not yet taken stays with the core and is reported
+after the reset ends. A done already taken is lost with ``DONE``.
+
+While the control domain is in reset, ``clk_ctl`` runs at the core rate, so
+that its synchronous reset acts at every edge. Entry and exit are stretched
+so that the AXI outputs are low before the rate changes and until a fabric
+that retimes ``ctl_phase`` sees the half-rate phase again. The sequence on
+entry is listed below. E is the first ``clk_ctl`` edge at or after edge 3,
+so E is 3 or 4.
+
+=====  ======================================================================
+Edge   Effect of ``ctl_rst_n`` falling
+=====  ======================================================================
+1      First synchronizer register low
+2      Reset request high
+E      ``ctl_reset`` set. The AXI readies and valids and ``irq`` fall. A
+       transfer at this edge completes.
+E+2    Every control register takes its reset value. The control domain is in
+       reset from this edge.
+6      Enable force set after four cycles of the request
+7      ``ctl_enable`` and ``ctl_phase`` held high
+8      ``clk_ctl`` rises at every edge from here on
+=====  ======================================================================
+
+A write transferred at edge E takes effect and gets no response, and a read
+transferred at E gets no data. Of such a write, only a ``START`` has a
+lasting effect, because every register is reset at E+2. The start request
+reaches the core at E+1, and the core starts the pass if it is idle and
+``VECTORS`` was not 0. The pass then runs, and its done is reported after
+the reset. The fabric must reset its AXI master with ``ctl_rst_n``, so that
+it does not wait for the lost response.
+
+The sequence on exit, with ``ctl_rst_n`` rising between edge r and edge
+r+1, is listed below.
+
+=====  ======================================================================
+Edge   Effect of ``ctl_rst_n`` rising
+=====  ======================================================================
+r+2    Reset request low
+r+3    Enable force clears. Release count starts at 4.
+r+4    Last ``clk_ctl`` edge at the core rate. ``ctl_phase`` is 0 in the
+       next cycle and toggles from then on.
+r+6    Half-rate ``clk_ctl`` edge, control domain still in reset
+r+8    Half-rate ``clk_ctl`` edge, control domain still in reset
+r+10   Last edge at which control registers take their reset values.
+       ``ctl_reset`` clears, and ``axi_arready`` rises.
+r+12   First ``clk_ctl`` edge out of reset. A read can be transferred, and
+       the write readies rise if both write valids are high.
+r+14   A write can be transferred.
+=====  ======================================================================
+
+With ``ctl_phase`` retimed through 4 registers, the fabric sees its phase
+high through the cycle that ends at r+8, and so takes r+5 and r+7 for
+``clk_ctl`` edges. The AXI outputs are low at both, and the first edge at
+which one can be high, r+12, lies two control cycles after the retimed
+phase is correct again.
+
+``ctl_rst_n`` must stay low for at least 8 ``clk`` cycles. After the reset
+request rises, the force register needs it for 4 cycles, ``ctl_enable``
+takes the forced value 1 cycle later, and the next edge is the first
+``clk_ctl`` edge that is certain even from an unknown enable at power-up.
+That edge must still see the request to set ``ctl_reset`` and the release
+count, which takes the request high for 6 cycles. With a metastable first
+sample, 7 cycles of the pin are needed, and the eighth is kept in hand.
+
+6.4 Both resets
+---------------
+
+The two resets are independent and may overlap in any way. Each follows
+its own sequence above, and each port is blocked while its own domain is in
+reset. At power-up, with both pins low for their minimum lengths and
+``clk`` running, every register is defined when the later of the two
+releases completes.
+
+7 Requests that meet
+====================
+
+Requests that can meet on one register, bank or handshake have the
+outcomes listed below. No other pair of requests shares a resource.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Drain read and scatter write on one bank
+     - They never meet. A request transferred at the edge where the core
+       accepts a start reads the banks one edge later, and the first write
+       of the pass is stored no earlier than 13 edges after that edge. The
+       drain takes no request while a pass is busy, and the first request
+       after a pass reads the banks two edges after the last write.
+   * - Drain request at the edge where a pass starts
+     - Transferred, and returns the row as it was before the pass.
+   * - AXI read and write of one register at one edge
+     - The read returns the value before the write.
+   * - AXI read of ``STATUS`` at the edge where ``DONE`` is set
+     - The read returns ``DONE`` as 0. The next read returns 1.
+   * - W1C of ``DONE`` at the edge where a new done is set
+     - ``DONE`` stays 1, and ``irq`` stays high if enabled.
+   * - W1C of ``START_IGNORED`` at the edge where a start is ignored
+     - ``START_IGNORED`` stays 1.
+   * - ``START`` while ``START_PENDING`` is 1
+     - Not passed on, ``START_IGNORED`` set. The pending start is answered
+       as usual.
+   * - ``START`` during a pass
+     - Passed on, ignored by the busy core, ``START_IGNORED`` set. The
+       running pass is not affected.
+   * - ``START`` with ``VECTORS`` 0
+     - Passed on, ignored by the core, ``START_IGNORED`` set.
+   * - ``START`` during a core reset
+     - Not passed on, ``START_IGNORED`` set. A start pending when the reset
+       is sampled is dropped with ``START_IGNORED`` set.
+   * - ``START`` during a control reset
+     - Not transferred, because the write readies are low, except at edge
+       E, where it starts a pass if the core is idle (section 6.3).
+   * - ``START`` and ``IRQ_ENABLE`` in one write
+     - Both take effect.
+   * - Write of ``VECTORS`` and a pending start
+     - They cannot meet. The core answers a start one core cycle after it
+       is written, and the next write completes three control cycles later
+       at the earliest, so a new ``VECTORS`` applies to the next start.
+   * - Core reset during a start handshake
+     - The start is reported as ignored if the control domain samples the
+       reset while ``START_PENDING`` is 1, and as accepted otherwise. An
+       accepted pass is aborted without ``DONE``.
+   * - Control reset during a start handshake
+     - ``START_PENDING`` clears. A start that reached the core runs, and
+       its done is reported after the reset.
+   * - Core reset during a done handshake
+     - ``DONE`` is set if a ``clk_ctl`` edge sampled the done request before
+       the core reset took hold, and not otherwise.
+   * - Control reset during a done handshake
+     - A done that the control domain had taken is cleared with ``DONE``. A
+       done request it had not taken is reported after the reset.
+   * - Beats offered after the last beat of a pass
+     - Not transferred until the next pass opens.
+   * - Drain request while a pass is busy
+     - Not transferred until the pass has written its last result.

@@ -58,8 +58,9 @@ beat carries 16 signed 32-bit elements, an active mask and a head flag for
 each lane. The position of an element within its vector is
 16 times the index of its beat in the vector plus its lane, kept in 16 bits.
 
-The first element of a pass, at position 0, opens a segment with tag 0. A head flag on an element closes the open segment and opens a new
-one tagged with the position of that element. The head acts whether or not
+The first element of a pass, at position 0, opens a segment with tag 0. A
+head flag on an element closes the open segment and opens a new one tagged
+with the position of that element. The head acts whether or not
 the element is active. Segments run across beat and vector boundaries, and
 the end of the pass closes the segment that is still open. A closed segment
 that holds at least one active element receives the next segment number n,
@@ -91,8 +92,8 @@ magnitude is 65,536 times 2\ :sup:`31`, which is 2\ :sup:`47` and fits in
 2.3 Errors and overflow
 -----------------------
 
-The pass continues through every error, and the errors are reported in the
-status register. The conditions are listed below.
+The pass continues through every error. The error bits and the counts are
+read from the control port, and are listed below.
 
 ==================  =========================================================
 Status              Condition and effect
@@ -145,7 +146,7 @@ X1, X2    ``sru_scatter``     Segment numbering, rotation by the bank of the
 ========  ==================  ==============================================
 
 Every element that leaves the compaction network carries its 32-bit value,
-an open flag and a 16-bit head position. Inside a group, a head at element
+its head flag and the 16-bit tag of the segment that it belongs to. Inside a group, a head at element
 i closes the segment that ends at element i-1. A head at element 0 closes
 the segment carried in from the previous group.
 
@@ -153,7 +154,8 @@ the segment carried in from the previous group.
 ---------
 
 The carry stage holds one open segment between groups. Its register holds
-the 48-bit running sum, the tag and the open flag. The next carry is the
+the 48-bit running sum, the tag and the open flag. Sums inside a group need
+only 35 bits, because a group holds at most eight 32-bit elements. The next carry is the
 group's tail sum if the group holds a head, and the carry plus the group's
 sum if it does not. This is a single cycle with a 48-bit add and a select
 that feed the carry register directly. The open flag steers the last level
@@ -204,8 +206,8 @@ holds an assertion on the fill, which every simulation checks.
 
 The front accepts one beat a cycle while each beat holds at most ``LANES``
 active elements, because the repacker then emits at least as many elements
-as enter it. Beats with more active elements fill the buffer, and the
-front then stalls until the repacker has emitted ``LANES`` elements a
+as enter it. Beats with more active elements fill the buffer, the front
+stalls in some cycles, and the repacker emits ``LANES`` elements in every
 cycle. Over a pass in which beat j holds k\ :sub:`j` active elements, the
 block needs at most the allowance A cycles from the first to the last
 accepted beat, counted inclusively.
@@ -375,8 +377,8 @@ The 592 SRAM inputs are the 8 address, 64 data, write enable and chip
 enable pins of each of the eight macros. The macro's 50 ps hold time, with
 its 10% derate, needs about four buffers on each. The placed total is
 about 10% over the 50,000 cells planned for the block. If synthesis
-confirms it, ``LANES`` comes down to 7, which removes about a seventh of
-the repacker, tree and carry logic.
+confirms it, ``LANES`` may come down to 7, which narrows the tree, the
+carry stage and the scatter stage by one lane in eight.
 
 7.3 Area
 --------
@@ -407,7 +409,7 @@ The outline is fixed at RTL freeze from the synthesized count.
 The floorplan follows the data flow from the north edge to the south edge.
 The core is planned at 151 um by 193 um (29,143 um\ :sup:`2`, aspect ratio
 1.28), inside the allowed range of 1 to 1.3. The height is set by the bank
-columns. Four banks stacked with a gap of about 2.7 um take 176 um, and the
+columns. Four banks stacked with a halo of about 2.7 um between them take 176 um, and the
 remaining 17 um at the north end leaves a full-width band above the
 columns for the ingress, wider than the 14 um below which rows beside a
 macro receive no tap cells.
@@ -504,9 +506,9 @@ built in four parts, as listed below.
 - Rails on M1 and M2 follow the standard cell rows (0.27 um tall, so each
   rail is shared by two rows and the rails of one net repeat every 0.54
   um).
-- M5 straps, with M6 straps above them, connect the rails to the mesh. They
-  are placed where they are needed to reach the rails and the SRAM supply
-  pins and stay clear of the bank pin edges.
+- M5 straps about 10.8 um apart, with M6 straps above them, connect the
+  rails to the mesh and reach the SRAM supply pins. They stay clear of the
+  bank pin edges.
 - A mesh on M8 (horizontal) and M9 (vertical) covers the core. The vias
   from M6 to M8 pass M7 through small landing pads.
 - The M9 straps are the block's supply pins ``VDD`` and ``VSS``.
@@ -575,6 +577,7 @@ document and count from the mean clock arrival at the registers.
 Path                                          Budget
 ============================================  ==============================
 ``elem_*`` pin to I0 register                 909 - 365 - 25 = 519 ps
+Registers to ``elem_ready`` pin               909 - 365 - 25 = 519 ps
 ``drain_req_*`` pin to request register       909 - 410 - 25 = 474 ps
 Response register to ``drain_rsp_*`` pin      909 - 410 - 25 = 474 ps
 ``ctl_phase`` register to pin                 909 - 410 - 25 = 474 ps

@@ -203,16 +203,17 @@ at edge
 
 The fabric may retime ``ctl_phase`` through an even number of core
 registers, at most 4, and use the last one's output as its phase. The
-integration notes (``doc/integration.rst``) describe the arrangement.
+integration notes (``doc/integration.rst``) describe the arrangement. In
+sections 4.2 and 4.3 an edge is a ``clk_ctl`` edge.
 
 4.2 Write channel
 -----------------
 
 The block takes the write address and the write data together. When both
-``axi_awvalid`` and ``axi_wvalid`` are seen high at a ``clk_ctl`` edge and
+``axi_awvalid`` and ``axi_wvalid`` are seen high at an edge and
 no write response is pending, ``axi_awready`` and ``axi_wready`` rise
 together for one control cycle, and the write is transferred at the next
-``clk_ctl`` edge. The master must hold both valids until then, as AXI
+edge. The master must hold both valids until then, as AXI
 requires. At the transfer, the register is written and ``axi_bvalid``
 rises with ``axi_bresp`` OKAY. ``axi_bvalid`` stays high until the edge
 where ``axi_bready`` is high. The readies can rise again at the edge after
@@ -222,7 +223,7 @@ the response is taken, so one write takes at least three control cycles.
 ----------------
 
 ``axi_arready`` is high while no read response is pending. A read is
-transferred at a ``clk_ctl`` edge where ``axi_arvalid`` and
+transferred at an edge where ``axi_arvalid`` and
 ``axi_arready`` are high. At that edge the register value is captured into
 ``axi_rdata`` and ``axi_rvalid`` rises with ``axi_rresp`` OKAY, and
 ``axi_arready`` falls. ``axi_rvalid`` stays high until the edge where
@@ -241,12 +242,16 @@ Offset  Register      Access  Content                                Reset
 ======  ============  ======  =====================================  =======
 0x00    ``CONTROL``   RW      Start and interrupt enable             0
 0x04    ``VECTORS``   RW      Vectors per pass, bits 15:0            1
-0x08    ``STATUS``    mixed   Pass status                            0
-0x0C    ``RESULTS``   RO      Results written, bits 11:0             0
-0x10    ``SEGMENTS``  RO      Non-empty segments, bits 31:0          0
+0x08    ``STATUS``    mixed   Pass status                            note
+0x0C    ``RESULTS``   RO      Results written, bits 11:0             core
+0x10    ``SEGMENTS``  RO      Non-empty segments, bits 31:0          core
 ======  ============  ======  =====================================  =======
 
-The fields are listed below. Bits not listed read 0 and ignore writes.
+The reset values are those that the control reset sets. In ``STATUS`` it
+clears ``DONE``, ``START_IGNORED`` and ``START_PENDING``. The other
+``STATUS`` bits and the registers marked core show the core's values,
+which the core reset clears. The fields are listed below. Bits not listed
+read 0 and ignore writes.
 
 ============  ====  ===================  ======  ==============================
 Register      Bit   Field                Access  Function
@@ -387,9 +392,9 @@ is as follows.
   is dropped and sets ``START_IGNORED``, even if the core had accepted it.
 - A ``START`` written while the core is in reset sets ``START_IGNORED``.
 - ``BUSY`` clears, and the aborted pass reports no ``DONE``.
-- A done request that no ``clk_ctl`` edge sampled before edge 3 is lost, so
-  a pass that finished just before the reset reports no ``DONE``. A done
-  already sampled stays in ``DONE``.
+- A done request is cleared at edge 3. If no ``clk_ctl`` edge up to and
+  including edge 3 has sampled it, the pass that finished just before the
+  reset reports no ``DONE``. A done already sampled stays in ``DONE``.
 
 The sequence on exit, with ``rst_n`` rising between edge r and edge r+1, is
 listed below.
@@ -406,8 +411,9 @@ r+3    First edge out of reset. A drain request can be transferred. A
 
 ``rst_n`` must stay low for at least 4 ``clk`` cycles. The core domain
 needs the reset at one edge only, but the control domain must sample it at
-a ``clk_ctl`` edge to drop a pending start. That takes the core reset high
-at two consecutive edges, since every second edge is a ``clk_ctl`` edge.
+a ``clk_ctl`` edge to drop a pending start. That needs ``core_reset`` high
+before two consecutive edges, because every second edge is a ``clk_ctl``
+edge.
 With a metastable first sample, a pin low for L cycles gives at least L-1
 such edges, so 3 cycles are needed, and the fourth is kept in hand.
 
@@ -456,7 +462,7 @@ r+1, is listed below.
 Edge   Effect of ``ctl_rst_n`` rising
 =====  ======================================================================
 r+2    Reset request low
-r+3    Enable force clears. Release count starts at 4.
+r+3    Enable force clears. The release count steps down from 4.
 r+4    Last ``clk_ctl`` edge at the core rate. ``ctl_phase`` is 0 in the
        next cycle and toggles from then on.
 r+6    Half-rate ``clk_ctl`` edge, control domain still in reset
@@ -481,6 +487,8 @@ takes the forced value 1 cycle later, and the next edge is the first
 That edge must still see the request to set ``ctl_reset`` and the release
 count, which takes the request high for 6 cycles. With a metastable first
 sample, 7 cycles of the pin are needed, and the eighth is kept in hand.
+A new request during the exit reloads the release count, and the sequence
+continues from the forced state with the domain still in reset.
 
 6.4 Both resets
 ---------------
@@ -488,8 +496,9 @@ sample, 7 cycles of the pin are needed, and the eighth is kept in hand.
 The two resets are independent and may overlap in any way. Each follows
 its own sequence above, and each port is blocked while its own domain is in
 reset. At power-up, with both pins low for their minimum lengths and
-``clk`` running, every register is defined when the later of the two
-releases completes.
+``clk`` running, ``ctl_phase`` and every ready, valid and ``irq`` output are
+known from the last reset edge of their domain on. Data outputs are known
+whenever their valid is high.
 
 7 Requests that meet
 ====================

@@ -487,8 +487,8 @@ takes the forced value 1 cycle later, and the next edge is the first
 That edge must still see the request to set ``ctl_reset`` and the release
 count, which takes the request high for 6 cycles. With a metastable first
 sample, 7 cycles of the pin are needed, and the eighth is kept in hand.
-A new request during the exit reloads the release count, and the sequence
-continues from the forced state with the domain still in reset.
+A new request during the exit keeps ``ctl_reset`` set and reloads the
+release count, and the entry sequence runs again from the force step.
 
 6.4 Both resets
 ---------------

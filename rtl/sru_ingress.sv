@@ -1,0 +1,293 @@
+// ============================================================================
+// sru_ingress.sv
+// Element input register, pass counting and head resolution
+// ============================================================================
+
+module sru_ingress (
+  input  logic              clk,
+  input  logic              core_reset,
+  input  logic              pass_start,
+  input  logic [15:0]       pass_vectors,
+  input  logic              advance,
+  input  logic              elem_valid,
+  output logic              elem_ready,
+  input  logic [511:0]      elem_data,
+  input  logic [15:0]       elem_mask,
+  input  logic [15:0]       elem_head,
+  input  logic              elem_last,
+  output logic              length_error,
+  output logic              beat_valid,
+  output logic [4:0]        beat_count,
+  output logic              beat_pass_end,
+  output logic [11:0]       beat_index,
+  output logic [15:0]       beat_pending_tag,
+  output logic [15:0]       lane_active,
+  output logic [15:0][31:0] lane_value,
+  output logic [15:0]       lane_head,
+  output logic [15:0]       lane_tag_pending,
+  output logic [15:0][3:0]  lane_head_lane,
+  output logic [15:0][3:0]  lane_shift
+);
+
+  localparam int SEGMENT_LIMIT = 65536;
+
+  logic         pass_open;
+  logic [15:0]  vector_number;
+  logic [11:0]  next_index;
+  logic         vector_full;
+  logic         last_vector;
+  logic         accept;
+
+  logic         input_valid;
+  logic [511:0] input_data;
+  logic [15:0]  input_mask;
+  logic [15:0]  input_head;
+  logic         input_pass_end;
+  logic         input_overlong;
+  logic [11:0]  input_index;
+
+  logic         pending;
+  logic [15:0]  pending_tag;
+  logic [16:0]  segment_run;
+
+  logic [15:0]       claim_generate [0:4];
+  logic [15:0]       claim_propagate [0:4];
+  logic [16:0]       unclaimed;
+  logic [15:0]       head_seen [0:4];
+  logic [15:0][3:0]  head_last [0:4];
+  logic [15:0][4:0]  idle_count [0:4];
+  logic [15:0]       first_head;
+  logic [3:0]        first_lane;
+  logic              beat_has_head;
+  logic [3:0]        last_lane;
+  logic [4:0]        active_count;
+  logic [16:0]       run_to_head;
+  logic              run_too_long;
+  logic [16:0]       run_after;
+  logic              input_step;
+
+  // --------------------------------------------------------------------------
+  // Pass and vector counting
+  // --------------------------------------------------------------------------
+
+  assign elem_ready  = advance & pass_open & ~core_reset;
+  assign accept      = elem_valid & elem_ready;
+  assign last_vector = vector_number == pass_vectors;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      pass_open <= 1'b0;
+    end else if (pass_start) begin
+      pass_open <= 1'b1;
+    end else if (accept & elem_last & last_vector) begin
+      pass_open <= 1'b0;
+    end
+  end
+
+  // Vector number counts from 1, so it matches the vector count of the pass
+  // in the last vector.
+  always_ff @(posedge clk) begin
+    if (core_reset | pass_start) begin
+      vector_number <= 16'd1;
+    end else if (accept & elem_last) begin
+      vector_number <= vector_number + 16'd1;
+    end
+  end
+
+  // Beat index and the 4,096-beat vector limit
+  always_ff @(posedge clk) begin
+    if (core_reset | pass_start) begin
+      next_index  <= '0;
+      vector_full <= 1'b0;
+    end else if (accept) begin
+      if (elem_last) begin
+        next_index <= '0;
+      end else begin
+        next_index <= next_index + 12'd1;
+      end
+      vector_full <= ~elem_last & (vector_full | (&next_index));
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // I0 input register
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      input_valid <= 1'b0;
+    end else if (advance) begin
+      input_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      input_data     <= elem_data;
+      input_mask     <= elem_mask;
+      input_head     <= elem_head;
+      input_pass_end <= elem_last & last_vector;
+      input_overlong <= vector_full;
+      input_index    <= next_index;
+    end
+  end
+
+  assign input_step = advance & input_valid;
+
+  // --------------------------------------------------------------------------
+  // Head resolution
+  // --------------------------------------------------------------------------
+
+  // A head stays unclaimed until the next active lane takes it. The claim
+  // chain is a parallel prefix over the lanes.
+  always_comb begin
+    claim_generate[0]  = input_head & ~input_mask;
+    claim_propagate[0] = ~input_mask;
+    for (int level = 0; level < 4; level++) begin
+      for (int lane = 0; lane < 16; lane++) begin
+        if (lane >= (1 << level)) begin
+          claim_generate[level+1][lane]  = claim_generate[level][lane] | (claim_propagate[level][lane] & claim_generate[level][lane-(1<<level)]);
+          claim_propagate[level+1][lane] = claim_propagate[level][lane] & claim_propagate[level][lane-(1<<level)];
+        end else begin
+          claim_generate[level+1][lane]  = claim_generate[level][lane];
+          claim_propagate[level+1][lane] = claim_propagate[level][lane];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    unclaimed[0] = pending;
+    for (int lane = 0; lane < 16; lane++) begin
+      unclaimed[lane+1] = claim_generate[4][lane] | (claim_propagate[4][lane] & pending);
+    end
+  end
+
+  // Last head at or below each lane
+  always_comb begin
+    head_seen[0] = input_head;
+    for (int lane = 0; lane < 16; lane++) begin
+      head_last[0][lane] = 4'(lane);
+    end
+    for (int level = 0; level < 4; level++) begin
+      for (int lane = 0; lane < 16; lane++) begin
+        if (lane >= (1 << level) && !head_seen[level][lane]) begin
+          head_seen[level+1][lane] = head_seen[level][lane-(1<<level)];
+          head_last[level+1][lane] = head_last[level][lane-(1<<level)];
+        end else begin
+          head_seen[level+1][lane] = head_seen[level][lane];
+          head_last[level+1][lane] = head_last[level][lane];
+        end
+      end
+    end
+  end
+
+  // Inactive lanes at or below each lane
+  always_comb begin
+    for (int lane = 0; lane < 16; lane++) begin
+      idle_count[0][lane] = {4'd0, ~input_mask[lane]};
+    end
+    for (int level = 0; level < 4; level++) begin
+      for (int lane = 0; lane < 16; lane++) begin
+        if (lane >= (1 << level)) begin
+          idle_count[level+1][lane] = idle_count[level][lane] + idle_count[level][lane-(1<<level)];
+        end else begin
+          idle_count[level+1][lane] = idle_count[level][lane];
+        end
+      end
+    end
+  end
+
+  assign beat_has_head = head_seen[4][15];
+  assign last_lane     = head_last[4][15];
+  assign active_count  = 5'd16 - idle_count[4][15];
+
+  // --------------------------------------------------------------------------
+  // Segment length check
+  // --------------------------------------------------------------------------
+
+  always_comb begin
+    first_head[0] = input_head[0];
+    for (int lane = 1; lane < 16; lane++) begin
+      first_head[lane] = input_head[lane] & ~head_seen[4][lane-1];
+    end
+    first_lane = '0;
+    for (int lane = 0; lane < 16; lane++) begin
+      if (first_head[lane]) begin
+        first_lane = first_lane | 4'(lane);
+      end
+    end
+  end
+
+  assign run_to_head  = segment_run + (beat_has_head ? {13'd0, first_lane} : 17'd16);
+  assign run_too_long = run_to_head > 17'(SEGMENT_LIMIT);
+  assign run_after    = beat_has_head ? 17'd16 - {13'd0, last_lane} : run_to_head;
+
+  always_ff @(posedge clk) begin
+    if (core_reset | pass_start) begin
+      segment_run <= '0;
+    end else if (input_step) begin
+      segment_run <= run_after;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset | pass_start) begin
+      length_error <= 1'b0;
+    end else if (input_step & (input_overlong | run_too_long)) begin
+      length_error <= 1'b1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Pending head
+  // --------------------------------------------------------------------------
+
+  // The first element of a pass opens a segment at position 0, so a pass
+  // starts with a pending head.
+  always_ff @(posedge clk) begin
+    if (core_reset | pass_start) begin
+      pending     <= 1'b1;
+      pending_tag <= '0;
+    end else if (input_step) begin
+      pending <= unclaimed[16];
+      if (beat_has_head) begin
+        pending_tag <= {input_index, last_lane};
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // I1 register
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      beat_valid <= 1'b0;
+    end else if (advance) begin
+      beat_valid <= input_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (input_step) begin
+      beat_count       <= active_count;
+      beat_pass_end    <= input_pass_end;
+      beat_index       <= input_index;
+      beat_pending_tag <= pending_tag;
+      lane_active      <= input_mask;
+      for (int lane = 0; lane < 16; lane++) begin
+        lane_value[lane]       <= input_data[32*lane +: 32];
+        lane_head[lane]        <= input_head[lane] | unclaimed[lane];
+        lane_tag_pending[lane] <= ~head_seen[4][lane];
+        lane_head_lane[lane]   <= head_last[4][lane];
+        if (lane == 0) begin
+          lane_shift[lane] <= '0;
+        end else begin
+          lane_shift[lane] <= idle_count[4][lane-1][3:0];
+        end
+      end
+    end
+  end
+
+endmodule

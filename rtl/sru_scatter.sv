@@ -1,0 +1,140 @@
+// ============================================================================
+// sru_scatter.sv
+// Result numbering, counts and the bank write registers
+// ============================================================================
+
+module sru_scatter #(
+  parameter int LANES = 8
+) (
+  input  logic                   clk,
+  input  logic                   core_reset,
+  input  logic                   pass_start,
+  input  logic                   result_group,
+  input  logic                   result_closing,
+  input  logic [LANES-1:0]       result_valid,
+  input  logic [LANES-1:0][63:0] result_data,
+  output logic [7:0]             write_enable,
+  output logic [7:0][7:0]        write_row,
+  output logic [7:0][63:0]       write_data,
+  output logic                   pass_flushed,
+  output logic [11:0]            result_count,
+  output logic [31:0]            segment_count,
+  output logic                   overflow
+);
+
+  localparam int RESULT_LIMIT = 2048;
+
+  logic [LANES-1:0][3:0]  rank;
+  logic [3:0]             group_count;
+  logic [12:0]            count_sum;
+  logic [LANES-1:0][11:0] number;
+
+  logic                   slot_flush;
+  logic [LANES-1:0]       slot_keep;
+  logic [LANES-1:0][2:0]  slot_bank;
+  logic [LANES-1:0][7:0]  slot_row;
+  logic [LANES-1:0][63:0] slot_data;
+
+  logic [7:0][LANES-1:0]  bank_select;
+  logic [7:0]             bank_hit;
+  logic [7:0][7:0]        bank_row;
+  logic [7:0][63:0]       bank_data;
+
+  // --------------------------------------------------------------------------
+  // X1: numbering and counts
+  // --------------------------------------------------------------------------
+
+  // Results of a group take consecutive numbers in slot order. While fewer
+  // than 2,048 results are written, the result count equals the number of
+  // the next result.
+  always_comb begin
+    group_count = '0;
+    for (int slot = 0; slot < LANES; slot++) begin
+      rank[slot]  = group_count;
+      group_count = group_count + {3'd0, result_valid[slot]};
+    end
+    for (int slot = 0; slot < LANES; slot++) begin
+      number[slot] = result_count + {8'd0, rank[slot]};
+    end
+  end
+
+  assign count_sum = {1'b0, result_count} + {9'd0, group_count};
+
+  always_ff @(posedge clk) begin
+    if (core_reset | pass_start) begin
+      result_count  <= '0;
+      segment_count <= '0;
+      overflow      <= 1'b0;
+    end else if (result_group) begin
+      if (count_sum > 13'(RESULT_LIMIT)) begin
+        result_count <= 12'(RESULT_LIMIT);
+        overflow     <= 1'b1;
+      end else begin
+        result_count <= count_sum[11:0];
+      end
+      segment_count <= segment_count + {28'd0, group_count};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      slot_flush <= 1'b0;
+      slot_keep  <= '0;
+    end else begin
+      slot_flush <= result_closing;
+      for (int slot = 0; slot < LANES; slot++) begin
+        slot_keep[slot] <= result_valid[slot] & ~number[slot][11];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < LANES; slot++) begin
+      if (result_valid[slot]) begin
+        slot_bank[slot] <= number[slot][2:0];
+        slot_row[slot]  <= number[slot][10:3];
+        slot_data[slot] <= result_data[slot];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // X2: bank write registers
+  // --------------------------------------------------------------------------
+
+  // Numbers in a group are consecutive, so each bank takes at most one slot
+  always_comb begin
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int slot = 0; slot < LANES; slot++) begin
+        bank_select[bank][slot] = slot_keep[slot] & (slot_bank[slot] == 3'(bank));
+      end
+      bank_hit[bank]  = |bank_select[bank];
+      bank_row[bank]  = '0;
+      bank_data[bank] = '0;
+      for (int slot = 0; slot < LANES; slot++) begin
+        bank_row[bank]  = bank_row[bank] | ({8{bank_select[bank][slot]}} & slot_row[slot]);
+        bank_data[bank] = bank_data[bank] | ({64{bank_select[bank][slot]}} & slot_data[slot]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      write_enable <= '0;
+      pass_flushed <= 1'b0;
+    end else begin
+      write_enable <= bank_hit;
+      pass_flushed <= slot_flush;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 8; bank++) begin
+      if (bank_hit[bank]) begin
+        write_row[bank]  <= bank_row[bank];
+        write_data[bank] <= bank_data[bank];
+      end
+    end
+  end
+
+endmodule

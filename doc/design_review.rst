@@ -42,7 +42,8 @@ was wrong without a functional effect.
      - High
      - The closing group carries the r left-over elements in lanes 0 to r-1
        and the closing head in lane r.
-     - ``+test=remainder``, with every remainder from 0 to ``LANES``-1
+     - ``+test=passend``, this case and every remainder from 0 to
+       ``LANES``-1
    * - R3
      - After a closing group the carry was zero with its open flag set. The
        first head of the next pass closed that empty segment and wrote a
@@ -50,8 +51,8 @@ was wrong without a functional effect.
      - High
      - The closing head opens no segment, and the carry stage clears the
        carry, its tag and its open flag after the closing group.
-     - ``+test=backtoback``, results checked one by one across passes
-       without a reset
+     - ``+test=passend`` and ``+test=random``, results checked one by one
+       across passes without a reset
    * - R4
      - Both resets released together at power-up, from an all-ones state.
        The control reset stopped the divided clock, so the start request,
@@ -61,8 +62,8 @@ was wrong without a functional effect.
      - The control clock never stops for a reset. Its enable is held high
        during the control reset, so the synchronous reset acts at once, and
        the AXI valids, readies and ``irq`` come from reset registers.
-     - ``+test=ctlreset``, and the four-state power-up simulation on RTL and
-       netlist
+     - ``+test=ctlreset``, and the four-state simulation of both resets
+       from power-up
    * - R5
      - A core register and a register-driven divider update at the same
        edge. In zero-delay simulation the divided domain saw the new core
@@ -72,8 +73,8 @@ was wrong without a functional effect.
      - ``clk_ctl`` is ``clk`` through a clock-gate cell whose enable toggles
        every core cycle, with the generated clock defined on the gate
        output.
-     - ``+test=crossing``, on RTL and on the synthesized and routed
-       netlists
+     - ``+test=resets`` and ``+test=registers``, on RTL and in the
+       sign-off gate simulation of the netlists
    * - R6
      - With the divider at the leaves of the core tree, about 300 ps of
        tree, 65 ps of clock-to-output, 40 ps of mux and 115 ps of second
@@ -108,7 +109,8 @@ was wrong without a functional effect.
      - Medium
      - The fabric may retime ``ctl_phase`` through an even number of core
        registers, and the 410 ps budget applies to the first of them.
-     - ``+test=workload +retime=2``
+     - Every test, whose fabric model retimes ``ctl_phase`` through two
+       registers unless ``+retime`` says otherwise
    * - R10
      - A result is written to a row that already holds data. The kit's SRAM
        model ORs the new word into the old one, and from an all-ones start
@@ -116,7 +118,8 @@ was wrong without a functional effect.
      - Medium
      - The project simulates the macro with its own model, which has the
        LEF's pins and a plain write, and names it as the macro's model.
-     - ``+test=backtoback``, rows overwritten in every simulation
+     - ``+test=overflow`` and ``+test=passend``, rows overwritten in
+       every simulation
    * - R11
      - Port registers on gated branches, with a trunk that left the gated
        branches unbalanced, gave 84 ps of skew against the 45 ps bar for
@@ -150,7 +153,8 @@ was wrong without a functional effect.
        control cycles after the clock enable starts toggling again. That
        covers retiming through up to 4 core registers and leaves two
        control cycles to spare.
-     - ``+test=ctlreset +retime=2`` and ``+retime=4``
+     - ``+test=ctlreset``, with the phase retimed through two and four
+       registers
    * - S2
      - On entry to a control reset, the AXI port could complete transfers
        that the reset then discarded, and once the clock enable was forced
@@ -169,5 +173,6 @@ was wrong without a functional effect.
      - Admission uses the count of the beat that will be in C2 in the next
        cycle, which is C2's own while the front is stalled and C1's while it
        advances.
-     - ``+test=workload +lanes=6`` and ``+lanes=7``, with the buffer
+     - ``+test=workload`` with the block built for ``LANES`` of 6 and 7
+       (``+lanes=6`` and ``+lanes=7`` for the model), with the buffer
        assertion of the repacker

@@ -2,18 +2,18 @@
 Kazbek-SRU Design Review
 =========================
 
-The plan of the block was reviewed before design work began, by working
+The block specification was reviewed before design work began, by working
 concrete cases through it and recomputing its budgets. Every finding below
-was shown with a failing case, and the plan was fixed as stated. Rows R1 to
-R13 come from the review of the plan. Rows S1 to S3 come from a second
+was shown with a failing case, and the specification was fixed as stated.
+Rows R1 to R13 come from that first review. Rows S1 to S3 come from a second
 review of the control reset and the repacker, made after those parts of
 the architecture changed.
 
 Each row names the testbench run (``+test=`` on the simulator's command
 line) or the layout run that covers it. The severity is high where data or
 a transfer is lost or the block cannot meet a target, medium where a case
-at a boundary or under reset misbehaves, and low where a figure of the plan
-was wrong without a functional effect.
+at a boundary or under reset misbehaves, and low where a figure of the
+specification was wrong without a functional effect.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -130,7 +130,7 @@ was wrong without a functional effect.
      - First clock-tree run, sign-off clocks check
    * - R12
      - I0 alone holds 546 registers and I1 about 800, and the hold and port
-       buffers were missing, so the plan counted too few cells and the first
+       buffers were missing, so the size estimate counted too few cells and the first
        outline came out at 50% utilization.
      - Low
      - The size was recounted stage by stage to about 10,600 registers and

@@ -42,7 +42,7 @@ Module               Function
 ``kazbek_sru``       Top level
 ===================  ========================================================
 
-``LANES`` is the reduction width. It is 8 in the plan and may be set to 6
+``LANES`` is the reduction width. It is 8 by default and may be set to 6
 or 7, which lowers the area of the repacker, the tree and the carry stage
 and scales the throughput by the same factor.
 

@@ -15,7 +15,8 @@ FLAVORS = ["R", "L", "SL", "SRAM"]
 # Liberty describes the clock gate by a state table, which the conversion
 # leaves out, so the gate gets this model: the enable is latched while the
 # clock is low and ANDed with the clock.
-CLOCK_GATE = """module {name} (input CLK, input ENA, input SE, output GCLK);
+CLOCK_GATE = """`timescale 1ns/1ps
+module {name} (input CLK, input ENA, input SE, output GCLK);
   reg enable_latched;
   always_latch begin
     if (!CLK) enable_latched = ENA | SE;
@@ -42,13 +43,18 @@ def netlist_masters(text):
     return {match.group(1) for match in INSTANCE.finditer(text) if match.group(1) not in keywords}
 
 
-def build(netlist_path, out_dir, own_models=()):
-    """Write the models that a netlist needs and return the model files."""
+def build(sources, out_dir, own_models=()):
+    """Write the kit cell models that the sources need and return the model files."""
     os.makedirs(out_dir, exist_ok=True)
-    with open(netlist_path) as handle:
-        text = handle.read()
-    needed = netlist_masters(text)
-    defined_here = set(MODULE.findall(text))
+    if isinstance(sources, str):
+        sources = [sources]
+    needed = set()
+    defined_here = set()
+    for path in sources:
+        with open(path) as handle:
+            text = handle.read()
+        needed |= netlist_masters(text)
+        defined_here |= set(MODULE.findall(text))
     needed -= defined_here
 
     own = set()
@@ -82,7 +88,7 @@ def build(netlist_path, out_dir, own_models=()):
         elif name in masters and not any(p["use"] not in ("POWER", "GROUND") for p in masters[name].pins.values()):
             # Fill, taps and decaps have no signal pins
             extra.append(f"module {name} ();\nendmodule\n")
-        else:
+        elif "_ASAP7_" in name:
             missing.append(name)
     if missing:
         raise layout_reader.CheckError(f"no model for {', '.join(missing[:10])}")

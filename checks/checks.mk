@@ -1,0 +1,111 @@
+# ============================================================================
+# checks.mk  Make targets of the project's own check scripts
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+CHECKS_DIR        ?= checks
+CHECKS_BUILD      ?= build/checks
+CHECKS_THREADS    ?= 2
+CHECKS_PYTHON     ?= python3
+CHECKS_OPENROAD   ?= openroad -exit -no_init -threads $(CHECKS_THREADS)
+FLOW_HOME         ?= /opt/orfs/flow
+
+CHECK_TOP         ?= kazbek_sru
+CHECK_SYNTH       ?= build/synth/kazbek_sru.v
+CHECK_SETTINGS    ?= flow/settings.tcl
+CHECK_FUNC_SDC    ?= constraints/kazbek_sru.func.sdc
+CHECK_PLACED_DEF  ?= build/flow/2_place.def
+CHECK_CTS_DEF     ?= build/flow/3_cts.def
+CHECK_FINAL_DEF   ?= build/flow/final.def
+
+# Four-state simulator hook; tools/tools.mk may name another
+FOURSTATE_SIM     ?= sh tools/fourstate_sim.sh
+
+
+.PHONY: checks checks-ci check-floorplan check-fourstate check-fourstate-rtl check-fourstate-synth \
+        check-pins check-slvt check-outline check-chains check-scan-shift check-scan-shift-placed \
+        check-insertion check-insertion-cts
+
+# ----------------------------------------------------------------------------
+# Groups
+# ----------------------------------------------------------------------------
+
+# Final database, beside the sign-off run
+checks: check-pins check-slvt check-outline check-chains check-scan-shift check-insertion-cts \
+        check-insertion check-fourstate
+
+# Placed database, in CI
+checks-ci: check-floorplan check-fourstate-rtl check-scan-shift-placed
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets of the placed design and the flow settings
+# ----------------------------------------------------------------------------
+
+check-floorplan:
+	$(CHECKS_PYTHON) $(CHECKS_DIR)/floorplan_targets.py $(CHECK_PLACED_DEF) $(CHECK_SYNTH) $(CHECK_SETTINGS)
+
+# ----------------------------------------------------------------------------
+# Final database
+# ----------------------------------------------------------------------------
+
+check-pins:
+	$(CHECKS_PYTHON) $(CHECKS_DIR)/pin_edges.py $(CHECK_FINAL_DEF)
+
+check-slvt:
+	$(CHECKS_PYTHON) $(CHECKS_DIR)/slvt_share.py $(CHECK_FINAL_DEF)
+
+check-outline:
+	$(CHECKS_PYTHON) $(CHECKS_DIR)/outline.py $(CHECK_FINAL_DEF) $(CHECK_SYNTH)
+
+check-chains:
+	mkdir -p $(CHECKS_BUILD)/final
+	$(CHECKS_PYTHON) $(CHECKS_DIR)/scan_chains.py $(CHECK_FINAL_DEF) --json $(CHECKS_BUILD)/final/chains.json
+
+# ----------------------------------------------------------------------------
+# Scan shift through every chain, on the netlist of the traced DEF
+# ----------------------------------------------------------------------------
+
+define scan_shift
+	mkdir -p $(CHECKS_BUILD)/$(1)
+	$(CHECKS_PYTHON) $(CHECKS_DIR)/scan_chains.py $(2) --json $(CHECKS_BUILD)/$(1)/chains.json > /dev/null || true
+	CHECK_DEF=$(2) CHECK_NETLIST=$(CHECKS_BUILD)/$(1)/netlist.v \
+	    $(CHECKS_OPENROAD) $(CHECKS_DIR)/def_netlist.tcl > $(CHECKS_BUILD)/$(1)/netlist.log 2>&1
+	$(CHECKS_PYTHON) $(CHECKS_DIR)/scan_shift.py $(CHECKS_BUILD)/$(1)/netlist.v $(CHECKS_BUILD)/$(1)/chains.json \
+	    --top $(CHECK_TOP) --model sim/fakeram_256x64.sv --out $(CHECKS_BUILD)/$(1)/shift --threads $(CHECKS_THREADS)
+endef
+
+check-scan-shift:
+	$(call scan_shift,final,$(CHECK_FINAL_DEF))
+
+check-scan-shift-placed:
+	$(call scan_shift,placed,$(CHECK_PLACED_DEF))
+
+# ----------------------------------------------------------------------------
+# Clock insertion delay at SS
+# ----------------------------------------------------------------------------
+
+check-insertion-cts:
+	CHECK_DEF=$(CHECK_CTS_DEF) CHECK_SDC=$(CHECK_FUNC_SDC) CHECK_PARASITICS=placement \
+	    $(CHECKS_OPENROAD) $(CHECKS_DIR)/insertion_delay.tcl
+
+check-insertion:
+	CHECK_DEF=$(CHECK_FINAL_DEF) CHECK_SDC=$(CHECK_FUNC_SDC) CHECK_PARASITICS=extract \
+	    $(CHECKS_OPENROAD) $(CHECKS_DIR)/insertion_delay.tcl
+
+# ----------------------------------------------------------------------------
+# Four-state reset run, RTL and synthesized netlist
+# ----------------------------------------------------------------------------
+
+check-fourstate: check-fourstate-rtl check-fourstate-synth
+
+check-fourstate-rtl:
+	mkdir -p $(CHECKS_BUILD)/fourstate/rtl
+	$(CHECKS_PYTHON) $(CHECKS_DIR)/fourstate.py --simulator "$(FOURSTATE_SIM)" --out $(CHECKS_BUILD)/fourstate/rtl
+
+check-fourstate-synth:
+	mkdir -p $(CHECKS_BUILD)/fourstate/synth
+	$(CHECKS_PYTHON) $(CHECKS_DIR)/fourstate.py --simulator "$(FOURSTATE_SIM)" --netlist $(CHECK_SYNTH) \
+	    --out $(CHECKS_BUILD)/fourstate/synth

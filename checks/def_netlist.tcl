@@ -1,0 +1,24 @@
+# ============================================================================
+# def_netlist.tcl  Verilog netlist of a DEF for simulation
+# ============================================================================
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+foreach name {CHECK_DEF CHECK_NETLIST} {
+  if {![info exists ::env($name)]} {
+    puts "FAIL def_netlist: cannot run: $name is not set"
+    exit 2
+  }
+}
+if {![file exists $::env(CHECK_DEF)]} {
+  puts "FAIL def_netlist: cannot run: $::env(CHECK_DEF) not found"
+  exit 2
+}
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavor {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x64.lef
+read_def $::env(CHECK_DEF)
+write_verilog $::env(CHECK_NETLIST)
+exit 0

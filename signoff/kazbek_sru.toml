@@ -74,4 +74,4 @@ reason = "scan shift selects the scan input of every synchronizer flop"
 # energy already gives the planned power at full activity and none is added.
 [power]
 mode     = "func"
-workload = "test=workload"
+workload = "test=workload,seed=1"

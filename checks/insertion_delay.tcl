@@ -70,6 +70,9 @@ set_propagated_clock [all_clocks]
 # Latest rising arrival at every sink
 # ----------------------------------------------------------------------------
 
+# Arrivals include the driving cell that the SDC sets on the clock port, so
+# the figure is at most that cell's delay (about 25 ps) pessimistic.
+
 proc sink_pins {clock_name} {
   set pins [all_registers -clock [get_clocks $clock_name] -clock_pins]
   if {[get_property [get_clocks $clock_name] is_generated]} {

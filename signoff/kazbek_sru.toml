@@ -72,6 +72,8 @@ reason = "scan shift selects the scan input of every synchronizer flop"
 
 # The banks are clocked by the free-running core clock, so their Liberty clock
 # energy already gives the planned power at full activity and none is added.
+# The supplies are fed over their M9 straps, which are the block's supply pins
+# and are joined along their length by the processor's grid.
 [power]
 mode     = "func"
 workload = "test=workload,seed=1"

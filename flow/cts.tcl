@@ -1,0 +1,107 @@
+# ==============================================================================
+# cts.tcl: clock tree, bank clocks and timing repair
+# ==============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+
+load_stage 2_place
+flow_hook before_cts
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# The banks leave the tree while it is built, since the builder would give
+# them a macro tree of their own that arrives well ahead of the registers.
+set banks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $flow(macro_master)} continue
+    set pin [$inst findITerm clk]
+    lappend banks $inst [$pin getNet]
+    $pin disconnect
+}
+
+clock_tree_synthesis -buf_list $flow(clock_buffers) -root_buf $flow(clock_root_buffer) \
+    -sink_clustering_size $flow(clock_cluster_size) -max_skew $flow(clock_max_skew)
+
+# Each bank takes a buffer beside the nearest leaf buffer of the ungated core
+# tree, fed from that leaf's input, so it sees the registers' latency. The
+# buffer is stronger than a leaf, as the bank's clock pin alone loads it like
+# a full cluster of flops.
+set leaves {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match BUF* [$master getName]]} continue
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    set flops 0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+            incr flops
+        }
+    }
+    if {!$flops} continue
+    lassign [trace_driver [[$inst findITerm A] getNet]] kind port
+    if {$kind ne "port" || [$port getName] ne "clk"} continue
+    lappend leaves $inst
+}
+if {![llength $leaves]} { error "cts: no ungated leaf buffer for the banks" }
+
+foreach {bank net} $banks {
+    lassign [[$bank findITerm clk] getAvgXY] found bx by
+    set nearest {}
+    set best 1e30
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] lx ly
+        set distance [expr {abs($lx - $bx) + abs($ly - $by)}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest $leaf
+        }
+    }
+    set name "[regsub -all {[^A-Za-z0-9]+} [$bank getName] _]_clock"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $flow(bank_clock_buffer)] $name]
+    lassign [$nearest getLocation] lx ly
+    $buffer setLocation [expr {($lx + $bx) / 2}] [expr {($ly + $by) / 2}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    set bank_net [odb::dbNet_create $block $name]
+    $bank_net setSigType CLOCK
+    [$buffer findITerm Y] connect $bank_net
+    [$bank findITerm clk] connect $bank_net
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+    }
+    puts "cts: [$bank getName] on a copy of [$nearest getName], [expr {$best / 1000.0}] um away"
+}
+global_connect
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Port budgets against the tree, then repair
+# ------------------------------------------------------------------------------
+set ::clock_tree_built 1
+read_constraints 0
+estimate_parasitics -placement
+report_clock_latency -scenes ss -digits 1
+
+repair_design
+repair_timing -setup -setup_margin $flow(setup_margin)
+repair_timing -hold -hold_margin $flow(hold_margin)
+detailed_placement
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Checks and results
+# ------------------------------------------------------------------------------
+global_connect
+estimate_parasitics -placement
+check_supplies
+report_clock_latency -scenes ss -digits 1
+report_clock_latency -scenes ff -digits 1
+report_stage 3_cts
+flow_hook after_cts
+save_stage 3_cts

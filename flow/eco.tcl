@@ -1,0 +1,24 @@
+# ==============================================================================
+# eco.tcl: last repairs on the routed database
+# ==============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+
+load_stage 4_route 1
+flow_hook before_eco
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+lassign [report_stage 5_eco_before] setup tns hold
+
+# Repair only what misses, on extracted wires, and route the changes
+if {$setup < 0 || $hold < 0} {
+    repair_routed_timing -setup_margin $flow(setup_margin) -hold_margin $flow(hold_margin) \
+        -extract_args "-ext_model_file $platform/rcx_patterns.rules"
+}
+
+global_connect
+check_supplies
+save_stage 5_eco
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_stage 5_eco
+flow_hook after_eco

@@ -1,0 +1,65 @@
+# ==============================================================================
+# place.tcl: placement, scan chains and design repair
+# ==============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+
+load_stage 1_floorplan
+set block [ord::get_db_block]
+flow_hook before_place
+set_opt_config -keep_port_buffers 1
+
+# Port buffers
+buffer_ports
+
+# The control clock gate stands near the clock pin, so the tree reaches it
+# from the root and its leaves can be balanced with the core leaves.
+set control_gate {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lassign [trace_driver [[$inst findITerm SE] getNet]] kind port
+        if {$kind eq "port" && [$port getName] eq "test_mode"} { lappend control_gate $inst }
+    }
+}
+if {[llength $control_gate] != 1} { error "place: [llength $control_gate] clock gates on test_mode, one expected" }
+set clock_pin [[$block findBTerm clk] getBBox]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set gate_x [expr {int($flow(control_gate_x) * $dbu)}]
+
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] <= [$clock_pin yMin] && [$box yMax] > [$clock_pin yMin] && [$box xMin] <= $gate_x && [$box xMax] > $gate_x} {
+        set site [[$row getSite] getWidth]
+        set x [expr {[$box xMin] + (($gate_x - [$box xMin]) / $site) * $site}]
+        [lindex $control_gate 0] setOrient [$row getOrient]
+        [lindex $control_gate 0] setLocation $x [$box yMin]
+        [lindex $control_gate 0] setPlacementStatus FIRM
+    }
+}
+if {[[lindex $control_gate 0] getPlacementStatus] ne "FIRM"} { error "place: no row for the control clock gate" }
+
+# First placement, then the chains by location
+global_placement -timing_driven -density $flow(place_density)
+stitch_scan_chains $build/scan_chains.txt
+global_placement -timing_driven -incremental -density $flow(place_density)
+
+# Design rules, then setup on estimated wires
+estimate_parasitics -placement
+repair_design -case_ports
+repair_timing -setup -setup_margin $flow(setup_margin)
+
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# Checks and results
+global_connect
+estimate_parasitics -placement
+check_constraints
+check_supplies
+report_stage 2_place
+flow_hook after_place
+save_stage 2_place
+write_verilog $build/2_place.v

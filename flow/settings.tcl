@@ -1,0 +1,77 @@
+# ==============================================================================
+# settings.tcl: flow settings by stage
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+set flow(vt_flavours)       {R L SL}
+set flow(macro_master)      fakeram_256x64
+set flow(tap_master)        TAPCELL_ASAP7_75t_R
+set flow(dont_use)          {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL* DFFL* ICGx*DC*}
+set flow(threads)           8
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+set flow(utilization)       0.46
+set flow(aspect)            1.28
+set flow(core_width)        {}
+set flow(core_height)       {}
+set flow(core_margin)       0.27
+set flow(bank_gap)          2.16
+set flow(bank_halo)         1.08
+set flow(tap_distance)      25
+set flow(pin_layer_west)    M6
+set flow(pin_layer_edge)    M5
+set flow(control_span)      44.0
+set flow(west_pin_pitch)    0.384
+set flow(corner_keepout)    2.0
+set flow(signal_layers)     M2-M7
+set flow(clock_layers)      M5-M7
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+set flow(rail_width)        0.018
+set flow(rail_pitch)        0.54
+set flow(m5_width)          0.12
+set flow(m5_spacing)        0.072
+set flow(m5_pitch)          5.4
+set flow(m5_offset)         1.35
+set flow(m8_width)          1.6
+set flow(m8_spacing)        1.0
+set flow(m8_pitch)          10.8
+set flow(m9_width)          1.6
+set flow(m9_spacing)        1.0
+set flow(m9_pitch)          10.8
+set flow(m89_cut_pitch)     0.114
+
+# ------------------------------------------------------------------------------
+# Placement and scan
+# ------------------------------------------------------------------------------
+set flow(place_density)     0.62
+set flow(control_gate_x)    20.0
+set flow(scan_chains)       16
+set flow(scan_balance)      0.05
+set flow(scan_port_buffer)  BUFx2_ASAP7_75t_R
+set flow(async_ports)       {rst_n ctl_rst_n}
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+set flow(clock_buffers)     {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set flow(clock_root_buffer) BUFx16f_ASAP7_75t_L
+set flow(clock_wire_layer)  M5
+set flow(clock_cluster_size) 24
+set flow(clock_max_skew)    30
+set flow(bank_clock_buffer) BUFx8_ASAP7_75t_L
+set flow(hold_margin)       5
+set flow(setup_margin)      0
+
+# ------------------------------------------------------------------------------
+# Routing and finishing
+# ------------------------------------------------------------------------------
+set flow(layer_adjustments) {M2 0.5 M3 0.3 M4 0.3 M5 0.2 M6 0.2 M7 0.2}
+set flow(congestion_iterations) 100
+set flow(fill_cells)        {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}

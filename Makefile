@@ -89,13 +89,17 @@ gds: $(FLOW_BUILD)/final.gds
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb flow/stream.py
 	python3 flow/stream.py $(FLOW_BUILD)/final.def $@ 2>&1 | tee $(FLOW_BUILD)/stream.log
 
-PICTURE_HIDE ?= M8 M9 V8 V7
 picture: $(FLOW_BUILD)/final.png $(FLOW_BUILD)/2_place.png
 
-$(FLOW_BUILD)/%.png: $(FLOW_BUILD)/%.odb flow/picture.tcl
-	PICTURE_DEF=$(FLOW_BUILD)/$*.def PICTURE_FILE=$(abspath $(FLOW_BUILD))/$*.jpg PICTURE_RESOLUTION=0.2 \
-	    PICTURE_HIDE="$(PICTURE_HIDE)" openroad -exit -no_init flow/picture.tcl > $(FLOW_BUILD)/$*.picture.log 2>&1
-	convert $(FLOW_BUILD)/$*.jpg $@
+$(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.gds flow/picture.py
+	python3 flow/picture.py $< $@
+
+$(FLOW_BUILD)/2_place.png: $(FLOW_BUILD)/2_place.odb flow/placement_picture.tcl
+	awk '/^SPECIALNETS/ { skip = 1 } !skip { print } /^END SPECIALNETS/ { skip = 0 }' \
+	    $(FLOW_BUILD)/2_place.def > $(FLOW_BUILD)/2_place.picture.def
+	PICTURE_DEF=$(FLOW_BUILD)/2_place.picture.def PICTURE_FILE=$(abspath $(FLOW_BUILD))/2_place.jpg \
+	    openroad -exit -no_init flow/placement_picture.tcl > $(FLOW_BUILD)/2_place.picture.log 2>&1
+	convert $(FLOW_BUILD)/2_place.jpg $@
 
 # ------------------------------------------------------------------------------
 # Hand-off views

@@ -1,0 +1,15 @@
+# ==============================================================================
+# pnr_hooks.tcl: router-specific steps called from the layout stages
+# ==============================================================================
+
+# The layout stages call hook_NAME where one is defined, and use only
+# OpenROAD commands themselves. These add the router's own path reports.
+
+proc failing_paths {stage} {
+    report_failing_paths -format tsv -slack_max 20 -max_count 200 -file $::build/$stage.failing.tsv
+}
+
+proc hook_after_place {} { failing_paths 2_place }
+proc hook_after_cts   {} { failing_paths 3_cts }
+proc hook_after_route {} { failing_paths 4_route }
+proc hook_after_eco   {} { failing_paths 5_eco }

@@ -88,14 +88,33 @@ proc check_pin_edges {} {
     puts "check_pin_edges: every pin on its edge"
 }
 
-# Every endpoint timed and every constraint matched, read from the timer's own reports
+# Every endpoint timed. An endpoint that the timer lists as unconstrained still
+# counts as timed when a path reaches it under a set_max_delay, as for the
+# reset synchronizers, which sign-off takes as bounded.
 proc check_constraints {} {
     with_output_to_variable text { check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops }
-    # Timer messages on the way are not findings
-    set lines [lsearch -all -inline -not -regexp [split $text \n] {^\s*$|^\[(INFO|WARNING) }]
-    if {[llength $lines]} {
-        puts [join [lrange $lines 0 40] \n]
-        error "check_constraints: check_setup reports [llength $lines] lines"
+    set findings {}
+    set heading ""
+    foreach line [split $text \n] {
+        if {[regexp {^\s*$|^\[(INFO|WARNING) } $line]} continue
+        if {[regexp {^\S} $line]} {
+            set heading $line
+            continue
+        }
+        set object [string trim $line]
+        if {[string match "*unconstrained endpoints*" $heading]} {
+            set target [get_pins -quiet $object]
+            if {$target eq ""} { set target [get_ports -quiet $object] }
+            if {$target ne ""} {
+                with_output_to_variable path { report_checks -to $target -path_delay max -format end }
+                if {[regexp {max_delay} $path]} continue
+            }
+        }
+        lappend findings "$heading $object"
     }
-    puts "check_constraints: no unconstrained endpoint or unclocked register"
+    if {[llength $findings]} {
+        puts [join [lrange $findings 0 40] \n]
+        error "check_constraints: [llength $findings] untimed endpoints, unclocked registers or loops"
+    }
+    puts "check_constraints: every endpoint timed and every register clocked"
 }

@@ -18,18 +18,17 @@ if {$view eq "abstract"} {
     write_abstract_lef -bloat_occupied_layers $views/kazbek_sru.lef
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $views/kazbek_sru.spef
-    return
+} else {
+    # One corner alone in the session
+    set corner [string toupper $view]
+    foreach file [corner_libraries $corner] {
+        read_liberty $file
+    }
+    read_db $build/final.odb
+    set ::clock_tree_built 1
+    read_sdc $views/kazbek_sru.sdc
+    set_propagated_clock [all_clocks]
+    set_layer_parasitics
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+    write_timing_model -library_name kazbek_sru_$view -cell_name kazbek_sru $views/kazbek_sru_$view.lib
 }
-
-# One corner alone in the session
-set corner [string toupper $view]
-foreach file [corner_libraries $corner] {
-    read_liberty $file
-}
-read_db $build/final.odb
-set ::clock_tree_built 1
-read_sdc $views/kazbek_sru.sdc
-set_propagated_clock [all_clocks]
-set_layer_parasitics
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-write_timing_model -library_name kazbek_sru_$view -cell_name kazbek_sru $views/kazbek_sru_$view.lib

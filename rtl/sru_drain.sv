@@ -128,8 +128,11 @@ module sru_drain (
     end
   end
 
+  // The tail entry is free whenever a row arrives, so every arriving row is
+  // written there and only the push moves the tail. This keeps
+  // drain_rsp_ready off the enables of the queue entries.
   always_ff @(posedge clk) begin
-    if (queue_push) begin
+    if (read_valid) begin
       queue_data[queue_tail] <= read_row;
     end
   end
@@ -150,8 +153,8 @@ module sru_drain (
     end
   end
 
-  queue_never_overflows : assert property (
-    @(posedge clk) disable iff (core_reset) queue_push & ~queue_pop |-> queue_count != 2'(ENTRIES)
+  tail_free_on_arrival : assert property (
+    @(posedge clk) disable iff (core_reset) read_valid |-> queue_count != 2'(ENTRIES)
   );
 
   // --------------------------------------------------------------------------

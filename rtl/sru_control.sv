@@ -56,7 +56,6 @@ module sru_control (
 
   logic        write_ready;
   logic        write_response;
-  logic        read_ready;
   logic        read_response;
   logic [31:0] read_data;
   logic        write_fire;
@@ -95,13 +94,13 @@ module sru_control (
   // Port outputs
   // --------------------------------------------------------------------------
 
-  // Every handshake output is a register masked by the control reset, which
-  // is itself a clk_ctl register, so no AXI input reaches an AXI output.
+  // Every handshake output is decoded from registers and masked by the
+  // control reset, itself a clk_ctl register. No AXI input reaches an output.
   assign axi_awready = write_ready & ~ctl_reset;
   assign axi_wready  = write_ready & ~ctl_reset;
   assign axi_bvalid  = write_response & ~ctl_reset;
   assign axi_bresp   = 2'b00;
-  assign axi_arready = read_ready & ~ctl_reset;
+  assign axi_arready = ~read_response & ~ctl_reset;
   assign axi_rvalid  = read_response & ~ctl_reset;
   assign axi_rdata   = read_data;
   assign axi_rresp   = 2'b00;
@@ -157,17 +156,6 @@ module sru_control (
       read_response <= 1'b1;
     end else if (read_taken) begin
       read_response <= 1'b0;
-    end
-  end
-
-  // Ready again in the cycle after the response is taken
-  always_ff @(posedge clk_ctl) begin
-    if (ctl_reset) begin
-      read_ready <= 1'b1;
-    end else if (read_fire) begin
-      read_ready <= 1'b0;
-    end else if (read_taken) begin
-      read_ready <= 1'b1;
     end
   end
 

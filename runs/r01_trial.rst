@@ -108,8 +108,32 @@ register with no core-clock arrival became the reference. The flow now loads
 the functional mode alone. Scan flops keep their SI checks under scan_en = 0,
 so the shift paths are still repaired.
 
-5 Not checked
+5 Sign-off checks
+=================
+
+Sign-off's placement, grid, macros, routing, electrical, slack and clocks
+checks all passed on this database, through a copy of the configuration
+whose files name the trial outputs. Its worst slacks agree with the flow's
+own figures within 9 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Flow (ps)
+     - Sign-off (ps)
+   * - Setup, func, SS
+     - 34.9
+     - 43.3
+   * - Hold, func, FF
+     - 6.8
+     - 5.2
+   * - Hold, shift, FF
+     -
+     - 5.2
+
+6 Not checked
 =============
 
-Sign-off's slack, clock and electrical checks were started on this database;
-the design rule deck, LVS and the drop analysis were not run.
+The design rule deck, LVS, power and the drop analysis were not run in this
+record.

@@ -122,7 +122,7 @@ $(VIEWS)/kazbek_sru.sdc: $(SDC_FILE)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(VIEWS)/kazbek_sru.lef $(VIEWS)/kazbek_sru.spef: $(FLOW_BUILD)/final.odb flow/views.tcl $(VIEWS)/kazbek_sru.sdc
+$(VIEWS)/kazbek_sru.lef $(VIEWS)/kazbek_sru.spef &: $(FLOW_BUILD)/final.odb flow/views.tcl $(VIEWS)/kazbek_sru.sdc
 	VIEW=abstract VIEWS=$(VIEWS) $(PNR) flow/views.tcl 2>&1 | tee $(VIEWS)/abstract.log
 
 $(VIEWS)/kazbek_sru_%.lib: $(FLOW_BUILD)/final.odb flow/views.tcl $(VIEWS)/kazbek_sru.sdc

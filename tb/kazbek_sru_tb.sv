@@ -1,0 +1,2000 @@
+// ============================================================================
+// kazbek_sru_tb.sv
+// Self-checking top-level testbench of the reduction unit
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module kazbek_sru_tb;
+
+  import sru_model_pkg::*;
+  import sru_tb_pkg::*;
+
+  // --------------------------------------------------------------------------
+  // Register map
+  // --------------------------------------------------------------------------
+
+  localparam logic [7:0] CONTROL  = 8'h00;
+  localparam logic [7:0] VECTORS  = 8'h04;
+  localparam logic [7:0] STATUS   = 8'h08;
+  localparam logic [7:0] RESULTS  = 8'h0C;
+  localparam logic [7:0] SEGMENTS = 8'h10;
+
+  localparam int BUSY          = 0;
+  localparam int DONE          = 1;
+  localparam int CORE_RESET    = 2;
+  localparam int OVERFLOW      = 3;
+  localparam int LENGTH_ERROR  = 4;
+  localparam int START_IGNORED = 5;
+  localparam int START_PENDING = 6;
+
+  // Outcome of a write
+  localparam int NOT_TAKEN  = 0;
+  localparam int ANSWERED   = 1;
+  localparam int UNANSWERED = 2;
+
+  // Beat profiles
+  localparam int SPARSE = 0;
+  localparam int DENSE  = 1;
+  localparam int MIXED  = 2;
+  localparam int ANY    = 3;
+  localparam int FULL   = 4;
+  localparam int EMPTY  = 5;
+
+  localparam longint FAR         = 64'sh0100_0000_0000_0000;
+  localparam int     ERROR_LIMIT = 12;
+
+  // --------------------------------------------------------------------------
+  // Settings
+  // --------------------------------------------------------------------------
+
+  real    period_ns;
+  real    high_ns;
+  real    low_ns;
+  real    drive_ns;
+  string  test_name;
+  int     seed;
+  int     lanes;
+  int     retime;
+  longint watchdog_limit;
+
+  // --------------------------------------------------------------------------
+  // Design under test
+  // --------------------------------------------------------------------------
+
+  logic         clk;
+  logic         rst_n;
+  logic         ctl_rst_n;
+  logic         ctl_phase;
+  logic         elem_valid;
+  logic         elem_ready;
+  logic [511:0] elem_data;
+  logic [15:0]  elem_mask;
+  logic [15:0]  elem_head;
+  logic         elem_last;
+  logic         drain_req_valid;
+  logic         drain_req_ready;
+  logic [7:0]   drain_req_row;
+  logic         drain_rsp_valid;
+  logic         drain_rsp_ready;
+  logic [511:0] drain_rsp_data;
+  logic         axi_awvalid;
+  logic         axi_awready;
+  logic [7:0]   axi_awaddr;
+  logic         axi_wvalid;
+  logic         axi_wready;
+  logic [31:0]  axi_wdata;
+  logic [3:0]   axi_wstrb;
+  logic         axi_bvalid;
+  logic         axi_bready;
+  logic [1:0]   axi_bresp;
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [7:0]   axi_araddr;
+  logic         axi_rvalid;
+  logic         axi_rready;
+  logic [31:0]  axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         irq;
+  logic         scan_en;
+  logic         test_mode;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+
+  kazbek_sru dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .ctl_rst_n       (ctl_rst_n),
+    .ctl_phase       (ctl_phase),
+    .elem_valid      (elem_valid),
+    .elem_ready      (elem_ready),
+    .elem_data       (elem_data),
+    .elem_mask       (elem_mask),
+    .elem_head       (elem_head),
+    .elem_last       (elem_last),
+    .drain_req_valid (drain_req_valid),
+    .drain_req_ready (drain_req_ready),
+    .drain_req_row   (drain_req_row),
+    .drain_rsp_valid (drain_rsp_valid),
+    .drain_rsp_ready (drain_rsp_ready),
+    .drain_rsp_data  (drain_rsp_data),
+    .axi_awvalid     (axi_awvalid),
+    .axi_awready     (axi_awready),
+    .axi_awaddr      (axi_awaddr),
+    .axi_wvalid      (axi_wvalid),
+    .axi_wready      (axi_wready),
+    .axi_wdata       (axi_wdata),
+    .axi_wstrb       (axi_wstrb),
+    .axi_bvalid      (axi_bvalid),
+    .axi_bready      (axi_bready),
+    .axi_bresp       (axi_bresp),
+    .axi_arvalid     (axi_arvalid),
+    .axi_arready     (axi_arready),
+    .axi_araddr      (axi_araddr),
+    .axi_rvalid      (axi_rvalid),
+    .axi_rready      (axi_rready),
+    .axi_rdata       (axi_rdata),
+    .axi_rresp       (axi_rresp),
+    .irq             (irq),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // --------------------------------------------------------------------------
+  // Bench state
+  // --------------------------------------------------------------------------
+
+  longint    cycle;
+  logic [3:0] phase_line;
+  int        errors;
+  bit        finished;
+  bit        monitors_on;
+  sru_model  model;
+  sru_random rng;
+  sru_random rng_element;
+  sru_random rng_drain;
+  sru_random rng_axi;
+
+  // reset episodes, by the edge after which the pin changed
+  longint core_fall;
+  longint core_rise;
+  longint ctl_fall;
+  longint ctl_rise;
+  bit     fabric_reset;
+
+  // element port
+  beat_t       plan[$];
+  beat_t       stream[$];
+  int          element_gap;
+  bit          start_outstanding;
+  logic [15:0] start_vectors;
+  longint      first_beat_edge;
+  longint      last_beat_edge;
+  bit          busy_known;
+  bit          waiting_done;
+  bit          element_reset_handled;
+  int          passes_finished;
+  int          passes_aborted;
+  longint      beats_accepted;
+  real         rates[$];
+
+  // drain port
+  typedef struct {
+    logic [7:0]   row;
+    logic [511:0] word;
+    logic [7:0]   known;
+    longint       accept_edge;
+    bit           strict;
+  } drain_expect_t;
+
+  int            drain_queue[$];
+  drain_expect_t drain_expected[$];
+  int            drain_gap;
+  int            drain_stall;
+  int            drain_stall_length;
+  int            drain_stall_left;
+  bit            drain_dirty;
+  bit            drain_burst;
+  bit            drain_burst_started;
+  bit            drain_hold;
+  logic [511:0]  drain_held_data;
+  bit            drain_reset_handled;
+  longint        ready_high_from;
+  longint        responses_checked;
+
+  // control port
+  logic [15:0] shadow_vectors;
+  logic        shadow_irq_enable;
+  int          axi_delay;
+  int          writes_open;
+  int          reads_open;
+  bit          write_lock;
+  bit          read_lock;
+  int          starts_written;
+  longint      last_write_edge;
+  longint      last_read_edge;
+
+  // control port monitor
+  logic        previous_phase;
+  logic [10:0] previous_outputs;
+  bit          b_hold;
+  logic [1:0]  b_held;
+  bit          r_hold;
+  logic [33:0] r_held;
+  bit          entry_seen;
+  longint      entry_edge;
+  longint      irq_edge;
+
+  // --------------------------------------------------------------------------
+  // Reporting
+  // --------------------------------------------------------------------------
+
+  function automatic void finish_bench();
+    if (finished) begin
+      return;
+    end
+    finished = 1'b1;
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", errors);
+    end
+    $finish;
+  endfunction
+
+  function automatic void fail(string message);
+    if (finished) begin
+      return;
+    end
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, message);
+    if (errors >= ERROR_LIMIT) begin
+      finish_bench();
+    end
+  endfunction
+
+  function automatic void note(string message);
+    if (!finished) begin
+      $display("cycle %0d: %s", cycle, message);
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Reset windows
+  // --------------------------------------------------------------------------
+
+  // No transfer completes at the third edge after the pin falls, or later, until the reset ends
+  function automatic bit core_in_reset(longint edge_number);
+    return edge_number >= core_fall + 3 && edge_number <= core_rise + 2;
+  endfunction
+
+  function automatic bit core_unsettled(longint edge_number);
+    return edge_number >= core_fall + 1 && edge_number <= core_rise + 2;
+  endfunction
+
+  function automatic bit ctl_window(longint edge_number);
+    return edge_number >= ctl_fall + 1 && edge_number <= ctl_rise + 12;
+  endfunction
+
+  task automatic pull_core_reset();
+    longint edge_number;
+    @(posedge clk);
+    edge_number = cycle;
+    #(drive_ns);
+    rst_n                 = 1'b0;
+    core_fall             = edge_number;
+    core_rise             = FAR;
+    element_reset_handled = 1'b0;
+    drain_reset_handled   = 1'b0;
+  endtask
+
+  task automatic release_core_reset();
+    longint edge_number;
+    @(posedge clk);
+    edge_number = cycle;
+    #(drive_ns);
+    rst_n     = 1'b1;
+    core_rise = edge_number;
+  endtask
+
+  task automatic core_reset_for(int low_cycles);
+    pull_core_reset();
+    repeat (low_cycles - 1) @(posedge clk);
+    release_core_reset();
+  endtask
+
+  // The fabric resets its own master some cycles after the pin falls
+  task automatic pull_ctl_reset(int master_delay);
+    longint edge_number;
+    @(posedge clk);
+    edge_number = cycle;
+    #(drive_ns);
+    ctl_rst_n  = 1'b0;
+    ctl_fall   = edge_number;
+    ctl_rise   = FAR;
+    entry_seen = 1'b0;
+    if (master_delay == 0) begin
+      fabric_reset = 1'b1;
+    end else begin
+      fork
+        begin
+          repeat (master_delay) @(posedge clk);
+          #(drive_ns);
+          fabric_reset = 1'b1;
+        end
+      join_none
+    end
+  endtask
+
+  task automatic release_ctl_reset();
+    longint edge_number;
+    @(posedge clk);
+    edge_number = cycle;
+    #(drive_ns);
+    ctl_rst_n         = 1'b1;
+    ctl_rise          = edge_number;
+    fabric_reset      = 1'b0;
+    shadow_vectors    = 16'd1;
+    shadow_irq_enable = 1'b0;
+  endtask
+
+  task automatic ctl_reset_for(int low_cycles, int master_delay);
+    pull_ctl_reset(master_delay);
+    repeat (low_cycles - 1) @(posedge clk);
+    release_ctl_reset();
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_until(longint edge_number);
+    while (cycle < edge_number) @(posedge clk);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Clock and fabric phase
+  // --------------------------------------------------------------------------
+
+  always @(posedge clk) begin
+    cycle      <= cycle + 1;
+    phase_line <= {phase_line[2:0], ctl_phase};
+  end
+
+  // The fabric qualifies the control port with ctl_phase retimed by its own registers
+  function automatic logic fabric_phase();
+    if (retime == 0) begin
+      return ctl_phase;
+    end
+    return phase_line[retime-1];
+  endfunction
+
+  task automatic control_edge();
+    do begin
+      @(posedge clk);
+    end while (fabric_phase() !== 1'b1 && !fabric_reset);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Element port
+  // --------------------------------------------------------------------------
+
+  always @(posedge clk) begin : element_port
+    longint edge_number;
+    bit     accepted;
+    bit     ended;
+    beat_t  junk;
+
+    edge_number = cycle;
+    accepted    = 1'b0;
+
+    if (monitors_on) begin
+      if (core_in_reset(edge_number) && elem_ready !== 1'b0) begin
+        fail("elem_ready is not low in core reset");
+      end
+
+      if (elem_valid && elem_ready === 1'b1) begin
+        accepted = 1'b1;
+        if (stream.size() == 0) begin
+          fail("beat accepted with nothing offered");
+        end else begin
+          if (!model.pass_open) begin
+            if (!start_outstanding) begin
+              fail("beat accepted with no pass open");
+            end
+            model.start_pass(start_outstanding ? start_vectors : shadow_vectors);
+            start_outstanding <= 1'b0;
+            first_beat_edge    = edge_number;
+            busy_known        <= 1'b1;
+          end
+          ended = model.add_beat(stream[0]);
+          void'(stream.pop_front());
+          beats_accepted++;
+          if (ended) begin
+            last_beat_edge = edge_number;
+            busy_known    <= 1'b0;
+            passes_finished++;
+            model.commit_results();
+            waiting_done = 1'b1;
+            rates.push_back(100.0 * model.cycle_allowance() / real'(edge_number - first_beat_edge + 1));
+          end
+        end
+      end else if (elem_ready === 1'b1 && !model.pass_open && !start_outstanding && !core_unsettled(edge_number)) begin
+        fail("elem_ready is high with no pass open");
+      end
+
+      // A core reset ends the pass and loses what was offered
+      if (core_in_reset(edge_number) && !element_reset_handled) begin
+        element_reset_handled = 1'b1;
+        if (model.pass_open) begin
+          model.abort_pass();
+          passes_aborted++;
+        end
+        if (waiting_done) begin
+          model.forget_results();
+        end
+        start_outstanding <= 1'b0;
+        busy_known        <= 1'b0;
+        stream.delete();
+      end
+    end
+
+    // Next beat
+    if (elem_valid && !accepted && stream.size() > 0) begin
+      // held until taken
+    end else if (stream.size() > 0 && !rng_element.chance(element_gap)) begin
+      elem_valid <= 1'b1;
+      elem_data  <= stream[0].data;
+      elem_mask  <= stream[0].mask;
+      elem_head  <= stream[0].head;
+      elem_last  <= stream[0].last;
+    end else begin
+      elem_valid <= 1'b0;
+      if (rng_element.chance(10)) begin
+        junk.data = rng_element.data();
+        elem_data <= junk.data;
+        elem_mask <= rng_element.bits16();
+        elem_head <= rng_element.bits16();
+        elem_last <= rng_element.chance(50);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Drain port
+  // --------------------------------------------------------------------------
+
+  always @(posedge clk) begin : drain_port
+    longint        edge_number;
+    bit            taken;
+    bit            response;
+    drain_expect_t expected;
+    logic [511:0]  word;
+    logic [7:0]    known;
+
+    edge_number = cycle;
+    taken       = 1'b0;
+    response    = 1'b0;
+
+    if (monitors_on) begin
+      if (core_in_reset(edge_number)) begin
+        if (drain_rsp_valid !== 1'b0) begin
+          fail("drain_rsp_valid is not low in core reset");
+        end
+        if (drain_req_ready !== 1'b0) begin
+          fail("drain_req_ready is not low in core reset");
+        end
+        if (!drain_reset_handled) begin
+          drain_reset_handled = 1'b1;
+          drain_expected.delete();
+          drain_dirty = 1'b0;
+        end
+      end
+
+      // Response
+      if (drain_rsp_valid === 1'b1 && drain_rsp_ready) begin
+        response = 1'b1;
+        if (drain_expected.size() == 0) begin
+          fail("drain response with no request");
+        end else begin
+          expected = drain_expected.pop_front();
+          responses_checked++;
+          for (int bank = 0; bank < BANKS; bank++) begin
+            if (expected.known[bank] && drain_rsp_data[64*bank +: 64] !== expected.word[64*bank +: 64]) begin
+              fail($sformatf("drain row %0d bank %0d is %h, expected %h (result %0d, requested at cycle %0d)",
+                             expected.row, bank, drain_rsp_data[64*bank +: 64], expected.word[64*bank +: 64],
+                             8 * expected.row + bank, expected.accept_edge));
+            end
+          end
+        end
+      end else if (drain_hold && !core_unsettled(edge_number) && drain_rsp_valid !== 1'b1) begin
+        fail("drain_rsp_valid fell before the response was taken");
+      end
+      if (drain_hold && !core_unsettled(edge_number) && drain_rsp_data !== drain_held_data) begin
+        fail("drain_rsp_data changed before the response was taken");
+      end
+      drain_hold      = (drain_rsp_valid === 1'b1) && !drain_rsp_ready;
+      drain_held_data = drain_rsp_data;
+
+      // Latency with the response side ready from acceptance on
+      if (drain_rsp_ready) begin
+        if (ready_high_from == FAR) begin
+          ready_high_from = edge_number;
+        end
+      end else begin
+        ready_high_from = FAR;
+      end
+      if (drain_expected.size() > 0 && drain_expected[0].strict && ready_high_from <= drain_expected[0].accept_edge + 1 &&
+          edge_number >= drain_expected[0].accept_edge + 4) begin
+        fail($sformatf("drain response for row %0d not returned within 4 cycles of cycle %0d", drain_expected[0].row,
+                       drain_expected[0].accept_edge));
+        drain_expected[0].strict = 1'b0;
+      end
+      if (!drain_rsp_ready && (drain_expected.size() > 0 || drain_rsp_valid === 1'b1)) begin
+        drain_dirty = 1'b1;
+      end
+      if (drain_expected.size() == 0 && drain_rsp_valid !== 1'b1) begin
+        drain_dirty = 1'b0;
+      end
+
+      // Request
+      if (drain_req_valid && drain_req_ready === 1'b1) begin
+        taken = 1'b1;
+        if (busy_known) begin
+          fail("drain request accepted while a pass is running");
+        end
+        model.row_image(int'(drain_req_row), word, known);
+        expected.row         = drain_req_row;
+        expected.word        = word;
+        expected.known       = known;
+        expected.accept_edge = edge_number;
+        expected.strict      = !drain_dirty && !core_unsettled(edge_number);
+        drain_expected.push_back(expected);
+        void'(drain_queue.pop_front());
+        drain_burst_started = drain_burst;
+      end else if (drain_req_valid && drain_burst_started && !core_unsettled(edge_number)) begin
+        fail("drain request not accepted in a burst with the response side ready");
+        drain_burst_started = 1'b0;
+      end
+      if (drain_queue.size() == 0) begin
+        drain_burst_started = 1'b0;
+      end
+    end
+
+    // Next request
+    if (drain_req_valid && !taken && drain_queue.size() > 0) begin
+      // held until taken
+    end else if (drain_queue.size() > 0 && (drain_burst || !rng_drain.chance(drain_gap))) begin
+      drain_req_valid <= 1'b1;
+      drain_req_row   <= 8'(drain_queue[0]);
+    end else begin
+      drain_req_valid <= 1'b0;
+      drain_req_row   <= 8'(rng_drain.range(0, 255));
+    end
+
+    // Response backpressure in stretches
+    if (drain_stall_left > 0) begin
+      drain_stall_left--;
+      drain_rsp_ready <= 1'b0;
+    end else if (!drain_burst && rng_drain.chance(drain_stall)) begin
+      drain_stall_left = rng_drain.range(0, drain_stall_length);
+      drain_rsp_ready <= 1'b0;
+    end else begin
+      drain_rsp_ready <= 1'b1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Control port master
+  // --------------------------------------------------------------------------
+
+  // Called a drive delay after the edge of the handshake, so monitors see it from the next edge
+  function automatic void note_write(logic [7:0] address, logic [31:0] data, logic [3:0] strobe, bit opens_pass);
+    logic [15:0] vectors;
+    last_write_edge = cycle - 1;
+    case (address[7:2])
+      CONTROL[7:2]: begin
+        if (strobe[0]) begin
+          shadow_irq_enable = data[1];
+          if (data[0]) begin
+            starts_written++;
+            if (opens_pass) begin
+              start_outstanding = 1'b1;
+              start_vectors     = shadow_vectors;
+            end
+          end
+        end
+      end
+      VECTORS[7:2]: begin
+        vectors = shadow_vectors;
+        if (strobe[0]) begin
+          vectors[7:0] = data[7:0];
+        end
+        if (strobe[1]) begin
+          vectors[15:8] = data[15:8];
+        end
+        shadow_vectors = vectors;
+      end
+      default: begin
+      end
+    endcase
+  endfunction
+
+  // The master samples at the edges that the fabric qualifies, and drives a little after them
+  task automatic axi_write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           output int outcome, input bit opens_pass = 1'b0);
+    int  aw_wait;
+    int  w_wait;
+    int  b_wait;
+    bit  aw_taken;
+    bit  w_taken;
+    bit  qualified;
+    bit  taken_now;
+    bit  answered_now;
+
+    while (write_lock || fabric_reset) @(posedge clk);
+    write_lock   = 1'b1;
+    aw_wait      = rng_axi.range(0, axi_delay);
+    w_wait       = rng_axi.range(0, axi_delay);
+    b_wait       = rng_axi.range(0, axi_delay);
+    aw_taken     = 1'b0;
+    w_taken      = 1'b0;
+    outcome      = NOT_TAKEN;
+    address[1:0] = 2'(rng_axi.range(0, 3));
+
+    control_edge();
+    forever begin
+      // sample
+      qualified    = (fabric_phase() === 1'b1);
+      taken_now    = 1'b0;
+      answered_now = 1'b0;
+      if (qualified) begin
+        if (axi_awvalid && axi_awready === 1'b1) begin
+          aw_taken = 1'b1;
+        end
+        if (axi_wvalid && axi_wready === 1'b1) begin
+          w_taken = 1'b1;
+        end
+        if (outcome == NOT_TAKEN && aw_taken && w_taken) begin
+          taken_now = 1'b1;
+        end else if (outcome == UNANSWERED && axi_bready && axi_bvalid === 1'b1) begin
+          answered_now = 1'b1;
+          if (axi_bresp !== 2'b00) begin
+            fail($sformatf("write response %b for address %h", axi_bresp, address));
+          end
+        end
+      end
+
+      // drive
+      #(drive_ns);
+      if (taken_now) begin
+        outcome = UNANSWERED;
+        note_write(address, data, strobe, opens_pass);
+        writes_open++;
+      end
+      if (answered_now) begin
+        outcome = ANSWERED;
+        writes_open--;
+        axi_bready = 1'b0;
+        break;
+      end
+      if (fabric_reset) begin
+        axi_awvalid = 1'b0;
+        axi_wvalid  = 1'b0;
+        axi_bready  = 1'b0;
+        writes_open = 0;
+        break;
+      end
+      if (qualified) begin
+        if (!aw_taken && aw_wait == 0) begin
+          axi_awvalid = 1'b1;
+          axi_awaddr  = address;
+        end else begin
+          axi_awvalid = 1'b0;
+          if (aw_wait > 0) begin
+            aw_wait--;
+          end
+        end
+        if (!w_taken && w_wait == 0) begin
+          axi_wvalid = 1'b1;
+          axi_wdata  = data;
+          axi_wstrb  = strobe;
+        end else begin
+          axi_wvalid = 1'b0;
+          if (w_wait > 0) begin
+            w_wait--;
+          end
+        end
+        if (outcome == UNANSWERED && b_wait == 0) begin
+          axi_bready = 1'b1;
+        end else if (outcome == UNANSWERED) begin
+          b_wait--;
+        end
+      end
+      @(posedge clk);
+    end
+    write_lock = 1'b0;
+  endtask
+
+  task automatic axi_read(input logic [7:0] address, output logic [31:0] data, output int outcome);
+    int          ar_wait;
+    int          r_wait;
+    bit          ar_taken;
+    bit          qualified;
+    bit          taken_now;
+    bit          answered_now;
+    longint      request_edge;
+    logic        irq_at_request;
+    logic        enable_at_request;
+    logic [15:0] vectors_at_request;
+
+    while (read_lock || fabric_reset) @(posedge clk);
+    read_lock    = 1'b1;
+    ar_wait      = rng_axi.range(0, axi_delay);
+    r_wait       = rng_axi.range(0, axi_delay);
+    ar_taken     = 1'b0;
+    outcome      = NOT_TAKEN;
+    data         = '0;
+    address[1:0] = 2'(rng_axi.range(0, 3));
+
+    control_edge();
+    forever begin
+      // sample
+      qualified    = (fabric_phase() === 1'b1);
+      taken_now    = 1'b0;
+      answered_now = 1'b0;
+      if (qualified) begin
+        if (!ar_taken && axi_arvalid && axi_arready === 1'b1) begin
+          taken_now          = 1'b1;
+          request_edge       = cycle;
+          last_read_edge     = cycle;
+          irq_at_request     = irq;
+          enable_at_request  = shadow_irq_enable;
+          vectors_at_request = shadow_vectors;
+        end else if (ar_taken && axi_rready && axi_rvalid === 1'b1) begin
+          answered_now = 1'b1;
+          data         = axi_rdata;
+          if (axi_rresp !== 2'b00) begin
+            fail($sformatf("read response %b for address %h", axi_rresp, address));
+          end
+        end
+      end
+
+      // drive
+      #(drive_ns);
+      if (taken_now) begin
+        ar_taken = 1'b1;
+        outcome  = UNANSWERED;
+        reads_open++;
+      end
+      if (answered_now) begin
+        outcome    = ANSWERED;
+        reads_open--;
+        axi_rready = 1'b0;
+        break;
+      end
+      if (fabric_reset) begin
+        axi_arvalid = 1'b0;
+        axi_rready  = 1'b0;
+        reads_open  = 0;
+        break;
+      end
+      if (qualified) begin
+        if (!ar_taken && ar_wait == 0) begin
+          axi_arvalid = 1'b1;
+          axi_araddr  = address;
+        end else begin
+          axi_arvalid = 1'b0;
+          if (ar_wait > 0) begin
+            ar_wait--;
+          end
+        end
+        if (ar_taken && r_wait == 0) begin
+          axi_rready = 1'b1;
+        end else if (ar_taken) begin
+          r_wait--;
+        end
+      end
+      @(posedge clk);
+    end
+    read_lock = 1'b0;
+
+    // Fixed fields and values the bench holds itself
+    if (outcome == ANSWERED) begin
+      if ($isunknown(data) || axi_rresp !== 2'b00) begin
+        fail($sformatf("read of %h returned %h with response %b", address, data, axi_rresp));
+      end else if (!ctl_window(request_edge)) begin
+        case (address[7:2])
+          CONTROL[7:2]: begin
+            if (data !== {30'd0, enable_at_request, 1'b0}) begin
+              fail($sformatf("CONTROL reads %h, expected %h", data, {30'd0, enable_at_request, 1'b0}));
+            end
+          end
+          VECTORS[7:2]: begin
+            if (data !== {16'd0, vectors_at_request}) begin
+              fail($sformatf("VECTORS reads %h, expected %h", data, {16'd0, vectors_at_request}));
+            end
+          end
+          STATUS[7:2]: begin
+            if (data[31:7] !== '0) begin
+              fail($sformatf("STATUS reads %h, with unused bits set", data));
+            end
+            if (irq_at_request !== (data[DONE] & enable_at_request)) begin
+              fail($sformatf("irq is %b with DONE %b and IRQ_ENABLE %b", irq_at_request, data[DONE], enable_at_request));
+            end
+          end
+          RESULTS[7:2]: begin
+            if (data[31:12] !== '0 || data[11:0] > 12'd2048) begin
+              fail($sformatf("RESULTS reads %h", data));
+            end
+          end
+          SEGMENTS[7:2]: begin
+          end
+          default: begin
+            if (data !== '0) begin
+              fail($sformatf("unused offset %h reads %h", address, data));
+            end
+          end
+        endcase
+      end
+    end
+  endtask
+
+  // Register access in the tests, which expects the answer
+  task automatic write_register(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF);
+    int outcome;
+    axi_write(address, data, strobe, outcome);
+    if (outcome != ANSWERED) begin
+      fail($sformatf("write of %h to %h not answered", data, address));
+    end
+  endtask
+
+  task automatic read_register(input logic [7:0] address, output logic [31:0] data);
+    int outcome;
+    axi_read(address, data, outcome);
+    if (outcome != ANSWERED) begin
+      fail($sformatf("read of %h not answered", address));
+    end
+  endtask
+
+  task automatic expect_register(input logic [7:0] address, input logic [31:0] expected, input logic [31:0] care = '1);
+    logic [31:0] data;
+    read_register(address, data);
+    if ((data & care) !== (expected & care)) begin
+      fail($sformatf("register %h reads %h, expected %h under mask %h", address, data, expected, care));
+    end
+  endtask
+
+  task automatic write_start(input bit opens_pass);
+    int outcome;
+    axi_write(CONTROL, {30'd0, shadow_irq_enable, 1'b1}, 4'h1, outcome, opens_pass);
+    if (outcome != ANSWERED) begin
+      fail("START write not answered");
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Control port monitor
+  // --------------------------------------------------------------------------
+
+  always @(posedge clk) begin : control_port
+    longint      edge_number;
+    logic        phase;
+    logic [10:0] outputs;
+
+    edge_number = cycle;
+    phase       = ctl_phase;
+    outputs     = {axi_awready, axi_wready, axi_bvalid, axi_bresp, axi_arready, axi_rvalid, axi_rresp, irq, 1'b0};
+
+    if (monitors_on) begin
+      if ($isunknown({ctl_phase, elem_ready, drain_req_ready, drain_rsp_valid, axi_awready, axi_wready, axi_bvalid,
+                      axi_arready, axi_rvalid, irq})) begin
+        fail($sformatf("a control output is unknown: ctl_phase %b elem_ready %b drain_req_ready %b drain_rsp_valid %b awready %b wready %b bvalid %b arready %b rvalid %b irq %b",
+                       ctl_phase, elem_ready, drain_req_ready, drain_rsp_valid, axi_awready, axi_wready, axi_bvalid,
+                       axi_arready, axi_rvalid, irq));
+      end
+
+      // ctl_phase toggles, and is held high through a control reset
+      if (!ctl_window(edge_number) && phase === previous_phase) begin
+        fail("ctl_phase did not toggle");
+      end
+      if (edge_number >= ctl_fall + 10 && edge_number <= ctl_rise + 2 && phase !== 1'b1) begin
+        fail("ctl_phase is not held high in control reset");
+      end
+
+      // Outputs of the control clock change only after its edges
+      if (previous_phase === 1'b0 && !ctl_window(edge_number) && outputs !== previous_outputs) begin
+        fail("control port outputs changed between control clock edges");
+      end
+
+      if (phase === 1'b1) begin
+        if (irq === 1'b1 && irq_edge == FAR) begin
+          irq_edge = edge_number;
+        end
+        if (!entry_seen && edge_number >= ctl_fall + 3 && edge_number <= ctl_rise + 2) begin
+          entry_seen = 1'b1;
+          entry_edge = edge_number;
+        end
+        if (entry_seen && edge_number > entry_edge && edge_number <= ctl_rise + 2 &&
+            {axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid, irq} !== '0) begin
+          fail("control port outputs are not low in control reset");
+        end
+        if (!ctl_window(edge_number)) begin
+          if (axi_awready !== axi_wready) begin
+            fail("awready and wready differ");
+          end
+          if (axi_awready && !(axi_awvalid && axi_wvalid)) begin
+            fail("awready is high without both awvalid and wvalid");
+          end
+          if (b_hold && (axi_bvalid !== 1'b1 || axi_bresp !== b_held)) begin
+            fail("write response changed before it was taken");
+          end
+          if (r_hold && (axi_rvalid !== 1'b1 || {axi_rresp, axi_rdata} !== r_held)) begin
+            fail("read response changed before it was taken");
+          end
+          if (axi_bvalid && writes_open == 0) begin
+            fail("write response with no write open");
+          end
+          if (axi_rvalid && reads_open == 0) begin
+            fail("read response with no read open");
+          end
+          if (axi_bvalid && axi_awvalid && axi_awready) begin
+            fail("write accepted while its response is pending");
+          end
+          if (axi_rvalid && axi_arvalid && axi_arready) begin
+            fail("read accepted while its response is pending");
+          end
+          if (irq && !shadow_irq_enable) begin
+            fail("irq is high with IRQ_ENABLE clear");
+          end
+        end
+        b_hold = axi_bvalid && !axi_bready;
+        b_held = axi_bresp;
+        r_hold = axi_rvalid && !axi_rready;
+        r_held = {axi_rresp, axi_rdata};
+      end
+    end
+    previous_phase   = phase;
+    previous_outputs = outputs;
+  end
+
+  // --------------------------------------------------------------------------
+  // Watchdog
+  // --------------------------------------------------------------------------
+
+  always @(posedge clk) begin
+    if (cycle > watchdog_limit && !finished) begin
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, cycle));
+      finish_bench();
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stimulus
+  // --------------------------------------------------------------------------
+
+  function automatic int count_of(int profile);
+    case (profile)
+      SPARSE:  return rng.range(0, lanes);
+      DENSE:   return rng.range(lanes + 1, ELEMENTS);
+      MIXED:   return rng.chance(50) ? rng.range(0, lanes) : rng.range(lanes + 1, ELEMENTS);
+      FULL:    return ELEMENTS;
+      EMPTY:   return 0;
+      default: return rng.range(0, ELEMENTS);
+    endcase
+  endfunction
+
+  function automatic beat_t random_beat(int profile, int head_percent, bit last);
+    beat_t beat;
+    beat.data = rng.data();
+    beat.mask = rng.mask_of(count_of(profile));
+    beat.head = '0;
+    for (int lane = 0; lane < ELEMENTS; lane++) begin
+      beat.head[lane] = rng.chance(head_percent);
+    end
+    beat.last = last;
+    return beat;
+  endfunction
+
+  function automatic void plan_vector(int beats, int profile, int head_percent);
+    for (int index = 0; index < beats; index++) begin
+      plan.push_back(random_beat(profile, head_percent, index == beats - 1));
+    end
+  endfunction
+
+  // The planned beats are offered in order, after those already offered
+  function automatic void offer_plan();
+    foreach (plan[index]) begin
+      stream.push_back(plan[index]);
+    end
+    plan.delete();
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Pass flow
+  // --------------------------------------------------------------------------
+
+  task automatic set_vectors(input int vectors);
+    if (shadow_vectors != 16'(vectors) || rng.chance(20)) begin
+      write_register(VECTORS, {rng.next() & 32'hFFFF_0000} | 32'(vectors));
+    end
+  endtask
+
+  task automatic wait_done(output logic [31:0] status, input longint limit);
+    longint deadline;
+    deadline = cycle + limit;
+    status   = '0;
+    if (shadow_irq_enable) begin
+      while (irq !== 1'b1 && cycle < deadline) control_edge();
+    end
+    while (!status[DONE] && cycle < deadline) begin
+      read_register(STATUS, status);
+    end
+    if (!status[DONE]) begin
+      fail($sformatf("no DONE within %0d cycles (STATUS %h, %0d beats left to offer)", limit, status, stream.size()));
+      finish_bench();
+    end
+  endtask
+
+  task automatic check_finished_pass(input logic [31:0] status, input bit ignored);
+    logic [31:0] results;
+    logic [31:0] segments;
+    logic [31:0] expected;
+    if (model.pass_open) begin
+      fail("DONE before the last beat of the pass");
+    end
+    expected = '0;
+    expected[DONE]          = 1'b1;
+    expected[OVERFLOW]      = model.overflow;
+    expected[LENGTH_ERROR]  = model.length_error;
+    expected[START_IGNORED] = ignored;
+    if (status !== expected) begin
+      fail($sformatf("STATUS after the pass is %h, expected %h", status, expected));
+    end
+    read_register(RESULTS, results);
+    read_register(SEGMENTS, segments);
+    if (results !== 32'(model.result_count()) || segments !== model.segment_count()) begin
+      fail($sformatf("RESULTS %0d SEGMENTS %0d, expected %0d and %0d", results, segments, model.result_count(),
+                     model.segment_count()));
+    end
+    waiting_done = 1'b0;
+  endtask
+
+  task automatic clear_status();
+    logic [31:0] status;
+    write_register(STATUS, 32'hFFFF_FFFF, 4'h1);
+    read_register(STATUS, status);
+    if (status[DONE] || status[START_IGNORED]) begin
+      fail($sformatf("STATUS is %h after clearing DONE and START_IGNORED", status));
+    end
+    control_edge();
+    if (irq !== 1'b0) begin
+      fail("irq is still high after DONE was cleared");
+    end
+  endtask
+
+  task automatic wait_drained(input longint limit);
+    longint deadline;
+    deadline = cycle + limit;
+    while ((drain_queue.size() > 0 || drain_expected.size() > 0) && cycle < deadline) @(posedge clk);
+    if (drain_queue.size() > 0 || drain_expected.size() > 0) begin
+      fail($sformatf("drain not finished within %0d cycles (%0d requests, %0d responses left)", limit,
+                     drain_queue.size(), drain_expected.size()));
+      finish_bench();
+    end
+  endtask
+
+  // Rows holding the pass's results, and a few others that keep older words
+  task automatic drain_results(input int extra_rows, input bit burst);
+    int count;
+    count = model.result_count();
+    for (int row = 0; row < (count + BANKS - 1) / BANKS; row++) begin
+      drain_queue.push_back(row);
+    end
+    for (int index = 0; index < extra_rows; index++) begin
+      drain_queue.push_back(rng.range(0, ROWS - 1));
+    end
+    drain_burst = burst;
+    wait_drained(20 * drain_queue.size() + 200);
+    drain_burst = 1'b0;
+  endtask
+
+  // One pass of beats already offered, checked result by result
+  task automatic run_offered_pass(input int vectors, input int beats, input bit use_irq, input int extra_rows,
+                                  input bit busy_checks, input bit burst = 1'b0);
+    logic [31:0] status;
+    bit          ignored;
+    longint      limit;
+    int          outcome;
+
+    limit   = 8 * beats + 40 * vectors + 600;
+    ignored = 1'b0;
+    set_vectors(vectors);
+    if (shadow_irq_enable != use_irq) begin
+      write_register(CONTROL, {30'd0, use_irq, 1'b0}, 4'h1);
+    end
+    write_start(1'b1);
+
+    // Mid-pass checks: STATUS, an ignored start, drain requests held off
+    if (busy_checks) begin
+      while (!busy_known && cycle < last_write_edge + limit) @(posedge clk);
+      if (busy_known && stream.size() > 6) begin
+        read_register(STATUS, status);
+        if (busy_known && (!status[BUSY] || status[DONE])) begin
+          fail($sformatf("STATUS is %h during a pass", status));
+        end
+      end
+      if (busy_known && stream.size() > 6 && axi_delay == 0) begin
+        axi_write(CONTROL, {30'd0, shadow_irq_enable, 1'b1}, 4'h1, outcome, 1'b0);
+        ignored = 1'b1;
+      end
+      if (busy_known) begin
+        drain_queue.push_back(rng.range(0, ROWS - 1));
+      end
+    end
+
+    wait_done(status, limit);
+    check_finished_pass(status, ignored);
+    if (status[DONE] || status[START_IGNORED]) begin
+      clear_status();
+    end
+    drain_results(extra_rows, burst);
+  endtask
+
+  task automatic run_pass(input int vectors, input bit use_irq, input int extra_rows, input bit busy_checks,
+                          input bit burst = 1'b0);
+    int beats;
+    beats = plan.size();
+    offer_plan();
+    run_offered_pass(vectors, beats, use_irq, extra_rows, busy_checks, burst);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Power-up
+  // --------------------------------------------------------------------------
+
+  task automatic power_up();
+    rst_n         = 1'b0;
+    ctl_rst_n     = 1'b0;
+    core_fall     = -1;
+    core_rise     = FAR;
+    ctl_fall      = -1;
+    ctl_rise      = FAR;
+    fabric_reset  = 1'b1;
+    wait_cycles(12);
+    fork
+      release_core_reset();
+      release_ctl_reset();
+    join
+    wait_until(core_rise + 4);
+    control_edge();
+    previous_phase = ctl_phase;
+    monitors_on    = 1'b1;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: workload
+  // --------------------------------------------------------------------------
+
+  task automatic test_workload();
+    real lowest;
+    int  vectors;
+
+    element_gap = 0;
+    drain_gap   = 0;
+    drain_stall = 0;
+    axi_delay   = 0;
+    for (int pass = 0; pass < 6; pass++) begin
+      vectors = rng.range(2, 4);
+      for (int vector = 0; vector < vectors; vector++) begin
+        plan_vector(rng.range(24, 48), MIXED, rng.range(5, 20));
+      end
+      run_pass(vectors, 1'b1, 0, 1'b0);
+    end
+
+    lowest = 1.0e9;
+    foreach (rates[index]) begin
+      note($sformatf("pass %0d rate %0.1f%%", index, rates[index]));
+      if (rates[index] < lowest) begin
+        lowest = rates[index];
+      end
+    end
+    $display("FIGURE rate_pct %0.2f", lowest);
+    if (lowest < 100.0) begin
+      fail($sformatf("throughput %0.2f%% of the allowance, below 100%%", lowest));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: random and backpressure
+  // --------------------------------------------------------------------------
+
+  function automatic int head_rate();
+    case (rng.range(0, 5))
+      0:       return 0;
+      1:       return 2;
+      2:       return 6;
+      3:       return 15;
+      4:       return 40;
+      default: return 90;
+    endcase
+  endfunction
+
+  task automatic test_random(input int passes, input bit heavy);
+    int vectors;
+    int profile;
+    int heads;
+
+    for (int pass = 0; pass < passes; pass++) begin
+      element_gap        = heavy ? rng.range(30, 80) : rng.range(0, 40);
+      drain_gap          = heavy ? rng.range(30, 80) : rng.range(0, 40);
+      drain_stall        = heavy ? rng.range(20, 60) : rng.range(0, 30);
+      drain_stall_length = heavy ? 20 : 4;
+      axi_delay          = heavy ? rng.range(2, 6) : rng.range(0, 2);
+      vectors            = rng.range(1, 4);
+      heads              = head_rate();
+      for (int vector = 0; vector < vectors; vector++) begin
+        profile = rng.chance(60) ? ANY : rng.range(SPARSE, EMPTY);
+        plan_vector(rng.range(1, 10), profile, heads);
+      end
+      run_pass(vectors, rng.chance(50), rng.range(0, 3), 1'b1);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: pass ends
+  // --------------------------------------------------------------------------
+
+  // A pass of exactly total active elements, with heads crowded at its end
+  function automatic int plan_counted_pass(int total);
+    int    beats;
+    int    vectors;
+    int    left;
+    int    count;
+    int    split;
+    beat_t beat;
+
+    beats   = (total + ELEMENTS - 1) / ELEMENTS + rng.range(0, 1);
+    beats   = (beats < 1) ? 1 : beats;
+    vectors = (beats > 1 && rng.chance(50)) ? 2 : 1;
+    split   = rng.range(0, beats - 2);
+    left    = total;
+    for (int index = 0; index < beats; index++) begin
+      count = left - ELEMENTS * (beats - 1 - index);
+      count = (count < 0) ? 0 : count;
+      count = rng.range(count, (left < ELEMENTS) ? left : ELEMENTS);
+      if (index == beats - 1) begin
+        count = left;
+      end
+      left      -= count;
+      beat       = random_beat(EMPTY, 8, 1'b0);
+      beat.mask  = rng.mask_of(count);
+      beat.last  = (index == beats - 1) || (vectors == 2 && index == split);
+      if (index == beats - 1) begin
+        for (int lane = ELEMENTS / 2; lane < ELEMENTS; lane++) begin
+          beat.head[lane] = rng.chance(35);
+        end
+        beat.head[ELEMENTS-1] = rng.chance(30);
+      end
+      plan.push_back(beat);
+    end
+    return vectors;
+  endfunction
+
+  task automatic test_passend();
+    int    vectors[$];
+    int    beats[$];
+    int    size;
+    logic [511:0] word;
+
+    element_gap = 0;
+    drain_gap   = 0;
+    drain_stall = 0;
+    axi_delay   = 0;
+
+    // The leftover case worked through in the plan review, then every remainder
+    for (int lane = 0; lane < ELEMENTS; lane++) begin
+      word[32*lane +: 32] = rng.element();
+    end
+    plan.push_back(make_beat(word, 16'h1FFF, 16'h0401, 1'b1));
+    vectors.push_back(1);
+    beats.push_back(1);
+    for (int total = 0; total <= 3 * ELEMENTS; total++) begin
+      size = plan.size();
+      vectors.push_back(plan_counted_pass(total));
+      beats.push_back(plan.size() - size);
+    end
+    for (int pass = 0; pass < 6; pass++) begin
+      size = plan.size();
+      vectors.push_back(rng.range(1, 3));
+      for (int vector = 0; vector < vectors[$]; vector++) begin
+        plan_vector(rng.range(1, 6), ANY, head_rate());
+      end
+      beats.push_back(plan.size() - size);
+    end
+
+    // Every pass's beats wait at the port, so elem_valid stays high across each pass end
+    offer_plan();
+    foreach (vectors[index]) begin
+      axi_delay = (index % 3 == 0) ? 1 : 0;
+      run_offered_pass(vectors[index], beats[index], index % 2 == 1, 0, 1'b0);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: overflow
+  // --------------------------------------------------------------------------
+
+  task automatic test_overflow();
+    beat_t beat;
+
+    element_gap = 0;
+    drain_gap   = 0;
+    drain_stall = 0;
+    axi_delay   = 0;
+
+    // Exactly the result limit, drained back to back
+    for (int index = 0; index < RESULT_LIMIT / ELEMENTS; index++) begin
+      plan.push_back(random_beat(FULL, 0, index == RESULT_LIMIT / ELEMENTS - 1));
+      plan[$].head = 16'hFFFF;
+    end
+    run_pass(1, 1'b1, 0, 1'b0, 1'b1);
+
+    // Past the limit, with empty segments among the counted ones
+    drain_stall        = 20;
+    drain_stall_length = 6;
+    for (int index = 0; index < 150; index++) begin
+      beat      = random_beat(FULL, 0, index == 149);
+      beat.head = (index % 7 == 3) ? rng.bits16() : 16'hFFFF;
+      if (index % 11 == 5) begin
+        beat.mask = rng.mask_of(rng.range(0, ELEMENTS));
+      end
+      plan.push_back(beat);
+    end
+    run_pass(1, 1'b0, 2, 1'b1);
+
+    // A small pass clears OVERFLOW, and the rows past it keep their words
+    plan_vector(3, ANY, 20);
+    run_pass(1, 1'b1, 12, 1'b0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: long segments and vectors
+  // --------------------------------------------------------------------------
+
+  task automatic test_long();
+    beat_t beat;
+
+    element_gap = 0;
+    drain_gap   = 0;
+    drain_stall = 0;
+    axi_delay   = 0;
+
+    // A segment and a vector of exactly the length limit, every element at the negative end
+    beat = make_beat(fill(32'h8000_0000), 16'hFFFF, 16'h0000, 1'b1);
+    plan.push_back(beat);
+    beat.last = 1'b0;
+    for (int index = 0; index < BEAT_LIMIT - 1; index++) begin
+      plan.push_back(beat);
+    end
+    plan.push_back(random_beat(FULL, 10, 1'b1));
+    plan[$].head[0] = 1'b1;
+    run_pass(2, 1'b1, 0, 1'b0);
+    if (model.results.size() < 1 || model.results[0].sum !== 48'h8000_0000_0000 || model.length_error) begin
+      fail("the model does not give the exact total of the longest segment");
+    end
+
+    // One element longer
+    plan.push_back(random_beat(SPARSE, 0, 1'b1));
+    for (int index = 0; index < BEAT_LIMIT; index++) begin
+      beat      = random_beat(EMPTY, 0, index == BEAT_LIMIT - 1);
+      beat.mask = (index == BEAT_LIMIT - 2) ? 16'h8000 : (index == BEAT_LIMIT - 1) ? 16'h8001 : 16'h0000;
+      beat.head = (index == BEAT_LIMIT - 1) ? 16'h0002 : 16'h0000;
+      plan.push_back(beat);
+    end
+    run_pass(2, 1'b1, 0, 1'b0);
+
+    // A vector one beat longer than the limit, whose tags wrap
+    for (int index = 0; index <= BEAT_LIMIT; index++) begin
+      beat      = random_beat(EMPTY, 0, index == BEAT_LIMIT);
+      beat.mask = (index == BEAT_LIMIT) ? 16'h0005 : 16'h0001;
+      beat.head = (index == BEAT_LIMIT / 2) ? 16'h0001 : (index == BEAT_LIMIT) ? 16'h0004 : 16'h0000;
+      plan.push_back(beat);
+    end
+    run_pass(1, 1'b0, 0, 1'b0);
+
+    // A short pass clears LENGTH_ERROR
+    plan_vector(2, ANY, 20);
+    run_pass(1, 1'b1, 2, 1'b0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: registers
+  // --------------------------------------------------------------------------
+
+  task automatic test_registers();
+    logic [31:0] status;
+    int          outcome;
+    logic [31:0] data;
+    logic [7:0]  offset;
+
+    axi_delay = 1;
+
+    // Values after reset, unused offsets
+    expect_register(CONTROL, 32'h0);
+    expect_register(VECTORS, 32'h1);
+    expect_register(STATUS, 32'h0);
+    expect_register(RESULTS, 32'h0);
+    expect_register(SEGMENTS, 32'h0);
+    for (int index = 0; index < 8; index++) begin
+      offset = 8'(rng.range(5, 63) * 4);
+      read_register(offset, data);
+    end
+    read_register(8'hFC, data);
+
+    // Byte strobes
+    write_register(VECTORS, 32'hA5C3_1234, 4'b0001);
+    expect_register(VECTORS, 32'h0000_0034);
+    write_register(VECTORS, 32'h0000_5600, 4'b0010);
+    write_register(VECTORS, 32'hFFFF_FFFF, 4'b1100);
+    expect_register(VECTORS, 32'h0000_5634);
+    write_register(VECTORS, 32'hFFFF_0002, 4'b1111);
+    write_register(CONTROL, 32'h0000_0002, 4'b1110);
+    expect_register(CONTROL, 32'h0);
+    write_register(CONTROL, 32'h0000_0002, 4'b0001);
+    expect_register(CONTROL, 32'h2);
+    write_register(CONTROL, 32'h0, 4'b0001);
+
+    // Read-only registers and unused offsets ignore writes
+    write_register(RESULTS, 32'hFFFF_FFFF);
+    write_register(SEGMENTS, 32'hFFFF_FFFF);
+    write_register(STATUS, 32'hFFFF_FFDD);
+    for (int index = 0; index < 4; index++) begin
+      write_register(8'(rng.range(5, 63) * 4), 32'hFFFF_FFFF);
+    end
+    expect_register(STATUS, 32'h0);
+    expect_register(RESULTS, 32'h0);
+    expect_register(SEGMENTS, 32'h0);
+    expect_register(VECTORS, 32'h2);
+    expect_register(CONTROL, 32'h0);
+
+    // START needs the strobe of its byte, and is ignored with no vectors
+    axi_write(CONTROL, 32'h1, 4'b1110, outcome, 1'b0);
+    wait_cycles(30);
+    expect_register(STATUS, 32'h0);
+    write_register(VECTORS, 32'h0);
+    write_start(1'b0);
+    wait_cycles(30);
+    expect_register(STATUS, 32'h1 << START_IGNORED);
+    write_register(STATUS, 32'h1 << START_IGNORED, 4'b1110);
+    expect_register(STATUS, 32'h1 << START_IGNORED);
+    write_register(STATUS, 32'h1 << START_IGNORED, 4'b0001);
+    expect_register(STATUS, 32'h0);
+
+    // DONE, IRQ_ENABLE and irq
+    plan_vector(4, ANY, 20);
+    offer_plan();
+    set_vectors(1);
+    write_register(CONTROL, 32'h2, 4'h1);
+    write_start(1'b1);
+    wait_done(status, 600);
+    check_finished_pass(status, 1'b0);
+    write_register(CONTROL, 32'h0, 4'h1);
+    control_edge();
+    if (irq !== 1'b0) begin
+      fail("irq is high with IRQ_ENABLE clear");
+    end
+    write_register(CONTROL, 32'h2, 4'h1);
+    control_edge();
+    if (irq !== 1'b1) begin
+      fail("irq is low with DONE and IRQ_ENABLE set");
+    end
+    write_register(STATUS, 32'h1 << DONE, 4'b1110);
+    expect_register(STATUS, 32'h1 << DONE);
+    clear_status();
+    drain_results(1, 1'b0);
+
+    // A read and a write of one register, close together and at one edge
+    for (int index = 0; index < 12; index++) begin
+      axi_delay = index % 3;
+      fork
+        axi_write(VECTORS, rng.next(), 4'(rng.range(0, 15)), outcome);
+        axi_read(VECTORS, data, outcome);
+      join
+      fork
+        axi_write(CONTROL, {30'd0, rng.chance(50), 1'b0}, 4'(rng.range(0, 15)), outcome);
+        axi_read(CONTROL, data, outcome);
+      join
+    end
+    write_register(CONTROL, 32'h0, 4'h1);
+
+    // Passes with BUSY read and a START written while busy
+    axi_delay   = 0;
+    element_gap = 50;
+    for (int pass = 0; pass < 3; pass++) begin
+      plan_vector(16, ANY, 10);
+      run_pass(1, pass == 1, 0, 1'b1);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: resets
+  // --------------------------------------------------------------------------
+
+  // STATUS, RESULTS and SEGMENTS while the core is in reset
+  task automatic read_in_core_reset();
+    logic [31:0] data;
+    read_register(STATUS, data);
+    if (last_read_edge >= core_fall + 4 && last_read_edge <= core_rise + 2 &&
+        (data[CORE_RESET] !== 1'b1 || data[BUSY] || data[OVERFLOW] || data[LENGTH_ERROR] || data[START_PENDING])) begin
+      fail($sformatf("STATUS is %h in core reset", data));
+    end
+    read_register(RESULTS, data);
+    if (last_read_edge >= core_fall + 4 && last_read_edge <= core_rise + 2 && data !== '0) begin
+      fail($sformatf("RESULTS is %h in core reset", data));
+    end
+  endtask
+
+  task automatic expect_idle_after_reset();
+    logic [31:0] status;
+    read_register(STATUS, status);
+    if (status[BUSY] || status[DONE] || status[CORE_RESET] || status[START_PENDING] || status[OVERFLOW] ||
+        status[LENGTH_ERROR]) begin
+      fail($sformatf("STATUS is %h after a core reset", status));
+    end
+    if (status[START_IGNORED]) begin
+      write_register(STATUS, 32'h1 << START_IGNORED, 4'h1);
+    end
+    expect_register(RESULTS, 32'h0);
+    expect_register(SEGMENTS, 32'h0);
+  endtask
+
+  // A core reset, a control reset or both, in mid-traffic on one port
+  task automatic reset_in_traffic(input bit core, input bit control, input int core_length, input int ctl_length,
+                                  input int traffic);
+    longint      target;
+    logic [31:0] status;
+    logic [31:0] data;
+    int          outcome;
+    int          vectors;
+    bit          pass_running;
+
+    pass_running = 1'b0;
+    element_gap  = rng.range(0, 30);
+    drain_gap    = rng.range(0, 30);
+    drain_stall  = rng.range(0, 40);
+    axi_delay    = rng.range(0, 2);
+
+    // Traffic
+    case (traffic)
+      0: begin
+        vectors = 2;
+        plan_vector(rng.range(10, 20), ANY, 15);
+        plan_vector(rng.range(10, 20), ANY, 15);
+        offer_plan();
+        set_vectors(vectors);
+        write_start(1'b1);
+        target = beats_accepted + rng.range(2, 16);
+        while (beats_accepted < target && cycle < last_write_edge + 400) @(posedge clk);
+        pass_running = 1'b1;
+      end
+      1: begin
+        for (int index = 0; index < 40; index++) begin
+          drain_queue.push_back(rng.range(0, ROWS - 1));
+        end
+        wait_cycles(rng.range(4, 12));
+      end
+      default: begin
+      end
+    endcase
+
+    // Reset, with register accesses going on
+    fork
+      begin
+        if (core && control) begin
+          fork
+            core_reset_for(core_length);
+            ctl_reset_for(ctl_length, rng.range(0, 4));
+          join
+        end else if (core) begin
+          core_reset_for(core_length);
+        end else begin
+          ctl_reset_for(ctl_length, rng.range(0, 4));
+        end
+      end
+      begin
+        if (traffic == 2 || core && !control) begin
+          wait_cycles(rng.range(0, 3));
+          while (core_rise == FAR && !control || rst_n == 1'b0) begin
+            if (core && !control) begin
+              read_in_core_reset();
+            end
+            axi_write(VECTORS, rng.next(), 4'hF, outcome);
+            axi_read(VECTORS, data, outcome);
+            axi_write(CONTROL, {30'd0, rng.chance(50), 1'b0}, 4'h1, outcome);
+            axi_read(CONTROL, data, outcome);
+          end
+        end
+      end
+    join
+
+    // An access on every port in the first cycle after the reset ends
+    drain_queue.push_back(rng.range(0, ROWS - 1));
+    if (core) begin
+      expect_idle_after_reset();
+      plan_vector(rng.range(2, 6), ANY, 20);
+      run_pass(1, rng.chance(50), 1, 1'b0);
+    end else begin
+      write_register(VECTORS, 32'(rng.range(2, 9)));
+      expect_register(CONTROL, 32'h0);
+      if (pass_running) begin
+        wait_done(status, 2000);
+        check_finished_pass(status, 1'b0);
+        clear_status();
+        drain_results(1, 1'b0);
+      end else begin
+        expect_register(STATUS, 32'h0, 32'hFFFF_FFFE);
+      end
+    end
+    wait_drained(2000);
+  endtask
+
+  task automatic test_resets();
+    longint      finished_before;
+    longint      beats_before;
+    logic [31:0] status;
+    int          outcome;
+    longint      start_edge;
+
+    // A random start state
+    test_random(2, 1'b0);
+
+    // Each reset alone and both together, in mid-traffic, at the minimum length and longer
+    for (int traffic = 0; traffic < 3; traffic++) begin
+      reset_in_traffic(1'b1, 1'b0, 4, 8, traffic);
+      reset_in_traffic(1'b1, 1'b0, rng.range(5, 20), 8, traffic);
+      reset_in_traffic(1'b0, 1'b1, 4, 8, traffic);
+      reset_in_traffic(1'b0, 1'b1, 4, rng.range(9, 20), traffic);
+      reset_in_traffic(1'b1, 1'b1, 4, 8, traffic);
+    end
+    reset_in_traffic(1'b1, 1'b1, rng.range(4, 12), rng.range(8, 16), 0);
+
+    // Core reset in each cycle around a start transfer
+    axi_delay   = 0;
+    element_gap = 0;
+    drain_stall = 0;
+    drain_gap   = 0;
+    for (int offset = -10; offset <= 12; offset++) begin
+      set_vectors(1);
+      plan_vector(4, ANY, 20);
+      offer_plan();
+      beats_before = beats_accepted;
+      fork
+        begin
+          if (offset < 0) begin
+            wait_cycles(-offset);
+          end
+          axi_write(CONTROL, 32'h1, 4'h1, outcome, 1'b1);
+          start_edge = last_write_edge;
+        end
+        begin
+          if (offset > 0) begin
+            wait_cycles(offset);
+          end
+          core_reset_for(16);
+        end
+      join
+      wait_until(core_rise + 3);
+      start_outstanding = 1'b0;
+      stream.delete();
+      read_register(STATUS, status);
+      if (status[BUSY] || status[DONE] || status[CORE_RESET] || status[START_PENDING]) begin
+        fail($sformatf("STATUS is %h after a core reset at offset %0d of a start", status, offset));
+      end
+      if (beats_accepted > beats_before && status[START_IGNORED]) begin
+        fail($sformatf("a START whose pass took beats is reported ignored (offset %0d)", offset));
+      end
+      if (start_edge >= core_fall + 3 && start_edge + 4 <= core_rise && !status[START_IGNORED]) begin
+        fail($sformatf("a START written in core reset is not reported ignored (offset %0d)", offset));
+      end
+      if (status[START_IGNORED]) begin
+        write_register(STATUS, 32'h1 << START_IGNORED, 4'h1);
+      end
+      plan_vector(2, ANY, 20);
+      run_pass(1, 1'b0, 0, 1'b0);
+    end
+
+    // Core reset in each cycle around a done transfer
+    for (int offset = 0; offset <= 24; offset++) begin
+      set_vectors(1);
+      plan_vector(3, ANY, 20);
+      offer_plan();
+      finished_before = passes_finished;
+      write_start(1'b1);
+      while (passes_finished == finished_before && cycle < last_write_edge + 200) @(posedge clk);
+      wait_until(last_beat_edge + offset);
+      core_reset_for(rng.range(4, 8));
+      wait_until(core_rise + 3);
+      read_register(STATUS, status);
+      if (status[BUSY] || status[CORE_RESET] || status[START_PENDING] || status[START_IGNORED]) begin
+        fail($sformatf("STATUS is %h after a core reset at offset %0d of a done", status, offset));
+      end
+      if (status[DONE]) begin
+        // A reported pass has written every result
+        model.commit_results();
+        clear_status();
+        drain_results(0, 1'b0);
+      end
+      waiting_done = 1'b0;
+      plan_vector(2, ANY, 20);
+      run_pass(1, 1'b0, 0, 1'b0);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: control reset
+  // --------------------------------------------------------------------------
+
+  task automatic test_ctlreset();
+    logic [31:0] status;
+    logic [31:0] data;
+    int          outcome;
+    longint      first;
+    longint      done_delay;
+
+    // Entry in each core cycle around a START write, the fabric's master reset with it
+    for (int depth = 4; depth >= 0; depth -= 2) begin
+      retime = depth;
+      for (int offset = 0; offset <= ((depth == 0) ? 4 : 9); offset++) begin
+        axi_delay   = offset % 2;
+        element_gap = 100;
+        plan_vector(3, ANY, 20);
+        offer_plan();
+        set_vectors(1);
+        fork
+          axi_write(CONTROL, 32'h1, 4'h1, outcome, 1'b1);
+          begin
+            wait_cycles(offset);
+            ctl_reset_for(rng.range(8, 12), rng.range(0, 4));
+          end
+        join
+
+        // Exit: the first access after the reset
+        if (outcome == NOT_TAKEN) begin
+          write_start(1'b1);
+        end else begin
+          write_register(VECTORS, 32'(rng.range(2, 9)));
+          expect_register(CONTROL, 32'h0);
+          set_vectors(1);
+        end
+        element_gap = 0;
+        wait_done(status, 1000);
+        check_finished_pass(status, 1'b0);
+        clear_status();
+        drain_results(0, 1'b0);
+        wait_cycles(20);
+      end
+    end
+
+    // Entry during a read whose answer waits
+    retime = 4;
+    for (int offset = 0; offset <= 7; offset++) begin
+      axi_delay = 4;
+      fork
+        axi_read(STATUS, data, outcome);
+        begin
+          wait_cycles(offset);
+          ctl_reset_for(8, rng.range(0, 4));
+        end
+      join
+      axi_delay = 0;
+      expect_register(VECTORS, 32'h1);
+      expect_register(CONTROL, 32'h0);
+    end
+
+    // Cycles from the last beat to irq, with no reset
+    retime      = 2;
+    element_gap = 0;
+    axi_delay   = 0;
+    plan_vector(6, SPARSE, 20);
+    offer_plan();
+    set_vectors(1);
+    write_register(CONTROL, 32'h2, 4'h1);
+    irq_edge = FAR;
+    write_start(1'b1);
+    wait_done(status, 1000);
+    done_delay = irq_edge - last_beat_edge;
+    note($sformatf("irq rises %0d cycles after the last beat", done_delay));
+    check_finished_pass(status, 1'b0);
+    clear_status();
+    drain_results(0, 1'b0);
+
+    // Entry in each core cycle around a done transfer. DONE set before the entry is cleared by the reset,
+    // and one that reaches the control side later is reported after the exit.
+    for (int offset = -5; offset <= 20; offset++) begin
+      retime = (offset % 2 == 0) ? 4 : 2;
+      plan_vector(6, SPARSE, 20);
+      offer_plan();
+      set_vectors(1);
+      write_register(CONTROL, 32'h2, 4'h1);
+      irq_edge = FAR;
+      write_start(1'b1);
+      while (!busy_known && cycle < last_write_edge + 200) @(posedge clk);
+      first = first_beat_edge;
+      wait_until(first + 5 + offset - 1);
+      ctl_reset_for(rng.range(8, 12), rng.range(0, 4));
+      status = '0;
+      for (int poll = 0; poll < 12 && !status[DONE]; poll++) begin
+        read_register(STATUS, status);
+      end
+      if (irq_edge < ctl_fall + 3 && status[DONE]) begin
+        fail($sformatf("DONE set before a control reset survives it (offset %0d)", offset));
+      end
+      if (irq_edge == FAR && entry_edge + 4 <= last_beat_edge + done_delay && !status[DONE]) begin
+        fail($sformatf("no DONE after a control reset that began before the done transfer (offset %0d)", offset));
+      end
+      if (status[DONE]) begin
+        check_finished_pass(status, 1'b0);
+        clear_status();
+      end else begin
+        expect_register(RESULTS, 32'(model.result_count()));
+        waiting_done = 1'b0;
+      end
+      drain_results(0, 1'b0);
+    end
+    retime = 2;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Main
+  // --------------------------------------------------------------------------
+
+  function automatic void read_settings();
+    period_ns = 0.909;
+    test_name = "random";
+    seed      = 1;
+    lanes     = 8;
+    retime    = 2;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("lanes=%d", lanes));
+    void'($value$plusargs("retime=%d", retime));
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
+    low_ns   = period_ns - high_ns;
+    drive_ns = $floor(period_ns * 125.0) / 1000.0;
+  endfunction
+
+  initial begin
+    // Bench state
+    clk             = 1'b0;
+    rst_n           = 1'b0;
+    ctl_rst_n       = 1'b0;
+    elem_valid      = 1'b0;
+    elem_data       = '0;
+    elem_mask       = '0;
+    elem_head       = '0;
+    elem_last       = 1'b0;
+    drain_req_valid = 1'b0;
+    drain_req_row   = '0;
+    drain_rsp_ready = 1'b0;
+    axi_awvalid     = 1'b0;
+    axi_awaddr      = '0;
+    axi_wvalid      = 1'b0;
+    axi_wdata       = '0;
+    axi_wstrb       = '0;
+    axi_bready      = 1'b0;
+    axi_arvalid     = 1'b0;
+    axi_araddr      = '0;
+    axi_rready      = 1'b0;
+    scan_en         = 1'b0;
+    test_mode       = 1'b0;
+    scan_in         = '0;
+
+    cycle                 = 0;
+    phase_line            = '0;
+    errors                = 0;
+    finished              = 1'b0;
+    monitors_on           = 1'b0;
+    core_fall             = -1;
+    core_rise             = FAR;
+    ctl_fall              = -1;
+    ctl_rise              = FAR;
+    fabric_reset          = 1'b1;
+    element_gap           = 0;
+    start_outstanding     = 1'b0;
+    start_vectors         = 16'd1;
+    first_beat_edge       = 0;
+    last_beat_edge        = 0;
+    busy_known            = 1'b0;
+    waiting_done          = 1'b0;
+    element_reset_handled = 1'b1;
+    passes_finished       = 0;
+    passes_aborted        = 0;
+    beats_accepted        = 0;
+    drain_gap             = 0;
+    drain_stall           = 0;
+    drain_stall_length    = 4;
+    drain_stall_left      = 0;
+    drain_dirty           = 1'b0;
+    drain_burst           = 1'b0;
+    drain_burst_started   = 1'b0;
+    drain_hold            = 1'b0;
+    drain_held_data       = '0;
+    drain_reset_handled   = 1'b1;
+    ready_high_from       = FAR;
+    responses_checked     = 0;
+    shadow_vectors        = 16'd1;
+    shadow_irq_enable     = 1'b0;
+    axi_delay             = 1;
+    writes_open           = 0;
+    reads_open            = 0;
+    write_lock            = 1'b0;
+    read_lock             = 1'b0;
+    starts_written        = 0;
+    last_write_edge       = 0;
+    last_read_edge        = 0;
+    previous_phase        = 1'b0;
+    previous_outputs      = '0;
+    b_hold                = 1'b0;
+    b_held                = '0;
+    r_hold                = 1'b0;
+    r_held                = '0;
+    entry_seen            = 1'b1;
+    entry_edge            = 0;
+    irq_edge              = FAR;
+    plan.delete();
+    stream.delete();
+    rates.delete();
+    drain_queue.delete();
+    drain_expected.delete();
+
+    read_settings();
+    watchdog_limit = 400000;
+    rng         = new(longint'(seed));
+    rng_element = new(longint'(seed) + 101);
+    rng_drain   = new(longint'(seed) + 202);
+    rng_axi     = new(longint'(seed) + 303);
+    model       = new(lanes);
+
+    fork
+      forever begin
+        #(low_ns) clk = 1'b1;
+        #(high_ns) clk = 1'b0;
+      end
+    join_none
+
+    if (check_model() != 0) begin
+      fail("the reference model fails its known answers");
+      finish_bench();
+    end
+
+    note($sformatf("test %s, seed %0d, period %0.3f ns, %0d lanes, phase retimed by %0d", test_name, seed, period_ns,
+                   lanes, retime));
+    power_up();
+
+    case (test_name)
+      "workload":     test_workload();
+      "random":       test_random(16, 1'b0);
+      "backpressure": test_random(10, 1'b1);
+      "passend":      test_passend();
+      "overflow":     test_overflow();
+      "long":         test_long();
+      "registers":    test_registers();
+      "resets":       test_resets();
+      "ctlreset":     test_ctlreset();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+      end
+    endcase
+
+    wait_cycles(20);
+    note($sformatf("%0d passes, %0d beats, %0d drain rows checked, %0d passes cut by reset", passes_finished,
+                   beats_accepted, responses_checked, passes_aborted));
+    $display("FIGURE cycles %0d", cycle);
+    finish_bench();
+  end
+
+endmodule

@@ -92,7 +92,8 @@ check-insertion-cts:
 	    $(CHECKS_OPENROAD) $(CHECKS_DIR)/insertion_delay.tcl
 
 check-insertion:
-	CHECK_DEF=$(CHECK_FINAL_DEF) CHECK_SDC=$(CHECK_FUNC_SDC) CHECK_PARASITICS=extract \
+	mkdir -p $(CHECKS_BUILD)/final
+	CHECK_DEF=$(CHECK_FINAL_DEF) CHECK_SDC=$(CHECK_FUNC_SDC) CHECK_PARASITICS=extract CHECK_SPEF_OUT=$(CHECKS_BUILD)/final/insertion.spef \
 	    $(CHECKS_OPENROAD) $(CHECKS_DIR)/insertion_delay.tcl
 
 # ----------------------------------------------------------------------------

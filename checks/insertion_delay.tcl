@@ -50,8 +50,9 @@ read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 # ----------------------------------------------------------------------------
 
 read_def $def_file
-read_sdc $sdc_file
 
+# Parasitics go in before the constraints, whose port budgets time the design
+# once as they are read and would leave the wires unloaded otherwise.
 if {$parasitics eq "placement"} {
   source $platform/setRC.tcl
   if {[info exists ::env(CHECK_RC_TCL)]} {
@@ -61,9 +62,13 @@ if {$parasitics eq "placement"} {
 } elseif {$parasitics eq "extract"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef_file [setting CHECK_SPEF_OUT build/checks/insertion.spef]
+  write_spef $spef_file
+  read_spef $spef_file
 } else {
   read_spef $parasitics
 }
+read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------

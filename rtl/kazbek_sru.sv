@@ -74,7 +74,6 @@ module kazbek_sru #(
 
   logic              advance;
   logic              beat_valid;
-  logic [4:0]        beat_count;
   logic              beat_pass_end;
   logic [11:0]       beat_index;
   logic [15:0]       beat_pending_tag;
@@ -111,6 +110,7 @@ module kazbek_sru #(
   logic [LANES-1:0]       scan_open;
   logic [LANES-1:0][34:0] scan_sum;
   logic [LANES-1:0][15:0] scan_tag;
+  logic [34:0]            scan_lead_sum;
 
   logic                   result_group;
   logic                   result_closing;
@@ -200,6 +200,7 @@ module kazbek_sru #(
   sru_ingress u_ingress (
     .clk              (clk),
     .core_reset       (core_reset),
+    .scan_en          (scan_en),
     .pass_start       (pass_start),
     .pass_vectors     (pass_vectors),
     .advance          (advance),
@@ -211,7 +212,6 @@ module kazbek_sru #(
     .elem_last        (elem_last),
     .length_error     (length_error),
     .beat_valid       (beat_valid),
-    .beat_count       (beat_count),
     .beat_pass_end    (beat_pass_end),
     .beat_index       (beat_index),
     .beat_pending_tag (beat_pending_tag),
@@ -226,9 +226,9 @@ module kazbek_sru #(
   sru_compact u_compact (
     .clk                (clk),
     .core_reset         (core_reset),
+    .scan_en            (scan_en),
     .advance            (advance),
     .beat_valid         (beat_valid),
-    .beat_count         (beat_count),
     .beat_pass_end      (beat_pass_end),
     .beat_index         (beat_index),
     .beat_pending_tag   (beat_pending_tag),
@@ -256,6 +256,7 @@ module kazbek_sru #(
   ) u_repack (
     .clk                (clk),
     .core_reset         (core_reset),
+    .scan_en            (scan_en),
     .next_valid         (next_valid),
     .next_count         (next_count),
     .packed_valid       (packed_valid),
@@ -282,6 +283,7 @@ module kazbek_sru #(
   ) u_tree (
     .clk              (clk),
     .core_reset       (core_reset),
+    .scan_en          (scan_en),
     .group_valid      (group_valid),
     .group_closing    (group_closing),
     .group_lane_valid (group_lane_valid),
@@ -294,7 +296,8 @@ module kazbek_sru #(
     .scan_head        (scan_head),
     .scan_open        (scan_open),
     .scan_sum         (scan_sum),
-    .scan_tag         (scan_tag)
+    .scan_tag         (scan_tag),
+    .scan_lead_sum    (scan_lead_sum)
   );
 
   sru_carry #(
@@ -302,12 +305,14 @@ module kazbek_sru #(
   ) u_carry (
     .clk            (clk),
     .core_reset     (core_reset),
+    .scan_en        (scan_en),
     .scan_valid     (scan_valid),
     .scan_closing   (scan_closing),
     .scan_head      (scan_head),
     .scan_open      (scan_open),
     .scan_sum       (scan_sum),
     .scan_tag       (scan_tag),
+    .scan_lead_sum  (scan_lead_sum),
     .result_group   (result_group),
     .result_closing (result_closing),
     .result_valid   (result_valid),
@@ -319,6 +324,7 @@ module kazbek_sru #(
   ) u_scatter (
     .clk            (clk),
     .core_reset     (core_reset),
+    .scan_en        (scan_en),
     .pass_start     (pass_start),
     .result_group   (result_group),
     .result_closing (result_closing),

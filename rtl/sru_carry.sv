@@ -8,12 +8,14 @@ module sru_carry #(
 ) (
   input  logic                   clk,
   input  logic                   core_reset,
+  input  logic                   scan_en,
   input  logic                   scan_valid,
   input  logic                   scan_closing,
   input  logic [LANES-1:0]       scan_head,
   input  logic [LANES-1:0]       scan_open,
   input  logic [LANES-1:0][34:0] scan_sum,
   input  logic [LANES-1:0][15:0] scan_tag,
+  input  logic [34:0]            scan_lead_sum,
   output logic                   result_group,
   output logic                   result_closing,
   output logic [LANES-1:0]       result_valid,
@@ -24,8 +26,6 @@ module sru_carry #(
   logic [15:0]            carry_tag;
   logic                   carry_open;
 
-  logic [LANES-1:0]       lead_select;
-  logic [34:0]            lead_sum;
   logic [47:0]            carried_sum;
   logic [LANES-1:0]       closes_inside;
   logic [LANES-1:0]       result_next;
@@ -34,24 +34,10 @@ module sru_carry #(
   // Carry into the first segment
   // --------------------------------------------------------------------------
 
-  // The lead span runs from slot 0 to the slot before the first head, or
-  // over the whole group when it holds no head. One adder serves both the
-  // first closing segment and the carry of a group without a head.
-  always_comb begin
-    for (int slot = 0; slot < LANES; slot++) begin
-      if (slot == LANES - 1) begin
-        lead_select[slot] = ~scan_open[slot];
-      end else begin
-        lead_select[slot] = ~scan_open[slot] & scan_open[slot+1];
-      end
-    end
-    lead_sum = '0;
-    for (int slot = 0; slot < LANES; slot++) begin
-      lead_sum = lead_sum | ({35{lead_select[slot]}} & scan_sum[slot]);
-    end
-  end
-
-  assign carried_sum = carry_sum + 48'(signed'(lead_sum));
+  // The lead sum covers the slots before the first head, or the whole group
+  // when it holds no head. One adder serves both the first closing segment
+  // and the carry of a group without a head.
+  assign carried_sum = carry_sum + 48'(signed'(scan_lead_sum));
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -102,16 +88,30 @@ module sru_carry #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < LANES; slot++) begin
-      if (result_next[slot]) begin
-        if (closes_inside[slot]) begin
-          result_data[slot] <= {scan_tag[slot-1], 48'(signed'(scan_sum[slot-1]))};
-        end else begin
-          result_data[slot] <= {carry_tag, carried_sum};
-        end
-      end
+  // One clock gate for each result slot
+  for (genvar slot = 0; slot < LANES; slot++) begin : g_result
+    logic        result_clock;
+    logic [63:0] result_next_data;
+    logic [63:0] result_word;
+
+    sru_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (result_next[slot]),
+      .test_enable (scan_en),
+      .gated_clk   (result_clock)
+    );
+
+    if (slot == 0) begin : g_first
+      assign result_next_data = {carry_tag, carried_sum};
+    end else begin : g_other
+      assign result_next_data = closes_inside[slot] ? {scan_tag[slot-1], 48'(signed'(scan_sum[slot-1]))} : {carry_tag, carried_sum};
     end
+
+    always_ff @(posedge result_clock) begin
+      result_word <= result_next_data;
+    end
+
+    assign result_data[slot] = result_word;
   end
 
 endmodule

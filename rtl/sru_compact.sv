@@ -7,8 +7,8 @@ module sru_compact (
   input  logic              clk,
   input  logic              core_reset,
   input  logic              advance,
+  input  logic              scan_en,
   input  logic              beat_valid,
-  input  logic [4:0]        beat_count,
   input  logic              beat_pass_end,
   input  logic [11:0]       beat_index,
   input  logic [15:0]       beat_pending_tag,
@@ -41,6 +41,15 @@ module sru_compact (
   logic [15:0][WORD-1:0] full_word [0:2];
   logic [15:0][1:0]      full_shift [0:2];
   logic [15:0]           full_valid [0:2];
+
+  logic [7:0][1:0]       count_pair;
+  logic [3:0][2:0]       count_quad;
+  logic [1:0][3:0]       count_octet;
+  logic [4:0]            active_count;
+  logic                  middle_step;
+  logic                  middle_clock;
+  logic                  packed_step;
+  logic                  packed_clock;
 
   logic                  middle_valid;
   logic [4:0]            middle_count;
@@ -88,17 +97,38 @@ module sru_compact (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance & beat_valid) begin
-      middle_count       <= beat_count;
-      middle_pass_end    <= beat_pass_end;
-      middle_index       <= beat_index;
-      middle_pending_tag <= beat_pending_tag;
-      middle_word        <= half_word[2];
-      middle_lane_valid  <= half_valid[2];
-      for (int lane = 0; lane < 16; lane++) begin
-        middle_shift[lane] <= half_shift[2][lane][3:2];
-      end
+  // Active count as an adder tree
+  always_comb begin
+    for (int pair = 0; pair < 8; pair++) begin
+      count_pair[pair] = {1'b0, lane_active[2*pair]} + {1'b0, lane_active[2*pair+1]};
+    end
+    for (int quad = 0; quad < 4; quad++) begin
+      count_quad[quad] = {1'b0, count_pair[2*quad]} + {1'b0, count_pair[2*quad+1]};
+    end
+    for (int octet = 0; octet < 2; octet++) begin
+      count_octet[octet] = {1'b0, count_quad[2*octet]} + {1'b0, count_quad[2*octet+1]};
+    end
+    active_count = {1'b0, count_octet[0]} + {1'b0, count_octet[1]};
+  end
+
+  assign middle_step = advance & beat_valid;
+
+  sru_clock_gate u_middle_gate (
+    .clk         (clk),
+    .enable      (middle_step),
+    .test_enable (scan_en),
+    .gated_clk   (middle_clock)
+  );
+
+  always_ff @(posedge middle_clock) begin
+    middle_count       <= active_count;
+    middle_pass_end    <= beat_pass_end;
+    middle_index       <= beat_index;
+    middle_pending_tag <= beat_pending_tag;
+    middle_word        <= half_word[2];
+    middle_lane_valid  <= half_valid[2];
+    for (int lane = 0; lane < 16; lane++) begin
+      middle_shift[lane] <= half_shift[2][lane][3:2];
     end
   end
 
@@ -136,17 +166,24 @@ module sru_compact (
     end
   end
 
+  assign packed_step = advance & middle_valid;
+
+  sru_clock_gate u_packed_gate (
+    .clk         (clk),
+    .enable      (packed_step),
+    .test_enable (scan_en),
+    .gated_clk   (packed_clock)
+  );
+
   // Lanes at and above the count hold stale words, which the repacker never
   // reads.
-  always_ff @(posedge clk) begin
-    if (advance & middle_valid) begin
-      packed_count       <= middle_count;
-      packed_pass_end    <= middle_pass_end;
-      packed_index       <= middle_index;
-      packed_pending_tag <= middle_pending_tag;
-      for (int lane = 0; lane < 16; lane++) begin
-        {packed_value[lane], packed_head[lane], packed_tag_pending[lane], packed_head_lane[lane]} <= full_word[2][lane];
-      end
+  always_ff @(posedge packed_clock) begin
+    packed_count       <= middle_count;
+    packed_pass_end    <= middle_pass_end;
+    packed_index       <= middle_index;
+    packed_pending_tag <= middle_pending_tag;
+    for (int lane = 0; lane < 16; lane++) begin
+      {packed_value[lane], packed_head[lane], packed_tag_pending[lane], packed_head_lane[lane]} <= full_word[2][lane];
     end
   end
 

@@ -9,6 +9,7 @@ module sru_ingress (
   input  logic              pass_start,
   input  logic [15:0]       pass_vectors,
   input  logic              advance,
+  input  logic              scan_en,
   input  logic              elem_valid,
   output logic              elem_ready,
   input  logic [511:0]      elem_data,
@@ -17,7 +18,6 @@ module sru_ingress (
   input  logic              elem_last,
   output logic              length_error,
   output logic              beat_valid,
-  output logic [4:0]        beat_count,
   output logic              beat_pass_end,
   output logic [11:0]       beat_index,
   output logic [15:0]       beat_pending_tag,
@@ -58,13 +58,19 @@ module sru_ingress (
   logic [15:0][4:0]  idle_count [0:4];
   logic [15:0]       first_head;
   logic [3:0]        first_lane;
-  logic              beat_has_head;
+  logic              input_has_head;
   logic [3:0]        last_lane;
-  logic [4:0]        active_count;
   logic [16:0]       run_to_head;
   logic              run_too_long;
   logic [16:0]       run_after;
   logic              input_step;
+  logic              beat_step;
+  logic              beat_clock;
+
+  logic              beat_has_head;
+  logic [3:0]        beat_first_lane;
+  logic [3:0]        beat_last_lane;
+  logic              beat_overlong;
 
   // --------------------------------------------------------------------------
   // Pass and vector counting
@@ -198,12 +204,11 @@ module sru_ingress (
     end
   end
 
-  assign beat_has_head = head_seen[4][15];
-  assign last_lane     = head_last[4][15];
-  assign active_count  = 5'd16 - idle_count[4][15];
+  assign input_has_head = head_seen[4][15];
+  assign last_lane      = head_last[4][15];
 
   // --------------------------------------------------------------------------
-  // Segment length check
+  // First head of the beat
   // --------------------------------------------------------------------------
 
   always_comb begin
@@ -219,26 +224,6 @@ module sru_ingress (
     end
   end
 
-  assign run_to_head  = segment_run + (beat_has_head ? {13'd0, first_lane} : 17'd16);
-  assign run_too_long = run_to_head > 17'(SEGMENT_LIMIT);
-  assign run_after    = beat_has_head ? 17'd16 - {13'd0, last_lane} : run_to_head;
-
-  always_ff @(posedge clk) begin
-    if (core_reset | pass_start) begin
-      segment_run <= '0;
-    end else if (input_step) begin
-      segment_run <= run_after;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (core_reset | pass_start) begin
-      length_error <= 1'b0;
-    end else if (input_step & (input_overlong | run_too_long)) begin
-      length_error <= 1'b1;
-    end
-  end
-
   // --------------------------------------------------------------------------
   // Pending head
   // --------------------------------------------------------------------------
@@ -251,7 +236,7 @@ module sru_ingress (
       pending_tag <= '0;
     end else if (input_step) begin
       pending <= unclaimed[16];
-      if (beat_has_head) begin
+      if (input_has_head) begin
         pending_tag <= {input_index, last_lane};
       end
     end
@@ -269,24 +254,59 @@ module sru_ingress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (input_step) begin
-      beat_count       <= active_count;
-      beat_pass_end    <= input_pass_end;
-      beat_index       <= input_index;
-      beat_pending_tag <= pending_tag;
-      lane_active      <= input_mask;
-      for (int lane = 0; lane < 16; lane++) begin
-        lane_value[lane]       <= input_data[32*lane +: 32];
-        lane_head[lane]        <= input_head[lane] | unclaimed[lane];
-        lane_tag_pending[lane] <= ~head_seen[4][lane];
-        lane_head_lane[lane]   <= head_last[4][lane];
-        if (lane == 0) begin
-          lane_shift[lane] <= '0;
-        end else begin
-          lane_shift[lane] <= idle_count[4][lane-1][3:0];
-        end
+  sru_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (input_step),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clock)
+  );
+
+  always_ff @(posedge beat_clock) begin
+    beat_pass_end    <= input_pass_end;
+    beat_index       <= input_index;
+    beat_pending_tag <= pending_tag;
+    beat_has_head    <= input_has_head;
+    beat_first_lane  <= first_lane;
+    beat_last_lane   <= last_lane;
+    beat_overlong    <= input_overlong;
+    lane_active      <= input_mask;
+    for (int lane = 0; lane < 16; lane++) begin
+      lane_value[lane]       <= input_data[32*lane +: 32];
+      lane_head[lane]        <= input_head[lane] | unclaimed[lane];
+      lane_tag_pending[lane] <= ~head_seen[4][lane];
+      lane_head_lane[lane]   <= head_last[4][lane];
+      if (lane == 0) begin
+        lane_shift[lane] <= '0;
+      end else begin
+        lane_shift[lane] <= idle_count[4][lane-1][3:0];
       end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Length checks
+  // --------------------------------------------------------------------------
+
+  // Checked as the beat leaves I1, a cycle after head resolution, to keep the
+  // 17-bit run adder apart from the lane prefixes.
+  assign beat_step    = advance & beat_valid;
+  assign run_to_head  = segment_run + (beat_has_head ? {13'd0, beat_first_lane} : 17'd16);
+  assign run_too_long = run_to_head > 17'(SEGMENT_LIMIT);
+  assign run_after    = beat_has_head ? 17'd16 - {13'd0, beat_last_lane} : run_to_head;
+
+  always_ff @(posedge clk) begin
+    if (core_reset | pass_start) begin
+      segment_run <= '0;
+    end else if (beat_step) begin
+      segment_run <= run_after;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset | pass_start) begin
+      length_error <= 1'b0;
+    end else if (beat_step & (beat_overlong | run_too_long)) begin
+      length_error <= 1'b1;
     end
   end
 

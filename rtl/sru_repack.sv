@@ -8,6 +8,7 @@ module sru_repack #(
 ) (
   input  logic                   clk,
   input  logic                   core_reset,
+  input  logic                   scan_en,
   input  logic                   next_valid,
   input  logic [4:0]             next_count,
   input  logic                   packed_valid,
@@ -32,8 +33,8 @@ module sru_repack #(
   localparam int DEPTH = 32;
   localparam int WORD  = 49;
 
-  logic [DEPTH-1:0][WORD-1:0] entry;
-  logic [DEPTH-1:0][WORD-1:0] entry_next;
+  logic [WORD-1:0]            entry [DEPTH];
+  logic [WORD-1:0]            entry_next [DEPTH];
   logic [DEPTH-1:0]           entry_load;
 
   logic                       group_normal;
@@ -88,7 +89,7 @@ module sru_repack #(
       group_normal  <= 1'b0;
       group_closing <= 1'b0;
     end else begin
-      advance       <= demand_next <= 7'(DEPTH + LANES);
+      advance       <= (demand_next <= 7'(DEPTH + LANES));
       kept          <= kept_next;
       pass_end_seen <= pass_end_next;
       group_normal  <= normal_next;
@@ -158,12 +159,23 @@ module sru_repack #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int position = 0; position < DEPTH; position++) begin
-      if (entry_load[position]) begin
-        entry[position] <= entry_next[position];
-      end
+  // One clock gate for each entry
+  for (genvar position = 0; position < DEPTH; position++) begin : g_entry
+    logic            entry_clock;
+    logic [WORD-1:0] entry_word;
+
+    sru_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_load[position]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry_word <= entry_next[position];
     end
+
+    assign entry[position] = entry_word;
   end
 
   always_comb begin

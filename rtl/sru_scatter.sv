@@ -8,6 +8,7 @@ module sru_scatter #(
 ) (
   input  logic                   clk,
   input  logic                   core_reset,
+  input  logic                   scan_en,
   input  logic                   pass_start,
   input  logic                   result_group,
   input  logic                   result_closing,
@@ -31,9 +32,9 @@ module sru_scatter #(
 
   logic                   slot_flush;
   logic [LANES-1:0]       slot_keep;
-  logic [LANES-1:0][2:0]  slot_bank;
-  logic [LANES-1:0][7:0]  slot_row;
-  logic [LANES-1:0][63:0] slot_data;
+  logic [2:0]             slot_bank [LANES];
+  logic [7:0]             slot_row [LANES];
+  logic [63:0]            slot_data [LANES];
 
   logic [7:0][LANES-1:0]  bank_select;
   logic [7:0]             bank_hit;
@@ -88,14 +89,28 @@ module sru_scatter #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < LANES; slot++) begin
-      if (result_valid[slot]) begin
-        slot_bank[slot] <= number[slot][2:0];
-        slot_row[slot]  <= number[slot][10:3];
-        slot_data[slot] <= result_data[slot];
-      end
+  for (genvar slot = 0; slot < LANES; slot++) begin : g_slot
+    logic        slot_clock;
+    logic [2:0]  bank_word;
+    logic [7:0]  row_word;
+    logic [63:0] data_word;
+
+    sru_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (result_valid[slot]),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      bank_word <= number[slot][2:0];
+      row_word  <= number[slot][10:3];
+      data_word <= result_data[slot];
     end
+
+    assign slot_bank[slot] = bank_word;
+    assign slot_row[slot]  = row_word;
+    assign slot_data[slot] = data_word;
   end
 
   // --------------------------------------------------------------------------
@@ -128,13 +143,25 @@ module sru_scatter #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 8; bank++) begin
-      if (bank_hit[bank]) begin
-        write_row[bank]  <= bank_row[bank];
-        write_data[bank] <= bank_data[bank];
-      end
+  for (genvar bank = 0; bank < 8; bank++) begin : g_bank
+    logic        bank_clock;
+    logic [7:0]  row_word;
+    logic [63:0] data_word;
+
+    sru_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (bank_hit[bank]),
+      .test_enable (scan_en),
+      .gated_clk   (bank_clock)
+    );
+
+    always_ff @(posedge bank_clock) begin
+      row_word  <= bank_row[bank];
+      data_word <= bank_data[bank];
     end
+
+    assign write_row[bank]  = row_word;
+    assign write_data[bank] = data_word;
   end
 
 endmodule

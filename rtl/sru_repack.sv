@@ -137,15 +137,12 @@ module sru_repack #(
   end
 
   // Entries below kept move down by a group or hold. Entries from kept up
-  // take the incoming beat, lane (entry - kept).
+  // take the incoming beat, lane (entry - kept). Kept never exceeds
+  // DEPTH - LANES, so the top LANES entries only ever take the beat.
   always_comb begin
     for (int position = 0; position < DEPTH; position++) begin
-      if (6'(position) < kept) begin
-        if (position + LANES < DEPTH) begin
-          entry_next[position] = group_normal ? entry[position+LANES] : entry[position];
-        end else begin
-          entry_next[position] = entry[position];
-        end
+      if (position < DEPTH - LANES && 6'(position) < kept) begin
+        entry_next[position] = group_normal ? entry[position+LANES] : entry[position];
         entry_load[position] = group_normal;
       end else begin
         entry_next[position] = '0;
@@ -193,6 +190,7 @@ module sru_repack #(
   always_ff @(posedge clk) begin
     if (!core_reset) begin
       buffer_fits: assert (fill_next <= 6'(DEPTH));
+      kept_fits: assert (kept_next <= 6'(DEPTH - LANES));
     end
   end
 

@@ -90,8 +90,7 @@ module sru_ingress (
     end
   end
 
-  // Vector number counts from 1, so it matches the vector count of the pass
-  // in the last vector.
+  // Vector number, counted from 1 to match the vector count
   always_ff @(posedge clk) begin
     if (core_reset | pass_start) begin
       vector_number <= 16'd1;

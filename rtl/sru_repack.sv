@@ -86,12 +86,14 @@ module sru_repack #(
       advance       <= 1'b0;
       kept          <= '0;
       pass_end_seen <= 1'b0;
+      group_valid   <= 1'b0;
       group_normal  <= 1'b0;
       group_closing <= 1'b0;
     end else begin
       advance       <= (demand_next <= 7'(DEPTH + LANES));
       kept          <= kept_next;
       pass_end_seen <= pass_end_next;
+      group_valid   <= normal_next | closing_next;
       group_normal  <= normal_next;
       group_closing <= closing_next;
     end
@@ -109,8 +111,6 @@ module sru_repack #(
       end
     end
   end
-
-  assign group_valid = group_normal | group_closing;
 
   // --------------------------------------------------------------------------
   // Buffer

@@ -5,7 +5,9 @@
 # M1 and M2 rails feed the rows, M5 straps cross the rails and the banks'
 # M4 supply bars, and an M8 and M9 mesh carries the supply to the M9 pins.
 # The mesh meets the M5 straps through stacked vias, so M6 and M7 keep their
-# tracks for signals apart from the via landings.
+# tracks for signals apart from the via landings. The M8 straps stay under
+# 0.64 um and the stack's cuts 80 nm apart, or the landings on M6 break the
+# deck's width rule and the V6 cuts its spacing rule.
 proc build_power_grid {} {
     global flow
     add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -25,7 +27,7 @@ proc build_power_grid {} {
         -pitch $flow(m9_pitch) -offset [expr {$flow(m9_pitch) / 2}]
     add_pdn_connect -grid core -layers {M1 M2}
     add_pdn_connect -grid core -layers {M2 M5}
-    add_pdn_connect -grid core -layers {M5 M8}
+    add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $flow(m58_cut_pitch)
     add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $flow(m89_cut_pitch)
 
     # Banks

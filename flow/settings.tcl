@@ -39,12 +39,13 @@ set flow(m5_width)          0.12
 set flow(m5_spacing)        0.072
 set flow(m5_pitch)          5.4
 set flow(m5_offset)         1.35
-set flow(m8_width)          1.6
-set flow(m8_spacing)        1.0
+set flow(m8_width)          0.6
+set flow(m8_spacing)        0.5
 set flow(m8_pitch)          10.8
 set flow(m9_width)          1.6
 set flow(m9_spacing)        1.0
 set flow(m9_pitch)          10.8
+set flow(m58_cut_pitch)     0.08
 set flow(m89_cut_pitch)     0.114
 
 # ------------------------------------------------------------------------------

@@ -1,0 +1,55 @@
+# ==============================================================================
+# tools.mk  Tool commands and the synthesis and equivalence rules
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Tools
+# ------------------------------------------------------------------------------
+# PNR runs one Tcl script without an init file and exits at its end.
+PNR_FLAGS := -no_init -no_splash -exit
+PNR       := laypnr $(PNR_FLAGS)
+SIM       := poppy
+SYNTH     := gatesyn
+EQUIV     := eqcheck
+
+# ------------------------------------------------------------------------------
+# Design description
+# ------------------------------------------------------------------------------
+DESIGN_JSON    := design.json
+DESIGN_TOP     := $(shell tclsh tools/design.tcl $(DESIGN_JSON) top)
+DESIGN_FILES   := $(shell tclsh tools/design.tcl $(DESIGN_JSON) files)
+DESIGN_INCLUDE := $(shell tclsh tools/design.tcl $(DESIGN_JSON) inc)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+# SYNTH_PARAMETERS overrides top parameters for a trial (LANES=7); the
+# committed netlist uses the RTL's defaults.
+SYNTH_DIR        := build/synth
+SYNTH_NETLIST    := $(SYNTH_DIR)/$(DESIGN_TOP).v
+SYNTH_SDC        := constraints/kazbek_sru.func.sdc
+SYNTH_THREADS    := 4
+SYNTH_PARAMETERS ?=
+SYNTH_SCRIPTS    := tools/synth.tcl tools/libraries.tcl tools/design.tcl
+
+$(SYNTH_NETLIST): $(DESIGN_JSON) $(DESIGN_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPTS)
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTH) tools/synth.tcl top=$(DESIGN_TOP) sdc=$(SYNTH_SDC) out=$(SYNTH_DIR) threads=$(SYNTH_THREADS) \
+	    "parameters=$(SYNTH_PARAMETERS)" "include=$(DESIGN_INCLUDE)" $(DESIGN_FILES) \
+	    2>&1 | tee $(SYNTH_DIR)/synth.log
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+# Proves EQUIV_NETLIST equal to the RTL, guided by the synthesis stages. Any
+# outcome but a proof fails the target.
+EQUIV_NETLIST ?= build/flow/2_place.v
+EQUIV_DIR     := $(SYNTH_DIR)/equiv
+EQUIV_THREADS := 4
+EQUIV_WALL_S  := 3600
+
+.PHONY: equiv
+equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST) tools/equiv.tcl tools/remove_ports.tcl
+	tclsh tools/equiv.tcl top=$(DESIGN_TOP) netlist=$(EQUIV_NETLIST) stages=$(SYNTH_DIR)/stages \
+	    out=$(EQUIV_DIR) threads=$(EQUIV_THREADS) wall=$(EQUIV_WALL_S) \
+	    "parameters=$(SYNTH_PARAMETERS)" "include=$(DESIGN_INCLUDE)" $(DESIGN_FILES)

@@ -19,9 +19,8 @@ set_clock_uncertainty -hold  8  [get_clocks clk]
 # The control clock gate passes every second high phase of clk, because its
 # enable toggles each core cycle. The clock is defined on the gate's output pin
 # so that both clocks share the root and paths between them are timed.
-set control_gate [get_cells -filter "ref_name =~ ICG*" *clock_reset*]
 create_generated_clock -name clk_ctl -source [get_ports clk] -edges {1 2 5} \
-    [get_pins [get_full_name $control_gate]/GCLK]
+    [get_pins *u_clock_reset*/GCLK]
 set_clock_uncertainty -setup 50 [get_clocks clk_ctl]
 set_clock_uncertainty -hold  8  [get_clocks clk_ctl]
 

@@ -175,6 +175,7 @@ module kazbek_sru_tb;
   bit          busy_known;
   bit          waiting_done;
   bit          element_reset_handled;
+  bit          pass_sparse;
   int          passes_finished;
   int          passes_aborted;
   longint      beats_accepted;
@@ -408,6 +409,7 @@ module kazbek_sru_tb;
             start_outstanding <= 1'b0;
             first_beat_edge    = edge_number;
             busy_known        <= 1'b1;
+            pass_sparse        = 1'b1;
           end
           ended = model.add_beat(stream[0]);
           void'(stream.pop_front());
@@ -423,11 +425,17 @@ module kazbek_sru_tb;
         end
       end else if (elem_ready === 1'b1 && !model.pass_open && !start_outstanding && !core_unsettled(edge_number)) begin
         fail("elem_ready is high with no pass open");
+      end else if (elem_ready !== 1'b1 && model.pass_open && pass_sparse && !core_unsettled(edge_number)) begin
+        fail($sformatf("elem_ready fell in a pass whose beats hold at most %0d active elements", lanes));
+      end
+      if (accepted && model.pass_open && active_count(elem_mask) > lanes) begin
+        pass_sparse = 1'b0;
       end
 
       // A core reset ends the pass and loses what was offered
       if (core_in_reset(edge_number) && !element_reset_handled) begin
         element_reset_handled = 1'b1;
+    pass_sparse           = 1'b0;
         if (model.pass_open) begin
           model.abort_pass();
           passes_aborted++;
@@ -900,7 +908,7 @@ module kazbek_sru_tb;
       if (!ctl_window(edge_number) && phase === previous_phase) begin
         fail("ctl_phase did not toggle");
       end
-      if (edge_number >= ctl_fall + 10 && edge_number <= ctl_rise + 2 && phase !== 1'b1) begin
+      if (edge_number >= ctl_fall + 8 && edge_number <= ctl_rise + 4 && phase !== 1'b1) begin
         fail("ctl_phase is not held high in control reset");
       end
 
@@ -917,7 +925,7 @@ module kazbek_sru_tb;
           entry_seen = 1'b1;
           entry_edge = edge_number;
         end
-        if (entry_seen && edge_number > entry_edge && edge_number <= ctl_rise + 2 &&
+        if (entry_seen && edge_number > entry_edge && edge_number <= ctl_rise + 10 &&
             {axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid, irq} !== '0) begin
           fail("control port outputs are not low in control reset");
         end
@@ -1523,23 +1531,34 @@ module kazbek_sru_tb;
   // Test: resets
   // --------------------------------------------------------------------------
 
+  // A read returns the core values sampled at the control edge before the one that transfers it
+  function automatic bit sampled_in_core_reset();
+    return core_in_reset(last_read_edge - 2);
+  endfunction
+
   // STATUS, RESULTS and SEGMENTS while the core is in reset
   task automatic read_in_core_reset();
     logic [31:0] data;
     read_register(STATUS, data);
-    if (last_read_edge >= core_fall + 4 && last_read_edge <= core_rise + 2 &&
+    if (sampled_in_core_reset() &&
         (data[CORE_RESET] !== 1'b1 || data[BUSY] || data[OVERFLOW] || data[LENGTH_ERROR] || data[START_PENDING])) begin
       fail($sformatf("STATUS is %h in core reset", data));
     end
     read_register(RESULTS, data);
-    if (last_read_edge >= core_fall + 4 && last_read_edge <= core_rise + 2 && data !== '0) begin
+    if (sampled_in_core_reset() && data !== '0) begin
       fail($sformatf("RESULTS is %h in core reset", data));
+    end
+    read_register(SEGMENTS, data);
+    if (sampled_in_core_reset() && data !== '0) begin
+      fail($sformatf("SEGMENTS is %h in core reset", data));
     end
   endtask
 
   task automatic expect_idle_after_reset();
     logic [31:0] status;
-    read_register(STATUS, status);
+    do begin
+      read_register(STATUS, status);
+    end while (last_read_edge - 2 <= core_rise + 2);
     if (status[BUSY] || status[DONE] || status[CORE_RESET] || status[START_PENDING] || status[OVERFLOW] ||
         status[LENGTH_ERROR]) begin
       fail($sformatf("STATUS is %h after a core reset", status));
@@ -1553,7 +1572,7 @@ module kazbek_sru_tb;
 
   // A core reset, a control reset or both, in mid-traffic on one port
   task automatic reset_in_traffic(input bit core, input bit control, input int core_length, input int ctl_length,
-                                  input int traffic);
+                                  input int traffic, input bit first_start);
     longint      target;
     logic [31:0] status;
     logic [31:0] data;
@@ -1611,7 +1630,7 @@ module kazbek_sru_tb;
             if (core && !control) begin
               read_in_core_reset();
             end
-            axi_write(VECTORS, rng.next(), 4'hF, outcome);
+            axi_write(VECTORS, {rng.next() & 32'hFFFF_0000} | 32'(rng.range(1, 4)), 4'hF, outcome);
             axi_read(VECTORS, data, outcome);
             axi_write(CONTROL, {30'd0, rng.chance(50), 1'b0}, 4'h1, outcome);
             axi_read(CONTROL, data, outcome);
@@ -1622,7 +1641,17 @@ module kazbek_sru_tb;
 
     // An access on every port in the first cycle after the reset ends
     drain_queue.push_back(rng.range(0, ROWS - 1));
-    if (core) begin
+    if (core && first_start) begin
+      for (int vector = 0; vector < int'(shadow_vectors); vector++) begin
+        plan_vector(rng.range(1, 4), ANY, 20);
+      end
+      offer_plan();
+      write_start(1'b1);
+      wait_done(status, 1000);
+      check_finished_pass(status, 1'b0);
+      clear_status();
+      drain_results(1, 1'b0);
+    end else if (core) begin
       expect_idle_after_reset();
       plan_vector(rng.range(2, 6), ANY, 20);
       run_pass(1, rng.chance(50), 1, 1'b0);
@@ -1647,19 +1676,24 @@ module kazbek_sru_tb;
     logic [31:0] status;
     int          outcome;
     longint      start_edge;
+    int          ignored_count;
+    int          reported;
+
+    ignored_count = 0;
+    reported      = 0;
 
     // A random start state
     test_random(2, 1'b0);
 
     // Each reset alone and both together, in mid-traffic, at the minimum length and longer
     for (int traffic = 0; traffic < 3; traffic++) begin
-      reset_in_traffic(1'b1, 1'b0, 4, 8, traffic);
-      reset_in_traffic(1'b1, 1'b0, rng.range(5, 20), 8, traffic);
-      reset_in_traffic(1'b0, 1'b1, 4, 8, traffic);
-      reset_in_traffic(1'b0, 1'b1, 4, rng.range(9, 20), traffic);
-      reset_in_traffic(1'b1, 1'b1, 4, 8, traffic);
+      reset_in_traffic(1'b1, 1'b0, 4, 8, traffic, 1'b1);
+      reset_in_traffic(1'b1, 1'b0, rng.range(5, 20), 8, traffic, 1'b0);
+      reset_in_traffic(1'b0, 1'b1, 4, 8, traffic, 1'b0);
+      reset_in_traffic(1'b0, 1'b1, 4, rng.range(9, 20), traffic, 1'b0);
+      reset_in_traffic(1'b1, 1'b1, 4, 8, traffic, traffic != 1);
     end
-    reset_in_traffic(1'b1, 1'b1, rng.range(4, 12), rng.range(8, 16), 0);
+    reset_in_traffic(1'b1, 1'b1, rng.range(4, 12), rng.range(8, 16), 0, 1'b0);
 
     // Core reset in each cycle around a start transfer
     axi_delay   = 0;
@@ -1700,11 +1734,14 @@ module kazbek_sru_tb;
         fail($sformatf("a START written in core reset is not reported ignored (offset %0d)", offset));
       end
       if (status[START_IGNORED]) begin
+        ignored_count++;
         write_register(STATUS, 32'h1 << START_IGNORED, 4'h1);
       end
       plan_vector(2, ANY, 20);
       run_pass(1, 1'b0, 0, 1'b0);
     end
+
+    note($sformatf("core resets around a START: %0d of 23 reported ignored", ignored_count));
 
     // Core reset in each cycle around a done transfer
     for (int offset = 0; offset <= 24; offset++) begin
@@ -1723,6 +1760,7 @@ module kazbek_sru_tb;
       end
       if (status[DONE]) begin
         // A reported pass has written every result
+        reported++;
         model.commit_results();
         clear_status();
         drain_results(0, 1'b0);
@@ -1731,6 +1769,7 @@ module kazbek_sru_tb;
       plan_vector(2, ANY, 20);
       run_pass(1, 1'b0, 0, 1'b0);
     end
+    note($sformatf("core resets around a done transfer: %0d of 25 passes reported DONE", reported));
   endtask
 
   // --------------------------------------------------------------------------
@@ -1743,8 +1782,13 @@ module kazbek_sru_tb;
     int          outcome;
     longint      first;
     longint      done_delay;
+    beat_t       repeated[$];
+    int          outcomes[3];
+    int          reported;
 
     // Entry in each core cycle around a START write, the fabric's master reset with it
+    outcomes = '{0, 0, 0};
+    reported = 0;
     for (int depth = 4; depth >= 0; depth -= 2) begin
       retime = depth;
       for (int offset = 0; offset <= ((depth == 0) ? 4 : 9); offset++) begin
@@ -1762,6 +1806,7 @@ module kazbek_sru_tb;
         join
 
         // Exit: the first access after the reset
+        outcomes[outcome]++;
         if (outcome == NOT_TAKEN) begin
           write_start(1'b1);
         end else begin
@@ -1777,6 +1822,9 @@ module kazbek_sru_tb;
         wait_cycles(20);
       end
     end
+
+    note($sformatf("START writes around a control reset: %0d not taken, %0d answered, %0d taken unanswered",
+                   outcomes[NOT_TAKEN], outcomes[ANSWERED], outcomes[UNANSWERED]));
 
     // Entry during a read whose answer waits
     retime = 4;
@@ -1794,11 +1842,14 @@ module kazbek_sru_tb;
       expect_register(CONTROL, 32'h0);
     end
 
-    // Cycles from the last beat to irq, with no reset
+    // Cycles from the last beat to irq, with no reset, for one pass that every offset repeats
     retime      = 2;
     element_gap = 0;
     axi_delay   = 0;
     plan_vector(6, SPARSE, 20);
+    foreach (plan[index]) begin
+      repeated.push_back(plan[index]);
+    end
     offer_plan();
     set_vectors(1);
     write_register(CONTROL, 32'h2, 4'h1);
@@ -1815,8 +1866,9 @@ module kazbek_sru_tb;
     // and one that reaches the control side later is reported after the exit.
     for (int offset = -5; offset <= 20; offset++) begin
       retime = (offset % 2 == 0) ? 4 : 2;
-      plan_vector(6, SPARSE, 20);
-      offer_plan();
+      foreach (repeated[index]) begin
+        stream.push_back(repeated[index]);
+      end
       set_vectors(1);
       write_register(CONTROL, 32'h2, 4'h1);
       irq_edge = FAR;
@@ -1833,9 +1885,11 @@ module kazbek_sru_tb;
         fail($sformatf("DONE set before a control reset survives it (offset %0d)", offset));
       end
       if (irq_edge == FAR && entry_edge + 4 <= last_beat_edge + done_delay && !status[DONE]) begin
-        fail($sformatf("no DONE after a control reset that began before the done transfer (offset %0d)", offset));
+        fail($sformatf("no DONE after a control reset that began before the done transfer (offset %0d, last beat %0d, entry %0d, delay %0d)",
+                       offset, last_beat_edge, entry_edge, done_delay));
       end
       if (status[DONE]) begin
+        reported++;
         check_finished_pass(status, 1'b0);
         clear_status();
       end else begin
@@ -1844,6 +1898,7 @@ module kazbek_sru_tb;
       end
       drain_results(0, 1'b0);
     end
+    note($sformatf("control resets around a done transfer: %0d of 26 passes reported DONE", reported));
     retime = 2;
   endtask
 

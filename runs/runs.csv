@@ -4,3 +4,8 @@ r01,55542b9,3_cts,24.2,0.0,5.9,,,13791,53709,clock latency 211 to 218 ps at SS; 
 r01,55542b9,4_global_route,25.3,0.0,2.9,2,,13873,54513,overflow over the adjusted capacity only; no edge over the real capacity
 r01,55542b9,4_route,34.9,0.0,6.8,,0,13873,54513,extracted wires; router left no violation
 r01,55542b9,final,34.9,0.0,6.8,,0,13873,54513,no repair needed in the ECO stage; GDS streamed
+r02,7aa080d,final,25.7,0.0,3.6,5,0,13314,,first committed netlist; place 62.1 ps and cts 22.6 ps setup; grid as in r01
+r03,a794f6f,2_place,44.2,0.0,-0.5,,,12915,45486,committed netlist with the narrowed M8 grid
+r03,a794f6f,3_cts,31.7,0.0,6.4,,,13224,48494,clock latency 212 to 229 ps at SS
+r03,a794f6f,4_global_route,32.5,0.0,1.2,0,,13312,49375,
+r03,a794f6f,final,41.3,0.0,3.4,,0,13312,49375,extracted; router and rule check clean; make finish in about 2 minutes

@@ -9,3 +9,4 @@ r03,a794f6f,2_place,44.2,0.0,-0.5,,,12915,45486,committed netlist with the narro
 r03,a794f6f,3_cts,31.7,0.0,6.4,,,13224,48494,clock latency 212 to 229 ps at SS
 r03,a794f6f,4_global_route,32.5,0.0,1.2,0,,13312,49375,
 r03,a794f6f,final,41.3,0.0,3.4,,0,13312,49375,extracted; router and rule check clean; make finish in about 2 minutes
+s01,86b164e,synth,-222.4,-14534.4,,,,11687.9,41128,RTL of 1026b17; ideal clocks and fan-out wires before repair; the layout estimate meets 909 ps with 4 ps; 2.1% SLVT

@@ -22,7 +22,10 @@ set_case_analysis 1 [get_ports scan_en]
 
 # Test mode is held high in shift, so the control clock gate is open and the
 # control registers shift on every clk edge. No clock is defined on the gate,
-# because its registers are then clocked by clk itself.
+# because its registers are then clocked by clk itself. The kit's Liberty
+# passes no rising edge through a gate held open, so a timer must read a copy
+# with that arc mended; a generated clock there would start without the
+# latency of the tree above the gate and hide hold misses into it.
 set_case_analysis 1 [get_ports test_mode]
 
 # ----------------------------------------------------------------------------

@@ -168,6 +168,7 @@ module kazbek_sru_tb;
   beat_t       plan[$];
   beat_t       stream[$];
   int          element_gap;
+  int          element_withdraw;
   bit          start_outstanding;
   logic [15:0] start_vectors;
   longint      first_beat_edge;
@@ -449,9 +450,13 @@ module kazbek_sru_tb;
       end
     end
 
-    // Next beat
-    if (elem_valid && !accepted && stream.size() > 0) begin
-      // held until taken
+    // Next beat. The source may also take back a beat it offered.
+    if (elem_valid && !accepted && stream.size() > 0 && !rng_element.chance(element_withdraw)) begin
+      // held
+    end else if (elem_valid && !accepted && stream.size() > 0) begin
+      elem_valid <= 1'b0;
+      elem_mask  <= ~elem_mask;
+      elem_head  <= ~elem_head;
     end else if (stream.size() > 0 && !rng_element.chance(element_gap)) begin
       elem_valid <= 1'b1;
       elem_data  <= stream[0].data;
@@ -875,9 +880,9 @@ module kazbek_sru_tb;
     end
   endtask
 
-  task automatic write_start(input bit opens_pass);
+  task automatic write_start(input bit opens_pass, input logic irq_enable = shadow_irq_enable);
     int outcome;
-    axi_write(CONTROL, {30'd0, shadow_irq_enable, 1'b1}, 4'h1, outcome, opens_pass);
+    axi_write(CONTROL, {30'd0, irq_enable, 1'b1}, 4'h1, outcome, opens_pass);
     if (outcome != ANSWERED) begin
       fail("START write not answered");
     end
@@ -1120,10 +1125,17 @@ module kazbek_sru_tb;
     limit   = 8 * beats + 40 * vectors + 600;
     ignored = 1'b0;
     set_vectors(vectors);
-    if (shadow_irq_enable != use_irq) begin
+    if (shadow_irq_enable != use_irq && rng.chance(50)) begin
       write_register(CONTROL, {30'd0, use_irq, 1'b0}, 4'h1);
     end
-    write_start(1'b1);
+
+    // Drain requests around the start read the rows as they were before the pass
+    if (busy_checks) begin
+      for (int index = rng.range(0, 3); index > 0; index--) begin
+        drain_queue.push_back(rng.range(0, ROWS - 1));
+      end
+    end
+    write_start(1'b1, use_irq);
 
     // Mid-pass checks: STATUS, an ignored start, drain requests held off
     if (busy_checks) begin
@@ -1137,6 +1149,9 @@ module kazbek_sru_tb;
       if (busy_known && stream.size() > 6 && axi_delay == 0) begin
         axi_write(CONTROL, {30'd0, shadow_irq_enable, 1'b1}, 4'h1, outcome, 1'b0);
         ignored = 1'b1;
+      end
+      if (busy_known && rng.chance(50)) begin
+        write_register(VECTORS, 32'(rng.range(1, 4)), 4'h3);
       end
       if (busy_known) begin
         drain_queue.push_back(rng.range(0, ROWS - 1));
@@ -1189,6 +1204,8 @@ module kazbek_sru_tb;
   task automatic test_workload();
     real lowest;
     int  vectors;
+    int  beats;
+    int  heads;
 
     element_gap = 0;
     drain_gap   = 0;
@@ -1197,7 +1214,9 @@ module kazbek_sru_tb;
     for (int pass = 0; pass < 6; pass++) begin
       vectors = rng.range(2, 4);
       for (int vector = 0; vector < vectors; vector++) begin
-        plan_vector(rng.range(24, 48), MIXED, rng.range(5, 20));
+        beats = rng.range(24, 48);
+        heads = rng.range(5, 20);
+        plan_vector(beats, MIXED, heads);
       end
       run_pass(vectors, 1'b1, 0, 1'b0);
     end
@@ -1234,9 +1253,12 @@ module kazbek_sru_tb;
     int vectors;
     int profile;
     int heads;
+    bit use_irq;
+    int extra_rows;
 
     for (int pass = 0; pass < passes; pass++) begin
       element_gap        = heavy ? rng.range(30, 80) : rng.range(0, 40);
+      element_withdraw   = (element_gap > 0) ? rng.range(0, 30) : 0;
       drain_gap          = heavy ? rng.range(30, 80) : rng.range(0, 40);
       drain_stall        = heavy ? rng.range(20, 60) : rng.range(0, 30);
       drain_stall_length = heavy ? 20 : 4;
@@ -1247,7 +1269,9 @@ module kazbek_sru_tb;
         profile = rng.chance(60) ? ANY : rng.range(SPARSE, EMPTY);
         plan_vector(rng.range(1, 10), profile, heads);
       end
-      run_pass(vectors, rng.chance(50), rng.range(0, 3), 1'b1);
+      use_irq    = rng.chance(50);
+      extra_rows = rng.range(0, 3);
+      run_pass(vectors, use_irq, extra_rows, 1'b1);
     end
   endtask
 
@@ -1427,8 +1451,14 @@ module kazbek_sru_tb;
     int          outcome;
     logic [31:0] data;
     logic [7:0]  offset;
+    beat_t       repeated[$];
+    longint      start_edge;
+    longint      done_offset;
+    longint      done_edge;
+    int          meetings;
 
     axi_delay = 1;
+    meetings  = 0;
 
     // Values after reset, unused offsets
     expect_register(CONTROL, 32'h0);
@@ -1517,6 +1547,47 @@ module kazbek_sru_tb;
       join
     end
     write_register(CONTROL, 32'h0, 4'h1);
+
+    // DONE cleared in each control cycle around a new done. The pass repeats with the same beats offered
+    // ahead, so its done comes at the same distance from its START transfer.
+    axi_delay   = 0;
+    element_gap = 0;
+    plan_vector(4, SPARSE, 20);
+    foreach (plan[index]) begin
+      repeated.push_back(plan[index]);
+    end
+    offer_plan();
+    set_vectors(1);
+    irq_edge = FAR;
+    write_start(1'b1, 1'b1);
+    start_edge = last_write_edge;
+    wait_done(status, 600);
+    done_offset = irq_edge - 2 - start_edge;
+    check_finished_pass(status, 1'b0);
+    drain_results(0, 1'b0);
+    for (int offset = -12; offset <= 4; offset++) begin
+      foreach (repeated[index]) begin
+        stream.push_back(repeated[index]);
+      end
+      write_start(1'b1);
+      done_edge = last_write_edge + done_offset;
+      wait_until(done_edge + offset);
+      write_register(STATUS, 32'h1 << DONE, 4'h1);
+      wait_until(done_edge + 4);
+      read_register(STATUS, status);
+      if (status[DONE] !== (last_write_edge <= done_edge)) begin
+        fail($sformatf("DONE is %b after a clear at cycle %0d and a done at cycle %0d", status[DONE], last_write_edge,
+                       done_edge));
+      end
+      if (last_write_edge == done_edge) begin
+        meetings++;
+      end
+      status[DONE] = 1'b1;
+      check_finished_pass(status, 1'b0);
+      drain_results(0, 1'b0);
+    end
+    note($sformatf("DONE cleared at the edge of a new done in %0d of 17 tries", meetings));
+    clear_status();
 
     // Passes with BUSY read and a START written while busy
     axi_delay   = 0;
@@ -1678,6 +1749,8 @@ module kazbek_sru_tb;
     longint      start_edge;
     int          ignored_count;
     int          reported;
+    int          core_length;
+    int          ctl_length;
 
     ignored_count = 0;
     reported      = 0;
@@ -1693,7 +1766,9 @@ module kazbek_sru_tb;
       reset_in_traffic(1'b0, 1'b1, 4, rng.range(9, 20), traffic, 1'b0);
       reset_in_traffic(1'b1, 1'b1, 4, 8, traffic, traffic != 1);
     end
-    reset_in_traffic(1'b1, 1'b1, rng.range(4, 12), rng.range(8, 16), 0, 1'b0);
+    core_length = rng.range(4, 12);
+    ctl_length  = rng.range(8, 16);
+    reset_in_traffic(1'b1, 1'b1, core_length, ctl_length, 0, 1'b0);
 
     // Core reset in each cycle around a start transfer
     axi_delay   = 0;
@@ -1785,6 +1860,8 @@ module kazbek_sru_tb;
     beat_t       repeated[$];
     int          outcomes[3];
     int          reported;
+    int          ctl_length;
+    int          master_delay;
 
     // Entry in each core cycle around a START write, the fabric's master reset with it
     outcomes = '{0, 0, 0};
@@ -1801,7 +1878,9 @@ module kazbek_sru_tb;
           axi_write(CONTROL, 32'h1, 4'h1, outcome, 1'b1);
           begin
             wait_cycles(offset);
-            ctl_reset_for(rng.range(8, 12), rng.range(0, 4));
+            ctl_length    = rng.range(8, 12);
+            master_delay  = rng.range(0, 4);
+            ctl_reset_for(ctl_length, master_delay);
           end
         join
 
@@ -1876,7 +1955,9 @@ module kazbek_sru_tb;
       while (!busy_known && cycle < last_write_edge + 200) @(posedge clk);
       first = first_beat_edge;
       wait_until(first + 5 + offset - 1);
-      ctl_reset_for(rng.range(8, 12), rng.range(0, 4));
+      ctl_length   = rng.range(8, 12);
+      master_delay = rng.range(0, 4);
+      ctl_reset_for(ctl_length, master_delay);
       status = '0;
       for (int poll = 0; poll < 12 && !status[DONE]; poll++) begin
         read_register(STATUS, status);
@@ -1959,6 +2040,7 @@ module kazbek_sru_tb;
     ctl_rise              = FAR;
     fabric_reset          = 1'b1;
     element_gap           = 0;
+    element_withdraw      = 0;
     start_outstanding     = 1'b0;
     start_vectors         = 16'd1;
     first_beat_edge       = 0;

@@ -11,7 +11,7 @@ package sru_tb_pkg;
   // Random source
   // --------------------------------------------------------------------------
 
-  // Own generator, so that every simulator draws the same stimulus from a seed
+  // Own generator, so that a run's stimulus follows its seed alone and not the simulator's
   class sru_random;
 
     longint unsigned state;

@@ -20,5 +20,18 @@ foreach flavor {R L SL} {
 }
 read_lef $platform/lef/fakeram_256x64.lef
 read_def $::env(CHECK_DEF)
+
+# A net that shares its name with an instance is no legal Verilog; such nets
+# take a suffix here and are counted, since the flow's own netlist has them too.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename "${name}_net"
+    incr renamed
+  }
+}
+puts "def_netlist: $renamed nets named like an instance"
 write_verilog $::env(CHECK_NETLIST)
 exit 0

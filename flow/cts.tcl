@@ -62,8 +62,10 @@ foreach {bank net} $banks {
             set nearest $leaf
         }
     }
+    # The buffer and its net need different names, because a netlist puts
+    # both in one name space.
     set name "[regsub -all {[^A-Za-z0-9]+} [$bank getName] _]_clock"
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $flow(bank_clock_buffer)] $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $flow(bank_clock_buffer)] ${name}_buffer]
     lassign [$nearest getLocation] lx ly
     $buffer setLocation [expr {($lx + $bx) / 2}] [expr {($ly + $by) / 2}]
     $buffer setPlacementStatus PLACED

@@ -149,7 +149,9 @@ def main():
     write_bench(bench, arguments.top, ports, chains, cycles)
 
     build = os.path.join(arguments.out, "obj")
+    # The netlist compiles to about 80 MB of C++, so the compiler does not optimize
     command = ["verilator", "--binary", "--timing", "-j", str(arguments.threads),
+               "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
                "--top-module", "scan_shift_bench", "-Mdir", build,
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTITOP",
                "--x-initial", "unique", "--x-assign", "unique",

@@ -115,6 +115,7 @@ module kazbek_sru #(
   logic                   result_group;
   logic                   result_closing;
   logic [LANES-1:0]       result_valid;
+  logic [3:0]             result_total;
   logic [LANES-1:0][63:0] result_data;
 
   logic [7:0]       write_enable;
@@ -316,6 +317,7 @@ module kazbek_sru #(
     .result_group   (result_group),
     .result_closing (result_closing),
     .result_valid   (result_valid),
+    .result_total   (result_total),
     .result_data    (result_data)
   );
 
@@ -329,6 +331,7 @@ module kazbek_sru #(
     .result_group   (result_group),
     .result_closing (result_closing),
     .result_valid   (result_valid),
+    .result_total   (result_total),
     .result_data    (result_data),
     .write_enable   (write_enable),
     .write_row      (write_row),

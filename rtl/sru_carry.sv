@@ -19,6 +19,7 @@ module sru_carry #(
   output logic                   result_group,
   output logic                   result_closing,
   output logic [LANES-1:0]       result_valid,
+  output logic [3:0]             result_total,
   output logic [LANES-1:0][63:0] result_data
 );
 
@@ -29,6 +30,7 @@ module sru_carry #(
   logic [47:0]            carried_sum;
   logic [LANES-1:0]       closes_inside;
   logic [LANES-1:0]       result_next;
+  logic [3:0]             total_next;
 
   // --------------------------------------------------------------------------
   // Carry into the first segment
@@ -76,15 +78,25 @@ module sru_carry #(
     end
   end
 
+  // Result count of the group, for the counters of the scatter stage
+  always_comb begin
+    total_next = '0;
+    for (int slot = 0; slot < LANES; slot++) begin
+      total_next = total_next + {3'd0, result_next[slot]};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       result_group   <= 1'b0;
       result_closing <= 1'b0;
       result_valid   <= '0;
+      result_total   <= '0;
     end else begin
       result_group   <= scan_valid;
       result_closing <= scan_valid & scan_closing;
       result_valid   <= result_next;
+      result_total   <= total_next;
     end
   end
 

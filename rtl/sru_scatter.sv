@@ -13,6 +13,7 @@ module sru_scatter #(
   input  logic                   result_group,
   input  logic                   result_closing,
   input  logic [LANES-1:0]       result_valid,
+  input  logic [3:0]             result_total,
   input  logic [LANES-1:0][63:0] result_data,
   output logic [7:0]             write_enable,
   output logic [7:0][7:0]        write_row,
@@ -26,7 +27,7 @@ module sru_scatter #(
   localparam int RESULT_LIMIT = 2048;
 
   logic [LANES-1:0][3:0]  rank;
-  logic [3:0]             group_count;
+  logic [3:0]             rank_count;
   logic [12:0]            count_sum;
   logic [LANES-1:0][11:0] number;
 
@@ -49,17 +50,17 @@ module sru_scatter #(
   // than 2,048 results are written, the result count equals the number of
   // the next result.
   always_comb begin
-    group_count = '0;
+    rank_count = '0;
     for (int slot = 0; slot < LANES; slot++) begin
-      rank[slot]  = group_count;
-      group_count = group_count + {3'd0, result_valid[slot]};
+      rank[slot] = rank_count;
+      rank_count = rank_count + {3'd0, result_valid[slot]};
     end
     for (int slot = 0; slot < LANES; slot++) begin
       number[slot] = result_count + {8'd0, rank[slot]};
     end
   end
 
-  assign count_sum = {1'b0, result_count} + {9'd0, group_count};
+  assign count_sum = {1'b0, result_count} + {9'd0, result_total};
 
   always_ff @(posedge clk) begin
     if (core_reset | pass_start) begin
@@ -73,7 +74,7 @@ module sru_scatter #(
       end else begin
         result_count <= count_sum[11:0];
       end
-      segment_count <= segment_count + {28'd0, group_count};
+      segment_count <= segment_count + {28'd0, result_total};
     end
   end
 

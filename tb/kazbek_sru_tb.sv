@@ -1212,9 +1212,9 @@ module kazbek_sru_tb;
     drain_stall = 0;
     axi_delay   = 0;
     for (int pass = 0; pass < 6; pass++) begin
-      vectors = rng.range(2, 4);
+      vectors = rng.range(2, 3);
       for (int vector = 0; vector < vectors; vector++) begin
-        beats = rng.range(24, 48);
+        beats = rng.range(40, 200);
         heads = rng.range(5, 20);
         plan_vector(beats, MIXED, heads);
       end
@@ -1267,7 +1267,11 @@ module kazbek_sru_tb;
       heads              = head_rate();
       for (int vector = 0; vector < vectors; vector++) begin
         profile = rng.chance(60) ? ANY : rng.range(SPARSE, EMPTY);
-        plan_vector(rng.range(1, 10), profile, heads);
+        if (rng.chance(15)) begin
+          plan_vector(rng.range(130, 300), profile, (heads > 6) ? 6 : heads);
+        end else begin
+          plan_vector(rng.range(1, 10), profile, heads);
+        end
       end
       use_irq    = rng.chance(50);
       extra_rows = rng.range(0, 3);
@@ -1430,9 +1434,11 @@ module kazbek_sru_tb;
 
     // A vector one beat longer than the limit, whose tags wrap
     for (int index = 0; index <= BEAT_LIMIT; index++) begin
-      beat      = random_beat(EMPTY, 0, index == BEAT_LIMIT);
-      beat.mask = (index == BEAT_LIMIT) ? 16'h0005 : 16'h0001;
-      beat.head = (index == BEAT_LIMIT / 2) ? 16'h0001 : (index == BEAT_LIMIT) ? 16'h0004 : 16'h0000;
+      beat      = random_beat(SPARSE, 1, index == BEAT_LIMIT);
+      beat.mask = (index == BEAT_LIMIT) ? 16'h0005 : beat.mask | 16'h0001;
+      if (index == BEAT_LIMIT / 2 || index == BEAT_LIMIT) begin
+        beat.head = (index == BEAT_LIMIT) ? 16'h0004 : 16'h0001;
+      end
       plan.push_back(beat);
     end
     run_pass(1, 1'b0, 0, 1'b0);

@@ -39,7 +39,10 @@
       "+test=long +seed=6",
       "+test=registers +seed=7",
       "+test=resets +seed=8",
-      "+test=ctlreset +seed=9"
+      "+test=ctlreset +seed=9",
+      "+test=random +seed=10",
+      "+test=resets +seed=11",
+      "+test=ctlreset +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -5,14 +5,19 @@
 include = "signoff/kazbek_sru.limits.toml"
 design  = "design.json"
 
+# A stored layout can be judged with -D layout=FOLDER
+[vars]
+synthesis  = "build/synth"
+layout     = "build/flow"
+
 # ----------------------------------------------------------------------------
 # Layout databases
 # ----------------------------------------------------------------------------
 
 [files]
-synth = "build/synth/kazbek_sru.v"
-def   = "build/flow/final.def"
-gds   = "build/flow/final.gds"
+synth = "$synthesis/kazbek_sru.v"
+def   = "$layout/final.def"
+gds   = "$layout/final.gds"
 
 # ----------------------------------------------------------------------------
 # Result banks

@@ -390,18 +390,20 @@ module kazbek_sru_tb;
     beat_t  junk;
 
     edge_number = cycle;
-    accepted    = 1'b0;
+    accepted    = elem_valid && elem_ready === 1'b1;
 
     if (monitors_on) begin
       if (core_in_reset(edge_number) && elem_ready !== 1'b0) begin
         fail("elem_ready is not low in core reset");
       end
 
-      if (elem_valid && elem_ready === 1'b1) begin
-        accepted = 1'b1;
+      if (accepted) begin
         if (stream.size() == 0) begin
           fail("beat accepted with nothing offered");
         end else begin
+          if ({elem_data, elem_mask, elem_head, elem_last} !== stream[0]) begin
+            fail("the bench offered another beat than the next one planned");
+          end
           if (!model.pass_open) begin
             if (!start_outstanding) begin
               fail("beat accepted with no pass open");
@@ -482,14 +484,12 @@ module kazbek_sru_tb;
   always @(posedge clk) begin : drain_port
     longint        edge_number;
     bit            taken;
-    bit            response;
     drain_expect_t expected;
     logic [511:0]  word;
     logic [7:0]    known;
 
     edge_number = cycle;
-    taken       = 1'b0;
-    response    = 1'b0;
+    taken       = drain_req_valid && drain_req_ready === 1'b1;
 
     if (monitors_on) begin
       if (core_in_reset(edge_number)) begin
@@ -508,7 +508,6 @@ module kazbek_sru_tb;
 
       // Response
       if (drain_rsp_valid === 1'b1 && drain_rsp_ready) begin
-        response = 1'b1;
         if (drain_expected.size() == 0) begin
           fail("drain response with no request");
         end else begin
@@ -553,8 +552,10 @@ module kazbek_sru_tb;
       end
 
       // Request
-      if (drain_req_valid && drain_req_ready === 1'b1) begin
-        taken = 1'b1;
+      if (taken) begin
+        if (drain_queue.size() == 0 || drain_req_row !== 8'(drain_queue[0])) begin
+          fail("the bench requested another row than the next one queued");
+        end
         if (busy_known) begin
           fail("drain request accepted while a pass is running");
         end
@@ -1446,6 +1447,10 @@ module kazbek_sru_tb;
     // A short pass clears LENGTH_ERROR
     plan_vector(2, ANY, 20);
     run_pass(1, 1'b1, 2, 1'b0);
+
+    // Dense beats past beat 128 keep the repacker full while heads carry the upper tag bits
+    plan_vector(260, DENSE, 40);
+    run_pass(1, 1'b0, 0, 1'b0);
   endtask
 
   // --------------------------------------------------------------------------

@@ -2125,8 +2125,8 @@ module kazbek_sru_tb;
 
     case (test_name)
       "workload":     test_workload();
-      "random":       test_random(16, 1'b0);
-      "backpressure": test_random(10, 1'b1);
+      "random":       test_random(30, 1'b0);
+      "backpressure": test_random(20, 1'b1);
       "passend":      test_passend();
       "overflow":     test_overflow();
       "long":         test_long();

@@ -16,8 +16,10 @@ set flow(threads)           8
 # ------------------------------------------------------------------------------
 set flow(utilization)       0.46
 set flow(aspect)            1.28
-set flow(core_width)        {}
-set flow(core_height)       {}
+# Outline fixed at RTL freeze: 46.0% utilization of the frozen netlist
+# (6,172.5 um2 of cells and 5,617.9 um2 of banks) at an aspect of 1.277.
+set flow(core_width)        141.696
+set flow(core_height)       180.900
 set flow(core_margin)       0.27
 set flow(bank_gap)          2.16
 set flow(bank_halo)         1.08

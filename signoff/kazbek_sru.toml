@@ -57,19 +57,36 @@ reason = "scan chains are stitched by location after global placement"
 # Reset crossings
 # ----------------------------------------------------------------------------
 
+# Shift mode only moves the chains and is not searched for crossings, so the
+# reset pins need an entry in the functional mode alone.
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "ctl_rst_n"]
 modes  = ["func"]
 reason = "outside reset pins, each taken through a two-flop synchronizer on clk"
 
-# In shift every synchronizer flop takes its scan input, so the reset pins
-# reach no register that is clocked in this mode.
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "ctl_rst_n"]
-modes  = ["shift"]
-reason = "scan shift selects the scan input of every synchronizer flop"
+# ----------------------------------------------------------------------------
+# Fixed port bits
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_bresp", "axi_rresp"]
+reason = "every write and read of the control port answers OKAY"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "every register is a 32-bit word, so the byte offset within it is ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]",
+          "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]",
+          "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]",
+          "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]",
+          "axi_wstrb[2]", "axi_wstrb[3]"]
+reason = "no writable register field lies above bit 15, so the upper half of the write data and its strobes are unused"
 
 # ----------------------------------------------------------------------------
 # Power

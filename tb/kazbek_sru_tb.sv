@@ -1433,6 +1433,24 @@ module kazbek_sru_tb;
     end
     run_pass(2, 1'b1, 0, 1'b0);
 
+    // One position longer, counting inactive elements: an empty segment, then one whose last element is inactive
+    for (int kind = 0; kind < 2; kind++) begin
+      beat      = random_beat(EMPTY, 0, 1'b1);
+      beat.head = 16'h0000;
+      beat.mask = (kind == 0) ? 16'h0000 : 16'h0001;
+      plan.push_back(beat);
+      for (int index = 0; index < BEAT_LIMIT; index++) begin
+        beat      = random_beat(EMPTY, 0, index == BEAT_LIMIT - 1);
+        beat.head = (index == BEAT_LIMIT - 1) ? 16'h0002 : 16'h0000;
+        beat.mask = (index == BEAT_LIMIT - 1) ? 16'h0004 : 16'h0000;
+        plan.push_back(beat);
+      end
+      run_pass(2, 1'b0, 0, 1'b0);
+      if (!model.length_error) begin
+        fail("the model misses the length error of a segment with inactive elements");
+      end
+    end
+
     // A vector one beat longer than the limit, whose tags wrap
     for (int index = 0; index <= BEAT_LIMIT; index++) begin
       beat      = random_beat(SPARSE, 1, index == BEAT_LIMIT);

@@ -157,9 +157,12 @@ A vector may be a single beat.
 A request is transferred at an edge where ``drain_req_valid`` and
 ``drain_req_ready`` are both high, and reads row ``drain_req_row`` of all
 eight banks. ``drain_req_ready`` is high when the response queue has room,
-no pass is busy and the core is out of reset. A pass is busy from the edge
-at which the core accepts its start until the edge after its last write is
-issued (section 5.2). A request can be transferred at every edge while
+no pass is busy and the core is out of reset. The busy term is the core's
+busy register, which is set at the edge where the core accepts a start and
+cleared at the edge after the last write of the pass is issued (sections
+5.1 and 5.2). ``drain_req_ready`` therefore falls in the cycle after the
+core accepts a start, and a request offered at that edge is still
+transferred. A request can be transferred at every edge while
 ``drain_rsp_ready`` stays high.
 
 3.2 Responses
@@ -178,6 +181,10 @@ the queue is full.
 The response holds the bank words as they were at edge A+1. Rows to which
 no result has been written hold whatever they held before, because neither
 a reset nor a start clears the banks.
+
+The response register and the queue rows behind it have no reset. After
+power-up, ``drain_rsp_data`` is unknown in a four-state simulation until the
+first response is loaded, and after a core reset it holds a stale row. Only ``drain_rsp_valid`` tells whether it holds a response.
 
 4 Control port
 ==============
@@ -277,12 +284,14 @@ takes bits 7:0 with ``axi_wstrb[0]`` and bits 15:8 with ``axi_wstrb[1]``.
 A write to a read-only register or field has no effect.
 
 ``BUSY``, ``CORE_RESET``, ``OVERFLOW``, ``LENGTH_ERROR``, ``RESULTS`` and
-``SEGMENTS`` are sampled from the core at every ``clk_ctl`` edge, and a
-read returns the sample taken at the ``clk_ctl`` edge before the one that
-transfers the read. While the core is in reset they read 0, except
-``CORE_RESET``, which reads 1. ``OVERFLOW``, ``LENGTH_ERROR``, ``RESULTS``
-and ``SEGMENTS`` clear when a pass starts and keep their values after it
-ends. ``RESULTS`` stops at 2,048 and ``SEGMENTS`` wraps at 2\ :sup:`32`.
+``SEGMENTS`` are sampled from the core at every ``clk_ctl`` edge, so they
+are one control edge old. A read returns the sample taken at the
+``clk_ctl`` edge before the one that transfers the read, together with the
+values that ``DONE``, ``START_PENDING`` and ``START_IGNORED`` took at that
+same edge. While the core is in reset they read 0, except
+``CORE_RESET``, which reads 1. ``OVERFLOW``, ``LENGTH_ERROR``,
+``RESULTS`` and ``SEGMENTS`` clear when a pass starts and keep their values
+after it ends. ``RESULTS`` stops at 2,048 and ``SEGMENTS`` wraps at 2\ :sup:`32`.
 
 4.5 Start, done and interrupt
 -----------------------------
@@ -291,9 +300,17 @@ Writing 1 to ``START`` sets ``START_PENDING`` and passes the request to the
 core, which accepts it if it is idle and ``VECTORS`` is not 0. An accepted
 start clears ``START_PENDING`` and shows ``BUSY``. A start that the core
 does not accept clears ``START_PENDING`` and sets ``START_IGNORED``. A
-``START`` written while ``START_PENDING`` is 1 or while the core is in
-reset is not passed on and sets ``START_IGNORED`` at once. A pending start
-that meets a core reset is dropped and sets ``START_IGNORED``.
+``START`` written while the core is in reset is not passed on and sets
+``START_IGNORED`` at once. A pending start that meets a core reset is
+dropped and sets ``START_IGNORED``.
+
+A ``START`` write never finds ``START_PENDING`` set or the core's
+acknowledge high. The core answers a request at the next core edge and
+lowers its acknowledge at the core edge after the request falls, so the
+handshake is idle three core cycles after the write (section 5.1). The next
+write is transferred three control cycles after it at the earliest
+(section 4.2). The assertion ``start_write_alone`` in ``sru_control``
+checks this in every simulation.
 
 A pass is done when its last result has been written. ``DONE`` is then
 set, and ``BUSY`` reads 0 in the same sample. ``irq`` is ``DONE`` and
@@ -318,14 +335,15 @@ n      ``clk_ctl``  Write transferred, ``START_PENDING`` (the start request)
                     set, ``axi_bvalid`` set
 n+1    ``clk``      Core sees the request and sets its acknowledge with the
                     answer. If accepted, ``BUSY`` is set in the core and
-                    ``drain_req_ready`` falls.
+                    ``drain_req_ready`` is low from the next cycle on. A
+                    drain request offered at this edge is transferred.
 n+2    ``clk_ctl``  Control sees the acknowledge and clears
                     ``START_PENDING``. If ignored, ``START_IGNORED`` is set.
                     ``BUSY`` is sampled. The pass opens and ``elem_ready``
                     can rise.
 n+3    ``clk``      Core sees the request low and clears its acknowledge. The
-                    first beat can be transferred.
-n+4    ``clk_ctl``  A new ``START`` can be passed on.
+                    handshake is idle. The first beat can be transferred.
+n+6    ``clk_ctl``  Earliest transfer of the next write.
 =====  ===========  ==========================================================
 
 5.2 Done
@@ -366,9 +384,10 @@ has no defined value until the control reset sets it.
 6.2 Core reset
 --------------
 
-The core reset aborts a running pass and clears the whole core domain:
-the datapath, the drain queue, the pass state and the core side of both
-handshakes. The banks keep their contents. The control registers keep
+The core reset aborts a running pass. It resets the valid bits, counters
+and pointers of the datapath and the drain queue, the pass state and the
+core side of both handshakes. The data registers have no reset and keep
+stale values, which no valid bit lets out. The banks keep their contents. The control registers keep
 their values, and the control domain reports the core reset in
 ``CORE_RESET``. The sequence on entry is listed below.
 
@@ -378,8 +397,8 @@ Edge   Effect of ``rst_n`` falling
 1      First synchronizer register low
 2      ``core_reset`` high. ``elem_ready``, ``drain_req_ready`` and
        ``drain_rsp_valid`` fall.
-3      Every core register takes its reset value. The core is in reset from
-       this edge. A ``clk_ctl`` edge at 3 or 4 samples the core reset.
+3      Every core register with a reset takes its reset value. The core is
+       in reset from this edge. A ``clk_ctl`` edge at 3 or 4 samples the core reset.
 =====  ======================================================================
 
 Transfers at edges 1 and 2 complete on the port, and the reset at edge 3
@@ -392,9 +411,9 @@ is as follows.
   is dropped and sets ``START_IGNORED``, even if the core had accepted it.
 - A ``START`` written while the core is in reset sets ``START_IGNORED``.
 - ``BUSY`` clears, and the aborted pass reports no ``DONE``.
-- A done request is cleared at edge 3. If no ``clk_ctl`` edge up to and
-  including edge 3 has sampled it, the pass that finished just before the
-  reset reports no ``DONE``. A done already sampled stays in ``DONE``.
+- A done request that no ``clk_ctl`` edge sampled at or before edge 3 is
+  lost, and the pass that finished just before the reset reports no
+  ``DONE``. A done request sampled by then has set ``DONE``, which stays.
 
 The sequence on exit, with ``rst_n`` rising between edge r and edge r+1, is
 listed below.
@@ -440,8 +459,8 @@ Edge   Effect of ``ctl_rst_n`` falling
 2      Reset request high
 E      ``ctl_reset`` set. The AXI readies and valids and ``irq`` fall. A
        transfer at this edge completes.
-E+2    Every control register takes its reset value. The control domain is in
-       reset from this edge.
+E+2    Every control register with a reset takes its reset value. The
+       control domain is in reset from this edge.
 6      Enable force set after four cycles of the request
 7      ``ctl_enable`` and ``ctl_phase`` held high
 8      ``clk_ctl`` rises at every edge from here on
@@ -449,7 +468,8 @@ E+2    Every control register takes its reset value. The control domain is in
 
 A write transferred at edge E takes effect and gets no response, and a read
 transferred at E gets no data. Of such a write, only a ``START`` has a
-lasting effect, because every register is reset at E+2. The start request
+lasting effect, because the registers that it can write are reset at
+E+2. The start request
 reaches the core at E+1, and the core starts the pass if it is idle and
 ``VECTORS`` was not 0. The pass then runs, and its done is reported after
 the reset. The fabric must reset its AXI master with ``ctl_rst_n``, so that
@@ -498,7 +518,9 @@ its own sequence above, and each port is blocked while its own domain is in
 reset. At power-up, with both pins low for their minimum lengths and
 ``clk`` running, ``ctl_phase`` and every ready, valid and ``irq`` output are
 known from the last reset edge of their domain on. Data outputs are known
-whenever their valid is high.
+whenever their valid is high. ``axi_rdata`` is reset with the control
+domain, but ``drain_rsp_data`` has no reset and is unknown from power-up
+until the first response is loaded (section 3.2).
 
 7 Requests that meet
 ====================
@@ -529,8 +551,9 @@ outcomes listed below. No other pair of requests shares a resource.
    * - W1C of ``START_IGNORED`` at the edge where a start is ignored
      - ``START_IGNORED`` stays 1.
    * - ``START`` while ``START_PENDING`` is 1
-     - Not passed on, ``START_IGNORED`` set. The pending start is answered
-       as usual.
+     - Cannot occur. The start handshake is idle three core cycles after a
+       ``START`` write, and the next write is transferred three control
+       cycles later at the earliest (section 4.5).
    * - ``START`` during a pass
      - Passed on, ignored by the busy core, ``START_IGNORED`` set. The
        running pass is not affected.
@@ -556,8 +579,8 @@ outcomes listed below. No other pair of requests shares a resource.
      - ``START_PENDING`` clears. A start that reached the core runs, and
        its done is reported after the reset.
    * - Core reset during a done handshake
-     - ``DONE`` is set if a ``clk_ctl`` edge sampled the done request before
-       the core reset took hold, and not otherwise.
+     - ``DONE`` is set if a ``clk_ctl`` edge at or before edge 3 of the
+       reset sampled the done request. Otherwise the done is lost.
    * - Control reset during a done handshake
      - A done that the control domain had taken is cleared with ``DONE``. A
        done request it had not taken is reported after the reset.

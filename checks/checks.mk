@@ -34,8 +34,8 @@ FOURSTATE_SIM     ?= sh tools/fourstate_sim.sh
 # ----------------------------------------------------------------------------
 
 # Final database, beside the sign-off run
-checks: check-pins check-slvt check-outline check-chains check-scan-shift check-insertion-cts \
-        check-insertion check-fourstate
+checks: check-floorplan check-pins check-slvt check-outline check-chains check-scan-shift \
+        check-insertion-cts check-insertion check-fourstate
 
 # Placed database, in CI
 checks-ci: check-floorplan check-fourstate-rtl check-scan-shift-placed

@@ -239,23 +239,35 @@ cycle without a read.
 
 ``sru_drain`` owns the bank ports. It passes the scatter stage's writes
 through while a pass is busy and reads one row from all eight banks at once
-for a drain request. The drain accepts requests only while no pass is busy
-and the core is out of reset. The read path has three registers, which are
-the request register, the SRAM output and the response register by the
-south edge, so a response is offered from the second edge after the
-request is accepted. The response register and three queue rows behind it
-hold four rows in all. They cover the requests in flight when
-``drain_rsp_ready`` falls, because the registered request ready needs a
-cycle to follow. The drain therefore accepts a request every cycle while
-``drain_rsp_ready`` is high and loses nothing under backpressure.
+for a drain request. The read path has three registers, which are the
+request register, the SRAM output and the response register by the south
+edge, so a response is offered from the second edge after the request is
+accepted. The response register and three queue rows behind it hold four
+rows in all. They cover the requests in flight when ``drain_rsp_ready``
+falls, because the registered request ready needs a cycle to follow. The
+drain therefore accepts a request every cycle while ``drain_rsp_ready`` is
+high and loses nothing under backpressure.
+
+``drain_req_ready`` is a register, set while the rows accepted and not yet
+delivered leave room for one more, ANDed with the inverse of the core
+reset and of the busy register in ``sru_pass``. The busy register is set at
+the edge where the core accepts a start, so ``drain_req_ready`` falls in
+the cycle after that edge.
+
+Every row that arrives from the banks is written into the queue's tail
+entry, whether it goes on to the response register in the same cycle or
+not, and only a push moves the tail. The tail entry is always free when a
+row arrives, and this keeps ``drain_rsp_ready`` off the enables of the
+queue entries. The request row, the response register and the queue rows
+have no reset, so ``drain_rsp_data`` is unknown in a four-state simulation
+until the first response is loaded. ``drain_rsp_valid`` is reset.
 
 Drain reads and scatter writes never meet on a bank. A request can be
-accepted at the latest at the edge where a pass starts, and it reads the
-banks at the next edge, long before the pass's first write arrives through
-the eleven stages of the pipeline. Requests are accepted again only after
-the last write of the pass has been stored. An assertion in the drain
-checks that no bank is read and written in one cycle. The cycle numbers
-are given in the Kazbek-SRU Interface document.
+accepted at the latest at the edge where the core accepts a start, and it
+reads the banks at the next edge, long before the pass's first write
+arrives through the eleven stages of the pipeline. Requests are accepted
+again only after the last write of the pass has been stored. The cycle
+numbers are given in the Kazbek-SRU Interface document.
 
 5 Control
 =========
@@ -269,6 +281,14 @@ clears the done bit. The core side of the pass state lives in ``sru_pass``
 on ``clk``. A start is a four-phase handshake from control to core, and a
 done is a four-phase handshake from core to control. Both cross between
 the two synchronous clocks and are timed by static timing analysis.
+
+A ``START`` write never finds the start request or the core's acknowledge
+high. A write takes at least three control cycles, and the core answers a
+request at the next core edge and lowers its acknowledge at the core edge
+after the request falls. The control domain therefore needs no rule for a
+``START`` that meets a pending one. The status bits and counts that come
+from the core are sampled at every ``clk_ctl`` edge, so a read returns them
+one control edge old.
 
 The register map, the access rules and the outcome of every request that
 can meet another are given in the Kazbek-SRU Interface document, sections
@@ -301,11 +321,19 @@ clocks are synchronous and need no synchronizer.
 
 ``rst_n`` resets the core domain and ``ctl_rst_n`` resets the control
 domain. Both pins may change at any time. Each is synchronized by
-``sru_sync`` (two registers on ``clk``, which always runs), and every other
-register uses a synchronous reset, because no ASAP7 scan register has an
-asynchronous one. The ready and valid outputs of each port are gated by its
-domain's reset, so no port completes a transfer while the logic behind it
-is in reset.
+``sru_sync`` (two registers on ``clk``, which always runs). No register
+has an asynchronous reset, because no ASAP7 scan register has one. The
+valid bits, counters, pointers, handshake and configuration registers take
+a synchronous reset. The data registers, whose contents a valid bit
+qualifies, have no reset. Neither have the registers of
+``sru_clock_reset``, which the reset requests themselves set, and the
+status samples of the control domain, which are taken again at every
+``clk_ctl`` edge. A
+four-state simulation therefore shows unknown data in those registers
+until they are first loaded, which is visible at a port only on
+``drain_rsp_data``. The ready and valid outputs of each port are gated by
+its domain's reset, so no port completes a transfer while the logic behind
+it is in reset.
 
 While the control domain is in reset, ``ctl_enable`` is held high, so
 ``clk_ctl`` runs at the core rate and the synchronous reset takes effect at
@@ -622,7 +650,37 @@ other control registers hold their reset values, so those paths keep the
 exception. It counts down at the first two fast edges after the reset
 request falls, so its paths must meet the core period.
 
-13 Sign-off configuration
+13 Assertions
+=============
+
+The RTL holds the assertions listed below. Each is disabled while its
+domain is in reset, and every RTL simulation of the project checks them.
+The testbench builds the block with the default ``LANES`` of 8 only.
+
+========================  ===============  ==================================
+Assertion                 Module           Property
+========================  ===============  ==================================
+``buffer_fits``           ``sru_repack``   The fill after the arrival of a
+                                           beat is at most 32
+``kept_fits``             ``sru_repack``   The fill kept after an emission
+                                           is at most 32 - ``LANES``
+``bank_read_or_write``    ``sru_drain``    No bank is written in a cycle
+                                           that reads the banks for a
+                                           request
+``tail_free_on_arrival``  ``sru_drain``    The queue is not full when a row
+                                           arrives from the banks
+``start_write_alone``     ``sru_control``  A ``START`` write finds the start
+                                           request and the acknowledge low
+``start_ack_follows``     ``sru_control``  The acknowledge is high only
+                                           while the request is high
+``flush_while_busy``      ``sru_pass``     The last write of a pass is
+                                           issued only while a pass is busy
+``flush_after_done``      ``sru_pass``     A pass ends only after the done
+                                           handshake of the previous pass
+                                           has closed
+========================  ===============  ==================================
+
+14 Sign-off configuration
 =========================
 
 The block is one flat level, ``kazbek_sru``, configured in

@@ -126,46 +126,80 @@ registers ten cycles later. The stages are listed below.
 ========  ==================  ==============================================
 Stage     Unit                Work
 ========  ==================  ==============================================
-I0        ``sru_ingress``     Input register, element position counter,
-                              end-of-vector and pass counting
-I1        ``sru_ingress``     For each active lane, whether a head lies
-                              between the previous active element and it,
-                              and that head's position, with a head pending
-                              from earlier beats
-C1, C2    ``sru_compact``     Four-level shift network that packs the active
-                              elements, two levels a cycle
-R         ``sru_repack``      32-element buffer that emits one group of
+I0        ``sru_ingress``     Input register of 546 bits (512 data, 16
+                              mask and 16 head bits, the pass-end flag and
+                              the valid bit), with the beat index and the
+                              vector-length flag beside it
+I1        ``sru_ingress``     Head resolution by parallel prefix over the 16
+                              lanes. For each lane, whether a head opens a
+                              segment there, the lane of the last head at
+                              or below it and its shift
+C1        ``sru_compact``     Shifts by 1 and 2, and the active count of the
+                              beat
+C2        ``sru_compact``     Shifts by 4 and 8
+R         ``sru_repack``      32-entry shift queue that emits one group of
                               ``LANES`` elements a cycle, and a closing group
                               at the end of a pass
-T1 to T3  ``sru_tree``        Segmented prefix sums and head tags over the
-                              group, one doubling level a cycle
-K         ``sru_carry``       Carry register and the last level of the tree
-X1, X2    ``sru_scatter``     Segment numbering, rotation by the bank of the
-                              first result, and the write register beside
-                              each bank
+T1 to T3  ``sru_tree``        Segmented prefix sums and head tags at
+                              distances 1, 2 and 4, and the lead sum of the
+                              group
+K         ``sru_carry``       Single-cycle 48-bit add and select of the
+                              carry, one result register per lane and the
+                              result count of the group
+X1        ``sru_scatter``     Result numbers, the drop of results from
+                              number 2,048 on, and the bank, row and word of
+                              each result
+X2        ``sru_scatter``     One write register per bank
 ========  ==================  ==============================================
 
-Every element that leaves the compaction network carries its 32-bit value,
-its head flag and the 16-bit tag of the segment that it belongs to. Inside a group, a head at element
-i closes the segment that ends at element i-1. A head at element 0 closes
-the segment carried in from the previous group.
+I0 is a port register. It loads through its enable whenever the front
+advances and is never clock-gated. The beat index and the vector-length
+flag come from the vector counters at the port.
+
+In I1, three prefixes of four levels each run over the lanes. The first
+finds the heads that no active element has taken yet, which are heads on
+inactive lanes and a head pending from earlier beats, and passes each to
+the next active lane. The second gives the lane of the last head at or
+below each lane. The third counts the inactive lanes below each lane, and
+that count is the lane's shift in the compaction network. A head on an
+inactive lane after the last active lane is pending for the next beat.
+
+Every element that enters the repacker carries its 32-bit value, its head
+flag and the 16-bit tag of the segment that it belongs to. The tag is
+formed as the beat enters the buffer, from the beat index and the lane of
+the last head at or below the element, or is the tag pending from earlier
+beats when no head lies at or below it in the beat. Inside a group, a head
+at element i closes the segment that ends at element i-1. A head at element
+0 closes the segment carried in from the previous group.
+
+The repacker buffer is a shift queue. At each emitted group the entries
+that stay move down by ``LANES``, and an arriving beat is written from the
+first free entry up. Entries 0 to ``LANES``-1 are the group that the tree
+reads.
 
 3.2 Carry
 ---------
 
 The carry stage holds one open segment between groups. Its register holds
 the 48-bit running sum, the tag and the open flag. Sums inside a group need
-only 35 bits, because a group holds at most eight 32-bit elements. The next carry is the
-group's tail sum if the group holds a head, and the carry plus the group's
-sum if it does not. This is a single cycle with a 48-bit add and a select
-that feed the carry register directly. The open flag steers the last level
-of the tree, which adds the carry into the first segment that closes in the
-group.
+only 35 bits, because a group holds at most eight 32-bit elements. T3 forms
+the lead sum, which covers the elements before the first head of the group,
+or the whole group when it holds no head. K adds the carry and the lead sum
+in one 48-bit adder. That sum is the result of the segment that the first
+head closes, and it is the next carry when the group holds no head. When
+the group holds a head, the next carry is the group's tail sum, from its
+last head to its last element. This is a single cycle with a 48-bit add and
+a select that feed the carry register directly. The open flag steers the
+last level of the tree, because the first head of a group writes a result
+only while the carry is open.
 
 A group closes at most ``LANES`` segments. Their numbers are consecutive,
 so they fall into different banks, and the scatter stage never meets a bank
-conflict. X1 counts the results of the group and rotates them by the bank of
-the first one, and X2 holds one write register for each bank.
+conflict. K counts the results of the group. X1 gives each result its
+number, which is the count of results before the group plus its rank within
+it, and drops every result numbered 2,048 or more. X2 selects for each bank
+the one result whose number falls in it and holds one write register for
+each bank.
 
 3.3 End of a pass
 -----------------
@@ -175,8 +209,9 @@ elements left in the buffer (r is less than ``LANES``) in lanes 0 to r-1
 and a closing head in lane r, so it closes at most r+1 segments. The
 closing head opens no segment, and the carry stage clears the carry, its
 tag and its open flag after the closing group, so the next pass starts with
-nothing carried. The scatter stage raises ``pass_flushed`` when the last
-write of the pass has been issued, which ends the pass.
+nothing carried. The scatter stage raises ``pass_flushed`` in the cycle
+that presents the last writes of the pass to the banks, which ends the
+pass.
 
 3.4 Front control
 -----------------
@@ -189,17 +224,19 @@ pass-open flag, gated by the core reset, so it has no combinational path
 from any input. The pass-open flag is cleared at the edge that accepts the
 last beat of the last vector of the pass.
 
-The repacker computes the advance signal for the next cycle from two
-values. F is the fill that the buffer holds at the start of the next cycle,
-after this cycle's emission and arrival. k is the active count of the beat
-that will be in C2 in the next cycle, which is C2's own beat while the
-front is stalled and C1's beat while it advances. The front advances in the
-next cycle only if F + k is at most 32 + ``LANES``, which is the condition
-for that beat to fit after the next cycle's emission of ``LANES`` elements.
-A fill below ``LANES`` always leaves room for a full beat, because
+The repacker registers the advance signal for the next cycle with the
+rule ``advance <= (fill_next + count_next) <= 32 + LANES``. ``fill_next``
+is the fill of the buffer at the start of the next cycle, after this
+cycle's emission and arrival. ``count_next`` is the active count of the beat
+that will be in C2 in the next cycle, which is C1's count while the front
+advances and C2's own while it is stalled. The rule is the condition for
+that beat to fit after the next cycle's emission of ``LANES`` elements. A
+fill below ``LANES`` always leaves room for a full beat, because
 ``LANES``-1 + 16 is at most 23. The buffer therefore never overflows for
-any ``LANES`` from 6 to 8, and the front needs no skid buffer. The repacker
-holds an assertion on the fill, which every simulation checks.
+any ``LANES`` from 6 to 8, and the front needs no skid buffer. The
+assertions ``buffer_fits`` and ``kept_fits`` of the repacker check the
+fill in every RTL simulation (section 13), which builds the block with 8
+lanes.
 
 3.5 Throughput
 --------------
@@ -217,8 +254,43 @@ accepted beat, counted inclusively.
    A = 1 + \sum_j \max\left(1, \frac{k_j}{\mathrm{LANES}}\right)
 
 The workload test of the testbench measures the actual cycle count C of
-each pass and prints ``FIGURE rate_pct`` as 100 A / C. The figure must be
-at least 100.
+each pass and prints ``FIGURE rate_pct`` as 100 A / C, the lowest over its
+passes. The figure must be at least 100. In the sign-off run of the frozen
+RTL, the workload run (``+test=workload +seed=1``) gave 118.36.
+
+3.6 Clock gating
+----------------
+
+The datapath holds 62 clock gates at ``LANES`` of 8, each an
+``sru_clock_gate`` with ``scan_en`` as its test enable. They clock only
+data registers that have no reset and whose contents a valid bit
+qualifies. The valid bits and every other register with a reset run on the
+ungated clock, and so do the port registers (I0 and the drain response
+register), which load through their enables. The gates are listed below.
+
+==========  =====  ========================================================
+Stage       Gates  Enable
+==========  =====  ========================================================
+I1          1      A beat in I0 while the front advances
+C1          1      A beat in I1 while the front advances
+C2          1      A beat in C1 while the front advances
+R           32     One per entry, when the entry shifts or takes an element
+T1 to T3    3      A group in the stage before
+K           8      One per lane, when the lane writes a result
+X1          8      One per lane, when the lane holds a result
+X2          8      One per bank, when the bank is written
+==========  =====  ========================================================
+
+K and X1 hold one gate for each lane, so the block has 58 datapath gates
+at 6 lanes and 60 at 7. The ``clk_ctl`` gate (section 6.1) is the only
+other clock gate.
+
+The lanes of a closing group after its closing head carry stale values
+from earlier groups. Their heads are masked, so those values fall
+in the span after the closing head, which the carry stage drops when it
+clears the carry, and they never reach a result, a bank or an output. In
+the same way, the lanes of C2 at and above the beat's active count hold
+stale words that the repacker never reads.
 
 4 Banks and drain
 =================

@@ -43,8 +43,9 @@ Module               Function
 ===================  ========================================================
 
 ``LANES`` is the reduction width. It is 8 by default and may be set to 6
-or 7, which lowers the area of the repacker, the tree and the carry stage
-and scales the throughput by the same factor.
+or 7, which lowers the area of the repacker, the tree, the carry stage and
+the scatter stage and scales the throughput by the same factor. The block
+is hardened with 8 lanes (section 7.2).
 
 2 Function
 ==========
@@ -256,7 +257,8 @@ accepted beat, counted inclusively.
 The workload test of the testbench measures the actual cycle count C of
 each pass and prints ``FIGURE rate_pct`` as 100 A / C, the lowest over its
 passes. The figure must be at least 100. In the sign-off run of the frozen
-RTL, the workload run (``+test=workload +seed=1``) gave 118.36.
+RTL (section 14), the workload run (``+test=workload +seed=1``) gave
+118.36.
 
 3.6 Clock gating
 ----------------
@@ -400,10 +402,9 @@ a synchronous reset. The data registers, whose contents a valid bit
 qualifies, have no reset. Neither have the registers of
 ``sru_clock_reset``, which the reset requests themselves set, and the
 status samples of the control domain, which are taken again at every
-``clk_ctl`` edge. A
-four-state simulation therefore shows unknown data in those registers
-until they are first loaded, which is visible at a port only on
-``drain_rsp_data``. The ready and valid outputs of each port are gated by
+``clk_ctl`` edge. A four-state simulation therefore shows unknown data in
+those registers until they are first loaded, which is visible at a port
+only on ``drain_rsp_data``. The ready and valid outputs of each port are gated by
 its domain's reset, so no port completes a transfer while the logic behind
 it is in reset.
 
@@ -427,78 +428,82 @@ The block has two modes. In ``func``, ``clk`` has a period of 909 ps and
 7 Size and area
 ===============
 
-7.1 Register and cell estimate
-------------------------------
+7.1 Registers and cells
+-----------------------
 
-The estimate below is for ``LANES`` of 8 and is counted stage by stage from
-the pipeline. Register counts follow from the widths held in each stage.
-I0 holds 546 registers (512 data, 16 mask, 16 head, last and valid bits),
-and I1 holds about 800 (a 32-bit value, a 16-bit head position and two flags
-for each of 16 lanes). The drain holds four 512-bit queue rows. The other
-cells are estimated from the logic of each stage and are the less certain
-figure.
+The synthesis of the frozen RTL gives 40,546 cells besides the eight banks,
+of which 9,582 are registers, in 11,676.3 um\ :sup:`2` with the banks
+(5,617.9 um\ :sup:`2`). The cell count is the figure ``synth_cells`` of
+the sign-off size check on that netlist. The plan estimated the registers
+stage by stage from the widths held in each stage, and the other cells from
+the logic of each stage. The estimate and the synthesized registers by unit,
+counted from the instance names of the netlist, are listed below. Synthesis
+flattens the logic, so the other cells are compared as a total only.
 
 ==========================================  ===========  ===========
-Unit                                        Registers    Other cells
+Unit                                        Estimate     Synthesized
 ==========================================  ===========  ===========
-Ingress and head resolution (I0, I1)            1,350        2,000
-Compaction (C1, C2)                             1,600        6,500
-Repacker (R)                                    1,900        9,000
-Tree and carry (T1 to T3, K)                    2,000        5,500
-Scatter and bank write (X1, X2)                 1,200        6,500
-Drain                                           2,100        2,500
-Control, clocks and resets                        450        1,500
-**Total**                                      10,600       33,500
+Ingress and head resolution (I0, I1)            1,350        1,337
+Compaction (C1, C2)                             1,600        1,318
+Repacker (R)                                    1,900        1,595
+Tree and carry (T1 to T3, K)                    2,000        1,888
+Scatter and bank write (X1, X2)                 1,200        1,239
+Drain                                           2,100        2,066
+Control, clocks and resets                        450          139
+**Registers**                                  10,600        9,582
+**Other cells**                                33,500       30,964
+**Cells**                                      44,100       40,546
 ==========================================  ===========  ===========
 
-.. Synthesized count: the first synthesis run's registers and cells, by
-   unit, are entered here beside the estimate, with the run's name.
+I0 holds 559 of the ingress registers (the 546-bit input register, the
+12-bit beat index and the vector-length flag), and I1 holds 713. The drain
+holds four 512-bit rows. The other cells include the 63 clock gates.
 
-7.2 Placed cells
-----------------
+7.2 Reduction width and placed cells
+------------------------------------
 
-Placement adds buffers to the 44,100 synthesized cells. The placed count is
-estimated below.
+Run s01 synthesized the RTL of commit 1026b17, a few commits before the
+freeze, with each allowed ``LANES`` value. Run r03 placed and routed its
+8-lane netlist and ended with 49,375 cells, so layout added 8,247 cells
+(port buffers, taps, hold and repair buffers and the clock tree). The
+placed counts for 6 and 7 lanes add the same 8,247 cells and are estimates.
+The results are listed below.
 
-==========================================  ===========  =====================
-Addition                                    Cells        Basis
-==========================================  ===========  =====================
-Synthesized cells                              44,100    section 7.1
-Hold buffers at the SRAM inputs                 2,500    592 macro inputs,
-                                                         about 4 each
-Hold buffers on scan shift paths                2,900    about 0.27 per
-                                                         register
-Port buffers                                    1,208    one per signal pin
-Timing repair and clock tree                    4,000    about 9% of the cells
-**Placed total**                               55,000
-==========================================  ===========  =====================
+=======  =========  ==========  ===========  ==============
+LANES    Cells      Registers   Area (um2)   Placed cells
+=======  =========  ==========  ===========  ==============
+6        38,895     8,978       11,292.9     47,142 (est.)
+7        40,244     9,278       11,481.2     48,491 (est.)
+8        41,128     9,578       11,687.9     49,375 (r03)
+=======  =========  ==========  ===========  ==============
 
-The 592 SRAM inputs are the 8 address, 64 data, write enable and chip
-enable pins of each of the eight macros. The macro's 50 ps hold time, with
-its 10% derate, needs about four buffers on each. The placed total is
-about 10% over the 50,000 cells planned for the block. If synthesis
-confirms it, ``LANES`` may come down to 7, which narrows the tree, the
-carry stage and the scatter stage by one lane in eight.
+Eight lanes come nearest to the 50,000 placed cells planned for the block,
+so ``LANES`` is 8. The sign-off run on the routed layout of the frozen RTL
+counts 48,865 placed cells. The plan had estimated 55,000, because it
+counted about four hold buffers on each of the 592 SRAM inputs and hold
+buffers on most scan shift paths.
 
 7.3 Area
 --------
 
-The area follows from the cell count. A scan register (``SDFHx1``) is 1.35
-um by 0.27 um, 0.36 um\ :sup:`2`, and the other cells average about 0.09
-um\ :sup:`2`. The derivation is shown below.
+The outline was fixed at RTL freeze from the frozen netlist, at the
+starting utilization of 46% counted with the banks, as the sign-off
+placement check counts it. The floorplan measures the cells by their LEF
+outlines, which gives a little more than the Liberty area of synthesis. The
+derivation is shown below.
 
-==========================================  ====================
-Item                                        Area (um\ :sup:`2`)
-==========================================  ====================
-10,600 registers at 0.36                            3,820
-44,400 other placed cells at 0.09                   4,000
-Eight macros at 16.72 by 42                         5,618
-**Cells and macros**                               13,440
-**Core at 46% utilization**                        29,200
-==========================================  ====================
-
-The utilization counts the macros, as the sign-off placement check does.
-The outline is fixed at RTL freeze from the synthesized count.
+==========================================  ==========================
+Item                                        Value
+==========================================  ==========================
+Cells of the frozen netlist, LEF area       6,172.5 um\ :sup:`2`
+Eight banks of 16.72 by 42 um               5,617.9 um\ :sup:`2`
+Cells and banks                             11,790.4 um\ :sup:`2`
+Core at 46.0% utilization                   141.696 by 180.900 um,
+                                            25,633 um\ :sup:`2`
+Die, one row (0.27 um) of margin on         142.236 by 181.440 um,
+each side                                   25,807 um\ :sup:`2`
+Aspect ratio                                1.277
+==========================================  ==========================
 
 8 Floorplan
 ===========
@@ -507,39 +512,38 @@ The outline is fixed at RTL freeze from the synthesized count.
 -----------
 
 The floorplan follows the data flow from the north edge to the south edge.
-The core is planned at 151 um by 193 um (29,143 um\ :sup:`2`, aspect ratio
-1.28), inside the allowed range of 1 to 1.3. The height is set by the bank
-columns. Four banks stacked with a halo of about 2.7 um between them take 176 um, and the
-remaining 17 um at the north end leaves a full-width band above the
-columns for the ingress, wider than the 14 um below which rows beside a
-macro receive no tap cells.
+The core is 141.696 um wide and 180.900 um tall, inside the allowed aspect
+range of 1 to 1.3, and the die is 142.236 um by 181.440 um (section 7.3).
+The height is set by the bank columns. The banks stand at a pitch of 45.36
+um, a multiple of the row and M4 track pitches, so every bank pin lies on
+an M4 track and the rows stay whole. A column of four then takes 178.08 um
+and is centered in the core height.
 
 The column height also sets the smallest block for which this floorplan
-works. At the aspect limit of 1.3, a core 176 um tall is at least 135 um
-wide, or 23,800 um\ :sup:`2`, which at 46% holds 10,950 um\ :sup:`2` of
-cells and macros. If synthesis gives less, the banks are arranged three on
-each side and two along the south edge.
+works. At the aspect limit of 1.3, a core 178.08 um tall is at least 137 um
+wide, or 24,390 um\ :sup:`2`, which at 46% holds 11,220 um\ :sup:`2` of
+cells and banks. The frozen netlist needs 11,790 um\ :sup:`2`, so the
+columns of four fit.
 
 8.2 Placement
 -------------
 
-The placement plan is listed below.
+The placement is set up as listed below.
 
 - The banks stand in two columns of four along the west and east core
-  edges, flush with them and with the south edge. The east column is in R0
-  and the west column in MY, so the pin edge of every bank faces the
-  center.
-- A channel of about 8 um beside each column's pin edge holds the X2 write
-  registers and the hold buffers of the bank inputs. The space between the
-  channels is 151 - 2 x (16.72 + 8), or about 101 um.
-- The ingress registers, head resolution and compaction fill the north
-  band. The repacker, tree and carry stage fill the middle, and the scatter
-  stage lies below them, between the columns.
-- The drain request and response registers lie along the south edge.
-- The control domain, the ``clk_ctl`` gate and the reset synchronizers lie
-  on the west side of the center, at mid-height.
+  edges, flush with them and centered in the height. The east column is in
+  R0 and the west column in MY, so the pin edge of every bank faces the
+  center. The space between the columns is 141.7 - 2 x 16.72, or about 108
+  um.
+- The ``clk_ctl`` gate is fixed 20 um from the west edge, in the row of the
+  ``clk`` pin, so that the tree reaches it from the root.
+- Every other cell is placed by the timing-driven global placer from its
+  connections, with no region or channel reserved.
 
-The floorplan is judged at placement by the congestion map and the worst
+In run r01 the placer put the ingress and compaction logic over the north
+half between the bank columns, and the drain response registers in two
+groups by the south corners, below the banks whose words they carry. The
+floorplan is judged at placement by the congestion map and the worst
 paths, and it changes where those show a cause. The compaction network,
 repacker and scatter crossbar carry buses of about 500 bits through the
 center, so congestion is expected on the middle layers there.
@@ -547,19 +551,22 @@ center, so congestion is expected on the middle layers there.
 8.3 Pins
 --------
 
-The pins are placed as listed below. Pin layers follow the routing
-direction of each edge.
+The pins of the routed layout are placed as listed below. Pin layers
+follow the routing direction of each edge. The north and south pins are
+placed by the pin placer, and the west pins in a fixed order.
 
 =======  =====  ======  ====================================================
 Edge     Pins   Layer   Content and spacing
 =======  =====  ======  ====================================================
-North      547  M5      Element input, 0.24 um apart (five tracks), over
-                        131 um centered on the edge
-South      524  M5      Drain request and response, 0.24 um apart, over
-                        126 um centered on the edge
+North      547  M5      Element input, at least 0.096 um (two tracks) apart,
+                        from 23.1 to 123.5 um along the edge
+South      524  M5      Drain request and response, at least 0.096 um
+                        apart, from 13.2 to 129.8 um along the edge
 West       137  M6      Clock, resets, ``ctl_phase``, AXI4-Lite, ``irq``,
-                        test, 0.32 um apart (five tracks), over 44 um around
-                        mid-height
+                        ``scan_en`` and ``test_mode``, 0.384 um apart (six
+                        tracks) over 40 um, with ``clk`` at mid-height. The
+                        scan pins in pairs, one pair in each of 16 bands
+                        from north to south
 =======  =====  ======  ====================================================
 
 M5 and M6 pass over the macros, whose obstruction ends at M4, so north and
@@ -573,26 +580,34 @@ power grid (section 10).
 The core clock enters on the west edge at mid-height. The tree is built
 from that root by the tree builder, with the clock wires' resistance and
 capacitance taken from M5, and serves the registers and the SRAM clock pins
-at matched latency. The tree uses LVT buffers and is routed on M5 to M7.
+at matched latency. The tree uses LVT buffers in clusters of about 24
+sinks and is routed on M5 to M7.
 
-About 11,000 sinks at a leaf fanout of about 25 need about 440 leaf
-buffers, and a fanout of about 8 above them gives four levels of buffers
-above the leaves. At about 50 ps a level at the slow corner, with the wire
-from the west edge across 151 um, the insertion delay is expected near 300
-ps. That leaves about 50 ps against the cap of 350 ps on ``clk``.
+The ``clk_ctl`` gate sits near the root (section 8.2), and the tree below
+it is balanced with the ``clk`` leaves, so paths between the two clocks see
+little skew. Port registers are never clock-gated. Their enables act
+through the D input, so they stay on ungated branches and stay balanced
+with each other. Sign-off holds the registers on port paths within 5% of
+the period (45 ps) of the mean arrival, and the tree aims at 30 ps.
 
-The ``clk_ctl`` gate sits near the root, and the tree below it is balanced
-with the ``clk`` leaves, so paths between the two clocks see little skew.
-The gate adds one cell of about 40 ps to a branch of about 450 registers,
-which needs one level fewer than the ``clk`` branches, so ``clk_ctl`` is
-expected at about the ``clk`` insertion delay and well inside its cap of 420
-ps.
+The plan expected an insertion delay near 300 ps from about 11,000 sinks.
+The routed layout of the frozen RTL has 9,590 sinks, and its figures at the
+slow corner with extracted wires are listed below. The insertion delays
+come from the project's insertion delay check and the skews from the
+sign-off clocks check.
 
-Port registers are never clock-gated. Their enables act through the D
-input, so they stay on ungated branches and stay balanced with each other.
-Sign-off holds the registers on port paths within 5% of the period (45 ps)
-of the mean arrival, and the tree aims at 30 ps. Clock gates inside the
-datapath use ``sru_clock_gate`` with ``scan_en`` as the test enable.
+==========================================  ===========  ===========
+Quantity                                    Measured     Limit
+==========================================  ===========  ===========
+``clk`` insertion delay, 9,482 sinks        221.8 ps     350 ps
+``clk_ctl`` insertion delay, 108 sinks      198.2 ps     420 ps
+``clk`` skew at 1,132 port registers        14.3 ps      45 ps
+``clk_ctl`` skew at 56 port registers       1.2 ps       91 ps
+==========================================  ===========  ===========
+
+With the derates, the largest insertion delays are 232.9 ps on ``clk`` and
+208.1 ps on ``clk_ctl``. Run r03 reached the registers of the s01 netlist
+at 212 to 229 ps.
 
 10 Power grid and IR drop
 =========================
@@ -606,11 +621,12 @@ built in four parts, as listed below.
 - Rails on M1 and M2 follow the standard cell rows (0.27 um tall, so each
   rail is shared by two rows and the rails of one net repeat every 0.54
   um).
-- M5 straps about 10.8 um apart, with M6 straps above them, connect the
-  rails to the mesh and reach the SRAM supply pins. They stay clear of the
-  bank pin edges.
-- A mesh on M8 (horizontal) and M9 (vertical) covers the core. The vias
-  from M6 to M8 pass M7 through small landing pads.
+- M5 straps 0.12 um wide, a ``VDD`` and a ``VSS`` strap every 5.4 um,
+  connect the rails to the mesh and reach the SRAM supply pins.
+- A mesh on M8 (horizontal, 0.6 um wide) and M9 (vertical, 1.6 um wide),
+  each with a pair of straps every 10.8 um, covers the core. The vias from
+  M5 to M8 are stacked, with their cuts 80 nm apart, so M6 and M7 keep
+  their tracks for signals apart from the small landings.
 - The M9 straps are the block's supply pins ``VDD`` and ``VSS``.
 
 The macros' supply pins are horizontal M4 stripes across the whole macro,
@@ -628,16 +644,21 @@ clock and toggle in every cycle of the workload, so that figure matches the
 assumed 3 mW per macro, and no power is added for the macros in the
 analysis.
 
-The block's power is planned at about 50 mW, which is about 70 mA at 0.7
-V. The eight macros draw 23.7 mW, the register clock pins about 7 mW (about
-0.6 fJ a cycle for each of 10,600 registers at the typical corner), and the
-logic and clock tree the rest. Spread over 29,200 um\ :sup:`2`, that is
-about 2.4 uA per um\ :sup:`2`, or 0.65 uA per um of rail for one 0.27 um
-row. Rails of M1 and M2 in parallel have about 28 ohm per um. Between M5
-straps 10.8 um apart, fed from both ends, a rail then drops
-0.65 uA x 28 ohm x 10.8\ :sup:`2` / 8, about 0.3 mV, or 0.04% of the
-supply. The rest of the 14 mV is left to the vias and the M5 to M9 mesh, so
-the rails do not set the grid.
+The block's power was planned at about 50 mW. The sign-off power check of
+the frozen RTL, with the activity of the workload run
+(``+test=workload +seed=1``) on the routed layout, gives 48.3 mW at the
+typical corner, of which the eight macros draw 24.9 mW. The figure is an
+estimate, because the SRAM has only a typical view and the activity comes
+from a simulation without cell delays. 48.3 mW is about 69 mA at 0.7 V.
+Spread over 25,633 um\ :sup:`2`, that is about 2.7 uA per um\ :sup:`2`, or
+0.73 uA per um of rail for one 0.27 um row. Rails of M1 and M2 in parallel
+have about 28 ohm per um. Between M5 straps 5.4 um apart, fed from both
+ends, a rail then drops 0.73 uA x 28 ohm x 5.4\ :sup:`2` / 8, about 0.07
+mV, so the rails do not set the grid.
+
+The sign-off IR check of the same layout gives a worst static drop of 4.74
+mV (0.68%) on ``VDD`` and 4.69 mV (0.67%) on ``VSS``, against the limit of
+14 mV. These figures rest on the same SRAM power and are estimates too.
 
 The block's drop adds to the processor's drop up to the block's M9 pins.
 How the two levels share the processor's budget is stated in the
@@ -648,11 +669,12 @@ integration notes (``doc/integration.rst``).
 
 Every register except the SRAM arrays is a scan register (ASAP7 ``SDFH``,
 whose only output is inverted, so each stage of a chain inverts). The
-registers are swapped for scan registers after the floorplan, and 16 chains
-are stitched by location after the first global placement. About 10,600
-registers give about 663 registers a chain, and the chain lengths must lie
-within 5% of each other. At the 100 MHz shift clock a full load takes
-about 6.6 us.
+registers are swapped for scan registers in the floorplan stage, and 16
+chains are stitched by location after the first global placement. The
+chain lengths must lie within 5% of each other. The 9,582 registers of the
+frozen netlist stand in chains of 598 and 599 registers in its routed
+layout, as the project's chain check reports, so a full load takes about
+6.0 us at the 100 MHz shift clock.
 
 No chain ends on the first register of a synchronizer. Clock gates are
 ASAP7 ``ICG`` cells behind ``sru_clock_gate``, with ``scan_en`` as the test
@@ -662,6 +684,8 @@ are stitched in the layout and are checked by a shift simulation through
 every chain on the routed netlist.
 
 The Vt mix allows at most 35% SLVT cells. LVT and RVT are unrestricted.
+The routed layout of the frozen RTL holds 964 SLVT cells, 1.97% of its
+48,865 cells.
 
 12 Timing budgets
 =================
@@ -687,7 +711,7 @@ X2 write register to SRAM input               909 - 25 - 55 = 829 ps of
                                               clock-to-output and wire
 Carry register to carry register              909 - 25 = 884 ps for the
                                               48-bit add and select
-Core reset to every core register             884 ps
+Core reset to the core registers              884 ps
 ============================================  ==============================
 
 The SRAM figures derate the macro's 218 ps clock-to-output and 50 ps setup
@@ -762,3 +786,12 @@ clocks are ``clk`` (port ``clk``) and the generated clock ``clk_ctl`` on the
 output of the clock gate. The throughput goal is the figure
 ``bench_rate_pct``, taken from the workload test. Flat timing across a
 hierarchy does not apply, because the block has one level.
+
+The measured figures of sections 3.5 and 7 to 11 come from the layout that
+the flow built from the frozen RTL at commit b69e0a1, judged by one full
+sign-off run and by the project's own checks. That run gave 48.5 ps of
+setup slack at the slow corner and 6.3 ps of hold slack at the fast
+corner. It failed the structure and crossings checks on entries of the
+configuration that have been changed since, and the record check, because
+it was not recorded. It has not been repeated on the current
+configuration, and ``runs/`` holds no record of it yet.

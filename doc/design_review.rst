@@ -9,8 +9,11 @@ Rows R1 to R13 come from that first review. Rows S1 to S3 come from a second
 review of the control reset and the repacker, made after those parts of
 the architecture changed.
 
-Each row names the testbench run (``+test=`` on the simulator's command
-line) or the layout run that covers it. The severity is high where data or
+Each row names what covers it today. A testbench test is named by its
+``+test=`` argument and runs with the seeds listed in ``design.json``. The
+layout runs are those of ``runs/``, and the sign-off checks of the frozen
+RTL are those of the run described in section 14 of the Kazbek-SRU Block
+Specification. The severity is high where data or
 a transfer is lost or the block cannot meet a target, medium where a case
 at a boundary or under reset misbehaves, and low where a figure of the
 specification was wrong without a functional effect.
@@ -42,8 +45,8 @@ specification was wrong without a functional effect.
      - High
      - The closing group carries the r left-over elements in lanes 0 to r-1
        and the closing head in lane r.
-     - ``+test=passend``, this case and every remainder from 0 to
-       ``LANES``-1
+     - ``+test=passend``, this case and every pass total from 0 to 48
+       active elements, so every remainder at 8 lanes
    * - R3
      - After a closing group the carry was zero with its open flag set. The
        first head of the next pass closed that empty segment and wrote a
@@ -62,8 +65,9 @@ specification was wrong without a functional effect.
      - The control clock never stops for a reset. Its enable is held high
        during the control reset, so the synchronous reset acts at once, and
        the AXI valids, readies and ``irq`` come from reset registers.
-     - ``+test=ctlreset``, and the four-state simulation of both resets
-       from power-up
+     - ``+test=ctlreset``, and the project's four-state check of both
+       resets released together from power-up, on the RTL and the
+       synthesized netlist
    * - R5
      - A core register and a register-driven divider update at the same
        edge. In zero-delay simulation the divided domain saw the new core
@@ -73,8 +77,8 @@ specification was wrong without a functional effect.
      - ``clk_ctl`` is ``clk`` through a clock-gate cell whose enable toggles
        every core cycle, with the generated clock defined on the gate
        output.
-     - ``+test=resets`` and ``+test=registers``, on RTL and in the
-       sign-off gate simulation of the netlists
+     - ``+test=resets`` and ``+test=registers``, on the RTL and in the
+       sign-off gate simulation of the synthesized netlist
    * - R6
      - With the divider at the leaves of the core tree, about 300 ps of
        tree, 65 ps of clock-to-output, 40 ps of mux and 115 ps of second
@@ -82,7 +86,9 @@ specification was wrong without a functional effect.
      - High
      - The clock gate sits near the root, and the ``clk_ctl`` leaves are
        balanced with the ``clk`` leaves.
-     - First clock-tree run, insertion delay of both clocks
+     - Runs r01 and r03 (clock tree at 211 to 229 ps), and the project's
+       insertion delay check on the frozen RTL's layout (221.8 ps on
+       ``clk``, 198.2 ps on ``clk_ctl``)
    * - R7
      - ``rst_n`` falls during a burst of beats. The synchronizer takes two
        edges and the registers reset at the third, so beats accepted in
@@ -101,7 +107,8 @@ specification was wrong without a functional effect.
      - Medium
      - The control domain holds the start request until the core answers,
        and reports it as ignored when it sees the core in reset first.
-     - ``+test=resets``, the core reset in each cycle of a start handshake
+     - ``+test=resets``, the core reset in each cycle around a ``START``
+       write
    * - R9
      - The fabric is far enough away to need 910 ps for the AXI signals, yet
        ``ctl_phase`` changes every 909 ps with a 410 ps budget, so the
@@ -127,7 +134,9 @@ specification was wrong without a functional effect.
      - Medium
      - Port registers are never clock-gated, and the tree is built from
        the root by the tree builder.
-     - First clock-tree run, sign-off clocks check
+     - Run r01, whose sign-off clocks check passed, and the sign-off
+       clocks check on the frozen RTL's layout (14.3 ps of skew at the
+       port registers)
    * - R12
      - I0 alone holds 546 registers and I1 about 800, and the hold and port
        buffers were missing, so the size estimate counted too few cells and the first
@@ -135,14 +144,16 @@ specification was wrong without a functional effect.
      - Low
      - The size was recounted stage by stage to about 10,600 registers and
        55,000 placed cells, and synthesis sets ``LANES`` and the outline.
-     - First synthesis run, cell count against the planned 50,000
+     - Run s01 (41,128 synthesized cells, ``LANES`` of 8 chosen) and run
+       r03 (49,375 placed cells), against the planned 50,000
    * - R13
      - The macro's Liberty clock energy already gives 2.96 mW per SRAM at
        1.1 GHz, so adding 3 mW per macro counted the SRAM power twice.
      - Low
      - No SRAM power is added where the workload clocks the SRAM every
        cycle, and only the difference is added where it does not.
-     - First routed run, sign-off power and IR checks
+     - The sign-off power and IR checks on the frozen RTL's layout (48.3
+       mW and 0.68% drop, estimates on the typical SRAM view)
    * - S1
      - A fabric retimes ``ctl_phase`` through two registers. After a
        control reset the block resumes at half rate while the retimed
@@ -153,8 +164,8 @@ specification was wrong without a functional effect.
        control cycles after the clock enable starts toggling again. That
        covers retiming through up to 4 core registers and leaves two
        control cycles to spare.
-     - ``+test=ctlreset``, with the phase retimed through two and four
-       registers
+     - ``+test=ctlreset``, with the phase retimed through zero, two and
+       four registers
    * - S2
      - On entry to a control reset, the AXI port could complete transfers
        that the reset then discarded, and once the clock enable was forced
@@ -163,8 +174,8 @@ specification was wrong without a functional effect.
      - The AXI ready and valid outputs are cleared at a half-rate
        ``clk_ctl`` edge through the register ``ctl_reset``, and the clock
        enable is forced high only 4 core cycles later.
-     - ``+test=ctlreset``, the reset entered in each cycle of an AXI read,
-       an AXI write and a start
+     - ``+test=ctlreset``, the reset entered in each cycle around a
+       ``START`` write, an AXI read and a done transfer
    * - S3
      - With ``LANES`` of 7 or 6, the front was stalled with a full beat in
        C2. The admission rule used the count of the beat in C1, which was
@@ -173,6 +184,9 @@ specification was wrong without a functional effect.
      - Admission uses the count of the beat that will be in C2 in the next
        cycle, which is C2's own while the front is stalled and C1's while it
        advances.
-     - ``+test=workload`` with the block built for ``LANES`` of 6 and 7
-       (``+lanes=6`` and ``+lanes=7`` for the model), with the buffer
-       assertion of the repacker
+     - The repacker assertions ``buffer_fits`` and ``kept_fits`` in every
+       RTL simulation, at ``LANES`` of 8 only. No committed test builds
+       the block with ``LANES`` of 6 or 7, because the testbench
+       instantiates the default width and ``+lanes`` sets only the
+       model's. A simulation at 6 and 7 lanes is an open item. Run s01
+       synthesized both widths without simulating them.

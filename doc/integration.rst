@@ -44,9 +44,10 @@ the load-store unit share the core clock spine with the block, at matched
 latency, so the spine must deliver ``clk`` to each copy's pin early by the
 block's own insertion delay. That delay is at most 350 ps from the ``clk``
 pin to any register or SRAM clock pin of the block, and the value of the
-routed block is given by its Liberty views. The top balances to the value
-of the final routed views, not to an early abstract, because the tree is
-rebuilt in every layout run.
+routed block is given by its Liberty views. In the routed layout of the
+frozen RTL it is 221.8 ps at SS. The top balances to the value of the final
+routed views, not to an early abstract, because the tree is rebuilt in
+every layout run.
 
 The registers on port paths arrive within 45 ps of the block's mean
 arrival, and the port budgets of the interface count from that mean. The
@@ -116,6 +117,10 @@ leaves the control registers alone. A control reset resets the registers
 and the AXI port and leaves a running pass going, whose done is reported
 after the control reset ends.
 
+The drain response register has no reset, so ``drain_rsp_data`` is unknown
+in a four-state simulation of the top until the block returns its first
+response. The top must take it only with ``drain_rsp_valid``.
+
 5 Pins and placement
 ====================
 
@@ -162,6 +167,11 @@ its clock pin is on the ungated core clock, so the analysis counts the
 Liberty figure and adds nothing. A top that stops ``clk`` to a copy lowers
 that copy's SRAM power with it.
 
+The sign-off power check of the frozen RTL gives 48.3 mW for one copy at
+the typical corner with the activity of the workload test. The banks draw
+24.9 mW of it. The figure is an estimate, because the SRAM has only a
+typical view.
+
 6.3 IR drop between levels
 --------------------------
 
@@ -171,15 +181,18 @@ top's grid up to those pins adds to it, because the two are in series. The
 processor's total budget for static drop is therefore split between the
 levels, and the top must hold its own drop at the block's pins to that
 budget less 2%. For a total of 5% of the supply, the top keeps 3% for its
-grid, its bumps and the package side of M9.
+grid, its bumps and the package side of M9. The block's own drop in the
+sign-off IR check of the frozen RTL is 0.68%, an estimate for the same
+reason as its power.
 
 7 Scan
 ======
 
-The block holds 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``,
-balanced within 5% and shifted on ``clk`` with ``scan_en`` and
-``test_mode`` high, at 100 MHz. The scan pins have 40% of the shift period
-outside the block in each direction. In functional mode ``scan_en`` and ``test_mode`` must
-be held low. Each stage of a chain inverts, because the ASAP7 scan register
+The block holds 16 scan chains on ``scan_in[15:0]`` and
+``scan_out[15:0]``, of 598 and 599 registers, balanced within 5% and
+shifted on ``clk`` with ``scan_en`` and ``test_mode`` high, at 100 MHz. The
+scan pins have 40% of the shift period outside the block in each
+direction. In functional mode ``scan_en`` and ``test_mode`` must be held
+low. Each stage of a chain inverts, because the ASAP7 scan register
 has only an inverted output, and the chain order is given by the routed
 netlist.

@@ -183,8 +183,9 @@ no result has been written hold whatever they held before, because neither
 a reset nor a start clears the banks.
 
 The response register and the queue rows behind it have no reset. After
-power-up, ``drain_rsp_data`` is unknown in a four-state simulation until the
-first response is loaded, and after a core reset it holds a stale row. Only ``drain_rsp_valid`` tells whether it holds a response.
+power-up, ``drain_rsp_data`` is unknown in a four-state simulation until
+the first response is loaded, and after a core reset it holds a stale row.
+Only ``drain_rsp_valid`` tells whether it holds a response.
 
 4 Control port
 ==============
@@ -291,7 +292,8 @@ values that ``DONE``, ``START_PENDING`` and ``START_IGNORED`` took at that
 same edge. While the core is in reset they read 0, except
 ``CORE_RESET``, which reads 1. ``OVERFLOW``, ``LENGTH_ERROR``,
 ``RESULTS`` and ``SEGMENTS`` clear when a pass starts and keep their values
-after it ends. ``RESULTS`` stops at 2,048 and ``SEGMENTS`` wraps at 2\ :sup:`32`.
+after it ends. ``RESULTS`` stops at 2,048 and ``SEGMENTS`` wraps at
+2\ :sup:`32`.
 
 4.5 Start, done and interrupt
 -----------------------------
@@ -310,7 +312,7 @@ lowers its acknowledge at the core edge after the request falls, so the
 handshake is idle three core cycles after the write (section 5.1). The next
 write is transferred three control cycles after it at the earliest
 (section 4.2). The assertion ``start_write_alone`` in ``sru_control``
-checks this in every simulation.
+checks this in every RTL simulation.
 
 A pass is done when its last result has been written. ``DONE`` is then
 set, and ``BUSY`` reads 0 in the same sample. ``irq`` is ``DONE`` and
@@ -387,9 +389,9 @@ has no defined value until the control reset sets it.
 The core reset aborts a running pass. It resets the valid bits, counters
 and pointers of the datapath and the drain queue, the pass state and the
 core side of both handshakes. The data registers have no reset and keep
-stale values, which no valid bit lets out. The banks keep their contents. The control registers keep
-their values, and the control domain reports the core reset in
-``CORE_RESET``. The sequence on entry is listed below.
+stale values, which no valid bit lets out. The banks keep their contents.
+The control registers keep their values, and the control domain reports
+the core reset in ``CORE_RESET``. The sequence on entry is listed below.
 
 =====  ======================================================================
 Edge   Effect of ``rst_n`` falling
@@ -398,7 +400,8 @@ Edge   Effect of ``rst_n`` falling
 2      ``core_reset`` high. ``elem_ready``, ``drain_req_ready`` and
        ``drain_rsp_valid`` fall.
 3      Every core register with a reset takes its reset value. The core is
-       in reset from this edge. A ``clk_ctl`` edge at 3 or 4 samples the core reset.
+       in reset from this edge. A ``clk_ctl`` edge at 3 or 4 samples the
+       core reset.
 =====  ======================================================================
 
 Transfers at edges 1 and 2 complete on the port, and the reset at edge 3
@@ -469,11 +472,10 @@ E+2    Every control register with a reset takes its reset value. The
 A write transferred at edge E takes effect and gets no response, and a read
 transferred at E gets no data. Of such a write, only a ``START`` has a
 lasting effect, because the registers that it can write are reset at
-E+2. The start request
-reaches the core at E+1, and the core starts the pass if it is idle and
-``VECTORS`` was not 0. The pass then runs, and its done is reported after
-the reset. The fabric must reset its AXI master with ``ctl_rst_n``, so that
-it does not wait for the lost response.
+E+2. The start request reaches the core at E+1, and the core starts the
+pass if it is idle and ``VECTORS`` was not 0. The pass then runs, and its
+done is reported after the reset. The fabric must reset its AXI master with
+``ctl_rst_n``, so that it does not wait for the lost response.
 
 The sequence on exit, with ``ctl_rst_n`` rising between edge r and edge
 r+1, is listed below.

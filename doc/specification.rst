@@ -404,9 +404,9 @@ qualifies, have no reset. Neither have the registers of
 status samples of the control domain, which are taken again at every
 ``clk_ctl`` edge. A four-state simulation therefore shows unknown data in
 those registers until they are first loaded, which is visible at a port
-only on ``drain_rsp_data``. The ready and valid outputs of each port are gated by
-its domain's reset, so no port completes a transfer while the logic behind
-it is in reset.
+only on ``drain_rsp_data``. The ready and valid outputs of each port are
+gated by its domain's reset, so no port completes a transfer while the
+logic behind it is in reset.
 
 While the control domain is in reset, ``ctl_enable`` is held high, so
 ``clk_ctl`` runs at the core rate and the synchronous reset takes effect at

@@ -101,7 +101,12 @@ module kazbek_sru_tb;
   logic [15:0]  scan_in;
   logic [15:0]  scan_out;
 
+  // Builds at another width name it in KAZBEK_SRU_LANES
+`ifdef KAZBEK_SRU_LANES
+  kazbek_sru #(.LANES(`KAZBEK_SRU_LANES)) dut (
+`else
   kazbek_sru dut (
+`endif
     .clk             (clk),
     .rst_n           (rst_n),
     .ctl_rst_n       (ctl_rst_n),
@@ -2025,6 +2030,9 @@ module kazbek_sru_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+`ifdef KAZBEK_SRU_LANES
+    lanes     = `KAZBEK_SRU_LANES;
+`endif
     void'($value$plusargs("lanes=%d", lanes));
     void'($value$plusargs("retime=%d", retime));
     high_ns = $floor(period_ns * 500.0) / 1000.0;
@@ -2131,6 +2139,13 @@ module kazbek_sru_tb;
         #(high_ns) clk = 1'b0;
       end
     join_none
+
+`ifdef KAZBEK_SRU_LANES
+    if (lanes != `KAZBEK_SRU_LANES) begin
+      fail($sformatf("the model has %0d lanes and the design %0d", lanes, `KAZBEK_SRU_LANES));
+      finish_bench();
+    end
+`endif
 
     if (check_model() != 0) begin
       fail("the reference model fails its known answers");

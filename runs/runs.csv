@@ -10,3 +10,7 @@ r03,a794f6f,3_cts,31.7,0.0,6.4,,,13224,48494,clock latency 212 to 229 ps at SS
 r03,a794f6f,4_global_route,32.5,0.0,1.2,0,,13312,49375,
 r03,a794f6f,final,41.3,0.0,3.4,,0,13312,49375,extracted; router and rule check clean; make finish in about 2 minutes
 s01,86b164e,synth,-222.4,-14534.4,,,,11687.9,41128,RTL of 1026b17; ideal clocks and fan-out wires before repair; the layout estimate meets 909 ps with 4 ps; 2.1% SLVT
+r04,4f05261,2_place,75.8,0.0,-1.0,,,,,frozen RTL (dbdc347) on the fixed outline 141.696 x 180.900 um
+r04,4f05261,3_cts,54.6,0.0,5.1,,,,,2877 hold buffers at FF
+r04,4f05261,4_global_route,53.8,0.0,3.0,5,,,,overflow on the adjusted capacity only; no gcell edge short of tracks
+r04,4f05261,final,43.9,0.0,6.7,,0,7620,48865,flow figures; sign-off on this layout: setup 48.5 ps at SS and hold 6.3 ps at FF; drc 0 judged markers

@@ -207,6 +207,7 @@ module kazbek_sru_tb;
   bit            drain_burst_started;
   bit            drain_hold;
   logic [511:0]  drain_held_data;
+  bit            drain_answered;
   bit            drain_reset_handled;
   longint        ready_high_from;
   longint        responses_checked;
@@ -531,6 +532,15 @@ module kazbek_sru_tb;
       end
       if (drain_hold && !core_unsettled(edge_number) && drain_rsp_data !== drain_held_data) begin
         fail("drain_rsp_data changed before the response was taken");
+      end
+
+      // Between responses the data holds the last one
+      if (drain_answered && drain_rsp_valid !== 1'b1 && !core_unsettled(edge_number) &&
+          drain_rsp_data !== drain_held_data) begin
+        fail("drain_rsp_data changed while drain_rsp_valid was low");
+      end
+      if (drain_rsp_valid === 1'b1 && drain_rsp_ready) begin
+        drain_answered = 1'b1;
       end
       drain_hold      = (drain_rsp_valid === 1'b1) && !drain_rsp_ready;
       drain_held_data = drain_rsp_data;
@@ -2097,6 +2107,7 @@ module kazbek_sru_tb;
     drain_burst_started   = 1'b0;
     drain_hold            = 1'b0;
     drain_held_data       = '0;
+    drain_answered        = 1'b0;
     drain_reset_handled   = 1'b1;
     ready_high_from       = FAR;
     responses_checked     = 0;

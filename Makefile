@@ -9,6 +9,7 @@ SHELL       := bash
 # Tool commands (PNR, SYNTH, SIM, EQUIV) and the synthesis rule
 include tools/tools.mk
 -include checks/checks.mk
+include tests/tests.mk
 
 # ------------------------------------------------------------------------------
 # Inputs

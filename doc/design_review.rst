@@ -184,9 +184,9 @@ specification was wrong without a functional effect.
      - Admission uses the count of the beat that will be in C2 in the next
        cycle, which is C2's own while the front is stalled and C1's while it
        advances.
-     - The repacker assertions ``buffer_fits`` and ``kept_fits`` in every
-       RTL simulation, at ``LANES`` of 8 only. No committed test builds
-       the block with ``LANES`` of 6 or 7, because the testbench
-       instantiates the default width and ``+lanes`` sets only the
-       model's. A simulation at 6 and 7 lanes is an open item. Run s01
-       synthesized both widths without simulating them.
+     - ``make test-lanes``, which builds the block at ``LANES`` of 6 and 7
+       and runs all twelve testbench runs at each width, with the repacker
+       assertions ``buffer_fits`` and ``kept_fits`` armed. A copy of the
+       repacker with the old rule failed 13 of the 24 runs on
+       ``buffer_fits``. At ``LANES`` of 8 the same assertions run in every
+       RTL simulation.

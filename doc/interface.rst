@@ -174,7 +174,10 @@ For a request transferred at edge A, the banks are read at edge A+1 and the
 row is loaded into the response register at edge A+2, when the register is
 free. With ``drain_rsp_ready`` high, the response is therefore transferred
 at edge A+3. While ``drain_rsp_valid`` is high, ``drain_rsp_data`` holds
-its value until the transfer. When ``drain_rsp_ready`` is low, up to four
+its value until the transfer. While ``drain_rsp_valid`` is low,
+``drain_rsp_data`` holds the row of the last response and changes only when
+the next response is offered, except during a core reset. When
+``drain_rsp_ready`` is low, up to four
 rows wait in the block, none is lost, and ``drain_req_ready`` falls before
 the queue is full.
 

@@ -84,7 +84,7 @@ Open and known weaknesses:
 - The bank macro has only a typical timing view and no layout in the kit, so
   the bank-path timing, the power and the IR drop are estimates, and the GDS
   holds the banks as black boxes.
-- The RTL's concurrent assertions in `sru_pass`, `sru_drain` and `sru_repack`
+- The RTL assertions in `sru_pass`, `sru_drain` and `sru_repack`
   fire in a simulation from a random start state before the reset
   synchronizers have settled. The bench still passes there, but no sign-off
   run uses a random start on the RTL; gate-level runs start at random and

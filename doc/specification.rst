@@ -434,7 +434,7 @@ The block has two modes. In ``func``, ``clk`` has a period of 909 ps and
 The synthesis of the frozen RTL gives 40,546 cells besides the eight banks,
 of which 9,582 are registers, in 11,676.3 um\ :sup:`2` with the banks
 (5,617.9 um\ :sup:`2`). The cell count is the figure ``synth_cells`` of
-the sign-off size check on that netlist. The plan estimated the registers
+the sign-off size check on that netlist. The first estimate counted the registers
 stage by stage from the widths held in each stage, and the other cells from
 the logic of each stage. The estimate and the synthesized registers by unit,
 counted from the instance names of the netlist, are listed below. Synthesis
@@ -479,7 +479,7 @@ LANES    Cells      Registers   Area (um2)   Placed cells
 
 Eight lanes come nearest to the 50,000 placed cells planned for the block,
 so ``LANES`` is 8. The sign-off run on the routed layout of the frozen RTL
-counts 48,865 placed cells. The plan had estimated 55,000, because it
+counts 48,865 placed cells. The first estimate was 55,000, because it
 counted about four hold buffers on each of the 592 SRAM inputs and hold
 buffers on most scan shift paths.
 
@@ -590,7 +590,7 @@ through the D input, so they stay on ungated branches and stay balanced
 with each other. Sign-off holds the registers on port paths within 5% of
 the period (45 ps) of the mean arrival, and the tree aims at 30 ps.
 
-The plan expected an insertion delay near 300 ps from about 11,000 sinks.
+The first estimate put the insertion delay near 300 ps from about 11,000 sinks.
 The routed layout of the frozen RTL has 9,590 sinks, and its figures at the
 slow corner with extracted wires are listed below. The insertion delays
 come from the project's insertion delay check and the skews from the

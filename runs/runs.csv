@@ -15,3 +15,4 @@ r04,4f05261,3_cts,54.6,0.0,5.1,,,,,2877 hold buffers at FF
 r04,4f05261,4_global_route,53.8,0.0,3.0,5,,,,overflow on the adjusted capacity only; no gcell edge short of tracks
 r04,4f05261,final,43.9,0.0,6.7,,0,7620,48865,flow figures; sign-off on this layout: setup 48.5 ps at SS and hold 6.3 ps at FF; drc 0 judged markers
 r05,2dfca55,signoff,48.5,0.0,6.3,,0,7620,48865,whole sign-off of the r04 layout: SIGNOFF PASS
+r06,d18aa82,signoff,48.5,0.0,6.3,,0,7620,48865,make signoff from a clean checkout: SIGNOFF PASS and every own check passes

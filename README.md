@@ -18,7 +18,9 @@ the west and east edges. `doc/images/kazbek_sru_placement.png` shows the
 placement of the same run.
 
 The design is signed off: the whole sign-off run r05 (commit 2dfca55) on the
-layout of run r04 ended in SIGNOFF PASS, and `signoff/pending` is empty.
+layout of run r04 ended in SIGNOFF PASS, and `signoff/pending` is empty. Run
+r06 repeated it with `make signoff` from a clean checkout of commit d18aa82,
+which rebuilt the same layout, passed sign-off and passed every own check.
 
 ## Targets and results
 
@@ -35,7 +37,7 @@ on the same database. The records are `runs/r04_signoff.rst` and
 | Hold, FF (and SS, TT), both modes | slack >= 0 | +6.3 ps | sign-off slack |
 | Control clock `clk_ctl`, 1,818 ps | slack >= 0 | met (in the figures above) | sign-off slack |
 | Scan shift mode, 10 ns | slack >= 0 | +5,538 ps setup, +6.3 ps hold | sign-off slack |
-| Insertion delay `clk`, SS | <= 350 ps | 221.8 ps (232.9 ps with derates) | `checks/insertion_delay.tcl` |
+| Insertion delay `clk`, SS | <= 350 ps | 221.8 ps (232.9 ps with derates); 310.4 ps on the clock-tree database's wire estimates | `checks/insertion_delay.tcl` |
 | Insertion delay `clk_ctl`, SS | <= 420 ps | 198.2 ps (208.1 ps with derates) | `checks/insertion_delay.tcl` |
 | Port register skew | 5% of the period | 14.3 ps `clk`, 1.2 ps `clk_ctl` | sign-off clocks |
 | Element, drain and AXI4-Lite port budgets | 365, 410, 910 ps | met | sign-off sdc and slack |

@@ -92,8 +92,8 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb flow/stream.py
 
 picture: $(FLOW_BUILD)/final.png $(FLOW_BUILD)/2_place.png
 
-$(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.gds flow/picture.py
-	python3 flow/picture.py $< $@
+$(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.def flow/picture.py
+	python3 flow/picture.py $< $@ $(FLOW_BUILD)/final.def
 
 $(FLOW_BUILD)/2_place.png: $(FLOW_BUILD)/2_place.odb flow/placement_picture.tcl
 	awk '/^SPECIALNETS/ { skip = 1 } !skip { print } /^END SPECIALNETS/ { skip = 0 }' \

@@ -91,3 +91,10 @@ load_ff    = 4.0
 [[goal]]
 figure = "bench_rate_pct"
 min    = 100.0
+
+# Outline fixed at RTL freeze: die 142.236 x 181.440 um, from the 46% starting
+# utilization of the frozen netlist at an aspect ratio of 1.277
+
+[[goal]]
+figure = "die_area_um2"
+max    = 25808.0

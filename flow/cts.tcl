@@ -26,10 +26,32 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -buf_list $flow(clock_buffers) -root_buf $flow(clock_root_buffer) \
     -sink_clustering_size $flow(clock_cluster_size) -max_skew $flow(clock_max_skew)
 
-# Each bank takes a buffer beside the nearest leaf buffer of the ungated core
-# tree, fed from that leaf's input, so it sees the registers' latency. The
-# buffer is stronger than a leaf, as the bank's clock pin alone loads it like
-# a full cluster of flops.
+# ------------------------------------------------------------------------------
+# Chains in clock leaf order
+# ------------------------------------------------------------------------------
+restitch_by_leaves $build/scan_chains_leaves.txt
+set ::clock_tree_built 1
+read_constraints 0
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Bank clocks
+# ------------------------------------------------------------------------------
+# Each bank takes a buffer between the bank and its nearest ungated leaf, fed
+# from the tree above that leaf. The tap climbs the tree until the bank's
+# clock arrives at FF at least bank_clock_lead ahead of that leaf's
+# registers. The banks need 50 ps
+# of hold on every input, so the early clock stands in for some 1,000 hold
+# buffers. It costs the write paths the same time at setup, where they have
+# over 200 ps to spare.
+proc late_arrival {pin scene} {
+    with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
+    if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text found late]} {
+        error "cts: no clock arrival at [get_full_name $pin]"
+    }
+    return $late
+}
+
 set leaves {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -69,7 +91,6 @@ foreach {bank net} $banks {
     lassign [$nearest getLocation] lx ly
     $buffer setLocation [expr {($lx + $bx) / 2}] [expr {($ly + $by) / 2}]
     $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
     set bank_net [odb::dbNet_create $block $name]
     $bank_net setSigType CLOCK
     [$buffer findITerm Y] connect $bank_net
@@ -77,16 +98,31 @@ foreach {bank net} $banks {
     if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
         odb::dbNet_destroy $net
     }
-    puts "cts: [$bank getName] on a copy of [$nearest getName], [expr {$best / 1000.0}] um away"
+
+    set target [expr {[late_arrival [get_pins [$nearest getName]/Y] ff] - $flow(bank_clock_lead)}]
+    set tap $nearest
+    while 1 {
+        set input [$buffer findITerm A]
+        if {[$input getNet] ne "NULL"} { $input disconnect }
+        $input connect [[$tap findITerm A] getNet]
+        estimate_parasitics -placement
+        set arrival [late_arrival [get_pins [$bank getName]/clk] ff]
+        set parent {}
+        foreach iterm [[[$tap findITerm A] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { set parent [$iterm getInst] }
+        }
+        if {$arrival <= $target || $parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} break
+        set tap $parent
+    }
+    puts [format "cts: %s fed above %s, clock at %.1f ps at FF against %.1f ps at its leaf" \
+        [$bank getName] [$tap getName] $arrival [expr {$target + $flow(bank_clock_lead)}]]
 }
 global_connect
 detailed_placement
 
 # ------------------------------------------------------------------------------
-# Port budgets against the tree, then repair
+# Repair
 # ------------------------------------------------------------------------------
-set ::clock_tree_built 1
-read_constraints 0
 estimate_parasitics -placement
 report_clock_latency -scenes ss -digits 1
 

@@ -10,8 +10,9 @@ flow_hook before_eco
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 lassign [report_stage 5_eco_before] setup tns hold
 
-# Repair only what misses, on extracted wires, and route the changes
-if {$setup < 0 || $hold < 0} {
+# Repair only what misses or holds less than the hold target, on extracted
+# wires, and route the changes
+if {$setup < 0 || $hold < $flow(hold_target)} {
     repair_routed_timing -setup_margin $flow(setup_margin) -hold_margin $flow(hold_margin) \
         -extract_args "-ext_model_file $platform/rcx_patterns.rules"
 }

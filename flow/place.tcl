@@ -40,10 +40,38 @@ foreach row [$block getRows] {
 }
 if {[[lindex $control_gate 0] getPlacementStatus] ne "FIRM"} { error "place: no row for the control clock gate" }
 
+# The drain's read multiplexers gather next to the south banks' pins, where
+# every bank's read data meets the drain queue. Global routing overflowed
+# there, so the cells keep a lower density beside those pin edges during
+# global placement. Taps and row ends stand under the blockages, so they go
+# before legalization.
+set channels {}
+set core [$block getCoreArea]
+set width  [expr {int($flow(read_channel_width) * $dbu)}]
+set height [expr {int($flow(read_channel_height) * $dbu)}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $flow(macro_master)} continue
+    set box [$inst getBBox]
+    if {[$box yMin] - [$core yMin] > $height} continue
+    if {[$box xCenter] < [$core xCenter]} {
+        set x1 [$box xMax]
+        set x2 [expr {[$box xMax] + $width}]
+    } else {
+        set x1 [expr {[$box xMin] - $width}]
+        set x2 [$box xMin]
+    }
+    set blockage [odb::dbBlockage_create $block $x1 [$core yMin] $x2 [expr {[$core yMin] + $height}]]
+    $blockage setMaxDensity [expr {$flow(read_channel_density) * 100}]
+    lappend channels $blockage
+}
+
 # First placement, then the chains by location
 global_placement -timing_driven -density $flow(place_density)
 stitch_scan_chains $build/scan_chains.txt
 global_placement -timing_driven -incremental -density $flow(place_density)
+foreach blockage $channels {
+    odb::dbBlockage_destroy $blockage
+}
 
 # Design rules, then setup on estimated wires
 estimate_parasitics -placement

@@ -175,3 +175,170 @@ proc stitch_scan_chains {report} {
     }
     puts "scan_stitch: $total flops in $chains chains of $shortest to $longest, [llength $syncs] opened by synchronizers"
 }
+
+# ------------------------------------------------------------------------------
+# Chains in clock leaf order
+# ------------------------------------------------------------------------------
+# Once the tree stands, each chain keeps its flops but visits them one clock
+# leaf at a time, so most shift paths run between flops on one leaf net and
+# need no hold buffer. Leaves are taken in the band's serpentine order of their
+# centres, and the flops of a leaf from the nearest one on.
+
+proc nearest_first {flops x y} {
+    set order {}
+    set left [lmap flop $flops { list $flop {*}[flop_center $flop] }]
+    while {[llength $left]} {
+        set best 0
+        set best_distance 1e30
+        set index 0
+        foreach point $left {
+            set distance [expr {abs([lindex $point 1] - $x) + abs([lindex $point 2] - $y)}]
+            if {$distance < $best_distance} {
+                set best_distance $distance
+                set best $index
+            }
+            incr index
+        }
+        lassign [lindex $left $best] flop x y
+        lappend order $flop
+        set left [lreplace $left $best $best]
+    }
+    return $order
+}
+
+proc leaf_order {flops} {
+    set groups [dict create]
+    foreach flop $flops {
+        dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+    }
+
+    # Leaf centres in serpentine order, each leaf carried by its first flop
+    set centres {}
+    dict for {leaf members} $groups {
+        set sx 0
+        set sy 0
+        foreach flop $members {
+            lassign [flop_center $flop] x y
+            incr sx $x
+            incr sy $y
+        }
+        set count [llength $members]
+        lappend centres [list $leaf [expr {$sx / $count}] [expr {$sy / $count}]]
+    }
+    set centres [lsort -integer -decreasing -index 2 $centres]
+    set half [expr {[llength $centres] / 2}]
+    set upper [lsort -integer -increasing -index 1 [lrange $centres 0 [expr {$half - 1}]]]
+    set lower [lsort -integer -decreasing -index 1 [lrange $centres $half end]]
+
+    set order {}
+    set x 0
+    set y 0
+    if {[llength $centres]} { lassign [lindex [concat $upper $lower] 0] leaf x y }
+    foreach centre [concat $upper $lower] {
+        set members [nearest_first [dict get $groups [lindex $centre 0]] $x $y]
+        lassign [flop_center [lindex $members end]] x y
+        lappend order {*}$members
+    }
+    return $order
+}
+
+# Buffers left without a load by the new links are removed
+proc remove_idle_buffers {block} {
+    set removed 0
+    set again 1
+    while {$again} {
+        set again 0
+        set idle {}
+        foreach inst [$block getInsts] {
+            if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+            if {[string match *clock* [$inst getName]] || [string match clkbuf* [$inst getName]]} continue
+            set net [[$inst findITerm Y] getNet]
+            if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+            lappend idle $inst
+        }
+        foreach inst $idle {
+            set net [[$inst findITerm Y] getNet]
+            set input [[$inst findITerm A] getNet]
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} { odb::dbNet_destroy $net }
+            if {$input ne "NULL" && ![llength [$input getITerms]] && ![llength [$input getBTerms]]} {
+                odb::dbNet_destroy $input
+            }
+            incr removed
+            set again 1
+        }
+    }
+    return $removed
+}
+
+proc restitch_by_leaves {report} {
+    global flow
+    set block [ord::get_db_block]
+
+    # Chains as stitched: each flop's predecessor through buffers
+    set next [dict create]
+    set first [dict create]
+    set flops 0
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        incr flops
+        lassign [trace_driver [[$inst findITerm SI] getNet]] kind object
+        if {$kind eq "port"} {
+            dict set first [$object getName] $inst
+        } elseif {$kind eq "inst"} {
+            dict set next [$object getName] $inst
+        } else {
+            error "restitch: no driver found for [$inst getName]/SI"
+        }
+    }
+
+    set file [open $report w]
+    puts $file "# chain length leaves first last"
+    set lengths {}
+    set links 0
+    for {set chain 0} {$chain < $flow(scan_chains)} {incr chain} {
+        set head [dict get $first "scan_in\[$chain\]"]
+        set members {}
+        set flop $head
+        while {$flop ne ""} {
+            lappend members $flop
+            set flop [expr {[dict exists $next [$flop getName]] ? [dict get $next [$flop getName]] : ""}]
+        }
+
+        # A synchronizer's first stage keeps the head of its chain
+        set fixed {}
+        if {[is_sync_first $head]} {
+            set fixed [list $head]
+            set members [lrange $members 1 end]
+        }
+        set core {}
+        set control {}
+        foreach member $members {
+            if {[flop_domain $member] eq "ctl"} { lappend control $member } else { lappend core $member }
+        }
+        set order [concat $fixed [leaf_order $core] [leaf_order $control]]
+
+        # Scan input buffer to the first flop, then flop to flop
+        set previous [[[ $block findInst "scan_in_buffer_$chain"] findITerm Y] getNet]
+        foreach flop $order {
+            set si [$flop findITerm SI]
+            $si disconnect
+            $si connect $previous
+            set previous [[$flop findITerm QN] getNet]
+        }
+        set out_buffer [$block findInst "scan_out_buffer_$chain"]
+        [$out_buffer findITerm A] disconnect
+        [$out_buffer findITerm A] connect $previous
+
+        set leaves [llength [lsort -unique [lmap flop $order { [[$flop findITerm CLK] getNet] getName }]]]
+        puts $file [format "%2d %5d %4d %s %s" $chain [llength $order] $leaves \
+            [[lindex $order 0] getName] [[lindex $order end] getName]]
+        lappend lengths [llength $order]
+        incr links [llength $order]
+    }
+    close $file
+    if {$links != $flops} { error "restitch: $links flops in chains, $flops in the design" }
+    set removed [remove_idle_buffers $block]
+    puts "restitch: $links flops in [llength $lengths] chains of [tcl::mathfunc::min {*}$lengths] to\
+        [tcl::mathfunc::max {*}$lengths] in clock leaf order, $removed idle buffers removed"
+}

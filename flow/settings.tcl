@@ -55,6 +55,9 @@ set flow(m89_cut_pitch)     0.114
 # ------------------------------------------------------------------------------
 set flow(place_density)     0.62
 set flow(control_gate_x)    20.0
+set flow(read_channel_width)   15.0
+set flow(read_channel_height)  30.0
+set flow(read_channel_density) 0.5
 set flow(scan_chains)       16
 set flow(scan_balance)      0.05
 set flow(scan_port_buffer)  BUFx2_ASAP7_75t_R
@@ -69,7 +72,9 @@ set flow(clock_wire_layer)  M5
 set flow(clock_cluster_size) 24
 set flow(clock_max_skew)    30
 set flow(bank_clock_buffer) BUFx8_ASAP7_75t_L
-set flow(hold_margin)       5
+set flow(bank_clock_lead)   30
+set flow(hold_margin)       14
+set flow(hold_target)       10
 set flow(setup_margin)      0
 
 # ------------------------------------------------------------------------------

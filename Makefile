@@ -29,7 +29,7 @@ export QT_QPA_PLATFORM := offscreen
 
 COMMON := flow/common.tcl flow/settings.tcl flow/checks.tcl $(PNR_HOOKS)
 
-.PHONY: all synth floorplan place cts route eco finish gds picture views ci-flow signoff clean-flow FORCE
+.PHONY: all synth floorplan place cts route eco finish gds picture views ci-flow signoff clean-flow hold-report FORCE
 
 all: finish
 
@@ -101,6 +101,17 @@ $(FLOW_BUILD)/2_place.png: $(FLOW_BUILD)/2_place.odb flow/placement_picture.tcl
 	PICTURE_DEF=$(FLOW_BUILD)/2_place.picture.def PICTURE_FILE=$(abspath $(FLOW_BUILD))/2_place.jpg \
 	    openroad -exit -no_init flow/placement_picture.tcl > $(FLOW_BUILD)/2_place.picture.log 2>&1
 	convert $(FLOW_BUILD)/2_place.jpg $@
+
+# ------------------------------------------------------------------------------
+# Hold reports
+# ------------------------------------------------------------------------------
+# Hold buffers by the class of path they repair, and the worst FF hold of each
+# mode inside the block and at its ports
+hold-report: $(FLOW_BUILD)/final.odb flow/hold_classes.tcl flow/hold_report.tcl
+	HOLD_STAGE=final $(PNR) flow/hold_classes.tcl > $(FLOW_BUILD)/hold_classes.log 2>&1
+	HOLD_MODE=func $(PNR) flow/hold_report.tcl > $(FLOW_BUILD)/hold_func.log 2>&1
+	HOLD_MODE=shift $(PNR) flow/hold_report.tcl > $(FLOW_BUILD)/hold_shift.log 2>&1
+	cat $(FLOW_BUILD)/final.hold_classes.rpt $(FLOW_BUILD)/final.hold_func.rpt $(FLOW_BUILD)/final.hold_shift.rpt
 
 # ------------------------------------------------------------------------------
 # Hand-off views

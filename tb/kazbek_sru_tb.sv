@@ -1222,6 +1222,10 @@ module kazbek_sru_tb;
     int  vectors;
     int  beats;
     int  heads;
+    int  fewest;
+    int  most;
+    int  elements;
+    int  head_count;
 
     element_gap = 0;
     drain_gap   = 0;
@@ -1236,6 +1240,29 @@ module kazbek_sru_tb;
       end
       run_pass(vectors, 1'b1, 0, 1'b0);
     end
+
+    // Dense pass, every beat above LANES active elements
+    vectors = 2;
+    for (int vector = 0; vector < vectors; vector++) begin
+      plan_vector(rng.range(200, 260), DENSE, rng.range(5, 20));
+    end
+    fewest     = ELEMENTS;
+    most       = 0;
+    elements   = 0;
+    head_count = 0;
+    foreach (plan[index]) begin
+      fewest      = (active_count(plan[index].mask) < fewest) ? active_count(plan[index].mask) : fewest;
+      most        = (active_count(plan[index].mask) > most) ? active_count(plan[index].mask) : most;
+      elements   += active_count(plan[index].mask);
+      head_count += active_count(plan[index].head);
+    end
+    beats = plan.size();
+    if (beats < 400 || fewest <= lanes) begin
+      fail($sformatf("the dense pass has %0d beats with as few as %0d active elements", beats, fewest));
+    end
+    run_pass(vectors, 1'b1, 0, 1'b0);
+    note($sformatf("dense pass: %0d beats, %0d to %0d active elements (%0d in all), %0d heads, %0d results, rate %0.1f%%",
+                   beats, fewest, most, elements, head_count, model.result_count(), rates[$]));
 
     lowest = 1.0e9;
     foreach (rates[index]) begin

@@ -224,6 +224,11 @@ module kazbek_sru_tb;
   longint      last_write_edge;
   longint      last_read_edge;
 
+  // assertion gate
+  bit assertions_on;
+  int phase_held_edges;
+  int core_quiet_edges;
+
   // control port monitor
   logic        previous_phase;
   logic [10:0] previous_outputs;
@@ -990,6 +995,21 @@ module kazbek_sru_tb;
   end
 
   // --------------------------------------------------------------------------
+  // Assertion gate
+  // --------------------------------------------------------------------------
+
+  // The bench reads no signal inside the design, so it sees the power-up reset
+  // at the ports. ctl_phase is held high only by the enable force, which needs
+  // the control synchronizer output high for four edges, and the core readies
+  // and valids are held low by the core synchronizer output.
+  always @(posedge clk) begin
+    if (!assertions_on) begin
+      phase_held_edges = (ctl_phase === 1'b1) ? phase_held_edges + 1 : 0;
+      core_quiet_edges = ({elem_ready, drain_req_ready, drain_rsp_valid} === 3'b000) ? core_quiet_edges + 1 : 0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Watchdog
   // --------------------------------------------------------------------------
 
@@ -1202,7 +1222,19 @@ module kazbek_sru_tb;
     ctl_fall      = -1;
     ctl_rise      = FAR;
     fabric_reset  = 1'b1;
-    wait_cycles(12);
+
+    // RTL assertions on once both domains are seen in reset. Both pins are low
+    // from time zero, so the core registers take their reset at edge 3 and the
+    // control registers by edge 6, and ctl_phase is held high from edge 7.
+    wait_cycles(9);
+    #(drive_ns);
+    if (phase_held_edges < 2 || core_quiet_edges < 7) begin
+      fail($sformatf("power-up reset not seen at the ports: ctl_phase held %0d edges, core outputs low %0d edges",
+                     phase_held_edges, core_quiet_edges));
+    end
+    assertions_on = 1'b1;
+    $asserton(0);
+    wait_cycles(3);
     fork
       release_core_reset();
       release_ctl_reset();
@@ -2078,6 +2110,12 @@ module kazbek_sru_tb;
   endfunction
 
   initial begin
+    // Registers that start at random fail the RTL's assertions until the reset has reached them
+    $assertoff(0);
+    assertions_on    = 1'b0;
+    phase_held_edges = 0;
+    core_quiet_edges = 0;
+
     // Bench state
     clk             = 1'b0;
     rst_n           = 1'b0;

@@ -12,7 +12,7 @@ BENCH_FILES := $(shell $(TESTS_PYTHON) -c 'import json; print(" ".join(json.load
 BENCH_RUNS  := $(shell $(TESTS_PYTHON) -c 'import json; print(len(json.load(open("design.json"))["bench"]["plusargs"]))')
 MACRO_MODEL := sim/fakeram_256x64.sv
 
-.PHONY: test-lanes tests-always
+.PHONY: test-lanes test-random-start tests-always
 
 tests-always:
 
@@ -61,3 +61,29 @@ $(foreach width,$(LANES_WIDTHS),$(eval $(call lanes_runs,$(width))))
 
 test-lanes: $(foreach width,$(LANES_WIDTHS),$(foreach index,$(LANES_INDICES),$(LANES_BUILD)/lanes$(width)/run$(index).log))
 	@echo "test-lanes: $(words $^) runs passed at $(LANES_WIDTHS) lanes"
+
+# ------------------------------------------------------------------------------
+# Reset tests from a random start state
+# ------------------------------------------------------------------------------
+
+# Every register of the design starts at random, and the RTL's assertions are
+# live once the testbench has seen both resets. A probe checks that moment
+# against the synchronizer outputs. RANDOM_BENCH swaps in another testbench,
+# to see the test fail on a broken assertion gate.
+RANDOM_SIM   ?= sh tools/random_start_sim.sh
+RANDOM_BUILD ?= $(TESTS_BUILD)/random_start
+RANDOM_BENCH ?= tb/kazbek_sru_tb.sv
+RANDOM_TESTS := resets ctlreset
+RANDOM_SEEDS := 1 2 3 4 5 6 7 8
+RANDOM_FILES := $(TESTS_BUILD)/models/own_cells.v $(MACRO_MODEL) $(DESIGN_FILES) \
+                $(patsubst tb/kazbek_sru_tb.sv,$(RANDOM_BENCH),$(BENCH_FILES)) tests/random_start/reset_probe.sv
+
+$(RANDOM_BUILD)/files.f: $(RANDOM_FILES) tests-always
+	@mkdir -p $(@D)
+	@printf '%s\n' $(abspath $(RANDOM_FILES)) > $@
+
+$(RANDOM_BUILD)/%.log: $(RANDOM_BUILD)/files.f tests/random_start/run_random.tcl design.json tests-always
+	@tclsh tests/random_start/run_random.tcl "$(RANDOM_SIM)" $< $@.part $* && mv $@.part $@
+
+test-random-start: $(foreach test,$(RANDOM_TESTS),$(foreach seed,$(RANDOM_SEEDS),$(RANDOM_BUILD)/$(test)-$(seed).log))
+	@echo "test-random-start: $(words $^) runs passed from random start states"

@@ -116,34 +116,114 @@ hold-report: $(FLOW_BUILD)/final.odb flow/hold_classes.tcl flow/hold_report.tcl
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
-# Each timing view is written in a session of its own, from constraints
-# without the input driving cells, so neither corner takes the other's delays.
-VIEWS := build/views
-views: $(VIEWS)/kazbek_sru.gds $(VIEWS)/kazbek_sru.lef $(VIEWS)/kazbek_sru_ss.lib $(VIEWS)/kazbek_sru_ff.lib \
-       $(VIEWS)/kazbek_sru.v $(VIEWS)/kazbek_sru.spef $(VIEWS)/kazbek_sru.sdc
+# The views are written from the final database in VIEWS_LAYOUT, the flow's own
+# by default; a stored layout is only read. Timing views are timed on the
+# extraction that sign-off makes, one corner alone in each session, from the
+# hand-off constraints, which have no driving cell and give the port budgets
+# as numbers.
+VIEWS         := build/views
+VIEWS_LAYOUT  := $(FLOW_BUILD)
+VIEWS_THREADS := 4
+VIEW_MODES    := func shift
+VIEW_CORNERS  := ss ff
+VIEW_CHECKS   := $(VIEWS)/checks
+VIEW_SESSION  := FLOW_BUILD=$(VIEWS_LAYOUT) VIEWS=$(VIEWS) VIEWS_THREADS=$(VIEWS_THREADS) $(PNR) flow/views.tcl
+VIEW_TIMER    := sta -no_init -no_splash -exit -threads $(VIEWS_THREADS)
+VIEW_EXTRACT  := openroad -exit -no_init -threads $(VIEWS_THREADS)
 
-$(VIEWS)/kazbek_sru.gds: $(FLOW_BUILD)/final.gds
+VIEW_FILES := $(VIEWS)/kazbek_sru.gds $(VIEWS)/kazbek_sru.lef $(VIEWS)/kazbek_sru.v $(VIEWS)/kazbek_sru.spef \
+              $(foreach mode,$(VIEW_MODES),$(VIEWS)/kazbek_sru.$(mode).sdc \
+                  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/kazbek_sru_$(mode)_$(corner).lib))
+VIEW_REPORTS := $(VIEW_CHECKS)/lef.log \
+                $(foreach mode,$(VIEW_MODES),$(VIEW_CHECKS)/sdc_read.$(mode).log \
+                    $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECKS)/correlation.$(mode).$(corner).log))
+
+views: $(VIEW_FILES) $(VIEW_REPORTS)
+
+$(VIEWS)/kazbek_sru.gds: $(VIEWS_LAYOUT)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/kazbek_sru.v: $(FLOW_BUILD)/final.odb
+$(VIEWS)/kazbek_sru.v: $(VIEWS_LAYOUT)/final.v
 	@mkdir -p $(@D)
-	cp $(FLOW_BUILD)/final.v $@
+	cp $< $@
 
-$(VIEWS)/kazbek_sru.sdc: $(SDC_FILE)
+$(VIEWS)/kazbek_sru.lef: $(VIEWS_LAYOUT)/final.odb flow/views.tcl
 	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
+	VIEW=abstract $(VIEW_SESSION) 2>&1 | tee $(VIEWS)/abstract.log
 
-$(VIEWS)/kazbek_sru.lef $(VIEWS)/kazbek_sru.spef &: $(FLOW_BUILD)/final.odb flow/views.tcl $(VIEWS)/kazbek_sru.sdc
-	VIEW=abstract VIEWS=$(VIEWS) $(PNR) flow/views.tcl 2>&1 | tee $(VIEWS)/abstract.log
+$(VIEWS)/kazbek_sru.spef: $(VIEWS_LAYOUT)/final.def flow/view_parasitics.tcl
+	@mkdir -p $(@D)
+	VIEW_DEF=$< VIEW_SPEF=$@ $(VIEW_EXTRACT) flow/view_parasitics.tcl 2>&1 | tee $(VIEWS)/parasitics.log
 
-$(VIEWS)/kazbek_sru_%.lib: $(FLOW_BUILD)/final.odb flow/views.tcl $(VIEWS)/kazbek_sru.sdc
-	VIEW=$* VIEWS=$(VIEWS) $(PNR) flow/views.tcl 2>&1 | tee $(VIEWS)/$*.log
+# Budget arrivals at each corner, the hand-off constraints, and the models
+define view_mode
+$(VIEWS)/kazbek_sru.$(1).%.arrivals: constraints/kazbek_sru.$(1).sdc $(VIEWS_LAYOUT)/final.odb $(VIEWS)/kazbek_sru.spef \
+                                    flow/views.tcl
+	VIEW=arrival MODE=$(1) CORNER=$$* MODE_SDC=$$< $(VIEW_SESSION) 2>&1 | tee $(VIEWS)/arrival.$(1).$$*.log
+
+$(VIEWS)/kazbek_sru.$(1).sdc: constraints/kazbek_sru.$(1).sdc $(VIEWS)/kazbek_sru.$(1).ss.arrivals \
+                             $(VIEWS)/kazbek_sru.$(1).ff.arrivals flow/handoff_sdc.tcl
+	tclsh flow/handoff_sdc.tcl $$(wordlist 1,3,$$^) $$@
+
+$(VIEWS)/kazbek_sru_$(1)_%.lib: $(VIEWS)/kazbek_sru.$(1).sdc $(VIEWS_LAYOUT)/final.odb $(VIEWS)/kazbek_sru.spef \
+                               flow/views.tcl
+	VIEW=model MODE=$(1) CORNER=$$* $(VIEW_SESSION) 2>&1 | tee $(VIEWS)/model.$(1).$$*.log
+endef
+$(foreach mode,$(VIEW_MODES),$(eval $(call view_mode,$(mode))))
+
+# View checks, which hold the views to the final database and repeat no
+# sign-off check
+$(VIEW_CHECKS)/lef.log: $(VIEWS)/kazbek_sru.lef $(VIEWS_LAYOUT)/final.def checks/lef_check.py
+	@mkdir -p $(@D)
+	$(CHECKS_PYTHON) checks/lef_check.py $(VIEWS)/kazbek_sru.lef $(VIEWS_LAYOUT)/final.def 2>&1 | tee $@
+
+# Each hand-off SDC read with the netlist and parasitics, at SS, in a plain timer
+$(VIEW_CHECKS)/sdc_read.%.log: $(VIEWS)/kazbek_sru.%.sdc $(VIEWS)/kazbek_sru.v $(VIEWS)/kazbek_sru.spef \
+                               checks/view_sdc_read.tcl
+	@mkdir -p $(@D)
+	CHECK_NETLIST=$(VIEWS)/kazbek_sru.v CHECK_SPEF=$(VIEWS)/kazbek_sru.spef CHECK_SDC=$< CHECK_CORNER=SS \
+	    $(VIEW_TIMER) checks/view_sdc_read.tcl 2>&1 | grep -v '^Warning 1212\|^Warning 198' | tee $@
+
+# The SS insertion delay that the SS models are held to, on the same parasitics
+VIEW_CLOCK_LIMITS_func  := clk 350 clk_ctl 420
+VIEW_CLOCK_LIMITS_shift := clk 350
+
+$(VIEW_CHECKS)/insertion.%.log: $(VIEWS)/kazbek_sru.%.sdc $(VIEWS)/kazbek_sru.spef $(VIEWS_LAYOUT)/final.def \
+                                checks/insertion_delay.tcl
+	@mkdir -p $(@D)
+	CHECK_DEF=$(VIEWS_LAYOUT)/final.def CHECK_SDC=$< CHECK_PARASITICS=$(VIEWS)/kazbek_sru.spef \
+	    CHECK_LIMITS="$(VIEW_CLOCK_LIMITS_$*)" $(VIEW_EXTRACT) checks/insertion_delay.tcl 2>&1 | tee $@
+
+# Each model against the block at its own corner, with the same SDC
+define view_correlation
+$(VIEW_CHECKS)/correlation.$(1).$(2).block: $(VIEWS)/kazbek_sru.$(1).sdc $(VIEWS_LAYOUT)/final.odb \
+                                            $(VIEWS)/kazbek_sru.spef checks/model_correlation.tcl
+	@mkdir -p $$(@D)
+	CORRELATION_ROLE=block CORRELATION_MODE=$(1) CORRELATION_CORNER=$(2) CORRELATION_SDC=$$< \
+	    CORRELATION_SPEF=$(VIEWS)/kazbek_sru.spef CORRELATION_OUT=$$@ CORRELATION_THREADS=$(VIEWS_THREADS) \
+	    FLOW_BUILD=$(VIEWS_LAYOUT) $(PNR) checks/model_correlation.tcl > $$@.log 2>&1
+
+$(VIEW_CHECKS)/correlation.$(1).$(2).model: $(VIEWS)/kazbek_sru_$(1)_$(2).lib $(VIEWS)/kazbek_sru.$(1).sdc \
+                                            $(VIEWS)/kazbek_sru.v checks/model_correlation.tcl
+	@mkdir -p $$(@D)
+	CORRELATION_ROLE=model CORRELATION_MODE=$(1) CORRELATION_LIBERTY=$$< CORRELATION_SDC=$(VIEWS)/kazbek_sru.$(1).sdc \
+	    CORRELATION_NETLIST=$(VIEWS)/kazbek_sru.v CORRELATION_OUT=$$@ \
+	    $(VIEW_TIMER) checks/model_correlation.tcl > $$@.log 2>&1
+
+$(VIEW_CHECKS)/correlation.$(1).$(2).log: $(VIEW_CHECKS)/correlation.$(1).$(2).model \
+                                          $(VIEW_CHECKS)/correlation.$(1).$(2).block \
+                                          $(if $(filter ss,$(2)),$(VIEW_CHECKS)/insertion.$(1).log)
+	CORRELATION_ROLE=compare CORRELATION_MODE=$(1) CORRELATION_TITLE="$(1) model at $(2)" \
+	    CORRELATION_MODEL_FIGURES=$$(word 1,$$^) CORRELATION_BLOCK_FIGURES=$$(word 2,$$^) \
+	    CORRELATION_INSERTION_LOG=$$(or $$(word 3,$$^),none) tclsh checks/model_correlation.tcl 2>&1 | tee $$@
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_correlation,$(mode),$(corner)))))
 
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
-signoff: finish
+signoff: finish views
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) checks
 

@@ -1,18 +1,36 @@
-run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
-r01,55542b9,2_place,51.9,0.0,-0.3,,,13590,51920,trial netlist of the working-tree RTL; setup at SS and hold at FF on estimated wires
-r01,55542b9,3_cts,24.2,0.0,5.9,,,13791,53709,clock latency 211 to 218 ps at SS; 1384 hold buffers
-r01,55542b9,4_global_route,25.3,0.0,2.9,2,,13873,54513,overflow over the adjusted capacity only; no edge over the real capacity
-r01,55542b9,4_route,34.9,0.0,6.8,,0,13873,54513,extracted wires; router left no violation
-r01,55542b9,final,34.9,0.0,6.8,,0,13873,54513,no repair needed in the ECO stage; GDS streamed
-r02,7aa080d,final,25.7,0.0,3.6,5,0,13314,,first committed netlist; place 62.1 ps and cts 22.6 ps setup; grid as in r01
-r03,a794f6f,2_place,44.2,0.0,-0.5,,,12915,45486,committed netlist with the narrowed M8 grid
-r03,a794f6f,3_cts,31.7,0.0,6.4,,,13224,48494,clock latency 212 to 229 ps at SS
-r03,a794f6f,4_global_route,32.5,0.0,1.2,0,,13312,49375,
-r03,a794f6f,final,41.3,0.0,3.4,,0,13312,49375,extracted; router and rule check clean; make finish in about 2 minutes
-s01,86b164e,synth,-222.4,-14534.4,,,,11687.9,41128,RTL of 1026b17; ideal clocks and fan-out wires before repair; the layout estimate meets 909 ps with 4 ps; 2.1% SLVT
+run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
+r01,55542b9,2_place,51.9,0.0,-0.3,,,7972.1,51920,trial netlist of the working-tree RTL; setup at SS and hold at FF on estimated wires
+r01,55542b9,3_cts,24.2,0.0,5.9,,,8173.1,53709,clock latency 211 to 218 ps at SS; 1384 hold buffers
+r01,55542b9,4_global_route,25.3,0.0,2.9,2,,8255.1,54513,overflow over the adjusted capacity only; no edge over the real capacity
+r01,55542b9,4_route,34.9,0.0,6.8,,0,8255.1,54513,extracted wires; router left no violation
+r01,55542b9,final,34.9,0.0,6.8,,0,8255.1,54513,no repair needed in the ECO stage; GDS streamed
+r02,7aa080d,final,25.7,0.0,3.6,5,0,7696.1,,first committed netlist; place 62.1 ps and cts 22.6 ps setup; grid as in r01
+r03,a794f6f,2_place,44.2,0.0,-0.5,,,7297.1,45486,committed netlist with the narrowed M8 grid
+r03,a794f6f,3_cts,31.7,0.0,6.4,,,7606.1,48494,clock latency 212 to 229 ps at SS
+r03,a794f6f,4_global_route,32.5,0.0,1.2,0,,7694.1,49375,
+r03,a794f6f,final,41.3,0.0,3.4,,0,7694.1,49375,extracted; router and rule check clean; make finish in about 2 minutes
+s01,86b164e,synth,-222.4,-14534.4,,,,6070.0,41128,RTL of 1026b17; ideal clocks and fan-out wires before repair; the layout estimate meets 909 ps with 4 ps; 2.1% SLVT
 r04,4f05261,2_place,75.8,0.0,-1.0,,,,,frozen RTL (dbdc347) on the fixed outline 141.696 x 180.900 um
 r04,4f05261,3_cts,54.6,0.0,5.1,,,,,2877 hold buffers at FF
 r04,4f05261,4_global_route,53.8,0.0,3.0,5,,,,overflow on the adjusted capacity only; no gcell edge short of tracks
-r04,4f05261,final,43.9,0.0,6.7,,0,7620,48865,flow figures; sign-off on this layout: setup 48.5 ps at SS and hold 6.3 ps at FF; drc 0 judged markers
-r05,2dfca55,signoff,48.5,0.0,6.3,,0,7620,48865,whole sign-off of the r04 layout: SIGNOFF PASS
-r06,d18aa82,signoff,48.5,0.0,6.3,,0,7620,48865,make signoff from a clean checkout: SIGNOFF PASS and every own check passes
+r04,4f05261,final,43.9,0.0,6.7,,0,7699.1,48865,flow figures; sign-off on this layout: setup 48.5 ps at SS and hold 6.3 ps at FF; drc 0 judged markers
+r05,2dfca55,signoff,48.5,0.0,6.3,,0,7699.1,48865,whole sign-off of the r04 layout: SIGNOFF PASS
+r06,d18aa82,signoff,48.5,0.0,6.3,,0,7699.1,48865,make signoff from a clean checkout: SIGNOFF PASS and every own check passes
+t01,pre-4c835c3,3_cts,33.3,0.0,14.0,,,,,r04 placement; chains in leaf order and a 14 ps hold margin; the bank clock tap did not climb (driver traced through buffers); 2355 hold buffers
+t02,pre-4c835c3,3_cts,50.1,0.0,14.0,,,7557.1,,r04 placement; bank clocks tapped up the tree; 2056 hold buffers (shift 263 bank 2 register 102 port 1689)
+t02,pre-4c835c3,4_global_route,40.7,0.0,10.2,6,,7557.1,,overflow on the adjusted capacity only; M2 2 edges and M6 4 edges near the south banks' pin edges
+t02,pre-4c835c3,4_route,40.7,0.0,11.8,,0,7624.1,,848 hold buffers added at global route
+t03,pre-4c835c3,2_place,75.8,0.0,-1.0,,,,,routability-driven placement at the default target; the estimate stayed below it and the placement came out identical to r04
+t04,pre-4c835c3,2_place,46.1,0.0,-1.6,,,,,routability-driven placement aimed at 0.85 of the routing capacity
+t04,pre-4c835c3,4_global_route,21.8,0.0,10.4,16,,,,rejected: more overflow and 12.1 ps setup after detailed routing
+t05,pre-4c835c3,2_place,65.9,0.0,-1.6,,,7284.1,,read channels 15 x 22 um beside the south banks at half density
+t05,pre-4c835c3,3_cts,32.2,0.0,9.3,,,7554.1,,
+t05,pre-4c835c3,4_global_route,,,,2,,,,hot spots moved to (28 26) and (104 70) um; M2 0.45 and M6 0.1 adjustments in this trial
+t06,pre-4c835c3,4_global_route,21.7,0.0,7.2,0,,7546.1,,read channels 15 x 30 um; M2 0.45 and M6 0.1 adjustments
+t06,pre-4c835c3,final,39.5,0.0,12.3,,0,7581.1,,1581 hold buffers; shift-mode hold 12.3 ps
+t07,4c835c3,4_global_route,,,,0,,7546.1,,read channels 15 x 30 um with the stock layer adjustments: no overflow, so the adjustments stay
+r07,4c835c3,2_place,40.9,0.0,-2.2,,,7308.1,,make finish from 4c835c3
+r07,4c835c3,3_cts,25.5,0.0,14.0,,,7546.1,,1341 hold buffers at FF (1345 in the classes with 4 from placement)
+r07,4c835c3,4_global_route,21.1,0.0,7.6,0,,7546.1,,no overflow before detailed routing
+r07,4c835c3,final,42.3,0.0,12.0,,0,7579.1,46993,1579 hold buffers in all; insertion 233.1 ps clk and 225.8 ps clk_ctl routed
+r07,4c835c3,signoff,51.9,0.0,11.2,,0,7579.1,46993,whole sign-off: every check passes but record (runs/signoff.csv still held r04's figures); power 48.75 mW

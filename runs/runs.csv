@@ -1,4 +1,4 @@
-run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
+run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_without_banks_um2,cells,note
 r01,55542b9,2_place,51.9,0.0,-0.3,,,7972.1,51920,trial netlist of the working-tree RTL; setup at SS and hold at FF on estimated wires
 r01,55542b9,3_cts,24.2,0.0,5.9,,,8173.1,53709,clock latency 211 to 218 ps at SS; 1384 hold buffers
 r01,55542b9,4_global_route,25.3,0.0,2.9,2,,8255.1,54513,overflow over the adjusted capacity only; no edge over the real capacity

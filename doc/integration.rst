@@ -62,6 +62,18 @@ leaves are balanced with the ``clk`` leaves. The top sees ``clk_ctl`` only
 through ``ctl_phase``, which is high in the core cycle that ends with a
 rising edge of ``clk_ctl``.
 
+2.3 Hold margin
+---------------
+
+The block keeps at least 10 ps of hold slack at FF on every path in both
+modes, inside the block and at its ports, so flat timing of the four copies
+with the block's parasitics, which reads hold inside a block 4 to 6 ps
+worse than the block alone, still meets hold. The margin holds only if the
+top delivers ``clk`` to each copy's pin as its timing views assume and
+meets the interface's minimum input delay of 0 ps from the mean register
+arrival. The layout's own worst FF hold slacks are listed in the README
+with the run that measured them.
+
 3 Control fabric
 ================
 

@@ -538,7 +538,9 @@ The placement is set up as listed below.
 - The ``clk_ctl`` gate is fixed 20 um from the west edge, in the row of the
   ``clk`` pin, so that the tree reaches it from the root.
 - Every other cell is placed by the timing-driven global placer from its
-  connections, with no region or channel reserved.
+  connections. Beside the pin edges of the two south banks, a channel 15 um
+  wide and 30 um tall from the south core edge is held to 50% density during
+  global placement.
 
 In run r01 the placer put the ingress and compaction logic over the north
 half between the bank columns, and the drain response registers in two
@@ -547,6 +549,12 @@ floorplan is judged at placement by the congestion map and the worst
 paths, and it changes where those show a cause. The compaction network,
 repacker and scatter crossbar carry buses of about 500 bits through the
 center, so congestion is expected on the middle layers there.
+
+The drain's read multiplexers gather by the south banks, where the read data
+of all eight banks meets the drain queue by the south edge. Without the
+channels, global routing ended with 5 tracks over the adjusted capacity of
+M2 and M6 there. With them it ends with none, and the stock layer
+adjustments are kept.
 
 8.3 Pins
 --------
@@ -579,9 +587,16 @@ power grid (section 10).
 
 The core clock enters on the west edge at mid-height. The tree is built
 from that root by the tree builder, with the clock wires' resistance and
-capacitance taken from M5, and serves the registers and the SRAM clock pins
-at matched latency. The tree uses LVT buffers in clusters of about 24
-sinks and is routed on M5 to M7.
+capacitance taken from M5, and serves the registers. The tree uses LVT
+buffers in clusters of about 24 sinks and is routed on M5 to M7.
+
+Each SRAM clock pin is driven by a buffer of its own, placed between the
+bank and the nearest ungated leaf and fed from the tree above that leaf.
+The tap moves up one level at a time until the bank clock leads the leaf's
+registers by at least 30 ps at FF, because every SRAM input needs 50 ps of
+hold and the registers that write the banks launch with the leaves. The
+write paths give up the same time at setup, which they have to spare
+(section 12.1).
 
 The ``clk_ctl`` gate sits near the root (section 8.2), and the tree below
 it is balanced with the ``clk`` leaves, so paths between the two clocks see
@@ -670,7 +685,10 @@ integration notes (``doc/integration.rst``).
 Every register except the SRAM arrays is a scan register (ASAP7 ``SDFH``,
 whose only output is inverted, so each stage of a chain inverts). The
 registers are swapped for scan registers in the floorplan stage, and 16
-chains are stitched by location after the first global placement. The
+chains are stitched by location after the first global placement. Once the
+clock tree is built, each chain keeps its registers but is stitched again in
+the order of their clock leaves, so that most shift paths join registers on
+one leaf net and need no hold buffer. The
 chain lengths must lie within 5% of each other. The 9,582 registers of the
 frozen netlist stand in chains of 598 and 599 registers in its routed
 layout, as the project's chain check reports, so a full load takes about
@@ -708,7 +726,9 @@ Response register to ``drain_rsp_*`` pin      909 - 410 - 25 = 474 ps
 SRAM clock to response queue                  909 - 25 - 240 = 644 ps of
                                               wire and setup
 X2 write register to SRAM input               909 - 25 - 55 = 829 ps of
-                                              clock-to-output and wire
+                                              clock-to-output and wire, less
+                                              the bank clock's lead
+                                              (section 9)
 Carry register to carry register              909 - 25 = 884 ps for the
                                               48-bit add and select
 Core reset to the core registers              884 ps
@@ -745,6 +765,23 @@ other control registers hold their reset values, so those paths keep the
 1,818 ps period. The 3-bit release counter in ``sru_clock_reset`` is the
 exception. It counts down at the first two fast edges after the reset
 request falls, so its paths must meet the core period.
+
+12.3 Hold
+---------
+
+Hold is checked at FF with 8 ps of uncertainty on both clocks. The
+processor times its four copies of the block flat, with the block's
+parasitics, and flat timing reads hold inside a block 4 to 6 ps worse than
+the block alone. The block therefore keeps at least 10 ps of hold slack at
+FF on every path in both modes, at its ports too. The flow repairs hold
+to a margin of 14 ps at the clock tree and global route stages, and the ECO
+stage repairs again where a path holds less than 10 ps, because the margin
+shrinks by a few picoseconds between estimated and extracted wires.
+
+The minimum input delay of every input is 0 ps from the mean register
+arrival, so each input register that is clocked later than that mean
+takes hold buffers for the difference. About 1,200 of the block's hold
+buffers are on input paths.
 
 13 Assertions
 =============

@@ -76,7 +76,7 @@ if {$view eq "abstract"} {
         }
         lappend kept $line
     }
-    set budget_file $views/kazbek_sru.$mode.budgets.sdc
+    set budget_file $views/kazbek_sru.$mode.$corner.budgets.sdc
     set handle [open $budget_file w]
     puts $handle [join $kept "\n"]
     close $handle

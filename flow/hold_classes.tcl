@@ -20,7 +20,8 @@ if {[string match *route* $stage] || $stage in {5_eco final}} {
 # from or to a port is a port path, ahead of the register classes.
 proc path_class {start end} {
     global flow
-    if {[get_property $start is_port] || [get_property $end is_port]} { return port }
+    if {[get_property $start is_port]} { return input }
+    if {[get_property $end is_port]} { return output }
     set pin_name [get_property [get_property $end liberty_port] name]
     set cell [get_property [get_property [get_property $end instance] liberty_cell] name]
     if {$cell eq $flow(macro_master)} { return bank }
@@ -35,7 +36,7 @@ set block [ord::get_db_block]
 array set count {}
 array set area {}
 array set slack {}
-foreach class {shift bank register port unconstrained} {
+foreach class {shift bank register input output unconstrained} {
     set count($class) 0
     set area($class) 0.0
     set slack($class) {}
@@ -64,7 +65,7 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------------------------
 set out [open $report w]
 puts $out [format "%-14s %8s %12s %14s" class buffers "area (um2)" "worst hold (ps)"]
-foreach class {shift bank register port unconstrained} {
+foreach class {shift bank register input output unconstrained} {
     set worst [expr {[llength $slack($class)] ? [format %.1f [tcl::mathfunc::min {*}$slack($class)]] : "-"}]
     puts $out [format "%-14s %8d %12.2f %14s" $class $count($class) $area($class) $worst]
 }

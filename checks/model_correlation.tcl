@@ -7,8 +7,9 @@
 # clock-to-output range of an output, each the worst over its class's bits.
 # Uncertainty is the top's own and is left out on both sides.
 
-# Largest difference allowed between model and block. It equals the hold
-# margin that the flow keeps, so a model error within it stays covered.
+# Largest difference allowed between model and block. It stays under the
+# specification's 8 ps hold uncertainty, so a model error within it is covered
+# at the top.
 set tolerance_ps 5.0
 
 proc setting {name {default ""}} {

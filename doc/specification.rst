@@ -256,9 +256,15 @@ accepted beat, counted inclusively.
 
 The workload test of the testbench measures the actual cycle count C of
 each pass and prints ``FIGURE rate_pct`` as 100 A / C, the lowest over its
-passes. The figure must be at least 100. In the sign-off run of the frozen
-RTL (section 14), the workload run (``+test=workload +seed=1``) gave
-118.36.
+passes. The figure must be at least 100. Six passes mix beats above and
+below ``LANES`` active elements. A seventh holds 400 to 520 beats that each
+carry more than ``LANES`` active elements, with segment heads, so the figure
+also bounds the regime in which the repacker emits ``LANES`` elements in
+every cycle. The workload run (``+test=workload +seed=1``) gives 118.4 to
+120.7 on the mixed passes and 100.83 on the dense pass, which is the
+figure. A dense pass stays only a little above 100, because the elements
+still in the front and the buffer when the last beat is accepted are not
+counted in C.
 
 3.6 Clock gating
 ----------------
@@ -788,7 +794,8 @@ buffers are on input paths.
 
 The RTL holds the assertions listed below. Each is disabled while its
 domain is in reset, and every RTL simulation of the project checks them.
-The testbench builds the block with the default ``LANES`` of 8 only.
+The testbench builds the block with the default ``LANES`` of 8, and
+``make test-lanes`` runs it at 6 and 7 as well.
 
 ========================  ===============  ==================================
 Assertion                 Module           Property
@@ -812,6 +819,18 @@ Assertion                 Module           Property
                                            handshake of the previous pass
                                            has closed
 ========================  ===============  ==================================
+
+Registers that start at random fail these assertions before the reset
+synchronizers carry the pins. The testbench therefore turns every assertion
+off at time zero and on at edge 9 of the power-up reset, once the ports have
+shown both domains in reset: ``ctl_phase`` held high, which only the
+control reset's enable force can cause, and ``elem_ready``,
+``drain_req_ready`` and ``drain_rsp_valid`` low from edge 3. A run fails if
+the ports do not show this. The reset tests also run at eight seeds each
+with every register of the block starting at random (``make
+test-random-start``). There a probe reads the synchronizer outputs and
+fails the run if the assertions come on before both domains are held in
+reset.
 
 14 Sign-off configuration
 =========================

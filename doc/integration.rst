@@ -12,26 +12,94 @@ Interface document (``doc/interface.rst``).
 1 Hand-off views
 ================
 
-The views below are built from the routed database by ``make views``.
-Timing views are written in one session per corner, from a constraint file
-without the driving cell of the clock port, so that the clock-to-output of
-the fast view is the fast one and no driver delay is counted twice.
+The views are written from the final routed database by ``make views``,
+which ``make signoff`` also runs, together with the view checks of section
+1.4. Timing views use the same extraction as the block's sign-off, are
+written with one corner loaded in each session, and come from constraints
+without input drivers, so that no corner takes another's delays and no
+driver delay is counted twice. A stored layout is named by
+``VIEWS_LAYOUT`` and is only read.
 
-==================  =====================================================
-View                Content
-==================  =====================================================
-GDS                 Merged layout of the macro, SRAM macros included
-LEF                 Outline, pins, supply pins on M9 and obstructions
-Liberty SS          Timing model at SS, 0.63 V, 100 C
-Liberty FF          Timing model at FF, for hold at the top
-Netlist             Routed netlist with scan chains, for gate simulation
-SPEF                Parasitics of the routed block, for flat timing
-SDC                 Functional and shift constraints of the block
-==================  =====================================================
+The views, how each is built and what it is checked against are listed
+below.
 
-The SRAM macros have a typical view only. Block figures that rest on it
-(the drain path, the bank write path and the SRAM power) are estimates,
-and the block's own sign-off times the macros with a 10% derate.
+=========  ============================  ==============================  ====================================
+View       File                          Built from                      Checked against
+=========  ============================  ==============================  ====================================
+GDS        ``kazbek_sru.gds``            Merged final layout, the        Sign-off DRC and LVS of the block
+                                         banks as their outlines
+LEF        ``kazbek_sru.lef``            Abstract of the final           Final DEF: outline, each pin's
+                                         database                        layer, shape and edge, ``VDD`` and
+                                                                         ``VSS`` as the M9 straps,
+                                                                         obstructions on M1 to M8
+Netlist    ``kazbek_sru.v``              Routed netlist with the scan    Sign-off equivalence and gate-level
+                                         chains                          simulation
+SPEF       ``kazbek_sru.spef``           Extraction of the final DEF     The extraction of the insertion
+                                         with the kit's rules            delay check
+SDC        ``kazbek_sru.func.sdc``,      Each mode's constraints, with   Read in OpenSTA with the netlist and
+           ``kazbek_sru.shift.sdc``      the port budgets resolved to    SPEF, no unmatched object
+                                         numbers
+Liberty    ``kazbek_sru_func_ss.lib``,   One model for each mode and     The block's timing at the same
+           ``kazbek_sru_func_ff.lib``,   corner                          corner with the same SDC, within
+           ``kazbek_sru_shift_ss.lib``,                                  5 ps for each port class, and the
+           ``kazbek_sru_shift_ff.lib``                                   insertion delay check at SS
+=========  ============================  ==============================  ====================================
+
+1.1 Timing models
+-----------------
+
+Each model has the single clock pin ``clk``. Setup and hold at the inputs
+include the block's 5% on-chip variation, so the top adds only its own
+uncertainty. Clock-to-output delays and the clock tree path are nominal,
+and the top derates them as it derates its own cells. The clock tree path
+at an ideal clock edge is the block's insertion delay without a driver on
+``clk``. The top's spine driver takes the place of the sign-off driving
+cell.
+
+The shift model exists because the functional model holds ``scan_en`` low
+and so has no scan arcs that the top could time a shift with. The control
+port is captured and launched on ``clk_ctl``, but the models time it
+against ``clk``. The top must allow the AXI4-Lite ports and ``irq`` two
+core cycles for setup and one for hold, which matches the launch and sample
+edges of section 3.1.
+
+1.2 Hand-off constraints
+------------------------
+
+The port budgets of the interface count from the clock arrival at one
+reference register of the block. The hand-off SDC gives that arrival as a
+number taken from the final database. Maximum delays use the late SS
+arrival and minimum delays the early FF arrival, so setup at SS and hold at
+FF are timed exactly as at sign-off. At the other corner the budgets move
+by the difference between the corners, so hold at the inputs read at SS is
+pessimistic and setup at the outputs read at FF is optimistic. The SDC
+comments list the reference registers and the arrivals at both corners.
+
+1.3 Estimates
+-------------
+
+No port path of the models starts or ends at a bank, so the port arcs do
+not rest on the bank's typical view. The banks' clock buffers hang on the
+clock tree, so the clock tree path includes the load of the typical view's
+clock pin. The block's internal paths through the banks are timed with the
+typical view under a 10% derate. Those slacks, the bank power and the IR
+drop are estimates.
+
+1.4 View checks
+---------------
+
+``checks/model_correlation.tcl`` compares each model, read in a plain
+timer, with the block's own timing on the final database, at the model's
+corner and with its SDC. For every port class it compares setup and hold
+at the inputs and the clock-to-output at the outputs, worst over the
+class's bits, and it compares the insertion delay that the model carries
+with the insertion delay check. It fails beyond 5 ps, which is well under
+the 8 ps of hold uncertainty of the specification, so a model within it
+cannot hide a hold miss at the top. ``checks/lef_check.py`` reads the LEF
+against the final DEF, and ``checks/view_sdc_read.tcl`` reads each hand-off
+SDC in OpenSTA. These checks compare the deliverables with the signed-off
+block and repeat no sign-off check. Their figures for the released layout
+are in the README and in the runs record of the views.
 
 2 Clocks
 ========

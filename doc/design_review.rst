@@ -87,8 +87,8 @@ specification was wrong without a functional effect.
      - The clock gate sits near the root, and the ``clk_ctl`` leaves are
        balanced with the ``clk`` leaves.
      - Runs r01 and r03 (clock tree at 211 to 229 ps), and the project's
-       insertion delay check on the frozen RTL's layout (221.8 ps on
-       ``clk``, 198.2 ps on ``clk_ctl``)
+       insertion delay check on the frozen RTL's layout of run r07 (233.1
+       ps on ``clk``, 225.8 ps on ``clk_ctl``)
    * - R7
      - ``rst_n`` falls during a burst of beats. The synchronizer takes two
        edges and the registers reset at the third, so beats accepted in
@@ -135,8 +135,8 @@ specification was wrong without a functional effect.
      - Port registers are never clock-gated, and the tree is built from
        the root by the tree builder.
      - Run r01, whose sign-off clocks check passed, and the sign-off
-       clocks check on the frozen RTL's layout (14.3 ps of skew at the
-       port registers)
+       clocks check on the frozen RTL's layout of run r07 (12.4 ps of skew
+       at the port registers)
    * - R12
      - I0 alone holds 546 registers and I1 about 800, and the hold and port
        buffers were missing, so the size estimate counted too few cells and the first
@@ -152,8 +152,8 @@ specification was wrong without a functional effect.
      - Low
      - No SRAM power is added where the workload clocks the SRAM every
        cycle, and only the difference is added where it does not.
-     - The sign-off power and IR checks on the frozen RTL's layout (48.3
-       mW and 0.68% drop, estimates on the typical SRAM view)
+     - The sign-off power and IR checks of run r08 on the frozen RTL's
+       layout (48.8 mW and 0.65% drop, estimates on the typical SRAM view)
    * - S1
      - A fabric retimes ``ctl_phase`` through two registers. After a
        control reset the block resumes at half rate while the retimed

@@ -485,9 +485,11 @@ LANES    Cells      Registers   Area (um2)   Placed cells
 
 Eight lanes come nearest to the 50,000 placed cells planned for the block,
 so ``LANES`` is 8. The sign-off run on the routed layout of the frozen RTL
-counts 48,865 placed cells. The first estimate was 55,000, because it
-counted about four hold buffers on each of the 592 SRAM inputs and hold
-buffers on most scan shift paths.
+(run r07) counts 46,993 placed cells. The first estimate was 55,000, because
+it counted about four hold buffers on each of the 592 SRAM inputs and hold
+buffers on most scan shift paths. The early bank clocks and the chains in
+clock leaf order (sections 9 and 11) leave 4 and 269 of those, and 1,579
+hold buffers in all.
 
 7.3 Area
 --------
@@ -612,23 +614,26 @@ with each other. Sign-off holds the registers on port paths within 5% of
 the period (45 ps) of the mean arrival, and the tree aims at 30 ps.
 
 The first estimate put the insertion delay near 300 ps from about 11,000 sinks.
-The routed layout of the frozen RTL has 9,590 sinks, and its figures at the
-slow corner with extracted wires are listed below. The insertion delays
+The routed layout of the frozen RTL (run r07) has 9,590 sinks, and its
+figures at the slow corner with extracted wires are listed below. The insertion delays
 come from the project's insertion delay check and the skews from the
 sign-off clocks check.
 
 ==========================================  ===========  ===========
 Quantity                                    Measured     Limit
 ==========================================  ===========  ===========
-``clk`` insertion delay, 9,482 sinks        221.8 ps     350 ps
-``clk_ctl`` insertion delay, 108 sinks      198.2 ps     420 ps
-``clk`` skew at 1,132 port registers        14.3 ps      45 ps
-``clk_ctl`` skew at 56 port registers       1.2 ps       91 ps
+``clk`` insertion delay, 9,482 sinks        233.1 ps     350 ps
+``clk_ctl`` insertion delay, 108 sinks      225.8 ps     420 ps
+``clk`` skew at 1,134 port registers        12.4 ps      45 ps
+``clk_ctl`` skew at 57 port registers       5.1 ps       91 ps
 ==========================================  ===========  ===========
 
-With the derates, the largest insertion delays are 232.9 ps on ``clk`` and
-208.1 ps on ``clk_ctl``. Run r03 reached the registers of the s01 netlist
-at 212 to 229 ps.
+With the derates, the largest insertion delays are 244.8 ps on ``clk`` and
+237.1 ps on ``clk_ctl``. These figures include the sign-off driving cell on
+the ``clk`` pin, which the timing models leave to the top. On the clock
+tree stage's wire estimates the ``clk`` figure is 330.3 ps (346.8 ps with
+derates), so the estimate runs close to the limit while the routed figure
+does not.
 
 10 Power grid and IR drop
 =========================
@@ -667,18 +672,18 @@ analysis.
 
 The block's power was planned at about 50 mW. The sign-off power check of
 the frozen RTL, with the activity of the workload run
-(``+test=workload +seed=1``) on the routed layout, gives 48.3 mW at the
-typical corner, of which the eight macros draw 24.9 mW. The figure is an
-estimate, because the SRAM has only a typical view and the activity comes
-from a simulation without cell delays. 48.3 mW is about 69 mA at 0.7 V.
+(``+test=workload +seed=1``) on the routed layout (run r08), gives 48.8 mW
+at the typical corner, of which the eight macros draw 25.0 mW. The figure is
+an estimate, because the SRAM has only a typical view and the activity comes
+from a simulation without cell delays. 48.8 mW is about 70 mA at 0.7 V.
 Spread over 25,633 um\ :sup:`2`, that is about 2.7 uA per um\ :sup:`2`, or
 0.73 uA per um of rail for one 0.27 um row. Rails of M1 and M2 in parallel
 have about 28 ohm per um. Between M5 straps 5.4 um apart, fed from both
 ends, a rail then drops 0.73 uA x 28 ohm x 5.4\ :sup:`2` / 8, about 0.07
 mV, so the rails do not set the grid.
 
-The sign-off IR check of the same layout gives a worst static drop of 4.74
-mV (0.68%) on ``VDD`` and 4.69 mV (0.67%) on ``VSS``, against the limit of
+The sign-off IR check of the same layout gives a worst static drop of 4.58
+mV (0.65%) on ``VDD`` and 4.15 mV (0.59%) on ``VSS``, against the limit of
 14 mV. These figures rest on the same SRAM power and are estimates too.
 
 The block's drop adds to the processor's drop up to the block's M9 pins.
@@ -708,8 +713,8 @@ are stitched in the layout and are checked by a shift simulation through
 every chain on the routed netlist.
 
 The Vt mix allows at most 35% SLVT cells. LVT and RVT are unrestricted.
-The routed layout of the frozen RTL holds 964 SLVT cells, 1.97% of its
-48,865 cells.
+The routed layout of the frozen RTL (run r07) holds 904 SLVT cells, 1.92%
+of its 46,993 cells.
 
 12 Timing budgets
 =================

@@ -19,6 +19,7 @@ set sdc_file    [setting CHECK_SDC]
 set parasitics  [setting CHECK_PARASITICS placement]
 set limits      [setting CHECK_LIMITS "clk 350 clk_ctl 420"]
 set platform    [setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
+set sequential  [setting CHECK_SEQUENTIAL_LIBERTY $platform/lib/NLDM]
 
 foreach path [list $def_file $sdc_file] {
   if {![file exists $path]} {
@@ -31,6 +32,10 @@ foreach path [list $def_file $sdc_file] {
 # Libraries at SS
 # ----------------------------------------------------------------------------
 
+# A mode that holds the clock gates open needs sequential cells from a copy
+# whose gates pass the rising edge (flow/clock_gate_liberty.tcl), or their
+# registers go untimed and drop out of the figure.
+
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavor {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
@@ -41,7 +46,7 @@ foreach flavor {R L SL} {
   foreach group {AO OA SIMPLE INVBUF} {
     read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}VT_SS_nldm_2*.lib.gz]
   }
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavor}VT_SS_nldm_220123.lib
+  read_liberty $sequential/asap7sc7p5t_SEQ_${flavor}VT_SS_nldm_220123.lib
 }
 read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 
@@ -105,9 +110,11 @@ proc latest_arrival {pins} {
   set worst 0.0
   set worst_pin ""
   set least 1e9
+  set untimed 0
   foreach pin $pins {
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+      incr untimed
       continue
     }
     if {$arrival > $worst} {
@@ -118,7 +125,7 @@ proc latest_arrival {pins} {
       set least $arrival
     }
   }
-  return [list $worst $worst_pin $least]
+  return [list $worst $worst_pin $least $untimed]
 }
 
 set failures 0
@@ -148,10 +155,15 @@ foreach {clock_name limit} $limits {
     continue
   }
   set pins [dict get $sinks $clock_name]
-  lassign [latest_arrival $pins] worst worst_pin least
+  lassign [latest_arrival $pins] worst worst_pin least untimed
   puts [format "  %-8s %6d sinks, insertion %6.1f ps at %s, earliest %6.1f ps, %6.1f ps with derates (limit %s ps)" \
           $clock_name [llength $pins] $worst $worst_pin $least [dict get $derated $clock_name] $limit]
   puts [format "FIGURE insertion_%s_ps %.1f" $clock_name $worst]
+  # A sink without a rising arrival would leave the figure short
+  if {$untimed > 0} {
+    puts [format "  miss: %s reaches %d sinks without a rising edge" $clock_name $untimed]
+    incr failures
+  }
   if {$worst > $limit} {
     puts [format "  miss: %s insertion %.1f ps over %s ps" $clock_name $worst $limit]
     incr failures

@@ -189,11 +189,23 @@ $(VIEW_CHECKS)/sdc_read.%.log: $(VIEWS)/kazbek_sru.%.sdc $(VIEWS)/kazbek_sru.v $
 VIEW_CLOCK_LIMITS_func  := clk 350 clk_ctl 420
 VIEW_CLOCK_LIMITS_shift := clk 350
 
+# Shift holds the clock gates open, which the kit's Liberty passes no rising
+# edge through, so that mode is timed with a run-time copy of the sequential
+# cells whose gates are mended.
+VIEW_LIBERTY          := $(VIEWS)/liberty
+VIEW_SEQUENTIAL       := $(foreach vt,RVT LVT SLVT,$(VIEW_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+VIEW_SEQUENTIAL_func  :=
+VIEW_SEQUENTIAL_shift := $(VIEW_LIBERTY)
+
+$(VIEW_LIBERTY)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib flow/clock_gate_liberty.tcl
+	tclsh flow/clock_gate_liberty.tcl $< $@
+
 $(VIEW_CHECKS)/insertion.%.log: $(VIEWS)/kazbek_sru.%.sdc $(VIEWS)/kazbek_sru.spef $(VIEWS_LAYOUT)/final.def \
-                                checks/insertion_delay.tcl
+                                $(VIEW_SEQUENTIAL) checks/insertion_delay.tcl
 	@mkdir -p $(@D)
 	CHECK_DEF=$(VIEWS_LAYOUT)/final.def CHECK_SDC=$< CHECK_PARASITICS=$(VIEWS)/kazbek_sru.spef \
-	    CHECK_LIMITS="$(VIEW_CLOCK_LIMITS_$*)" $(VIEW_EXTRACT) checks/insertion_delay.tcl 2>&1 | tee $@
+	    CHECK_LIMITS="$(VIEW_CLOCK_LIMITS_$*)" CHECK_SEQUENTIAL_LIBERTY=$(VIEW_SEQUENTIAL_$*) \
+	    $(VIEW_EXTRACT) checks/insertion_delay.tcl 2>&1 | tee $@
 
 # Each model against the block at its own corner, with the same SDC
 define view_correlation

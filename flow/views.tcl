@@ -113,11 +113,21 @@ if {$view eq "abstract"} {
 # ------------------------------------------------------------------------------
 # The hand-off constraints have no driving cell, which the model would count
 # into every arc from the clock port.
+#
+# The shift model is written with scan_en free. The model writer moves checks
+# into scan flops whose SE is held by case analysis (drain_rsp_ready setup by
+# 9.4 ps at SS), while the same session's path report and the plain timer's
+# model writer stay put. Held at 1, scan_en only selects SI, which is timed
+# either way, and opens the clock gates, which pass the clock as in function.
+# The top holds the pin itself in its shift mode.
 } else {
     set mode   $::env(MODE)
     set corner $::env(CORNER)
     load_corner $corner
     read_clean_constraints $views/kazbek_sru.$mode.sdc
+    if {$mode eq "shift"} {
+        unset_case_analysis [get_ports scan_en]
+    }
     write_timing_model -library_name kazbek_sru_${mode}_$corner -cell_name kazbek_sru \
         $views/kazbek_sru_${mode}_$corner.lib
 }

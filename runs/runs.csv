@@ -35,3 +35,4 @@ r07,4c835c3,4_global_route,21.1,0.0,7.6,0,,7546.1,,no overflow before detailed r
 r07,4c835c3,final,42.3,0.0,12.0,,0,7579.1,46993,1579 hold buffers in all; insertion 233.1 ps clk and 225.8 ps clk_ctl routed
 r07,4c835c3,signoff,51.9,0.0,11.2,,0,7579.1,46993,whole sign-off: every check passes but record (runs/signoff.csv still held r04's figures); power 48.75 mW
 r08,e0560ea,signoff,51.9,0.0,11.2,,0,7579.1,46993,whole sign-off of the r07 layout with the dense workload pass: SIGNOFF PASS; recorded; power 48.84 mW
+r09,acb426f,views,,,,,,,,hand-off views of the r07 layout: every model within 5 ps of the block (largest 3.85 ps), LEF and SDC reads pass; the first build from e0560ea missed the shift model at SS on two figures

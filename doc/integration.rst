@@ -57,7 +57,9 @@ at an ideal clock edge is the block's insertion delay without a driver on
 cell.
 
 The shift model exists because the functional model holds ``scan_en`` low
-and so has no scan arcs that the top could time a shift with. The control
+and so has no scan arcs that the top could time a shift with. It is
+written with ``scan_en`` free and carries setup and hold arcs on it, and
+the top holds the pin high in its own shift mode. The control
 port is captured and launched on ``clk_ctl``, but the models time it
 against ``clk``. The top must allow the AXI4-Lite ports and ``irq`` two
 core cycles for setup and one for hold, which matches the launch and sample
@@ -98,8 +100,19 @@ the 8 ps of hold uncertainty of the specification, so a model within it
 cannot hide a hold miss at the top. ``checks/lef_check.py`` reads the LEF
 against the final DEF, and ``checks/view_sdc_read.tcl`` reads each hand-off
 SDC in OpenSTA. These checks compare the deliverables with the signed-off
-block and repeat no sign-off check. Their figures for the released layout
-are in the README and in the runs record of the views.
+block and repeat no sign-off check.
+
+The largest differences on the layout of run r07 are listed below, from
+the views record of run r09. Every other class lies within 0.5 ps.
+
+============  ================================  ==========
+Model         Largest difference                Value
+============  ================================  ==========
+func SS       AXI4-Lite input setup             3.85 ps
+func FF       element output, largest delay     0.30 ps
+shift SS      ``irq``, largest delay            0.43 ps
+shift FF      AXI4-Lite output, largest delay   0.32 ps
+============  ================================  ==========
 
 2 Clocks
 ========
@@ -112,10 +125,12 @@ the load-store unit share the core clock spine with the block, at matched
 latency, so the spine must deliver ``clk`` to each copy's pin early by the
 block's own insertion delay. That delay is at most 350 ps from the ``clk``
 pin to any register or SRAM clock pin of the block, and the value of the
-routed block is given by its Liberty views. In the routed layout of the
-frozen RTL it is 221.8 ps at SS. The top balances to the value of the final
-routed views, not to an early abstract, because the tree is rebuilt in
-every layout run.
+routed block is given by its Liberty views. In the routed layout of run r07
+the models carry 206.5 ps at SS and 127.7 ps at FF from an ideal edge at the
+``clk`` pin. The block's own check, with the sign-off driving cell on the
+pin, gives 233.1 ps at SS. The top balances to the value of the final routed
+views, not to an early abstract, because the tree is rebuilt in every layout
+run.
 
 The registers on port paths arrive within 45 ps of the block's mean
 arrival, and the port budgets of the interface count from that mean. The
@@ -247,9 +262,9 @@ its clock pin is on the ungated core clock, so the analysis counts the
 Liberty figure and adds nothing. A top that stops ``clk`` to a copy lowers
 that copy's SRAM power with it.
 
-The sign-off power check of the frozen RTL gives 48.3 mW for one copy at
-the typical corner with the activity of the workload test. The banks draw
-24.9 mW of it. The figure is an estimate, because the SRAM has only a
+The sign-off power check of run r08 gives 48.8 mW for one copy at the
+typical corner with the activity of the workload test. The banks draw 25.0
+mW of it. The figure is an estimate, because the SRAM has only a
 typical view.
 
 6.3 IR drop between levels
@@ -262,8 +277,8 @@ processor's total budget for static drop is therefore split between the
 levels, and the top must hold its own drop at the block's pins to that
 budget less 2%. For a total of 5% of the supply, the top keeps 3% for its
 grid, its bumps and the package side of M9. The block's own drop in the
-sign-off IR check of the frozen RTL is 0.68%, an estimate for the same
-reason as its power.
+sign-off IR check of run r08 is 0.65%, an estimate for the same reason as
+its power.
 
 7 Scan
 ======

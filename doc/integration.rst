@@ -109,9 +109,9 @@ the views record of run r09. Every other class lies within 0.5 ps.
 Model         Largest difference                Value
 ============  ================================  ==========
 func SS       AXI4-Lite input setup             3.85 ps
-func FF       element output, largest delay     0.30 ps
-shift SS      ``irq``, largest delay            0.43 ps
-shift FF      AXI4-Lite output, largest delay   0.32 ps
+func FF       ``irq``, largest delay            0.32 ps
+shift SS      scan output, largest delay        0.49 ps
+shift FF      scan output, largest delay        0.33 ps
 ============  ================================  ==========
 
 2 Clocks

@@ -106,12 +106,16 @@ $(FLOW_BUILD)/2_place.png: $(FLOW_BUILD)/2_place.odb flow/placement_picture.tcl
 # Hold reports
 # ------------------------------------------------------------------------------
 # Hold buffers by the class of path they repair, and the worst FF hold of each
-# mode inside the block and at its ports
+# mode inside the block and at its ports, which must keep the flow's hold
+# target for the processor's flat timing
 hold-report: $(FLOW_BUILD)/final.odb flow/hold_classes.tcl flow/hold_report.tcl
+	rm -f $(FLOW_BUILD)/final.hold_classes.rpt $(FLOW_BUILD)/final.hold_func.rpt $(FLOW_BUILD)/final.hold_shift.rpt
 	HOLD_STAGE=final $(PNR) flow/hold_classes.tcl > $(FLOW_BUILD)/hold_classes.log 2>&1
-	HOLD_MODE=func $(PNR) flow/hold_report.tcl > $(FLOW_BUILD)/hold_func.log 2>&1
-	HOLD_MODE=shift $(PNR) flow/hold_report.tcl > $(FLOW_BUILD)/hold_shift.log 2>&1
-	cat $(FLOW_BUILD)/final.hold_classes.rpt $(FLOW_BUILD)/final.hold_func.rpt $(FLOW_BUILD)/final.hold_shift.rpt
+	cat $(FLOW_BUILD)/final.hold_classes.rpt
+	HOLD_MODE=func $(PNR) flow/hold_report.tcl > $(FLOW_BUILD)/hold_func.log 2>&1 || true
+	HOLD_MODE=shift $(PNR) flow/hold_report.tcl > $(FLOW_BUILD)/hold_shift.log 2>&1 || true
+	cat $(FLOW_BUILD)/final.hold_func.rpt $(FLOW_BUILD)/final.hold_shift.rpt
+	! grep -q FAIL $(FLOW_BUILD)/final.hold_func.rpt $(FLOW_BUILD)/final.hold_shift.rpt
 
 # ------------------------------------------------------------------------------
 # Hand-off views
@@ -238,6 +242,7 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view
 signoff: finish views
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) checks
+	$(MAKE) hold-report
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.stamp

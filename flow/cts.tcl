@@ -39,11 +39,10 @@ estimate_parasitics -placement
 # ------------------------------------------------------------------------------
 # Each bank takes a buffer between the bank and its nearest ungated leaf, fed
 # from the tree above that leaf. The tap climbs the tree until the bank's
-# clock arrives at FF at least bank_clock_lead ahead of that leaf's
-# registers. The banks need 50 ps
-# of hold on every input, so the early clock stands in for some 1,000 hold
-# buffers. It costs the write paths the same time at setup, where they have
-# over 200 ps to spare.
+# clock arrives at FF at least bank_clock_lead ahead of the leaf buffer's
+# output, both late. The banks need 50 ps of hold on every input, so the
+# early clock stands in for some 1,000 hold buffers. The write paths lose
+# the lead at setup, more at SS than at FF, and have over 200 ps to spare.
 proc late_arrival {pin scene} {
     with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
     if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text found late]} {
@@ -72,6 +71,7 @@ foreach inst [$block getInsts] {
 }
 if {![llength $leaves]} { error "cts: no ungated leaf buffer for the banks" }
 
+set bank_leaves {}
 foreach {bank net} $banks {
     lassign [[$bank findITerm clk] getAvgXY] found bx by
     set nearest {}
@@ -107,15 +107,33 @@ foreach {bank net} $banks {
         $input connect [[$tap findITerm A] getNet]
         estimate_parasitics -placement
         set arrival [late_arrival [get_pins [$bank getName]/clk] ff]
+        if {$arrival <= $target} break
+
+        # The tap never reaches the clock pin itself, whose wire the
+        # processor's spine drives outside the block's timing views.
         set parent {}
         foreach iterm [[[$tap findITerm A] getNet] getITerms] {
             if {[$iterm isOutputSignal]} { set parent [$iterm getInst] }
         }
-        if {$arrival <= $target || $parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} break
+        if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]] \
+            || [llength [[[$parent findITerm A] getNet] getBTerms]]} {
+            error "cts: [$bank getName] reaches the root buffer [expr {$target + $flow(bank_clock_lead) - $arrival}] ps ahead of its leaf, short of the lead"
+        }
         set tap $parent
     }
+    lappend bank_leaves $bank $nearest
     puts [format "cts: %s fed above %s, clock at %.1f ps at FF against %.1f ps at its leaf" \
         [$bank getName] [$tap getName] $arrival [expr {$target + $flow(bank_clock_lead)}]]
+}
+
+# Later taps load the nets of earlier ones, so every lead is measured again
+estimate_parasitics -placement
+foreach {bank leaf} $bank_leaves {
+    set lead [expr {[late_arrival [get_pins [$leaf getName]/Y] ff] - [late_arrival [get_pins [$bank getName]/clk] ff]}]
+    puts [format "cts: %s leads %s by %.1f ps at FF" [$bank getName] [$leaf getName] $lead]
+    if {$lead < $flow(bank_clock_lead)} {
+        error "cts: [$bank getName] leads its leaf by [format %.1f $lead] ps, short of $flow(bank_clock_lead) ps"
+    }
 }
 global_connect
 detailed_placement

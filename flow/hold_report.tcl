@@ -37,5 +37,16 @@ puts $out [format "%-22s %10s" "all" [worst_hold]]
 puts $out [format "%-22s %10s" "register to register" [worst_hold -from [all_registers] -to [all_registers]]]
 puts $out [format "%-22s %10s" "from input ports" [worst_hold -from $inputs]]
 puts $out [format "%-22s %10s" "to output ports" [worst_hold -to $outputs]]
+
+# Every class holds the hold target, which leaves room for flat timing
+set worst [worst_hold]
+if {$worst eq "-"} {
+    puts $out "FAIL hold_report: no hold path found in $mode"
+} elseif {$worst < $flow(hold_target)} {
+    puts $out "FAIL hold_report: $mode hold $worst ps is under the $flow(hold_target) ps target"
+} else {
+    puts $out "PASS hold_report: $mode hold $worst ps, target $flow(hold_target) ps"
+}
 close $out
 puts [exec cat $report]
+if {![string match "*PASS hold_report*" [exec cat $report]]} { exit 1 }

@@ -7,7 +7,9 @@ concrete cases through it and recomputing its budgets. Every finding below
 was shown with a failing case, and the specification was fixed as stated.
 Rows R1 to R13 come from that first review. Rows S1 to S3 come from a second
 review of the control reset and the repacker, made after those parts of
-the architecture changed.
+the architecture changed. Rows T1 to T5 come from a third review, of the
+early bank clocks, the chains in clock leaf order, the read channels and the
+hold margin, made after the layout gained them.
 
 Each row names what covers it today. A testbench test is named by its
 ``+test=`` argument and runs with the seeds listed in ``design.json``. The
@@ -190,3 +192,49 @@ specification was wrong without a functional effect.
        repacker with the old rule failed 13 of the 24 runs on
        ``buffer_fits``. At ``LANES`` of 8 the same assertions run in every
        RTL simulation.
+   * - T1
+     - The bank clock tap climbs one level at a time. With the lead 4 ps
+       short at the root buffer's output, the next step would have hung
+       the bank buffer and some 200 um of wire on the ``clk`` pin, outside
+       the timing views, with only a printed line.
+     - Medium
+     - The tap never reaches the ``clk`` pin, the clock tree stage stops
+       where the lead is not met below the root buffer, and every lead is
+       measured again once all eight banks load the tree.
+     - ``flow/cts.tcl`` at commit b87ee9b, which reproduces the r07
+       database with leads of 38.6 to 57.9 ps; trial t08 (a 10 ps lead,
+       rejected in ``runs/r07_hold_and_routing.rst``)
+   * - T2
+     - The lead is measured late against late at the leaf buffer, while
+       hold compares the early launch of the X2 registers behind their
+       gates with the late bank clock, so a 33.8 ps lead counts for about
+       25 ps.
+     - Low
+     - The specification states where and how the lead is measured, and
+       the hold repair and sign-off judge the bank inputs themselves.
+     - Sign-off hold of run r08 (4 hold buffers left on bank paths, worst
+       bank input hold 65.3 ps in ``make hold-report``)
+   * - T3
+     - The write paths were said to lose the same time at setup as the FF
+       lead, but setup is judged at SS, where the lead is larger: the
+       write slack fell by 61.9 ps for leads of 34 to 52 ps at FF.
+     - Low
+     - Section 12.1 gives the loss at SS and names the request path that
+       loses it and the read path that gains it.
+     - Sign-off slack of run r08 (187.6 ps on the bank inputs)
+   * - T4
+     - Section 12.1 derated the SRAM's 50 ps setup to 55 ps, but the
+       constraints derate only its delays, so the budget row was 5 ps
+       pessimistic.
+     - Low
+     - Section 12.1 says so.
+     - The functional constraints' derate lines
+   * - T5
+     - The 10 ps hold target was claimed for both modes, but the flow times
+       the functional mode only, so a path of the shift mode alone under
+       10 ps would pass unrepaired and unreported.
+     - Low
+     - ``make hold-report`` times both modes on the final database, fails
+       under 10 ps, and runs in ``make signoff``.
+     - ``make hold-report`` on run r07 (12.0 ps in both modes), seen to
+       fail with the target raised to 20 ps

@@ -600,11 +600,16 @@ buffers in clusters of about 24 sinks and is routed on M5 to M7.
 
 Each SRAM clock pin is driven by a buffer of its own, placed between the
 bank and the nearest ungated leaf and fed from the tree above that leaf.
-The tap moves up one level at a time until the bank clock leads the leaf's
-registers by at least 30 ps at FF, because every SRAM input needs 50 ps of
-hold and the registers that write the banks launch with the leaves. The
-write paths give up the same time at setup, which they have to spare
-(section 12.1).
+The tap moves up one level at a time until the bank clock leads the output
+of that leaf buffer by at least 30 ps at FF, both taken late, because every
+SRAM input needs 50 ps of hold and the registers that write the banks are
+clocked from leaves. The tap never reaches the ``clk`` pin itself. Where
+the lead is not met below the root buffer, and where any lead falls short
+once all eight buffers load the tree, the clock tree stage stops. In run
+r07 seven banks are fed from the root buffer's output and one from a level
+below it, and the leads measure 38.6 to 57.9 ps at FF at the clock tree
+stage. They were not measured again after routing. The write paths lose the
+lead at setup, more at SS than at FF (section 12.1).
 
 The ``clk_ctl`` gate sits near the root (section 8.2), and the tree below
 it is balanced with the ``clk`` leaves, so paths between the two clocks see
@@ -699,7 +704,10 @@ registers are swapped for scan registers in the floorplan stage, and 16
 chains are stitched by location after the first global placement. Once the
 clock tree is built, each chain keeps its registers but is stitched again in
 the order of their clock leaves, so that most shift paths join registers on
-one leaf net and need no hold buffer. The
+one leaf net and need no hold buffer. A chain starts with the first
+register of a synchronizer where it has one, then takes its core
+registers and its control registers last, so it changes clock once at
+most. The
 chain lengths must lie within 5% of each other. The 9,582 registers of the
 frozen netlist stand in chains of 598 and 599 registers in its routed
 layout, as the project's chain check reports, so a full load takes about
@@ -745,8 +753,14 @@ Carry register to carry register              909 - 25 = 884 ps for the
 Core reset to the core registers              884 ps
 ============================================  ==============================
 
-The SRAM figures derate the macro's 218 ps clock-to-output and 50 ps setup
-by 10%, which gives 240 ps and 55 ps. The 48-bit carry add is the longest
+The SRAM figures derate the macro's 218 ps clock-to-output by 10%, which
+gives 240 ps. The constraints derate the macro's delays and not its
+checks, so its setup stays at 50 ps, and the 55 ps in the table is 5 ps
+pessimistic. The early bank clock of section 9 shortens the write path and
+the path from the drain's request register to the bank address by its lead
+at SS, which cost 61.9 ps of the write path's slack in run r07 (187.6 ps
+remain), and lengthens the path from the SRAM to the response queue by the
+same lead. The 48-bit carry add is the longest
 arithmetic in one cycle and needs a prefix adder of six levels, which fits
 the 884 ps with room for the select and the register.
 
@@ -787,7 +801,11 @@ the block alone. The block therefore keeps at least 10 ps of hold slack at
 FF on every path in both modes, at its ports too. The flow repairs hold
 to a margin of 14 ps at the clock tree and global route stages, and the ECO
 stage repairs again where a path holds less than 10 ps, because the margin
-shrinks by a few picoseconds between estimated and extracted wires.
+shrinks by a few picoseconds between estimated and extracted wires. The
+flow times the functional mode only, whose scan input checks cover the
+shift paths between chain neighbours. Paths that only the shift mode has
+are not repaired by the flow, so ``make hold-report`` times both modes on
+the final database and fails where either holds less than 10 ps.
 
 The minimum input delay of every input is 0 ps from the mean register
 arrival, so each input register that is clocked later than that mean

@@ -66,9 +66,13 @@ the nearest leaf, so it arrived with the registers that launch into them,
 often later than those behind a datapath clock gate. Each bank's clock
 buffer now taps the tree above the nearest ungated leaf, one level at a
 time, until the bank's clock leads that leaf by at least 30 ps at FF
-(``bank_clock_lead``). In run r07 the banks are clocked 34 to 52 ps ahead of
-their leaves at FF. The write paths lose the same time at setup, and they
-had 249.5 ps to spare in r04 and keep 187.6 ps in r07. The worst setup path
+(``bank_clock_lead``), both taken late at the leaf buffer's output. In run
+r07 seven banks tap the root buffer's output and one a level below it. Each
+lead was 34 to 52 ps when its bank was attached, and 38.6 to 57.9 ps once
+all eight load the tree (measured again with the same tree by commit
+b87ee9b, which reproduces the r07 database). The write paths lose the lead
+at setup, more at SS than at FF: they had 249.5 ps to spare in r04 and keep
+187.6 ps in r07. The worst setup path
 of r07 lies in the adder tree. The read paths gain the time, and their worst
 hold slack at FF, from the bank's 218 ps clock-to-output, is 131.9 ps.
 
@@ -133,6 +137,20 @@ adjustments stay. The blockages act during global placement only and are
 removed before legalization, since taps and row ends stand under them.
 Run r07 starts detailed routing with no overflow, and the router ends with
 no violation.
+
+5.1 A smaller lead
+------------------
+
+Trial t08 set the lead to 10 ps on the r07 placement. The banks then tap
+mid-level buffers and the root buffer's output net carries less wire, so
+the insertion delay on the clock tree stage's estimates fell from 330.3 ps
+to 290.9 ps (305.4 ps with derates) and the routed figure to 219.7 ps.
+Global routing ended with one track over the adjusted capacity at (104.0,
+72.4) um, the repair after global routing added 425 hold buffers (1,827 in
+all, 394 on register paths), and the worst FF hold after routing was 10.3
+ps. The 30 ps lead stays, because it meets every goal of this series; the
+tree stage's insertion estimate of 346.8 ps with derates against 350 ps is
+listed as a weakness.
 
 6 Before and after
 ==================

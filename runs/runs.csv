@@ -36,3 +36,5 @@ r07,4c835c3,final,42.3,0.0,12.0,,0,7579.1,46993,1579 hold buffers in all; insert
 r07,4c835c3,signoff,51.9,0.0,11.2,,0,7579.1,46993,whole sign-off: every check passes but record (runs/signoff.csv still held r04's figures); power 48.75 mW
 r08,e0560ea,signoff,51.9,0.0,11.2,,0,7579.1,46993,whole sign-off of the r07 layout with the dense workload pass: SIGNOFF PASS; recorded; power 48.84 mW
 r09,acb426f,views,,,,,,,,hand-off views of the r07 layout: every model within 5 ps of the block (largest 3.85 ps), LEF and SDC reads pass; the first build from e0560ea missed the shift model at SS on two figures
+t08,pre-b87ee9b,4_global_route,40.4,0.0,6.8,1,,,,bank clock lead 10 ps on the r07 placement: tree-stage insertion 290.9 ps (305.4 ps derated); rejected for the overflow at (104.0 72.4) um and 1827 hold buffers
+t08,pre-b87ee9b,final,41.3,0.0,10.3,,0,,,routed insertion 219.7 ps

@@ -45,13 +45,13 @@ sdc  = ["constraints/kazbek_sru.shift.sdc"]
 # Scan
 # ----------------------------------------------------------------------------
 
-# Chains are stitched after global placement; the scan ports stand in the
-# RTL with scan_out tied low and scan_in unread.
+# Chains are stitched after global placement and again after the clock tree;
+# the scan ports stand in the RTL with scan_out tied low and scan_in unread.
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan chains are stitched by location after global placement"
+reason = "scan chains are stitched by location after global placement and again in clock leaf order after the clock tree"
 
 # ----------------------------------------------------------------------------
 # Reset crossings

@@ -6,58 +6,98 @@ inactive elements, adds up every segment into a 48-bit total tagged with its
 head's position, and writes the totals into eight 256 x 64 SRAM banks, from
 which a drain port reads rows of eight results. An AXI4-Lite port on a clock of
 half the core rate holds pass control, status and a done interrupt. The block
-is hardened once as the flat ASAP7 macro `kazbek_sru` (48,865 placed cells and
+is hardened once as the flat ASAP7 macro `kazbek_sru` (46,993 placed cells and
 eight `fakeram_256x64` macros, 1.1 GHz at SS) and placed four times in the
 processor.
 
-![Layout of kazbek_sru, run r04](doc/images/kazbek_sru.png)
+<img src="doc/images/kazbek_sru.png" width="360" alt="Floorplan of kazbek_sru, run r07"> <img src="doc/images/kazbek_sru_placement.png" width="330" alt="Placement of kazbek_sru, run r07">
 
-The picture is the GDS of run r04, drawn by `flow/picture.py`. The banks have
-no layout of their own in the kit, so only their outlines and labels show at
-the west and east edges. `doc/images/kazbek_sru_placement.png` shows the
-placement of the same run.
+The left picture is the floorplan of the routed layout of run r07, drawn from
+its GDS and DEF by `flow/picture.py`: the eight banks, the placed cells, the
+power straps and clock nets muted, and the pins marked on their edges. The
+banks have no layout of their own in the kit, so they show as their outlines.
+The right picture is the placement of the same run.
 
-The design is signed off: the whole sign-off run r05 (commit 2dfca55) on the
-layout of run r04 ended in SIGNOFF PASS, and `signoff/pending` is empty. Run
-r06 repeated it with `make signoff` from a clean checkout of commit d18aa82,
-which rebuilt the same layout, passed sign-off and passed every own check.
+The design is signed off. The whole sign-off run r08 (commit e0560ea) on the
+layout of run r07 ended in SIGNOFF PASS, and `signoff/pending` is empty. The
+hand-off views of the same layout pass their own checks (run r09).
 
 ## Targets and results
 
-Every figure below comes from the layout of run r04, built from commit 4f05261
-(RTL frozen at dbdc347, outline fixed at 4f05261). The sign-off figures are
-those of run r04, recorded in `runs/signoff.csv`, and equal those of run r05
-(commit 2dfca55), which passed. The project's own checks (`make checks`) ran
-on the same database. The records are `runs/r04_signoff.rst` and
-`runs/r05_signoff_pass.rst`.
+Every figure below comes from the layout of run r07, built by `make finish`
+from commit 4c835c3 (RTL frozen at dbdc347, outline fixed at 4f05261). The
+sign-off figures are those of run r08, the whole sign-off of that layout from
+commit e0560ea, recorded in `runs/signoff.csv`. The project's own checks
+(`make checks`, `make hold-report`) ran on the same database. The records are
+`runs/r07_hold_and_routing.rst` and `runs/r08_signoff_dense.rst`.
 
 | Target | Limit | Measured | Judged by |
 |---|---|---|---|
-| Core clock setup, SS, 5% OCV, 25 ps uncertainty | slack >= 0 at 909 ps | +48.5 ps | sign-off slack |
-| Hold, FF (and SS, TT), both modes | slack >= 0 | +6.3 ps | sign-off slack |
-| Control clock `clk_ctl`, 1,818 ps | slack >= 0 | met (in the figures above) | sign-off slack |
-| Scan shift mode, 10 ns | slack >= 0 | +5,538 ps setup, +6.3 ps hold | sign-off slack |
-| Insertion delay `clk`, SS | <= 350 ps | 221.8 ps (232.9 ps with derates); 310.4 ps on the clock-tree database's wire estimates | `checks/insertion_delay.tcl` |
-| Insertion delay `clk_ctl`, SS | <= 420 ps | 198.2 ps (208.1 ps with derates) | `checks/insertion_delay.tcl` |
-| Port register skew | 5% of the period | 14.3 ps `clk`, 1.2 ps `clk_ctl` | sign-off clocks |
+| Core clock `clk` setup, SS, 5% OCV, 25 ps uncertainty | slack >= 0 at 909 ps | +51.9 ps | sign-off slack |
+| Control clock `clk_ctl` setup, SS, 1,818 ps, 50 ps uncertainty | slack >= 0 | +456.6 ps (paths captured on `clk_ctl`) | sign-off slack |
+| Hold at FF, functional mode | slack >= 0, and 10 ps kept for flat timing | +11.4 ps register to register, +11.3 ps from input ports, +47.9 ps to output ports | sign-off slack |
+| Hold at FF, shift mode | slack >= 0, and 10 ps kept | +11.4 ps register to register, +11.2 ps from input ports, +48.0 ps to output ports | sign-off slack |
+| Scan shift mode setup, 10 ns | slack >= 0 | +5,577.8 ps | sign-off slack |
+| Insertion delay `clk`, SS | <= 350 ps | 233.1 ps (244.8 ps with derates); 330.3 ps on the clock-tree stage's wire estimates | `checks/insertion_delay.tcl` |
+| Insertion delay `clk_ctl`, SS | <= 420 ps | 225.8 ps (237.1 ps with derates) | `checks/insertion_delay.tcl` |
+| Port register skew | 5% of the period | 12.4 ps `clk`, 5.1 ps `clk_ctl` | sign-off clocks |
 | Element, drain and AXI4-Lite port budgets | 365, 410, 910 ps | met | sign-off sdc and slack |
 | Scan chains | 16, within 5% | 16 chains of 598 to 599 flops (0.17%), shift simulation passes | `checks/scan_chains.py`, `checks/scan_shift.py` |
-| SLVT share of cells | <= 35% | 1.97% | `checks/slvt_share.py` |
+| SLVT share of cells | <= 35% | 1.92% | `checks/slvt_share.py` |
 | Outline aspect ratio | 1:1 to 1.3:1 | 1.277 (core), 1.276 (die) | `checks/outline.py` |
 | Starting utilization | 46% | 46.0% | `checks/outline.py` |
+| Die area, fixed at RTL freeze | <= 25,808 um2 | 25,807 um2 | sign-off goals |
 | Pin edges | elem north, drain south, rest west | as required | `checks/pin_edges.py` |
 | Signal layers, supply layers | M1 to M7, M8 and M9 | as required | sign-off routing, `checks/floorplan_targets.py` |
-| Static IR drop per rail | <= 2% | 0.68% VDD, 0.67% VSS (estimate) | sign-off ir |
-| Throughput of the workload run | >= 100% | 118.36% | sign-off goals (`bench_rate_pct`) |
-| Placed cells | about 50,000 | 48,865 (40,546 synthesized) | sign-off placement and size |
-| Power of the workload run | | 48.7 mW, of it 25.0 mW in the banks (estimate) | sign-off power |
+| Static IR drop per rail | <= 2% | 0.65% VDD, 0.59% VSS (estimate) | sign-off ir |
+| Throughput of the workload run | >= 100% | 100.83% (dense pass; mixed passes 118.4% to 120.7%) | sign-off goals (`bench_rate_pct`) |
+| Placed cells | about 50,000 | 46,993 (40,546 synthesized), 1,579 of them hold buffers | sign-off placement and size, `make hold-report` |
+| Power of the workload run | | 48.8 mW, of it 25.0 mW in the banks (estimate) | sign-off power |
+| Global-route overflow before detailed routing | none | 0 | flow log of run r07 |
 | Coverage, lines and branches | >= 90% | 100%, 100% | sign-off coverage |
-| Mutants caught | 85% of 30, 70% of 20 | 100%, 100% (run r05) | sign-off mutants |
+| Mutants caught | 85% of 30, 70% of 20 | 100%, 100% | sign-off mutants |
 | DRC, LVS, router violations | none | 0, 0, 0 | sign-off drc, lvs, routing |
 
 The bank macro has a typical timing view only, so paths through it are timed
 with a 10% derate, and the power and IR figures, which rest on its Liberty
 energy, are estimates.
+
+## Closed and open
+
+Closed: every target in the table above, the whole sign-off (run r08), the
+project's own checks and hold report on the signed-off database, the
+hand-off views with their correlation, LEF and SDC checks (run r09), the
+testbench at 6 and 7 lanes (`make test-lanes`), and the reset tests from
+random start states (`make test-random-start`).
+
+Open and known weaknesses:
+
+- The worst FF hold slack is 11.2 ps, on a scan input port path. The block
+  keeps 10 ps for the processor's flat timing (integration notes, section
+  2.3), so about 1 ps is left above that margin.
+- The clock insertion delay on the clock tree stage's wire estimates is
+  330.3 ps, 346.8 ps with derates, against the 350 ps limit. The routed
+  figure, on which the limit is judged, is 233.1 ps. Seven of the eight
+  bank clock buffers hang on the root buffer's output, which lengthens its
+  net; a smaller bank clock lead lowered the estimate by 40 ps but left
+  global-route overflow and more hold buffers (trial t08).
+- About 1,200 hold buffers sit on input port paths, because the interface
+  gives every input a minimum delay of 0 ps from the mean register arrival.
+- The bank macro has only a typical timing view and no layout in the kit, so
+  the bank-path timing, the power and the IR drop are estimates, and the GDS
+  holds the banks as black boxes.
+- The bank clock leads were measured at the clock tree stage (38.6 to 57.9
+  ps at FF) and not again after routing; sign-off times the bank paths
+  themselves.
+- The sign-off bench starts the RTL at zero. The random-start reset runs are
+  a project script (`make test-random-start`) on the simulator's two-state
+  mode, which the simulator marks as a trial feature.
+- The shift model's timer reads the shift SDC with the kit's Liberty, whose
+  clock gates pass no edge when held open, so the SDC read check of the
+  shift mode leaves out the registers behind the gates. The correlation
+  check of the shift model reads a mended copy and covers them.
+- The deck checks the windows that the sign-off command draws (57 of 285),
+  not the whole die.
 
 ## RTL freeze and outline
 
@@ -73,37 +113,14 @@ commit 4f05261 and does not change from here on.
 | Aspect ratio | 1.277 (core) |
 | Starting utilization | 46.0% of the core (6,172.5 um2 of cells, 5,617.9 um2 of banks) |
 
-## Closed and open
-
-Closed: every target in the table above, the whole sign-off (run r05), the
-project's own checks on the signed-off database, and the testbench at 6 and 7
-lanes (`make test-lanes`).
-
-Open and known weaknesses:
-
-- The hold slack at FF is 6.3 ps. It is met, and it is the first figure to
-  watch after any change to the layout.
-- The bank macro has only a typical timing view and no layout in the kit, so
-  the bank-path timing, the power and the IR drop are estimates, and the GDS
-  holds the banks as black boxes.
-- The RTL assertions in `sru_pass`, `sru_drain` and `sru_repack`
-  fire in a simulation from a random start state before the reset
-  synchronizers have settled. The bench still passes there, but no sign-off
-  run uses a random start on the RTL; gate-level runs start at random and
-  pass.
-- The global route ends with 5 tracks of overflow on the adjusted capacity
-  of five gcell edges, with no edge short of real tracks; detailed routing
-  left no violation.
-- The deck checks the windows that the sign-off command draws (57 of 285 in
-  runs r04 and r05), not the whole die.
-
 ## Documents
 
 The specification with its floorplan and clocking is `doc/specification.rst`,
 the ports and registers are specified in `doc/interface.rst`, the
-integration notes are `doc/integration.rst`, and the review findings with the
-test or run that covers each are in `doc/design_review.rst`. `runs/` holds the
-table of layout runs and a record of each run that decided something.
+integration notes with the hand-off views are `doc/integration.rst`, and the
+review findings with the test or run that covers each are in
+`doc/design_review.rst`. `runs/` holds the table of layout runs and a record
+of each run that decided something.
 
 ## Testing
 
@@ -113,17 +130,19 @@ The test command that continuous integration runs is:
 
 It runs the project's sign-off command on the RTL and testbench
 (`signoff run signoff/kazbek_sru.toml --only lock,design,bench,coverage,mutants`),
-the four-state reset check, the testbench at 6 and 7 lanes, the flow through global placement, the
-equivalence of its netlist with the RTL, the early sign-off checks of the
-placed design, and the floorplan, scan target and scan shift checks. The
-testbench alone is judged with:
+the four-state reset check, the testbench at 6 and 7 lanes, the reset tests
+from random start states, the flow through global placement, the equivalence
+of its netlist with the RTL, the early sign-off checks of the placed design,
+and the floorplan, scan target and scan shift checks. The testbench alone is
+judged with:
 
     signoff run signoff/kazbek_sru.toml --only lock,design,bench
 
 `make test-lanes` runs every testbench run with the block built at 6 and 7
-lanes. `make signoff` rebuilds everything from a clean checkout to GDS and
-runs the whole sign-off and the project's own checks; `make views` writes the
-hand-off views (GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC).
+lanes, and `make test-random-start` runs the reset tests with every register
+of the block starting at random and the RTL assertions live. `make signoff`
+rebuilds everything from a clean checkout to GDS, builds the hand-off views
+with their checks, and runs the whole sign-off and the project's own checks.
 
 `signoff` is a tool that the project needs. It is installed on the build
 machine and is not part of this repository; only its SIGNOFF PASS counts as

@@ -38,3 +38,4 @@ r08,e0560ea,signoff,51.9,0.0,11.2,,0,7579.1,46993,whole sign-off of the r07 layo
 r09,acb426f,views,,,,,,,,hand-off views of the r07 layout: every model within 5 ps of the block (largest 3.85 ps), LEF and SDC reads pass; the first build from e0560ea missed the shift model at SS on two figures
 t08,pre-b87ee9b,4_global_route,40.4,0.0,6.8,1,,,,bank clock lead 10 ps on the r07 placement: tree-stage insertion 290.9 ps (305.4 ps derated); rejected for the overflow at (104.0 72.4) um and 1827 hold buffers
 t08,pre-b87ee9b,final,41.3,0.0,10.3,,0,,,routed insertion 219.7 ps
+r10,114dfaf,signoff,51.9,0.0,11.2,0,0,7579.1,46993,release 1.0 from a clean checkout: make signoff (flow as r07; views and own checks pass) and signoff run --release both SIGNOFF PASS

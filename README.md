@@ -18,9 +18,10 @@ power straps and clock nets muted, and the pins marked on their edges. The
 banks have no layout of their own in the kit, so they show as their outlines.
 The right picture is the placement of the same run.
 
-The design is signed off. The whole sign-off run r08 (commit e0560ea) on the
-layout of run r07 ended in SIGNOFF PASS, and `signoff/pending` is empty. The
-hand-off views of the same layout pass their own checks (run r09).
+The design is signed off and released as 1.0 from commit 114dfaf: `make
+signoff` from a clean checkout of that commit and `signoff run
+signoff/kazbek_sru.toml --release` both ended in SIGNOFF PASS (run r10), and
+`signoff/pending` is empty.
 
 ## Targets and results
 
@@ -62,9 +63,36 @@ The bank macro has a typical timing view only, so paths through it are timed
 with a 10% derate, and the power and IR figures, which rest on its Liberty
 energy, are estimates.
 
+## Release 1.0
+
+Release 1.0 is commit 114dfaf. Its record, `runs/r10_release.rst`, holds the
+report lines of both runs. The figures in the table above come from the
+layout of run r07 (commit 4c835c3) and the sign-off of run r08 (commit
+e0560ea), and the release rebuilt the same layout from its own checkout:
+every flow stage gave the same slacks, and the release run's figures equal
+the recorded ones.
+
+The hand-off views are built from the final database by `make views`, which
+`make signoff` runs too, into `build/views/`:
+
+| View | Files | Checked against |
+|---|---|---|
+| GDS | `kazbek_sru.gds` | sign-off DRC and LVS |
+| LEF | `kazbek_sru.lef` | the final DEF (`checks/lef_check.py`) |
+| Netlist | `kazbek_sru.v` | sign-off equivalence and gate-level simulation |
+| SPEF | `kazbek_sru.spef` | the insertion delay check's extraction |
+| SDC | `kazbek_sru.func.sdc`, `kazbek_sru.shift.sdc`, port budgets resolved to numbers | a plain timer read (`checks/view_sdc_read.tcl`) |
+| Liberty | `kazbek_sru_func_ss.lib`, `_func_ff`, `_shift_ss`, `_shift_ff` | the block's own timing within 5 ps (`checks/model_correlation.tcl`) |
+
+The models carry an insertion delay of 206.5 ps at SS and 127.7 ps at FF from
+an ideal edge at the `clk` pin, the value the processor balances its spine
+to. The integration notes (`doc/integration.rst`) list how each view is
+built, its correlation figures, and which figures are estimates.
+
 ## Closed and open
 
-Closed: every target in the table above, the whole sign-off (run r08), the
+Closed: every target in the table above, release 1.0 (run r10), the whole
+sign-off (runs r08 and r10), the
 project's own checks and hold report on the signed-off database, the
 hand-off views with their correlation, LEF and SDC checks (run r09), the
 testbench at 6 and 7 lanes (`make test-lanes`), and the reset tests from
@@ -98,6 +126,10 @@ Open and known weaknesses:
   check of the shift model reads a mended copy and covers them.
 - The deck checks the windows that the sign-off command draws (57 of 285),
   not the whole die.
+- The sign-off's RTL comparison rests 3 of its 29,904 compare points
+  (`u_compact.middle_count[3:1]`) on 20,000 random cycles rather than a
+  proof. The equivalence checker proves the placed netlist equal to the RTL
+  in continuous integration.
 
 ## RTL freeze and outline
 

@@ -256,6 +256,7 @@ Offset  Register      Access  Content                                Reset
 0x08    ``STATUS``    mixed   Pass status                            note
 0x0C    ``RESULTS``   RO      Results written, bits 11:0             core
 0x10    ``SEGMENTS``  RO      Non-empty segments, bits 31:0          core
+0x14    ``REVISION``  RO      Block identifier and revisions         fixed
 ======  ============  ======  =====================================  =======
 
 The reset values are those that the control reset sets. In ``STATUS`` it
@@ -264,28 +265,38 @@ clears ``DONE``, ``START_IGNORED`` and ``START_PENDING``. The other
 which the core reset clears. The fields are listed below. Bits not listed
 read 0 and ignore writes.
 
-============  ====  ===================  ======  ==============================
-Register      Bit   Field                Access  Function
-============  ====  ===================  ======  ==============================
-``CONTROL``   0     ``START``            W       Writing 1 requests a pass.
-                                                 Reads 0.
-``CONTROL``   1     ``IRQ_ENABLE``       RW      ``irq`` follows ``DONE``
-``STATUS``    0     ``BUSY``             RO      A pass is running
-``STATUS``    1     ``DONE``             W1C     A pass has finished
-``STATUS``    2     ``CORE_RESET``       RO      The core is in reset
-``STATUS``    3     ``OVERFLOW``         RO      More than 2,048 non-empty
-                                                 segments in the pass
-``STATUS``    4     ``LENGTH_ERROR``     RO      A vector or segment was over
-                                                 65,536 elements
-``STATUS``    5     ``START_IGNORED``    W1C     A start was not carried out
-``STATUS``    6     ``START_PENDING``    RO      A start awaits the core's
-                                                 answer
-============  ====  ===================  ======  ==============================
+============  =====  ===================  ======  ==============================
+Register      Bit    Field                Access  Function
+============  =====  ===================  ======  ==============================
+``CONTROL``   0      ``START``            W       Writing 1 requests a pass.
+                                                  Reads 0.
+``CONTROL``   1      ``IRQ_ENABLE``       RW      ``irq`` follows ``DONE``
+``STATUS``    0      ``BUSY``             RO      A pass is running
+``STATUS``    1      ``DONE``             W1C     A pass has finished
+``STATUS``    2      ``CORE_RESET``       RO      The core is in reset
+``STATUS``    3      ``OVERFLOW``         RO      More than 2,048 non-empty
+                                                  segments in the pass
+``STATUS``    4      ``LENGTH_ERROR``     RO      A vector or segment was over
+                                                  65,536 elements
+``STATUS``    5      ``START_IGNORED``    W1C     A start was not carried out
+``STATUS``    6      ``START_PENDING``    RO      A start awaits the core's
+                                                  answer
+``REVISION``  31:16  ``BLOCK_ID``         RO      Block identifier, 0x5352
+``REVISION``  15:8   ``BASE_REVISION``    RO      Revision of the base layers
+``REVISION``  7:0    ``METAL_REVISION``   RO      Revision of the metal and via
+                                                  layers
+============  =====  ===================  ======  ==============================
 
 Writes honour ``axi_wstrb`` byte by byte. ``CONTROL`` and the W1C bits of
 ``STATUS`` are written only with ``axi_wstrb[0]`` set, and ``VECTORS``
 takes bits 7:0 with ``axi_wstrb[0]`` and bits 15:8 with ``axi_wstrb[1]``.
 A write to a read-only register or field has no effect.
+
+``REVISION`` reads 0x53520101 in release 1.1, that is base revision 1 and
+metal revision 1. A release that changes only the metal and via layers
+raises ``METAL_REVISION``, and one that needs new base layers raises
+``BASE_REVISION``. The value depends on neither reset. A write to
+``REVISION`` has no effect and returns OKAY.
 
 ``BUSY``, ``CORE_RESET``, ``OVERFLOW``, ``LENGTH_ERROR``, ``RESULTS`` and
 ``SEGMENTS`` are sampled from the core at every ``clk_ctl`` edge, so they

@@ -39,6 +39,7 @@ Module               Function
 ``sru_sram``         Wrapper of one ``fakeram_256x64`` bank
 ``sru_clock_gate``   Wrapper of the ASAP7 ``ICG`` cell
 ``sru_sync``         Two-register synchronizer wrapper
+``sru_metal_bit``    Tie cell pair of one metal revision bit
 ``kazbek_sru``       Top level
 ===================  ========================================================
 
@@ -369,6 +370,19 @@ after the request falls. The control domain therefore needs no rule for a
 ``START`` that meets a pending one. The status bits and counts that come
 from the core are sampled at every ``clk_ctl`` edge, so a read returns them
 one control edge old.
+
+``REVISION`` tells software which block and which revision of its layers
+it runs on. The block identifier and the base revision are constants, which
+synthesis may fold into the read multiplexer. Each bit of the metal
+revision is a signal from an ``sru_metal_bit`` of its own, which holds a
+tie cell of the bit's value and, beside it, a twin tie cell of the other
+value with its output open. Both cells must be kept through synthesis and
+layout, so unread tie cells are not removed and tie cells are not merged.
+A later release switches a bit by moving its read connection from one tie
+to the other. Signals are routed from M2 up, so the change touches V1, M2
+and the layers above them, and never the base layers. For bit K the cells
+are ``u_control.u_metal_bit_K.u_tie_high`` and
+``u_control.u_metal_bit_K.u_tie_low``.
 
 The register map, the access rules and the outcome of every request that
 can meet another are given in the Kazbek-SRU Interface document, sections
@@ -874,3 +888,26 @@ corner. It failed the structure and crossings checks on entries of the
 configuration that have been changed since, and the record check, because
 it was not recorded. It has not been repeated on the current
 configuration, and ``runs/`` holds no record of it yet.
+
+15 Change history
+=================
+
+The releases of the block are listed below.
+
+=======  ==================================================================
+Release  Change
+=======  ==================================================================
+1.0      First release, hardened from the frozen RTL
+1.1      ``REVISION`` register at offset 0x14 and spare cells, made as a
+         functional ECO on the release 1.0 database
+=======  ==================================================================
+
+The hand-off review of release 1.0 found two needs. The block held no
+spare cells, so any logic fix would have needed new base layers for all
+four placements of the macro, and software could not read which revision
+of the block it runs on. These needs are the reason why the RTL changes
+after its freeze. Release 1.1 makes the change as a functional ECO on the
+release 1.0 database, so the placement, clock tree and pins of the
+signed-off block stay as they are. The frozen RTL stays as it was, and the
+change is a patch that the build applies to a copy of it. Later fixes can
+then be made in the metal and via layers alone.

@@ -13,3 +13,10 @@ proc hook_after_place {} { failing_paths 2_place }
 proc hook_after_cts   {} { failing_paths 3_cts }
 proc hook_after_route {} { failing_paths 4_route }
 proc hook_after_eco   {} { failing_paths 5_eco }
+
+# Repair of a routed design on extracted wires, with its own routing, for the
+# ECO stages. Nets marked do-not-touch keep their cells and wires.
+proc hook_routed_repair {} {
+    repair_routed_timing -setup_margin $::flow(setup_margin) -hold_margin $::flow(hold_margin) \
+        -extract_args "-ext_model_file $::platform/rcx_patterns.rules"
+}

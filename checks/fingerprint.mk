@@ -1,0 +1,70 @@
+# ============================================================================
+# fingerprint.mk  Base-layer fingerprint of the start layout
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+FINGERPRINT_DEF           ?= build/flow/final.def
+FINGERPRINT_GDS           ?= build/flow/final.gds
+FINGERPRINT_REFERENCE     ?= eco/release_1_0.fingerprint
+FINGERPRINT_OUT           ?= build/fingerprint
+FINGERPRINT_PYTHON        ?= $(or $(PYTHON_EXE),python3)
+FINGERPRINT_ORIGIN        ?=
+
+# DEF of the reference layout, when at hand, to name the differing components
+FINGERPRINT_REFERENCE_DEF ?=
+
+FINGERPRINT_VERSIONS := $(FINGERPRINT_OUT)/versions.txt
+FINGERPRINT_SCRIPT   := $(FINGERPRINT_PYTHON) checks/fingerprint.py
+
+.PHONY: fingerprint-check fingerprint-write FORCE
+
+# ----------------------------------------------------------------------------
+# Tool versions of this machine
+# ----------------------------------------------------------------------------
+
+$(FINGERPRINT_VERSIONS): FORCE
+	@mkdir -p $(@D)
+	tools/versions.sh --by-step > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# ----------------------------------------------------------------------------
+# Comparison with the reference
+# ----------------------------------------------------------------------------
+
+# The report is kept whatever the outcome. The pass file is made only on a
+# pass, so that a stage depending on it stops on any difference.
+define fingerprint_compare
+	@rm -f $(FINGERPRINT_OUT)/start.pass
+	$(FINGERPRINT_SCRIPT) compare --def $(FINGERPRINT_DEF) --gds $(FINGERPRINT_GDS) \
+	    --versions $(FINGERPRINT_VERSIONS) --reference $(FINGERPRINT_REFERENCE) \
+	    $(if $(FINGERPRINT_REFERENCE_DEF),--reference-def $(FINGERPRINT_REFERENCE_DEF)) \
+	    --out $(FINGERPRINT_OUT)/compared.txt > $(FINGERPRINT_OUT)/compare.log 2>&1; \
+	    status=$$?; cat $(FINGERPRINT_OUT)/compare.log; exit $$status
+endef
+
+fingerprint-check: $(FINGERPRINT_VERSIONS)
+	$(fingerprint_compare)
+
+# The inputs are stamped by content, so that another layout given by name
+# is compared again even when its files are older than the pass file
+$(FINGERPRINT_OUT)/start.stamp: $(FINGERPRINT_DEF) $(FINGERPRINT_GDS) $(FINGERPRINT_REFERENCE) \
+                                $(FINGERPRINT_VERSIONS) checks/fingerprint.py FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FINGERPRINT_OUT)/start.pass: $(FINGERPRINT_OUT)/start.stamp
+	$(fingerprint_compare)
+	cp $(FINGERPRINT_OUT)/compare.log $@
+
+# ----------------------------------------------------------------------------
+# Fingerprint of a layout
+# ----------------------------------------------------------------------------
+
+fingerprint-write: $(FINGERPRINT_VERSIONS)
+	$(FINGERPRINT_SCRIPT) write --def $(FINGERPRINT_DEF) --gds $(FINGERPRINT_GDS) \
+	    --versions $(FINGERPRINT_VERSIONS) --out $(FINGERPRINT_OUT)/fingerprint.txt \
+	    $(if $(FINGERPRINT_ORIGIN),--origin "$(FINGERPRINT_ORIGIN)")

@@ -21,6 +21,11 @@ CHECK_PLACED_DEF  ?= build/flow/2_place.def
 CHECK_CTS_DEF     ?= build/flow/3_cts.def
 CHECK_FINAL_DEF   ?= build/flow/final.def
 
+# Release 1.1 database, its spare-island record and metal revision
+CHECK_SPARE_DEF      ?= build/release_1_1/flow/final.def
+CHECK_SPARE_RECORD   ?= build/release_1_1/flow/spare_islands.csv
+CHECK_SPARE_REVISION ?= 1
+
 # Four-state simulator hook; tools/tools.mk may name another
 FOURSTATE_SIM     ?= sh tools/fourstate_sim.sh
 
@@ -110,3 +115,19 @@ check-fourstate-synth:
 	mkdir -p $(CHECKS_BUILD)/fourstate/synth
 	$(CHECKS_PYTHON) $(CHECKS_DIR)/fourstate.py --simulator "$(FOURSTATE_SIM)" --netlist $(CHECK_SYNTH) \
 	    --out $(CHECKS_BUILD)/fourstate/synth
+
+# ----------------------------------------------------------------------------
+# Spare-cell islands and metal revision, release 1.1
+# ----------------------------------------------------------------------------
+
+.PHONY: check-spares
+
+# The chains are traced first and judged by the spare check, so a chain miss
+# does not stop the run before the islands are checked.
+check-spares:
+	mkdir -p $(CHECKS_BUILD)/spares
+	rm -f $(CHECKS_BUILD)/spares/chains.json
+	$(CHECKS_PYTHON) $(CHECKS_DIR)/scan_chains.py $(CHECK_SPARE_DEF) --json $(CHECKS_BUILD)/spares/chains.json || true
+	$(CHECKS_PYTHON) $(CHECKS_DIR)/spare_cells.py $(CHECK_SPARE_DEF) $(CHECK_SPARE_RECORD) \
+	    --chains $(CHECKS_BUILD)/spares/chains.json --metal-revision $(CHECK_SPARE_REVISION) \
+	    --json $(CHECKS_BUILD)/spares/spare_cells.json

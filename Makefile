@@ -9,6 +9,7 @@ SHELL       := bash
 # Tool commands (PNR, SYNTH, SIM, EQUIV) and the synthesis rule
 include tools/tools.mk
 -include checks/checks.mk
+-include checks/fingerprint.mk
 include tests/tests.mk
 
 # ------------------------------------------------------------------------------
@@ -246,3 +247,79 @@ signoff: finish views
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.stamp
+
+# ------------------------------------------------------------------------------
+# Release 1.1: functional ECO on the release 1.0 database
+# ------------------------------------------------------------------------------
+# The 1.0 RTL and layout scripts stay as they are, so the flow above rebuilds
+# the release 1.0 database, which is the start. The RTL and bench changes of
+# release 1.1 are patches in eco/release_1_1, applied to a copy of the sources.
+RELEASE_1_1         := build/release_1_1
+RELEASE_1_1_PATCHES := $(sort $(wildcard eco/release_1_1/*.patch))
+RELEASE_SOURCES     := design.json $(sort $(wildcard rtl/*.sv tb/*.sv model/*.sv sim/*.sv))
+
+.PHONY: release-1.1-sources release-1.1-synth
+
+$(RELEASE_1_1)/src.hash: $(RELEASE_SOURCES) $(RELEASE_1_1_PATCHES) eco/copy_design.py FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(RELEASE_1_1)/src.stamp: $(RELEASE_1_1)/src.hash
+	rm -rf $(RELEASE_1_1)/src
+	mkdir -p $(RELEASE_1_1)/src
+	cp -r design.json rtl tb model sim $(RELEASE_1_1)/src/
+	for patch in $(RELEASE_1_1_PATCHES); do patch -p1 -s -d $(RELEASE_1_1)/src < $$patch || exit 1; done
+	touch $@
+
+$(RELEASE_1_1)/design.json: $(RELEASE_1_1)/src.stamp
+	python3 eco/copy_design.py $(RELEASE_1_1)/src/design.json $(RELEASE_1_1)/src $@
+
+release-1.1-sources: $(RELEASE_1_1)/design.json
+
+$(eval $(call release_synthesis,$(RELEASE_1_1)))
+
+release-1.1-synth: $(RELEASE_1_1)/synth/kazbek_sru.v
+
+# Logic difference of the two netlists, as cells and register inputs
+RELEASE_1_1_FLOW := $(RELEASE_1_1)/flow
+PATCH_LEF        := $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+                    $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+PATCH_LIBERTY    := $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,RVT LVT SLVT, \
+                        $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)))
+
+$(RELEASE_1_1_FLOW)/patch.tsv: $(NETLIST) $(RELEASE_1_1)/synth/kazbek_sru.v flow/netlist_patch.py
+	@mkdir -p $(@D)
+	python3 flow/netlist_patch.py $(NETLIST) $(RELEASE_1_1)/synth/kazbek_sru.v --lef $(PATCH_LEF) \
+	    --liberty $(PATCH_LIBERTY) --out $@ 2>&1 | tee $(@D)/patch.log
+
+# ECO stages on the release 1.0 database, whose fingerprint is checked first
+ECO_SESSION := FLOW_BUILD=$(RELEASE_1_1_FLOW) START_BUILD=$(FLOW_BUILD) PATCH_FILE=$(RELEASE_1_1_FLOW)/patch.tsv $(PNR)
+ECO_COMMON  := $(COMMON) flow/eco_common.tcl
+
+define release_stage
+$(RELEASE_1_1_FLOW)/$(1).stamp: $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(RELEASE_1_1_FLOW)/$(1).odb: $(RELEASE_1_1_FLOW)/$(1).stamp
+	$$(ECO_SESSION) flow/$(3).tcl 2>&1 | tee $(RELEASE_1_1_FLOW)/$(1).log
+endef
+
+ECO_PATCH_INPUTS  := flow/eco_patch.tcl flow/spares.tcl $(ECO_COMMON) $(SDC_FILE) $(FLOW_BUILD)/final.odb \
+                     $(RELEASE_1_1_FLOW)/patch.tsv $(FINGERPRINT_OUT)/start.pass
+ECO_REPAIR_INPUTS := flow/eco_repair.tcl $(ECO_COMMON) $(SDC_FILE) $(RELEASE_1_1_FLOW)/2_route.odb
+ECO_FINISH_INPUTS := flow/eco_finish.tcl $(ECO_COMMON) $(SDC_FILE) $(RELEASE_1_1_FLOW)/3_repair.odb
+
+$(eval $(call release_stage,2_route,$(ECO_PATCH_INPUTS),eco_patch))
+$(eval $(call release_stage,3_repair,$(ECO_REPAIR_INPUTS),eco_repair))
+$(eval $(call release_stage,final,$(ECO_FINISH_INPUTS),eco_finish))
+
+$(RELEASE_1_1_FLOW)/final.def $(RELEASE_1_1_FLOW)/final.v: $(RELEASE_1_1_FLOW)/final.odb
+
+$(RELEASE_1_1_FLOW)/final.gds: $(RELEASE_1_1_FLOW)/final.odb flow/stream.py
+	python3 flow/stream.py $(RELEASE_1_1_FLOW)/final.def $@ 2>&1 | tee $(RELEASE_1_1_FLOW)/stream.log
+
+.PHONY: release-1.1
+release-1.1: $(RELEASE_1_1_FLOW)/final.gds

@@ -370,24 +370,7 @@ proc insert_spare_islands {record_file} {
             lappend cells $inst
         }
 
-        # Flops: D low, SE on scan_en, clock on an ungated leaf
-        set clk_leaf [spare_nearest_leaf $tree clk $x $y]
-        set ctl_leaf [spare_nearest_leaf $tree clk_ctl $x $y]
-        set leaf [lindex [expr {$domain eq "clk_ctl" ? $ctl_leaf : $clk_leaf}] 0]
-        set enable [spare_nearest_enable $enables $x $y]
-        foreach role {flop_0 flop_1} {
-            set flop [$block findInst ${prefix}_$role]
-            [$flop findITerm D] connect $low
-            [$flop findITerm SE] connect $enable
-            [$flop findITerm CLK] connect $leaf
-        }
-
-        set near_gates {}
-        foreach gate [dict get $tree gates] {
-            lassign [spare_center_um $gate] gx gy
-            if {[spare_distance $x $y $gx $gy] <= $spare(gate_radius)} { lappend near_gates [$gate getName] }
-        }
-        lappend islands [list $prefix $x $y [llength $cells] $domain $clk_leaf $ctl_leaf $leaf $near_gates]
+        lappend islands [list $prefix $cells $domain]
         incr index
     }
 
@@ -403,6 +386,40 @@ proc insert_spare_islands {record_file} {
     }
     if {$failed} { error "spares: legalization failed: $message" }
     if {$moved} { error "spares: $moved start cells moved while the spares were legalized" }
+
+    # Leaves, scan enable and nearby gates from each island's centre as
+    # legalized: flops D low, SE on scan_en, clock on an ungated leaf
+    set placed {}
+    foreach island $islands {
+        lassign $island prefix cells domain
+        set xs {}
+        set ys {}
+        foreach inst $cells {
+            lassign [spare_center_um $inst] cx cy
+            lappend xs $cx
+            lappend ys $cy
+        }
+        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        set clk_leaf [spare_nearest_leaf $tree clk $x $y]
+        set ctl_leaf [spare_nearest_leaf $tree clk_ctl $x $y]
+        set leaf [lindex [expr {$domain eq "clk_ctl" ? $ctl_leaf : $clk_leaf}] 0]
+        set enable [spare_nearest_enable $enables $x $y]
+        set low [$block findNet ${prefix}_low]
+        foreach role {flop_0 flop_1} {
+            set flop [$block findInst ${prefix}_$role]
+            [$flop findITerm D] connect $low
+            [$flop findITerm SE] connect $enable
+            [$flop findITerm CLK] connect $leaf
+        }
+        set near_gates {}
+        foreach gate [dict get $tree gates] {
+            lassign [spare_center_um $gate] gx gy
+            if {[spare_distance $x $y $gx $gy] <= $spare(gate_radius)} { lappend near_gates [$gate getName] }
+        }
+        lappend placed [list $prefix $x $y [llength $cells] $domain $clk_leaf $ctl_leaf $leaf $near_gates]
+    }
+    set islands $placed
 
     # Stitch the flops after legalization, at their final places
     spare_stitch $islands $domain_of

@@ -70,5 +70,70 @@ foreach class {shift bank register input output unconstrained} {
     puts $out [format "%-14s %8d %12.2f %14s" $class $count($class) $area($class) $worst]
 }
 puts $out [format "%-14s %8d" total $total]
+
+# ------------------------------------------------------------------------------
+# Bank clock leads
+# ------------------------------------------------------------------------------
+# Each bank's clock against its nearest ungated leaf buffer, both late at FF,
+# as the clock tree stage set them
+proc clock_arrival {pin} {
+    with_output_to_variable text { report_arrival -scene ff -digits 3 $pin }
+    if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text found late]} {
+        error "hold_classes: no clock arrival at [get_full_name $pin]"
+    }
+    return $late
+}
+
+proc feeds_registers {net} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || ![feeds_registers $net]} continue
+    set source [[$inst findITerm A] getNet]
+    while {$source ne "NULL" && ![llength [$source getBTerms]]} {
+        set driver ""
+        foreach iterm [$source getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            set source "NULL"
+            break
+        }
+        set source [[$driver findITerm A] getNet]
+    }
+    if {$source ne "NULL" && [[lindex [$source getBTerms] 0] getName] eq "clk"} {
+        lappend leaves $inst
+    }
+}
+
+puts $out ""
+puts $out [format "%-16s %-28s %10s %10s %9s" bank "nearest ungated leaf" "bank (ps)" "leaf (ps)" "lead (ps)"]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $flow(macro_master)} continue
+    lassign [[$inst findITerm clk] getAvgXY] found bx by
+    set nearest ""
+    set best 1e30
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] lx ly
+        set distance [expr {abs($lx - $bx) + abs($ly - $by)}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest $leaf
+        }
+    }
+    set bank_arrival [clock_arrival [get_pins [$inst getName]/clk]]
+    set leaf_arrival [clock_arrival [get_pins [$nearest getName]/Y]]
+    puts $out [format "%-16s %-28s %10.1f %10.1f %9.1f" [$inst getName] [$nearest getName] \
+        [expr {$bank_arrival * 1.0}] [expr {$leaf_arrival * 1.0}] [expr {$leaf_arrival - $bank_arrival}]]
+}
 close $out
 puts [exec cat $report]

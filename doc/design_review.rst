@@ -238,3 +238,71 @@ specification was wrong without a functional effect.
        under 10 ps, and runs in ``make signoff``.
      - ``make hold-report`` on run r07 (12.0 ps in both modes), seen to
        fail with the target raised to 20 ps
+
+Rows E1 to E3 come from a review of the plan of release 1.1, which adds
+the ``REVISION`` register and the spare cells as a functional ECO on the
+release 1.0 database (Kazbek-SRU Block Specification, sections 15 and 16).
+It was made in the same way, across operation, resets, modes and the
+tools, and the plan was fixed as stated.
+
+.. list-table:: Release 1.1 findings
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - 80 to 120 spare ``SDFHx1`` flops with CLK, D, SI and SE on a tie-low
+       net. The timer reads each clock pin as a constant, so the sign-off
+       constrained check reports that many unclocked register pins in both
+       modes, and the project's scan chain check reports each spare as a
+       scan flop on no chain with SE not driven by ``scan_en``.
+     - High
+     - A spare flop has D tied low, SE on ``scan_en`` and its clock on the
+       nearest ungated leaf of its domain, and is stitched into a chain on
+       that leaf. The chains stay within 5%.
+     - The whole sign-off of release 1.1 (run r11,
+       ``runs/r11_release_1_1.rst``), and the project's scan chain and
+       scan shift checks on its final database
+   * - E2
+     - A spare flop beside a bank pin channel, taken for a register with a
+       reset, is joined to the nearest ``clk`` leaf, which there is a
+       bank's write-gated leaf. It is clocked only in cycles that write that
+       bank, so it misses its reset and holds stale values. Shift mode opens
+       the gates, so the shift simulation does not show it.
+     - High
+     - The flow records for each island its nearest ungated ``clk`` leaf,
+       its nearest ``clk_ctl`` leaf and the clock gates near it. A register
+       with a reset, or one that loads every cycle, goes only on an ungated
+       leaf, and a data register behind an enable on the leaf of the gate
+       whose enable it shares.
+     - ``make check-spares``, seen failing on an island whose flop hangs on
+       a bank's gated leaf
+   * - E3
+     - Databases and GDS are not committed, so the ECO starts from a
+       rebuild of release 1.0. A tool update, or one cell legalized one site
+       apart, gives a start that passes the frozen check, DRC and LVS while
+       the new metal no longer fits the base layers that were released.
+     - High
+     - Each release commits a fingerprint of its base layers and the
+       pinned tool versions, and an ECO stops unless its rebuilt start
+       reproduces the fingerprint of the release that it changes.
+     - The fingerprint check before the ECO stage, seen stopping on a start
+       with one scan flop moved by one site (record of run r11)
+
+The same review corrected three lesser points of the plan, as listed below.
+
+- The ties of the metal revision connect through V1 and M2 at least,
+  because signals route from M2, so a bit is switched in the metal and via
+  layers and not in M1 alone. The rehearsal of release 1.2 moves two bits
+  that way and adds, removes and moves no cell (Kazbek-SRU Block
+  Specification, section 16.5).
+- Synthesis removes unread cells and repair merges tie cells, so every tie
+  pair of the metal revision is kept through both. ``make check-spares``
+  finds each used tie beside its twin in the final database, and was seen
+  failing on two revision bits that share one tie.
+- An island is about 2 um\ :sup:`2`, not 1 um\ :sup:`2`. The 54 islands of
+  release 1.1 hold 756 cells in about 102 um\ :sup:`2`.

@@ -284,10 +284,63 @@ its power.
 ======
 
 The block holds 16 scan chains on ``scan_in[15:0]`` and
-``scan_out[15:0]``, of 598 and 599 registers, balanced within 5% and
+``scan_out[15:0]``, of 599 to 617 registers in release 1.1 with the spare
+flops (598 and 599 in release 1.0), balanced within 5% and
 shifted on ``clk`` with ``scan_en`` and ``test_mode`` high, at 100 MHz. The
 scan pins have 40% of the shift period outside the block in each
 direction. In functional mode ``scan_en`` and ``test_mode`` must be held
 low. Each stage of a chain inverts, because the ASAP7 scan register
 has only an inverted output, and the chain order is given by the routed
 netlist.
+
+8 Revision register
+===================
+
+Software reads which block and which revision of its layers it runs on
+from the read-only register ``REVISION`` at offset 0x14, specified in the
+Kazbek-SRU Interface document, section 4.4. Release 1.1 reads 0x53520101,
+which is the block identifier 0x5352, base revision 1 and metal revision 1.
+
+9 Spare cells
+=============
+
+Release 1.1 holds 54 islands of spare cells on a grid of about 20 um over
+the standard-cell area. The outer columns stand in the pin channels of the
+bank columns, and two islands of the west column stand among the control
+registers. Each island holds 12 spare gates (inverters and buffers of two
+strengths, two NAND2, two NOR2, an AOI22, an OAI22 and an XOR2), a tie-low
+cell that holds their inputs, and two spare scan flops on an ungated clock
+leaf and on a scan chain. The mix, the grid and the rules for their use are
+given in the Kazbek-SRU Block Specification, section 15.
+
+The ECO stage records each island in ``spare_islands.csv`` beside the final
+database, with its centre, its nearest ungated ``clk`` leaf, its nearest
+``clk_ctl`` leaf, the leaf of its flops and the clock gates near it. A
+metal-only ECO takes a spare gate by cutting its inputs from the tie and
+wiring it on metal and vias, and joins a spare flop to the clock leaf that
+those rules give. Such a release keeps the pins, the outline and every base layer
+of the macro, so the top keeps its placement of the four copies and takes
+the new GDS, netlist and timing views.
+
+10 Release fingerprints
+=======================
+
+Each release commits a fingerprint of its base layers, which are the
+layers below the first metal. It holds every component of the layout with
+its master, location and orientation, a digest of each GDS base layer, and
+the tool version of each step of the build (Kazbek-SRU Block
+Specification, section 16.1). The fingerprint of release 1.0 is
+``eco/release_1_0.fingerprint``, taken from a clean build of commit
+114dfaf, and the ECO stage of release 1.1 checks its rebuilt start against
+it. The fingerprint of release 1.1 will be ``eco/release_1_1.fingerprint``,
+taken from a clean build of its release commit. Every later metal-only ECO
+checks its start against it before it edits, so that the new metal fits the
+base layers of release 1.1 as they were released.
+
+11 Tool versions
+================
+
+The versions of the tools that build the layout are pinned in the tools
+table of the Kazbek-SRU Tool Set-up document (``tools/README.rst``),
+section 1. A rebuild of a released layout must run exactly those versions,
+and the fingerprint check fails on any other.

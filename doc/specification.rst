@@ -889,7 +889,222 @@ configuration that have been changed since, and the record check, because
 it was not recorded. It has not been repeated on the current
 configuration, and ``runs/`` holds no record of it yet.
 
-15 Change history
+15 Spare cells
+==============
+
+15.1 Islands
+------------
+
+Release 1.1 adds islands of spare cells, so that a later logic fix can be
+made in the metal and via layers alone. Every island holds the same 14
+RVT cells, as listed below. An instance is named ``spare_NN_`` followed by
+its role, where NN is the island from 00 to 53.
+
+=============  ==========================  =====
+Cell           Role                        Count
+=============  ==========================  =====
+``TIELOx1``    ``tie``                         1
+``INVx1``      ``inv1``                        1
+``INVx4``      ``inv4``                        1
+``BUFx2``      ``buf2``                        1
+``BUFx4``      ``buf4``                        1
+``NAND2x1``    ``nand2_0``, ``nand2_1``        2
+``NOR2x1``     ``nor2_0``, ``nor2_1``          2
+``AOI22x1``    ``aoi22``                       1
+``OAI22x1``    ``oai22``                       1
+``XOR2x1``     ``xor2``                        1
+``SDFHx1``     ``flop_0``, ``flop_1``          2
+=============  ==========================  =====
+
+The 54 islands hold 756 cells in about 102 um\ :sup:`2`, which the filler
+space of the fixed outline takes. They stand on a grid of 6 columns at
+about 20.2 um and 9 rows at about 20.1 um over the standard-cell area. The
+outer columns stand 2.5 um inside the row ends, in the pin channels of the
+bank columns, and islands 18 and 24 of the west column stand among the
+control registers. Every register of the block lies within 15 um of an
+island centre. The farthest, the first register of the control reset
+synchronizer, is 14.90 um from island 24. The islands are legalized with
+every other cell held in place, and the spares are then fixed and kept
+from timing repair, resizing and the filler stage.
+
+15.2 Connections
+----------------
+
+Every spare gate input is tied low by the island's own tie cell, on the net
+``spare_NN_low``, and every spare gate output is left open. A spare flop
+has D on that net, SE on the nearest net of the ``scan_en`` buffer tree that
+carries it uninverted, and its clock on the nearest ungated leaf of its
+domain. A leaf is ungated when no clock gate other than the ``clk_ctl`` gate
+lies between it and the ``clk`` pin. An island takes ``clk_ctl`` for its
+flops when at least a quarter of the registers within 15 um are control
+registers. That holds for islands 18 and 24, so 104 spare flops hang on
+``clk`` leaves and 4 on ``clk_ctl`` leaves.
+
+Each spare flop is stitched into the nearest chain that passes its own
+clock leaf, between two flops of its domain on that leaf, so both of its
+shift paths stay on one leaf. This matters because a spare is held from
+repair and cannot take a hold buffer. A first rule that took the nearest
+chain whatever its leaf left hold misses of -6.3 ps at FF on spare scan
+inputs. With the 108 spare flops the 16 chains hold 599 to 617 flops, a
+spread of 3.01%, within the 5% of section 11.
+
+15.3 Island record
+------------------
+
+The ECO stage records every island in ``spare_islands.csv`` beside the
+final database, one line per island with the columns listed below.
+
+=====================  ======================================================
+Column                 Content
+=====================  ======================================================
+``island``             Island name, ``spare_00`` to ``spare_53``
+``x_um``, ``y_um``     Centre of the island's cells as legalized
+``cells``              Number of cells in the island
+``flop_domain``        Clock of the spare flops, ``clk`` or ``clk_ctl``
+``clk_leaf``           Nearest ungated ``clk`` leaf net
+``clk_leaf_driver``    Leaf buffer of that net
+``clk_leaf_um``        Distance from the centre to that buffer
+``ctl_leaf``           Nearest ``clk_ctl`` leaf net
+``ctl_leaf_driver``    Leaf buffer of that net
+``ctl_leaf_um``        Distance from the centre to that buffer
+``flop_leaf``          Leaf net of the island's spare flops
+``nearby_gates``       Clock gates within 25 um of the centre, separated by
+                       spaces
+=====================  ======================================================
+
+``make check-spares`` checks the islands, their connections, the chains,
+the record and the metal revision on the final database, 64 items in all.
+It passes on release 1.1 and was seen failing on the release 1.0 DEF, on a
+spare flop moved to a bank's gated leaf, and on two revision bits that
+share one tie.
+
+15.4 Use in a later release
+---------------------------
+
+A metal-only ECO takes spares into use by the rules below.
+
+- A spare gate is used by cutting its inputs from the island's tie net and
+  wiring its pins on metal and vias.
+- A spare flop used as a register with a reset, or as one that loads in
+  every cycle, stays on an ungated leaf. On a gated leaf it would be
+  clocked only while the gate is open and could miss its reset.
+- A spare flop used as a data register behind an enable moves to the leaf
+  of the clock gate whose enable it shares, taken from the island's nearby
+  gates.
+
+The islands are sized for a change of about one new control register bit
+with its write decode, its read multiplexer term and its interrupt term.
+
+16 Release 1.1 as a functional ECO
+==================================
+
+16.1 Start and fingerprint
+--------------------------
+
+Release 1.1 is built on the final database of release 1.0, so the placement,
+clock tree and pins of the signed-off block stay as they are. The RTL,
+constraints and layout scripts of release 1.0 are unchanged in the
+repository, and the flow rebuilds that database from them in a clean
+checkout. The start is rebuilt from its own RTL in ``rtl/`` rather than
+from a committed netlist, because netlists are outside what the project
+commits and the flow already rebuilds the start exactly, as its fingerprint
+shows.
+
+Before the ECO stage edits, the rebuilt start is compared with the
+base-layer fingerprint of release 1.0, ``eco/release_1_0.fingerprint``,
+which was taken from a clean build of commit 114dfaf. The fingerprint holds
+the items listed below, and the ECO stage runs only when every item is
+equal.
+
+================  ===========================================================
+Item              Content
+================  ===========================================================
+Versions          Tool version of each step of the layout build
+Design and die    Design name, database units and die area
+Components        Count and digest of every component with its master,
+                  location and orientation
+Masters           Number of components of each master
+Tiles             Digest of the components in each of 8 by 6 tiles of the
+                  die, which locates a difference
+Base layers       Shape count and digest of every GDS layer below M1
+                  (19/0), 15 layers in all
+================  ===========================================================
+
+The clean build of commit 114dfaf and the start that the project rebuilds
+both pass its 24 items. The check was seen failing on a start with one scan
+flop moved by one site (tile r4c3), on a GDS with one gate shape moved by
+1 nm (layer 7/0), and with another version of the GDS merge.
+
+16.2 Logic difference
+---------------------
+
+The RTL and testbench changes of release 1.1 are patches in
+``eco/release_1_1``, which the build applies to a copy of the sources. The
+copy is synthesized with the script and settings of release 1.0. Synthesis
+restructures thousands of cones, and 6,560 register inputs of the two
+netlists differ in structure. The logic difference simulates each such
+cone of both netlists with 4,096 random vectors and finds 16 register
+inputs that differ in function. These are the D inputs of bits 0 to 8, 17,
+20, 22, 24, 25, 28 and 30 of ``u_control.read_data``. The patch holds the
+107 cells of their new cones, 16 of which are the metal revision ties, and
+moves the 16 inputs to them. Random simulation only selects the cones, and
+the sign-off equivalence check proves the final netlist equal to the
+resynthesized one.
+
+16.3 ECO stages
+---------------
+
+The ECO stages run on the rebuilt start as listed below.
+
+============  =============================================================
+Stage         Work
+============  =============================================================
+``2_route``   Removes the fillers, adds the patch cells and removes the 37
+              read multiplexer cells of the start that fed only the old
+              cones. Places the new cells in free sites with every start
+              cell locked, abuts the tie pairs, adds the spare islands and
+              fills again. Routes the touched nets.
+``3_repair``  Repairs timing with only the cells on touched nets free
+``final``     Checks and writes the final database, netlist, parasitics
+              and GDS
+============  =============================================================
+
+No cell of the start moves, which the stage checks against the start's
+placement, and the replaced cells are listed in ``replaced_cells.txt``. Each
+used tie abuts its twin in one row near the control registers, at x 18 to
+19 um and y 90 to 92 um. Only the 488 nets that are new or whose pins
+changed are routed again, and every other wire stays. Before repair the
+worst setup slack is 42.7 ps at SS and the worst hold slack 8.3 ps at FF
+on the flow's report. The repair of the touched nets raises hold to
+12.2 ps and leaves setup at 42.7 ps.
+
+16.4 Sign-off
+-------------
+
+Release 1.1 is signed off with its own configuration,
+``signoff/release_1_1/kazbek_sru.toml``, under the limits of release 1.0.
+Its ``[frozen]`` table compares the final database with the start and keeps
+the pins, their order, the outline and the placement, except the 37
+replaced cells, which it names with their reason. Its equivalence check
+compares the final netlist with the resynthesized netlist of release 1.1.
+``make signoff`` rebuilds the start, runs the ECO stages, builds the
+hand-off views from the release 1.1 database, and runs the sign-off
+command, the project's checks with ``make check-spares``, and the hold
+report.
+
+16.5 Later releases
+-------------------
+
+The fingerprint of release 1.1 will be taken from a clean build of its
+release commit and committed as ``eco/release_1_1.fingerprint``. Every
+later metal-only ECO checks its rebuilt start against it before it edits.
+A rehearsal of release 1.2 (``flow/metal_eco.tcl``) sets the metal revision
+to 2 on the release 1.1 database. It moves bits 0 and 1 to their twin ties,
+routes those two nets again, and adds, removes and moves no cell. Its
+configuration, ``signoff/release_1_2/kazbek_sru.toml``, keeps the base
+layers, pins and outline of its start.
+
+17 Change history
 =================
 
 The releases of the block are listed below.
@@ -899,15 +1114,14 @@ Release  Change
 =======  ==================================================================
 1.0      First release, hardened from the frozen RTL
 1.1      ``REVISION`` register at offset 0x14 and spare cells, made as a
-         functional ECO on the release 1.0 database
+         functional ECO on the release 1.0 database (sections 15 and 16)
 =======  ==================================================================
 
-The hand-off review of release 1.0 found two needs. The block held no
-spare cells, so any logic fix would have needed new base layers for all
-four placements of the macro, and software could not read which revision
-of the block it runs on. These needs are the reason why the RTL changes
-after its freeze. Release 1.1 makes the change as a functional ECO on the
-release 1.0 database, so the placement, clock tree and pins of the
-signed-off block stay as they are. The frozen RTL stays as it was, and the
-change is a patch that the build applies to a copy of it. Later fixes can
-then be made in the metal and via layers alone.
+Release 1.0 holds no spare cells, so any logic fix would have needed new
+base layers for all four placements of the macro, and software could not
+read which revision of the block it runs on. These needs are the reason why
+the RTL changes after its freeze. Release 1.1 makes the change as a
+functional ECO on the release 1.0 database, so the placement, clock tree
+and pins of the signed-off block stay as they are. The frozen RTL stays as
+it was, and the change is a patch that the build applies to a copy of it.
+Later fixes can then be made in the metal and via layers alone.

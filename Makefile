@@ -22,7 +22,12 @@ NETLIST        := build/synth/kazbek_sru.v
 SDC_FILE       := constraints/kazbek_sru.func.sdc
 SHIFT_SDC_FILE := constraints/kazbek_sru.shift.sdc
 PNR_HOOKS      ?= $(wildcard tools/pnr_hooks.tcl)
-SIGNOFF_CONFIG := signoff/kazbek_sru.toml
+SIGNOFF_CONFIG := signoff/release_1_1/kazbek_sru.toml
+
+# Release 1.1 is an ECO on the release 1.0 layout that FLOW_BUILD holds, and
+# its final database in LAYOUT is the one that is signed off and handed over
+RELEASE_1_1    := build/release_1_1
+LAYOUT         := $(RELEASE_1_1)/flow
 
 export FLOW_HOME PLATFORM_DIR FLOW_BUILD NETLIST SDC_FILE SHIFT_SDC_FILE PNR_HOOKS
 export TMPDIR := /tmp
@@ -109,14 +114,16 @@ $(FLOW_BUILD)/2_place.png: $(FLOW_BUILD)/2_place.odb flow/placement_picture.tcl
 # Hold buffers by the class of path they repair, and the worst FF hold of each
 # mode inside the block and at its ports, which must keep the flow's hold
 # target for the processor's flat timing
-hold-report: $(FLOW_BUILD)/final.odb flow/hold_classes.tcl flow/hold_report.tcl
-	rm -f $(FLOW_BUILD)/final.hold_classes.rpt $(FLOW_BUILD)/final.hold_func.rpt $(FLOW_BUILD)/final.hold_shift.rpt
-	HOLD_STAGE=final $(PNR) flow/hold_classes.tcl > $(FLOW_BUILD)/hold_classes.log 2>&1
-	cat $(FLOW_BUILD)/final.hold_classes.rpt
-	HOLD_MODE=func $(PNR) flow/hold_report.tcl > $(FLOW_BUILD)/hold_func.log 2>&1 || true
-	HOLD_MODE=shift $(PNR) flow/hold_report.tcl > $(FLOW_BUILD)/hold_shift.log 2>&1 || true
-	cat $(FLOW_BUILD)/final.hold_func.rpt $(FLOW_BUILD)/final.hold_shift.rpt
-	! grep -q FAIL $(FLOW_BUILD)/final.hold_func.rpt $(FLOW_BUILD)/final.hold_shift.rpt
+HOLD_BUILD ?= $(LAYOUT)
+
+hold-report: $(HOLD_BUILD)/final.odb flow/hold_classes.tcl flow/hold_report.tcl
+	rm -f $(HOLD_BUILD)/final.hold_classes.rpt $(HOLD_BUILD)/final.hold_func.rpt $(HOLD_BUILD)/final.hold_shift.rpt
+	FLOW_BUILD=$(HOLD_BUILD) HOLD_STAGE=final $(PNR) flow/hold_classes.tcl > $(HOLD_BUILD)/hold_classes.log 2>&1
+	cat $(HOLD_BUILD)/final.hold_classes.rpt
+	FLOW_BUILD=$(HOLD_BUILD) HOLD_MODE=func $(PNR) flow/hold_report.tcl > $(HOLD_BUILD)/hold_func.log 2>&1 || true
+	FLOW_BUILD=$(HOLD_BUILD) HOLD_MODE=shift $(PNR) flow/hold_report.tcl > $(HOLD_BUILD)/hold_shift.log 2>&1 || true
+	cat $(HOLD_BUILD)/final.hold_func.rpt $(HOLD_BUILD)/final.hold_shift.rpt
+	! grep -q FAIL $(HOLD_BUILD)/final.hold_func.rpt $(HOLD_BUILD)/final.hold_shift.rpt
 
 # ------------------------------------------------------------------------------
 # Hand-off views
@@ -126,8 +133,8 @@ hold-report: $(FLOW_BUILD)/final.odb flow/hold_classes.tcl flow/hold_report.tcl
 # extraction that sign-off makes, one corner alone in each session, from the
 # hand-off constraints, which have no driving cell and give the port budgets
 # as numbers.
-VIEWS         := build/views
-VIEWS_LAYOUT  := $(FLOW_BUILD)
+VIEWS         := $(RELEASE_1_1)/views
+VIEWS_LAYOUT  := $(LAYOUT)
 VIEWS_THREADS := 4
 VIEW_MODES    := func shift
 VIEW_CORNERS  := ss ff
@@ -240,9 +247,15 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
-signoff: finish views
+# Release 1.1 from the rebuilt release 1.0 database, its views, the sign-off
+# command and the project's own checks on the final database
+RELEASE_CHECKS := CHECK_FINAL_DEF=$(LAYOUT)/final.def CHECK_SYNTH=$(RELEASE_1_1)/synth/kazbek_sru.v \
+                  CHECK_DESIGN=$(RELEASE_1_1)/design.json CHECK_SPARE_DEF=$(LAYOUT)/final.def \
+                  CHECK_SPARE_RECORD=$(LAYOUT)/spare_islands.csv
+
+signoff: finish release-1.1 views
 	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) checks
+	$(MAKE) checks check-spares $(RELEASE_CHECKS)
 	$(MAKE) hold-report
 
 clean-flow:
@@ -254,26 +267,30 @@ clean-flow:
 # The 1.0 RTL and layout scripts stay as they are, so the flow above rebuilds
 # the release 1.0 database, which is the start. The RTL and bench changes of
 # release 1.1 are patches in eco/release_1_1, applied to a copy of the sources.
-RELEASE_1_1         := build/release_1_1
 RELEASE_1_1_PATCHES := $(sort $(wildcard eco/release_1_1/*.patch))
 RELEASE_SOURCES     := design.json $(sort $(wildcard rtl/*.sv tb/*.sv model/*.sv sim/*.sv))
 
 .PHONY: release-1.1-sources release-1.1-synth
 
-$(RELEASE_1_1)/src.hash: $(RELEASE_SOURCES) $(RELEASE_1_1_PATCHES) eco/copy_design.py FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# $(1) is the copy's folder, $(2) its patches in order
+define release_sources
+$(1)/src.hash: $(RELEASE_SOURCES) $(2) eco/copy_design.py FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $$(filter-out FORCE,$$^) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(RELEASE_1_1)/src.stamp: $(RELEASE_1_1)/src.hash
-	rm -rf $(RELEASE_1_1)/src
-	mkdir -p $(RELEASE_1_1)/src
-	cp -r design.json rtl tb model sim $(RELEASE_1_1)/src/
-	for patch in $(RELEASE_1_1_PATCHES); do patch -p1 -s -d $(RELEASE_1_1)/src < $$patch || exit 1; done
-	touch $@
+$(1)/src.stamp: $(1)/src.hash
+	rm -rf $(1)/src
+	mkdir -p $(1)/src
+	cp -r design.json rtl tb model sim $(1)/src/
+	for patch in $(2); do patch -p1 -s -d $(1)/src < $$$$patch || exit 1; done
+	touch $$@
 
-$(RELEASE_1_1)/design.json: $(RELEASE_1_1)/src.stamp
-	python3 eco/copy_design.py $(RELEASE_1_1)/src/design.json $(RELEASE_1_1)/src $@
+$(1)/design.json: $(1)/src.stamp
+	python3 eco/copy_design.py $(1)/src/design.json $(1)/src $$@
+endef
+
+$(eval $(call release_sources,$(RELEASE_1_1),$(RELEASE_1_1_PATCHES)))
 
 release-1.1-sources: $(RELEASE_1_1)/design.json
 
@@ -282,7 +299,7 @@ $(eval $(call release_synthesis,$(RELEASE_1_1)))
 release-1.1-synth: $(RELEASE_1_1)/synth/kazbek_sru.v
 
 # Logic difference of the two netlists, as cells and register inputs
-RELEASE_1_1_FLOW := $(RELEASE_1_1)/flow
+RELEASE_1_1_FLOW := $(LAYOUT)
 PATCH_LEF        := $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
                     $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 PATCH_LIBERTY    := $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,RVT LVT SLVT, \
@@ -323,3 +340,44 @@ $(RELEASE_1_1_FLOW)/final.gds: $(RELEASE_1_1_FLOW)/final.odb flow/stream.py
 
 .PHONY: release-1.1
 release-1.1: $(RELEASE_1_1_FLOW)/final.gds
+
+# ------------------------------------------------------------------------------
+# Release 1.2 trial: metal-only change of the metal revision
+# ------------------------------------------------------------------------------
+# The trial switches the metal revision from 1 to 2 on the release 1.1
+# database by its tie pairs alone, after the start is checked against the
+# committed release 1.1 fingerprint. Its netlist for the equivalence check is
+# synthesized from the release 1.1 sources with the revision patch on top.
+RELEASE_1_2         := build/release_1_2
+RELEASE_1_2_FLOW    := $(RELEASE_1_2)/flow
+RELEASE_1_2_PATCHES := $(RELEASE_1_1_PATCHES) $(sort $(wildcard eco/release_1_2/*.patch))
+RELEASE_1_2_METAL   := 2
+FINGERPRINT_1_1     := build/fingerprint_1_1
+
+$(eval $(call release_sources,$(RELEASE_1_2),$(RELEASE_1_2_PATCHES)))
+$(eval $(call release_synthesis,$(RELEASE_1_2)))
+
+METAL_INPUTS := flow/metal_eco.tcl $(ECO_COMMON) $(SDC_FILE) $(LAYOUT)/final.odb $(LAYOUT)/final.gds \
+                eco/release_1_1.fingerprint
+
+$(RELEASE_1_2_FLOW)/final.stamp: $(METAL_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(RELEASE_1_2_FLOW)/final.odb: $(RELEASE_1_2_FLOW)/final.stamp
+	$(MAKE) $(FINGERPRINT_1_1)/start.pass FINGERPRINT_DEF=$(LAYOUT)/final.def FINGERPRINT_GDS=$(LAYOUT)/final.gds \
+	    FINGERPRINT_REFERENCE=eco/release_1_1.fingerprint FINGERPRINT_OUT=$(FINGERPRINT_1_1)
+	FLOW_BUILD=$(RELEASE_1_2_FLOW) START_BUILD=$(LAYOUT) METAL_REVISION=$(RELEASE_1_2_METAL) \
+	    $(PNR) flow/metal_eco.tcl 2>&1 | tee $(RELEASE_1_2_FLOW)/final.log
+
+$(RELEASE_1_2_FLOW)/final.def $(RELEASE_1_2_FLOW)/final.v: $(RELEASE_1_2_FLOW)/final.odb
+
+$(RELEASE_1_2_FLOW)/final.gds: $(RELEASE_1_2_FLOW)/final.odb flow/stream.py
+	python3 flow/stream.py $(RELEASE_1_2_FLOW)/final.def $@ 2>&1 | tee $(RELEASE_1_2_FLOW)/stream.log
+
+# The trial is judged on the checks that a metal-only change touches
+.PHONY: release-1.2-trial
+release-1.2-trial: $(RELEASE_1_2_FLOW)/final.gds $(RELEASE_1_2)/synth/kazbek_sru.v
+	signoff run signoff/release_1_2/kazbek_sru.toml --only frozen,lvs,drc,routing,equiv \
+	    --out build/signoff/release_1_2_trial

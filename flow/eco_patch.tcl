@@ -43,9 +43,18 @@ proc patch_net {block reference} {
             return $net
         }
         port {
+            # Logic meets an input behind its port buffer, as in the start
             set bterm [$block findBTerm $name]
             if {$bterm eq "NULL"} { error "eco_patch: no port $name" }
-            return [$bterm getNet]
+            set net [$bterm getNet]
+            set loads [$net getITerms]
+            if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+                set buffer [[lindex $loads 0] getInst]
+                foreach iterm [$buffer getITerms] {
+                    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+                }
+            }
+            return $net
         }
         inst {
             set inst [find_inst $block $name]

@@ -29,8 +29,12 @@ gds   = "$layout/final.gds"
 [frozen]
 start  = "$start/final.def"
 keep   = ["pins", "pin_order", "outline", "placement"]
-except = []
-reason = "the REVISION read path replaces read multiplexer cells, and fillers and decaps give way where new cells and spares go"
+except = ["_42602_", "_42642_", "_42606_", "_42645_", "_42647_", "_42649_", "_42650_", "_42653_",
+          "_42609_", "_42655_", "_42612_", "_42615_", "_42618_", "_42621_", "_42624_", "_42626_",
+          "_42601_", "_42605_", "_42608_", "_42611_", "_42614_", "_42617_", "_42620_", "_42623_",
+          "_42625_", "_42600_", "_42603_", "_42604_", "_42607_", "_42610_", "_42613_", "_42616_",
+          "_42619_", "_42622_", "_42599_", "_42598_", "_42588_"]
+reason = "the REVISION read path replaces these read multiplexer cells of the start, listed by the ECO stage in replaced_cells.txt"
 
 # ----------------------------------------------------------------------------
 # Result banks

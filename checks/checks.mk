@@ -20,6 +20,7 @@ CHECK_FUNC_SDC    ?= constraints/kazbek_sru.func.sdc
 CHECK_PLACED_DEF  ?= build/flow/2_place.def
 CHECK_CTS_DEF     ?= build/flow/3_cts.def
 CHECK_FINAL_DEF   ?= build/flow/final.def
+CHECK_DESIGN      ?= design.json
 
 # Release 1.1 database, its spare-island record and metal revision
 CHECK_SPARE_DEF      ?= build/release_1_1/flow/final.def
@@ -109,12 +110,13 @@ check-fourstate: check-fourstate-rtl check-fourstate-synth
 
 check-fourstate-rtl:
 	mkdir -p $(CHECKS_BUILD)/fourstate/rtl
-	$(CHECKS_PYTHON) $(CHECKS_DIR)/fourstate.py --simulator "$(FOURSTATE_SIM)" --out $(CHECKS_BUILD)/fourstate/rtl
+	$(CHECKS_PYTHON) $(CHECKS_DIR)/fourstate.py --simulator "$(FOURSTATE_SIM)" --design $(CHECK_DESIGN) \
+	    --out $(CHECKS_BUILD)/fourstate/rtl
 
 check-fourstate-synth:
 	mkdir -p $(CHECKS_BUILD)/fourstate/synth
-	$(CHECKS_PYTHON) $(CHECKS_DIR)/fourstate.py --simulator "$(FOURSTATE_SIM)" --netlist $(CHECK_SYNTH) \
-	    --out $(CHECKS_BUILD)/fourstate/synth
+	$(CHECKS_PYTHON) $(CHECKS_DIR)/fourstate.py --simulator "$(FOURSTATE_SIM)" --design $(CHECK_DESIGN) \
+	    --netlist $(CHECK_SYNTH) --out $(CHECKS_BUILD)/fourstate/synth
 
 # ----------------------------------------------------------------------------
 # Spare-cell islands and metal revision, release 1.1

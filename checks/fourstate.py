@@ -6,6 +6,7 @@
 import argparse
 import json
 import os
+import re
 import shlex
 import subprocess
 import sys
@@ -23,6 +24,15 @@ def design_sources(design_file):
     if not files:
         raise layout_reader.CheckError(f"{design_file} lists no RTL files")
     return files, list(design.get("inc") or [])
+
+
+def rtl_uses_kit_cells(sources):
+    for path in sources:
+        with open(path) as handle:
+            text = handle.read()
+        if re.search(r"^\s*(?!ICG)\w+_ASAP7_75t_\w+\s+\w+\s*\(", text, flags=re.MULTILINE):
+            return True
+    return False
 
 
 def main():
@@ -48,8 +58,9 @@ def main():
     except (OSError, ValueError, layout_reader.CheckError) as error:
         layout_reader.fail_to_run("fourstate", error)
 
-    # Kit cell models are only needed by a netlist; the RTL has its clock gates alone
-    if not arguments.netlist:
+    # The RTL needs the kit models only where it places kit cells of its own,
+    # such as the ties of the metal revision
+    if not arguments.netlist and not rtl_uses_kit_cells(sources):
         models = [path for path in models if not path.endswith("kit_cells.v")]
     file_list = os.path.join(arguments.out, "files.f")
     with open(file_list, "w") as handle:

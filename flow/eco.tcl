@@ -13,8 +13,10 @@ lassign [report_stage 5_eco_before] setup tns hold
 # Repair only what misses or holds less than the hold target, on extracted
 # wires, and route the changes
 if {$setup < 0 || $hold < $flow(hold_target)} {
-    repair_routed_timing -setup_margin $flow(setup_margin) -hold_margin $flow(hold_margin) \
-        -extract_args "-ext_model_file $platform/rcx_patterns.rules"
+    if {[info commands ::hook_routed_repair] eq ""} {
+        error "eco: the router has no repair of a routed design"
+    }
+    hook_routed_repair
 }
 
 global_connect

@@ -19,6 +19,7 @@ write_verilog $build/final.v
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_mode_constraints func $::env(SDC_FILE)
 report_stage final
 report_clock_latency -scenes ss -digits 1
 report_design_area

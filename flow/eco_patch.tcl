@@ -171,4 +171,5 @@ global_connect
 check_supplies
 save_stage 2_route
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_mode_constraints func $::env(SDC_FILE)
 report_stage 2_route

@@ -19,6 +19,10 @@ set_propagated_clock [all_clocks]
 set_layer_parasitics
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
+# The port budgets' reference pin is chosen when the constraints are read, so
+# they are read again once the tree is extracted, as sign-off reads them
+read_mode_constraints $mode $sdc
+
 # ------------------------------------------------------------------------------
 # Worst slack by path class
 # ------------------------------------------------------------------------------

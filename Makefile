@@ -311,7 +311,9 @@ $(RELEASE_1_1_FLOW)/patch.tsv: $(NETLIST) $(RELEASE_1_1)/synth/kazbek_sru.v flow
 	    --liberty $(PATCH_LIBERTY) --out $@ 2>&1 | tee $(@D)/patch.log
 
 # ECO stages on the release 1.0 database, whose fingerprint is checked first
-ECO_SESSION := FLOW_BUILD=$(RELEASE_1_1_FLOW) START_BUILD=$(FLOW_BUILD) PATCH_FILE=$(RELEASE_1_1_FLOW)/patch.tsv $(PNR)
+# START_BUILD names another start, to see the fingerprint check stop an ECO
+START_BUILD ?= $(FLOW_BUILD)
+ECO_SESSION := FLOW_BUILD=$(RELEASE_1_1_FLOW) START_BUILD=$(START_BUILD) PATCH_FILE=$(RELEASE_1_1_FLOW)/patch.tsv $(PNR)
 ECO_COMMON  := $(COMMON) flow/eco_common.tcl
 
 define release_stage
@@ -324,7 +326,7 @@ $(RELEASE_1_1_FLOW)/$(1).odb: $(RELEASE_1_1_FLOW)/$(1).stamp
 	$$(ECO_SESSION) flow/$(3).tcl 2>&1 | tee $(RELEASE_1_1_FLOW)/$(1).log
 endef
 
-ECO_PATCH_INPUTS  := flow/eco_patch.tcl flow/spares.tcl $(ECO_COMMON) $(SDC_FILE) $(FLOW_BUILD)/final.odb \
+ECO_PATCH_INPUTS  := flow/eco_patch.tcl flow/spares.tcl $(ECO_COMMON) $(SDC_FILE) $(START_BUILD)/final.odb \
                      $(RELEASE_1_1_FLOW)/patch.tsv $(FINGERPRINT_OUT)/start.pass
 ECO_REPAIR_INPUTS := flow/eco_repair.tcl $(ECO_COMMON) $(SDC_FILE) $(RELEASE_1_1_FLOW)/2_route.odb
 ECO_FINISH_INPUTS := flow/eco_finish.tcl $(ECO_COMMON) $(SDC_FILE) $(RELEASE_1_1_FLOW)/3_repair.odb

@@ -367,9 +367,11 @@ $(RELEASE_1_2_FLOW)/final.stamp: $(METAL_INPUTS) FORCE
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(RELEASE_1_2_FLOW)/final.odb: $(RELEASE_1_2_FLOW)/final.stamp
-	$(MAKE) $(FINGERPRINT_1_1)/start.pass FINGERPRINT_DEF=$(LAYOUT)/final.def FINGERPRINT_GDS=$(LAYOUT)/final.gds \
-	    FINGERPRINT_REFERENCE=eco/release_1_1.fingerprint FINGERPRINT_OUT=$(FINGERPRINT_1_1)
+$(RELEASE_1_2_FLOW)/final.odb: $(RELEASE_1_2_FLOW)/final.stamp $(FINGERPRINT_VERSIONS)
+	@mkdir -p $(FINGERPRINT_1_1)
+	$(FINGERPRINT_SCRIPT) compare --def $(LAYOUT)/final.def --gds $(LAYOUT)/final.gds \
+	    --versions $(FINGERPRINT_VERSIONS) --reference eco/release_1_1.fingerprint \
+	    --out $(FINGERPRINT_1_1)/compared.txt 2>&1 | tee $(FINGERPRINT_1_1)/compare.log
 	FLOW_BUILD=$(RELEASE_1_2_FLOW) START_BUILD=$(LAYOUT) METAL_REVISION=$(RELEASE_1_2_METAL) \
 	    $(PNR) flow/metal_eco.tcl 2>&1 | tee $(RELEASE_1_2_FLOW)/final.log
 

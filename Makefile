@@ -340,8 +340,11 @@ $(RELEASE_1_1_FLOW)/final.def $(RELEASE_1_1_FLOW)/final.v: $(RELEASE_1_1_FLOW)/f
 $(RELEASE_1_1_FLOW)/final.gds: $(RELEASE_1_1_FLOW)/final.odb flow/stream.py
 	python3 flow/stream.py $(RELEASE_1_1_FLOW)/final.def $@ 2>&1 | tee $(RELEASE_1_1_FLOW)/stream.log
 
+$(RELEASE_1_1_FLOW)/final.png: $(RELEASE_1_1_FLOW)/final.gds $(RELEASE_1_1_FLOW)/final.def flow/picture.py
+	python3 flow/picture.py $< $@ $(RELEASE_1_1_FLOW)/final.def
+
 .PHONY: release-1.1
-release-1.1: $(RELEASE_1_1_FLOW)/final.gds
+release-1.1: $(RELEASE_1_1_FLOW)/final.gds $(RELEASE_1_1_FLOW)/final.png
 
 # ------------------------------------------------------------------------------
 # Release 1.2 trial: metal-only change of the metal revision

@@ -90,6 +90,7 @@ def label(text, x, y, height, anchor="centre", angle=0, name="text"):
 # Die, core and cells
 put("die", die)
 cells = db.Region()
+spares = db.Region()
 core = db.Box()
 banks = []
 for instance in top.each_inst():
@@ -98,12 +99,16 @@ for instance in top.each_inst():
         banks.append((instance.property(1), instance.dcplx_trans * bank_outline))
     elif not cell_name.startswith("VIA"):
         core += instance.bbox()
-        if not cell_name.startswith(("FILLER", "DECAP", "TAPCELL")):
+        if str(instance.property(1)).startswith("spare_"):
+            spares.insert(instance.bbox().enlarged(300, 300))
+        elif not cell_name.startswith(("FILLER", "DECAP", "TAPCELL")):
             cells.insert(instance.bbox())
 if not banks or not clock_nets:
     sys.exit(f"picture: {len(banks)} banks and {len(clock_nets)} clock nets found, so the floorplan cannot be drawn")
 put("core", core)
 put("cells", cells.merged())
+if not spares.is_empty():
+    put("spares", spares.merged())
 
 # Supply straps and clock routes
 for shape in source_shapes(80) + source_shapes(90):
@@ -147,15 +152,19 @@ label("Standard cells", die.center().x, die.center().y, text_height)
 
 # Legend
 legend = [("power", "Power straps"), ("clock", "Clock nets"), ("scan pins", "Scan pins")]
+if "spares" in layers:
+    legend.append(("spares", "Spare islands"))
 swatch = 3.5
 gap = 8.0
-text_width = [text_length(text, text_height) for _, text in legend]
-x = die.center().x - (sum(text_width) + len(legend) * (swatch + 1.5) + (len(legend) - 1) * gap) / 2
-y = die.bottom - tick - 13.0
-for (name, text), length in zip(legend, text_width):
-    put(name, db.DBox(x, y - swatch / 2, x + swatch, y + swatch / 2))
-    label(text, x + swatch + 1.5, y, text_height, anchor="left")
-    x += swatch + 1.5 + length + gap
+rows = [legend[index:index + 3] for index in range(0, len(legend), 3)]
+for row, entries in enumerate(rows):
+    text_width = [text_length(text, text_height) for _, text in entries]
+    x = die.center().x - (sum(text_width) + len(entries) * (swatch + 1.5) + (len(entries) - 1) * gap) / 2
+    y = die.bottom - tick - 13.0 - row * 7.0
+    for (name, text), length in zip(entries, text_width):
+        put(name, db.DBox(x, y - swatch / 2, x + swatch, y + swatch / 2))
+        label(text, x + swatch + 1.5, y, text_height, anchor="left")
+        x += swatch + 1.5 + length + gap
 
 # ------------------------------------------------------------------------------
 # Drawing
@@ -171,6 +180,7 @@ styles = [
     ("control pins", 0x7030a0, 0x7030a0, 0),
     ("scan pins", 0x404040, 0x404040, 0),
     ("bank", 0x2f5597, 0x1f3864, 0),
+    ("spares", 0xc00000, 0xc00000, 0),
     ("clock", 0xd09090, 0xd09090, 0),
     ("cells", 0xa8a8a8, 0xa8a8a8, 0),
     ("power", 0xe8dabc, 0xe8dabc, 0),
@@ -198,7 +208,7 @@ for name, fill, frame, dither in reversed(styles):
     view.insert_layer(view.end_layers(), properties)
 
 view.max_hier()
-frame = db.DBox(die.left - 10.0, die.bottom - 20.0, die.right + 2.0, die.top + 10.0)
+frame = db.DBox(die.left - 10.0, die.bottom - 20.0 - (len(rows) - 1) * 7.0, die.right + 2.0, die.top + 10.0)
 height = int(round(width * frame.height() / frame.width()))
 view.zoom_box(frame)
 view.save_image_with_options(picture, width, height, 0, 3, 0, frame, False)

@@ -102,16 +102,18 @@ against the final DEF, and ``checks/view_sdc_read.tcl`` reads each hand-off
 SDC in OpenSTA. These checks compare the deliverables with the signed-off
 block and repeat no sign-off check.
 
-The largest differences on the layout of run r07 are listed below, from
-the views record of run r09. Every other class lies within 0.5 ps.
+The largest differences on the release 1.1 layout (run r11) are listed
+below. Every other class lies within 0.5 ps. On the release 1.0 layout the
+largest was 3.85 ps, on the AXI4-Lite input setup of the functional SS
+model (run r09).
 
 ============  ================================  ==========
 Model         Largest difference                Value
 ============  ================================  ==========
-func SS       AXI4-Lite input setup             3.85 ps
-func FF       ``irq``, largest delay            0.32 ps
-shift SS      scan output, largest delay        0.49 ps
-shift FF      scan output, largest delay        0.33 ps
+func SS       scan output, largest delay        0.52 ps
+func FF       scan output, largest delay        0.33 ps
+shift SS      scan output, largest delay        0.52 ps
+shift FF      ``axi_awready``, largest delay    0.33 ps
 ============  ================================  ==========
 
 2 Clocks
@@ -125,10 +127,11 @@ the load-store unit share the core clock spine with the block, at matched
 latency, so the spine must deliver ``clk`` to each copy's pin early by the
 block's own insertion delay. That delay is at most 350 ps from the ``clk``
 pin to any register or SRAM clock pin of the block, and the value of the
-routed block is given by its Liberty views. In the routed layout of run r07
-the models carry 206.5 ps at SS and 127.7 ps at FF from an ideal edge at the
-``clk`` pin. The block's own check, with the sign-off driving cell on the
-pin, gives 233.1 ps at SS. The top balances to the value of the final routed
+routed block is given by its Liberty views. In the routed layout of release
+1.1 (run r11) the models carry 206.8 ps at SS and 127.8 ps at FF from an
+ideal edge at the ``clk`` pin, against 206.5 ps and 127.7 ps in release 1.0.
+The block's own check, with the sign-off driving cell on the pin, gives
+233.4 ps at SS. The top balances to the value of the final routed
 views, not to an early abstract, because the tree is rebuilt in every layout
 run.
 
@@ -332,8 +335,8 @@ the tool version of each step of the build (Kazbek-SRU Block
 Specification, section 16.1). The fingerprint of release 1.0 is
 ``eco/release_1_0.fingerprint``, taken from a clean build of commit
 114dfaf, and the ECO stage of release 1.1 checks its rebuilt start against
-it. The fingerprint of release 1.1 will be ``eco/release_1_1.fingerprint``,
-taken from a clean build of its release commit. Every later metal-only ECO
+it. The fingerprint of release 1.1 is ``eco/release_1_1.fingerprint``,
+taken from a clean build of commit d9d3e30. Every later metal-only ECO
 checks its start against it before it edits, so that the new metal fits the
 base layers of release 1.1 as they were released.
 

@@ -1064,7 +1064,8 @@ Stage         Work
               cones. Places the new cells in free sites with every start
               cell locked, abuts the tie pairs, adds the spare islands and
               fills again. Routes the touched nets.
-``3_repair``  Repairs timing with only the cells on touched nets free
+``3_repair``  Repairs timing with only the touched nets and the cells on
+              them free
 ``final``     Checks and writes the final database, netlist, parasitics
               and GDS
 ============  =============================================================
@@ -1072,11 +1073,18 @@ Stage         Work
 No cell of the start moves, which the stage checks against the start's
 placement, and the replaced cells are listed in ``replaced_cells.txt``. Each
 used tie abuts its twin in one row near the control registers, at x 18 to
-19 um and y 90 to 92 um. Only the 488 nets that are new or whose pins
-changed are routed again, and every other wire stays. Before repair the
-worst setup slack is 42.7 ps at SS and the worst hold slack 8.3 ps at FF
-on the flow's report. The repair of the touched nets raises hold to
-12.2 ps and leaves setup at 42.7 ps.
+19 um and y 90 to 92 um. Only the 486 nets that are new or whose pins
+changed are routed again, and every other wire stays. A spare flop loads
+its clock leaf, which moves the clock of every register on that leaf, so
+the data inputs of those registers count as touched as well (1,604 inputs).
+The repair stage reads the constraints again once the tree is extracted,
+because the port budgets' reference register is chosen when they are read.
+Before repair the worst setup slack is 42.7 ps at SS and the worst hold
+slack 10.8 ps at FF on the flow's report. The repair adds 365 hold buffers
+on the touched inputs, to the flow's hold margin of 14 ps, and leaves the
+worst hold at 11.9 ps, on paths that the ECO did not touch, and setup at
+42.7 ps. Sign-off reads 10.7 ps of FF hold in the functional mode and
+11.4 ps in the shift mode (run r11).
 
 16.4 Sign-off
 -------------
@@ -1095,9 +1103,9 @@ report.
 16.5 Later releases
 -------------------
 
-The fingerprint of release 1.1 will be taken from a clean build of its
-release commit and committed as ``eco/release_1_1.fingerprint``. Every
-later metal-only ECO checks its rebuilt start against it before it edits.
+The fingerprint of release 1.1, ``eco/release_1_1.fingerprint``, was taken
+from a clean build of commit d9d3e30. Every later metal-only ECO checks its
+rebuilt start against it before it edits.
 A rehearsal of release 1.2 (``flow/metal_eco.tcl``) sets the metal revision
 to 2 on the release 1.1 database. It moves bits 0 and 1 to their twin ties,
 routes those two nets again, and adds, removes and moves no cell. Its

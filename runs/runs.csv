@@ -39,3 +39,8 @@ r09,acb426f,views,,,,,,,,hand-off views of the r07 layout: every model within 5 
 t08,pre-b87ee9b,4_global_route,40.4,0.0,6.8,1,,,,bank clock lead 10 ps on the r07 placement: tree-stage insertion 290.9 ps (305.4 ps derated); rejected for the overflow at (104.0 72.4) um and 1827 hold buffers
 t08,pre-b87ee9b,final,41.3,0.0,10.3,,0,,,routed insertion 219.7 ps
 r10,114dfaf,signoff,51.9,0.0,11.2,0,0,7579.1,46993,release 1.0 from a clean checkout: make signoff (flow as r07; views and own checks pass) and signoff run --release both SIGNOFF PASS
+r11,5e8970f,2_route,42.7,0.0,10.8,,,,,release 1.1 ECO on the rebuilt release 1.0 database: 107 patch cells in and 37 out; 756 spare cells; 486 nets routed again; no start cell moved
+r11,5e8970f,3_repair,42.7,0.0,11.9,,,,,365 hold buffers on the touched nets and the data inputs of the 1604 registers on spare-loaded leaves
+r11,5e8970f,final,42.7,0.0,11.9,,0,7714.1,48184,1944 hold buffers in all; insertion 233.4 ps clk and 229.3 ps clk_ctl routed; bank leads 38.5 to 59.5 ps at FF
+r11,5e8970f,signoff,52.3,0.0,10.7,,0,7714.1,48184,whole sign-off of release 1.1 (try r11e): SIGNOFF PASS and recorded; tries r11b to r11d failed frozen placement; port buffers and the 10 ps hold margin (8.9 ps)
+r12,f3b02a2,final,42.7,0.0,12.3,,0,7714.1,48184,release 1.2 trial: metal revision 1 to 2 on two tie pairs of the release 1.1 database; start equal to eco/release_1_1.fingerprint; frozen (base layers) lvs drc routing equiv pass

@@ -6,74 +6,122 @@ inactive elements, adds up every segment into a 48-bit total tagged with its
 head's position, and writes the totals into eight 256 x 64 SRAM banks, from
 which a drain port reads rows of eight results. An AXI4-Lite port on a clock of
 half the core rate holds pass control, status and a done interrupt. The block
-is hardened once as the flat ASAP7 macro `kazbek_sru` (46,993 placed cells and
+is hardened once as the flat ASAP7 macro `kazbek_sru` (48,184 placed cells and
 eight `fakeram_256x64` macros, 1.1 GHz at SS) and placed four times in the
-processor.
+processor. Release 1.1 adds a read-only `REVISION` register with a
+metal-programmable field and 54 islands of spare cells, made as a functional
+ECO on the routed database of release 1.0, so that later fixes can be made
+on metal alone.
 
-<img src="doc/images/kazbek_sru.png" width="360" alt="Floorplan of kazbek_sru, run r07"> <img src="doc/images/kazbek_sru_placement.png" width="330" alt="Placement of kazbek_sru, run r07">
+<img src="doc/images/kazbek_sru_1_1.png" width="360" alt="Floorplan of kazbek_sru release 1.1, run r11"> <img src="doc/images/kazbek_sru_placement.png" width="330" alt="Placement of kazbek_sru release 1.0, run r07">
 
-The left picture is the floorplan of the routed layout of run r07, drawn from
-its GDS and DEF by `flow/picture.py`: the eight banks, the placed cells, the
-power straps and clock nets muted, and the pins marked on their edges. The
-banks have no layout of their own in the kit, so they show as their outlines.
-The right picture is the placement of the same run.
+The left picture is the floorplan of the routed layout of release 1.1 (run
+r11), drawn from its GDS and DEF by `flow/picture.py`: the eight banks, the
+placed cells, the spare islands in red, the power straps and clock nets
+muted, and the pins marked on their edges. The banks have no layout of their
+own in the kit, so they show as their outlines. The right picture is the
+placement of release 1.0 (run r07), on which release 1.1 is built.
 
-The design is signed off and released as 1.0 from commit 114dfaf: `make
-signoff` from a clean checkout of that commit and `signoff run
-signoff/kazbek_sru.toml --release` both ended in SIGNOFF PASS (run r10), and
-`signoff/pending` is empty.
+Release 1.1 is signed off and released from commit d9d3e30: `make signoff`
+from a clean checkout of that commit rebuilt the layout of run r11 byte for
+byte and passed, and `signoff run signoff/release_1_1/kazbek_sru.toml
+--release` ended in SIGNOFF PASS on it (run r13). Release 1.0 was signed off
+and released from commit 114dfaf (run r10). `signoff/pending` is empty.
 
 ## Targets and results
 
-Every figure below comes from the layout of run r07, built by `make finish`
-from commit 4c835c3 (RTL frozen at dbdc347, outline fixed at 4f05261). The
-sign-off figures are those of run r08, the whole sign-off of that layout from
-commit e0560ea, recorded in `runs/signoff.csv`. The project's own checks
-(`make checks`, `make hold-report`) ran on the same database. The records are
-`runs/r07_hold_and_routing.rst` and `runs/r08_signoff_dense.rst`.
+Every figure below belongs to release 1.1. The layout is that of run r11,
+built by `make release-1.1` from the scripts of commit 5e8970f on the
+release 1.0 database rebuilt from the same commit; the clean checkout of the
+release commit d9d3e30 (run r13) gave the same DEF byte for byte. The
+sign-off figures are those of run r11's whole sign-off, recorded in
+`runs/signoff.csv` at d9d3e30, and the release run of r13 passed against
+them. The project's own checks (`make
+checks check-spares` with the release 1.1 files, `make hold-report`) ran on
+the same database. The record is `runs/r11_release_1_1.rst`; release 1.0's
+figures are in its own section below.
 
 | Target | Limit | Measured | Judged by |
 |---|---|---|---|
-| Core clock `clk` setup, SS, 5% OCV, 25 ps uncertainty | slack >= 0 at 909 ps | +51.9 ps | sign-off slack |
-| Control clock `clk_ctl` setup, SS, 1,818 ps, 50 ps uncertainty | slack >= 0 | +456.6 ps (paths captured on `clk_ctl`) | sign-off slack |
-| Hold at FF, functional mode | slack >= 0, and 10 ps kept for flat timing | +11.4 ps register to register, +11.3 ps from input ports, +47.9 ps to output ports | sign-off slack |
-| Hold at FF, shift mode | slack >= 0, and 10 ps kept | +11.4 ps register to register, +11.2 ps from input ports, +48.0 ps to output ports | sign-off slack |
-| Scan shift mode setup, 10 ns | slack >= 0 | +5,577.8 ps | sign-off slack |
-| Insertion delay `clk`, SS | <= 350 ps | 233.1 ps (244.8 ps with derates); 330.3 ps on the clock-tree stage's wire estimates | `checks/insertion_delay.tcl` |
-| Insertion delay `clk_ctl`, SS | <= 420 ps | 225.8 ps (237.1 ps with derates) | `checks/insertion_delay.tcl` |
-| Port register skew | 5% of the period | 12.4 ps `clk`, 5.1 ps `clk_ctl` | sign-off clocks |
+| Core clock `clk` setup, SS, 5% OCV, 25 ps uncertainty | slack >= 0 at 909 ps | +52.3 ps | sign-off slack |
+| Control clock `clk_ctl` setup, SS, 1,818 ps, 50 ps uncertainty | slack >= 0 | +323.2 ps (paths captured on `clk_ctl`, the new `REVISION` read path) | sign-off slack |
+| Hold at FF, functional mode | slack >= 0, and 10 ps kept for flat timing | +10.7 ps (from input ports), +12.1 ps register to register | sign-off slack, `make hold-report` |
+| Hold at FF, shift mode | slack >= 0, and 10 ps kept | +11.4 ps (from input ports) | sign-off slack |
+| Scan shift mode setup, 10 ns | slack >= 0 | +5,420.8 ps | sign-off slack |
+| Insertion delay `clk`, SS | <= 350 ps | 233.4 ps; 330.3 ps on the release 1.0 clock-tree stage's wire estimates | `checks/insertion_delay.tcl` |
+| Insertion delay `clk_ctl`, SS | <= 420 ps | 229.3 ps | `checks/insertion_delay.tcl` |
+| Port register skew | 5% of the period | 12.2 ps `clk`, 5.9 ps `clk_ctl` | sign-off clocks |
 | Element, drain and AXI4-Lite port budgets | 365, 410, 910 ps | met | sign-off sdc and slack |
-| Scan chains | 16, within 5% | 16 chains of 598 to 599 flops (0.17%), shift simulation passes | `checks/scan_chains.py`, `checks/scan_shift.py` |
-| SLVT share of cells | <= 35% | 1.92% | `checks/slvt_share.py` |
-| Outline aspect ratio | 1:1 to 1.3:1 | 1.277 (core), 1.276 (die) | `checks/outline.py` |
-| Starting utilization | 46% | 46.0% | `checks/outline.py` |
-| Die area, fixed at RTL freeze | <= 25,808 um2 | 25,807 um2 | sign-off goals |
-| Pin edges | elem north, drain south, rest west | as required | `checks/pin_edges.py` |
-| Signal layers, supply layers | M1 to M7, M8 and M9 | as required | sign-off routing, `checks/floorplan_targets.py` |
-| Static IR drop per rail | <= 2% | 0.65% VDD, 0.59% VSS (estimate) | sign-off ir |
-| Throughput of the workload run | >= 100% | 100.83% (dense pass; mixed passes 118.4% to 120.7%) | sign-off goals (`bench_rate_pct`) |
-| Placed cells | about 50,000 | 46,993 (40,546 synthesized), 1,579 of them hold buffers | sign-off placement and size, `make hold-report` |
-| Power of the workload run | | 48.8 mW, of it 25.0 mW in the banks (estimate) | sign-off power |
-| Global-route overflow before detailed routing | none | 0 | flow log of run r07 |
+| Scan chains | 16, within 5% | 16 chains of 599 to 617 flops (3.01%) with the spare flops, shift simulation passes | `checks/scan_chains.py`, `checks/scan_shift.py` |
+| SLVT share of cells | <= 35% | 1.88% | `checks/slvt_share.py` |
+| Outline and die area, fixed at RTL freeze | aspect 1:1 to 1.3:1, <= 25,808 um2 | 1.276 (die), 25,807 um2, unchanged from release 1.0 | `checks/outline.py`, sign-off goals and frozen |
+| Pin edges and order | elem north, drain south, rest west | as in release 1.0 | `checks/pin_edges.py`, sign-off frozen |
+| Start placement | no release 1.0 cell moves | 0 moved, 37 read multiplexer cells replaced (listed) | sign-off frozen, ECO stage check |
+| Signal layers, supply layers | M1 to M7, M8 and M9 | as required | sign-off routing |
+| Static IR drop per rail | <= 2% | 0.66% VDD, 0.60% VSS (estimate) | sign-off ir |
+| Throughput of the workload run | >= 100% | 100.83% | sign-off goals (`bench_rate_pct`) |
+| Spare islands | every register within about 15 um | 54 islands of 14 cells, farthest register 14.90 um | `checks/spare_cells.py` |
+| Metal revision | each bit on its own tie with its twin beside it | 1, eight abutted tie pairs | `checks/spare_cells.py` |
+| Placed cells | about 50,000 | 48,184 (41,723 synthesized), 1,944 of them hold buffers, 756 spares | sign-off size, `make hold-report` |
+| Power of the workload run | | 49.1 mW (estimate) | sign-off power |
 | Coverage, lines and branches | >= 90% | 100%, 100% | sign-off coverage |
 | Mutants caught | 85% of 30, 70% of 20 | 100%, 100% | sign-off mutants |
+| Equivalence with the resynthesized 1.1 netlist, RTL comparison | proved | passed | sign-off equiv, rtl |
 | DRC, LVS, router violations | none | 0, 0, 0 | sign-off drc, lvs, routing |
 
 The bank macro has a typical timing view only, so paths through it are timed
 with a 10% derate, and the power and IR figures, which rest on its Liberty
 energy, are estimates.
 
+## Release 1.1
+
+Release 1.1 is commit d9d3e30, and its record is
+`runs/r13_release_1_1_clean.rst`; the ECO itself, with its failed tries, is
+recorded in `runs/r11_release_1_1.rst`. It is built from a clean checkout
+by `make signoff`: the flow
+rebuilds the release 1.0 database from the unchanged RTL and scripts, the
+base-layer fingerprint check compares it with `eco/release_1_0.fingerprint`,
+and the ECO stages apply the release 1.1 change to it. The RTL and bench
+changes are patches in `eco/release_1_1`, applied to a copy of the sources.
+The specification describes the ECO in its sections 15 and 16.
+
+| Change | Result |
+|---|---|
+| `REVISION` at 0x14 | reads 0x53520101 (identifier 0x5352, base revision 1, metal revision 1) |
+| Logic patch | 16 read data inputs change in function, 107 cells in (16 metal revision ties), 37 out |
+| Spare islands | 54 islands of 14 cells, 756 cells, about 102 um2, on ungated leaves and chains |
+| Routing | 486 nets routed again, every other wire kept |
+| Repair | 365 hold buffers on the data inputs of registers on spare-loaded leaves |
+| Fingerprint | `eco/release_1_1.fingerprint`, from a clean build of d9d3e30 |
+
+The ECO stage stops when the start differs from the release 1.0
+fingerprint; it was seen stopping on a start with one flop moved by one
+site. The metal-only stage that a release 1.2 will use was tried once on the
+release 1.1 database (run r12): it set the metal revision to 2 on two tie
+pairs alone, checked its start against the release 1.1 fingerprint, and
+passed the sign-off checks of a metal-only change with the base layers kept.
+
+The hand-off views are rebuilt from the release 1.1 database into
+`build/release_1_1/views/`. Every model lies within 0.52 ps of the block,
+and the models carry an insertion delay of 206.8 ps at SS and 127.8 ps at
+FF from an ideal edge at the `clk` pin.
+
 ## Release 1.0
 
-Release 1.0 is commit 114dfaf. Its record, `runs/r10_release.rst`, holds the
-report lines of both runs. The figures in the table above come from the
+Release 1.0 is commit 114dfaf, tagged v1.0, and stays buildable from it.
+Its record, `runs/r10_release.rst`, holds the report lines of `make signoff`
+from a clean checkout and of the release run. Its figures came from the
 layout of run r07 (commit 4c835c3) and the sign-off of run r08 (commit
-e0560ea), and the release rebuilt the same layout from its own checkout:
-every flow stage gave the same slacks, and the release run's figures equal
-the recorded ones.
+e0560ea): setup +51.9 ps, `clk_ctl` setup +456.6 ps, FF hold +11.3 ps
+functional and +11.2 ps shift, 46,993 placed cells with 1,579 hold buffers,
+cell area 7,500.6 um2, chains of 598 to 599 flops, power 48.8 mW, IR drop
+0.65% and 0.59%, and the models within 3.85 ps of the block. The current
+tree rebuilds its database in `build/flow` as the start of release 1.1, and
+`signoff/kazbek_sru.toml` still judges it, except that `runs/signoff.csv` now
+records release 1.1.
 
-The hand-off views are built from the final database by `make views`, which
-`make signoff` runs too, into `build/views/`:
+The hand-off views of both releases are built by `make views`, which `make
+signoff` runs too:
 
 | View | Files | Checked against |
 |---|---|---|
@@ -84,52 +132,63 @@ The hand-off views are built from the final database by `make views`, which
 | SDC | `kazbek_sru.func.sdc`, `kazbek_sru.shift.sdc`, port budgets resolved to numbers | a plain timer read (`checks/view_sdc_read.tcl`) |
 | Liberty | `kazbek_sru_func_ss.lib`, `_func_ff`, `_shift_ss`, `_shift_ff` | the block's own timing within 5 ps (`checks/model_correlation.tcl`) |
 
-The models carry an insertion delay of 206.5 ps at SS and 127.7 ps at FF from
-an ideal edge at the `clk` pin, the value the processor balances its spine
-to. The integration notes (`doc/integration.rst`) list how each view is
-built, its correlation figures, and which figures are estimates.
+The integration notes (`doc/integration.rst`) list how each view is built,
+its correlation figures, and which figures are estimates.
 
 ## Closed and open
 
-Closed: every target in the table above, release 1.0 (run r10), the whole
-sign-off (runs r08 and r10), the
-project's own checks and hold report on the signed-off database, the
-hand-off views with their correlation, LEF and SDC checks (run r09), the
-testbench at 6 and 7 lanes (`make test-lanes`), and the reset tests from
-random start states (`make test-random-start`).
+Closed: every target in the table above for release 1.1 (run r11, and the
+clean checkout and release run of run r13), the base-layer fingerprints of releases 1.0 and
+1.1 with the check that stops an ECO on a start that differs, the spare-cell
+check (seen failing on the release 1.0 layout, on a spare flop moved to a
+bank's gated leaf and on two revision bits sharing one tie), the metal-only
+rehearsal of run r12, the hand-off views of release 1.1 with their
+correlation, LEF and SDC checks, release 1.0 (run r10), the testbench at 6
+and 7 lanes (`make test-lanes`), and the reset tests from random start
+states (`make test-random-start`).
 
 Open and known weaknesses:
 
-- The worst FF hold slack is 11.2 ps, on a scan input port path. The block
-  keeps 10 ps for the processor's flat timing (integration notes, section
-  2.3), so about 1 ps is left above that margin.
-- The clock insertion delay on the clock tree stage's wire estimates is
-  330.3 ps, 346.8 ps with derates, against the 350 ps limit. The routed
-  figure, on which the limit is judged, is 233.1 ps. Seven of the eight
-  bank clock buffers hang on the root buffer's output, which lengthens its
-  net; a smaller bank clock lead lowered the estimate by 40 ps but left
-  global-route overflow and more hold buffers (trial t08).
-- About 1,200 hold buffers sit on input port paths, because the interface
+- The worst FF hold slack is 10.7 ps, on the path from `scan_in[4]` to the
+  first flop of its chain. The block keeps 10 ps for the processor's flat
+  timing (integration notes, section 2.3), so 0.7 ps is left above that
+  margin, against 1.2 ps in release 1.0. The ECO repaired only the paths it
+  touched, and the hold report still reads port paths about 0.5 ps
+  better than sign-off.
+- The ECO's repair added 365 hold buffers, on the data inputs of the 1,604
+  registers whose clock leaves the spare flops load. It repairs them to the
+  flow's 14 ps margin, which also lifts paths that were between 12 and 14 ps
+  before the ECO.
+- Some islands lie far from any ungated `clk` leaf, up to 41 um from the
+  leaf buffer, because the registers near them sit behind clock gates. Their
+  flops have long clock wires; the worst clock slew, 41.7 ps at TT against
+  the 60 ps limit, is at the clock pin of one of them.
+- The logic difference of the ECO selects the changed cones by random
+  simulation of 4,096 vectors. A cone that differs only on rarer inputs
+  would be kept unchanged; the sign-off equivalence check of the final
+  netlist against the resynthesized one would then fail, and it passed.
+- The clock insertion delay on the release 1.0 clock tree stage's wire
+  estimates is 330.3 ps, 346.8 ps with derates, against the 350 ps limit.
+  The routed figure, on which the limit is judged, is 233.4 ps.
+- About 1,400 hold buffers sit on input port paths, because the interface
   gives every input a minimum delay of 0 ps from the mean register arrival.
 - The bank macro has only a typical timing view and no layout in the kit, so
   the bank-path timing, the power and the IR drop are estimates, and the GDS
   holds the banks as black boxes.
-- The bank clock leads were measured at the clock tree stage (38.6 to 57.9
-  ps at FF) and not again after routing; sign-off times the bank paths
-  themselves.
 - The sign-off bench starts the RTL at zero. The random-start reset runs are
   a project script (`make test-random-start`) on the simulator's two-state
-  mode, which the simulator marks as a trial feature.
+  mode, which the simulator marks as a trial feature, and they run the
+  release 1.0 sources, as do the lane-width runs.
 - The shift model's timer reads the shift SDC with the kit's Liberty, whose
   clock gates pass no edge when held open, so the SDC read check of the
   shift mode leaves out the registers behind the gates. The correlation
   check of the shift model reads a mended copy and covers them.
-- The deck checks the windows that the sign-off command draws (57 of 285),
-  not the whole die.
-- The sign-off's RTL comparison rests 3 of its 29,904 compare points
-  (`u_compact.middle_count[3:1]`) on 20,000 random cycles rather than a
-  proof. The equivalence checker proves the placed netlist equal to the RTL
-  in continuous integration.
+- The deck checks the windows that the sign-off command draws, not the
+  whole die.
+- The release 1.2 rehearsal was judged by the checks that a metal-only
+  change touches and by the equivalence check against a netlist synthesized
+  with the metal revision set to 2; its timing, bench and views were not
+  run.
 
 ## RTL freeze and outline
 
@@ -160,21 +219,26 @@ The test command that continuous integration runs is:
 
     bash .ci/run
 
-It runs the project's sign-off command on the RTL and testbench
-(`signoff run signoff/kazbek_sru.toml --only lock,design,bench,coverage,mutants`),
-the four-state reset check, the testbench at 6 and 7 lanes, the reset tests
-from random start states, the flow through global placement, the equivalence
-of its netlist with the RTL, the early sign-off checks of the placed design,
-and the floorplan, scan target and scan shift checks. The testbench alone is
-judged with:
+It builds the release 1.1 source copy and runs the project's sign-off
+command on its RTL and testbench (`signoff run
+signoff/release_1_1/kazbek_sru.toml --only lock,design,bench,coverage,mutants`),
+the four-state reset check of the release 1.1 RTL, the testbench at 6 and 7
+lanes, the reset tests from random start states, the flow of the release
+1.0 start through global placement, the equivalence of its netlist with the
+RTL, the release 1.1 logic patch, the early sign-off checks of the placed
+design, and the floorplan, scan target and scan shift checks. The testbench
+alone is judged with:
 
-    signoff run signoff/kazbek_sru.toml --only lock,design,bench
+    make release-1.1-sources
+    signoff run signoff/release_1_1/kazbek_sru.toml --only lock,design,bench
 
 `make test-lanes` runs every testbench run with the block built at 6 and 7
 lanes, and `make test-random-start` runs the reset tests with every register
 of the block starting at random and the RTL assertions live. `make signoff`
-rebuilds everything from a clean checkout to GDS, builds the hand-off views
-with their checks, and runs the whole sign-off and the project's own checks.
+rebuilds everything from a clean checkout to GDS, release 1.0 and the
+release 1.1 ECO on it, builds the hand-off views with their checks, and runs
+the whole sign-off of release 1.1 and the project's own checks. `make
+release-1.2-trial` repeats the metal-only rehearsal.
 
 `signoff` is a tool that the project needs. It is installed on the build
 machine and is not part of this repository; only its SIGNOFF PASS counts as

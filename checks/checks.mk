@@ -22,10 +22,15 @@ CHECK_CTS_DEF     ?= build/flow/3_cts.def
 CHECK_FINAL_DEF   ?= build/flow/final.def
 CHECK_DESIGN      ?= design.json
 
-# Release 1.1 database, its spare-island record and metal revision
-CHECK_SPARE_DEF      ?= build/release_1_1/flow/final.def
-CHECK_SPARE_RECORD   ?= build/release_1_1/flow/spare_islands.csv
-CHECK_SPARE_REVISION ?= 1
+# Release 1.1 database, its spare-island record and metal revision. A
+# metal-only release names the spares that it uses (none when empty) and its
+# start DEF, whose chains the spare flops keep.
+CHECK_SPARE_RELEASE   ?= 1.1
+CHECK_SPARE_DEF       ?= build/release_1_1/flow/final.def
+CHECK_SPARE_RECORD    ?= build/release_1_1/flow/spare_islands.csv
+CHECK_SPARE_REVISION  ?= 1
+CHECK_SPARE_USED      ?=
+CHECK_SPARE_START_DEF ?=
 
 # Four-state simulator hook; tools/tools.mk may name another
 FOURSTATE_SIM     ?= sh tools/fourstate_sim.sh
@@ -119,17 +124,25 @@ check-fourstate-synth:
 	    --netlist $(CHECK_SYNTH) --out $(CHECKS_BUILD)/fourstate/synth
 
 # ----------------------------------------------------------------------------
-# Spare-cell islands and metal revision, release 1.1
+# Spare-cell islands, used spares and metal revision
 # ----------------------------------------------------------------------------
 
 .PHONY: check-spares
 
 # The chains are traced first and judged by the spare check, so a chain miss
 # does not stop the run before the islands are checked.
+SPARES_BUILD   := $(CHECKS_BUILD)/spares
+SPARES_OPTIONS := $(if $(CHECK_SPARE_USED),--used $(CHECK_SPARE_USED)) \
+                  $(if $(CHECK_SPARE_START_DEF),--start-chains $(SPARES_BUILD)/start_chains.json)
+
 check-spares:
-	mkdir -p $(CHECKS_BUILD)/spares
-	rm -f $(CHECKS_BUILD)/spares/chains.json
-	$(CHECKS_PYTHON) $(CHECKS_DIR)/scan_chains.py $(CHECK_SPARE_DEF) --json $(CHECKS_BUILD)/spares/chains.json || true
+	mkdir -p $(SPARES_BUILD)
+	rm -f $(SPARES_BUILD)/chains.json $(SPARES_BUILD)/start_chains.json
+	$(CHECKS_PYTHON) $(CHECKS_DIR)/scan_chains.py $(CHECK_SPARE_DEF) --json $(SPARES_BUILD)/chains.json || true
+	$(if $(CHECK_SPARE_START_DEF),$(CHECKS_PYTHON) $(CHECKS_DIR)/scan_chains.py $(CHECK_SPARE_START_DEF) \
+	    --json $(SPARES_BUILD)/start_chains.json > $(SPARES_BUILD)/start_chains.log || true)
 	$(CHECKS_PYTHON) $(CHECKS_DIR)/spare_cells.py $(CHECK_SPARE_DEF) $(CHECK_SPARE_RECORD) \
-	    --chains $(CHECKS_BUILD)/spares/chains.json --metal-revision $(CHECK_SPARE_REVISION) \
-	    --json $(CHECKS_BUILD)/spares/spare_cells.json
+	    --chains $(SPARES_BUILD)/chains.json --metal-revision $(CHECK_SPARE_REVISION) $(SPARES_OPTIONS) \
+	    --release $(CHECK_SPARE_RELEASE) --used-report $(SPARES_BUILD)/spares_used_$(CHECK_SPARE_RELEASE).txt \
+	    --json $(SPARES_BUILD)/spare_cells.json
+	cat $(SPARES_BUILD)/spares_used_$(CHECK_SPARE_RELEASE).txt

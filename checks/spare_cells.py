@@ -54,6 +54,8 @@ INVERTER = re.compile(r"^(INV|CKINV)")
 METAL_BIT = re.compile(r"metal_bit_?\[?(\d+)\]?")
 TIE_KIND = re.compile(r"u_tie_(high|low)")
 TIE_MASTER = {"high": re.compile(r"^TIEHIx1_ASAP7_75t_"), "low": re.compile(r"^TIELOx1_ASAP7_75t_")}
+TIE_CELL = re.compile(r"^TIE(HI|LO)")
+USED_COLUMNS = ("spare", "master", "island", "role", "function")
 
 
 # ----------------------------------------------------------------------------
@@ -103,6 +105,32 @@ class Layout(scan_chains.Netlist):
     def is_open(self, instance, pin):
         net = self.instance_nets.get(instance, {}).get(pin)
         return net is None or self.design.nets.get(net, []) == [(instance, pin)]
+
+    def is_tie_net(self, net):
+        driver = self.driver.get(net)
+        return driver is not None and driver[0] != "PIN" and bool(TIE_CELL.match(self.master(driver[0])))
+
+    def functional_loads(self, net, seen=None):
+        """Loads of a net beyond the scan path, through buffers, inverters and lockups."""
+        seen = set() if seen is None else seen
+        if net is None or net in seen:
+            return []
+        seen.add(net)
+        found = []
+        for instance, pin in self.loads.get(net, []):
+            if instance == "PIN":
+                if not pin.startswith("scan_out"):
+                    found.append((instance, pin))
+                continue
+            master = self.master(instance)
+            if scan_chains.SCAN_FLOP.match(master) and pin == "SI":
+                continue
+            if (scan_chains.BUFFER.match(master) or scan_chains.INVERTER.match(master)
+                    or (scan_chains.LOCKUP.match(master) and pin == "D")):
+                found += self.functional_loads(self.output_net(instance), seen)
+                continue
+            found.append((instance, pin))
+        return found
 
     def single_input_net(self, instance, pin=None):
         nets = self.instance_nets.get(instance, {})
@@ -250,6 +278,28 @@ def read_chains(path, def_path):
     return chains, traced, same
 
 
+def read_used(path):
+    if not os.path.isfile(path):
+        raise layout_reader.CheckError(f"used-spare list {path} not found")
+    with open(path, newline="") as handle:
+        reader = csv.DictReader(handle)
+        columns = [name.strip() for name in (reader.fieldnames or [])]
+        missing = [name for name in USED_COLUMNS if name not in columns]
+        if missing:
+            raise layout_reader.CheckError(f"used-spare list {path} lacks the columns {', '.join(missing)}")
+        rows = {}
+        for line, raw in enumerate(reader, start=2):
+            row = {key.strip(): (value or "").strip() for key, value in raw.items() if key is not None}
+            name = layout_reader.unescape(row["spare"])
+            if not name:
+                raise layout_reader.CheckError(f"used-spare list {path} line {line} names no spare")
+            if name in rows:
+                raise layout_reader.CheckError(f"used-spare list {path} lists {name} twice")
+            row["line"] = line
+            rows[name] = row
+    return rows
+
+
 def find_islands(design):
     islands = {}
     strays = []
@@ -335,7 +385,7 @@ def check_reach(layout, islands, centres, result):
     result.add("register distance", failures, lines)
 
 
-def check_ties(layout, islands, result):
+def check_ties(layout, islands, use, result):
     failures = []
     checked = 0
     for number, cells in sorted(islands.items()):
@@ -354,7 +404,7 @@ def check_ties(layout, islands, result):
                 failures.append(f"{tie_net} reaches {instance}/{pin} outside its island")
         for role in GATE_ROLES:
             component = cells.get(role)
-            if component is None:
+            if component is None or use[component.name]["used"]:
                 continue
             for pin in layout.input_pins(component.name):
                 checked += 1
@@ -363,16 +413,16 @@ def check_ties(layout, islands, result):
                     failures.append(f"{component.name}/{pin} is on {net}, not {tie_net}")
     if not islands:
         failures.append("no spare gate found")
-    result.add("spare inputs tied", failures, [f"{checked} spare gate inputs on their island's tie net"])
+    result.add("spare inputs tied", failures, [f"{checked} unused spare gate inputs on their island's tie net"])
 
 
-def check_open(layout, islands, result):
+def check_open(layout, islands, use, result):
     failures = []
     checked = 0
     for number, cells in sorted(islands.items()):
         for role in GATE_ROLES:
             component = cells.get(role)
-            if component is None:
+            if component is None or use[component.name]["used"]:
                 continue
             for pin in layout.output_pins(component.name):
                 checked += 1
@@ -382,7 +432,125 @@ def check_open(layout, islands, result):
                     failures.append(f"{component.name}/{pin} drives {net}: {', '.join(others[:4])}")
     if not islands:
         failures.append("no spare gate found")
-    result.add("spare outputs open", failures, [f"{checked} spare gate outputs open"])
+    result.add("spare outputs open", failures, [f"{checked} unused spare gate outputs open"])
+
+
+# ----------------------------------------------------------------------------
+# Used spares
+# ----------------------------------------------------------------------------
+
+# A spare is used when its output drives a load. A flop's output always
+# drives its chain, so only the loads beyond the scan path count for it.
+def spare_use(layout, islands):
+    use = {}
+    for number, cells in sorted(islands.items()):
+        for role, component in sorted(cells.items()):
+            if role not in GATE_ROLES and role not in FLOP_ROLES:
+                continue
+            nets = layout.instance_nets.get(component.name, {})
+            if role in FLOP_ROLES:
+                pins = ["D"]
+                output = nets.get("QN")
+                loads = layout.functional_loads(output)
+            else:
+                pins = layout.input_pins(component.name)
+                outputs = layout.output_pins(component.name)
+                output = nets.get(outputs[0]) if len(outputs) == 1 else None
+                loads = layout.loads.get(output, []) if output else []
+            inputs = {pin: nets.get(pin) for pin in pins}
+            use[component.name] = {"island": number, "role": role, "master": component.master, "used": bool(loads),
+                                   "inputs": inputs, "output": output, "loads": loads}
+    return use
+
+
+def check_used_connected(layout, use, result):
+    failures = []
+    used = [name for name, spare in sorted(use.items()) if spare["used"]]
+    for name in used:
+        spare = use[name]
+        for pin, net in sorted(spare["inputs"].items()):
+            if net is None:
+                failures.append(f"{name}/{pin} is unconnected")
+            elif layout.is_tie_net(net):
+                failures.append(f"{name}/{pin} is still on the tie net {net}")
+            elif net not in layout.driver:
+                failures.append(f"{name}/{pin} is on {net}, which nothing drives")
+        if not spare["loads"]:
+            failures.append(f"{name} output {spare['output']} drives no load")
+        elif layout.outputs.get(spare["output"], 0) != 1:
+            failures.append(f"{name} output {spare['output']} has {layout.outputs.get(spare['output'], 0)} drivers")
+    lines = [f"{len(used)} used spares checked for driven inputs off the tie nets and a loaded output"]
+    result.add("used spares connected", failures, lines)
+
+
+def check_used_listed(use, listed, result):
+    failures = []
+    found = {name for name, spare in use.items() if spare["used"]}
+    for name in sorted(found - set(listed)):
+        failures.append(f"{name} is used but not listed")
+    for name in sorted(set(listed) - found):
+        if name in use:
+            failures.append(f"{name} is listed (line {listed[name]['line']}) but unused")
+        else:
+            failures.append(f"{name} is listed (line {listed[name]['line']}) but is no spare gate or flop of the DEF")
+    for name in sorted(found & set(listed)):
+        row = listed[name]
+        spare = use[name]
+        if row["master"] != spare["master"]:
+            failures.append(f"{name} listed as {row['master']}, the DEF places {spare['master']}")
+        island = ISLAND_FIELD.match(row["island"])
+        if island is None or int(island.group(1)) != spare["island"]:
+            failures.append(f"{name} listed in island {row['island']}, the DEF has it in {spare['island']:02d}")
+        if not row["role"]:
+            failures.append(f"{name} is listed with no role")
+    lines = [f"{len(found)} spares used, {len(listed)} listed"]
+    print(f"FIGURE spares_used {len(found)}")
+    result.add("used spares listed", failures, lines)
+
+
+def chain_places(chains):
+    places = {}
+    for index, chain in enumerate(chains):
+        previous = chain.get("scan_in", str(index))
+        for flop in chain.get("flops", []):
+            places[flop] = (chain.get("scan_in", str(index)), previous)
+            previous = flop
+    return places
+
+
+def check_chain_places(islands, chains, start_chains, result):
+    failures = []
+    now = chain_places(chains)
+    before = chain_places(start_chains)
+    flops = sorted(cells[role].name for cells in islands.values() for role in FLOP_ROLES if role in cells)
+    for name in flops:
+        if name not in before:
+            failures.append(f"{name} is on no chain of the start")
+        elif now.get(name) != before[name]:
+            chain, previous = before[name]
+            failures.append(f"{name} follows {now.get(name, ('', 'nothing'))[1]}, at the start {previous} "
+                            f"on the chain from {chain}")
+    result.add("spare flops keep their chain places", failures,
+               [f"{len(flops)} spare flops against the chains of the start"])
+
+
+def write_used_report(path, release, def_path, use, listed):
+    used = [name for name, spare in sorted(use.items()) if spare["used"]]
+    with open(path, "w") as handle:
+        handle.write(f"Spares used in release {release}\n")
+        handle.write(f"DEF {def_path}\n")
+        handle.write(f"{len(used)} of {len(use)} spare gates and flops used\n\n")
+        if not used:
+            return
+        handle.write(f"{'spare':20s} {'master':22s} {'island':6s} {'role':24s} {'output':24s} {'loads':>5s}  "
+                     f"inputs  function\n")
+        for name in used:
+            spare = use[name]
+            row = listed.get(name, {})
+            inputs = " ".join(f"{pin}={net}" for pin, net in sorted(spare["inputs"].items()))
+            handle.write(f"{name:20s} {spare['master']:22s} {spare['island']:02d}     {row.get('role', '-'):24s} "
+                         f"{str(spare['output']):24s} {len(spare['loads']):5d}  {inputs}  "
+                         f"{row.get('function', 'not listed')}\n")
 
 
 def check_status(islands, result):
@@ -400,7 +568,7 @@ def check_status(islands, result):
     result.add("spare placement status", failures, [f"{count} spare cells, {fixed} FIXED"])
 
 
-def check_flop_pins(layout, islands, records, result):
+def check_flop_pins(layout, islands, records, use, result):
     failures = []
     lines = []
     flops = 0
@@ -415,8 +583,8 @@ def check_flop_pins(layout, islands, records, result):
             flops += 1
             nets = layout.instance_nets.get(flop.name, {})
 
-            # Data
-            if nets.get("D") != tie_net:
+            # Data, tied while unused
+            if nets.get("D") != tie_net and not use[flop.name]["used"]:
                 failures.append(f"{flop.name}/D is on {nets.get('D')}, not {tie_net}")
 
             # Scan enable
@@ -685,6 +853,11 @@ def main():
     parser.add_argument("--ctl-gate", default="u_clock_reset.u_ctl_gate")
     parser.add_argument("--lef", nargs="*", default=None)
     parser.add_argument("--json", help="write the items and recomputed figures here")
+    parser.add_argument("--used", help="spares that the release uses (spare,master,island,role,function); "
+                                       "none when not given")
+    parser.add_argument("--start-chains", help="chains traced on the start DEF, which the spare flops keep")
+    parser.add_argument("--release", default="", help="release named in the used-spare report")
+    parser.add_argument("--used-report", help="write the used spares here")
     arguments = parser.parse_args()
     try:
         masters = layout_reader.read_lefs(arguments.lef or layout_reader.kit_lefs())
@@ -695,6 +868,8 @@ def main():
             raise layout_reader.CheckError(f"DEF {arguments.def_file} has no NETS section")
         records = read_record(arguments.record)
         chains, traced, same = read_chains(arguments.chains, arguments.def_file)
+        listed = read_used(arguments.used) if arguments.used else {}
+        start_chains = read_chains(arguments.start_chains, arguments.def_file)[0] if arguments.start_chains else None
         layout = Layout(design, masters, arguments.clock, arguments.ctl_gate)
     except layout_reader.CheckError as error:
         layout_reader.fail_to_run("spare_cells", error)
@@ -707,23 +882,33 @@ def main():
         centres[number] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
 
     result = Result()
+    use = spare_use(layout, islands)
     check_mix(islands, strays, centres, result)
     check_reach(layout, islands, centres, result)
-    check_ties(layout, islands, result)
-    check_open(layout, islands, result)
+    check_ties(layout, islands, use, result)
+    check_open(layout, islands, use, result)
+    check_used_connected(layout, use, result)
+    check_used_listed(use, listed, result)
     check_status(islands, result)
-    check_flop_pins(layout, islands, records, result)
+    check_flop_pins(layout, islands, records, use, result)
     check_flop_leaf(layout, islands, records, result)
     check_chains(islands, chains, traced, same, result)
+    if start_chains is not None:
+        check_chain_places(islands, chains, start_chains, result)
     computed = check_record(layout, islands, centres, records, result)
     revision = check_revision(layout, arguments.metal_revision, result)
 
     failed = result.failed()
+    used = {name: {key: spare[key] for key in ("island", "role", "master", "inputs", "output")}
+            for name, spare in use.items() if spare["used"]}
+    if arguments.used_report:
+        write_used_report(arguments.used_report, arguments.release or "unnamed", arguments.def_file, use, listed)
     if arguments.json:
         with open(arguments.json, "w") as handle:
             json.dump({"def": arguments.def_file, "record": arguments.record, "items": result.items,
                        "islands": {f"{n:02d}": figures for n, figures in computed.items()},
-                       "metal_revision": revision, "result": "FAIL" if failed else "PASS"}, handle, indent=1)
+                       "metal_revision": revision, "used": used, "used_list": arguments.used,
+                       "result": "FAIL" if failed else "PASS"}, handle, indent=1)
     if failed:
         print(f"FAIL spare_cells: {len(failed)} of {len(result.items)} items failed")
         return 1

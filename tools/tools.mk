@@ -66,3 +66,17 @@ $(1)/synth/$(DESIGN_TOP).v: $(1)/design.json $(1)/src.stamp $(SYNTH_SDC) $(SYNTH
 	    "include=$$$$(tclsh tools/design.tcl $$< inc)" $$$$(tclsh tools/design.tcl $$< files) \
 	    2>&1 | tee $$(@D)/synth.log
 endef
+
+# ------------------------------------------------------------------------------
+# Synthesis of a change cone from the spare islands' gate kinds
+# ------------------------------------------------------------------------------
+SPARE_KINDS := INVx1_ASAP7_75t_R INVx4_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R NAND2x1_ASAP7_75t_R \
+               NOR2x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R XOR2x1_ASAP7_75t_R
+
+# $(1) is the output folder, $(2) the cone's RTL
+define cone_synthesis
+$(1)/change_cone.v: $(2) tools/cone_synth.tcl tools/libraries.tcl
+	@mkdir -p $$(@D)
+	$(SYNTH) tools/cone_synth.tcl top=change_cone out=$$(@D) "cells=$(SPARE_KINDS)" $(2) 2>&1 | tee $$(@D)/synth.log
+	cat $$(@D)/cells.txt
+endef

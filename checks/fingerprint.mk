@@ -1,5 +1,5 @@
 # ============================================================================
-# fingerprint.mk  Base-layer fingerprint of the start layout
+# fingerprint.mk  Fingerprints of the start layout and of a change
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -59,6 +59,27 @@ $(FINGERPRINT_OUT)/start.stamp: $(FINGERPRINT_DEF) $(FINGERPRINT_GDS) $(FINGERPR
 $(FINGERPRINT_OUT)/start.pass: $(FINGERPRINT_OUT)/start.stamp
 	$(fingerprint_compare)
 	cp $(FINGERPRINT_OUT)/compare.log $@
+
+# ----------------------------------------------------------------------------
+# Masks of a metal-only change
+# ----------------------------------------------------------------------------
+
+# The changed layout's base-layer items must equal those of its start, and the
+# mask layers that differ from the start are the masks of the change. The
+# reference must hold mask layers, so a base-only fingerprint cannot serve.
+FINGERPRINT_MASKS_REFERENCE ?= eco/release_1_1.fingerprint
+FINGERPRINT_MASKS_DEF       ?= build/release_1_2/flow/final.def
+FINGERPRINT_MASKS_GDS       ?= build/release_1_2/flow/final.gds
+FINGERPRINT_MASKS_OUT       ?= build/fingerprint_1_2
+
+.PHONY: fingerprint-masks
+
+fingerprint-masks: $(FINGERPRINT_VERSIONS)
+	@mkdir -p $(FINGERPRINT_MASKS_OUT)
+	$(FINGERPRINT_SCRIPT) masks --reference $(FINGERPRINT_MASKS_REFERENCE) \
+	    --def $(FINGERPRINT_MASKS_DEF) --gds $(FINGERPRINT_MASKS_GDS) --versions $(FINGERPRINT_VERSIONS) \
+	    --out $(FINGERPRINT_MASKS_OUT)/masks.txt --fingerprint-out $(FINGERPRINT_MASKS_OUT)/fingerprint.txt \
+	    2>&1 | tee $(FINGERPRINT_MASKS_OUT)/masks.log
 
 # ----------------------------------------------------------------------------
 # Fingerprint of a layout

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# fingerprint.py  Base-layer fingerprint of a routed layout
+# fingerprint.py  Base-layer and mask fingerprint of a routed layout
 # ============================================================================
 
 import argparse
@@ -8,7 +8,8 @@ import hashlib
 import sys
 import time
 
-FORMAT = 1
+FORMAT = 2
+READABLE_FORMATS = (1, 2)
 DIGEST_HEX = 32
 TILE_COLUMNS = 6
 TILE_ROWS = 8
@@ -18,8 +19,8 @@ SHOWN_DIFFERENCES = 5
 # ASAP7 GDS layers
 # ----------------------------------------------------------------------------
 # Numbers from the kit's KLayout layer properties and rule deck. Every layer
-# under M1 (19) is a base layer. Metals, vias and pad are left to the ECO,
-# and the boundary, text and die-area markers are no masks.
+# under M1 (19) is a base layer. Metals, vias and pad are left to the ECO and
+# digested apart, and the boundary, text and die-area markers are no masks.
 
 BASE_LAYERS = {
     1: "well",
@@ -41,6 +42,12 @@ BASE_LAYERS = {
     110: "SRAM Vt",
 }
 UPPER_LAYERS = set(range(19, 97))
+MASK_LAYERS = {
+    19: "M1", 20: "M2", 21: "V1", 25: "V2", 30: "M3", 35: "V3", 40: "M4", 45: "V4",
+    50: "M5", 55: "V5", 60: "M6", 65: "V6", 70: "M7", 75: "V7", 80: "M8", 85: "V8",
+    90: "M9", 95: "V9",
+}
+DATATYPE_SUFFIX = {0: "", 2: "_label", 251: "_pin"}
 MARKER_LAYERS = {100, 101, 235}
 
 # A merged standard-cell layout always has these
@@ -50,11 +57,21 @@ BASIS = ("Base layers: GDS layers under M1, which is 19/0. Each layer digest cov
          "the cell definitions' shapes on that layer and every placement of a cell",
          "holding it, so equal digests mean equal geometry. 100/0 (boundary), 101/0",
          "(text) and 235/0 (die area) are markers, and layers 19 to 96 are metals,",
-         "vias and pad, which the ECO may change.")
+         "vias and pad, which the ECO may change. These are digested alike as the",
+         "mask layers, so that a metal-only change can name the masks it makes.")
 
 
 class FingerprintError(Exception):
     """A fingerprint that cannot be taken or compared."""
+
+
+def layer_name(key):
+    layer, datatype = key
+    if layer in BASE_LAYERS:
+        name = BASE_LAYERS[layer].replace(" ", "_")
+    else:
+        name = MASK_LAYERS.get(layer, f"L{layer}")
+    return name + DATATYPE_SUFFIX.get(datatype, f"_{datatype}")
 
 
 def digest(lines):
@@ -215,7 +232,7 @@ def read_def(path):
 
 
 # ----------------------------------------------------------------------------
-# GDS base layers
+# GDS layers
 # ----------------------------------------------------------------------------
 
 def shape_text(shape):
@@ -250,22 +267,26 @@ def read_gds(path):
 
     # Layer classes
     base = {}
+    masks = {}
     for index in layout.layer_indexes():
         info = layout.get_info(index)
         if info.layer in BASE_LAYERS:
             base[(info.layer, info.datatype)] = index
-        elif info.layer not in UPPER_LAYERS and info.layer not in MARKER_LAYERS:
+        elif info.layer in UPPER_LAYERS:
+            masks[(info.layer, info.datatype)] = index
+        elif info.layer not in MARKER_LAYERS:
             raise FingerprintError(f"GDS {path}: layer {info.layer}/{info.datatype} is of no known class")
     missing = [f"{layer}/{datatype}" for layer, datatype in REQUIRED_LAYERS if (layer, datatype) not in base]
     if missing:
         raise FingerprintError(f"GDS {path}: missing base layers {', '.join(missing)}")
+    indexes = {**base, **masks}
 
     # Cells holding each layer, themselves or below
-    holders = {key: set() for key in base}
+    holders = {key: set() for key in indexes}
     for cell_index in layout.each_cell_bottom_up():
         cell = layout.cell(cell_index)
         children = set(cell.each_child_cell())
-        for key, layer_index in base.items():
+        for key, layer_index in indexes.items():
             if not cell.shapes(layer_index).is_empty() or children & holders[key]:
                 holders[key].add(cell_index)
 
@@ -292,7 +313,7 @@ def read_gds(path):
     placements.sort()
 
     layers = {}
-    for key, layer_index in sorted(base.items()):
+    for key, layer_index in sorted(indexes.items()):
         definitions = []
         shape_count = 0
         for cell_index in sorted(holders[key], key=lambda index: layout.cell(index).name):
@@ -303,7 +324,7 @@ def read_gds(path):
             definitions.extend(shapes)
         definitions.extend(f"place {text}" for text, child in placements if child in holders[key])
         layers[key] = (shape_count, len(holders[key]), digest(definitions))
-    return layers
+    return {key: layers[key] for key in base}, {key: layers[key] for key in masks}
 
 
 # ----------------------------------------------------------------------------
@@ -344,11 +365,13 @@ class Fingerprint:
         self.masters = {}
         self.tiles = {}
         self.layers = {}
+        self.masks = {}
 
 
 def take(def_path, gds_path, versions_path):
     fingerprint = Fingerprint()
-    fingerprint.versions = read_versions(versions_path)
+    if versions_path:
+        fingerprint.versions = read_versions(versions_path)
     placement = read_def(def_path)
     fingerprint.design = placement.design
     fingerprint.units = placement.units
@@ -359,7 +382,7 @@ def take(def_path, gds_path, versions_path):
         fingerprint.masters[master] = fingerprint.masters.get(master, 0) + 1
     for tile, lines in placement.tiles().items():
         fingerprint.tiles[tile] = (len(lines), digest(lines))
-    fingerprint.layers = read_gds(gds_path)
+    fingerprint.layers, fingerprint.masks = read_gds(gds_path)
     return fingerprint, placement
 
 
@@ -376,12 +399,12 @@ def wrapped(words):
 
 def render(fingerprint, origin, command):
     rule = "# " + "=" * 76
-    text = [rule, "# Base-layer fingerprint of " + fingerprint.design, rule,
+    text = [rule, "# Base-layer and mask fingerprint of " + fingerprint.design, rule,
             "# Generated by checks/fingerprint.py" + (f" from {origin}" if origin else "") + ",",
             "# with the tool versions that tools/versions.sh printed, by",
             *wrapped(command),
             "# Every component with master, location and orientation (status ignored),",
-            "# and a digest per GDS base layer. Digests are SHA-256, cut to 128 bits.",
+            "# and a digest per GDS layer. Digests are SHA-256, cut to 128 bits.",
             *("# " + line for line in BASIS), ""]
 
     text.append("# Design")
@@ -412,8 +435,14 @@ def render(fingerprint, origin, command):
 
     text.append("# GDS base layers: layer, name, flat shapes, cells holding it, digest")
     for (layer, datatype), (shapes, cells, layer_digest) in sorted(fingerprint.layers.items()):
-        name = BASE_LAYERS[layer].replace(" ", "_") + ("_pin" if datatype == 251 else "")
+        name = layer_name((layer, datatype))
         text.append(f"layer       {f'{layer}/{datatype}':8s}  {name:10s} {shapes:8d} {cells:4d}  {layer_digest}")
+    text.append("")
+
+    text.append("# GDS mask layers: layer, name, flat shapes, cells holding it, digest")
+    for (layer, datatype), (shapes, cells, layer_digest) in sorted(fingerprint.masks.items()):
+        name = layer_name((layer, datatype))
+        text.append(f"mask        {f'{layer}/{datatype}':8s}  {name:10s} {shapes:8d} {cells:4d}  {layer_digest}")
     return "\n".join(text) + "\n"
 
 
@@ -431,8 +460,9 @@ def parse(path):
             key = words[0]
             try:
                 if key == "format":
-                    if int(words[1]) != FORMAT:
-                        raise FingerprintError(f"reference {path}: format {words[1]}, this script reads {FORMAT}")
+                    if int(words[1]) not in READABLE_FORMATS:
+                        raise FingerprintError(f"reference {path}: format {words[1]}, this script reads "
+                                               f"{' and '.join(map(str, READABLE_FORMATS))}")
                 elif key == "design":
                     fingerprint.design = words[1]
                 elif key == "units":
@@ -447,9 +477,10 @@ def parse(path):
                     fingerprint.masters[words[1]] = int(words[2])
                 elif key == "tile":
                     fingerprint.tiles[words[1]] = (int(words[2]), words[3])
-                elif key == "layer":
+                elif key in ("layer", "mask"):
                     layer, datatype = (int(part) for part in words[1].split("/"))
-                    fingerprint.layers[(layer, datatype)] = (int(words[3]), int(words[4]), words[5])
+                    layers = fingerprint.layers if key == "layer" else fingerprint.masks
+                    layers[(layer, datatype)] = (int(words[3]), int(words[4]), words[5])
                 else:
                     raise FingerprintError(f"reference {path} line {line_number}: unknown key {key}")
             except (IndexError, ValueError):
@@ -472,7 +503,7 @@ def tile_differences(tile, placement, reference_placement):
     return shown
 
 
-def compare(current, placement, reference, reference_placement):
+def compare(current, placement, reference, reference_placement, versions=True):
     results = []
 
     def result(passed, text, details=()):
@@ -482,13 +513,13 @@ def compare(current, placement, reference, reference_placement):
             print(line)
 
     # Versions
-    for name, version in reference.versions.items():
+    for name, version in (reference.versions.items() if versions else ()):
         here = current.versions.get(name)
         if here is None:
             result(False, f"version {name}: not on this machine, recorded {version}")
         else:
             result(here == version, f"version {name}: this machine {here}, recorded {version}")
-    for name in current.versions.keys() - reference.versions.keys():
+    for name in (current.versions.keys() - reference.versions.keys() if versions else ()):
         print(f"NOTE version {name}: this machine {current.versions[name]}, not pinned by the reference")
 
     # Design and components
@@ -515,7 +546,7 @@ def compare(current, placement, reference, reference_placement):
             equal += 1
             continue
         where = ""
-        if tile != "unplaced":
+        if tile != "unplaced" and placement is not None:
             box = placement.tile_box(tile)
             where = " (x {:.3f} to {:.3f} um, y {:.3f} to {:.3f} um)".format(
                 box[0] / current.units, box[2] / current.units, box[1] / current.units, box[3] / current.units)
@@ -541,6 +572,37 @@ def compare(current, placement, reference, reference_placement):
 
 
 # ----------------------------------------------------------------------------
+# Masks of a change
+# ----------------------------------------------------------------------------
+
+def stack_order(name):
+    return (int(name[1:]), name.startswith("V")) if name[1:].isdigit() else (99, False)
+
+
+def compare_masks(current, reference, current_name, reference_name):
+    lines = [f"reference  {reference_name}", f"current    {current_name}",
+             "# layer, name, state, flat shapes in the reference and in the current layout"]
+    changed = []
+    for key in sorted(current.masks.keys() | reference.masks.keys()):
+        here, there = current.masks.get(key), reference.masks.get(key)
+        name = layer_name(key)
+        if here == there:
+            state = "equal"
+        elif here is None or there is None:
+            state = "removed" if here is None else "added"
+            changed.append(key)
+        else:
+            state = "differs"
+            changed.append(key)
+        shapes = f"{there[0] if there else 0:8d} {here[0] if here else 0:8d}"
+        print(f"MASK {key[0]}/{key[1]} {name}: {state}, {there[0] if there else 0} shapes in the reference, "
+              f"{here[0] if here else 0} here")
+        lines.append(f"layer      {f'{key[0]}/{key[1]}':8s}  {name:10s} {state:8s} {shapes}")
+    masks = sorted({MASK_LAYERS.get(key[0], f"L{key[0]}") for key in changed}, key=stack_order)
+    return masks, lines
+
+
+# ----------------------------------------------------------------------------
 # Commands
 # ----------------------------------------------------------------------------
 
@@ -549,10 +611,19 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     write = commands.add_parser("write")
     check = commands.add_parser("compare")
+    masks = commands.add_parser("masks", help="base-layer items and differing mask layers against a reference")
     for command in (write, check):
         command.add_argument("--def", dest="def_file", required=True)
         command.add_argument("--gds", required=True)
         command.add_argument("--versions", required=True, help="output of tools/versions.sh")
+    masks.add_argument("--def", dest="def_file", help="DEF of the changed layout, with --gds")
+    masks.add_argument("--gds")
+    masks.add_argument("--versions", help="output of tools/versions.sh, recorded only")
+    masks.add_argument("--current", help="fingerprint of the changed layout, instead of --def and --gds")
+    masks.add_argument("--reference", required=True, help="fingerprint of the start layout")
+    masks.add_argument("--reference-def", help="DEF of the reference, to name differing components")
+    masks.add_argument("--out", required=True, help="masks file")
+    masks.add_argument("--fingerprint-out", help="fingerprint of the changed layout, when taken here")
     write.add_argument("--out", required=True)
     write.add_argument("--origin", default="", help="what the layout is, for the header")
     check.add_argument("--reference", required=True)
@@ -562,6 +633,8 @@ def main():
 
     start = time.time()
     command_line = ["checks/fingerprint.py"] + sys.argv[1:]
+    if arguments.command == "masks":
+        return main_masks(arguments, command_line, start)
     try:
         if arguments.command == "compare":
             reference = parse(arguments.reference)
@@ -571,7 +644,7 @@ def main():
                 handle.write(render(current, arguments.origin if arguments.command == "write" else "", command_line))
         if arguments.command == "write":
             print(f"fingerprint: {arguments.out} with {current.count} components and "
-                  f"{len(current.layers)} base layers in {time.time() - start:.1f} s")
+                  f"{len(current.layers)} base and {len(current.masks)} mask layers in {time.time() - start:.1f} s")
             return 0
         reference_placement = read_def(arguments.reference_def) if arguments.reference_def else None
         failures, items = compare(current, placement, reference, reference_placement)
@@ -583,6 +656,56 @@ def main():
         print(f"FAIL fingerprint: {failures} of {items} items differ from {arguments.reference} ({elapsed:.1f} s)")
         return 1
     print(f"PASS fingerprint: {items} items equal to {arguments.reference} ({elapsed:.1f} s)")
+    return 0
+
+
+def main_masks(arguments, command_line, start):
+    if bool(arguments.current) == bool(arguments.def_file and arguments.gds):
+        print("FAIL fingerprint masks: cannot run: give either --current or both --def and --gds")
+        return 2
+    try:
+        reference = parse(arguments.reference)
+        if not reference.masks:
+            raise FingerprintError(f"reference {arguments.reference} holds no mask layers (format 1); "
+                                   "write it again from its DEF and GDS")
+        reference_placement = read_def(arguments.reference_def) if arguments.reference_def else None
+        if arguments.current:
+            current, placement = parse(arguments.current), None
+            current_name = arguments.current
+            if not current.masks:
+                raise FingerprintError(f"{arguments.current} holds no mask layers (format 1)")
+            if reference_placement:
+                raise FingerprintError("--reference-def needs the changed layout's DEF (--def)")
+        else:
+            current, placement = take(arguments.def_file, arguments.gds, arguments.versions)
+            current_name = f"{arguments.def_file} {arguments.gds}"
+            if arguments.fingerprint_out:
+                with open(arguments.fingerprint_out, "w") as handle:
+                    handle.write(render(current, "", command_line))
+
+        # Base layers must be those of the reference
+        print(f"Base-layer items against {arguments.reference}")
+        failures, items = compare(current, placement, reference, reference_placement, versions=False)
+
+        print(f"Mask layers against {arguments.reference}")
+        masks, lines = compare_masks(current, reference, current_name, arguments.reference)
+    except FingerprintError as error:
+        print(f"FAIL fingerprint masks: cannot run: {error}")
+        return 2
+
+    base = "equal" if not failures else "differs"
+    lines.insert(2, f"base       {base}, {failures} of {items} items differ")
+    lines.append(f"masks      {' '.join(masks) or 'none'}")
+    with open(arguments.out, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print(f"masks of the change: {' '.join(masks) or 'none'}")
+    elapsed = time.time() - start
+    if failures:
+        print(f"FAIL fingerprint masks: {failures} of {items} base-layer items differ from {arguments.reference} "
+              f"({elapsed:.1f} s)")
+        return 1
+    print(f"PASS fingerprint masks: {items} base-layer items equal to {arguments.reference}, "
+          f"{len(masks)} masks differ ({elapsed:.1f} s)")
     return 0
 
 

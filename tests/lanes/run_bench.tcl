@@ -5,17 +5,17 @@
 
 package require json
 
-lassign $argv program log lanes index
+lassign $argv design_file program log lanes index
 set limit_s 600
 
 # Run from the design description
-set channel [open design.json]
+set channel [open $design_file]
 set design [json::json2dict [read $channel]]
 close $channel
 
 set runs [dict get $design bench plusargs]
 if {$index < 0 || $index >= [llength $runs]} {
-    puts "lanes $lanes: no run $index in design.json"
+    puts "lanes $lanes: no run $index in $design_file"
     exit 1
 }
 set plusargs [lindex $runs $index]

@@ -5,12 +5,12 @@
 
 package require json
 
-lassign $argv simulator files log name
+lassign $argv design_file simulator files log name
 lassign [split $name -] test seed
 set limit_s 600
 
 # Tops and clock from the design description
-set channel [open design.json]
+set channel [open $design_file]
 set design [json::json2dict [read $channel]]
 close $channel
 

@@ -22,12 +22,14 @@ NETLIST        := build/synth/kazbek_sru.v
 SDC_FILE       := constraints/kazbek_sru.func.sdc
 SHIFT_SDC_FILE := constraints/kazbek_sru.shift.sdc
 PNR_HOOKS      ?= $(wildcard tools/pnr_hooks.tcl)
-SIGNOFF_CONFIG := signoff/release_1_1/kazbek_sru.toml
+SIGNOFF_CONFIG := signoff/release_1_2/kazbek_sru.toml
 
 # Release 1.1 is an ECO on the release 1.0 layout that FLOW_BUILD holds, and
-# its final database in LAYOUT is the one that is signed off and handed over
+# release 1.2 a metal-only ECO on that of release 1.1. The final database in
+# LAYOUT is the one that is signed off and handed over.
 RELEASE_1_1    := build/release_1_1
-LAYOUT         := $(RELEASE_1_1)/flow
+RELEASE_1_2    := build/release_1_2
+LAYOUT         := $(RELEASE_1_2)/flow
 
 export FLOW_HOME PLATFORM_DIR FLOW_BUILD NETLIST SDC_FILE SHIFT_SDC_FILE PNR_HOOKS
 export TMPDIR := /tmp
@@ -133,7 +135,7 @@ hold-report: $(HOLD_BUILD)/final.odb flow/hold_classes.tcl flow/hold_report.tcl
 # extraction that sign-off makes, one corner alone in each session, from the
 # hand-off constraints, which have no driving cell and give the port budgets
 # as numbers.
-VIEWS         := $(RELEASE_1_1)/views
+VIEWS         := $(RELEASE_1_2)/views
 VIEWS_LAYOUT  := $(LAYOUT)
 VIEWS_THREADS := 4
 VIEW_MODES    := func shift
@@ -150,7 +152,14 @@ VIEW_REPORTS := $(VIEW_CHECKS)/lef.log \
                 $(foreach mode,$(VIEW_MODES),$(VIEW_CHECKS)/sdc_read.$(mode).log \
                     $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECKS)/correlation.$(mode).$(corner).log))
 
-views: $(VIEW_FILES) $(VIEW_REPORTS)
+views: $(VIEW_FILES) $(VIEW_REPORTS) $(VIEWS)/rtl/files.f
+
+# The release's RTL as a plain source set, with its file list in order
+$(VIEWS)/rtl/files.f: $(RELEASE_1_2)/design.json
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	for file in $$(tclsh tools/design.tcl $< files); do cp $$file $(@D)/; done
+	for file in $$(tclsh tools/design.tcl $< files); do basename $$file; done > $@
 
 $(VIEWS)/kazbek_sru.gds: $(VIEWS_LAYOUT)/final.gds
 	@mkdir -p $(@D)
@@ -247,13 +256,16 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
-# Release 1.1 from the rebuilt release 1.0 database, its views, the sign-off
-# command and the project's own checks on the final database
-RELEASE_CHECKS := CHECK_FINAL_DEF=$(LAYOUT)/final.def CHECK_SYNTH=$(RELEASE_1_1)/synth/kazbek_sru.v \
-                  CHECK_DESIGN=$(RELEASE_1_1)/design.json CHECK_SPARE_DEF=$(LAYOUT)/final.def \
-                  CHECK_SPARE_RECORD=$(LAYOUT)/spare_islands.csv
+# Releases 1.1 and 1.2 from the rebuilt release 1.0 database, the views of
+# release 1.2, the sign-off command and the project's own checks on its final
+# database
+RELEASE_CHECKS := CHECK_FINAL_DEF=$(LAYOUT)/final.def CHECK_SYNTH=$(RELEASE_1_2)/synth/kazbek_sru.v \
+                  CHECK_DESIGN=$(RELEASE_1_2)/design.json CHECK_SPARE_DEF=$(LAYOUT)/final.def \
+                  CHECK_SPARE_RECORD=$(RELEASE_1_1)/flow/spare_islands.csv CHECK_SPARE_RELEASE=1.2 \
+                  CHECK_SPARE_REVISION=$(RELEASE_1_2_METAL) CHECK_SPARE_USED=$(LAYOUT)/spares_used.csv \
+                  CHECK_SPARE_START_DEF=$(RELEASE_1_1)/flow/final.def
 
-signoff: finish release-1.1 views
+signoff: finish release-1.1 release-1.2 views
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) checks check-spares $(RELEASE_CHECKS)
 	$(MAKE) hold-report
@@ -299,7 +311,7 @@ $(eval $(call release_synthesis,$(RELEASE_1_1)))
 release-1.1-synth: $(RELEASE_1_1)/synth/kazbek_sru.v
 
 # Logic difference of the two netlists, as cells and register inputs
-RELEASE_1_1_FLOW := $(LAYOUT)
+RELEASE_1_1_FLOW := $(RELEASE_1_1)/flow
 PATCH_LEF        := $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
                     $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 PATCH_LIBERTY    := $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,RVT LVT SLVT, \
@@ -347,44 +359,71 @@ $(RELEASE_1_1_FLOW)/final.png: $(RELEASE_1_1_FLOW)/final.gds $(RELEASE_1_1_FLOW)
 release-1.1: $(RELEASE_1_1_FLOW)/final.gds $(RELEASE_1_1_FLOW)/final.png
 
 # ------------------------------------------------------------------------------
-# Release 1.2 trial: metal-only change of the metal revision
+# Release 1.2: metal-only ECO on the release 1.1 database
 # ------------------------------------------------------------------------------
-# The trial switches the metal revision from 1 to 2 on the release 1.1
-# database by its tie pairs alone, after the start is checked against the
-# committed release 1.1 fingerprint. Its netlist for the equivalence check is
-# synthesized from the release 1.1 sources with the revision patch on top.
-RELEASE_1_2         := build/release_1_2
+# The start is the release 1.1 database, checked against the committed
+# release 1.1 fingerprint before any edit. The change is built from spare
+# cells alone: its cone is synthesized on its own from the gate kinds that
+# the islands hold, and the stage puts each gate on a spare, moves the metal
+# revision ties and routes the touched nets. The netlist for the equivalence
+# check is synthesized from the release 1.1 sources with the 1.2 patches.
 RELEASE_1_2_FLOW    := $(RELEASE_1_2)/flow
 RELEASE_1_2_PATCHES := $(RELEASE_1_1_PATCHES) $(sort $(wildcard eco/release_1_2/*.patch))
 RELEASE_1_2_METAL   := 2
+RELEASE_1_2_CONE    := $(RELEASE_1_2)/cone
 FINGERPRINT_1_1     := build/fingerprint_1_1
+
+.PHONY: release-1.2 release-1.2-sources release-1.2-synth release-1.2-cone
 
 $(eval $(call release_sources,$(RELEASE_1_2),$(RELEASE_1_2_PATCHES)))
 $(eval $(call release_synthesis,$(RELEASE_1_2)))
+$(eval $(call cone_synthesis,$(RELEASE_1_2_CONE),eco/release_1_2/change_cone.sv))
 
-METAL_INPUTS := flow/metal_eco.tcl $(ECO_COMMON) $(SDC_FILE) $(LAYOUT)/final.odb $(LAYOUT)/final.gds \
-                eco/release_1_1.fingerprint
+release-1.2-sources: $(RELEASE_1_2)/design.json
+release-1.2-synth: $(RELEASE_1_2)/synth/kazbek_sru.v
+release-1.2-cone: $(RELEASE_1_2_CONE)/change_cone.v
 
-$(RELEASE_1_2_FLOW)/final.stamp: $(METAL_INPUTS) FORCE
+# The start check leaves its pass file only on a pass
+$(FINGERPRINT_1_1)/start.stamp: $(RELEASE_1_1_FLOW)/final.def $(RELEASE_1_1_FLOW)/final.gds \
+                                eco/release_1_1.fingerprint checks/fingerprint.py $(FINGERPRINT_VERSIONS) FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(RELEASE_1_2_FLOW)/final.odb: $(RELEASE_1_2_FLOW)/final.stamp $(FINGERPRINT_VERSIONS)
-	@mkdir -p $(FINGERPRINT_1_1)
-	$(FINGERPRINT_SCRIPT) compare --def $(LAYOUT)/final.def --gds $(LAYOUT)/final.gds \
+$(FINGERPRINT_1_1)/start.pass: $(FINGERPRINT_1_1)/start.stamp
+	@rm -f $@
+	$(FINGERPRINT_SCRIPT) compare --def $(RELEASE_1_1_FLOW)/final.def --gds $(RELEASE_1_1_FLOW)/final.gds \
 	    --versions $(FINGERPRINT_VERSIONS) --reference eco/release_1_1.fingerprint \
 	    --out $(FINGERPRINT_1_1)/compared.txt 2>&1 | tee $(FINGERPRINT_1_1)/compare.log
-	FLOW_BUILD=$(RELEASE_1_2_FLOW) START_BUILD=$(LAYOUT) METAL_REVISION=$(RELEASE_1_2_METAL) \
-	    $(PNR) flow/metal_eco.tcl 2>&1 | tee $(RELEASE_1_2_FLOW)/final.log
+	cp $(FINGERPRINT_1_1)/compare.log $@
 
-$(RELEASE_1_2_FLOW)/final.def $(RELEASE_1_2_FLOW)/final.v: $(RELEASE_1_2_FLOW)/final.odb
+SPARE_ECO_INPUTS := flow/spare_eco.tcl $(ECO_COMMON) $(SDC_FILE) $(RELEASE_1_1_FLOW)/final.odb \
+                    $(RELEASE_1_1_FLOW)/spare_islands.csv eco/release_1_2/change_boundary.tsv \
+                    $(RELEASE_1_2_CONE)/change_cone.v $(FINGERPRINT_1_1)/start.pass
+
+$(RELEASE_1_2_FLOW)/final.stamp: $(SPARE_ECO_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The wiring of every net that the change does not touch is compared with
+# the start's after the stage
+$(RELEASE_1_2_FLOW)/final.odb: $(RELEASE_1_2_FLOW)/final.stamp flow/wire_compare.py
+	FLOW_BUILD=$(RELEASE_1_2_FLOW) START_BUILD=$(RELEASE_1_1_FLOW) METAL_REVISION=$(RELEASE_1_2_METAL) \
+	    CONE_NETLIST=$(RELEASE_1_2_CONE)/change_cone.v CONE_BOUNDARY=eco/release_1_2/change_boundary.tsv \
+	    SPARE_RECORD=$(RELEASE_1_1_FLOW)/spare_islands.csv \
+	    $(PNR) flow/spare_eco.tcl 2>&1 | tee $(RELEASE_1_2_FLOW)/final.log
+	python3 flow/wire_compare.py $(RELEASE_1_1_FLOW)/final.def $(RELEASE_1_2_FLOW)/final.def \
+	    --touched $(RELEASE_1_2_FLOW)/touched_nets.txt --out $(RELEASE_1_2_FLOW)/moved_nets.txt \
+	    2>&1 | tee $(RELEASE_1_2_FLOW)/wire_compare.log
+
+$(RELEASE_1_2_FLOW)/final.def $(RELEASE_1_2_FLOW)/final.v $(RELEASE_1_2_FLOW)/spares_used.csv: \
+    $(RELEASE_1_2_FLOW)/final.odb
 
 $(RELEASE_1_2_FLOW)/final.gds: $(RELEASE_1_2_FLOW)/final.odb flow/stream.py
 	python3 flow/stream.py $(RELEASE_1_2_FLOW)/final.def $@ 2>&1 | tee $(RELEASE_1_2_FLOW)/stream.log
 
-# The trial is judged on the checks that a metal-only change touches
-.PHONY: release-1.2-trial
-release-1.2-trial: $(RELEASE_1_2_FLOW)/final.gds $(RELEASE_1_2)/synth/kazbek_sru.v
-	signoff run signoff/release_1_2/kazbek_sru.toml --only frozen,lvs,drc,routing,equiv \
-	    --out build/signoff/release_1_2_trial
+$(RELEASE_1_2_FLOW)/final.png: $(RELEASE_1_2_FLOW)/final.gds $(RELEASE_1_2_FLOW)/final.def flow/picture.py
+	python3 flow/picture.py $< $@ $(RELEASE_1_2_FLOW)/final.def
+
+release-1.2: $(RELEASE_1_2_FLOW)/final.gds $(RELEASE_1_2_FLOW)/final.png $(RELEASE_1_2)/synth/kazbek_sru.v

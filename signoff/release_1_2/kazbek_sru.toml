@@ -1,5 +1,5 @@
 # ============================================================================
-# kazbek_sru.toml  Sign-off of the release 1.2 metal trial
+# kazbek_sru.toml  Sign-off configuration of release 1.2
 # ============================================================================
 
 include = "signoff/kazbek_sru.limits.toml"
@@ -24,12 +24,14 @@ gds   = "$layout/final.gds"
 # Start of the ECO
 # ----------------------------------------------------------------------------
 
-# The trial moves the metal revision from 1 to 2 on the release 1.1 database
-# by its tie pairs, so every cell and fill stays and only metal and vias change.
+# Release 1.2 is built on the metal and via layers of the release 1.1
+# database alone. The two revision ties that the change leaves with open
+# outputs stay in place, so the placement item finds no change in them and
+# they need no exception: an exception that matches no change fails.
 [frozen]
 start  = "$start/final.def"
-keep   = ["base_layers", "pins", "pin_order", "outline"]
-reason = "a metal-only change keeps every base layer of the start"
+keep   = ["base_layers", "pins", "pin_order", "outline", "placement"]
+reason = "a metal-only change keeps every base layer, pin and cell of the start"
 
 # ----------------------------------------------------------------------------
 # Result banks

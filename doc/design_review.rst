@@ -306,3 +306,66 @@ The same review corrected three lesser points of the plan, as listed below.
   failing on two revision bits that share one tie.
 - An island is about 2 um\ :sup:`2`, not 1 um\ :sup:`2`. The 54 islands of
   release 1.1 hold 756 cells in about 102 um\ :sup:`2`.
+
+Rows F1 and F2 come from a review of the plan of release 1.2, which adds
+``ABORTED``, ``ERROR_IRQ_ENABLE`` and a second ``irq`` term on the metal
+and via layers alone, built from the spare cells of release 1.1. It was
+made from the requirements, the plan and the project as released in 1.1,
+across operation, resets, modes and the budgets, and the plan was fixed as
+stated.
+
+.. list-table:: Release 1.2 findings
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Moving metal revision bits 0 and 1 to their twin ties leaves the old
+       high tie of bit 0 and the old low tie of bit 1 with open outputs.
+       The placement item of the frozen check counts them as removed, so a
+       ``[frozen]`` table that keeps ``placement`` with no exception fails
+       the sign-off of release 1.2.
+     - High
+     - ``placement`` stays kept. The two ties, and any other cell that the
+       change leaves unconnected, are listed under ``except`` with that
+       reason, and no other cell is. The base-layer item shows that they
+       stay in place.
+     - The whole sign-off of release 1.2 with ``[frozen]`` keeping
+       ``base_layers``, ``pins``, ``pin_order``, ``outline`` and
+       ``placement``
+   * - F2
+     - Both enables set, the core idle, ``START`` accepted at control edge
+       n+2, and ``rst_n`` falling a few core cycles later, anywhere in the
+       pass, or after the last result while the done request is not yet
+       sampled. The start is not dropped, so ``START_IGNORED`` stays 0, and
+       the aborted pass reports no ``DONE``. ``irq`` never rises, and
+       whether the driver is woken depends on one core cycle of reset
+       timing.
+     - High
+     - ``STATUS`` bit 7 ``ABORTED`` (W1C) is set when the control domain
+       samples the core reset while a pass that it started is open. Its
+       enable is ``CONTROL`` bit 2 ``ERROR_IRQ_ENABLE``, and the second
+       ``irq`` term is (``START_IGNORED`` or ``ABORTED``) and that enable.
+       Every ``START`` is answered by exactly one of ``DONE``,
+       ``START_IGNORED`` and ``ABORTED``.
+     - ``+test=aborts``, whose core reset sweep covers every core cycle
+       from the ``START`` write to the end of the done handshake, in RTL
+       and in the gate-level simulation of the final netlist
+
+The same review corrected three lesser points of the plan, as listed below.
+
+- The new ``irq`` term is gated by the control reset as the first term is,
+  so ``irq`` still falls at the first edge of a control reset and not one
+  control cycle later.
+- The detailed route of the change can move wires of untouched nets, and
+  the FF hold margin of release 1.1 is less than 1 ps above the 10 ps that
+  the block keeps. The wiring of untouched nets is compared before and after
+  the change, and hold is read in both modes while spare buffers are still
+  free for repair.
+- Software of release 1.1 may have written 1 to ``CONTROL`` bit 2, which was
+  then ignored. The change history of the block specification states what
+  such a write now does.

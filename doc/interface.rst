@@ -79,7 +79,7 @@ Port                 Dir    Width  Function
 ``axi_rready``       in         1  Read data ready
 ``axi_rdata``        out       32  Read data
 ``axi_rresp``        out        2  Read response, always OKAY (0)
-``irq``              out        1  Done interrupt, ``DONE`` and ``IRQ_ENABLE``
+``irq``              out        1  Interrupt (section 4.5)
 ===================  =====  =====  ===========================================
 
 1.4 Clock, reset and test
@@ -251,7 +251,7 @@ offset reads 0 and ignores writes, and every access returns OKAY.
 ======  ============  ======  =====================================  =======
 Offset  Register      Access  Content                                Reset
 ======  ============  ======  =====================================  =======
-0x00    ``CONTROL``   RW      Start and interrupt enable             0
+0x00    ``CONTROL``   RW      Start and interrupt enables            0
 0x04    ``VECTORS``   RW      Vectors per pass, bits 15:0            1
 0x08    ``STATUS``    mixed   Pass status                            note
 0x0C    ``RESULTS``   RO      Results written, bits 11:0             core
@@ -260,32 +260,37 @@ Offset  Register      Access  Content                                Reset
 ======  ============  ======  =====================================  =======
 
 The reset values are those that the control reset sets. In ``STATUS`` it
-clears ``DONE``, ``START_IGNORED`` and ``START_PENDING``. The other
-``STATUS`` bits and the registers marked core show the core's values,
+clears ``DONE``, ``START_IGNORED``, ``START_PENDING`` and ``ABORTED``. The
+other ``STATUS`` bits and the registers marked core show the core's values,
 which the core reset clears. The fields are listed below. Bits not listed
 read 0 and ignore writes.
 
-============  =====  ===================  ======  ==============================
-Register      Bit    Field                Access  Function
-============  =====  ===================  ======  ==============================
-``CONTROL``   0      ``START``            W       Writing 1 requests a pass.
-                                                  Reads 0.
-``CONTROL``   1      ``IRQ_ENABLE``       RW      ``irq`` follows ``DONE``
-``STATUS``    0      ``BUSY``             RO      A pass is running
-``STATUS``    1      ``DONE``             W1C     A pass has finished
-``STATUS``    2      ``CORE_RESET``       RO      The core is in reset
-``STATUS``    3      ``OVERFLOW``         RO      More than 2,048 non-empty
-                                                  segments in the pass
-``STATUS``    4      ``LENGTH_ERROR``     RO      A vector or segment was over
-                                                  65,536 elements
-``STATUS``    5      ``START_IGNORED``    W1C     A start was not carried out
-``STATUS``    6      ``START_PENDING``    RO      A start awaits the core's
-                                                  answer
-``REVISION``  31:16  ``BLOCK_ID``         RO      Block identifier, 0x5352
-``REVISION``  15:8   ``BASE_REVISION``    RO      Revision of the base layers
-``REVISION``  7:0    ``METAL_REVISION``   RO      Revision of the metal and via
-                                                  layers
-============  =====  ===================  ======  ==============================
+============  =====  ====================  ======  ============================
+Register      Bit    Field                 Access  Function
+============  =====  ====================  ======  ============================
+``CONTROL``   0      ``START``             W       Writing 1 requests a pass.
+                                                   Reads 0.
+``CONTROL``   1      ``IRQ_ENABLE``        RW      ``irq`` follows ``DONE``
+``CONTROL``   2      ``ERROR_IRQ_ENABLE``  RW      ``irq`` follows
+                                                   ``START_IGNORED`` and
+                                                   ``ABORTED``
+``STATUS``    0      ``BUSY``              RO      A pass is running
+``STATUS``    1      ``DONE``              W1C     A pass has finished
+``STATUS``    2      ``CORE_RESET``        RO      The core is in reset
+``STATUS``    3      ``OVERFLOW``          RO      More than 2,048 non-empty
+                                                   segments in the pass
+``STATUS``    4      ``LENGTH_ERROR``      RO      A vector or segment was over
+                                                   65,536 elements
+``STATUS``    5      ``START_IGNORED``     W1C     A start was not carried out
+``STATUS``    6      ``START_PENDING``     RO      A start awaits the core's
+                                                   answer
+``STATUS``    7      ``ABORTED``           W1C     A started pass ended without
+                                                   ``DONE``
+``REVISION``  31:16  ``BLOCK_ID``          RO      Block identifier, 0x5352
+``REVISION``  15:8   ``BASE_REVISION``     RO      Revision of the base layers
+``REVISION``  7:0    ``METAL_REVISION``    RO      Revision of the metal and
+                                                   via layers
+============  =====  ====================  ======  ============================
 
 Writes honour ``axi_wstrb`` byte by byte. ``CONTROL`` and the W1C bits of
 ``STATUS`` are written only with ``axi_wstrb[0]`` set, and ``VECTORS``
@@ -293,9 +298,9 @@ takes bits 7:0 with ``axi_wstrb[0]`` and bits 15:8 with ``axi_wstrb[1]``.
 A write to a read-only register or field has no effect.
 
 ``REVISION`` reads 0x53520101 in release 1.1, that is base revision 1 and
-metal revision 1. A release that changes only the metal and via layers
-raises ``METAL_REVISION``, and one that needs new base layers raises
-``BASE_REVISION``. The value depends on neither reset. A write to
+metal revision 1, and 0x53520102 in release 1.2. A release that changes
+only the metal and via layers raises ``METAL_REVISION``, and one that needs
+new base layers raises ``BASE_REVISION``. The value depends on neither reset. A write to
 ``REVISION`` has no effect and returns OKAY.
 
 ``BUSY``, ``CORE_RESET``, ``OVERFLOW``, ``LENGTH_ERROR``, ``RESULTS`` and
@@ -329,10 +334,77 @@ write is transferred three control cycles after it at the earliest
 checks this in every RTL simulation.
 
 A pass is done when its last result has been written. ``DONE`` is then
-set, and ``BUSY`` reads 0 in the same sample. ``irq`` is ``DONE`` and
-``IRQ_ENABLE``, taken from registers, and stays high until ``DONE`` is
-cleared or ``IRQ_ENABLE`` is written 0. ``VECTORS`` may be written during
-a pass and applies to the next start.
+set, and ``BUSY`` reads 0 in the same sample. ``VECTORS`` may be written
+during a pass and applies to the next start.
+
+``irq`` is taken from registers as shown below, and is low while the
+control domain is in reset (section 6.3). It rises at the ``clk_ctl`` edge
+that sets a bit whose enable is set, or that sets an enable whose bit is
+set, and stays high until every term that raised it is cleared or
+disabled.
+
+    ``irq`` = (``DONE`` and ``IRQ_ENABLE``) or ((``START_IGNORED`` or
+    ``ABORTED``) and ``ERROR_IRQ_ENABLE``)
+
+Every ``CONTROL`` write with ``axi_wstrb[0]`` set writes both enables. In
+releases 1.0 and 1.1, bit 2 of ``CONTROL`` ignored writes and read 0, so
+software of those releases that writes 1 there now enables the second
+term.
+
+4.6 Aborted passes
+------------------
+
+A pass is open from the ``clk_ctl`` edge at which the control domain sees
+the core's acknowledge accepting the start (edge n+2 in section 5.1), if
+that edge does not sample the core reset. It closes at the edge that sets
+``DONE`` (edge D in section 5.2). ``ABORTED`` is set at a ``clk_ctl`` edge
+that samples the core reset while a pass is open, unless that same edge
+takes the done request and sets ``DONE``. The pass is then closed. A start
+that the core does not accept, or that a core reset drops, opens no pass
+and is reported by ``START_IGNORED`` alone. Every ``START`` write is
+therefore answered by exactly one of ``DONE``, ``START_IGNORED`` and
+``ABORTED``, unless a control reset clears the answer.
+
+The answer to a ``START`` written at ``clk_ctl`` edge n, with the core idle
+and ``VECTORS`` not 0, is listed below against the edge at which the core
+registers take their reset (edge 3 of the core reset sequence in section
+6.2). The edges are those of sections 5.1 and 5.2, where P is the edge
+after which the last writes of the pass are issued, and D is the first
+``clk_ctl`` edge after P+1. A core reset that has ended before edge n
+(``core_reset`` low at n) does not meet the start.
+
+=====================  =================  ========================  ========
+Edge 3 of the core     Answer             Set at ``clk_ctl`` edge   Pass
+reset
+=====================  =================  ========================  ========
+n or earlier           ``START_IGNORED``  n                         none
+n+1                    ``START_IGNORED``  n+2                       none
+n+2                    ``START_IGNORED``  n+2                       none
+n+3 to P               ``ABORTED``        First at or after edge 3  aborted
+P+1                    ``ABORTED``        P+2 or P+3                aborted
+P+2, where D is P+3    ``ABORTED``        P+3                       aborted
+D                      ``DONE``           D                         complete
+D+1, D+2 or later      ``DONE``           D                         complete
+=====================  =================  ========================  ========
+
+At P+1 the reset acts before the done request is set, and at P+2 it
+clears the request before the control edge at P+3 can take it. At D the
+request is still high at the edge that first samples the reset, so
+``DONE`` is set and ``ABORTED`` is not. A start that the core does not
+accept (busy, or ``VECTORS`` 0) is answered by ``START_IGNORED`` at n+2
+whatever the reset does, and a pass that is already open is answered on
+its own.
+
+A control reset does not close an open pass. A pass that runs on through a
+control reset reports ``DONE`` after it, as in section 6.3, or ``ABORTED``
+if the core reset is first sampled after the control domain has left its
+reset (edge r+12 or later of the control reset exit). A pass that the
+``START`` at edge E of a control reset starts is open from E+2 in the same
+way. A ``clk_ctl`` edge that samples the core reset while the control
+domain is in reset (up to edge r+10) closes the pass, and ``ABORTED``,
+held in reset, is not set. A done request that rises while the control
+domain is in reset is taken only at r+12, so the pass stays open until
+then.
 
 5 Handshakes between the clocks
 ===============================
@@ -427,10 +499,12 @@ is as follows.
 - A start that is pending at a ``clk_ctl`` edge that samples the core reset
   is dropped and sets ``START_IGNORED``, even if the core had accepted it.
 - A ``START`` written while the core is in reset sets ``START_IGNORED``.
-- ``BUSY`` clears, and the aborted pass reports no ``DONE``.
+- ``BUSY`` clears, and the aborted pass reports ``ABORTED`` instead of
+  ``DONE`` (section 4.6).
 - A done request that no ``clk_ctl`` edge sampled at or before edge 3 is
-  lost, and the pass that finished just before the reset reports no
-  ``DONE``. A done request sampled by then has set ``DONE``, which stays.
+  lost, and the pass that finished just before the reset reports
+  ``ABORTED``. A done request sampled by then has set ``DONE``, which
+  stays.
 
 The sequence on exit, with ``rst_n`` rising between edge r and edge r+1, is
 listed below.
@@ -566,6 +640,8 @@ outcomes listed below. No other pair of requests shares a resource.
      - ``DONE`` stays 1, and ``irq`` stays high if enabled.
    * - W1C of ``START_IGNORED`` at the edge where a start is ignored
      - ``START_IGNORED`` stays 1.
+   * - W1C of ``ABORTED`` at the edge where a pass is aborted
+     - ``ABORTED`` stays 1.
    * - ``START`` while ``START_PENDING`` is 1
      - Cannot occur. The start handshake is idle three core cycles after a
        ``START`` write, and the next write is transferred three control
@@ -590,13 +666,18 @@ outcomes listed below. No other pair of requests shares a resource.
    * - Core reset during a start handshake
      - The start is reported as ignored if the control domain samples the
        reset while ``START_PENDING`` is 1, and as accepted otherwise. An
-       accepted pass is aborted without ``DONE``.
+       accepted pass is aborted and reported by ``ABORTED`` (section 4.6).
    * - Control reset during a start handshake
      - ``START_PENDING`` clears. A start that reached the core runs, and
        its done is reported after the reset.
    * - Core reset during a done handshake
      - ``DONE`` is set if a ``clk_ctl`` edge at or before edge 3 of the
-       reset sampled the done request. Otherwise the done is lost.
+       reset sampled the done request. Otherwise the done is lost and
+       ``ABORTED`` is set.
+   * - Core reset and control reset over an open pass
+     - ``ABORTED`` is set if the core reset is first sampled after the
+       control reset has ended. Sampled during the control reset, it
+       closes the pass without an answer.
    * - Control reset during a done handshake
      - A done that the control domain had taken is cleared with ``DONE``. A
        done request it had not taken is reported after the reset.

@@ -354,12 +354,16 @@ numbers are given in the Kazbek-SRU Interface document.
 =========
 
 ``sru_control`` is an AXI4-Lite slave on ``clk_ctl``. It holds the pass
-control bits (start and interrupt enable), the pass length in vectors, the
-status bits (busy, done, core in reset, overflow, length error, start
-ignored, start pending) and the result and segment counts of the last pass.
-``irq`` is the done bit masked by its enable and stays high until software
-clears the done bit. The core side of the pass state lives in ``sru_pass``
-on ``clk``. A start is a four-phase handshake from control to core, and a
+control bits (start and two interrupt enables), the pass length in vectors,
+the status bits (busy, done, core in reset, overflow, length error, start
+ignored, start pending and, from release 1.2, aborted) and the result and
+segment counts of the last pass. ``irq`` is the done bit masked by its
+enable, or from release 1.2 the start ignored or aborted bit masked by the
+error enable, and stays high until software clears or disables every term
+that raised it. A driver that writes ``START`` and waits for ``irq`` is
+therefore woken by every answer to the start, including a pass that a core
+reset aborted or whose done request it lost. The core side of the pass
+state lives in ``sru_pass`` on ``clk``. A start is a four-phase handshake from control to core, and a
 done is a four-phase handshake from core to control. Both cross between
 the two synchronous clocks and are timed by static timing analysis.
 
@@ -1123,6 +1127,9 @@ Release  Change
 1.0      First release, hardened from the frozen RTL
 1.1      ``REVISION`` register at offset 0x14 and spare cells, made as a
          functional ECO on the release 1.0 database (sections 15 and 16)
+1.2      ``STATUS`` bit 7 ``ABORTED``, ``CONTROL`` bit 2
+         ``ERROR_IRQ_ENABLE`` and the second ``irq`` term, made on the
+         metal and via layers alone. ``REVISION`` reads 0x53520102.
 =======  ==================================================================
 
 Release 1.0 holds no spare cells, so any logic fix would have needed new
@@ -1133,3 +1140,15 @@ functional ECO on the release 1.0 database, so the placement, clock tree
 and pins of the signed-off block stay as they are. The frozen RTL stays as
 it was, and the change is a patch that the build applies to a copy of it.
 Later fixes can then be made in the metal and via layers alone.
+
+Before release 1.2, a driver that wrote ``START`` and waited for ``irq``
+was woken only by ``DONE``. A start that the core ignored, and a pass that a
+core reset aborted or whose done request it lost, left it waiting until it
+polled ``STATUS`` or timed out. Release 1.2 reports the aborted pass in
+``ABORTED`` and raises ``irq`` on ``START_IGNORED`` or ``ABORTED`` when
+``ERROR_IRQ_ENABLE`` is set, as the Kazbek-SRU Interface document gives in
+its sections on the start, done and interrupt and on aborted passes. In
+releases 1.0 and 1.1, a write to ``CONTROL`` bit 2 was ignored and the bit
+read 0. From release 1.2 a write of 1 there enables the second ``irq`` term,
+so software that wrote 1 to that bit before now gets an interrupt for an
+ignored start or an aborted pass.

@@ -300,8 +300,8 @@ A write to a read-only register or field has no effect.
 ``REVISION`` reads 0x53520101 in release 1.1, that is base revision 1 and
 metal revision 1, and 0x53520102 in release 1.2. A release that changes
 only the metal and via layers raises ``METAL_REVISION``, and one that needs
-new base layers raises ``BASE_REVISION``. The value depends on neither reset. A write to
-``REVISION`` has no effect and returns OKAY.
+new base layers raises ``BASE_REVISION``. The value depends on neither
+reset. A write to ``REVISION`` has no effect and returns OKAY.
 
 ``BUSY``, ``CORE_RESET``, ``OVERFLOW``, ``LENGTH_ERROR``, ``RESULTS`` and
 ``SEGMENTS`` are sampled from the core at every ``clk_ctl`` edge, so they

@@ -363,9 +363,10 @@ error enable, and stays high until software clears or disables every term
 that raised it. A driver that writes ``START`` and waits for ``irq`` is
 therefore woken by every answer to the start, including a pass that a core
 reset aborted or whose done request it lost. The core side of the pass
-state lives in ``sru_pass`` on ``clk``. A start is a four-phase handshake from control to core, and a
-done is a four-phase handshake from core to control. Both cross between
-the two synchronous clocks and are timed by static timing analysis.
+state lives in ``sru_pass`` on ``clk``. A start is a four-phase handshake
+from control to core, and a done is a four-phase handshake from core to
+control. Both cross between the two synchronous clocks and are timed by
+static timing analysis.
 
 A ``START`` write never finds the start request or the core's acknowledge
 high. A write takes at least three control cycles, and the core answers a

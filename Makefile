@@ -116,14 +116,24 @@ $(FLOW_BUILD)/2_place.png: $(FLOW_BUILD)/2_place.odb flow/placement_picture.tcl
 # Hold buffers by the class of path they repair, and the worst FF hold of each
 # mode inside the block and at its ports, which must keep the flow's hold
 # target for the processor's flat timing
-HOLD_BUILD ?= $(LAYOUT)
+# The hold report is timed in the plain timer on the DEF, with the extraction
+# and the budget helper that sign-off uses, and with a run-time copy of the
+# sequential cells whose clock gates pass the clock when held open in shift.
+HOLD_BUILD      ?= $(LAYOUT)
+HOLD_LIBERTY    := build/hold/liberty
+HOLD_SEQUENTIAL := $(foreach vt,RVT LVT SLVT,$(HOLD_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib)
+HOLD_TIMER      := HOLD_SEQUENTIAL_LIBERTY=$(HOLD_LIBERTY) openroad -exit -no_init -threads 4
 
-hold-report: $(HOLD_BUILD)/final.odb flow/hold_classes.tcl flow/hold_report.tcl
+$(HOLD_LIBERTY)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib flow/clock_gate_liberty.tcl
+	tclsh flow/clock_gate_liberty.tcl $< $@
+
+hold-report: $(HOLD_BUILD)/final.odb $(HOLD_BUILD)/final.def $(HOLD_SEQUENTIAL) flow/hold_classes.tcl \
+             flow/hold_report.tcl
 	rm -f $(HOLD_BUILD)/final.hold_classes.rpt $(HOLD_BUILD)/final.hold_func.rpt $(HOLD_BUILD)/final.hold_shift.rpt
 	FLOW_BUILD=$(HOLD_BUILD) HOLD_STAGE=final $(PNR) flow/hold_classes.tcl > $(HOLD_BUILD)/hold_classes.log 2>&1
 	cat $(HOLD_BUILD)/final.hold_classes.rpt
-	FLOW_BUILD=$(HOLD_BUILD) HOLD_MODE=func $(PNR) flow/hold_report.tcl > $(HOLD_BUILD)/hold_func.log 2>&1 || true
-	FLOW_BUILD=$(HOLD_BUILD) HOLD_MODE=shift $(PNR) flow/hold_report.tcl > $(HOLD_BUILD)/hold_shift.log 2>&1 || true
+	FLOW_BUILD=$(HOLD_BUILD) HOLD_MODE=func $(HOLD_TIMER) flow/hold_report.tcl > $(HOLD_BUILD)/hold_func.log 2>&1 || true
+	FLOW_BUILD=$(HOLD_BUILD) HOLD_MODE=shift $(HOLD_TIMER) flow/hold_report.tcl > $(HOLD_BUILD)/hold_shift.log 2>&1 || true
 	cat $(HOLD_BUILD)/final.hold_func.rpt $(HOLD_BUILD)/final.hold_shift.rpt
 	! grep -q FAIL $(HOLD_BUILD)/final.hold_func.rpt $(HOLD_BUILD)/final.hold_shift.rpt
 

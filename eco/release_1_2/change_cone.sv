@@ -42,9 +42,9 @@ module change_cone (
   assign done_set_n  = done_request_n | done_ack;
   assign enable_held = ~(ctl_reset | error_irq_enable_n);
 
-  // CONTROL bit 2 and the open pass
+  // CONTROL bit 2 and the open pass, which a control reset does not close
   assign error_irq_enable_next = control_write ? write_data_2 : enable_held;
-  assign pass_open_next        = ~core_reset & done_set_n & (~pass_open_n | (start_ack & start_accepted & ~start_request_n));
+  assign pass_open_next        = ~core_reset & (done_set_n | ctl_reset) & (~pass_open_n | (start_ack & start_accepted & ~start_request_n));
 
   // STATUS bit 7
   assign aborted_next = ~ctl_reset & ((~pass_open_n & core_reset & done_set_n) | ~(aborted_n | (status_write & write_data_7)));

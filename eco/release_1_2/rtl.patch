@@ -33,17 +33,18 @@
  
    logic        busy_status;
    logic        core_reset_status;
-@@ -93,6 +98,9 @@
+@@ -93,6 +98,10 @@
    logic        ignored_clear;
    logic        done_set;
    logic        done_clear;
 +  logic        pass_opened;
++  logic        done_taken;
 +  logic        aborted_set;
 +  logic        aborted_clear;
    logic [31:0] read_value;
    logic [7:0]  metal_revision;
  
-@@ -110,7 +118,7 @@
+@@ -110,7 +119,7 @@
    assign axi_rvalid  = read_response & ~ctl_reset;
    assign axi_rdata   = read_data;
    assign axi_rresp   = 2'b00;
@@ -52,7 +53,7 @@
  
    assign vectors_setting = vectors;
  
-@@ -169,13 +177,14 @@
+@@ -169,13 +178,14 @@
      read_value = 32'd0;
      case (read_word)
        CONTROL_WORD: begin
@@ -69,7 +70,7 @@
                             core_reset_status, done, busy_status};
        end
        RESULTS_WORD: begin
-@@ -232,6 +241,14 @@
+@@ -232,6 +242,14 @@
  
    always_ff @(posedge clk_ctl) begin
      if (ctl_reset) begin
@@ -84,7 +85,7 @@
        vectors <= 16'd1;
      end else if (vectors_write) begin
        if (axi_wstrb[0]) begin
-@@ -325,4 +342,35 @@
+@@ -325,4 +343,37 @@
      end
    end
  
@@ -94,15 +95,17 @@
 +
 +  // A pass is open from the acknowledge that accepts it until its done
 +  // request is taken. A start dropped by the core reset never opens one, so
-+  // START_IGNORED and ABORTED are never both raised by one start.
++  // START_IGNORED and ABORTED are never both raised by one start. A control
++  // reset takes no done request, since it holds DONE and the acknowledge low.
 +  assign pass_opened   = start_request & start_ack & start_accepted & ~core_in_reset;
-+  assign aborted_set   = pass_open & core_in_reset & ~done_set;
++  assign done_taken    = done_set & ~ctl_reset;
++  assign aborted_set   = pass_open & core_in_reset & ~done_taken;
 +  assign aborted_clear = status_write & axi_wdata[ABORTED_BIT];
 +
 +  // Cleared by the core reset rather than the control reset, so a pass that
 +  // runs on through a control reset is still reported if the core aborts it
 +  always_ff @(posedge clk_ctl) begin
-+    if (core_in_reset | done_set) begin
++    if (core_in_reset | done_taken) begin
 +      pass_open <= 1'b0;
 +    end else if (pass_opened) begin
 +      pass_open <= 1'b1;

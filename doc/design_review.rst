@@ -330,10 +330,12 @@ stated.
        ``[frozen]`` table that keeps ``placement`` with no exception fails
        the sign-off of release 1.2.
      - High
-     - ``placement`` stays kept. The two ties, and any other cell that the
-       change leaves unconnected, are listed under ``except`` with that
-       reason, and no other cell is. The base-layer item shows that they
-       stay in place.
+     - ``placement`` stays kept, with the two ties and any other cell that
+       the change leaves unconnected to be listed under ``except``. The
+       sign-off run found the placement item unchanged, since the ties stay
+       in place (``cells_removed`` counts them from the netlist only), and
+       an exception that matches no change fails the check. The list is
+       therefore empty and the configuration says why.
      - The whole sign-off of release 1.2 with ``[frozen]`` keeping
        ``base_layers``, ``pins``, ``pin_order``, ``outline`` and
        ``placement``

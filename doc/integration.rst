@@ -303,6 +303,7 @@ Software reads which block and which revision of its layers it runs on
 from the read-only register ``REVISION`` at offset 0x14, specified in the
 Kazbek-SRU Interface document, section 4.4. Release 1.1 reads 0x53520101,
 which is the block identifier 0x5352, base revision 1 and metal revision 1.
+Release 1.2 reads 0x53520102, metal revision 2 on the same base layers.
 
 9 Spare cells
 =============
@@ -347,3 +348,82 @@ The versions of the tools that build the layout are pinned in the tools
 table of the Kazbek-SRU Tool Set-up document (``tools/README.rst``),
 section 1. A rebuild of a released layout must run exactly those versions,
 and the fingerprint check fails on any other.
+
+12 Release 1.2
+==============
+
+Release 1.2 adds an interrupt for a start that is not carried out and for a
+pass that a core reset aborts. It changes only the metal and via layers of
+release 1.1, so the top keeps the base layers, pins, outline and placement
+of the four copies and takes the new masks, GDS, netlist and timing views.
+
+12.1 New register bits
+----------------------
+
+The new bits are listed below. The Kazbek-SRU Interface document gives
+them in sections 4.4 to 4.6, with the answer to a ``START`` for each edge at
+which a core reset can meet it.
+
+===========  ===  ======================  ======  ==============================
+Register     Bit  Name                    Access  Meaning
+===========  ===  ======================  ======  ==============================
+``CONTROL``  2    ``ERROR_IRQ_ENABLE``    RW      ``irq`` also follows
+                                                  ``START_IGNORED`` and
+                                                  ``ABORTED``
+``STATUS``   7    ``ABORTED``             W1C     A core reset cut a pass that
+                                                  the control domain started
+===========  ===  ======================  ======  ==============================
+
+``irq`` is now (``DONE`` and ``IRQ_ENABLE``) or ((``START_IGNORED`` or
+``ABORTED``) and ``ERROR_IRQ_ENABLE``), from registers, and low during a
+control reset as before. A driver of release 1.1 that writes 0 to
+``CONTROL`` bit 2 sees no change. A driver that wrote 1 there, which release
+1.1 ignored, now enables the second term.
+
+12.2 What a driver sees
+-----------------------
+
+Every ``START`` is answered by exactly one bit, unless a control reset
+clears it, as listed below.
+
+=========================================  =================  ==================
+Case                                       Bit set            ``irq`` with
+=========================================  =================  ==================
+The pass completes                         ``DONE``           ``IRQ_ENABLE``
+Core busy, ``VECTORS`` 0, core in reset,   ``START_IGNORED``  ``ERROR_IRQ_ENABLE``
+or a pending start met by a core reset
+A core reset cuts the pass or loses its    ``ABORTED``        ``ERROR_IRQ_ENABLE``
+done request
+=========================================  =================  ==================
+
+A driver that sets both enables and waits for ``irq`` after a ``START`` is
+therefore always woken, reads ``STATUS`` to see which bit answered, and
+clears that bit by writing 1 to it.
+
+12.3 Spares and cuts
+--------------------
+
+The change uses 29 spare gates in islands 18, 24, 25, 30 and 31 and three
+spare flops on ungated ``clk_ctl`` leaves: ``spare_24_flop_1`` holds the
+open pass, ``spare_24_flop_0`` holds ``ABORTED`` and ``spare_18_flop_1``
+holds ``ERROR_IRQ_ENABLE``. The flops keep their scan chain places. The
+stage lists every used spare in ``spares_used.csv`` beside the final
+database. Three existing nets gain a term, each cut at an input pin: the
+input of the ``irq`` port buffer and one input of the last read
+multiplexer gate of ``read_data`` bits 2 and 7 (Kazbek-SRU Block
+Specification, section 17.2). Metal revision bits 0 and 1 move to their
+twin ties. No other net changes, and the routing of the 49,269 nets that
+the change does not touch equals that of release 1.1 (run r14).
+
+12.4 Masks
+----------
+
+The base-layer items of the release 1.2 fingerprint equal those of release
+1.1, and the GDS layers listed below differ from release 1.1. They are the
+masks of the change (run r14):
+
+- metals M1 to M7,
+- vias V1 to V6.
+
+M8, M9, V7, V8 and every pin and label layer are those of release 1.1.
+

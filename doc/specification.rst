@@ -1110,14 +1110,100 @@ report.
 
 The fingerprint of release 1.1, ``eco/release_1_1.fingerprint``, was taken
 from a clean build of commit d9d3e30. Every later metal-only ECO checks its
-rebuilt start against it before it edits.
-A rehearsal of release 1.2 (``flow/metal_eco.tcl``) sets the metal revision
-to 2 on the release 1.1 database. It moves bits 0 and 1 to their twin ties,
-routes those two nets again, and adds, removes and moves no cell. Its
-configuration, ``signoff/release_1_2/kazbek_sru.toml``, keeps the base
-layers, pins and outline of its start.
+rebuilt start against it before it edits. Release 1.2 is the first of them
+(section 17).
 
-17 Change history
+17 Release 1.2 as a metal-only ECO
+==================================
+
+Release 1.2 adds ``ABORTED``, ``ERROR_IRQ_ENABLE`` and the second ``irq``
+term, as the Kazbek-SRU Interface document gives them in sections 4.4 to
+4.6, on the metal and via layers of the release 1.1 database alone, so that
+every copy of base revision 1 can take it. No cell is added, moved or
+resized.
+
+17.1 RTL and change cone
+------------------------
+
+The RTL change, ``eco/release_1_2/rtl.patch``, adds three plain registers on
+``clk_ctl`` beside ``irq_enable``: ``error_irq_enable``, ``aborted`` and
+``pass_open``, which holds a pass that the control domain started and whose
+done request it has not taken. Each has its reset, load, set and clear as
+logic before D, with no clock gate and no cell kind that the islands lack.
+``pass_open`` is cleared by a sample of the core reset or by a taken done
+request, and not by the control reset, which takes no done request.
+
+The change cone, ``eco/release_1_2/change_cone.sv``, is the same function
+written between nets of the release 1.1 database and the outputs of three
+spare flops. Its inputs and the pins that its outputs drive are listed in
+``eco/release_1_2/change_boundary.tsv`` with the driver of each net, which
+the stage checks. The cone is synthesized on its own from the island gate
+kinds, for area, and needs the cells below against those of the islands
+that lie within 25 um of the cells that it connects to (islands 18, 24,
+25, 30 and 31).
+
+========  ======  ========
+Kind      Needed  In reach
+========  ======  ========
+INVx1     10      5
+INVx4     0       5
+NAND2x1   7       10
+NOR2x1    9       10
+AOI22x1   2       5
+OAI22x1   1       5
+SDFHx1    3       4
+========  ======  ========
+
+A gate may take a spare of another inverting kind with its inputs joined,
+such as an inverter on a NAND2 with both inputs on one net, so the 29
+inverting gates are counted against the 40 inverting spares in reach. The
+flops are the four on ungated ``clk_ctl`` leaves in islands 18 and 24. The
+stage writes this count and stops before any edit if a kind falls short.
+
+17.2 Metal-only stage
+---------------------
+
+``flow/spare_eco.tcl`` starts from the release 1.1 database after its
+fingerprint check passes. It moves metal revision bits 0 and 1 to their
+twin ties, puts each register on the spare flop nearest the cone's inputs
+and each gate on the nearest free spare of its kind, cuts every used
+spare's inputs from its island's tie net, and wires the cone. The three
+existing nets that gain a term are cut at an existing cell's input pin,
+as listed below.
+
+======================  ==========================================  ===========
+Cut pin                 Function                                    Old net
+======================  ==========================================  ===========
+``output1147/A``        ``irq`` port buffer, now the two-term OR    ``net1147``
+``r11__43770_/C2``      ``read_data[2]`` multiplexer, ``CONTROL``   ``r11__11137_``
+                        bit 2 added
+``r11__43794_/B2``      ``read_data[7]`` multiplexer, ``STATUS``    ``r11__11166_``
+                        bit 7 added
+======================  ==========================================  ===========
+
+The D inputs of the three spare flops leave the tie net in the same way,
+and the flops keep their scan chain places. The stage records the used
+spares in ``spares_used.csv`` and the cuts in ``cuts.tsv`` beside the final
+database. Only the nets that are new or whose pins changed are routed
+again, incrementally, and ``flow/wire_compare.py`` compares the routing of
+every other net with the start's DEF. The new paths met timing without
+repair, so no spare buffer was needed for hold.
+
+17.3 Sign-off and fingerprint
+-----------------------------
+
+Release 1.2 is signed off with ``signoff/release_1_2/kazbek_sru.toml``
+under the limits of release 1.0. Its ``[frozen]`` table keeps the base
+layers, pins, pin order, outline and placement of the release 1.1
+database. The two revision ties that the change leaves with open outputs
+stay in place, so the placement item finds them unchanged and they need no
+exception. Its equivalence check compares the final netlist with the
+resynthesized netlist of release 1.2. The fingerprint of release 1.2,
+``eco/release_1_2.fingerprint``, holds the same base-layer items as that of
+release 1.1 and digests of the metal and via layers, whose differences
+from the start are the masks of the change.
+
+18 Change history
 =================
 
 The releases of the block are listed below.
@@ -1130,7 +1216,8 @@ Release  Change
          functional ECO on the release 1.0 database (sections 15 and 16)
 1.2      ``STATUS`` bit 7 ``ABORTED``, ``CONTROL`` bit 2
          ``ERROR_IRQ_ENABLE`` and the second ``irq`` term, made on the
-         metal and via layers alone. ``REVISION`` reads 0x53520102.
+         metal and via layers alone (section 17). ``REVISION`` reads
+         0x53520102.
 =======  ==================================================================
 
 Release 1.0 holds no spare cells, so any logic fix would have needed new

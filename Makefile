@@ -162,14 +162,22 @@ VIEW_REPORTS := $(VIEW_CHECKS)/lef.log \
                 $(foreach mode,$(VIEW_MODES),$(VIEW_CHECKS)/sdc_read.$(mode).log \
                     $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECKS)/correlation.$(mode).$(corner).log))
 
-views: $(VIEW_FILES) $(VIEW_REPORTS) $(VIEWS)/rtl/files.f
+PLAIN_RTL := build/release_1_0/rtl/files.f $(RELEASE_1_1)/views/rtl/files.f $(VIEWS)/rtl/files.f
 
-# The release's RTL as a plain source set, with its file list in order
-$(VIEWS)/rtl/files.f: $(RELEASE_1_2)/design.json
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	for file in $$(tclsh tools/design.tcl $< files); do cp $$file $(@D)/; done
-	for file in $$(tclsh tools/design.tcl $< files); do basename $$file; done > $@
+views: $(VIEW_FILES) $(VIEW_REPORTS) $(PLAIN_RTL)
+
+# Each release's RTL as a plain source set beside its views, with its file
+# list in order, so that it reads without the patches
+define plain_rtl
+$(1): $(2)
+	rm -rf $$(@D)
+	mkdir -p $$(@D)
+	for file in $$$$(tclsh tools/design.tcl $$< files); do cp $$$$file $$(@D)/; done
+	for file in $$$$(tclsh tools/design.tcl $$< files); do basename $$$$file; done > $$@
+endef
+$(eval $(call plain_rtl,build/release_1_0/rtl/files.f,design.json $(DESIGN_FILES)))
+$(eval $(call plain_rtl,$(RELEASE_1_1)/views/rtl/files.f,$(RELEASE_1_1)/design.json))
+$(eval $(call plain_rtl,$(VIEWS)/rtl/files.f,$(RELEASE_1_2)/design.json))
 
 $(VIEWS)/kazbek_sru.gds: $(VIEWS_LAYOUT)/final.gds
 	@mkdir -p $(@D)
@@ -279,6 +287,7 @@ signoff: finish release-1.1 release-1.2 views
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) checks check-spares $(RELEASE_CHECKS)
 	$(MAKE) hold-report
+	$(MAKE) fingerprint-masks FINGERPRINT_MASKS_REFERENCE=$(FINGERPRINT_1_1)/compared.txt
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.stamp
@@ -434,6 +443,6 @@ $(RELEASE_1_2_FLOW)/final.gds: $(RELEASE_1_2_FLOW)/final.odb flow/stream.py
 	python3 flow/stream.py $(RELEASE_1_2_FLOW)/final.def $@ 2>&1 | tee $(RELEASE_1_2_FLOW)/stream.log
 
 $(RELEASE_1_2_FLOW)/final.png: $(RELEASE_1_2_FLOW)/final.gds $(RELEASE_1_2_FLOW)/final.def flow/picture.py
-	python3 flow/picture.py $< $@ $(RELEASE_1_2_FLOW)/final.def
+	python3 flow/picture.py $< $@ $(RELEASE_1_2_FLOW)/final.def $(RELEASE_1_2_FLOW)/spares_used.csv
 
 release-1.2: $(RELEASE_1_2_FLOW)/final.gds $(RELEASE_1_2_FLOW)/final.png $(RELEASE_1_2)/synth/kazbek_sru.v

@@ -10,6 +10,14 @@ import klayout.db as db
 import klayout.lay as lay
 
 gds_file, picture, def_file = sys.argv[1], sys.argv[2], sys.argv[3]
+
+# Spares that a metal-only release uses, from the stage's list
+used_names = set()
+if len(sys.argv) > 4:
+    with open(sys.argv[4]) as handle:
+        used_names = {line.split(",")[0] for line in handle.read().splitlines()[1:] if line}
+    if not used_names:
+        sys.exit(f"picture: no used spares listed in {sys.argv[4]}")
 width = int(os.environ.get("PICTURE_WIDTH", "480"))
 platform = os.environ["PLATFORM_DIR"]
 
@@ -91,6 +99,7 @@ def label(text, x, y, height, anchor="centre", angle=0, name="text"):
 put("die", die)
 cells = db.Region()
 spares = db.Region()
+used_spares = db.Region()
 core = db.Box()
 banks = []
 for instance in top.each_inst():
@@ -99,7 +108,9 @@ for instance in top.each_inst():
         banks.append((instance.property(1), instance.dcplx_trans * bank_outline))
     elif not cell_name.startswith("VIA"):
         core += instance.bbox()
-        if str(instance.property(1)).startswith("spare_"):
+        if str(instance.property(1)) in used_names:
+            used_spares.insert(instance.bbox().enlarged(600, 600))
+        elif str(instance.property(1)).startswith("spare_"):
             spares.insert(instance.bbox().enlarged(300, 300))
         elif not cell_name.startswith(("FILLER", "DECAP", "TAPCELL")):
             cells.insert(instance.bbox())
@@ -109,6 +120,10 @@ put("core", core)
 put("cells", cells.merged())
 if not spares.is_empty():
     put("spares", spares.merged())
+if used_names and used_spares.is_empty():
+    sys.exit("picture: none of the listed used spares is in the layout")
+if not used_spares.is_empty():
+    put("used spares", used_spares.merged())
 
 # Supply straps and clock routes
 for shape in source_shapes(80) + source_shapes(90):
@@ -154,6 +169,8 @@ label("Standard cells", die.center().x, die.center().y, text_height)
 legend = [("power", "Power straps"), ("clock", "Clock nets"), ("scan pins", "Scan pins")]
 if "spares" in layers:
     legend.append(("spares", "Spare islands"))
+if "used spares" in layers:
+    legend.append(("used spares", "Used spares"))
 swatch = 3.5
 gap = 8.0
 rows = [legend[index:index + 3] for index in range(0, len(legend), 3)]
@@ -180,6 +197,7 @@ styles = [
     ("control pins", 0x7030a0, 0x7030a0, 0),
     ("scan pins", 0x404040, 0x404040, 0),
     ("bank", 0x2f5597, 0x1f3864, 0),
+    ("used spares", 0x00b0f0, 0x005080, 0),
     ("spares", 0xc00000, 0xc00000, 0),
     ("clock", 0xd09090, 0xd09090, 0),
     ("cells", 0xa8a8a8, 0xa8a8a8, 0),

@@ -277,7 +277,7 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view
 # Releases 1.1 and 1.2 from the rebuilt release 1.0 database, the views of
 # release 1.2, the sign-off command and the project's own checks on its final
 # database
-RELEASE_CHECKS := CHECK_FINAL_DEF=$(LAYOUT)/final.def CHECK_SYNTH=$(RELEASE_1_2)/synth/kazbek_sru.v \
+RELEASE_CHECKS  = CHECK_FINAL_DEF=$(LAYOUT)/final.def CHECK_SYNTH=$(RELEASE_1_2)/synth/kazbek_sru.v \
                   CHECK_DESIGN=$(RELEASE_1_2)/design.json CHECK_SPARE_DEF=$(LAYOUT)/final.def \
                   CHECK_SPARE_RECORD=$(RELEASE_1_1)/flow/spare_islands.csv CHECK_SPARE_RELEASE=1.2 \
                   CHECK_SPARE_REVISION=$(RELEASE_1_2_METAL) CHECK_SPARE_USED=$(LAYOUT)/spares_used.csv \

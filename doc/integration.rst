@@ -339,7 +339,10 @@ Specification, section 16.1). The fingerprint of release 1.0 is
 it. The fingerprint of release 1.1 is ``eco/release_1_1.fingerprint``,
 taken from a clean build of commit d9d3e30. Every later metal-only ECO
 checks its start against it before it edits, so that the new metal fits the
-base layers of release 1.1 as they were released.
+base layers of release 1.1 as they were released. The fingerprint of
+release 1.2 is ``eco/release_1_2.fingerprint``, taken from a clean build of
+commit 8bc0648. It also holds a digest of each metal and via layer, and its
+base-layer items equal those of release 1.1.
 
 11 Tool versions
 ================

@@ -46,3 +46,4 @@ r11,5e8970f,signoff,52.3,0.0,10.7,,0,7714.1,48184,whole sign-off of release 1.1 
 r12,f3b02a2,final,42.7,0.0,12.3,,0,7714.1,48184,release 1.2 trial: metal revision 1 to 2 on two tie pairs of the release 1.1 database; start equal to eco/release_1_1.fingerprint; frozen (base layers) lvs drc routing equiv pass
 r13,d9d3e30,signoff,52.3,0.0,10.7,0,0,7714.1,48184,release 1.1 from a clean checkout: make signoff (start matches the release 1.0 fingerprint; ECO as r11; views; own and spare checks pass) and signoff run --release both SIGNOFF PASS; CI on e47d67e passed in 648 s
 r14,05125dd,signoff,52.3,0.0,10.7,0,0,7714.1,48184,release 1.2 metal-only ECO on the release 1.1 database: 29 spare gates and 3 spare flops used; 57 nets rerouted; untouched wiring unchanged; whole sign-off SIGNOFF PASS and recorded; tries r14a and a frozen table with exceptions failed
+r15,8bc0648,signoff,52.3,0.0,10.7,0,0,7714.1,48184,release 1.2 from a clean checkout: make signoff (starts match the release 1.0 and 1.1 fingerprints; DEF equal to r14; own and spare checks; hold report; masks M1 to M7 and V1 to V6) and signoff run --release both SIGNOFF PASS; a first clean run of 06570e8 stopped in the spare check on an empty metal revision

@@ -824,7 +824,10 @@ shrinks by a few picoseconds between estimated and extracted wires. The
 flow times the functional mode only, whose scan input checks cover the
 shift paths between chain neighbours. Paths that only the shift mode has
 are not repaired by the flow, so ``make hold-report`` times both modes on
-the final database and fails where either holds less than 10 ps.
+the final database and fails where either holds less than 10 ps. It times
+them in the plain timer on the final DEF, with the same extraction and
+port budget helper as the sign-off timing, because the router's own
+extraction and budget fallback read input paths about 0.5 ps better.
 
 The minimum input delay of every input is 0 ps from the mean register
 arrival, so each input register that is clocked later than that mean

@@ -70,3 +70,11 @@ components and base layers and a digest of each metal and via layer. The
 release 1.2 layout compares equal to ``eco/release_1_1.fingerprint`` on
 all 24 base-layer items, and against the release 1.1 start its masks are
 M1 to M7 and V1 to V6.
+
+5 Continuous integration
+========================
+
+``.ci/run`` passed on a clean clone of commit d0627b1, which adds only the
+fingerprint, the README and the run records to 8bc0648, with an empty home
+folder: 12 passed, 0 failed, in 998 s.
+

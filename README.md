@@ -27,7 +27,8 @@ r07), on which releases 1.1 and 1.2 are built.
 Release 1.2 is signed off and released from commit 8bc0648: `make signoff`
 from a clean checkout of that commit rebuilt the layout of run r14 byte for
 byte and passed, and `signoff run signoff/release_1_2/kazbek_sru.toml
---release` ended in SIGNOFF PASS on it (run r15). Release 1.1 was released
+--release` ended in SIGNOFF PASS on it (run r15). CI (`.ci/run`) passed on
+a clean clone of d0627b1 with an empty home folder: 12 steps, 998 s. Release 1.1 was released
 from commit d9d3e30 (run r13) and release 1.0 from commit 114dfaf (run
 r10). `signoff/pending` is empty.
 

@@ -53,30 +53,3 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST) tools/equiv.tcl tools/remove_ports.tcl
 	tclsh tools/equiv.tcl top=$(DESIGN_TOP) netlist=$(EQUIV_NETLIST) stages=$(SYNTH_DIR)/stages \
 	    out=$(EQUIV_DIR) threads=$(EQUIV_THREADS) wall=$(EQUIV_WALL_S) \
 	    "parameters=$(SYNTH_PARAMETERS)" "include=$(DESIGN_INCLUDE)" $(DESIGN_FILES)
-
-# ------------------------------------------------------------------------------
-# Synthesis of a patched release copy
-# ------------------------------------------------------------------------------
-# The copy's design description names its files, which exist only once the
-# patches are applied, so they are read when the rule runs.
-define release_synthesis
-$(1)/synth/$(DESIGN_TOP).v: $(1)/design.json $(1)/src.stamp $(SYNTH_SDC) $(SYNTH_SCRIPTS)
-	@mkdir -p $$(@D)
-	$(SYNTH) tools/synth.tcl top=$(DESIGN_TOP) sdc=$(SYNTH_SDC) out=$$(@D) threads=$(SYNTH_THREADS) \
-	    "include=$$$$(tclsh tools/design.tcl $$< inc)" $$$$(tclsh tools/design.tcl $$< files) \
-	    2>&1 | tee $$(@D)/synth.log
-endef
-
-# ------------------------------------------------------------------------------
-# Synthesis of a change cone from the spare islands' gate kinds
-# ------------------------------------------------------------------------------
-SPARE_KINDS := INVx1_ASAP7_75t_R INVx4_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R NAND2x1_ASAP7_75t_R \
-               NOR2x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R XOR2x1_ASAP7_75t_R
-
-# $(1) is the output folder, $(2) the cone's RTL
-define cone_synthesis
-$(1)/change_cone.v: $(2) tools/cone_synth.tcl tools/libraries.tcl
-	@mkdir -p $$(@D)
-	$(SYNTH) tools/cone_synth.tcl top=change_cone out=$$(@D) "cells=$(SPARE_KINDS)" $(2) 2>&1 | tee $$(@D)/synth.log
-	cat $$(@D)/cells.txt
-endef

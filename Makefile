@@ -11,6 +11,7 @@ include tools/tools.mk
 -include checks/checks.mk
 -include checks/fingerprint.mk
 include tests/tests.mk
+-include releases.mk
 
 # ------------------------------------------------------------------------------
 # Inputs
@@ -22,14 +23,11 @@ NETLIST        := build/synth/kazbek_sru.v
 SDC_FILE       := constraints/kazbek_sru.func.sdc
 SHIFT_SDC_FILE := constraints/kazbek_sru.shift.sdc
 PNR_HOOKS      ?= $(wildcard tools/pnr_hooks.tcl)
-SIGNOFF_CONFIG := signoff/release_1_2/kazbek_sru.toml
+SIGNOFF_CONFIG := signoff/kazbek_sru_1250.toml
 
-# Release 1.1 is an ECO on the release 1.0 layout that FLOW_BUILD holds, and
-# release 1.2 a metal-only ECO on that of release 1.1. The final database in
-# LAYOUT is the one that is signed off and handed over.
-RELEASE_1_1    := build/release_1_1
-RELEASE_1_2    := build/release_1_2
-LAYOUT         := $(RELEASE_1_2)/flow
+# The final database in LAYOUT is the one that is signed off and handed over.
+# Releases 1.0 to 1.2 are built from their own release commits (releases.mk).
+LAYOUT         := $(FLOW_BUILD)
 
 export FLOW_HOME PLATFORM_DIR FLOW_BUILD NETLIST SDC_FILE SHIFT_SDC_FILE PNR_HOOKS
 export TMPDIR := /tmp
@@ -145,7 +143,7 @@ hold-report: $(HOLD_BUILD)/final.odb $(HOLD_BUILD)/final.def $(HOLD_SEQUENTIAL) 
 # extraction that sign-off makes, one corner alone in each session, from the
 # hand-off constraints, which have no driving cell and give the port budgets
 # as numbers.
-VIEWS         := $(RELEASE_1_2)/views
+VIEWS         := build/views
 VIEWS_LAYOUT  := $(LAYOUT)
 VIEWS_THREADS := 4
 VIEW_MODES    := func shift
@@ -162,22 +160,7 @@ VIEW_REPORTS := $(VIEW_CHECKS)/lef.log \
                 $(foreach mode,$(VIEW_MODES),$(VIEW_CHECKS)/sdc_read.$(mode).log \
                     $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECKS)/correlation.$(mode).$(corner).log))
 
-PLAIN_RTL := build/release_1_0/rtl/files.f $(RELEASE_1_1)/views/rtl/files.f $(VIEWS)/rtl/files.f
-
-views: $(VIEW_FILES) $(VIEW_REPORTS) $(PLAIN_RTL)
-
-# Each release's RTL as a plain source set beside its views, with its file
-# list in order, so that it reads without the patches
-define plain_rtl
-$(1): $(2)
-	rm -rf $$(@D)
-	mkdir -p $$(@D)
-	for file in $$$$(tclsh tools/design.tcl $$< files); do cp $$$$file $$(@D)/; done
-	for file in $$$$(tclsh tools/design.tcl $$< files); do basename $$$$file; done > $$@
-endef
-$(eval $(call plain_rtl,build/release_1_0/rtl/files.f,design.json $(DESIGN_FILES)))
-$(eval $(call plain_rtl,$(RELEASE_1_1)/views/rtl/files.f,$(RELEASE_1_1)/design.json))
-$(eval $(call plain_rtl,$(VIEWS)/rtl/files.f,$(RELEASE_1_2)/design.json))
+views: $(VIEW_FILES) $(VIEW_REPORTS)
 
 $(VIEWS)/kazbek_sru.gds: $(VIEWS_LAYOUT)/final.gds
 	@mkdir -p $(@D)
@@ -274,175 +257,15 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
-# Releases 1.1 and 1.2 from the rebuilt release 1.0 database, the views of
-# release 1.2, the sign-off command and the project's own checks on its final
-# database
-RELEASE_CHECKS  = CHECK_FINAL_DEF=$(LAYOUT)/final.def CHECK_SYNTH=$(RELEASE_1_2)/synth/kazbek_sru.v \
-                  CHECK_DESIGN=$(RELEASE_1_2)/design.json CHECK_SPARE_DEF=$(LAYOUT)/final.def \
-                  CHECK_SPARE_RECORD=$(RELEASE_1_1)/flow/spare_islands.csv CHECK_SPARE_RELEASE=1.2 \
-                  CHECK_SPARE_REVISION=$(RELEASE_1_2_METAL) CHECK_SPARE_USED=$(LAYOUT)/spares_used.csv \
-                  CHECK_SPARE_START_DEF=$(RELEASE_1_1)/flow/final.def
+# The final database, its views, the sign-off command and the project's own
+# checks. The [frozen] start is the release 1.2 database, rebuilt from its
+# release commit.
+FROZEN_START := build/releases/1.2/build/release_1_2/flow/final.def
 
-signoff: finish release-1.1 release-1.2 views
+signoff: finish views $(FROZEN_START)
 	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) checks check-spares $(RELEASE_CHECKS)
+	$(MAKE) checks
 	$(MAKE) hold-report
-	$(MAKE) fingerprint-masks FINGERPRINT_MASKS_REFERENCE=$(FINGERPRINT_1_1)/compared.txt
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.stamp
-
-# ------------------------------------------------------------------------------
-# Release 1.1: functional ECO on the release 1.0 database
-# ------------------------------------------------------------------------------
-# The 1.0 RTL and layout scripts stay as they are, so the flow above rebuilds
-# the release 1.0 database, which is the start. The RTL and bench changes of
-# release 1.1 are patches in eco/release_1_1, applied to a copy of the sources.
-RELEASE_1_1_PATCHES := $(sort $(wildcard eco/release_1_1/*.patch))
-RELEASE_SOURCES     := design.json $(sort $(wildcard rtl/*.sv tb/*.sv model/*.sv sim/*.sv))
-
-.PHONY: release-1.1-sources release-1.1-synth
-
-# $(1) is the copy's folder, $(2) its patches in order
-define release_sources
-$(1)/src.hash: $(RELEASE_SOURCES) $(2) eco/copy_design.py FORCE
-	@mkdir -p $$(@D)
-	@sha256sum $$(filter-out FORCE,$$^) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
-
-$(1)/src.stamp: $(1)/src.hash
-	rm -rf $(1)/src
-	mkdir -p $(1)/src
-	cp -r design.json rtl tb model sim $(1)/src/
-	for patch in $(2); do patch -p1 -s -d $(1)/src < $$$$patch || exit 1; done
-	touch $$@
-
-$(1)/design.json: $(1)/src.stamp
-	python3 eco/copy_design.py $(1)/src/design.json $(1)/src $$@
-endef
-
-$(eval $(call release_sources,$(RELEASE_1_1),$(RELEASE_1_1_PATCHES)))
-
-release-1.1-sources: $(RELEASE_1_1)/design.json
-
-$(eval $(call release_synthesis,$(RELEASE_1_1)))
-
-release-1.1-synth: $(RELEASE_1_1)/synth/kazbek_sru.v
-
-# Logic difference of the two netlists, as cells and register inputs
-RELEASE_1_1_FLOW := $(RELEASE_1_1)/flow
-PATCH_LEF        := $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
-                    $(PLATFORM_DIR)/lef/fakeram_256x64.lef
-PATCH_LIBERTY    := $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,RVT LVT SLVT, \
-                        $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)))
-
-$(RELEASE_1_1_FLOW)/patch.tsv: $(NETLIST) $(RELEASE_1_1)/synth/kazbek_sru.v flow/netlist_patch.py
-	@mkdir -p $(@D)
-	python3 flow/netlist_patch.py $(NETLIST) $(RELEASE_1_1)/synth/kazbek_sru.v --lef $(PATCH_LEF) \
-	    --liberty $(PATCH_LIBERTY) --out $@ 2>&1 | tee $(@D)/patch.log
-
-# ECO stages on the release 1.0 database, whose fingerprint is checked first
-# START_BUILD names another start, to see the fingerprint check stop an ECO
-START_BUILD ?= $(FLOW_BUILD)
-ECO_SESSION := FLOW_BUILD=$(RELEASE_1_1_FLOW) START_BUILD=$(START_BUILD) PATCH_FILE=$(RELEASE_1_1_FLOW)/patch.tsv $(PNR)
-ECO_COMMON  := $(COMMON) flow/eco_common.tcl
-
-define release_stage
-$(RELEASE_1_1_FLOW)/$(1).stamp: $(2) FORCE
-	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
-
-$(RELEASE_1_1_FLOW)/$(1).odb: $(RELEASE_1_1_FLOW)/$(1).stamp
-	$$(ECO_SESSION) flow/$(3).tcl 2>&1 | tee $(RELEASE_1_1_FLOW)/$(1).log
-endef
-
-ECO_PATCH_INPUTS  := flow/eco_patch.tcl flow/spares.tcl $(ECO_COMMON) $(SDC_FILE) $(START_BUILD)/final.odb \
-                     $(RELEASE_1_1_FLOW)/patch.tsv $(FINGERPRINT_OUT)/start.pass
-ECO_REPAIR_INPUTS := flow/eco_repair.tcl $(ECO_COMMON) $(SDC_FILE) $(RELEASE_1_1_FLOW)/2_route.odb
-ECO_FINISH_INPUTS := flow/eco_finish.tcl $(ECO_COMMON) $(SDC_FILE) $(RELEASE_1_1_FLOW)/3_repair.odb
-
-$(eval $(call release_stage,2_route,$(ECO_PATCH_INPUTS),eco_patch))
-$(eval $(call release_stage,3_repair,$(ECO_REPAIR_INPUTS),eco_repair))
-$(eval $(call release_stage,final,$(ECO_FINISH_INPUTS),eco_finish))
-
-$(RELEASE_1_1_FLOW)/final.def $(RELEASE_1_1_FLOW)/final.v: $(RELEASE_1_1_FLOW)/final.odb
-
-$(RELEASE_1_1_FLOW)/final.gds: $(RELEASE_1_1_FLOW)/final.odb flow/stream.py
-	python3 flow/stream.py $(RELEASE_1_1_FLOW)/final.def $@ 2>&1 | tee $(RELEASE_1_1_FLOW)/stream.log
-
-$(RELEASE_1_1_FLOW)/final.png: $(RELEASE_1_1_FLOW)/final.gds $(RELEASE_1_1_FLOW)/final.def flow/picture.py
-	python3 flow/picture.py $< $@ $(RELEASE_1_1_FLOW)/final.def
-
-.PHONY: release-1.1
-release-1.1: $(RELEASE_1_1_FLOW)/final.gds $(RELEASE_1_1_FLOW)/final.png
-
-# ------------------------------------------------------------------------------
-# Release 1.2: metal-only ECO on the release 1.1 database
-# ------------------------------------------------------------------------------
-# The start is the release 1.1 database, checked against the committed
-# release 1.1 fingerprint before any edit. The change is built from spare
-# cells alone: its cone is synthesized on its own from the gate kinds that
-# the islands hold, and the stage puts each gate on a spare, moves the metal
-# revision ties and routes the touched nets. The netlist for the equivalence
-# check is synthesized from the release 1.1 sources with the 1.2 patches.
-RELEASE_1_2_FLOW    := $(RELEASE_1_2)/flow
-RELEASE_1_2_PATCHES := $(RELEASE_1_1_PATCHES) $(sort $(wildcard eco/release_1_2/*.patch))
-RELEASE_1_2_METAL   := 2
-RELEASE_1_2_CONE    := $(RELEASE_1_2)/cone
-FINGERPRINT_1_1     := build/fingerprint_1_1
-
-.PHONY: release-1.2 release-1.2-sources release-1.2-synth release-1.2-cone
-
-$(eval $(call release_sources,$(RELEASE_1_2),$(RELEASE_1_2_PATCHES)))
-$(eval $(call release_synthesis,$(RELEASE_1_2)))
-$(eval $(call cone_synthesis,$(RELEASE_1_2_CONE),eco/release_1_2/change_cone.sv))
-
-release-1.2-sources: $(RELEASE_1_2)/design.json
-release-1.2-synth: $(RELEASE_1_2)/synth/kazbek_sru.v
-release-1.2-cone: $(RELEASE_1_2_CONE)/change_cone.v
-
-# The start check leaves its pass file only on a pass
-$(FINGERPRINT_1_1)/start.stamp: $(RELEASE_1_1_FLOW)/final.def $(RELEASE_1_1_FLOW)/final.gds \
-                                eco/release_1_1.fingerprint checks/fingerprint.py $(FINGERPRINT_VERSIONS) FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(FINGERPRINT_1_1)/start.pass: $(FINGERPRINT_1_1)/start.stamp
-	@rm -f $@
-	$(FINGERPRINT_SCRIPT) compare --def $(RELEASE_1_1_FLOW)/final.def --gds $(RELEASE_1_1_FLOW)/final.gds \
-	    --versions $(FINGERPRINT_VERSIONS) --reference eco/release_1_1.fingerprint \
-	    --out $(FINGERPRINT_1_1)/compared.txt 2>&1 | tee $(FINGERPRINT_1_1)/compare.log
-	cp $(FINGERPRINT_1_1)/compare.log $@
-
-SPARE_ECO_INPUTS := flow/spare_eco.tcl $(ECO_COMMON) $(SDC_FILE) $(RELEASE_1_1_FLOW)/final.odb \
-                    $(RELEASE_1_1_FLOW)/spare_islands.csv eco/release_1_2/change_boundary.tsv \
-                    $(RELEASE_1_2_CONE)/change_cone.v $(FINGERPRINT_1_1)/start.pass
-
-$(RELEASE_1_2_FLOW)/final.stamp: $(SPARE_ECO_INPUTS) FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-# The wiring of every net that the change does not touch is compared with
-# the start's after the stage
-$(RELEASE_1_2_FLOW)/final.odb: $(RELEASE_1_2_FLOW)/final.stamp flow/wire_compare.py
-	FLOW_BUILD=$(RELEASE_1_2_FLOW) START_BUILD=$(RELEASE_1_1_FLOW) METAL_REVISION=$(RELEASE_1_2_METAL) \
-	    CONE_NETLIST=$(RELEASE_1_2_CONE)/change_cone.v CONE_BOUNDARY=eco/release_1_2/change_boundary.tsv \
-	    SPARE_RECORD=$(RELEASE_1_1_FLOW)/spare_islands.csv \
-	    $(PNR) flow/spare_eco.tcl 2>&1 | tee $(RELEASE_1_2_FLOW)/final.log
-	python3 flow/wire_compare.py $(RELEASE_1_1_FLOW)/final.def $(RELEASE_1_2_FLOW)/final.def \
-	    --touched $(RELEASE_1_2_FLOW)/touched_nets.txt --out $(RELEASE_1_2_FLOW)/moved_nets.txt \
-	    2>&1 | tee $(RELEASE_1_2_FLOW)/wire_compare.log
-
-$(RELEASE_1_2_FLOW)/final.def $(RELEASE_1_2_FLOW)/final.v $(RELEASE_1_2_FLOW)/spares_used.csv: \
-    $(RELEASE_1_2_FLOW)/final.odb
-
-$(RELEASE_1_2_FLOW)/final.gds: $(RELEASE_1_2_FLOW)/final.odb flow/stream.py
-	python3 flow/stream.py $(RELEASE_1_2_FLOW)/final.def $@ 2>&1 | tee $(RELEASE_1_2_FLOW)/stream.log
-
-$(RELEASE_1_2_FLOW)/final.png: $(RELEASE_1_2_FLOW)/final.gds $(RELEASE_1_2_FLOW)/final.def flow/picture.py
-	python3 flow/picture.py $< $@ $(RELEASE_1_2_FLOW)/final.def $(RELEASE_1_2_FLOW)/spares_used.csv
-
-release-1.2: $(RELEASE_1_2_FLOW)/final.gds $(RELEASE_1_2_FLOW)/final.png $(RELEASE_1_2)/synth/kazbek_sru.v

@@ -6,6 +6,7 @@
     "rtl/sru_sram.sv",
     "rtl/sru_clock_reset.sv",
     "rtl/sru_pass.sv",
+    "rtl/sru_metal_bit.sv",
     "rtl/sru_control.sv",
     "rtl/sru_drain.sv",
     "rtl/sru_ingress.sv",
@@ -18,7 +19,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.909, "target_ns": 0.909}
+    {"port": "clk", "period_ns": 0.800, "target_ns": 0.800}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [
@@ -42,7 +43,7 @@
       "+test=ctlreset +seed=9",
       "+test=random +seed=10",
       "+test=resets +seed=11",
-      "+test=ctlreset +seed=12"
+      "+test=aborts +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

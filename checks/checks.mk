@@ -22,12 +22,12 @@ CHECK_CTS_DEF     ?= build/flow/3_cts.def
 CHECK_FINAL_DEF   ?= build/flow/final.def
 CHECK_DESIGN      ?= design.json
 
-# Release 1.1 database, its spare-island record and metal revision. A
-# metal-only release names the spares that it uses (none when empty) and its
-# start DEF, whose chains the spare flops keep.
-CHECK_SPARE_RELEASE   ?= 1.1
-CHECK_SPARE_DEF       ?= build/release_1_1/flow/final.def
-CHECK_SPARE_RECORD    ?= build/release_1_1/flow/spare_islands.csv
+# Final database, its spare-island record and metal revision. A metal-only
+# release names the spares that it uses (none when empty) and its start DEF,
+# whose chains the spare flops keep.
+CHECK_SPARE_RELEASE   ?= 2.0
+CHECK_SPARE_DEF       ?= build/flow/final.def
+CHECK_SPARE_RECORD    ?= build/flow/spare_islands.csv
 CHECK_SPARE_REVISION  ?= 1
 CHECK_SPARE_USED      ?=
 CHECK_SPARE_START_DEF ?=

@@ -298,10 +298,11 @@ takes bits 7:0 with ``axi_wstrb[0]`` and bits 15:8 with ``axi_wstrb[1]``.
 A write to a read-only register or field has no effect.
 
 ``REVISION`` reads 0x53520101 in release 1.1, that is base revision 1 and
-metal revision 1, and 0x53520102 in release 1.2. A release that changes
-only the metal and via layers raises ``METAL_REVISION``, and one that needs
-new base layers raises ``BASE_REVISION``. The value depends on neither
-reset. A write to ``REVISION`` has no effect and returns OKAY.
+metal revision 1, and 0x53520102 in release 1.2. Release 2.0 is built on
+new base layers and reads 0x53520201, base revision 2 with metal revision 1
+for its first metal set. A release that changes only the metal and via
+layers raises ``METAL_REVISION``, and one that needs new base layers raises
+``BASE_REVISION``. The value depends on neither reset. A write to ``REVISION`` has no effect and returns OKAY.
 
 ``BUSY``, ``CORE_RESET``, ``OVERFLOW``, ``LENGTH_ERROR``, ``RESULTS`` and
 ``SEGMENTS`` are sampled from the core at every ``clk_ctl`` edge, so they

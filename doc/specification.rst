@@ -1221,6 +1221,8 @@ Release  Change
          ``ERROR_IRQ_ENABLE`` and the second ``irq`` term, made on the
          metal and via layers alone (section 17). ``REVISION`` reads
          0x53520102.
+2.0      The release 1.2 function on base revision 2 for the 1,250 MHz
+         grade, a drop-in for release 1.2. ``REVISION`` reads 0x53520201.
 =======  ==================================================================
 
 Release 1.0 holds no spare cells, so any logic fix would have needed new

@@ -16,6 +16,16 @@ package sru_model_pkg;
   localparam int LENGTH_LIMIT = 65536;
   localparam int BEAT_LIMIT   = LENGTH_LIMIT / ELEMENTS;
 
+  // REVISION fields
+  localparam logic [15:0] BLOCK_IDENTIFIER = 16'h5352;
+  localparam logic [7:0]  BASE_REVISION    = 8'd2;
+  localparam logic [7:0]  METAL_REVISION   = 8'd1;
+
+  // STATUS bits that answer a START
+  localparam int ANSWER_DONE    = 1;
+  localparam int ANSWER_IGNORED = 5;
+  localparam int ANSWER_ABORTED = 7;
+
   typedef struct packed {
     logic [511:0] data;
     logic [15:0]  mask;
@@ -181,6 +191,70 @@ package sru_model_pkg;
 
     function logic [31:0] segment_count();
       return segment_total[31:0];
+    endfunction
+
+    // Read-only in every state, and never changed by a write
+    function logic [31:0] revision();
+      return {BLOCK_IDENTIFIER, BASE_REVISION, METAL_REVISION};
+    endfunction
+
+    // --------------------------------------------------------------------------
+    // Control registers
+    // --------------------------------------------------------------------------
+
+    // irq from STATUS and CONTROL as read
+    function logic interrupt(logic [31:0] status, logic [31:0] control);
+      return (status[ANSWER_DONE] & control[1]) |
+             ((status[ANSWER_IGNORED] | status[ANSWER_ABORTED]) & control[2]);
+    endfunction
+
+    function logic [31:0] control_written(logic [31:0] control, logic [31:0] data, logic [3:0] strobe);
+      return strobe[0] ? {29'd0, data[2:1], 1'b0} : control;
+    endfunction
+
+    function logic [31:0] status_cleared(logic [31:0] status, logic [31:0] data, logic [3:0] strobe);
+      logic [31:0] clear;
+      clear = '0;
+      if (strobe[0]) begin
+        clear[ANSWER_DONE]    = data[ANSWER_DONE];
+        clear[ANSWER_IGNORED] = data[ANSWER_IGNORED];
+        clear[ANSWER_ABORTED] = data[ANSWER_ABORTED];
+      end
+      return status & ~clear;
+    endfunction
+
+    // STATUS bit that answers a START transferred at clk_ctl edge start, and the clk_ctl edge that sets it.
+    // The core reset acts at core edge reset_edge and is sampled by clk_ctl edges up to reset_end (none
+    // when reset_end < reset_edge). Without a reset the done request is taken at done_edge. refused marks
+    // a start that the core does not accept (busy, or VECTORS 0). clk_ctl edges have the parity of start.
+    function int start_answer(longint start, longint reset_edge, longint reset_end, longint done_edge, bit refused,
+                              output longint answer_edge);
+      longint first;
+      first = reset_edge + ((reset_edge - start) & 1);
+
+      // No reset after the write
+      if (reset_end < reset_edge || reset_end < start) begin
+        answer_edge = refused ? start + 2 : done_edge;
+        return refused ? ANSWER_IGNORED : ANSWER_DONE;
+      end
+
+      // Written in core reset, or pending when it is sampled
+      if (start >= reset_edge) begin
+        answer_edge = start;
+        return ANSWER_IGNORED;
+      end
+      if (start + 2 >= reset_edge || refused) begin
+        answer_edge = start + 2;
+        return ANSWER_IGNORED;
+      end
+
+      // Open pass: a done request sampled no later than the reset's own edge is taken
+      if (done_edge <= reset_edge) begin
+        answer_edge = done_edge;
+        return ANSWER_DONE;
+      end
+      answer_edge = first;
+      return ANSWER_ABORTED;
     endfunction
 
     // Throughput allowance in cycles, one added for the pipeline start

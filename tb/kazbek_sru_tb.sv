@@ -19,6 +19,7 @@ module kazbek_sru_tb;
   localparam logic [7:0] STATUS   = 8'h08;
   localparam logic [7:0] RESULTS  = 8'h0C;
   localparam logic [7:0] SEGMENTS = 8'h10;
+  localparam logic [7:0] REVISION = 8'h14;
 
   localparam int BUSY          = 0;
   localparam int DONE          = 1;
@@ -27,6 +28,10 @@ module kazbek_sru_tb;
   localparam int LENGTH_ERROR  = 4;
   localparam int START_IGNORED = 5;
   localparam int START_PENDING = 6;
+  localparam int ABORTED       = 7;
+
+  localparam int IRQ_ENABLE       = 1;
+  localparam int ERROR_IRQ_ENABLE = 2;
 
   // Outcome of a write
   localparam int NOT_TAKEN  = 0;
@@ -215,6 +220,8 @@ module kazbek_sru_tb;
   // control port
   logic [15:0] shadow_vectors;
   logic        shadow_irq_enable;
+  logic        shadow_error_enable;
+  bit          aborted_expected;
   int          axi_delay;
   int          writes_open;
   int          reads_open;
@@ -223,6 +230,8 @@ module kazbek_sru_tb;
   int          starts_written;
   longint      last_write_edge;
   longint      last_read_edge;
+  bit          revision_in_pass;
+  int          revision_passes;
 
   // assertion gate
   bit assertions_on;
@@ -349,8 +358,10 @@ module kazbek_sru_tb;
     ctl_rst_n         = 1'b1;
     ctl_rise          = edge_number;
     fabric_reset      = 1'b0;
-    shadow_vectors    = 16'd1;
-    shadow_irq_enable = 1'b0;
+    shadow_vectors      = 16'd1;
+    shadow_irq_enable   = 1'b0;
+    shadow_error_enable = 1'b0;
+    aborted_expected    = 1'b0;
   endtask
 
   task automatic ctl_reset_for(int low_cycles, int master_delay);
@@ -631,7 +642,8 @@ module kazbek_sru_tb;
     case (address[7:2])
       CONTROL[7:2]: begin
         if (strobe[0]) begin
-          shadow_irq_enable = data[1];
+          shadow_irq_enable   = data[IRQ_ENABLE];
+          shadow_error_enable = data[ERROR_IRQ_ENABLE];
           if (data[0]) begin
             starts_written++;
             if (opens_pass) begin
@@ -762,6 +774,7 @@ module kazbek_sru_tb;
     longint      request_edge;
     logic        irq_at_request;
     logic        enable_at_request;
+    logic        error_at_request;
     logic [15:0] vectors_at_request;
 
     while (read_lock || fabric_reset) @(posedge clk);
@@ -786,6 +799,7 @@ module kazbek_sru_tb;
           last_read_edge     = cycle;
           irq_at_request     = irq;
           enable_at_request  = shadow_irq_enable;
+          error_at_request   = shadow_error_enable;
           vectors_at_request = shadow_vectors;
         end else if (ar_taken && axi_rready && axi_rvalid === 1'b1) begin
           answered_now = 1'b1;
@@ -839,11 +853,16 @@ module kazbek_sru_tb;
     if (outcome == ANSWERED) begin
       if ($isunknown(data) || axi_rresp !== 2'b00) begin
         fail($sformatf("read of %h returned %h with response %b", address, data, axi_rresp));
+      end else if (address[7:2] == REVISION[7:2]) begin
+        // Same value in every state, so this is checked in reset windows too
+        if (data !== model.revision()) begin
+          fail($sformatf("REVISION reads %h, expected %h", data, model.revision()));
+        end
       end else if (!ctl_window(request_edge)) begin
         case (address[7:2])
           CONTROL[7:2]: begin
-            if (data !== {30'd0, enable_at_request, 1'b0}) begin
-              fail($sformatf("CONTROL reads %h, expected %h", data, {30'd0, enable_at_request, 1'b0}));
+            if (data !== {29'd0, error_at_request, enable_at_request, 1'b0}) begin
+              fail($sformatf("CONTROL reads %h, expected %h", data, {29'd0, error_at_request, enable_at_request, 1'b0}));
             end
           end
           VECTORS[7:2]: begin
@@ -852,11 +871,12 @@ module kazbek_sru_tb;
             end
           end
           STATUS[7:2]: begin
-            if (data[31:7] !== '0) begin
+            if (data[31:8] !== '0) begin
               fail($sformatf("STATUS reads %h, with unused bits set", data));
             end
-            if (irq_at_request !== (data[DONE] & enable_at_request)) begin
-              fail($sformatf("irq is %b with DONE %b and IRQ_ENABLE %b", irq_at_request, data[DONE], enable_at_request));
+            if (irq_at_request !== model.interrupt(data, {29'd0, error_at_request, enable_at_request, 1'b0})) begin
+              fail($sformatf("irq is %b with STATUS %h, IRQ_ENABLE %b and ERROR_IRQ_ENABLE %b", irq_at_request, data,
+                             enable_at_request, error_at_request));
             end
           end
           RESULTS[7:2]: begin
@@ -903,7 +923,7 @@ module kazbek_sru_tb;
 
   task automatic write_start(input bit opens_pass, input logic irq_enable = shadow_irq_enable);
     int outcome;
-    axi_write(CONTROL, {30'd0, irq_enable, 1'b1}, 4'h1, outcome, opens_pass);
+    axi_write(CONTROL, {29'd0, shadow_error_enable, irq_enable, 1'b1}, 4'h1, outcome, opens_pass);
     if (outcome != ANSWERED) begin
       fail("START write not answered");
     end
@@ -980,8 +1000,8 @@ module kazbek_sru_tb;
           if (axi_rvalid && axi_arvalid && axi_arready) begin
             fail("read accepted while its response is pending");
           end
-          if (irq && !shadow_irq_enable) begin
-            fail("irq is high with IRQ_ENABLE clear");
+          if (irq && !shadow_irq_enable && !shadow_error_enable) begin
+            fail("irq is high with IRQ_ENABLE and ERROR_IRQ_ENABLE clear");
           end
         end
         b_hold = axi_bvalid && !axi_bready;
@@ -1099,6 +1119,7 @@ module kazbek_sru_tb;
     expected[OVERFLOW]      = model.overflow;
     expected[LENGTH_ERROR]  = model.length_error;
     expected[START_IGNORED] = ignored;
+    expected[ABORTED]       = aborted_expected;
     if (status !== expected) begin
       fail($sformatf("STATUS after the pass is %h, expected %h", status, expected));
     end
@@ -1115,12 +1136,13 @@ module kazbek_sru_tb;
     logic [31:0] status;
     write_register(STATUS, 32'hFFFF_FFFF, 4'h1);
     read_register(STATUS, status);
-    if (status[DONE] || status[START_IGNORED]) begin
-      fail($sformatf("STATUS is %h after clearing DONE and START_IGNORED", status));
+    if (status[DONE] || status[START_IGNORED] || status[ABORTED]) begin
+      fail($sformatf("STATUS is %h after clearing DONE, START_IGNORED and ABORTED", status));
     end
+    aborted_expected = 1'b0;
     control_edge();
     if (irq !== 1'b0) begin
-      fail("irq is still high after DONE was cleared");
+      fail("irq is still high after DONE, START_IGNORED and ABORTED were cleared");
     end
   endtask
 
@@ -1150,6 +1172,46 @@ module kazbek_sru_tb;
     drain_burst = 1'b0;
   endtask
 
+  // REVISION reads on the control port while the element port takes beats
+  task automatic read_revision_in_pass(input int finished_before, input longint deadline);
+    logic [31:0] data;
+    longint      beats_before;
+    int          reads;
+    reads = 0;
+    while (!busy_known && passes_finished == finished_before && cycle < deadline) @(posedge clk);
+    while (busy_known && cycle < deadline) begin
+      beats_before = beats_accepted;
+      read_register(REVISION, data);
+      if (beats_accepted > beats_before) begin
+        reads++;
+      end
+    end
+    if (reads > 0) begin
+      revision_passes++;
+    end
+  endtask
+
+  // Writes to REVISION with every strobe, each followed by a read of every register. The data and its
+  // complement differ from VECTORS and CONTROL in every bit, so a write that lands elsewhere shows.
+  task automatic write_revision_strobes(input logic [31:0] status, input logic [31:0] results,
+                                        input logic [31:0] segments);
+    logic [31:0] data;
+    logic [31:0] value;
+    for (int strobe = 0; strobe < 16; strobe++) begin
+      data = {rng.bits16(), ~shadow_vectors};
+      for (int flip = 0; flip < 2; flip++) begin
+        write_register(REVISION, data, 4'(strobe));
+        read_register(REVISION, value);
+        expect_register(CONTROL, {29'd0, shadow_error_enable, shadow_irq_enable, 1'b0});
+        expect_register(VECTORS, {16'd0, shadow_vectors});
+        expect_register(STATUS, status);
+        expect_register(RESULTS, results);
+        expect_register(SEGMENTS, segments);
+        data = ~data;
+      end
+    end
+  endtask
+
   // One pass of beats already offered, checked result by result
   task automatic run_offered_pass(input int vectors, input int beats, input bit use_irq, input int extra_rows,
                                   input bit busy_checks, input bit burst = 1'b0);
@@ -1157,9 +1219,11 @@ module kazbek_sru_tb;
     bit          ignored;
     longint      limit;
     int          outcome;
+    int          finished_before;
 
-    limit   = 8 * beats + 40 * vectors + 600;
-    ignored = 1'b0;
+    limit           = 8 * beats + 40 * vectors + 600;
+    ignored         = 1'b0;
+    finished_before = passes_finished;
     set_vectors(vectors);
     if (shadow_irq_enable != use_irq && rng.chance(50)) begin
       write_register(CONTROL, {30'd0, use_irq, 1'b0}, 4'h1);
@@ -1192,6 +1256,10 @@ module kazbek_sru_tb;
       if (busy_known) begin
         drain_queue.push_back(rng.range(0, ROWS - 1));
       end
+    end
+
+    if (revision_in_pass) begin
+      read_revision_in_pass(finished_before, last_write_edge + limit);
     end
 
     wait_done(status, limit);
@@ -1259,10 +1327,11 @@ module kazbek_sru_tb;
     int  elements;
     int  head_count;
 
-    element_gap = 0;
-    drain_gap   = 0;
-    drain_stall = 0;
-    axi_delay   = 0;
+    element_gap      = 0;
+    drain_gap        = 0;
+    drain_stall      = 0;
+    axi_delay        = 0;
+    revision_in_pass = 1'b1;
     for (int pass = 0; pass < 6; pass++) begin
       vectors = rng.range(2, 3);
       for (int vector = 0; vector < vectors; vector++) begin
@@ -1307,6 +1376,9 @@ module kazbek_sru_tb;
     if (lowest < 100.0) begin
       fail($sformatf("throughput %0.2f%% of the allowance, below 100%%", lowest));
     end
+    if (revision_passes != rates.size()) begin
+      fail($sformatf("REVISION read while beats flowed in %0d of %0d passes", revision_passes, rates.size()));
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -1331,6 +1403,7 @@ module kazbek_sru_tb;
     bit use_irq;
     int extra_rows;
 
+    revision_in_pass = 1'b1;
     for (int pass = 0; pass < passes; pass++) begin
       element_gap        = heavy ? rng.range(30, 80) : rng.range(0, 40);
       element_withdraw   = (element_gap > 0) ? rng.range(0, 30) : 0;
@@ -1352,6 +1425,8 @@ module kazbek_sru_tb;
       extra_rows = rng.range(0, 3);
       run_pass(vectors, use_irq, extra_rows, 1'b1);
     end
+    revision_in_pass = 1'b0;
+    note($sformatf("REVISION read while beats flowed in %0d passes", revision_passes));
   endtask
 
   // --------------------------------------------------------------------------
@@ -1564,6 +1639,7 @@ module kazbek_sru_tb;
     meetings  = 0;
 
     // Values after reset, unused offsets
+    read_register(REVISION, data);
     expect_register(CONTROL, 32'h0);
     expect_register(VECTORS, 32'h1);
     expect_register(STATUS, 32'h0);
@@ -1634,6 +1710,10 @@ module kazbek_sru_tb;
     end
     write_register(STATUS, 32'h1 << DONE, 4'b1110);
     expect_register(STATUS, 32'h1 << DONE);
+
+    // REVISION ignores writes, with DONE, IRQ_ENABLE and irq high
+    write_register(VECTORS, 32'(rng.range(2, 16'hFFFF)));
+    write_revision_strobes(32'h1 << DONE, 32'(model.result_count()), model.segment_count());
     clear_status();
     drain_results(1, 1'b0);
 
@@ -1647,6 +1727,10 @@ module kazbek_sru_tb;
       fork
         axi_write(CONTROL, {30'd0, rng.chance(50), 1'b0}, 4'(rng.range(0, 15)), outcome);
         axi_read(CONTROL, data, outcome);
+      join
+      fork
+        axi_write(REVISION, rng.next(), 4'(rng.range(0, 15)), outcome);
+        axi_read(REVISION, data, outcome);
       join
     end
     write_register(CONTROL, 32'h0, 4'h1);
@@ -1726,6 +1810,7 @@ module kazbek_sru_tb;
     if (sampled_in_core_reset() && data !== '0) begin
       fail($sformatf("SEGMENTS is %h in core reset", data));
     end
+    read_register(REVISION, data);
   endtask
 
   task automatic expect_idle_after_reset();
@@ -1737,8 +1822,12 @@ module kazbek_sru_tb;
         status[LENGTH_ERROR]) begin
       fail($sformatf("STATUS is %h after a core reset", status));
     end
-    if (status[START_IGNORED]) begin
-      write_register(STATUS, 32'h1 << START_IGNORED, 4'h1);
+    if (status[ABORTED] !== aborted_expected) begin
+      fail($sformatf("ABORTED is %b after a core reset, expected %b", status[ABORTED], aborted_expected));
+    end
+    if (status[START_IGNORED] || status[ABORTED]) begin
+      write_register(STATUS, (32'h1 << START_IGNORED) | (32'h1 << ABORTED), 4'h1);
+      aborted_expected = 1'b0;
     end
     expect_register(RESULTS, 32'h0);
     expect_register(SEGMENTS, 32'h0);
@@ -1808,39 +1897,47 @@ module kazbek_sru_tb;
             axi_read(VECTORS, data, outcome);
             axi_write(CONTROL, {30'd0, rng.chance(50), 1'b0}, 4'h1, outcome);
             axi_read(CONTROL, data, outcome);
+            axi_read(REVISION, data, outcome);
           end
         end
       end
     join
 
-    // An access on every port in the first cycle after the reset ends
+    // A pass that the core reset cut alone is reported. Both resets fall at one edge, so the control
+    // reset clears ABORTED two control edges after it is set.
+    aborted_expected = core && !control && pass_running;
+
+    // An access on every port in the first cycle after the reset ends, REVISION the first read
     drain_queue.push_back(rng.range(0, ROWS - 1));
-    if (core && first_start) begin
-      for (int vector = 0; vector < int'(shadow_vectors); vector++) begin
-        plan_vector(rng.range(1, 4), ANY, 20);
-      end
-      offer_plan();
-      write_start(1'b1);
-      wait_done(status, 1000);
-      check_finished_pass(status, 1'b0);
-      clear_status();
-      drain_results(1, 1'b0);
-    end else if (core) begin
-      expect_idle_after_reset();
-      plan_vector(rng.range(2, 6), ANY, 20);
-      run_pass(1, rng.chance(50), 1, 1'b0);
-    end else begin
-      write_register(VECTORS, 32'(rng.range(2, 9)));
-      expect_register(CONTROL, 32'h0);
-      if (pass_running) begin
-        wait_done(status, 2000);
+    fork
+      read_register(REVISION, data);
+      if (core && first_start) begin
+        for (int vector = 0; vector < int'(shadow_vectors); vector++) begin
+          plan_vector(rng.range(1, 4), ANY, 20);
+        end
+        offer_plan();
+        write_start(1'b1);
+        wait_done(status, 1000);
         check_finished_pass(status, 1'b0);
         clear_status();
         drain_results(1, 1'b0);
+      end else if (core) begin
+        expect_idle_after_reset();
+        plan_vector(rng.range(2, 6), ANY, 20);
+        run_pass(1, rng.chance(50), 1, 1'b0);
       end else begin
-        expect_register(STATUS, 32'h0, 32'hFFFF_FFFE);
+        write_register(VECTORS, 32'(rng.range(2, 9)));
+        expect_register(CONTROL, 32'h0);
+        if (pass_running) begin
+          wait_done(status, 2000);
+          check_finished_pass(status, 1'b0);
+          clear_status();
+          drain_results(1, 1'b0);
+        end else begin
+          expect_register(STATUS, 32'h0, 32'hFFFF_FFFE);
+        end
       end
-    end
+    join
     wait_drained(2000);
   endtask
 
@@ -1848,12 +1945,15 @@ module kazbek_sru_tb;
     longint      finished_before;
     longint      beats_before;
     logic [31:0] status;
+    logic [31:0] data;
     int          outcome;
     longint      start_edge;
     int          ignored_count;
     int          reported;
     int          core_length;
     int          ctl_length;
+    int          answer;
+    longint      answer_edge;
 
     ignored_count = 0;
     reported      = 0;
@@ -1911,10 +2011,18 @@ module kazbek_sru_tb;
       if (start_edge >= core_fall + 3 && start_edge + 4 <= core_rise && !status[START_IGNORED]) begin
         fail($sformatf("a START written in core reset is not reported ignored (offset %0d)", offset));
       end
+      answer = model.start_answer(start_edge, core_fall + 3, core_rise + 2, FAR, 1'b0, answer_edge);
+      if (status[START_IGNORED] !== (answer == ANSWER_IGNORED) || status[ABORTED] !== (answer == ANSWER_ABORTED)) begin
+        fail($sformatf("STATUS is %h after a core reset at offset %0d of a start, expected bit %0d", status, offset,
+                       answer));
+      end
       if (status[START_IGNORED]) begin
         ignored_count++;
-        write_register(STATUS, 32'h1 << START_IGNORED, 4'h1);
       end
+      if (status[START_IGNORED] || status[ABORTED]) begin
+        write_register(STATUS, (32'h1 << START_IGNORED) | (32'h1 << ABORTED), 4'h1);
+      end
+      read_register(REVISION, data);
       plan_vector(2, ANY, 20);
       run_pass(1, 1'b0, 0, 1'b0);
     end
@@ -1936,14 +2044,21 @@ module kazbek_sru_tb;
       if (status[BUSY] || status[CORE_RESET] || status[START_PENDING] || status[START_IGNORED]) begin
         fail($sformatf("STATUS is %h after a core reset at offset %0d of a done", status, offset));
       end
+      if (status[DONE] === status[ABORTED]) begin
+        fail($sformatf("STATUS is %h after a core reset at offset %0d of a done, not one of DONE and ABORTED", status,
+                       offset));
+      end
       if (status[DONE]) begin
         // A reported pass has written every result
         reported++;
         model.commit_results();
         clear_status();
         drain_results(0, 1'b0);
+      end else if (status[ABORTED]) begin
+        write_register(STATUS, 32'h1 << ABORTED, 4'h1);
       end
       waiting_done = 1'b0;
+      read_register(REVISION, data);
       plan_vector(2, ANY, 20);
       run_pass(1, 1'b0, 0, 1'b0);
     end
@@ -2020,6 +2135,7 @@ module kazbek_sru_tb;
         end
       join
       axi_delay = 0;
+      read_register(REVISION, data);
       expect_register(VECTORS, 32'h1);
       expect_register(CONTROL, 32'h0);
     end
@@ -2081,9 +2197,464 @@ module kazbek_sru_tb;
         waiting_done = 1'b0;
       end
       drain_results(0, 1'b0);
+      read_register(REVISION, data);
     end
     note($sformatf("control resets around a done transfer: %0d of 26 passes reported DONE", reported));
     retime = 2;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: aborts
+  // --------------------------------------------------------------------------
+
+  task automatic expect_irq(input logic expected, input string where);
+    control_edge();
+    if (irq !== expected) begin
+      fail($sformatf("irq is %b, expected %b, %s", irq, expected, where));
+    end
+  endtask
+
+  task automatic set_enables(input logic irq_enable, input logic error_enable);
+    write_register(CONTROL, {29'd0, error_enable, irq_enable, 1'b0}, 4'h1);
+  endtask
+
+  // Bench state after a core reset that the test placed itself
+  task automatic settle_core_reset();
+    wait_until(core_rise + 3);
+    start_outstanding = 1'b0;
+    stream.delete();
+    waiting_done = 1'b0;
+  endtask
+
+  // irq edge of an answer set at clk_ctl edge answer_edge, as the control port monitor records it
+  task automatic check_answer(input logic [31:0] status, input int answer, input longint answer_edge,
+                              input string where);
+    logic [31:0] expected;
+    logic        raised;
+    expected = '0;
+    expected[answer] = 1'b1;
+    if ((status & 32'hA2) !== expected) begin
+      fail($sformatf("STATUS is %h %s, expected bit %0d alone", status, where, answer));
+    end
+    raised = model.interrupt(expected, {29'd0, shadow_error_enable, shadow_irq_enable, 1'b0});
+    if (raised && irq_edge != answer_edge + 2) begin
+      fail($sformatf("irq seen at cycle %0d %s, expected %0d", irq_edge, where, answer_edge + 2));
+    end
+    if (!raised && irq_edge != FAR) begin
+      fail($sformatf("irq rose at cycle %0d %s, with its enable clear", irq_edge, where));
+    end
+  endtask
+
+  // A pass whose last beat is held back, so that it runs until a core reset cuts it
+  task automatic open_endless_pass();
+    plan_vector(6, SPARSE, 10);
+    void'(plan.pop_back());
+    offer_plan();
+    set_vectors(1);
+  endtask
+
+  // Ignored starts: VECTORS 0, core busy, core in reset, each with ERROR_IRQ_ENABLE clear and set
+  task automatic ignored_starts();
+    logic [31:0] status;
+    longint      start_edge;
+
+    for (int error_enable = 0; error_enable < 2; error_enable++) begin
+      // VECTORS 0
+      set_enables(1'b1, error_enable[0]);
+      write_register(VECTORS, 32'h0);
+      irq_edge = FAR;
+      write_start(1'b0);
+      start_edge = last_write_edge;
+      wait_cycles(8);
+      read_register(STATUS, status);
+      check_answer(status, ANSWER_IGNORED, start_edge + 2, "after a START with VECTORS 0");
+      write_register(STATUS, 32'h1 << START_IGNORED, 4'h1);
+      expect_irq(1'b0, "after START_IGNORED was cleared");
+
+      // The ignored start opened no pass for a core reset to abort
+      core_reset_for(4);
+      settle_core_reset();
+      expect_register(STATUS, 32'h0);
+
+      // Core busy: the running pass still reports DONE
+      element_gap = 60;
+      plan_vector(12, SPARSE, 10);
+      offer_plan();
+      set_vectors(1);
+      write_start(1'b1);
+      while (!busy_known && cycle < last_write_edge + 200) @(posedge clk);
+      irq_edge = FAR;
+      write_start(1'b0);
+      start_edge = last_write_edge;
+      if (!busy_known || stream.size() < 2) begin
+        fail("the pass ended before the START written while busy");
+      end
+      wait_cycles(8);
+      read_register(STATUS, status);
+      check_answer(status, ANSWER_IGNORED, start_edge + 2, "after a START written while busy");
+      write_register(STATUS, 32'h1 << START_IGNORED, 4'h1);
+      expect_irq(1'b0, "after START_IGNORED was cleared in a pass");
+      element_gap = 0;
+      wait_done(status, 2000);
+      check_finished_pass(status, 1'b0);
+      clear_status();
+      drain_results(0, 1'b0);
+
+      // Core in reset
+      set_enables(1'b0, error_enable[0]);
+      set_vectors(1);
+      fork
+        core_reset_for(20);
+        begin
+          wait_cycles(5);
+          irq_edge = FAR;
+          write_start(1'b0);
+          start_edge = last_write_edge;
+        end
+      join
+      settle_core_reset();
+      read_register(STATUS, status);
+      check_answer(status, ANSWER_IGNORED, start_edge, "after a START written in core reset");
+      expect_irq(error_enable[0], "with START_IGNORED set");
+      write_register(STATUS, 32'h1 << START_IGNORED, 4'h1);
+      expect_irq(1'b0, "after START_IGNORED was cleared");
+    end
+  endtask
+
+  // Core reset in each core cycle from a START write to the end of its done handshake. Every START is
+  // answered by exactly the bit that the model gives, and irq rises at that bit's edge when enabled.
+  task automatic sweep_core_reset(input bit vary);
+    logic [31:0] status;
+    beat_t       repeated[$];
+    longint      start_edge;
+    longint      done_offset;
+    longint      answer_edge;
+    int          answer;
+    int          counts[8];
+    int          length;
+
+    axi_delay   = 0;
+    element_gap = 0;
+    drain_gap   = 0;
+    drain_stall = 0;
+    counts      = '{default: 0};
+
+    // Reference pass without a reset
+    plan_vector(2, SPARSE, 30);
+    foreach (plan[index]) begin
+      repeated.push_back(plan[index]);
+    end
+    offer_plan();
+    set_vectors(1);
+    set_enables(1'b1, 1'b1);
+    irq_edge = FAR;
+    control_edge();
+    write_start(1'b1);
+    start_edge = last_write_edge;
+    wait_done(status, 600);
+    done_offset = irq_edge - 2 - start_edge;
+    check_finished_pass(status, 1'b0);
+    clear_status();
+    drain_results(0, 1'b0);
+
+    for (int offset = 0; offset <= done_offset + 10; offset++) begin
+      length = vary ? rng.range(4, 9) : 4;
+      if (vary) begin
+        set_enables(offset % 2 == 1, offset % 4 >= 2);
+      end
+      foreach (repeated[index]) begin
+        stream.push_back(repeated[index]);
+      end
+      irq_edge = FAR;
+      control_edge();
+      fork
+        write_start(1'b1);
+        begin
+          wait_cycles(offset);
+          core_reset_for(length);
+        end
+      join
+      start_edge = last_write_edge;
+      wait_until(start_edge + done_offset + 6);
+      settle_core_reset();
+
+      answer = model.start_answer(start_edge, core_fall + 3, core_rise + 2, start_edge + done_offset, 1'b0,
+                                  answer_edge);
+      counts[answer]++;
+      read_register(STATUS, status);
+      check_answer(status, answer, answer_edge, $sformatf("after a core reset %0d cycles from a START", core_fall - start_edge));
+      expect_irq(model.interrupt(status, {29'd0, shadow_error_enable, shadow_irq_enable, 1'b0}), "before the clear");
+      write_register(STATUS, 32'hA2, 4'h1);
+      expect_irq(1'b0, "after the answer was cleared");
+      if (answer == ANSWER_DONE) begin
+        model.commit_results();
+        drain_results(0, 1'b0);
+      end
+    end
+
+    note($sformatf("core reset from a START to its done handshake: %0d DONE, %0d START_IGNORED, %0d ABORTED",
+                   counts[ANSWER_DONE], counts[ANSWER_IGNORED], counts[ANSWER_ABORTED]));
+    if (counts[ANSWER_DONE] == 0 || counts[ANSWER_IGNORED] == 0 || counts[ANSWER_ABORTED] == 0) begin
+      fail("the sweep did not reach every answer");
+    end
+  endtask
+
+  // DONE, START_IGNORED and ABORTED all set: a pass cut by a core reset, a START with VECTORS 0, a pass
+  task automatic set_every_answer();
+    logic [31:0] status;
+    open_endless_pass();
+    write_start(1'b1);
+    while (!busy_known && cycle < last_write_edge + 200) @(posedge clk);
+    core_reset_for(4);
+    settle_core_reset();
+    write_register(VECTORS, 32'h0);
+    write_start(1'b0);
+    plan_vector(2, ANY, 20);
+    offer_plan();
+    set_vectors(1);
+    write_start(1'b1);
+    status = '0;
+    while (!status[DONE] && cycle < last_write_edge + 600) begin
+      read_register(STATUS, status);
+    end
+    aborted_expected = 1'b1;
+    check_finished_pass(status, 1'b1);
+    aborted_expected = 1'b0;
+    plan.delete();
+  endtask
+
+  task automatic clear_each_answer();
+    logic [31:0] status;
+    logic [31:0] expected;
+    logic [31:0] control;
+    int          bits[3];
+
+    bits = '{DONE, START_IGNORED, ABORTED};
+    foreach (bits[index]) begin
+      set_enables(1'b0, 1'b0);
+      set_every_answer();
+
+      // Writes without the low strobe clear nothing
+      expected = (32'h1 << DONE) | (32'h1 << START_IGNORED) | (32'h1 << ABORTED) | 32'(model.overflow) << OVERFLOW;
+      write_register(STATUS, 32'hFFFF_FFFF, 4'(2 * rng.range(0, 7)));
+      expect_register(STATUS, expected);
+
+      // One bit cleared, the others still raise irq through their enables
+      write_register(STATUS, 32'h1 << bits[index], 4'(2 * rng.range(0, 7) + 1));
+      expected[bits[index]] = 1'b0;
+      expect_register(STATUS, expected);
+      for (int enables = 0; enables < 4; enables++) begin
+        control = {29'd0, enables[1:0], 1'b0};
+        set_enables(control[IRQ_ENABLE], control[ERROR_IRQ_ENABLE]);
+        expect_irq(model.interrupt(expected, control), $sformatf("with STATUS %h and CONTROL %h", expected, control));
+      end
+
+      // Each enable written 0 while irq is high, the other term holding it
+      set_enables(1'b1, 1'b1);
+      expect_irq(1'b1, "with both enables and two answers set");
+      control = 32'h6;
+      for (int step = 0; step < 2; step++) begin
+        control[(index + step) % 2 + 1] = 1'b0;
+        set_enables(control[IRQ_ENABLE], control[ERROR_IRQ_ENABLE]);
+        expect_irq(model.interrupt(expected, control), $sformatf("after CONTROL was written %h", control));
+      end
+      clear_status();
+      drain_results(0, 1'b0);
+    end
+  endtask
+
+  // Write strobes on CONTROL bit 2 with ABORTED set, and on STATUS bit 7
+  task automatic strobe_patterns();
+    logic [31:0] control;
+    logic [31:0] data;
+    logic [31:0] status;
+
+    open_endless_pass();
+    write_start(1'b1);
+    while (!busy_known && cycle < last_write_edge + 200) @(posedge clk);
+    core_reset_for(4);
+    settle_core_reset();
+    aborted_expected = 1'b1;
+    control = {29'd0, shadow_error_enable, shadow_irq_enable, 1'b0};
+    for (int strobe = 0; strobe < 16; strobe++) begin
+      data    = {rng.next() & 32'hFFFF_FFF8} | {29'd0, ~control[ERROR_IRQ_ENABLE], rng.chance(50), 1'b0};
+      control = model.control_written(control, data, 4'(strobe));
+      write_register(CONTROL, data, 4'(strobe));
+      expect_register(CONTROL, control);
+      expect_irq(control[ERROR_IRQ_ENABLE], $sformatf("with ABORTED set after CONTROL strobe %b", 4'(strobe)));
+    end
+    for (int strobe = 0; strobe < 16; strobe += 2) begin
+      write_register(STATUS, (rng.next() & 32'hFFFF_FF7F) | 32'h80, 4'(strobe));
+      expect_register(STATUS, 32'h1 << ABORTED);
+    end
+    for (int strobe = 1; strobe < 16; strobe += 2) begin
+      if (strobe > 1) begin
+        open_endless_pass();
+        write_start(1'b1);
+        while (!busy_known && cycle < last_write_edge + 200) @(posedge clk);
+        core_reset_for(4);
+        settle_core_reset();
+      end
+      write_register(STATUS, (rng.next() & 32'hFFFF_FF5D) | 32'h80, 4'(strobe));
+      read_register(STATUS, status);
+      if (status !== 32'h0) begin
+        fail($sformatf("STATUS is %h after ABORTED was written 1 with strobe %b", status, 4'(strobe)));
+      end
+    end
+    aborted_expected = 1'b0;
+    plan.delete();
+  endtask
+
+  // Control reset in each core cycle around a START write, with START_IGNORED and irq high as it begins,
+  // then a core reset once the control domain is out of reset. The pass that the START began is open
+  // through the control reset and is reported ABORTED.
+  task automatic ctl_reset_then_abort();
+    logic [31:0] status;
+    int          outcome;
+    int          taken;
+    longint      first;
+
+    taken  = 0;
+    retime = 2;
+    for (int offset = 0; offset <= 12; offset++) begin
+      axi_delay = 0;
+      write_register(VECTORS, 32'h0);
+      set_enables(1'b0, 1'b1);
+      write_start(1'b0);
+      expect_irq(1'b1, "with START_IGNORED and ERROR_IRQ_ENABLE set");
+      open_endless_pass();
+      control_edge();
+      fork
+        axi_write(CONTROL, 32'h5, 4'h1, outcome, 1'b1);
+        begin
+          wait_cycles(offset);
+          ctl_reset_for(rng.range(8, 12), rng.range(0, 4));
+        end
+      join
+      if (outcome == NOT_TAKEN) begin
+        write_start(1'b1);
+      end else begin
+        taken++;
+      end
+      wait_until(ctl_rise + 12);
+      while (!busy_known && cycle < last_write_edge + 200) @(posedge clk);
+      expect_register(STATUS, 32'h1 << BUSY);
+      set_enables(1'b0, 1'b1);
+      irq_edge = FAR;
+      core_reset_for(4);
+      settle_core_reset();
+      first = core_fall + 3;
+      read_register(STATUS, status);
+      if (status !== (32'h1 << ABORTED)) begin
+        fail($sformatf("STATUS is %h after a core reset cut a pass that ran through a control reset (offset %0d)",
+                       status, offset));
+      end
+      if (irq_edge < first + 2 || irq_edge > first + 3) begin
+        fail($sformatf("irq seen at cycle %0d after a core reset acting at %0d", irq_edge, first));
+      end
+      write_register(STATUS, 32'h1 << ABORTED, 4'h1);
+      expect_irq(1'b0, "after ABORTED was cleared");
+      plan.delete();
+    end
+    note($sformatf("control resets around a START: %0d of 13 STARTs transferred", taken));
+
+    // A core reset inside a control reset forgets the pass, so a later core reset reports nothing
+    open_endless_pass();
+    write_start(1'b1);
+    while (!busy_known && cycle < last_write_edge + 200) @(posedge clk);
+    fork
+      ctl_reset_for(16, 0);
+      begin
+        wait_cycles(4);
+        core_reset_for(4);
+      end
+    join
+    settle_core_reset();
+    wait_until(ctl_rise + 12);
+    set_enables(1'b1, 1'b1);
+    expect_register(STATUS, 32'h0);
+    core_reset_for(4);
+    settle_core_reset();
+    expect_register(STATUS, 32'h0);
+    expect_irq(1'b0, "after a pass was forgotten in a control reset");
+    plan.delete();
+  endtask
+
+  // A pass that finishes while the control domain is in reset, and a core reset in each core cycle around
+  // the exit. Sampled in the control reset, it forgets the pass. First sampled at r+12, it loses the done
+  // request of a pass still open, which is reported ABORTED. Later, DONE is taken at r+12.
+  task automatic ctl_reset_over_done();
+    logic [31:0] status;
+    beat_t       repeated[$];
+    longint      done_delay;
+    int          answer;
+    int          counts[8];
+
+    retime      = 2;
+    axi_delay   = 0;
+    element_gap = 0;
+    counts      = '{default: 0};
+    plan_vector(3, SPARSE, 20);
+    foreach (plan[index]) begin
+      repeated.push_back(plan[index]);
+    end
+    offer_plan();
+    set_vectors(1);
+    set_enables(1'b1, 1'b1);
+    irq_edge = FAR;
+    write_start(1'b1);
+    wait_done(status, 600);
+    done_delay = irq_edge - last_beat_edge;
+    check_finished_pass(status, 1'b0);
+    clear_status();
+    drain_results(0, 1'b0);
+
+    for (int delay = 1; delay <= 11; delay++) begin
+      foreach (repeated[index]) begin
+        stream.push_back(repeated[index]);
+      end
+      set_enables(1'b1, 1'b1);
+      write_start(1'b1);
+      while (!waiting_done && cycle < last_write_edge + 200) @(posedge clk);
+      ctl_reset_for(32'(done_delay) + 4, 0);
+      wait_until(ctl_rise + delay - 1);
+      core_reset_for(4);
+      settle_core_reset();
+      wait_until(ctl_rise + 14);
+      answer = (core_fall + 3 <= ctl_rise + 10) ? 0 : (core_fall + 3 == ctl_rise + 11) ? ANSWER_ABORTED : ANSWER_DONE;
+      counts[answer]++;
+      read_register(STATUS, status);
+      if ((status & 32'hA2) !== ((answer == 0) ? 32'h0 : 32'h1 << answer)) begin
+        fail($sformatf("STATUS is %h after a core reset acting %0d cycles after a control reset, expected bit %0d",
+                       status, core_fall + 3 - ctl_rise, answer));
+      end
+      if (status[DONE]) begin
+        model.commit_results();
+      end
+      clear_status();
+      drain_results(0, 1'b0);
+    end
+    note($sformatf("core resets around a control reset exit: %0d forgotten, %0d ABORTED, %0d DONE", counts[0],
+                   counts[ANSWER_ABORTED], counts[ANSWER_DONE]));
+  endtask
+
+  task automatic test_aborts();
+    axi_delay   = 0;
+    element_gap = 0;
+    drain_gap   = 0;
+    drain_stall = 0;
+    ignored_starts();
+    sweep_core_reset(1'b0);
+    sweep_core_reset(1'b1);
+    clear_each_answer();
+    strobe_patterns();
+    ctl_reset_then_abort();
+    ctl_reset_over_done();
+
+    // A pass after it all
+    set_enables(1'b1, 1'b1);
+    plan_vector(3, ANY, 20);
+    run_pass(1, 1'b1, 1, 1'b0);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2178,6 +2749,8 @@ module kazbek_sru_tb;
     responses_checked     = 0;
     shadow_vectors        = 16'd1;
     shadow_irq_enable     = 1'b0;
+    shadow_error_enable   = 1'b0;
+    aborted_expected      = 1'b0;
     axi_delay             = 1;
     writes_open           = 0;
     reads_open            = 0;
@@ -2242,6 +2815,7 @@ module kazbek_sru_tb;
       "registers":    test_registers();
       "resets":       test_resets();
       "ctlreset":     test_ctlreset();
+      "aborts":       test_aborts();
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end

@@ -140,6 +140,19 @@ package sru_tb_pkg;
     return 0;
   endfunction
 
+  function automatic int expect_answer(sru_model model, longint start, longint reset_edge, longint reset_end,
+                                       longint done_edge, bit refused, int answer, longint answer_at);
+    longint answer_edge;
+    int     given;
+    given = model.start_answer(start, reset_edge, reset_end, done_edge, refused, answer_edge);
+    if (given != answer || answer_edge != answer_at) begin
+      $display("ERROR model case answer: reset at %0d, done at %0d: bit %0d at %0d, expected bit %0d at %0d",
+               reset_edge, done_edge, given, answer_edge, answer, answer_at);
+      return 1;
+    end
+    return 0;
+  endfunction
+
   // Cases worked by hand from the function rules
   function automatic int check_model();
     sru_model     model;
@@ -149,6 +162,31 @@ package sru_tb_pkg;
 
     errors = 0;
     model  = new(8);
+
+    // Revision of release 2.0
+    if (model.revision() !== 32'h5352_0201) begin
+      $display("ERROR model case revision: %h, expected 53520201", model.revision());
+      errors++;
+    end
+
+    // Answers to a START at edge 10, with the core reset acting at the given edge for four edges
+    errors += expect_answer(model, 10, 8, 11, 40, 1'b0, ANSWER_IGNORED, 10);
+    errors += expect_answer(model, 10, 11, 14, 40, 1'b0, ANSWER_IGNORED, 12);
+    errors += expect_answer(model, 10, 13, 16, 40, 1'b0, ANSWER_ABORTED, 14);
+    errors += expect_answer(model, 10, 20, 23, 20, 1'b0, ANSWER_DONE, 20);
+    errors += expect_answer(model, 10, 19, 22, 20, 1'b0, ANSWER_ABORTED, 20);
+    errors += expect_answer(model, 10, 21, 24, 20, 1'b0, ANSWER_DONE, 20);
+    errors += expect_answer(model, 10, 0, 9, 20, 1'b0, ANSWER_DONE, 20);
+    errors += expect_answer(model, 10, 30, 33, 40, 1'b1, ANSWER_IGNORED, 12);
+
+    // irq terms and the W1C bits
+    if (model.interrupt(32'h82, 32'h2) !== 1'b1 || model.interrupt(32'hA0, 32'h2) !== 1'b0 ||
+        model.interrupt(32'h80, 32'h4) !== 1'b1 || model.interrupt(32'h20, 32'h4) !== 1'b1 ||
+        model.interrupt(32'h02, 32'h4) !== 1'b0 || model.status_cleared(32'hA2, 32'h80, 4'h1) !== 32'h22 ||
+        model.status_cleared(32'hA2, 32'hFF, 4'hE) !== 32'hA2 || model.control_written(32'h2, 32'h5, 4'h1) !== 32'h4) begin
+      $display("ERROR model case interrupt");
+      errors++;
+    end
 
     // Leftover elements at the pass end
     for (int lane = 0; lane < ELEMENTS; lane++) begin

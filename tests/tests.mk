@@ -2,10 +2,10 @@
 # tests.mk  Project tests beside the sign-off bench
 # ==============================================================================
 
-# The tests run on the sources of the release in preparation, a patched copy
-# that the Makefile's release_sources rule writes. The copy is made first and
-# the tests are then run by a second make, which reads its file lists.
-TESTS_DESIGN  ?= build/release_1_2/design.json
+# The tests run on the sources that a design description names, the main
+# line's by default. The tests are run by a second make, which reads its file
+# lists.
+TESTS_DESIGN  ?= design.json
 TESTS_BUILD   ?= build/tests
 TESTS_THREADS ?= 3
 TESTS_PYTHON  ?= python3

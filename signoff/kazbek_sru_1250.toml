@@ -1,14 +1,15 @@
 # ============================================================================
-# kazbek_sru.toml  Sign-off configuration of the flat macro
+# kazbek_sru_1250.toml  Sign-off configuration of the 1,250 MHz grade
 # ============================================================================
 
-include = "signoff/kazbek_sru.limits.toml"
+include = "signoff/kazbek_sru_1250.limits.toml"
 design  = "design.json"
 
 # A stored layout can be judged with -D layout=FOLDER
 [vars]
 synthesis  = "build/synth"
 layout     = "build/flow"
+start      = "build/releases/1.2/build/release_1_2/flow"
 
 # ----------------------------------------------------------------------------
 # Layout databases
@@ -18,6 +19,18 @@ layout     = "build/flow"
 synth = "$synthesis/kazbek_sru.v"
 def   = "$layout/final.def"
 gds   = "$layout/final.gds"
+
+# ----------------------------------------------------------------------------
+# Drop-in for release 1.2
+# ----------------------------------------------------------------------------
+
+# The grade replaces release 1.2 in the processor, whose floorplan places the
+# block four times, so its outline and signal pins stay those of the release
+# 1.2 database rebuilt from its own release commit.
+[frozen]
+start  = "$start/final.def"
+keep   = ["pins", "pin_order", "outline"]
+reason = "the grade is a drop-in for release 1.2 at the processor's top level"
 
 # ----------------------------------------------------------------------------
 # Result banks

@@ -1,0 +1,140 @@
+# ==============================================================================
+# releases.mk  Rebuilds of releases 1.0 to 1.2 from their own commits
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Release commits
+# ------------------------------------------------------------------------------
+# Each release is rebuilt by its own recipe from a plain tree of its commit,
+# never from the files of the main line. The layouts are then held to the
+# main line's committed fingerprints.
+RELEASES_ROOT       := build/releases
+RELEASES_CHECKS     := $(RELEASES_ROOT)/checks
+RELEASES_LIST       := 1.0 1.1 1.2
+
+RELEASES_COMMIT_1.0 := 114dfaf1cf48add4a916ca5629780e89caca9460
+RELEASES_COMMIT_1.1 := d9d3e30217e931369f8937b6365bc320e1786825
+RELEASES_COMMIT_1.2 := 8bc0648b1dc27859033743b2280ada1aad8109ff
+
+# Goal of each release's own Makefile that ends at its final layout
+RELEASES_GOAL_1.0   := finish
+RELEASES_GOAL_1.1   := release-1.1
+RELEASES_GOAL_1.2   := release-1.2
+
+# Layouts that each release tree builds, and where they lie in it
+RELEASES_LAYOUTS_1.0 := 1.0
+RELEASES_LAYOUTS_1.1 := 1.0 1.1
+RELEASES_LAYOUTS_1.2 := 1.0 1.1 1.2
+
+RELEASES_FOLDER_1.0 := build/flow
+RELEASES_FOLDER_1.1 := build/release_1_1/flow
+RELEASES_FOLDER_1.2 := build/release_1_2/flow
+
+# ------------------------------------------------------------------------------
+# Release make
+# ------------------------------------------------------------------------------
+# The release's make starts from the user's environment. Every variable that
+# the main line's makefiles set or that the command line gives is removed,
+# because the 1.x flow reads settings such as FLOW_SETTINGS, START_BUILD and
+# PNR_HOOKS from the environment. MAKEFLAGS goes too, so the release's
+# recipe runs one step at a time as it was released.
+RELEASES_CPUS    ?= 0-7
+RELEASES_PYTHON  ?= $(or $(PYTHON_EXE),python3)
+RELEASES_KEEP    := PATH HOME SHELL
+RELEASES_REMOVED  = MAKEFLAGS MFLAGS MAKEOVERRIDES GNUMAKEFLAGS \
+                    $(filter-out $(RELEASES_KEEP),$(foreach name,$(.VARIABLES), \
+                        $(if $(filter file override command,$(origin $(name))),$(name))))
+
+# Every tool of the release runs on the cores in RELEASES_CPUS, sign-off
+# included, which takes its core count from the process affinity. The
+# release's own thread settings are kept.
+RELEASES_MAKE = env $(addprefix -u ,$(RELEASES_REMOVED)) taskset -c $(RELEASES_CPUS) make
+
+RELEASES_VERSIONS := $(RELEASES_CHECKS)/versions.txt
+
+# ------------------------------------------------------------------------------
+# Release tree
+# ------------------------------------------------------------------------------
+# $(1) is the release. The tree is extracted once per commit, with the sums
+# of its files kept beside it, and is checked against them before each use.
+define releases_tree
+
+	@git cat-file -e '$(RELEASES_COMMIT_$(1))^{commit}' 2>/dev/null || { \
+	    echo "release $(1): commit $(RELEASES_COMMIT_$(1)) is not in this repository;" \
+	         "a shallow clone lacks it (git fetch --unshallow)" >&2; exit 1; }
+	@if [ "$$$$(cat $(RELEASES_ROOT)/$(1).commit 2>/dev/null)" != $(RELEASES_COMMIT_$(1)) ]; then \
+	    echo "release $(1): extracting commit $(RELEASES_COMMIT_$(1)) into $(RELEASES_ROOT)/$(1)"; \
+	    rm -rf $(RELEASES_ROOT)/$(1).commit $(RELEASES_ROOT)/$(1).sha256 $(RELEASES_ROOT)/$(1); \
+	    mkdir -p $(RELEASES_ROOT)/$(1); \
+	    git archive $(RELEASES_COMMIT_$(1)) | tar -x -C $(RELEASES_ROOT)/$(1) || exit 1; \
+	    git archive $(RELEASES_COMMIT_$(1)) | tar -t | grep -v '/$$$$' \
+	        | (cd $(RELEASES_ROOT)/$(1) && xargs -d '\n' sha256sum) > $(RELEASES_ROOT)/$(1).sha256 || exit 1; \
+	    echo $(RELEASES_COMMIT_$(1)) > $(RELEASES_ROOT)/$(1).commit; \
+	fi
+	@cd $(RELEASES_ROOT)/$(1) && sha256sum --check --quiet $(abspath $(RELEASES_ROOT)/$(1).sha256) || { \
+	    echo "release $(1): the tree differs from commit $(RELEASES_COMMIT_$(1)); remove $(RELEASES_ROOT)/$(1).commit" \
+	         "to extract it again" >&2; exit 1; }
+endef
+
+# ------------------------------------------------------------------------------
+# Fingerprint comparison
+# ------------------------------------------------------------------------------
+# $(1) is the release tree, $(2) the release of the layout in it. The pass
+# file is made only on a pass, and the comparison is skipped while the
+# stamped inputs and the pass file stay as they are. A release 1.2 layout
+# must also equal its reference on every metal and via layer, which the
+# base-layer comparison does not read.
+define releases_compare
+
+	@mkdir -p $(RELEASES_CHECKS)/$(1)/$(2)
+	@cd $(RELEASES_CHECKS)/$(1)/$(2) && sha256sum $(foreach file,final.def final.gds, \
+	    $(abspath $(RELEASES_ROOT)/$(1)/$(RELEASES_FOLDER_$(2))/$(file))) \
+	    $(abspath eco/release_$(subst .,_,$(2)).fingerprint checks/fingerprint.py $(RELEASES_VERSIONS)) > stamp.new
+	@cd $(RELEASES_CHECKS)/$(1)/$(2) && if cmp -s stamp.new stamp && [ -f pass ]; then \
+	    rm stamp.new; echo "release $(1): layout $(2) unchanged since its fingerprint passed"; \
+	else \
+	    rm -f pass; mv stamp.new stamp; \
+	fi
+	@[ -f $(RELEASES_CHECKS)/$(1)/$(2)/pass ] || { \
+	    $(RELEASES_PYTHON) checks/fingerprint.py compare \
+	        --def $(RELEASES_ROOT)/$(1)/$(RELEASES_FOLDER_$(2))/final.def \
+	        --gds $(RELEASES_ROOT)/$(1)/$(RELEASES_FOLDER_$(2))/final.gds \
+	        --versions $(RELEASES_VERSIONS) --reference eco/release_$(subst .,_,$(2)).fingerprint \
+	        --out $(RELEASES_CHECKS)/$(1)/$(2)/compared.txt > $(RELEASES_CHECKS)/$(1)/$(2)/compare.log 2>&1; \
+	    status=$$$$?; cat $(RELEASES_CHECKS)/$(1)/$(2)/compare.log; [ $$$$status = 0 ] || exit 1; \
+	    $(if $(filter 1.2,$(2)), \
+	    $(RELEASES_PYTHON) checks/fingerprint.py masks --reference eco/release_1_2.fingerprint \
+	        --current $(RELEASES_CHECKS)/$(1)/$(2)/compared.txt --out $(RELEASES_CHECKS)/$(1)/$(2)/masks.txt \
+	        > $(RELEASES_CHECKS)/$(1)/$(2)/masks.log 2>&1; \
+	    status=$$$$?; cat $(RELEASES_CHECKS)/$(1)/$(2)/masks.log; [ $$$$status = 0 ] || exit 1; \
+	    grep -qx 'masks of the change: none' $(RELEASES_CHECKS)/$(1)/$(2)/masks.log || { \
+	        echo "FAIL release $(1): layout 1.2 differs from eco/release_1_2.fingerprint on the masks above"; \
+	        exit 1; };) \
+	    cp $(RELEASES_CHECKS)/$(1)/$(2)/compare.log $(RELEASES_CHECKS)/$(1)/$(2)/pass; }
+endef
+
+# ------------------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------------------
+# release-X builds release X from its commit and compares its layouts;
+# release-X-signoff then runs that commit's own sign-off on the same tree.
+.PHONY: $(foreach release,$(RELEASES_LIST),release-$(release) release-$(release)-signoff) releases-versions
+
+releases-versions:
+	@mkdir -p $(RELEASES_CHECKS)
+	tools/versions.sh --by-step > $(RELEASES_VERSIONS).new
+	@if cmp -s $(RELEASES_VERSIONS).new $(RELEASES_VERSIONS); then rm $(RELEASES_VERSIONS).new; \
+	else mv $(RELEASES_VERSIONS).new $(RELEASES_VERSIONS); fi
+
+define releases_targets
+release-$(1): releases-versions
+	$(call releases_tree,$(1))
+	cd $(RELEASES_ROOT)/$(1) && $$(RELEASES_MAKE) $(RELEASES_GOAL_$(1))
+	$(foreach layout,$(RELEASES_LAYOUTS_$(1)),$(call releases_compare,$(1),$(layout)))
+
+release-$(1)-signoff: release-$(1)
+	$(call releases_tree,$(1))
+	cd $(RELEASES_ROOT)/$(1) && $$(RELEASES_MAKE) signoff
+	$(foreach layout,$(RELEASES_LAYOUTS_$(1)),$(call releases_compare,$(1),$(layout)))
+endef
+$(foreach release,$(RELEASES_LIST),$(eval $(call releases_targets,$(release))))

@@ -259,10 +259,8 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view
 # ------------------------------------------------------------------------------
 # The final database, its views, the sign-off command and the project's own
 # checks. The [frozen] start is the release 1.2 database, rebuilt from its
-# release commit.
-FROZEN_START := build/releases/1.2/build/release_1_2/flow/final.def
-
-signoff: finish views $(FROZEN_START)
+# release commit by releases.mk.
+signoff: finish views release-1.2
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) checks
 	$(MAKE) hold-report

@@ -304,6 +304,8 @@ from the read-only register ``REVISION`` at offset 0x14, specified in the
 Kazbek-SRU Interface document, section 4.4. Release 1.1 reads 0x53520101,
 which is the block identifier 0x5352, base revision 1 and metal revision 1.
 Release 1.2 reads 0x53520102, metal revision 2 on the same base layers.
+Release 2.0, the 1,250 MHz grade, is built on new base layers and reads
+0x53520201, base revision 2 with metal revision 1 for its first metal set.
 
 9 Spare cells
 =============

@@ -880,22 +880,24 @@ reset.
 14 Sign-off configuration
 =========================
 
-The block is one flat level, ``kazbek_sru``, configured in
-``signoff/kazbek_sru.toml``, which includes the locked limits in
-``signoff/kazbek_sru.limits.toml``. The modes are ``func`` and ``shift``. The
-clocks are ``clk`` (port ``clk``) and the generated clock ``clk_ctl`` on the
-output of the clock gate. The throughput goal is the figure
-``bench_rate_pct``, taken from the workload test. Flat timing across a
-hierarchy does not apply, because the block has one level.
+The block is one flat level, ``kazbek_sru``. Release 2.0, the 1,250 MHz
+grade, is configured in ``signoff/kazbek_sru_1250.toml``, which includes the
+locked limits in ``signoff/kazbek_sru_1250.limits.toml``. The modes are
+``func`` and ``shift``. The clocks are ``clk`` (port ``clk``) and the
+generated clock ``clk_ctl`` on the output of the clock gate. The throughput
+goal is the figure ``bench_rate_pct``, taken from the workload test. Flat
+timing across a hierarchy does not apply, because the block has one level.
 
-The measured figures of sections 3.5 and 7 to 11 come from the layout that
-the flow built from the frozen RTL at commit b69e0a1, judged by one full
-sign-off run and by the project's own checks. That run gave 48.5 ps of
-setup slack at the slow corner and 6.3 ps of hold slack at the fast
-corner. It failed the structure and crossings checks on entries of the
-configuration that have been changed since, and the record check, because
-it was not recorded. It has not been repeated on the current
-configuration, and ``runs/`` holds no record of it yet.
+The grade is a drop-in for release 1.2, so its ``[frozen]`` table keeps the
+pins, the pin order and the outline of the release 1.2 database. That
+database is rebuilt from the release commit of release 1.2, as section 16.5
+describes. The limits of releases 1.0 to 1.2, in
+``signoff/kazbek_sru.limits.toml``, stay in the repository, and their
+sign-off configurations stay in their release commits.
+
+The measured figures of sections 3.5 and 7 to 11 come from the layouts of
+releases 1.0 to 1.2 at 909 ps, each judged by a full sign-off run and by the
+project's own checks, unless a section gives a run of release 2.0.
 
 15 Spare cells
 ==============
@@ -1115,6 +1117,17 @@ The fingerprint of release 1.1, ``eco/release_1_1.fingerprint``, was taken
 from a clean build of commit d9d3e30. Every later metal-only ECO checks its
 rebuilt start against it before it edits. Release 1.2 is the first of them
 (section 17).
+
+Once the main line moved to release 2.0, releases 1.0 to 1.2 are no longer
+built from its files. Each is rebuilt from its own release commit (114dfaf,
+d9d3e30 and 8bc0648), extracted into a build folder of its own and built by
+that commit's recipe (``make release-1.2``, and ``make release-1.2-signoff``
+for its whole sign-off). The rebuilt layouts are then compared with the
+committed fingerprints ``eco/release_1_0.fingerprint``,
+``eco/release_1_1.fingerprint`` and ``eco/release_1_2.fingerprint``, the
+last on its metal and via layers too. The files that sections 16 and 17
+name, such as the patches in ``eco/`` and the ECO stages in ``flow/``, lie
+in those release commits.
 
 17 Release 1.2 as a metal-only ECO
 ==================================

@@ -7,7 +7,7 @@
 
 module fourstate_bench;
 
-  localparam real PERIOD      = 0.909;
+  localparam real PERIOD      = 0.800;
   localparam int  RESET_HOLD  = 16;
   localparam int  IDLE_CYCLES = 40;
 

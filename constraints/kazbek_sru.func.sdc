@@ -8,7 +8,9 @@
 # Core clock
 # ----------------------------------------------------------------------------
 
-create_clock -name clk -period 909 [get_ports clk]
+# Every exception below is derived from this period.
+set core_period 800
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold  8  [get_clocks clk]
 
@@ -117,7 +119,7 @@ set_output_delay {*}$core_arrival -min 0   [get_ports scan_out*]
 set reset_inputs [get_ports {rst_n ctl_rst_n}]
 set_input_delay {*}$core_arrival -max 365 $reset_inputs
 set_input_delay {*}$core_arrival -min 0   $reset_inputs
-set_max_delay 909 -ignore_clock_latency -from $reset_inputs
+set_max_delay $core_period -ignore_clock_latency -from $reset_inputs
 
 # The synchronizers take a reset pin at any phase, so it has no hold check.
 set_false_path -hold -from $reset_inputs
@@ -131,4 +133,4 @@ set_false_path -hold -from $reset_inputs
 # itself and into ctl_reset must meet one core period.
 set release_count [get_cells *u_clock_reset.release_count*]
 set control_reset [get_cells *u_clock_reset.ctl_reset*]
-set_max_delay 909 -from $release_count -to [concat $release_count $control_reset]
+set_max_delay $core_period -from $release_count -to [concat $release_count $control_reset]

@@ -8,7 +8,9 @@
 # Shift clock
 # ----------------------------------------------------------------------------
 
-create_clock -name clk -period 10000 [get_ports clk]
+# The port budgets and the reset bound below are derived from this period.
+set shift_period 10000
+create_clock -name clk -period $shift_period [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold  8  [get_clocks clk]
 
@@ -58,10 +60,11 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core_arrival [at_mean_arrival clk]
 set inputs [delete_from_list [all_inputs] [get_ports clk]]
-set_input_delay  {*}$core_arrival -max 4000 $inputs
-set_input_delay  {*}$core_arrival -min 0    $inputs
-set_output_delay {*}$core_arrival -max 4000 [all_outputs]
-set_output_delay {*}$core_arrival -min 0    [all_outputs]
+set port_budget [expr {0.4 * $shift_period}]
+set_input_delay  {*}$core_arrival -max $port_budget $inputs
+set_input_delay  {*}$core_arrival -min 0            $inputs
+set_output_delay {*}$core_arrival -max $port_budget [all_outputs]
+set_output_delay {*}$core_arrival -min 0            [all_outputs]
 
 # ----------------------------------------------------------------------------
 # Reset pins
@@ -71,7 +74,7 @@ set_output_delay {*}$core_arrival -min 0    [all_outputs]
 # on clk. Their input delay only gives the bound below a start point, and the
 # wire to the first stage is bounded to one shift period.
 set reset_inputs [get_ports {rst_n ctl_rst_n}]
-set_max_delay 10000 -ignore_clock_latency -from $reset_inputs
+set_max_delay $shift_period -ignore_clock_latency -from $reset_inputs
 
 # The synchronizers take a reset pin at any phase, so it has no hold check.
 set_false_path -hold -from $reset_inputs

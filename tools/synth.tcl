@@ -36,6 +36,10 @@ set_dont_use {*DFFHQx4_* *DFFLQ* *DFFASRHQN* *DHL* *DLL* *SDF*}
 # whose stock blocks set the baseline of the layout rule checks.
 set_dont_use {*xp*_ASAP7_75t_* *x1p*_ASAP7_75t_*}
 
+# Synthesis maps to LVT and RVT. SLVT comes in only where timing repair after
+# placement still finds a failing path, so that leakage stays small.
+set_dont_use {*_ASAP7_75t_SL}
+
 # ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------

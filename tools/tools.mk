@@ -28,7 +28,7 @@ DESIGN_INCLUDE := $(shell tclsh tools/design.tcl $(DESIGN_JSON) inc)
 SYNTH_DIR        := build/synth
 SYNTH_NETLIST    := $(SYNTH_DIR)/$(DESIGN_TOP).v
 SYNTH_SDC        := constraints/kazbek_sru.func.sdc
-SYNTH_THREADS    := 4
+SYNTH_THREADS    := 8
 SYNTH_PARAMETERS ?=
 SYNTH_SCRIPTS    := tools/synth.tcl tools/libraries.tcl tools/design.tcl
 

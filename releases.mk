@@ -129,12 +129,14 @@ releases-versions:
 define releases_targets
 release-$(1): releases-versions
 	$(call releases_tree,$(1))
-	cd $(RELEASES_ROOT)/$(1) && $$(RELEASES_MAKE) $(RELEASES_GOAL_$(1))
+	@echo "release $(1): make $(RELEASES_GOAL_$(1)) in $(RELEASES_ROOT)/$(1) on cores $$(RELEASES_CPUS)"
+	@cd $(RELEASES_ROOT)/$(1) && $$(RELEASES_MAKE) $(RELEASES_GOAL_$(1))
 	$(foreach layout,$(RELEASES_LAYOUTS_$(1)),$(call releases_compare,$(1),$(layout)))
 
 release-$(1)-signoff: release-$(1)
 	$(call releases_tree,$(1))
-	cd $(RELEASES_ROOT)/$(1) && $$(RELEASES_MAKE) signoff
+	@echo "release $(1): make signoff in $(RELEASES_ROOT)/$(1) on cores $$(RELEASES_CPUS)"
+	@cd $(RELEASES_ROOT)/$(1) && $$(RELEASES_MAKE) signoff
 	$(foreach layout,$(RELEASES_LAYOUTS_$(1)),$(call releases_compare,$(1),$(layout)))
 endef
 $(foreach release,$(RELEASES_LIST),$(eval $(call releases_targets,$(release))))

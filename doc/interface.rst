@@ -641,8 +641,10 @@ outcomes listed below. No other pair of requests shares a resource.
      - ``DONE`` stays 1, and ``irq`` stays high if enabled.
    * - W1C of ``START_IGNORED`` at the edge where a start is ignored
      - ``START_IGNORED`` stays 1.
-   * - W1C of ``ABORTED`` at the edge where a pass is aborted
-     - ``ABORTED`` stays 1.
+   * - W1C of ``ABORTED`` transferred at the ``clk_ctl`` edge that sets it,
+       the first at or after edge 3 of the core reset (section 4.6)
+     - ``ABORTED`` stays 1, and ``irq`` rises if ``ERROR_IRQ_ENABLE`` is
+       set. A W1C at the next ``clk_ctl`` edge clears it.
    * - ``START`` while ``START_PENDING`` is 1
      - Cannot occur. The start handshake is idle three core cycles after a
        ``START`` write, and the next write is transferred three control

@@ -181,6 +181,7 @@ module kazbek_sru_tb;
   int          element_withdraw;
   bit          start_outstanding;
   logic [15:0] start_vectors;
+  longint      pass_start_edge;
   longint      first_beat_edge;
   longint      last_beat_edge;
   bit          busy_known;
@@ -206,7 +207,13 @@ module kazbek_sru_tb;
   int            drain_gap;
   int            drain_stall;
   int            drain_stall_length;
+  int            drain_stall_shortest;
   int            drain_stall_left;
+  longint        drain_held_off;
+  int            drain_stalled_for;
+  longint        drain_latency_most;
+  longint        drain_pause_from;
+  longint        drain_resume_edge;
   bit            drain_dirty;
   bit            drain_burst;
   bit            drain_burst_started;
@@ -248,6 +255,14 @@ module kazbek_sru_tb;
   bit          entry_seen;
   longint      entry_edge;
   longint      irq_edge;
+  longint      handshake_edge;
+  bit          write_offered;
+  bit          write_ready_seen;
+  bit          write_pending;
+  bit          write_kept;
+  bit          write_transferred;
+  bit          read_kept;
+  bit          read_transferred;
 
   // --------------------------------------------------------------------------
   // Reporting
@@ -294,6 +309,11 @@ module kazbek_sru_tb;
 
   function automatic bit core_unsettled(longint edge_number);
     return edge_number >= core_fall + 1 && edge_number <= core_rise + 2;
+  endfunction
+
+  // No edge from first to last lies in the last core reset episode or its settling
+  function automatic bit core_quiet(longint first, longint last);
+    return core_fall + 1 > last || core_rise + 2 < first;
   endfunction
 
   function automatic bit ctl_window(longint edge_number);
@@ -453,6 +473,17 @@ module kazbek_sru_tb;
       end else if (elem_ready !== 1'b1 && model.pass_open && pass_sparse && !core_unsettled(edge_number)) begin
         fail($sformatf("elem_ready fell in a pass whose beats hold at most %0d active elements", lanes));
       end
+      // The core accepts the start one edge after the transfer and the pass opens at the next
+      if (start_outstanding && core_quiet(pass_start_edge, edge_number)) begin
+        if (edge_number < pass_start_edge + 3 && elem_ready === 1'b1) begin
+          fail($sformatf("elem_ready is high %0d edges after the START transfer, before the pass opens",
+                         edge_number - pass_start_edge));
+        end
+        if (edge_number == pass_start_edge + 3 && elem_ready !== 1'b1) begin
+          fail("elem_ready is not high at the third edge after the START transfer");
+        end
+      end
+
       if (accepted && model.pass_open && active_count(elem_mask) > lanes) begin
         pass_sparse = 1'b0;
       end
@@ -535,6 +566,10 @@ module kazbek_sru_tb;
         end else begin
           expected = drain_expected.pop_front();
           responses_checked++;
+          if (expected.strict && ready_high_from <= expected.accept_edge + 1 &&
+              edge_number - expected.accept_edge > drain_latency_most) begin
+            drain_latency_most = edge_number - expected.accept_edge;
+          end
           for (int bank = 0; bank < BANKS; bank++) begin
             if (expected.known[bank] && drain_rsp_data[64*bank +: 64] !== expected.word[64*bank +: 64]) begin
               fail($sformatf("drain row %0d bank %0d is %h, expected %h (result %0d, requested at cycle %0d)",
@@ -583,12 +618,23 @@ module kazbek_sru_tb;
       end
 
       // Request
+      if (edge_number == core_rise + 3 && drain_req_ready !== 1'b1) begin
+        fail("drain_req_ready is not high at the first edge out of core reset");
+      end
       if (taken) begin
         if (drain_queue.size() == 0 || drain_req_row !== 8'(drain_queue[0])) begin
           fail("the bench requested another row than the next one queued");
         end
         if (busy_known) begin
           fail("drain request accepted while a pass is running");
+        end
+        if (start_outstanding && edge_number >= pass_start_edge + 2 && core_quiet(pass_start_edge, edge_number)) begin
+          fail($sformatf("drain request accepted %0d edges after the START transfer, with the core busy",
+                         edge_number - pass_start_edge));
+        end
+        if (drain_pause_from <= edge_number) begin
+          drain_pause_from  = FAR;
+          drain_resume_edge = edge_number;
         end
         model.row_image(int'(drain_req_row), word, known);
         expected.row         = drain_req_row;
@@ -599,9 +645,15 @@ module kazbek_sru_tb;
         drain_expected.push_back(expected);
         void'(drain_queue.pop_front());
         drain_burst_started = drain_burst;
-      end else if (drain_req_valid && drain_burst_started && !core_unsettled(edge_number)) begin
+      end else if (drain_req_valid && drain_burst_started && !core_unsettled(edge_number) &&
+                   edge_number < drain_pause_from) begin
         fail("drain request not accepted in a burst with the response side ready");
         drain_burst_started = 1'b0;
+      end
+      // Requests held off deep in a stall of the response side
+      drain_stalled_for = drain_rsp_ready ? 0 : drain_stalled_for + 1;
+      if (drain_req_valid && drain_req_ready === 1'b0 && drain_stalled_for >= 8) begin
+        drain_held_off++;
       end
       if (drain_queue.size() == 0) begin
         drain_burst_started = 1'b0;
@@ -619,12 +671,15 @@ module kazbek_sru_tb;
       drain_req_row   <= 8'(rng_drain.range(0, 255));
     end
 
-    // Response backpressure in stretches
-    if (drain_stall_left > 0) begin
+    // Response backpressure in stretches, none in a burst
+    if (drain_burst) begin
+      drain_stall_left = 0;
+      drain_rsp_ready <= 1'b1;
+    end else if (drain_stall_left > 0) begin
       drain_stall_left--;
       drain_rsp_ready <= 1'b0;
-    end else if (!drain_burst && rng_drain.chance(drain_stall)) begin
-      drain_stall_left = rng_drain.range(0, drain_stall_length);
+    end else if (rng_drain.chance(drain_stall)) begin
+      drain_stall_left = rng_drain.range(drain_stall_shortest, drain_stall_length);
       drain_rsp_ready <= 1'b0;
     end else begin
       drain_rsp_ready <= 1'b1;
@@ -649,6 +704,9 @@ module kazbek_sru_tb;
             if (opens_pass) begin
               start_outstanding = 1'b1;
               start_vectors     = shadow_vectors;
+              pass_start_edge   = last_write_edge;
+              drain_pause_from  = last_write_edge + 2;
+              drain_resume_edge = FAR;
             end
           end
         end
@@ -963,6 +1021,11 @@ module kazbek_sru_tb;
         fail("control port outputs changed between control clock edges");
       end
 
+      // First control edge out of control reset
+      if (edge_number == ctl_rise + 12 && (phase !== 1'b1 || axi_arready !== 1'b1)) begin
+        fail($sformatf("ctl_phase %b and axi_arready %b at the first edge out of control reset", phase, axi_arready));
+      end
+
       if (phase === 1'b1) begin
         if (irq === 1'b1 && irq_edge == FAR) begin
           irq_edge = edge_number;
@@ -1003,7 +1066,36 @@ module kazbek_sru_tb;
           if (irq && !shadow_irq_enable && !shadow_error_enable) begin
             fail("irq is high with IRQ_ENABLE and ERROR_IRQ_ENABLE clear");
           end
+          if (axi_arready !== !axi_rvalid) begin
+            fail("axi_arready is not the inverse of axi_rvalid");
+          end
         end
+
+        // Each handshake output follows from the inputs and outputs at the previous control edge
+        if (!ctl_window(edge_number) && handshake_edge == edge_number - 2 &&
+            (!ctl_window(handshake_edge) || handshake_edge == ctl_rise + 12)) begin
+          if (axi_awready !== (write_offered && !write_ready_seen && !write_pending)) begin
+            fail($sformatf("axi_awready is %b after valids %b, readies %b and bvalid %b", axi_awready, write_offered,
+                           write_ready_seen, write_pending));
+          end
+          if (axi_bvalid !== (write_transferred || write_kept)) begin
+            fail($sformatf("axi_bvalid is %b one control edge after a transfer %b or a response kept %b", axi_bvalid,
+                           write_transferred, write_kept));
+          end
+          if (axi_rvalid !== (read_transferred || read_kept)) begin
+            fail($sformatf("axi_rvalid is %b one control edge after a transfer %b or a response kept %b", axi_rvalid,
+                           read_transferred, read_kept));
+          end
+        end
+        handshake_edge    = edge_number;
+        write_offered     = axi_awvalid && axi_wvalid;
+        write_ready_seen  = axi_awready === 1'b1;
+        write_pending     = axi_bvalid === 1'b1;
+        write_transferred = axi_awvalid && axi_wvalid && axi_awready === 1'b1;
+        write_kept        = axi_bvalid === 1'b1 && !axi_bready;
+        read_transferred  = axi_arvalid && axi_arready === 1'b1;
+        read_kept         = axi_rvalid === 1'b1 && !axi_rready;
+
         b_hold = axi_bvalid && !axi_bready;
         b_held = axi_bresp;
         r_hold = axi_rvalid && !axi_rready;
@@ -1339,7 +1431,7 @@ module kazbek_sru_tb;
         heads = rng.range(5, 20);
         plan_vector(beats, MIXED, heads);
       end
-      run_pass(vectors, 1'b1, 0, 1'b0);
+      run_pass(vectors, 1'b1, 0, 1'b0, 1'b1);
     end
 
     // Dense pass, every beat above LANES active elements
@@ -1361,7 +1453,7 @@ module kazbek_sru_tb;
     if (beats < 400 || fewest <= lanes) begin
       fail($sformatf("the dense pass has %0d beats with as few as %0d active elements", beats, fewest));
     end
-    run_pass(vectors, 1'b1, 0, 1'b0);
+    run_pass(vectors, 1'b1, 0, 1'b0, 1'b1);
     note($sformatf("dense pass: %0d beats, %0d to %0d active elements (%0d in all), %0d heads, %0d results, rate %0.1f%%",
                    beats, fewest, most, elements, head_count, model.result_count(), rates[$]));
 
@@ -1513,6 +1605,39 @@ module kazbek_sru_tb;
   // Test: overflow
   // --------------------------------------------------------------------------
 
+  // Drain requests in every cycle across a START. The request at the edge where the core accepts the start
+  // is taken and returns the row as it was before the pass, no request is taken while the pass runs, and
+  // the first one after it is taken by the edge that sets DONE and returns the pass's results.
+  task automatic drain_across_start();
+    logic [31:0] status;
+    longint      done_edge;
+
+    for (int row = 0; row < ROWS; row++) begin
+      drain_queue.push_back(row);
+    end
+    drain_burst = 1'b1;
+    plan_vector(rng.range(8, 24), SPARSE, 20);
+    offer_plan();
+    set_vectors(1);
+    while (!drain_burst_started && cycle < last_write_edge + 100) @(posedge clk);
+    wait_cycles(rng.range(0, 16));
+    irq_edge = FAR;
+    write_start(1'b1, 1'b1);
+    wait_done(status, 2000);
+    done_edge = irq_edge - 2;
+    if (drain_resume_edge <= last_beat_edge || drain_resume_edge > done_edge) begin
+      fail($sformatf("first drain request after the pass taken at cycle %0d, last beat at %0d, DONE set at %0d",
+                     drain_resume_edge, last_beat_edge, done_edge));
+    end
+    if (drain_queue.size() == 0) begin
+      fail("the drain requests ran out before the pass ended");
+    end
+    check_finished_pass(status, 1'b0);
+    clear_status();
+    wait_drained(20 * ROWS);
+    drain_burst = 1'b0;
+  endtask
+
   task automatic test_overflow();
     beat_t beat;
 
@@ -1527,6 +1652,25 @@ module kazbek_sru_tb;
       plan[$].head = 16'hFFFF;
     end
     run_pass(1, 1'b1, 0, 1'b0, 1'b1);
+
+    // Every row is known and holds its own tags, so a row lost or repeated under a long stall shows
+    drain_stall          = 50;
+    drain_stall_shortest = 10;
+    drain_stall_length   = 40;
+    drain_held_off       = 0;
+    for (int row = 0; row < ROWS; row++) begin
+      drain_queue.push_back(row);
+    end
+    wait_drained(50 * ROWS);
+    note($sformatf("long stalls: a request held off in %0d cycles from the eighth of a stall on", drain_held_off));
+    if (drain_held_off == 0) begin
+      fail("no long stall of drain_rsp_ready held off a drain request");
+    end
+    drain_stall          = 0;
+    drain_stall_shortest = 0;
+    drain_stall_length   = 4;
+
+    drain_across_start();
 
     // Past the limit, with empty segments among the counted ones
     drain_stall        = 20;
@@ -1774,7 +1918,38 @@ module kazbek_sru_tb;
       drain_results(0, 1'b0);
     end
     note($sformatf("DONE cleared at the edge of a new done in %0d of 17 tries", meetings));
+    if (meetings == 0) begin
+      fail("no clear of DONE met the edge that sets it");
+    end
     clear_status();
+
+    // STATUS read in each control cycle around the same done. A read transferred at the edge that sets
+    // DONE returns the values before it, with BUSY still 1.
+    meetings = 0;
+    for (int offset = -8; offset <= 4; offset++) begin
+      foreach (repeated[index]) begin
+        stream.push_back(repeated[index]);
+      end
+      write_start(1'b1);
+      done_edge = last_write_edge + done_offset;
+      wait_until(done_edge + offset);
+      read_register(STATUS, status);
+      if (status[DONE] !== (last_read_edge > done_edge) || status[BUSY] !== (last_read_edge <= done_edge)) begin
+        fail($sformatf("STATUS read at cycle %0d is %h with DONE set at cycle %0d", last_read_edge, status,
+                       done_edge));
+      end
+      if (last_read_edge == done_edge) begin
+        meetings++;
+      end
+      wait_done(status, 600);
+      check_finished_pass(status, 1'b0);
+      clear_status();
+      drain_results(0, 1'b0);
+    end
+    note($sformatf("STATUS read at the edge of a new done in %0d of 13 tries", meetings));
+    if (meetings == 0) begin
+      fail("no STATUS read met the edge that sets DONE");
+    end
 
     // Passes with BUSY read and a START written while busy
     axi_delay   = 0;
@@ -1954,6 +2129,8 @@ module kazbek_sru_tb;
     int          ctl_length;
     int          answer;
     longint      answer_edge;
+    beat_t       repeated[$];
+    longint      done_offset;
 
     ignored_count = 0;
     reported      = 0;
@@ -1973,15 +2150,32 @@ module kazbek_sru_tb;
     ctl_length  = rng.range(8, 16);
     reset_in_traffic(1'b1, 1'b1, core_length, ctl_length, 0, 1'b0);
 
-    // Core reset in each cycle around a start transfer
+    // Core reset in each cycle around a start transfer, for one pass whose done is measured first
     axi_delay   = 0;
     element_gap = 0;
     drain_stall = 0;
     drain_gap   = 0;
+    plan_vector(4, ANY, 20);
+    foreach (plan[index]) begin
+      repeated.push_back(plan[index]);
+    end
+    offer_plan();
+    set_vectors(1);
+    write_register(CONTROL, 32'h2, 4'h1);
+    irq_edge = FAR;
+    write_start(1'b1);
+    start_edge = last_write_edge;
+    wait_done(status, 600);
+    done_offset = irq_edge - 2 - start_edge;
+    check_finished_pass(status, 1'b0);
+    clear_status();
+    drain_results(0, 1'b0);
+    write_register(CONTROL, 32'h0, 4'h1);
     for (int offset = -10; offset <= 12; offset++) begin
       set_vectors(1);
-      plan_vector(4, ANY, 20);
-      offer_plan();
+      foreach (repeated[index]) begin
+        stream.push_back(repeated[index]);
+      end
       beats_before = beats_accepted;
       fork
         begin
@@ -2002,7 +2196,7 @@ module kazbek_sru_tb;
       start_outstanding = 1'b0;
       stream.delete();
       read_register(STATUS, status);
-      if (status[BUSY] || status[DONE] || status[CORE_RESET] || status[START_PENDING]) begin
+      if (status[BUSY] || status[CORE_RESET] || status[START_PENDING]) begin
         fail($sformatf("STATUS is %h after a core reset at offset %0d of a start", status, offset));
       end
       if (beats_accepted > beats_before && status[START_IGNORED]) begin
@@ -2011,17 +2205,20 @@ module kazbek_sru_tb;
       if (start_edge >= core_fall + 3 && start_edge + 4 <= core_rise && !status[START_IGNORED]) begin
         fail($sformatf("a START written in core reset is not reported ignored (offset %0d)", offset));
       end
-      answer = model.start_answer(start_edge, core_fall + 3, core_rise + 2, FAR, 1'b0, answer_edge);
-      if (status[START_IGNORED] !== (answer == ANSWER_IGNORED) || status[ABORTED] !== (answer == ANSWER_ABORTED)) begin
+      answer = model.start_answer(start_edge, core_fall + 3, core_rise + 2, start_edge + done_offset, 1'b0,
+                                  answer_edge);
+      if (status[START_IGNORED] !== (answer == ANSWER_IGNORED) || status[ABORTED] !== (answer == ANSWER_ABORTED) ||
+          status[DONE] !== (answer == ANSWER_DONE)) begin
         fail($sformatf("STATUS is %h after a core reset at offset %0d of a start, expected bit %0d", status, offset,
                        answer));
       end
       if (status[START_IGNORED]) begin
         ignored_count++;
       end
-      if (status[START_IGNORED] || status[ABORTED]) begin
-        write_register(STATUS, (32'h1 << START_IGNORED) | (32'h1 << ABORTED), 4'h1);
+      if (status[START_IGNORED] || status[ABORTED] || status[DONE]) begin
+        write_register(STATUS, (32'h1 << DONE) | (32'h1 << START_IGNORED) | (32'h1 << ABORTED), 4'h1);
       end
+      waiting_done = 1'b0;
       read_register(REVISION, data);
       plan_vector(2, ANY, 20);
       run_pass(1, 1'b0, 0, 1'b0);
@@ -2162,7 +2359,7 @@ module kazbek_sru_tb;
 
     // Entry in each core cycle around a done transfer. DONE set before the entry is cleared by the reset,
     // and one that reaches the control side later is reported after the exit.
-    for (int offset = -5; offset <= 20; offset++) begin
+    for (int offset = -5; offset <= done_delay + 6; offset++) begin
       retime = (offset % 2 == 0) ? 4 : 2;
       foreach (repeated[index]) begin
         stream.push_back(repeated[index]);
@@ -2199,7 +2396,7 @@ module kazbek_sru_tb;
       drain_results(0, 1'b0);
       read_register(REVISION, data);
     end
-    note($sformatf("control resets around a done transfer: %0d of 26 passes reported DONE", reported));
+    note($sformatf("control resets around a done transfer: %0d of %0d passes reported DONE", reported, done_delay + 12));
     retime = 2;
   endtask
 
@@ -2505,6 +2702,65 @@ module kazbek_sru_tb;
     plan.delete();
   endtask
 
+  // A W1C of ABORTED transferred in each control cycle around the edge that sets it. The clear loses to the
+  // set at that edge and wins one control edge later, and irq rises with the set in every case.
+  task automatic clear_at_abort();
+    logic [31:0] status;
+    longint      abort_edge;
+    longint      clear_edge;
+    int          meetings;
+
+    meetings  = 0;
+    axi_delay = 0;
+    retime    = 2;
+    set_enables(1'b0, 1'b1);
+    for (int offset = -8; offset <= 6; offset++) begin
+      open_endless_pass();
+      write_start(1'b1);
+      while (!busy_known && cycle < last_write_edge + 200) @(posedge clk);
+      irq_edge = FAR;
+      control_edge();
+      fork
+        begin
+          if (offset < 0) begin
+            wait_cycles(-offset);
+          end
+          write_register(STATUS, 32'h1 << ABORTED, 4'h1);
+        end
+        begin
+          if (offset > 0) begin
+            wait_cycles(offset);
+          end
+          core_reset_for(4);
+        end
+      join
+      clear_edge = last_write_edge;
+      abort_edge = core_fall + 3 + ((core_fall + 3 - clear_edge) & 1);
+      settle_core_reset();
+      read_register(STATUS, status);
+      if (status !== ((clear_edge <= abort_edge) ? 32'h1 << ABORTED : 32'h0)) begin
+        fail($sformatf("STATUS is %h after ABORTED set at cycle %0d and cleared at %0d", status, abort_edge,
+                       clear_edge));
+      end
+      if (irq_edge != abort_edge + 2) begin
+        fail($sformatf("irq seen at cycle %0d with ABORTED set at %0d and cleared at %0d", irq_edge, abort_edge,
+                       clear_edge));
+      end
+      expect_irq(status[ABORTED], "after a clear around the setting of ABORTED");
+      if (clear_edge == abort_edge) begin
+        meetings++;
+      end
+      if (status[ABORTED]) begin
+        write_register(STATUS, 32'h1 << ABORTED, 4'h1);
+      end
+      plan.delete();
+    end
+    note($sformatf("ABORTED cleared at the edge that sets it in %0d of 15 tries", meetings));
+    if (meetings == 0) begin
+      fail("no clear of ABORTED met the edge that sets it");
+    end
+  endtask
+
   // Control reset in each core cycle around a START write, with START_IGNORED and irq high as it begins,
   // then a core reset once the control domain is out of reset. The pass that the START began is open
   // through the control reset and is reported ABORTED.
@@ -2648,6 +2904,7 @@ module kazbek_sru_tb;
     sweep_core_reset(1'b1);
     clear_each_answer();
     strobe_patterns();
+    clear_at_abort();
     ctl_reset_then_abort();
     ctl_reset_over_done();
 
@@ -2768,6 +3025,21 @@ module kazbek_sru_tb;
     entry_seen            = 1'b1;
     entry_edge            = 0;
     irq_edge              = FAR;
+    handshake_edge        = FAR;
+    write_offered         = 1'b0;
+    write_ready_seen      = 1'b0;
+    write_pending         = 1'b0;
+    write_kept            = 1'b0;
+    write_transferred     = 1'b0;
+    read_kept             = 1'b0;
+    read_transferred      = 1'b0;
+    pass_start_edge       = 0;
+    drain_stall_shortest  = 0;
+    drain_held_off        = 0;
+    drain_stalled_for     = 0;
+    drain_latency_most    = 0;
+    drain_pause_from      = FAR;
+    drain_resume_edge     = FAR;
     plan.delete();
     stream.delete();
     rates.delete();
@@ -2824,6 +3096,7 @@ module kazbek_sru_tb;
     wait_cycles(20);
     note($sformatf("%0d passes, %0d beats, %0d drain rows checked, %0d passes cut by reset", passes_finished,
                    beats_accepted, responses_checked, passes_aborted));
+    note($sformatf("drain responses with drain_rsp_ready high took up to %0d cycles", drain_latency_most));
     $display("FIGURE cycles %0d", cycle);
     finish_bench();
   end

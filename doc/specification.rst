@@ -1219,7 +1219,216 @@ resynthesized netlist of release 1.2. The fingerprint of release 1.2,
 release 1.1 and digests of the metal and via layers, whose differences
 from the start are the masks of the change.
 
-18 Change history
+18 Testbench
+============
+
+The testbench ``kazbek_sru_tb`` drives the block at its ports alone and
+reads no signal inside it. The reference model gives every result, count
+and status bit from the beats and register writes that the ports
+transfer, and the testbench's own random source makes each run follow its
+seed alone. Three monitors check every cycle of every run, one on each
+port, and the drain monitor compares each response with the model's image
+of the banks. The RTL assertions of section 13 run beside them. A run
+passes when its last line is ``BENCH PASS``, and a watchdog fails it after
+400,000 cycles. The runs pass in two states and in four states, and the
+sign-off runs them in two.
+
+The port protocols are checked to the edge wherever the Kazbek-SRU
+Interface document fixes them. The datapath and the drain read path are
+held to bounds only, so that a change of their internal latency needs no
+change in the testbench. A test that places a reset or an access at the
+done of a pass first runs a reference pass of the same beats and measures
+the edge at which ``DONE`` is set, and every other test waits for events
+at the ports.
+
+18.1 Runs
+---------
+
+The sign-off takes the twelve runs listed below, each given as
+``+test=NAME +seed=N``, with the clock period added.
+
+=====================  ====================================================
+Run                    Cases
+=====================  ====================================================
+workload, seed 1       Six passes of two or three vectors of 40 to 200
+                       mixed beats and one dense pass of 400 to 520 beats,
+                       with the throughput figure of section 3.5,
+                       ``REVISION`` read while beats flow, and each pass's
+                       rows drained in one burst
+random, seeds 2, 10    30 passes each with random gaps and withdrawn
+                       beats, drain gaps, drain stalls of up to 5 cycles,
+                       AXI delays, every beat profile and head rate, and
+                       during each pass a ``STATUS`` read, an ignored
+                       ``START`` and drain requests held off
+backpressure, seed 3   20 passes as above with heavy gaps and drain stalls
+                       of up to 21 cycles
+passend, seed 4        Pass ends with every count of active elements from
+                       0 to 48, with the next pass's beats waiting at the
+                       port
+overflow, seed 5       2,048 results drained in one burst, all 256 rows
+                       drained under stalls of 10 to 40 cycles, drain
+                       requests in every cycle across a ``START``, a pass
+                       past the result limit, and a pass that clears
+                       ``OVERFLOW``
+long, seed 6           Segments and vectors of exactly 65,536 elements and
+                       one longer, ``LENGTH_ERROR``, tags that wrap, and
+                       dense beats past beat 128
+registers, seed 7      Reset values, strobes, read-only fields and unused
+                       offsets, ``START`` without its strobe and with
+                       ``VECTORS`` 0, ``DONE`` and ``irq``, writes to
+                       ``REVISION``, a read and a write of one register at
+                       one edge, and a W1C of ``DONE`` and a ``STATUS``
+                       read in each control cycle around the edge that sets
+                       ``DONE``
+resets, seeds 8, 11    Each reset alone and both together in mid-traffic
+                       on each port, at the minimum lengths of 4 and 8
+                       cycles and longer, an access on every port in the
+                       first cycle after each, and a core reset in each
+                       cycle around a ``START`` transfer and around a done
+                       transfer
+ctlreset, seed 9       A control reset in each cycle around a ``START``
+                       write with the fabric's phase retimed through 0, 2
+                       and 4 registers, during a read, and in each cycle
+                       around a done transfer
+aborts, seed 12        Ignored starts, a core reset in each cycle from a
+                       ``START`` to the end of its done handshake, each
+                       answer cleared alone, strobes, a W1C of ``ABORTED``
+                       in each control cycle around the edge that sets it,
+                       and core and control resets over an open pass
+=====================  ====================================================
+
+18.2 Cycle counts
+-----------------
+
+Every check of a cycle count that the testbench makes is listed below with
+the section of the Kazbek-SRU Interface document that fixes it. Edge n
+transfers a ``START``, A a drain request, D is the ``clk_ctl`` edge that
+sets ``DONE``, E the first ``clk_ctl`` edge of a control reset, and a reset
+pin rises between edge r and edge r+1. A ``clk_ctl`` edge is seen by the
+testbench at the next ``clk_ctl`` edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 22 16
+
+   * - Check
+     - Edges
+     - Section
+   * - ``elem_ready``, ``drain_req_ready`` and ``drain_rsp_valid`` low in a
+       core reset
+     - 3 to r+2
+     - 6.2
+   * - ``drain_req_ready`` high at the first edge out of a core reset
+     - r+3
+     - 6.2
+   * - ``ctl_phase`` held high in a control reset
+     - 8 to r+4
+     - 6.3
+   * - AXI readies, valids and ``irq`` low in a control reset
+     - E+2 to r+10
+     - 6.3
+   * - First ``clk_ctl`` edge out of a control reset, with ``axi_arready``
+       high
+     - r+12
+     - 6.3
+   * - ``ctl_phase`` toggles, and the AXI outputs and ``irq`` change only
+       at ``clk_ctl`` edges
+     - every edge
+     - 4.1
+   * - ``axi_awready`` and ``axi_wready`` rise together for one control
+       cycle after both valids are seen with no response pending
+     - next ``clk_ctl`` edge
+     - 4.2
+   * - ``axi_bvalid`` from the write transfer until ``axi_bready`` is seen
+     - next ``clk_ctl`` edge
+     - 4.2
+   * - ``axi_arready`` high exactly while no read response is pending, and
+       ``axi_rvalid`` from the read transfer until ``axi_rready`` is seen
+     - next ``clk_ctl`` edge
+     - 4.3
+   * - A read returns the core values sampled at the ``clk_ctl`` edge
+       before its transfer, in and after a core reset
+     - previous ``clk_ctl`` edge
+     - 4.4
+   * - A ``STATUS`` read transferred at D returns ``DONE`` 0 and ``BUSY``
+       1, and one transferred later returns ``DONE`` 1 and ``BUSY`` 0
+     - D, D+2
+     - 4.4, 7
+   * - A W1C of ``DONE`` at D and of ``ABORTED`` at the edge that sets it
+       leaves the bit set, and one at the next ``clk_ctl`` edge clears it
+     - D, D+2
+     - 7
+   * - ``START_IGNORED`` set for a ``START`` that the core refuses, and for
+       one written in a core reset
+     - n+2, n
+     - 5.1, 4.5
+   * - The answer to a ``START`` under a core reset and its edge, with
+       ``ABORTED`` at the first ``clk_ctl`` edge at or after edge 3
+     - n to D+2
+     - 4.6
+   * - A core reset over a control reset exit gives no answer when its
+       edge 3 is at or before r+10, ``ABORTED`` at r+11 and ``DONE``
+       later
+     - r+10 to r+12
+     - 4.6
+   * - ``DONE`` set before a control reset is cleared by it
+     - E
+     - 6.3
+   * - ``irq`` rises at the ``clk_ctl`` edge that sets an enabled answer
+     - answer edge
+     - 4.5
+   * - ``elem_ready`` low until the pass opens and high at n+3
+     - n+1 to n+3
+     - 2, 5.1
+   * - ``elem_ready`` low from the edge after the last beat of a pass
+     - last beat + 1
+     - 2
+   * - ``elem_ready`` stays high in a pass whose beats hold at most
+       ``LANES`` active elements
+     - every edge
+     - 2
+   * - A drain request is taken at n+1, none from n+2 while the pass runs,
+       and the first after the pass by D
+     - n+1 to D
+     - 3.1, 5.1, 5.2
+   * - A drain request is taken at every edge while ``drain_rsp_ready`` is
+       high
+     - every edge
+     - 3.1
+   * - A drain response is transferred within four cycles of its request
+       while ``drain_rsp_ready`` is high
+     - A+4 at the latest
+     - 3.2
+   * - ``drain_rsp_valid`` and ``drain_rsp_data`` held until the transfer,
+       and the data held while no response is offered
+     - every edge
+     - 3.2
+   * - Both domains seen in reset at the ports before the assertions start
+     - 9 of power-up
+     - 6.2, 6.3
+
+The drain response is held to the bound of four cycles, including the SRAM
+read, that the block's requirements allow, and not to the transfer at A+3
+of the Interface document's section 3.2. A fourth read cycle with a fourth
+queue row therefore passes the testbench as it stands. The throughput
+figure of the workload run is held to the allowance A of section 3.5,
+which counts the beats at the port alone.
+
+The remaining counts are time-outs, far above any latency of the block,
+and no interface section fixes them. A pass must report ``DONE`` within 8
+cycles per beat, 40 per vector and 600 more (1,000 or 2,000 in the reset
+tests), a drain within 20 cycles per row and 200 more, and a run within
+the watchdog's 400,000 cycles. The reset pins are held low for at least 4
+(``rst_n``) and 8 (``ctl_rst_n``) cycles, the minimum lengths of the
+Interface document's sections 6.2 and 6.3.
+
+Two trial builds were run on the testbench unchanged. One adds a register
+stage between the carry stage and the scatter stage, which moves the done
+of a pass two cycles later. The other adds a fourth drain read cycle and a
+fourth queue row, and its drain responses take four cycles. Both pass all
+twelve runs.
+
+19 Change history
 =================
 
 The releases of the block are listed below.

@@ -56,7 +56,7 @@ $(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).stamp
 	$$(PNR) flow/$(3).tcl 2>&1 | tee $(FLOW_BUILD)/$(1).log
 endef
 
-FLOORPLAN_INPUTS := flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(COMMON) \
+FLOORPLAN_INPUTS := flow/floorplan.tcl flow/edge_pins.tcl flow/scan_swap.tcl flow/pdn.tcl $(COMMON) \
                     $(NETLIST) $(SDC_FILE) $(SHIFT_SDC_FILE)
 PLACE_INPUTS     := flow/place.tcl flow/scan_stitch.tcl $(COMMON) $(SDC_FILE) $(FLOW_BUILD)/1_floorplan.odb
 CTS_INPUTS       := flow/cts.tcl flow/scan_stitch.tcl $(COMMON) $(SDC_FILE) $(FLOW_BUILD)/2_place.odb

@@ -151,10 +151,18 @@ for {set chain 0} {$chain < $flow(scan_chains)} {incr chain} {
     place_west_pins [list "scan_in\[$chain\]" "scan_out\[$chain\]"] $y $flow(west_pin_pitch) $west_layer
 }
 
-# North and south edges
-set_io_pin_constraint -pin_names [get_ports elem_*] -region top:*
-set_io_pin_constraint -pin_names [get_ports drain_*] -region bottom:*
-place_pins -hor_layers $west_layer -ver_layers $flow(pin_layer_edge) -corner_avoidance $flow(corner_keepout)
+# North and south pins keep their release 1.2 places, because the block is a
+# drop-in for that release at the processor's top level. The pin placer would
+# move them with every new netlist. They keep the status it gave them there.
+source [file join [file dirname [info script]] edge_pins.tcl]
+lassign $flow(edge_pin_size) pin_width pin_height
+foreach {port x} $edge_pins {
+    set y [expr {[string match elem_* $port] ? $die_height - $pin_height / 2 : $pin_height / 2}]
+    place_pin -pin_name $port -layer $flow(pin_layer_edge) -location [list $x $y] -pin_size $flow(edge_pin_size)
+    foreach pin [[$block findBTerm $port] getBPins] {
+        $pin setPlacementStatus PLACED
+    }
+}
 
 # ------------------------------------------------------------------------------
 # Checks and results

@@ -26,6 +26,7 @@ set flow(bank_halo)         1.08
 set flow(tap_distance)      25
 set flow(pin_layer_west)    M6
 set flow(pin_layer_edge)    M5
+set flow(edge_pin_size)     {0.024 0.084}
 set flow(control_span)      44.0
 set flow(west_pin_pitch)    0.384
 set flow(corner_keepout)    2.0

@@ -58,8 +58,9 @@ endef
 
 FLOORPLAN_INPUTS := flow/floorplan.tcl flow/edge_pins.tcl flow/scan_swap.tcl flow/pdn.tcl $(COMMON) \
                     $(NETLIST) $(SDC_FILE) $(SHIFT_SDC_FILE)
-PLACE_INPUTS     := flow/place.tcl flow/scan_stitch.tcl $(COMMON) $(SDC_FILE) $(FLOW_BUILD)/1_floorplan.odb
-CTS_INPUTS       := flow/cts.tcl flow/scan_stitch.tcl $(COMMON) $(SDC_FILE) $(FLOW_BUILD)/2_place.odb
+PLACE_INPUTS     := flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl $(COMMON) $(SDC_FILE) \
+                    $(FLOW_BUILD)/1_floorplan.odb
+CTS_INPUTS       := flow/cts.tcl flow/scan_stitch.tcl flow/spares.tcl $(COMMON) $(SDC_FILE) $(FLOW_BUILD)/2_place.odb
 ROUTE_INPUTS     := flow/route.tcl $(COMMON) $(SDC_FILE) $(FLOW_BUILD)/3_cts.odb
 ECO_INPUTS       := flow/eco.tcl $(COMMON) $(SDC_FILE) $(FLOW_BUILD)/4_route.odb
 FINISH_INPUTS    := flow/finish.tcl $(COMMON) $(SDC_FILE) $(FLOW_BUILD)/5_eco.odb

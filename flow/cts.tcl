@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 
 load_stage 2_place
@@ -23,6 +24,7 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 
+release_spares
 clock_tree_synthesis -buf_list $flow(clock_buffers) -root_buf $flow(clock_root_buffer) \
     -sink_clustering_size $flow(clock_cluster_size) -max_skew $flow(clock_max_skew)
 
@@ -30,6 +32,8 @@ clock_tree_synthesis -buf_list $flow(clock_buffers) -root_buf $flow(clock_root_b
 # Chains in clock leaf order
 # ------------------------------------------------------------------------------
 restitch_by_leaves $build/scan_chains_leaves.txt
+spare_record $build/spare_islands.csv
+protect_spares
 set ::clock_tree_built 1
 read_constraints 0
 estimate_parasitics -placement

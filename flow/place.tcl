@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 
 load_stage 1_floorplan
@@ -65,9 +66,11 @@ foreach inst [$block getInsts] {
     lappend channels $blockage
 }
 
-# First placement, then the chains by location
+# First placement, then the spare islands, then the chains by location
 global_placement -timing_driven -density $flow(place_density)
+insert_spare_islands
 stitch_scan_chains $build/scan_chains.txt
+protect_spares
 global_placement -timing_driven -incremental -density $flow(place_density)
 foreach blockage $channels {
     odb::dbBlockage_destroy $blockage
@@ -87,6 +90,7 @@ global_connect
 estimate_parasitics -placement
 check_constraints
 check_supplies
+spare_report
 report_stage 2_place
 flow_hook after_place
 save_stage 2_place

@@ -242,7 +242,8 @@ proc leaf_order {flops} {
     return $order
 }
 
-# Buffers left without a load by the new links are removed
+# Buffers left without a load by the new links are removed. Spare buffers
+# and inverters have no load by design and stay.
 proc remove_idle_buffers {block} {
     set removed 0
     set again 1
@@ -252,6 +253,7 @@ proc remove_idle_buffers {block} {
         foreach inst [$block getInsts] {
             if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
             if {[string match *clock* [$inst getName]] || [string match clkbuf* [$inst getName]]} continue
+            if {[string match spare_* [$inst getName]]} continue
             set net [[$inst findITerm Y] getNet]
             if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
             lappend idle $inst

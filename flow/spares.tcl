@@ -8,27 +8,36 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 # Island settings
 # ------------------------------------------------------------------------------
 # The outer columns stand inset from the row ends, inside the bank pin channels.
-set spare(pitch)         21.0
-set spare(channel_inset) 2.5
-set spare(reach)         15.0
-set spare(control_share) 0.25
-set spare(gate_radius)   25.0
-set spare(chain_slack)   20.0
+# Two more islands stand among the control registers and two beside the west
+# port buffers, where a change of the control port meets its pins, and up to
+# two beside registers that the grid leaves out of reach.
+set spare(pitch)           21.0
+set spare(channel_inset)   2.5
+set spare(reach)           15.0
+set spare(control_share)   0.25
+set spare(gate_radius)     25.0
+set spare(control_islands) 2
+set spare(port_islands)    {irq {axi_rdata* axi_rvalid axi_bvalid axi_arready axi_awready axi_wready}}
+set spare(search)          12.0
+set spare(reach_islands)   2
+# Gates are LVT, because a cell's Vt cannot change on metal alone and the
+# control port's budgets at 1,600 ps leave little for a path built from
+# spares. The RVT BUFx2 serves as a hold delay.
 set spare(mix) {
-    tie      TIELOx1_ASAP7_75t_R
-    inv1     INVx1_ASAP7_75t_R
-    inv4     INVx4_ASAP7_75t_R
+    tie      TIELOx1_ASAP7_75t_L
+    inv1     INVx1_ASAP7_75t_L
+    inv4     INVx4_ASAP7_75t_L
     buf2     BUFx2_ASAP7_75t_R
-    buf4     BUFx4_ASAP7_75t_R
-    nand2_0  NAND2x1_ASAP7_75t_R
-    nand2_1  NAND2x1_ASAP7_75t_R
-    nor2_0   NOR2x1_ASAP7_75t_R
-    nor2_1   NOR2x1_ASAP7_75t_R
-    aoi22    AOI22x1_ASAP7_75t_R
-    oai22    OAI22x1_ASAP7_75t_R
-    xor2     XOR2x1_ASAP7_75t_R
-    flop_0   SDFHx1_ASAP7_75t_R
-    flop_1   SDFHx1_ASAP7_75t_R
+    buf4     BUFx4_ASAP7_75t_L
+    nand2_0  NAND2x1_ASAP7_75t_L
+    nand2_1  NAND2x1_ASAP7_75t_L
+    nor2_0   NOR2x1_ASAP7_75t_L
+    nor2_1   NOR2x1_ASAP7_75t_L
+    aoi22    AOI22x1_ASAP7_75t_L
+    oai22    OAI22x1_ASAP7_75t_L
+    xor2     XOR2x1_ASAP7_75t_L
+    flop_0   SDFHx1_ASAP7_75t_L
+    flop_1   SDFHx1_ASAP7_75t_L
 }
 
 proc spare_um {dbu} {
@@ -295,9 +304,167 @@ proc spare_chains {} {
 }
 
 # ------------------------------------------------------------------------------
+# Extra sites
+# ------------------------------------------------------------------------------
+# Control registers split at their median height, one island at the centre of
+# each half
+proc spare_control_sites {registers domain_of} {
+    global spare
+    set points {}
+    foreach inst $registers {
+        if {[dict get $domain_of $inst] eq "clk_ctl"} { lappend points [spare_center_um $inst] }
+    }
+    if {[llength $points] < $spare(control_islands)} { error "spares: [llength $points] control registers" }
+    set points [lsort -real -index 1 $points]
+    set size [expr {[llength $points] / $spare(control_islands)}]
+    set sites {}
+    for {set part 0} {$part < $spare(control_islands)} {incr part} {
+        set group [lrange $points [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+        set x [expr {[tcl::mathop::+ {*}[lmap point $group { lindex $point 0 }]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap point $group { lindex $point 1 }]] / [llength $group]}]
+        lappend sites [list $x $y]
+    }
+    return $sites
+}
+
+# Centre of the buffers of each group of west ports
+proc spare_port_sites {} {
+    global spare
+    set block [ord::get_db_block]
+    set sites {}
+    foreach group $spare(port_islands) {
+        set points {}
+        foreach pattern $group {
+            foreach bterm [$block getBTerms] {
+                if {![string match $pattern [$bterm getName]]} continue
+                foreach iterm [[$bterm getNet] getITerms] {
+                    set inst [$iterm getInst]
+                    if {[regexp {^BUF} [[$inst getMaster] getName]]} { lappend points [spare_center_um $inst] }
+                }
+            }
+        }
+        if {![llength $points]} { error "spares: no port buffer on $group" }
+        set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+        lappend sites [list $x $y]
+    }
+    return $sites
+}
+
+# ------------------------------------------------------------------------------
+# Legal places
+# ------------------------------------------------------------------------------
+# Rows by index from the lowest, each with its segments, and the spans that
+# fixed cells, banks and bank halos take in it. Movable cells do not count:
+# they are still at their global places, and the incremental placement and
+# legalization that follow move them off the spares.
+proc spare_rows {} {
+    global flow
+    set block [ord::get_db_block]
+    set base 1e30
+    set height 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set base [expr {min($base, [$box yMin])}]
+        set height [$box dy]
+    }
+    set rows [dict create]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict lappend rows [expr {([$box yMin] - $base) / $height}] \
+            [list [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth] [$box yMin]]
+    }
+    set halo [expr {round($flow(bank_halo) * [$block getDefUnits])}]
+    set taken [dict create]
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} continue
+        set box [$inst getBBox]
+        set margin [expr {[[$inst getMaster] isBlock] ? $halo : 0}]
+        set first [expr {int(floor(([$box yMin] - $margin - $base) / double($height)))}]
+        set last  [expr {int(ceil(([$box yMax] + $margin - $base) / double($height))) - 1}]
+        for {set index $first} {$index <= $last} {incr index} {
+            dict lappend taken $index [list [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}]]
+        }
+    }
+    list $rows $taken $base $height
+}
+
+proc spare_free {rows taken index x1 x2} {
+    if {![dict exists $rows $index]} { return 0 }
+    set inside 0
+    foreach segment [dict get $rows $index] {
+        if {$x1 >= [lindex $segment 0] && $x2 <= [lindex $segment 1]} { set inside 1 }
+    }
+    if {!$inside} { return 0 }
+    if {[dict exists $taken $index]} {
+        foreach span [dict get $taken $index] {
+            if {$x1 < [lindex $span 1] && [lindex $span 0] < $x2} { return 0 }
+        }
+    }
+    return 1
+}
+
+# Cells in two rows, the first half of the mix on the lower row, left-aligned
+# at the nearest free sites to x y; the cells are fixed there.
+proc spare_place_island {grid_name cells x y} {
+    global spare
+    upvar $grid_name grid
+    lassign $grid rows taken base height
+    set units [[ord::get_db_block] getDefUnits]
+    set total 0
+    foreach inst $cells { incr total [[$inst getMaster] getWidth] }
+    set lower {}
+    set upper {}
+    set width 0
+    foreach inst $cells {
+        if {$width < $total / 2} { lappend lower $inst } else { lappend upper $inst }
+        incr width [[$inst getMaster] getWidth]
+    }
+    set lower_width [tcl::mathop::+ 0 {*}[lmap inst $lower { [$inst getMaster] getWidth }]]
+    set upper_width [tcl::mathop::+ 0 {*}[lmap inst $upper { [$inst getMaster] getWidth }]]
+    set target_x [expr {round($x * $units) - max($lower_width, $upper_width) / 2}]
+    set target [expr {int(floor((round($y * $units) - $base) / double($height)))}]
+    set reach [expr {round($spare(search) * $units)}]
+
+    for {set step 0} {$step * $height <= $reach} {incr step} {
+        foreach index [lsort -unique [list [expr {$target - $step}] [expr {$target + $step}]]] {
+            if {![dict exists $rows $index] || ![dict exists $rows [expr {$index + 1}]]} continue
+            set site [lindex [dict get $rows $index] 0 3]
+            set snapped [expr {($target_x / $site) * $site}]
+            for {set offset 0} {$offset <= $reach} {incr offset $site} {
+                foreach x1 [lsort -unique [list [expr {$snapped - $offset}] [expr {$snapped + $offset}]]] {
+                    if {![spare_free $rows $taken $index $x1 [expr {$x1 + $lower_width}]]} continue
+                    if {![spare_free $rows $taken [expr {$index + 1}] $x1 [expr {$x1 + $upper_width}]]} continue
+                    foreach group [list $lower $upper] row [list $index [expr {$index + 1}]] \
+                            group_width [list $lower_width $upper_width] {
+                        set cursor $x1
+                        lassign [lindex [dict get $rows $row] 0] row_x1 row_x2 orient site row_y
+                        foreach inst $group {
+                            $inst setOrient $orient
+                            $inst setLocation $cursor $row_y
+                            $inst setPlacementStatus FIRM
+                            incr cursor [[$inst getMaster] getWidth]
+                        }
+                        dict lappend taken $row [list $x1 [expr {$x1 + $group_width}]]
+                    }
+                    set grid [list $rows $taken $base $height]
+                    return
+                }
+            }
+        }
+    }
+    error [format "spares: no free place for an island within %.1f um of %.2f %.2f" $spare(search) $x $y]
+}
+
+# ------------------------------------------------------------------------------
 # Islands
 # ------------------------------------------------------------------------------
-proc insert_spare_islands {record_file} {
+# Inserted after the first global placement, before the chains are stitched
+# by location, so the spare flops join the chains of their bands. Before the
+# tree a domain is one net: clk as it enters, or the output of the clk_ctl
+# gate, so each spare flop is ungated by construction and the tree builder
+# puts it on an ungated leaf of its own domain.
+proc insert_spare_islands {} {
     global spare
     set block [ord::get_db_block]
     set db [ord::get_db]
@@ -305,26 +472,30 @@ proc insert_spare_islands {record_file} {
         error "spares: the design already holds spare islands"
     }
 
-    # Registers, leaves and sites
-    set tree [spare_clock_tree]
-    set control [dict get $tree control]
+    # Registers and their domains
     set registers {}
     set points {}
     set domain_of [dict create]
-    foreach entry [dict get $tree registers] {
-        lassign $entry inst path
+    foreach inst [$block getInsts] {
+        if {![spare_is_register [$inst getMaster]]} continue
         lappend registers $inst
         lappend points [spare_center_um $inst]
-        dict set domain_of $inst [expr {$control in $path ? "clk_ctl" : "clk"}]
+        dict set domain_of $inst [expr {[flop_domain $inst] eq "ctl" ? "clk_ctl" : "clk"}]
     }
-    set sites [spare_sites]
-    lassign [spare_register_reach $registers $sites] worst worst_name
-    puts [format "spares: %d registers, the farthest (%s) %.2f um from an island" \
-        [llength $registers] $worst_name $worst]
-    if {$worst > $spare(reach)} { error "spares: $worst_name lies over $spare(reach) um from every island" }
 
-    # The control domain is small and mixed with core registers, so an island
-    # takes clk_ctl once a quarter of the registers within reach are on it.
+    # Domain nets
+    set clock_net [[$block findBTerm clk] getNet]
+    set control_net {}
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        lassign [trace_driver [[$inst findITerm SE] getNet]] kind port
+        if {$kind eq "port" && [$port getName] eq "test_mode"} { set control_net [[$inst findITerm GCLK] getNet] }
+    }
+    if {$control_net eq ""} { error "spares: no clock gate with its test enable on test_mode" }
+    set domain_net [dict create clk $clock_net clk_ctl $control_net]
+
+    # Grid sites take the domain of the registers around them
+    set sites [spare_sites]
     set domains {}
     foreach site $sites {
         lassign $site x y
@@ -338,17 +509,33 @@ proc insert_spare_islands {record_file} {
         lappend domains [expr {$near && $control_near >= $spare(control_share) * $near ? "clk_ctl" : "clk"}]
     }
 
-    # Every start cell fixed while the spares are legalized
-    set saved {}
-    foreach inst [$block getInsts] {
-        lappend saved $inst [$inst getPlacementStatus] [$inst getLocation] [$inst getOrient]
-        if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    # Control and port islands take clk_ctl
+    set extra [concat [spare_control_sites $registers $domain_of] [spare_port_sites]]
+    foreach site $extra {
+        lappend sites $site
+        lappend domains clk_ctl
     }
 
-    # Cells, tie nets and gate inputs
+    # A register that the grid leaves out of reach, such as one in the gap
+    # between two banks of a column, gets an island of its own domain beside it
+    set added 0
+    while 1 {
+        lassign [spare_register_reach $registers $sites] worst worst_name
+        if {$worst <= $spare(reach) || $added == $spare(reach_islands)} break
+        set inst [[ord::get_db_block] findInst $worst_name]
+        lappend sites [spare_center_um $inst]
+        lappend domains [dict get $domain_of $inst]
+        lappend extra [spare_center_um $inst]
+        incr added
+    }
+    puts [format "spares: %d registers, the farthest (%s) %.2f um from an island" [llength $registers] $worst_name $worst]
+    if {$worst > $spare(reach)} { error "spares: $worst_name lies over $spare(reach) um from every island" }
+
+    # Cells, legal places, tie nets, and the flops on scan_en and their domain
+    set grid [spare_rows]
     set enables [spare_scan_enable_nets]
-    set islands {}
     set index 0
+    set control_flops 0
     foreach site $sites domain $domains {
         lassign $site x y
         set prefix [format "spare_%02d" $index]
@@ -357,178 +544,98 @@ proc insert_spare_islands {record_file} {
         foreach {role name} $spare(mix) {
             set master [$db findMaster $name]
             if {$master eq "NULL"} { error "spares: no master $name" }
-            set inst [odb::dbInst_create $block $master ${prefix}_$role]
-            $inst setLocation [expr {round($x * [$block getDefUnits])}] [expr {round($y * [$block getDefUnits])}]
-            $inst setPlacementStatus PLACED
+            lappend cells [odb::dbInst_create $block $master ${prefix}_$role]
+        }
+        spare_place_island grid $cells $x $y
+        foreach inst $cells role [dict keys $spare(mix)] {
             if {$role eq "tie"} {
                 [$inst findITerm L] connect $low
-            } elseif {![string match flop* $role]} {
+            } elseif {[string match flop* $role]} {
+                lassign [spare_center_um $inst] fx fy
+                [$inst findITerm D] connect $low
+                [$inst findITerm SE] connect [spare_nearest_enable $enables $fx $fy]
+                [$inst findITerm CLK] connect [dict get $domain_net $domain]
+                if {$domain eq "clk_ctl"} { incr control_flops }
+            } else {
                 foreach iterm [$inst getITerms] {
                     if {[$iterm isInputSignal]} { $iterm connect $low }
                 }
             }
-            lappend cells $inst
         }
-
-        lappend islands [list $prefix $cells $domain]
         incr index
     }
 
-    # Legalize, then prove the start cells stayed
-    set failed [catch { detailed_placement } message]
-    set moved 0
-    foreach {inst status location orient} $saved {
-        if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
-            incr moved
-            if {$moved <= 10} { puts "spares: [$inst getName] moved" }
-        }
-        $inst setPlacementStatus $status
-    }
-    if {$failed} { error "spares: legalization failed: $message" }
-    if {$moved} { error "spares: $moved start cells moved while the spares were legalized" }
+    set ::spare_sites $sites
+    puts "spares: $index islands of [expr {[llength $spare(mix)] / 2}] cells, [llength $extra] of them beside the\
+        control registers, the port buffers or far registers, [expr {2 * $index - $control_flops}] spare flops on clk\
+        and $control_flops on clk_ctl"
+}
 
-    # Leaves, scan enable and nearby gates from each island's centre as
-    # legalized: flops D low, SE on scan_en, clock on an ungated leaf
-    set placed {}
-    foreach island $islands {
-        lassign $island prefix cells domain
-        set xs {}
-        set ys {}
-        foreach inst $cells {
-            lassign [spare_center_um $inst] cx cy
-            lappend xs $cx
-            lappend ys $cy
-        }
-        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-        set clk_leaf [spare_nearest_leaf $tree clk $x $y]
-        set ctl_leaf [spare_nearest_leaf $tree clk_ctl $x $y]
-        set leaf [lindex [expr {$domain eq "clk_ctl" ? $ctl_leaf : $clk_leaf}] 0]
-        set enable [spare_nearest_enable $enables $x $y]
-        set low [$block findNet ${prefix}_low]
+# Spares are kept from repair, resizing and the fillers. The chains and the
+# tree rewire their scan inputs and clocks, which a kept cell refuses, so
+# those steps release the cells first. The tie nets stay kept throughout, or
+# the tie repair gives every tied input a tie cell of its own.
+proc protect_spares {} {
+    set_dont_touch [get_cells spare_*]
+    set_dont_touch [get_nets spare_*_low]
+}
+
+proc release_spares {} {
+    unset_dont_touch [get_cells spare_*]
+}
+
+# ------------------------------------------------------------------------------
+# Record
+# ------------------------------------------------------------------------------
+# Once the tree stands: every island with its nearest ungated clk and clk_ctl
+# leaves, the leaf of its flops and the clock gates near it. A spare flop on
+# a gated leaf stops the stage.
+proc spare_record {record_file} {
+    global spare
+    set block [ord::get_db_block]
+    set tree [spare_clock_tree]
+    set control [dict get $tree control]
+    set path_of [dict create]
+    foreach entry [dict get $tree registers] {
+        lassign $entry inst path
+        dict set path_of [$inst getName] $path
+    }
+    set members [dict create]
+    foreach inst [$block getInsts] {
+        if {[regexp {^(spare_\d+)_} [$inst getName] found prefix]} { dict lappend members $prefix $inst }
+    }
+
+    set file [open $record_file w]
+    puts $file "island,x_um,y_um,cells,flop_domain,clk_leaf,clk_leaf_driver,clk_leaf_um,ctl_leaf,ctl_leaf_driver,ctl_leaf_um,flop_leaf,nearby_gates"
+    foreach prefix [lsort [dict keys $members]] {
+        set cells [dict get $members $prefix]
+        set points [lmap inst $cells { spare_center_um $inst }]
+        set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+        set flop [$block findInst ${prefix}_flop_0]
+        set path [dict get $path_of [$flop getName]]
+        set domain [spare_path_domain $path $control]
         foreach role {flop_0 flop_1} {
-            set flop [$block findInst ${prefix}_$role]
-            [$flop findITerm D] connect $low
-            [$flop findITerm SE] connect $enable
-            [$flop findITerm CLK] connect $leaf
+            set other [$block findInst ${prefix}_$role]
+            if {[spare_path_domain [dict get $path_of [$other getName]] $control] ne $domain} {
+                error "spares: the flops of $prefix hang on different domains"
+            }
         }
+        if {$domain eq "gated"} { error "spares: the flops of $prefix hang on a gated leaf" }
+        lassign [spare_nearest_leaf $tree clk $x $y] clk_net clk_driver clk_distance
+        lassign [spare_nearest_leaf $tree clk_ctl $x $y] ctl_net ctl_driver ctl_distance
         set near_gates {}
         foreach gate [dict get $tree gates] {
             lassign [spare_center_um $gate] gx gy
             if {[spare_distance $x $y $gx $gy] <= $spare(gate_radius)} { lappend near_gates [$gate getName] }
         }
-        lappend placed [list $prefix $x $y [llength $cells] $domain $clk_leaf $ctl_leaf $leaf $near_gates]
-    }
-    set islands $placed
-
-    # Stitch the flops after legalization, at their final places
-    spare_stitch $islands $domain_of
-
-    # Fixed and kept from repair, resizing and the fillers
-    foreach inst [$block getInsts] {
-        if {[string match spare_* [$inst getName]]} { $inst setPlacementStatus LOCKED }
-    }
-    set_dont_touch [get_cells spare_*]
-    set_dont_touch [get_nets spare_*_low]
-
-    # Record
-    set file [open $record_file w]
-    puts $file "island,x_um,y_um,cells,flop_domain,clk_leaf,clk_leaf_driver,clk_leaf_um,ctl_leaf,ctl_leaf_driver,ctl_leaf_um,flop_leaf,nearby_gates"
-    foreach island $islands {
-        lassign $island prefix x y cells domain clk_leaf ctl_leaf leaf near_gates
-        lassign $clk_leaf clk_net clk_driver clk_distance
-        lassign $ctl_leaf ctl_net ctl_driver ctl_distance
-        puts $file [format "%s,%.3f,%.3f,%d,%s,%s,%s,%.2f,%s,%s,%.2f,%s,%s" $prefix $x $y $cells $domain \
+        puts $file [format "%s,%.3f,%.3f,%d,%s,%s,%s,%.2f,%s,%s,%.2f,%s,%s" $prefix $x $y [llength $cells] $domain \
             [$clk_net getName] [$clk_driver getName] $clk_distance \
-            [$ctl_net getName] [$ctl_driver getName] $ctl_distance [$leaf getName] [join $near_gates " "]]
+            [$ctl_net getName] [$ctl_driver getName] $ctl_distance \
+            [[[$flop findITerm CLK] getNet] getName] [join $near_gates " "]]
     }
     close $file
-
-    set ::spare_sites $sites
-    puts "spares: [llength $islands] islands of [expr {[llength $spare(mix)] / 2}] cells, recorded in $record_file"
-}
-
-# Each flop goes into the nearest chain, between two flops of its own domain.
-# Links whose both flops hang on the spare's own leaf come first, so neither
-# new shift path crosses leaves: a spare cannot take a hold buffer later,
-# because it is dont_touch. Among links within chain_slack of the nearest,
-# the shortest chain wins.
-proc spare_stitch {islands domain_of} {
-    global spare flow
-    set block [ord::get_db_block]
-    set chains [spare_chains]
-    set centres [dict create]
-    set leaf_of [dict create]
-    foreach members $chains {
-        foreach flop $members {
-            dict set centres $flop [spare_center_um $flop]
-            dict set leaf_of $flop [[$flop findITerm CLK] getNet]
-        }
-    }
-    set tiers [dict create]
-    foreach island $islands {
-        lassign $island prefix x y cells domain
-        foreach role {flop_0 flop_1} {
-            set flop [$block findInst ${prefix}_$role]
-            set leaf [[$flop findITerm CLK] getNet]
-            lassign [spare_center_um $flop] fx fy
-
-            # Best link of each chain: {tier chain cost index length}
-            set candidates {}
-            set chain 0
-            foreach members $chains {
-                set best {}
-                for {set k 1} {$k < [llength $members]} {incr k} {
-                    set before [lindex $members [expr {$k - 1}]]
-                    set after [lindex $members $k]
-                    if {[dict get $domain_of $before] ne $domain} continue
-                    if {[dict get $domain_of $after] ne $domain} continue
-                    set tier [expr {2 - ([dict get $leaf_of $before] eq $leaf) - ([dict get $leaf_of $after] eq $leaf)}]
-                    set cost [expr {[spare_distance $fx $fy {*}[dict get $centres $before]] \
-                        + [spare_distance $fx $fy {*}[dict get $centres $after]]}]
-                    if {$best eq "" || $tier < [lindex $best 0] || ($tier == [lindex $best 0] && $cost < [lindex $best 2])} {
-                        set best [list $tier $chain $cost $k [llength $members]]
-                    }
-                }
-                if {$best ne ""} { lappend candidates $best }
-                incr chain
-            }
-            if {![llength $candidates]} { error "spares: no $domain link for ${prefix}_$role" }
-            set candidates [lsort -real -index 2 $candidates]
-            set tier [tcl::mathfunc::min {*}[lmap entry $candidates { lindex $entry 0 }]]
-            set nearest {}
-            foreach entry $candidates {
-                if {[lindex $entry 0] == $tier && $nearest eq ""} { set nearest [lindex $entry 2] }
-            }
-            set near {}
-            foreach entry $candidates {
-                if {[lindex $entry 0] == $tier && [lindex $entry 2] <= $nearest + $spare(chain_slack)} { lappend near $entry }
-            }
-            lassign [lindex [lsort -integer -index 4 $near] 0] tier chain cost k
-            dict incr tiers $tier
-
-            # before -> spare -> after, keeping any buffer in front of after
-            set after [lindex $chains $chain $k]
-            set link [[$after findITerm SI] getNet]
-            [$flop findITerm SI] connect $link
-            set net [odb::dbNet_create $block ${prefix}_${role}_scan]
-            [$flop findITerm QN] connect $net
-            [$after findITerm SI] disconnect
-            [$after findITerm SI] connect $net
-            lset chains $chain [linsert [lindex $chains $chain] $k $flop]
-            dict set centres $flop [list $fx $fy]
-            dict set leaf_of $flop $leaf
-            dict set domain_of $flop $domain
-        }
-    }
-    set lengths [lmap members $chains { llength $members }]
-    set shortest [tcl::mathfunc::min {*}$lengths]
-    set longest [tcl::mathfunc::max {*}$lengths]
-    if {$longest > $shortest * (1 + $flow(scan_balance))} {
-        error "spares: chains from $shortest to $longest flops after stitching"
-    }
-    puts "spares: chains of $shortest to $longest flops after stitching, links by shared leaf flops\
-        (2, 1, 0): [lmap tier {0 1 2} { expr {[dict exists $tiers $tier] ? [dict get $tiers $tier] : 0} }]"
+    puts "spares: [dict size $members] islands recorded in $record_file"
 }
 
 # ------------------------------------------------------------------------------

@@ -55,6 +55,21 @@ proc late_arrival {pin scene} {
     return $late
 }
 
+# Buffer above a tap, or none where the next level is the root buffer,
+# because the tap never reaches the clock pin itself, whose wire the
+# processor's spine drives outside the block's timing views
+proc tap_parent {tap} {
+    set parent {}
+    foreach iterm [[[$tap findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set parent [$iterm getInst] }
+    }
+    if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]] \
+        || [llength [[[$parent findITerm A] getNet] getBTerms]]} {
+        return ""
+    }
+    return $parent
+}
+
 set leaves {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -113,31 +128,41 @@ foreach {bank net} $banks {
         set arrival [late_arrival [get_pins [$bank getName]/clk] ff]
         if {$arrival <= $target} break
 
-        # The tap never reaches the clock pin itself, whose wire the
-        # processor's spine drives outside the block's timing views.
-        set parent {}
-        foreach iterm [[[$tap findITerm A] getNet] getITerms] {
-            if {[$iterm isOutputSignal]} { set parent [$iterm getInst] }
-        }
-        if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]] \
-            || [llength [[[$parent findITerm A] getNet] getBTerms]]} {
+        set parent [tap_parent $tap]
+        if {$parent eq ""} {
             error "cts: [$bank getName] reaches the root buffer [expr {$target + $flow(bank_clock_lead) - $arrival}] ps ahead of its leaf, short of the lead"
         }
         set tap $parent
     }
-    lappend bank_leaves $bank $nearest
+    lappend bank_leaves $bank $nearest $buffer $tap
     puts [format "cts: %s fed above %s, clock at %.1f ps at FF against %.1f ps at its leaf" \
         [$bank getName] [$tap getName] $arrival [expr {$target + $flow(bank_clock_lead)}]]
 }
 
-# Later taps load the nets of earlier ones, so every lead is measured again
-estimate_parasitics -placement
-foreach {bank leaf} $bank_leaves {
-    set lead [expr {[late_arrival [get_pins [$leaf getName]/Y] ff] - [late_arrival [get_pins [$bank getName]/clk] ff]}]
-    puts [format "cts: %s leads %s by %.1f ps at FF" [$bank getName] [$leaf getName] $lead]
-    if {$lead < $flow(bank_clock_lead)} {
-        error "cts: [$bank getName] leads its leaf by [format %.1f $lead] ps, short of $flow(bank_clock_lead) ps"
+# Later taps load the nets of earlier ones, so every lead is measured again,
+# and a bank that falls short climbs one more level
+while 1 {
+    estimate_parasitics -placement
+    set short 0
+    set climbed {}
+    foreach {bank leaf buffer tap} $bank_leaves {
+        set lead [expr {[late_arrival [get_pins [$leaf getName]/Y] ff] - [late_arrival [get_pins [$bank getName]/clk] ff]}]
+        puts [format "cts: %s leads %s by %.1f ps at FF" [$bank getName] [$leaf getName] $lead]
+        if {$lead < $flow(bank_clock_lead)} {
+            set parent [tap_parent $tap]
+            if {$parent eq ""} {
+                error "cts: [$bank getName] leads its leaf by [format %.1f $lead] ps at the root buffer, short of $flow(bank_clock_lead) ps"
+            }
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm A] connect [[$parent findITerm A] getNet]
+            puts "cts: [$bank getName] moves its tap above [$parent getName]"
+            set tap $parent
+            incr short
+        }
+        lappend climbed $bank $leaf $buffer $tap
     }
+    set bank_leaves $climbed
+    if {!$short} break
 }
 global_connect
 detailed_placement
@@ -150,7 +175,11 @@ report_clock_latency -scenes ss -digits 1
 
 repair_design
 repair_timing -setup -setup_margin $flow(setup_margin)
+# Hold buffers are RVT, which gives the most delay for their leakage
+set_dont_use $flow(fast_buffers)
 repair_timing -hold -hold_margin $flow(hold_margin)
+unset_dont_use $flow(fast_buffers)
+set_dont_use $flow(dont_use)
 detailed_placement
 check_placement -verbose
 

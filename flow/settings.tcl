@@ -75,6 +75,7 @@ set flow(clock_max_skew)    30
 set flow(bank_clock_buffer) BUFx8_ASAP7_75t_L
 set flow(bank_clock_lead)   30
 set flow(hold_margin)       14
+set flow(fast_buffers)      {BUF*_ASAP7_75t_L BUF*_ASAP7_75t_SL HB*_ASAP7_75t_L HB*_ASAP7_75t_SL}
 set flow(hold_target)       10
 set flow(setup_margin)      0
 

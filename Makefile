@@ -35,7 +35,8 @@ export QT_QPA_PLATFORM := offscreen
 
 COMMON := flow/common.tcl flow/settings.tcl flow/checks.tcl $(PNR_HOOKS)
 
-.PHONY: all synth floorplan place cts route eco finish gds picture views ci-flow signoff clean-flow hold-report FORCE
+.PHONY: all synth floorplan place cts route eco finish gds picture views ci-flow path-classes signoff clean-flow \
+        hold-report FORCE
 
 all: finish
 
@@ -88,6 +89,13 @@ $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.odb
 
 # Continuous integration ends at the placed netlist
 ci-flow: $(FLOW_BUILD)/2_place.odb
+
+# Worst setup paths at SS by class of path, on any stage from placement on
+PATHS_STAGE ?= 2_place
+
+path-classes: $(FLOW_BUILD)/$(PATHS_STAGE).odb flow/path_classes.tcl
+	PATHS_STAGE=$(PATHS_STAGE) $(PNR) flow/path_classes.tcl > $(FLOW_BUILD)/$(PATHS_STAGE).path_classes.log 2>&1
+	cat $(FLOW_BUILD)/$(PATHS_STAGE).path_classes.rpt
 
 # ------------------------------------------------------------------------------
 # GDS and picture

@@ -587,8 +587,12 @@ adjustments are kept.
 --------
 
 The pins of the routed layout are placed as listed below. Pin layers
-follow the routing direction of each edge. The north and south pins are
-placed by the pin placer, and the west pins in a fixed order.
+follow the routing direction of each edge. The north and south pins were
+placed by the pin placer in release 1.0, and the west pins in a fixed order.
+Release 2.0 is a drop-in for release 1.2, so its floorplan gives every north
+and south pin the place that it has in the release 1.2 layout, from a table
+in ``flow/edge_pins.tcl``. The pin placer would move them with every new
+netlist (1,060 of the 1,071 moved in the first try of run r18).
 
 =======  =====  ======  ====================================================
 Edge     Pins   Layer   Content and spacing
@@ -623,8 +627,11 @@ The tap moves up one level at a time until the bank clock leads the output
 of that leaf buffer by at least 30 ps at FF, both taken late, because every
 SRAM input needs 50 ps of hold and the registers that write the banks are
 clocked from leaves. The tap never reaches the ``clk`` pin itself. Where
-the lead is not met below the root buffer, and where any lead falls short
-once all eight buffers load the tree, the clock tree stage stops. In run
+the lead is not met below the root buffer, the clock tree stage stops. Once
+all eight buffers load the tree, every lead is measured again, and a bank
+that falls short climbs one more level, up to the root buffer. In run r18
+at 800 ps, bank 4 led by 21.0 ps at the root buffer's output, so the stage
+stopped there. In run
 r07 seven banks are fed from the root buffer's output and one from a level
 below it, and the leads measure 38.6 to 57.9 ps at FF at the clock tree
 stage. They were not measured again after routing. The write paths lose the
@@ -741,7 +748,10 @@ every chain on the routed netlist.
 
 The Vt mix allows at most 35% SLVT cells. LVT and RVT are unrestricted.
 The routed layout of the frozen RTL (run r07) holds 904 SLVT cells, 1.92%
-of its 46,993 cells.
+of its 46,993 cells. From release 2.0 synthesis maps to LVT and RVT alone,
+SLVT comes in only by timing repair after placement, the clock tree is LVT
+and hold buffers are RVT. The routed trial of run r18 holds 381 SLVT cells,
+0.77% of 49,522.
 
 12 Timing budgets
 =================
@@ -833,6 +843,32 @@ The minimum input delay of every input is 0 ps from the mean register
 arrival, so each input register that is clocked later than that mean
 takes hold buffers for the difference. About 1,200 of the block's hold
 buffers are on input paths.
+
+12.4 Release 2.0
+----------------
+
+The 1,250 MHz grade keeps the port budgets in ps and takes the periods of
+800 ps on ``clk`` and 1,600 ps on ``clk_ctl``. Its budgets inside the block
+at SS are listed below. Every exception of the constraints that bounded a
+path to 909 ps is derived from the core period and bounds it to 800 ps.
+
+============================================  ==============================
+Path                                          Budget
+============================================  ==============================
+``elem_*`` pin to I0, registers to            800 - 365 - 25 = 410 ps
+``elem_ready``
+Drain request and ``drain_rsp_ready`` pins    800 - 410 - 25 = 365 ps
+to registers
+Response register to ``drain_rsp_*`` pins,    800 - 410 - 25 = 365 ps
+``ctl_phase`` register to pin
+SRAM clock to response queue                  800 - 25 - 240 = 535 ps
+Carry register to carry register              800 - 25 = 775 ps
+Core reset to the core registers              775 ps
+Core to control and control to core           800 - 50 = 750 ps
+Release counter to itself and ``ctl_reset``   800 - 50 = 750 ps
+AXI pin to register, register to pin or       1,600 - 910 - 50 = 640 ps
+``irq``
+============================================  ==============================
 
 13 Assertions
 =============
@@ -1004,6 +1040,39 @@ A metal-only ECO takes spares into use by the rules below.
 
 The islands are sized for a change of about one new control register bit
 with its write decode, its read multiplexer term and its interrupt term.
+
+15.5 Islands of release 2.0
+---------------------------
+
+Base revision 2 gets islands derived again for 800 ps. They differ from
+those of release 1.1 as listed below. The rules of sections 15.2 to 15.4
+hold otherwise.
+
+- The gates are LVT, because a cell's Vt cannot change on metal alone and a
+  control path built from RVT spares in release 1.2 reached ``irq`` at 647
+  ps, over the 640 ps of the grade. The ``buf2`` role stays RVT as a hold
+  delay, and the tie and the flops are LVT.
+- The placement stage inserts them after the first global placement, before
+  the chains are stitched by location, so the spare flops join the chains
+  of their bands like any register. Each island is fixed in two rows at the
+  nearest free sites to its point.
+- Besides the grid of section 15.1, two islands stand at the centres of the
+  lower and upper halves of the control registers, one beside the port
+  buffer of ``irq`` and one at the centre of the buffers of the AXI outputs.
+  A register that all of them leave beyond 15 um gets an island beside it,
+  two at most.
+- Before the tree a domain is one net, so a spare flop's clock goes to the
+  ``clk`` net or to the output of the ``clk_ctl`` gate, and the tree builder
+  puts it on an ungated leaf of that domain. The clock tree stage writes
+  ``spare_islands.csv`` and stops if a spare flop hangs on a gated leaf.
+- The tie nets stay kept from repair throughout. The cells are released
+  only while the tree and the chains rewire their clocks and scan inputs.
+
+In run r18 the placement holds 59 islands of 14 cells (826 cells): 54 on
+the grid, four beside the control registers and the port buffers, and one
+beside a register in the gap between banks 1 and 2. Every register lies
+within 14.2 um of an island, and 12 of the 118 spare flops are on
+``clk_ctl``.
 
 16 Release 1.1 as a functional ECO
 ==================================

@@ -1238,13 +1238,19 @@ module kazbek_sru_tb;
     end
   endtask
 
+  // The limit counts only cycles with drain_rsp_ready high, so that a run of long stalls does not use it up
   task automatic wait_drained(input longint limit);
-    longint deadline;
-    deadline = cycle + limit;
-    while ((drain_queue.size() > 0 || drain_expected.size() > 0) && cycle < deadline) @(posedge clk);
+    longint ready_cycles;
+    ready_cycles = 0;
+    while ((drain_queue.size() > 0 || drain_expected.size() > 0) && ready_cycles < limit) begin
+      @(posedge clk);
+      if (drain_rsp_ready) begin
+        ready_cycles++;
+      end
+    end
     if (drain_queue.size() > 0 || drain_expected.size() > 0) begin
-      fail($sformatf("drain not finished within %0d cycles (%0d requests, %0d responses left)", limit,
-                     drain_queue.size(), drain_expected.size()));
+      fail($sformatf("drain not finished within %0d cycles of drain_rsp_ready high (%0d requests, %0d responses left)",
+                     limit, drain_queue.size(), drain_expected.size()));
       finish_bench();
     end
   endtask
@@ -1661,7 +1667,7 @@ module kazbek_sru_tb;
     for (int row = 0; row < ROWS; row++) begin
       drain_queue.push_back(row);
     end
-    wait_drained(50 * ROWS);
+    wait_drained(20 * ROWS);
     note($sformatf("long stalls: a request held off in %0d cycles from the eighth of a stall on", drain_held_off));
     if (drain_held_off == 0) begin
       fail("no long stall of drain_rsp_ready held off a drain request");
@@ -2131,6 +2137,8 @@ module kazbek_sru_tb;
     longint      answer_edge;
     beat_t       repeated[$];
     longint      done_offset;
+    longint      done_delay;
+    int          aborted_count;
 
     ignored_count = 0;
     reported      = 0;
@@ -2226,11 +2234,30 @@ module kazbek_sru_tb;
 
     note($sformatf("core resets around a START: %0d of 23 reported ignored", ignored_count));
 
-    // Core reset in each cycle around a done transfer
-    for (int offset = 0; offset <= 24; offset++) begin
+    // Core reset in each cycle around a done transfer, from the last beat of one pass to some cycles after
+    // its measured done
+    repeated.delete();
+    plan_vector(3, ANY, 20);
+    foreach (plan[index]) begin
+      repeated.push_back(plan[index]);
+    end
+    offer_plan();
+    set_vectors(1);
+    write_register(CONTROL, 32'h2, 4'h1);
+    irq_edge = FAR;
+    write_start(1'b1);
+    wait_done(status, 600);
+    done_delay = irq_edge - last_beat_edge;
+    check_finished_pass(status, 1'b0);
+    clear_status();
+    drain_results(0, 1'b0);
+    write_register(CONTROL, 32'h0, 4'h1);
+    aborted_count = 0;
+    for (int offset = 0; offset <= done_delay + 8; offset++) begin
       set_vectors(1);
-      plan_vector(3, ANY, 20);
-      offer_plan();
+      foreach (repeated[index]) begin
+        stream.push_back(repeated[index]);
+      end
       finished_before = passes_finished;
       write_start(1'b1);
       while (passes_finished == finished_before && cycle < last_write_edge + 200) @(posedge clk);
@@ -2252,6 +2279,7 @@ module kazbek_sru_tb;
         clear_status();
         drain_results(0, 1'b0);
       end else if (status[ABORTED]) begin
+        aborted_count++;
         write_register(STATUS, 32'h1 << ABORTED, 4'h1);
       end
       waiting_done = 1'b0;
@@ -2259,7 +2287,10 @@ module kazbek_sru_tb;
       plan_vector(2, ANY, 20);
       run_pass(1, 1'b0, 0, 1'b0);
     end
-    note($sformatf("core resets around a done transfer: %0d of 25 passes reported DONE", reported));
+    note($sformatf("core resets around a done transfer: %0d DONE and %0d ABORTED", reported, aborted_count));
+    if (reported == 0 || aborted_count == 0) begin
+      fail("the core resets around a done transfer did not reach both DONE and ABORTED");
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -2454,6 +2485,7 @@ module kazbek_sru_tb;
   task automatic ignored_starts();
     logic [31:0] status;
     longint      start_edge;
+    beat_t       last_beat;
 
     for (int error_enable = 0; error_enable < 2; error_enable++) begin
       // VECTORS 0
@@ -2473,9 +2505,11 @@ module kazbek_sru_tb;
       settle_core_reset();
       expect_register(STATUS, 32'h0);
 
-      // Core busy: the running pass still reports DONE
+      // Core busy: the running pass still reports DONE. Its last beat is held back until the checks are
+      // done, because a DONE before them would raise irq through IRQ_ENABLE.
       element_gap = 60;
       plan_vector(12, SPARSE, 10);
+      last_beat = plan.pop_back();
       offer_plan();
       set_vectors(1);
       write_start(1'b1);
@@ -2483,7 +2517,7 @@ module kazbek_sru_tb;
       irq_edge = FAR;
       write_start(1'b0);
       start_edge = last_write_edge;
-      if (!busy_known || stream.size() < 2) begin
+      if (!busy_known) begin
         fail("the pass ended before the START written while busy");
       end
       wait_cycles(8);
@@ -2492,6 +2526,7 @@ module kazbek_sru_tb;
       write_register(STATUS, 32'h1 << START_IGNORED, 4'h1);
       expect_irq(1'b0, "after START_IGNORED was cleared in a pass");
       element_gap = 0;
+      stream.push_back(last_beat);
       wait_done(status, 2000);
       check_finished_pass(status, 1'b0);
       clear_status();

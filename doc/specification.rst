@@ -1352,9 +1352,11 @@ registers, seed 7      Reset values, strobes, read-only fields and unused
 resets, seeds 8, 11    Each reset alone and both together in mid-traffic
                        on each port, at the minimum lengths of 4 and 8
                        cycles and longer, an access on every port in the
-                       first cycle after each, and a core reset in each
-                       cycle around a ``START`` transfer and around a done
-                       transfer
+                       first cycle after each, a core reset in each cycle
+                       around a ``START`` transfer, and one in each cycle
+                       from the last beat of a pass to 8 cycles after its
+                       measured done, which must give both ``DONE`` and
+                       ``ABORTED``
 ctlreset, seed 9       A control reset in each cycle around a ``START``
                        write with the fabric's phase retimed through 0, 2
                        and 4 registers, during a read, and in each cycle
@@ -1486,8 +1488,10 @@ which counts the beats at the port alone.
 The remaining counts are time-outs, far above any latency of the block,
 and no interface section fixes them. A pass must report ``DONE`` within 8
 cycles per beat, 40 per vector and 600 more (1,000 or 2,000 in the reset
-tests), a drain within 20 cycles per row and 200 more, and a run within
-the watchdog's 400,000 cycles. The reset pins are held low for at least 4
+tests), a drain within 20 cycles of ``drain_rsp_ready`` high per row and
+200 more, and a run within the watchdog's 400,000 cycles. The drain limit
+counts only the cycles in which the response side is ready, so that a
+run of long stalls cannot use it up. The reset pins are held low for at least 4
 (``rst_n``) and 8 (``ctl_rst_n``) cycles, the minimum lengths of the
 Interface document's sections 6.2 and 6.3.
 

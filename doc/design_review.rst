@@ -371,3 +371,97 @@ The same review corrected three lesser points of the plan, as listed below.
 - Software of release 1.1 may have written 1 to ``CONTROL`` bit 2, which was
   then ignored. The change history of the block specification states what
   such a write now does.
+
+Rows G1 to G5 come from a review of the plan of release 2.0, the 1,250 MHz
+grade on base revision 2, a drop-in for release 1.2. It was made from the
+requirements, the whole plan and the project as released in 1.2, across
+operation, limits, mode changes and the budgets. The internal budgets were
+found to follow from the interface budgets and the two periods. The plan
+was fixed as stated. Where a row's cover needs the retimed RTL of release
+2.0, the row says what covers it now and what is still to run.
+
+.. list-table:: Release 2.0 findings
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The release 1.1 stage copied the main line's RTL, bench and model
+       and applied the release 1.1 patches. With the release 1.2 function
+       at base revision 2 in the main line, the patch that adds
+       ``REVISION`` fails, the rebuilt release 1.0 database no longer
+       equals its fingerprint, and no release 1.2 database exists as the
+       ``[frozen]`` start of release 2.0. A change of the shared
+       constraints or flow settings for 800 ps breaks the rebuild the same
+       way.
+     - High
+     - Releases 1.0 to 1.2 are rebuilt from their own release commits,
+       each extracted into a build folder of its own and built by that
+       commit's recipe (``releases.mk``). The main line no longer holds
+       their patches, ECO stages or configurations.
+     - Run r16: ``make release-1.2-signoff`` from a clean clone with an
+       empty build folder, fingerprints of releases 1.0, 1.1 and 1.2 equal
+       (1.2 on every mask too) and SIGNOFF PASS of release 1.2
+   * - G2
+     - The drain keeps ``drain_req_ready`` high only while fewer than four
+       slots are taken. If the SRAM-to-queue path takes the fourth allowed
+       cycle and the new stage is counted, about 32 requests are accepted in
+       40 cycles with ``drain_rsp_ready`` high. If it is not counted, a
+       stall of ten cycles overflows the last entry and a row is lost.
+     - High
+     - A fourth drain cycle comes with one more queue row, so that the
+       drain still accepts a request every cycle and loses no row on a
+       stall. The interface then states the new latency.
+     - The testbench's burst and stall checks, run unchanged on a
+       throwaway build with a fourth drain cycle and a fifth slot (run r17:
+       256 requests accepted on consecutive edges, latency 4 cycles). Two
+       wrong builds, with four slots counted and not counted, failed. The
+       release 2.0 RTL keeps three cycles (run r18)
+   * - G3
+     - Drain inputs keep 800 - 410 - 25 = 365 ps. ``drain_rsp_ready`` must
+       reach the load enable of all 512 response bits, which the 1.x
+       models place about 180 ps before the clock edge at the pin, so at
+       800 ps the path keeps about 0 ps while the other port classes keep
+       over 75 ps.
+     - High
+     - Every internal port budget is in the specification (section 12.4),
+       and ``drain_rsp_ready`` is a class of its own, answered by a fan-out
+       tree placed with the response registers or by a registered ready
+       with its skid row.
+     - Run r18: the class table reports ``drain_rsp_ready`` on its own
+       (+24.2 ps placed, +11.9 ps routed, 502 of 520 endpoints within 50
+       ps), and the plan registers it
+   * - G4
+     - Release 1.2's change, built from RVT spares in islands 18, 24, 25,
+       30 and 31, left ``irq`` arriving at 647 ps and ``read_data[7]`` at
+       638 ps. The grade leaves 640 ps, so the same change on base revision
+       2 with the same islands misses the AXI and ``irq`` budgets, and Vt
+       cannot change on metal alone.
+     - Medium
+     - The islands of base revision 2 are derived again for the grade, with
+       LVT gates and islands beside the control registers and beside the
+       west port buffers (specification, section 15.5).
+     - Run r18: 59 LVT islands placed, 54 to 57 by the control registers
+       and the ``irq`` and AXI output buffers. The timed rehearsal on a
+       copy of the routed release 2.0 database, which must meet 640 ps
+       before the base revision 2 fingerprint is committed, is still to
+       run
+   * - G5
+     - Each retimed module draws new mutants, and a test for a new
+       structure, such as a fourth drain cycle under backpressure, cannot
+       go into a testbench that is held fixed before the trial decides the
+       change.
+     - Medium
+     - Before the retiming the testbench is made complete at the ports and
+       independent of internal latency, and is shown to pass on a throwaway
+       build with one more register stage. Under the held testbench a
+       surviving mutant or a missing test is listed as open with its
+       reason.
+     - Specification section 18 (every cycle-count check with the
+       interface section that fixes it), run r17 (one more front stage and
+       a fourth drain cycle, every run unchanged). The mutant runs of the
+       retimed release 2.0 RTL are still to run

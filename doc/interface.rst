@@ -173,7 +173,10 @@ A response is transferred at an edge where ``drain_rsp_valid`` and
 For a request transferred at edge A, the banks are read at edge A+1 and the
 row is loaded into the response register at edge A+2, when the register is
 free. With ``drain_rsp_ready`` high, the response is therefore transferred
-at edge A+3. While ``drain_rsp_valid`` is high, ``drain_rsp_data`` holds
+at edge A+3. A user of the port may rely only on the bound that the block
+keeps in every release, which is a transfer at edge A+4 at the latest with
+``drain_rsp_ready`` high, since a later release may take one more cycle to
+read the banks. While ``drain_rsp_valid`` is high, ``drain_rsp_data`` holds
 its value until the transfer. While ``drain_rsp_valid`` is low,
 ``drain_rsp_data`` holds the row of the last response and changes only when
 the next response is offered, except during a core reset. When
@@ -640,7 +643,9 @@ outcomes listed below. No other pair of requests shares a resource.
    * - W1C of ``DONE`` at the edge where a new done is set
      - ``DONE`` stays 1, and ``irq`` stays high if enabled.
    * - W1C of ``START_IGNORED`` at the edge where a start is ignored
-     - ``START_IGNORED`` stays 1.
+     - Cannot occur. ``START_IGNORED`` is set at edge n or n+2 of a
+       ``START`` write at n, and the next write is transferred three
+       control cycles later at the earliest (section 4.5).
    * - W1C of ``ABORTED`` transferred at the ``clk_ctl`` edge that sets it,
        the first at or after edge 3 of the core reset (section 4.6)
      - ``ABORTED`` stays 1, and ``irq`` rises if ``ERROR_IRQ_ENABLE`` is

@@ -143,6 +143,7 @@ check-spares:
 	    --json $(SPARES_BUILD)/start_chains.json > $(SPARES_BUILD)/start_chains.log || true)
 	$(CHECKS_PYTHON) $(CHECKS_DIR)/spare_cells.py $(CHECK_SPARE_DEF) $(CHECK_SPARE_RECORD) \
 	    --chains $(SPARES_BUILD)/chains.json --metal-revision $(CHECK_SPARE_REVISION) $(SPARES_OPTIONS) \
+	    --settings $(CHECK_SETTINGS) \
 	    --release $(CHECK_SPARE_RELEASE) --used-report $(SPARES_BUILD)/spares_used_$(CHECK_SPARE_RELEASE).txt \
 	    --json $(SPARES_BUILD)/spare_cells.json
 	cat $(SPARES_BUILD)/spares_used_$(CHECK_SPARE_RELEASE).txt

@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import collections
 import csv
 import json
 import math
@@ -11,32 +12,44 @@ import os
 import re
 import sys
 
+import floorplan_targets
 import layout_reader
 import scan_chains
 
-ISLAND_COUNT = (40, 60)
 REGISTER_REACH_UM = 15.0
 GATE_REACH_UM = 25.0
 RECORD_TOLERANCE_UM = 0.5
 TWIN_SPACING_UM = 3.0
 REVISION_BITS = 8
 
-CELL_FLAVOR = "_ASAP7_75t_R"
+# Island kinds, numbered in this order
+GRID_COLUMNS = 6
+GRID_ROWS = 9
+CHANNEL_INSET_UM = 2.5
+CONTROL_ISLANDS = 2
+REACH_ISLANDS = 2
+CONTROL_SHARE = 0.25
+SITE_TOLERANCE_UM = 12.0
+
+# The buf2 stays RVT as a hold delay. Every other spare is LVT, because a
+# cell's Vt cannot change on metal alone.
+LOW_VT = "_ASAP7_75t_L"
+REGULAR_VT = "_ASAP7_75t_R"
 ISLAND_CELLS = {
-    "tie":     "TIELOx1",
-    "inv1":    "INVx1",
-    "inv4":    "INVx4",
-    "buf2":    "BUFx2",
-    "buf4":    "BUFx4",
-    "nand2_0": "NAND2x1",
-    "nand2_1": "NAND2x1",
-    "nor2_0":  "NOR2x1",
-    "nor2_1":  "NOR2x1",
-    "aoi22":   "AOI22x1",
-    "oai22":   "OAI22x1",
-    "xor2":    "XOR2x1",
-    "flop_0":  "SDFHx1",
-    "flop_1":  "SDFHx1",
+    "tie":     "TIELOx1" + LOW_VT,
+    "inv1":    "INVx1" + LOW_VT,
+    "inv4":    "INVx4" + LOW_VT,
+    "buf2":    "BUFx2" + REGULAR_VT,
+    "buf4":    "BUFx4" + LOW_VT,
+    "nand2_0": "NAND2x1" + LOW_VT,
+    "nand2_1": "NAND2x1" + LOW_VT,
+    "nor2_0":  "NOR2x1" + LOW_VT,
+    "nor2_1":  "NOR2x1" + LOW_VT,
+    "aoi22":   "AOI22x1" + LOW_VT,
+    "oai22":   "OAI22x1" + LOW_VT,
+    "xor2":    "XOR2x1" + LOW_VT,
+    "flop_0":  "SDFHx1" + LOW_VT,
+    "flop_1":  "SDFHx1" + LOW_VT,
 }
 FLOP_ROLES = ("flop_0", "flop_1")
 GATE_ROLES = tuple(role for role in ISLAND_CELLS if role != "tie" and role not in FLOP_ROLES)
@@ -300,6 +313,14 @@ def read_used(path):
     return rows
 
 
+def bank_halo(path):
+    value = floorplan_targets.read_settings(path).get("bank_halo")
+    try:
+        return float(value)
+    except (TypeError, ValueError):
+        raise layout_reader.CheckError(f"settings {path} give no bank halo")
+
+
 def find_islands(design):
     islands = {}
     strays = []
@@ -333,27 +354,181 @@ class Result:
 def check_mix(islands, strays, centres, result):
     failures = []
     lines = []
-    low, high = ISLAND_COUNT
-    lines.append(f"{len(islands)} islands, planned {low} to {high}")
-    if not low <= len(islands) <= high:
-        failures.append(f"{len(islands)} islands, outside {low} to {high}")
+    cells = sum(len(members) for members in islands.values())
+    lines.append(f"{len(islands)} islands, {cells} cells, {len(ISLAND_CELLS)} planned in each")
     for name in strays:
         failures.append(f"{name} belongs to no island")
-    for number, cells in sorted(islands.items()):
+    for number, members in sorted(islands.items()):
         for role, master in ISLAND_CELLS.items():
-            component = cells.get(role)
+            component = members.get(role)
             if component is None:
                 failures.append(f"island {number:02d} lacks spare_{number:02d}_{role}")
-            elif component.master != master + CELL_FLAVOR:
-                failures.append(f"spare_{number:02d}_{role} is {component.master}, planned {master}{CELL_FLAVOR}")
-        for role in sorted(set(cells) - set(ISLAND_CELLS)):
+            elif component.master != master:
+                failures.append(f"spare_{number:02d}_{role} is {component.master}, planned {master}")
+        for role in sorted(set(members) - set(ISLAND_CELLS)):
             failures.append(f"island {number:02d} holds the unplanned cell spare_{number:02d}_{role}")
+    masters = collections.Counter(c.master for members in islands.values() for c in members.values())
+    lines.append("cells: " + ", ".join(f"{count} {master}" for master, count in sorted(masters.items())))
     if len(centres) > 1:
         spacing = [min(distance(centres[a], centres[b]) for b in centres if b != a) for a in centres]
         spacing.sort()
         lines.append(f"nearest island spacing {spacing[0]:.1f} to {spacing[-1]:.1f} um, "
                      f"median {spacing[len(spacing) // 2]:.1f} um")
-    result.add("island count and mix", failures, lines)
+    result.add("island cells and Vt", failures, lines)
+
+
+# ----------------------------------------------------------------------------
+# Island kinds
+# ----------------------------------------------------------------------------
+
+def register_domains(layout, spares):
+    """Centre and clock domain of every register other than the spares."""
+    registers = {}
+    domain_of_net = {}
+    for component in layout.design.components.values():
+        if not REGISTER.match(component.master) or component.name in spares:
+            continue
+        net = layout.instance_nets.get(component.name, {}).get("CLK")
+        if net not in domain_of_net:
+            gates = layout.clock_source(net)[1]
+            domain_of_net[net] = "clk_ctl" if layout.ctl_gate in gates else "clk"
+        registers[component.name] = (layout.centre(component.name), domain_of_net[net])
+    return registers
+
+
+def grid_points(layout, halo):
+    """Grid over the standard-cell rows, less the points on a bank or its halo."""
+    rows = layout.design.rows
+    if not rows:
+        raise layout_reader.CheckError("the DEF has no rows")
+    west = collections.Counter(row[0] for row in rows).most_common(1)[0][0] + CHANNEL_INSET_UM
+    east = collections.Counter(row[2] for row in rows).most_common(1)[0][0] - CHANNEL_INSET_UM
+    bottom = min(row[1] for row in rows)
+    top = max(row[3] for row in rows)
+    column_pitch = (east - west) / (GRID_COLUMNS - 1)
+    row_pitch = (top - bottom) / GRID_ROWS
+    banks = []
+    for component in layout.design.components.values():
+        master = layout.masters.get(component.master)
+        if master is not None and master.is_block():
+            width, height = master.width, master.height
+            if component.orient in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            banks.append((component.x - halo, component.y - halo, component.x + width + halo,
+                          component.y + height + halo))
+    points = []
+    for row in range(GRID_ROWS):
+        y = bottom + (row + 0.5) * row_pitch
+        for column in range(GRID_COLUMNS):
+            x = west + column * column_pitch
+            if not any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in banks):
+                points.append((x, y))
+    return points, column_pitch, row_pitch
+
+
+def mean_point(points):
+    return sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points)
+
+
+def control_points(registers):
+    """Centres of the lower and upper halves of the control registers."""
+    points = sorted((centre for centre, domain in registers.values() if domain == "clk_ctl"), key=lambda p: p[1])
+    size = len(points) // CONTROL_ISLANDS
+    if size == 0:
+        return []
+    return [mean_point(points[part * size:(part + 1) * size]) for part in range(CONTROL_ISLANDS)]
+
+
+def port_buffer_point(layout, ports):
+    points = []
+    for port in ports:
+        for instance, pin in layout.design.nets.get(layout.design.pins[port].net, []):
+            if instance != "PIN" and layout.master(instance).startswith("BUF"):
+                points.append(layout.centre(instance))
+    return mean_point(points) if points else None
+
+
+def check_kinds(layout, islands, centres, records, registers, halo, result):
+    failures = []
+    lines = []
+    grid, column_pitch, row_pitch = grid_points(layout, halo)
+    lines.append(f"grid of {GRID_COLUMNS} columns at {column_pitch:.2f} um and {GRID_ROWS} rows at "
+                 f"{row_pitch:.2f} um, {len(grid)} points off the banks")
+
+    # Planned points in island order
+    axi_outputs = sorted(name for name, pin in layout.design.pins.items()
+                         if name.startswith("axi_") and pin.direction == "OUTPUT")
+    planned = [(f"grid point {index}", point) for index, point in enumerate(grid)]
+    halves = control_points(registers)
+    if len(halves) != CONTROL_ISLANDS:
+        failures.append("too few control registers to place the control islands")
+    planned += [(f"control register half {index}", point) for index, point in enumerate(halves)]
+    for label, ports in (("irq port buffer", ["irq"] if "irq" in layout.design.pins else []),
+                         (f"buffers of {len(axi_outputs)} AXI outputs", axi_outputs)):
+        point = port_buffer_point(layout, ports) if ports else None
+        if point is None:
+            failures.append(f"no {label} found")
+        planned.append((label, point))
+    fixed = len(grid) + CONTROL_ISLANDS + 2
+    count = len(islands)
+    lines.append(f"{count} islands, planned {fixed} to {fixed + REACH_ISLANDS}")
+    if not fixed <= count <= fixed + REACH_ISLANDS:
+        failures.append(f"{count} islands, planned {fixed} to {fixed + REACH_ISLANDS}")
+    if sorted(islands) != list(range(count)):
+        failures.append(f"islands are not numbered 00 to {count - 1:02d}")
+
+    # Grid, control and port islands at their points
+    offsets = {}
+    for number, (label, point) in enumerate(planned):
+        if number not in centres or point is None:
+            continue
+        offset = distance(centres[number], point)
+        kind = "grid" if number < len(grid) else "control and port"
+        offsets.setdefault(kind, []).append(offset)
+        if offset > SITE_TOLERANCE_UM:
+            failures.append(f"island {number:02d} is {offset:.2f} um from its {label} "
+                            f"({point[0]:.2f}, {point[1]:.2f}), over {SITE_TOLERANCE_UM:.0f} um")
+        if number >= len(grid):
+            lines.append(f"island {number:02d} {offset:.2f} um from the {label} at ({point[0]:.2f}, {point[1]:.2f})")
+    if "grid" in offsets:
+        lines.append(f"grid islands {max(offsets['grid']):.2f} um from their points at most")
+
+    # Flop domains planned by kind
+    planned_domain = {}
+    for number, (label, point) in enumerate(planned):
+        if number >= len(grid):
+            planned_domain[number] = "clk_ctl"
+            continue
+        near = [domain for centre, domain in registers.values() if distance(centre, point) <= REGISTER_REACH_UM]
+        control = near.count("clk_ctl")
+        planned_domain[number] = "clk_ctl" if near and control >= CONTROL_SHARE * len(near) else "clk"
+        if control:
+            lines.append(f"island {number:02d} has {control} control registers of {len(near)} within "
+                         f"{REGISTER_REACH_UM:.0f} um of its point")
+
+    # Islands beside far registers
+    others = [centres[n] for n in range(min(fixed, count)) if n in centres]
+    for number in range(fixed, count):
+        if number not in centres:
+            continue
+        beside = [(name, centre, domain) for name, (centre, domain) in registers.items()
+                  if distance(centre, centres[number]) <= SITE_TOLERANCE_UM]
+        if not beside or not others:
+            failures.append(f"island {number:02d} has no register within {SITE_TOLERANCE_UM:.0f} um")
+            continue
+        name, centre, domain = max(beside, key=lambda item: min(distance(item[1], p) for p in others))
+        reach = min(distance(centre, p) for p in others)
+        planned_domain[number] = domain
+        lines.append(f"island {number:02d} beside {name} ({domain}), "
+                     f"{distance(centre, centres[number]):.2f} um away and {reach:.2f} um from every other island")
+
+    for number, domain in sorted(planned_domain.items()):
+        record = records.get(number)
+        if record is not None and record["flop_domain"] != domain:
+            failures.append(f"island {number:02d} records flop domain {record['flop_domain']}, planned {domain}")
+    control = sorted(number for number, domain in planned_domain.items() if domain == "clk_ctl")
+    lines.append(f"clk_ctl islands {' '.join(f'{n:02d}' for n in control) or 'none'}")
+    result.add("island count, kinds and domains", failures, lines)
 
 
 def check_reach(layout, islands, centres, result):
@@ -624,29 +799,34 @@ def check_flop_leaf(layout, islands, records, result):
     for domain in DOMAINS:
         if not leaf_sets[domain]:
             failures.append(f"no ungated leaf of {domain} found")
+    split = []
     for number, cells in sorted(islands.items()):
         record = records.get(number)
         if record is None:
             failures.append(f"island {number:02d} has no record row")
             continue
         domain = record["flop_domain"]
-        leaf = record["flop_leaf"]
         if domain not in DOMAINS:
             failures.append(f"island {number:02d} flop domain {domain!r} is neither clk nor clk_ctl")
             continue
-        if leaf not in leaf_sets[domain]:
-            failures.append(f"island {number:02d} flop leaf {leaf} is not an ungated leaf of {domain}")
-        nearest_leaf = record["clk_leaf"] if domain == "clk" else record["ctl_leaf"]
-        if leaf != nearest_leaf:
-            lines.append(f"note: island {number:02d} flop leaf {leaf} is not its nearest {domain} leaf {nearest_leaf}")
+        nets = {}
         for role in FLOP_ROLES:
             flop = cells.get(role)
             if flop is None:
                 continue
             net = layout.instance_nets.get(flop.name, {}).get("CLK")
-            if net != leaf:
-                gates = leaf_gates(layout, net)
-                failures.append(f"{flop.name}/CLK is on {net} ({gates}), not its flop leaf {leaf}")
+            nets[role] = net
+            if net not in leaf_sets[domain]:
+                failures.append(f"{flop.name}/CLK is on {net} ({leaf_gates(layout, net)}), "
+                                f"not an ungated leaf of {domain}")
+
+        # The tree stage records the leaf of flop_0
+        if "flop_0" in nets and record["flop_leaf"] != nets["flop_0"]:
+            failures.append(f"island {number:02d} records flop leaf {record['flop_leaf']}, "
+                            f"spare_{number:02d}_flop_0 is on {nets['flop_0']}")
+        if len(set(nets.values())) > 1:
+            split.append(f"{number:02d}")
+    lines.append(f"islands with their two flops on different leaves: {' '.join(split) or 'none'}")
     if not islands:
         failures.append("no spare flop found")
     result.add("spare flops on ungated leaves", failures, lines)
@@ -851,6 +1031,7 @@ def main():
     parser.add_argument("--metal-revision", type=int, default=1)
     parser.add_argument("--clock", default="clk")
     parser.add_argument("--ctl-gate", default="u_clock_reset.u_ctl_gate")
+    parser.add_argument("--settings", default="flow/settings.tcl", help="flow settings holding the bank halo")
     parser.add_argument("--lef", nargs="*", default=None)
     parser.add_argument("--json", help="write the items and recomputed figures here")
     parser.add_argument("--used", help="spares that the release uses (spare,master,island,role,function); "
@@ -871,6 +1052,7 @@ def main():
         listed = read_used(arguments.used) if arguments.used else {}
         start_chains = read_chains(arguments.start_chains, arguments.def_file)[0] if arguments.start_chains else None
         layout = Layout(design, masters, arguments.clock, arguments.ctl_gate)
+        halo = bank_halo(arguments.settings)
     except layout_reader.CheckError as error:
         layout_reader.fail_to_run("spare_cells", error)
 
@@ -884,6 +1066,12 @@ def main():
     result = Result()
     use = spare_use(layout, islands)
     check_mix(islands, strays, centres, result)
+    spares = {c.name for cells in islands.values() for c in cells.values()}
+    registers = register_domains(layout, spares)
+    try:
+        check_kinds(layout, islands, centres, records, registers, halo, result)
+    except layout_reader.CheckError as error:
+        result.add("island count, kinds and domains", [str(error)], [])
     check_reach(layout, islands, centres, result)
     check_ties(layout, islands, use, result)
     check_open(layout, islands, use, result)

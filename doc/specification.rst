@@ -1018,12 +1018,6 @@ Column                 Content
                        spaces
 =====================  ======================================================
 
-``make check-spares`` checks the islands, their connections, the chains,
-the record and the metal revision on the final database, 64 items in all.
-It passes on release 1.1 and was seen failing on the release 1.0 DEF, on a
-spare flop moved to a bank's gated leaf, and on two revision bits that
-share one tie.
-
 15.4 Use in a later release
 ---------------------------
 
@@ -1060,11 +1054,17 @@ hold otherwise.
   lower and upper halves of the control registers, one beside the port
   buffer of ``irq`` and one at the centre of the buffers of the AXI outputs.
   A register that all of them leave beyond 15 um gets an island beside it,
-  two at most.
+  two at most. The islands are numbered in that order, grid first, and
+  every island centre lies within 12 um of its point. A grid island takes
+  its domain by the rule of section 15.2, counted at its grid point, the
+  control and port islands take ``clk_ctl``, and an island beside a far
+  register takes that register's domain.
 - Before the tree a domain is one net, so a spare flop's clock goes to the
   ``clk`` net or to the output of the ``clk_ctl`` gate, and the tree builder
-  puts it on an ungated leaf of that domain. The clock tree stage writes
-  ``spare_islands.csv`` and stops if a spare flop hangs on a gated leaf.
+  puts it on an ungated leaf of that domain. The two flops of an island may
+  land on different leaves, and ``flop_leaf`` then gives the leaf of
+  ``flop_0``. The clock tree stage writes ``spare_islands.csv`` and stops if
+  a spare flop hangs on a gated leaf.
 - The tie nets stay kept from repair throughout. The cells are released
   only while the tree and the chains rewire their clocks and scan inputs.
 
@@ -1073,6 +1073,12 @@ the grid, four beside the control registers and the port buffers, and one
 beside a register in the gap between banks 1 and 2. Every register lies
 within 14.2 um of an island, and 12 of the 118 spare flops are on
 ``clk_ctl``.
+
+``make check-spares`` holds the final database and its island record to
+these rules and to sections 15.1 to 15.3, and the metal revision ties to
+section 5 with each twin within 3 um of its read tie. It reports one item
+per island and 13 others. Releases 1.x keep the check of their own
+commits.
 
 16 Release 1.1 as a functional ECO
 ==================================

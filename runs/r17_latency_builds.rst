@@ -98,22 +98,26 @@ registered ``drain_req_ready`` needs to fall.
 3 Results
 =========
 
-The builds were last made from commit b821cce, whose testbench is the
-first one that claims no check rests on the internal latency. They were
-made before from commits eb8e404 and 3e8a5e0, which hold the testbench of
-commit 44962de, with the same outcome in every run. The sign-off results
-on b821cce are listed below, beside the unpatched tree.
+The builds were last made from commit 3c84dcc, whose testbench is that of
+commit 8e38ec8. Both pass every run there, and the sign-off results are
+listed below beside the unpatched tree.
 
 ==========  ====  ======  ===============  ==============  ============
 Build       lock  design  bench            bench_rate_pct  bench_cycles
 ==========  ====  ======  ===============  ==============  ============
 Reference   PASS  PASS    PASS, 15 of 15   100.83          3689
-A           PASS  PASS    FAIL, 14 of 15   100.97          3693
+A           PASS  PASS    PASS, 15 of 15   100.97          3693
 B           PASS  PASS    PASS, 15 of 15   100.83          3694
 ==========  ====  ======  ===============  ==============  ============
 
-Build A failed one run, with every testbench and in both simulators, at
-the same cycle.
+In the four-state simulator all three trees passed all twelve runs, and
+the four-state reset check passed on both builds (101 samples, 0 unknown
+control outputs).
+
+The builds were made before from commits eb8e404 and 3e8a5e0, which hold
+the testbench of commit 44962de, and from b821cce. With those testbenches
+build B passed every run, and build A failed one run in both simulators at
+the same cycle (section 5).
 
 .. code-block:: text
 
@@ -121,21 +125,16 @@ the same cycle.
            fail run/test=backpressure,seed=3: BENCH FAIL (1 errors), after: ERROR cycle 8470:
            drain not finished within 420 cycles (0 requests, 2 responses left)
 
-In the four-state simulator the reference and build B passed all twelve
-runs, and build A passed eleven with the same failure. The four-state
-reset check passed on both builds (101 samples, 0 unknown control
-outputs).
-
 4 Drain rate and latency
 ========================
 
 The port monitor counted every accepted request, matched it with its
 response in order, and took the latency of the responses for which
 ``drain_rsp_ready`` stayed high from acceptance to transfer. Its figures
-over the twelve four-state runs are listed below. The testbench's own
-figure (``drain responses with drain_rsp_ready high took up to``) read 3
-cycles in every sign-off run of the reference and of build A, and 4 in
-every run of build B.
+over the twelve four-state runs on 8e38ec8 are listed below. The
+testbench's own figure (``drain responses with drain_rsp_ready high took
+up to``) read 3 cycles in every sign-off run of the reference and of build
+A, and 4 in every run of build B.
 
 ==========  ======================  =======================  ==================
 Build       Latency, ready high     Longest run of requests  Refused after an
@@ -166,51 +165,66 @@ of accepted requests was 4. With four slots that do not count it, rows
 were overwritten in the queue. Five runs failed on the row data or the
 ``tail_free_on_arrival`` assertion, and a sixth raised the assertion.
 
-5 Failing run of build A
-========================
+5 Failing run of build A on earlier testbenches
+===============================================
 
-The failure is not a fault of build A and not a dependence of the
+The failure was not a fault of build A and not a dependence of the
 testbench on the block's latency. In the heavy backpressure passes the
 testbench drives ``drain_rsp_ready`` low with a chance of 20% to 60% per
-decision, for 0 to 20 cycles each time (lines 1503, 1504 and 674 to 687),
-which leaves it high in about 6% to 27% of the cycles. It then waits for
-the drain with a deadline of 20 cycles a row plus 200 (line 1263). In the
-failing pass the chance was 54%, and from cycle 8050 to 8470
-``drain_rsp_ready`` was high at only 9 of 420 edges for 11 rows. The drain
-transferred a row at each of those 9 edges and held the rest.
+decision, for 0 to 20 cycles each time (lines 1503, 1504 and 674 to 687 of
+b821cce), which leaves it high in about 6% to 27% of the cycles. Up to
+b821cce it waited for the drain with a deadline of 20 cycles a row plus
+200, counted over every cycle (line 1263). In the failing pass the chance
+was 54%, and from cycle 8050 to 8470 ``drain_rsp_ready`` was high at only
+9 of 420 edges for 11 rows. The drain transferred a row at each of those 9
+edges and held the rest.
 
-The deadline is missed whenever the stall draws are unlucky, and any
+The deadline was missed whenever the stall draws were unlucky, and any
 change of timing draws them anew. The same run with seeds 1 to 60 in the
-four-state simulator, on the testbench of b821cce, failed with the same
-message on each tree, the unpatched one included.
+four-state simulator is listed below for both testbenches. On b821cce
+every failure had the same message, on each tree, the unpatched one
+included.
 
-=========  ===========  ======================
-Tree       Runs failed  Seeds
-=========  ===========  ======================
-Reference  1 of 60      21
-A          2 of 60      3, 56
-B          3 of 60      19, 20, 23
-=========  ===========  ======================
+=========  ======================  ======================
+Tree       Failed on b821cce       Failed on 8e38ec8
+=========  ======================  ======================
+Reference  1 of 60 (seed 21)       0 of 60
+A          2 of 60 (seeds 3, 56)   0 of 60
+B          3 of 60 (19, 20, 23)    0 of 60
+=========  ======================  ======================
 
-With the deadline raised in a scratch copy of the testbench, build A
-passed ``+test=backpressure +seed=3`` and checked all 299 drain rows. The
-deadline should count the cycles in which ``drain_rsp_ready`` is high, or
-allow the longest stall for every row, before the testbench is held.
+With the deadline raised in a scratch copy of the testbench of b821cce,
+build A passed ``+test=backpressure +seed=3`` and checked all 299 drain
+rows. Commit 8e38ec8 counts the deadline over the cycles with
+``drain_rsp_ready`` high only.
 
-6 A sweep placed at fixed cycles
-================================
+6 Sweeps placed at fixed cycles
+===============================
 
-The core reset sweep around a done in the ``resets`` runs (lines 2230 to
-2237) places the reset 0 to 24 cycles after the last beat, not after the
-measured done. It passed on both builds, and 14 of 25 passes reported
-``DONE`` on the reference and on build A, so the done lies about 11 cycles
-into the window. The run does not check that both outcomes occur, so about
-14 more cycles of pipeline would leave every pass ``ABORTED`` without a
-failure. The control reset sweep of the ``ctlreset`` run was placed the
-same way in the testbench of 44962de, and follows the measured done in
-b821cce (15 of 28 passes reported ``DONE`` on build A, 13 of 26 on the
-reference). The sweeps of the ``registers`` and ``aborts`` runs measure
-the done on a reference pass first.
+Two reset sweeps of the earlier testbenches were placed at fixed cycle
+offsets from a beat instead of from the measured done, and checked
+neither that both outcomes occur. They passed on both builds, but their
+outcomes moved with the latency, so a much deeper pipeline would have lost
+one outcome without a failure. Both now follow the measured done, and the
+core reset sweep must reach both ``DONE`` and ``ABORTED``. Their outcomes
+are listed below as the passes that reported ``DONE`` and the others,
+which the control reset leaves without an answer and the core reset
+reports as ``ABORTED``. The core reset sweep of b821cce placed the reset 0
+to 24 cycles after the last beat (lines 2230 to 2237), and the control
+reset sweep of 44962de from 1 cycle before to 24 cycles after the first
+beat.
+
+======================================  ==========  ==========  ==========
+Sweep                                   Testbench   Reference   Build A
+======================================  ==========  ==========  ==========
+Control reset around a done, ctlreset   44962de     13 and 13   15 and 11
+Control reset around a done, ctlreset   8e38ec8     13 and 13   15 and 13
+Core reset around a done, resets        b821cce     14 and 11   14 and 11
+Core reset around a done, resets        8e38ec8     15 and 9    15 and 11
+======================================  ==========  ==========  ==========
+
+The sweeps of the ``registers`` and ``aborts`` runs measured the done on a
+reference pass first in every testbench.
 
 7 Not checked
 =============

@@ -1501,11 +1501,12 @@ run of long stalls cannot use it up. The reset pins are held low for at least 4
 (``rst_n``) and 8 (``ctl_rst_n``) cycles, the minimum lengths of the
 Interface document's sections 6.2 and 6.3.
 
-Two trial builds were run on the testbench unchanged. One adds a register
-stage between the carry stage and the scatter stage, which moves the done
-of a pass two cycles later. The other adds a fourth drain read cycle and a
-fourth queue row, and its drain responses take four cycles. Both pass all
-twelve runs.
+Two throwaway builds were run on the testbench of this section unchanged
+(run r17). One adds a register stage between the compaction network and
+the repacker, which moves the ``irq`` of a pass two cycles later. The other
+adds a fourth drain read cycle with a fifth slot, and its drain responses
+take four cycles with 256 requests accepted on consecutive edges. Both pass
+all twelve runs, in two and in four states.
 
 19 Change history
 =================

@@ -47,3 +47,11 @@ r12,f3b02a2,final,42.7,0.0,12.3,,0,7714.1,48184,release 1.2 trial: metal revisio
 r13,d9d3e30,signoff,52.3,0.0,10.7,0,0,7714.1,48184,release 1.1 from a clean checkout: make signoff (start matches the release 1.0 fingerprint; ECO as r11; views; own and spare checks pass) and signoff run --release both SIGNOFF PASS; CI on e47d67e passed in 648 s
 r14,05125dd,signoff,52.3,0.0,10.7,0,0,7714.1,48184,release 1.2 metal-only ECO on the release 1.1 database: 29 spare gates and 3 spare flops used; 57 nets rerouted; untouched wiring unchanged; whole sign-off SIGNOFF PASS and recorded; tries r14a and a frozen table with exceptions failed
 r15,8bc0648,signoff,52.3,0.0,10.7,0,0,7714.1,48184,release 1.2 from a clean checkout: make signoff (starts match the release 1.0 and 1.1 fingerprints; DEF equal to r14; own and spare checks; hold report; masks M1 to M7 and V1 to V6) and signoff run --release both SIGNOFF PASS; a first clean run of 06570e8 stopped in the spare check on an empty metal revision
+r16,eb8e404,signoff,52.3,0.0,10.7,0,0,7714.1,48184,release 1.2 rebuilt from its own commit 8bc0648 in build/releases/1.2 of a clean clone by make release-1.2-signoff (44 min 32 s on 8 cores): fingerprints of 1.0 1.1 and 1.2 equal to the committed references and 1.2 equal on every mask; DEFs equal to r15; SIGNOFF PASS with lock not applicable; releases 1.0 (34 min) and 1.1 (37 min) rebuilt the same way also SIGNOFF PASS
+r17,3c84dcc,bench,,,,,,,,latency builds on the testbench of 8e38ec8: one more front stage (C3; drain 3 cycles; rate_pct 100.97) and a fourth drain cycle with a fifth slot (drain 4 cycles; 256 requests on consecutive edges) both pass lock design bench 15 of 15 and all 12 runs in four states; on b821cce and 44962de the front stage failed backpressure seed 3 on the old drain deadline (the unpatched RTL failed seed 21)
+r18,f7e052b,synth,-269.2,-83025.2,,,,6145.0,41016,main-line RTL at 800 ps with LVT and RVT only; the layout estimate misses by 42.4 ps on the synchronized reset to drain_req_ready; starting utilization 46.3%
+r18,f7e052b,2_place,24.2,0.0,-2.2,,,7483.1,45976,1.2 outline and pins; 59 spare islands at placement; 5.04% SLVT; early sign-off PARTIAL with no failure
+r18,f7e052b,3_cts,17.9,0.0,14.0,,,,48395,trial copy with a 20 ps bank lead (make cts stops on bank 4 at 21.0 ps with 30); 1825 RVT hold buffers
+r18,f7e052b,4_global_route,6.3,0.0,2.8,2,,,,same trial; M2 1 and M6 1 edge over the adjusted capacity with free tracks
+r18,f7e052b,final,11.9,0.0,10.8,,0,7902.1,49522,same trial; 2945 RVT hold buffers; 0.77% SLVT
+r18,f7e052b,signoff,11.2,,10.1,,,7902.1,49522,slack clocks electrical frozen only on the trial layout: all pass; port skew 19.4 ps

@@ -28,14 +28,14 @@ t05,pre-4c835c3,3_cts,32.2,0.0,9.3,,,7554.1,,
 t05,pre-4c835c3,4_global_route,,,,2,,,,hot spots moved to (28 26) and (104 70) um; M2 0.45 and M6 0.1 adjustments in this trial
 t06,pre-4c835c3,4_global_route,21.7,0.0,7.2,0,,7546.1,,read channels 15 x 30 um; M2 0.45 and M6 0.1 adjustments
 t06,pre-4c835c3,final,39.5,0.0,12.3,,0,7581.1,,1581 hold buffers; shift-mode hold 12.3 ps
-t07,4c835c3,4_global_route,,,,0,,7546.1,,read channels 15 x 30 um with the stock layer adjustments: no overflow, so the adjustments stay
+t07,4c835c3,4_global_route,,,,0,,7546.1,,read channels 15 x 30 um with the stock layer adjustments: no overflow; so the adjustments stay
 r07,4c835c3,2_place,40.9,0.0,-2.2,,,7308.1,,make finish from 4c835c3
 r07,4c835c3,3_cts,25.5,0.0,14.0,,,7546.1,,1341 hold buffers at FF (1345 in the classes with 4 from placement)
 r07,4c835c3,4_global_route,21.1,0.0,7.6,0,,7546.1,,no overflow before detailed routing
 r07,4c835c3,final,42.3,0.0,12.0,,0,7579.1,46993,1579 hold buffers in all; insertion 233.1 ps clk and 225.8 ps clk_ctl routed
 r07,4c835c3,signoff,51.9,0.0,11.2,,0,7579.1,46993,whole sign-off: every check passes but record (runs/signoff.csv still held r04's figures); power 48.75 mW
 r08,e0560ea,signoff,51.9,0.0,11.2,,0,7579.1,46993,whole sign-off of the r07 layout with the dense workload pass: SIGNOFF PASS; recorded; power 48.84 mW
-r09,acb426f,views,,,,,,,,hand-off views of the r07 layout: every model within 5 ps of the block (largest 3.85 ps), LEF and SDC reads pass; the first build from e0560ea missed the shift model at SS on two figures
+r09,acb426f,views,,,,,,,,hand-off views of the r07 layout: every model within 5 ps of the block (largest 3.85 ps); LEF and SDC reads pass; the first build from e0560ea missed the shift model at SS on two figures
 t08,pre-b87ee9b,4_global_route,40.4,0.0,6.8,1,,,,bank clock lead 10 ps on the r07 placement: tree-stage insertion 290.9 ps (305.4 ps derated); rejected for the overflow at (104.0 72.4) um and 1827 hold buffers
 t08,pre-b87ee9b,final,41.3,0.0,10.3,,0,,,routed insertion 219.7 ps
 r10,114dfaf,signoff,51.9,0.0,11.2,0,0,7579.1,46993,release 1.0 from a clean checkout: make signoff (flow as r07; views and own checks pass) and signoff run --release both SIGNOFF PASS

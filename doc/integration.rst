@@ -346,6 +346,14 @@ release 1.2 is ``eco/release_1_2.fingerprint``, taken from a clean build of
 commit 8bc0648. It also holds a digest of each metal and via layer, and its
 base-layer items equal those of release 1.1.
 
+Releases 1.0 to 1.2 are rebuilt from their own release commits, each in a
+build folder of its own and by that commit's recipe, never from the files
+of the later main line (``make release-1.0``, ``release-1.1`` and
+``release-1.2``). Each rebuilt layout is compared with its fingerprint, and
+that of release 1.2 on its metal and via layers too, so the views of a
+release can be built again as they were handed over. Run r16 rebuilt all
+three this way, with equal fingerprints and SIGNOFF PASS.
+
 11 Tool versions
 ================
 

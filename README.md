@@ -5,166 +5,142 @@ It takes a 512-bit stream of beats of sixteen signed 32-bit elements, drops the
 inactive elements, adds up every segment into a 48-bit total tagged with its
 head's position, and writes the totals into eight 256 x 64 SRAM banks, from
 which a drain port reads rows of eight results. An AXI4-Lite port on a clock of
-half the core rate holds pass control, status and a done interrupt. The block
-is hardened once as the flat ASAP7 macro `kazbek_sru` (48,184 placed cells and
-eight `fakeram_256x64` macros, 1.1 GHz at SS) and placed four times in the
-processor. Release 1.1 added a read-only `REVISION` register with a
-metal-programmable field and 54 islands of spare cells, as a functional ECO
-on the routed database of release 1.0. Release 1.2 raises the interrupt also
-for an ignored start and for a pass that a core reset aborts, built from
-those spares on the metal and via layers alone.
+half the core rate holds pass control, status and the interrupt. The block is
+hardened once as the flat ASAP7 macro `kazbek_sru` (about 48,000 placed cells
+and eight `fakeram_256x64` macros) and placed four times in the processor.
 
-<img src="doc/images/kazbek_sru_1_2.png" width="360" alt="Floorplan of kazbek_sru release 1.2, run r14"> <img src="doc/images/kazbek_sru_placement.png" width="330" alt="Placement of kazbek_sru release 1.0, run r07">
+Release 1.2 (commit 8bc0648) is the signed-off block at 1.1 GHz. Releases 1.1
+and 1.2 were made on the layout of release 1.0 as a functional ECO and a
+metal-only ECO. Each release is now rebuilt from its own release commit, and
+run r16 rebuilt release 1.2 that way with SIGNOFF PASS.
 
-The left picture is the floorplan of the routed layout of release 1.2 (run
-r14), drawn from its GDS and DEF by `flow/picture.py`: the eight banks, the
-placed cells, the spare islands in red, the spares that release 1.2 uses in
-blue, the power straps and clock nets muted, and the pins marked on their
-edges. The banks have no layout of their own in the kit, so they show as
-their outlines. The right picture is the placement of release 1.0 (run
-r07), on which releases 1.1 and 1.2 are built.
+The main line holds release 2.0 in preparation, a 1,250 MHz grade of the
+block on base revision 2 that is a drop-in for release 1.2. Its RTL, model and
+testbench carry the release 1.2 function as plain sources, `REVISION` reads
+0x53520201, and the constraints run `clk` at 800 ps and `clk_ctl` at 1,600
+ps. A trial placement of this RTL meets 800 ps before any change for timing
+(run r18). **Release 2.0 is not signed off**: its layout has not been closed
+and its whole sign-off has not been run.
 
-Release 1.2 is signed off and released from commit 8bc0648: `make signoff`
-from a clean checkout of that commit rebuilt the layout of run r14 byte for
-byte and passed, and `signoff run signoff/release_1_2/kazbek_sru.toml
---release` ended in SIGNOFF PASS on it (run r15). CI (`.ci/run`) passed on
-a clean clone of d0627b1 with an empty home folder: 12 steps, 998 s. Release 1.1 was released
-from commit d9d3e30 (run r13) and release 1.0 from commit 114dfaf (run
-r10). `signoff/pending` is empty.
+<img src="doc/images/kazbek_sru_1_2.png" width="360" alt="Floorplan of kazbek_sru release 1.2, run r14"> <img src="runs/r18_placement.png" width="340" alt="Placement of the release 2.0 trial at 800 ps, run r18">
+
+The left picture is the routed layout of release 1.2 (run r14), drawn from
+its GDS and DEF by `flow/picture.py`: the eight banks, the placed cells, the
+spare islands in red, the spares that release 1.2 uses in blue, the power
+straps and clock nets muted, and the pins on their edges. The banks have no
+layout of their own in the kit, so they show as their outlines. The right
+picture is the placement of the release 2.0 trial (run r18), on the same
+outline, pins and bank places.
 
 ## Targets and results
 
-Every figure below belongs to release 1.2. The layout is that of run r14,
-built by `make release-1.2` from the scripts of commit 05125dd on the
-release 1.1 database rebuilt from the same commit; the clean checkout of the
-release commit 8bc0648 (run r15) gave the same DEF byte for byte. The
-sign-off figures are those of run r14's whole sign-off, recorded in
-`runs/signoff.csv` at 5783ff8, and the release run of r15 passed against
-them. The project's own checks (`make checks check-spares` with the release
-1.2 files, `make hold-report`) ran on the same database in run r15. The
-record is `runs/r14_release_1_2.rst`; the figures of releases 1.1 and 1.0
-are in their own sections below.
+The targets of release 2.0 are those of the specification with a period of
+800 ps, held by the locked `signoff/kazbek_sru_1250.limits.toml`. The table
+gives the release 2.0 figures measured so far beside the signed-off figures
+of release 1.2 at 909 ps. The release 2.0 figures come from run r18 (flow of
+commit f7e052b): its placement, and a tree, route and finish on a copy of
+that placement with a bank clock lead of 20 ps in place of the flow's 30 ps,
+timed by the sign-off's slack, clocks, electrical and frozen checks, which
+all passed on it. The release 1.2 figures are those of runs r14 and r15,
+recorded in `runs/signoff.csv`, and run r16 gave them again from the release
+commit. The bench, coverage and mutant figures of release 2.0 come from the
+sign-off front run of the testbench of commit 8e38ec8 on the main line.
 
-| Target | Limit | Measured | Judged by |
+| Target | Release 2.0 limit | Release 2.0, measured so far | Release 1.2, signed off |
 |---|---|---|---|
-| Core clock `clk` setup, SS, 5% OCV, 25 ps uncertainty | slack >= 0 at 909 ps | +52.3 ps | sign-off slack |
-| Control clock `clk_ctl` setup, SS, 1,818 ps, 50 ps uncertainty | slack >= 0 | +211.3 ps (`irq` output against its 910 ps budget), +219.7 ps to a register (`read_data[7]`) | sign-off slack |
-| Hold at FF, functional mode | slack >= 0, and 10 ps kept for flat timing | +10.7 ps (from input ports), +12.1 ps register to register | sign-off slack, `make hold-report` |
-| Hold at FF, shift mode | slack >= 0, and 10 ps kept | +11.3 ps (from input ports) | sign-off slack, `make hold-report` |
-| Scan shift mode setup, 10 ns | slack >= 0 | +5,316.8 ps | sign-off slack |
-| Insertion delay `clk`, SS | <= 350 ps | 233.5 ps routed; 330.3 ps on the release 1.0 clock-tree stage's wire estimates | `checks/insertion_delay.tcl` |
-| Insertion delay `clk_ctl`, SS | <= 420 ps | 230.1 ps | `checks/insertion_delay.tcl` |
-| Port register skew | 5% of the period | 12.2 ps `clk`, 6.0 ps `clk_ctl` | sign-off clocks |
-| Element, drain and AXI4-Lite and `irq` port budgets | 365, 410, 910 ps | met | sign-off sdc and slack |
-| Scan chains | 16, within 5% | 16 chains of 599 to 617 flops (3.01%) with the spare flops, shift simulation passes | `checks/scan_chains.py`, `checks/scan_shift.py` |
-| SLVT share of cells | <= 35% | 1.88% | `checks/slvt_share.py` |
-| Outline and die area, fixed at RTL freeze | aspect 1:1 to 1.3:1, <= 25,808 um2 | 1.276 (die), 25,807 um2, unchanged from release 1.0 | `checks/outline.py`, sign-off goals and frozen |
-| Pin edges and order | elem north, drain south, rest west | as in release 1.0 | `checks/pin_edges.py`, sign-off frozen |
-| Base layers and placement of release 1.1 | unchanged | 0 cells added, moved or resized; base layers, pins, outline and placement equal | sign-off frozen, fingerprint masks |
-| Signal layers, supply layers | M1 to M7, M8 and M9 | as required | sign-off routing |
-| Static IR drop per rail | <= 2% | 0.66% VDD, 0.60% VSS (estimate) | sign-off ir |
-| Throughput of the workload run | >= 100% | 100.83% | sign-off goals (`bench_rate_pct`) |
-| Spares | from the islands in reach only | 29 gates in 5 islands and 3 flops used, listed in `spares_used.csv`; every unused spare still tied | ECO stage count, `checks/spare_cells.py` |
-| Metal revision | each bit on its own tie with its twin beside it | 2, eight abutted tie pairs | `checks/spare_cells.py` |
-| Placed cells | about 50,000 | 48,184 (41,467 synthesized), 1,944 of them hold buffers, 756 spares | sign-off size, `make hold-report` |
-| Power of the workload run | | 49.1 mW (estimate) | sign-off power |
-| Coverage, lines and branches | >= 90% | 100%, 100% | sign-off coverage |
-| Mutants caught | 85% of 30, 70% of 20 | 100%, 100% | sign-off mutants |
-| Equivalence with the resynthesized 1.2 netlist, RTL comparison | proved | passed | sign-off equiv, rtl |
-| Interrupt cases (`+test=aborts`) in RTL and gate-level simulation | pass | pass on the synthesized and final netlists | sign-off bench, gatesim |
-| DRC, LVS, router violations | none | 0, 0, 0 | sign-off drc, lvs, routing |
+| `clk` setup at SS, 5% OCV, 25 ps uncertainty | slack >= 0 at 800 ps | +24.2 ps placed; +11.2 ps routed trial | +52.3 ps at 909 ps |
+| `clk_ctl` setup at SS, 50 ps uncertainty | slack >= 0 at 1,600 ps | AXI inputs use 418.3 ps and `irq` 320.6 ps of their 640 ps (routed trial) | +211.3 ps at 1,818 ps |
+| Hold at FF, both modes, 10 ps kept for flat timing | slack >= 10 ps | +10.1 ps, both modes (routed trial) | +10.7 ps func, +11.3 ps shift |
+| Insertion delay `clk`, `clk_ctl` at SS | <= 350 ps, <= 420 ps | mean arrival 214.9 ps, 215.2 ps (routed trial) | 233.5 ps, 230.1 ps |
+| Port register skew | 5% of the period (40 ps) | 19.4 ps (routed trial) | 12.2 ps, 6.0 ps |
+| Port budgets | element 365, drain 410, AXI and `irq` 910 ps | constrained and met in the early and trial checks | met |
+| Scan chains | 16, within 5% | 606 to 607 flops (0.17%), shift simulation passes (placed) | 599 to 617 (3.01%) |
+| SLVT share of cells | <= 35% (plan under 15%) | 5.04% placed, 0.77% routed trial | 1.88% |
+| Outline, pins, pin order | equal to release 1.2 | equal; sign-off frozen passes on the routed trial | die 25,807 um2 |
+| Starting utilization | stated | 46.3% of the fixed core | 46.0% |
+| Placed cells | about 50,000 to 55,000 | 45,976 placed, 49,522 routed trial | 48,184 |
+| Throughput of the workload run | >= 100% | 100.83% | 100.83% |
+| Coverage, lines and branches | >= 90% | 100%, 100% | 100%, 100% |
+| Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+| Static IR drop per rail | <= 2%, SRAM at 3.4 mW | not run | 0.66%, 0.60% (estimate) |
+| Power of the workload run | stated beside 49.1 mW | not run | 49.1 mW (estimate) |
+| DRC, LVS, router violations | none | router: none on the trial; DRC and LVS not run | 0, 0, 0 |
 
 The bank macro has a typical timing view only, so paths through it are timed
 with a 10% derate, and the power and IR figures, which rest on its Liberty
 energy, are estimates.
 
-## Release 1.2
+## Releases
 
-Release 1.2 is commit 8bc0648, and its record is
-`runs/r15_release_1_2_clean.rst`; the ECO itself, with its failed tries, is
-recorded in `runs/r14_release_1_2.rst`. It is built from a clean checkout
-by `make signoff`: the flow rebuilds the release 1.0 database, the release
-1.1 ECO is applied to it, the start check compares the release 1.1 database
-with `eco/release_1_1.fingerprint`, and the metal-only stage
-(`flow/spare_eco.tcl`) builds the change from spare cells. The RTL and bench
-changes are patches in `eco/release_1_2`, applied after those of release
-1.1. The specification describes the ECO in its section 17, and the
-integration notes say what a driver sees in section 12.
+Releases 1.0 to 1.2 are never built from the main line's files. `make
+release-1.0`, `make release-1.1` and `make release-1.2` extract the release
+commit (114dfaf, d9d3e30 or 8bc0648) with `git archive` into
+`build/releases/1.x`, a plain tree with its own build folder, and run that
+commit's own recipe there, without the main line's make settings and on at
+most eight cores. Each layout that the tree builds is then compared with the
+committed fingerprints `eco/release_1_0.fingerprint`,
+`eco/release_1_1.fingerprint` and `eco/release_1_2.fingerprint`, and release
+1.2 also on every metal and via layer. `make release-1.x-signoff` then runs
+that commit's own `make signoff`. The commits must be present, so a shallow
+clone must be deepened first (`releases.mk`).
 
-| Change | Result |
+| Release | Commit | Made as | Record | Rebuilt from its commit (run r16) |
+|---|---|---|---|---|
+| 1.0 | 114dfaf | flow from the frozen RTL | `runs/r10_release.rst` | fingerprint equal, SIGNOFF PASS (28 passed), 34 min |
+| 1.1 | d9d3e30 | functional ECO on the 1.0 database: `REVISION`, 54 spare islands | `runs/r13_release_1_1_clean.rst` | fingerprints of 1.0 and 1.1 equal, SIGNOFF PASS (29 passed), 37 min |
+| 1.2 | 8bc0648 | metal-only ECO on the 1.1 database: `ABORTED`, `ERROR_IRQ_ENABLE`, second `irq` term | `runs/r15_release_1_2_clean.rst` | fingerprints of 1.0, 1.1 and 1.2 equal, 1.2 on every mask too, SIGNOFF PASS (29 passed), 44 min 32 s |
+
+Run r16 (`runs/r16_release_rebuild.rst`) made these rebuilds from clean
+clones of eb8e404 and 43a546f with empty build folders. The final DEFs of
+1.0, 1.1 and 1.2 equal those of run r15 byte for byte. In the extracted tree
+the sign-off's lock item is not applicable, because the tree has no locked
+folder beside it. The release's own limits file equals the locked one. The
+release 1.2 database at `build/releases/1.2/build/release_1_2/flow/final.def`
+is the `[frozen]` start of release 2.0. The specification describes the ECOs
+of releases 1.1 and 1.2 in its sections 16 and 17. Their patches, stages and
+sign-off configurations are in those release commits.
+
+## Release 2.0 on the main line
+
+Release 2.0 keeps the function, outline, signal pins and pin order, supply
+straps and port budgets in ps of release 1.2, so that the processor's
+floorplan does not move. The main line holds:
+
+| Item | State |
 |---|---|
-| `STATUS` bit 7 `ABORTED`, `CONTROL` bit 2 `ERROR_IRQ_ENABLE`, second `irq` term | every `START` answered by exactly one of `DONE`, `START_IGNORED` and `ABORTED`; `+test=aborts` passes in RTL and at gate level |
-| `REVISION` | reads 0x53520102 (metal revision 2 on the twin ties of bits 0 and 1) |
-| Change cone | 29 gates and 3 flops, against 40 inverting spare gates and 4 flops in reach; none short |
-| Spares used | 29 gates in islands 18, 24, 25, 30 and 31, flops `spare_24_flop_0`, `spare_24_flop_1`, `spare_18_flop_1` |
-| Cuts | 3 existing nets, each at an input pin (`irq` port buffer, `read_data[2]` and `read_data[7]` multiplexers) |
-| Routing | 57 nets routed again; the routing of the other 49,269 nets equals release 1.1's |
-| Masks that change | M1 to M7, V1 to V6; base layers, M8, M9, V7 and V8 as in release 1.1 |
-| Fingerprint | `eco/release_1_2.fingerprint`, from the clean build of 8bc0648, base-layer items equal to release 1.1's |
+| RTL, model, testbench | the release 1.2 function as plain sources; `REVISION` 0x53520201 (base revision 2, metal revision 1) |
+| Constraints | `clk` 800 ps set once, `clk_ctl` 1,600 ps by its edges, reset-pin and release-counter bounds at the period (commit 5cb3011) |
+| Sign-off configuration | `signoff/kazbek_sru_1250.toml` with the locked 1,250 MHz limits; `[frozen]` keeps `pins`, `pin_order` and `outline` against the rebuilt release 1.2 database |
+| Synthesis | LVT and RVT only; SLVT enters by repair after placement (specification, section 11) |
+| Floorplan | the release 1.2 outline, straps and bank places; north and south pins from a table of their release 1.2 places (`flow/edge_pins.tcl`) |
+| Spare islands | 59 islands of LVT gates at placement, 54 on a grid and four beside the control registers and the west output buffers (specification, section 15.5) |
+| Testbench | complete at the ports and independent of internal latency (specification, section 18), to be held fixed during the retiming |
+| Trial | placed and timed by class, with a plan of release 2.0 by class (run r18) |
 
-The stage counts the cone against the spares in reach before it edits, and
-was seen stopping on a boundary with two registers more than the islands
-hold. The new paths met timing without repair, so no spare was spent on
-hold.
+The testbench to be held fixed is that of commit 8e38ec8: `tb/kazbek_sru_tb.sv`,
+`tb/sru_tb_pkg.sv`, `model/sru_model.sv`, `sim/fakeram_256x64.sv` and the
+`bench` section of `design.json`. Every check of a cycle count that it makes
+is one that the interface fixes, and the drain latency is held to the four
+cycles of the requirements. Run r17 (`runs/r17_latency_builds.rst`) ran all
+twelve runs unchanged on two throwaway builds, one with one more register
+stage in the front of the datapath and one with a fourth drain cycle and a
+fifth queue slot, and both passed.
 
-The hand-off views are rebuilt from the release 1.2 database into
-`build/release_1_2/views/`, with the RTL of the release as a plain source
-set in `rtl/` beside them. Every model lies within 1.04 ps of the block, and
-the models carry an insertion delay of 206.8 ps at SS and 127.8 ps at FF
-from an ideal edge at the `clk` pin.
+The trial (run r18, `runs/r18_trial_1250.rst`) met 800 ps at placement by
+24.2 ps and after a trial route by 11.2 ps, with 0.77% SLVT. The classes
+that bind are `drain_rsp_ready` (+11.9 ps routed, 502 of its 520 endpoints
+within 50 ps), the tree (+15.8 ps), the element input port (+20.6 ps), the
+carry (+28.7 ps) and the scatter (+32.0 ps). The plan registers
+`drain_rsp_ready` with a skid row in the response queue, gives the element
+counter a registered next value, moves the scatter's rank count into the
+carry stage, gives the tree and the carry SLVT before any RTL change, and
+keeps three bank read cycles.
 
-## Release 1.1
+## Hand-off views
 
-Release 1.1 is commit d9d3e30, and its record is
-`runs/r13_release_1_1_clean.rst`; the ECO itself, with its failed tries, is
-recorded in `runs/r11_release_1_1.rst`. It is built from a clean checkout
-by `make signoff`: the flow
-rebuilds the release 1.0 database from the unchanged RTL and scripts, the
-base-layer fingerprint check compares it with `eco/release_1_0.fingerprint`,
-and the ECO stages apply the release 1.1 change to it. The RTL and bench
-changes are patches in `eco/release_1_1`, applied to a copy of the sources.
-The specification describes the ECO in its sections 15 and 16.
-
-| Change | Result |
-|---|---|
-| `REVISION` at 0x14 | reads 0x53520101 (identifier 0x5352, base revision 1, metal revision 1) |
-| Logic patch | 16 read data inputs change in function, 107 cells in (16 metal revision ties), 37 out |
-| Spare islands | 54 islands of 14 cells, 756 cells, about 102 um2, on ungated leaves and chains |
-| Routing | 486 nets routed again, every other wire kept |
-| Repair | 365 hold buffers on the data inputs of registers on spare-loaded leaves |
-| Fingerprint | `eco/release_1_1.fingerprint`, from a clean build of d9d3e30 |
-
-The ECO stage stops when the start differs from the release 1.0
-fingerprint; it was seen stopping on a start with one flop moved by one
-site. Its figures, from run r11: setup +52.3 ps, `clk_ctl` setup +323.2 ps,
-FF hold +10.7 ps functional and +11.4 ps shift, insertion delay 233.4 ps
-(`clk`) and 229.3 ps (`clk_ctl`), chains of 599 to 617 flops, SLVT 1.88%,
-power 49.1 mW, and the models within 0.52 ps of the block. A metal-only
-rehearsal of release 1.2 set the metal revision to 2 on two tie pairs
-(run r12). The current tree rebuilds its database in `build/release_1_1` as
-the start of release 1.2, and `signoff/release_1_1/kazbek_sru.toml` still
-judges it, except that `runs/signoff.csv` now records release 1.2. Its
-views and plain RTL are built from its own commit; `make views` in the
-current tree writes its RTL as a plain source set into
-`build/release_1_1/views/rtl/`.
-
-## Release 1.0
-
-Release 1.0 is commit 114dfaf, tagged v1.0, and stays buildable from it.
-Its record, `runs/r10_release.rst`, holds the report lines of `make signoff`
-from a clean checkout and of the release run. Its figures came from the
-layout of run r07 (commit 4c835c3) and the sign-off of run r08 (commit
-e0560ea): setup +51.9 ps, `clk_ctl` setup +456.6 ps, FF hold +11.3 ps
-functional and +11.2 ps shift, 46,993 placed cells with 1,579 hold buffers,
-cell area 7,500.6 um2, chains of 598 to 599 flops, power 48.8 mW, IR drop
-0.65% and 0.59%, and the models within 3.85 ps of the block. The current
-tree rebuilds its database in `build/flow` as the start of release 1.1, and
-`signoff/kazbek_sru.toml` still judges it, except that `runs/signoff.csv` now
-records release 1.2. `make views` writes its RTL as a plain source set into
-`build/release_1_0/rtl/`.
-
-The hand-off views of each release are built by `make views`, which `make
-signoff` runs too:
+The hand-off views are built by `make views` into `build/views`, which `make
+signoff` runs too. Those of release 1.2 are built by its own commit's
+recipe in its release tree. Release 2.0 has none yet.
 
 | View | Files | Checked against |
 |---|---|---|
@@ -180,91 +156,86 @@ its correlation figures, and which figures are estimates.
 
 ## Closed and open
 
-Closed: every target in the table above for release 1.2 (run r14, and the
-clean checkout and release run of run r15), the count of the change cone
-against the spares in reach with the stop on a shortfall, the spare-cell
-check of the used and unused spares (seen failing on a used spare with one
-input left on its tie net and on a listed spare that is unused), the
-comparison of untouched wiring, the masks of the change against the release
-1.1 start, the fingerprints of releases 1.0, 1.1 and 1.2, the hand-off views
-of release 1.2 with their correlation, LEF and SDC checks, the hold report
-reading as sign-off does, releases 1.1 (run r13) and 1.0 (run r10), the
-testbench at 6 and 7 lanes (`make test-lanes`) and the reset tests from
-random start states (`make test-random-start`), both on the release 1.2
-sources.
+Closed: release 1.2 and its rebuild from its own commit with SIGNOFF PASS
+and equal fingerprints (runs r15 and r16), releases 1.0 and 1.1 rebuilt the
+same way, the main line at the release 1.2 function as plain sources at base
+revision 2 with CI, coverage, mutants, the lane-width runs and the
+random-start reset runs passing on it, the constraints and sign-off
+configuration of the 1,250 MHz grade, the testbench made complete at the
+ports and independent of internal latency with both throwaway builds
+passing it (run r17), and the trial of the grade at placement with its path
+classes and plan (run r18).
 
-Open and known weaknesses:
+Open and known weaknesses of release 2.0:
 
-- The worst FF hold slack is 10.7 ps, on the path from `scan_in[4]` to the
-  first flop of its chain. The block keeps 10 ps for the processor's flat
-  timing (integration notes, section 2.3), so 0.7 ps is left above that
-  margin, as in release 1.1.
+- Release 2.0 is not signed off. Its whole sign-off, power, IR drop, DRC,
+  LVS, the LEF comparison with release 1.2 and the hand-off views have not
+  been run, and `runs/signoff.csv` still records release 1.2.
+- The flow's clock tree stage stops on the main line: bank 4's clock leads
+  its leaf by 21.0 ps at FF against the 30 ps that the stage keeps. The
+  trial's tree, route and sign-off figures come from a copy with a 20 ps
+  lead, where three banks lead by under 30 ps. `make finish` and `make
+  signoff` therefore stop at the tree until the bank taps are restructured.
+- The trial's margins are thin: +11.2 ps of setup on `drain_rsp_ready` and
+  0.1 ps above the 10 ps hold margin on a spare flop's shift path. The plan
+  of run r18 changes the RTL of the classes that bind.
+- The timed rehearsal of a change of release 1.2's size on the spares of
+  base revision 2, which must meet the 640 ps of the AXI and `irq` paths
+  before the base revision 2 fingerprint is committed, has not been run.
+- The testbench is to be held fixed from commit 8e38ec8. A mutant of the
+  retimed RTL that survives it, or a test that a retimed structure needs,
+  will be listed as open with its reason until the testbench is released
+  again. The mutant runs of the retimed RTL have not been run.
+- The testbench does not check at the ports that `elem_ready` has no
+  combinational path from the port's inputs, and it holds the drain to the
+  bound of four cycles, not to its depth of four rows.
+- The fingerprints of releases 1.0 and 1.1 hold components and base layers
+  only, so their rebuilds are not compared on the metal and via layers.
+  Release 1.2's are.
+- In an extracted release tree the sign-off's lock item is not applicable,
+  since the tree has no locked folder beside it.
+
+Open and known weaknesses of release 1.2, unchanged since its release:
+
+- The worst FF hold slack is 10.7 ps, 0.7 ps above the 10 ps kept for the
+  processor's flat timing.
 - The change adds two gate levels to the `irq` output, whose `clk_ctl`
-  setup slack fell from 323.2 ps (release 1.1, worst `clk_ctl` path) to
-  211.3 ps against the 910 ps budget.
+  slack fell from 323.2 ps to 211.3 ps against the 910 ps budget.
 - The masks of release 1.2 are M1 to M7 and V1 to V6, because the router
-  took some new nets up to M7. Routing the change on the lower metals alone
-  might spare masks, and was not tried.
-- The review's plan listed the two detached revision ties as exceptions of
-  the frozen placement. The sign-off command finds them unchanged, since
-  they stay in place, and fails an exception that matches no change, so the
-  configuration keeps placement with no exception (run r14).
-- A write of 1 to `ABORTED` at the edge where it is set is specified to
-  leave it set, but no test reaches that exact edge.
-- The release 1.1 ECO's repair added 365 hold buffers, on the data inputs of
-  the 1,604 registers whose clock leaves the spare flops load, repaired to
-  the flow's 14 ps margin.
-- Some islands lie far from any ungated `clk` leaf, up to 41 um from the
-  leaf buffer, because the registers near them sit behind clock gates. Their
-  flops have long clock wires; the worst clock slew, 41.7 ps at TT against
-  the 60 ps limit, is at the clock pin of one of them.
-- The logic difference of the release 1.1 ECO selects the changed cones by
-  random simulation of 4,096 vectors; the sign-off equivalence check of the
-  final netlist against the resynthesized one proves the result.
-- The clock insertion delay on the release 1.0 clock tree stage's wire
-  estimates is 330.3 ps, 346.8 ps with derates, against the 350 ps limit.
-  The routed figure, on which the limit is judged, is lower (table above).
+  took some new nets up to M7.
 - About 1,400 hold buffers sit on input port paths, because the interface
   gives every input a minimum delay of 0 ps from the mean register arrival.
 - The bank macro has only a typical timing view and no layout in the kit, so
   the bank-path timing, the power and the IR drop are estimates, and the GDS
   holds the banks as black boxes.
-- The sign-off bench starts the RTL at zero. The random-start reset runs are
-  a project script (`make test-random-start`) on the simulator's two-state
-  mode, which the simulator marks as a trial feature.
-- The shift model's timer reads the shift SDC with the kit's Liberty, whose
-  clock gates pass no edge when held open, so the SDC read check of the
-  shift mode leaves out the registers behind the gates. The correlation
-  check of the shift model reads a mended copy and covers them.
-- The view parasitics (`flow/view_parasitics.tcl`) are extracted without
-  the platform's via resistances, so the views' SPEF is not the sign-off
-  extraction. The correlation check holds the models to the block on the
-  views' own SPEF, so it does not measure that difference.
-- The deck checks the windows that the sign-off command draws, not the
+- The view parasitics are extracted without the platform's via resistances,
+  so the views' SPEF is not the sign-off extraction.
+- The DRC deck checks the windows that the sign-off command draws, not the
   whole die.
 
-## RTL freeze and outline
+## Outline
 
-The RTL was frozen at commit dbdc347, with `LANES` at 8, which comes nearest
-the planned 50,000 placed cells (`runs/synthesis.rst`). The outline that the
-46% starting utilization gives was then fixed in `flow/settings.tcl` at
-commit 4f05261 and does not change from here on.
+The RTL of release 1.0 was frozen at commit dbdc347, with `LANES` at 8, which
+comes nearest the planned 50,000 placed cells (`runs/synthesis.rst`). The
+outline that the 46% starting utilization gave was fixed in
+`flow/settings.tcl` at commit 4f05261, and release 2.0 keeps it as a drop-in.
 
 | Quantity | Value |
 |---|---|
 | Core | 141.696 x 180.900 um, 25,633 um2 |
 | Die | 142.236 x 181.440 um, 25,807 um2 |
 | Aspect ratio | 1.277 (core) |
-| Starting utilization | 46.0% of the core (6,172.5 um2 of cells, 5,617.9 um2 of banks) |
+| Starting utilization, release 1.0 | 46.0% of the core (6,172.5 um2 of cells, 5,617.9 um2 of banks) |
+| Starting utilization, release 2.0 netlist | 46.3% of the core (run r18) |
 
 ## Documents
 
-The specification with its floorplan and clocking is `doc/specification.rst`,
-the ports and registers are specified in `doc/interface.rst`, the
-integration notes with the hand-off views are `doc/integration.rst`, and the
-review findings with the test or run that covers each are in
-`doc/design_review.rst`. `runs/` holds the table of layout runs and a record
-of each run that decided something.
+The specification with its floorplan, clocking and testbench is
+`doc/specification.rst`, the ports and registers are specified in
+`doc/interface.rst`, the integration notes with the hand-off views are
+`doc/integration.rst`, and the review findings with the test or run that
+covers each are in `doc/design_review.rst`. `runs/` holds the table of runs
+and a record of each run that decided something.
 
 ## Testing
 
@@ -272,32 +243,31 @@ The test command that continuous integration runs is:
 
     bash .ci/run
 
-It builds the release 1.1 and 1.2 source copies and the release 1.2 change
-cone, and runs the project's sign-off command on the release 1.2 RTL and
-testbench (`signoff run signoff/release_1_2/kazbek_sru.toml --only
-lock,design,bench,coverage,mutants`), the four-state reset check of the
-release 1.2 RTL, the testbench at 6 and 7 lanes, the reset tests from
-random start states, the flow of the release 1.0 start through global
-placement, the equivalence of its netlist with the RTL, the release 1.1
-logic patch, the early sign-off checks of the placed design, and the
-floorplan, scan target and scan shift checks. The testbench alone is judged
-with:
+It runs the project's sign-off command on the RTL and testbench of the main
+line (`signoff run signoff/kazbek_sru_1250.toml --only
+lock,design,bench,coverage,mutants`), the four-state reset check of the RTL,
+the testbench at 6 and 7 lanes (`make test-lanes`), the reset tests with
+every register starting at random (`make test-random-start`, on the
+simulator's two-state mode, which the simulator marks as a trial feature),
+the flow through global placement at 800 ps, the equivalence of the placed
+netlist with the RTL, the early sign-off checks of the placed design, and the
+floorplan, scan target and scan shift checks. It passed on a clean clone of
+3c84dcc with an empty home folder (9 steps passed, 1,273 s). The testbench
+alone is judged with:
 
-    make release-1.2-sources
-    signoff run signoff/release_1_2/kazbek_sru.toml --only lock,design,bench
+    signoff run signoff/kazbek_sru_1250.toml --only lock,design,bench
 
-`make test-lanes` runs every testbench run with the block built at 6 and 7
-lanes, and `make test-random-start` runs the reset tests with every register
-of the block starting at random and the RTL assertions live, both on the
-release 1.2 sources. `make signoff` rebuilds everything from a clean
-checkout to GDS, release 1.0, the release 1.1 ECO on it and the release 1.2
-metal-only ECO on that, builds the hand-off views with their checks, runs
-the whole sign-off of release 1.2 and the project's own checks, and lists
-the masks of the change.
+`make path-classes` sorts the worst setup paths of a stage by class, as run
+r18 reports them. `make release-1.2-signoff` rebuilds release 1.2 from its
+own commit with its whole sign-off. `make signoff` builds the main line to
+GDS, its hand-off views and the release 1.2 start, runs the whole sign-off
+of release 2.0 and the project's own checks; it stops at the clock tree
+today (see above).
 
 `signoff` is a tool that the project needs. It is installed on the build
 machine and is not part of this repository; only its SIGNOFF PASS counts as
-signed off. Open items stand in `signoff/pending`.
+signed off. Open items stand in `signoff/pending`, which is empty, because
+no whole sign-off of release 2.0 has been run yet.
 
 ## Tools
 

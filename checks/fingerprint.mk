@@ -8,7 +8,7 @@
 
 FINGERPRINT_DEF           ?= build/flow/final.def
 FINGERPRINT_GDS           ?= build/flow/final.gds
-FINGERPRINT_REFERENCE     ?= eco/release_1_0.fingerprint
+FINGERPRINT_REFERENCE     ?=
 FINGERPRINT_OUT           ?= build/fingerprint
 FINGERPRINT_PYTHON        ?= $(or $(PYTHON_EXE),python3)
 FINGERPRINT_ORIGIN        ?=
@@ -37,6 +37,7 @@ $(FINGERPRINT_VERSIONS): FORCE
 # The report is kept whatever the outcome. The pass file is made only on a
 # pass, so that a stage depending on it stops on any difference.
 define fingerprint_compare
+	@test -n "$(FINGERPRINT_REFERENCE)" || { echo "FINGERPRINT_REFERENCE names no reference fingerprint" >&2; exit 1; }
 	@rm -f $(FINGERPRINT_OUT)/start.pass
 	$(FINGERPRINT_SCRIPT) compare --def $(FINGERPRINT_DEF) --gds $(FINGERPRINT_GDS) \
 	    --versions $(FINGERPRINT_VERSIONS) --reference $(FINGERPRINT_REFERENCE) \
@@ -67,14 +68,15 @@ $(FINGERPRINT_OUT)/start.pass: $(FINGERPRINT_OUT)/start.stamp
 # The changed layout's base-layer items must equal those of its start, and the
 # mask layers that differ from the start are the masks of the change. The
 # reference must hold mask layers, so a base-only fingerprint cannot serve.
-FINGERPRINT_MASKS_REFERENCE ?= eco/release_1_1.fingerprint
-FINGERPRINT_MASKS_DEF       ?= build/release_1_2/flow/final.def
-FINGERPRINT_MASKS_GDS       ?= build/release_1_2/flow/final.gds
-FINGERPRINT_MASKS_OUT       ?= build/fingerprint_1_2
+FINGERPRINT_MASKS_REFERENCE ?=
+FINGERPRINT_MASKS_DEF       ?= build/flow/final.def
+FINGERPRINT_MASKS_GDS       ?= build/flow/final.gds
+FINGERPRINT_MASKS_OUT       ?= build/fingerprint_masks
 
 .PHONY: fingerprint-masks
 
 fingerprint-masks: $(FINGERPRINT_VERSIONS)
+	@test -n "$(FINGERPRINT_MASKS_REFERENCE)" || { echo "FINGERPRINT_MASKS_REFERENCE names no reference fingerprint" >&2; exit 1; }
 	@mkdir -p $(FINGERPRINT_MASKS_OUT)
 	$(FINGERPRINT_SCRIPT) masks --reference $(FINGERPRINT_MASKS_REFERENCE) \
 	    --def $(FINGERPRINT_MASKS_DEF) --gds $(FINGERPRINT_MASKS_GDS) --versions $(FINGERPRINT_VERSIONS) \

@@ -11,6 +11,7 @@ load_stage 1_floorplan
 set block [ord::get_db_block]
 flow_hook before_place
 set_opt_config -keep_port_buffers 1
+keep_metal_ties
 
 # Port buffers
 buffer_ports
@@ -83,6 +84,7 @@ repair_timing -setup -setup_margin $flow(setup_margin)
 
 detailed_placement
 improve_placement
+pair_metal_ties
 check_placement -verbose
 
 # Checks and results

@@ -1,5 +1,5 @@
 # ==============================================================================
-# spares.tcl: spare cell islands for metal-only changes
+# spares.tcl: spare cell islands and metal revision tie pairs
 # ==============================================================================
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
@@ -582,6 +582,146 @@ proc protect_spares {} {
 
 proc release_spares {} {
     unset_dont_touch [get_cells spare_*]
+}
+
+# ------------------------------------------------------------------------------
+# Metal revision ties
+# ------------------------------------------------------------------------------
+# Each bit's two ties by bit number: the one that drives the bit, and its twin
+# of the other value, whose output is open
+proc metal_ties {} {
+    set read [dict create]
+    set twin [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {u_metal_bit_(\d+)\.u_tie_(high|low)$} [$inst getName] found bit value]} continue
+        set loaded 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            if {[llength [[$iterm getNet] getBTerms]]} { set loaded 1 }
+            foreach other [[$iterm getNet] getITerms] {
+                if {[$other isInputSignal]} { set loaded 1 }
+            }
+        }
+        if {$loaded} {
+            dict set read $bit $inst
+        } else {
+            dict set twin $bit $inst
+        }
+    }
+    if {[dict size $read] != 8 || [dict size $twin] != 8} {
+        error "metal_ties: [dict size $read] read and [dict size $twin] twin ties, 8 of each expected"
+    }
+    set pairs [dict create]
+    foreach bit [lsort -integer [dict keys $read]] {
+        dict set pairs $bit [list [dict get $read $bit] [dict get $twin $bit]]
+    }
+    return $pairs
+}
+
+# The repair merges tie cells whose loads lie near each other and splits tie
+# nets with many loads, which would take a bit's read tie away or give the bit
+# a second one. The ties and their nets are therefore kept from the start.
+proc keep_metal_ties {} {
+    set nets {}
+    dict for {bit pair} [metal_ties] {
+        foreach inst $pair {
+            set_dont_touch [get_cells [$inst getName]]
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [[$iterm getNet] getName] }
+            }
+        }
+    }
+    set_dont_touch [get_nets $nets]
+    puts "metal_ties: 16 ties and [llength $nets] nets kept"
+}
+
+# Free stretches of each row between the placed cells
+proc row_gaps {block} {
+    set rows [$block getRows]
+    set base 1e30
+    foreach row $rows {
+        set base [expr {min($base, [[$row getBBox] yMin])}]
+    }
+    set height [[[lindex $rows 0] getBBox] dy]
+    set taken [dict create]
+    foreach inst [$block getInsts] {
+        if {![$inst isPlaced]} continue
+        set box [$inst getBBox]
+        set first [expr {int(floor(([$box yMin] - $base) / double($height)))}]
+        set last  [expr {int(ceil(([$box yMax] - $base) / double($height))) - 1}]
+        for {set index $first} {$index <= $last} {incr index} {
+            dict lappend taken $index [list [$box xMin] [$box xMax]]
+        }
+    }
+    set gaps {}
+    foreach row $rows {
+        set box [$row getBBox]
+        set index [expr {([$box yMin] - $base) / $height}]
+        set spans [expr {[dict exists $taken $index] ? [dict get $taken $index] : {}}]
+        set x [$box xMin]
+        foreach span [lsort -integer -index 0 $spans] {
+            lassign $span xlo xhi
+            if {$xlo >= [$box xMax]} break
+            if {$xlo > $x} { lappend gaps [list $row $x $xlo] }
+            if {$xhi > $x} { set x $xhi }
+        }
+        if {[$box xMax] > $x} { lappend gaps [list $row $x [$box xMax]] }
+    }
+    return $gaps
+}
+
+# Each bit's read tie and its twin abut in one row, at the free sites nearest
+# to where the read tie was legalized, so that a change of the metal and via
+# layers alone moves the bit from one to the other. The pairs are fixed.
+proc pair_metal_ties {} {
+    set block [ord::get_db_block]
+    set pairs [metal_ties]
+    dict for {bit pair} $pairs {
+        foreach inst $pair {
+            $inst setPlacementStatus NONE
+        }
+    }
+    set gaps [row_gaps $block]
+    dict for {bit pair} $pairs {
+        lassign $pair first second
+        set width [expr {[[$first getMaster] getWidth] + [[$second getMaster] getWidth]}]
+        lassign [$first getLocation] tx ty
+        set best ""
+        set best_cost 1e30
+        foreach gap $gaps {
+            lassign $gap row xlo xhi
+            if {$xhi - $xlo < $width} continue
+            set site [[$row getSite] getWidth]
+            set origin [lindex [$row getOrigin] 0]
+            set x [expr {min(max($tx, $xlo), $xhi - $width)}]
+            set x [expr {$origin + (($x - $origin + $site - 1) / $site) * $site}]
+            if {$x + $width > $xhi} continue
+            set cost [expr {abs($x - $tx) + abs([lindex [$row getOrigin] 1] - $ty)}]
+            if {$cost < $best_cost} {
+                set best_cost $cost
+                set best [list $gap $x]
+            }
+        }
+        if {$best eq ""} { error "pair_metal_ties: no room for the ties of bit $bit" }
+        lassign $best gap x
+        lassign $gap row xlo xhi
+        set y [lindex [$row getOrigin] 1]
+        $first setOrient [$row getOrient]
+        $first setLocation $x $y
+        $second setOrient [$row getOrient]
+        $second setLocation [expr {$x + [[$first getMaster] getWidth]}] $y
+        $first setPlacementStatus FIRM
+        $second setPlacementStatus FIRM
+
+        # The pair's stretch leaves the gaps for the next bits
+        set index [lsearch -exact $gaps $gap]
+        set rest {}
+        if {$x > $xlo} { lappend rest [list $row $xlo $x] }
+        if {$x + $width < $xhi} { lappend rest [list $row [expr {$x + $width}] $xhi] }
+        set gaps [lreplace $gaps $index $index {*}$rest]
+        puts [format "pair_metal_ties: bit %d, %s and %s at (%.3f, %.3f) um, %.2f um from the legalized tie" $bit \
+            [[$first getMaster] getName] [[$second getMaster] getName] [spare_um $x] [spare_um $y] [spare_um $best_cost]]
+    }
 }
 
 # ------------------------------------------------------------------------------

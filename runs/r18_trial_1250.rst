@@ -401,3 +401,64 @@ revision 2 before it can pass on them. ``make cts``
 stops on bank 4's lead, so the figures of section 7 come from the trial with
 a 20 ps lead and not from the committed flow. The cells by unit of section 2
 come from a synthesis with the units kept, not from the flat netlist.
+
+13 Metal revision ties
+======================
+
+``make check-spares`` on the trial's final DEF and island record failed one
+item of 72, the metal revision bits. The synthesized netlist holds all 16
+ties, but the placement stage's design repair removed the low ties of bits
+1, 2, 3, 4 and 6 and moved their loads to the low ties of bits 5 and 7,
+because it merges tie cells whose loads lie close together. The twins were
+placed as free cells with open outputs, far from the control registers,
+and nothing in the 2.0 flow put them beside their read ties. In release 1.x
+the ECO stage did that, and it is no longer on the main line. The check
+read as follows::
+
+   bit 0 = 1  u_control.u_metal_bit_0.u_tie_high on _11245_, 1 loads, twin 58.88 um
+   bit 5 = 0  u_control.u_metal_bit_5.u_tie_low on _11276_, 8 loads, twin 56.42 um
+   bit 7 = 0  u_control.u_metal_bit_7.u_tie_low on _11288_, 2 loads, twin 54.55 um
+   miss: bit 1: 0 low ties
+   miss: 3 of 8 metal revision bits resolved
+   FAIL spare_cells: 1 of 72 items failed
+
+The placement stage now keeps the 16 ties and their nets from repair from
+its start, and after legalization places each twin abutting its read tie at
+the nearest free sites in one row and fixes both. The pairing is the one
+that the release 1.1 ECO stage used, moved into the spare-cell script. The
+placement was rebuilt with ``make place``, and the trial tree, route, ECO
+and finish stages were run again on a copy of it with the 20 ps bank lead of
+section 7. Every pair stands within 1.03 um of where its read tie was
+legalized, between x = 18.6 and 21.1 um and y = 85.9 and 89.1 um, and the
+16 ties keep their places to the final DEF. The check now passes::
+
+   bit 0 = 1  u_control.u_metal_bit_0.u_tie_high on _11245_, 1 loads, twin 0.16 um
+   bit 5 = 0  u_control.u_metal_bit_5.u_tie_low on _11276_, 2 loads, twin 0.16 um
+   metal revision 1 (0x01), expected 1
+   PASS metal revision bits
+   PASS spare_cells: 72 items
+
+The figures before and after the fix are listed below. The placement
+changed beyond the ties, because the repair took another course and
+resized 9,554 cells instead of 13,636.
+
+=======================================  ====================  ====================
+Quantity                                 Before                After
+=======================================  ====================  ====================
+Metal revision ties placed               11 of 16              16 of 16, fixed
+Bits with their own read tie             3                     8
+Twin to read tie                         54.55 to 58.88 um     0.16 um
+Spare check items passed                 71 of 72              72 of 72
+Setup, hold at placement                 +24.2, -2.2 ps        +48.0, -2.1 ps
+SLVT at placement                        5.04%                 5.26%
+Bank leads at FF, 20 ps target           26.2 to 43.1 ps       31.7 to 40.1 ps
+Setup at SS, tree, route, final          +17.9, +10.8, +11.9   +17.3, +16.1, +16.1
+Hold at FF, tree, route, final           +14.0, +10.8, +10.8   +14.0, +10.9, +10.9
+Router and final rule check              no violation          no violation
+=======================================  ====================  ====================
+
+``make check-floorplan`` passes on the new placed DEF (46.34%, 16 chains of
+606 to 607 flops), and the early sign-off on it gives SIGNOFF PARTIAL with
+no failure, as in section 10. The sign-off timing run on the new trial
+database, the equivalence and scan shift simulation of the new placed
+netlist and ``make cts`` with the 30 ps lead were not run.

@@ -1067,6 +1067,11 @@ hold otherwise.
   a spare flop hangs on a gated leaf.
 - The tie nets stay kept from repair throughout. The cells are released
   only while the tree and the chains rewire their clocks and scan inputs.
+- The 16 metal revision ties of section 5 and their nets are kept from
+  repair from the start of placement, because the repair merges tie cells
+  whose loads lie close together. After legalization the placement stage
+  puts each twin abutting its read tie at the nearest free sites and fixes
+  both.
 
 In run r18 the placement holds 59 islands of 14 cells (826 cells): 54 on
 the grid, four beside the control registers and the port buffers, and one

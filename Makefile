@@ -271,7 +271,7 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view
 # release commit by releases.mk.
 signoff: finish views release-1.2
 	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) checks
+	$(MAKE) checks check-spares
 	$(MAKE) hold-report
 
 clean-flow:

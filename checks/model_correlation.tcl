@@ -258,12 +258,13 @@ if {$role eq "model"} {
   read_verilog $wrapper
   link_design kazbek_sru_model
 
-  # The SDC's port clock and loads; the model holds the rest
+  # The SDC's port clock and loads; the model holds the rest. A period that
+  # the SDC sets once as a number is set here too, so that the clock reads it.
   set handle [open $sdc]
   set text [read $handle]
   close $handle
   foreach line [split [string map [list "\\\n" " "] $text] "\n"] {
-    if {[regexp {^\s*(create_clock|set_load)\s} $line]} {
+    if {[regexp {^\s*(create_clock|set_load)\s} $line] || [regexp {^\s*set\s+\w+_period\s+[0-9.]+\s*$} $line]} {
       eval $line
     }
   }

@@ -99,7 +99,7 @@ foreach line [split [read_file $source_file] "\n"] {
     }
 
     if {[regexp {\{\*\}\$(\w+)} $line -> variable] && [dict exists $clock_of $variable]} {
-        set pattern {^(\s*)set_(input|output)_delay\s+\{\*\}\$(\w+)\s+-(max|min)\s+([-0-9.]+)\s+(.*)$}
+        set pattern {^(\s*)set_(input|output)_delay\s+\{\*\}\$(\w+)\s+-(max|min)\s+([-0-9.]+|\$\w+)\s+(.*)$}
         if {![regexp $pattern $line -> indent direction variable bound budget rest]} {
             error "handoff_sdc: cannot resolve: $line"
         }

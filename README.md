@@ -18,53 +18,52 @@ The main line holds release 2.0 in preparation, a 1,250 MHz grade of the
 block on base revision 2 that is a drop-in for release 1.2. Its RTL, model and
 testbench carry the release 1.2 function as plain sources, `REVISION` reads
 0x53520201, and the constraints run `clk` at 800 ps and `clk_ctl` at 1,600
-ps. A trial placement of this RTL meets 800 ps before any change for timing
-(run r18). **Release 2.0 is not signed off**: its layout has not been closed
-and its whole sign-off has not been run.
+ps. A trial placement of this RTL met 800 ps before any change for timing
+(run r18), and the main line's own layout of commit f337134 then passed the
+whole sign-off of the grade: `make signoff` from a clean checkout with an
+empty build folder gave SIGNOFF PASS and every own check passed (run r19,
+setup +45.6 ps, hold +12.2 ps). Release 2.0 is not yet released: the timed
+rehearsal of a spare-cell change, the base revision 2 fingerprint and the
+comparison of its LEF with release 1.2's have not been run.
 
-<img src="doc/images/kazbek_sru_1_2.png" width="360" alt="Floorplan of kazbek_sru release 1.2, run r14"> <img src="runs/r18_placement.png" width="340" alt="Placement of the release 2.0 trial at 800 ps, run r18">
+<img src="doc/images/kazbek_sru_1_2.png" width="360" alt="Floorplan of kazbek_sru release 1.2, run r14"> <img src="doc/images/kazbek_sru_2_0.png" width="360" alt="Routed layout of the 1,250 MHz grade, run r19">
 
 The left picture is the routed layout of release 1.2 (run r14), drawn from
 its GDS and DEF by `flow/picture.py`: the eight banks, the placed cells, the
 spare islands in red, the spares that release 1.2 uses in blue, the power
 straps and clock nets muted, and the pins on their edges. The banks have no
 layout of their own in the kit, so they show as their outlines. The right
-picture is the placement of the release 2.0 trial (run r18), on the same
-outline, pins and bank places.
+picture is the routed layout of the main line at 800 ps (run r19), drawn the
+same way, on the same outline, pins and bank places.
 
 ## Targets and results
 
 The targets of release 2.0 are those of the specification with a period of
-800 ps, held by the locked `signoff/kazbek_sru_1250.limits.toml`. The table
-gives the release 2.0 figures measured so far beside the signed-off figures
-of release 1.2 at 909 ps. The release 2.0 figures come from run r18 (flow of
-commit f7e052b): its placement, and a tree, route and finish on a copy of
-that placement with a bank clock lead of 20 ps in place of the flow's 30 ps,
-timed by the sign-off's slack, clocks, electrical and frozen checks, which
-all passed on it. The release 1.2 figures are those of runs r14 and r15,
-recorded in `runs/signoff.csv`, and run r16 gave them again from the release
-commit. The bench, coverage and mutant figures of release 2.0 come from the
-sign-off front run of the testbench of commit 8e38ec8 on the main line.
+800 ps, held by the locked `signoff/kazbek_sru_1250.limits.toml`. The
+release 2.0 figures are those of run r19: the whole sign-off of the main
+line's layout at commit f337134, recorded in `runs/signoff.csv` and repeated
+from a clean checkout with the same DEF, and the project's own checks on it.
+The release 1.2 figures are those of runs r14 and r15, at 909 ps, which run
+r16 gave again from the release commit.
 
-| Target | Release 2.0 limit | Release 2.0, measured so far | Release 1.2, signed off |
+| Target | Release 2.0 limit | Main line at 800 ps (r19) | Release 1.2 (r14) |
 |---|---|---|---|
-| `clk` setup at SS, 5% OCV, 25 ps uncertainty | slack >= 0 at 800 ps | +24.2 ps placed; +11.2 ps routed trial | +52.3 ps at 909 ps |
-| `clk_ctl` setup at SS, 50 ps uncertainty | slack >= 0 at 1,600 ps | AXI inputs use 418.3 ps and `irq` 320.6 ps of their 640 ps (routed trial) | +211.3 ps at 1,818 ps |
-| Hold at FF, both modes, 10 ps kept for flat timing | slack >= 10 ps | +10.1 ps, both modes (routed trial) | +10.7 ps func, +11.3 ps shift |
-| Insertion delay `clk`, `clk_ctl` at SS | <= 350 ps, <= 420 ps | mean arrival 214.9 ps, 215.2 ps (routed trial) | 233.5 ps, 230.1 ps |
-| Port register skew | 5% of the period (40 ps) | 19.4 ps (routed trial) | 12.2 ps, 6.0 ps |
-| Port budgets | element 365, drain 410, AXI and `irq` 910 ps | constrained and met in the early and trial checks | met |
-| Scan chains | 16, within 5% | 606 to 607 flops (0.17%), shift simulation passes (placed) | 599 to 617 (3.01%) |
-| SLVT share of cells | <= 35% (plan under 15%) | 5.04% placed, 0.77% routed trial | 1.88% |
-| Outline, pins, pin order | equal to release 1.2 | equal; sign-off frozen passes on the routed trial | die 25,807 um2 |
-| Starting utilization | stated | 46.3% of the fixed core | 46.0% |
-| Placed cells | about 50,000 to 55,000 | 45,976 placed, 49,522 routed trial | 48,184 |
+| `clk` setup at SS, 5% OCV, 25 ps uncertainty | slack >= 0 at 800 ps | +45.6 ps | +52.3 ps at 909 ps |
+| `clk_ctl` paths inside the block | 640 ps at 1,600 ps | AXI inputs 431.6 ps, `irq` 299.7 ps | +211.3 ps slack at 1,818 ps |
+| Hold at FF, both modes, 10 ps kept for flat timing | slack >= 10 ps | +12.2 ps, both modes | +10.7 ps, +11.3 ps |
+| Insertion delay `clk`, `clk_ctl` at SS | <= 350 ps, <= 420 ps | 238.6 ps, 227.6 ps | 233.5 ps, 230.1 ps |
+| Port register skew | 5% of the period | 13.9 ps | 12.2 ps |
+| Scan chains | 16, within 5% | 606 to 607 flops (0.17%), shift simulation passes | 599 to 617 (3.01%) |
+| SLVT share of cells | <= 35% (plan under 15%) | 3.20% | 1.88% |
+| Outline, pins, pin order | equal to release 1.2 | equal, sign-off frozen passes | die 25,807 um2 |
+| Starting utilization | stated | 46.3%, placed 52.3% | 46.0% |
+| Placed cells | about 50,000 to 55,000 | 48,998 | 48,184 |
 | Throughput of the workload run | >= 100% | 100.83% | 100.83% |
-| Coverage, lines and branches | >= 90% | 100%, 100% | 100%, 100% |
-| Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
-| Static IR drop per rail | <= 2%, SRAM at 3.4 mW | not run | 0.66%, 0.60% (estimate) |
-| Power of the workload run | stated beside 49.1 mW | not run | 49.1 mW (estimate) |
-| DRC, LVS, router violations | none | router: none on the trial; DRC and LVS not run | 0, 0, 0 |
+| Coverage, mutants | 90%; 85% of 30, 70% of 20 | 100%; 30 of 30, 20 of 20 | 100%; 30 of 30, 20 of 20 |
+| Static IR drop per rail | <= 2%, SRAM at 3.4 mW | 0.78% (estimate) | 0.66%, 0.60% (estimate) |
+| Power of the workload run | stated beside 49.1 mW | 55.8 mW, leakage 1.06 mW (estimate) | 49.1 mW (estimate) |
+| DRC, LVS, router violations | none | 0, 0, 0 | 0, 0, 0 |
+| Hand-off views | models within 5 ps | within 0.48 ps | within 1.04 ps |
 
 The bank macro has a typical timing view only, so paths through it are timed
 with a 10% derate, and the power and IR figures, which rest on its Liberty
@@ -140,7 +139,7 @@ keeps three bank read cycles.
 
 The hand-off views are built by `make views` into `build/views`, which `make
 signoff` runs too. Those of release 1.2 are built by its own commit's
-recipe in its release tree. Release 2.0 has none yet.
+recipe in its release tree. Those of release 2.0 pass their checks (run r19).
 
 | View | Files | Checked against |
 |---|---|---|
@@ -168,17 +167,17 @@ classes and plan (run r18).
 
 Open and known weaknesses of release 2.0:
 
-- Release 2.0 is not signed off. Its whole sign-off, power, IR drop, DRC,
-  LVS, the LEF comparison with release 1.2 and the hand-off views have not
-  been run, and `runs/signoff.csv` still records release 1.2.
-- The flow's clock tree stage stops on the main line: bank 4's clock leads
-  its leaf by 21.0 ps at FF against the 30 ps that the stage keeps. The
-  trial's tree, route and sign-off figures come from a copy with a 20 ps
-  lead, where three banks lead by under 30 ps. `make finish` and `make
-  signoff` therefore stop at the tree until the bank taps are restructured.
-- The trial's margins are thin: +11.2 ps of setup on `drain_rsp_ready` and
-  0.1 ps above the 10 ps hold margin on a spare flop's shift path. The plan
-  of run r18 changes the RTL of the classes that bind.
+- Release 2.0 is not released. The sign-off with `--release`, the LEF
+  comparison with release 1.2, the spares rehearsal below and the base
+  revision 2 fingerprint have not been run.
+- Two layouts of the same RTL differed by about 35 ps of setup: the trial
+  of run r18 ended at +11.2 ps, and run r19, whose placement repair took
+  another course once the metal revision ties were kept, at +45.6 ps. The
+  plan of run r18 (registered `drain_rsp_ready` with a skid row, the element
+  counter, the scatter ranks, SLVT on the tree) is the way to margin.
+- The bank clock leads are near their 30 ps floor: 31.7 ps for bank 0 at the
+  tree stage and 28.7 ps on the routed database. In run r18's placement
+  bank 4 reached only 21.0 ps and the tree stage stopped.
 - The timed rehearsal of a change of release 1.2's size on the spares of
   base revision 2, which must meet the 640 ps of the AXI and `irq` paths
   before the base revision 2 fingerprint is committed, has not been run.
@@ -252,7 +251,7 @@ simulator's two-state mode, which the simulator marks as a trial feature),
 the flow through global placement at 800 ps, the equivalence of the placed
 netlist with the RTL, the early sign-off checks of the placed design, and the
 floorplan, scan target and scan shift checks. It passed on a clean clone of
-3c84dcc with an empty home folder (9 steps passed, 1,273 s). The testbench
+01ab513 with an empty home folder (9 steps passed, 1,448 s). The testbench
 alone is judged with:
 
     signoff run signoff/kazbek_sru_1250.toml --only lock,design,bench
@@ -261,13 +260,12 @@ alone is judged with:
 r18 reports them. `make release-1.2-signoff` rebuilds release 1.2 from its
 own commit with its whole sign-off. `make signoff` builds the main line to
 GDS, its hand-off views and the release 1.2 start, runs the whole sign-off
-of release 2.0 and the project's own checks; it stops at the clock tree
-today (see above).
+of release 2.0 and the project's own checks (39 min 45 s from a clean
+checkout of f337134, run r19).
 
 `signoff` is a tool that the project needs. It is installed on the build
 machine and is not part of this repository; only its SIGNOFF PASS counts as
-signed off. Open items stand in `signoff/pending`, which is empty, because
-no whole sign-off of release 2.0 has been run yet.
+signed off. Open items stand in `signoff/pending`, which is empty.
 
 ## Tools
 

@@ -55,3 +55,4 @@ r18,f7e052b,3_cts,17.9,0.0,14.0,,,,48395,trial copy with a 20 ps bank lead (make
 r18,f7e052b,4_global_route,6.3,0.0,2.8,2,,,,same trial; M2 1 and M6 1 edge over the adjusted capacity with free tracks
 r18,f7e052b,final,11.9,0.0,10.8,,0,7902.1,49522,same trial; 2945 RVT hold buffers; 0.77% SLVT
 r18,f7e052b,signoff,11.2,,10.1,,,7902.1,49522,slack clocks electrical frozen only on the trial layout: all pass; port skew 19.4 ps
+r19,f337134,signoff,45.6,0.0,12.2,1,0,7712.7,48998,main line at 800 ps after the metal revision ties were kept: make finish passes the tree (bank leads 31.7 ps and up); whole sign-off of kazbek_sru_1250 SIGNOFF PASS and recorded; own checks and view checks pass; make signoff from a clean checkout of f337134 SIGNOFF PASS in 39 min 45 s with the same DEF

@@ -265,7 +265,7 @@ checkout of f337134, run r19).
 
 `signoff` is a tool that the project needs. It is installed on the build
 machine and is not part of this repository; only its SIGNOFF PASS counts as
-signed off. Open items stand in `signoff/pending`, which is empty.
+signed off. Open items stand in `tb/pending`, the one open-items list, which is empty.
 
 ## Tools
 

@@ -126,6 +126,21 @@ proc report_stage {name} {
     set setup [worst_slack -max -scene ss]
     set hold  [worst_slack -min -scene ff]
     set tns   [total_negative_slack -max -scene ss]
-    puts [format "stage %s: worst setup %.1f ps, tns %.1f ps, worst hold %.1f ps" $name $setup $tns $hold]
-    return [list $setup $tns $hold]
+    lassign [slvt_share] slvt cells
+    puts [format "stage %s: worst setup %.1f ps, tns %.1f ps, worst hold %.1f ps, SLVT %.2f%% of %d cells" \
+        $name $setup $tns $hold $slvt $cells]
+    return [list $setup $tns $hold $slvt]
+}
+
+# SLVT share of the logic cells, without fill, taps and decaps
+proc slvt_share {} {
+    set cells 0
+    set slvt 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(FILLER|TAPCELL|DECAP)} $master] || [[$inst getMaster] isBlock]} continue
+        incr cells
+        if {[string match *_ASAP7_75t_SL $master]} { incr slvt }
+    }
+    return [list [expr {$cells ? 100.0 * $slvt / $cells : 0.0}] $cells]
 }

@@ -10,6 +10,7 @@ source [file join [file dirname [info script]] checks.tcl]
 load_stage 2_place
 flow_hook before_cts
 set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # ------------------------------------------------------------------------------
 # Clock tree
@@ -41,12 +42,13 @@ estimate_parasitics -placement
 # ------------------------------------------------------------------------------
 # Bank clocks
 # ------------------------------------------------------------------------------
-# Each bank takes a buffer between the bank and its nearest ungated leaf, fed
-# from the tree above that leaf. The tap climbs the tree until the bank's
-# clock arrives at FF at least bank_clock_lead ahead of the leaf buffer's
-# output, both late. The banks need 50 ps of hold on every input, so the
-# early clock stands in for some 1,000 hold buffers. The write paths lose
-# the lead at setup, more at SS than at FF, and have over 200 ps to spare.
+# The banks need 50 ps of hold on every input, so their clock arrives at FF
+# at least bank_clock_lead ahead of the nearest ungated leaf, which stands in
+# for some 1,000 hold buffers. Taps on the register tree lost their lead to
+# the tree's load and to routing, so the banks get a branch of their own on
+# the root buffer's output: a branch buffer for each quadrant's banks and a
+# buffer at each bank's clock pin. The write paths lose the lead at setup and
+# have over 100 ps to spare.
 proc late_arrival {pin scene} {
     with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
     if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text found late]} {
@@ -55,20 +57,13 @@ proc late_arrival {pin scene} {
     return $late
 }
 
-# Buffer above a tap, or none where the next level is the root buffer,
-# because the tap never reaches the clock pin itself, whose wire the
-# processor's spine drives outside the block's timing views
-proc tap_parent {tap} {
-    set parent {}
-    foreach iterm [[[$tap findITerm A] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} { set parent [$iterm getInst] }
-    }
-    if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]] \
-        || [llength [[[$parent findITerm A] getNet] getBTerms]]} {
-        return ""
-    }
-    return $parent
+set root {}
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} { lappend root [$iterm getInst] }
 }
+if {[llength $root] != 1} { error "cts: [llength $root] buffers on the clk pin, one root expected" }
+set root_net [[$root findITerm Y] getNet]
+lassign [$root getLocation] root_x root_y
 
 set leaves {}
 foreach inst [$block getInsts] {
@@ -90,7 +85,64 @@ foreach inst [$block getInsts] {
 }
 if {![llength $leaves]} { error "cts: no ungated leaf buffer for the banks" }
 
-set bank_leaves {}
+# Banks by quadrant around the root, and one branch buffer for each, half
+# way from the root to the quadrant's bank pins
+set core [$block getCoreArea]
+set branch_master [[ord::get_db] findMaster $flow(bank_branch_buffer)]
+set bank_master   [[ord::get_db] findMaster $flow(bank_clock_buffer)]
+set offset [expr {int($flow(bank_buffer_offset) * $dbu)}]
+set quadrants [dict create]
+foreach {bank net} $banks {
+    lassign [[$bank findITerm clk] getAvgXY] found bx by
+    set side [expr {[[$bank getBBox] xCenter] < [$core xCenter] ? "west" : "east"}]
+    set half [expr {$by < $root_y ? "south" : "north"}]
+    dict lappend quadrants ${half}_${side} $bank $net
+}
+
+foreach quadrant [lsort [dict keys $quadrants]] {
+    set members [dict get $quadrants $quadrant]
+    set sum_x 0
+    set sum_y 0
+    foreach {bank net} $members {
+        lassign [[$bank findITerm clk] getAvgXY] found bx by
+        set sum_x [expr {$sum_x + $bx}]
+        set sum_y [expr {$sum_y + $by}]
+    }
+    set count [expr {[llength $members] / 2}]
+    set branch [odb::dbInst_create $block $branch_master bank_clock_${quadrant}_branch]
+    $branch setLocation [expr {($root_x + $sum_x / $count) / 2}] [expr {($root_y + $sum_y / $count) / 2}]
+    $branch setPlacementStatus PLACED
+    [$branch findITerm A] connect $root_net
+    set branch_net [odb::dbNet_create $block bank_clock_${quadrant}]
+    $branch_net setSigType CLOCK
+    [$branch findITerm Y] connect $branch_net
+
+    # The buffer and its net need different names, because a netlist puts
+    # both in one name space.
+    foreach {bank net} $members {
+        set name "[regsub -all {[^A-Za-z0-9]+} [$bank getName] _]_clock"
+        set buffer [odb::dbInst_create $block $bank_master ${name}_buffer]
+        lassign [[$bank findITerm clk] getAvgXY] found bx by
+        set west [expr {[[$bank getBBox] xCenter] < [$core xCenter]}]
+        set bx [expr {$west ? [[$bank getBBox] xMax] + $offset : [[$bank getBBox] xMin] - $offset}]
+        $buffer setLocation $bx $by
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $branch_net
+        set bank_net [odb::dbNet_create $block $name]
+        $bank_net setSigType CLOCK
+        [$buffer findITerm Y] connect $bank_net
+        [$bank findITerm clk] connect $bank_net
+        if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+            odb::dbNet_destroy $net
+        }
+    }
+}
+global_connect
+detailed_placement
+
+# Every bank against its nearest ungated leaf
+estimate_parasitics -placement
+set short {}
 foreach {bank net} $banks {
     lassign [[$bank findITerm clk] getAvgXY] found bx by
     set nearest {}
@@ -103,69 +155,13 @@ foreach {bank net} $banks {
             set nearest $leaf
         }
     }
-    # The buffer and its net need different names, because a netlist puts
-    # both in one name space.
-    set name "[regsub -all {[^A-Za-z0-9]+} [$bank getName] _]_clock"
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $flow(bank_clock_buffer)] ${name}_buffer]
-    lassign [$nearest getLocation] lx ly
-    $buffer setLocation [expr {($lx + $bx) / 2}] [expr {($ly + $by) / 2}]
-    $buffer setPlacementStatus PLACED
-    set bank_net [odb::dbNet_create $block $name]
-    $bank_net setSigType CLOCK
-    [$buffer findITerm Y] connect $bank_net
-    [$bank findITerm clk] connect $bank_net
-    if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-        odb::dbNet_destroy $net
-    }
-
-    set target [expr {[late_arrival [get_pins [$nearest getName]/Y] ff] - $flow(bank_clock_lead)}]
-    set tap $nearest
-    while 1 {
-        set input [$buffer findITerm A]
-        if {[$input getNet] ne "NULL"} { $input disconnect }
-        $input connect [[$tap findITerm A] getNet]
-        estimate_parasitics -placement
-        set arrival [late_arrival [get_pins [$bank getName]/clk] ff]
-        if {$arrival <= $target} break
-
-        set parent [tap_parent $tap]
-        if {$parent eq ""} {
-            error "cts: [$bank getName] reaches the root buffer [expr {$target + $flow(bank_clock_lead) - $arrival}] ps ahead of its leaf, short of the lead"
-        }
-        set tap $parent
-    }
-    lappend bank_leaves $bank $nearest $buffer $tap
-    puts [format "cts: %s fed above %s, clock at %.1f ps at FF against %.1f ps at its leaf" \
-        [$bank getName] [$tap getName] $arrival [expr {$target + $flow(bank_clock_lead)}]]
+    set lead [expr {[late_arrival [get_pins [$nearest getName]/Y] ff] - [late_arrival [get_pins [$bank getName]/clk] ff]}]
+    puts [format "cts: %s leads %s by %.1f ps at FF" [$bank getName] [$nearest getName] $lead]
+    if {$lead < $flow(bank_clock_lead)} { lappend short [$bank getName] }
 }
-
-# Later taps load the nets of earlier ones, so every lead is measured again,
-# and a bank that falls short climbs one more level
-while 1 {
-    estimate_parasitics -placement
-    set short 0
-    set climbed {}
-    foreach {bank leaf buffer tap} $bank_leaves {
-        set lead [expr {[late_arrival [get_pins [$leaf getName]/Y] ff] - [late_arrival [get_pins [$bank getName]/clk] ff]}]
-        puts [format "cts: %s leads %s by %.1f ps at FF" [$bank getName] [$leaf getName] $lead]
-        if {$lead < $flow(bank_clock_lead)} {
-            set parent [tap_parent $tap]
-            if {$parent eq ""} {
-                error "cts: [$bank getName] leads its leaf by [format %.1f $lead] ps at the root buffer, short of $flow(bank_clock_lead) ps"
-            }
-            [$buffer findITerm A] disconnect
-            [$buffer findITerm A] connect [[$parent findITerm A] getNet]
-            puts "cts: [$bank getName] moves its tap above [$parent getName]"
-            set tap $parent
-            incr short
-        }
-        lappend climbed $bank $leaf $buffer $tap
-    }
-    set bank_leaves $climbed
-    if {!$short} break
+if {[llength $short]} {
+    error "cts: [join $short {, }] lead their leaves by less than $flow(bank_clock_lead) ps at FF"
 }
-global_connect
-detailed_placement
 
 # ------------------------------------------------------------------------------
 # Repair
@@ -174,7 +170,7 @@ estimate_parasitics -placement
 report_clock_latency -scenes ss -digits 1
 
 repair_design
-repair_timing -setup -setup_margin $flow(setup_margin)
+repair_timing -setup -setup_margin $flow(setup_margin_cts)
 # Hold buffers are RVT, which gives the most delay for their leakage
 set_dont_use $flow(fast_buffers)
 repair_timing -hold -hold_margin $flow(hold_margin)

@@ -10,9 +10,9 @@ flow_hook before_eco
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 lassign [report_stage 5_eco_before] setup tns hold
 
-# Repair only what misses or holds less than the hold target, on extracted
-# wires, and route the changes
-if {$setup < 0 || $hold < $flow(hold_target)} {
+# Repair only what holds less than the setup margin or the hold target, on
+# extracted wires, and route the changes
+if {$setup < $flow(setup_margin) || $hold < $flow(hold_target)} {
     if {[info commands ::hook_routed_repair] eq ""} {
         error "eco: the router has no repair of a routed design"
     }

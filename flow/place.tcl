@@ -72,15 +72,95 @@ global_placement -timing_driven -density $flow(place_density)
 insert_spare_islands
 stitch_scan_chains $build/scan_chains.txt
 protect_spares
+
+# The carry registers feed their own add and select every cycle, and the
+# tree spread them over 67 um and several leaves. A region around their
+# first places holds them on a few leaves.
+set sum_x 0
+set sum_y 0
+set members {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    foreach pattern $flow(carry_registers) {
+        if {[string match $pattern $name] && [string match SDF* [[$inst getMaster] getName]]} {
+            lappend members $inst
+            lassign [$inst getLocation] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            break
+        }
+    }
+}
+if {[llength $members] < 60} { error "place: [llength $members] carry registers found" }
+lassign $flow(carry_region) region_width region_height
+set center_x [expr {$sum_x / [llength $members]}]
+set center_y [expr {$sum_y / [llength $members]}]
+set half_width  [expr {int($region_width * $dbu / 2)}]
+set half_height [expr {int($region_height * $dbu / 2)}]
+set region [odb::dbRegion_create $block carry_registers]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {$center_x - $half_width}] [expr {$center_y - $half_height}] \
+    [expr {$center_x + $half_width}] [expr {$center_y + $half_height}]
+set group [odb::dbGroup_create $region carry_registers]
+foreach inst $members { $group addInst $inst }
+puts [format "place: %d carry registers held in %.1f x %.1f um at (%.1f, %.1f)" [llength $members] \
+    $region_width $region_height [expr {$center_x / double($dbu)}] [expr {$center_y / double($dbu)}]]
+
 global_placement -timing_driven -incremental -density $flow(place_density)
 foreach blockage $channels {
     odb::dbBlockage_destroy $blockage
 }
 
+# The drain's ready pin selects the next value of 520 registers by the south
+# edge. Its tree is built from the placed loads: leaf buffers on runs of
+# neighbouring loads, and branch buffers on runs of leaves.
+set ready_net [[$block findBTerm $flow(ready_port)] getNet]
+set port_buffer {}
+foreach iterm [$ready_net getITerms] {
+    if {[$iterm isInputSignal]} { lappend port_buffer [$iterm getInst] }
+}
+if {[llength $port_buffer] != 1} { error "place: $flow(ready_port) drives [llength $port_buffer] cells, its port buffer expected" }
+set ready_net [[$port_buffer findITerm Y] getNet]
+
+proc ready_level {net master fanout name} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin eq ""} { error "place: no timing pin for [[$iterm getInst] getName]" }
+        lappend loads [list $x $y $pin]
+    }
+    set loads [lsort -integer -index 0 $loads]
+    set groups [expr {([llength $loads] + $fanout - 1) / $fanout}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set buffers {}
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+        set run [lrange $loads $first [expr {$first + $size - 1}]]
+        set sum_x 0
+        set sum_y 0
+        set pins {}
+        foreach load $run {
+            lassign $load x y pin
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            lappend pins $pin
+        }
+        set location [list [expr {$sum_x / double([llength $run]) / $dbu}] [expr {$sum_y / double([llength $run]) / $dbu}]]
+        lappend buffers [insert_buffer -buffer_cell $master -load_pins $pins -location $location \
+            -buffer_name ${name}_buffer -net_name ${name}_net]
+    }
+    return [llength $buffers]
+}
+set leaves   [ready_level $ready_net $flow(ready_leaf_buffer) $flow(ready_leaf_fanout) ready_leaf]
+set branches [ready_level $ready_net $flow(ready_branch_buffer) $flow(ready_branch_fanout) ready_branch]
+puts "place: $flow(ready_port) drives $branches branch and $leaves leaf buffers"
+
 # Design rules, then setup on estimated wires
 estimate_parasitics -placement
 repair_design -case_ports
-repair_timing -setup -setup_margin $flow(setup_margin)
+repair_timing -setup -setup_margin $flow(setup_margin_place)
 
 detailed_placement
 improve_placement

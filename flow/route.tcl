@@ -20,7 +20,7 @@ global_route -congestion_iterations $flow(congestion_iterations) \
 
 estimate_parasitics -global_routing
 report_stage 4_global_route
-repair_timing -setup -setup_margin $flow(setup_margin)
+repair_timing -setup -setup_margin $flow(setup_margin_route)
 set_dont_use $flow(fast_buffers)
 repair_timing -hold -hold_margin $flow(hold_margin)
 unset_dont_use $flow(fast_buffers)

@@ -59,6 +59,13 @@ set flow(control_gate_x)    20.0
 set flow(read_channel_width)   15.0
 set flow(read_channel_height)  30.0
 set flow(read_channel_density) 0.5
+set flow(carry_registers)   {u_carry.carry_sum* u_carry.carry_tag* u_carry.carry_open*}
+set flow(carry_region)      {12.0 10.0}
+set flow(ready_port)        drain_rsp_ready
+set flow(ready_leaf_buffer) BUFx4_ASAP7_75t_L
+set flow(ready_branch_buffer) BUFx8_ASAP7_75t_L
+set flow(ready_leaf_fanout) 24
+set flow(ready_branch_fanout) 6
 set flow(scan_chains)       16
 set flow(scan_balance)      0.05
 set flow(scan_port_buffer)  BUFx2_ASAP7_75t_R
@@ -72,12 +79,23 @@ set flow(clock_root_buffer) BUFx16f_ASAP7_75t_L
 set flow(clock_wire_layer)  M5
 set flow(clock_cluster_size) 24
 set flow(clock_max_skew)    30
+set flow(bank_branch_buffer) BUFx16f_ASAP7_75t_L
 set flow(bank_clock_buffer) BUFx8_ASAP7_75t_L
 set flow(bank_clock_lead)   30
+set flow(bank_buffer_offset) 4.0
 set flow(hold_margin)       14
 set flow(fast_buffers)      {BUF*_ASAP7_75t_L BUF*_ASAP7_75t_SL HB*_ASAP7_75t_L HB*_ASAP7_75t_SL}
 set flow(hold_target)       10
-set flow(setup_margin)      0
+
+# Setup repair aims at 50 ps of slack at sign-off. Each stage adds the worst
+# loss seen from that stage to sign-off on two layouts of one RTL: 32 ps from
+# placement and 7 ps from the tree (bank lead of 20 ps), and 1 ps from global
+# route. The routed repair aims at the sign-off margin itself.
+set flow(setup_margin_place) 82
+set flow(setup_margin_cts)   57
+set flow(setup_margin_route) 51
+set flow(setup_margin)       50
+set flow(slvt_limit)        15.0
 
 # ------------------------------------------------------------------------------
 # Routing and finishing

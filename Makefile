@@ -33,9 +33,10 @@ export FLOW_HOME PLATFORM_DIR FLOW_BUILD NETLIST SDC_FILE SHIFT_SDC_FILE PNR_HOO
 export TMPDIR := /tmp
 export QT_QPA_PLATFORM := offscreen
 
-COMMON := flow/common.tcl flow/settings.tcl flow/checks.tcl $(PNR_HOOKS)
+COMMON := flow/common.tcl flow/settings.tcl flow/checks.tcl $(PNR_HOOKS) $(FLOW_SETTINGS)
+export FLOW_SETTINGS
 
-.PHONY: all synth floorplan place cts route eco finish gds picture views ci-flow path-classes signoff clean-flow \
+.PHONY: all synth floorplan place cts route eco finish gds picture views ci-flow path-classes signoff clean-flow alternate \
         hold-report FORCE
 
 all: finish
@@ -96,6 +97,14 @@ PATHS_STAGE ?= 2_place
 path-classes: $(FLOW_BUILD)/$(PATHS_STAGE).odb flow/path_classes.tcl
 	PATHS_STAGE=$(PATHS_STAGE) $(PNR) flow/path_classes.tcl > $(FLOW_BUILD)/$(PATHS_STAGE).path_classes.log 2>&1
 	cat $(FLOW_BUILD)/$(PATHS_STAGE).path_classes.rpt
+
+# A second layout of the same netlist, placed alike, whose tree and routes
+# take another course, for the margin of each class of path
+ALTERNATE_BUILD := build/alternate
+
+alternate:
+	$(MAKE) FLOW_BUILD=$(ALTERNATE_BUILD) FLOW_SETTINGS=flow/alternate.tcl PATHS_STAGE=final \
+	    $(ALTERNATE_BUILD)/final.odb path-classes
 
 # ------------------------------------------------------------------------------
 # GDS and picture

@@ -20,7 +20,10 @@ write_verilog $build/final.v
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-report_stage final
+lassign [report_stage final] setup tns hold slvt
+if {$slvt > $flow(slvt_limit)} {
+    error [format "finish: SLVT share %.2f%% over the %.1f%% that the Vt plan allows" $slvt $flow(slvt_limit)]
+}
 report_clock_latency -scenes ss -digits 1
 report_design_area
 flow_hook after_finish

@@ -85,8 +85,8 @@ foreach inst [$block getInsts] {
 }
 if {![llength $leaves]} { error "cts: no ungated leaf buffer for the banks" }
 
-# Banks by quadrant around the root, and one branch buffer for each, half
-# way from the root to the quadrant's bank pins
+# Banks by quadrant around the root, and one branch buffer for each, three
+# quarters of the way from the root to the quadrant's bank pins
 set core [$block getCoreArea]
 set branch_master [[ord::get_db] findMaster $flow(bank_branch_buffer)]
 set bank_master   [[ord::get_db] findMaster $flow(bank_clock_buffer)]
@@ -110,7 +110,9 @@ foreach quadrant [lsort [dict keys $quadrants]] {
     }
     set count [expr {[llength $members] / 2}]
     set branch [odb::dbInst_create $block $branch_master bank_clock_${quadrant}_branch]
-    $branch setLocation [expr {($root_x + $sum_x / $count) / 2}] [expr {($root_y + $sum_y / $count) / 2}]
+    set share $flow(bank_branch_share)
+    $branch setLocation [expr {int($root_x + ($sum_x / $count - $root_x) * $share)}] \
+        [expr {int($root_y + ($sum_y / $count - $root_y) * $share)}]
     $branch setPlacementStatus PLACED
     [$branch findITerm A] connect $root_net
     set branch_net [odb::dbNet_create $block bank_clock_${quadrant}]

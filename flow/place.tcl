@@ -112,8 +112,10 @@ foreach blockage $channels {
 }
 
 # The drain's ready pin selects the next value of 520 registers by the south
-# edge. Its tree is built from the placed loads: leaf buffers on runs of
-# neighbouring loads, and branch buffers on runs of leaves.
+# edge, in both polarities. Synthesis buffers it without regard to place, so
+# its buffers are removed and each polarity gets a tree from the placed
+# loads: leaf buffers on runs of neighbouring loads, and branch buffers on
+# runs of leaves. The inverters stay on the port buffer's net.
 set ready_net [[$block findBTerm $flow(ready_port)] getNet]
 set port_buffer {}
 foreach iterm [$ready_net getITerms] {
@@ -122,10 +124,31 @@ foreach iterm [$ready_net getITerms] {
 if {[llength $port_buffer] != 1} { error "place: $flow(ready_port) drives [llength $port_buffer] cells, its port buffer expected" }
 set ready_net [[$port_buffer findITerm Y] getNet]
 
+proc ready_drives {net pattern} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match $pattern [[[$iterm getInst] getMaster] getName]]} {
+            lappend found [$iterm getInst]
+        }
+    }
+    return $found
+}
+
+while 1 {
+    set nets [list $ready_net]
+    foreach inverter [ready_drives $ready_net INV*] { lappend nets [[$inverter findITerm Y] getNet] }
+    set buffers {}
+    foreach net $nets {
+        foreach buffer [ready_drives $net BUF*] { lappend buffers [$buffer getName] }
+    }
+    if {![llength $buffers]} break
+    remove_buffers {*}$buffers
+}
+
 proc ready_level {net master fanout name} {
     set loads {}
     foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
+        if {![$iterm isInputSignal] || [string match INV* [[[$iterm getInst] getMaster] getName]]} continue
         lassign [$iterm getAvgXY] found x y
         set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
         if {$pin eq ""} { error "place: no timing pin for [[$iterm getInst] getName]" }
@@ -135,7 +158,7 @@ proc ready_level {net master fanout name} {
     set groups [expr {([llength $loads] + $fanout - 1) / $fanout}]
     set size [expr {([llength $loads] + $groups - 1) / $groups}]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set buffers {}
+    set count 0
     for {set first 0} {$first < [llength $loads]} {incr first $size} {
         set run [lrange $loads $first [expr {$first + $size - 1}]]
         set sum_x 0
@@ -148,14 +171,20 @@ proc ready_level {net master fanout name} {
             lappend pins $pin
         }
         set location [list [expr {$sum_x / double([llength $run]) / $dbu}] [expr {$sum_y / double([llength $run]) / $dbu}]]
-        lappend buffers [insert_buffer -buffer_cell $master -load_pins $pins -location $location \
-            -buffer_name ${name}_buffer -net_name ${name}_net]
+        insert_buffer -buffer_cell $master -load_pins $pins -location $location -buffer_name ${name}_buffer -net_name ${name}_net
+        incr count
     }
-    return [llength $buffers]
+    return $count
 }
-set leaves   [ready_level $ready_net $flow(ready_leaf_buffer) $flow(ready_leaf_fanout) ready_leaf]
-set branches [ready_level $ready_net $flow(ready_branch_buffer) $flow(ready_branch_fanout) ready_branch]
-puts "place: $flow(ready_port) drives $branches branch and $leaves leaf buffers"
+
+set nets [list $ready_net]
+foreach inverter [ready_drives $ready_net INV*] { lappend nets [[$inverter findITerm Y] getNet] }
+foreach net $nets {
+    set loads [llength [$net getITerms]]
+    set leaves   [ready_level $net $flow(ready_leaf_buffer) $flow(ready_leaf_fanout) ready_leaf]
+    set branches [ready_level $net $flow(ready_branch_buffer) $flow(ready_branch_fanout) ready_branch]
+    puts "place: [$net getName] of $flow(ready_port) takes $branches branch and $leaves leaf buffers for [expr {$loads - 1}] loads"
+}
 
 # Design rules, then setup on estimated wires
 estimate_parasitics -placement

@@ -80,7 +80,8 @@ set flow(clock_wire_layer)  M5
 set flow(clock_cluster_size) 24
 set flow(clock_max_skew)    30
 set flow(bank_branch_buffer) BUFx16f_ASAP7_75t_L
-set flow(bank_clock_buffer) BUFx8_ASAP7_75t_L
+set flow(bank_clock_buffer) BUFx12f_ASAP7_75t_L
+set flow(bank_branch_share) 0.75
 set flow(bank_clock_lead)   30
 set flow(bank_buffer_offset) 4.0
 set flow(hold_margin)       14

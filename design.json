@@ -7,6 +7,7 @@
     "rtl/sru_clock_reset.sv",
     "rtl/sru_pass.sv",
     "rtl/sru_metal_bit.sv",
+    "rtl/sru_select.sv",
     "rtl/sru_control.sv",
     "rtl/sru_drain.sv",
     "rtl/sru_ingress.sv",

@@ -31,6 +31,9 @@ module sru_drain (
   localparam int SLOTS   = 4;
   localparam int ENTRIES = SLOTS - 1;
 
+  // Request ready, response valid, queue count, head and tail
+  localparam logic [7:0] CONTROL_RESET = 8'b1000_0000;
+
   logic                      request_ready;
   logic                      request_valid;
   logic [7:0]                request_row;
@@ -45,13 +48,30 @@ module sru_drain (
   logic [1:0]                queue_tail;
 
   logic                      accept;
-  logic                      depart;
-  logic                      response_free;
-  logic                      queue_pop;
-  logic                      queue_push;
-  logic [1:0]                queue_count_next;
-  logic                      response_valid_next;
-  logic [2:0]                slots_next;
+  logic [1:0]                queue_head_step;
+  logic [1:0]                queue_tail_step;
+
+  logic                      response_free_taken;
+  logic                      queue_pop_taken;
+  logic                      queue_push_taken;
+  logic                      response_valid_taken;
+  logic [511:0]              response_data_taken;
+  logic [1:0]                queue_count_taken;
+  logic [1:0]                queue_head_taken;
+  logic [1:0]                queue_tail_taken;
+  logic [2:0]                slots_taken;
+
+  logic                      queue_push_held;
+  logic                      response_valid_held;
+  logic [511:0]              response_data_held;
+  logic [1:0]                queue_count_held;
+  logic [1:0]                queue_tail_held;
+  logic [2:0]                slots_held;
+
+  logic [7:0]                control_taken;
+  logic [7:0]                control_held;
+  logic [7:0]                control_next;
+  logic [511:0]              response_data_next;
 
   // --------------------------------------------------------------------------
   // Port outputs
@@ -62,7 +82,6 @@ module sru_drain (
   assign drain_rsp_data  = response_data;
 
   assign accept = drain_req_valid & drain_req_ready;
-  assign depart = drain_rsp_valid & drain_rsp_ready;
 
   // --------------------------------------------------------------------------
   // Request register and bank read
@@ -101,31 +120,111 @@ module sru_drain (
   );
 
   // --------------------------------------------------------------------------
-  // Response register and queue
+  // Next state with the ready high
   // --------------------------------------------------------------------------
 
-  assign response_free = ~response_valid | depart;
-  assign queue_pop     = response_free & (queue_count != 2'd0);
-  assign queue_push    = read_valid & ~(response_free & (queue_count == 2'd0));
+  // Every register that drain_rsp_ready reaches has two next values, both
+  // computed from registers and the bank read data, and the ready pin drives
+  // only the select between them. With the ready high a valid response
+  // leaves at this edge.
+  assign response_free_taken  = ~response_valid | drain_rsp_valid;
+  assign queue_pop_taken      = response_free_taken & (queue_count != 2'd0);
+  assign queue_push_taken     = read_valid & ~(response_free_taken & (queue_count == 2'd0));
+  assign response_valid_taken = ~response_free_taken | queue_pop_taken | read_valid;
+  assign queue_count_taken    = queue_count + {1'b0, queue_push_taken} - {1'b0, queue_pop_taken};
 
-  assign response_valid_next = ~response_free | queue_pop | read_valid;
-  assign queue_count_next    = queue_count + {1'b0, queue_push} - {1'b0, queue_pop};
+  assign queue_head_step  = (queue_head == 2'(ENTRIES - 1)) ? 2'd0 : queue_head + 2'd1;
+  assign queue_tail_step  = (queue_tail == 2'(ENTRIES - 1)) ? 2'd0 : queue_tail + 2'd1;
+  assign queue_head_taken = queue_pop_taken ? queue_head_step : queue_head;
+  assign queue_tail_taken = queue_push_taken ? queue_tail_step : queue_tail;
 
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      response_valid <= 1'b0;
+  always_comb begin
+    if (queue_pop_taken) begin
+      response_data_taken = queue_data[queue_head];
+    end else if (response_free_taken & read_valid) begin
+      response_data_taken = read_row;
     end else begin
-      response_valid <= response_valid_next;
+      response_data_taken = response_data;
     end
   end
 
-  // Port register, loaded through its enable and never clock-gated
-  always_ff @(posedge clk) begin
-    if (queue_pop) begin
-      response_data <= queue_data[queue_head];
-    end else if (response_free & read_valid) begin
-      response_data <= read_row;
+  // --------------------------------------------------------------------------
+  // Next state with the ready low
+  // --------------------------------------------------------------------------
+
+  // A valid response stays. Rows wait in the queue only behind a valid
+  // response, so nothing pops and the head holds.
+  assign queue_push_held     = read_valid & response_valid;
+  assign response_valid_held = response_valid | read_valid;
+  assign queue_count_held    = queue_count + {1'b0, queue_push_held};
+  assign queue_tail_held     = queue_push_held ? queue_tail_step : queue_tail;
+
+  always_comb begin
+    if (~response_valid & read_valid) begin
+      response_data_held = read_row;
+    end else begin
+      response_data_held = response_data;
     end
+  end
+
+  queue_behind_response : assert property (
+    @(posedge clk) disable iff (core_reset) queue_count != 2'd0 |-> response_valid
+  );
+
+  // --------------------------------------------------------------------------
+  // Request ready
+  // --------------------------------------------------------------------------
+
+  // Rows accepted and not yet delivered after this edge. The ready for the
+  // next cycle must leave room for one more without knowing whether a
+  // response will leave then.
+  assign slots_taken = 3'(accept) + 3'(request_valid) + 3'(queue_count_taken) + 3'(response_valid_taken);
+  assign slots_held  = 3'(accept) + 3'(request_valid) + 3'(queue_count_held) + 3'(response_valid_held);
+
+  // --------------------------------------------------------------------------
+  // Select on the ready
+  // --------------------------------------------------------------------------
+
+  // Reset is folded into both values, so that no gate follows the select.
+  always_comb begin
+    if (core_reset) begin
+      control_taken = CONTROL_RESET;
+      control_held  = CONTROL_RESET;
+    end else begin
+      control_taken = {slots_taken < 3'(SLOTS), response_valid_taken, queue_count_taken, queue_head_taken, queue_tail_taken};
+      control_held  = {slots_held < 3'(SLOTS), response_valid_held, queue_count_held, queue_head, queue_tail_held};
+    end
+  end
+
+  sru_select #(
+    .WIDTH (8)
+  ) u_control_select (
+    .select (drain_rsp_ready),
+    .high   (control_taken),
+    .low    (control_held),
+    .out    (control_next)
+  );
+
+  sru_select #(
+    .WIDTH (512)
+  ) u_response_select (
+    .select (drain_rsp_ready),
+    .high   (response_data_taken),
+    .low    (response_data_held),
+    .out    (response_data_next)
+  );
+
+  // --------------------------------------------------------------------------
+  // Response register and queue
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    {request_ready, response_valid, queue_count, queue_head, queue_tail} <= control_next;
+  end
+
+  // Port register, never clock-gated
+  always_ff @(posedge clk) begin
+    response_data <= response_data_next;
   end
 
   // The tail entry is free whenever a row arrives, so every arriving row is
@@ -137,41 +236,8 @@ module sru_drain (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      queue_count <= 2'd0;
-      queue_head  <= 2'd0;
-      queue_tail  <= 2'd0;
-    end else begin
-      queue_count <= queue_count_next;
-      if (queue_pop) begin
-        queue_head <= (queue_head == 2'(ENTRIES - 1)) ? 2'd0 : queue_head + 2'd1;
-      end
-      if (queue_push) begin
-        queue_tail <= (queue_tail == 2'(ENTRIES - 1)) ? 2'd0 : queue_tail + 2'd1;
-      end
-    end
-  end
-
   tail_free_on_arrival : assert property (
     @(posedge clk) disable iff (core_reset) read_valid |-> queue_count != 2'(ENTRIES)
   );
-
-  // --------------------------------------------------------------------------
-  // Request ready
-  // --------------------------------------------------------------------------
-
-  // Rows accepted and not yet delivered after this edge. The ready for the
-  // next cycle must leave room for one more without knowing whether a
-  // response will leave then.
-  assign slots_next = 3'(accept) + 3'(request_valid) + 3'(queue_count_next) + 3'(response_valid_next);
-
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      request_ready <= 1'b1;
-    end else begin
-      request_ready <= slots_next < 3'(SLOTS);
-    end
-  end
 
 endmodule

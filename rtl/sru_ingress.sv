@@ -35,8 +35,15 @@ module sru_ingress (
   logic [15:0]  vector_number;
   logic [11:0]  next_index;
   logic         vector_full;
-  logic         last_vector;
   logic         accept;
+  logic         beat_accepted;
+  logic         last_accepted;
+
+  logic [15:0]  vector_step;
+  logic [11:0]  index_step;
+  logic         last_vector;
+  logic [11:0]  index_now;
+  logic         full_now;
 
   logic         input_valid;
   logic [511:0] input_data;
@@ -76,9 +83,48 @@ module sru_ingress (
   // Pass and vector counting
   // --------------------------------------------------------------------------
 
-  assign elem_ready  = advance & pass_open & ~core_reset;
-  assign accept      = elem_valid & elem_ready;
-  assign last_vector = vector_number == pass_vectors;
+  assign elem_ready = advance & pass_open & ~core_reset;
+  assign accept     = elem_valid & elem_ready;
+
+  // The counters take an accepted beat one cycle late, from the two registers
+  // below, so that the element pins drive no counter enable. I0 and the
+  // pass-open flag read the counts with that beat applied, selected from
+  // both cases.
+  always_ff @(posedge clk) begin
+    if (core_reset | pass_start) begin
+      beat_accepted <= 1'b0;
+      last_accepted <= 1'b0;
+    end else begin
+      beat_accepted <= accept;
+      last_accepted <= accept & elem_last;
+    end
+  end
+
+  assign vector_step = vector_number + 16'd1;
+  assign index_step  = next_index + 12'd1;
+
+  // Last vector of the pass
+  always_comb begin
+    if (last_accepted) begin
+      last_vector = vector_step == pass_vectors;
+    end else begin
+      last_vector = vector_number == pass_vectors;
+    end
+  end
+
+  // Beat index and the 4,096-beat vector limit
+  always_comb begin
+    if (last_accepted) begin
+      index_now = '0;
+      full_now  = 1'b0;
+    end else if (beat_accepted) begin
+      index_now = index_step;
+      full_now  = vector_full | (&next_index);
+    end else begin
+      index_now = next_index;
+      full_now  = vector_full;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -94,23 +140,18 @@ module sru_ingress (
   always_ff @(posedge clk) begin
     if (core_reset | pass_start) begin
       vector_number <= 16'd1;
-    end else if (accept & elem_last) begin
-      vector_number <= vector_number + 16'd1;
+    end else if (last_accepted) begin
+      vector_number <= vector_step;
     end
   end
 
-  // Beat index and the 4,096-beat vector limit
   always_ff @(posedge clk) begin
     if (core_reset | pass_start) begin
       next_index  <= '0;
       vector_full <= 1'b0;
-    end else if (accept) begin
-      if (elem_last) begin
-        next_index <= '0;
-      end else begin
-        next_index <= next_index + 12'd1;
-      end
-      vector_full <= ~elem_last & (vector_full | (&next_index));
+    end else begin
+      next_index  <= index_now;
+      vector_full <= full_now;
     end
   end
 
@@ -132,8 +173,8 @@ module sru_ingress (
       input_mask     <= elem_mask;
       input_head     <= elem_head;
       input_pass_end <= elem_last & last_vector;
-      input_overlong <= vector_full;
-      input_index    <= next_index;
+      input_overlong <= full_now;
+      input_index    <= index_now;
     end
   end
 

@@ -115,6 +115,7 @@ module kazbek_sru #(
   logic                   result_group;
   logic                   result_closing;
   logic [LANES-1:0]       result_valid;
+  logic [LANES-1:0][2:0]  result_rank;
   logic [3:0]             result_total;
   logic [LANES-1:0][63:0] result_data;
 
@@ -317,6 +318,7 @@ module kazbek_sru #(
     .result_group   (result_group),
     .result_closing (result_closing),
     .result_valid   (result_valid),
+    .result_rank    (result_rank),
     .result_total   (result_total),
     .result_data    (result_data)
   );
@@ -331,6 +333,7 @@ module kazbek_sru #(
     .result_group   (result_group),
     .result_closing (result_closing),
     .result_valid   (result_valid),
+    .result_rank    (result_rank),
     .result_total   (result_total),
     .result_data    (result_data),
     .write_enable   (write_enable),

@@ -19,6 +19,7 @@ module sru_carry #(
   output logic                   result_group,
   output logic                   result_closing,
   output logic [LANES-1:0]       result_valid,
+  output logic [LANES-1:0][2:0]  result_rank,
   output logic [3:0]             result_total,
   output logic [LANES-1:0][63:0] result_data
 );
@@ -30,6 +31,7 @@ module sru_carry #(
   logic [47:0]            carried_sum;
   logic [LANES-1:0]       closes_inside;
   logic [LANES-1:0]       result_next;
+  logic [LANES-1:0][2:0]  rank_next;
   logic [3:0]             total_next;
 
   // --------------------------------------------------------------------------
@@ -78,11 +80,14 @@ module sru_carry #(
     end
   end
 
-  // Result count of the group, for the counters of the scatter stage
+  // Rank of each result in its group and the group's result count, for the
+  // numbering in the scatter stage. Both are counted from the head and open
+  // flags alone, so that they stay off the carry's add and select.
   always_comb begin
     total_next = '0;
     for (int slot = 0; slot < LANES; slot++) begin
-      total_next = total_next + {3'd0, result_next[slot]};
+      rank_next[slot] = total_next[2:0];
+      total_next      = total_next + {3'd0, result_next[slot]};
     end
   end
 
@@ -98,6 +103,21 @@ module sru_carry #(
       result_valid   <= result_next;
       result_total   <= total_next;
     end
+  end
+
+  // Rank registers, each as wide as its slot's largest rank
+  assign result_rank[0] = '0;
+
+  for (genvar slot = 1; slot < LANES; slot++) begin : g_rank
+    localparam int WIDTH = $clog2(slot + 1);
+
+    logic [WIDTH-1:0] rank_word;
+
+    always_ff @(posedge clk) begin
+      rank_word <= rank_next[slot][WIDTH-1:0];
+    end
+
+    assign result_rank[slot] = 3'(rank_word);
   end
 
   // One clock gate for each result slot

@@ -13,6 +13,7 @@ module sru_scatter #(
   input  logic                   result_group,
   input  logic                   result_closing,
   input  logic [LANES-1:0]       result_valid,
+  input  logic [LANES-1:0][2:0]  result_rank,
   input  logic [3:0]             result_total,
   input  logic [LANES-1:0][63:0] result_data,
   output logic [7:0]             write_enable,
@@ -26,8 +27,6 @@ module sru_scatter #(
 
   localparam int RESULT_LIMIT = 2048;
 
-  logic [LANES-1:0][3:0]  rank;
-  logic [3:0]             rank_count;
   logic [12:0]            count_sum;
   logic [LANES-1:0][11:0] number;
 
@@ -46,17 +45,12 @@ module sru_scatter #(
   // X1: numbering and counts
   // --------------------------------------------------------------------------
 
-  // Results of a group take consecutive numbers in slot order. While fewer
-  // than 2,048 results are written, the result count equals the number of
-  // the next result.
+  // Results of a group take consecutive numbers in slot order, from ranks
+  // counted in the carry stage. While fewer than 2,048 results are written,
+  // the result count equals the number of the next result.
   always_comb begin
-    rank_count = '0;
     for (int slot = 0; slot < LANES; slot++) begin
-      rank[slot] = rank_count;
-      rank_count = rank_count + {3'd0, result_valid[slot]};
-    end
-    for (int slot = 0; slot < LANES; slot++) begin
-      number[slot] = result_count + {8'd0, rank[slot]};
+      number[slot] = result_count + {9'd0, result_rank[slot]};
     end
   end
 

@@ -53,3 +53,18 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST) tools/equiv.tcl tools/remove_ports.tcl
 	tclsh tools/equiv.tcl top=$(DESIGN_TOP) netlist=$(EQUIV_NETLIST) stages=$(SYNTH_DIR)/stages \
 	    out=$(EQUIV_DIR) threads=$(EQUIV_THREADS) wall=$(EQUIV_WALL_S) \
 	    "parameters=$(SYNTH_PARAMETERS)" "include=$(DESIGN_INCLUDE)" $(DESIGN_FILES)
+
+# ------------------------------------------------------------------------------
+# Synthesis of a change cone from the spare islands' gate kinds
+# ------------------------------------------------------------------------------
+# The islands of base revision 2 hold LVT gates and the RVT BUFx2.
+SPARE_KINDS := INVx1_ASAP7_75t_L INVx4_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_L NAND2x1_ASAP7_75t_L \
+               NOR2x1_ASAP7_75t_L AOI22x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L XOR2x1_ASAP7_75t_L
+
+# $(1) is the output folder, $(2) the cone's RTL
+define cone_synthesis
+$(1)/change_cone.v: $(2) tools/cone_synth.tcl tools/libraries.tcl
+	@mkdir -p $$(@D)
+	$(SYNTH) tools/cone_synth.tcl top=change_cone out=$$(@D) "cells=$(SPARE_KINDS)" $(2) 2>&1 | tee $$(@D)/synth.log
+	cat $$(@D)/cells.txt
+endef

@@ -12,6 +12,7 @@ include tools/tools.mk
 -include checks/fingerprint.mk
 include tests/tests.mk
 -include releases.mk
+include rehearsal.mk
 
 # ------------------------------------------------------------------------------
 # Inputs

@@ -1,5 +1,5 @@
 # ==============================================================================
-# rehearsal.mk  Timed spares rehearsal on a routed database
+# rehearsal.mk  Spares rehearsal and LEF comparison with release 1.2
 # ==============================================================================
 
 # ------------------------------------------------------------------------------
@@ -102,3 +102,19 @@ rehearsal-spares: rehearsal-layout
 	    > $(REHEARSAL_BUILD)/check_spares.log 2>&1 || { tail -30 $(REHEARSAL_BUILD)/check_spares.log; exit 1; }
 	@grep -E '^(PASS|FAIL)' $(REHEARSAL_BUILD)/check_spares.log | tail -3
 
+# ------------------------------------------------------------------------------
+# LEF against release 1.2
+# ------------------------------------------------------------------------------
+# Size, signal pins and pin order must equal release 1.2's; a supply strap or
+# obstruction that differs is printed and must be explained in the record.
+LEF_REFERENCE ?= $(RELEASES_LEF_1.2)
+LEF_CURRENT   ?= build/views/kazbek_sru.lef
+LEF_REPORT    ?= build/checks/lef_release_1_2.log
+
+.PHONY: check-lef-release
+
+check-lef-release: $(LEF_CURRENT)
+	@[ -f $(LEF_REFERENCE) ] || { echo "check-lef-release: $(LEF_REFERENCE) is missing; make release-1.2-views" \
+	    "builds it" >&2; exit 1; }
+	@mkdir -p $(dir $(LEF_REPORT))
+	python3 checks/lef_compare.py $(LEF_REFERENCE) $(LEF_CURRENT) 2>&1 | tee $(LEF_REPORT)

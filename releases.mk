@@ -140,3 +140,17 @@ release-$(1)-signoff: release-$(1)
 	$(foreach layout,$(RELEASES_LAYOUTS_$(1)),$(call releases_compare,$(1),$(layout)))
 endef
 $(foreach release,$(RELEASES_LIST),$(eval $(call releases_targets,$(release))))
+
+# ------------------------------------------------------------------------------
+# Views of release 1.2
+# ------------------------------------------------------------------------------
+# Release 1.2's own views recipe in its tree, for the comparison of the LEF
+# that release 2.0 must match
+RELEASES_LEF_1.2 := $(RELEASES_ROOT)/1.2/build/release_1_2/views/kazbek_sru.lef
+
+.PHONY: release-1.2-views
+
+release-1.2-views: release-1.2
+	$(call releases_tree,1.2)
+	@echo "release 1.2: make views in $(RELEASES_ROOT)/1.2 on cores $(RELEASES_CPUS)"
+	@cd $(RELEASES_ROOT)/1.2 && $(RELEASES_MAKE) views

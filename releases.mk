@@ -150,7 +150,12 @@ RELEASES_LEF_1.2 := $(RELEASES_ROOT)/1.2/build/release_1_2/views/kazbek_sru.lef
 
 .PHONY: release-1.2-views
 
-release-1.2-views: release-1.2
-	$(call releases_tree,1.2)
-	@echo "release 1.2: make views in $(RELEASES_ROOT)/1.2 on cores $(RELEASES_CPUS)"
-	@cd $(RELEASES_ROOT)/1.2 && $(RELEASES_MAKE) views
+# The tree steps are expanded through eval, as for the other targets, since
+# their shell text is escaped for a second expansion.
+define releases_views
+release-$(1)-views: release-$(1)
+	$(call releases_tree,$(1))
+	@echo "release $(1): make views in $(RELEASES_ROOT)/$(1) on cores $$(RELEASES_CPUS)"
+	@cd $(RELEASES_ROOT)/$(1) && $$(RELEASES_MAKE) views
+endef
+$(eval $(call releases_views,1.2))

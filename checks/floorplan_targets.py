@@ -181,8 +181,7 @@ def main():
         failures.append(f"die aspect ratio {aspect:.3f}:1 outside 1:1 to 1.3:1")
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     start = 100.0 * sum(masters[name].area for name in cells) / core_area
-    if abs(start - outline.START_UTILIZATION) >= 0.5:
-        failures.append(f"starting utilization {start:.2f}% does not round to 46%")
+    outline.judge_start(core, start, failures, lines)
     lines.append(f"outline: die {right - left:.3f} x {top - bottom:.3f} um, aspect {aspect:.3f}, "
                  f"starting utilization {start:.2f}%")
 

@@ -146,17 +146,28 @@ T1 to T3  ``sru_tree``        Segmented prefix sums and head tags at
                               distances 1, 2 and 4, and the lead sum of the
                               group
 K         ``sru_carry``       Single-cycle 48-bit add and select of the
-                              carry, one result register per lane and the
-                              result count of the group
-X1        ``sru_scatter``     Result numbers, the drop of results from
-                              number 2,048 on, and the bank, row and word of
-                              each result
+                              carry, one result register per lane, the
+                              result count of the group and the rank of
+                              each result in it
+X1        ``sru_scatter``     Result numbers as the result count plus the
+                              rank, the drop of results from number 2,048
+                              on, and the bank, row and word of each result
 X2        ``sru_scatter``     One write register per bank
 ========  ==================  ==============================================
 
 I0 is a port register. It loads through its enable whenever the front
 advances and is never clock-gated. The beat index and the vector-length
 flag come from the vector counters at the port.
+
+An accepted beat and an accepted last beat are each registered beside the
+north pins, and the vector number, the beat index and the 4,096-beat flag
+advance from these two registers one cycle later. I0 and the pass-open
+flag read the counts with the pending beat applied, and both cases are
+selected from registers. The element pins therefore reach only I0, the
+pass-open flag and the two registers, where the accept decode of release
+1.2 fanned out to 31 counter enables (section 12.5). The pass-open flag
+still falls in the cycle that accepts the last beat of the pass, and
+``elem_ready`` is formed as before.
 
 In I1, three prefixes of four levels each run over the lanes. The first
 finds the heads that no active element has taken yet, which are heads on
@@ -197,9 +208,14 @@ only while the carry is open.
 
 A group closes at most ``LANES`` segments. Their numbers are consecutive,
 so they fall into different banks, and the scatter stage never meets a bank
-conflict. K counts the results of the group. X1 gives each result its
-number, which is the count of results before the group plus its rank within
-it, and drops every result numbered 2,048 or more. X2 selects for each bank
+conflict. K counts the results of the group and ranks each result among
+them, from the group's valid, head and open flags and the carry's open
+flag, none of which passes through the carry's add and select. The ranks
+are registered beside ``result_valid``, each as wide as its slot's largest
+rank, and slot 0 always has rank 0. X1 gives each result its number, which
+is the count of results before the group plus its registered rank, and
+drops every result numbered 2,048 or more. The carry loop gains no cell
+from the ranks. X2 selects for each bank
 the one result whose number falls in it and holds one write register for
 each bank.
 
@@ -342,6 +358,20 @@ row arrives, and this keeps ``drain_rsp_ready`` off the enables of the
 queue entries. The request row, the response register and the queue rows
 have no reset, so ``drain_rsp_data`` is unknown in a four-state simulation
 until the first response is loaded. ``drain_rsp_valid`` is reset.
+
+The response register, its valid bit and the queue's count, head, tail
+and request-ready state each have two next values, one for
+``drain_rsp_ready`` high and one for it low, computed from registers and
+the bank read data. The ready pin drives only the final two-way select in
+front of each of these 520 registers. The select is a kit AO22 cell behind
+the wrapper ``sru_select``, because synthesis folds a plain select back
+into the logic ahead of it wherever the path has time to spare. Reset is
+folded into both values, so no gate follows the select. With the ready low
+a valid response is held, nothing pops, and an arriving row waits in the
+queue. The ready cannot be registered at the pin, since the port register
+must hold its data at every edge at which the ready is low, and only that
+edge's ready can decide it. The flow gives the ready a buffer tree of its
+own, built from the placed selects by the south edge (section 8.2).
 
 Drain reads and scatter writes never meet on a bank. A request can be
 accepted at the latest at the edge where the core accepts a start, and it
@@ -568,6 +598,17 @@ The placement is set up as listed below.
   connections. Beside the pin edges of the two south banks, a channel 15 um
   wide and 30 um tall from the south core edge is held to 50% density during
   global placement.
+- From release 2.0, the 65 carry registers (sum, tag and open flag) are
+  held in an inclusive region of 12 x 10 um around their places after the
+  first global placement. The tree had spread them over 67 um and several
+  leaves, and the carry loop is timed from one of them to another every
+  cycle.
+- From release 2.0, the buffers that synthesis put on ``drain_rsp_ready``
+  are removed after the global placement. Each polarity of the ready then
+  gets a tree built from its placed loads: a BUFx4 leaf buffer for each run
+  of up to 24 neighbouring selects in x, and a BUFx8 branch buffer for each
+  run of up to six leaves, each at the centroid of its loads. The inverters
+  stay on the port buffer's net.
 
 In run r01 the placer put the ingress and compaction logic over the north
 half between the bank columns, and the drain response registers in two
@@ -621,21 +662,26 @@ from that root by the tree builder, with the clock wires' resistance and
 capacitance taken from M5, and serves the registers. The tree uses LVT
 buffers in clusters of about 24 sinks and is routed on M5 to M7.
 
-Each SRAM clock pin is driven by a buffer of its own, placed between the
-bank and the nearest ungated leaf and fed from the tree above that leaf.
-The tap moves up one level at a time until the bank clock leads the output
-of that leaf buffer by at least 30 ps at FF, both taken late, because every
-SRAM input needs 50 ps of hold and the registers that write the banks are
-clocked from leaves. The tap never reaches the ``clk`` pin itself. Where
-the lead is not met below the root buffer, the clock tree stage stops. Once
-all eight buffers load the tree, every lead is measured again, and a bank
-that falls short climbs one more level, up to the root buffer. In run r18
-at 800 ps, bank 4 led by 21.0 ps at the root buffer's output, so the stage
-stopped there. In run
-r07 seven banks are fed from the root buffer's output and one from a level
-below it, and the leads measure 38.6 to 57.9 ps at FF at the clock tree
-stage. They were not measured again after routing. The write paths lose the
-lead at setup, more at SS than at FF (section 12.1).
+Every SRAM input needs 50 ps of hold and the registers that write the
+banks are clocked from leaves, so each bank clock must lead the output of
+its nearest ungated leaf buffer by at least 30 ps at FF, both taken late.
+From release 2.0 the banks have a branch of their own on the root buffer's
+output. The banks are grouped by quadrant around the root, and each group
+is fed by a BUFx16f branch buffer placed three quarters of the
+way from the root to its banks' clock pins. Each SRAM clock pin has a
+BUFx12f buffer 4 um from the bank's core-facing edge. The branch carries
+only these buffers, so it arrives early and its lead does not depend on
+the register tree's load. The clock tree stage measures every lead after
+the branch is built and stops if one is short. The tap never reaches the
+``clk`` pin itself.
+
+Releases 1.0 to 1.2 fed each bank from the register tree above its nearest
+leaf and moved the tap up a level at a time. At 800 ps this left bank 4 at
+21.0 ps on the root buffer's output (run r18), and a layout that met 30 ps
+at the tree stage kept 28.7 ps after routing (run r19). The leads of
+release 2.0 are given in run r20, at the tree stage and on the routed
+database from ``make hold-report``. The write paths lose the lead at setup,
+more at SS than at FF (section 12.1).
 
 The ``clk_ctl`` gate sits near the root (section 8.2), and the tree below
 it is balanced with the ``clk`` leaves, so paths between the two clocks see
@@ -869,6 +915,53 @@ Release counter to itself and ``ctl_reset``   800 - 50 = 750 ps
 AXI pin to register, register to pin or       1,600 - 910 - 50 = 640 ps
 ``irq``
 ============================================  ==============================
+
+12.5 Release 2.0 closure
+------------------------
+
+The trial of run r18 and the first layout of run r19 left several classes
+of path within 50 ps of zero at 800 ps, and two layouts of one RTL ended
+about 30 ps apart. Release 2.0 therefore takes its margin in the RTL and
+the flow, and aims at no class within 50 ps at sign-off on the worse of two
+layouts whose tree and routes take different courses. The changes by
+class and the paths that called for them are listed below.
+
+=====================  ===========================================  ==========================================
+Class                  Path of run r18 or r19                       Change
+=====================  ===========================================  ==========================================
+``drain_rsp_ready``    ``drain_rsp_ready`` to                       Both next values of the 520 registers are
+                       ``u_drain.response_data[252]``, 7 to 9       computed ahead, the pin drives one AO22
+                       cells, 502 of 520 endpoints within 50 ps     select (section 4), and the flow builds
+                                                                    the ready's tree from the placed selects
+Element input port     ``elem_valid`` to ``vector_number[2]``, 8    Accept and last accept registered by the
+                       cells, +20.6 ps                              pins, counters advance from them
+                                                                    (section 3.1)
+Scatter                ``result_valid[2]`` to                       Ranks counted in K and registered beside
+                       ``g_slot[7].row_word[6]``, 17 cells          ``result_valid`` (section 3.2)
+Tree                   ``entry_word`` to ``first_sum``, +15.8 ps    Setup repair with margin; the third
+                       in r18                                       level's split was not needed
+Carry                  ``scan_lead_sum`` to ``result_word``, 8 of   Carry registers held in one region
+                       15 cells SLVT, +28.7 ps in r18               (section 8.2)
+Compaction, ingress,   +29.3, +31.1 and +36.3 ps in r18             Setup repair with margin
+repacker
+Bank clocks            bank 4 at 21.0 ps (r18), 28.7 ps routed      A bank branch of its own on the root
+                       (r19)                                        buffer (section 9)
+=====================  ===========================================  ==========================================
+
+The setup repair aims at a margin taken from the worst loss seen from each
+stage to sign-off in runs r18 and r19: 82 ps at placement, 57 ps after the
+tree, 51 ps at global route and 50 ps on the routed database, and the
+size-back of later stages keeps it. The SLVT share is given after every
+stage and the final stage fails above 15%. The tree split into a fourth
+cycle was planned for the case that the tree's paths stayed within 50 ps
+after this repair. They did not (+82.4 ps and +80.1 ps on the two layouts
+of run r20), so the tree keeps three cycles before K.
+
+On the release layout the sign-off reads +64.9 ps of setup, and on the
+second layout +81.8 ps (run r20), so every class keeps more than 50 ps on
+both. The closest class is the drain request port, from
+``drain_req_valid`` to the request-ready register through the count of
+rows in flight, at +56.8 ps in the flow's own timing of the release layout.
 
 13 Assertions
 =============
@@ -1530,6 +1623,8 @@ Release  Change
          0x53520102.
 2.0      The release 1.2 function on base revision 2 for the 1,250 MHz
          grade, a drop-in for release 1.2. ``REVISION`` reads 0x53520201.
+         The drain ready, the element input counters and the scatter
+         ranks are retimed without a change at the ports (section 12.5).
 =======  ==================================================================
 
 Release 1.0 holds no spare cells, so any logic fix would have needed new

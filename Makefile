@@ -115,7 +115,11 @@ gds: $(FLOW_BUILD)/final.gds
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb flow/stream.py
 	python3 flow/stream.py $(FLOW_BUILD)/final.def $@ 2>&1 | tee $(FLOW_BUILD)/stream.log
 
-picture: $(FLOW_BUILD)/final.png $(FLOW_BUILD)/2_place.png
+picture: $(FLOW_BUILD)/final.png $(FLOW_BUILD)/2_place.png $(FLOW_BUILD)/final.congestion.png
+
+# Share of the routing tracks used in each 5.4 um tile, worst layer
+$(FLOW_BUILD)/final.congestion.png: $(FLOW_BUILD)/final.odb flow/congestion_map.py
+	python3 flow/congestion_map.py $(FLOW_BUILD)/final.def $@ | tee $(FLOW_BUILD)/final.congestion.log
 
 $(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.def flow/picture.py
 	python3 flow/picture.py $< $@ $(FLOW_BUILD)/final.def

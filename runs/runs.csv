@@ -56,3 +56,8 @@ r18,f7e052b,4_global_route,6.3,0.0,2.8,2,,,,same trial; M2 1 and M6 1 edge over 
 r18,f7e052b,final,11.9,0.0,10.8,,0,7902.1,49522,same trial; 2945 RVT hold buffers; 0.77% SLVT
 r18,f7e052b,signoff,11.2,,10.1,,,7902.1,49522,slack clocks electrical frozen only on the trial layout: all pass; port skew 19.4 ps
 r19,f337134,signoff,45.6,0.0,12.2,1,0,7712.7,48998,main line at 800 ps after the metal revision ties were kept: make finish passes the tree (bank leads 31.7 ps and up); whole sign-off of kazbek_sru_1250 SIGNOFF PASS and recorded; own checks and view checks pass; make signoff from a clean checkout of f337134 SIGNOFF PASS in 39 min 45 s with the same DEF
+r20,66134bc,2_place,114.2,0.0,-0.7,,,,48257,retimed drain ready, element port and scatter ranks with setup repair to an 82 ps margin; 3.83% SLVT; hold not repaired yet
+r20,66134bc,3_cts,56.9,0.0,14.0,,,,50594,bank clock branch on the root buffer: leads 44.7 to 59.8 ps at FF; repair to a 57 ps margin; 3.49% SLVT
+r20,66134bc,final,56.8,0.0,14.9,4,0,7943.1,51852,release layout; 4 tracks over at global route (all with free tracks); routed repair for hold; 2.83% SLVT; every class +56.8 ps or more in the flow's timing
+r20,66134bc,signoff,64.9,0.0,13.4,4,0,7943.1,51852,whole sign-off of kazbek_sru_1250 SIGNOFF PASS and recorded; own checks, hold report (13.5 and 13.4 ps), views (within 0.48 ps) and the LEF comparison with release 1.2 (no difference) pass
+r20,66134bc,alternate,74.0,0.0,15.1,,0,,52839,second layout of the same netlist (cluster 20, skew 40 ps, layer adjustments 0.05 higher): 2.61% SLVT; sign-off slack and clocks pass with setup +81.8 ps and hold +14.3 ps

@@ -282,11 +282,13 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view
 # ------------------------------------------------------------------------------
 # The final database, its views, the sign-off command and the project's own
 # checks. The [frozen] start is the release 1.2 database, rebuilt from its
-# release commit by releases.mk.
-signoff: finish views release-1.2
+# release commit by releases.mk, and its own views give the LEF that release
+# 2.0's LEF must equal.
+signoff: finish views release-1.2 release-1.2-views
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) checks check-spares
 	$(MAKE) hold-report
+	$(MAKE) check-lef-release
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.stamp

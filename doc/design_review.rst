@@ -446,10 +446,11 @@ was fixed as stated. Where a row's cover needs the retimed RTL of release
        LVT gates and islands beside the control registers and beside the
        west port buffers (specification, section 15.5).
      - Run r18: 59 LVT islands placed, 54 to 57 by the control registers
-       and the ``irq`` and AXI output buffers. The timed rehearsal on a
-       copy of the routed release 2.0 database, which must meet 640 ps
-       before the base revision 2 fingerprint is committed, is still to
-       run
+       and the ``irq`` and AXI output buffers. Run r21: the timed
+       rehearsal on a copy of the routed release 2.0 database builds a
+       change of release 1.2's size from seven islands, and its AXI and
+       ``irq`` paths arrive at 412.1 and 353.4 ps against 640 ps; the base
+       revision 2 fingerprint was written after it
    * - G5
      - Each retimed module draws new mutants, and a test for a new
        structure, such as a fourth drain cycle under backpressure, cannot
@@ -463,5 +464,89 @@ was fixed as stated. Where a row's cover needs the retimed RTL of release
        reason.
      - Specification section 18 (every cycle-count check with the
        interface section that fixes it), run r17 (one more front stage and
-       a fourth drain cycle, every run unchanged). The mutant runs of the
-       retimed release 2.0 RTL are still to run
+       a fourth drain cycle, every run unchanged). Run r20: the locked
+       testbench passes on the retimed RTL, with coverage 100% and mutants
+       30 of 30 and 20 of 20; no mutant survived, so no open item is
+       listed
+
+Rows H1 to H5 come from a review of the closure plan of release 2.0 (the
+margin by class), read once against the drain RTL, the records of runs r18
+and r19 and the flow's repair settings, and once more across operation,
+limits, mode changes and the budgets. The scatter ranks, the tree's fourth
+cycle and the internal budgets were found sound.
+
+.. list-table:: Release 2.0 closure findings
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - A ``drain_rsp_ready`` registered at the pin with a skid row cannot
+       keep the port's valid/ready rule. At an edge with the valid high
+       and the ready low the port register must hold, and with only the
+       previous cycle's ready it either changes data that was not taken or
+       waits a cycle after every transfer.
+     - High
+     - The next values of the port register, its valid and the queue's
+       count, head, tail and request-ready state are computed for both
+       values of the ready, from registers and the bank read data, and the
+       ready drives only the final selects, through a tree planned from
+       their places by the south edge (specification, sections 4 and 8.2).
+     - The locked testbench's drain runs (hold under stalls, a request
+       every cycle with the ready high) pass on the retimed RTL. Run r20:
+       all 520 endpoints one AO22 from the pin after synthesis, class at
+       +107.8 and +85.9 ps on the two layouts, none within 50 ps
+   * - H2
+     - The repair worked to zero slack, so it never worked on the tree,
+       carry, compaction, ingress or repacker, none of which failed, and
+       later stages sized SLVT back. On a course like run r18's these
+       classes stay within 50 ps.
+     - High
+     - Placement, tree and route repair work to margins of 82, 57 and 51
+       ps, taken from the worst loss to sign-off seen in runs r18 and r19,
+       and 50 ps on the routed database; the SLVT share is given after
+       every stage, and the carry registers are held in one region.
+     - Run r20: the stage table of both layouts with slack and SLVT share
+       against run r19 (2.83% and 2.61% SLVT at the end)
+   * - H3
+     - A registered next value of the element counter removes no cell from
+       the port's worst path (``elem_valid`` to ``vector_number[2]``),
+       which runs through the accept and last decode to about 31 counter
+       enables.
+     - Medium
+     - The accept and the last accept are registered by the pins and the
+       counters advance from them, so the pins reach only I0, the
+       pass-open flag and those registers; the pass-open flag still falls
+       with the last beat (specification, section 3.1).
+     - The locked testbench's pass-end and reset runs pass on the retimed
+       RTL. Run r20: ``elem_valid`` reaches 4 endpoints where it reached
+       31, and the ports class keeps +56.8 and +74.0 ps on the two
+       layouts
+   * - H4
+     - A bank tap below the root does not keep the 30 ps lead. In run r18
+       bank 4 climbed to the root and led by 21.0 ps there, and in run r19
+       the leads that met 30 ps at the tree fell to 28.7 ps after routing.
+     - Medium
+     - The bank clocks have a branch of their own on the root buffer's
+       output, one branch buffer for each quadrant and a buffer at each
+       bank, and the leads are measured again on the routed database
+       (specification, section 9).
+     - Run r20: leads 44.7 to 59.8 ps at the tree stage and 44.1 to 59.7
+       ps routed (``make hold-report``), so the hold repair at the bank
+       pins added 4 buffers
+   * - H5
+     - The slack spread comes from the tree and routing. A second layout
+       that differs only in the placement repair does not bound it, and
+       the release could meet the margin aim on two such layouts and land
+       near +16 ps on the next rebuild.
+     - Medium
+     - The aim is judged on the worse of the release layout and a layout
+       of the same netlist whose tree and routes take another course
+       (``make alternate``: cluster size, skew bound, bank buffer places
+       and layer adjustments changed).
+     - Run r20: class tables of both layouts beside run r19; sign-off
+       setup +64.9 ps on the release layout and +81.8 ps on the second

@@ -135,6 +135,11 @@ The block's own check, with the sign-off driving cell on the pin, gives
 views, not to an early abstract, because the tree is rebuilt in every layout
 run.
 
+Release 2.0 builds its own tree at 800 ps. Its models carry 216.2 ps at SS
+and 133.0 ps at FF from an ideal edge at the ``clk`` pin (run r20), and
+the block's own check gives 244.7 ps at SS. The processor balances the
+four copies of release 2.0 to these figures, not to those of release 1.2.
+
 The registers on port paths arrive within 45 ps of the block's mean
 arrival, and the port budgets of the interface count from that mean. The
 top may therefore treat each port as timed from one clock arrival.
@@ -345,6 +350,20 @@ base layers of release 1.1 as they were released. The fingerprint of
 release 1.2 is ``eco/release_1_2.fingerprint``, taken from a clean build of
 commit 8bc0648. It also holds a digest of each metal and via layer, and its
 base-layer items equal those of release 1.1.
+
+The fingerprint of release 2.0 is ``eco/release_2_0.fingerprint``, from
+the release layout of base revision 2, with its metal and via layers. It
+was written after a timed rehearsal on a copy of the routed database had
+built a change of release 1.2's size (a sticky status bit, its interrupt
+enable and a third ``irq`` term, 43 gates and three flops) from seven
+islands beside the control registers and the west port buffers, with metal
+and vias alone. At SS with ``clk_ctl`` at 1,600 ps, its AXI input paths
+arrived at 412.1 ps and its ``irq`` path at 353.4 ps, against the 640 ps
+that the grade leaves (run r21). Release 1.2's change on the islands of
+base revision 1 arrived at 638 and 647 ps. A later metal-only release of
+base revision 2 can therefore take a control change of this size without
+touching the interface budgets. ``make spares-rehearsal`` repeats the check
+on any routed database.
 
 Releases 1.0 to 1.2 are rebuilt from their own release commits, each in a
 build folder of its own and by that commit's recipe, never from the files

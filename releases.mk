@@ -1,5 +1,5 @@
 # ==============================================================================
-# releases.mk  Rebuilds of releases 1.0 to 1.2 from their own commits
+# releases.mk  Rebuilds of releases 1.0 to 2.0 from their own commits
 # ==============================================================================
 
 # ------------------------------------------------------------------------------
@@ -10,25 +10,29 @@
 # main line's committed fingerprints.
 RELEASES_ROOT       := build/releases
 RELEASES_CHECKS     := $(RELEASES_ROOT)/checks
-RELEASES_LIST       := 1.0 1.1 1.2
+RELEASES_LIST       := 1.0 1.1 1.2 2.0
 
 RELEASES_COMMIT_1.0 := 114dfaf1cf48add4a916ca5629780e89caca9460
 RELEASES_COMMIT_1.1 := d9d3e30217e931369f8937b6365bc320e1786825
 RELEASES_COMMIT_1.2 := 8bc0648b1dc27859033743b2280ada1aad8109ff
+RELEASES_COMMIT_2.0 := 07da080917e7d0b17b06c691755f7f6180a7e675
 
 # Goal of each release's own Makefile that ends at its final layout
 RELEASES_GOAL_1.0   := finish
 RELEASES_GOAL_1.1   := release-1.1
 RELEASES_GOAL_1.2   := release-1.2
+RELEASES_GOAL_2.0   := finish
 
 # Layouts that each release tree builds, and where they lie in it
 RELEASES_LAYOUTS_1.0 := 1.0
 RELEASES_LAYOUTS_1.1 := 1.0 1.1
 RELEASES_LAYOUTS_1.2 := 1.0 1.1 1.2
+RELEASES_LAYOUTS_2.0 := 2.0
 
 RELEASES_FOLDER_1.0 := build/flow
 RELEASES_FOLDER_1.1 := build/release_1_1/flow
 RELEASES_FOLDER_1.2 := build/release_1_2/flow
+RELEASES_FOLDER_2.0 := build/flow
 
 # ------------------------------------------------------------------------------
 # Release make
@@ -81,9 +85,11 @@ endef
 # ------------------------------------------------------------------------------
 # $(1) is the release tree, $(2) the release of the layout in it. The pass
 # file is made only on a pass, and the comparison is skipped while the
-# stamped inputs and the pass file stay as they are. A release 1.2 layout
-# must also equal its reference on every metal and via layer, which the
-# base-layer comparison does not read.
+# stamped inputs and the pass file stay as they are. A layout of release
+# 1.2 or 2.0 must also equal its reference on every metal and via layer,
+# which the base-layer comparison does not read.
+RELEASES_WITH_MASKS := 1.2 2.0
+
 define releases_compare
 
 	@mkdir -p $(RELEASES_CHECKS)/$(1)/$(2)
@@ -102,13 +108,13 @@ define releases_compare
 	        --versions $(RELEASES_VERSIONS) --reference eco/release_$(subst .,_,$(2)).fingerprint \
 	        --out $(RELEASES_CHECKS)/$(1)/$(2)/compared.txt > $(RELEASES_CHECKS)/$(1)/$(2)/compare.log 2>&1; \
 	    status=$$$$?; cat $(RELEASES_CHECKS)/$(1)/$(2)/compare.log; [ $$$$status = 0 ] || exit 1; \
-	    $(if $(filter 1.2,$(2)), \
-	    $(RELEASES_PYTHON) checks/fingerprint.py masks --reference eco/release_1_2.fingerprint \
+	    $(if $(filter $(RELEASES_WITH_MASKS),$(2)), \
+	    $(RELEASES_PYTHON) checks/fingerprint.py masks --reference eco/release_$(subst .,_,$(2)).fingerprint \
 	        --current $(RELEASES_CHECKS)/$(1)/$(2)/compared.txt --out $(RELEASES_CHECKS)/$(1)/$(2)/masks.txt \
 	        > $(RELEASES_CHECKS)/$(1)/$(2)/masks.log 2>&1; \
 	    status=$$$$?; cat $(RELEASES_CHECKS)/$(1)/$(2)/masks.log; [ $$$$status = 0 ] || exit 1; \
 	    grep -qx 'masks of the change: none' $(RELEASES_CHECKS)/$(1)/$(2)/masks.log || { \
-	        echo "FAIL release $(1): layout 1.2 differs from eco/release_1_2.fingerprint on the masks above"; \
+	        echo "FAIL release $(1): layout $(2) differs from eco/release_$(subst .,_,$(2)).fingerprint on the masks above"; \
 	        exit 1; };) \
 	    cp $(RELEASES_CHECKS)/$(1)/$(2)/compare.log $(RELEASES_CHECKS)/$(1)/$(2)/pass; }
 endef

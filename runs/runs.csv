@@ -62,3 +62,4 @@ r20,66134bc,final,56.8,0.0,14.9,4,0,7943.1,51852,release layout; 4 tracks over a
 r20,66134bc,signoff,64.9,0.0,13.4,4,0,7943.1,51852,whole sign-off of kazbek_sru_1250 SIGNOFF PASS and recorded; own checks, hold report (13.5 and 13.4 ps), views (within 0.48 ps) and the LEF comparison with release 1.2 (no difference) pass
 r20,66134bc,alternate,74.0,0.0,15.1,,0,,52839,second layout of the same netlist (cluster 20, skew 40 ps, layer adjustments 0.05 higher): 2.61% SLVT; sign-off slack and clocks pass with setup +81.8 ps and hold +14.3 ps
 r21,564ada6,rehearsal,,,,,0,,,spares rehearsal on a copy of the release 2.0 layout: 43 gates and 3 flops from 46 spares in 7 islands with metal only; AXI pin to register 412.1 ps and irq 353.4 ps against 640 ps at SS; hold through the change +34.0 ps at FF; no untouched net rewired; 371 s on 4 cores; LEF equal to release 1.2's
+r22,07da080,release,64.9,0.0,13.4,4,0,7943.1,51852,release 2.0 (tag v2.0): signoff --release in the tree SIGNOFF PASS (30 passed, nothing open); make signoff from a clean checkout of 07da080 SIGNOFF PASS with every own check in 2622 s on the same final DEF; make release-2.0 rebuilds it to an equal fingerprint on every item and mask

@@ -23,8 +23,11 @@ flow repairs setup to a margin. The whole sign-off of the grade passed on the
 release layout with +64.9 ps of setup and +13.4 ps of hold, and a second
 layout whose tree and routes take another course keeps +81.8 ps (run r20).
 The spares rehearsal met the 640 ps of the AXI and `irq` paths and the base
-revision 2 fingerprint is committed (run r21). The release sign-off runs
-of release 2.0 are given in the release section below.
+revision 2 fingerprint is committed (run r21). Release 2.0 is signed off at
+commit 07da080 (tag v2.0): `signoff run signoff/kazbek_sru_1250.toml
+--release` and `make signoff` from a clean checkout with an empty build
+folder both gave SIGNOFF PASS, with every own check, on the same final DEF
+(run r22).
 
 <img src="doc/images/kazbek_sru_1_2.png" width="360" alt="Floorplan of kazbek_sru release 1.2, run r14"> <img src="doc/images/kazbek_sru_2_0.png" width="360" alt="Routed layout of release 2.0, run r20">
 
@@ -74,23 +77,25 @@ energy, are estimates.
 
 ## Releases
 
-Releases 1.0 to 1.2 are never built from the main line's files. `make
-release-1.0`, `make release-1.1` and `make release-1.2` extract the release
-commit (114dfaf, d9d3e30 or 8bc0648) with `git archive` into
-`build/releases/1.x`, a plain tree with its own build folder, and run that
+Released layouts are never built from the main line's files. `make
+release-1.0`, `make release-1.1`, `make release-1.2` and `make release-2.0`
+extract the release commit (114dfaf, d9d3e30, 8bc0648 or 07da080) with `git
+archive` into `build/releases/X`, a plain tree with its own build folder, and run that
 commit's own recipe there, without the main line's make settings and on at
 most eight cores. Each layout that the tree builds is then compared with the
 committed fingerprints `eco/release_1_0.fingerprint`,
-`eco/release_1_1.fingerprint` and `eco/release_1_2.fingerprint`, and release
-1.2 also on every metal and via layer. `make release-1.x-signoff` then runs
+`eco/release_1_1.fingerprint`, `eco/release_1_2.fingerprint` and
+`eco/release_2_0.fingerprint`, and releases 1.2 and 2.0 also on every metal
+and via layer. `make release-X-signoff` then runs
 that commit's own `make signoff`. The commits must be present, so a shallow
 clone must be deepened first (`releases.mk`).
 
-| Release | Commit | Made as | Record | Rebuilt from its commit (run r16) |
+| Release | Commit | Made as | Record | Rebuilt from its commit (run r16, 2.0 run r22) |
 |---|---|---|---|---|
 | 1.0 | 114dfaf | flow from the frozen RTL | `runs/r10_release.rst` | fingerprint equal, SIGNOFF PASS (28 passed), 34 min |
 | 1.1 | d9d3e30 | functional ECO on the 1.0 database: `REVISION`, 54 spare islands | `runs/r13_release_1_1_clean.rst` | fingerprints of 1.0 and 1.1 equal, SIGNOFF PASS (29 passed), 37 min |
 | 1.2 | 8bc0648 | metal-only ECO on the 1.1 database: `ABORTED`, `ERROR_IRQ_ENABLE`, second `irq` term | `runs/r15_release_1_2_clean.rst` | fingerprints of 1.0, 1.1 and 1.2 equal, 1.2 on every mask too, SIGNOFF PASS (29 passed), 44 min 32 s |
+| 2.0 | 07da080 | the 1,250 MHz grade on base revision 2, retimed, from the flow | `runs/r22_release_2_0.rst` | fingerprint equal on every item and mask (run r22, `make release-2.0`, 2 min 18 s) |
 
 Run r16 (`runs/r16_release_rebuild.rst`) made these rebuilds from clean
 clones of eb8e404 and 43a546f with empty build folders. The final DEFs of
@@ -103,6 +108,14 @@ of releases 1.1 and 1.2 in its sections 16 and 17. Their patches, stages and
 sign-off configurations are in those release commits.
 
 ## Release 2.0
+
+Release 2.0 is the release commit 07da080. `signoff run
+signoff/kazbek_sru_1250.toml --release` in the project's tree gave SIGNOFF
+PASS with 30 checks passed and nothing open (31 min 54 s on four threads),
+and `make signoff` from a clean checkout of 07da080 with an empty build
+folder gave SIGNOFF PASS with every own check, the hold report and the LEF
+comparison passing (43 min 42 s on eight cores). Both judged the same final
+DEF as run r20 (run r22, `runs/r22_release_2_0.rst`).
 
 Release 2.0 keeps the function, outline, signal pins and pin order, supply
 straps and port budgets in ps of release 1.2, so that the processor's
@@ -167,7 +180,9 @@ its correlation figures, and which figures are estimates.
 
 ## Closed and open
 
-Closed: release 1.2 and its rebuild from its own commit with SIGNOFF PASS
+Closed: release 2.0 at commit 07da080, signed off with `--release` and by a
+clean `make signoff` (run r22), and rebuilt from its commit to an equal
+fingerprint; release 1.2 and its rebuild from its own commit with SIGNOFF PASS
 and equal fingerprints (runs r15 and r16), releases 1.0 and 1.1 rebuilt the
 same way; for release 2.0 the retimed RTL under the locked testbench with
 coverage, mutants, the lane-width runs, the random-start reset runs, the
@@ -264,7 +279,8 @@ simulator's two-state mode, which the simulator marks as a trial feature),
 the flow through global placement at 800 ps, the equivalence of the placed
 netlist with the RTL, the early sign-off checks of the placed design, and the
 floorplan, scan target and scan shift checks. It passed on a clean clone of
-01ab513 with an empty home folder (9 steps passed, 1,448 s). The testbench
+504d205, whose build inputs equal those of the release commit, with an
+empty home folder (9 steps passed, 888 s). The testbench
 alone is judged with:
 
     signoff run signoff/kazbek_sru_1250.toml --only lock,design,bench
@@ -276,7 +292,8 @@ repeats the timed spares rehearsal on a copy of the routed database. `make relea
 own commit with its whole sign-off. `make signoff` builds the main line to
 GDS, its hand-off views, the release 1.2 start and its views, runs the
 whole sign-off of release 2.0, the project's own checks and the LEF
-comparison with release 1.2.
+comparison with release 1.2 (43 min 42 s from a clean checkout of 07da080,
+run r22).
 
 `signoff` is a tool that the project needs. It is installed on the build
 machine and is not part of this repository; only its SIGNOFF PASS counts as

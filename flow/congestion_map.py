@@ -85,12 +85,34 @@ for row in reversed(range(rows)):
         line.extend([colour(share)] * PIXELS)
     image.extend([line] * PIXELS)
 
+# Colour scale beside the map, empty at the bottom and full at the top
+SCALE_WIDTH = 24
+scale = []
+for line_number in range(rows * PIXELS):
+    share = 1.0 - line_number / (rows * PIXELS - 1)
+    scale.append([(255, 255, 255)] * 8 + [colour(share)] * SCALE_WIDTH)
+image = [line + extra for line, extra in zip(image, scale)]
+width = columns * PIXELS + 8 + SCALE_WIDTH
+
 ppm = picture + ".ppm"
 with open(ppm, "w") as handle:
-    handle.write(f"P3\n{columns * PIXELS} {rows * PIXELS}\n255\n")
+    handle.write(f"P3\n{width} {rows * PIXELS}\n255\n")
     for line in image:
         handle.write(" ".join(f"{red} {green} {blue}" for red, green, blue in line) + "\n")
-subprocess.run(["convert", ppm, picture], check=True)
+
+# Labels of the scale and a caption saying what a tile's colour is
+caption = (f"Highest share of routing tracks used on one signal layer (M2 to M7) "
+           f"in each {TILE} um tile; worst tile {100 * worst:.0f}%")
+labels = []
+for share in (1.0, 0.5, 0.0):
+    height = int((1.0 - share) * (rows * PIXELS - 1))
+    labels += ["-annotate", f"+{width + 4}+{height + 4}", f"{100 * share:.0f}%"]
+subprocess.run(["convert", ppm, "-background", "white", "-gravity", "northwest",
+                "-splice", "0x10", "-gravity", "southeast", "-splice", "44x40",
+                "-gravity", "northwest", "-font", "DejaVu-Sans", "-pointsize", "11",
+                "-fill", "black", *labels,
+                "-gravity", "southwest", "-size", f"{width + 44}x", "-pointsize", "10",
+                "caption:" + caption, "-append", picture], check=True)
 
 print(f"congestion_map: {segments} wire segments, {columns} x {rows} tiles of {TILE} um, "
       f"worst tile {100 * worst:.0f}% of its tracks on one layer")

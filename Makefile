@@ -38,7 +38,7 @@ COMMON := flow/common.tcl flow/settings.tcl flow/checks.tcl $(PNR_HOOKS) $(FLOW_
 export FLOW_SETTINGS
 
 .PHONY: all synth floorplan place cts route eco finish gds picture views ci-flow path-classes signoff clean-flow alternate \
-        hold-report FORCE
+        hold-report power-breakdown FORCE
 
 all: finish
 
@@ -157,6 +157,23 @@ hold-report: $(HOLD_BUILD)/final.odb $(HOLD_BUILD)/final.def $(HOLD_SEQUENTIAL) 
 	FLOW_BUILD=$(HOLD_BUILD) HOLD_MODE=shift $(HOLD_TIMER) flow/hold_report.tcl > $(HOLD_BUILD)/hold_shift.log 2>&1 || true
 	cat $(HOLD_BUILD)/final.hold_func.rpt $(HOLD_BUILD)/final.hold_shift.rpt
 	! grep -q FAIL $(HOLD_BUILD)/final.hold_func.rpt $(HOLD_BUILD)/final.hold_shift.rpt
+
+# ------------------------------------------------------------------------------
+# Power by kind and unit
+# ------------------------------------------------------------------------------
+# Splits the sign-off power of the workload run on the layout in POWER_LAYOUT
+# by kind of cell and by unit. POWER_RUN holds the power check's instance
+# table, with the sign-off report one folder up. The layout is only read, so
+# it is no prerequisite, which would rerun its stage stamps.
+POWER_LAYOUT ?= $(LAYOUT)
+POWER_RUN    ?= build/signoff/kazbek_sru_1250/power
+POWER_OUT    := build/power
+POWER_LEFS    = $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+power-breakdown: flow/power_breakdown.py
+	@mkdir -p $(POWER_OUT)
+	python3 flow/power_breakdown.py $(POWER_LAYOUT)/final.def $(POWER_RUN) $(POWER_OUT) $(POWER_LEFS) \
+	    | tee $(POWER_OUT)/summary.txt
 
 # ------------------------------------------------------------------------------
 # Hand-off views

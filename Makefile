@@ -38,7 +38,7 @@ COMMON := flow/common.tcl flow/settings.tcl flow/checks.tcl $(PNR_HOOKS) $(FLOW_
 export FLOW_SETTINGS
 
 .PHONY: all synth floorplan place cts route eco finish gds picture views ci-flow path-classes signoff clean-flow alternate \
-        hold-report power-breakdown FORCE
+        hold-report power-breakdown workload-activity FORCE
 
 all: finish
 
@@ -174,6 +174,36 @@ power-breakdown: flow/power_breakdown.py
 	@mkdir -p $(POWER_OUT)
 	python3 flow/power_breakdown.py $(POWER_LAYOUT)/final.def $(POWER_RUN) $(POWER_OUT) $(POWER_LEFS) \
 	    | tee $(POWER_OUT)/summary.txt
+
+# Bank and clock gate activity of the workload run, from a probe bound into
+# the RTL beside the unchanged testbench. The run is built as the sign-off
+# builds its bench, so that it draws the same stimulus, and its FIGURE lines
+# are compared with those of the sign-off's own run of the same plusargs.
+# The simulator exits 0 after an error in a final block, so the probe's own
+# verdict line decides.
+ACTIVITY_PROBE     ?= sim/workload_activity.sv
+ACTIVITY_BUILD     ?= $(POWER_OUT)/activity
+ACTIVITY_SEED      := 1
+ACTIVITY_PERIOD    := $(call TESTS_QUERY,design["clocks"][0]["period_ns"])
+ACTIVITY_PLUSARGS  := +verilator+seed+$(ACTIVITY_SEED) +test=workload +seed=$(ACTIVITY_SEED) +period_ns=$(ACTIVITY_PERIOD)
+ACTIVITY_REFERENCE ?= build/signoff/kazbek_sru_1250/bench/run.test=workload,seed=$(ACTIVITY_SEED).log
+ACTIVITY_FILES     := $(TESTS_MODELS) $(MACRO_MODEL) $(TESTS_FILES) $(BENCH_FILES) $(ACTIVITY_PROBE)
+ACTIVITY_THREADS   := 4
+
+$(ACTIVITY_BUILD)/obj/bench: $(ACTIVITY_FILES) $(TESTS_BUILD)/design.stamp
+	@mkdir -p $(@D)
+	verilator $(LANES_FLAGS) --top-module $(BENCH_TOP) --Mdir $(@D) -o bench -j $(ACTIVITY_THREADS) \
+	    --output-groups $(ACTIVITY_THREADS) --output-split-cfuncs 1000 $(LANES_OPT) $(ACTIVITY_FILES) \
+	    > $(ACTIVITY_BUILD)/build.log 2>&1 || { tail -20 $(ACTIVITY_BUILD)/build.log; exit 1; }
+
+workload-activity: $(ACTIVITY_BUILD)/obj/bench
+	$< $(ACTIVITY_PLUSARGS) > $(ACTIVITY_BUILD)/run.log 2>&1 || { tail -20 $(ACTIVITY_BUILD)/run.log; exit 1; }
+	grep '^ACTIVITY' $(ACTIVITY_BUILD)/run.log
+	grep -q '^ACTIVITY CHECK PASS' $(ACTIVITY_BUILD)/run.log
+	! grep -q '%Error' $(ACTIVITY_BUILD)/run.log
+	grep '^FIGURE' $(ACTIVITY_BUILD)/run.log > $(ACTIVITY_BUILD)/figures.txt
+	grep '^FIGURE' "$(ACTIVITY_REFERENCE)" | diff - $(ACTIVITY_BUILD)/figures.txt
+	@echo "FIGURE lines equal to $(ACTIVITY_REFERENCE)"
 
 # ------------------------------------------------------------------------------
 # Hand-off views

@@ -971,28 +971,34 @@ domain is in reset, and every RTL simulation of the project checks them.
 The testbench builds the block with the default ``LANES`` of 8, and
 ``make test-lanes`` runs it at 6 and 7 as well.
 
-========================  ===============  ==================================
-Assertion                 Module           Property
-========================  ===============  ==================================
-``buffer_fits``           ``sru_repack``   The fill after the arrival of a
-                                           beat is at most 32
-``kept_fits``             ``sru_repack``   The fill kept after an emission
-                                           is at most 32 - ``LANES``
-``bank_read_or_write``    ``sru_drain``    No bank is written in a cycle
-                                           that reads the banks for a
-                                           request
-``tail_free_on_arrival``  ``sru_drain``    The queue is not full when a row
-                                           arrives from the banks
-``start_write_alone``     ``sru_control``  A ``START`` write finds the start
-                                           request and the acknowledge low
-``start_ack_follows``     ``sru_control``  The acknowledge is high only
-                                           while the request is high
-``flush_while_busy``      ``sru_pass``     The last write of a pass is
-                                           issued only while a pass is busy
-``flush_after_done``      ``sru_pass``     A pass ends only after the done
-                                           handshake of the previous pass
-                                           has closed
-========================  ===============  ==================================
+=========================  ===============  ==================================
+Assertion                  Module           Property
+=========================  ===============  ==================================
+``start_without_beat``     ``sru_ingress``  No beat is taken in the cycle in
+                                            which a pass start clears the
+                                            registers of the accepted beat
+``buffer_fits``            ``sru_repack``   The fill after the arrival of a
+                                            beat is at most 32
+``kept_fits``              ``sru_repack``   The fill kept after an emission
+                                            is at most 32 - ``LANES``
+``bank_read_or_write``     ``sru_drain``    No bank is written in a cycle
+                                            that reads the banks for a
+                                            request
+``queue_behind_response``  ``sru_drain``    Rows wait in the queue only
+                                            while the response register
+                                            holds a row
+``tail_free_on_arrival``   ``sru_drain``    The queue is not full when a row
+                                            arrives from the banks
+``start_write_alone``      ``sru_control``  A ``START`` write finds the start
+                                            request and the acknowledge low
+``start_ack_follows``      ``sru_control``  The acknowledge is high only
+                                            while the request is high
+``flush_while_busy``       ``sru_pass``     The last write of a pass is
+                                            issued only while a pass is busy
+``flush_after_done``       ``sru_pass``     A pass ends only after the done
+                                            handshake of the previous pass
+                                            has closed
+=========================  ===============  ==================================
 
 Registers that start at random fail these assertions before the reset
 synchronizers carry the pins. The testbench therefore turns every assertion
@@ -1605,6 +1611,17 @@ the repacker, which moves the ``irq`` of a pass two cycles later. The other
 adds a fourth drain read cycle with a fifth slot, and its drain responses
 take four cycles with 256 requests accepted on consecutive edges. Both pass
 all twelve runs, in two and in four states.
+
+18.3 Coverage
+-------------
+
+The twelve runs reach every line and branch of the RTL. One term is
+unreachable and hidden from line and branch coverage, because it shares
+its branch with the core reset. It is the ``pass_start`` term in the clear
+of ``beat_accepted`` and ``last_accepted`` in ``sru_ingress``. A pass opens
+at the edge after ``pass_start``, so ``elem_ready`` is low while
+``pass_start`` is high and no accepted beat is there to clear. The
+assertion ``start_without_beat`` checks this in every RTL simulation.
 
 19 Change history
 =================

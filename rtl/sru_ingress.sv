@@ -100,6 +100,12 @@ module sru_ingress (
     end
   end
 
+  // The pass opens at the edge that pass_start is high for, so elem_ready is
+  // still low then and the pass_start clear above never drops a beat.
+  start_without_beat : assert property (
+    @(posedge clk) disable iff (core_reset) pass_start |-> ~accept
+  );
+
   assign vector_step = vector_number + 16'd1;
   assign index_step  = next_index + 12'd1;
 

@@ -1412,6 +1412,28 @@ passes when its last line is ``BENCH PASS``, and a watchdog fails it after
 400,000 cycles. The runs pass in two states and in four states, and the
 sign-off runs them in two.
 
+Every output of the block is driven from registers, so a fourth monitor
+fails a run when any output changes between two edges of ``clk``. To
+provoke such a change, the testbench inverts the valid and ready inputs
+and randomizes the other inputs for a pulse in the high phase of ``clk``
+in every cycle of every run but the workload. The pulse ends before the
+element and drain input budgets do. The AXI inputs are pulsed only in a
+core cycle that ends without a ``clk_ctl`` edge, where the block does not
+sample them. Every edge therefore samples the values that the port drivers
+set, and each run prints the same cycle counts with and without the
+pulses. The workload run has none, so that its activity for power comes
+from the ports alone.
+
+A fifth monitor keeps the drain requests that the block has accepted and
+not yet answered, oldest first. It fails a run when more than four rows
+wait, when ``drain_req_ready`` is high while four wait, or when a response
+comes with no row waiting. A core reset drops the rows waiting at its edge
+3, and a row that is never answered fails the drain time-out. After the
+first pass of the overflow run, the word of row r in bank b carries the
+tag 8r + b, so every response to such a row is held to those tags, which
+ties it to its own request. The overflow run fails if four rows never
+wait.
+
 The port protocols are checked to the edge wherever the Kazbek-SRU
 Interface document fixes them. The datapath and the drain read path are
 held to bounds only, so that a change of their internal latency needs no
@@ -1587,6 +1609,17 @@ testbench at the next ``clk_ctl`` edge.
    * - Both domains seen in reset at the ports before the assertions start
      - 9 of power-up
      - 6.2, 6.3
+   * - Every output holds its value from one edge of ``clk`` to the next
+       while the inputs are pulsed between the edges
+     - between edges
+     - 2, 3, 4.1
+   * - At most four drain rows wait, and ``drain_req_ready`` is low while
+       four wait
+     - every edge
+     - 3.2
+   * - Every accepted drain request gets one response, in request order
+     - every edge
+     - 3.2
 
 The drain response is held to the bound of four cycles, including the SRAM
 read, that the block's requirements allow, and not to the transfer at A+3
@@ -1610,7 +1643,9 @@ Two throwaway builds were run on the testbench of this section unchanged
 the repacker, which moves the ``irq`` of a pass two cycles later. The other
 adds a fourth drain read cycle with a fifth slot, and its drain responses
 take four cycles with 256 requests accepted on consecutive edges. Both pass
-all twelve runs, in two and in four states.
+all twelve runs, in two and in four states. The drain monitor of rows
+waiting came later and fails a fifth slot, because section 3.2 of the
+Interface document allows four waiting rows.
 
 18.3 Coverage
 -------------

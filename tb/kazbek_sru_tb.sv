@@ -106,6 +106,29 @@ module kazbek_sru_tb;
   logic [15:0]  scan_in;
   logic [15:0]  scan_out;
 
+  // Pulses XORed onto the input pins between edges, zero at every edge
+  typedef struct packed {
+    logic         elem_valid;
+    logic [511:0] elem_data;
+    logic [15:0]  elem_mask;
+    logic [15:0]  elem_head;
+    logic         elem_last;
+    logic         drain_req_valid;
+    logic [7:0]   drain_req_row;
+    logic         drain_rsp_ready;
+    logic         axi_awvalid;
+    logic [7:0]   axi_awaddr;
+    logic         axi_wvalid;
+    logic [31:0]  axi_wdata;
+    logic [3:0]   axi_wstrb;
+    logic         axi_bready;
+    logic         axi_arvalid;
+    logic [7:0]   axi_araddr;
+    logic         axi_rready;
+  } glitch_t;
+
+  glitch_t glitch = '0;
+
   // Builds at another width name it in KAZBEK_SRU_LANES
 `ifdef KAZBEK_SRU_LANES
   kazbek_sru #(.LANES(`KAZBEK_SRU_LANES)) dut (
@@ -116,33 +139,33 @@ module kazbek_sru_tb;
     .rst_n           (rst_n),
     .ctl_rst_n       (ctl_rst_n),
     .ctl_phase       (ctl_phase),
-    .elem_valid      (elem_valid),
+    .elem_valid      (elem_valid ^ glitch.elem_valid),
     .elem_ready      (elem_ready),
-    .elem_data       (elem_data),
-    .elem_mask       (elem_mask),
-    .elem_head       (elem_head),
-    .elem_last       (elem_last),
-    .drain_req_valid (drain_req_valid),
+    .elem_data       (elem_data ^ glitch.elem_data),
+    .elem_mask       (elem_mask ^ glitch.elem_mask),
+    .elem_head       (elem_head ^ glitch.elem_head),
+    .elem_last       (elem_last ^ glitch.elem_last),
+    .drain_req_valid (drain_req_valid ^ glitch.drain_req_valid),
     .drain_req_ready (drain_req_ready),
-    .drain_req_row   (drain_req_row),
+    .drain_req_row   (drain_req_row ^ glitch.drain_req_row),
     .drain_rsp_valid (drain_rsp_valid),
-    .drain_rsp_ready (drain_rsp_ready),
+    .drain_rsp_ready (drain_rsp_ready ^ glitch.drain_rsp_ready),
     .drain_rsp_data  (drain_rsp_data),
-    .axi_awvalid     (axi_awvalid),
+    .axi_awvalid     (axi_awvalid ^ glitch.axi_awvalid),
     .axi_awready     (axi_awready),
-    .axi_awaddr      (axi_awaddr),
-    .axi_wvalid      (axi_wvalid),
+    .axi_awaddr      (axi_awaddr ^ glitch.axi_awaddr),
+    .axi_wvalid      (axi_wvalid ^ glitch.axi_wvalid),
     .axi_wready      (axi_wready),
-    .axi_wdata       (axi_wdata),
-    .axi_wstrb       (axi_wstrb),
+    .axi_wdata       (axi_wdata ^ glitch.axi_wdata),
+    .axi_wstrb       (axi_wstrb ^ glitch.axi_wstrb),
     .axi_bvalid      (axi_bvalid),
-    .axi_bready      (axi_bready),
+    .axi_bready      (axi_bready ^ glitch.axi_bready),
     .axi_bresp       (axi_bresp),
-    .axi_arvalid     (axi_arvalid),
+    .axi_arvalid     (axi_arvalid ^ glitch.axi_arvalid),
     .axi_arready     (axi_arready),
-    .axi_araddr      (axi_araddr),
+    .axi_araddr      (axi_araddr ^ glitch.axi_araddr),
     .axi_rvalid      (axi_rvalid),
-    .axi_rready      (axi_rready),
+    .axi_rready      (axi_rready ^ glitch.axi_rready),
     .axi_rdata       (axi_rdata),
     .axi_rresp       (axi_rresp),
     .irq             (irq),
@@ -1131,6 +1154,231 @@ module kazbek_sru_tb;
       finish_bench();
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Outputs between edges
+  // --------------------------------------------------------------------------
+
+  typedef struct packed {
+    logic         ctl_phase;
+    logic         elem_ready;
+    logic         drain_req_ready;
+    logic         drain_rsp_valid;
+    logic [511:0] drain_rsp_data;
+    logic         axi_awready;
+    logic         axi_wready;
+    logic         axi_bvalid;
+    logic [1:0]   axi_bresp;
+    logic         axi_arready;
+    logic         axi_rvalid;
+    logic [31:0]  axi_rdata;
+    logic [1:0]   axi_rresp;
+    logic         irq;
+    logic [15:0]  scan_out;
+  } port_outputs_t;
+
+  sru_random     rng_glitch            = null;
+  longint        glitch_cycles         = 0;
+  longint        glitch_control_cycles = 0;
+  realtime       last_edge_time        = 0.0;
+  port_outputs_t outputs_after_edge;
+
+  always @(posedge clk) begin
+    last_edge_time = $realtime;
+  end
+
+  function automatic string named_if(bit changed, string name);
+    return changed ? {" ", name} : "";
+  endfunction
+
+  function automatic string changed_outputs(port_outputs_t earlier, port_outputs_t later);
+    return {named_if(earlier.ctl_phase !== later.ctl_phase, "ctl_phase"),
+            named_if(earlier.elem_ready !== later.elem_ready, "elem_ready"),
+            named_if(earlier.drain_req_ready !== later.drain_req_ready, "drain_req_ready"),
+            named_if(earlier.drain_rsp_valid !== later.drain_rsp_valid, "drain_rsp_valid"),
+            named_if(earlier.drain_rsp_data !== later.drain_rsp_data, "drain_rsp_data"),
+            named_if(earlier.axi_awready !== later.axi_awready, "axi_awready"),
+            named_if(earlier.axi_wready !== later.axi_wready, "axi_wready"),
+            named_if(earlier.axi_bvalid !== later.axi_bvalid, "axi_bvalid"),
+            named_if(earlier.axi_bresp !== later.axi_bresp, "axi_bresp"),
+            named_if(earlier.axi_arready !== later.axi_arready, "axi_arready"),
+            named_if(earlier.axi_rvalid !== later.axi_rvalid, "axi_rvalid"),
+            named_if(earlier.axi_rdata !== later.axi_rdata, "axi_rdata"),
+            named_if(earlier.axi_rresp !== later.axi_rresp, "axi_rresp"),
+            named_if(earlier.irq !== later.irq, "irq"),
+            named_if(earlier.scan_out !== later.scan_out, "scan_out")};
+  endfunction
+
+  // Every output of the block comes from registers on clk or clk_ctl, so none
+  // may move between two edges of clk, whatever the inputs do
+  always @(ctl_phase or elem_ready or drain_req_ready or drain_rsp_valid or drain_rsp_data or axi_awready or
+           axi_wready or axi_bvalid or axi_bresp or axi_arready or axi_rvalid or axi_rdata or axi_rresp or irq or
+           scan_out) begin : outputs_between_edges
+    port_outputs_t outputs_now;
+    outputs_now = {ctl_phase, elem_ready, drain_req_ready, drain_rsp_valid, drain_rsp_data, axi_awready, axi_wready,
+                   axi_bvalid, axi_bresp, axi_arready, axi_rvalid, axi_rdata, axi_rresp, irq, scan_out};
+    if ($realtime == last_edge_time) begin
+      outputs_after_edge = outputs_now;
+    end else if (!finished) begin
+      fail($sformatf("output changed %0.3f ns after an edge of clk:%s", $realtime - last_edge_time,
+                     changed_outputs(outputs_after_edge, outputs_now)));
+      outputs_after_edge = outputs_now;
+    end
+  end
+
+  // Inputs toggled between edges in every run but the workload. The pulse
+  // lies in the high phase of clk, where the clock gate latches are closed,
+  // and ends before the element and drain input budgets do, so every edge
+  // samples exactly the values that the port drivers set. The AXI inputs are
+  // toggled only in a core cycle that ends without a clk_ctl edge, where the
+  // block does not sample them.
+  always @(posedge clk) begin : input_glitches
+    if (monitors_on && test_name != "workload") begin
+      if (rng_glitch == null) begin
+        rng_glitch = new(longint'(seed) + 404);
+      end
+      #(glitch_start_ns());
+      glitch.elem_valid      = 1'b1;
+      glitch.elem_data       = rng_glitch.data();
+      glitch.elem_mask       = rng_glitch.bits16();
+      glitch.elem_head       = rng_glitch.bits16();
+      glitch.elem_last       = 1'b1;
+      glitch.drain_req_valid = 1'b1;
+      glitch.drain_req_row   = 8'(rng_glitch.next());
+      glitch.drain_rsp_ready = 1'b1;
+      if (ctl_phase === 1'b0) begin
+        glitch.axi_awvalid = 1'b1;
+        glitch.axi_awaddr  = 8'(rng_glitch.next());
+        glitch.axi_wvalid  = 1'b1;
+        glitch.axi_wdata   = rng_glitch.next();
+        glitch.axi_wstrb   = 4'(rng_glitch.next());
+        glitch.axi_bready  = 1'b1;
+        glitch.axi_arvalid = 1'b1;
+        glitch.axi_araddr  = 8'(rng_glitch.next());
+        glitch.axi_rready  = 1'b1;
+        glitch_control_cycles++;
+      end
+      glitch_cycles++;
+      #(glitch_length_ns());
+      glitch = '0;
+    end
+  end
+
+  function automatic real glitch_start_ns();
+    return $floor(period_ns * 250.0) / 1000.0;
+  endfunction
+
+  function automatic real glitch_length_ns();
+    return $floor(period_ns * 150.0) / 1000.0;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Drain rows waiting
+  // --------------------------------------------------------------------------
+
+  // Rows accepted and not yet returned, oldest first. A row whose eight words
+  // all carry the tag 8 * row + bank names itself, and its response is held
+  // to that row.
+  typedef struct {
+    int row;
+    bit named;
+  } waiting_row_t;
+
+  localparam int ROWS_WAITING_LIMIT = 4;
+
+  waiting_row_t rows_waiting[$];
+  int           rows_waiting_most    = 0;
+  longint       drain_requests_seen  = 0;
+  longint       drain_responses_seen = 0;
+  longint       drain_rows_discarded = 0;
+  longint       drain_rows_named     = 0;
+  longint       drain_full_edges     = 0;
+  longint       drain_full_stretches = 0;
+  bit           drain_was_full       = 1'b0;
+
+  function automatic bit row_names_itself(int row);
+    logic [511:0] word;
+    logic [7:0]   known;
+    model.row_image(row, word, known);
+    if (known !== 8'hFF) begin
+      return 1'b0;
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (word[64*bank+48 +: 16] !== 16'(BANKS * row + bank)) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  always @(posedge clk) begin : drain_occupancy
+    longint       edge_number;
+    waiting_row_t waiting;
+
+    edge_number = cycle;
+    if (monitors_on && !finished) begin
+      // Requests taken at edges 1 and 2 of a core reset are dropped with the queue
+      if (core_in_reset(edge_number)) begin
+        drain_rows_discarded += rows_waiting.size();
+        rows_waiting.delete();
+      end
+
+      // The ready is a register and cannot know whether a response leaves at the edge
+      if (rows_waiting.size() >= ROWS_WAITING_LIMIT && drain_req_ready !== 1'b0) begin
+        fail($sformatf("drain_req_ready is high with %0d rows waiting", rows_waiting.size()));
+      end
+
+      if (drain_rsp_valid === 1'b1 && drain_rsp_ready) begin
+        drain_responses_seen++;
+        if (rows_waiting.size() == 0) begin
+          fail("drain response with no row waiting");
+        end else begin
+          waiting = rows_waiting.pop_front();
+          if (waiting.named) begin
+            drain_rows_named++;
+            for (int bank = 0; bank < BANKS; bank++) begin
+              if (drain_rsp_data[64*bank+48 +: 16] !== 16'(BANKS * waiting.row + bank)) begin
+                fail($sformatf("drain response for row %0d holds tag %h in bank %0d, from another row", waiting.row,
+                               drain_rsp_data[64*bank+48 +: 16], bank));
+                break;
+              end
+            end
+          end
+        end
+      end
+
+      if (drain_req_valid && drain_req_ready === 1'b1) begin
+        drain_requests_seen++;
+        waiting.row   = int'(drain_req_row);
+        waiting.named = row_names_itself(waiting.row);
+        rows_waiting.push_back(waiting);
+      end
+
+      if (rows_waiting.size() > ROWS_WAITING_LIMIT) begin
+        fail($sformatf("%0d drain rows wait in the block, more than %0d", rows_waiting.size(), ROWS_WAITING_LIMIT));
+      end
+      if (rows_waiting.size() > rows_waiting_most) begin
+        rows_waiting_most = rows_waiting.size();
+      end
+      if (rows_waiting.size() >= ROWS_WAITING_LIMIT) begin
+        drain_full_edges++;
+        drain_full_stretches += !drain_was_full;
+      end
+      drain_was_full = rows_waiting.size() >= ROWS_WAITING_LIMIT;
+    end
+  end
+
+  // Closing counts of the port checks
+  task automatic report_port_checks();
+    note($sformatf("inputs toggled between edges in %0d cycles, the AXI inputs in %0d", glitch_cycles,
+                   glitch_control_cycles));
+    note($sformatf("drain: %0d requests, %0d responses, %0d dropped by core reset, up to %0d rows waiting, %0d at %0d edges in %0d stretches, %0d responses held to the row they name",
+                   drain_requests_seen, drain_responses_seen, drain_rows_discarded, rows_waiting_most,
+                   ROWS_WAITING_LIMIT, drain_full_edges, drain_full_stretches, drain_rows_named));
+    if (test_name == "overflow" && drain_full_stretches == 0) begin
+      fail($sformatf("the drain never had %0d rows waiting", ROWS_WAITING_LIMIT));
+    end
+  endtask
 
   // --------------------------------------------------------------------------
   // Stimulus
@@ -3132,6 +3380,7 @@ module kazbek_sru_tb;
     note($sformatf("%0d passes, %0d beats, %0d drain rows checked, %0d passes cut by reset", passes_finished,
                    beats_accepted, responses_checked, passes_aborted));
     note($sformatf("drain responses with drain_rsp_ready high took up to %0d cycles", drain_latency_most));
+    report_port_checks();
     $display("FIGURE cycles %0d", cycle);
     finish_bench();
   end

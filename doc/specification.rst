@@ -971,28 +971,34 @@ domain is in reset, and every RTL simulation of the project checks them.
 The testbench builds the block with the default ``LANES`` of 8, and
 ``make test-lanes`` runs it at 6 and 7 as well.
 
-========================  ===============  ==================================
-Assertion                 Module           Property
-========================  ===============  ==================================
-``buffer_fits``           ``sru_repack``   The fill after the arrival of a
-                                           beat is at most 32
-``kept_fits``             ``sru_repack``   The fill kept after an emission
-                                           is at most 32 - ``LANES``
-``bank_read_or_write``    ``sru_drain``    No bank is written in a cycle
-                                           that reads the banks for a
-                                           request
-``tail_free_on_arrival``  ``sru_drain``    The queue is not full when a row
-                                           arrives from the banks
-``start_write_alone``     ``sru_control``  A ``START`` write finds the start
-                                           request and the acknowledge low
-``start_ack_follows``     ``sru_control``  The acknowledge is high only
-                                           while the request is high
-``flush_while_busy``      ``sru_pass``     The last write of a pass is
-                                           issued only while a pass is busy
-``flush_after_done``      ``sru_pass``     A pass ends only after the done
-                                           handshake of the previous pass
-                                           has closed
-========================  ===============  ==================================
+=========================  ===============  ==================================
+Assertion                  Module           Property
+=========================  ===============  ==================================
+``start_without_beat``     ``sru_ingress``  No beat is taken in the cycle in
+                                            which a pass start clears the
+                                            registers of the accepted beat
+``buffer_fits``            ``sru_repack``   The fill after the arrival of a
+                                            beat is at most 32
+``kept_fits``              ``sru_repack``   The fill kept after an emission
+                                            is at most 32 - ``LANES``
+``bank_read_or_write``     ``sru_drain``    No bank is written in a cycle
+                                            that reads the banks for a
+                                            request
+``queue_behind_response``  ``sru_drain``    Rows wait in the queue only
+                                            while the response register
+                                            holds a row
+``tail_free_on_arrival``   ``sru_drain``    The queue is not full when a row
+                                            arrives from the banks
+``start_write_alone``      ``sru_control``  A ``START`` write finds the start
+                                            request and the acknowledge low
+``start_ack_follows``      ``sru_control``  The acknowledge is high only
+                                            while the request is high
+``flush_while_busy``       ``sru_pass``     The last write of a pass is
+                                            issued only while a pass is busy
+``flush_after_done``       ``sru_pass``     A pass ends only after the done
+                                            handshake of the previous pass
+                                            has closed
+=========================  ===============  ==================================
 
 Registers that start at random fail these assertions before the reset
 synchronizers carry the pins. The testbench therefore turns every assertion
@@ -1406,6 +1412,28 @@ passes when its last line is ``BENCH PASS``, and a watchdog fails it after
 400,000 cycles. The runs pass in two states and in four states, and the
 sign-off runs them in two.
 
+Every output of the block is driven from registers, so a fourth monitor
+fails a run when any output changes between two edges of ``clk``. To
+provoke such a change, the testbench inverts the valid and ready inputs
+and randomizes the other inputs for a pulse in the high phase of ``clk``
+in every cycle of every run but the workload. The pulse ends before the
+element and drain input budgets do. The AXI inputs are pulsed only in a
+core cycle that ends without a ``clk_ctl`` edge, where the block does not
+sample them. Every edge therefore samples the values that the port drivers
+set, and each run prints the same cycle counts with and without the
+pulses. The workload run has none, so that its activity for power comes
+from the ports alone.
+
+A fifth monitor keeps the drain requests that the block has accepted and
+not yet answered, oldest first. It fails a run when more than four rows
+wait, when ``drain_req_ready`` is high while four wait, or when a response
+comes with no row waiting. A core reset drops the rows waiting at its edge
+3, and a row that is never answered fails the drain time-out. After the
+first pass of the overflow run, the word of row r in bank b carries the
+tag 8r + b, so every response to such a row is held to those tags, which
+ties it to its own request. The overflow run fails if four rows never
+wait.
+
 The port protocols are checked to the edge wherever the Kazbek-SRU
 Interface document fixes them. The datapath and the drain read path are
 held to bounds only, so that a change of their internal latency needs no
@@ -1581,6 +1609,17 @@ testbench at the next ``clk_ctl`` edge.
    * - Both domains seen in reset at the ports before the assertions start
      - 9 of power-up
      - 6.2, 6.3
+   * - Every output holds its value from one edge of ``clk`` to the next
+       while the inputs are pulsed between the edges
+     - between edges
+     - 2, 3, 4.1
+   * - At most four drain rows wait, and ``drain_req_ready`` is low while
+       four wait
+     - every edge
+     - 3.2
+   * - Every accepted drain request gets one response, in request order
+     - every edge
+     - 3.2
 
 The drain response is held to the bound of four cycles, including the SRAM
 read, that the block's requirements allow, and not to the transfer at A+3
@@ -1604,7 +1643,20 @@ Two throwaway builds were run on the testbench of this section unchanged
 the repacker, which moves the ``irq`` of a pass two cycles later. The other
 adds a fourth drain read cycle with a fifth slot, and its drain responses
 take four cycles with 256 requests accepted on consecutive edges. Both pass
-all twelve runs, in two and in four states.
+all twelve runs, in two and in four states. The drain monitor of rows
+waiting came later and fails a fifth slot, because section 3.2 of the
+Interface document allows four waiting rows.
+
+18.3 Coverage
+-------------
+
+The twelve runs reach every line and branch of the RTL. One term is
+unreachable and hidden from line and branch coverage, because it shares
+its branch with the core reset. It is the ``pass_start`` term in the clear
+of ``beat_accepted`` and ``last_accepted`` in ``sru_ingress``. A pass opens
+at the edge after ``pass_start``, so ``elem_ready`` is low while
+``pass_start`` is high and no accepted beat is there to clear. The
+assertion ``start_without_beat`` checks this in every RTL simulation.
 
 19 Change history
 =================

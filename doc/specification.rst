@@ -1444,8 +1444,14 @@ overflow, seed 5       2,048 results drained in one burst, all 256 rows
                        past the result limit, and a pass that clears
                        ``OVERFLOW``
 long, seed 6           Segments and vectors of exactly 65,536 elements and
-                       one longer, ``LENGTH_ERROR``, tags that wrap, and
-                       dense beats past beat 128
+                       one longer, ``LENGTH_ERROR``, tags that wrap, dense
+                       beats past beat 128, then one pass of segments of
+                       65,533 to 65,536 positions and four passes with one
+                       of 65,537, each opened at the last head of a beat
+                       and ended at the first head of a beat with more
+                       heads, at lanes spread over the beat, and a pass
+                       of more than 8,192 vectors, nearly all of one beat,
+                       with gaps at the port
 registers, seed 7      Reset values, strobes, read-only fields and unused
                        offsets, ``START`` without its strobe and with
                        ``VECTORS`` 0, ``DONE`` and ``irq``, writes to
@@ -1588,6 +1594,10 @@ of the Interface document's section 3.2. A fourth read cycle with a fourth
 queue row therefore passes the testbench as it stands. The throughput
 figure of the workload run is held to the allowance A of section 3.5,
 which counts the beats at the port alone.
+
+``LENGTH_ERROR`` is read only after a pass, because no interface section
+fixes the edge at which it is set. A pass therefore holds at most one
+segment over the limit, and the passes with segments at the limit hold none.
 
 The remaining counts are time-outs, far above any latency of the block,
 and no interface section fixes them. A pass must report ``DONE`` within 8

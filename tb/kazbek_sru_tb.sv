@@ -1768,6 +1768,135 @@ module kazbek_sru_tb;
     // Dense beats past beat 128 keep the repacker full while heads carry the upper tag bits
     plan_vector(260, DENSE, 40);
     run_pass(1, 1'b0, 0, 1'b0);
+
+    length_under_limit();
+    length_over_limit();
+    many_vectors();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: segment length by lane, and passes of many vectors
+  // --------------------------------------------------------------------------
+
+  function automatic int highest_lane(logic [15:0] flags);
+    for (int lane = ELEMENTS - 1; lane > 0; lane--) begin
+      if (flags[lane]) begin
+        return lane;
+      end
+    end
+    return 0;
+  endfunction
+
+  // One segment of length element positions. Its head is the highest flag of opening, and the beat that
+  // holds its end has its first head where the length ends, with the flags of closing above that lane.
+  function automatic void plan_long_segment(logic [15:0] opening, int length, logic [15:0] closing);
+    beat_t beat;
+    int    end_position;
+    int    end_lane;
+
+    end_position = highest_lane(opening) + length;
+    end_lane     = end_position % ELEMENTS;
+
+    beat      = random_beat(SPARSE, 0, 1'b0);
+    beat.head = opening;
+    plan.push_back(beat);
+    for (int index = 1; index < end_position / ELEMENTS; index++) begin
+      plan.push_back(random_beat(SPARSE, 0, 1'b0));
+    end
+    beat      = random_beat(SPARSE, 0, 1'b0);
+    beat.head = (closing & ~((16'd1 << end_lane) - 16'd1)) | (16'd1 << end_lane);
+    plan.push_back(beat);
+  endfunction
+
+  // Vectors of random length up to the beat limit over the planned beats, the last one ending the plan
+  function automatic int end_vectors();
+    int vectors;
+    int length;
+    int target;
+    vectors = 0;
+    length  = 0;
+    target  = rng.range(1, BEAT_LIMIT);
+    foreach (plan[index]) begin
+      length++;
+      plan[index].last = (length == target) || (index == plan.size() - 1);
+      if (plan[index].last) begin
+        vectors++;
+        length = 0;
+        target = rng.range(1, BEAT_LIMIT);
+      end
+    end
+    return vectors;
+  endfunction
+
+  task automatic expect_length_error(input bit expected, input string segments);
+    logic [31:0] status;
+    if (model.length_error != expected) begin
+      fail($sformatf("the model gives LENGTH_ERROR %0b after %s", model.length_error, segments));
+    end
+    read_register(STATUS, status);
+    if (status[LENGTH_ERROR] !== expected) begin
+      fail($sformatf("LENGTH_ERROR is %0b after %s", status[LENGTH_ERROR], segments));
+    end
+  endtask
+
+  // Segments of exactly the length limit and up to three positions under it, in one pass that must not
+  // set LENGTH_ERROR. Each opens at the last head of its beat, above random heads, and ends at the first
+  // head of a beat that holds more heads at the lanes given.
+  task automatic length_under_limit();
+    logic [15:0] opening[7];
+    int          shortfall[7];
+    logic [15:0] closing[7];
+    logic [15:0] below;
+    string       heads;
+
+    opening   = '{16'h0001, 16'h8000, 16'h1000, 16'h0020, 16'h0200, 16'h0040, 16'h0400};
+    shortfall = '{0,        0,        0,        0,        1,        3,        0};
+    closing   = '{16'hFFFF, 16'h8000, 16'hF000, 16'h1020, 16'hFF00, 16'h4848, 16'h2C00};
+    heads     = "";
+    for (int index = 0; index < 7; index++) begin
+      plan.push_back(random_beat(ANY, 20, 1'b0));
+      below = opening[index] - 16'd1;
+      plan_long_segment(opening[index] | (rng.bits16() & below), LENGTH_LIMIT - shortfall[index],
+                        closing[index]);
+      heads = {heads, $sformatf(" %0d", highest_lane(opening[index]))};
+    end
+    run_pass(end_vectors(), 1'b1, 0, 1'b0);
+    expect_length_error(1'b0, $sformatf("segments of 65,533 to 65,536 positions from heads at lanes%s", heads));
+  endtask
+
+  // One segment a single position over the length limit in each pass, opened at the last head of its beat
+  task automatic length_over_limit();
+    logic [15:0] opening[4];
+    logic [15:0] closing[4];
+
+    opening = '{16'h0001, 16'h000B, 16'h0224, 16'h4000};
+    closing = '{16'h00A2, 16'h0010, 16'h9400, 16'h8000};
+    for (int index = 0; index < 4; index++) begin
+      for (int count = rng.range(1, 3); count > 0; count--) begin
+        plan.push_back(random_beat(ANY, 20, 1'b0));
+      end
+      plan_long_segment(opening[index] | (rng.bits16() & (opening[index] - 16'd1)), LENGTH_LIMIT + 1,
+                        closing[index]);
+      for (int count = rng.range(1, 3); count > 0; count--) begin
+        plan.push_back(random_beat(ANY, 20, 1'b0));
+      end
+      run_pass(end_vectors(), index % 2 == 0, 0, 1'b0);
+      expect_length_error(1'b1, $sformatf("a segment of 65,537 positions from a head at lane %0d, the last of its beat",
+                                          highest_lane(opening[index])));
+    end
+  endtask
+
+  // More than 8,192 vectors, nearly all of one beat, with gaps at the port so that the vector count also
+  // holds through cycles without a beat. The element port monitor sees elem_ready fall after the last beat.
+  task automatic many_vectors();
+    int vectors;
+    vectors     = 8192 + rng.range(3, 40);
+    element_gap = 15;
+    for (int vector = 0; vector < vectors; vector++) begin
+      plan_vector(rng.chance(95) ? 1 : 2, SPARSE, 1);
+    end
+    run_pass(vectors, 1'b1, 0, 1'b0);
+    element_gap = 0;
   endtask
 
   // --------------------------------------------------------------------------

@@ -1412,6 +1412,14 @@ passes when its last line is ``BENCH PASS``, and a watchdog fails it after
 400,000 cycles. The runs pass in two states and in four states, and the
 sign-off runs them in two.
 
+Each random value is drawn in a statement of its own, never as one of
+several arguments or operands, because simulators evaluate those in
+different orders. The workload run and nine others therefore draw the same
+stimulus in the two-state and the four-state simulator. The two resets runs
+still take another course in the four-state simulator from about cycle
+5,100 on, and the count of cycles with pulsed inputs differs by one, so
+those runs follow their seed in one simulator only.
+
 Every output of the block is driven from registers, so a fourth monitor
 fails a run when any output changes between two edges of ``clk``. To
 provoke such a change, the testbench inverts the valid and ready inputs

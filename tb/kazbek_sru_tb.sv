@@ -1691,7 +1691,14 @@ module kazbek_sru_tb;
     // Dense pass, every beat above LANES active elements
     vectors = 2;
     for (int vector = 0; vector < vectors; vector++) begin
-      plan_vector(rng.range(200, 260), DENSE, rng.range(5, 20));
+      int head_percent;
+      int beats;
+
+      // Drawn one at a time, since simulators evaluate call arguments in
+      // different orders and would otherwise plan another pass
+      head_percent = rng.range(5, 20);
+      beats        = rng.range(200, 260);
+      plan_vector(beats, DENSE, head_percent);
     end
     fewest     = ELEMENTS;
     most       = 0;
@@ -1842,7 +1849,10 @@ module kazbek_sru_tb;
       size = plan.size();
       vectors.push_back(rng.range(1, 3));
       for (int vector = 0; vector < vectors[$]; vector++) begin
-        plan_vector(rng.range(1, 6), ANY, head_rate());
+        int head_percent;
+
+        head_percent = head_rate();
+        plan_vector(rng.range(1, 6), ANY, head_percent);
       end
       beats.push_back(plan.size() - size);
     end
@@ -2246,17 +2256,26 @@ module kazbek_sru_tb;
 
     // A read and a write of one register, close together and at one edge
     for (int index = 0; index < 12; index++) begin
+      logic [3:0]  strobe;
+      logic [31:0] value;
+
       axi_delay = index % 3;
+      strobe    = 4'(rng.range(0, 15));
+      value     = rng.next();
       fork
-        axi_write(VECTORS, rng.next(), 4'(rng.range(0, 15)), outcome);
+        axi_write(VECTORS, value, strobe, outcome);
         axi_read(VECTORS, data, outcome);
       join
+      strobe = 4'(rng.range(0, 15));
+      value  = {30'd0, rng.chance(50), 1'b0};
       fork
-        axi_write(CONTROL, {30'd0, rng.chance(50), 1'b0}, 4'(rng.range(0, 15)), outcome);
+        axi_write(CONTROL, value, strobe, outcome);
         axi_read(CONTROL, data, outcome);
       join
+      strobe = 4'(rng.range(0, 15));
+      value  = rng.next();
       fork
-        axi_write(REVISION, rng.next(), 4'(rng.range(0, 15)), outcome);
+        axi_write(REVISION, value, strobe, outcome);
         axi_read(REVISION, data, outcome);
       join
     end
@@ -2399,6 +2418,8 @@ module kazbek_sru_tb;
     logic [31:0] data;
     int          outcome;
     int          vectors;
+    int          master_delay;
+    int          access_wait;
     bit          pass_running;
 
     pass_running = 1'b0;
@@ -2430,28 +2451,38 @@ module kazbek_sru_tb;
       end
     endcase
 
-    // Reset, with register accesses going on
+    // Reset, with register accesses going on. The delays are drawn before
+    // the fork, because the order in which its branches start differs
+    // between simulators.
+    master_delay = control ? rng.range(0, 4) : 0;
+    access_wait  = traffic == 2 || core && !control ? rng.range(0, 3) : 0;
     fork
       begin
         if (core && control) begin
           fork
             core_reset_for(core_length);
-            ctl_reset_for(ctl_length, rng.range(0, 4));
+            ctl_reset_for(ctl_length, master_delay);
           join
         end else if (core) begin
           core_reset_for(core_length);
         end else begin
-          ctl_reset_for(ctl_length, rng.range(0, 4));
+          ctl_reset_for(ctl_length, master_delay);
         end
       end
       begin
         if (traffic == 2 || core && !control) begin
-          wait_cycles(rng.range(0, 3));
+          wait_cycles(access_wait);
           while (core_rise == FAR && !control || rst_n == 1'b0) begin
             if (core && !control) begin
               read_in_core_reset();
             end
-            axi_write(VECTORS, {rng.next() & 32'hFFFF_0000} | 32'(rng.range(1, 4)), 4'hF, outcome);
+            begin
+              logic [31:0] setting;
+
+              setting = rng.next() & 32'hFFFF_0000;
+              setting = setting | 32'(rng.range(1, 4));
+              axi_write(VECTORS, setting, 4'hF, outcome);
+            end
             axi_read(VECTORS, data, outcome);
             axi_write(CONTROL, {30'd0, rng.chance(50), 1'b0}, 4'h1, outcome);
             axi_read(CONTROL, data, outcome);
@@ -3086,7 +3117,8 @@ module kazbek_sru_tb;
     aborted_expected = 1'b1;
     control = {29'd0, shadow_error_enable, shadow_irq_enable, 1'b0};
     for (int strobe = 0; strobe < 16; strobe++) begin
-      data    = {rng.next() & 32'hFFFF_FFF8} | {29'd0, ~control[ERROR_IRQ_ENABLE], rng.chance(50), 1'b0};
+      data    = {29'd0, ~control[ERROR_IRQ_ENABLE], rng.chance(50), 1'b0};
+      data    = {rng.next() & 32'hFFFF_FFF8} | data;
       control = model.control_written(control, data, 4'(strobe));
       write_register(CONTROL, data, 4'(strobe));
       expect_register(CONTROL, control);
@@ -3196,7 +3228,14 @@ module kazbek_sru_tb;
         axi_write(CONTROL, 32'h5, 4'h1, outcome, 1'b1);
         begin
           wait_cycles(offset);
-          ctl_reset_for(rng.range(8, 12), rng.range(0, 4));
+          begin
+            int master_delay;
+            int length;
+
+            master_delay = rng.range(0, 4);
+            length       = rng.range(8, 12);
+            ctl_reset_for(length, master_delay);
+          end
         end
       join
       if (outcome == NOT_TAKEN) begin

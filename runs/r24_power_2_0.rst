@@ -308,7 +308,11 @@ The testbench draws the beat count and the head count of each dense
 vector in the arguments of one call, which that simulator evaluates from
 left to right and Verilator, which runs the sign-off's testbench, from
 right to left. The run was therefore built in Verilator as the sign-off
-builds it (Kazbek-SRU Tool Set-up, section 1).
+builds it (Kazbek-SRU Tool Set-up, section 1). The testbench was later
+changed to draw each random value in a statement of its own (run r23), and
+the four-state simulator then prints the sign-off's FIGURE lines. The
+activity run stays in Verilator, the simulator of the sign-off's power
+check.
 
 Each check was seen to fail on a broken input in a scratch folder. A copy
 of the probe that counted every enabled bank cycle as a read failed its

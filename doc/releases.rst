@@ -1,0 +1,225 @@
+===========================
+Kazbek-SRU Release History
+===========================
+
+``kazbek_sru`` has been released four times as a flat ASAP7 macro. Releases
+1.0 to 1.2 run at 1.1 GHz (``clk`` 909 ps) on base revision 1, and release
+2.0 is the 1,250 MHz grade (``clk`` 800 ps) on base revision 2, a drop-in for
+release 1.2 with the same outline, signal pins, pin order, supply straps and
+port budgets in ps. Each release is rebuilt from its own release commit and
+compared with a committed fingerprint of its layout.
+
+1 Releases
+==========
+
+The releases, how each was made and the runs that signed it off and rebuilt
+it are listed below.
+
+=======  ========  =====================================  ==================================  ==========================================
+Release  Commit    Made as                                Record                              Rebuilt from its commit
+=======  ========  =====================================  ==================================  ==========================================
+1.0      114dfaf   Flow from the frozen RTL               ``runs/r10_release.rst``            Fingerprint equal, SIGNOFF PASS with 28
+                                                                                              passed, 34 min (run r16)
+1.1      d9d3e30   Functional ECO on the 1.0 database:    ``runs/r13_release_1_1_clean.rst``  Fingerprints of 1.0 and 1.1 equal,
+                   ``REVISION`` and 54 spare islands                                          SIGNOFF PASS with 29 passed, 37 min
+                                                                                              (run r16)
+1.2      8bc0648   Metal-only ECO on the 1.1 database:    ``runs/r15_release_1_2_clean.rst``  Fingerprints of 1.0, 1.1 and 1.2 equal,
+                   ``ABORTED``, ``ERROR_IRQ_ENABLE`` and                                      1.2 on every mask too, SIGNOFF PASS with
+                   a second ``irq`` term                                                      29 passed, 44 min 32 s (run r16)
+2.0      07da080   The 1,250 MHz grade on base revision   ``runs/r22_release_2_0.rst``        Fingerprint equal on every item and mask,
+                   2, retimed, from the flow                                                  2 min 18 s (run r22)
+=======  ========  =====================================  ==================================  ==========================================
+
+The specification describes the ECOs of releases 1.1 and 1.2 in its
+sections 16 and 17, and release 2.0 in its sections 12.4 and 12.5. The
+patches, ECO stages and sign-off configurations of releases 1.1 and 1.2 are
+held in their release commits, not on the main line.
+
+2 Rebuilding a release
+======================
+
+A released layout is never built from the main line's files. ``make
+release-1.0``, ``make release-1.1``, ``make release-1.2`` and ``make
+release-2.0`` extract the release commit with ``git archive`` into
+``build/releases/X``, a plain tree with its own build folder, and run that
+commit's own recipe there, without the main line's make settings and on at
+most eight cores. Each layout that the tree builds is then compared with
+its committed fingerprint (``eco/release_1_0.fingerprint`` to
+``eco/release_2_0.fingerprint``). The fingerprints of releases 1.2 and 2.0
+also hold every metal and via layer, so those rebuilds are compared on
+every mask. ``make release-X-signoff`` then runs that commit's own ``make
+signoff``. The release commits must be present, so a shallow clone must be
+deepened first.
+
+The release 1.2 database at
+``build/releases/1.2/build/release_1_2/flow/final.def`` is the frozen start
+that the sign-off of release 2.0 compares its pins, pin order and outline
+with. ``make release-1.2-views`` builds the hand-off views of release 1.2 by
+its own commit's recipe in its release tree.
+
+Run r16 (``runs/r16_release_rebuild.rst``) rebuilt releases 1.0 to 1.2 from
+clean clones with empty build folders, and their final DEFs equal those of
+run r15 byte for byte. In an extracted tree the sign-off's lock item is not
+applicable, because the tree has no locked folder beside it. Each release's
+own limits file equals the locked one.
+
+3 Release 2.0
+=============
+
+3.1 Changes from release 1.2
+----------------------------
+
+Release 2.0 differs from release 1.2 in the items listed below. The
+function is that of release 1.2.
+
+======================  ==========================================================
+Item                    Release 2.0
+======================  ==========================================================
+RTL                     ``drain_rsp_ready`` drives only an AO22 select in front of
+                        each of its 520 registers, the element port registers
+                        its accepts, and the scatter ranks are counted in the
+                        carry stage (specification, sections 3, 4 and 12.5).
+                        ``REVISION`` reads 0x53520201
+Constraints             ``clk`` 800 ps set once, ``clk_ctl`` 1,600 ps by its
+                        edges, reset-pin and release-counter bounds at the period
+Sign-off configuration  ``signoff/kazbek_sru_1250.toml`` with the locked 1,250 MHz
+                        limits. Its frozen section keeps pins, pin order and
+                        outline against the rebuilt release 1.2 database
+Synthesis               LVT and RVT only. SLVT enters by repair after placement
+Floorplan               The release 1.2 outline, straps and bank places. North and
+                        south pins come from a table of their release 1.2 places,
+                        and the carry registers are held in one region
+Repair                  Setup to margins of 82, 57, 51 and 50 ps at placement,
+                        tree, global route and the routed database, from the
+                        losses to sign-off of runs r18 and r19
+Clock tree              A bank clock branch of its own on the root buffer, with
+                        one branch buffer for each quadrant of banks
+Spare islands           59 islands of LVT gates, 54 on a grid and the others
+                        beside the control registers and the west output buffers
+Testbench               Held fixed from commit 8e38ec8 through the release
+======================  ==========================================================
+
+3.2 Sign-off and margin
+-----------------------
+
+Release 2.0 was signed off at commit 07da080 (tag v2.0). ``signoff run
+signoff/kazbek_sru_1250.toml --release`` gave SIGNOFF PASS with 30 checks
+passed and nothing open, and ``make signoff`` from a clean checkout with an
+empty build folder gave SIGNOFF PASS with every own check, the hold report
+and the LEF comparison passing, in 43 min 42 s on eight cores. Both judged
+the final DEF of run r20 (run r22).
+
+The margin was judged on two layouts of the netlist (run r20): the release
+layout, and one whose tree and routes take another course (``make
+alternate``). No class of path came within 50 ps of zero in either. The
+closest was the drain request port at +56.8 ps in the flow's timing of the
+release layout, and sign-off read +64.9 ps and +81.8 ps on the two layouts.
+
+Before the base revision 2 fingerprint was committed, ``make
+spares-rehearsal`` built a change of release 1.2's size from the spares
+beside the control domain on a copy of the routed release database, with
+metal only. Its AXI and ``irq`` paths arrived at 412.1 and 353.4 ps against
+640 ps (run r21). ``make check-lef-release`` found the LEF equal to release
+1.2's in size, pins, pin order, straps and obstructions.
+
+3.3 Testbench at the release
+----------------------------
+
+The testbench was held fixed from commit 8e38ec8 through release 2.0 and
+locked with the sign-off limits (``tb/kazbek_sru_tb.sv``,
+``tb/sru_tb_pkg.sv``, ``model/sru_model.sv``, ``sim/fakeram_256x64.sv`` and
+the bench section of ``design.json``). On the retimed RTL it passed with
+coverage at 100% and every mutant of the sign-off's draw caught. Run r17
+showed that it passes unchanged on builds with one more front stage and
+with a fourth drain cycle. Mutant draws with seeds 2 and 3 left 1 and 5
+survivors in units that release 2.0 did not change, and these were left
+open at the release.
+
+4 Figures by release
+====================
+
+The figures of releases 2.0 and 1.2 against the targets of the
+specification are listed below. Release 2.0 is held to the period of 800 ps
+by the locked ``signoff/kazbek_sru_1250.limits.toml``, and release 1.2 to
+909 ps by ``signoff/kazbek_sru.limits.toml``.
+
+==============================  ===========================  =====================================  ==========================
+Target                          Release 2.0 limit            Release 2.0 (runs r20, r21)            Release 1.2 (runs r14, r15)
+==============================  ===========================  =====================================  ==========================
+``clk`` setup at SS             Slack >= 0 at 800 ps         +64.9 ps, second layout +81.8 ps       +52.3 ps at 909 ps
+``clk_ctl`` paths in the block  640 ps at 1,600 ps           AXI inputs 376.2 ps, ``irq`` 275.9     +211.3 ps slack at
+                                                             ps, outputs 259.1 ps                   1,818 ps
+Hold at FF, both modes          Slack >= 10 ps               +13.5 ps, +13.4 ps                     +10.7 ps, +11.3 ps
+Insertion ``clk``, ``clk_ctl``  <= 350 ps, <= 420 ps         244.7 ps, 226.2 ps                     233.5 ps, 230.1 ps
+Port register skew              5% of the period             17.9 ps                                12.2 ps
+Bank clock lead at FF           >= 30 ps                     44.1 to 59.7 ps                        38.5 to 59.5 ps
+Scan chains                     16, within 5%                607 to 608 flops (0.16%)               599 to 617 (3.01%)
+SLVT share of cells             <= 35%                       2.83%                                  1.88%
+Starting utilization            Stated                       46.96%, placed 53.2%                   46.0%
+Placed cells                    About 50,000 to 55,000       51,852                                 48,184
+Throughput, workload run        >= 100%                      100.83%                                100.83%
+Static IR drop per rail         <= 2%                        0.65% (estimate)                       0.66%, 0.60% (estimate)
+Power, workload run             Stated                       56.2 mW (estimate)                     49.1 mW (estimate)
+Spares rehearsal                640 ps at 1,600 ps           AXI 412.1 ps, ``irq`` 353.4 ps         638 ps, 647 ps
+Hand-off views                  Models within 5 ps           Within 0.48 ps                         Within 1.04 ps
+==============================  ===========================  =====================================  ==========================
+
+5 Known weaknesses
+==================
+
+5.1 Release 2.0
+---------------
+
+The weaknesses of release 2.0 as released are listed below.
+
+- The second layout was judged by the sign-off's slack and clocks checks
+  only, and the class table is the flow's own timing, which read the release
+  layout 8.1 ps worse than sign-off.
+- The drain's selects are kit AO22 cells instantiated behind the wrapper
+  ``sru_select``, because synthesis folded every plain form back into the
+  logic ahead of them. A change of kit needs that wrapper written again.
+- The spares rehearsal's cone loads existing register outputs without
+  buffers, which slowed ``axi_arready`` by 31.0 ps. A real change should read
+  such nets through a spare buffer. The rehearsal's change was not simulated
+  or proved equal to its RTL patch.
+- The insertion delay check reads 345.8 ps with derates at the tree stage,
+  an estimate close to the 350 ps limit. Routed it reads 256.9 ps.
+- The fingerprints of releases 1.0 and 1.1 hold components and base layers
+  only, so their rebuilds are not compared on the metal and via layers.
+
+5.2 Release 1.2
+---------------
+
+The weaknesses of release 1.2, unchanged since its release, are listed
+below.
+
+- The worst FF hold slack is 10.7 ps, 0.7 ps above the 10 ps kept for the
+  processor's flat timing.
+- The change adds two gate levels to the ``irq`` output, whose ``clk_ctl``
+  slack fell from 323.2 ps to 211.3 ps against the 910 ps budget.
+- The masks of release 1.2 are M1 to M7 and V1 to V6, because the router
+  took some new nets up to M7.
+- About 1,400 hold buffers sit on input port paths, because the interface
+  gives every input a minimum delay of 0 ps from the mean register arrival.
+- The view parasitics are extracted without the platform's via resistances,
+  so the views' SPEF is not the sign-off extraction.
+
+6 Outline
+=========
+
+The RTL of release 1.0 was frozen at commit dbdc347, with ``LANES`` at 8,
+which comes nearest the planned 50,000 placed cells
+(``runs/synthesis.rst``). The outline that a starting utilization of 46%
+gave was fixed in ``flow/settings.tcl`` at commit 4f05261, and every later
+release keeps it. Its sizes are listed below.
+
+==================================  ==========================================
+Quantity                            Value
+==================================  ==========================================
+Core                                141.696 x 180.900 um, 25,633 um2
+Die                                 142.236 x 181.440 um, 25,807 um2
+Aspect ratio                        1.277 (core)
+Starting utilization, release 1.0   46.0% of the core (6,172.5 um2 of cells,
+                                    5,617.9 um2 of banks)
+Starting utilization, release 2.0   46.96% of the core, placed 53.2% (run r20)
+==================================  ==========================================

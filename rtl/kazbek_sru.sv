@@ -352,6 +352,7 @@ module kazbek_sru #(
   sru_drain u_drain (
     .clk               (clk),
     .core_reset        (core_reset),
+    .scan_en           (scan_en),
     .busy              (busy),
     .drain_req_valid   (drain_req_valid),
     .drain_req_ready   (drain_req_ready),

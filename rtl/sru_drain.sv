@@ -6,6 +6,7 @@
 module sru_drain (
   input  logic             clk,
   input  logic             core_reset,
+  input  logic             scan_en,
   input  logic             busy,
 
   input  logic             drain_req_valid,
@@ -42,7 +43,7 @@ module sru_drain (
 
   logic                      response_valid;
   logic [511:0]              response_data;
-  logic [ENTRIES-1:0][511:0] queue_data;
+  logic [511:0]              queue_data [ENTRIES];
   logic [1:0]                queue_count;
   logic [1:0]                queue_head;
   logic [1:0]                queue_tail;
@@ -55,6 +56,7 @@ module sru_drain (
   logic                      queue_pop_taken;
   logic                      queue_push_taken;
   logic                      response_valid_taken;
+  logic [511:0]              queue_head_data;
   logic [511:0]              response_data_taken;
   logic [1:0]                queue_count_taken;
   logic [1:0]                queue_head_taken;
@@ -138,9 +140,19 @@ module sru_drain (
   assign queue_head_taken = queue_pop_taken ? queue_head_step : queue_head;
   assign queue_tail_taken = queue_push_taken ? queue_tail_step : queue_tail;
 
+  // The head never reaches 3, and that code reads entry 0 so that the
+  // netlist has one defined value there.
+  always_comb begin
+    case (queue_head)
+      2'd1:    queue_head_data = queue_data[1];
+      2'd2:    queue_head_data = queue_data[2];
+      default: queue_head_data = queue_data[0];
+    endcase
+  end
+
   always_comb begin
     if (queue_pop_taken) begin
-      response_data_taken = queue_data[queue_head];
+      response_data_taken = queue_head_data;
     end else if (response_free_taken & read_valid) begin
       response_data_taken = read_row;
     end else begin
@@ -228,11 +240,21 @@ module sru_drain (
   end
 
   // The tail entry is free whenever a row arrives, so every arriving row is
-  // written there and only the push moves the tail. This keeps
+  // written there and only the push moves the tail. Each entry's gate is
+  // enabled from the read_valid and tail registers alone, which keeps
   // drain_rsp_ready off the enables of the queue entries.
-  always_ff @(posedge clk) begin
-    if (read_valid) begin
-      queue_data[queue_tail] <= read_row;
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+    logic entry_clock;
+
+    sru_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (read_valid & (queue_tail == 2'(entry))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      queue_data[entry] <= read_row;
     end
   end
 

@@ -13,6 +13,34 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # ------------------------------------------------------------------------------
+# Clock gates at their registers
+# ------------------------------------------------------------------------------
+# Global placement leaves a gate 15 to 60 um from the middle of registers that
+# span up to 150 um, and the tree behind it then spends levels on the way back.
+# Each gate moves to the median of its registers' clock pins, so that its own
+# tree starts in the middle of its load. The control gate stays where
+# placement fixed it, by the clock pin.
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {[$inst getPlacementStatus] eq "FIRM"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {![llength $xs]} { error "cts: clock gate [$inst getName] drives no register" }
+    set middle [expr {[llength $xs] / 2}]
+    $inst setLocation [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]
+    incr moved
+}
+detailed_placement
+puts "cts: $moved clock gates moved to the median of their registers"
+
+# ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
 # The banks leave the tree while it is built, since the builder would give
@@ -27,7 +55,7 @@ foreach inst [$block getInsts] {
 
 release_spares
 clock_tree_synthesis -buf_list $flow(clock_buffers) -root_buf $flow(clock_root_buffer) \
-    -sink_clustering_size $flow(clock_cluster_size) -max_skew $flow(clock_max_skew)
+    -sink_clustering_size $flow(clock_cluster_size) -max_skew $flow(clock_max_skew) {*}$flow(clock_tree_options)
 
 # ------------------------------------------------------------------------------
 # Chains in clock leaf order
@@ -139,6 +167,33 @@ foreach quadrant [lsort [dict keys $quadrants]] {
         }
     }
 }
+# ------------------------------------------------------------------------------
+# Root pad
+# ------------------------------------------------------------------------------
+# The processor balances its clock spine to the latency of the release 2.0
+# tree. The rebuilt tree carries fewer free-running registers and comes out
+# faster, so the cells of clock_root_pad stand in a chain between the clk pin
+# and the root buffer. Everything below the root, the bank branch included,
+# moves by the same delay.
+set pad_input [[$block findBTerm clk] getNet]
+set pad_index 0
+foreach cell $flow(clock_root_pad) {
+    set pad [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clock_root_pad_${pad_index}]
+    $pad setLocation $root_x $root_y
+    $pad setPlacementStatus PLACED
+    set pad_output [odb::dbNet_create $block clock_root_pad_net_${pad_index}]
+    $pad_output setSigType CLOCK
+    [$pad findITerm A] connect $pad_input
+    [$pad findITerm Y] connect $pad_output
+    set pad_input $pad_output
+    incr pad_index
+}
+if {$pad_index} {
+    [$root findITerm A] disconnect
+    [$root findITerm A] connect $pad_input
+}
+puts "cts: $pad_index pad cells between the clk pin and the root buffer"
+
 global_connect
 detailed_placement
 

@@ -84,6 +84,8 @@ set flow(bank_clock_buffer) BUFx12f_ASAP7_75t_L
 set flow(bank_branch_share) 0.75
 set flow(bank_clock_lead)   30
 set flow(bank_buffer_offset) 4.0
+set flow(clock_root_pad)    {}
+set flow(clock_tree_options) {}
 set flow(hold_margin)       14
 set flow(fast_buffers)      {BUF*_ASAP7_75t_L BUF*_ASAP7_75t_SL HB*_ASAP7_75t_L HB*_ASAP7_75t_SL}
 set flow(hold_target)       10

@@ -22,6 +22,7 @@ if {$tree_built && [file exists $build/$stage.spef]} {
 set classes {
     drain_rsp_ready  "drain_rsp_ready"
     reset            "reset release"
+    queue_gates      "queue row gate enables"
     ports            "ports"
     bank_read        "bank read"
     bank_write       "bank write"
@@ -47,6 +48,7 @@ proc path_class {start end start_port end_port} {
     set to   [unit_of $end]
     if {$start eq "drain_rsp_ready"} { return drain_rsp_ready }
     if {$start in {rst_n ctl_rst_n}} { return reset }
+    if {[string match u_drain.g_entry*u_gate*/ENA $end]} { return queue_gates }
     if {$from eq "u_clock_reset" && [regexp {sync|release_count|ctl_reset} $start]} { return reset }
     if {$start_port || $end_port} { return ports }
     if {[string match u_bank* $from]} { return bank_read }

@@ -38,6 +38,7 @@ COMMON := flow/common.tcl flow/settings.tcl flow/checks.tcl $(PNR_HOOKS) $(FLOW_
 export FLOW_SETTINGS
 
 .PHONY: all synth floorplan place cts route eco finish gds picture views ci-flow path-classes signoff clean-flow alternate \
+        clock-tree-report \
         hold-report power-breakdown workload-activity FORCE
 
 all: finish
@@ -98,6 +99,13 @@ PATHS_STAGE ?= 2_place
 path-classes: $(FLOW_BUILD)/$(PATHS_STAGE).odb flow/path_classes.tcl
 	PATHS_STAGE=$(PATHS_STAGE) $(PNR) flow/path_classes.tcl > $(FLOW_BUILD)/$(PATHS_STAGE).path_classes.log 2>&1
 	cat $(FLOW_BUILD)/$(PATHS_STAGE).path_classes.rpt
+
+# Clock tree cells behind each gate group, of TREE_STAGE in FLOW_BUILD
+TREE_STAGE ?= final
+
+clock-tree-report: $(FLOW_BUILD)/$(TREE_STAGE).odb flow/clock_tree_report.tcl
+	TREE_STAGE=$(TREE_STAGE) $(PNR) flow/clock_tree_report.tcl > $(FLOW_BUILD)/$(TREE_STAGE).clock_tree.log 2>&1
+	cat $(FLOW_BUILD)/$(TREE_STAGE).clock_tree.rpt
 
 # A second layout of the same netlist, placed alike, whose tree and routes
 # take another course, for the margin of each class of path

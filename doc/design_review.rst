@@ -550,3 +550,73 @@ cycle and the internal budgets were found sound.
        and layer adjustments changed).
      - Run r20: class tables of both layouts beside run r19; sign-off
        setup +64.9 ps on the release layout and +81.8 ps on the second
+
+Rows J1 to J3 come from a review of the first plan of release 2.1, the
+power recovery of the 1,250 MHz grade on base revision 3. That plan put
+clock gates in front of the eight banks and the three drain queue rows and
+rebuilt the root of the clock tree. It was read against runs r20 and r24,
+the specification's sections on clock gating, the drain and the clock tree
+and the drain RTL, in ordinary operation, at mode changes and against the
+budgets. The plan was fixed as stated. The rows are covered by runs r25
+and r26, the run records of release 2.1.
+
+.. list-table:: Release 2.1 findings
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - A clock gate in front of each bank delays the bank clock, whose
+       lead must stay at 30 ps at FF. The bank branch already leaves the
+       root buffer's output, the earliest tap that the flow allows, and
+       the second layout of run r20 leads by 36.6 ps at worst at the tree
+       stage, so a gate that delays the bank clock by more than 6.6 ps at
+       FF leaves a short lead there. The register leaves cannot move later, because
+       the tree-stage estimate is 345.8 ps with derates against 350 ps.
+       The tree stage then stops, or hold repair reaches up to 592 bank
+       input pins, and the standard-cell power saved is only that of the
+       bank branch buffers.
+     - High
+     - The banks stay on their early branch of the free-running clock
+       (specification, section 9), and the bank row of the power figures
+       stays an estimate on the typical-only model, stated as such.
+     - Run r26: the bank leads at FF at the tree stage and on the routed
+       database of both release 2.1 layouts, against run r20's
+   * - J2
+     - The processor balances its four copies, on the spine that it shares
+       with the vector register file and the load-store unit, to 216.2 ps
+       at SS and 133.0 ps at FF (run r20). A root tree rebuilt for the
+       fewer registers left on the ungated clock comes out faster, and a
+       release held only below the 350 ps cap hands the processor a
+       rebalance of its spine, which a drop-in must avoid.
+     - Medium
+     - The clock latency that the processor balances to stays at release
+       2.0's at SS and FF, and the root is padded if the rebuilt tree comes
+       out faster.
+     - Run r26 and the Kazbek-SRU Integration Notes, section 2.1: the
+       model clock latency of the release 2.1 layout at SS and FF against
+       release 2.0's
+   * - J3
+     - The bank model charges 1.345 pJ on every edge of the bank clock
+       whatever the chip enable, so a bank draws about 3.4 mW whether it is
+       written, read or idle (run r24). Gates in front of banks that are
+       idle in about 73% of the workload's cycles would have cut the bank
+       row of 28.245 mW by most of its idle edges, a saving that a macro
+       which gates its own clock by its chip enable need not show. The
+       plan's assertions compared each gated register's writes with its
+       gate's own enable, which holds by construction in an RTL
+       simulation.
+     - Medium
+     - The recovery is counted in the standard-cell power alone, against
+       release 2.0's in run r24, and the block power stays on release
+       2.0's bank basis with no bank power added. Each queue row's enable
+       is held by the testbench's backpressure runs, which fill the four
+       rows and must fail on a copy with one row's enable narrowed or one
+       row's gate held off.
+     - Run r26: the power breakdown of the release 2.1 layout row by row
+       against run r24. Run r25: the broken-copy runs, one queue row's
+       enable narrowed and one row's gate held off

@@ -180,9 +180,11 @@ read the banks. While ``drain_rsp_valid`` is high, ``drain_rsp_data`` holds
 its value until the transfer. While ``drain_rsp_valid`` is low,
 ``drain_rsp_data`` holds the row of the last response and changes only when
 the next response is offered, except during a core reset. When
-``drain_rsp_ready`` is low, up to four
-rows wait in the block, none is lost, and ``drain_req_ready`` falls before
-the queue is full.
+``drain_rsp_ready`` is low, up to four rows wait in the block, none is
+lost, and ``drain_req_ready`` falls before the queue is full. Like the
+transfer at edge A+3, the four waiting rows are the figure of release 2.1
+and not a bound, because a release that takes one more cycle to read the
+banks may hold a fifth row.
 
 The response holds the bank words as they were at edge A+1. Rows to which
 no result has been written hold whatever they held before, because neither
@@ -303,9 +305,11 @@ A write to a read-only register or field has no effect.
 ``REVISION`` reads 0x53520101 in release 1.1, that is base revision 1 and
 metal revision 1, and 0x53520102 in release 1.2. Release 2.0 is built on
 new base layers and reads 0x53520201, base revision 2 with metal revision 1
-for its first metal set. A release that changes only the metal and via
-layers raises ``METAL_REVISION``, and one that needs new base layers raises
-``BASE_REVISION``. The value depends on neither reset. A write to ``REVISION`` has no effect and returns OKAY.
+for its first metal set. Release 2.1 is built on new base layers again and
+reads 0x53520301, base revision 3 with metal revision 1. A release that
+changes only the metal and via layers raises ``METAL_REVISION``, and one
+that needs new base layers raises ``BASE_REVISION``. The value depends on
+neither reset. A write to ``REVISION`` has no effect and returns OKAY.
 
 ``BUSY``, ``CORE_RESET``, ``OVERFLOW``, ``LENGTH_ERROR``, ``RESULTS`` and
 ``SEGMENTS`` are sampled from the core at every ``clk_ctl`` edge, so they

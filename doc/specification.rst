@@ -286,29 +286,41 @@ counted in C.
 3.6 Clock gating
 ----------------
 
-The datapath holds 62 clock gates at ``LANES`` of 8, each an
+The datapath holds 65 clock gates at ``LANES`` of 8, each an
 ``sru_clock_gate`` with ``scan_en`` as its test enable. They clock only
-data registers that have no reset and whose contents a valid bit
-qualifies. The valid bits and every other register with a reset run on the
-ungated clock, and so do the port registers (I0 and the drain response
-register), which load through their enables. The gates are listed below.
+data registers that have no reset and whose contents a valid bit or the
+drain queue's count qualifies. The valid bits and every other register
+with a reset run on the ungated clock, among them the drain queue's count,
+head, tail, valid and request-ready registers. So do the port registers
+(I0 and the drain response register), which load through their enables,
+and the banks stay on their early branch of the ungated clock (section 9).
+The gates, their enables and the registers behind each group at ``LANES``
+of 8 are listed below.
 
-==========  =====  ========================================================
-Stage       Gates  Enable
-==========  =====  ========================================================
-I1          1      A beat in I0 while the front advances
-C1          1      A beat in I1 while the front advances
-C2          1      A beat in C1 while the front advances
-R           32     One per entry, when the entry shifts or takes an element
-T1 to T3    3      A group in the stage before
-K           8      One per lane, when the lane writes a result
-X1          8      One per lane, when the lane holds a result
-X2          8      One per bank, when the bank is written
-==========  =====  ========================================================
+==========  =====  =========  =============================================
+Group       Gates  Registers  Enable
+==========  =====  =========  =============================================
+I1          1          712    A beat in I0 while the front advances
+C1          1          674    A beat in I1 while the front advances
+C2          1          642    A beat in C1 while the front advances
+R           32       1,568    One per entry, when the entry shifts or takes
+                              an element
+T1 to T3    3        1,294    A group in the stage before
+K           8          512    One per lane, when the lane writes a result
+X1          8          600    One per lane, when the lane holds a result
+X2          8          576    One per bank, when the bank is written
+Q           3        1,536    One per drain queue row, when a row arrives
+                              from the banks while the row is the tail
+                              (section 4)
+==========  =====  =========  =============================================
 
-K and X1 hold one gate for each lane, so the block has 58 datapath gates
-at 6 lanes and 60 at 7. The ``clk_ctl`` gate (section 6.1) is the only
-other clock gate.
+The register counts of groups I1 to X2 are those of the release 2.0
+layout (run r24), whose datapath release 2.1 does not change, and group Q
+holds three rows of 512 bits. The enable of group Q is formed from the
+``read_valid`` and queue tail registers alone, so ``drain_rsp_ready``
+stays off the enables. K and X1 hold one gate for each lane, so the block
+has 61 datapath gates at 6 lanes and 63 at 7. The ``clk_ctl`` gate
+(section 6.1) is the only other clock gate, which makes 66 at 8 lanes.
 
 The lanes of a closing group after its closing head carry stale values
 from earlier groups. Their heads are masked, so those values fall
@@ -355,7 +367,13 @@ Every row that arrives from the banks is written into the queue's tail
 entry, whether it goes on to the response register in the same cycle or
 not, and only a push moves the tail. The tail entry is always free when a
 row arrives, and this keeps ``drain_rsp_ready`` off the enables of the
-queue entries. The request row, the response register and the queue rows
+queue entries. From release 2.1 each queue row has a clock gate of its own
+(group Q of section 3.6), and a row is written only at an edge of its
+gated clock. The gate is enabled when a row arrives from the banks while
+the row is the tail, from the ``read_valid`` and tail registers alone. The
+queue's count, head, tail, valid and request-ready registers stay on the
+ungated clock. The head never takes the code 3, and the head read takes
+row 0 for it. The request row, the response register and the queue rows
 have no reset, so ``drain_rsp_data`` is unknown in a four-state simulation
 until the first response is loaded. ``drain_rsp_valid`` is reset.
 
@@ -512,7 +530,9 @@ Control, clocks and resets                        450          139
 
 I0 holds 559 of the ingress registers (the 546-bit input register, the
 12-bit beat index and the vector-length flag), and I1 holds 713. The drain
-holds four 512-bit rows. The other cells include the 63 clock gates.
+holds four 512-bit rows. The other cells of the frozen netlist include
+its 63 clock gates. The synthesis of release 2.1 (commit 440b4a0) gives
+9,604 registers and the 66 clock gates of section 3.6.
 
 7.2 Reduction width and placed cells
 ------------------------------------
@@ -1695,6 +1715,10 @@ Release  Change
          grade, a drop-in for release 1.2. ``REVISION`` reads 0x53520201.
          The drain ready, the element input counters and the scatter
          ranks are retimed without a change at the ports (section 12.5).
+2.1      The release 2.0 function and ports on base revision 3.
+         ``REVISION`` reads 0x53520301. Each drain queue row has its own
+         clock gate (group Q, section 3.6), which takes 1,536 registers
+         off the free-running clock.
 =======  ==================================================================
 
 Release 1.0 holds no spare cells, so any logic fix would have needed new

@@ -9,7 +9,7 @@ design  = "design.json"
 [vars]
 synthesis  = "build/synth"
 layout     = "build/flow"
-start      = "build/releases/1.2/build/release_1_2/flow"
+start      = "build/releases/2.0/build/flow"
 
 # ----------------------------------------------------------------------------
 # Layout databases
@@ -21,16 +21,17 @@ def   = "$layout/final.def"
 gds   = "$layout/final.gds"
 
 # ----------------------------------------------------------------------------
-# Drop-in for release 1.2
+# Drop-in for release 2.0
 # ----------------------------------------------------------------------------
 
-# The grade replaces release 1.2 in the processor, whose floorplan places the
-# block four times, so its outline and signal pins stay those of the release
-# 1.2 database rebuilt from its own release commit.
+# The block replaces release 2.0 in the processor, whose floorplan places it
+# four times, so its outline and signal pins stay those of the release 2.0
+# database rebuilt from its own release commit. Release 2.0 kept those of
+# release 1.2 in the same way.
 [frozen]
 start  = "$start/final.def"
 keep   = ["pins", "pin_order", "outline"]
-reason = "the grade is a drop-in for release 1.2 at the processor's top level"
+reason = "the block is a drop-in for release 2.0 at the processor's top level"
 
 # ----------------------------------------------------------------------------
 # Result banks
@@ -112,3 +113,15 @@ reason = "no writable register field lies above bit 15, so the upper half of the
 [power]
 mode     = "func"
 workload = "test=workload,seed=1"
+
+# Standard-cell power of the workload run, which the queue-row gates and the
+# rebuilt clock tree bring down from 27.94 mW in release 2.0. The banks are
+# left out because their model charges every clock edge alike.
+[[goal]]
+figure = "cell_power_mw"
+value  = "clock_power_mw + sequential_power_mw + combinational_power_mw"
+max    = 25.0
+
+# Total power of the workload run, recorded beside release 2.0's 56.2 mW
+[[goal]]
+figure = "power_mw"

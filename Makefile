@@ -27,7 +27,7 @@ PNR_HOOKS      ?= $(wildcard tools/pnr_hooks.tcl)
 SIGNOFF_CONFIG := signoff/kazbek_sru_1250.toml
 
 # The final database in LAYOUT is the one that is signed off and handed over.
-# Releases 1.0 to 1.2 are built from their own release commits (releases.mk).
+# Earlier releases are built from their own release commits (releases.mk).
 LAYOUT         := $(FLOW_BUILD)
 
 export FLOW_HOME PLATFORM_DIR FLOW_BUILD NETLIST SDC_FILE SHIFT_SDC_FILE PNR_HOOKS
@@ -328,10 +328,10 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view
 # Sign-off
 # ------------------------------------------------------------------------------
 # The final database, its views, the sign-off command and the project's own
-# checks. The [frozen] start is the release 1.2 database, rebuilt from its
-# release commit by releases.mk, and its own views give the LEF that release
-# 2.0's LEF must equal.
-signoff: finish views release-1.2 release-1.2-views
+# checks. The [frozen] start is the release 2.0 database, rebuilt from its
+# release commit by releases.mk, and its own views give the LEF that the
+# main line's LEF must equal.
+signoff: finish views release-2.0 release-2.0-views
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) checks check-spares
 	$(MAKE) hold-report

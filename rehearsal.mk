@@ -1,5 +1,5 @@
 # ==============================================================================
-# rehearsal.mk  Spares rehearsal and LEF comparison with release 1.2
+# rehearsal.mk  Spares rehearsal and LEF comparison with a release
 # ==============================================================================
 
 # ------------------------------------------------------------------------------
@@ -103,18 +103,23 @@ rehearsal-spares: rehearsal-layout
 	@grep -E '^(PASS|FAIL)' $(REHEARSAL_BUILD)/check_spares.log | tail -3
 
 # ------------------------------------------------------------------------------
-# LEF against release 1.2
+# LEF against a release
 # ------------------------------------------------------------------------------
-# Size, signal pins and pin order must equal release 1.2's; a supply strap or
-# obstruction that differs is printed and must be explained in the record.
-LEF_REFERENCE ?= $(RELEASES_LEF_1.2)
+# Size, signal pins and pin order must equal those of the LEF of release
+# LEF_RELEASE, which its own views recipe writes in its release tree. A
+# supply strap or obstruction that differs is printed and must be explained
+# in the record.
+LEF_RELEASE   ?= 2.0
+LEF_REFERENCE ?= $(RELEASES_LEF_$(LEF_RELEASE))
 LEF_CURRENT   ?= build/views/kazbek_sru.lef
-LEF_REPORT    ?= build/checks/lef_release_1_2.log
+LEF_REPORT    ?= build/checks/lef_release_$(subst .,_,$(LEF_RELEASE)).log
 
 .PHONY: check-lef-release
 
 check-lef-release: $(LEF_CURRENT)
-	@[ -f $(LEF_REFERENCE) ] || { echo "check-lef-release: $(LEF_REFERENCE) is missing; make release-1.2-views" \
+	@[ -n "$(LEF_REFERENCE)" ] || { echo "check-lef-release: releases.mk names no LEF of release $(LEF_RELEASE)" >&2; \
+	    exit 1; }
+	@[ -f $(LEF_REFERENCE) ] || { echo "check-lef-release: $(LEF_REFERENCE) is missing; make release-$(LEF_RELEASE)-views" \
 	    "builds it" >&2; exit 1; }
 	@mkdir -p $(dir $(LEF_REPORT))
 	python3 checks/lef_compare.py $(LEF_REFERENCE) $(LEF_CURRENT) 2>&1 | tee $(LEF_REPORT)

@@ -1,5 +1,5 @@
 # ==============================================================================
-# releases.mk  Rebuilds of releases 1.0 to 2.0 from their own commits
+# releases.mk  Rebuilds of earlier releases from their own commits
 # ==============================================================================
 
 # ------------------------------------------------------------------------------
@@ -10,29 +10,36 @@
 # main line's committed fingerprints.
 RELEASES_ROOT       := build/releases
 RELEASES_CHECKS     := $(RELEASES_ROOT)/checks
-RELEASES_LIST       := 1.0 1.1 1.2 2.0
-
 RELEASES_COMMIT_1.0 := 114dfaf1cf48add4a916ca5629780e89caca9460
 RELEASES_COMMIT_1.1 := d9d3e30217e931369f8937b6365bc320e1786825
 RELEASES_COMMIT_1.2 := 8bc0648b1dc27859033743b2280ada1aad8109ff
 RELEASES_COMMIT_2.0 := 07da080917e7d0b17b06c691755f7f6180a7e675
+
+# Release 2.1 gets its targets once its release commit is filled in here,
+# and its fingerprint eco/release_2_1.fingerprint is committed
+RELEASES_COMMIT_2.1 :=
+
+RELEASES_LIST       := 1.0 1.1 1.2 2.0 $(if $(RELEASES_COMMIT_2.1),2.1)
 
 # Goal of each release's own Makefile that ends at its final layout
 RELEASES_GOAL_1.0   := finish
 RELEASES_GOAL_1.1   := release-1.1
 RELEASES_GOAL_1.2   := release-1.2
 RELEASES_GOAL_2.0   := finish
+RELEASES_GOAL_2.1   := finish
 
 # Layouts that each release tree builds, and where they lie in it
 RELEASES_LAYOUTS_1.0 := 1.0
 RELEASES_LAYOUTS_1.1 := 1.0 1.1
 RELEASES_LAYOUTS_1.2 := 1.0 1.1 1.2
 RELEASES_LAYOUTS_2.0 := 2.0
+RELEASES_LAYOUTS_2.1 := 2.1
 
 RELEASES_FOLDER_1.0 := build/flow
 RELEASES_FOLDER_1.1 := build/release_1_1/flow
 RELEASES_FOLDER_1.2 := build/release_1_2/flow
 RELEASES_FOLDER_2.0 := build/flow
+RELEASES_FOLDER_2.1 := build/flow
 
 # ------------------------------------------------------------------------------
 # Release make
@@ -86,9 +93,9 @@ endef
 # $(1) is the release tree, $(2) the release of the layout in it. The pass
 # file is made only on a pass, and the comparison is skipped while the
 # stamped inputs and the pass file stay as they are. A layout of release
-# 1.2 or 2.0 must also equal its reference on every metal and via layer,
+# 1.2 or later must also equal its reference on every metal and via layer,
 # which the base-layer comparison does not read.
-RELEASES_WITH_MASKS := 1.2 2.0
+RELEASES_WITH_MASKS := 1.2 2.0 2.1
 
 define releases_compare
 
@@ -148,13 +155,16 @@ endef
 $(foreach release,$(RELEASES_LIST),$(eval $(call releases_targets,$(release))))
 
 # ------------------------------------------------------------------------------
-# Views of release 1.2
+# Views of releases 1.2 and 2.0
 # ------------------------------------------------------------------------------
-# Release 1.2's own views recipe in its tree, for the comparison of the LEF
-# that release 2.0 must match
+# Each release's own views recipe in its tree, for the comparison of the LEF
+# that a drop-in must match: release 2.0 was held to release 1.2's LEF, and
+# the main line is held to release 2.0's.
+RELEASES_VIEWS   := 1.2 2.0
 RELEASES_LEF_1.2 := $(RELEASES_ROOT)/1.2/build/release_1_2/views/kazbek_sru.lef
+RELEASES_LEF_2.0 := $(RELEASES_ROOT)/2.0/build/views/kazbek_sru.lef
 
-.PHONY: release-1.2-views
+.PHONY: $(foreach release,$(RELEASES_VIEWS),release-$(release)-views)
 
 # The tree steps are expanded through eval, as for the other targets, since
 # their shell text is escaped for a second expansion.
@@ -164,4 +174,4 @@ release-$(1)-views: release-$(1)
 	@echo "release $(1): make views in $(RELEASES_ROOT)/$(1) on cores $$(RELEASES_CPUS)"
 	@cd $(RELEASES_ROOT)/$(1) && $$(RELEASES_MAKE) views
 endef
-$(eval $(call releases_views,1.2))
+$(foreach release,$(RELEASES_VIEWS),$(eval $(call releases_views,$(release))))

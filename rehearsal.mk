@@ -9,15 +9,21 @@
 # domain on a copy of a routed database, with metal only, and its control
 # port paths are timed at SS. Nothing of it is shipped: it writes only into
 # REHEARSAL_BUILD. REHEARSAL_START is a folder holding final.odb, final.def
-# and spare_islands.csv.
-REHEARSAL_START   ?=
+# and spare_islands.csv, the main line's final layout unless given. The
+# change is written against the control RTL and its registers, so it serves
+# every base revision whose control RTL it still applies to.
+REHEARSAL_START   ?= $(LAYOUT)
 REHEARSAL_BUILD   ?= build/rehearsal
-REHEARSAL_CHANGE  ?= eco/rehearsal_2_0
-REHEARSAL_METAL   ?= 2
+REHEARSAL_CHANGE  ?= eco/rehearsal
 REHEARSAL_CPUS    ?= 8-11
 REHEARSAL_THREADS ?= 4
 
-# Islands to build from, in place of those in reach (spare_47 spare_53)
+# Metal revision of the change. Left empty, it is the one after the start's,
+# which the stage reads from the revision ties of the start database.
+REHEARSAL_METAL   ?=
+
+# Islands to build from, in place of those in reach (spare_47 spare_53, for
+# instance)
 REHEARSAL_ISLANDS ?=
 
 REHEARSAL_COPY   := $(REHEARSAL_BUILD)/start
@@ -30,11 +36,13 @@ REHEARSAL_TIMER  := openroad -exit -no_init -threads $(REHEARSAL_THREADS)
 # The steps run under one clock on the given cores, and a failed step still
 # reports the time it took
 spares-rehearsal:
-	@[ -n "$(REHEARSAL_START)" ] || { echo "spares-rehearsal: give REHEARSAL_START, a folder with final.odb" >&2; exit 1; }
+	@[ -f "$(REHEARSAL_START)/final.odb" ] || { echo "spares-rehearsal: REHEARSAL_START=$(REHEARSAL_START) holds no" \
+	    "final.odb" >&2; exit 1; }
 	@case "$(REHEARSAL_BUILD)" in build/?*) ;; *) echo "spares-rehearsal: REHEARSAL_BUILD must lie in build/" >&2; \
 	    exit 1;; esac
 	@rm -rf $(REHEARSAL_BUILD)
 	@mkdir -p $(REHEARSAL_BUILD)
+	@echo "spares rehearsal: start $(REHEARSAL_START), change $(REHEARSAL_CHANGE)" | tee $(REHEARSAL_BUILD)/start.txt
 	@start=$$(date +%s); \
 	taskset -c $(REHEARSAL_CPUS) $(MAKE) --no-print-directory rehearsal-steps; status=$$?; \
 	seconds=$$(( $$(date +%s) - start )); \
@@ -65,7 +73,7 @@ $(eval $(call cone_synthesis,$(REHEARSAL_BUILD)/cone,$(REHEARSAL_CHANGE)/change_
 rehearsal-cone: rehearsal-rtl $(REHEARSAL_BUILD)/cone/change_cone.v
 
 rehearsal-layout: rehearsal-cone flow/spare_eco.tcl flow/eco_common.tcl
-	START_BUILD=$(REHEARSAL_COPY) FLOW_BUILD=$(REHEARSAL_BUILD) METAL_REVISION=$(REHEARSAL_METAL) \
+	START_BUILD=$(REHEARSAL_COPY) FLOW_BUILD=$(REHEARSAL_BUILD) METAL_REVISION="$(REHEARSAL_METAL)" \
 	    CONE_NETLIST=$(REHEARSAL_BUILD)/cone/change_cone.v CONE_BOUNDARY=$(REHEARSAL_CHANGE)/change_boundary.tsv \
 	    SPARE_RECORD=$(REHEARSAL_COPY)/spare_islands.csv CHANGE_PREFIX=$(REHEARSAL_PREFIX) \
 	    SPARE_ISLANDS="$(REHEARSAL_ISLANDS)" ECO_THREADS=$(REHEARSAL_THREADS) \
@@ -97,7 +105,8 @@ rehearsal-timing: rehearsal-wires
 rehearsal-spares: rehearsal-layout
 	$(MAKE) --no-print-directory check-spares CHECKS_BUILD=$(REHEARSAL_BUILD)/checks \
 	    CHECK_SPARE_DEF=$(REHEARSAL_BUILD)/final.def CHECK_SPARE_RECORD=$(REHEARSAL_COPY)/spare_islands.csv \
-	    CHECK_SPARE_REVISION=$(REHEARSAL_METAL) CHECK_SPARE_USED=$(REHEARSAL_BUILD)/spares_used.csv \
+	    CHECK_SPARE_REVISION=$$(cat $(REHEARSAL_BUILD)/metal_revision.txt) \
+	    CHECK_SPARE_USED=$(REHEARSAL_BUILD)/spares_used.csv \
 	    CHECK_SPARE_START_DEF=$(REHEARSAL_BUILD)/start.def CHECK_SPARE_RELEASE=rehearsal \
 	    > $(REHEARSAL_BUILD)/check_spares.log 2>&1 || { tail -30 $(REHEARSAL_BUILD)/check_spares.log; exit 1; }
 	@grep -E '^(PASS|FAIL)' $(REHEARSAL_BUILD)/check_spares.log | tail -3

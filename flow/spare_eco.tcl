@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] eco_common.tcl]
 
 set start_build    $::env(START_BUILD)
-set metal_revision $::env(METAL_REVISION)
+set metal_revision [expr {[info exists ::env(METAL_REVISION)] ? $::env(METAL_REVISION) : ""}]
 set cone_netlist   $::env(CONE_NETLIST)
 set cone_boundary  $::env(CONE_BOUNDARY)
 set island_record  $::env(SPARE_RECORD)
@@ -341,6 +341,27 @@ foreach inst [$block getInsts] {
     }
 }
 if {[dict size $ties] != 8} { error "spare_eco: [dict size $ties] metal revision bits found, 8 expected" }
+
+# The start's revision is read from the tie that drives each bit, and with
+# no revision given the change takes the next one
+set start_revision 0
+foreach bit [lsort -integer [dict keys $ties]] {
+    set driving {}
+    foreach value {high low} {
+        set net [[output_iterm [dict get $ties $bit $value]] getNet]
+        if {$net ne "NULL" && [has_loads $net]} { lappend driving $value }
+    }
+    if {[llength $driving] != 1} { error "spare_eco: metal revision bit $bit is driven by [llength $driving] ties" }
+    if {$driving eq "high"} { set start_revision [expr {$start_revision | (1 << $bit)}] }
+}
+if {$metal_revision eq ""} { set metal_revision [expr {$start_revision + 1}] }
+if {$metal_revision <= $start_revision || $metal_revision > 255} {
+    error "spare_eco: metal revision $metal_revision cannot follow $start_revision at the start"
+}
+set channel [open $build/metal_revision.txt w]
+puts $channel $metal_revision
+close $channel
+puts "spare_eco: metal revision $start_revision at the start, $metal_revision after the change"
 
 set removed_nets {}
 set moved_bits 0

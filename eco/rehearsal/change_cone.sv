@@ -3,7 +3,7 @@
 // Logic of the rehearsal change between existing nets
 // ============================================================================
 
-// Each input is a net of the 2.0 database in the polarity that it has there:
+// Each input is a net of the start database in the polarity that it has there:
 // a buffered AXI input, the QN output of a register, or the net that a cut
 // pin takes now. The read terms join the read data registers at their D pins,
 // where the read strobe and the control reset are already applied.

@@ -2,7 +2,8 @@
 # change_boundary.tsv  Nets and pins of the rehearsal change
 # ============================================================================
 # Every object is named by the control RTL or a port, never by a net that
-# synthesis numbers, so the boundary holds on any database of release 2.0.
+# synthesis numbers, so the boundary holds on any database of the same
+# control RTL.
 # A register gives its QN net, a port the net of its port buffer, an output
 # the input pin of its port buffer and a d the D pin of a register.
 # input     cone port              kind       object

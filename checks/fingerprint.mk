@@ -91,3 +91,45 @@ fingerprint-write: $(FINGERPRINT_VERSIONS)
 	$(FINGERPRINT_SCRIPT) write --def $(FINGERPRINT_DEF) --gds $(FINGERPRINT_GDS) \
 	    --versions $(FINGERPRINT_VERSIONS) --out $(FINGERPRINT_OUT)/fingerprint.txt \
 	    $(if $(FINGERPRINT_ORIGIN),--origin "$(FINGERPRINT_ORIGIN)")
+
+# ----------------------------------------------------------------------------
+# Fingerprint of a release
+# ----------------------------------------------------------------------------
+
+# The release layout is fingerprinted once its spares rehearsal has passed,
+# and the file is committed under eco/, where the rebuild of the release and
+# every later metal-only change of its base revision are held to it. The
+# layout must be that of the checked-out commit, with every stage stamp
+# current, so the origin line can name that commit.
+FINGERPRINT_RELEASE       ?= 2.1
+FINGERPRINT_BASE_REVISION ?= $(shell sed -n "s/.*BASE_REVISION *= *8'd\([0-9]*\);.*/\1/p" rtl/sru_control.sv)
+FINGERPRINT_RELEASE_OUT   ?= build/fingerprint_$(subst .,_,$(FINGERPRINT_RELEASE))
+FINGERPRINT_RELEASE_FILE  ?= eco/release_$(subst .,_,$(FINGERPRINT_RELEASE)).fingerprint
+FINGERPRINT_REHEARSAL     ?= build/rehearsal
+
+FINGERPRINT_COMMIT  = $(shell git rev-parse --short HEAD)
+FINGERPRINT_STAMPS  = $(wildcard $(dir $(FINGERPRINT_DEF))*.stamp)
+
+.PHONY: fingerprint-release
+
+fingerprint-release: $(FINGERPRINT_VERSIONS)
+	@[ ! -e $(FINGERPRINT_RELEASE_FILE) ] || { echo "fingerprint-release: $(FINGERPRINT_RELEASE_FILE) exists;" \
+	    "remove it to write it again" >&2; exit 1; }
+	@git diff --quiet HEAD || { echo "fingerprint-release: the tracked files differ from commit" \
+	    "$(FINGERPRINT_COMMIT)" >&2; exit 1; }
+	@[ -n "$(FINGERPRINT_STAMPS)" ] || { echo "fingerprint-release: no stage stamps beside $(FINGERPRINT_DEF)" >&2; \
+	    exit 1; }
+	@for stamp in $(FINGERPRINT_STAMPS); do \
+	    sha256sum --check --quiet $$stamp > /dev/null 2>&1 || { \
+	        echo "fingerprint-release: $$stamp is not current, so the layout is not that of commit" \
+	             "$(FINGERPRINT_COMMIT)" >&2; exit 1; }; \
+	done
+	@grep -q 'exit 0$$' $(FINGERPRINT_REHEARSAL)/wall_time.txt 2>/dev/null \
+	    && cmp -s $(FINGERPRINT_REHEARSAL)/start/final.def $(FINGERPRINT_DEF) || { \
+	    echo "fingerprint-release: no passing spares rehearsal on $(FINGERPRINT_DEF) in $(FINGERPRINT_REHEARSAL)" >&2; \
+	    exit 1; }
+	@mkdir -p $(FINGERPRINT_RELEASE_OUT)
+	$(FINGERPRINT_SCRIPT) write --def $(FINGERPRINT_DEF) --gds $(FINGERPRINT_GDS) \
+	    --versions $(FINGERPRINT_VERSIONS) --out $(FINGERPRINT_RELEASE_OUT)/fingerprint.txt \
+	    --origin "the release $(FINGERPRINT_RELEASE) layout built by make finish at commit $(FINGERPRINT_COMMIT), base revision $(FINGERPRINT_BASE_REVISION)"
+	cp $(FINGERPRINT_RELEASE_OUT)/fingerprint.txt $(FINGERPRINT_RELEASE_FILE)

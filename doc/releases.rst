@@ -51,11 +51,19 @@ every mask. ``make release-X-signoff`` then runs that commit's own ``make
 signoff``. The release commits must be present, so a shallow clone must be
 deepened first.
 
-The release 1.2 database at
-``build/releases/1.2/build/release_1_2/flow/final.def`` is the frozen start
-that the sign-off of release 2.0 compares its pins, pin order and outline
-with. ``make release-1.2-views`` builds the hand-off views of release 1.2 by
-its own commit's recipe in its release tree.
+The release 2.0 database at ``build/releases/2.0/build/flow/final.def`` is
+the frozen start that the main line's sign-off compares its pins, pin order
+and outline with, as release 2.0 was compared with the release 1.2
+database. ``make release-2.0-views`` and ``make release-1.2-views`` build
+the hand-off views of those releases by their own commits' recipes in their
+release trees. ``make check-lef-release`` compares the main line's LEF with
+release 2.0's, or with the LEF of the release given as ``LEF_RELEASE``.
+``make signoff`` builds release 2.0 and its views before it runs.
+
+Release 2.1 gets ``make release-2.1`` once its release commit is entered
+as ``RELEASES_COMMIT_2.1`` in ``releases.mk``. Its own ``make finish`` then
+builds the layout, which is compared with ``eco/release_2_1.fingerprint``
+on every item and mask, as for release 2.0.
 
 Run r16 (``runs/r16_release_rebuild.rst``) rebuilt releases 1.0 to 1.2 from
 clean clones with empty build folders, and their final DEFs equal those of
@@ -63,10 +71,30 @@ run r15 byte for byte. In an extracted tree the sign-off's lock item is not
 applicable, because the tree has no locked folder beside it. Each release's
 own limits file equals the locked one.
 
-3 Release 2.0
+3 Spares rehearsal and fingerprint
+==================================
+
+Before the fingerprint of a new base revision is committed, ``make
+spares-rehearsal`` builds a change of release 1.2's size from the spares
+beside the control domain on a copy of the main line's final layout, or of
+the folder given as ``REHEARSAL_START``, and times its control port paths
+against the 640 ps that the grade leaves. The change (``eco/rehearsal``) is
+written against the control RTL and its registers, so it serves every base
+revision whose control RTL it still applies to, and it takes the metal
+revision after the one that the start's revision ties give.
+
+``make fingerprint-release`` then writes ``eco/release_2_1.fingerprint``
+from the layout in ``build/flow``, with the commit and the base revision in
+its header, as ``eco/release_2_0.fingerprint`` was written by ``make
+fingerprint-write``. It stops unless the tracked files equal the checked-out
+commit, every stage stamp of the layout is current and a passing rehearsal
+in ``build/rehearsal`` started from the same final DEF. It never writes over
+a fingerprint that exists.
+
+4 Release 2.0
 =============
 
-3.1 Changes from release 1.2
+4.1 Changes from release 1.2
 ----------------------------
 
 Release 2.0 differs from release 1.2 in the items listed below. The
@@ -99,7 +127,7 @@ Spare islands           59 islands of LVT gates, 54 on a grid and the others
 Testbench               Held fixed from commit 8e38ec8 through the release
 ======================  ==========================================================
 
-3.2 Sign-off and margin
+4.2 Sign-off and margin
 -----------------------
 
 Release 2.0 was signed off at commit 07da080 (tag v2.0). ``signoff run
@@ -119,10 +147,12 @@ Before the base revision 2 fingerprint was committed, ``make
 spares-rehearsal`` built a change of release 1.2's size from the spares
 beside the control domain on a copy of the routed release database, with
 metal only. Its AXI and ``irq`` paths arrived at 412.1 and 353.4 ps against
-640 ps (run r21). ``make check-lef-release`` found the LEF equal to release
-1.2's in size, pins, pin order, straps and obstructions.
+640 ps (run r21). The LEF comparison with release 1.2 (``make
+check-lef-release``, which takes ``LEF_RELEASE=1.2`` for it since release
+2.0) found the LEF equal to release 1.2's in size, pins, pin order, straps
+and obstructions.
 
-3.3 Testbench at the release
+4.3 Testbench at the release
 ----------------------------
 
 The testbench was held fixed from commit 8e38ec8 through release 2.0 and
@@ -135,7 +165,7 @@ with a fourth drain cycle. Mutant draws with seeds 2 and 3 left 1 and 5
 survivors in units that release 2.0 did not change, and these were left
 open at the release.
 
-4 Figures by release
+5 Figures by release
 ====================
 
 The figures of releases 2.0 and 1.2 against the targets of the
@@ -164,10 +194,10 @@ Spares rehearsal                640 ps at 1,600 ps           AXI 412.1 ps, ``irq
 Hand-off views                  Models within 5 ps           Within 0.48 ps                         Within 1.04 ps
 ==============================  ===========================  =====================================  ==========================
 
-5 Known weaknesses
+6 Known weaknesses
 ==================
 
-5.1 Release 2.0
+6.1 Release 2.0
 ---------------
 
 The weaknesses of release 2.0 as released are listed below.
@@ -187,7 +217,7 @@ The weaknesses of release 2.0 as released are listed below.
 - The fingerprints of releases 1.0 and 1.1 hold components and base layers
   only, so their rebuilds are not compared on the metal and via layers.
 
-5.2 Release 1.2
+6.2 Release 1.2
 ---------------
 
 The weaknesses of release 1.2, unchanged since its release, are listed
@@ -204,7 +234,7 @@ below.
 - The view parasitics are extracted without the platform's via resistances,
   so the views' SPEF is not the sign-off extraction.
 
-6 Outline
+7 Outline
 =========
 
 The RTL of release 1.0 was frozen at commit dbdc347, with ``LANES`` at 8,

@@ -65,3 +65,4 @@ r21,564ada6,rehearsal,,,,,0,,,spares rehearsal on a copy of the release 2.0 layo
 r22,07da080,release,64.9,0.0,13.4,4,0,7943.1,51852,release 2.0 (tag v2.0): signoff --release in the tree SIGNOFF PASS (30 passed, nothing open); make signoff from a clean checkout of 07da080 SIGNOFF PASS with every own check in 2622 s on the same final DEF; make release-2.0 rebuilds it to an equal fingerprint on every item and mask
 r23,f8af8a9,signoff,64.9,0.0,13.4,,0,7943.1,51852,testbench between releases on the release 2.0 layout: whole sign-off SIGNOFF PASS (30 passed) with the port checks, the start_without_beat assertion and the long-run length and vector-count tests; draws with seeds 2 to 5 at 29/20 26/20 29/20 30/19 of 30/20 with the seven remaining survivors listed in tb/pending
 r24,cf5c4cc,power,,,,,,,51852,workload power of the release 2.0 layout (power check of run r22) split by kind and unit: banks 28.245 mW (50.3%); registers behind datapath gates 8.850 mW; drain queue 2.346 mW and port registers 1.945 mW ungated; clock tree and gates 5.943 mW; rows add to power_mw within 7e-14 mW; RTL workload run with the sign-off's FIGURE lines: each bank written 13.5% and read 13.6% of cycles and idle 72.8%; gates enabled I1 to C2 62.4%; R 49.2% (2.8 to 70.5%); T1 to T3 70.5%; K X1 X2 13.6%; clk_ctl 50.0%; no pass and no drain request in 10.2%
+r25,f68df2b,rehearsal,,,,,0,,48130,spares rehearsal on the main-line layout of 440b4a0 (base revision 3 with the queue-row gates; flow setup 84.8 ps and hold 11.3 ps): 43 gates and 3 flops from 46 spares in 6 islands with metal only; AXI pin to register 427.8 ps and irq 384.5 ps against 640 ps at SS; hold through the change +23.4 ps; one untouched net rewired; 423 s on 4 cores; frozen pins pin order and outline and the LEF equal to the rebuilt release 2.0; cell_power_mw goal fails release 2.0 at 27.94 mW; power not judged on base revision 3 (workload run fails the model revision case)

@@ -43,7 +43,7 @@ module sru_drain (
 
   logic                      response_valid;
   logic [511:0]              response_data;
-  logic [511:0]              queue_data [ENTRIES];
+  logic [ENTRIES-1:0][511:0] queue_data;
   logic [1:0]                queue_count;
   logic [1:0]                queue_head;
   logic [1:0]                queue_tail;
@@ -244,7 +244,8 @@ module sru_drain (
   // enabled from the read_valid and tail registers alone, which keeps
   // drain_rsp_ready off the enables of the queue entries.
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
-    logic entry_clock;
+    logic         entry_clock;
+    logic [511:0] entry_word;
 
     sru_clock_gate u_gate (
       .clk         (clk),
@@ -254,8 +255,10 @@ module sru_drain (
     );
 
     always_ff @(posedge entry_clock) begin
-      queue_data[entry] <= read_row;
+      entry_word <= read_row;
     end
+
+    assign queue_data[entry] = entry_word;
   end
 
   tail_free_on_arrival : assert property (

@@ -2,10 +2,13 @@
 # tests.mk  Project tests beside the sign-off bench
 # ==============================================================================
 
-# The tests run on the sources that a design description names, the main
-# line's by default. The tests are run by a second make, which reads its file
-# lists.
-TESTS_DESIGN  ?= design.json
+include tests/standin.mk
+
+# The tests run on the sources that a design description names. They run the
+# locked testbench, whose model check holds the REVISION of release 2.0, so by
+# default they take the copies at base revision 2. The tests are run by a
+# second make, which reads its file lists.
+TESTS_DESIGN  ?= $(STANDIN_DESIGN)
 TESTS_BUILD   ?= build/tests
 TESTS_THREADS ?= 3
 TESTS_PYTHON  ?= python3

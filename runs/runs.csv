@@ -65,3 +65,4 @@ r21,564ada6,rehearsal,,,,,0,,,spares rehearsal on a copy of the release 2.0 layo
 r22,07da080,release,64.9,0.0,13.4,4,0,7943.1,51852,release 2.0 (tag v2.0): signoff --release in the tree SIGNOFF PASS (30 passed, nothing open); make signoff from a clean checkout of 07da080 SIGNOFF PASS with every own check in 2622 s on the same final DEF; make release-2.0 rebuilds it to an equal fingerprint on every item and mask
 r23,f8af8a9,signoff,64.9,0.0,13.4,,0,7943.1,51852,testbench between releases on the release 2.0 layout: whole sign-off SIGNOFF PASS (30 passed) with the port checks, the start_without_beat assertion and the long-run length and vector-count tests; draws with seeds 2 to 5 at 29/20 26/20 29/20 30/19 of 30/20 with the seven remaining survivors listed in tb/pending
 r24,cf5c4cc,power,,,,,,,51852,workload power of the release 2.0 layout (power check of run r22) split by kind and unit: banks 28.245 mW (50.3%); registers behind datapath gates 8.850 mW; drain queue 2.346 mW and port registers 1.945 mW ungated; clock tree and gates 5.943 mW; rows add to power_mw within 7e-14 mW; RTL workload run with the sign-off's FIGURE lines: each bank written 13.5% and read 13.6% of cycles and idle 72.8%; gates enabled I1 to C2 62.4%; R 49.2% (2.8 to 70.5%); T1 to T3 70.5%; K X1 X2 13.6%; clk_ctl 50.0%; no pass and no drain request in 10.2%
+r25,0d93a55,bench,,,,,,,,release 2.1 RTL of 440b4a0 against the locked testbench: the copies at base revision 2 (make standin) print the twelve logs of release 2.0 (935cfe2) line for line apart from wall and CPU time (FIGURE cycles 3689; rate 100.83); the RTL as it is stops every run at cycle 0 on the model revision check; eight copies with one queue row enable missing its tail term; held off or on a wrong tail fail backpressure; overflow; both random and both resets runs; coverage 647/647 lines and 221/221 branches; mutants 28/30 and 20/20 with no proof run since the queue rows read as a memory; test-lanes 24/24; test-random-start 16/16; four-state RTL pass

@@ -154,6 +154,8 @@ proc ready_level {net master fanout name} {
         if {$pin eq ""} { error "place: no timing pin for [[$iterm getInst] getName]" }
         lappend loads [list $x $y $pin]
     }
+    # An inverter whose loads are all inverters leaves nothing to buffer here
+    if {![llength $loads]} { return 0 }
     set loads [lsort -integer -index 0 $loads]
     set groups [expr {([llength $loads] + $fanout - 1) / $fanout}]
     set size [expr {([llength $loads] + $groups - 1) / $groups}]

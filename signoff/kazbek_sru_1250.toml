@@ -3,10 +3,13 @@
 # ============================================================================
 
 include = "signoff/kazbek_sru_1250.limits.toml"
-design  = "design.json"
+design  = "$design"
 
-# A stored layout can be judged with -D layout=FOLDER
+# A stored layout can be judged with -D layout=FOLDER. The stand-in sources
+# and layout (make standin-layout) are judged with -D design=build/standin/design.json
+# -D synthesis=build/standin/synth -D layout=build/standin/flow.
 [vars]
+design     = "design.json"
 synthesis  = "build/synth"
 layout     = "build/flow"
 start      = "build/releases/2.0/build/flow"

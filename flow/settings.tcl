@@ -74,7 +74,11 @@ set flow(async_ports)       {rst_n ctl_rst_n}
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
-set flow(clock_buffers)     {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+# BUFx12f leaves drew the most internal power of the tree (2.7 uW behind the
+# gates and 7.4 uW on the free-running clock, each), so the tree is built from
+# BUFx8 and smaller. Its latency then stays within 5 ps of release 2.0's, and
+# its tree-stage estimate under release 2.0's, with no pad at the root.
+set flow(clock_buffers)     {BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set flow(clock_root_buffer) BUFx16f_ASAP7_75t_L
 set flow(clock_wire_layer)  M5
 set flow(clock_cluster_size) 24

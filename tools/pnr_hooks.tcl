@@ -20,3 +20,10 @@ proc hook_routed_repair {} {
     repair_routed_timing -setup_margin $::flow(setup_margin) -hold_margin $::flow(hold_margin) \
         -extract_args "-ext_model_file $::platform/rcx_patterns.rules"
 }
+
+# Design rule repair alone on the routed design, with its own routing, for
+# nets that case analysis hides from the timing repair
+proc hook_routed_design_repair {} {
+    repair_routed_timing -skip_hold -setup_margin 0 \
+        -extract_args "-ext_model_file $::platform/rcx_patterns.rules"
+}

@@ -39,7 +39,7 @@ export FLOW_SETTINGS
 
 .PHONY: all synth floorplan place cts route eco finish gds picture views ci-flow path-classes signoff clean-flow alternate \
         clock-tree-report \
-        hold-report power-breakdown workload-activity FORCE
+        hold-report power-breakdown workload-activity workload-activity-run FORCE
 
 all: finish
 
@@ -189,12 +189,16 @@ power-breakdown: flow/power_breakdown.py
 # are compared with those of the sign-off's own run of the same plusargs.
 # The simulator exits 0 after an error in a final block, so the probe's own
 # verdict line decides.
+# The run takes the sources of TESTS_DESIGN, the copies at base revision 2 by
+# default, which a second make reads once they are written. Its reference is
+# then the sign-off's run of the copies' design description, with its output
+# in $(STANDIN_BUILD)/signoff.
 ACTIVITY_PROBE     ?= sim/workload_activity.sv
 ACTIVITY_BUILD     ?= $(POWER_OUT)/activity
 ACTIVITY_SEED      := 1
 ACTIVITY_PERIOD    := $(call TESTS_QUERY,design["clocks"][0]["period_ns"])
 ACTIVITY_PLUSARGS  := +verilator+seed+$(ACTIVITY_SEED) +test=workload +seed=$(ACTIVITY_SEED) +period_ns=$(ACTIVITY_PERIOD)
-ACTIVITY_REFERENCE ?= build/signoff/kazbek_sru_1250/bench/run.test=workload,seed=$(ACTIVITY_SEED).log
+ACTIVITY_REFERENCE ?= $(STANDIN_BUILD)/signoff/bench/run.test=workload,seed=$(ACTIVITY_SEED).log
 ACTIVITY_FILES     := $(TESTS_MODELS) $(MACRO_MODEL) $(TESTS_FILES) $(BENCH_FILES) $(ACTIVITY_PROBE)
 ACTIVITY_THREADS   := 4
 
@@ -204,7 +208,10 @@ $(ACTIVITY_BUILD)/obj/bench: $(ACTIVITY_FILES) $(TESTS_BUILD)/design.stamp
 	    --output-groups $(ACTIVITY_THREADS) --output-split-cfuncs 1000 $(LANES_OPT) $(ACTIVITY_FILES) \
 	    > $(ACTIVITY_BUILD)/build.log 2>&1 || { tail -20 $(ACTIVITY_BUILD)/build.log; exit 1; }
 
-workload-activity: $(ACTIVITY_BUILD)/obj/bench
+workload-activity: $(TESTS_DESIGN)
+	@$(MAKE) --no-print-directory workload-activity-run
+
+workload-activity-run: $(ACTIVITY_BUILD)/obj/bench
 	$< $(ACTIVITY_PLUSARGS) > $(ACTIVITY_BUILD)/run.log 2>&1 || { tail -20 $(ACTIVITY_BUILD)/run.log; exit 1; }
 	grep '^ACTIVITY' $(ACTIVITY_BUILD)/run.log
 	grep -q '^ACTIVITY CHECK PASS' $(ACTIVITY_BUILD)/run.log

@@ -9,7 +9,7 @@
 // counted at the edge that the gate passes, which is its value just before
 // that edge, because the gate latches it while the clock is low.
 module sru_workload_activity #(
-  parameter int GATES = 63
+  parameter int GATES = 66
 ) (
   input logic             clk,
   input logic             core_reset,
@@ -28,12 +28,12 @@ module sru_workload_activity #(
   localparam int WINDOWS = 2;
 
   // Gate groups in gate_enable, lowest bit first
-  localparam int GROUPS = 11;
-  localparam string GROUP_NAME [GROUPS] = '{"I1", "C1", "C2", "R", "T1", "T2", "T3", "K", "X1", "X2", "clk_ctl"};
-  localparam int GROUP_FIRST [GROUPS] = '{0, 1, 2, 3, 35, 36, 37, 38, 46, 54, 62};
-  localparam int GROUP_SIZE [GROUPS]  = '{1, 1, 1, 32, 1, 1, 1, 8, 8, 8, 1};
+  localparam int GROUPS = 12;
+  localparam string GROUP_NAME [GROUPS] = '{"I1", "C1", "C2", "R", "T1", "T2", "T3", "K", "X1", "X2", "clk_ctl", "Q"};
+  localparam int GROUP_FIRST [GROUPS] = '{0, 1, 2, 3, 35, 36, 37, 38, 46, 54, 62, 63};
+  localparam int GROUP_SIZE [GROUPS]  = '{1, 1, 1, 32, 1, 1, 1, 8, 8, 8, 1, 3};
 
-  // Single gates whose clock output is also counted, as their bits
+  // Single gates, whose clock outputs come in on gated_clock
   localparam int PULSE_GATE [7] = '{0, 1, 2, 35, 36, 37, 62};
 
   longint cycles [WINDOWS];
@@ -45,7 +45,7 @@ module sru_workload_activity #(
   longint pass_cycles [WINDOWS];
   longint drain_cycles [WINDOWS];
   longint quiet_cycles [WINDOWS];
-  longint pulses [7];
+  longint pulses [GATES];
   longint reset_end_cycle;
   bit     reset_seen;
   bit     running;
@@ -70,7 +70,7 @@ module sru_workload_activity #(
         enabled[window][gate] = 0;
       end
     end
-    for (int gate = 0; gate < 7; gate++) begin
+    for (int gate = 0; gate < GATES; gate++) begin
       pulses[gate] = 0;
     end
   end
@@ -114,7 +114,39 @@ module sru_workload_activity #(
   // Gated clock edges after the reset
   for (genvar index = 0; index < 7; index++) begin : g_pulse
     always @(posedge gated_clock[index]) begin
-      if (running) pulses[index]++;
+      if (running) pulses[PULSE_GATE[index]]++;
+    end
+  end
+
+  // The gates of a generate block are reached by name, at their own clock
+  // nets, so that the count does not rest on the enable wiring above
+  for (genvar entry = 0; entry < 32; entry++) begin : g_repack_pulse
+    always @(posedge kazbek_sru.u_repack.g_entry[entry].entry_clock) begin
+      if (running) pulses[GROUP_FIRST[3] + entry]++;
+    end
+  end
+
+  for (genvar slot = 0; slot < 8; slot++) begin : g_carry_pulse
+    always @(posedge kazbek_sru.u_carry.g_result[slot].result_clock) begin
+      if (running) pulses[GROUP_FIRST[7] + slot]++;
+    end
+  end
+
+  for (genvar slot = 0; slot < 8; slot++) begin : g_slot_pulse
+    always @(posedge kazbek_sru.u_scatter.g_slot[slot].slot_clock) begin
+      if (running) pulses[GROUP_FIRST[8] + slot]++;
+    end
+  end
+
+  for (genvar bank = 0; bank < 8; bank++) begin : g_bank_pulse
+    always @(posedge kazbek_sru.u_scatter.g_bank[bank].bank_clock) begin
+      if (running) pulses[GROUP_FIRST[9] + bank]++;
+    end
+  end
+
+  for (genvar entry = 0; entry < 3; entry++) begin : g_queue_pulse
+    always @(posedge kazbek_sru.u_drain.g_entry[entry].entry_clock) begin
+      if (running) pulses[GROUP_FIRST[11] + entry]++;
     end
   end
 
@@ -162,10 +194,9 @@ module sru_workload_activity #(
     end
 
     // Enables against the gated clocks themselves
-    for (int index = 0; index < 7; index++) begin
-      if (pulses[index] != enabled[1][PULSE_GATE[index]]) begin
-        $error("gate bit %0d: %0d clock edges, %0d enabled cycles", PULSE_GATE[index], pulses[index],
-               enabled[1][PULSE_GATE[index]]);
+    for (int gate = 0; gate < GATES; gate++) begin
+      if (pulses[gate] != enabled[1][gate]) begin
+        $error("gate bit %0d: %0d clock edges, %0d enabled cycles", gate, pulses[gate], enabled[1][gate]);
         failures++;
       end
     end
@@ -174,7 +205,7 @@ module sru_workload_activity #(
       failures++;
     end
     $display("ACTIVITY CHECK %s: banks sum to the cycles, %0d gated clocks match their enables",
-             failures == 0 ? "PASS" : "FAIL", 7);
+             failures == 0 ? "PASS" : "FAIL", GATES);
   end
 
 endmodule
@@ -184,10 +215,11 @@ bind kazbek_sru sru_workload_activity workload_activity (
   .core_reset        (core_reset),
   .bank_chip_enable  (bank_chip_enable),
   .bank_write_enable (bank_write_enable),
-  .gate_enable       ({u_clock_reset.u_ctl_gate.enable, u_scatter.bank_hit, u_scatter.result_valid,
-                       u_carry.result_next, u_tree.u_scan_gate.enable, u_tree.u_second_gate.enable,
-                       u_tree.u_first_gate.enable, u_repack.entry_load, u_compact.u_packed_gate.enable,
-                       u_compact.u_middle_gate.enable, u_ingress.u_beat_gate.enable}),
+  .gate_enable       ({u_drain.g_entry[2].u_gate.enable, u_drain.g_entry[1].u_gate.enable,
+                       u_drain.g_entry[0].u_gate.enable, u_clock_reset.u_ctl_gate.enable, u_scatter.bank_hit,
+                       u_scatter.result_valid, u_carry.result_next, u_tree.u_scan_gate.enable,
+                       u_tree.u_second_gate.enable, u_tree.u_first_gate.enable, u_repack.entry_load,
+                       u_compact.u_packed_gate.enable, u_compact.u_middle_gate.enable, u_ingress.u_beat_gate.enable}),
   .gated_clock       ({u_clock_reset.clk_ctl, u_tree.scan_clock, u_tree.second_clock, u_tree.first_clock,
                        u_compact.packed_clock, u_compact.middle_clock, u_ingress.beat_clock}),
   .busy              (busy),

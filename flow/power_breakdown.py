@@ -312,11 +312,14 @@ def add(table, key, name):
         entry[index + 1] += value
 
 
-# Gate groups of the datapath, by stage, and the clk_ctl gate
+# Gate groups of the datapath, by stage, the drain queue rows and the clk_ctl
+# gate. A group takes the buffers and registers behind its gates, whatever
+# their names.
 GATE_GROUPS = [("I1", r"u_ingress\.u_beat_gate"), ("C1", r"u_compact\.u_middle_gate"),
                ("C2", r"u_compact\.u_packed_gate"), ("R", r"u_repack\.g_entry"), ("T1", r"u_tree\.u_first_gate"),
                ("T2", r"u_tree\.u_second_gate"), ("T3", r"u_tree\.u_scan_gate"), ("K", r"u_carry\.g_result"),
-               ("X1", r"u_scatter\.g_slot"), ("X2", r"u_scatter\.g_bank"), ("clk_ctl", r"u_clock_reset\.u_ctl_gate")]
+               ("X1", r"u_scatter\.g_slot"), ("X2", r"u_scatter\.g_bank"), ("Q", r"u_drain\.g_entry"),
+               ("clk_ctl", r"u_clock_reset\.u_ctl_gate")]
 
 
 def gate_group(gate):

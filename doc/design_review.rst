@@ -557,8 +557,8 @@ clock gates in front of the eight banks and the three drain queue rows and
 rebuilt the root of the clock tree. It was read against runs r20 and r24,
 the specification's sections on clock gating, the drain and the clock tree
 and the drain RTL, in ordinary operation, at mode changes and against the
-budgets. The plan was fixed as stated. The rows are covered by runs r25
-and r26, the run records of release 2.1.
+budgets. The plan was fixed as stated. The rows are covered by runs r26
+and r27, the run records of release 2.1.
 
 .. list-table:: Release 2.1 findings
    :header-rows: 1
@@ -584,8 +584,9 @@ and r26, the run records of release 2.1.
      - The banks stay on their early branch of the free-running clock
        (specification, section 9), and the bank row of the power figures
        stays an estimate on the typical-only model, stated as such.
-     - Run r26: the bank leads at FF at the tree stage and on the routed
-       database of both release 2.1 layouts, against run r20's
+     - Run r27: the bank leads at FF at the tree stage of both release
+       2.1 layouts (36.8 ps at worst) and on the routed release layout
+       (41.3 ps at worst), against run r20's
    * - J2
      - The processor balances its four copies, on the spine that it shares
        with the vector register file and the load-store unit, to 216.2 ps
@@ -597,9 +598,9 @@ and r26, the run records of release 2.1.
      - The clock latency that the processor balances to stays at release
        2.0's at SS and FF, and the root is padded if the rebuilt tree comes
        out faster.
-     - Run r26 and the Kazbek-SRU Integration Notes, section 2.1: the
-       model clock latency of the release 2.1 layout at SS and FF against
-       release 2.0's
+     - Run r27 and the Kazbek-SRU Integration Notes, section 2.1: the
+       model clock latency of the release 2.1 layout, 217.4 ps at SS and
+       129.5 ps at FF, against release 2.0's, with no pad needed
    * - J3
      - The bank model charges 1.345 pJ on every edge of the bank clock
        whatever the chip enable, so a bank draws about 3.4 mW whether it is
@@ -617,6 +618,7 @@ and r26, the run records of release 2.1.
        is held by the testbench's backpressure runs, which fill the four
        rows and must fail on a copy with one row's enable narrowed or one
        row's gate held off.
-     - Run r26: the power breakdown of the release 2.1 layout row by row
-       against run r24. Run r25: the broken-copy runs, one queue row's
-       enable narrowed and one row's gate held off
+     - Run r27: the power breakdown of the stand-in layout of release 2.1
+       row by row against run r24 (24.836 mW of standard-cell power).
+       Run r26: the broken-copy runs, one queue row's enable narrowed and
+       one row's gate held off, each failing six runs

@@ -140,6 +140,13 @@ and 133.0 ps at FF from an ideal edge at the ``clk`` pin (run r20), and
 the block's own check gives 244.7 ps at SS. The processor balances the
 four copies of release 2.0 to these figures, not to those of release 1.2.
 
+Release 2.1 rebuilds the tree for the registers that stay on the
+free-running clock and keeps that latency. Its models carry 217.4 ps at SS
+and 129.5 ps at FF (run r27), within 5 ps of release 2.0's at both
+corners, so the processor keeps its spine balanced as for release 2.0, with
+no pad at the root of the block. The block's own check gives 242.6 ps at
+SS.
+
 The registers on port paths arrive within 45 ps of the block's mean
 arrival, and the port budgets of the interface count from that mean. The
 top may therefore treat each port as timed from one clock arrival.
@@ -311,6 +318,8 @@ which is the block identifier 0x5352, base revision 1 and metal revision 1.
 Release 1.2 reads 0x53520102, metal revision 2 on the same base layers.
 Release 2.0, the 1,250 MHz grade, is built on new base layers and reads
 0x53520201, base revision 2 with metal revision 1 for its first metal set.
+Release 2.1 changes the base layers again for the gated drain queue rows
+and reads 0x53520301, base revision 3 with metal revision 1.
 
 9 Spare cells
 =============
@@ -364,6 +373,12 @@ base revision 1 arrived at 638 and 647 ps. A later metal-only release of
 base revision 2 can therefore take a control change of this size without
 touching the interface budgets. ``make spares-rehearsal`` repeats the check
 on any routed database.
+
+The fingerprint of release 2.1 is ``eco/release_2_1.fingerprint``, from
+the release layout of base revision 3, written after the same rehearsal on
+that layout had built the change from 46 spares in seven islands, with its
+AXI input paths at 431.1 ps and its ``irq`` path at 480.9 ps against
+640 ps (run r27).
 
 Releases 1.0 to 1.2 are rebuilt from their own release commits, each in a
 build folder of its own and by that commit's recipe, never from the files

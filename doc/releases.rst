@@ -2,11 +2,12 @@
 Kazbek-SRU Release History
 ===========================
 
-``kazbek_sru`` has been released four times as a flat ASAP7 macro. Releases
-1.0 to 1.2 run at 1.1 GHz (``clk`` 909 ps) on base revision 1, and release
-2.0 is the 1,250 MHz grade (``clk`` 800 ps) on base revision 2, a drop-in for
+``kazbek_sru`` has been released five times as a flat ASAP7 macro. Releases
+1.0 to 1.2 run at 1.1 GHz (``clk`` 909 ps) on base revision 1. Release 2.0
+is the 1,250 MHz grade (``clk`` 800 ps) on base revision 2, a drop-in for
 release 1.2 with the same outline, signal pins, pin order, supply straps and
-port budgets in ps. Each release is rebuilt from its own release commit and
+port budgets in ps. Release 2.1 recovers standard-cell power at the same
+grade on base revision 3 and is a drop-in for release 2.0. Each release is rebuilt from its own release commit and
 compared with a committed fingerprint of its layout.
 
 1 Releases
@@ -165,7 +166,76 @@ with a fourth drain cycle. Mutant draws with seeds 2 and 3 left 1 and 5
 survivors in units that release 2.0 did not change, and these were left
 open at the release.
 
-5 Figures by release
+5 Release 2.1
+=============
+
+5.1 Changes from release 2.0
+----------------------------
+
+Release 2.1 differs from release 2.0 in the items listed below. The
+function, pins, outline and clock latency are those of release 2.0.
+
+======================  ==========================================================
+Item                    Release 2.1
+======================  ==========================================================
+RTL                     Each of the drain's three response queue rows behind a
+                        clock gate of its own (group Q), enabled by a row
+                        arriving while the row is the tail, from registers
+                        only. ``REVISION`` reads 0x53520301
+Sign-off configuration  Frozen pins, pin order and outline against the rebuilt
+                        release 2.0 database, and the goals ``cell_power_mw`` at
+                        most 25.0 mW and ``power_mw`` recorded. A second
+                        configuration judges the stand-in sources and layout
+Clock tree              Each clock gate at the median of its registers, the tree
+                        of BUFx8, BUFx6f and BUFx4, no pad at the root
+ECO stage               The ``scan_en`` tree's slews repaired with its case
+                        analysis taken off
+Testbench               Locked with the limits at commit 935cfe2
+======================  ==========================================================
+
+5.2 Sign-off and the locked testbench
+-------------------------------------
+
+The locked testbench checks that the reference model reads REVISION
+0x53520201 and stops every run at cycle 0 on the 0x53520301 of base
+revision 3. Every check that runs it (the bench, coverage, mutants,
+gate-level simulation, the workload's power and IR drop, and the goals that
+those give) is therefore open in ``tb/pending`` on the release layout, and
+the sign-off of release 2.1 reads SIGNOFF OPEN at best. Those checks pass
+on the stand-in sources, which differ only in that constant, and on the
+stand-in layout built from them by the same scripts (runs r26 and r27).
+The whole release will read SIGNOFF PASS once the testbench is locked again
+with the revision of base revision 3.
+
+5.3 Figures
+-----------
+
+The figures of release 2.1 against release 2.0 are listed below. Power and
+the function figures come from the stand-in layout.
+
+==============================  ===========================  ==================================  ===========================
+Target                          Limit                        Release 2.1 (runs r26, r27)         Release 2.0 (runs r20, r21)
+==============================  ===========================  ==================================  ===========================
+``clk`` setup at SS             Slack >= 0 at 800 ps         +100.5 ps (flow +94.3 ps)           +64.9 ps
+Every class of path             50 ps on two layouts (aim)   +84.2 ps or more (flow timing)      +56.8 ps or more
+Hold at FF, both modes          Slack >= 10 ps               +10.2 ps, +10.5 ps                  +13.5 ps, +13.4 ps
+Latency to balance, SS and FF   Within 5 ps of release 2.0   217.4 ps, 129.5 ps                  216.2 ps, 133.0 ps
+Tree-stage insertion, derated   <= 345.8 ps                  336.1 ps                            345.8 ps
+Insertion ``clk``, ``clk_ctl``  <= 350 ps, <= 420 ps         242.6 ps, 239.0 ps                  244.7 ps, 226.2 ps
+Port register skew              40 ps                        14.4 ps                             17.9 ps
+Bank clock lead at FF           >= 30 ps                     41.3 to 60.5 ps                     44.1 to 59.7 ps
+SLVT share of cells             < 15%                        2.17%                               2.83%
+Placed cells                    About 50,000 to 55,000       47,332                              51,852
+Standard-cell power             <= 25.0 mW (goal)            24.836 mW, stand-in layout          27.94 mW
+Power, workload run             Stated                       53.1 mW, stand-in (estimate)        56.2 mW (estimate)
+Static IR drop per rail         <= 2%                        0.71%, stand-in (estimate)          0.65% (estimate)
+Throughput, workload run        >= 100%                      100.83%, stand-in sources           100.83%
+Spares rehearsal                640 ps at 1,600 ps           AXI 431.1 ps, ``irq`` 480.9 ps      AXI 412.1 ps, ``irq`` 353.4 ps
+Hand-off views                  Models within 5 ps           Within 1.20 ps                      Within 0.48 ps
+LEF against release 2.0         Equal                        Equal                               -
+==============================  ===========================  ==================================  ===========================
+
+6 Figures by release
 ====================
 
 The figures of releases 2.0 and 1.2 against the targets of the
@@ -194,10 +264,10 @@ Spares rehearsal                640 ps at 1,600 ps           AXI 412.1 ps, ``irq
 Hand-off views                  Models within 5 ps           Within 0.48 ps                         Within 1.04 ps
 ==============================  ===========================  =====================================  ==========================
 
-6 Known weaknesses
+7 Known weaknesses
 ==================
 
-6.1 Release 2.0
+7.1 Release 2.0
 ---------------
 
 The weaknesses of release 2.0 as released are listed below.
@@ -217,7 +287,7 @@ The weaknesses of release 2.0 as released are listed below.
 - The fingerprints of releases 1.0 and 1.1 hold components and base layers
   only, so their rebuilds are not compared on the metal and via layers.
 
-6.2 Release 1.2
+7.2 Release 1.2
 ---------------
 
 The weaknesses of release 1.2, unchanged since its release, are listed
@@ -234,7 +304,7 @@ below.
 - The view parasitics are extracted without the platform's via resistances,
   so the views' SPEF is not the sign-off extraction.
 
-7 Outline
+8 Outline
 =========
 
 The RTL of release 1.0 was frozen at commit dbdc347, with ``LANES`` at 8,

@@ -682,6 +682,16 @@ from that root by the tree builder, with the clock wires' resistance and
 capacitance taken from M5, and serves the registers. The tree uses LVT
 buffers in clusters of about 24 sinks and is routed on M5 to M7.
 
+From release 2.1 each clock gate is moved to the median of its registers'
+clock pins before the tree is built, so that its own tree starts in the
+middle of its load, and the tree is built from BUFx8, BUFx6f and BUFx4
+under a BUFx16f root. The BUFx12f leaves of release 2.0 drew the most
+internal power of the tree, and without them the latency stays within 5 ps
+of release 2.0's at SS and FF with no pad at the root (run r27). The
+flow's ``clock_root_pad`` setting can place a chain of cells between the
+``clk`` pin and the root buffer, should a later tree come out faster, and
+is empty in release 2.1.
+
 Every SRAM input needs 50 ps of hold and the registers that write the
 banks are clocked from leaves, so each bank clock must lead the output of
 its nearest ungated leaf buffer by at least 30 ps at FF, both taken late.

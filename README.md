@@ -6,80 +6,89 @@ inactive elements, adds up every segment into a 48-bit total tagged with its
 head's position, and writes the totals into eight 256 x 64 SRAM banks, from
 which a drain port reads rows of eight results. An AXI4-Lite port on a clock of
 half the core rate holds pass control, status and the interrupt. The block is
-hardened once as the flat ASAP7 macro `kazbek_sru` (51,852 placed cells and
+hardened once as the flat ASAP7 macro `kazbek_sru` (47,332 placed cells and
 eight `fakeram_256x64` macros) and placed four times in the processor.
 
-The current release is 2.0, the 1,250 MHz grade (`clk` 800 ps, `clk_ctl`
-1,600 ps), signed off at commit 07da080 (tag v2.0) with `signoff run
-signoff/kazbek_sru_1250.toml --release` and by `make signoff` from a clean
-checkout, both SIGNOFF PASS on the same final DEF (run r22). It is a drop-in
-for release 1.2 with the same function, outline, pins and port budgets. The
-release history, the figures of each release and how a release is rebuilt
-from its own commit are in `doc/releases.rst`.
+The current release is 2.1, the power recovery of the 1,250 MHz grade
+(`clk` 800 ps, `clk_ctl` 1,600 ps) on base revision 3, a drop-in for release
+2.0 with the same function, outline, pins, port budgets and clock latency.
+The drain's three response queue rows stand behind clock gates and the
+clock tree is rebuilt for what stays on the free-running clock. The release
+layout is that of run r27, built at commit 9d1782b. Its release commit, tag
+and sign-off verdicts are in `doc/releases.rst`, section 5.
 
-<img src="doc/images/kazbek_sru_2_0.png" width="300" alt="Routed layout of release 2.0, run r20">
+The locked testbench checks that the reference model reads release 2.0's
+`REVISION` and stops every run at cycle 0 on the 0x53520301 of base
+revision 3. The sign-off of the release layout therefore leaves the checks
+that run it open (SIGNOFF OPEN), and the function and power are signed off
+on a stand-in layout built by the same scripts from sources that differ
+only in that constant (`make signoff-standin`).
 
-The picture is the routed layout of release 2.0 (run r20): the eight banks
-as their outlines, the placed cells, the spare islands in red, and the pins
-on their edges.
+<img src="doc/images/kazbek_sru_2_1.png" width="300" alt="Routed layout of release 2.1, run r27">
+
+The picture is the routed layout of release 2.1 (run r27, drawn by `make
+picture`): the eight banks, the placed cells, the clock nets, the spare
+islands in red, and the pins on their edges.
 
 ## Targets and results
 
 The targets are those of the specification at 800 ps, held by the locked
-`signoff/kazbek_sru_1250.limits.toml`. The layout figures are those of the
-release 2.0 layout and the testbench figures those of the main line, and
-each names the run that made it.
+`signoff/kazbek_sru_1250.limits.toml`, and the project's power goal of
+release 2.1. The layout figures are those of the release layout unless
+marked as the stand-in's, and each names the run that made it.
 
-| Target | Limit | Release 2.0 | Run |
-|---|---|---|---|
-| `clk` setup at SS, 5% OCV, 25 ps uncertainty | slack >= 0 at 800 ps | +64.9 ps; second layout +81.8 ps | r20 |
-| Margin of every class of path (project aim) | 50 ps on two layouts | +56.8 ps or more (flow timing) | r20 |
-| `clk_ctl` paths inside the block | 640 ps at 1,600 ps | AXI inputs 376.2 ps, `irq` 275.9 ps, outputs 259.1 ps | r21 |
-| Hold at FF, both modes, 10 ps kept for flat timing | slack >= 10 ps | +13.5 ps func, +13.4 ps shift | r20 |
-| Insertion delay `clk`, `clk_ctl` at SS | <= 350 ps, <= 420 ps | 244.7 ps, 226.2 ps | r20 |
-| Port register skew | 5% of the period | 17.9 ps | r20 |
-| Bank clock lead at FF | >= 30 ps | 44.1 to 59.7 ps | r20 |
-| Scan chains | 16, within 5% | 607 to 608 flops, shift simulation passes | r20 |
-| SLVT share of cells | <= 35% | 2.83% | r20 |
-| Outline, pins, pin order, LEF | equal to release 1.2 | equal | r20 |
-| Placed cells | about 50,000 to 55,000 | 51,852 | r20 |
-| Throughput of the workload run | >= 100% | 100.83% | r20 |
-| Static IR drop per rail | <= 2% | 0.65% (estimate) | r20 |
-| Power of the workload run | stated | 56.2 mW, leakage 1.06 mW (estimate) | r20 |
-| DRC, LVS, router violations | none | 0, 0, 0 | r20 |
-| Hand-off views | models within 5 ps | within 0.48 ps | r20 |
-| Spares rehearsal of release 1.2's change | 640 ps at 1,600 ps | AXI 412.1 ps, `irq` 353.4 ps | r21 |
-| Coverage of lines and branches | >= 90% | 100%, 100% | r23 |
-| Mutants caught, sign-off draw | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | r23 |
-| Mutants caught, draws with seeds 2 to 5 | 26 of 30, 14 of 20 | 29, 26, 29, 30 of 30; 20, 20, 20, 19 of 20 | r23 |
+| Target | Limit | Release 2.1 | Release 2.0 | Run |
+|---|---|---|---|---|
+| `clk` setup at SS, 5% OCV, 25 ps uncertainty | slack >= 0 at 800 ps | +100.5 ps | +64.9 ps | r27 |
+| Margin of every class of path (project aim) | 50 ps on two layouts | +84.2 ps or more (flow timing) | +56.8 ps | r27 |
+| Hold at FF, both modes | slack >= 10 ps | +10.2 ps func, +10.5 ps shift | +13.5, +13.4 ps | r27 |
+| Latency that the processor balances to | within 5 ps of 216.2 ps SS, 133.0 ps FF | 217.4 ps, 129.5 ps | 216.2, 133.0 ps | r27 |
+| Tree-stage insertion estimate with derates | <= 345.8 ps | 336.1 ps | 345.8 ps | r27 |
+| Insertion delay `clk`, `clk_ctl` at SS | <= 350 ps, <= 420 ps | 242.6 ps, 239.0 ps | 244.7, 226.2 ps | r27 |
+| Port register skew | 40 ps | 14.4 ps | 17.9 ps | r27 |
+| Bank clock lead at FF, routed | >= 30 ps | 41.3 to 60.5 ps | 44.1 to 59.7 ps | r27 |
+| SLVT share of cells | < 15% | 2.17% | 2.83% | r27 |
+| Outline, pins, pin order, LEF | equal to release 2.0 | equal | - | r27 |
+| Standard-cell power, workload run (project goal) | <= 25.0 mW | 24.836 mW, stand-in layout | 27.94 mW | r27 |
+| Power of the workload run | stated | 53.1 mW, stand-in layout (estimate) | 56.2 mW | r27 |
+| Static IR drop per rail | <= 2% | 0.71%, stand-in layout (estimate) | 0.65% | r27 |
+| Throughput of the workload run | >= 100% | 100.83%, stand-in sources | 100.83% | r26 |
+| DRC, LVS, router violations | none | 0, 0, 0 | 0, 0, 0 | r27 |
+| Hand-off views | models within 5 ps | within 1.20 ps | within 0.48 ps | r27 |
+| Spares rehearsal of release 1.2's change | 640 ps at 1,600 ps | AXI 431.1 ps, `irq` 480.9 ps | 412.1, 353.4 ps | r27 |
+| Coverage of lines and branches | >= 90% | 100%, 100% (stand-in sources) | 100%, 100% | r26 |
+| Mutants caught, sign-off draw | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (stand-in sources) | 30, 20 | r26 |
 
 The bank macro has a typical timing view only, so paths through it are
 timed with a 10% derate, and the power and IR figures, which rest on its
-Liberty energy, are estimates. The power of release 2.0 by kind of cell and
-by unit, with the activity of the banks and clock gates in the workload
-run, is in `runs/r24_power_2_0.rst`.
+Liberty energy, are estimates. The bank row charges every clock edge alike,
+so the recovery is counted in the standard-cell power alone. The power by
+kind of cell and by clock gate group, row by row against release 2.0, is in
+`runs/r27_release_2_1.rst`.
 
 ## Building, testing and signing off
 
 The layout is built by `make finish` (synthesis to GDS in `build/flow`, about
 three minutes on eight cores). `make signoff` builds the layout, its
-hand-off views and the release 1.2 start, and runs the whole sign-off of
-release 2.0, the project's own checks and the LEF comparison with release
-1.2. `make release-2.0` rebuilds release 2.0 from its release commit and
-compares it with its fingerprint.
+hand-off views and the release 2.0 start with its views, and runs the whole
+sign-off of the main line, the project's own checks, the hold report, the
+LEF comparison with release 2.0 and then `make signoff-standin`, the whole
+sign-off of the stand-in sources and layout. `make release-2.0` and the
+targets of releases 1.0 to 1.2 rebuild those releases from their release
+commits and compare them with their fingerprints.
 
 The test command that continuous integration runs is:
 
     bash .ci/run
 
-It runs the sign-off command on the RTL and testbench (`signoff run
-signoff/kazbek_sru_1250.toml --only lock,design,bench,coverage,mutants`),
-the four-state reset check of the RTL, the testbench at 6 and 7 lanes (`make
+It runs the sign-off command on the RTL and testbench of the main line
+(`--only lock,design,bench`, whose bench stops as `tb/pending` lists) and
+of the stand-in sources (`--only design,bench,coverage,mutants`), the
+four-state reset check of the RTL, the testbench at 6 and 7 lanes (`make
 test-lanes`), the reset tests with every register starting at random (`make
 test-random-start`), the flow through global placement, the equivalence of
 the placed netlist with the RTL, the early sign-off checks of the placed
-design, and the floorplan, scan target and scan shift checks. It passed on a
-clean clone of 280bde5 with an empty home folder (9 steps passed, 849 s).
+design, and the floorplan, scan target and scan shift checks.
 
 `signoff` is a tool that the project needs. It is installed on the build
 machine and is not part of this repository, and only its SIGNOFF PASS counts
@@ -87,52 +96,47 @@ as signed off. Open items stand in `tb/pending`, the one open-items list.
 
 ## Closed and open
 
-The figures below come from commit e8e6ba9 unless a run names another.
+The figures below come from the release layout of commit 9d1782b and the
+runs that name them.
 
 Closed:
 
-- Release 2.0 at commit 07da080, signed off with `--release` and by a clean
-  `make signoff`, and rebuilt from its commit to an equal fingerprint (run
-  r22). Its layout figures are those of runs r20 and r21.
-- On the main line, the whole sign-off of the release 2.0 layout with the
-  testbench of this commit: SIGNOFF PASS with 30 checks passed, the same figures as run r20, coverage 100% and both mutant draws of the sign-off caught in full (run r23).
-- Every survivor of the sign-off's own mutant draw and of the draws with
-  seeds 2 to 5 is caught or listed: three are caught by new stimulus of the
-  long run, and seven that change no output stay in `tb/pending` with the
-  reasoning for each (run r23).
-- The testbench fails a run when any output changes between edges of `clk`,
-  when more than four drain rows wait or `drain_req_ready` is high with
-  four waiting, and the assertion `start_without_beat` checks that a pass
-  start never meets an accepted beat. Each was seen failing on a broken
-  copy (run r23).
-- The power of release 2.0 by kind of cell, clock gate group and unit, with
-  the bank and clock gate activity of the workload run (run r24).
+- The release 2.1 layout: every sign-off check that does not run the
+  testbench passes on it (22 checks, run r27), with frozen pins, pin order
+  and outline against the rebuilt release 2.0 database, the LEF equal to
+  release 2.0's, the latency within 5 ps of release 2.0's at SS and FF,
+  every class of path above 50 ps on two layouts, the spares rehearsal at
+  640 ps and the base revision 3 fingerprint.
+- The stand-in sources and layout: the whole sign-off passes every check
+  (29 checks, run r27), with 24.836 mW of standard-cell power against the
+  25.0 mW goal, and the twelve testbench runs print release 2.0's logs line
+  for line (run r26).
+- Each queue row's gate enable is held by the testbench: eight copies with
+  one row's enable narrowed, held off or on the wrong tail fail the six runs
+  that fill four rows (run r26).
 
 Open and known weaknesses:
 
-- The seven survivors in `tb/pending` rest on reasoning, two of them also
-  on a model of the compaction network, and are not proved.
-- Section 3.2 of the Interface document allows a later release one more
-  bank read cycle and also at most four waiting rows, which one request per
-  edge cannot keep together. The testbench holds the four rows.
-- The length tests cover four pairs of lanes over the limit and seven lane
-  sets at or under it, and the vector count is exercised past bits 12 and
-  13 only.
-- The two resets runs take another course in the four-state simulator than
-  in the sign-off's simulator. The other ten runs draw the same stimulus in
-  both.
+- The locked testbench stops every run at cycle 0 on base revision 3, so
+  bench, coverage, mutants, gate-level simulation, power, IR drop and the
+  workload's goals are open on the release layout in `tb/pending`, and
+  neither `--release` nor `make signoff` can read SIGNOFF PASS until the
+  testbench is locked again with the new revision.
+- The power of release 2.1 is that of the stand-in layout, a sister layout
+  of another netlist. Power moved by up to 0.3 mW between layouts of one
+  tree setting in this work, against 0.16 mW of margin to the goal.
+- The tree of each gate is built by the stock builder with the rest of the
+  tree, so the balancing delay lies where the builder puts it: the gates
+  sit two or three buffers below the root with one to three levels behind
+  them. A build of the gated branches first cost more buffers.
+- Hold keeps +10.2 ps in the functional mode, just above the 10 ps kept for
+  flat timing.
+- The seven mutant survivors in `tb/pending` rest on reasoning and are not
+  proved.
+- The class table is the flow's own timing, and the second layout was not
+  judged by the sign-off.
 - The bank macro's typical-only model charges every clock edge alike, so the
-  bank power does not follow the banks' activity, and the power and IR
-  figures are estimates.
-- The second layout of release 2.0 was judged by the sign-off's slack and
-  clocks checks only, and the class table is the flow's own timing, which
-  read the release layout 8.1 ps worse than sign-off.
-- The drain's selects are kit AO22 cells behind the wrapper `sru_select`, so
-  a change of kit needs that wrapper written again.
-- The spares rehearsal's change was not simulated or proved equal to its
-  RTL patch, and its cone loads register outputs without buffers.
-- The insertion delay check reads 345.8 ps with derates at the tree stage,
-  close to the 350 ps limit. Routed it reads 256.9 ps.
+  bank power does not follow the banks' activity.
 - The weaknesses of earlier releases are listed in `doc/releases.rst`.
 
 ## Documents and tools

@@ -17,7 +17,7 @@ RELEASES_COMMIT_2.0 := 07da080917e7d0b17b06c691755f7f6180a7e675
 
 # Release 2.1 gets its targets once its release commit is filled in here,
 # and its fingerprint eco/release_2_1.fingerprint is committed
-RELEASES_COMMIT_2.1 :=
+RELEASES_COMMIT_2.1 := 6b0b934dfbd8d99e6d11aebc941f66fb722d71da
 
 RELEASES_LIST       := 1.0 1.1 1.2 2.0 $(if $(RELEASES_COMMIT_2.1),2.1)
 

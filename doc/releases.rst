@@ -29,6 +29,8 @@ Release  Commit    Made as                                Record                
                    a second ``irq`` term                                                      29 passed, 44 min 32 s (run r16)
 2.0      07da080   The 1,250 MHz grade on base revision   ``runs/r22_release_2_0.rst``        Fingerprint equal on every item and mask,
                    2, retimed, from the flow                                                  2 min 18 s (run r22)
+2.1      6b0b934   Power recovery on base revision 3:     ``runs/r27_release_2_1.rst``        Fingerprint equal on every item and mask,
+                   gated queue rows, tree rebuilt                                             118 s
 =======  ========  =====================================  ==================================  ==========================================
 
 The specification describes the ECOs of releases 1.1 and 1.2 in its
@@ -61,10 +63,13 @@ release trees. ``make check-lef-release`` compares the main line's LEF with
 release 2.0's, or with the LEF of the release given as ``LEF_RELEASE``.
 ``make signoff`` builds release 2.0 and its views before it runs.
 
-Release 2.1 gets ``make release-2.1`` once its release commit is entered
-as ``RELEASES_COMMIT_2.1`` in ``releases.mk``. Its own ``make finish`` then
-builds the layout, which is compared with ``eco/release_2_1.fingerprint``
-on every item and mask, as for release 2.0.
+``make release-2.1`` extracts release 2.1's commit 6b0b934 into
+``build/releases/2.1``, runs its own ``make finish`` there and compares the
+layout with ``eco/release_2_1.fingerprint`` on every item and mask, as for
+release 2.0. Its first rebuild took 118 s and matched every item and mask::
+
+    PASS fingerprint: 24 items equal to eco/release_2_1.fingerprint (21.1 s)
+    PASS fingerprint masks: 20 base-layer items equal to eco/release_2_1.fingerprint, 0 masks differ (0.0 s)
 
 Run r16 (``runs/r16_release_rebuild.rst``) rebuilt releases 1.0 to 1.2 from
 clean clones with empty build folders, and their final DEFs equal those of
@@ -206,6 +211,13 @@ on the stand-in sources, which differ only in that constant, and on the
 stand-in layout built from them by the same scripts (runs r26 and r27).
 The whole release will read SIGNOFF PASS once the testbench is locked again
 with the revision of base revision 3.
+
+Release 2.1 was committed as 6b0b934 (tag v2.1). ``make signoff`` from a
+clean checkout of it with an empty build folder ended with exit 0 after
+49 min 45 s, on the same final DEFs as the project's tree: SIGNOFF OPEN
+with 23 checks passed for the release layout, every own check, the hold
+report and the LEF comparison passing, and SIGNOFF PASS with 30 checks
+passed for the stand-in (run r27).
 
 5.3 Figures
 -----------

@@ -317,7 +317,36 @@ with 754 spare gates and flops, none used), and ``make check-lef-release``
 found no difference from release 2.0's LEF in size, signal pins, pin order,
 supply straps or obstructions.
 
-8 Not done
+8 Release
+=========
+
+Release 2.1 was committed as 6b0b934 (tag v2.1 in the project's
+repository), whose build inputs equal those of 9d1782b. The repository was
+cloned, 6b0b934 checked out, and ``make signoff`` run with an empty build
+folder and an empty home folder. It rebuilt synthesis, the layout, the
+hand-off views, the release 2.0 start from its own commit with its views
+and the stand-in layout, and ended with exit 0 after 2,985 s
+(49 min 45 s)::
+
+    PASS fingerprint: 24 items equal to eco/release_2_0.fingerprint (22.6 s)
+    SIGNOFF OPEN kazbek_sru_1250 (not signed off): 23 passed; open: bench, coverage, mutants, gatesim, power, ir, goals; not applicable: antenna, rebuilt, levels, faults
+    PASS spare_cells: 71 items
+    PASS hold_report: func hold 10.2 ps, target 10 ps
+    PASS hold_report: shift hold 10.5 ps, target 10 ps
+    PASS lef_compare: size, signal pins and pin order equal; 0 supply strap and obstruction differences to explain
+    SIGNOFF PASS kazbek_sru_1250_standin: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    make signoff exit 0 after 2985 s
+
+The final DEFs of the clean build equal those of the project's tree byte
+for byte, the release layout's (SHA-256 ce3f1d11...) and the stand-in's
+(9bf0ac2d...). The record item passed in both configurations against the
+figures recorded in section 7. ``make release-2.1`` then rebuilt the
+layout from 6b0b934 in 118 s, equal to ``eco/release_2_1.fingerprint`` on
+every item and mask. ``.ci/run`` passed on a clean clone of 2dcd5ec with an
+empty home folder, 11 steps in 1,479 s on four threads while the clean
+``make signoff`` ran beside it.
+
+9 Not done
 ==========
 
 The power of the release layout itself was not measured, since the

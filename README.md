@@ -14,8 +14,9 @@ The current release is 2.1, the power recovery of the 1,250 MHz grade
 2.0 with the same function, outline, pins, port budgets and clock latency.
 The drain's three response queue rows stand behind clock gates and the
 clock tree is rebuilt for what stays on the free-running clock. The release
-layout is that of run r27, built at commit 9d1782b. Its release commit, tag
-and sign-off verdicts are in `doc/releases.rst`, section 5.
+layout is that of run r27, built at commit 9d1782b and released at commit
+6b0b934 (tag v2.1). Its sign-off verdicts are in `doc/releases.rst`,
+section 5.
 
 The locked testbench checks that the reference model reads release 2.0's
 `REVISION` and stops every run at cycle 0 on the 0x53520301 of base
@@ -88,7 +89,9 @@ four-state reset check of the RTL, the testbench at 6 and 7 lanes (`make
 test-lanes`), the reset tests with every register starting at random (`make
 test-random-start`), the flow through global placement, the equivalence of
 the placed netlist with the RTL, the early sign-off checks of the placed
-design, and the floorplan, scan target and scan shift checks.
+design, and the floorplan, scan target and scan shift checks. It passed on
+a clean clone of 2dcd5ec with an empty home folder (11 steps, 1,479 s on
+four threads beside another build).
 
 `signoff` is a tool that the project needs. It is installed on the build
 machine and is not part of this repository, and only its SIGNOFF PASS counts
@@ -101,6 +104,11 @@ runs that name them.
 
 Closed:
 
+- Release 2.1 at commit 6b0b934 (tag v2.1): `make signoff` from a clean
+  checkout ended with exit 0 on the same final DEFs as the project's tree,
+  SIGNOFF OPEN with 23 checks passed on the release layout and SIGNOFF PASS
+  with 30 checks passed on the stand-in, and `make release-2.1` rebuilds it
+  to an equal fingerprint (run r27).
 - The release 2.1 layout: every sign-off check that does not run the
   testbench passes on it (22 checks, run r27), with frozen pins, pin order
   and outline against the rebuilt release 2.0 database, the LEF equal to

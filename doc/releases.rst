@@ -217,7 +217,9 @@ clean checkout of it with an empty build folder ended with exit 0 after
 49 min 45 s, on the same final DEFs as the project's tree: SIGNOFF OPEN
 with 23 checks passed for the release layout, every own check, the hold
 report and the LEF comparison passing, and SIGNOFF PASS with 30 checks
-passed for the stand-in (run r27).
+passed for the stand-in (run r27). ``signoff run ... --release`` on the
+release layout failed on exactly the seven open checks, with 23 passed, so
+release 2.1 is not signed off with its release bars.
 
 5.3 Figures
 -----------

@@ -346,6 +346,16 @@ every item and mask. ``.ci/run`` passed on a clean clone of 2dcd5ec with an
 empty home folder, 11 steps in 1,479 s on four threads while the clean
 ``make signoff`` ran beside it.
 
+``signoff run signoff/kazbek_sru_1250.toml --release`` on the release
+layout in the project's tree, four cores, turned every open item into a
+failure, as the release bars require::
+
+    SIGNOFF FAIL kazbek_sru_1250 (not signed off): 23 passed; failed: bench, coverage, mutants, gatesim, power, ir, goals; not applicable: antenna, rebuilt, levels, faults
+
+Release 2.1 is therefore not signed off with ``--release``. Every check that
+does not run the locked testbench passes, and the failing ones are those
+of ``tb/pending``.
+
 9 Not done
 ==========
 

@@ -38,7 +38,7 @@ COMMON := flow/common.tcl flow/settings.tcl flow/checks.tcl $(PNR_HOOKS) $(FLOW_
 export FLOW_SETTINGS
 
 .PHONY: all synth floorplan place cts route eco finish gds picture views ci-flow path-classes signoff clean-flow alternate \
-        clock-tree-report standin-layout signoff-standin \
+        clock-tree-report \
         hold-report power-breakdown workload-activity workload-activity-run FORCE
 
 all: finish
@@ -106,16 +106,6 @@ TREE_STAGE ?= final
 clock-tree-report: $(FLOW_BUILD)/$(TREE_STAGE).odb flow/clock_tree_report.tcl
 	TREE_STAGE=$(TREE_STAGE) $(PNR) flow/clock_tree_report.tcl > $(FLOW_BUILD)/$(TREE_STAGE).clock_tree.log 2>&1
 	cat $(FLOW_BUILD)/$(TREE_STAGE).clock_tree.rpt
-
-# The stand-in layout: the same flow on the stand-in sources (tests/standin.mk),
-# whose base revision matches the reference model of the locked testbench, for
-# the sign-off checks that run that testbench on a netlist (gate-level
-# simulation and the power of the workload run)
-STANDIN_LAYOUT := $(STANDIN_BUILD)/flow
-
-standin-layout: $(STANDIN_DESIGN)
-	$(MAKE) DESIGN_JSON=$(STANDIN_DESIGN) SYNTH_DIR=$(STANDIN_BUILD)/synth NETLIST=$(STANDIN_BUILD)/synth/kazbek_sru.v \
-	    FLOW_BUILD=$(STANDIN_LAYOUT) $(STANDIN_LAYOUT)/final.odb $(STANDIN_LAYOUT)/final.def $(STANDIN_LAYOUT)/final.gds
 
 # A second layout of the same netlist, placed alike, whose tree and routes
 # take another course, for the margin of each class of path
@@ -199,16 +189,14 @@ power-breakdown: flow/power_breakdown.py
 # are compared with those of the sign-off's own run of the same plusargs.
 # The simulator exits 0 after an error in a final block, so the probe's own
 # verdict line decides.
-# The run takes the sources of TESTS_DESIGN, the copies at base revision 2 by
-# default, which a second make reads once they are written. Its reference is
-# then the sign-off's run of the copies' design description, with its output
-# in $(STANDIN_BUILD)/signoff.
+# The run takes the sources of TESTS_DESIGN, design.json by default, and its
+# reference is the sign-off's own run of the workload, in its default folder.
 ACTIVITY_PROBE     ?= sim/workload_activity.sv
 ACTIVITY_BUILD     ?= $(POWER_OUT)/activity
 ACTIVITY_SEED      := 1
 ACTIVITY_PERIOD    := $(call TESTS_QUERY,design["clocks"][0]["period_ns"])
 ACTIVITY_PLUSARGS  := +verilator+seed+$(ACTIVITY_SEED) +test=workload +seed=$(ACTIVITY_SEED) +period_ns=$(ACTIVITY_PERIOD)
-ACTIVITY_REFERENCE ?= $(STANDIN_BUILD)/signoff/bench/run.test=workload,seed=$(ACTIVITY_SEED).log
+ACTIVITY_REFERENCE ?= build/signoff/kazbek_sru_1250/bench/run.test=workload,seed=$(ACTIVITY_SEED).log
 ACTIVITY_FILES     := $(TESTS_MODELS) $(MACRO_MODEL) $(TESTS_FILES) $(BENCH_FILES) $(ACTIVITY_PROBE)
 ACTIVITY_THREADS   := 4
 
@@ -355,22 +343,12 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view
 # The final database, its views, the sign-off command and the project's own
 # checks. The [frozen] start is the release 2.0 database, rebuilt from its
 # release commit by releases.mk, and its own views give the LEF that the
-# main line's LEF must equal. The locked testbench runs on the main line's
-# sources only up to its check of the reference model's REVISION, so the
-# checks that run it stand in tb/pending, and the stand-in sources and
-# layout, which differ in that one constant, are signed off after it.
-STANDIN_CONFIG := signoff/kazbek_sru_1250_standin.toml
-
+# main line's LEF must equal.
 signoff: finish views release-2.0 release-2.0-views
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) checks check-spares
 	$(MAKE) hold-report
 	$(MAKE) check-lef-release
-	$(MAKE) signoff-standin
-
-signoff-standin: standin-layout
-	signoff run $(STANDIN_CONFIG) -D design=$(STANDIN_DESIGN) -D synthesis=$(STANDIN_BUILD)/synth \
-	    -D layout=$(STANDIN_LAYOUT)
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.stamp

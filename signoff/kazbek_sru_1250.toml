@@ -5,9 +5,8 @@
 include = "signoff/kazbek_sru_1250.limits.toml"
 design  = "$design"
 
-# A stored layout can be judged with -D layout=FOLDER. The stand-in sources
-# and layout (make standin-layout) are judged with -D design=build/standin/design.json
-# -D synthesis=build/standin/synth -D layout=build/standin/flow.
+# A stored layout can be judged with -D layout=FOLDER, and its netlist with
+# -D synthesis=FOLDER.
 [vars]
 design     = "design.json"
 synthesis  = "build/synth"

@@ -2,13 +2,10 @@
 # tests.mk  Project tests beside the sign-off bench
 # ==============================================================================
 
-include tests/standin.mk
-
-# The tests run on the sources that a design description names. They run the
-# locked testbench, whose model check holds the REVISION of release 2.0, so by
-# default they take the copies at base revision 2. The tests are run by a
-# second make, which reads its file lists.
-TESTS_DESIGN  ?= $(STANDIN_DESIGN)
+# The tests run on the sources that a design description names, design.json
+# by default. The tests are run by a second make, which reads its file lists,
+# so that a description written by an earlier step can be named.
+TESTS_DESIGN  ?= design.json
 TESTS_BUILD   ?= build/tests
 TESTS_THREADS ?= 3
 TESTS_PYTHON  ?= python3

@@ -557,8 +557,9 @@ clock gates in front of the eight banks and the three drain queue rows and
 rebuilt the root of the clock tree. It was read against runs r20 and r24,
 the specification's sections on clock gating, the drain and the clock tree
 and the drain RTL, in ordinary operation, at mode changes and against the
-budgets. The plan was fixed as stated. The rows are covered by runs r26
-and r27, the run records of release 2.1.
+budgets. The plan was fixed as stated. Row J4 was found by the release
+run of release 2.1 rather than by the review. The rows are covered by runs
+r26 to r28, the run records of release 2.1.
 
 .. list-table:: Release 2.1 findings
    :header-rows: 1
@@ -618,7 +619,25 @@ and r27, the run records of release 2.1.
        is held by the testbench's backpressure runs, which fill the four
        rows and must fail on a copy with one row's enable narrowed or one
        row's gate held off.
-     - Run r27: the power breakdown of the stand-in layout of release 2.1
-       row by row against run r24 (24.836 mW of standard-cell power).
-       Run r26: the broken-copy runs, one queue row's enable narrowed and
-       one row's gate held off, each failing six runs
+     - Run r28: the power breakdown of the release 2.1 layout row by row
+       against run r24 and the stand-in of run r27 (24.267 mW of
+       standard-cell power). Run r26: the broken-copy runs, one queue
+       row's enable narrowed and one row's gate held off, each failing six
+       runs
+   * - J4
+     - The testbench package's hand-worked model case compares the
+       model's ``REVISION`` with release 2.0's 0x53520201. With the model
+       at base revision 3 every run of the testbench stops at cycle 0, so
+       the bench, coverage, mutants, gate-level simulation, power, IR drop
+       and the workload goals cannot pass on the release 2.1 layout, and
+       its release sign-off fails on those seven checks alone (run r27).
+     - High
+     - The package leaves the lock, and its revision case alone reads
+       0x53520301; the testbench module and the bank model stay locked.
+       The release layout of run r27 is judged again, unchanged, with its
+       own power, and the stand-in is retired.
+     - Run r28: the package's difference from its 935cfe2 copy, the
+       twelve logs on the 2.1 RTL equal to release 2.0's apart from wall
+       and CPU time, the two broken copies (model at base revision 2;
+       RTL at base revision 2 with the model at 3) failing, and the whole
+       sign-off of the release layout

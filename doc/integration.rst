@@ -277,10 +277,12 @@ its clock pin is on the ungated core clock, so the analysis counts the
 Liberty figure and adds nothing. A top that stops ``clk`` to a copy lowers
 that copy's SRAM power with it.
 
-The sign-off power check of run r08 gives 48.8 mW for one copy at the
-typical corner with the activity of the workload test. The banks draw 25.0
-mW of it. The figure is an estimate, because the SRAM has only a
-typical view.
+The sign-off power check of run r08 gave 48.8 mW for one copy of release
+1.0 at the typical corner with the activity of the workload test, 25.0 mW
+of it in the banks. For release 2.1 the same check gives 52.488 mW for one
+copy, 28.221 mW of it in the banks and 24.267 mW in the standard cells
+(run r28), against release 2.0's 56.185 mW. The figures are estimates,
+because the SRAM has only a typical view.
 
 6.3 IR drop between levels
 --------------------------
@@ -292,8 +294,9 @@ processor's total budget for static drop is therefore split between the
 levels, and the top must hold its own drop at the block's pins to that
 budget less 2%. For a total of 5% of the supply, the top keeps 3% for its
 grid, its bumps and the package side of M9. The block's own drop in the
-sign-off IR check of run r08 is 0.65%, an estimate for the same reason as
-its power.
+sign-off IR check of run r08 is 0.65%, and that of release 2.1 is 0.62% on
+``VDD`` and 0.61% on ``VSS`` (run r28), estimates for the same reason as
+the power.
 
 7 Scan
 ======

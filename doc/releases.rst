@@ -136,7 +136,7 @@ Testbench               Held fixed from commit 8e38ec8 through the release
 4.2 Sign-off and margin
 -----------------------
 
-Release 2.0 was signed off at commit 07da080 (tag v2.0). ``signoff run
+Release 2.0 was signed off at commit 07da080. ``signoff run
 signoff/kazbek_sru_1250.toml --release`` gave SIGNOFF PASS with 30 checks
 passed and nothing open, and ``make signoff`` from a clean checkout with an
 empty build folder gave SIGNOFF PASS with every own check, the hold report
@@ -189,46 +189,49 @@ RTL                     Each of the drain's three response queue rows behind a
                         only. ``REVISION`` reads 0x53520301
 Sign-off configuration  Frozen pins, pin order and outline against the rebuilt
                         release 2.0 database, and the goals ``cell_power_mw`` at
-                        most 25.0 mW and ``power_mw`` recorded. A second
-                        configuration judges the stand-in sources and layout
+                        most 25.0 mW and ``power_mw`` recorded
 Clock tree              Each clock gate at the median of its registers, the tree
                         of BUFx8, BUFx6f and BUFx4, no pad at the root
 ECO stage               The ``scan_en`` tree's slews repaired with its case
                         analysis taken off
-Testbench               Locked with the limits at commit 935cfe2
+Testbench               The testbench module and bank model locked with the
+                        limits at commit 935cfe2. The package, no longer
+                        locked, reads 0x53520301 in its revision case alone
 ======================  ==========================================================
 
-5.2 Sign-off and the locked testbench
--------------------------------------
+5.2 Sign-off
+------------
 
-The locked testbench checks that the reference model reads REVISION
-0x53520201 and stops every run at cycle 0 on the 0x53520301 of base
-revision 3. Every check that runs it (the bench, coverage, mutants,
-gate-level simulation, the workload's power and IR drop, and the goals that
-those give) is therefore open in ``tb/pending`` on the release layout, and
-the sign-off of release 2.1 reads SIGNOFF OPEN at best. Those checks pass
-on the stand-in sources, which differ only in that constant, and on the
-stand-in layout built from them by the same scripts (runs r26 and r27).
-The whole release will read SIGNOFF PASS once the testbench is locked again
-with the revision of base revision 3.
+The first release commit of release 2.1, 6b0b934, was signed off on a
+stand-in. The testbench package's hand-worked model case then expected
+release 2.0's ``REVISION`` 0x53520201 and was locked with the limits, so
+every run of the testbench stopped at cycle 0 on the 0x53520301 of base
+revision 3 (finding J4). The bench, coverage, mutants, gate-level
+simulation, power, IR drop and the workload goals were open on the release
+layout, and passed on a stand-in layout built by the same scripts from
+sources that differed only in the base revision constant. ``make
+signoff`` from a clean checkout of 6b0b934 ended with exit 0 after 49 min
+45 s, SIGNOFF OPEN with 23 checks passed on the release layout and SIGNOFF
+PASS with 30 on the stand-in, and ``signoff run ... --release`` failed on
+exactly the seven open checks (run r27).
 
-Release 2.1 was committed as 6b0b934 (tag v2.1). ``make signoff`` from a
-clean checkout of it with an empty build folder ended with exit 0 after
-49 min 45 s, on the same final DEFs as the project's tree: SIGNOFF OPEN
-with 23 checks passed for the release layout, every own check, the hold
-report and the LEF comparison passing, and SIGNOFF PASS with 30 checks
-passed for the stand-in (run r27). ``signoff run ... --release`` on the
-release layout failed on exactly the seven open checks, with 23 passed, so
-release 2.1 is not signed off with its release bars.
+The package then left the lock, and its revision case alone moved to
+0x53520301 (commit fa78adf). The twelve runs on the release 2.1 RTL print
+release 2.0's logs line for line apart from wall and CPU time, and the
+release layout of run r27, unchanged (final DEF ce3f1d11...), passes the
+whole sign-off on its own RTL, netlist and layout with no open item (run
+r28). The stand-in was retired, and release 2.1 was committed again on
+the same layout. Run r28 records the release commit, its clean ``make
+signoff`` and the ``--release`` run.
 
 5.3 Figures
 -----------
 
-The figures of release 2.1 against release 2.0 are listed below. Power and
-the function figures come from the stand-in layout.
+The figures of the release 2.1 layout against release 2.0 are listed
+below.
 
 ==============================  ===========================  ==================================  ===========================
-Target                          Limit                        Release 2.1 (runs r26, r27)         Release 2.0 (runs r20, r21)
+Target                          Limit                        Release 2.1 (runs r27, r28)         Release 2.0 (runs r20 to r24)
 ==============================  ===========================  ==================================  ===========================
 ``clk`` setup at SS             Slack >= 0 at 800 ps         +100.5 ps (flow +94.3 ps)           +64.9 ps
 Every class of path             50 ps on two layouts (aim)   +84.2 ps or more (flow timing)      +56.8 ps or more
@@ -240,14 +243,23 @@ Port register skew              40 ps                        14.4 ps            
 Bank clock lead at FF           >= 30 ps                     41.3 to 60.5 ps                     44.1 to 59.7 ps
 SLVT share of cells             < 15%                        2.17%                               2.83%
 Placed cells                    About 50,000 to 55,000       47,332                              51,852
-Standard-cell power             <= 25.0 mW (goal)            24.836 mW, stand-in layout          27.94 mW
-Power, workload run             Stated                       53.1 mW, stand-in (estimate)        56.2 mW (estimate)
-Static IR drop per rail         <= 2%                        0.71%, stand-in (estimate)          0.65% (estimate)
-Throughput, workload run        >= 100%                      100.83%, stand-in sources           100.83%
+Standard-cell power             <= 25.0 mW (goal)            24.267 mW                           27.94 mW
+Power, workload run             Stated                       52.5 mW (estimate)                  56.2 mW (estimate)
+Static IR drop per rail         <= 2%                        0.62%, 0.61% (estimate)             0.65% (estimate)
+Throughput, workload run        >= 100%                      100.83%                             100.83%
+Coverage, lines and branches    >= 90%                       646 of 646, 221 of 221              642 of 642, 220 of 220
+Mutants, sign-off draw          26 of 30, 14 of 20           30 of 30, 20 of 20                  30 of 30, 20 of 20
+Gate-level simulation           24 runs                      24 of 24                            24 of 24
 Spares rehearsal                640 ps at 1,600 ps           AXI 431.1 ps, ``irq`` 480.9 ps      AXI 412.1 ps, ``irq`` 353.4 ps
 Hand-off views                  Models within 5 ps           Within 1.20 ps                      Within 0.48 ps
 LEF against release 2.0         Equal                        Equal                               -
 ==============================  ===========================  ==================================  ===========================
+
+The power, IR, throughput, coverage, mutant and gate-level figures are
+those of run r28 on the release layout; the others are run r27's on the
+same layout. The stand-in layout of run r27 read 24.836 mW of
+standard-cell power and 53.054 mW in all; the release layout reads 0.57 mW
+less, 0.35 mW of it in hold buffers (run r28, section 6).
 
 6 Figures by release
 ====================

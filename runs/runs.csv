@@ -68,3 +68,4 @@ r24,cf5c4cc,power,,,,,,,51852,workload power of the release 2.0 layout (power ch
 r25,f68df2b,rehearsal,,,,,0,,48130,spares rehearsal on the main-line layout of 440b4a0 (base revision 3 with the queue-row gates; flow setup 84.8 ps and hold 11.3 ps): 43 gates and 3 flops from 46 spares in 6 islands with metal only; AXI pin to register 427.8 ps and irq 384.5 ps against 640 ps at SS; hold through the change +23.4 ps; one untouched net rewired; 423 s on 4 cores; frozen pins pin order and outline and the LEF equal to the rebuilt release 2.0; cell_power_mw goal fails release 2.0 at 27.94 mW; power not judged on base revision 3 (workload run fails the model revision case)
 r26,8285fa0,bench,,,,,,,,release 2.1 RTL of 8285fa0 (each queue row a register of its own in its g_entry block) against the locked testbench: the copies at base revision 2 (make standin) print the twelve logs of release 2.0 (935cfe2) line for line apart from wall and CPU time (FIGURE cycles 3689; rate 100.83); the RTL as it is stops every run at cycle 0 on the model revision check; eight copies with one queue row enable missing its tail term; held off or on a wrong tail fail backpressure; overflow; both random and both resets runs; coverage 646/646 lines and 221/221 branches; mutants 30/30 and 20/20 with the proofs running (the two survivors of the 440b4a0 draw proved equivalent); seeds 2 and 3 at 29/20 and 26/20 with the survivors of r23; workload activity: 66 gated clocks match their enables and group Q is enabled 13.63% (row 0) and 0% (rows 1 and 2); test-lanes 24/24; test-random-start 16/16; four-state RTL pass
 r27,9d1782b,release,100.5,0.0,10.2,,0,7566.1,47332,release 2.1 layout: tree of BUFx8/BUFx6f/BUFx4 with each clock gate at the median of its registers (779 clock buffers against 853); latency 217.4 ps SS and 129.5 ps FF against 216.2 and 133.0; tree-stage estimate 336.1 ps; classes +84.2 ps or more on two layouts; sign-off OPEN with 22 passed and the checks of the locked testbench open; stand-in layout SIGNOFF PASS with 29 passed and 24.836 mW of standard-cell power (goal 25.0; release 2.0 27.94)
+r28,fa78adf,release,100.5,0.0,10.2,,0,7566.1,47332,release 2.1 layout of r27 unchanged (final DEF ce3f1d11) judged again after the testbench package revision case moved to 0x53520301: whole sign-off SIGNOFF PASS with 29 passed and --record; bench 12 runs equal to release 2.0 logs apart from wall and CPU time; coverage 646/646 and 221/221; mutants 30/30 and 20/20; gatesim 24/24; power 52.488 mW; cell_power_mw 24.267 (goal 25.0; stand-in 24.836; release 2.0 27.94); IR 0.62%; model at base revision 2 stops at cycle 0 and RTL at base revision 2 fails 8 runs on REVISION reads; stand-in retired; releases 1.0 to 2.0 rebuilt to their fingerprints

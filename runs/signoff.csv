@@ -1,5 +1,8 @@
 name,figure,value
+kazbek_sru_1250,bench_cycles,3689
+kazbek_sru_1250,bench_rate_pct,100.83
 kazbek_sru_1250,cell_area_um2,7566.13
+kazbek_sru_1250,cell_power_mw,24.2669
 kazbek_sru_1250,core_area_um2,25632.8
 kazbek_sru_1250,die_area_um2,25807.3
 kazbek_sru_1250,excepted_endpoints,13
@@ -7,6 +10,7 @@ kazbek_sru_1250,exceptions,9
 kazbek_sru_1250,hold_slack_ns,0.010182
 kazbek_sru_1250,max_delays_ns,10.8
 kazbek_sru_1250,period_ns,0.8
+kazbek_sru_1250,power_mw,52.488
 kazbek_sru_1250,setup_slack_ns,0.100511
 kazbek_sru_1250,synth_cells,39847
 kazbek_sru_1250,timed_endpoints,41074

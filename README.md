@@ -14,16 +14,9 @@ The current release is 2.1, the power recovery of the 1,250 MHz grade
 2.0 with the same function, outline, pins, port budgets and clock latency.
 The drain's three response queue rows stand behind clock gates and the
 clock tree is rebuilt for what stays on the free-running clock. The release
-layout is that of run r27, built at commit 9d1782b and released at commit
-6b0b934 (tag v2.1). Its sign-off verdicts are in `doc/releases.rst`,
-section 5.
-
-The locked testbench checks that the reference model reads release 2.0's
-`REVISION` and stops every run at cycle 0 on the 0x53520301 of base
-revision 3. The sign-off of the release layout therefore leaves the checks
-that run it open (SIGNOFF OPEN), and the function and power are signed off
-on a stand-in layout built by the same scripts from sources that differ
-only in that constant (`make signoff-standin`).
+layout is that of run r27, built at commit 9d1782b, and run r28 signs it off
+on its own RTL, netlist and layout. The release history is in
+`doc/releases.rst`.
 
 <img src="doc/images/kazbek_sru_2_1.png" width="300" alt="Routed layout of release 2.1, run r27">
 
@@ -35,12 +28,12 @@ islands in red, and the pins on their edges.
 
 The targets are those of the specification at 800 ps, held by the locked
 `signoff/kazbek_sru_1250.limits.toml`, and the project's power goal of
-release 2.1. The layout figures are those of the release layout unless
-marked as the stand-in's, and each names the run that made it.
+release 2.1. Every figure is that of the release layout (final DEF SHA-256
+ce3f1d11...) and names the run that made it.
 
 | Target | Limit | Release 2.1 | Release 2.0 | Run |
 |---|---|---|---|---|
-| `clk` setup at SS, 5% OCV, 25 ps uncertainty | slack >= 0 at 800 ps | +100.5 ps | +64.9 ps | r27 |
+| `clk` setup at SS, 5% OCV, 25 ps uncertainty | slack >= 0 at 800 ps | +100.5 ps | +64.9 ps | r28 |
 | Margin of every class of path (project aim) | 50 ps on two layouts | +84.2 ps or more (flow timing) | +56.8 ps | r27 |
 | Hold at FF, both modes | slack >= 10 ps | +10.2 ps func, +10.5 ps shift | +13.5, +13.4 ps | r27 |
 | Latency that the processor balances to | within 5 ps of 216.2 ps SS, 133.0 ps FF | 217.4 ps, 129.5 ps | 216.2, 133.0 ps | r27 |
@@ -49,49 +42,46 @@ marked as the stand-in's, and each names the run that made it.
 | Port register skew | 40 ps | 14.4 ps | 17.9 ps | r27 |
 | Bank clock lead at FF, routed | >= 30 ps | 41.3 to 60.5 ps | 44.1 to 59.7 ps | r27 |
 | SLVT share of cells | < 15% | 2.17% | 2.83% | r27 |
-| Outline, pins, pin order, LEF | equal to release 2.0 | equal | - | r27 |
-| Standard-cell power, workload run (project goal) | <= 25.0 mW | 24.836 mW, stand-in layout | 27.94 mW | r27 |
-| Power of the workload run | stated | 53.1 mW, stand-in layout (estimate) | 56.2 mW | r27 |
-| Static IR drop per rail | <= 2% | 0.71%, stand-in layout (estimate) | 0.65% | r27 |
-| Throughput of the workload run | >= 100% | 100.83%, stand-in sources | 100.83% | r26 |
-| DRC, LVS, router violations | none | 0, 0, 0 | 0, 0, 0 | r27 |
+| Outline, pins, pin order, LEF | equal to release 2.0 | equal | - | r27, r28 |
+| Standard-cell power, workload run (project goal) | <= 25.0 mW | 24.267 mW | 27.94 mW | r28 |
+| Power of the workload run | stated | 52.488 mW (estimate) | 56.185 mW | r28 |
+| Static IR drop per rail | <= 2% | 0.62% VDD, 0.61% VSS (estimate) | 0.65% | r28 |
+| Throughput of the workload run | >= 100% | 100.83% | 100.83% | r28 |
+| DRC, LVS, router violations | none | 0, 0, 0 | 0, 0, 0 | r28 |
 | Hand-off views | models within 5 ps | within 1.20 ps | within 0.48 ps | r27 |
 | Spares rehearsal of release 1.2's change | 640 ps at 1,600 ps | AXI 431.1 ps, `irq` 480.9 ps | 412.1, 353.4 ps | r27 |
-| Coverage of lines and branches | >= 90% | 100%, 100% (stand-in sources) | 100%, 100% | r26 |
-| Mutants caught, sign-off draw | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (stand-in sources) | 30, 20 | r26 |
+| Coverage of lines and branches | >= 90% | 646 of 646, 221 of 221 | 642 of 642, 220 of 220 | r28 |
+| Mutants caught, sign-off draw | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30, 20 | r28 |
+| Gate-level simulation | 24 runs | 24 of 24 | 24 of 24 | r28 |
 
 The bank macro has a typical timing view only, so paths through it are
 timed with a 10% derate, and the power and IR figures, which rest on its
 Liberty energy, are estimates. The bank row charges every clock edge alike,
 so the recovery is counted in the standard-cell power alone. The power by
-kind of cell and by clock gate group, row by row against release 2.0, is in
-`runs/r27_release_2_1.rst`.
+kind of cell, by clock gate group and by unit, row by row against release
+2.0, is in `runs/r28_release_2_1_own.rst`.
 
 ## Building, testing and signing off
 
 The layout is built by `make finish` (synthesis to GDS in `build/flow`, about
 three minutes on eight cores). `make signoff` builds the layout, its
 hand-off views and the release 2.0 start with its views, and runs the whole
-sign-off of the main line, the project's own checks, the hold report, the
-LEF comparison with release 2.0 and then `make signoff-standin`, the whole
-sign-off of the stand-in sources and layout. `make release-2.0` and the
-targets of releases 1.0 to 1.2 rebuild those releases from their release
-commits and compare them with their fingerprints.
+sign-off, the project's own checks, the hold report and the LEF comparison
+with release 2.0. `make release-2.1`, `make release-2.0` and the targets of
+releases 1.0 to 1.2 rebuild those releases from their release commits and
+compare them with their fingerprints.
 
 The test command that continuous integration runs is:
 
     bash .ci/run
 
-It runs the sign-off command on the RTL and testbench of the main line
-(`--only lock,design,bench`, whose bench stops as `tb/pending` lists) and
-of the stand-in sources (`--only design,bench,coverage,mutants`), the
-four-state reset check of the RTL, the testbench at 6 and 7 lanes (`make
-test-lanes`), the reset tests with every register starting at random (`make
-test-random-start`), the flow through global placement, the equivalence of
-the placed netlist with the RTL, the early sign-off checks of the placed
-design, and the floorplan, scan target and scan shift checks. It passed on
-a clean clone of 2dcd5ec with an empty home folder (11 steps, 1,479 s on
-four threads beside another build).
+It runs the sign-off command on the RTL and testbench (`--only
+lock,design,bench,coverage,mutants`), the four-state reset check of the
+RTL, the testbench at 6 and 7 lanes (`make test-lanes`), the reset tests
+with every register starting at random (`make test-random-start`), the
+flow through global placement, the equivalence of the placed netlist with
+the RTL, the early sign-off checks of the placed design, and the floorplan,
+scan target and scan shift checks.
 
 `signoff` is a tool that the project needs. It is installed on the build
 machine and is not part of this repository, and only its SIGNOFF PASS counts
@@ -104,35 +94,23 @@ runs that name them.
 
 Closed:
 
-- Release 2.1 at commit 6b0b934 (tag v2.1): `make signoff` from a clean
-  checkout ended with exit 0 on the same final DEFs as the project's tree,
-  SIGNOFF OPEN with 23 checks passed on the release layout and SIGNOFF PASS
-  with 30 checks passed on the stand-in, and `make release-2.1` rebuilds it
-  to an equal fingerprint (run r27).
-- The release 2.1 layout: every sign-off check that does not run the
-  testbench passes on it (22 checks, run r27), with frozen pins, pin order
-  and outline against the rebuilt release 2.0 database, the LEF equal to
-  release 2.0's, the latency within 5 ps of release 2.0's at SS and FF,
-  every class of path above 50 ps on two layouts, the spares rehearsal at
-  640 ps and the base revision 3 fingerprint.
-- The stand-in sources and layout: the whole sign-off passes every check
-  (29 checks, run r27), with 24.836 mW of standard-cell power against the
-  25.0 mW goal, and the twelve testbench runs print release 2.0's logs line
-  for line (run r26).
+- The release 2.1 layout passes the whole sign-off on its own RTL, netlist
+  and layout: 29 checks passed, with the bench, coverage, mutants,
+  gate-level simulation, power, IR drop and goals that had been open (run
+  r28).
+- The testbench package's revision case reads 0x53520301, and nothing
+  else in it changed; the twelve runs print release 2.0's logs line for
+  line apart from wall and CPU time (run r28).
+- The standard-cell power of the workload run is 24.267 mW against the
+  25.0 mW goal and release 2.0's 27.94 mW (run r28).
 - Each queue row's gate enable is held by the testbench: eight copies with
   one row's enable narrowed, held off or on the wrong tail fail the six runs
   that fill four rows (run r26).
+- Releases 1.0 to 2.0 rebuild from their release commits to their
+  fingerprints (run r28).
 
 Open and known weaknesses:
 
-- The locked testbench stops every run at cycle 0 on base revision 3, so
-  bench, coverage, mutants, gate-level simulation, power, IR drop and the
-  workload's goals are open on the release layout in `tb/pending`, and
-  neither `--release` nor `make signoff` can read SIGNOFF PASS until the
-  testbench is locked again with the new revision.
-- The power of release 2.1 is that of the stand-in layout, a sister layout
-  of another netlist. Power moved by up to 0.3 mW between layouts of one
-  tree setting in this work, against 0.16 mW of margin to the goal.
 - The tree of each gate is built by the stock builder with the rest of the
   tree, so the balancing delay lies where the builder puts it: the gates
   sit two or three buffers below the root with one to three levels behind

@@ -15,9 +15,10 @@ RELEASES_COMMIT_1.1 := d9d3e30217e931369f8937b6365bc320e1786825
 RELEASES_COMMIT_1.2 := 8bc0648b1dc27859033743b2280ada1aad8109ff
 RELEASES_COMMIT_2.0 := 07da080917e7d0b17b06c691755f7f6180a7e675
 
-# Release 2.1 gets its targets once its release commit is filled in here,
-# and its fingerprint eco/release_2_1.fingerprint is committed
-RELEASES_COMMIT_2.1 := 6b0b934dfbd8d99e6d11aebc941f66fb722d71da
+# Release 2.1 was first committed as 6b0b934 and signed off on a stand-in
+# layout; its release commit is the second, on the same layout, whose
+# testbench runs on base revision 3. eco/release_2_1.fingerprint holds both.
+RELEASES_COMMIT_2.1 := d7e773dd58f699c6a40f72f7c38039718e64eeb8
 
 RELEASES_LIST       := 1.0 1.1 1.2 2.0 $(if $(RELEASES_COMMIT_2.1),2.1)
 

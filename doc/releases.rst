@@ -29,8 +29,9 @@ Release  Commit    Made as                                Record                
                    a second ``irq`` term                                                      29 passed, 44 min 32 s (run r16)
 2.0      07da080   The 1,250 MHz grade on base revision   ``runs/r22_release_2_0.rst``        Fingerprint equal on every item and mask,
                    2, retimed, from the flow                                                  2 min 18 s (run r22)
-2.1      6b0b934   Power recovery on base revision 3:     ``runs/r27_release_2_1.rst``        Fingerprint equal on every item and mask,
-                   gated queue rows, tree rebuilt                                             118 s
+2.1      d7e773d   Power recovery on base revision 3:     ``runs/r27_release_2_1.rst``,       Fingerprint equal on every item and mask,
+                   gated queue rows, tree rebuilt; first  ``runs/r28_release_2_1_own.rst``    157 s (run r28)
+                   committed as 6b0b934
 =======  ========  =====================================  ==================================  ==========================================
 
 The specification describes the ECOs of releases 1.1 and 1.2 in its
@@ -63,17 +64,20 @@ release trees. ``make check-lef-release`` compares the main line's LEF with
 release 2.0's, or with the LEF of the release given as ``LEF_RELEASE``.
 ``make signoff`` builds release 2.0 and its views before it runs.
 
-``make release-2.1`` extracts release 2.1's commit 6b0b934 into
+``make release-2.1`` extracts release 2.1's commit d7e773d into
 ``build/releases/2.1``, runs its own ``make finish`` there and compares the
 layout with ``eco/release_2_1.fingerprint`` on every item and mask, as for
-release 2.0. Its first rebuild took 118 s and matched every item and mask::
+release 2.0. Its rebuild from d7e773d took 157 s and matched every item
+and mask, as the rebuild from the first release commit 6b0b934 had (118 s,
+run r27)::
 
-    PASS fingerprint: 24 items equal to eco/release_2_1.fingerprint (21.1 s)
+    PASS fingerprint: 24 items equal to eco/release_2_1.fingerprint (22.8 s)
     PASS fingerprint masks: 20 base-layer items equal to eco/release_2_1.fingerprint, 0 masks differ (0.0 s)
 
 Run r16 (``runs/r16_release_rebuild.rst``) rebuilt releases 1.0 to 1.2 from
 clean clones with empty build folders, and their final DEFs equal those of
-run r15 byte for byte. In an extracted tree the sign-off's lock item is not
+run r15 byte for byte. Run r28 rebuilt releases 1.0 to 2.0 again from a
+clean clone with an empty build folder, each equal to its fingerprint. In an extracted tree the sign-off's lock item is not
 applicable, because the tree has no locked folder beside it. Each release's
 own limits file equals the locked one.
 
@@ -221,8 +225,13 @@ release 2.0's logs line for line apart from wall and CPU time, and the
 release layout of run r27, unchanged (final DEF ce3f1d11...), passes the
 whole sign-off on its own RTL, netlist and layout with no open item (run
 r28). The stand-in was retired, and release 2.1 was committed again on
-the same layout. Run r28 records the release commit, its clean ``make
-signoff`` and the ``--release`` run.
+the same layout as d7e773d, its release commit. ``signoff run
+signoff/kazbek_sru_1250.toml --release`` on the release layout gave SIGNOFF
+PASS with 30 checks passed and nothing open, and ``make signoff`` from a
+clean checkout of d7e773d with an empty build folder ended with exit 0
+after 39 min 20 s, SIGNOFF PASS with 29 checks passed (the lock item not
+applicable outside the project), every own check, the hold report and the
+LEF comparison passing, on the same final DEF (run r28).
 
 5.3 Figures
 -----------

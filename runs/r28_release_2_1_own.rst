@@ -112,7 +112,9 @@ of the project, ``make finish`` resynthesised the netlist (its sources
 were newer than the build folder's netlist), which came out equal to the
 build folder's by SHA-256, so every layout stage's content stamp was
 unchanged and no place-and-route stage ran. ``build/flow/final.def`` then
-had SHA-256 ce3f1d11dfff5464..., that of run r27.
+had SHA-256 ce3f1d11dfff5464..., that of run r27. The clean build of the
+release commit (section 10) rebuilt the same DEF from an empty build
+folder.
 
 5 Whole sign-off
 ================
@@ -333,7 +335,48 @@ release-1.2  327 s   1.0, 1.1 and 1.2 equal (24 items each), no mask differs fro
 release-2.0  147 s   24 items equal to ``eco/release_2_0.fingerprint``, no mask differs
 ===========  ======  ========================================================================
 
-10 Not done
+10 Release
+==========
+
+Release 2.1 was committed again as d7e773d, on the layout of run r27. Its
+build inputs equal those of 9d1782b and of the first release commit
+6b0b934; it differs from 6b0b934 in the testbench package's revision case,
+the dropped ``tb/pending`` rows, the retired stand-in, ``runs/signoff.csv``
+and the documents.
+
+``signoff run signoff/kazbek_sru_1250.toml --release`` on the release
+layout in the project's tree, six cores (1,648 s)::
+
+    PASS  record       18 of 18 items passed
+    figures: bench_rate_pct=100.83 bench_cycles=3689 synth_cells=39847 ... power_mw=52.488 ... setup_slack_ns=0.10051 hold_slack_ns=0.010182 ... cell_power_mw=24.267
+    SIGNOFF PASS kazbek_sru_1250: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The repository was cloned, d7e773d checked out, and ``make signoff`` run
+with an empty build folder, an empty home folder and no environment but
+``PATH``, beside the ``--release`` run above and ``make release-2.1``
+for its first 27 minutes. It
+rebuilt synthesis, the layout, the hand-off views and the release 2.0 start
+from its own commit with its views, and ended with exit 0 after 2,360 s
+(39 min 20 s)::
+
+    PASS fingerprint: 24 items equal to eco/release_2_0.fingerprint (22.5 s)
+    PASS fingerprint masks: 20 base-layer items equal to eco/release_2_0.fingerprint, 0 masks differ (0.0 s)
+    SIGNOFF PASS kazbek_sru_1250: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    PASS spare_cells: 71 items
+    PASS hold_report: func hold 10.2 ps, target 10 ps
+    PASS hold_report: shift hold 10.5 ps, target 10 ps
+    PASS lef_compare: size, signal pins and pin order equal; 0 supply strap and obstruction differences to explain
+    make signoff exit 0 after 2360 s
+
+Its final DEF equals the project's byte for byte (SHA-256 ce3f1d11...),
+and its record item passed against the committed ``runs/signoff.csv``. The
+lock item is not applicable in a clone outside the project, which has no
+locked folder beside it; in the project's tree it passed in every run
+above. ``make release-2.1`` then extracted d7e773d, rebuilt the layout
+with that commit's own ``make finish`` in 157 s, and matched
+``eco/release_2_1.fingerprint`` on every item and mask.
+
+11 Not done
 ==========
 
 The class table of run r27 (flow timing, two layouts) was not made again,

@@ -14,9 +14,9 @@ The current release is 2.1, the power recovery of the 1,250 MHz grade
 2.0 with the same function, outline, pins, port budgets and clock latency.
 The drain's three response queue rows stand behind clock gates and the
 clock tree is rebuilt for what stays on the free-running clock. The release
-layout is that of run r27, built at commit 9d1782b, and run r28 signs it off
-on its own RTL, netlist and layout. The release history is in
-`doc/releases.rst`.
+layout is that of run r27, built at commit 9d1782b and released at commit
+d7e773d, and run r28 signs it off on its own RTL, netlist and layout. The
+release history is in `doc/releases.rst`.
 
 <img src="doc/images/kazbek_sru_2_1.png" width="300" alt="Routed layout of release 2.1, run r27">
 
@@ -35,7 +35,7 @@ ce3f1d11...) and names the run that made it.
 |---|---|---|---|---|
 | `clk` setup at SS, 5% OCV, 25 ps uncertainty | slack >= 0 at 800 ps | +100.5 ps | +64.9 ps | r28 |
 | Margin of every class of path (project aim) | 50 ps on two layouts | +84.2 ps or more (flow timing) | +56.8 ps | r27 |
-| Hold at FF, both modes | slack >= 10 ps | +10.2 ps func, +10.5 ps shift | +13.5, +13.4 ps | r27 |
+| Hold at FF, both modes | slack >= 10 ps | +10.2 ps func, +10.5 ps shift | +13.5, +13.4 ps | r27, r28 |
 | Latency that the processor balances to | within 5 ps of 216.2 ps SS, 133.0 ps FF | 217.4 ps, 129.5 ps | 216.2, 133.0 ps | r27 |
 | Tree-stage insertion estimate with derates | <= 345.8 ps | 336.1 ps | 345.8 ps | r27 |
 | Insertion delay `clk`, `clk_ctl` at SS | <= 350 ps, <= 420 ps | 242.6 ps, 239.0 ps | 244.7, 226.2 ps | r27 |
@@ -89,11 +89,16 @@ as signed off. Open items stand in `tb/pending`, the one open-items list.
 
 ## Closed and open
 
-The figures below come from the release layout of commit 9d1782b and the
-runs that name them.
+The figures below come from the release layout of commit 9d1782b, released
+at commit d7e773d, and the runs that name them.
 
 Closed:
 
+- Release 2.1 at commit d7e773d: `signoff run signoff/kazbek_sru_1250.toml
+  --release` gives SIGNOFF PASS with 30 checks passed and nothing open,
+  `make signoff` from a clean checkout ended with exit 0 and SIGNOFF PASS
+  on the same final DEF, and `make release-2.1` rebuilds it to an equal
+  fingerprint (run r28).
 - The release 2.1 layout passes the whole sign-off on its own RTL, netlist
   and layout: 29 checks passed, with the bench, coverage, mutants,
   gate-level simulation, power, IR drop and goals that had been open (run
@@ -123,6 +128,10 @@ Open and known weaknesses:
   judged by the sign-off.
 - The bank macro's typical-only model charges every clock edge alike, so the
   bank power does not follow the banks' activity.
+- The standard-cell power keeps 0.73 mW to the goal. A sister layout of
+  the same scripts (the retired stand-in) read 0.57 mW more, most of it in
+  hold buffers, so a layout rebuilt from a changed netlist could use most
+  of that margin (run r28, section 6.1).
 - The weaknesses of earlier releases are listed in `doc/releases.rst`.
 
 ## Documents and tools

@@ -376,6 +376,13 @@ above. ``make release-2.1`` then extracted d7e773d, rebuilt the layout
 with that commit's own ``make finish`` in 157 s, and matched
 ``eco/release_2_1.fingerprint`` on every item and mask.
 
+``.ci/run`` passed on a clean clone of f3b03cb (which adds only the
+release commit to ``releases.mk``) with an empty home folder and no
+environment but ``PATH``, alone on the machine at its default of eight
+threads: 9 steps passed, 0 failed, in 1,100 s. Its first step, ``signoff
+run ... --only lock,design,bench,coverage,mutants``, took 327 s, and the
+testbench at 6 and 7 lanes 445 s.
+
 11 Not done
 ==========
 

@@ -130,10 +130,11 @@ Open and known weaknesses:
   judged by the sign-off.
 - The bank macro's typical-only model charges every clock edge alike, so the
   bank power does not follow the banks' activity.
-- The standard-cell power keeps 0.73 mW to the goal. A sister layout of
-  the same scripts (the retired stand-in) read 0.57 mW more, most of it in
-  hold buffers, so a layout rebuilt from a changed netlist could use most
-  of that margin (run r28, section 6.1).
+- The standard-cell power keeps 0.73 mW to the goal. The sister layout of
+  run r27, built by the same scripts from a netlist that differs only in
+  the base revision constant, read 0.57 mW more, most of it in hold
+  buffers, so a layout rebuilt from a changed netlist could use most of
+  that margin (run r28, section 6.1).
 - The weaknesses of earlier releases are listed in `doc/releases.rst`.
 
 ## Documents and tools

@@ -18,7 +18,7 @@ package sru_model_pkg;
 
   // REVISION fields
   localparam logic [15:0] BLOCK_IDENTIFIER = 16'h5352;
-  localparam logic [7:0]  BASE_REVISION    = 8'd3;
+  localparam logic [7:0]  BASE_REVISION    = 8'd4;
   localparam logic [7:0]  METAL_REVISION   = 8'd1;
 
   // STATUS bits that answer a START

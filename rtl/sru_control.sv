@@ -51,7 +51,7 @@ module sru_control (
   localparam logic [5:0] REVISION_WORD = 6'h05;
 
   localparam logic [15:0] BLOCK_ID       = 16'h5352;
-  localparam logic [7:0]  BASE_REVISION  = 8'd3;
+  localparam logic [7:0]  BASE_REVISION  = 8'd4;
   localparam logic [7:0]  METAL_REVISION = 8'd1;
 
   localparam int START_BIT            = 0;

@@ -163,9 +163,9 @@ package sru_tb_pkg;
     errors = 0;
     model  = new(8);
 
-    // Revision of release 2.1
-    if (model.revision() !== 32'h5352_0301) begin
-      $display("ERROR model case revision: %h, expected 53520301", model.revision());
+    // Revision of release 3.0
+    if (model.revision() !== 32'h5352_0401) begin
+      $display("ERROR model case revision: %h, expected 53520401", model.revision());
       errors++;
     end
 

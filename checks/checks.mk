@@ -16,11 +16,17 @@ FLOW_HOME         ?= /opt/orfs/flow
 CHECK_TOP         ?= kazbek_sru
 CHECK_SYNTH       ?= build/synth/kazbek_sru.v
 CHECK_SETTINGS    ?= flow/settings.tcl
+CHECK_OVERRIDES   ?= $(FLOW_SETTINGS)
 CHECK_FUNC_SDC    ?= constraints/kazbek_sru.func.sdc
 CHECK_PLACED_DEF  ?= build/flow/2_place.def
 CHECK_CTS_DEF     ?= build/flow/3_cts.def
 CHECK_FINAL_DEF   ?= build/flow/final.def
 CHECK_DESIGN      ?= design.json
+
+# Level whose outline, bank arrangement and pin spacing the layout checks
+# hold. The main line builds the compact outline, and earlier releases
+# rebuild with the checks of their own commits.
+CHECK_LEVEL       ?= kazbek_sru_1250c
 
 # Final database, its spare-island record and metal revision. A metal-only
 # release names the spares that it uses (none when empty) and its start DEF,
@@ -56,20 +62,21 @@ checks-ci: check-floorplan check-fourstate-rtl check-scan-shift-placed
 # ----------------------------------------------------------------------------
 
 check-floorplan:
-	$(CHECKS_PYTHON) $(CHECKS_DIR)/floorplan_targets.py $(CHECK_PLACED_DEF) $(CHECK_SYNTH) $(CHECK_SETTINGS)
+	$(CHECKS_PYTHON) $(CHECKS_DIR)/floorplan_targets.py $(CHECK_PLACED_DEF) $(CHECK_SYNTH) \
+	    $(CHECK_SETTINGS) $(CHECK_OVERRIDES) --level $(CHECK_LEVEL)
 
 # ----------------------------------------------------------------------------
 # Final database
 # ----------------------------------------------------------------------------
 
 check-pins:
-	$(CHECKS_PYTHON) $(CHECKS_DIR)/pin_edges.py $(CHECK_FINAL_DEF)
+	$(CHECKS_PYTHON) $(CHECKS_DIR)/pin_edges.py $(CHECK_FINAL_DEF) --level $(CHECK_LEVEL)
 
 check-slvt:
 	$(CHECKS_PYTHON) $(CHECKS_DIR)/slvt_share.py $(CHECK_FINAL_DEF)
 
 check-outline:
-	$(CHECKS_PYTHON) $(CHECKS_DIR)/outline.py $(CHECK_FINAL_DEF) $(CHECK_SYNTH)
+	$(CHECKS_PYTHON) $(CHECKS_DIR)/outline.py $(CHECK_FINAL_DEF) $(CHECK_SYNTH) --level $(CHECK_LEVEL)
 
 check-chains:
 	mkdir -p $(CHECKS_BUILD)/final

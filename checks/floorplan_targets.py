@@ -8,19 +8,22 @@ import re
 import sys
 
 import layout_reader
+import levels
 import outline
 import pin_edges
 import scan_chains
 
 TOP_SIGNAL_LAYER = 7
-BANK_MASTER = "fakeram_256x64"
+BANK_MASTER = levels.BANK_MASTER
 BANKS_PER_COLUMN = 4
 EDGE_TOLERANCE = 0.01
+LIMIT_TOLERANCE = 0.0005
+TURNED = ("E", "W", "FE", "FW")
 
 
-def read_settings(path):
-    """The flow(...) entries of a Tcl settings file."""
-    settings = {}
+def read_settings(path, settings=None):
+    """The flow(...) entries of a Tcl settings file, over any given ones."""
+    settings = {} if settings is None else settings
     try:
         with open(path) as handle:
             for line in handle:
@@ -45,12 +48,27 @@ def number(settings, key, failures):
         return None
 
 
-def check_settings(settings, failures, lines):
+def check_settings(settings, level, failures, lines):
     utilization = number(settings, "utilization", failures)
-    if utilization is not None and abs(utilization - 0.46) > 1e-9:
-        failures.append(f"flow utilization {utilization}, planned 0.46")
+    if level.flow_utilization is not None:
+        if utilization is not None and abs(utilization - level.flow_utilization) > 1e-9:
+            failures.append(f"flow utilization {utilization}, planned {level.flow_utilization}")
+    elif utilization is not None and not 0 < utilization <= 1:
+        failures.append(f"flow utilization {utilization} is not a fraction of the core")
+
+    # A fixed core comes from the settings, not from the utilization
+    if level.fixed_core is not None:
+        width = number(settings, "core_width", failures)
+        height = number(settings, "core_height", failures)
+        lines.append(f"settings: core {width} x {height} um, fixed core "
+                     f"{level.fixed_core[0]:.3f} x {level.fixed_core[1]:.3f} um of {level.name}")
+        if None not in (width, height) and (abs(width - level.fixed_core[0]) > 0.0005 or
+                                            abs(height - level.fixed_core[1]) > 0.0005):
+            failures.append(f"flow core {width} x {height} um is not the fixed core "
+                            f"{level.fixed_core[0]:.3f} x {level.fixed_core[1]:.3f} um")
+
     aspect = number(settings, "aspect", failures)
-    if aspect is not None and not outline.ASPECT_LOW <= aspect <= outline.ASPECT_HIGH:
+    if aspect is not None and not levels.ASPECT_LOW <= aspect <= levels.ASPECT_HIGH:
         failures.append(f"flow aspect ratio {aspect} outside 1 to 1.3")
     chains = number(settings, "scan_chains", failures)
     if chains is not None and int(chains) != scan_chains.CHAINS:
@@ -70,7 +88,7 @@ def check_settings(settings, failures, lines):
     lines.append(f"settings: utilization {utilization}, aspect {aspect}, {settings.get('scan_chains')} chains "
                  f"within {balance}, bank keep-out {halo} um, signals {settings.get('signal_layers')}, "
                  f"clocks {settings.get('clock_layers')}")
-    return halo
+    return halo, utilization
 
 
 def master_size(masters, component):
@@ -80,36 +98,30 @@ def master_size(masters, component):
     return master.width, master.height
 
 
-def check_banks(design, masters, halo, failures, lines):
+def check_banks(design, masters, level, halo, failures, lines):
     core = design.core()
-    left_edge = min(core[0], design.die[0])
-    right_edge = max(core[2], design.die[2])
-    banks = [c for c in design.components.values() if c.master == BANK_MASTER]
+    banks = {c.name: c for c in design.components.values() if c.master == BANK_MASTER}
     if len(banks) != 2 * BANKS_PER_COLUMN:
         failures.append(f"{len(banks)} banks, planned {2 * BANKS_PER_COLUMN}")
-    boxes = []
-    west = east = 0
-    for bank in banks:
+    boxes = {}
+    for name in sorted(banks):
+        bank = banks[name]
         width, height = master_size(masters, bank)
-        box = (bank.x, bank.y, bank.x + width, bank.y + height)
-        boxes.append((bank.name, box))
+        boxes[name] = (bank.x, bank.y, bank.x + width, bank.y + height)
         if bank.status not in ("FIXED", "PLACED", "COVER"):
-            failures.append(f"{bank.name} is not placed")
-        if abs(box[0] - core[0]) <= EDGE_TOLERANCE or abs(box[0] - left_edge) <= EDGE_TOLERANCE:
-            west += 1
-            # The west column is mirrored so its pin edge faces the center
-            if bank.orient != "FN":
-                failures.append(f"{bank.name} in the west column is {bank.orient}, planned MY")
-        elif abs(box[2] - core[2]) <= EDGE_TOLERANCE or abs(box[2] - right_edge) <= EDGE_TOLERANCE:
-            east += 1
-            if bank.orient != "N":
-                failures.append(f"{bank.name} in the east column is {bank.orient}, planned R0")
-        else:
-            failures.append(f"{bank.name} is flush with neither the west nor the east core edge")
-    if (west, east) != (BANKS_PER_COLUMN, BANKS_PER_COLUMN):
-        failures.append(f"{west} banks in the west column and {east} in the east, planned four and four")
-    lowest = min((box[1] for _, box in boxes), default=0.0)
-    lines.append(f"banks: {west} west, {east} east, lowest {lowest - core[1]:.2f} um above the core's south edge")
+            failures.append(f"{name} is not placed")
+        # The supply bars are horizontal M4, which a turned bank leaves without vias to the straps
+        if bank.orient in TURNED:
+            failures.append(f"{name} is turned by 90 degrees ({bank.orient})")
+        lines.append(f"bank {name} {bank.orient} at ({bank.x - core[0]:.3f}, {bank.y - core[1]:.3f}) "
+                     f"um from the core's south-west corner")
+
+    lines.append(f"banks: {level.banks}")
+    check_bank_grid(design, banks, failures, lines)
+    if level.banks == levels.COLUMNS_OF_FOUR:
+        check_columns_of_four(design, core, banks, boxes, failures, lines)
+    else:
+        check_south_pair(core, banks, boxes, failures, lines)
 
     # Keep-out around the banks
     if halo is None:
@@ -124,7 +136,7 @@ def check_banks(design, masters, halo, failures, lines):
             return
         width, height = master_size(masters, component)
         cell = (component.x, component.y, component.x + width, component.y + height)
-        for name, box in boxes:
+        for name, box in boxes.items():
             if (cell[0] < box[2] + halo - EDGE_TOLERANCE and cell[2] > box[0] - halo + EDGE_TOLERANCE and
                     cell[1] < box[3] + halo - EDGE_TOLERANCE and cell[3] > box[1] - halo + EDGE_TOLERANCE):
                 intruders.append(f"{component.name} ({component.master}) within {halo} um of {name}")
@@ -132,6 +144,97 @@ def check_banks(design, masters, halo, failures, lines):
     if len(intruders) > 20:
         failures.append(f"{len(intruders)} cells inside the bank keep-out in all")
     lines.append(f"keep-out: {len(intruders)} cells within {halo} um of a bank")
+
+
+def check_bank_grid(design, banks, failures, lines):
+    """Bank origins on the 2.16 um grid in y, counted from the die origin."""
+    grid = round(levels.BANK_GRID * design.units)
+    origin = round(design.die[1] * design.units)
+    on_grid = 0
+    for name in sorted(banks):
+        offset = (round(banks[name].y * design.units) - origin) % grid
+        if offset:
+            failures.append(f"{name} origin at y {banks[name].y:.3f} um is {offset / design.units:.3f} um "
+                            f"off the {levels.BANK_GRID} um grid")
+        else:
+            on_grid += 1
+    lines.append(f"bank origins: {on_grid} of {len(banks)} on the {levels.BANK_GRID} um grid in y")
+
+
+def check_columns_of_four(design, core, banks, boxes, failures, lines):
+    left_edge = min(core[0], design.die[0])
+    right_edge = max(core[2], design.die[2])
+    west = east = 0
+    for name in sorted(banks):
+        bank = banks[name]
+        box = boxes[name]
+        if abs(box[0] - core[0]) <= EDGE_TOLERANCE or abs(box[0] - left_edge) <= EDGE_TOLERANCE:
+            west += 1
+            # The west column is mirrored so its pin edge faces the center
+            if bank.orient != "FN":
+                failures.append(f"{bank.name} in the west column is {bank.orient}, planned MY")
+        elif abs(box[2] - core[2]) <= EDGE_TOLERANCE or abs(box[2] - right_edge) <= EDGE_TOLERANCE:
+            east += 1
+            if bank.orient != "N":
+                failures.append(f"{bank.name} in the east column is {bank.orient}, planned R0")
+        else:
+            failures.append(f"{bank.name} is flush with neither the west nor the east core edge")
+    if (west, east) != (BANKS_PER_COLUMN, BANKS_PER_COLUMN):
+        failures.append(f"{west} banks in the west column and {east} in the east, planned four and four")
+    lowest = min((box[1] for box in boxes.values()), default=0.0)
+    lines.append(f"banks: {west} west, {east} east, lowest {lowest - core[1]:.2f} um above the core's south edge")
+
+
+def check_south_pair(core, banks, boxes, failures, lines):
+    missing = [name for name in levels.WEST_COLUMN + levels.EAST_COLUMN + levels.SOUTH_PAIR if name not in banks]
+    for name in missing:
+        failures.append(f"no bank {name}")
+
+    # Columns of three, pin edges facing the centre
+    for edge, names, orient in (("west", levels.WEST_COLUMN, "FN"), ("east", levels.EAST_COLUMN, "N")):
+        column = [name for name in names if name in banks]
+        for name in column:
+            box = boxes[name]
+            offset = box[0] - core[0] if edge == "west" else core[2] - box[2]
+            if abs(offset) > EDGE_TOLERANCE:
+                failures.append(f"{name} is {offset:.3f} um from the {edge} core edge, planned flush")
+            if banks[name].orient != orient:
+                failures.append(f"{name} in the {edge} column is {banks[name].orient}, planned {orient}")
+        for upper, lower in zip(column, column[1:]):
+            if boxes[upper][1] < boxes[lower][3] - EDGE_TOLERANCE:
+                failures.append(f"{upper} is not north of {lower} in the {edge} column")
+        tops = ", ".join(f"{boxes[name][3] - core[1]:.2f}" for name in column)
+        lines.append(f"{edge} column: {len(column)} banks, tops at {tops} um above the core's south edge")
+
+    # Banks 3 and 7 back to back, pin edges facing out
+    west_name, east_name = levels.SOUTH_PAIR
+    if west_name not in banks or east_name not in banks:
+        return
+    west = boxes[west_name]
+    east = boxes[east_name]
+    if banks[west_name].orient != "N":
+        failures.append(f"{west_name} is {banks[west_name].orient}, planned N with its pin edge facing west")
+    if banks[east_name].orient != "FN":
+        failures.append(f"{east_name} is {banks[east_name].orient}, planned FN with its pin edge facing east")
+    gap = east[0] - west[2]
+    if abs(gap) > EDGE_TOLERANCE:
+        failures.append(f"the east edge of {west_name} is {gap:.3f} um from the west edge of {east_name}, "
+                        f"planned back to back")
+    if abs(east[1] - west[1]) > EDGE_TOLERANCE:
+        failures.append(f"{west_name} at y {west[1]:.3f} um and {east_name} at {east[1]:.3f} um, planned level")
+    centre = (west[0] + east[2]) / 2 - (core[0] + core[2]) / 2
+    if abs(centre) > levels.SOUTH_PAIR_OFFSET + LIMIT_TOLERANCE:
+        failures.append(f"the south pair's centre is {centre:+.3f} um from the core's centre, "
+                        f"within {levels.SOUTH_PAIR_OFFSET} um planned")
+    heights = []
+    for name, box in ((west_name, west), (east_name, east)):
+        height = box[1] - core[1]
+        heights.append(f"{height:.2f}")
+        if not -LIMIT_TOLERANCE <= height <= levels.SOUTH_EDGE_DISTANCE + LIMIT_TOLERANCE:
+            failures.append(f"the south edge of {name} is {height:.3f} um above the core's, "
+                            f"within {levels.SOUTH_EDGE_DISTANCE} um planned")
+    lines.append(f"south pair: {west_name} and {east_name} {gap:.3f} um apart, centre {centre:+.3f} um "
+                 f"from the core's, south edges {' and '.join(heights)} um above the core's")
 
 
 def check_pin_layers(design, settings, failures, lines):
@@ -158,36 +261,47 @@ def main():
     parser = argparse.ArgumentParser(description="floorplan and scan targets of a placed design")
     parser.add_argument("def_file", help="placed DEF with stitched chains")
     parser.add_argument("netlist", help="synthesized netlist")
-    parser.add_argument("settings", help="flow settings")
+    parser.add_argument("settings", nargs="+", help="flow settings, each file over the ones before it")
     parser.add_argument("--lef", nargs="*", default=None)
+    levels.add_argument(parser)
     arguments = parser.parse_args()
     try:
+        level = levels.select(arguments.level)
+        area_limit = levels.die_area_limit(level)
         masters = layout_reader.read_lefs(arguments.lef or layout_reader.kit_lefs())
         design = layout_reader.read_def(arguments.def_file)
         core = design.core()
+        centres = pin_edges.pin_centres(arguments.def_file, design)
         cells = outline.netlist_masters(arguments.netlist, masters)
-        settings = read_settings(arguments.settings)
+        settings = {}
+        for path in arguments.settings:
+            read_settings(path, settings)
     except layout_reader.CheckError as error:
         layout_reader.fail_to_run("floorplan_targets", error)
+    except (IndexError, ValueError) as error:
+        layout_reader.fail_to_run("floorplan_targets", f"unreadable input ({error})")
 
     failures = []
-    lines = []
-    halo = check_settings(settings, failures, lines)
+    lines = [f"level {level.name}, settings {' over '.join(reversed(arguments.settings))}"]
+    halo, utilization = check_settings(settings, level, failures, lines)
 
     # Outline and starting utilization
-    left, bottom, right, top = design.die
-    aspect = max(right - left, top - bottom) / min(right - left, top - bottom)
-    if not outline.ASPECT_LOW <= aspect <= outline.ASPECT_HIGH:
-        failures.append(f"die aspect ratio {aspect:.3f}:1 outside 1:1 to 1.3:1")
+    aspect = outline.judge_die(design, level, area_limit, failures, lines)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     start = 100.0 * sum(masters[name].area for name in cells) / core_area
-    outline.judge_start(core, start, failures, lines)
-    lines.append(f"outline: die {right - left:.3f} x {top - bottom:.3f} um, aspect {aspect:.3f}, "
-                 f"starting utilization {start:.2f}%")
+    outline.judge_start(core, start, level, failures, lines)
+    lines.append(f"outline: aspect {aspect:.3f}, starting utilization {start:.2f}%")
 
-    check_banks(design, masters, halo, failures, lines)
+    # The flow utilization states the start where the level fixes no target
+    if level.flow_utilization is None and utilization is not None:
+        stated = 100.0 * utilization
+        lines.append(f"stated start {stated:.2f}% (flow utilization {utilization}), measured {start:.2f}%")
+        if abs(start - stated) >= 0.5:
+            failures.append(f"starting utilization {start:.2f}% does not round to the stated {stated:.2f}%")
 
-    edge_failures, edge_lines = pin_edges.check(design)
+    check_banks(design, masters, level, halo, failures, lines)
+
+    edge_failures, edge_lines = pin_edges.check(design, level, centres)
     failures += edge_failures
     lines += ["pins: " + line.strip() for line in edge_lines]
     check_pin_layers(design, settings, failures, lines)

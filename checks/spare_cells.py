@@ -396,16 +396,41 @@ def register_domains(layout, spares):
     return registers
 
 
+def most_common(values, highest):
+    """Value counted most often, ties to the lowest or the highest."""
+    counts = collections.Counter(values)
+    best = max(counts.values())
+    tied = [value for value, count in counts.items() if count == best]
+    return max(tied) if highest else min(tied)
+
+
+def off_banks(point, banks, area):
+    """Nearest point off every bank box and inside the area."""
+    x, y = point
+    candidates = [(0.0, x, y)]
+    for x0, y0, x1, y1 in banks:
+        for px, py in ((x0, y), (x1, y), (x, y0), (x, y1)):
+            candidates.append((distance(point, (px, py)), px, py))
+    for _, px, py in sorted(candidates, key=lambda item: item[0]):
+        if not (area[0] <= px <= area[2] and area[1] <= py <= area[3]):
+            continue
+        if not any(x0 < px < x1 and y0 < py < y1 for x0, y0, x1, y1 in banks):
+            return px, py
+    raise layout_reader.CheckError(f"no point off the banks near ({x:.2f}, {y:.2f})")
+
+
 def grid_points(layout, halo):
-    """Grid over the standard-cell rows, less the points on a bank or its halo."""
+    """Grid over the standard-cell rows, each grid row across the row ends that
+    its band has most often; a point on a bank or its halo moves off it."""
     rows = layout.design.rows
     if not rows:
         raise layout_reader.CheckError("the DEF has no rows")
-    west = collections.Counter(row[0] for row in rows).most_common(1)[0][0] + CHANNEL_INSET_UM
-    east = collections.Counter(row[2] for row in rows).most_common(1)[0][0] - CHANNEL_INSET_UM
-    bottom = min(row[1] for row in rows)
+    spans = {}
+    for x0, y0, x1, _ in rows:
+        west, east = spans.get(y0, (x0, x1))
+        spans[y0] = (min(west, x0), max(east, x1))
+    bottom = min(spans)
     top = max(row[3] for row in rows)
-    column_pitch = (east - west) / (GRID_COLUMNS - 1)
     row_pitch = (top - bottom) / GRID_ROWS
     banks = []
     for component in layout.design.components.values():
@@ -416,14 +441,24 @@ def grid_points(layout, halo):
                 width, height = height, width
             banks.append((component.x - halo, component.y - halo, component.x + width + halo,
                           component.y + height + halo))
+    core = layout.design.core()
+    area = (core[0] + CHANNEL_INSET_UM, core[1] + CHANNEL_INSET_UM,
+            core[2] - CHANNEL_INSET_UM, core[3] - CHANNEL_INSET_UM)
     points = []
+    pitches = []
     for row in range(GRID_ROWS):
-        y = bottom + (row + 0.5) * row_pitch
+        low = bottom + row * row_pitch
+        band = [span for y, span in spans.items() if low - 1e-6 <= y < low + row_pitch - 1e-6]
+        if not band:
+            raise layout_reader.CheckError(f"grid row {row} has no standard-cell rows")
+        west = most_common([span[0] for span in band], False) + CHANNEL_INSET_UM
+        east = most_common([span[1] for span in band], True) - CHANNEL_INSET_UM
+        column_pitch = (east - west) / (GRID_COLUMNS - 1)
+        pitches.append(column_pitch)
+        y = low + row_pitch / 2
         for column in range(GRID_COLUMNS):
-            x = west + column * column_pitch
-            if not any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in banks):
-                points.append((x, y))
-    return points, column_pitch, row_pitch
+            points.append(off_banks((west + column * column_pitch, y), banks, area))
+    return points, min(pitches), row_pitch
 
 
 def mean_point(points):
@@ -452,7 +487,7 @@ def check_kinds(layout, islands, centres, records, registers, halo, result):
     failures = []
     lines = []
     grid, column_pitch, row_pitch = grid_points(layout, halo)
-    lines.append(f"grid of {GRID_COLUMNS} columns at {column_pitch:.2f} um and {GRID_ROWS} rows at "
+    lines.append(f"grid of {GRID_COLUMNS} columns at {column_pitch:.2f} um or more and {GRID_ROWS} rows at "
                  f"{row_pitch:.2f} um, {len(grid)} points off the banks")
 
     # Planned points in island order

@@ -69,31 +69,54 @@ set_routing_layers -signal $flow(signal_layers) -clock $flow(clock_layers)
 # ------------------------------------------------------------------------------
 # Banks
 # ------------------------------------------------------------------------------
-# Two columns of four, flush with the west and east edges, pin edges inward
+# Columns of three flush with the west and east edges, pin edges inward, from
+# the north edge down. The two remaining banks stand back to back in the
+# middle of the south edge, the west one facing west and the east one facing
+# east, so that each half of the south band gathers four banks' read data by
+# its corner. No bank is turned: its M4 supply bars reach the grid only
+# through the vertical M5 straps.
 set banks [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $banks]
 set bank_width  [expr {[[[lindex $banks 0] getMaster] getWidth] / double($dbu)}]
 set bank_height [expr {[[[lindex $banks 0] getMaster] getHeight] / double($dbu)}]
+
 # Bank origins sit on a multiple of the row and M4 track pitches (2.16 um),
 # so every pin of the banks lies on an M4 track and rows stay whole.
 set grid 2.16
 set bank_pitch [expr {ceil(($bank_height + $flow(bank_gap)) / $grid) * $grid}]
-set column_height [expr {3 * $bank_pitch + $bank_height}]
-set bottom [expr {round(($margin + ($core_height - $column_height) / 2) / $grid) * $grid}]
+set top [expr {floor(($margin + $core_height - $bank_height) / $grid + 1e-6) * $grid}]
+set south [expr {ceil($margin / $grid - 1e-6) * $grid}]
+set middle_x [expr {$margin + round(($core_width / 2 - $bank_width) / $site_width) * $site_width}]
+
+set placed {}
 foreach inst $banks index {0 1 2 3 4 5 6 7} {
-    set slot [expr {$index % 4}]
-    set y [expr {$bottom + (3 - $slot) * $bank_pitch}]
-    if {$index < 4} {
-        place_macro -macro_name [$inst getName] -location [list $margin $y] -orientation MY -exact
+    set slot [lsearch $flow(south_banks) $index]
+    if {$slot == 0} {
+        set location [list $middle_x $south]
+        set orient R0
+    } elseif {$slot == 1} {
+        set location [list [expr {$middle_x + $bank_width}] $south]
+        set orient MY
     } else {
-        place_macro -macro_name [$inst getName] -location [list [expr {$margin + $core_width - $bank_width}] $y] \
-            -orientation R0 -exact
+        set column [expr {$index < 4 ? "west" : "east"}]
+        set rank [llength [lsearch -all $placed $column]]
+        set y [expr {$top - $rank * $bank_pitch}]
+        if {$column eq "west"} {
+            set location [list $margin $y]
+            set orient MY
+        } else {
+            set location [list [expr {$margin + $core_width - $bank_width}] $y]
+            set orient R0
+        }
+        lappend placed $column
     }
+    place_macro -macro_name [$inst getName] -location $location -orientation $orient -exact
     $inst setPlacementStatus FIRM
     set box [$inst getBBox]
     puts [format "floorplan: %s %s at %.3f %.3f - %.3f %.3f" [$inst getName] [$inst getOrient] \
         [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
         [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 }
+if {[llength $placed] != 6} { error "floorplan: [llength $placed] column banks, 6 expected" }
 
 # ------------------------------------------------------------------------------
 # Taps
@@ -110,22 +133,19 @@ build_power_grid
 # Pins
 # ------------------------------------------------------------------------------
 set west_layer $flow(pin_layer_west)
-set middle [expr {$die_height / 2}]
+set west_pitch $flow(west_pin_pitch)
+set die_middle [expr {$die_height / 2}]
 
-# West pins are placed one by one, because the placer keeps pins off the bank
-# columns on every layer while M6 passes over their M4 obstruction.
-proc place_west_pins {ports center pitch layer} {
-    set y [expr {$center + ([llength $ports] - 1) * $pitch / 2.0}]
-    foreach port $ports {
-        place_pin -pin_name $port -layer $layer -location [list 0 $y] -force_to_die_boundary
-        set y [expr {$y - $pitch}]
-    }
+# West pins go on M6 tracks one by one, because the pin placer keeps pins off
+# the bank columns on every layer while M6 passes over their M4 obstruction.
+proc west_track {y} {
+    expr {0.016 + round(($y - 0.016) / 0.064) * 0.064}
 }
 proc port_bits {pattern} {
     lsort -dictionary [lmap port [get_ports $pattern] { get_full_name $port }]
 }
 
-# Control block, clock at mid-height, write channel above, read channel below
+# Control group, clock at mid-height, write channel above, read channel below
 set control {}
 foreach pattern {axi_awvalid axi_awready axi_awaddr* axi_wvalid axi_wready axi_wdata* axi_wstrb* \
                  axi_bvalid axi_bready axi_bresp* irq ctl_phase rst_n} {
@@ -136,31 +156,83 @@ foreach pattern {ctl_rst_n test_mode scan_en axi_arvalid axi_arready axi_araddr*
                  axi_rresp* axi_rdata*} {
     lappend control {*}[port_bits $pattern]
 }
-set clock_index [lsearch $control clk]
-set center [expr {$middle + ($clock_index - ([llength $control] - 1) / 2.0) * $flow(west_pin_pitch)}]
-place_west_pins $control $center $flow(west_pin_pitch) $west_layer
+set clock_y [west_track $die_middle]
+set control_top [expr {$clock_y + [lsearch $control clk] * $west_pitch}]
+set west_places {}
+set y $control_top
+foreach port $control {
+    lappend west_places $port $y
+    set y [expr {$y - $west_pitch}]
+}
+set control_bottom [expr {$y + $west_pitch}]
 
-# Scan ports spread, so chain i meets its pins in band i from the north
+# Scan pairs at the middle of their bands from the north. A pair that would
+# come within two pitches of the control group or of the pair inside it moves
+# out to that distance, so every pair keeps its band order.
 set band [expr {$die_height / $flow(scan_chains)}]
+set pairs {}
 for {set chain 0} {$chain < $flow(scan_chains)} {incr chain} {
-    set y [expr {$die_height - ($chain + 0.5) * $band}]
-    if {abs($y - $middle) < $flow(control_span) / 2} {
-        set y [expr {$y > $middle ? $middle + $flow(control_span) / 2 : $middle - $flow(control_span) / 2}]
-        set y [expr {$y + ($chain - $flow(scan_chains) / 2) * 2 * $flow(west_pin_pitch)}]
+    lappend pairs $chain [expr {$die_height - ($chain + 0.5) * $band}]
+}
+set north_pairs {}
+set south_pairs {}
+foreach {chain y} $pairs {
+    if {$y >= $die_middle} {
+        lappend north_pairs $chain $y
+    } else {
+        lappend south_pairs $chain $y
     }
-    place_west_pins [list "scan_in\[$chain\]" "scan_out\[$chain\]"] $y $flow(west_pin_pitch) $west_layer
+}
+set north_pairs [lsort -real -increasing -stride 2 -index 1 $north_pairs]
+set south_pairs [lsort -real -decreasing -stride 2 -index 1 $south_pairs]
+set limit $control_top
+foreach {chain y} $north_pairs {
+    set y [expr {max([west_track $y], $limit + 2 * $west_pitch + $west_pitch / 2)}]
+    set in  [west_track [expr {$y + $west_pitch / 2}]]
+    set out [expr {$in - $west_pitch}]
+    lappend west_places "scan_in\[$chain\]" $in "scan_out\[$chain\]" $out
+    set limit $in
+}
+set limit $control_bottom
+foreach {chain y} $south_pairs {
+    set y [expr {min([west_track $y], $limit - 2 * $west_pitch - $west_pitch / 2)}]
+    set out [west_track [expr {$y - $west_pitch / 2}]]
+    set in  [expr {$out + $west_pitch}]
+    lappend west_places "scan_in\[$chain\]" $in "scan_out\[$chain\]" $out
+    set limit $out
+}
+foreach {port y} $west_places {
+    if {$y < $flow(corner_keepout) || $y > $die_height - $flow(corner_keepout)} {
+        error "floorplan: west pin $port at $y um falls in a corner keep-out"
+    }
+    place_pin -pin_name $port -layer $west_layer -location [list 0 $y] -force_to_die_boundary
 }
 
-# North and south pins keep their release 1.2 places, because the block is a
-# drop-in for that release at the processor's top level. The pin placer would
-# move them with every new netlist. They keep the status it gave them there.
+# North and south pins keep the order of release 2.1 along their edges. Their
+# places, given for release 2.1's die width, are scaled to this die and moved
+# onto M5 tracks at least two tracks apart, in order.
 source [file join [file dirname [info script]] edge_pins.tcl]
 lassign $flow(edge_pin_size) pin_width pin_height
-foreach {port x} $edge_pins {
-    set y [expr {[string match elem_* $port] ? $die_height - $pin_height / 2 : $pin_height / 2}]
-    place_pin -pin_name $port -layer $flow(pin_layer_edge) -location [list $x $y] -pin_size $flow(edge_pin_size)
-    foreach pin [[$block findBTerm $port] getBPins] {
-        $pin setPlacementStatus PLACED
+set scale [expr {$die_width / $flow(edge_pin_die_width)}]
+foreach edge {north south} {
+    set entries {}
+    foreach {port x} $edge_pins {
+        if {[string match elem_* $port] == ($edge eq "north")} { lappend entries [list $port $x] }
+    }
+    set last -1e30
+    foreach entry [lsort -real -index 1 $entries] {
+        lassign $entry port x
+        set track [expr {max(round(($x * $scale - 0.012) / 0.048), $last + 2)}]
+        set last $track
+        set x [expr {0.012 + $track * 0.048}]
+        set y [expr {$edge eq "north" ? $die_height - $pin_height / 2 : $pin_height / 2}]
+        if {$x < $flow(corner_keepout) || $x > $die_width - $flow(corner_keepout)} {
+            error "floorplan: $edge pin $port at $x um falls in a corner keep-out"
+        }
+        place_pin -pin_name $port -layer $flow(pin_layer_edge) -location [list $x $y] -pin_size $flow(edge_pin_size)
+        foreach pin [[$block findBTerm $port] getBPins] {
+            $pin setPlacementStatus PLACED
+        }
     }
 }
 

@@ -42,20 +42,21 @@ foreach row [$block getRows] {
 }
 if {[[lindex $control_gate 0] getPlacementStatus] ne "FIRM"} { error "place: no row for the control clock gate" }
 
-# The drain's read multiplexers gather next to the south banks' pins, where
-# every bank's read data meets the drain queue. Global routing overflowed
-# there, so the cells keep a lower density beside those pin edges during
-# global placement. Taps and row ends stand under the blockages, so they go
-# before legalization.
+# The drain's read registers gather beside the south banks' pin edges, where
+# each half of the south band meets four banks' read data. Global routing
+# overflowed there, so the cells keep a lower density beside those pin edges
+# during global placement. Taps and row ends stand under the blockages, so
+# they go before legalization.
 set channels {}
 set core [$block getCoreArea]
 set width  [expr {int($flow(read_channel_width) * $dbu)}]
 set height [expr {int($flow(read_channel_height) * $dbu)}]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $flow(macro_master)} continue
+    if {![regexp {u_bank(\d+)} [$inst getName] found index] || $index ni $flow(south_banks)} continue
     set box [$inst getBBox]
-    if {[$box yMin] - [$core yMin] > $height} continue
-    if {[$box xCenter] < [$core xCenter]} {
+    lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
+    if {$pin_x > [$box xCenter]} {
         set x1 [$box xMax]
         set x2 [expr {[$box xMax] + $width}]
     } else {
@@ -66,6 +67,7 @@ foreach inst [$block getInsts] {
     $blockage setMaxDensity [expr {$flow(read_channel_density) * 100}]
     lappend channels $blockage
 }
+if {[llength $channels] != [llength $flow(south_banks)]} { error "place: [llength $channels] read channels" }
 
 # First placement, then the spare islands, then the chains by location
 global_placement -timing_driven -density $flow(place_density)

@@ -14,20 +14,21 @@ set flow(threads)           8
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-set flow(utilization)       0.46
-set flow(aspect)            1.28
-# Outline fixed at RTL freeze: 46.0% utilization of the frozen netlist
-# (6,172.5 um2 of cells and 5,617.9 um2 of banks) at an aspect of 1.277.
-set flow(core_width)        141.696
-set flow(core_height)       180.900
+# Release 3.0 outline: the die at most 20,645 um2, sized from the area goal
+# rather than from a starting utilization, which is stated here.
+set flow(utilization)       0.58
+set flow(aspect)            1.30
+set flow(core_width)        125.496
+set flow(core_height)       163.080
 set flow(core_margin)       0.27
 set flow(bank_gap)          2.16
 set flow(bank_halo)         1.08
+set flow(south_banks)       {3 7}
 set flow(tap_distance)      25
 set flow(pin_layer_west)    M6
 set flow(pin_layer_edge)    M5
 set flow(edge_pin_size)     {0.024 0.084}
-set flow(control_span)      44.0
+set flow(edge_pin_die_width) 142.236
 set flow(west_pin_pitch)    0.384
 set flow(corner_keepout)    2.0
 set flow(signal_layers)     M2-M7
@@ -89,6 +90,7 @@ set flow(bank_branch_share) 0.75
 set flow(bank_clock_lead)   30
 set flow(bank_buffer_offset) 4.0
 set flow(clock_root_pad)    {}
+set flow(clock_pad_place)   0.0
 set flow(clock_tree_options) {}
 set flow(hold_margin)       14
 set flow(fast_buffers)      {BUF*_ASAP7_75t_L BUF*_ASAP7_75t_SL HB*_ASAP7_75t_L HB*_ASAP7_75t_SL}

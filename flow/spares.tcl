@@ -11,7 +11,8 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 # Two more islands stand among the control registers and two beside the west
 # port buffers, where a change of the control port meets its pins, and up to
 # two beside registers that the grid leaves out of reach.
-set spare(pitch)           21.0
+set spare(columns)         6
+set spare(rows)            9
 set spare(channel_inset)   2.5
 set spare(reach)           15.0
 set spare(control_share)   0.25
@@ -140,67 +141,130 @@ proc spare_nearest_leaf {tree domain x y} {
 # Island sites
 # ------------------------------------------------------------------------------
 # Rows of the standard-cell area between the bank columns: the grid spans the
-# row ends that occur most often, and points inside a bank or its halo drop.
+# row ends that occur most often, in base revision 3's number of columns and
+# rows.
 proc spare_sites {} {
-    global spare flow
-    set block [ord::get_db_block]
-    set starts [dict create]
-    set ends [dict create]
-    set bottom 1e30
-    set top -1e30
-    foreach row [$block getRows] {
+    global spare
+    set spans [dict create]
+    foreach row [[ord::get_db_block] getRows] {
         set box [$row getBBox]
-        dict incr starts [$box xMin]
-        dict incr ends [$box xMax]
-        set bottom [expr {min($bottom, [$box yMin])}]
-        set top [expr {max($top, [$box yMax])}]
+        set y [spare_um [$box yMin]]
+        set x1 [spare_um [$box xMin]]
+        set x2 [spare_um [$box xMax]]
+        if {[dict exists $spans $y]} {
+            lassign [dict get $spans $y] west east
+            set x1 [expr {min($x1, $west)}]
+            set x2 [expr {max($x2, $east)}]
+        }
+        dict set spans $y [list $x1 $x2]
     }
-    set xlo [spare_um [lindex [lsort -stride 2 -index 1 -integer -decreasing $starts] 0]]
-    set xhi [spare_um [lindex [lsort -stride 2 -index 1 -integer -decreasing $ends] 0]]
-    set ylo [spare_um $bottom]
-    set yhi [spare_um $top]
-
-    set west [expr {$xlo + $spare(channel_inset)}]
-    set east [expr {$xhi - $spare(channel_inset)}]
-    set columns [expr {int(ceil(($east - $west) / $spare(pitch))) + 1}]
-    set column_pitch [expr {($east - $west) / ($columns - 1)}]
-    set rows [expr {int(ceil(($yhi - $ylo) / $spare(pitch)))}]
+    set ylo [tcl::mathfunc::min {*}[dict keys $spans]]
+    set yhi [expr {[tcl::mathfunc::max {*}[dict keys $spans]] + 0.27}]
+    set rows $spare(rows)
+    set columns $spare(columns)
     set row_pitch [expr {($yhi - $ylo) / $rows}]
+    set banks [spare_bank_boxes]
+    set area [spare_inner_core]
 
+    # Each grid row spans the ends that the rows of its band have most often,
+    # less the inset, and a point on a bank or its halo moves to the nearest
+    # point off every bank
+    set sites {}
+    for {set row 0} {$row < $rows} {incr row} {
+        set low  [expr {$ylo + $row * $row_pitch}]
+        set high [expr {$low + $row_pitch}]
+        set starts [dict create]
+        set ends [dict create]
+        dict for {y span} $spans {
+            if {$y < $low || $y >= $high} continue
+            dict incr starts [lindex $span 0]
+            dict incr ends [lindex $span 1]
+        }
+        set west [expr {[spare_most_common $starts 1] + $spare(channel_inset)}]
+        set east [expr {[spare_most_common $ends -1] - $spare(channel_inset)}]
+        set y [expr {($low + $high) / 2}]
+        set column_pitch [expr {($east - $west) / ($columns - 1)}]
+        for {set column 0} {$column < $columns} {incr column} {
+            lappend sites [spare_off_banks [expr {$west + $column * $column_pitch}] $y $banks {*}$area]
+        }
+        puts [format "spares: grid row %d at %.2f um, %d columns from %.2f to %.2f um at %.2f um" \
+            $row $y $columns $west $east $column_pitch]
+    }
+    return $sites
+}
+
+# Value counted most often, ties to the lowest (1) or the highest (-1)
+proc spare_most_common {counts order} {
+    set best {}
+    set best_count 0
+    foreach value [lsort -real [dict keys $counts]] {
+        set count [dict get $counts $value]
+        if {$count > $best_count || ($count == $best_count && $order < 0)} {
+            set best $value
+            set best_count $count
+        }
+    }
+    return $best
+}
+
+# Core less the channel inset, in um
+proc spare_inner_core {} {
+    global spare
+    set core [[ord::get_db_block] getCoreArea]
+    set inset $spare(channel_inset)
+    list [expr {[spare_um [$core xMin]] + $inset}] [expr {[spare_um [$core yMin]] + $inset}] \
+        [expr {[spare_um [$core xMax]] - $inset}] [expr {[spare_um [$core yMax]] - $inset}]
+}
+
+# Banks with their halos in um
+proc spare_bank_boxes {} {
+    global flow
     set halo [expr {$flow(bank_halo)}]
     set banks {}
-    foreach inst [$block getInsts] {
+    foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] isBlock]} {
             set box [$inst getBBox]
             lappend banks [list [expr {[spare_um [$box xMin]] - $halo}] [expr {[spare_um [$box yMin]] - $halo}] \
                 [expr {[spare_um [$box xMax]] + $halo}] [expr {[spare_um [$box yMax]] + $halo}]]
         }
     }
-
-    set sites {}
-    for {set row 0} {$row < $rows} {incr row} {
-        set y [expr {$ylo + ($row + 0.5) * $row_pitch}]
-        for {set column 0} {$column < $columns} {incr column} {
-            set x [expr {$west + $column * $column_pitch}]
-            set inside 0
-            foreach box $banks {
-                lassign $box bx0 by0 bx1 by1
-                if {$x >= $bx0 && $x <= $bx1 && $y >= $by0 && $y <= $by1} { set inside 1 }
-            }
-            if {!$inside} { lappend sites [list $x $y] }
-        }
-    }
-    puts [format "spares: %d sites, %d columns at %.2f um, %d rows at %.2f um" \
-        [llength $sites] $columns $column_pitch $rows $row_pitch]
-    return $sites
+    return $banks
 }
 
-# Largest distance from a register to its nearest island
+# Nearest point to x y off every bank box and inside the given area, which
+# keeps it clear of the thin rows between a bank and the core edge
+proc spare_off_banks {x y banks xlo ylo xhi yhi} {
+    set candidates [list [list 0 $x $y]]
+    foreach box $banks {
+        lassign $box bx0 by0 bx1 by1
+        foreach point [list [list $bx0 $y] [list $bx1 $y] [list $x $by0] [list $x $by1]] {
+            lassign $point px py
+            lappend candidates [list [spare_distance $x $y $px $py] $px $py]
+        }
+    }
+    foreach candidate [lsort -real -index 0 $candidates] {
+        lassign $candidate distance px py
+        if {$px < $xlo || $px > $xhi || $py < $ylo || $py > $yhi} continue
+        set inside 0
+        foreach box $banks {
+            lassign $box bx0 by0 bx1 by1
+            if {$px > $bx0 && $px < $bx1 && $py > $by0 && $py < $by1} { set inside 1 }
+        }
+        if {!$inside} { return [list $px $py] }
+    }
+    error "spares: no point off the banks near $x $y"
+}
+
+# Largest distance from a register to its nearest island. Global placement
+# can leave a register over a bank, which legalization moves to its edge.
 proc spare_register_reach {registers sites} {
     set worst 0
     set worst_name {}
+    set banks [spare_bank_boxes]
+    set core [[ord::get_db_block] getCoreArea]
+    set area [spare_inner_core]
     foreach inst $registers {
-        lassign [spare_center_um $inst] x y
+        lassign [spare_off_banks {*}[spare_center_um $inst] $banks {*}$area] x y
         set nearest 1e30
         foreach site $sites {
             set nearest [expr {min($nearest, [spare_distance $x $y {*}$site])}]
@@ -511,6 +575,9 @@ proc insert_spare_islands {} {
 
     # Control and port islands take clk_ctl
     set extra [concat [spare_control_sites $registers $domain_of] [spare_port_sites]]
+    foreach site $extra kind {control control irq ports} {
+        puts [format "spares: %s island point at %.2f %.2f" $kind {*}$site]
+    }
     foreach site $extra {
         lappend sites $site
         lappend domains clk_ctl
@@ -523,9 +590,10 @@ proc insert_spare_islands {} {
         lassign [spare_register_reach $registers $sites] worst worst_name
         if {$worst <= $spare(reach) || $added == $spare(reach_islands)} break
         set inst [[ord::get_db_block] findInst $worst_name]
-        lappend sites [spare_center_um $inst]
+        set site [spare_off_banks {*}[spare_center_um $inst] [spare_bank_boxes] {*}[spare_inner_core]]
+        lappend sites $site
         lappend domains [dict get $domain_of $inst]
-        lappend extra [spare_center_um $inst]
+        lappend extra $site
         incr added
     }
     puts [format "spares: %d registers, the farthest (%s) %.2f um from an island" [llength $registers] $worst_name $worst]

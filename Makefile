@@ -38,7 +38,7 @@ COMMON := flow/common.tcl flow/settings.tcl flow/checks.tcl $(PNR_HOOKS) $(FLOW_
 export FLOW_SETTINGS
 
 .PHONY: all synth floorplan place cts route eco finish gds picture views ci-flow path-classes signoff clean-flow alternate \
-        clock-tree-report \
+        clock-tree-report clock-latency \
         hold-report power-breakdown workload-activity workload-activity-run FORCE
 
 all: finish
@@ -106,6 +106,17 @@ TREE_STAGE ?= final
 clock-tree-report: $(FLOW_BUILD)/$(TREE_STAGE).odb flow/clock_tree_report.tcl
 	TREE_STAGE=$(TREE_STAGE) $(PNR) flow/clock_tree_report.tcl > $(FLOW_BUILD)/$(TREE_STAGE).clock_tree.log 2>&1
 	cat $(FLOW_BUILD)/$(TREE_STAGE).clock_tree.rpt
+
+# Latency from the clk pin to the latest sink at SS and FF, as the hand-off
+# models carry it, of LATENCY_STAGE in FLOW_BUILD
+LATENCY_STAGE ?= final
+
+clock-latency: $(FLOW_BUILD)/$(LATENCY_STAGE).odb flow/clock_latency.tcl
+	for corner in ss ff; do \
+	    LATENCY_STAGE=$(LATENCY_STAGE) LATENCY_CORNER=$$corner $(PNR) flow/clock_latency.tcl \
+	        > $(FLOW_BUILD)/$(LATENCY_STAGE).latency.$$corner.log 2>&1 || exit 1; \
+	    grep '^clock_latency:' $(FLOW_BUILD)/$(LATENCY_STAGE).latency.$$corner.log; \
+	done
 
 # A second layout of the same netlist, placed alike, whose tree and routes
 # take another course, for the margin of each class of path

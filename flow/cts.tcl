@@ -153,8 +153,8 @@ foreach quadrant [lsort [dict keys $quadrants]] {
         set name "[regsub -all {[^A-Za-z0-9]+} [$bank getName] _]_clock"
         set buffer [odb::dbInst_create $block $bank_master ${name}_buffer]
         lassign [[$bank findITerm clk] getAvgXY] found bx by
-        set west [expr {[[$bank getBBox] xCenter] < [$core xCenter]}]
-        set bx [expr {$west ? [[$bank getBBox] xMax] + $offset : [[$bank getBBox] xMin] - $offset}]
+        set east_pins [expr {$bx > [[$bank getBBox] xCenter]}]
+        set bx [expr {$east_pins ? [[$bank getBBox] xMax] + $offset : [[$bank getBBox] xMin] - $offset}]
         $buffer setLocation $bx $by
         $buffer setPlacementStatus PLACED
         [$buffer findITerm A] connect $branch_net
@@ -170,16 +170,23 @@ foreach quadrant [lsort [dict keys $quadrants]] {
 # ------------------------------------------------------------------------------
 # Root pad
 # ------------------------------------------------------------------------------
-# The processor balances its clock spine to the latency of the release 2.0
-# tree. The rebuilt tree carries fewer free-running registers and comes out
-# faster, so the cells of clock_root_pad stand in a chain between the clk pin
-# and the root buffer. Everything below the root, the bank branch included,
-# moves by the same delay.
+# The processor balances its clock spine to the latency of release 2.0, which
+# a tree on a smaller core undercuts. The LVT cells of clock_root_pad stand in
+# a chain between the clk pin and the root buffer, and add the same delay to
+# every sink, the bank branch included. A pad cell gives coarse steps whose
+# share at FF is about 0.6 of that at SS. The chain's place along the wire
+# from the root towards the pin (clock_pad_place, 0 at the root, 1 at the pin)
+# trims in fine steps, since the wire that the pad drives adds about as much
+# at FF as at SS.
 set pad_input [[$block findBTerm clk] getNet]
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set pad_x [expr {int($root_x + ([$pin_box xCenter] - $root_x) * $flow(clock_pad_place))}]
+set pad_y [expr {int($root_y + ([$pin_box yCenter] - $root_y) * $flow(clock_pad_place))}]
 set pad_index 0
 foreach cell $flow(clock_root_pad) {
+    if {![string match *_ASAP7_75t_L $cell]} { error "cts: pad cell $cell is not LVT" }
     set pad [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clock_root_pad_${pad_index}]
-    $pad setLocation $root_x $root_y
+    $pad setLocation $pad_x $pad_y
     $pad setPlacementStatus PLACED
     set pad_output [odb::dbNet_create $block clock_root_pad_net_${pad_index}]
     $pad_output setSigType CLOCK
@@ -192,7 +199,8 @@ if {$pad_index} {
     [$root findITerm A] disconnect
     [$root findITerm A] connect $pad_input
 }
-puts "cts: $pad_index pad cells between the clk pin and the root buffer"
+puts [format "cts: %d pad cells (%s) between the clk pin and the root buffer, at %.1f %.1f um" $pad_index \
+    [join $flow(clock_root_pad) ", "] [expr {$pad_x / double($dbu)}] [expr {$pad_y / double($dbu)}]]
 
 global_connect
 detailed_placement

@@ -17,6 +17,7 @@ foreach {layer adjustment} $flow(layer_adjustments) {
 }
 global_route -congestion_iterations $flow(congestion_iterations) \
     -congestion_report_file $build/4_route.congestion.rpt -verbose
+write_guides $build/4_route.guide
 
 estimate_parasitics -global_routing
 report_stage 4_global_route

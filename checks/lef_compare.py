@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import statistics
 import sys
 
 # Differences of these classes change what the top level places and routes
@@ -11,6 +12,12 @@ import sys
 # and must each be explained where the comparison is recorded.
 FATAL = ("size", "signal pin", "pin order")
 REPORTED = ("supply strap", "obstruction")
+
+# A derivative on a new outline keeps its signal pins, their layers, edges and
+# order, so only those fail. Its outline, pin places, straps and obstructions
+# are listed as what changed.
+NEW_OUTLINE_FATAL = ("macro", "signal pin", "pin edge", "pin order", "moved pin")
+NEW_OUTLINE_REPORTED = ("outline", "pin place", "pin shape", "supply strap", "obstruction")
 
 
 class LefError(Exception):
@@ -158,6 +165,31 @@ def is_supply(pin):
     return pin["attributes"].get("USE", "SIGNAL") in ("POWER", "GROUND")
 
 
+def signal_pins(macro):
+    return {name: pin for name, pin in macro["pins"].items() if not is_supply(pin)}
+
+
+def supply_pins(macro):
+    return {name: pin for name, pin in macro["pins"].items() if is_supply(pin)}
+
+
+def pin_layers(pin):
+    return sorted({layer for layer, _ in pin["shapes"]})
+
+
+def pin_differences(name, before, after):
+    """Attributes and layers of one pin, shapes apart."""
+    lines = []
+    for key in sorted(set(before["attributes"]) | set(after["attributes"])):
+        if before["attributes"].get(key) != after["attributes"].get(key):
+            lines.append(f"{name}: {key} '{before['attributes'].get(key)}' in the reference, "
+                         f"'{after['attributes'].get(key)}' here")
+    if pin_layers(before) != pin_layers(after):
+        lines.append(f"{name}: layers {' '.join(pin_layers(before))} in the reference, "
+                     f"{' '.join(pin_layers(after))} here")
+    return lines
+
+
 def microns(value):
     return f"{value / 1000:.3f}"
 
@@ -224,8 +256,8 @@ def compare(reference, current, limit):
             add("size", f"{key} '{before}' in the reference, '{after}' here")
 
     # Signal pins
-    reference_signals = {name: pin for name, pin in reference["pins"].items() if not is_supply(pin)}
-    current_signals = {name: pin for name, pin in current["pins"].items() if not is_supply(pin)}
+    reference_signals = signal_pins(reference)
+    current_signals = signal_pins(current)
     for name in sorted(set(reference_signals) - set(current_signals)):
         add("signal pin", f"{name}: missing here")
     for name in sorted(set(current_signals) - set(reference_signals)):
@@ -233,15 +265,8 @@ def compare(reference, current, limit):
     for name in sorted(set(reference_signals) & set(current_signals)):
         before = reference_signals[name]
         after = current_signals[name]
-        for key in sorted(set(before["attributes"]) | set(after["attributes"])):
-            if before["attributes"].get(key) != after["attributes"].get(key):
-                add("signal pin", f"{name}: {key} '{before['attributes'].get(key)}' in the reference, "
-                                  f"'{after['attributes'].get(key)}' here")
-        layers_before = sorted({layer for layer, _ in before["shapes"]})
-        layers_after = sorted({layer for layer, _ in after["shapes"]})
-        if layers_before != layers_after:
-            add("signal pin", f"{name}: layers {' '.join(layers_before)} in the reference, "
-                              f"{' '.join(layers_after)} here")
+        for line in pin_differences(name, before, after):
+            add("signal pin", line)
         for line in shape_differences(name, before["shapes"], after["shapes"], limit):
             add("signal pin", line)
 
@@ -257,8 +282,8 @@ def compare(reference, current, limit):
                              f"{listing(after[first:first + 3])} here)")
 
     # Supply straps
-    reference_supplies = {name: pin for name, pin in reference["pins"].items() if is_supply(pin)}
-    current_supplies = {name: pin for name, pin in current["pins"].items() if is_supply(pin)}
+    reference_supplies = supply_pins(reference)
+    current_supplies = supply_pins(current)
     for name in sorted(set(reference_supplies) ^ set(current_supplies)):
         where = "missing here" if name in reference_supplies else "not in the reference"
         add("supply strap", f"{name}: {where}")
@@ -304,6 +329,232 @@ def edge_orders(reference_signals, current_signals, common, reference_size, curr
 
 
 # ----------------------------------------------------------------------------
+# New outline
+# ----------------------------------------------------------------------------
+
+def area(size):
+    return size[0] * size[1] / 1e6
+
+
+def signed(value):
+    return f"{value / 1000:+.3f}"
+
+
+def edge_places(signals, size):
+    return {name: edge_of(pin, size) for name, pin in signals.items()}
+
+
+def orders_by_edge(places, names):
+    edges = {}
+    for name in names:
+        edge, position = places[name]
+        edges.setdefault(edge, []).append((position, name))
+    return {edge: [name for position, name in sorted(items)] for edge, items in edges.items()}
+
+
+def first_difference(edge, before, after):
+    index = next(index for index, (left, right) in enumerate(zip(before + [None], after + [None])) if left != right)
+    end = "south" if edge in ("west", "east") else "west"
+    return (f"order differs from place {index + 1} from the {end} end ({listing(before[index:index + 3])} in the "
+            f"reference, {listing(after[index:index + 3])} here)")
+
+
+def relative_shapes(shapes):
+    """Shapes of a pin taken from the lower left corner of its bounding box."""
+    if not shapes:
+        return set()
+    left, bottom, _, _ = bounding_box(shapes)
+    relative = set()
+    for layer, geometry_shape in shapes:
+        values = [value - (bottom if index % 2 else left) for index, value in enumerate(geometry_shape[1:])]
+        relative.add((layer, (geometry_shape[0],) + tuple(values)))
+    return relative
+
+
+def closest_pitch(order, places):
+    if len(order) < 2:
+        return "none"
+    distance, lower, upper = min((places[upper][1] - places[lower][1], lower, upper)
+                                 for lower, upper in zip(order, order[1:]))
+    return f"{microns(distance)} um ({lower} {upper})"
+
+
+def standing(name, order, moved):
+    """Place of a pin along the west edge, with its neighbours."""
+    index = order.index(name)
+    below = order[index - 1] if index else "the south end"
+    above = order[index + 1] if index + 1 < len(order) else "the north end"
+    kept_below = next((other for other in reversed(order[:index]) if other not in moved), "the south end")
+    kept_above = next((other for other in order[index + 1:] if other not in moved), "the north end")
+    return index, below, above, kept_below, kept_above
+
+
+def shapes_count(count):
+    return f"{count} shape" if count == 1 else f"{count} shapes"
+
+
+def layer_counts(shapes):
+    counts = {}
+    for layer, _ in shapes:
+        counts[layer] = counts.get(layer, 0) + 1
+    parts = ", ".join(f"{count} on {layer}" for layer, count in sorted(counts.items()))
+    return f"{shapes_count(len(shapes))} ({parts})" if shapes else "no shape"
+
+
+def track(item):
+    """Layer and cross section of a strap, whatever its length."""
+    layer, geometry_shape = item
+    if geometry_shape[0] != "RECT":
+        return item
+    _, x1, y1, x2, y2 = geometry_shape
+    if y2 - y1 >= x2 - x1:
+        return (layer, "vertical", x1, x2)
+    return (layer, "horizontal", y1, y2)
+
+
+def compare_new_outline(reference, current, moved, limit):
+    differences = []
+    standings = []
+    moved_set = set(moved)
+
+    def add(kind, text):
+        differences.append((kind, text))
+
+    # Outline
+    reference_size = reference["size"]
+    current_size = current["size"]
+    if reference_size != current_size:
+        add("outline", f"SIZE {format_size(reference_size)} in the reference, {format_size(current_size)} here, "
+                       f"area {area(reference_size):.1f} um2 to {area(current_size):.1f} um2 "
+                       f"({100 * area(current_size) / area(reference_size):.1f}%)")
+    for key in sorted(set(reference["attributes"]) | set(current["attributes"])):
+        before = reference["attributes"].get(key)
+        after = current["attributes"].get(key)
+        if before != after:
+            add("outline" if key == "ORIGIN" else "macro", f"{key} '{before}' in the reference, '{after}' here")
+
+    # Signal pins
+    reference_signals = signal_pins(reference)
+    current_signals = signal_pins(current)
+    common = sorted(set(reference_signals) & set(current_signals))
+    for name in sorted(set(reference_signals) - set(current_signals)):
+        add("signal pin", f"{name}: missing here")
+    for name in sorted(set(current_signals) - set(reference_signals)):
+        add("signal pin", f"{name}: not in the reference")
+    for name in common:
+        for line in pin_differences(name, reference_signals[name], current_signals[name]):
+            add("signal pin", line)
+
+    # Pin edges
+    reference_places = edge_places(reference_signals, reference_size)
+    current_places = edge_places(current_signals, current_size)
+    for name in common:
+        before = reference_places[name][0]
+        after = current_places[name][0]
+        if before != after:
+            add("pin edge", f"{name}: {before} edge in the reference, {after} edge here")
+
+    # Named west pins
+    for name in moved:
+        if name not in reference_signals and name not in current_signals:
+            add("moved pin", f"{name}: named as moved on the west edge but is no signal pin of either LEF")
+        elif name not in current_signals:
+            add("moved pin", f"{name}: named as moved on the west edge but missing here")
+        elif name not in reference_signals:
+            add("moved pin", f"{name}: named as moved on the west edge but not in the reference")
+        elif reference_places[name][0] != "west" or current_places[name][0] != "west":
+            before = reference_places[name][0]
+            after = current_places[name][0]
+            where = f"the {after} edge" if before == after else f"the {before} edge in the reference, {after} here"
+            add("moved pin", f"{name}: named as moved on the west edge but lies on {where}")
+
+    # Pin order
+    # The named pins leave both west orders, so that the rest of the west
+    # edge is still held to the reference order.
+    reference_orders = orders_by_edge(reference_places, common)
+    current_orders = orders_by_edge(current_places, common)
+    for edge in sorted(set(reference_orders) | set(current_orders)):
+        before = reference_orders.get(edge, [])
+        after = current_orders.get(edge, [])
+        label = f"{edge} edge"
+        if edge == "west" and moved:
+            before = [name for name in before if name not in moved_set]
+            after = [name for name in after if name not in moved_set]
+            label = f"west edge without the {len(moved)} moved pins"
+        if before != after:
+            add("pin order", f"{label}: {first_difference(edge, before, after)}")
+
+    # Moved pins in the west order
+    current_west = orders_by_edge(current_places, current_signals).get("west", [])
+    reference_west = orders_by_edge(reference_places, reference_signals).get("west", [])
+    for name in moved:
+        if name not in current_west or name not in reference_west:
+            continue
+        index, below, above, kept_below, kept_above = standing(name, current_west, moved_set)
+        old_index, old_below, old_above, _, _ = standing(name, reference_west, moved_set)
+        standings.append(f"{name}: place {index + 1} of {len(current_west)} from the south at "
+                         f"{microns(current_places[name][1])} um, between {below} and {above}, "
+                         f"kept neighbours {kept_below} and {kept_above} (reference: place {old_index + 1} at "
+                         f"{microns(reference_places[name][1])} um, between {old_below} and {old_above})")
+
+    # Pin places and shapes
+    reference_all = orders_by_edge(reference_places, reference_signals)
+    current_all = orders_by_edge(current_places, current_signals)
+    for edge in sorted(set(reference_all) | set(current_all)):
+        names = [name for name in common if reference_places[name][0] == edge == current_places[name][0]]
+        shifts = {name: current_places[name][1] - reference_places[name][1] for name in names}
+        shifted = [name for name in names if shifts[name]]
+        if shifted:
+            largest = max(shifted, key=lambda name: (abs(shifts[name]), name))
+            median = statistics.median(shifts.values())
+            add("pin place", f"{edge} edge: {len(shifted)} of {len(names)} pins moved, largest shift "
+                             f"{signed(shifts[largest])} um ({largest}), median {signed(median)} um; "
+                             f"closest pitch {closest_pitch(reference_all.get(edge, []), reference_places)} in the "
+                             f"reference, {closest_pitch(current_all.get(edge, []), current_places)} here")
+        reshaped = [name for name in names if relative_shapes(reference_signals[name]["shapes"])
+                    != relative_shapes(current_signals[name]["shapes"])]
+        if reshaped:
+            add("pin shape", f"{edge} edge: {len(reshaped)} of {len(names)} pins change shape, not only place")
+        for name in reshaped[:limit]:
+            before = "; ".join(describe(item) for item in sorted(relative_shapes(reference_signals[name]["shapes"])))
+            after = "; ".join(describe(item) for item in sorted(relative_shapes(current_signals[name]["shapes"])))
+            add("pin shape", f"{name}: {before} in the reference, {after} here, from the pin corner")
+
+    # Supply straps
+    reference_supplies = supply_pins(reference)
+    current_supplies = supply_pins(current)
+    for name in sorted(set(reference_supplies) ^ set(current_supplies)):
+        where = "missing here" if name in reference_supplies else "not in the reference"
+        add("supply strap", f"{name}: {where}")
+    for name in sorted(set(reference_supplies) & set(current_supplies)):
+        before = reference_supplies[name]
+        after = current_supplies[name]
+        for line in pin_differences(name, before, after):
+            add("supply strap", line)
+        if before["shapes"] != after["shapes"]:
+            reference_tracks = {track(item) for item in before["shapes"]}
+            kept_tracks = sum(1 for item in after["shapes"] if track(item) in reference_tracks)
+            add("supply strap", f"{name}: {layer_counts(before['shapes'])} in the reference, "
+                                f"{layer_counts(after['shapes'])} here, {len(before['shapes'] - after['shapes'])} "
+                                f"not kept, {len(after['shapes'] - before['shapes'])} new, {kept_tracks} here on "
+                                f"tracks of the reference")
+        for line in shape_differences(name, before["shapes"], after["shapes"], limit):
+            add("supply strap", line)
+
+    # Obstructions
+    before = reference["obstructions"]
+    after = current["obstructions"]
+    if before != after:
+        layers = sorted({layer for layer, _ in before ^ after})
+        add("obstruction", f"{shapes_count(len(before))} in the reference, {len(after)} here, "
+                           f"{len(before - after)} not kept, {len(after - before)} new, on {len(layers)} layers "
+                           f"({' '.join(layers)})")
+    for line in shape_differences("OBS", before, after, limit):
+        add("obstruction", line)
+    return differences, standings
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -311,31 +562,18 @@ def pick_macro(macros, name, path):
     if name:
         if name not in macros:
             raise LefError(f"{path} has no macro {name}")
-        return macros[name]
-    if len(macros) != 1:
+        macro = macros[name]
+    elif len(macros) != 1:
         raise LefError(f"{path} holds {len(macros)} macros; name one with --macro")
-    return next(iter(macros.values()))
+    else:
+        macro = next(iter(macros.values()))
+    if macro.get("size") is None or min(macro["size"]) <= 0:
+        raise LefError(f"{path}: macro {macro['name']} has no positive SIZE")
+    return macro
 
 
-def main():
-    parser = argparse.ArgumentParser(description="compare the abstract of a block with a reference LEF")
-    parser.add_argument("reference", help="LEF of the reference release")
-    parser.add_argument("current", help="LEF to judge")
-    parser.add_argument("--macro", help="macro to compare, when a file holds several")
-    parser.add_argument("--limit", type=int, default=20, help="shapes listed for each pin or layer group")
-    arguments = parser.parse_args()
-
-    try:
-        reference = pick_macro(read_lef(arguments.reference), arguments.macro, arguments.reference)
-        current = pick_macro(read_lef(arguments.current), arguments.macro, arguments.current)
-    except (LefError, OSError, ValueError, IndexError) as error:
-        print(f"FAIL lef_compare: {error}")
-        return 2
-
-    differences = compare(reference, current, arguments.limit)
-    print(f"reference: {arguments.reference}")
-    print(f"current:   {arguments.current}")
-    print(f"macro {current['name']}: {len(current['pins'])} pins here, {len(reference['pins'])} in the reference")
+def report_drop_in(reference, current, limit):
+    differences = compare(reference, current, limit)
     for kind, text in differences:
         print(f"DIFF {kind:<13} {text}")
     counts = {kind: sum(1 for found, _ in differences if found == kind) for kind in FATAL + REPORTED}
@@ -343,11 +581,72 @@ def main():
     fatal = sum(counts[kind] for kind in FATAL)
     explained = sum(counts[kind] for kind in REPORTED)
     if fatal:
-        print(f"FAIL lef_compare: {fatal} differences in size, signal pins or pin order")
+        print(f"FAIL lef_compare (drop-in): {fatal} differences in size, signal pins or pin order")
         return 1
-    print(f"PASS lef_compare: size, signal pins and pin order equal; {explained} supply strap and obstruction "
-          f"differences to explain")
+    print(f"PASS lef_compare (drop-in): size, signal pins and pin order equal; {explained} supply strap and "
+          f"obstruction differences to explain")
     return 0
+
+
+def report_new_outline(reference, current, moved, limit):
+    differences, standings = compare_new_outline(reference, current, moved, limit)
+    for kind, text in differences:
+        if kind in NEW_OUTLINE_FATAL:
+            print(f"DIFF   {kind:<13} {text}")
+    for kind, text in differences:
+        if kind in NEW_OUTLINE_REPORTED:
+            print(f"CHANGE {kind:<13} {text}")
+    for text in standings:
+        print(f"MOVED  {'west pin':<13} {text}")
+    counts = {kind: sum(1 for found, _ in differences if found == kind)
+              for kind in NEW_OUTLINE_FATAL + NEW_OUTLINE_REPORTED}
+    print("differences: " + ", ".join(f"{kind} {counts[kind]}" for kind in NEW_OUTLINE_FATAL))
+    print("changes:     " + ", ".join(f"{kind} {counts[kind]}" for kind in NEW_OUTLINE_REPORTED))
+    fatal = sum(counts[kind] for kind in NEW_OUTLINE_FATAL)
+    if fatal:
+        print(f"FAIL lef_compare (new outline): {fatal} differences in signal pins, pin edges, pin order "
+              f"or moved pins")
+        return 1
+    changed = [kind for kind in NEW_OUTLINE_REPORTED if counts[kind]]
+    west = f", west order apart from {len(moved)} named pins" if moved else ""
+    print(f"PASS lef_compare (new outline): signal pins, directions, layers, edges and order equal{west}; "
+          f"listed as changed: {', '.join(changed) if changed else 'nothing'}")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="compare the abstract of a block with a reference LEF")
+    parser.add_argument("reference", help="LEF of the reference release")
+    parser.add_argument("current", help="LEF to judge")
+    parser.add_argument("--macro", help="macro to compare, when a file holds several")
+    parser.add_argument("--limit", type=int,
+                        help="shapes listed for each pin or layer group (20, or 3 with --new-outline)")
+    parser.add_argument("--new-outline", action="store_true",
+                        help="a derivative on a new outline: pins, layers, edges and order must match, while the "
+                             "outline, pin places, straps and obstructions are listed")
+    parser.add_argument("--west-moved", nargs="+", default=[], metavar="PIN",
+                        help="west pins whose place in the west order is stated to change (with --new-outline)")
+    arguments = parser.parse_args()
+    if arguments.west_moved and not arguments.new_outline:
+        parser.error("--west-moved needs --new-outline")
+    mode = "new outline" if arguments.new_outline else "drop-in"
+    moved = list(dict.fromkeys(arguments.west_moved))
+
+    try:
+        reference = pick_macro(read_lef(arguments.reference), arguments.macro, arguments.reference)
+        current = pick_macro(read_lef(arguments.current), arguments.macro, arguments.current)
+    except (LefError, OSError, ValueError, IndexError) as error:
+        print(f"FAIL lef_compare ({mode}): {error}")
+        return 2
+
+    print(f"reference: {arguments.reference}")
+    print(f"current:   {arguments.current}")
+    print(f"macro {current['name']}: {len(current['pins'])} pins here, {len(reference['pins'])} in the reference")
+    if arguments.new_outline:
+        limit = 3 if arguments.limit is None else arguments.limit
+        print(f"west pins named as moved: {' '.join(moved) if moved else 'none'}")
+        return report_new_outline(reference, current, moved, limit)
+    return report_drop_in(reference, current, 20 if arguments.limit is None else arguments.limit)
 
 
 if __name__ == "__main__":

@@ -24,7 +24,7 @@ NETLIST        := build/synth/kazbek_sru.v
 SDC_FILE       := constraints/kazbek_sru.func.sdc
 SHIFT_SDC_FILE := constraints/kazbek_sru.shift.sdc
 PNR_HOOKS      ?= $(wildcard tools/pnr_hooks.tcl)
-SIGNOFF_CONFIG := signoff/kazbek_sru_1250.toml
+SIGNOFF_CONFIG := signoff/kazbek_sru_1250c.toml
 
 # The final database in LAYOUT is the one that is signed off and handed over.
 # Earlier releases are built from their own release commits (releases.mk).
@@ -185,7 +185,7 @@ hold-report: $(HOLD_BUILD)/final.odb $(HOLD_BUILD)/final.def $(HOLD_SEQUENTIAL) 
 # table, with the sign-off report one folder up. The layout is only read, so
 # it is no prerequisite, which would rerun its stage stamps.
 POWER_LAYOUT ?= $(LAYOUT)
-POWER_RUN    ?= build/signoff/kazbek_sru_1250/power
+POWER_RUN    ?= build/signoff/kazbek_sru_1250c/power
 POWER_OUT    := build/power
 POWER_LEFS    = $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
@@ -207,7 +207,7 @@ ACTIVITY_BUILD     ?= $(POWER_OUT)/activity
 ACTIVITY_SEED      := 1
 ACTIVITY_PERIOD    := $(call TESTS_QUERY,design["clocks"][0]["period_ns"])
 ACTIVITY_PLUSARGS  := +verilator+seed+$(ACTIVITY_SEED) +test=workload +seed=$(ACTIVITY_SEED) +period_ns=$(ACTIVITY_PERIOD)
-ACTIVITY_REFERENCE ?= build/signoff/kazbek_sru_1250/bench/run.test=workload,seed=$(ACTIVITY_SEED).log
+ACTIVITY_REFERENCE ?= build/signoff/kazbek_sru_1250c/bench/run.test=workload,seed=$(ACTIVITY_SEED).log
 ACTIVITY_FILES     := $(TESTS_MODELS) $(MACRO_MODEL) $(TESTS_FILES) $(BENCH_FILES) $(ACTIVITY_PROBE)
 ACTIVITY_THREADS   := 4
 
@@ -352,10 +352,10 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view
 # Sign-off
 # ------------------------------------------------------------------------------
 # The final database, its views, the sign-off command and the project's own
-# checks. The [frozen] start is the release 2.0 database, rebuilt from its
-# release commit by releases.mk, and its own views give the LEF that the
-# main line's LEF must equal.
-signoff: finish views release-2.0 release-2.0-views
+# checks. Release 2.1, rebuilt from its release commit by releases.mk, gives
+# through its own views the LEF whose pins, edges and order the main line's
+# LEF must keep on its new outline.
+signoff: finish views release-2.1 release-2.1-views
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) checks check-spares
 	$(MAKE) hold-report

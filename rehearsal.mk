@@ -114,14 +114,18 @@ rehearsal-spares: rehearsal-layout
 # ------------------------------------------------------------------------------
 # LEF against a release
 # ------------------------------------------------------------------------------
-# Size, signal pins and pin order must equal those of the LEF of release
-# LEF_RELEASE, which its own views recipe writes in its release tree. A
-# supply strap or obstruction that differs is printed and must be explained
-# in the record.
-LEF_RELEASE   ?= 2.0
+# The LEF of release LEF_RELEASE, which its own views recipe writes in its
+# release tree, is the reference. Release 3.0 has a new outline, so its size,
+# pin places and straps are listed as changed, while its signal pins,
+# directions, layers, edges and order must equal the reference's. The scan
+# pairs of chains 6 to 9 leave or change their places beside the control
+# group, which keeps every west pin 0.384 um from the next.
+LEF_RELEASE   ?= 2.1
 LEF_REFERENCE ?= $(RELEASES_LEF_$(LEF_RELEASE))
 LEF_CURRENT   ?= build/views/kazbek_sru.lef
 LEF_REPORT    ?= build/checks/lef_release_$(subst .,_,$(LEF_RELEASE)).log
+LEF_OPTIONS   ?= --new-outline --west-moved 'scan_in[6]' 'scan_out[6]' 'scan_in[7]' 'scan_out[7]' \
+                 'scan_in[8]' 'scan_out[8]' 'scan_in[9]' 'scan_out[9]'
 
 .PHONY: check-lef-release
 
@@ -131,4 +135,4 @@ check-lef-release: $(LEF_CURRENT)
 	@[ -f $(LEF_REFERENCE) ] || { echo "check-lef-release: $(LEF_REFERENCE) is missing; make release-$(LEF_RELEASE)-views" \
 	    "builds it" >&2; exit 1; }
 	@mkdir -p $(dir $(LEF_REPORT))
-	python3 checks/lef_compare.py $(LEF_REFERENCE) $(LEF_CURRENT) 2>&1 | tee $(LEF_REPORT)
+	python3 checks/lef_compare.py $(LEF_REFERENCE) $(LEF_CURRENT) $(LEF_OPTIONS) 2>&1 | tee $(LEF_REPORT)

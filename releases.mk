@@ -156,14 +156,16 @@ endef
 $(foreach release,$(RELEASES_LIST),$(eval $(call releases_targets,$(release))))
 
 # ------------------------------------------------------------------------------
-# Views of releases 1.2 and 2.0
+# Views of releases 1.2, 2.0 and 2.1
 # ------------------------------------------------------------------------------
-# Each release's own views recipe in its tree, for the comparison of the LEF
-# that a drop-in must match: release 2.0 was held to release 1.2's LEF, and
-# the main line is held to release 2.0's.
-RELEASES_VIEWS   := 1.2 2.0
+# Each release's own views recipe in its tree, for the comparison of the LEF:
+# release 2.0 was held to release 1.2's LEF and release 2.1 to release 2.0's,
+# as drop-ins, and the main line on its new outline keeps release 2.1's pins,
+# edges and order.
+RELEASES_VIEWS   := 1.2 2.0 2.1
 RELEASES_LEF_1.2 := $(RELEASES_ROOT)/1.2/build/release_1_2/views/kazbek_sru.lef
 RELEASES_LEF_2.0 := $(RELEASES_ROOT)/2.0/build/views/kazbek_sru.lef
+RELEASES_LEF_2.1 := $(RELEASES_ROOT)/2.1/build/views/kazbek_sru.lef
 
 .PHONY: $(foreach release,$(RELEASES_VIEWS),release-$(release)-views)
 

@@ -31,7 +31,7 @@ CHECK_LEVEL       ?= kazbek_sru_1250c
 # Final database, its spare-island record and metal revision. A metal-only
 # release names the spares that it uses (none when empty) and its start DEF,
 # whose chains the spare flops keep.
-CHECK_SPARE_RELEASE   ?= 2.1
+CHECK_SPARE_RELEASE   ?= 3.0
 CHECK_SPARE_DEF       ?= build/flow/final.def
 CHECK_SPARE_RECORD    ?= build/flow/spare_islands.csv
 CHECK_SPARE_REVISION  ?= 1

@@ -101,7 +101,7 @@ fingerprint-write: $(FINGERPRINT_VERSIONS)
 # every later metal-only change of its base revision are held to it. The
 # layout must be that of the checked-out commit, with every stage stamp
 # current, so the origin line can name that commit.
-FINGERPRINT_RELEASE       ?= 2.1
+FINGERPRINT_RELEASE       ?= 3.0
 FINGERPRINT_BASE_REVISION ?= $(shell sed -n "s/.*BASE_REVISION *= *8'd\([0-9]*\);.*/\1/p" rtl/sru_control.sv)
 FINGERPRINT_RELEASE_OUT   ?= build/fingerprint_$(subst .,_,$(FINGERPRINT_RELEASE))
 FINGERPRINT_RELEASE_FILE  ?= eco/release_$(subst .,_,$(FINGERPRINT_RELEASE)).fingerprint

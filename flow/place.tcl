@@ -69,6 +69,28 @@ foreach inst [$block getInsts] {
 }
 if {[llength $channels] != [llength $flow(south_banks)]} { error "place: [llength $channels] read channels" }
 
+# The drain's two halves meet above the south pair, where the queue control
+# and the write data of the pair cross between them. Global routing ran out
+# of horizontal tracks there, so the band above the pair keeps a lower
+# density during global placement as well.
+if {[llength $flow(pair_channel)]} {
+    lassign $flow(pair_channel) band_height band_density
+    set pair_x1 [$core xMax]
+    set pair_x2 [$core xMin]
+    set pair_top [$core yMin]
+    foreach inst [$block getInsts] {
+        if {![regexp {u_bank(\d+)} [$inst getName] found index] || $index ni $flow(south_banks)} continue
+        set box [$inst getBBox]
+        set pair_x1 [expr {min($pair_x1, [$box xMin])}]
+        set pair_x2 [expr {max($pair_x2, [$box xMax])}]
+        set pair_top [expr {max($pair_top, [$box yMax])}]
+    }
+    set blockage [odb::dbBlockage_create $block $pair_x1 $pair_top $pair_x2 \
+        [expr {$pair_top + int($band_height * $dbu)}]]
+    $blockage setMaxDensity [expr {$band_density * 100}]
+    lappend channels $blockage
+}
+
 # First placement, then the spare islands, then the chains by location
 global_placement -timing_driven -density $flow(place_density)
 insert_spare_islands

@@ -60,6 +60,7 @@ set flow(control_gate_x)    20.0
 set flow(read_channel_width)   15.0
 set flow(read_channel_height)  30.0
 set flow(read_channel_density) 0.5
+set flow(pair_channel)      {8.0 0.5}
 set flow(carry_registers)   {u_carry.carry_sum* u_carry.carry_tag* u_carry.carry_open*}
 set flow(carry_region)      {12.0 10.0}
 set flow(ready_port)        drain_rsp_ready
@@ -75,11 +76,14 @@ set flow(async_ports)       {rst_n ctl_rst_n}
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
-# BUFx12f leaves drew the most internal power of the tree (2.7 uW behind the
-# gates and 7.4 uW on the free-running clock, each), so the tree is built from
-# BUFx8 and smaller. Its latency then stays within 5 ps of release 2.0's, and
-# its tree-stage estimate under release 2.0's, with no pad at the root.
-set flow(clock_buffers)     {BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+# The processor balances its spine to 216.2 ps at SS and 133.0 ps at FF. The
+# tree of the smaller core is faster, and a pad cell adds about 0.6 of its SS
+# delay at FF, so a tree of BUFx8 and smaller (FF about 0.59 of SS) cannot
+# reach both middles. With BUFx12f among the sizes the tree's FF share rises
+# to about 0.61, and one BUFx12f pad at the root brings both corners to
+# within a few ps of the middles. The pad's place along the pin-to-root wire
+# trims in steps under 1 ps at FF.
+set flow(clock_buffers)     {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set flow(clock_root_buffer) BUFx16f_ASAP7_75t_L
 set flow(clock_wire_layer)  M5
 set flow(clock_cluster_size) 24
@@ -89,7 +93,7 @@ set flow(bank_clock_buffer) BUFx12f_ASAP7_75t_L
 set flow(bank_branch_share) 0.75
 set flow(bank_clock_lead)   30
 set flow(bank_buffer_offset) 4.0
-set flow(clock_root_pad)    {}
+set flow(clock_root_pad)    {BUFx12f_ASAP7_75t_L}
 set flow(clock_pad_place)   0.0
 set flow(clock_tree_options) {}
 set flow(hold_margin)       14

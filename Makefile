@@ -111,9 +111,13 @@ clock-tree-report: $(FLOW_BUILD)/$(TREE_STAGE).odb flow/clock_tree_report.tcl
 # models carry it, of LATENCY_STAGE in FLOW_BUILD
 LATENCY_STAGE ?= final
 
-clock-latency: $(FLOW_BUILD)/$(LATENCY_STAGE).odb flow/clock_latency.tcl
+# The wires are extracted as for the views.
+clock-latency: $(FLOW_BUILD)/$(LATENCY_STAGE).odb flow/clock_latency.tcl flow/view_parasitics.tcl
+	VIEW_DEF=$(FLOW_BUILD)/$(LATENCY_STAGE).def VIEW_SPEF=$(FLOW_BUILD)/$(LATENCY_STAGE).latency.spef \
+	    $(VIEW_EXTRACT) flow/view_parasitics.tcl > $(FLOW_BUILD)/$(LATENCY_STAGE).latency.spef.log 2>&1
 	for corner in ss ff; do \
-	    LATENCY_STAGE=$(LATENCY_STAGE) LATENCY_CORNER=$$corner $(PNR) flow/clock_latency.tcl \
+	    LATENCY_STAGE=$(LATENCY_STAGE) LATENCY_CORNER=$$corner LATENCY_SPEF=$(FLOW_BUILD)/$(LATENCY_STAGE).latency.spef \
+	        $(PNR) flow/clock_latency.tcl \
 	        > $(FLOW_BUILD)/$(LATENCY_STAGE).latency.$$corner.log 2>&1 || exit 1; \
 	    grep '^clock_latency:' $(FLOW_BUILD)/$(LATENCY_STAGE).latency.$$corner.log; \
 	done

@@ -3,9 +3,10 @@
 # ==============================================================================
 
 # The processor balances its spine to the latency that the hand-off models
-# carry: an ideal edge at the clk pin, no driving cell, extracted wires. This
-# repeats it on any routed stage, one corner alone in the session, so that a
-# trim of the root can be judged without writing the views.
+# carry: the latest clock arrival at a sink from an ideal edge at the clk pin,
+# with no driving cell and no derate, on extracted wires. This repeats it on
+# any routed stage, one corner alone in the session, so that a trim of the
+# root can be judged without writing the views.
 source [file join [file dirname [info script]] common.tcl]
 
 set stage  $::env(LATENCY_STAGE)
@@ -35,11 +36,11 @@ puts $handle [join $kept "\n"]
 close $handle
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+unset_timing_derate
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_spef $::env(LATENCY_SPEF)
 
-# Mean and latest rising clock arrival at the register and bank clock pins
+# Latest and mean rising clock arrival at the register and bank clock pins
 set arrivals {}
 set latest -1e30
 set latest_pin {}
@@ -56,4 +57,4 @@ if {![llength $arrivals]} { error "clock_latency: no clock arrival at a register
 set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 puts [format "clock_latency: %s %s mean %.1f ps, latest %.1f ps at %s, %d clock pins" \
     $stage $corner $mean $latest $latest_pin [llength $arrivals]]
-puts [format "FIGURE clock_latency_mean_%s_ps %.1f" $corner $mean]
+puts [format "FIGURE clock_latency_%s_ps %.1f" $corner $latest]

@@ -174,10 +174,11 @@ foreach quadrant [lsort [dict keys $quadrants]] {
 # a tree on a smaller core undercuts. The LVT cells of clock_root_pad stand in
 # a chain between the clk pin and the root buffer, and add the same delay to
 # every sink, the bank branch included. A pad cell gives coarse steps whose
-# share at FF is about 0.6 of that at SS. The chain's place along the wire
-# from the root towards the pin (clock_pad_place, 0 at the root, 1 at the pin)
-# trims in fine steps, since the wire that the pad drives adds about as much
-# at FF as at SS.
+# share at FF is about 0.6 of that at SS. The chain's place on the line
+# through the root and the pin (clock_pad_place, 0 at the root, 1 at the pin,
+# negative beyond the root) trims in fine steps: beyond the root, the wire
+# that the ideal clock edge drives grows, which adds about as much at FF as
+# at SS.
 set pad_input [[$block findBTerm clk] getNet]
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set pad_x [expr {int($root_x + ([$pin_box xCenter] - $root_x) * $flow(clock_pad_place))}]

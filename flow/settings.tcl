@@ -80,9 +80,10 @@ set flow(async_ports)       {rst_n ctl_rst_n}
 # tree of the smaller core is faster, and a pad cell adds about 0.6 of its SS
 # delay at FF, so a tree of BUFx8 and smaller (FF about 0.59 of SS) cannot
 # reach both middles. With BUFx12f among the sizes the tree's FF share rises
-# to about 0.61, and one BUFx12f pad at the root brings both corners to
-# within a few ps of the middles. The pad's place along the pin-to-root wire
-# trims in steps under 1 ps at FF.
+# to about 0.61, and one BUFx12f pad brings both corners up. The pad's place
+# trims what is left: moved beyond the root, away from the pin, it lengthens
+# the wire that the ideal clock edge drives, which adds about as much at FF
+# as at SS, some 1.1 ps for each tenth of the pin-to-root distance.
 set flow(clock_buffers)     {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set flow(clock_root_buffer) BUFx16f_ASAP7_75t_L
 set flow(clock_wire_layer)  M5
@@ -94,7 +95,7 @@ set flow(bank_branch_share) 0.75
 set flow(bank_clock_lead)   30
 set flow(bank_buffer_offset) 4.0
 set flow(clock_root_pad)    {BUFx12f_ASAP7_75t_L}
-set flow(clock_pad_place)   0.0
+set flow(clock_pad_place)   -0.6
 set flow(clock_tree_options) {}
 set flow(hold_margin)       14
 set flow(fast_buffers)      {BUF*_ASAP7_75t_L BUF*_ASAP7_75t_SL HB*_ASAP7_75t_L HB*_ASAP7_75t_SL}

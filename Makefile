@@ -38,7 +38,7 @@ COMMON := flow/common.tcl flow/settings.tcl flow/checks.tcl $(PNR_HOOKS) $(FLOW_
 export FLOW_SETTINGS
 
 .PHONY: all synth floorplan place cts route eco finish gds picture views ci-flow path-classes signoff clean-flow alternate \
-        clock-tree-report clock-latency \
+        clock-tree-report clock-latency guides-map \
         hold-report power-breakdown workload-activity workload-activity-run FORCE
 
 all: finish
@@ -121,6 +121,19 @@ clock-latency: $(FLOW_BUILD)/$(LATENCY_STAGE).odb flow/clock_latency.tcl flow/vi
 	        > $(FLOW_BUILD)/$(LATENCY_STAGE).latency.$$corner.log 2>&1 || exit 1; \
 	    grep '^clock_latency:' $(FLOW_BUILD)/$(LATENCY_STAGE).latency.$$corner.log; \
 	done
+
+# Congestion map per layer at global route of the tree-stage database in
+# GUIDES_LAYOUT, which is only read, drawn into MAPS as GUIDES_NAME
+GUIDES_LAYOUT ?= $(FLOW_BUILD)
+GUIDES_NAME   ?= main
+MAPS          := build/maps
+
+guides-map: flow/global_route_guides.tcl flow/congestion_map.py
+	@mkdir -p $(MAPS)
+	GUIDES_LAYOUT=$(GUIDES_LAYOUT) GUIDES_FILE=$(MAPS)/$(GUIDES_NAME).guide $(PNR) flow/global_route_guides.tcl \
+	    > $(MAPS)/$(GUIDES_NAME).guide.log 2>&1
+	python3 flow/congestion_map.py $(GUIDES_LAYOUT)/3_cts.def $(MAPS)/$(GUIDES_NAME).guides.png \
+	    --guides $(MAPS)/$(GUIDES_NAME).guide | tee $(MAPS)/$(GUIDES_NAME).guides.log
 
 # A second layout of the same netlist, placed alike, whose tree and routes
 # take another course, for the margin of each class of path

@@ -147,6 +147,12 @@ corners, so the processor keeps its spine balanced as for release 2.0, with
 no pad at the root of the block. The block's own check gives 242.6 ps at
 SS.
 
+Release 3.0 has a smaller core and a faster tree, which a pad at its root
+and the pad's place bring back to that latency. Its models carry 217.2 ps
+at SS and 132.4 ps at FF (run r30), within 1.0 ps of release 2.0's at both
+corners, so the processor keeps its spine as balanced for releases 2.0 and
+2.1. The block's own check gives 240.7 ps at SS.
+
 The registers on port paths arrive within 45 ps of the block's mean
 arrival, and the port budgets of the interface count from that mean. The
 top may therefore treat each port as timed from one clock arrival.
@@ -234,17 +240,33 @@ response. The top must take it only with ``drain_rsp_valid``.
 5 Pins and placement
 ====================
 
-The signal pins lie on three edges, as listed below. The east edge has no
+Release 3.0 is not a drop-in for release 2.1. Its die is 126.036 um wide
+and 163.620 um tall (20,622.0 um\ :sup:`2`, against release 2.1's 142.236
+by 181.440 um and 25,807.3 um\ :sup:`2`), and the processor takes its LEF
+into its floorplan. Four copies take 20,741 um\ :sup:`2` less than four of
+release 2.1.
+
+The signal pins keep release 2.1's edges, layers and directions, and the
+north and south pins keep its order, as listed below. The east edge has no
 signal pins.
 
 =======  =====  ======  ===================================================
-Edge     Pins   Layer   Interfaces
+Edge     Pins   Layer   Interfaces and places in release 3.0
 =======  =====  ======  ===================================================
-North      547  M5      Element input, from the vector register file
-South      524  M5      Drain request and response
+North      547  M5      Element input, from the vector register file, from
+                        20.4 to 109.7 um along the edge
+South      524  M5      Drain request and response, from 11.7 to 117.6 um
 West       137  M6      Clock, resets, ``ctl_phase``, AXI4-Lite, ``irq``,
-                        scan
+                        scan, every pin 0.384 um or more from the next,
+                        ``clk`` at mid-height (81.8 um)
 =======  =====  ======  ===================================================
+
+On the west edge the scan pairs of chains 6 and 7 stand above the control
+group, chain 6 above chain 7, and those of chains 8 and 9 below it, chain 8
+above chain 9. In release 2.1 chains 6 and 7 stand inside the write address
+group and chain 9 above chain 8. Every other west pin keeps release 2.1's
+order. ``make check-lef-release`` compares the LEF with release 2.1's and
+prints the places of these eight pins.
 
 The copies may be placed in R0 or mirrored about the vertical axis (MY),
 which keeps the element port on the north side and moves the control
@@ -322,7 +344,9 @@ Release 1.2 reads 0x53520102, metal revision 2 on the same base layers.
 Release 2.0, the 1,250 MHz grade, is built on new base layers and reads
 0x53520201, base revision 2 with metal revision 1 for its first metal set.
 Release 2.1 changes the base layers again for the gated drain queue rows
-and reads 0x53520301, base revision 3 with metal revision 1.
+and reads 0x53520301, base revision 3 with metal revision 1. Release 3.0,
+on its new outline, reads 0x53520401, base revision 4 with metal revision
+1.
 
 9 Spare cells
 =============

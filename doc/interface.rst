@@ -306,7 +306,9 @@ A write to a read-only register or field has no effect.
 metal revision 1, and 0x53520102 in release 1.2. Release 2.0 is built on
 new base layers and reads 0x53520201, base revision 2 with metal revision 1
 for its first metal set. Release 2.1 is built on new base layers again and
-reads 0x53520301, base revision 3 with metal revision 1. A release that
+reads 0x53520301, base revision 3 with metal revision 1. Release 3.0 is
+laid out on a new outline, every layer new, and reads 0x53520401, base
+revision 4 with metal revision 1. A release that
 changes only the metal and via layers raises ``METAL_REVISION``, and one
 that needs new base layers raises ``BASE_REVISION``. The value depends on
 neither reset. A write to ``REVISION`` has no effect and returns OKAY.

@@ -582,6 +582,27 @@ each side                                   25,807 um\ :sup:`2`
 Aspect ratio                                1.277
 ==========================================  ==========================
 
+Releases 1.0 to 2.1 keep this outline. Release 3.0 is a derivative whose
+outline is set by its die area goal instead, at most 80% of release 2.1's
+die. Its starting utilization is stated rather than targeted, counted in
+the same way on the base revision 4 netlist, as listed below.
+
+==========================================  ==========================
+Item                                        Release 3.0
+==========================================  ==========================
+Die area goal                               20,645 um\ :sup:`2`
+Cells of the netlist, LEF area              6,183.6 um\ :sup:`2`
+Eight banks                                 5,617.9 um\ :sup:`2`
+Core                                        125.496 by 163.080 um,
+                                            20,466 um\ :sup:`2`
+Starting utilization                        57.66%
+Utilization of the routed layout, fill      65.2%
+and decaps left out (run r30)
+Die, one row of margin on each side         126.036 by 163.620 um,
+                                            20,622.0 um\ :sup:`2`
+Aspect ratio                                1.298
+==========================================  ==========================
+
 8 Floorplan
 ===========
 
@@ -589,90 +610,119 @@ Aspect ratio                                1.277
 -----------
 
 The floorplan follows the data flow from the north edge to the south edge.
-The core is 141.696 um wide and 180.900 um tall, inside the allowed aspect
-range of 1 to 1.3, and the die is 142.236 um by 181.440 um (section 7.3).
-The height is set by the bank columns. The banks stand at a pitch of 45.36
-um, a multiple of the row and M4 track pitches, so every bank pin lies on
-an M4 track and the rows stay whole. A column of four then takes 178.08 um
-and is centered in the core height.
+Release 3.0 has a core of 125.496 um by 163.080 um and a die of 126.036 um
+by 163.620 um (20,622.0 um\ :sup:`2`, aspect 1.298), fixed once chosen
+(section 7.3). Releases 1.0 to 2.1 keep the core of 141.696 um by 180.900
+um at the starting utilization of 46%, and rebuild from their own commits.
 
-The column height also sets the smallest block for which this floorplan
-works. At the aspect limit of 1.3, a core 178.08 um tall is at least 137 um
-wide, or 24,390 um\ :sup:`2`, which at 46% holds 11,220 um\ :sup:`2` of
-cells and banks. The frozen netlist needs 11,790 um\ :sup:`2`, so the
-columns of four fit.
+The banks stand at a pitch of 45.36 um, a multiple of the row and M4 track
+pitches, and every bank origin lies on that 2.16 um grid, so every bank pin
+lies on an M4 track and the rows stay whole. Two columns of four take
+178.08 um, which at the aspect limit of 1.3 needs a core of at least 137 by
+178 um, so release 3.0 stands the banks in columns of three (132.72 um)
+with two banks along the south edge. Both ends of the aspect range hold
+that arrangement under the area goal. A core of 143.1 by 143.1 um and this
+one were built with the same scripts and compared at global placement,
+global route, the tree and the routed layout (run r29). The square core's
+tree came out 9.4 ps over the SS latency window with its FF latency 1.1 ps
+under the top of its window, so no pad could bring it in, and it left 13
+global-route edges over the adjusted capacity against 3. The tall core
+was chosen.
 
 8.2 Placement
 -------------
 
-The placement is set up as listed below.
+The placement of release 3.0 is set up as listed below.
 
-- The banks stand in two columns of four along the west and east core
-  edges, flush with them and centered in the height. The east column is in
-  R0 and the west column in MY, so the pin edge of every bank faces the
-  center. The space between the columns is 141.7 - 2 x 16.72, or about 108
-  um.
+- Banks 0 to 2 stand in a column along the west core edge in MY, and banks
+  4 to 6 along the east edge in R0, flush with the edges and with the
+  north one as high as the 2.16 um grid allows under the core's north edge.
+  Every column bank's pin edge faces the center.
+- Banks 3 and 7 stand back to back in the middle of the south edge, at
+  2.16 um above the die origin, bank 3 in R0 with its pin edge facing west
+  and bank 7 in MY facing east. Each half of the south band then gathers
+  the read data of four banks (0 to 3 in the west, 4 to 7 in the east) by
+  its corner, below the south pins that carry them, as release 2.1's drain
+  does. No bank is turned by 90 degrees: its M4 supply bars reach the grid
+  only through the vertical M5 straps.
 - The ``clk_ctl`` gate is fixed 20 um from the west edge, in the row of the
   ``clk`` pin, so that the tree reaches it from the root.
 - Every other cell is placed by the timing-driven global placer from its
-  connections. Beside the pin edges of the two south banks, a channel 15 um
-  wide and 30 um tall from the south core edge is held to 50% density during
-  global placement.
-- From release 2.0, the 65 carry registers (sum, tag and open flag) are
-  held in an inclusive region of 12 x 10 um around their places after the
-  first global placement. The tree had spread them over 67 um and several
-  leaves, and the carry loop is timed from one of them to another every
-  cycle.
-- From release 2.0, the buffers that synthesis put on ``drain_rsp_ready``
-  are removed after the global placement. Each polarity of the ready then
-  gets a tree built from its placed loads: a BUFx4 leaf buffer for each run
-  of up to 24 neighbouring selects in x, and a BUFx8 branch buffer for each
-  run of up to six leaves, each at the centroid of its loads. The inverters
-  stay on the port buffer's net.
+  connections, at a density target of 0.62. Beside the pin edge of each
+  south bank, a channel 15 um wide and 30 um tall from the south core edge
+  is held to 50% density during global placement, and so is a band 8 um
+  tall over the width of the pair above its top edge.
+- The 65 carry registers (sum, tag and open flag) are held in an inclusive
+  region of 12 x 10 um around their places after the first global
+  placement. The tree had spread them over 67 um and several leaves, and
+  the carry loop is timed from one of them to another every cycle.
+- The buffers that synthesis put on ``drain_rsp_ready`` are removed after
+  the global placement. Each polarity of the ready then gets a tree built
+  from its placed loads: a BUFx4 leaf buffer for each run of up to 24
+  neighbouring selects in x, and a BUFx8 branch buffer for each run of up
+  to six leaves, each at the centroid of its loads. The inverters stay on
+  the port buffer's net.
 
-In run r01 the placer put the ingress and compaction logic over the north
-half between the bank columns, and the drain response registers in two
-groups by the south corners, below the banks whose words they carry. The
-floorplan is judged at placement by the congestion map and the worst
-paths, and it changes where those show a cause. The compaction network,
-repacker and scatter crossbar carry buses of about 500 bits through the
-center, so congestion is expected on the middle layers there.
+The values come from the maps and paths of run r29. Each half of the south
+band carries the same read and response traffic as one of release 2.1's
+south corners (256 read bits and 256 response bits), so the read channels
+keep release 2.1's size, which there cleared 5 tracks of overflow on M2 and
+M6. The first map of the chosen outline put the last six global-route
+edges over the adjusted capacity of M2 and M4 7 um above the middle of the
+pair, where the queue control and the pair's write data cross between the
+halves, and the band above the pair took them to none. The global placer
+ends at an overflow of under 0.1 with the cells at the density target
+filling the space between the haloed banks and channels, so a higher
+target would only pack the center, where the worst tiles of the map
+already lie (M3 and M4 over the tree and the repacker, up to 81%). The
+carry region keeps its size, with the carry class above +90 ps on every
+layout of run r29.
 
-The drain's read multiplexers gather by the south banks, where the read data
-of all eight banks meets the drain queue by the south edge. Without the
-channels, global routing ended with 5 tracks over the adjusted capacity of
-M2 and M6 there. With them it ends with none, and the stock layer
-adjustments are kept.
+Release 2.1 placed its banks in two columns of four, centered in the
+height, with the read channels beside banks 3 and 7 at the foot of each
+column. Its cells filled the space between the columns from the north edge
+down to the third pair of banks, and the band between banks 3 and 7 held
+only the drain's two groups by the south corners.
 
 8.3 Pins
 --------
 
-The pins of the routed layout are placed as listed below. Pin layers
-follow the routing direction of each edge. The north and south pins were
-placed by the pin placer in release 1.0, and the west pins in a fixed order.
-Release 2.0 is a drop-in for release 1.2, so its floorplan gives every north
-and south pin the place that it has in the release 1.2 layout, from a table
-in ``flow/edge_pins.tcl``. The pin placer would move them with every new
-netlist (1,060 of the 1,071 moved in the first try of run r18).
+The pins of release 3.0 are placed as listed below. Pin layers follow the
+routing direction of each edge, and the pins keep release 2.1's edges,
+layers and order along the north and south edges. Their places in release
+2.1's layout, from the table in ``flow/edge_pins.tcl``, are scaled to the
+die width and moved onto M5 tracks in order, at least two tracks apart.
 
 =======  =====  ======  ====================================================
 Edge     Pins   Layer   Content and spacing
 =======  =====  ======  ====================================================
 North      547  M5      Element input, at least 0.096 um (two tracks) apart,
-                        from 23.1 to 123.5 um along the edge
+                        from 20.4 to 109.7 um along the edge
 South      524  M5      Drain request and response, at least 0.096 um
-                        apart, from 13.2 to 129.8 um along the edge
+                        apart, from 11.7 to 117.6 um along the edge
 West       137  M6      Clock, resets, ``ctl_phase``, AXI4-Lite, ``irq``,
                         ``scan_en`` and ``test_mode``, 0.384 um apart (six
                         tracks) over 40 um, with ``clk`` at mid-height. The
-                        scan pins in pairs, one pair in each of 16 bands
-                        from north to south
+                        scan pins in pairs, one pair at the middle of each
+                        of 16 bands from north to south, every pin at least
+                        0.384 um from the next
 =======  =====  ======  ====================================================
 
+A scan pair whose band would bring it within two pitches (0.768 um) of the
+control group, or of the pair nearer to it, moves out to that distance, so
+the pairs keep their band order. In release 3.0 this moves chains 6 and 7
+above the control group (chain 6 above chain 7) and chains 8 and 9 below it
+(chain 8 above chain 9). Every other west pin keeps release 2.1's order.
+In release 2.1 the pairs of chains 6 and 7 stand inside the write address
+group, 0.064 um from ``axi_awaddr[0]``, ``axi_awready`` and
+``axi_awvalid``, and chain 9 stands above chain 8. Releases 1.0 to 2.1 keep
+those places, and the pin spacing check lists the seven close pairs of the
+write address group as exceptions of those releases only.
+
 M5 and M6 pass over the macros, whose obstruction ends at M4, so north and
-south pins may lie above the bank columns and the west pins cross the west
-column to the control domain. The supply pins are the M9 straps of the
-power grid (section 10).
+south pins may lie above the banks and the west pins cross the west column
+to the control domain. The supply pins are the M9 straps of the power grid
+(section 10).
 
 9 Clock tree
 ============
@@ -684,13 +734,30 @@ buffers in clusters of about 24 sinks and is routed on M5 to M7.
 
 From release 2.1 each clock gate is moved to the median of its registers'
 clock pins before the tree is built, so that its own tree starts in the
-middle of its load, and the tree is built from BUFx8, BUFx6f and BUFx4
-under a BUFx16f root. The BUFx12f leaves of release 2.0 drew the most
-internal power of the tree, and without them the latency stays within 5 ps
-of release 2.0's at SS and FF with no pad at the root (run r27). The
-flow's ``clock_root_pad`` setting can place a chain of cells between the
-``clk`` pin and the root buffer, should a later tree come out faster, and
-is empty in release 2.1.
+middle of its load. Release 2.1 builds the tree from BUFx8, BUFx6f and
+BUFx4 under a BUFx16f root, with no pad, and lands within 5 ps of release
+2.0's latency (run r27).
+
+The processor balances its clock spine, shared with the vector register
+file and the load-store unit, to the latency that the timing models carry:
+216.2 ps at SS and 133.0 ps at FF, within 5 ps at each corner. The smaller
+core of release 3.0 gives a faster tree, 202.2 ps and 119.2 ps with the
+tree of release 2.1 (run r29). A pad cell adds about 0.6 of its SS delay at
+FF, and that tree's FF latency is 0.59 of its SS latency, so no pad brings
+both corners to their middles. Release 3.0 therefore builds the tree from
+BUFx12f, BUFx8, BUFx6f and BUFx4, which raises the FF share to about 0.61,
+and puts one LVT BUFx12f pad between the ``clk`` pin and the BUFx16f root
+(the coarse step). The pad's place on the line through the root and the pin
+is the fine trim: beyond the root, away from the pin, it lengthens the wire
+that the ideal clock edge drives, which adds about as much at FF as at SS,
+some 1.1 ps at SS and 1.2 ps at FF for each tenth of the pin-to-root
+distance. At the root the layout carried 210.6 ps and 127.8 ps, and with
+the pad 0.6 of that distance beyond the root it carries 217.2 ps and 132.4
+ps (run r30). ``make clock-latency`` gives the models' figure, the latest
+clock arrival with no derate on the views' extraction, without writing the
+views. With the pad, the tree-stage estimate is 327.3 ps with derates
+against the limit of 350 ps (release 2.1: 336.1 ps). The pad and the root
+are LVT like every clock buffer.
 
 Every SRAM input needs 50 ps of hold and the registers that write the
 banks are clocked from leaves, so each bank clock must lead the output of
@@ -699,7 +766,7 @@ From release 2.0 the banks have a branch of their own on the root buffer's
 output. The banks are grouped by quadrant around the root, and each group
 is fed by a BUFx16f branch buffer placed three quarters of the
 way from the root to its banks' clock pins. Each SRAM clock pin has a
-BUFx12f buffer 4 um from the bank's core-facing edge. The branch carries
+BUFx12f buffer 4 um out from the bank's pin edge. The branch carries
 only these buffers, so it arrives early and its lead does not depend on
 the register tree's load. The clock tree stage measures every lead after
 the branch is built and stops if one is short. The tap never reaches the
@@ -1213,6 +1280,28 @@ these rules and to sections 15.1 to 15.3, and the metal revision ties to
 section 5 with each twin within 3 um of its read tie. It reports one item
 per island and 13 others. Releases 1.x keep the check of their own
 commits.
+
+15.6 Islands of release 3.0
+---------------------------
+
+Base revision 4 keeps base revision 3's islands in number and mix: a grid
+of 6 columns and 9 rows, two islands beside the control registers and two
+beside the port buffers (58 in all). On the smaller core the grid is fitted
+to it as follows.
+
+- The rows of the grid divide the height of the standard-cell rows into
+  nine bands. Each grid row spans the row ends that the rows of its band
+  have most often, less 2.5 um at each end, so it lies between the columns
+  where they stand and across the core below them.
+- A grid point on a bank or its halo moves to the nearest point off every
+  bank and at least 2.5 um inside the core, and the island is placed at the
+  nearest free sites to it. The same holds for an island beside a far
+  register, whose register may stand over a bank after global placement.
+
+The release 3.0 layout holds 58 islands of 14 cells with no island beside
+a far register. The grid pitch is 16.97 um between the columns, 24.10 um in
+the two lowest rows, which span the core below the columns, and 18.12 um
+in height. Every register lies within 14.47 um of an island (run r30).
 
 16 Release 1.1 as a functional ECO
 ==================================

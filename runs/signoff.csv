@@ -15,3 +15,19 @@ kazbek_sru_1250,setup_slack_ns,0.100511
 kazbek_sru_1250,synth_cells,39847
 kazbek_sru_1250,timed_endpoints,41074
 kazbek_sru_1250,wire_length_um,413550
+kazbek_sru_1250c,bench_cycles,3689
+kazbek_sru_1250c,bench_rate_pct,100.83
+kazbek_sru_1250c,cell_area_um2,7651.44
+kazbek_sru_1250c,cell_power_mw,24.7347
+kazbek_sru_1250c,core_area_um2,20465.9
+kazbek_sru_1250c,die_area_um2,20622
+kazbek_sru_1250c,excepted_endpoints,13
+kazbek_sru_1250c,exceptions,9
+kazbek_sru_1250c,hold_slack_ns,0.013112
+kazbek_sru_1250c,max_delays_ns,10.8
+kazbek_sru_1250c,period_ns,0.8
+kazbek_sru_1250c,power_mw,52.929
+kazbek_sru_1250c,setup_slack_ns,0.093364
+kazbek_sru_1250c,synth_cells,39793
+kazbek_sru_1250c,timed_endpoints,41074
+kazbek_sru_1250c,wire_length_um,397225

@@ -20,7 +20,10 @@ RELEASES_COMMIT_2.0 := 07da080917e7d0b17b06c691755f7f6180a7e675
 # testbench runs on base revision 3. eco/release_2_1.fingerprint holds both.
 RELEASES_COMMIT_2.1 := d7e773dd58f699c6a40f72f7c38039718e64eeb8
 
-RELEASES_LIST       := 1.0 1.1 1.2 2.0 $(if $(RELEASES_COMMIT_2.1),2.1)
+# Release 3.0, the compact outline on base revision 4
+RELEASES_COMMIT_3.0 :=
+
+RELEASES_LIST       := 1.0 1.1 1.2 2.0 2.1 $(if $(RELEASES_COMMIT_3.0),3.0)
 
 # Goal of each release's own Makefile that ends at its final layout
 RELEASES_GOAL_1.0   := finish
@@ -28,6 +31,7 @@ RELEASES_GOAL_1.1   := release-1.1
 RELEASES_GOAL_1.2   := release-1.2
 RELEASES_GOAL_2.0   := finish
 RELEASES_GOAL_2.1   := finish
+RELEASES_GOAL_3.0   := finish
 
 # Layouts that each release tree builds, and where they lie in it
 RELEASES_LAYOUTS_1.0 := 1.0
@@ -35,12 +39,14 @@ RELEASES_LAYOUTS_1.1 := 1.0 1.1
 RELEASES_LAYOUTS_1.2 := 1.0 1.1 1.2
 RELEASES_LAYOUTS_2.0 := 2.0
 RELEASES_LAYOUTS_2.1 := 2.1
+RELEASES_LAYOUTS_3.0 := 3.0
 
 RELEASES_FOLDER_1.0 := build/flow
 RELEASES_FOLDER_1.1 := build/release_1_1/flow
 RELEASES_FOLDER_1.2 := build/release_1_2/flow
 RELEASES_FOLDER_2.0 := build/flow
 RELEASES_FOLDER_2.1 := build/flow
+RELEASES_FOLDER_3.0 := build/flow
 
 # ------------------------------------------------------------------------------
 # Release make
@@ -96,7 +102,7 @@ endef
 # stamped inputs and the pass file stay as they are. A layout of release
 # 1.2 or later must also equal its reference on every metal and via layer,
 # which the base-layer comparison does not read.
-RELEASES_WITH_MASKS := 1.2 2.0 2.1
+RELEASES_WITH_MASKS := 1.2 2.0 2.1 3.0
 
 define releases_compare
 

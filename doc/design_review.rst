@@ -641,3 +641,73 @@ r26 to r28, the run records of release 2.1.
        and CPU time, the two broken copies (model at base revision 2;
        RTL at base revision 2 with the model at 3) failing, and the whole
        sign-off of the release layout
+
+Rows K1 to K4 come from a review of the plan of release 3.0, the compact
+outline of the 1,250 MHz grade on base revision 4. The plan was read
+against the release 2.1 layout (runs r27 and r28), the project's outline,
+floorplan and pin checks and the floorplan script. The plan was fixed as
+stated. The rows are covered by runs r29 and r30, the run records of
+release 3.0.
+
+.. list-table:: Release 3.0 findings
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The requirements fix the outline at a starting utilization of
+       46%, and the project's outline and floorplan checks exempt only
+       the frozen core, and in CI hold the flow to a utilization of 0.46
+       and four banks flush in each column. The 2.x netlist with its
+       banks is about 59% of either candidate core, so the first landing
+       of release 3.0 would fail CI.
+     - High
+     - The 46% start is the outline of releases 1.0 to 2.1. The
+       derivative's outline is set by its area goal with its start
+       stated (57.66%). The checks take the sign-off level and hold each
+       level to its own outline and bank arrangement.
+     - Run r30: the outline and floorplan target checks pass the 3.0
+       layout at ``kazbek_sru_1250c`` and release 2.1's at
+       ``kazbek_sru_1250``, and each fails the other level's layout and
+       settings
+   * - K2
+     - The processor's windows are 211.2 to 221.2 ps at SS and 128.0 to
+       138.0 ps at FF. The smallest pad of run r27 adds 12.2 ps at SS and
+       more than 6 ps at FF, too coarse for a tree some 4 to 8 ps faster.
+     - Medium
+     - A coarse LVT pad at the root and a fine trim in steps under 2 ps at
+       FF by the pad's place, aimed at the middle of both windows; the
+       outlines compared by routed latency at both corners.
+     - Run r29: latency of both outlines (202.2/119.2 and 230.6/136.9 ps)
+       and the trim table. Run r30: 217.2 ps SS and 132.4 ps FF on the
+       release layout's models
+   * - K3
+     - On the square outline a moved scan pair lands 0.060 um from the
+       next pair on M6, and release 2.1 puts chains 6 and 7 0.064 um from
+       the AXI write pins, against the 0.384 um that the specification
+       states.
+     - Medium
+     - Every west pin 0.384 um or more from the next, each moved scan
+       pair two pitches clear of the control group and of the next pair,
+       and the west order stated where it differs from release 2.1's.
+       The close pairs of release 2.1 are stated in the specification as
+       those releases' own.
+     - Run r30: pin spacing by edge on the 3.0 layout, and the LEF
+       comparison with release 2.1 naming the eight moved scan pins. Run
+       r29: the floorplan of both outlines
+   * - K4
+     - Two south banks facing each other would bring all 512 read bits
+       and their inputs into one walled channel, against a south pin
+       order that sends banks 0 to 3 west and 4 to 7 east. Turned to face
+       north, the banks' horizontal M4 supply bars would run parallel to
+       the M5 straps and get no via.
+     - Medium
+     - Banks 3 and 7 back to back, 3 facing west and 7 east, so each half
+       gathers four banks by its corner; the halves and channels sized
+       from the bits that cross them; no bank turned.
+     - Run r29: the congestion map per layer at global route of both
+       outlines beside release 2.1's, by the south halves

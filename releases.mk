@@ -21,7 +21,7 @@ RELEASES_COMMIT_2.0 := 07da080917e7d0b17b06c691755f7f6180a7e675
 RELEASES_COMMIT_2.1 := d7e773dd58f699c6a40f72f7c38039718e64eeb8
 
 # Release 3.0, the compact outline on base revision 4
-RELEASES_COMMIT_3.0 :=
+RELEASES_COMMIT_3.0 := 40a9afa5ee4dc013c4adcfff3c26c1c3f073deb7
 
 RELEASES_LIST       := 1.0 1.1 1.2 2.0 2.1 $(if $(RELEASES_COMMIT_3.0),3.0)
 

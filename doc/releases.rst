@@ -2,13 +2,15 @@
 Kazbek-SRU Release History
 ===========================
 
-``kazbek_sru`` has been released five times as a flat ASAP7 macro. Releases
+``kazbek_sru`` has been released six times as a flat ASAP7 macro. Releases
 1.0 to 1.2 run at 1.1 GHz (``clk`` 909 ps) on base revision 1. Release 2.0
 is the 1,250 MHz grade (``clk`` 800 ps) on base revision 2, a drop-in for
 release 1.2 with the same outline, signal pins, pin order, supply straps and
 port budgets in ps. Release 2.1 recovers standard-cell power at the same
-grade on base revision 3 and is a drop-in for release 2.0. Each release is rebuilt from its own release commit and
-compared with a committed fingerprint of its layout.
+grade on base revision 3 and is a drop-in for release 2.0. Release 3.0 puts
+the grade of release 2.1 on a compact outline, 79.9% of release 2.1's die,
+on base revision 4, and is not a drop-in. Each release is rebuilt from its
+own release commit and compared with a committed fingerprint of its layout.
 
 1 Releases
 ==========
@@ -32,6 +34,9 @@ Release  Commit    Made as                                Record                
 2.1      d7e773d   Power recovery on base revision 3:     ``runs/r27_release_2_1.rst``,       Fingerprint equal on every item and mask,
                    gated queue rows, tree rebuilt; first  ``runs/r28_release_2_1_own.rst``    157 s (run r28)
                    committed as 6b0b934
+3.0      40a9afa   Compact outline on base revision 4:    ``runs/r29_floorplan_3_0.rst``,     Fingerprint equal on every item and mask,
+                   columns of three and a south pair,     ``runs/r30_release_3_0.rst``        129 s (run r30)
+                   die 20,622.0 um2
 =======  ========  =====================================  ==================================  ==========================================
 
 The specification describes the ECOs of releases 1.1 and 1.2 in its
@@ -55,14 +60,16 @@ every mask. ``make release-X-signoff`` then runs that commit's own ``make
 signoff``. The release commits must be present, so a shallow clone must be
 deepened first.
 
-The release 2.0 database at ``build/releases/2.0/build/flow/final.def`` is
-the frozen start that the main line's sign-off compares its pins, pin order
-and outline with, as release 2.0 was compared with the release 1.2
-database. ``make release-2.0-views`` and ``make release-1.2-views`` build
-the hand-off views of those releases by their own commits' recipes in their
-release trees. ``make check-lef-release`` compares the main line's LEF with
-release 2.0's, or with the LEF of the release given as ``LEF_RELEASE``.
-``make signoff`` builds release 2.0 and its views before it runs.
+``make release-2.1-views``, ``make release-2.0-views`` and ``make
+release-1.2-views`` build the hand-off views of those releases by their own
+commits' recipes in their release trees. Releases 2.0 and 2.1 were
+drop-ins, whose sign-off froze pins, pin order and outline against the
+release before. Release 3.0 has a new outline, so nothing is frozen, and
+``make check-lef-release`` compares the main line's LEF with release 2.1's
+in its new-outline mode: signal pins, directions, layers, edges and order
+must be equal, the west order apart from the scan pins that it names, and
+the outline, pin places and straps are listed as changed. ``make signoff``
+builds release 2.1 and its views before it runs.
 
 ``make release-2.1`` extracts release 2.1's commit d7e773d into
 ``build/releases/2.1``, runs its own ``make finish`` there and compares the
@@ -93,8 +100,10 @@ written against the control RTL and its registers, so it serves every base
 revision whose control RTL it still applies to, and it takes the metal
 revision after the one that the start's revision ties give.
 
-``make fingerprint-release`` then writes ``eco/release_2_1.fingerprint``
-from the layout in ``build/flow``, with the commit and the base revision in
+``make fingerprint-release`` then writes the fingerprint of the release
+named by ``FINGERPRINT_RELEASE`` (``eco/release_3_0.fingerprint`` on the main
+line, ``eco/release_2_1.fingerprint`` before it) from the layout in
+``build/flow``, with the commit and the base revision in
 its header, as ``eco/release_2_0.fingerprint`` was written by ``make
 fingerprint-write``. It stops unless the tracked files equal the checked-out
 commit, every stage stamp of the layout is current and a passing rehearsal
@@ -270,7 +279,71 @@ same layout. The stand-in layout of run r27 read 24.836 mW of
 standard-cell power and 53.054 mW in all; the release layout reads 0.57 mW
 less, 0.35 mW of it in hold buffers (run r28, section 6).
 
-6 Figures by release
+6 Release 3.0
+=============
+
+6.1 Changes from release 2.1
+----------------------------
+
+Release 3.0 differs from release 2.1 in the items listed below. The
+function, port budgets, pin edges, layers and the north and south order,
+and the clock latency are those of release 2.1.
+
+======================  ==========================================================
+Item                    Release 3.0
+======================  ==========================================================
+RTL                     The base revision constant alone. ``REVISION`` reads
+                        0x53520401
+Sign-off configuration  ``signoff/kazbek_sru_1250c.toml`` with the locked limits
+                        of the compact outline (die at most 20,645 um2), nothing
+                        frozen, the goals of release 2.1
+Outline                 Core 125.496 x 163.080 um, die 126.036 x 163.620 um
+                        (20,622.0 um2), start stated at 57.66%
+Floorplan               Columns of three banks flush west and east, banks 3 and 7
+                        back to back in the middle of the south edge, read
+                        channels at the pair's pin edges and a band above it
+Pins                    North and south places scaled to the die in release
+                        2.1's order; west pins 0.384 um or more apart, the scan
+                        pairs of chains 6 to 9 moved clear of the control group
+Clock tree              BUFx12f, BUFx8, BUFx6f and BUFx4 under the BUFx16f root,
+                        one LVT BUFx12f pad 0.6 of the pin-to-root distance
+                        beyond the root
+Spare islands           Base revision 3's 58 islands on a grid fitted to the core
+Checks                  Outline, floorplan and pin checks by sign-off level, pin
+                        spacing by edge, the LEF compared in a new-outline mode
+Testbench               The package's revision case reads 0x53520401
+======================  ==========================================================
+
+6.2 Sign-off
+------------
+
+Release 3.0 was signed off at commit 40a9afa, on the layout built at
+332e3fb with the same build inputs. ``signoff run
+signoff/kazbek_sru_1250c.toml --release`` gave SIGNOFF PASS with 29 checks
+passed and nothing open, and ``make signoff`` from a clean checkout with an
+empty build folder ended with exit 0 after 2,065 s, SIGNOFF PASS with 28
+checks passed (the lock item not applicable outside the project), every
+own check, the hold report and the LEF comparison with release 2.1
+passing, on the same final DEF (run r30). ``make release-3.0`` rebuilt it
+from 40a9afa in 129 s, equal to its fingerprint on every item and mask.
+
+The outline was chosen from two built with the same scripts (run r29). The
+margin was judged on two layouts of the netlist, and the worst class is the
+drain request port at +64.5 ps on the second. Before the base revision 4
+fingerprint was committed, the spares rehearsal built release 1.2's change
+from spares on a copy of the routed release database: AXI 455.4 ps and
+``irq`` 390.1 ps against 640 ps.
+
+6.3 Figures
+-----------
+
+The figures of the release 3.0 layout against release 2.1 are given in
+the README's table of targets and in run r30. The die is 20,622.0 um2
+against 25,807.3 um2; setup +93.4 ps, hold +13.1 ps in both modes, latency
+217.2 ps at SS and 132.4 ps at FF, standard-cell power 24.735 mW against
+the 25.0 mW goal (release 2.1: 24.267 mW), and IR drop 0.94% and 1.15%.
+
+7 Figures by release
 ====================
 
 The figures of releases 2.0 and 1.2 against the targets of the

@@ -1127,6 +1127,16 @@ describes. The limits of releases 1.0 to 1.2, in
 ``signoff/kazbek_sru.limits.toml``, stay in the repository, and their
 sign-off configurations stay in their release commits.
 
+Release 3.0 is configured in ``signoff/kazbek_sru_1250c.toml``, which
+includes the locked ``signoff/kazbek_sru_1250c.limits.toml``: the limits of
+the grade with the die area goal at 20,645 um\ :sup:`2`. It has a new
+outline and pin places, so it freezes nothing, and its LEF is compared with
+release 2.1's by ``make check-lef-release`` (section 8.3). The project's
+outline, floorplan and pin checks take the level and hold each to its own
+outline and bank arrangement: ``kazbek_sru`` and ``kazbek_sru_1250`` to the
+frozen core with columns of four, ``kazbek_sru_1250c`` to its fixed core
+with columns of three and the south pair.
+
 The measured figures of sections 3.5 and 7 to 11 come from the layouts of
 releases 1.0 to 1.2 at 909 ps, each judged by a full sign-off run and by the
 project's own checks, unless a section gives a run of release 2.0.

@@ -69,3 +69,6 @@ r25,f68df2b,rehearsal,,,,,0,,48130,spares rehearsal on the main-line layout of 4
 r26,8285fa0,bench,,,,,,,,release 2.1 RTL of 8285fa0 (each queue row a register of its own in its g_entry block) against the locked testbench: the copies at base revision 2 (make standin) print the twelve logs of release 2.0 (935cfe2) line for line apart from wall and CPU time (FIGURE cycles 3689; rate 100.83); the RTL as it is stops every run at cycle 0 on the model revision check; eight copies with one queue row enable missing its tail term; held off or on a wrong tail fail backpressure; overflow; both random and both resets runs; coverage 646/646 lines and 221/221 branches; mutants 30/30 and 20/20 with the proofs running (the two survivors of the 440b4a0 draw proved equivalent); seeds 2 and 3 at 29/20 and 26/20 with the survivors of r23; workload activity: 66 gated clocks match their enables and group Q is enabled 13.63% (row 0) and 0% (rows 1 and 2); test-lanes 24/24; test-random-start 16/16; four-state RTL pass
 r27,9d1782b,release,100.5,0.0,10.2,,0,7566.1,47332,release 2.1 layout: tree of BUFx8/BUFx6f/BUFx4 with each clock gate at the median of its registers (779 clock buffers against 853); latency 217.4 ps SS and 129.5 ps FF against 216.2 and 133.0; tree-stage estimate 336.1 ps; classes +84.2 ps or more on two layouts; sign-off OPEN with 22 passed and the checks of the locked testbench open; stand-in layout SIGNOFF PASS with 29 passed and 24.836 mW of standard-cell power (goal 25.0; release 2.0 27.94)
 r28,fa78adf,release,100.5,0.0,10.2,,0,7566.1,47332,release 2.1 layout of r27 unchanged (final DEF ce3f1d11) judged again after the testbench package revision case moved to 0x53520301: whole sign-off SIGNOFF PASS with 29 passed and --record; bench 12 runs equal to release 2.0 logs apart from wall and CPU time; coverage 646/646 and 221/221; mutants 30/30 and 20/20; gatesim 24/24; power 52.488 mW; cell_power_mw 24.267 (goal 25.0; stand-in 24.836; release 2.0 27.94); IR 0.62%; model at base revision 2 stops at cycle 0 and RTL at base revision 2 fails 8 runs on REVISION reads; stand-in retired; releases 1.0 to 2.0 rebuilt to their fingerprints
+r29,22f5155,4_global_route,62.5,0.0,2.5,3,,,47071,tall candidate outline 125.496 x 163.080 um core (die 20622.0 um2): overflow over the adjusted capacity only; routed +64.1 ps; latency 202.2 ps SS and 119.2 ps FF; chosen
+r29,22f5155,4_global_route,65.9,0.0,8.4,13,,,47663,square candidate outline 143.100 x 143.100 um core (die 20632.5 um2): routed +109.6 ps; latency 230.6 ps SS and 136.9 ps FF over the SS window; not chosen
+r30,332e3fb,release,93.4,0.0,13.1,0,0,7651.4,47571,release 3.0 layout on the tall outline (final DEF c6dfae03): band above the south pair; tree BUFx12f to BUFx4 with a BUFx12f pad 0.6 beyond the root; latency 217.2 ps SS and 132.4 ps FF; classes +64.5 ps or more on two layouts; whole sign-off with --record SIGNOFF PASS with 28 passed; cell_power_mw 24.735 (goal 25.0); power 52.929 mW; IR 0.94%/1.15%; views within 0.69 ps; spares rehearsal AXI 455.4 ps and irq 390.1 ps

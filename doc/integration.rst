@@ -303,8 +303,9 @@ The sign-off power check of run r08 gave 48.8 mW for one copy of release
 1.0 at the typical corner with the activity of the workload test, 25.0 mW
 of it in the banks. For release 2.1 the same check gives 52.488 mW for one
 copy, 28.221 mW of it in the banks and 24.267 mW in the standard cells
-(run r28), against release 2.0's 56.185 mW. The figures are estimates,
-because the SRAM has only a typical view.
+(run r28), against release 2.0's 56.185 mW. Release 3.0 draws 52.929 mW,
+28.194 mW of it in the banks and 24.735 mW in the standard cells (run r30).
+The figures are estimates, because the SRAM has only a typical view.
 
 6.3 IR drop between levels
 --------------------------
@@ -318,7 +319,9 @@ budget less 2%. For a total of 5% of the supply, the top keeps 3% for its
 grid, its bumps and the package side of M9. The block's own drop in the
 sign-off IR check of run r08 is 0.65%, and that of release 2.1 is 0.62% on
 ``VDD`` and 0.61% on ``VSS`` (run r28), estimates for the same reason as
-the power.
+the power. Release 3.0 has 11 ``VDD`` and 12 ``VSS`` straps on its smaller
+die for the same current, and its drop is 0.94% on ``VDD`` and 1.15% on
+``VSS`` (run r30), which leaves the top the same share of the budget.
 
 7 Scan
 ======
@@ -405,7 +408,11 @@ The fingerprint of release 2.1 is ``eco/release_2_1.fingerprint``, from
 the release layout of base revision 3, written after the same rehearsal on
 that layout had built the change from 46 spares in seven islands, with its
 AXI input paths at 431.1 ps and its ``irq`` path at 480.9 ps against
-640 ps (run r27).
+640 ps (run r27). The fingerprint of release 3.0 is
+``eco/release_3_0.fingerprint``, from the release layout of base revision
+4, written after the rehearsal on that layout had built the change from 46
+spares in seven islands, with its AXI input paths at 455.4 ps and its
+``irq`` path at 390.1 ps (run r30).
 
 Releases 1.0 to 1.2 are rebuilt from their own release commits, each in a
 build folder of its own and by that commit's recipe, never from the files

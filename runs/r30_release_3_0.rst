@@ -315,9 +315,9 @@ The named pins stand as stated: the pairs of chains 6 and 7 between
 
 ``make check-spares`` passes 72 items: 58 islands of 14 cells, grid
 islands within 2.28 um of their points, every register within 14.47 um of
-an island. ``make spares-rehearsal`` built release 1.2's change from the
-spares of 16 islands in reach on a copy of the routed database, with metal
-only, in 387 s: the AXI paths arrive at 455.4 ps and ``irq`` at 390.1 ps
+an island. ``make spares-rehearsal`` built release 1.2's change from 46
+spares in seven of the 16 islands in reach on a copy of the routed
+database, with metal only, in 387 s: the AXI paths arrive at 455.4 ps and ``irq`` at 390.1 ps
 against 640 ps, hold at FF keeps +28.8 ps, and one untouched net
 (net7595) was routed again by the router, with +52.2 ps of hold at FF.
 The base revision 4 fingerprint (105,337 components, 15 base and 26 mask
@@ -353,6 +353,14 @@ A clean clone of commit 4c0d400, with an empty build folder and home
 folder, then rebuilt release 1.0 (134 s), 1.1 (208 s), 1.2 (298 s), 2.0
 (136 s) and 2.1 (144 s) from their release commits, each equal to its
 fingerprints, masks included for 1.2, 2.0 and 2.1.
+
+Continuous integration (``bash .ci/run``) on a clean clone of f9089bc,
+with an empty home folder and only ``PATH`` in the environment, alone on
+the machine at its default eight threads, passed 9 steps in 978 s: the
+front sign-off at ``kazbek_sru_1250c`` (262 s), the four-state RTL check,
+the lane widths (381 s), the random-start tests, the flow to placement, the
+equivalence, the early sign-off of the placed design (137 s), the floorplan
+targets and the scan shift (124 s).
 
 9 Not checked and weaknesses
 ============================

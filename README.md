@@ -91,7 +91,9 @@ RTL, the testbench at 6 and 7 lanes (`make test-lanes`), the reset tests
 with every register starting at random (`make test-random-start`), the
 flow through global placement, the equivalence of the placed netlist with
 the RTL, the early sign-off checks of the placed design, and the floorplan,
-scan target and scan shift checks, at level `kazbek_sru_1250c`.
+scan target and scan shift checks, at level `kazbek_sru_1250c`. It passed
+on a clean clone of f9089bc with an empty home folder: 9 steps, 978 s on
+its default eight threads (run r30).
 
 `signoff` is a tool that the project needs. It is installed on the build
 machine and is not part of this repository, and only its SIGNOFF PASS counts

@@ -16,4 +16,8 @@ foreach flavour {LVT RVT SLVT} {
         lappend libraries $platform/lib/NLDM/asap7sc7p5t_[format $group $flavour]
     }
 }
-lappend libraries $platform/lib/NLDM/fakeram_256x64.lib
+# The level's bank master (levels.mk)
+if {![info exists ::env(BANK_MASTER)] || $::env(BANK_MASTER) eq ""} {
+    error "libraries.tcl: BANK_MASTER names no bank master"
+}
+lappend libraries $platform/lib/NLDM/$::env(BANK_MASTER).lib

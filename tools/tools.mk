@@ -15,24 +15,25 @@ EQUIV     := eqcheck
 # ------------------------------------------------------------------------------
 # Design description
 # ------------------------------------------------------------------------------
-DESIGN_JSON    := design.json
+DESIGN_JSON    := $(LEVEL_DESIGN)
 DESIGN_TOP     := $(shell tclsh tools/design.tcl $(DESIGN_JSON) top)
 DESIGN_FILES   := $(shell tclsh tools/design.tcl $(DESIGN_JSON) files)
 DESIGN_INCLUDE := $(shell tclsh tools/design.tcl $(DESIGN_JSON) inc)
+DESIGN_HEADERS := $(wildcard $(addsuffix /*.svh,$(DESIGN_INCLUDE)))
 
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
 # SYNTH_PARAMETERS overrides top parameters for a trial (LANES=7); the
 # committed netlist uses the RTL's defaults.
-SYNTH_DIR        := build/synth
+SYNTH_DIR        := $(LEVEL_BUILD)/synth
 SYNTH_NETLIST    := $(SYNTH_DIR)/$(DESIGN_TOP).v
 SYNTH_SDC        := constraints/kazbek_sru.func.sdc
 SYNTH_THREADS    := 8
 SYNTH_PARAMETERS ?=
 SYNTH_SCRIPTS    := tools/synth.tcl tools/libraries.tcl tools/design.tcl
 
-$(SYNTH_NETLIST): $(DESIGN_JSON) $(DESIGN_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPTS)
+$(SYNTH_NETLIST): $(DESIGN_JSON) $(DESIGN_FILES) $(DESIGN_HEADERS) $(SYNTH_SDC) $(SYNTH_SCRIPTS)
 	@mkdir -p $(SYNTH_DIR)
 	$(SYNTH) tools/synth.tcl top=$(DESIGN_TOP) sdc=$(SYNTH_SDC) out=$(SYNTH_DIR) threads=$(SYNTH_THREADS) \
 	    "parameters=$(SYNTH_PARAMETERS)" "include=$(DESIGN_INCLUDE)" $(DESIGN_FILES) \
@@ -43,7 +44,7 @@ $(SYNTH_NETLIST): $(DESIGN_JSON) $(DESIGN_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPTS)
 # ------------------------------------------------------------------------------
 # Proves EQUIV_NETLIST equal to the RTL, guided by the synthesis stages. Any
 # outcome but a proof fails the target.
-EQUIV_NETLIST ?= build/flow/2_place.v
+EQUIV_NETLIST ?= $(LEVEL_BUILD)/flow/2_place.v
 EQUIV_DIR     := $(SYNTH_DIR)/equiv
 EQUIV_THREADS := 4
 EQUIV_WALL_S  := 3600

@@ -6,7 +6,9 @@ SHELL       := bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-# Tool commands (PNR, SYNTH, SIM, EQUIV) and the synthesis rule
+# The product built and judged (LEVEL), then the tool commands (PNR, SYNTH,
+# SIM, EQUIV) and the synthesis rule
+include levels.mk
 include tools/tools.mk
 -include checks/checks.mk
 -include checks/fingerprint.mk
@@ -19,12 +21,11 @@ include rehearsal.mk
 # ------------------------------------------------------------------------------
 FLOW_HOME      ?= /opt/orfs/flow
 PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
-FLOW_BUILD     := build/flow
-NETLIST        := build/synth/kazbek_sru.v
+FLOW_BUILD     := $(LEVEL_BUILD)/flow
+NETLIST        := $(SYNTH_NETLIST)
 SDC_FILE       := constraints/kazbek_sru.func.sdc
 SHIFT_SDC_FILE := constraints/kazbek_sru.shift.sdc
 PNR_HOOKS      ?= $(wildcard tools/pnr_hooks.tcl)
-SIGNOFF_CONFIG := signoff/kazbek_sru_1250c.toml
 
 # The final database in LAYOUT is the one that is signed off and handed over.
 # Earlier releases are built from their own release commits (releases.mk).

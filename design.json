@@ -18,7 +18,7 @@
     "rtl/sru_scatter.sv",
     "rtl/kazbek_sru.sv"
   ],
-  "inc": [],
+  "inc": ["rtl"],
   "clocks": [
     {"port": "clk", "period_ns": 0.800, "target_ns": 0.800}
   ],

@@ -55,9 +55,11 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
 # The bank macro has a typical view only, so its delays take twice the
-# variation of the standard cells.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+# variation of the standard cells. Each level has its own bank master, which
+# is taken from the bank instances.
+set bank_masters [get_lib_cells -of_objects [get_cells u_bank*.u_ram]]
+set_timing_derate -early 0.90 -cell_delay $bank_masters
+set_timing_derate -late  1.10 -cell_delay $bank_masters
 
 # ----------------------------------------------------------------------------
 # Drivers and loads

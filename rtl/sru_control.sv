@@ -3,7 +3,11 @@
 // AXI4-Lite control and status registers
 // ============================================================================
 
-module sru_control (
+module sru_control #(
+  // Width of the result count, and the value that REVISION reads
+  parameter int          COUNT_BITS = 12,
+  parameter logic [31:0] REVISION   = 32'h5352_0401
+) (
   input  logic        clk_ctl,
   input  logic        ctl_reset,
 
@@ -37,7 +41,7 @@ module sru_control (
   output logic        done_ack,
   input  logic        core_busy,
   input  logic        core_in_reset,
-  input  logic [11:0] result_count,
+  input  logic [COUNT_BITS-1:0] result_count,
   input  logic [31:0] segment_count,
   input  logic        length_error,
   input  logic        overflow
@@ -50,9 +54,9 @@ module sru_control (
   localparam logic [5:0] SEGMENTS_WORD = 6'h04;
   localparam logic [5:0] REVISION_WORD = 6'h05;
 
-  localparam logic [15:0] BLOCK_ID       = 16'h5352;
-  localparam logic [7:0]  BASE_REVISION  = 8'd4;
-  localparam logic [7:0]  METAL_REVISION = 8'd1;
+  localparam logic [15:0] BLOCK_ID       = REVISION[31:16];
+  localparam logic [7:0]  BASE_REVISION  = REVISION[15:8];
+  localparam logic [7:0]  METAL_REVISION = REVISION[7:0];
 
   localparam int START_BIT            = 0;
   localparam int IRQ_ENABLE_BIT       = 1;
@@ -84,7 +88,7 @@ module sru_control (
   logic        core_reset_status;
   logic        overflow_status;
   logic        length_error_status;
-  logic [11:0] result_count_status;
+  logic [COUNT_BITS-1:0] result_count_status;
   logic [31:0] segment_count_status;
 
   logic        control_write;
@@ -189,7 +193,7 @@ module sru_control (
                            core_reset_status, done, busy_status};
       end
       RESULTS_WORD: begin
-        read_value[11:0] = result_count_status;
+        read_value[COUNT_BITS-1:0] = result_count_status;
       end
       SEGMENTS_WORD: begin
         read_value = segment_count_status;
@@ -272,7 +276,7 @@ module sru_control (
     core_reset_status    <= core_in_reset;
     overflow_status      <= overflow & ~core_in_reset;
     length_error_status  <= length_error & ~core_in_reset;
-    result_count_status  <= result_count & {12{~core_in_reset}};
+    result_count_status  <= result_count & {COUNT_BITS{~core_in_reset}};
     segment_count_status <= segment_count & {32{~core_in_reset}};
   end
 

@@ -3,28 +3,35 @@
 // Drain port, response queue and bank port sharing
 // ============================================================================
 
-module sru_drain (
-  input  logic             clk,
-  input  logic             core_reset,
-  input  logic             scan_en,
-  input  logic             busy,
+module sru_drain #(
+  parameter  int ROWS     = 256,
+  localparam int ROW_BITS = $clog2(ROWS)
+) (
+  input  logic                            clk,
+  input  logic                            core_reset,
+  input  logic                            scan_en,
+  input  logic                            busy,
 
-  input  logic             drain_req_valid,
-  output logic             drain_req_ready,
-  input  logic [7:0]       drain_req_row,
-  output logic             drain_rsp_valid,
-  input  logic             drain_rsp_ready,
-  output logic [511:0]     drain_rsp_data,
+  input  logic                            drain_req_valid,
+  output logic                            drain_req_ready,
+  // Rows of the banks' depth: at 128 rows bit 7 is not read, so rows 128 to
+  // 255 read rows 0 to 127
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [7:0]                      drain_req_row,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic                            drain_rsp_valid,
+  input  logic                            drain_rsp_ready,
+  output logic [511:0]                    drain_rsp_data,
 
-  input  logic [7:0]       write_enable,
-  input  logic [7:0][7:0]  write_row,
-  input  logic [7:0][63:0] write_data,
+  input  logic [7:0]                      write_enable,
+  input  logic [7:0][ROW_BITS-1:0]        write_row,
+  input  logic [7:0][63:0]                write_data,
 
-  output logic [7:0]       bank_chip_enable,
-  output logic [7:0]       bank_write_enable,
-  output logic [7:0][7:0]  bank_address,
-  output logic [7:0][63:0] bank_write_data,
-  input  logic [7:0][63:0] bank_read_data
+  output logic [7:0]                      bank_chip_enable,
+  output logic [7:0]                      bank_write_enable,
+  output logic [7:0][ROW_BITS-1:0]        bank_address,
+  output logic [7:0][63:0]                bank_write_data,
+  input  logic [7:0][63:0]                bank_read_data
 );
 
   // Four rows cover the three cycles from acceptance to the response
@@ -37,7 +44,7 @@ module sru_drain (
 
   logic                      request_ready;
   logic                      request_valid;
-  logic [7:0]                request_row;
+  logic [ROW_BITS-1:0]       request_row;
   logic                      read_valid;
   logic [511:0]              read_row;
 
@@ -101,7 +108,7 @@ module sru_drain (
 
   // Used only in the cycle after acceptance, so it loads every cycle
   always_ff @(posedge clk) begin
-    request_row <= drain_req_row;
+    request_row <= drain_req_row[ROW_BITS-1:0];
   end
 
   // Scatter writes own a bank while enabled. Reads only follow requests

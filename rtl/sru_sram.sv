@@ -1,6 +1,6 @@
 // ============================================================================
 // sru_sram.sv
-// Single-port 256x64 result bank wrapper
+// Single-port 256x64 result bank wrapper of the full-depth top kazbek_sru
 // ============================================================================
 
 module sru_sram (

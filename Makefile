@@ -35,10 +35,11 @@ export FLOW_HOME PLATFORM_DIR FLOW_BUILD NETLIST SDC_FILE SHIFT_SDC_FILE PNR_HOO
 export TMPDIR := /tmp
 export QT_QPA_PLATFORM := offscreen
 
-COMMON := flow/common.tcl flow/settings.tcl flow/checks.tcl $(PNR_HOOKS) $(FLOW_SETTINGS)
+COMMON := flow/common.tcl flow/settings.tcl flow/checks.tcl $(PNR_HOOKS) $(LEVEL_SETTINGS) $(FLOW_SETTINGS)
 export FLOW_SETTINGS
 
-.PHONY: all synth floorplan place cts route eco finish gds picture views ci-flow path-classes signoff clean-flow alternate \
+.PHONY: all synth floorplan place cts route eco finish gds picture views ci-flow path-classes signoff signoff-level \
+        clean-flow alternate \
         clock-tree-report clock-latency guides-map \
         hold-report power-breakdown workload-activity workload-activity-run FORCE
 
@@ -127,7 +128,7 @@ clock-latency: $(FLOW_BUILD)/$(LATENCY_STAGE).odb flow/clock_latency.tcl flow/vi
 # GUIDES_LAYOUT, which is only read, drawn into MAPS as GUIDES_NAME
 GUIDES_LAYOUT ?= $(FLOW_BUILD)
 GUIDES_NAME   ?= main
-MAPS          := build/maps
+MAPS          := $(LEVEL_BUILD)/maps
 
 guides-map: flow/global_route_guides.tcl flow/congestion_map.py
 	@mkdir -p $(MAPS)
@@ -138,7 +139,7 @@ guides-map: flow/global_route_guides.tcl flow/congestion_map.py
 
 # A second layout of the same netlist, placed alike, whose tree and routes
 # take another course, for the margin of each class of path
-ALTERNATE_BUILD := build/alternate
+ALTERNATE_BUILD := $(LEVEL_BUILD)/alternate
 
 alternate:
 	$(MAKE) FLOW_BUILD=$(ALTERNATE_BUILD) FLOW_SETTINGS=flow/alternate.tcl PATHS_STAGE=final \
@@ -203,9 +204,9 @@ hold-report: $(HOLD_BUILD)/final.odb $(HOLD_BUILD)/final.def $(HOLD_SEQUENTIAL) 
 # table, with the sign-off report one folder up. The layout is only read, so
 # it is no prerequisite, which would rerun its stage stamps.
 POWER_LAYOUT ?= $(LAYOUT)
-POWER_RUN    ?= build/signoff/kazbek_sru_1250c/power
-POWER_OUT    := build/power
-POWER_LEFS    = $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+POWER_RUN    ?= $(SIGNOFF_BUILD)/power
+POWER_OUT    := $(LEVEL_BUILD)/power
+POWER_LEFS    = $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef) $(PLATFORM_DIR)/lef/$(BANK_MASTER).lef
 
 power-breakdown: flow/power_breakdown.py
 	@mkdir -p $(POWER_OUT)
@@ -225,7 +226,7 @@ ACTIVITY_BUILD     ?= $(POWER_OUT)/activity
 ACTIVITY_SEED      := 1
 ACTIVITY_PERIOD    := $(call TESTS_QUERY,design["clocks"][0]["period_ns"])
 ACTIVITY_PLUSARGS  := +verilator+seed+$(ACTIVITY_SEED) +test=workload +seed=$(ACTIVITY_SEED) +period_ns=$(ACTIVITY_PERIOD)
-ACTIVITY_REFERENCE ?= build/signoff/kazbek_sru_1250c/bench/run.test=workload,seed=$(ACTIVITY_SEED).log
+ACTIVITY_REFERENCE ?= $(SIGNOFF_BUILD)/bench/run.test=workload,seed=$(ACTIVITY_SEED).log
 ACTIVITY_FILES     := $(TESTS_MODELS) $(MACRO_MODEL) $(TESTS_FILES) $(BENCH_FILES) $(ACTIVITY_PROBE)
 ACTIVITY_THREADS   := 4
 
@@ -255,7 +256,7 @@ workload-activity-run: $(ACTIVITY_BUILD)/obj/bench
 # extraction that sign-off makes, one corner alone in each session, from the
 # hand-off constraints, which have no driving cell and give the port budgets
 # as numbers.
-VIEWS         := build/views
+VIEWS         := $(LEVEL_BUILD)/views
 VIEWS_LAYOUT  := $(LAYOUT)
 VIEWS_THREADS := 4
 VIEW_MODES    := func shift
@@ -265,42 +266,42 @@ VIEW_SESSION  := FLOW_BUILD=$(VIEWS_LAYOUT) VIEWS=$(VIEWS) VIEWS_THREADS=$(VIEWS
 VIEW_TIMER    := sta -no_init -no_splash -exit -threads $(VIEWS_THREADS)
 VIEW_EXTRACT  := openroad -exit -no_init -threads $(VIEWS_THREADS)
 
-VIEW_FILES := $(VIEWS)/kazbek_sru.gds $(VIEWS)/kazbek_sru.lef $(VIEWS)/kazbek_sru.v $(VIEWS)/kazbek_sru.spef \
-              $(foreach mode,$(VIEW_MODES),$(VIEWS)/kazbek_sru.$(mode).sdc \
-                  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/kazbek_sru_$(mode)_$(corner).lib))
+VIEW_FILES := $(VIEWS)/$(LEVEL_TOP).gds $(VIEWS)/$(LEVEL_TOP).lef $(VIEWS)/$(LEVEL_TOP).v $(VIEWS)/$(LEVEL_TOP).spef \
+              $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(LEVEL_TOP).$(mode).sdc \
+                  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(LEVEL_TOP)_$(mode)_$(corner).lib))
 VIEW_REPORTS := $(VIEW_CHECKS)/lef.log \
                 $(foreach mode,$(VIEW_MODES),$(VIEW_CHECKS)/sdc_read.$(mode).log \
                     $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECKS)/correlation.$(mode).$(corner).log))
 
 views: $(VIEW_FILES) $(VIEW_REPORTS)
 
-$(VIEWS)/kazbek_sru.gds: $(VIEWS_LAYOUT)/final.gds
+$(VIEWS)/$(LEVEL_TOP).gds: $(VIEWS_LAYOUT)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/kazbek_sru.v: $(VIEWS_LAYOUT)/final.v
+$(VIEWS)/$(LEVEL_TOP).v: $(VIEWS_LAYOUT)/final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/kazbek_sru.lef: $(VIEWS_LAYOUT)/final.odb flow/views.tcl
+$(VIEWS)/$(LEVEL_TOP).lef: $(VIEWS_LAYOUT)/final.odb flow/views.tcl
 	@mkdir -p $(@D)
 	VIEW=abstract $(VIEW_SESSION) 2>&1 | tee $(VIEWS)/abstract.log
 
-$(VIEWS)/kazbek_sru.spef: $(VIEWS_LAYOUT)/final.def flow/view_parasitics.tcl
+$(VIEWS)/$(LEVEL_TOP).spef: $(VIEWS_LAYOUT)/final.def flow/view_parasitics.tcl
 	@mkdir -p $(@D)
 	VIEW_DEF=$< VIEW_SPEF=$@ $(VIEW_EXTRACT) flow/view_parasitics.tcl 2>&1 | tee $(VIEWS)/parasitics.log
 
 # Budget arrivals at each corner, the hand-off constraints, and the models
 define view_mode
-$(VIEWS)/kazbek_sru.$(1).%.arrivals: constraints/kazbek_sru.$(1).sdc $(VIEWS_LAYOUT)/final.odb $(VIEWS)/kazbek_sru.spef \
+$(VIEWS)/$(LEVEL_TOP).$(1).%.arrivals: constraints/kazbek_sru.$(1).sdc $(VIEWS_LAYOUT)/final.odb $(VIEWS)/$(LEVEL_TOP).spef \
                                     flow/views.tcl
 	VIEW=arrival MODE=$(1) CORNER=$$* MODE_SDC=$$< $(VIEW_SESSION) 2>&1 | tee $(VIEWS)/arrival.$(1).$$*.log
 
-$(VIEWS)/kazbek_sru.$(1).sdc: constraints/kazbek_sru.$(1).sdc $(VIEWS)/kazbek_sru.$(1).ss.arrivals \
-                             $(VIEWS)/kazbek_sru.$(1).ff.arrivals flow/handoff_sdc.tcl
+$(VIEWS)/$(LEVEL_TOP).$(1).sdc: constraints/kazbek_sru.$(1).sdc $(VIEWS)/$(LEVEL_TOP).$(1).ss.arrivals \
+                             $(VIEWS)/$(LEVEL_TOP).$(1).ff.arrivals flow/handoff_sdc.tcl
 	tclsh flow/handoff_sdc.tcl $$(wordlist 1,3,$$^) $$@
 
-$(VIEWS)/kazbek_sru_$(1)_%.lib: $(VIEWS)/kazbek_sru.$(1).sdc $(VIEWS_LAYOUT)/final.odb $(VIEWS)/kazbek_sru.spef \
+$(VIEWS)/$(LEVEL_TOP)_$(1)_%.lib: $(VIEWS)/$(LEVEL_TOP).$(1).sdc $(VIEWS_LAYOUT)/final.odb $(VIEWS)/$(LEVEL_TOP).spef \
                                flow/views.tcl
 	VIEW=model MODE=$(1) CORNER=$$* $(VIEW_SESSION) 2>&1 | tee $(VIEWS)/model.$(1).$$*.log
 endef
@@ -308,15 +309,15 @@ $(foreach mode,$(VIEW_MODES),$(eval $(call view_mode,$(mode))))
 
 # View checks, which hold the views to the final database and repeat no
 # sign-off check
-$(VIEW_CHECKS)/lef.log: $(VIEWS)/kazbek_sru.lef $(VIEWS_LAYOUT)/final.def checks/lef_check.py
+$(VIEW_CHECKS)/lef.log: $(VIEWS)/$(LEVEL_TOP).lef $(VIEWS_LAYOUT)/final.def checks/lef_check.py
 	@mkdir -p $(@D)
-	$(CHECKS_PYTHON) checks/lef_check.py $(VIEWS)/kazbek_sru.lef $(VIEWS_LAYOUT)/final.def 2>&1 | tee $@
+	$(CHECKS_PYTHON) checks/lef_check.py $(VIEWS)/$(LEVEL_TOP).lef $(VIEWS_LAYOUT)/final.def 2>&1 | tee $@
 
 # Each hand-off SDC read with the netlist and parasitics, at SS, in a plain timer
-$(VIEW_CHECKS)/sdc_read.%.log: $(VIEWS)/kazbek_sru.%.sdc $(VIEWS)/kazbek_sru.v $(VIEWS)/kazbek_sru.spef \
+$(VIEW_CHECKS)/sdc_read.%.log: $(VIEWS)/$(LEVEL_TOP).%.sdc $(VIEWS)/$(LEVEL_TOP).v $(VIEWS)/$(LEVEL_TOP).spef \
                                checks/view_sdc_read.tcl
 	@mkdir -p $(@D)
-	CHECK_NETLIST=$(VIEWS)/kazbek_sru.v CHECK_SPEF=$(VIEWS)/kazbek_sru.spef CHECK_SDC=$< CHECK_CORNER=SS \
+	CHECK_NETLIST=$(VIEWS)/$(LEVEL_TOP).v CHECK_SPEF=$(VIEWS)/$(LEVEL_TOP).spef CHECK_SDC=$< CHECK_CORNER=SS \
 	    $(VIEW_TIMER) checks/view_sdc_read.tcl 2>&1 | grep -v '^Warning 1212\|^Warning 198' | tee $@
 
 # The SS insertion delay that the SS models are held to, on the same parasitics
@@ -334,27 +335,27 @@ VIEW_SEQUENTIAL_shift := $(VIEW_LIBERTY)
 $(VIEW_LIBERTY)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib flow/clock_gate_liberty.tcl
 	tclsh flow/clock_gate_liberty.tcl $< $@
 
-$(VIEW_CHECKS)/insertion.%.log: $(VIEWS)/kazbek_sru.%.sdc $(VIEWS)/kazbek_sru.spef $(VIEWS_LAYOUT)/final.def \
+$(VIEW_CHECKS)/insertion.%.log: $(VIEWS)/$(LEVEL_TOP).%.sdc $(VIEWS)/$(LEVEL_TOP).spef $(VIEWS_LAYOUT)/final.def \
                                 $(VIEW_SEQUENTIAL) checks/insertion_delay.tcl
 	@mkdir -p $(@D)
-	CHECK_DEF=$(VIEWS_LAYOUT)/final.def CHECK_SDC=$< CHECK_PARASITICS=$(VIEWS)/kazbek_sru.spef \
+	CHECK_DEF=$(VIEWS_LAYOUT)/final.def CHECK_SDC=$< CHECK_PARASITICS=$(VIEWS)/$(LEVEL_TOP).spef \
 	    CHECK_LIMITS="$(VIEW_CLOCK_LIMITS_$*)" CHECK_SEQUENTIAL_LIBERTY=$(VIEW_SEQUENTIAL_$*) \
 	    $(VIEW_EXTRACT) checks/insertion_delay.tcl 2>&1 | tee $@
 
 # Each model against the block at its own corner, with the same SDC
 define view_correlation
-$(VIEW_CHECKS)/correlation.$(1).$(2).block: $(VIEWS)/kazbek_sru.$(1).sdc $(VIEWS_LAYOUT)/final.odb \
-                                            $(VIEWS)/kazbek_sru.spef checks/model_correlation.tcl
+$(VIEW_CHECKS)/correlation.$(1).$(2).block: $(VIEWS)/$(LEVEL_TOP).$(1).sdc $(VIEWS_LAYOUT)/final.odb \
+                                            $(VIEWS)/$(LEVEL_TOP).spef checks/model_correlation.tcl
 	@mkdir -p $$(@D)
 	CORRELATION_ROLE=block CORRELATION_MODE=$(1) CORRELATION_CORNER=$(2) CORRELATION_SDC=$$< \
-	    CORRELATION_SPEF=$(VIEWS)/kazbek_sru.spef CORRELATION_OUT=$$@ CORRELATION_THREADS=$(VIEWS_THREADS) \
+	    CORRELATION_SPEF=$(VIEWS)/$(LEVEL_TOP).spef CORRELATION_OUT=$$@ CORRELATION_THREADS=$(VIEWS_THREADS) \
 	    FLOW_BUILD=$(VIEWS_LAYOUT) $(PNR) checks/model_correlation.tcl > $$@.log 2>&1
 
-$(VIEW_CHECKS)/correlation.$(1).$(2).model: $(VIEWS)/kazbek_sru_$(1)_$(2).lib $(VIEWS)/kazbek_sru.$(1).sdc \
-                                            $(VIEWS)/kazbek_sru.v checks/model_correlation.tcl
+$(VIEW_CHECKS)/correlation.$(1).$(2).model: $(VIEWS)/$(LEVEL_TOP)_$(1)_$(2).lib $(VIEWS)/$(LEVEL_TOP).$(1).sdc \
+                                            $(VIEWS)/$(LEVEL_TOP).v checks/model_correlation.tcl
 	@mkdir -p $$(@D)
-	CORRELATION_ROLE=model CORRELATION_MODE=$(1) CORRELATION_LIBERTY=$$< CORRELATION_SDC=$(VIEWS)/kazbek_sru.$(1).sdc \
-	    CORRELATION_NETLIST=$(VIEWS)/kazbek_sru.v CORRELATION_OUT=$$@ \
+	CORRELATION_ROLE=model CORRELATION_MODE=$(1) CORRELATION_LIBERTY=$$< CORRELATION_SDC=$(VIEWS)/$(LEVEL_TOP).$(1).sdc \
+	    CORRELATION_NETLIST=$(VIEWS)/$(LEVEL_TOP).v CORRELATION_OUT=$$@ \
 	    $(VIEW_TIMER) checks/model_correlation.tcl > $$@.log 2>&1
 
 $(VIEW_CHECKS)/correlation.$(1).$(2).log: $(VIEW_CHECKS)/correlation.$(1).$(2).model \
@@ -373,7 +374,16 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view
 # checks. Release 2.1, rebuilt from its release commit by releases.mk, gives
 # through its own views the LEF whose pins, edges and order the main line's
 # LEF must keep on its new outline.
-signoff: finish views release-2.1 release-2.1-views
+# Both products are signed off, the full-depth one first, since the
+# derivative's LEF is compared with its views.
+SIGNOFF_NEEDS_kazbek_sru_1250c := release-2.1 release-2.1-views
+SIGNOFF_NEEDS_kazbek_sru_h     :=
+
+signoff:
+	$(MAKE) LEVEL=kazbek_sru_1250c signoff-level
+	$(MAKE) LEVEL=kazbek_sru_h signoff-level
+
+signoff-level: finish views $(SIGNOFF_NEEDS_$(LEVEL))
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) checks check-spares
 	$(MAKE) hold-report

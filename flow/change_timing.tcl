@@ -6,6 +6,11 @@
 # timed with the functional constraints in the plain timer, one corner a
 # session.
 source [file join [file dirname [info script]] settings.tcl]
+foreach overlay {LEVEL_SETTINGS FLOW_SETTINGS} {
+    if {[info exists ::env($overlay)]} {
+        foreach file $::env($overlay) { source $file }
+    }
+}
 
 set platform $::env(PLATFORM_DIR)
 set def      $::env(TIMING_DEF)

@@ -3,8 +3,10 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
-if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
-    source $::env(FLOW_SETTINGS)
+foreach overlay {LEVEL_SETTINGS FLOW_SETTINGS} {
+    if {[info exists ::env($overlay)]} {
+        foreach file $::env($overlay) { source $file }
+    }
 }
 
 set platform $::env(PLATFORM_DIR)

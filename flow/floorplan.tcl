@@ -9,7 +9,7 @@ source [file join [file dirname [info script]] checks.tcl]
 
 read_libraries
 read_verilog $::env(NETLIST)
-link_design kazbek_sru
+link_design $flow(top)
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
@@ -69,54 +69,83 @@ set_routing_layers -signal $flow(signal_layers) -clock $flow(clock_layers)
 # ------------------------------------------------------------------------------
 # Banks
 # ------------------------------------------------------------------------------
-# Columns of three flush with the west and east edges, pin edges inward, from
-# the north edge down. The two remaining banks stand back to back in the
-# middle of the south edge, the west one facing west and the east one facing
-# east, so that each half of the south band gathers four banks' read data by
-# its corner. No bank is turned: its M4 supply bars reach the grid only
-# through the vertical M5 straps.
+# Bank plans, by level:
+#   south_pair       columns of three flush with the west and east edges, from
+#                    the north edge down, and banks 3 and 7 back to back in the
+#                    middle of the south edge (release 3.0)
+#   columns_of_four  banks 0 to 3 and 4 to 7 in columns flush with the west and
+#                    east edges and with the south edge, banks 0 and 4 on top
+#   south_pairs      columns of two at the south ends of the west and east
+#                    edges, and banks 2 and 3, and 6 and 7, back to back in
+#                    the west and east halves of the south edge
+# Pin edges face the centre or, in a back-to-back pair, away from each other.
+# No bank is turned: its M4 supply bars reach the grid only through the
+# vertical M5 straps.
 set banks [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $banks]
 set bank_width  [expr {[[[lindex $banks 0] getMaster] getWidth] / double($dbu)}]
 set bank_height [expr {[[[lindex $banks 0] getMaster] getHeight] / double($dbu)}]
 
-# Bank origins sit on a multiple of the row and M4 track pitches (2.16 um),
-# so every pin of the banks lies on an M4 track and rows stay whole.
+# Bank origins sit on a multiple of the row and M4 track pitches (2.16 um)
+# in y, so every pin of the banks lies on an M4 track and rows stay whole.
 set grid 2.16
 set bank_pitch [expr {ceil(($bank_height + $flow(bank_gap)) / $grid) * $grid}]
 set top [expr {floor(($margin + $core_height - $bank_height) / $grid + 1e-6) * $grid}]
 set south [expr {ceil($margin / $grid - 1e-6) * $grid}]
-set middle_x [expr {$margin + round(($core_width / 2 - $bank_width) / $site_width) * $site_width}]
+set west_x $margin
+set east_x [expr {$margin + $core_width - $bank_width}]
+proc site_x {x} {
+    global site_width
+    expr {round($x / $site_width) * $site_width}
+}
 
-set placed {}
-foreach inst $banks index {0 1 2 3 4 5 6 7} {
-    set slot [lsearch $flow(south_banks) $index]
-    if {$slot == 0} {
-        set location [list $middle_x $south]
-        set orient R0
-    } elseif {$slot == 1} {
-        set location [list [expr {$middle_x + $bank_width}] $south]
-        set orient MY
-    } else {
-        set column [expr {$index < 4 ? "west" : "east"}]
-        set rank [llength [lsearch -all $placed $column]]
-        set y [expr {$top - $rank * $bank_pitch}]
-        if {$column eq "west"} {
-            set location [list $margin $y]
-            set orient MY
-        } else {
-            set location [list [expr {$margin + $core_width - $bank_width}] $y]
-            set orient R0
+set places {}
+switch $flow(bank_plan) {
+    south_pair {
+        set middle_x [expr {$margin + [site_x [expr {$core_width / 2 - $bank_width}]]}]
+        foreach index {0 1 2} {
+            dict set places $index [list $west_x [expr {$top - $index * $bank_pitch}] MY]
+            dict set places [expr {$index + 4}] [list $east_x [expr {$top - $index * $bank_pitch}] R0]
         }
-        lappend placed $column
+        dict set places 3 [list $middle_x $south R0]
+        dict set places 7 [list [expr {$middle_x + $bank_width}] $south MY]
     }
-    place_macro -macro_name [$inst getName] -location $location -orientation $orient -exact
+    columns_of_four {
+        foreach index {0 1 2 3} {
+            set y [expr {$south + (3 - $index) * $bank_pitch}]
+            dict set places $index [list $west_x $y MY]
+            dict set places [expr {$index + 4}] [list $east_x $y R0]
+        }
+    }
+    south_pairs {
+        # Pin edges face each other across three channels of equal width:
+        # banks 1 and 2, 3 and 6, and 7 and 5.
+        foreach index {0 1} {
+            set y [expr {$south + (1 - $index) * $bank_pitch}]
+            dict set places $index [list $west_x $y MY]
+            dict set places [expr {$index + 4}] [list $east_x $y R0]
+        }
+        set channel [expr {($core_width - 6 * $bank_width - 2 * $flow(pair_gap)) / 3}]
+        set x [expr {$west_x + [site_x [expr {$bank_width + $channel}]]}]
+        dict set places 2 [list $x $south R0]
+        dict set places 3 [list [expr {$x + $bank_width + $flow(pair_gap)}] $south MY]
+        set x [expr {$east_x - [site_x [expr {2 * $bank_width + $flow(pair_gap) + $channel}]]}]
+        dict set places 6 [list $x $south R0]
+        dict set places 7 [list [expr {$x + $bank_width + $flow(pair_gap)}] $south MY]
+    }
+    default {
+        error "floorplan: unknown bank plan $flow(bank_plan)"
+    }
+}
+
+foreach inst $banks index {0 1 2 3 4 5 6 7} {
+    lassign [dict get $places $index] x y orient
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
     set box [$inst getBBox]
     puts [format "floorplan: %s %s at %.3f %.3f - %.3f %.3f" [$inst getName] [$inst getOrient] \
         [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
         [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 }
-if {[llength $placed] != 6} { error "floorplan: [llength $placed] column banks, 6 expected" }
 
 # ------------------------------------------------------------------------------
 # Taps

@@ -7,6 +7,11 @@
 # take their reference register by another way, and its own extraction is
 # not the written SPEF, which together read input paths 0.5 ps better.
 source [file join [file dirname [info script]] settings.tcl]
+foreach overlay {LEVEL_SETTINGS FLOW_SETTINGS} {
+    if {[info exists ::env($overlay)]} {
+        foreach file $::env($overlay) { source $file }
+    }
+}
 
 set platform   $::env(PLATFORM_DIR)
 set build      $::env(FLOW_BUILD)

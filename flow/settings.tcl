@@ -5,6 +5,7 @@
 # ------------------------------------------------------------------------------
 # Libraries
 # ------------------------------------------------------------------------------
+set flow(top)               kazbek_sru
 set flow(vt_flavours)       {R L SL}
 set flow(macro_master)      fakeram_256x64
 set flow(tap_master)        TAPCELL_ASAP7_75t_R
@@ -23,7 +24,9 @@ set flow(core_height)       163.080
 set flow(core_margin)       0.27
 set flow(bank_gap)          2.16
 set flow(bank_halo)         1.08
+set flow(bank_plan)         south_pair
 set flow(south_banks)       {3 7}
+set flow(pair_gap)          0.0
 set flow(tap_distance)      25
 set flow(pin_layer_west)    M6
 set flow(pin_layer_edge)    M5

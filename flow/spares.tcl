@@ -245,12 +245,15 @@ proc spare_off_banks {x y banks xlo ylo xhi yhi} {
     foreach candidate [lsort -real -index 0 $candidates] {
         lassign $candidate distance px py
         if {$px < $xlo || $px > $xhi || $py < $ylo || $py > $yhi} continue
+        # A point on the line where two halos touch has no room either
         set inside 0
+        set touching 0
         foreach box $banks {
             lassign $box bx0 by0 bx1 by1
             if {$px > $bx0 && $px < $bx1 && $py > $by0 && $py < $by1} { set inside 1 }
+            if {$px > $bx0 - 1e-6 && $px < $bx1 + 1e-6 && $py > $by0 - 1e-6 && $py < $by1 + 1e-6} { incr touching }
         }
-        if {!$inside} { return [list $px $py] }
+        if {!$inside && $touching < 2} { return [list $px $py] }
     }
     error "spares: no point off the banks near $x $y"
 }

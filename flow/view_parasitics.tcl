@@ -5,6 +5,11 @@
 # The views are timed on the extraction that sign-off and the insertion delay
 # check make, so that the models and the hand-off budgets carry their delays.
 source [file join [file dirname [info script]] settings.tcl]
+foreach overlay {LEVEL_SETTINGS FLOW_SETTINGS} {
+    if {[info exists ::env($overlay)]} {
+        foreach file $::env($overlay) { source $file }
+    }
+}
 set platform $::env(PLATFORM_DIR)
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef

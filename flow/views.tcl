@@ -24,7 +24,7 @@ proc load_corner {corner} {
     }
     read_db $build/final.odb
     set ::clock_tree_built 1
-    read_spef $views/kazbek_sru.spef
+    read_spef $views/$flow(top).spef
 }
 
 proc rising_arrival {clock pin} {
@@ -49,7 +49,7 @@ proc read_clean_constraints {file} {
 # ------------------------------------------------------------------------------
 if {$view eq "abstract"} {
     read_db $build/final.odb
-    write_abstract_lef -bloat_occupied_layers $views/kazbek_sru.lef
+    write_abstract_lef -bloat_occupied_layers $views/$flow(top).lef
 
 # ------------------------------------------------------------------------------
 # Budget arrivals
@@ -76,14 +76,14 @@ if {$view eq "abstract"} {
         }
         lappend kept $line
     }
-    set budget_file $views/kazbek_sru.$mode.$corner.budgets.sdc
+    set budget_file $views/$flow(top).$mode.$corner.budgets.sdc
     set handle [open $budget_file w]
     puts $handle [join $kept "\n"]
     close $handle
     read_clean_constraints $budget_file
 
     set clocks [lsort -unique [lmap {whole name} [regexp -all -inline {\[at_mean_arrival\s+(\S+)\]} $text] {set name}]]
-    set handle [open $views/kazbek_sru.$mode.$corner.arrivals w]
+    set handle [open $views/$flow(top).$mode.$corner.arrivals w]
     foreach clock $clocks {
         set words [at_mean_arrival $clock]
         if {[llength $words] != 4 || [lindex $words 2] ne "-reference_pin"} {
@@ -124,10 +124,10 @@ if {$view eq "abstract"} {
     set mode   $::env(MODE)
     set corner $::env(CORNER)
     load_corner $corner
-    read_clean_constraints $views/kazbek_sru.$mode.sdc
+    read_clean_constraints $views/$flow(top).$mode.sdc
     if {$mode eq "shift"} {
         unset_case_analysis [get_ports scan_en]
     }
-    write_timing_model -library_name kazbek_sru_${mode}_$corner -cell_name kazbek_sru \
-        $views/kazbek_sru_${mode}_$corner.lib
+    write_timing_model -library_name $flow(top)_${mode}_$corner -cell_name $flow(top) \
+        $views/$flow(top)_${mode}_$corner.lib
 }

@@ -13,6 +13,14 @@ passes and reports their status.
 The block is hardened once as the flat ASAP7 macro ``kazbek_sru`` and placed
 four times in the processor, one beside each vector core's register file.
 The core clock runs at 1.1 GHz (909 ps) at the SS corner, 0.63 V and 100 C.
+
+The same RTL also gives a second macro, the half-depth derivative
+``kazbek_sru_h``, for a processor that takes shorter passes for a smaller
+block. Its banks hold 128 rows instead of 256, so a pass holds 1,024
+results instead of 2,048. Its ports, pipeline, latencies and port budgets
+are those of ``kazbek_sru``. Release 3.0 stays the full-depth product.
+Where a figure or rule holds for one product alone, this document names
+the product.
 The ports, their timing, the register map and the resets are specified in
 the Kazbek-SRU Interface document (``doc/interface.rst``).
 
@@ -36,17 +44,58 @@ Module               Function
 ``sru_pass``         Core side of the start and done handshakes
 ``sru_control``      AXI4-Lite registers and interrupt
 ``sru_clock_reset``  Control clock gate, reset synchronizers, ``ctl_phase``
-``sru_sram``         Wrapper of one ``fakeram_256x64`` bank
+``sru_sram``         Wrapper of one ``fakeram_256x64`` bank (full depth)
+``sru_sram_h``       Wrapper of one ``fakeram7_128x64`` bank (half depth)
 ``sru_clock_gate``   Wrapper of the ASAP7 ``ICG`` cell
 ``sru_sync``         Two-register synchronizer wrapper
 ``sru_metal_bit``    Tie cell pair of one metal revision bit
-``kazbek_sru``       Top level
+``kazbek_sru``       Top level, full depth
+``kazbek_sru_h``     Top level, half depth
 ===================  ========================================================
 
 ``LANES`` is the reduction width. It is 8 by default and may be set to 6
 or 7, which lowers the area of the repacker, the tree, the carry stage and
 the scatter stage and scales the throughput by the same factor. The block
 is hardened with 8 lanes (section 7.2).
+
+1.1 Bank depth and top levels
+-----------------------------
+
+The bank depth ``ROWS`` is set by the top level. ``sru_scatter`` and
+``sru_drain`` take it as a parameter and derive their widths from it, and
+``sru_control`` takes the width of the result count and the value that
+``REVISION`` reads. The values at both depths are listed below.
+
+================  ==========================  ==================  ===================
+Item              Rule                        ``kazbek_sru``      ``kazbek_sru_h``
+================  ==========================  ==================  ===================
+``ROWS``          Rows per bank               256                 128
+``ROW_BITS``      log2(``ROWS``), width of    8                   7
+                  the bank address and of
+                  the drain's request row
+``COUNT_BITS``    ``ROW_BITS`` + 4, width of  12                  11
+                  result numbers and of
+                  ``RESULTS``
+``RESULT_LIMIT``  8 x ``ROWS``, results per   2,048               1,024
+                  pass
+Bank wrapper      Set by the top              ``sru_sram``        ``sru_sram_h``
+Bank macro        Held by the wrapper         ``fakeram_256x64``  ``fakeram7_128x64``
+``REVISION``      Set by the top              0x53520401          0x53480101
+================  ==========================  ==================  ===================
+
+The ports and the body of the top level are written once, in
+``rtl/sru_top.svh``. Each top file, ``rtl/kazbek_sru.sv`` and
+``rtl/kazbek_sru_h.sv``, defines ``SRU_ROWS``, ``SRU_BANK`` (the bank
+wrapper) and ``SRU_REVISION``, and includes the header right after its
+module name, so that the ports and body become that module's own. No
+wrapper level stands between either top and its units, and every instance
+name below the top is the same at both depths (``u_scatter``, ``u_drain``,
+``u_control``, ``u_bank0.u_ram`` to ``u_bank7.u_ram`` and so on). A top that
+instantiated ``kazbek_sru`` with another depth would put its own instance
+name in front of every flattened name, and the instance patterns of the flow
+and the checks (the carry region, the classes of path, the spare islands,
+the clock gates and the power by unit) would match nothing. At 256 rows the
+RTL synthesizes to the netlist of release 3.0 bit for bit.
 
 2 Function
 ==========
@@ -83,9 +132,10 @@ Bits     Field       Content
 
 Result n is written to bank n mod 8 at row n div 8, so a row holds eight
 consecutive results and one drain response returns them in bank order. The
-banks hold 256 rows, which gives 2,048 results per pass. Rows that the pass
-does not write keep their old contents, because neither a reset nor a start
-clears the banks.
+banks of ``kazbek_sru`` hold 256 rows, which gives 2,048 results per pass,
+and those of ``kazbek_sru_h`` hold 128 rows for 1,024 results (section
+2.4). Rows that the pass does not write keep their old contents, because
+neither a reset nor a start clears the banks.
 
 The sum is exact for segments of up to 65,536 elements. The largest
 magnitude is 65,536 times 2\ :sup:`31`, which is 2\ :sup:`47` and fits in
@@ -113,7 +163,39 @@ Status              Condition and effect
 ==================  =========================================================
 
 All four clear when a pass starts and at a core reset, and hold their
-values after the pass ends.
+values after the pass ends. The limits in the table are those of
+``kazbek_sru``. Section 2.4 gives those of ``kazbek_sru_h``.
+
+2.4 Half depth
+--------------
+
+``kazbek_sru_h`` follows every rule of sections 2.1 to 2.3 with banks of
+128 rows. Result n is written to bank n mod 8 at row n div 8 for n below
+1,024. The figures that differ between the two products are listed below.
+
+==============================  ====================  ======================
+Item                            ``kazbek_sru``        ``kazbek_sru_h``
+==============================  ====================  ======================
+Rows per bank                   256                   128
+Results per pass                2,048                 1,024
+``OVERFLOW`` set at             More than 2,048       More than 1,024
+                                non-empty segments    non-empty segments
+First result dropped            Number 2,048          Number 1,024
+``RESULTS``                     0 to 2,048            0 to 1,024
+Bits of ``drain_req_row`` read  7:0                   6:0
+==============================  ====================  ======================
+
+Dropped results are counted in ``SEGMENTS`` as at full depth. The top bit
+of a result number (bit 10 at half depth) marks a result beyond the banks'
+capacity, and the scatter stage drops such a result before it forms a bank
+and a row. After a pass of more than 1,024 results the banks therefore hold
+results 0 to 1,023, and no later result of the pass overwrites any of them.
+
+``drain_req_row`` keeps its eight bits, so the ports of ``kazbek_sru_h``
+equal those of ``kazbek_sru`` bit for bit. Bit 7 is not read, and a request
+for row 128 to 255 reads row 0 to 127. A drain response comes within four
+cycles of its request, and every other rule of the Kazbek-SRU Interface
+document holds at both depths.
 
 3 Pipeline
 ==========
@@ -151,7 +233,8 @@ K         ``sru_carry``       Single-cycle 48-bit add and select of the
                               each result in it
 X1        ``sru_scatter``     Result numbers as the result count plus the
                               rank, the drop of results from number 2,048
-                              on, and the bank, row and word of each result
+                              on (1,024 at half depth), and the bank, row
+                              and word of each result
 X2        ``sru_scatter``     One write register per bank
 ========  ==================  ==============================================
 
@@ -214,10 +297,10 @@ flag, none of which passes through the carry's add and select. The ranks
 are registered beside ``result_valid``, each as wide as its slot's largest
 rank, and slot 0 always has rank 0. X1 gives each result its number, which
 is the count of results before the group plus its registered rank, and
-drops every result numbered 2,048 or more. The carry loop gains no cell
-from the ranks. X2 selects for each bank
-the one result whose number falls in it and holds one write register for
-each bank.
+drops every result numbered 2,048 or more (1,024 or more at half depth).
+The carry loop gains no cell from the ranks. X2 selects for each bank the
+one result whose number falls in it and holds one write register for each
+bank.
 
 3.3 End of a pass
 -----------------
@@ -332,19 +415,39 @@ stale words that the repacker never reads.
 4 Banks and drain
 =================
 
-The results are held in eight ``fakeram_256x64`` macros of 256 words of 64
-bits, each behind the wrapper ``sru_sram`` (instances ``u_bank0`` to
-``u_bank7``). The macros are clocked by the ungated core clock. A macro is
-16.72 um wide and 42 um tall, with every signal pin on its left edge in M4
-and an obstruction over M1 to M4. The kit provides only a typical Liberty
+In ``kazbek_sru`` the results are held in eight ``fakeram_256x64`` macros
+of 256 words of 64 bits, each behind the wrapper ``sru_sram`` (instances
+``u_bank0`` to ``u_bank7``). The macros are clocked by the ungated core
+clock. A macro is 16.72 um wide and 42 um tall, with every signal pin on its
+left edge in M4 and an obstruction over M1 to M4. The kit provides only a typical Liberty
 view (218 ps from clock to output, 50 ps setup and hold), so the macro is
 timed with a 10% derate, and every figure that rests on it is an estimate.
 
 The kit's simulation model ORs each write into the old word and drives
-unknown data in a cycle without a read. Every simulation of the project
+unknown data in a cycle without a read. Every simulation of ``kazbek_sru``
 therefore uses the model ``sim/fakeram_256x64.sv``, which has the LEF's pins,
 a plain write, returns the old word on a write and holds its output in a
 cycle without a read.
+
+In ``kazbek_sru_h`` the banks are eight ``fakeram7_128x64`` macros of 128
+words of 64 bits, each behind the wrapper ``sru_sram_h`` under the same
+instance names. This macro is 16.72 um wide and 21.6 um tall and has seven
+address bits. Its other pins, their edge and layer, its obstruction over M1
+to M4 and its typical-only timing view are those of ``fakeram_256x64``, so
+it takes the same 10% derate and every figure that rests on it is an
+estimate too. Every simulation of ``kazbek_sru_h`` uses the model
+``sim/fakeram7_128x64.sv``, which behaves as the full-depth model above.
+
+The bank master is one setting of each sign-off level. ``levels.mk`` names
+it as ``BANK_MASTER`` beside the level's top, build folder and design
+description, and the flow's level settings name it as
+``flow(macro_master)`` (``flow/kazbek_sru_h.tcl`` for the derivative). The
+synthesis libraries, the LEF and power lists of the flow, the bank model of
+the simulations and the project's checks take it from these settings or
+from the level's netlist, so no file that both products share names one
+bank macro. The constraints of both modes find the master from the bank
+instances (``u_bank*.u_ram``) and derate its delays by 0.90 early and 1.10
+late.
 
 ``sru_drain`` owns the bank ports. It passes the scatter stage's writes
 through while a pass is busy and reads one row from all eight banks at once

@@ -706,8 +706,43 @@ Die, one row of margin on each side         126.036 by 163.620 um,
 Aspect ratio                                1.298
 ==========================================  ==========================
 
+7.4 Area of kazbek_sru_h
+------------------------
+
+The half-depth banks take 2,889.2 um\ :sup:`2` against 5,617.9
+um\ :sup:`2` at full depth, so they free 2,728.7 um\ :sup:`2`. The die
+area goal of ``kazbek_sru_h`` is release 3.0's die of 20,622.0
+um\ :sup:`2` less that area, rounded down to 17,890 um\ :sup:`2`, so the cells
+keep about the share of the core that release 3.0 gives them. The core
+keeps release 3.0's aspect. Its starting utilization is stated, counted as
+in section 7.3 on the synthesized netlist of ``kazbek_sru_h``, as listed
+below.
+
+==========================================  ==========================
+Item                                        ``kazbek_sru_h``
+==========================================  ==========================
+Die area goal                               17,890 um\ :sup:`2`
+Cells of the netlist, LEF area              6,160.8 um\ :sup:`2`
+Eight banks of 16.72 by 21.6 um             2,889.2 um\ :sup:`2`
+Core                                        116.748 by 151.740 um,
+                                            17,715 um\ :sup:`2`
+Starting utilization                        51.1%
+Die, one row of margin on each side         117.288 by 152.280 um,
+                                            17,860.6 um\ :sup:`2`
+Aspect ratio                                1.298
+==========================================  ==========================
+
+The half-depth RTL holds one bit fewer in each bank address, in the
+drain's request row and in the result count, and the cells of its netlist
+take 22.8 um\ :sup:`2` less than release 3.0's.
+
 8 Floorplan
 ===========
+
+Sections 8.1 to 8.3 give the floorplan of ``kazbek_sru`` and sections 8.4
+and 8.5 that of ``kazbek_sru_h``. The data flow from the north edge to the
+south edge, the 2.16 um grid of the bank origins, the bank orientations and
+the pin edges, layers and order are common to both.
 
 8.1 Outline
 -----------
@@ -827,6 +862,58 @@ south pins may lie above the banks and the west pins cross the west column
 to the control domain. The supply pins are the M9 straps of the power grid
 (section 10).
 
+8.4 Outline and banks of kazbek_sru_h
+-------------------------------------
+
+``kazbek_sru_h`` has a core of 116.748 um by 151.740 um and a die of
+117.288 um by 152.280 um (17,860.6 um\ :sup:`2`, aspect 1.298), fixed once
+chosen (section 7.4). Its banks are 21.6 um tall, so a column of four fits
+the core at every aspect and the outline is set by the cells. The banks are
+placed for the data flow. The scatter writes them from the middle of the
+core, and the drain reads a word of each in every cycle towards the south
+edge. The placement is set up as listed below.
+
+- Banks 0 to 3 stand in a column flush with the west core edge in MY, and
+  banks 4 to 7 in a column flush with the east core edge in R0, so every
+  pin edge faces the centre. Banks 0 and 4 are at the top of their columns.
+- Banks 3 and 7 are flush with the south core edge, with their origins at
+  y 2.16 um, the lowest point of the 2.16 um grid inside the core. The
+  banks of a column stand at a pitch of 23.76 um, a multiple of that grid,
+  so every bank pin lies on an M4 track and the rows stay whole. Each column
+  ends at y 95.04 um.
+- Neighbouring banks of a column stand 2.16 um apart, so no two banks abut.
+  No bank is turned by 90 degrees, because its M4 supply bars reach the
+  grid only through the vertical M5 straps.
+- The read channels of section 8.2 stand beside the pin edges of banks 3
+  and 7, at the foot of the columns. The band above release 3.0's south
+  pair has no counterpart here.
+
+The drain then gathers the 256 read bits of each column by its south
+corner, as in releases 2.1 and 3.0, below the south pins that carry them.
+The cells fill the core between the columns and across its whole width
+above them, where the element input enters from the north edge.
+
+The alternative plan kept columns of two at the south ends of the west and
+east edges and stood banks 2 and 3, and banks 6 and 7, back to back in the
+west and east halves of the south edge, in the manner of release 3.0's
+pair. Both plans were built with the same scripts and judged at global
+placement and global route as in run r29, by the congestion map per layer,
+the worst paths by class, the read wire and the clock latency. The columns
+of four were chosen. The comparison is recorded in run r32.
+
+8.5 Pins of kazbek_sru_h
+------------------------
+
+The pins of ``kazbek_sru_h`` keep release 3.0's edges, layers and order on
+every edge, the west order of section 8.3 with its scan pairs included. They
+are placed by the rules of section 8.3 on the derivative's die. The north
+and south places are scaled to its width and moved onto M5 tracks at least
+0.096 um apart in order. The west pins stand on M6 at least 0.384 um apart,
+with ``clk`` at mid-height. The control group spans the mid-height of the
+west edge, which lies in front of the west column of banks, so its pins
+face banks rather than cells and their wires cross the column to the
+control domain above the banks' obstruction. The LEF is compared with release 3.0's (section 14).
+
 9 Clock tree
 ============
 
@@ -911,6 +998,20 @@ the ``clk`` pin, which the timing models leave to the top. On the clock
 tree stage's wire estimates the ``clk`` figure is 330.3 ps (346.8 ps with
 derates), so the estimate runs close to the limit while the routed figure
 does not.
+
+The figures above are those of ``kazbek_sru``. ``kazbek_sru_h`` sits on
+the same spine, so that the processor can take either macro without
+rebalancing it. Its models must carry a latency within 5 ps of 216.2 ps at
+SS and 133.0 ps at FF, which is 211.2 to 221.2 ps and 128.0 to 138.0 ps,
+and its insertion delay must stay at most 350 ps on ``clk`` and 420 ps on
+``clk_ctl``. Its tree is built by the rules of this section, with a pad at
+its root and the banks on a branch of their own. Its core is smaller than
+release 3.0's, so the tree is shorter again, and the pad's place is a
+setting of the level that brings both corners into their windows rather
+than to the middles. ``make clock-latency`` at the level gives the models'
+figure. Every bank clock must lead its nearest ungated leaf by 30 ps at FF
+at the tree stage and on the routed database, and the registers on port
+paths stay within 40 ps of the mean arrival, 5% of the 800 ps period.
 
 10 Power grid and IR drop
 =========================
@@ -1238,11 +1339,45 @@ release 2.1's by ``make check-lef-release`` (section 8.3). The project's
 outline, floorplan and pin checks take the level and hold each to its own
 outline and bank arrangement: ``kazbek_sru`` and ``kazbek_sru_1250`` to the
 frozen core with columns of four, ``kazbek_sru_1250c`` to its fixed core
-with columns of three and the south pair.
+with columns of three and the south pair, and ``kazbek_sru_h`` to its fixed
+core with columns of four on the south edge at a pitch of 23.76 um.
+
+The half-depth derivative is the level ``kazbek_sru_h``, configured in
+``signoff/kazbek_sru_h.toml``, which includes the locked
+``signoff/kazbek_sru_h.limits.toml``: the limits of ``kazbek_sru_1250c``
+with the die area goal at 17,890 um\ :sup:`2` (section 7.4). The clocks are
+``clk`` at 800 ps and ``clk_ctl`` at 1,600 ps, the modes are ``func`` and
+``shift``, and the port budgets are those of section 12.4. ``levels.mk``
+gives the level its top, build folder (``build/h``), design description
+(``designs/kazbek_sru_h.json``), flow settings and bank master.
+``make signoff`` signs off both levels, ``kazbek_sru_1250c`` first. The
+items in which the two configurations differ are listed below.
+
+==========================  ===========================  ===========================
+Item                        ``kazbek_sru_1250c``         ``kazbek_sru_h``
+==========================  ===========================  ===========================
+Top and macro cell          ``kazbek_sru``               ``kazbek_sru_h``
+Bank macro and its model    ``fakeram_256x64``,          ``fakeram7_128x64``,
+                            ``sim/fakeram_256x64.sv``    ``sim/fakeram7_128x64.sv``
+Die area goal               20,645 um\ :sup:`2`          17,890 um\ :sup:`2`
+Unread input bits allowed   Byte offsets of the AXI      The same, and
+                            addresses, upper half of     ``drain_req_row[7]``
+                            the write data and its       (section 2.4)
+                            strobes
+LEF compared with           Release 2.1's                Release 3.0's
+Cell power goal             25.0 mW                      25.0 mW
+``power_mw`` recorded       Release 2.1's 52.488 mW      Release 3.0's 52.929 mW
+beside
+==========================  ===========================  ===========================
+
+The derivative is a macro of its own on its own outline, so its
+configuration freezes nothing against a layout of ``kazbek_sru``.
 
 The measured figures of sections 3.5 and 7 to 11 come from the layouts of
 releases 1.0 to 1.2 at 909 ps, each judged by a full sign-off run and by the
-project's own checks, unless a section gives a run of release 2.0.
+project's own checks, unless a section gives a run of release 2.0. The
+figures of ``kazbek_sru_h`` in sections 7.4 and 8.4 come from its
+synthesized netlist and its floorplan.
 
 15 Spare cells
 ==============
@@ -1931,6 +2066,14 @@ Release  Change
          ``REVISION`` reads 0x53520301. Each drain queue row has its own
          clock gate (group Q, section 3.6), which takes 1,536 registers
          off the free-running clock.
+3.0      The release 2.1 function and ports on base revision 4, on a
+         compact outline that is not a drop-in (sections 7.3 and 8.1 to
+         8.3). ``REVISION`` reads 0x53520401.
+4.0      First release of the half-depth derivative ``kazbek_sru_h``, a
+         second macro with banks of 128 rows and 1,024 results per pass
+         (sections 1.1, 2.4, 7.4, 8.4 and 8.5). ``REVISION`` reads
+         0x53480101, block identifier 0x5348 with base revision 1 and
+         metal revision 1. Release 3.0 stays the full-depth product.
 =======  ==================================================================
 
 Release 1.0 holds no spare cells, so any logic fix would have needed new

@@ -11,6 +11,12 @@ block at half the ``clk`` rate and is seen at the boundary through
 ``ctl_phase``. The results that a pass writes, and their format, are
 defined in section 2 of the Kazbek-SRU Block Specification.
 
+The half-depth derivative ``kazbek_sru_h`` has the same ports, bit for bit,
+and every rule of this document holds for it as well. Its banks hold 128
+rows instead of 256, which changes the rows that a drain request reads
+(section 3.3) and the result limit and revision that the registers report
+(section 4.4).
+
 In this document an edge is a rising edge of ``clk``. A value said to be
 set "at" an edge is the register's value after that edge.
 
@@ -46,7 +52,7 @@ Port                 Dir    Width  Function
 ``drain_req_valid``  in         1  A row read is requested
 ``drain_req_ready``  out        1  The block takes the request at the next
                                    edge
-``drain_req_row``    in         8  Row to read, 0 to 255
+``drain_req_row``    in         8  Row to read, 0 to 255 (section 3.3)
 ``drain_rsp_valid``  out        1  A row is offered
 ``drain_rsp_ready``  in         1  The receiver takes the row at the next
                                    edge
@@ -195,6 +201,29 @@ power-up, ``drain_rsp_data`` is unknown in a four-state simulation until
 the first response is loaded, and after a core reset it holds a stale row.
 Only ``drain_rsp_valid`` tells whether it holds a response.
 
+3.3 Rows by product
+-------------------
+
+The rows that a request reads in each product are listed below.
+
+==================  ========  ===================  ============================
+Product             Rows      Bits of              Request for row 128 to 255
+                              ``drain_req_row``
+                              read
+==================  ========  ===================  ============================
+``kazbek_sru``      0 to 255  7:0                  Reads that row
+``kazbek_sru_h``    0 to 127  6:0                  Reads the row less 128
+==================  ========  ===================  ============================
+
+In ``kazbek_sru_h`` bit 7 of ``drain_req_row`` is not read. A request for a
+row from 128 to 255 is transferred and answered like any other, and returns
+the words of the row 128 below it. Result n of a pass lies in bank n mod 8
+at row n div 8, so the rows 0 to 127 hold results 0 to 1,023. After a pass
+that drops results past the limit (``OVERFLOW``), those rows hold results 0
+to 1,023 of that pass, and no dropped result has overwritten any of them.
+The timing of sections 3.1 and 3.2 holds at both depths, with the response
+transferred at edge A+4 at the latest while ``drain_rsp_ready`` is high.
+
 4 Control port
 ==============
 
@@ -260,6 +289,7 @@ Offset  Register      Access  Content                                Reset
 0x04    ``VECTORS``   RW      Vectors per pass, bits 15:0            1
 0x08    ``STATUS``    mixed   Pass status                            note
 0x0C    ``RESULTS``   RO      Results written, bits 11:0             core
+                              (bits 10:0 in ``kazbek_sru_h``)
 0x10    ``SEGMENTS``  RO      Non-empty segments, bits 31:0          core
 0x14    ``REVISION``  RO      Block identifier and revisions         fixed
 ======  ============  ======  =====================================  =======
@@ -282,8 +312,9 @@ Register      Bit    Field                 Access  Function
 ``STATUS``    0      ``BUSY``              RO      A pass is running
 ``STATUS``    1      ``DONE``              W1C     A pass has finished
 ``STATUS``    2      ``CORE_RESET``        RO      The core is in reset
-``STATUS``    3      ``OVERFLOW``          RO      More than 2,048 non-empty
-                                                   segments in the pass
+``STATUS``    3      ``OVERFLOW``          RO      More non-empty segments in
+                                                   the pass than the result
+                                                   limit
 ``STATUS``    4      ``LENGTH_ERROR``      RO      A vector or segment was over
                                                    65,536 elements
 ``STATUS``    5      ``START_IGNORED``     W1C     A start was not carried out
@@ -292,6 +323,7 @@ Register      Bit    Field                 Access  Function
 ``STATUS``    7      ``ABORTED``           W1C     A started pass ended without
                                                    ``DONE``
 ``REVISION``  31:16  ``BLOCK_ID``          RO      Block identifier, 0x5352
+                                                   or 0x5348
 ``REVISION``  15:8   ``BASE_REVISION``     RO      Revision of the base layers
 ``REVISION``  7:0    ``METAL_REVISION``    RO      Revision of the metal and
                                                    via layers
@@ -313,6 +345,25 @@ changes only the metal and via layers raises ``METAL_REVISION``, and one
 that needs new base layers raises ``BASE_REVISION``. The value depends on
 neither reset. A write to ``REVISION`` has no effect and returns OKAY.
 
+``kazbek_sru_h`` carries the block identifier 0x5348, and its base and
+metal revisions count its own layers, from 1. Its first layout, release
+4.0, reads 0x53480101, base revision 1 with metal revision 1. Software
+tells the two products apart by ``BLOCK_ID`` alone. The values that differ
+between the products are listed below.
+
+=============================  ======================  ======================
+Item                           ``kazbek_sru``          ``kazbek_sru_h``
+=============================  ======================  ======================
+``BLOCK_ID``                   0x5352                  0x5348
+``REVISION`` of the latest     0x53520401              0x53480101
+release                        (release 3.0)           (release 4.0)
+Result limit                   2,048                   1,024
+``OVERFLOW`` set at            More than 2,048         More than 1,024
+                               non-empty segments      non-empty segments
+``RESULTS``                    0 to 2,048, bits 11:0   0 to 1,024, bits 10:0,
+                                                       bit 11 reads 0
+=============================  ======================  ======================
+
 ``BUSY``, ``CORE_RESET``, ``OVERFLOW``, ``LENGTH_ERROR``, ``RESULTS`` and
 ``SEGMENTS`` are sampled from the core at every ``clk_ctl`` edge, so they
 are one control edge old. A read returns the sample taken at the
@@ -321,8 +372,9 @@ values that ``DONE``, ``START_PENDING`` and ``START_IGNORED`` took at that
 same edge. While the core is in reset they read 0, except
 ``CORE_RESET``, which reads 1. ``OVERFLOW``, ``LENGTH_ERROR``,
 ``RESULTS`` and ``SEGMENTS`` clear when a pass starts and keep their values
-after it ends. ``RESULTS`` stops at 2,048 and ``SEGMENTS`` wraps at
-2\ :sup:`32`.
+after it ends. ``RESULTS`` stops at the result limit, 2,048 in
+``kazbek_sru`` and 1,024 in ``kazbek_sru_h``, and ``SEGMENTS`` wraps at
+2\ :sup:`32`. ``SEGMENTS`` counts the dropped results as well.
 
 4.5 Start, done and interrupt
 -----------------------------
@@ -699,3 +751,6 @@ outcomes listed below. No other pair of requests shares a resource.
      - Not transferred until the next pass opens.
    * - Drain request while a pass is busy
      - Not transferred until the pass has written its last result.
+   * - Drain requests for rows r and r + 128 in ``kazbek_sru_h``
+     - Both read row r, and each gets its own response in request order
+       (section 3.3).

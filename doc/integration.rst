@@ -9,6 +9,12 @@ These notes state what the processor top must provide and what it may
 assume. The ports and their timing are specified in the Kazbek-SRU
 Interface document (``doc/interface.rst``).
 
+A processor that takes shorter passes for a smaller block uses the
+half-depth derivative ``kazbek_sru_h`` instead, a second macro with banks
+of 128 rows and 1,024 results per pass. Its ports, edges and clock latency
+are those of release 3.0, and every note below holds for it unless section
+13 gives its own.
+
 1 Hand-off views
 ================
 
@@ -18,7 +24,8 @@ which ``make signoff`` also runs, together with the view checks of section
 written with one corner loaded in each session, and come from constraints
 without input drivers, so that no corner takes another's delays and no
 driver delay is counted twice. A stored layout is named by
-``VIEWS_LAYOUT`` and is only read.
+``VIEWS_LAYOUT`` and is only read. The files below are those of
+``kazbek_sru``, and section 13.4 gives those of ``kazbek_sru_h``.
 
 The views, how each is built and what it is checked against are listed
 below.
@@ -151,7 +158,9 @@ Release 3.0 has a smaller core and a faster tree, which a pad at its root
 and the pad's place bring back to that latency. Its models carry 217.2 ps
 at SS and 132.4 ps at FF (run r30), within 1.0 ps of release 2.0's at both
 corners, so the processor keeps its spine as balanced for releases 2.0 and
-2.1. The block's own check gives 240.7 ps at SS.
+2.1. The block's own check gives 240.7 ps at SS. The derivative
+``kazbek_sru_h`` is held within 5 ps of release 2.0's latency at both
+corners as well (section 13.3).
 
 The registers on port paths arrive within 45 ps of the block's mean
 arrival, and the port budgets of the interface count from that mean. The
@@ -351,6 +360,12 @@ and reads 0x53520301, base revision 3 with metal revision 1. Release 3.0,
 on its new outline, reads 0x53520401, base revision 4 with metal revision
 1.
 
+``kazbek_sru_h`` reads 0x53480101 in its first layout, release 4.0, which
+is the block identifier 0x5348, base revision 1 and metal revision 1. Its
+revisions count its own layers, so a driver that serves both products
+tells them apart by the block identifier and takes the result limit from
+it (1,024 results per pass instead of 2,048).
+
 9 Spare cells
 =============
 
@@ -508,3 +523,104 @@ masks of the change (run r14):
 
 M8, M9, V7, V8 and every pin and label layer are those of release 1.1.
 
+13 Half-depth derivative ``kazbek_sru_h``
+=========================================
+
+13.1 A second macro
+-------------------
+
+``kazbek_sru_h`` is built from the same RTL as ``kazbek_sru``, with eight
+``fakeram7_128x64`` banks of 128 rows instead of eight ``fakeram_256x64``
+banks of 256. A pass holds 1,024 results, ``RESULTS`` reads 0 to 1,024,
+``OVERFLOW`` is set at more than 1,024 non-empty segments, and a drain
+request for a row from 128 to 255 reads the row 128 below it, because bit
+7 of ``drain_req_row`` is not read. The Kazbek-SRU Interface document gives
+these rules in its sections 3.3 and 4.4. Everything else at the ports is
+the same, including the drain response within four cycles.
+
+The macro has a cell name of its own, ``kazbek_sru_h``, in its LEF, GDS,
+netlist, SPEF and timing models, so its views can stand in one library with
+those of ``kazbek_sru``. Each netlist defines its top module alone, with
+the logic flattened below it. The library must also hold the LEF, GDS
+outline and typical Liberty view of ``fakeram7_128x64``, which the
+derivative instantiates in place of ``fakeram_256x64``.
+
+13.2 Pins and placement
+-----------------------
+
+The derivative is not a drop-in for release 3.0. Its die is 117.288 um wide
+and 152.280 um tall (17,860.6 um\ :sup:`2`, against release 3.0's
+20,622.0 um\ :sup:`2`), and the processor takes its LEF into its
+floorplan. Four copies take 11,045.6 um\ :sup:`2` less than four of
+release 3.0.
+
+The signal pins keep release 3.0's names, directions, edges, layers and
+order, on the west edge too, as listed below. Their places are set by the
+same rules on the smaller die. The east edge has no signal pins.
+
+=======  =====  ======  ===================================================
+Edge     Pins   Layer   Interfaces and spacing
+=======  =====  ======  ===================================================
+North      547  M5      Element input, from the vector register file, at
+                        least 0.096 um apart
+South      524  M5      Drain request and response, at least 0.096 um
+                        apart
+West       137  M6      Clock, resets, ``ctl_phase``, AXI4-Lite, ``irq``,
+                        scan, every pin 0.384 um or more from the next,
+                        ``clk`` at mid-height
+=======  =====  ======  ===================================================
+
+``make check-lef-release`` at the level ``kazbek_sru_h`` compares the LEF
+with release 3.0's and fails if a signal pin, direction, layer, edge or
+place in the order differs. The outline, the pin places and the straps are
+listed as changed. The copies may be placed in R0 or MY, as in section 5,
+and the LEF obstructs M1 to M8 over the whole outline.
+
+13.3 Clock latency
+------------------
+
+The derivative sits on the same core clock spine as ``kazbek_sru``, so the
+processor can take either macro without rebalancing the spine. The latency
+that its timing models carry from an ideal edge at the ``clk`` pin is held
+within 5 ps of 216.2 ps at SS and 133.0 ps at FF, that is 211.2 to 221.2
+ps at SS and 128.0 to 138.0 ps at FF. Its insertion delay is at most 350 ps
+on ``clk`` and 420 ps on ``clk_ctl``, and the registers on port paths
+arrive within 40 ps of the block's mean arrival. The top balances to the
+figures of the final routed views of the derivative, as section 2.1
+describes, and the rules of sections 2.2 and 2.3 hold unchanged.
+
+13.4 Views
+----------
+
+``make views`` at the level ``kazbek_sru_h`` writes the derivative's views
+from its final routed database by the recipe of section 1, into
+``build/h/views``, and runs the view checks of section 1.4 on them. The
+views are listed below.
+
+=========  ============================================================
+View       Files
+=========  ============================================================
+GDS        ``kazbek_sru_h.gds``
+LEF        ``kazbek_sru_h.lef``
+Netlist    ``kazbek_sru_h.v``
+SPEF       ``kazbek_sru_h.spef``
+SDC        ``kazbek_sru_h.func.sdc``, ``kazbek_sru_h.shift.sdc``
+Liberty    ``kazbek_sru_h_func_ss.lib``, ``kazbek_sru_h_func_ff.lib``,
+           ``kazbek_sru_h_shift_ss.lib``, ``kazbek_sru_h_shift_ff.lib``
+=========  ============================================================
+
+The models have the single clock pin ``clk`` and the arcs of section 1.1.
+The banks of the derivative also have a typical view only, so the
+estimates of section 1.3 hold for it in the same way.
+
+13.5 Power, IR drop and scan
+----------------------------
+
+The standard-cell power of the workload run is held to 25.0 mW, the goal of
+release 3.0, and the total power is recorded beside release 3.0's 52.929
+mW. The static IR drop is held to 2% per rail from the M9 pins, so the
+split of section 6.3 between the top and the block holds. The power, the
+IR drop and the power per bank that the analysis assumes, beside the 3 mW
+basis of section 6.2, are given with the release layout in the Kazbek-SRU
+Release History. The supply pins and the scan chains follow sections 6.1
+and 7.

@@ -881,7 +881,8 @@ edge. The placement is set up as listed below.
   banks of a column stand at a pitch of 23.76 um, a multiple of that grid,
   so every bank pin lies on an M4 track and the rows stay whole. Each column
   ends at y 95.04 um.
-- Neighbouring banks of a column stand 2.16 um apart, so no two banks abut.
+- Neighbouring banks of a column stand 2.16 um apart, so no two banks
+  abut.
   No bank is turned by 90 degrees, because its M4 supply bars reach the
   grid only through the vertical M5 straps.
 - The read channels of section 8.2 stand beside the pin edges of banks 3
@@ -912,7 +913,8 @@ and south places are scaled to its width and moved onto M5 tracks at least
 with ``clk`` at mid-height. The control group spans the mid-height of the
 west edge, which lies in front of the west column of banks, so its pins
 face banks rather than cells and their wires cross the column to the
-control domain above the banks' obstruction. The LEF is compared with release 3.0's (section 14).
+control domain above the banks' obstruction. The LEF is compared with
+release 3.0's (section 14).
 
 9 Clock tree
 ============
@@ -1344,8 +1346,9 @@ core with columns of four on the south edge at a pitch of 23.76 um.
 
 The half-depth derivative is the level ``kazbek_sru_h``, configured in
 ``signoff/kazbek_sru_h.toml``, which includes the locked
-``signoff/kazbek_sru_h.limits.toml``: the limits of ``kazbek_sru_1250c``
-with the die area goal at 17,890 um\ :sup:`2` (section 7.4). The clocks are
+``signoff/kazbek_sru_h.limits.toml``. These are the limits of
+``kazbek_sru_1250c`` with the die area goal at 17,890 um\ :sup:`2`
+(section 7.4). The clocks are
 ``clk`` at 800 ps and ``clk_ctl`` at 1,600 ps, the modes are ``func`` and
 ``shift``, and the port budgets are those of section 12.4. ``levels.mk``
 gives the level its top, build folder (``build/h``), design description

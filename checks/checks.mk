@@ -7,33 +7,38 @@
 # ----------------------------------------------------------------------------
 
 CHECKS_DIR        ?= checks
-CHECKS_BUILD      ?= build/checks
+CHECKS_BUILD      ?= $(LEVEL_BUILD)/checks
 CHECKS_THREADS    ?= 2
 CHECKS_PYTHON     ?= python3
 CHECKS_OPENROAD   ?= openroad -exit -no_init -threads $(CHECKS_THREADS)
 FLOW_HOME         ?= /opt/orfs/flow
 
-CHECK_TOP         ?= kazbek_sru
-CHECK_SYNTH       ?= build/synth/kazbek_sru.v
-CHECK_SETTINGS    ?= flow/settings.tcl
+# Level's top, netlist, settings, layouts and bank model (levels.mk). The
+# bank master itself reaches the Tcl checks through the environment.
+CHECK_TOP         ?= $(LEVEL_TOP)
+CHECK_SYNTH       ?= $(LEVEL_BUILD)/synth/$(LEVEL_TOP).v
+CHECK_SETTINGS    ?= flow/settings.tcl $(LEVEL_SETTINGS)
 CHECK_OVERRIDES   ?= $(FLOW_SETTINGS)
 CHECK_FUNC_SDC    ?= constraints/kazbek_sru.func.sdc
-CHECK_PLACED_DEF  ?= build/flow/2_place.def
-CHECK_CTS_DEF     ?= build/flow/3_cts.def
-CHECK_FINAL_DEF   ?= build/flow/final.def
-CHECK_DESIGN      ?= design.json
+CHECK_PLACED_DEF  ?= $(LEVEL_BUILD)/flow/2_place.def
+CHECK_CTS_DEF     ?= $(LEVEL_BUILD)/flow/3_cts.def
+CHECK_FINAL_DEF   ?= $(LEVEL_BUILD)/flow/final.def
+CHECK_DESIGN      ?= $(LEVEL_DESIGN)
+CHECK_MODEL       ?= $(BANK_MODEL)
 
 # Level whose outline, bank arrangement and pin spacing the layout checks
-# hold. The main line builds the compact outline, and earlier releases
-# rebuild with the checks of their own commits.
-CHECK_LEVEL       ?= kazbek_sru_1250c
+# hold. Earlier releases rebuild with the checks of their own commits.
+CHECK_LEVEL       ?= $(LEVEL)
 
 # Final database, its spare-island record and metal revision. A metal-only
 # release names the spares that it uses (none when empty) and its start DEF,
 # whose chains the spare flops keep.
-CHECK_SPARE_RELEASE   ?= 3.0
-CHECK_SPARE_DEF       ?= build/flow/final.def
-CHECK_SPARE_RECORD    ?= build/flow/spare_islands.csv
+CHECK_RELEASE_kazbek_sru_1250c := 3.0
+CHECK_RELEASE_kazbek_sru_h     := 4.0
+
+CHECK_SPARE_RELEASE   ?= $(CHECK_RELEASE_$(LEVEL))
+CHECK_SPARE_DEF       ?= $(LEVEL_BUILD)/flow/final.def
+CHECK_SPARE_RECORD    ?= $(LEVEL_BUILD)/flow/spare_islands.csv
 CHECK_SPARE_REVISION  ?= 1
 CHECK_SPARE_USED      ?=
 CHECK_SPARE_START_DEF ?=
@@ -92,7 +97,7 @@ define scan_shift
 	CHECK_DEF=$(2) CHECK_NETLIST=$(CHECKS_BUILD)/$(1)/netlist.v \
 	    $(CHECKS_OPENROAD) $(CHECKS_DIR)/def_netlist.tcl > $(CHECKS_BUILD)/$(1)/netlist.log 2>&1
 	$(CHECKS_PYTHON) $(CHECKS_DIR)/scan_shift.py $(CHECKS_BUILD)/$(1)/netlist.v $(CHECKS_BUILD)/$(1)/chains.json \
-	    --top $(CHECK_TOP) --model sim/fakeram_256x64.sv --out $(CHECKS_BUILD)/$(1)/shift --threads $(CHECKS_THREADS)
+	    --top $(CHECK_TOP) --model $(CHECK_MODEL) --out $(CHECKS_BUILD)/$(1)/shift --threads $(CHECKS_THREADS)
 endef
 
 check-scan-shift:
@@ -123,12 +128,12 @@ check-fourstate: check-fourstate-rtl check-fourstate-synth
 check-fourstate-rtl:
 	mkdir -p $(CHECKS_BUILD)/fourstate/rtl
 	$(CHECKS_PYTHON) $(CHECKS_DIR)/fourstate.py --simulator "$(FOURSTATE_SIM)" --design $(CHECK_DESIGN) \
-	    --out $(CHECKS_BUILD)/fourstate/rtl
+	    --model $(CHECK_MODEL) --out $(CHECKS_BUILD)/fourstate/rtl
 
 check-fourstate-synth:
 	mkdir -p $(CHECKS_BUILD)/fourstate/synth
 	$(CHECKS_PYTHON) $(CHECKS_DIR)/fourstate.py --simulator "$(FOURSTATE_SIM)" --design $(CHECK_DESIGN) \
-	    --netlist $(CHECK_SYNTH) --out $(CHECKS_BUILD)/fourstate/synth
+	    --netlist $(CHECK_SYNTH) --model $(CHECK_MODEL) --out $(CHECKS_BUILD)/fourstate/synth
 
 # ----------------------------------------------------------------------------
 # Spare-cell islands, used spares and metal revision

@@ -3,7 +3,7 @@
 # ============================================================================
 
 set platform $::env(FLOW_HOME)/platforms/asap7
-foreach name {CHECK_DEF CHECK_NETLIST} {
+foreach name {CHECK_DEF CHECK_NETLIST BANK_MASTER} {
   if {![info exists ::env($name)]} {
     puts "FAIL def_netlist: cannot run: $name is not set"
     exit 2
@@ -18,7 +18,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavor {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/$::env(BANK_MASTER).lef
 read_def $::env(CHECK_DEF)
 
 # A net that shares its name with an instance is no legal Verilog; such nets

@@ -17,13 +17,15 @@ import layout_reader
 BENCH = os.path.join(os.path.dirname(os.path.abspath(__file__)), "fourstate_bench.sv")
 
 
-def design_sources(design_file):
+def read_design(design_file):
     with open(design_file) as handle:
         design = json.load(handle)
     files = list(design.get("files") or [])
     if not files:
         raise layout_reader.CheckError(f"{design_file} lists no RTL files")
-    return files, list(design.get("inc") or [])
+    if not design.get("top"):
+        raise layout_reader.CheckError(f"{design_file} names no top")
+    return design["top"], files, list(design.get("inc") or [])
 
 
 def rtl_uses_kit_cells(sources):
@@ -40,17 +42,16 @@ def main():
     parser.add_argument("--simulator", required=True, help="hook that runs a four-state simulation")
     parser.add_argument("--netlist", help="a synthesized netlist in place of the RTL")
     parser.add_argument("--design", default="design.json")
-    parser.add_argument("--model", nargs="*", default=["sim/fakeram_256x64.sv"])
+    parser.add_argument("--model", nargs="+", required=True, help="bank model of the level")
     parser.add_argument("--out", default="build/checks/fourstate")
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
 
     try:
+        top, sources, includes = read_design(arguments.design)
         if arguments.netlist:
             sources = [arguments.netlist]
             includes = []
-        else:
-            sources, includes = design_sources(arguments.design)
         for path in sources + arguments.model:
             if not os.path.isfile(path):
                 raise layout_reader.CheckError(f"{path} not found")
@@ -62,11 +63,14 @@ def main():
     # such as the ties of the metal revision
     if not arguments.netlist and not rtl_uses_kit_cells(sources):
         models = [path for path in models if not path.endswith("kit_cells.v")]
+    top_file = os.path.join(arguments.out, "top.sv")
+    with open(top_file, "w") as handle:
+        handle.write(f"`define FOURSTATE_TOP {top}\n")
     file_list = os.path.join(arguments.out, "files.f")
     with open(file_list, "w") as handle:
         for directory in includes:
             handle.write(f"+incdir+{os.path.abspath(directory)}\n")
-        for path in models + sources + [BENCH]:
+        for path in models + sources + [top_file, BENCH]:
             handle.write(os.path.abspath(path) + "\n")
 
     command = shlex.split(arguments.simulator) + ["fourstate_bench", str(arguments.seed), file_list]

@@ -54,7 +54,8 @@ module fourstate_bench;
   logic [15:0]  scan_in;
   logic [15:0]  scan_out;
 
-  kazbek_sru dut (.*);
+  // Top of the level, defined by the check in a file of its own
+  `FOURSTATE_TOP dut (.*);
 
   always #(PERIOD / 2) clk = ~clk;
 

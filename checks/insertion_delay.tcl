@@ -20,6 +20,7 @@ set parasitics  [setting CHECK_PARASITICS placement]
 set limits      [setting CHECK_LIMITS "clk 350 clk_ctl 420"]
 set platform    [setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
 set sequential  [setting CHECK_SEQUENTIAL_LIBERTY $platform/lib/NLDM]
+set bank        [setting BANK_MASTER]
 
 foreach path [list $def_file $sdc_file] {
   if {![file exists $path]} {
@@ -40,7 +41,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavor {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/$bank.lef
 
 foreach flavor {R L SL} {
   foreach group {AO OA SIMPLE INVBUF} {
@@ -48,7 +49,7 @@ foreach flavor {R L SL} {
   }
   read_liberty $sequential/asap7sc7p5t_SEQ_${flavor}VT_SS_nldm_220123.lib
 }
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+read_liberty $platform/lib/NLDM/$bank.lib
 
 # ----------------------------------------------------------------------------
 # Database and constraints

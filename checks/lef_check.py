@@ -80,7 +80,7 @@ def read_macro(path, top):
 # ----------------------------------------------------------------------------
 
 def read_layout(path):
-    layout = {"units": 1000.0, "die": None, "pins": {}, "straps": {}}
+    layout = {"design": None, "units": 1000.0, "die": None, "pins": {}, "straps": {}}
     section = None
     statement = ""
     net = None
@@ -88,7 +88,9 @@ def read_layout(path):
         for line in handle:
             text = line.strip()
             if section is None:
-                if text.startswith("UNITS DISTANCE MICRONS"):
+                if text.startswith("DESIGN "):
+                    layout["design"] = text.split()[1]
+                elif text.startswith("UNITS DISTANCE MICRONS"):
                     layout["units"] = float(text.split()[3])
                 elif text.startswith("DIEAREA"):
                     numbers = [float(word) / layout["units"] for word in re.findall(r"-?\d+", text)]
@@ -129,6 +131,8 @@ def read_layout(path):
                     layout["straps"].setdefault(net, []).append(tuple(v / layout["units"] for v in rect))
     if layout["die"] is None:
         raise CheckError(f"{path} has no DIEAREA")
+    if layout["design"] is None:
+        raise CheckError(f"{path} names no DESIGN")
     return layout
 
 
@@ -211,12 +215,12 @@ def main():
     parser = argparse.ArgumentParser(description="Compare the block abstract with the final DEF.")
     parser.add_argument("lef")
     parser.add_argument("def_file")
-    parser.add_argument("--top", default="kazbek_sru")
+    parser.add_argument("--top", help="macro of the LEF, the DEF's design unless given")
     arguments = parser.parse_args()
 
     try:
-        macro = read_macro(arguments.lef, arguments.top)
         layout = read_layout(arguments.def_file)
+        macro = read_macro(arguments.lef, arguments.top or layout["design"])
     except (CheckError, OSError, ValueError, IndexError) as error:
         fail_to_run(NAME, error)
 

@@ -227,6 +227,7 @@ if {$role eq "model"} {
   set netlist [setting CORRELATION_NETLIST]
   set sdc     [setting CORRELATION_SDC]
   set out     [setting CORRELATION_OUT]
+  set top     [setting LEVEL_TOP]
   set report_file $out.paths
   set folder  [file dirname $out]
 
@@ -248,15 +249,15 @@ if {$role eq "model"} {
   }
   set wrapper $folder/[file rootname [file tail $out]].wrapper.v
   set handle [open $wrapper w]
-  puts $handle "module kazbek_sru_model ([join $names {, }]);"
+  puts $handle "module ${top}_model ([join $names {, }]);"
   puts $handle [join $declarations "\n"]
-  puts $handle "  kazbek_sru block ([join [lmap name $names {format {.%s(%s)} $name $name}] {, }]);"
+  puts $handle "  $top block ([join [lmap name $names {format {.%s(%s)} $name $name}] {, }]);"
   puts $handle "endmodule"
   close $handle
 
   read_liberty $library
   read_verilog $wrapper
-  link_design kazbek_sru_model
+  link_design ${top}_model
 
   # The SDC's port clock and loads; the model holds the rest. A period that
   # the SDC sets once as a number is set here too, so that the clock reads it.

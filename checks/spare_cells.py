@@ -313,12 +313,14 @@ def read_used(path):
     return rows
 
 
-def bank_halo(path):
-    value = floorplan_targets.read_settings(path).get("bank_halo")
+def bank_halo(paths):
+    settings = {}
+    for path in paths:
+        floorplan_targets.read_settings(path, settings)
     try:
-        return float(value)
+        return float(settings.get("bank_halo"))
     except (TypeError, ValueError):
-        raise layout_reader.CheckError(f"settings {path} give no bank halo")
+        raise layout_reader.CheckError(f"settings {' '.join(paths)} give no bank halo")
 
 
 def find_islands(design):
@@ -1066,7 +1068,8 @@ def main():
     parser.add_argument("--metal-revision", type=int, default=1)
     parser.add_argument("--clock", default="clk")
     parser.add_argument("--ctl-gate", default="u_clock_reset.u_ctl_gate")
-    parser.add_argument("--settings", default="flow/settings.tcl", help="flow settings holding the bank halo")
+    parser.add_argument("--settings", nargs="+", default=["flow/settings.tcl"],
+                        help="flow settings holding the bank halo, each file over the ones before it")
     parser.add_argument("--lef", nargs="*", default=None)
     parser.add_argument("--json", help="write the items and recomputed figures here")
     parser.add_argument("--used", help="spares that the release uses (spare,master,island,role,function); "

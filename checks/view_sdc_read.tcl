@@ -15,6 +15,8 @@ set netlist  [setting CHECK_NETLIST]
 set spef     [setting CHECK_SPEF]
 set sdc      [setting CHECK_SDC]
 set corner   [setting CHECK_CORNER]
+set top      [setting LEVEL_TOP]
+set bank     [setting BANK_MASTER]
 
 foreach path [list $netlist $spef $sdc] {
   if {![file exists $path]} {
@@ -35,9 +37,9 @@ foreach flavor {RVT LVT SLVT} {
   read_liberty $folder/asap7sc7p5t_INVBUF_${flavor}_${corner}_nldm_220122.lib.gz
   read_liberty $folder/asap7sc7p5t_SEQ_${flavor}_${corner}_nldm_220123.lib
 }
-read_liberty $folder/fakeram_256x64.lib
+read_liberty $folder/$bank.lib
 read_verilog $netlist
-link_design kazbek_sru
+link_design $top
 read_spef $spef
 
 # ----------------------------------------------------------------------------

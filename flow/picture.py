@@ -20,6 +20,7 @@ if len(sys.argv) > 4:
         sys.exit(f"picture: no used spares listed in {sys.argv[4]}")
 width = int(os.environ.get("PICTURE_WIDTH", "480"))
 platform = os.environ["PLATFORM_DIR"]
+bank_master = os.environ["BANK_MASTER"]
 
 # ------------------------------------------------------------------------------
 # Source layout
@@ -43,7 +44,7 @@ def source_shapes(layer, datatype=0):
 
 
 # The bank has no layout in the kit, so its size comes from the LEF
-with open(os.path.join(platform, "lef", "fakeram_256x64.lef")) as lef:
+with open(os.path.join(platform, "lef", f"{bank_master}.lef")) as lef:
     bank_size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", lef.read())
 bank_outline = db.DBox(0, 0, float(bank_size.group(1)), float(bank_size.group(2)))
 
@@ -104,7 +105,7 @@ core = db.Box()
 banks = []
 for instance in top.each_inst():
     cell_name = layout.cell(instance.cell_index).name
-    if cell_name == "fakeram_256x64":
+    if cell_name == bank_master:
         banks.append((instance.property(1), instance.dcplx_trans * bank_outline))
     elif not cell_name.startswith("VIA"):
         core += instance.bbox()

@@ -36,8 +36,15 @@ if missing or extra:
              f"{len(extra)} powered instances are not in the DEF ({(missing + extra)[:3]})")
 
 
+# Banks are the block masters among the given LEFs
+bank_masters = sorted({component.master for component in design.components.values()
+                       if component.master in masters and masters[component.master].is_block()})
+if not bank_masters:
+    sys.exit(f"power_breakdown: no bank of the given LEFs in {def_file}")
+
+
 def family(master):
-    if master.startswith("fakeram"):
+    if master in bank_masters:
         return "bank"
     if master.startswith("ICG"):
         return "gate"
@@ -145,7 +152,7 @@ PORT_BUFFER = re.compile(r"(input|output)\d+$|scan_(in|out)_buffer_\d+$")
 REPAIR_BUFFER = re.compile(r"(rebuffer|load_slew)\d+$")
 
 KINDS = [
-    ("banks", "Banks (fakeram_256x64)"),
+    ("banks", f"Banks ({', '.join(bank_masters)})"),
     ("clock_root", "Clock buffers on the ungated clk, bank clock buffers included"),
     ("clock_gated", "Clock buffers behind clock gates"),
     ("clock_gates", "Datapath clock gates"),

@@ -8,6 +8,7 @@ import sys
 import klayout.db as db
 
 platform = os.environ["PLATFORM_DIR"]
+bank_master = os.environ["BANK_MASTER"]
 def_file, gds_file = sys.argv[1], sys.argv[2]
 
 technology = db.Technology()
@@ -21,7 +22,7 @@ lefs = [os.path.join(platform, "lef", name) for name in (
     "asap7sc7p5t_28_R_1x_220121a.lef",
     "asap7sc7p5t_28_L_1x_220121a.lef",
     "asap7sc7p5t_28_SL_1x_220121a.lef",
-    "fakeram_256x64.lef",
+    f"{bank_master}.lef",
 )]
 cells = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{flavour}_220121a.gds") for flavour in ("R", "L", "SL")]
 
@@ -38,7 +39,7 @@ top = layout.top_cell()
 # The bank macro ships without a layout and stays an empty black box; any
 # other cell without one is a fault
 missing = sorted({layout.cell(instance.cell_index).name for instance in top.each_inst()
-                  if layout.cell(instance.cell_index).is_empty()} - {"fakeram_256x64"})
+                  if layout.cell(instance.cell_index).is_empty()} - {bank_master})
 if missing:
     sys.exit(f"stream: cells without layout: {', '.join(missing)}")
 

@@ -4,12 +4,12 @@
 # ==============================================================================
 
 import argparse
+import os
 import re
 import statistics
 import sys
 
 BUFFER = re.compile(r"^(BUF|INV|HB)")
-BANK = "fakeram_256x64"
 
 
 # ------------------------------------------------------------------------------
@@ -80,14 +80,18 @@ def summary(label, lengths):
 def main():
     parser = argparse.ArgumentParser(description="routed wire of the input and read paths")
     parser.add_argument("def_file")
+    parser.add_argument("--bank", default=os.environ.get("BANK_MASTER"),
+                        help="bank master, the level's BANK_MASTER unless given")
     arguments = parser.parse_args()
+    if not arguments.bank:
+        sys.exit("wire_lengths: no bank master; give --bank or BANK_MASTER")
     masters, nets, pins = read_nets(arguments.def_file)
 
     inputs = [walk(net, masters, nets, pins) for net, (connections, _) in nets.items()
               if any(instance == "PIN" and pin.startswith("elem_") for instance, pin in connections)]
     reads = []
     for instance, master in masters.items():
-        if master != BANK:
+        if master != arguments.bank:
             continue
         for pin, net in pins.get(instance, []):
             if pin.startswith("rd_out"):

@@ -419,9 +419,10 @@ In ``kazbek_sru`` the results are held in eight ``fakeram_256x64`` macros
 of 256 words of 64 bits, each behind the wrapper ``sru_sram`` (instances
 ``u_bank0`` to ``u_bank7``). The macros are clocked by the ungated core
 clock. A macro is 16.72 um wide and 42 um tall, with every signal pin on its
-left edge in M4 and an obstruction over M1 to M4. The kit provides only a typical Liberty
-view (218 ps from clock to output, 50 ps setup and hold), so the macro is
-timed with a 10% derate, and every figure that rests on it is an estimate.
+left edge in M4 and an obstruction over M1 to M4. The kit provides only a
+typical Liberty view (218 ps from clock to output, 50 ps setup and hold), so
+the macro is timed with a 10% derate, and every figure that rests on it is
+an estimate.
 
 The kit's simulation model ORs each write into the old word and drives
 unknown data in a cycle without a read. Every simulation of ``kazbek_sru``

@@ -127,6 +127,21 @@ foreach {bank net} $banks {
     dict lappend quadrants ${half}_${side} $bank $net
 }
 
+# A level may group the banks itself, when a quadrant would hold banks far
+# apart along one column
+if {[llength $flow(bank_groups)]} {
+    set quadrants [dict create]
+    foreach group $flow(bank_groups) {
+        foreach {bank net} $banks {
+            regexp {u_bank(\d+)} [$bank getName] found index
+            if {$index in $group} { dict lappend quadrants group_[join $group _] $bank $net }
+        }
+    }
+    if {[tcl::mathop::+ {*}[lmap {name members} $quadrants { expr {[llength $members] / 2} }]] != [llength $banks] / 2} {
+        error "cts: bank groups $flow(bank_groups) do not hold every bank once"
+    }
+}
+
 foreach quadrant [lsort [dict keys $quadrants]] {
     set members [dict get $quadrants $quadrant]
     set sum_x 0

@@ -95,6 +95,7 @@ set flow(clock_max_skew)    30
 set flow(bank_branch_buffer) BUFx16f_ASAP7_75t_L
 set flow(bank_clock_buffer) BUFx12f_ASAP7_75t_L
 set flow(bank_branch_share) 0.75
+set flow(bank_groups)       {}
 set flow(bank_clock_lead)   30
 set flow(bank_buffer_offset) 4.0
 set flow(clock_root_pad)    {BUFx12f_ASAP7_75t_L}

@@ -27,9 +27,9 @@
     {"port": "ctl_rst_n", "active": "low", "sync": false}
   ],
   "bench": {
-    "top": "kazbek_sru_tb",
-    "files": ["model/sru_model.sv", "tb/sru_tb_pkg.sv", "tb/kazbek_sru_tb.sv"],
-    "inc": [],
+    "top": "kazbek_sru_h_tb",
+    "files": ["model/sru_model.sv", "tb/sru_tb_pkg.sv", "tb/kazbek_sru_h_tb.sv"],
+    "inc": ["tb"],
     "data": [],
     "timescale": "1ns/1ps",
     "plusargs": [

@@ -11,15 +11,20 @@ package sru_model_pkg;
 
   localparam int ELEMENTS     = 16;
   localparam int BANKS        = 8;
-  localparam int ROWS         = 256;
-  localparam int RESULT_LIMIT = BANKS * ROWS;
+  localparam int ROW_SPACE    = 256;
+  localparam int HALF_ROWS    = 128;
   localparam int LENGTH_LIMIT = 65536;
   localparam int BEAT_LIMIT   = LENGTH_LIMIT / ELEMENTS;
 
-  // REVISION fields
+  // REVISION fields of the full-depth block
   localparam logic [15:0] BLOCK_IDENTIFIER = 16'h5352;
   localparam logic [7:0]  BASE_REVISION    = 8'd4;
   localparam logic [7:0]  METAL_REVISION   = 8'd1;
+
+  // REVISION fields of the half-depth block
+  localparam logic [15:0] HALF_BLOCK_IDENTIFIER = 16'h5348;
+  localparam logic [7:0]  HALF_BASE_REVISION    = 8'd1;
+  localparam logic [7:0]  HALF_METAL_REVISION   = 8'd1;
 
   // STATUS bits that answer a START
   localparam int ANSWER_DONE    = 1;
@@ -59,10 +64,12 @@ package sru_model_pkg;
   class sru_model;
 
     int lanes;
+    int rows;
+    int result_limit;
 
-    // bank image
-    logic [63:0] bank_word  [BANKS][ROWS];
-    bit          bank_known [BANKS][ROWS];
+    // bank image, ROW_SPACE rows deep so that either depth fits
+    logic [63:0] bank_word  [BANKS][ROW_SPACE];
+    bit          bank_known [BANKS][ROW_SPACE];
 
     // pass state
     int unsigned     vectors;
@@ -83,10 +90,12 @@ package sru_model_pkg;
     int unsigned     beats;
     real             allowance;
 
-    function new(int lanes_setting = 8);
-      lanes = lanes_setting;
+    function new(int lanes_setting = 8, int rows_setting = ROW_SPACE);
+      lanes        = lanes_setting;
+      rows         = rows_setting;
+      result_limit = BANKS * rows;
       for (int bank = 0; bank < BANKS; bank++) begin
-        for (int row = 0; row < ROWS; row++) begin
+        for (int row = 0; row < ROW_SPACE; row++) begin
           bank_word[bank][row]  = '0;
           bank_known[bank][row] = 1'b0;
         end
@@ -125,14 +134,14 @@ package sru_model_pkg;
     function void close_segment();
       result_t result;
       if (segment_open && open_active > 0) begin
-        if (segment_total < RESULT_LIMIT) begin
+        if (segment_total < result_limit) begin
           result.number = int'(segment_total);
           result.tag    = open_tag;
           result.sum    = open_sum;
           results.push_back(result);
         end
         segment_total++;
-        if (segment_total > RESULT_LIMIT) begin
+        if (segment_total > result_limit) begin
           overflow = 1'b1;
         end
       end
@@ -186,16 +195,23 @@ package sru_model_pkg;
 
     // Register values after the pass
     function int unsigned result_count();
-      return (segment_total < RESULT_LIMIT) ? int'(segment_total) : RESULT_LIMIT;
+      return (segment_total < result_limit) ? int'(segment_total) : result_limit;
     endfunction
 
     function logic [31:0] segment_count();
       return segment_total[31:0];
     endfunction
 
-    // Read-only in every state, and never changed by a write
+    // Read-only in every state, and never changed by a write. The block
+    // identifier tells the depths apart, and no other depth has a value.
     function logic [31:0] revision();
-      return {BLOCK_IDENTIFIER, BASE_REVISION, METAL_REVISION};
+      if (rows == HALF_ROWS) begin
+        return {HALF_BLOCK_IDENTIFIER, HALF_BASE_REVISION, HALF_METAL_REVISION};
+      end
+      if (rows == ROW_SPACE) begin
+        return {BLOCK_IDENTIFIER, BASE_REVISION, METAL_REVISION};
+      end
+      return 'x;
     endfunction
 
     // --------------------------------------------------------------------------
@@ -289,10 +305,12 @@ package sru_model_pkg;
       segment_open = 1'b0;
     endfunction
 
+    // drain_req_row has eight bits, and the banks read only the low bits of
+    // their depth, so at 128 rows rows 128 to 255 read rows 0 to 127
     function void row_image(int row, output logic [511:0] word, output logic [7:0] known);
       for (int bank = 0; bank < BANKS; bank++) begin
-        word[64*bank +: 64] = bank_word[bank][row];
-        known[bank]         = bank_known[bank][row];
+        word[64*bank +: 64] = bank_word[bank][row % rows];
+        known[bank]         = bank_known[bank][row % rows];
       end
     endfunction
 

@@ -5,10 +5,21 @@
 
 `timescale 1ns/1ps
 
-module kazbek_sru_tb;
+// The half-depth bench includes this file with its own names and depth
+`ifndef SRU_TB_NAME
+`define SRU_TB_NAME kazbek_sru_tb
+`define SRU_TB_DUT  kazbek_sru
+`define SRU_TB_ROWS 256
+`endif
+
+module `SRU_TB_NAME;
 
   import sru_model_pkg::*;
   import sru_tb_pkg::*;
+
+  // Bank depth of the build, and its result limit
+  localparam int ROWS         = `SRU_TB_ROWS;
+  localparam int RESULT_LIMIT = BANKS * ROWS;
 
   // --------------------------------------------------------------------------
   // Register map
@@ -131,9 +142,9 @@ module kazbek_sru_tb;
 
   // Builds at another width name it in KAZBEK_SRU_LANES
 `ifdef KAZBEK_SRU_LANES
-  kazbek_sru #(.LANES(`KAZBEK_SRU_LANES)) dut (
+  `SRU_TB_DUT #(.LANES(`KAZBEK_SRU_LANES)) dut (
 `else
-  kazbek_sru dut (
+  `SRU_TB_DUT dut (
 `endif
     .clk             (clk),
     .rst_n           (rst_n),
@@ -246,6 +257,7 @@ module kazbek_sru_tb;
   bit            drain_reset_handled;
   longint        ready_high_from;
   longint        responses_checked;
+  longint        alias_rows_checked = 0;
 
   // control port
   logic [15:0] shadow_vectors;
@@ -589,6 +601,9 @@ module kazbek_sru_tb;
         end else begin
           expected = drain_expected.pop_front();
           responses_checked++;
+          if (expected.row >= ROWS && expected.known == 8'hFF) begin
+            alias_rows_checked++;
+          end
           if (expected.strict && ready_high_from <= expected.accept_edge + 1 &&
               edge_number - expected.accept_edge > drain_latency_most) begin
             drain_latency_most = edge_number - expected.accept_edge;
@@ -961,7 +976,7 @@ module kazbek_sru_tb;
             end
           end
           RESULTS[7:2]: begin
-            if (data[31:12] !== '0 || data[11:0] > 12'd2048) begin
+            if (data[31:12] !== '0 || data[11:0] > 12'(RESULT_LIMIT)) begin
               fail($sformatf("RESULTS reads %h", data));
             end
           end
@@ -1511,7 +1526,7 @@ module kazbek_sru_tb;
       drain_queue.push_back(row);
     end
     for (int index = 0; index < extra_rows; index++) begin
-      drain_queue.push_back(rng.range(0, ROWS - 1));
+      drain_queue.push_back(rng.range(0, ROW_SPACE - 1));
     end
     drain_burst = burst;
     wait_drained(20 * drain_queue.size() + 200);
@@ -1578,7 +1593,7 @@ module kazbek_sru_tb;
     // Drain requests around the start read the rows as they were before the pass
     if (busy_checks) begin
       for (int index = rng.range(0, 3); index > 0; index--) begin
-        drain_queue.push_back(rng.range(0, ROWS - 1));
+        drain_queue.push_back(rng.range(0, ROW_SPACE - 1));
       end
     end
     write_start(1'b1, use_irq);
@@ -1600,7 +1615,7 @@ module kazbek_sru_tb;
         write_register(VECTORS, 32'(rng.range(1, 4)), 4'h3);
       end
       if (busy_known) begin
-        drain_queue.push_back(rng.range(0, ROWS - 1));
+        drain_queue.push_back(rng.range(0, ROW_SPACE - 1));
       end
     end
 
@@ -1876,7 +1891,7 @@ module kazbek_sru_tb;
     logic [31:0] status;
     longint      done_edge;
 
-    for (int row = 0; row < ROWS; row++) begin
+    for (int row = 0; row < ROW_SPACE; row++) begin
       drain_queue.push_back(row);
     end
     drain_burst = 1'b1;
@@ -1898,7 +1913,7 @@ module kazbek_sru_tb;
     end
     check_finished_pass(status, 1'b0);
     clear_status();
-    wait_drained(20 * ROWS);
+    wait_drained(20 * ROW_SPACE);
     drain_burst = 1'b0;
   endtask
 
@@ -1922,10 +1937,10 @@ module kazbek_sru_tb;
     drain_stall_shortest = 10;
     drain_stall_length   = 40;
     drain_held_off       = 0;
-    for (int row = 0; row < ROWS; row++) begin
+    for (int row = 0; row < ROW_SPACE; row++) begin
       drain_queue.push_back(row);
     end
-    wait_drained(20 * ROWS);
+    wait_drained(20 * ROW_SPACE);
     note($sformatf("long stalls: a request held off in %0d cycles from the eighth of a stall on", drain_held_off));
     if (drain_held_off == 0) begin
       fail("no long stall of drain_rsp_ready held off a drain request");
@@ -1948,10 +1963,22 @@ module kazbek_sru_tb;
       plan.push_back(beat);
     end
     run_pass(1, 1'b0, 2, 1'b1);
+    if (ROWS < ROW_SPACE && (!model.overflow || model.result_count() != RESULT_LIMIT)) begin
+      fail($sformatf("the pass past the limit did not overflow at %0d results", RESULT_LIMIT));
+    end
 
     // A small pass clears OVERFLOW, and the rows past it keep their words
     plan_vector(3, ANY, 20);
     run_pass(1, 1'b1, 12, 1'b0);
+
+    // Below the full depth, rows from ROWS on read the rows below them
+    if (ROWS < ROW_SPACE) begin
+      note($sformatf("%0d drain responses of rows %0d to %0d checked against rows 0 to %0d", alias_rows_checked, ROWS,
+                     ROW_SPACE - 1, ROWS - 1));
+      if (alias_rows_checked < ROW_SPACE - ROWS) begin
+        fail("rows above the bank depth were not all drained against the rows they read");
+      end
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -2443,7 +2470,7 @@ module kazbek_sru_tb;
       end
       1: begin
         for (int index = 0; index < 40; index++) begin
-          drain_queue.push_back(rng.range(0, ROWS - 1));
+          drain_queue.push_back(rng.range(0, ROW_SPACE - 1));
         end
         wait_cycles(rng.range(4, 12));
       end
@@ -2497,7 +2524,7 @@ module kazbek_sru_tb;
     aborted_expected = core && !control && pass_running;
 
     // An access on every port in the first cycle after the reset ends, REVISION the first read
-    drain_queue.push_back(rng.range(0, ROWS - 1));
+    drain_queue.push_back(rng.range(0, ROW_SPACE - 1));
     fork
       read_register(REVISION, data);
       if (core && first_start) begin
@@ -3366,6 +3393,30 @@ module kazbek_sru_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Depth check
+  // --------------------------------------------------------------------------
+
+  // Every run ends by reading REVISION, whose block identifier names the
+  // depth, so that each run fails against a build of the other depth. The
+  // read lies within the last 20 cycles and prints nothing when it passes.
+  bit depth_checked = 1'b0;
+
+  task automatic check_depth();
+    logic [31:0] data;
+    logic [31:0] expected;
+    int          outcome;
+    expected  = model.revision();
+    axi_delay = 0;
+    axi_read(REVISION, data, outcome);
+    if (outcome != ANSWERED) begin
+      fail("REVISION read at the end of the run not answered");
+    end else if (data !== expected) begin
+      fail($sformatf("the build is not of %0d rows: REVISION reads %h, expected %h", ROWS, data, expected));
+    end
+    depth_checked = 1'b1;
+  endtask
+
+  // --------------------------------------------------------------------------
   // Main
   // --------------------------------------------------------------------------
 
@@ -3503,7 +3554,7 @@ module kazbek_sru_tb;
     rng_element = new(longint'(seed) + 101);
     rng_drain   = new(longint'(seed) + 202);
     rng_axi     = new(longint'(seed) + 303);
-    model       = new(lanes);
+    model       = new(lanes, ROWS);
 
     fork
       forever begin
@@ -3519,7 +3570,7 @@ module kazbek_sru_tb;
     end
 `endif
 
-    if (check_model() != 0) begin
+    if (check_model(ROWS) != 0) begin
       fail("the reference model fails its known answers");
       finish_bench();
     end
@@ -3544,7 +3595,13 @@ module kazbek_sru_tb;
       end
     endcase
 
+    fork
+      check_depth();
+    join_none
     wait_cycles(20);
+    if (!depth_checked) begin
+      fail("REVISION read at the end of the run not answered within 20 cycles");
+    end
     note($sformatf("%0d passes, %0d beats, %0d drain rows checked, %0d passes cut by reset", passes_finished,
                    beats_accepted, responses_checked, passes_aborted));
     note($sformatf("drain responses with drain_rsp_ready high took up to %0d cycles", drain_latency_most));

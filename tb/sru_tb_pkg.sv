@@ -153,19 +153,28 @@ package sru_tb_pkg;
     return 0;
   endfunction
 
-  // Cases worked by hand from the function rules
-  function automatic int check_model();
+  // Cases worked by hand from the function rules, at the depth of the build
+  function automatic int check_model(int rows);
     sru_model     model;
     logic [511:0] word;
+    logic [31:0]  revision;
+    logic [7:0]   known;
     int           errors;
+    int           limit;
     bit           ended;
 
     errors = 0;
-    model  = new(8);
+    model  = new(8, rows);
+    limit  = BANKS * rows;
 
-    // Revision of release 3.0
-    if (model.revision() !== 32'h5352_0401) begin
-      $display("ERROR model case revision: %h, expected 53520401", model.revision());
+    // Revision of release 3.0 at 256 rows, and of release 4.0 at 128
+    case (rows)
+      256:     revision = 32'h5352_0401;
+      128:     revision = 32'h5348_0101;
+      default: revision = 'x;
+    endcase
+    if (model.revision() !== revision) begin
+      $display("ERROR model case revision: %h, expected %h", model.revision(), revision);
       errors++;
     end
 
@@ -226,18 +235,18 @@ package sru_tb_pkg;
     errors += expect_totals(model, "extreme", 1, 1, 0, 0);
     errors += expect_result(model, "extreme", 0, 16'd0, 48'hFFF0_0000_0000);
 
-    // Exactly the result limit, then past it
+    // Exactly the result limit, then past it: 2,048 and 2,064 segments at 256 rows, 1,024 and 1,040 at 128
     for (int passes = 0; passes < 2; passes++) begin
       model.start_pass(1);
-      for (int beat = 0; beat < 128 + passes; beat++) begin
-        void'(model.add_beat(make_beat(fill(32'd1), 16'hFFFF, 16'hFFFF, beat == 127 + passes)));
+      for (int beat = 0; beat < limit / ELEMENTS + passes; beat++) begin
+        void'(model.add_beat(make_beat(fill(32'd1), 16'hFFFF, 16'hFFFF, beat == limit / ELEMENTS - 1 + passes)));
       end
       if (passes == 0) begin
-        errors += expect_totals(model, "limit", 2048, 2048, 0, 0);
+        errors += expect_totals(model, "limit", limit, limit, 0, 0);
       end else begin
-        errors += expect_totals(model, "overflow", 2048, 2064, 1, 0);
+        errors += expect_totals(model, "overflow", limit, limit + ELEMENTS, 1, 0);
       end
-      errors += expect_result(model, "limit", 2047, 16'd2047, 48'd1);
+      errors += expect_result(model, "limit", limit - 1, 16'(limit - 1), 48'd1);
       model.commit_results();
     end
 
@@ -271,13 +280,20 @@ package sru_tb_pkg;
     errors += expect_result(model, "vector", 1, 16'h8000, 48'd2049);
     errors += expect_result(model, "vector", 2, 16'd2, 48'd1);
 
-    // Bank placement
+    // Bank placement: the last row is 255 at 256 rows and 127 at 128
     model.commit_results();
     if (!model.bank_known[2][0] || model.bank_word[2][0] !== {16'd2, 48'd1} || model.bank_word[3][0] !== {16'd3, 48'd1} ||
-        !model.bank_known[7][255] || model.bank_word[7][255] !== {16'd2047, 48'd1} ||
+        !model.bank_known[7][rows-1] || model.bank_word[7][rows-1] !== {16'(limit - 1), 48'd1} ||
         model.bank_word[1][1] !== {16'd9, 48'd1}) begin
-      $display("ERROR model case placement: bank 2 row 0 is %h, bank 7 row 255 is %h", model.bank_word[2][0],
-               model.bank_word[7][255]);
+      $display("ERROR model case placement: bank 2 row 0 is %h, bank 7 row %0d is %h", model.bank_word[2][0], rows - 1,
+               model.bank_word[7][rows-1]);
+      errors++;
+    end
+
+    // Row alias at 128 rows: row 255 reads row 127
+    model.row_image(ROW_SPACE - 1, word, known);
+    if (rows == 128 && (known[7] !== 1'b1 || word[64*7 +: 64] !== {16'(limit - 1), 48'd1})) begin
+      $display("ERROR model case alias: row 255 bank 7 is %h, expected row 127's", word[64*7 +: 64]);
       errors++;
     end
 

@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import itertools
 import re
 import sys
 
@@ -14,7 +15,7 @@ import pin_edges
 import scan_chains
 
 TOP_SIGNAL_LAYER = 7
-BANK_MASTER = levels.BANK_MASTER
+BANK_COUNT = 8
 BANKS_PER_COLUMN = 4
 EDGE_TOLERANCE = 0.01
 LIMIT_TOLERANCE = 0.0005
@@ -100,9 +101,15 @@ def master_size(masters, component):
 
 def check_banks(design, masters, level, halo, failures, lines):
     core = design.core()
-    banks = {c.name: c for c in design.components.values() if c.master == BANK_MASTER}
-    if len(banks) != 2 * BANKS_PER_COLUMN:
-        failures.append(f"{len(banks)} banks, planned {2 * BANKS_PER_COLUMN}")
+    plan = level.banks
+    banks = {c.name: c for c in design.components.values() if c.master == level.bank_master}
+    for component in design.components.values():
+        master = masters.get(component.master)
+        if component.master != level.bank_master and master is not None and master.is_block():
+            failures.append(f"{component.name} is {component.master}, the bank of {level.name} is "
+                            f"{level.bank_master}")
+    if len(banks) != BANK_COUNT:
+        failures.append(f"{len(banks)} banks, planned {BANK_COUNT}")
     boxes = {}
     for name in sorted(banks):
         bank = banks[name]
@@ -116,19 +123,21 @@ def check_banks(design, masters, level, halo, failures, lines):
         lines.append(f"bank {name} {bank.orient} at ({bank.x - core[0]:.3f}, {bank.y - core[1]:.3f}) "
                      f"um from the core's south-west corner")
 
-    lines.append(f"banks: {level.banks}")
+    lines.append(f"banks: {plan.name}")
     check_bank_grid(design, banks, failures, lines)
-    if level.banks == levels.COLUMNS_OF_FOUR:
-        check_columns_of_four(design, core, banks, boxes, failures, lines)
+    if plan.columns or plan.pairs:
+        check_plan(core, plan, banks, boxes, failures, lines)
     else:
-        check_south_pair(core, banks, boxes, failures, lines)
+        check_columns_of_four(design, core, banks, boxes, failures, lines)
+    if not plan.abutment:
+        check_apart(boxes, failures, lines)
 
     # Keep-out around the banks
     if halo is None:
         return
     intruders = []
     for component in design.components.values():
-        if component.master == BANK_MASTER or component.status == "UNPLACED":
+        if component.master == level.bank_master or component.status == "UNPLACED":
             continue
         master = masters.get(component.master)
         if master is None:
@@ -185,56 +194,115 @@ def check_columns_of_four(design, core, banks, boxes, failures, lines):
     lines.append(f"banks: {west} west, {east} east, lowest {lowest - core[1]:.2f} um above the core's south edge")
 
 
-def check_south_pair(core, banks, boxes, failures, lines):
-    missing = [name for name in levels.WEST_COLUMN + levels.EAST_COLUMN + levels.SOUTH_PAIR if name not in banks]
-    for name in missing:
-        failures.append(f"no bank {name}")
+def check_plan(core, plan, banks, boxes, failures, lines):
+    planned = [name for column in plan.columns for name in column.banks]
+    planned += [name for pair in plan.pairs for name in (pair.west, pair.east)]
+    for name in planned:
+        if name not in banks:
+            failures.append(f"no bank {name}")
 
-    # Columns of three, pin edges facing the centre
-    for edge, names, orient in (("west", levels.WEST_COLUMN, "FN"), ("east", levels.EAST_COLUMN, "N")):
-        column = [name for name in names if name in banks]
-        for name in column:
+    # Columns, pin edges facing the centre
+    for column in plan.columns:
+        edge = column.edge
+        names = [name for name in column.banks if name in banks]
+        for name in names:
             box = boxes[name]
             offset = box[0] - core[0] if edge == "west" else core[2] - box[2]
             if abs(offset) > EDGE_TOLERANCE:
                 failures.append(f"{name} is {offset:.3f} um from the {edge} core edge, planned flush")
-            if banks[name].orient != orient:
-                failures.append(f"{name} in the {edge} column is {banks[name].orient}, planned {orient}")
-        for upper, lower in zip(column, column[1:]):
+            if banks[name].orient != column.orient:
+                failures.append(f"{name} in the {edge} column is {banks[name].orient}, planned {column.orient}")
+        for upper, lower in zip(names, names[1:]):
             if boxes[upper][1] < boxes[lower][3] - EDGE_TOLERANCE:
                 failures.append(f"{upper} is not north of {lower} in the {edge} column")
-        tops = ", ".join(f"{boxes[name][3] - core[1]:.2f}" for name in column)
-        lines.append(f"{edge} column: {len(column)} banks, tops at {tops} um above the core's south edge")
+        tops = ", ".join(f"{boxes[name][3] - core[1]:.2f}" for name in names)
+        lines.append(f"{edge} column: {len(names)} banks, tops at {tops} um above the core's south edge")
+        if plan.south_columns and names:
+            check_column_foot(core, plan, edge, names, boxes, failures, lines)
 
-    # Banks 3 and 7 back to back, pin edges facing out
-    west_name, east_name = levels.SOUTH_PAIR
-    if west_name not in banks or east_name not in banks:
-        return
-    west = boxes[west_name]
-    east = boxes[east_name]
-    if banks[west_name].orient != "N":
-        failures.append(f"{west_name} is {banks[west_name].orient}, planned N with its pin edge facing west")
-    if banks[east_name].orient != "FN":
-        failures.append(f"{east_name} is {banks[east_name].orient}, planned FN with its pin edge facing east")
+    # South pairs back to back, pin edges facing out
+    for pair in plan.pairs:
+        if pair.west in banks and pair.east in banks:
+            check_pair(core, pair, banks, boxes, failures, lines)
+
+
+def check_column_foot(core, plan, edge, names, boxes, failures, lines):
+    """Lowest bank on the south edge, and the pitch up the column."""
+    height = boxes[names[-1]][1] - core[1]
+    if not -LIMIT_TOLERANCE <= height <= levels.SOUTH_EDGE_DISTANCE + LIMIT_TOLERANCE:
+        failures.append(f"the south edge of {names[-1]} is {height:.3f} um above the core's, "
+                        f"within {levels.SOUTH_EDGE_DISTANCE} um planned")
+    pitches = [boxes[upper][1] - boxes[lower][1] for upper, lower in zip(names, names[1:])]
+    for (upper, lower), pitch in zip(zip(names, names[1:]), pitches):
+        steps = pitch / levels.BANK_GRID
+        if abs(steps - round(steps)) * levels.BANK_GRID > LIMIT_TOLERANCE:
+            failures.append(f"{upper} stands {pitch:.3f} um above {lower}, not a multiple of {levels.BANK_GRID} um")
+        elif plan.pitch is not None and abs(pitch - plan.pitch) > LIMIT_TOLERANCE:
+            failures.append(f"{upper} stands {pitch:.3f} um above {lower}, planned pitch {plan.pitch} um")
+    listed = ", ".join(f"{pitch:.2f}" for pitch in pitches) or "none"
+    lines.append(f"{edge} column: pitch {listed} um, south edge {height:.2f} um above the core's")
+
+
+def check_pair(core, pair, banks, boxes, failures, lines):
+    west = boxes[pair.west]
+    east = boxes[pair.east]
+    if banks[pair.west].orient != "N":
+        failures.append(f"{pair.west} is {banks[pair.west].orient}, planned N with its pin edge facing west")
+    if banks[pair.east].orient != "FN":
+        failures.append(f"{pair.east} is {banks[pair.east].orient}, planned FN with its pin edge facing east")
     gap = east[0] - west[2]
-    if abs(gap) > EDGE_TOLERANCE:
-        failures.append(f"the east edge of {west_name} is {gap:.3f} um from the west edge of {east_name}, "
+    if pair.gap is not None and abs(gap - pair.gap) > EDGE_TOLERANCE:
+        failures.append(f"the east edge of {pair.west} is {gap:.3f} um from the west edge of {pair.east}, "
                         f"planned back to back")
+    if pair.gap is None and gap <= EDGE_TOLERANCE:
+        failures.append(f"the east edge of {pair.west} is {gap:.3f} um from the west edge of {pair.east}, "
+                        f"planned back to back with a gap")
     if abs(east[1] - west[1]) > EDGE_TOLERANCE:
-        failures.append(f"{west_name} at y {west[1]:.3f} um and {east_name} at {east[1]:.3f} um, planned level")
-    centre = (west[0] + east[2]) / 2 - (core[0] + core[2]) / 2
-    if abs(centre) > levels.SOUTH_PAIR_OFFSET + LIMIT_TOLERANCE:
-        failures.append(f"the south pair's centre is {centre:+.3f} um from the core's centre, "
-                        f"within {levels.SOUTH_PAIR_OFFSET} um planned")
+        failures.append(f"{pair.west} at y {west[1]:.3f} um and {pair.east} at {east[1]:.3f} um, planned level")
+
+    # Place along the south edge
+    middle = (core[0] + core[2]) / 2
+    if pair.place == "middle":
+        centre = (west[0] + east[2]) / 2 - middle
+        place = f"centre {centre:+.3f} um from the core's"
+        if abs(centre) > levels.SOUTH_PAIR_OFFSET + LIMIT_TOLERANCE:
+            failures.append(f"the south pair's centre is {centre:+.3f} um from the core's centre, "
+                            f"within {levels.SOUTH_PAIR_OFFSET} um planned")
+    else:
+        place = f"in the {pair.place}"
+        if pair.place == "west half" and east[2] > middle + EDGE_TOLERANCE:
+            failures.append(f"{pair.east} reaches {east[2] - middle:.3f} um east of the core's centre, "
+                            f"planned in the west half")
+        if pair.place == "east half" and west[0] < middle - EDGE_TOLERANCE:
+            failures.append(f"{pair.west} reaches {middle - west[0]:.3f} um west of the core's centre, "
+                            f"planned in the east half")
+
     heights = []
-    for name, box in ((west_name, west), (east_name, east)):
+    for name, box in ((pair.west, west), (pair.east, east)):
         height = box[1] - core[1]
         heights.append(f"{height:.2f}")
         if not -LIMIT_TOLERANCE <= height <= levels.SOUTH_EDGE_DISTANCE + LIMIT_TOLERANCE:
             failures.append(f"the south edge of {name} is {height:.3f} um above the core's, "
                             f"within {levels.SOUTH_EDGE_DISTANCE} um planned")
-    lines.append(f"south pair: {west_name} and {east_name} {gap:.3f} um apart, centre {centre:+.3f} um "
-                 f"from the core's, south edges {' and '.join(heights)} um above the core's")
+    lines.append(f"south pair: {pair.west} and {pair.east} {gap:.3f} um apart, {place}, "
+                 f"south edges {' and '.join(heights)} um above the core's")
+
+
+def check_apart(boxes, failures, lines):
+    """No bank abuts or overlaps another."""
+    closest = None
+    for first, second in itertools.combinations(sorted(boxes), 2):
+        a = boxes[first]
+        b = boxes[second]
+        distance = max(b[0] - a[2], a[0] - b[2], b[1] - a[3], a[1] - b[3])
+        if closest is None or distance < closest[0]:
+            closest = (distance, first, second)
+        if distance < -EDGE_TOLERANCE:
+            failures.append(f"{first} and {second} overlap, planned apart")
+        elif distance <= EDGE_TOLERANCE:
+            failures.append(f"{first} and {second} abut, planned apart")
+    if closest is not None:
+        lines.append(f"banks apart: closest {closest[1]} and {closest[2]}, {closest[0]:.3f} um")
 
 
 def check_pin_layers(design, settings, failures, lines):
@@ -272,6 +340,7 @@ def main():
         design = layout_reader.read_def(arguments.def_file)
         core = design.core()
         centres = pin_edges.pin_centres(arguments.def_file, design)
+        reference = pin_edges.read_reference(level)
         cells = outline.netlist_masters(arguments.netlist, masters)
         settings = {}
         for path in arguments.settings:
@@ -283,6 +352,7 @@ def main():
 
     failures = []
     lines = [f"level {level.name}, settings {' over '.join(reversed(arguments.settings))}"]
+    levels.judge_top(design, level, failures)
     halo, utilization = check_settings(settings, level, failures, lines)
 
     # Outline and starting utilization
@@ -301,7 +371,7 @@ def main():
 
     check_banks(design, masters, level, halo, failures, lines)
 
-    edge_failures, edge_lines = pin_edges.check(design, level, centres)
+    edge_failures, edge_lines = pin_edges.check(design, level, centres, reference)
     failures += edge_failures
     lines += ["pins: " + line.strip() for line in edge_lines]
     check_pin_layers(design, settings, failures, lines)

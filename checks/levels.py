@@ -7,7 +7,8 @@ import tomllib
 
 import layout_reader
 
-SIGNOFF_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "signoff")
+REPOSITORY = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir))
+SIGNOFF_DIR = os.path.join(REPOSITORY, "signoff")
 
 # ----------------------------------------------------------------------------
 # Outline
@@ -30,18 +31,79 @@ COMPACT_CORE = (125.496, 163.080)
 # Banks
 # ----------------------------------------------------------------------------
 
-BANK_MASTER = "fakeram_256x64"
 BANK_GRID = 2.16
-COLUMNS_OF_FOUR = "two columns of four"
-SOUTH_PAIR_PLAN = "two columns of three and a south pair"
+SOUTH_EDGE_DISTANCE = 2.16
+
+
+class Column:
+    """Banks flush with one core edge, north to south."""
+
+    def __init__(self, edge, banks, orient):
+        self.edge = edge
+        self.banks = banks
+        self.orient = orient
+
+
+class Pair:
+    """Two banks back to back on the south edge, pin edges facing out."""
+
+    def __init__(self, west, east, place, gap):
+        self.west = west
+        self.east = east
+        self.place = place
+        self.gap = gap
+
+
+# A plan with south columns holds each column's lowest bank on the south
+# edge and its pitch, and one without them only the order. A pair gap of
+# zero means abutting backs, and None a gap of any width.
+class BankPlan:
+    """Columns and south pairs of the eight banks."""
+
+    def __init__(self, name, columns=(), pairs=(), south_columns=False, pitch=None, abutment=True):
+        self.name = name
+        self.columns = columns
+        self.pairs = pairs
+        self.south_columns = south_columns
+        self.pitch = pitch
+        self.abutment = abutment
+
+
+def bank(index):
+    return f"u_bank{index}.u_ram"
+
+
+# Frozen outline: two columns of four, judged by edge and orientation alone
+COLUMNS_OF_FOUR = BankPlan("two columns of four")
 
 # Compact outline: a column of three on each side, north to south, and
 # banks 3 and 7 back to back in the middle of the south edge
-WEST_COLUMN = ("u_bank0.u_ram", "u_bank1.u_ram", "u_bank2.u_ram")
-EAST_COLUMN = ("u_bank4.u_ram", "u_bank5.u_ram", "u_bank6.u_ram")
-SOUTH_PAIR = ("u_bank3.u_ram", "u_bank7.u_ram")
 SOUTH_PAIR_OFFSET = 1.08
-SOUTH_EDGE_DISTANCE = 2.16
+SOUTH_PAIR_PLAN = BankPlan(
+    "two columns of three and a south pair",
+    columns=(Column("west", (bank(0), bank(1), bank(2)), "FN"),
+             Column("east", (bank(4), bank(5), bank(6)), "N")),
+    pairs=(Pair(bank(3), bank(7), "middle", 0.0),))
+
+# Half-depth banks: columns of four flush with the south edge
+HALF_COLUMNS_OF_FOUR = BankPlan(
+    "two columns of four on the south edge",
+    columns=(Column("west", (bank(0), bank(1), bank(2), bank(3)), "FN"),
+             Column("east", (bank(4), bank(5), bank(6), bank(7)), "N")),
+    south_columns=True, pitch=23.76, abutment=False)
+
+# Half-depth banks: columns of two at the south ends of the west and east
+# edges, and a pair apart from each other in each half of the south edge
+HALF_SOUTH_PAIRS = BankPlan(
+    "two columns of two and two south pairs",
+    columns=(Column("west", (bank(0), bank(1)), "FN"),
+             Column("east", (bank(4), bank(5)), "N")),
+    pairs=(Pair(bank(2), bank(3), "west half", None),
+           Pair(bank(6), bank(7), "east half", None)),
+    south_columns=True, pitch=23.76, abutment=False)
+
+# Plan of the half-depth derivative
+HALF_DEPTH_PLAN = HALF_COLUMNS_OF_FOUR
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -68,15 +130,21 @@ FROZEN_WEST_PAIRS = {
     ("axi_awvalid", "scan_in[7]"):     0.320,
 }
 
+# Layout whose pin edges, layers and order a derivative keeps, from the
+# repository root
+RELEASE_3_0_LAYOUT = ("release 3.0", "build/flow/final.def")
+
 # ----------------------------------------------------------------------------
 # Levels
 # ----------------------------------------------------------------------------
 
 
 class Level:
-    def __init__(self, name, banks, frozen_core=None, fixed_core=None, start_target=None,
-                 flow_utilization=None, area_goal=False, pin_exceptions=None):
+    def __init__(self, name, top, bank_master, banks, frozen_core=None, fixed_core=None, start_target=None,
+                 flow_utilization=None, area_goal=False, pin_exceptions=None, pin_reference=None):
         self.name = name
+        self.top = top
+        self.bank_master = bank_master
         self.banks = banks
         self.frozen_core = frozen_core
         self.fixed_core = fixed_core
@@ -84,17 +152,20 @@ class Level:
         self.flow_utilization = flow_utilization
         self.area_goal = area_goal
         self.pin_exceptions = pin_exceptions or {}
+        self.pin_reference = pin_reference
 
 
 LEVELS = {
-    "kazbek_sru": Level("kazbek_sru", COLUMNS_OF_FOUR, frozen_core=FROZEN_CORE,
-                        start_target=START_UTILIZATION, flow_utilization=0.46,
+    "kazbek_sru": Level("kazbek_sru", "kazbek_sru", "fakeram_256x64", COLUMNS_OF_FOUR,
+                        frozen_core=FROZEN_CORE, start_target=START_UTILIZATION, flow_utilization=0.46,
                         pin_exceptions=FROZEN_WEST_PAIRS),
-    "kazbek_sru_1250": Level("kazbek_sru_1250", COLUMNS_OF_FOUR, frozen_core=FROZEN_CORE,
-                             start_target=START_UTILIZATION, flow_utilization=0.46,
+    "kazbek_sru_1250": Level("kazbek_sru_1250", "kazbek_sru", "fakeram_256x64", COLUMNS_OF_FOUR,
+                             frozen_core=FROZEN_CORE, start_target=START_UTILIZATION, flow_utilization=0.46,
                              pin_exceptions=FROZEN_WEST_PAIRS),
-    "kazbek_sru_1250c": Level("kazbek_sru_1250c", SOUTH_PAIR_PLAN,
+    "kazbek_sru_1250c": Level("kazbek_sru_1250c", "kazbek_sru", "fakeram_256x64", SOUTH_PAIR_PLAN,
                               fixed_core=COMPACT_CORE, area_goal=True),
+    "kazbek_sru_h": Level("kazbek_sru_h", "kazbek_sru_h", "fakeram7_128x64", HALF_DEPTH_PLAN,
+                          area_goal=True, pin_reference=RELEASE_3_0_LAYOUT),
 }
 
 
@@ -124,3 +195,17 @@ def die_area_limit(level):
         if goal.get("figure") == "die_area_um2" and "max" in goal:
             return float(goal["max"])
     raise layout_reader.CheckError(f"limits {path} set no die_area_um2 goal")
+
+
+def judge_top(design, level, failures):
+    """The DEF must be of the level's top module."""
+    if design.name != level.top:
+        failures.append(f"the DEF is of {design.name or 'no design'}, the top of {level.name} is {level.top}")
+
+
+def pin_reference(level):
+    """Name and path of the layout whose pins the level keeps, or None."""
+    if level.pin_reference is None:
+        return None
+    name, path = level.pin_reference
+    return name, os.path.join(REPOSITORY, path)

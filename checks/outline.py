@@ -47,7 +47,13 @@ def judge_start(core, start, level, failures, lines):
                             f"{fixed[0]:.3f} x {fixed[1]:.3f} um of {level.name}")
         return
 
+    # Core chosen under the die goal, start stated
     target = level.start_target
+    if target is None:
+        lines.append(f"core {width:.3f} x {height:.3f} um under the die goal: starting utilization {start:.2f}% "
+                     f"is stated")
+        return
+
     if level.frozen_core is not None and same_core(core, level.frozen_core):
         lines.append(f"core of the frozen outline: starting utilization {start:.2f}% is stated, "
                      f"the outline was sized to {target:.0f}% at the freeze")
@@ -103,6 +109,7 @@ def main():
 
     failures = []
     lines = [f"level {level.name}"]
+    levels.judge_top(design, level, failures)
 
     # Outline
     aspect = judge_die(design, level, area_limit, failures, lines)

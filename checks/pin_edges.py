@@ -114,7 +114,69 @@ def check_spacing(edge, pins, level, failures, lines):
                  f"at least {spacing:.3f} um planned")
 
 
-def check(design, level, centres):
+def edge_orders(design, centres):
+    """Signal pins of each edge in order, west from the north, north and south from the west."""
+    orders = {}
+    for pin in design.pins.values():
+        if pin.use in ("POWER", "GROUND") or pin.name not in centres:
+            continue
+        edge, _ = pin_edge(design, *centres[pin.name])
+        orders.setdefault(edge, []).append(pin.name)
+    for edge, names in orders.items():
+        if edge in ("west", "east"):
+            names.sort(key=lambda name: -centres[name][1])
+        else:
+            names.sort(key=lambda name: centres[name][0])
+    return orders
+
+
+def read_reference(level):
+    """Pins of the layout that the level keeps, or None."""
+    reference = levels.pin_reference(level)
+    if reference is None:
+        return None
+    name, path = reference
+    design = layout_reader.read_def(path, want_nets=False)
+    return name, path, design, pin_centres(path, design)
+
+
+def check_reference(design, centres, reference, failures, lines):
+    """Edges, layers and order of every signal pin against the reference."""
+    name, path, reference_design, reference_centres = reference
+    lines.append(f"pins of {name}: {path}")
+    orders = edge_orders(design, centres)
+    reference_orders = edge_orders(reference_design, reference_centres)
+    reference_edges = {pin: edge for edge, names in reference_orders.items() for pin in names}
+    edges = {pin: edge for edge, names in orders.items() for pin in names}
+    for pin in sorted(set(reference_edges) - set(edges)):
+        failures.append(f"{pin} of {name} is missing")
+    for pin in sorted(set(edges) - set(reference_edges)):
+        failures.append(f"{pin} is not a pin of {name}")
+    for pin in sorted(set(edges) & set(reference_edges)):
+        if edges[pin] != reference_edges[pin]:
+            failures.append(f"{pin} on the {edges[pin]} edge, on the {reference_edges[pin]} edge in {name}")
+        layers = design.pins[pin].layers
+        reference_layers = reference_design.pins[pin].layers
+        if layers != reference_layers:
+            failures.append(f"{pin} on {' '.join(layers) or 'no layer'}, on {' '.join(reference_layers)} in {name}")
+
+    # Order along each edge, of the pins that both hold there
+    for edge in ("north", "south", "west", "east"):
+        common = {pin for pin in orders.get(edge, []) if reference_edges.get(pin) == edge}
+        order = [pin for pin in orders.get(edge, []) if pin in common]
+        reference_order = [pin for pin in reference_orders.get(edge, []) if pin in common]
+        if not order and not reference_orders.get(edge):
+            continue
+        moved = next((index for index, (a, b) in enumerate(zip(order, reference_order)) if a != b), None)
+        if moved is not None:
+            failures.append(f"{edge} edge: place {moved + 1} holds {order[moved]}, {reference_order[moved]} in "
+                            f"{name}")
+        layer_names = sorted({layer for pin in order for layer in design.pins[pin].layers})
+        lines.append(f"{edge:5s} {len(order)} pins on {' '.join(layer_names) or 'no layer'}, order of {name} "
+                     f"{'kept' if moved is None else 'not kept'}")
+
+
+def check(design, level, centres, reference=None):
     failures = []
     lines = []
     by_edge = {"north": [], "south": [], "west": [], "east": []}
@@ -141,6 +203,8 @@ def check(design, level, centres):
     lines.append(f"level {level.name}: {len(level.pin_exceptions)} stated exceptions of the frozen pins")
     for edge, pins in by_edge.items():
         check_spacing(edge, pins, level, failures, lines)
+    if reference is not None:
+        check_reference(design, centres, reference, failures, lines)
     return failures, lines
 
 
@@ -153,11 +217,13 @@ def main():
         level = levels.select(arguments.level)
         design = layout_reader.read_def(arguments.def_file, want_nets=False)
         centres = pin_centres(arguments.def_file, design)
+        reference = read_reference(level)
     except layout_reader.CheckError as error:
         layout_reader.fail_to_run("pin_edges", error)
     except (IndexError, ValueError) as error:
         layout_reader.fail_to_run("pin_edges", f"unreadable input ({error})")
-    failures, lines = check(design, level, centres)
+    failures, lines = check(design, level, centres, reference)
+    levels.judge_top(design, level, failures)
     return layout_reader.report("pin_edges", failures, lines)
 
 

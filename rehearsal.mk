@@ -114,25 +114,34 @@ rehearsal-spares: rehearsal-layout
 # ------------------------------------------------------------------------------
 # LEF against a release
 # ------------------------------------------------------------------------------
-# The LEF of release LEF_RELEASE, which its own views recipe writes in its
-# release tree, is the reference. Release 3.0 has a new outline, so its size,
-# pin places and straps are listed as changed, while its signal pins,
-# directions, layers, edges and order must equal the reference's. The scan
-# pairs of chains 6 to 9 leave or change their places beside the control
-# group, which keeps every west pin 0.384 um from the next.
-LEF_RELEASE   ?= 2.1
-LEF_REFERENCE ?= $(RELEASES_LEF_$(LEF_RELEASE))
-LEF_CURRENT   ?= build/views/kazbek_sru.lef
-LEF_REPORT    ?= build/checks/lef_release_$(subst .,_,$(LEF_RELEASE)).log
-LEF_OPTIONS   ?= --new-outline --west-moved 'scan_in[6]' 'scan_out[6]' 'scan_in[7]' 'scan_out[7]' \
-                 'scan_in[8]' 'scan_out[8]' 'scan_in[9]' 'scan_out[9]'
+# The LEF of release LEF_RELEASE is the reference: release 2.1's, from its
+# own views recipe in its release tree, for the full-depth product, and
+# release 3.0's, which is the main line's full-depth views, for the
+# derivative. On a new outline the size, pin places and straps are listed as
+# changed, while the signal pins, directions, layers, edges and order must
+# equal the reference's. Against release 2.1 the scan pairs of chains 6 to 9
+# change their places beside the control group, which keeps every west pin
+# 0.384 um from the next. The derivative's cell has a name of its own.
+LEF_RELEASE_kazbek_sru_1250c := 2.1
+LEF_RELEASE_kazbek_sru_h     := 3.0
+LEF_OPTIONS_kazbek_sru_1250c := --new-outline --west-moved 'scan_in[6]' 'scan_out[6]' 'scan_in[7]' 'scan_out[7]' \
+                                'scan_in[8]' 'scan_out[8]' 'scan_in[9]' 'scan_out[9]'
+LEF_OPTIONS_kazbek_sru_h     := --new-outline --renamed
+
+LEF_MAIN_LINE_3.0 := build/views/kazbek_sru.lef
+
+LEF_RELEASE   ?= $(LEF_RELEASE_$(LEVEL))
+LEF_REFERENCE ?= $(or $(RELEASES_LEF_$(LEF_RELEASE)),$(LEF_MAIN_LINE_$(LEF_RELEASE)))
+LEF_CURRENT   ?= $(LEVEL_BUILD)/views/$(LEVEL_TOP).lef
+LEF_REPORT    ?= $(LEVEL_BUILD)/checks/lef_release_$(subst .,_,$(LEF_RELEASE)).log
+LEF_OPTIONS   ?= $(LEF_OPTIONS_$(LEVEL))
 
 .PHONY: check-lef-release
 
 check-lef-release: $(LEF_CURRENT)
-	@[ -n "$(LEF_REFERENCE)" ] || { echo "check-lef-release: releases.mk names no LEF of release $(LEF_RELEASE)" >&2; \
+	@[ -n "$(LEF_REFERENCE)" ] || { echo "check-lef-release: no LEF of release $(LEF_RELEASE) is named" >&2; \
 	    exit 1; }
-	@[ -f $(LEF_REFERENCE) ] || { echo "check-lef-release: $(LEF_REFERENCE) is missing; make release-$(LEF_RELEASE)-views" \
-	    "builds it" >&2; exit 1; }
+	@[ -f $(LEF_REFERENCE) ] || { echo "check-lef-release: $(LEF_REFERENCE) is missing; the views of release" \
+	    "$(LEF_RELEASE) write it" >&2; exit 1; }
 	@mkdir -p $(dir $(LEF_REPORT))
 	python3 checks/lef_compare.py $(LEF_REFERENCE) $(LEF_CURRENT) $(LEF_OPTIONS) 2>&1 | tee $(LEF_REPORT)

@@ -19,6 +19,9 @@ REPORTED = ("supply strap", "obstruction")
 NEW_OUTLINE_FATAL = ("macro", "signal pin", "pin edge", "pin order", "moved pin")
 NEW_OUTLINE_REPORTED = ("outline", "pin place", "pin shape", "supply strap", "obstruction")
 
+# A derivative with a cell name of its own lists the name as changed too
+RENAMED_REPORTED = ("macro name",)
+
 
 class LefError(Exception):
     pass
@@ -412,13 +415,20 @@ def track(item):
     return (layer, "horizontal", y1, y2)
 
 
-def compare_new_outline(reference, current, moved, limit):
+def compare_new_outline(reference, current, moved, limit, renamed=False):
     differences = []
     standings = []
     moved_set = set(moved)
 
     def add(kind, text):
         differences.append((kind, text))
+
+    # Cell name
+    if reference["name"] != current["name"]:
+        add("macro name" if renamed else "macro",
+            f"MACRO {reference['name']} in the reference, {current['name']} here")
+    elif renamed:
+        add("macro", f"MACRO {current['name']} in both, a cell name of its own expected here")
 
     # Outline
     reference_size = reference["size"]
@@ -430,8 +440,15 @@ def compare_new_outline(reference, current, moved, limit):
     for key in sorted(set(reference["attributes"]) | set(current["attributes"])):
         before = reference["attributes"].get(key)
         after = current["attributes"].get(key)
-        if before != after:
-            add("outline" if key == "ORIGIN" else "macro", f"{key} '{before}' in the reference, '{after}' here")
+        if before == after:
+            continue
+        # The foreign cell follows the cell name
+        if renamed and key == "FOREIGN" and before and after:
+            words = before.split()
+            if words[0] == reference["name"] and " ".join([current["name"]] + words[1:]) == after:
+                add("macro name", f"{key} '{before}' in the reference, '{after}' here")
+                continue
+        add("outline" if key == "ORIGIN" else "macro", f"{key} '{before}' in the reference, '{after}' here")
 
     # Signal pins
     reference_signals = signal_pins(reference)
@@ -588,26 +605,26 @@ def report_drop_in(reference, current, limit):
     return 0
 
 
-def report_new_outline(reference, current, moved, limit):
-    differences, standings = compare_new_outline(reference, current, moved, limit)
+def report_new_outline(reference, current, moved, limit, renamed=False):
+    differences, standings = compare_new_outline(reference, current, moved, limit, renamed)
+    reported = RENAMED_REPORTED + NEW_OUTLINE_REPORTED if renamed else NEW_OUTLINE_REPORTED
     for kind, text in differences:
         if kind in NEW_OUTLINE_FATAL:
             print(f"DIFF   {kind:<13} {text}")
     for kind, text in differences:
-        if kind in NEW_OUTLINE_REPORTED:
+        if kind in reported:
             print(f"CHANGE {kind:<13} {text}")
     for text in standings:
         print(f"MOVED  {'west pin':<13} {text}")
-    counts = {kind: sum(1 for found, _ in differences if found == kind)
-              for kind in NEW_OUTLINE_FATAL + NEW_OUTLINE_REPORTED}
+    counts = {kind: sum(1 for found, _ in differences if found == kind) for kind in NEW_OUTLINE_FATAL + reported}
     print("differences: " + ", ".join(f"{kind} {counts[kind]}" for kind in NEW_OUTLINE_FATAL))
-    print("changes:     " + ", ".join(f"{kind} {counts[kind]}" for kind in NEW_OUTLINE_REPORTED))
+    print("changes:     " + ", ".join(f"{kind} {counts[kind]}" for kind in reported))
     fatal = sum(counts[kind] for kind in NEW_OUTLINE_FATAL)
     if fatal:
         print(f"FAIL lef_compare (new outline): {fatal} differences in signal pins, pin edges, pin order "
               f"or moved pins")
         return 1
-    changed = [kind for kind in NEW_OUTLINE_REPORTED if counts[kind]]
+    changed = [kind for kind in reported if counts[kind]]
     west = f", west order apart from {len(moved)} named pins" if moved else ""
     print(f"PASS lef_compare (new outline): signal pins, directions, layers, edges and order equal{west}; "
           f"listed as changed: {', '.join(changed) if changed else 'nothing'}")
@@ -626,9 +643,13 @@ def main():
                              "outline, pin places, straps and obstructions are listed")
     parser.add_argument("--west-moved", nargs="+", default=[], metavar="PIN",
                         help="west pins whose place in the west order is stated to change (with --new-outline)")
+    parser.add_argument("--renamed", action="store_true",
+                        help="the macro has a cell name of its own, listed as changed (with --new-outline)")
     arguments = parser.parse_args()
     if arguments.west_moved and not arguments.new_outline:
         parser.error("--west-moved needs --new-outline")
+    if arguments.renamed and not arguments.new_outline:
+        parser.error("--renamed needs --new-outline")
     mode = "new outline" if arguments.new_outline else "drop-in"
     moved = list(dict.fromkeys(arguments.west_moved))
 
@@ -645,7 +666,7 @@ def main():
     if arguments.new_outline:
         limit = 3 if arguments.limit is None else arguments.limit
         print(f"west pins named as moved: {' '.join(moved) if moved else 'none'}")
-        return report_new_outline(reference, current, moved, limit)
+        return report_new_outline(reference, current, moved, limit, arguments.renamed)
     return report_drop_in(reference, current, 20 if arguments.limit is None else arguments.limit)
 
 

@@ -9,11 +9,12 @@
 # domain on a copy of a routed database, with metal only, and its control
 # port paths are timed at SS. Nothing of it is shipped: it writes only into
 # REHEARSAL_BUILD. REHEARSAL_START is a folder holding final.odb, final.def
-# and spare_islands.csv, the main line's final layout unless given. The
-# change is written against the control RTL and its registers, so it serves
-# every base revision whose control RTL it still applies to.
+# and spare_islands.csv, the final layout of LEVEL unless given. The change
+# is written against the control RTL and its registers, so it serves every
+# base revision and level whose control RTL it still applies to. The level's
+# settings give the top and the bank master to the layout and timing steps.
 REHEARSAL_START   ?= $(LAYOUT)
-REHEARSAL_BUILD   ?= build/rehearsal
+REHEARSAL_BUILD   ?= $(LEVEL_BUILD)/rehearsal
 REHEARSAL_CHANGE  ?= eco/rehearsal
 REHEARSAL_CPUS    ?= 8-11
 REHEARSAL_THREADS ?= 4

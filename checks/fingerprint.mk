@@ -6,10 +6,11 @@
 # Inputs
 # ----------------------------------------------------------------------------
 
-FINGERPRINT_DEF           ?= build/flow/final.def
-FINGERPRINT_GDS           ?= build/flow/final.gds
+# The final layout of LEVEL (levels.mk) unless given
+FINGERPRINT_DEF           ?= $(LEVEL_BUILD)/flow/final.def
+FINGERPRINT_GDS           ?= $(LEVEL_BUILD)/flow/final.gds
 FINGERPRINT_REFERENCE     ?=
-FINGERPRINT_OUT           ?= build/fingerprint
+FINGERPRINT_OUT           ?= $(LEVEL_BUILD)/fingerprint
 FINGERPRINT_PYTHON        ?= $(or $(PYTHON_EXE),python3)
 FINGERPRINT_ORIGIN        ?=
 
@@ -69,9 +70,9 @@ $(FINGERPRINT_OUT)/start.pass: $(FINGERPRINT_OUT)/start.stamp
 # mask layers that differ from the start are the masks of the change. The
 # reference must hold mask layers, so a base-only fingerprint cannot serve.
 FINGERPRINT_MASKS_REFERENCE ?=
-FINGERPRINT_MASKS_DEF       ?= build/flow/final.def
-FINGERPRINT_MASKS_GDS       ?= build/flow/final.gds
-FINGERPRINT_MASKS_OUT       ?= build/fingerprint_masks
+FINGERPRINT_MASKS_DEF       ?= $(LEVEL_BUILD)/flow/final.def
+FINGERPRINT_MASKS_GDS       ?= $(LEVEL_BUILD)/flow/final.gds
+FINGERPRINT_MASKS_OUT       ?= $(LEVEL_BUILD)/fingerprint_masks
 
 .PHONY: fingerprint-masks
 
@@ -100,21 +101,36 @@ fingerprint-write: $(FINGERPRINT_VERSIONS)
 # and the file is committed under eco/, where the rebuild of the release and
 # every later metal-only change of its base revision are held to it. The
 # layout must be that of the checked-out commit, with every stage stamp
-# current, so the origin line can name that commit.
-FINGERPRINT_RELEASE       ?= 3.0
-FINGERPRINT_BASE_REVISION ?= $(shell sed -n "s/.*BASE_REVISION *= *8'd\([0-9]*\);.*/\1/p" rtl/sru_control.sv)
-FINGERPRINT_RELEASE_OUT   ?= build/fingerprint_$(subst .,_,$(FINGERPRINT_RELEASE))
+# current, so the origin line can name that commit. The release and the base
+# revision follow LEVEL, the base revision read from the REVISION value of
+# the level's top.
+FINGERPRINT_RELEASE_kazbek_sru_1250c := 3.0
+FINGERPRINT_RELEASE_kazbek_sru_h     := 4.0
+
+FINGERPRINT_RELEASE       ?= $(FINGERPRINT_RELEASE_$(LEVEL))
+FINGERPRINT_BASE_REVISION ?= $(shell sed -n "s/.*define SRU_REVISION *32'h[0-9a-fA-F]\{4\}_\([0-9a-fA-F]\{2\}\).*/\1/p" \
+                                 rtl/$(LEVEL_TOP).sv | xargs -r -I '{}' printf '%d' '0x{}')
+FINGERPRINT_RELEASE_OUT   ?= $(LEVEL_BUILD)/fingerprint_$(subst .,_,$(FINGERPRINT_RELEASE))
 FINGERPRINT_RELEASE_FILE  ?= eco/release_$(subst .,_,$(FINGERPRINT_RELEASE)).fingerprint
-FINGERPRINT_REHEARSAL     ?= build/rehearsal
+FINGERPRINT_REHEARSAL     ?= $(LEVEL_BUILD)/rehearsal
 
 FINGERPRINT_COMMIT  = $(shell git rev-parse --short HEAD)
 FINGERPRINT_STAMPS  = $(wildcard $(dir $(FINGERPRINT_DEF))*.stamp)
 
+# A fingerprint is written again only while releases.mk names no commit for
+# its release, so the one that a release rebuild is held to never changes.
+FINGERPRINT_RELEASED = $(RELEASES_COMMIT_$(FINGERPRINT_RELEASE))
+
 .PHONY: fingerprint-release
 
 fingerprint-release: $(FINGERPRINT_VERSIONS)
-	@[ ! -e $(FINGERPRINT_RELEASE_FILE) ] || { echo "fingerprint-release: $(FINGERPRINT_RELEASE_FILE) exists;" \
-	    "remove it to write it again" >&2; exit 1; }
+	@[ -n "$(FINGERPRINT_RELEASE)" ] || { echo "fingerprint-release: no release is named for level $(LEVEL)" >&2; \
+	    exit 1; }
+	@[ -z "$(FINGERPRINT_RELEASED)" ] || [ ! -e $(FINGERPRINT_RELEASE_FILE) ] || { \
+	    echo "fingerprint-release: $(FINGERPRINT_RELEASE_FILE) exists and release $(FINGERPRINT_RELEASE) was made at" \
+	         "$(FINGERPRINT_RELEASED); remove it to write it again" >&2; exit 1; }
+	@[ -n "$(FINGERPRINT_BASE_REVISION)" ] || { echo "fingerprint-release: no REVISION value in" \
+	    "rtl/$(LEVEL_TOP).sv" >&2; exit 1; }
 	@git diff --quiet HEAD || { echo "fingerprint-release: the tracked files differ from commit" \
 	    "$(FINGERPRINT_COMMIT)" >&2; exit 1; }
 	@[ -n "$(FINGERPRINT_STAMPS)" ] || { echo "fingerprint-release: no stage stamps beside $(FINGERPRINT_DEF)" >&2; \
@@ -124,6 +140,8 @@ fingerprint-release: $(FINGERPRINT_VERSIONS)
 	        echo "fingerprint-release: $$stamp is not current, so the layout is not that of commit" \
 	             "$(FINGERPRINT_COMMIT)" >&2; exit 1; }; \
 	done
+	@[ $(FINGERPRINT_GDS) -nt $(FINGERPRINT_DEF) ] || { echo "fingerprint-release: $(FINGERPRINT_GDS) is missing or" \
+	    "older than $(FINGERPRINT_DEF)" >&2; exit 1; }
 	@grep -q 'exit 0$$' $(FINGERPRINT_REHEARSAL)/wall_time.txt 2>/dev/null \
 	    && cmp -s $(FINGERPRINT_REHEARSAL)/start/final.def $(FINGERPRINT_DEF) || { \
 	    echo "fingerprint-release: no passing spares rehearsal on $(FINGERPRINT_DEF) in $(FINGERPRINT_REHEARSAL)" >&2; \
@@ -131,5 +149,5 @@ fingerprint-release: $(FINGERPRINT_VERSIONS)
 	@mkdir -p $(FINGERPRINT_RELEASE_OUT)
 	$(FINGERPRINT_SCRIPT) write --def $(FINGERPRINT_DEF) --gds $(FINGERPRINT_GDS) \
 	    --versions $(FINGERPRINT_VERSIONS) --out $(FINGERPRINT_RELEASE_OUT)/fingerprint.txt \
-	    --origin "the release $(FINGERPRINT_RELEASE) layout built by make finish at commit $(FINGERPRINT_COMMIT), base revision $(FINGERPRINT_BASE_REVISION)"
+	    --origin "the release $(FINGERPRINT_RELEASE) layout built by make LEVEL=$(LEVEL) finish at commit $(FINGERPRINT_COMMIT), base revision $(FINGERPRINT_BASE_REVISION)"
 	cp $(FINGERPRINT_RELEASE_OUT)/fingerprint.txt $(FINGERPRINT_RELEASE_FILE)

@@ -30,6 +30,12 @@ CHECK_MODEL       ?= $(BANK_MODEL)
 # hold. Earlier releases rebuild with the checks of their own commits.
 CHECK_LEVEL       ?= $(LEVEL)
 
+# Layout whose pin edges, layers and order a derivative keeps, when not the
+# one that the level names (release 3.0's final DEF for kazbek_sru_h). Its
+# floorplan or placed DEF carries the same pins.
+CHECK_PIN_REFERENCE ?=
+CHECK_PIN_OPTIONS   := $(if $(CHECK_PIN_REFERENCE),--pin-reference $(CHECK_PIN_REFERENCE))
+
 # Final database, its spare-island record and metal revision. A metal-only
 # release names the spares that it uses (none when empty) and its start DEF,
 # whose chains the spare flops keep.
@@ -68,14 +74,14 @@ checks-ci: check-floorplan check-fourstate-rtl check-scan-shift-placed
 
 check-floorplan:
 	$(CHECKS_PYTHON) $(CHECKS_DIR)/floorplan_targets.py $(CHECK_PLACED_DEF) $(CHECK_SYNTH) \
-	    $(CHECK_SETTINGS) $(CHECK_OVERRIDES) --level $(CHECK_LEVEL)
+	    $(CHECK_SETTINGS) $(CHECK_OVERRIDES) --level $(CHECK_LEVEL) $(CHECK_PIN_OPTIONS)
 
 # ----------------------------------------------------------------------------
 # Final database
 # ----------------------------------------------------------------------------
 
 check-pins:
-	$(CHECKS_PYTHON) $(CHECKS_DIR)/pin_edges.py $(CHECK_FINAL_DEF) --level $(CHECK_LEVEL)
+	$(CHECKS_PYTHON) $(CHECKS_DIR)/pin_edges.py $(CHECK_FINAL_DEF) --level $(CHECK_LEVEL) $(CHECK_PIN_OPTIONS)
 
 check-slvt:
 	$(CHECKS_PYTHON) $(CHECKS_DIR)/slvt_share.py $(CHECK_FINAL_DEF)

@@ -332,6 +332,7 @@ def main():
     parser.add_argument("settings", nargs="+", help="flow settings, each file over the ones before it")
     parser.add_argument("--lef", nargs="*", default=None)
     levels.add_argument(parser)
+    pin_edges.add_reference_argument(parser)
     arguments = parser.parse_args()
     try:
         level = levels.select(arguments.level)
@@ -340,7 +341,7 @@ def main():
         design = layout_reader.read_def(arguments.def_file)
         core = design.core()
         centres = pin_edges.pin_centres(arguments.def_file, design)
-        reference = pin_edges.read_reference(level)
+        reference = pin_edges.read_reference(level, arguments.pin_reference)
         cells = outline.netlist_masters(arguments.netlist, masters)
         settings = {}
         for path in arguments.settings:

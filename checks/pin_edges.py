@@ -130,12 +130,19 @@ def edge_orders(design, centres):
     return orders
 
 
-def read_reference(level):
+def add_reference_argument(parser):
+    parser.add_argument("--pin-reference", metavar="DEF",
+                        help="layout whose pins the level keeps, in place of the level's own")
+
+
+def read_reference(level, path=None):
     """Pins of the layout that the level keeps, or None."""
     reference = levels.pin_reference(level)
     if reference is None:
+        if path:
+            raise layout_reader.CheckError(f"level {level.name} keeps the pins of no other layout")
         return None
-    name, path = reference
+    name, path = reference[0], path or reference[1]
     design = layout_reader.read_def(path, want_nets=False)
     return name, path, design, pin_centres(path, design)
 
@@ -212,12 +219,13 @@ def main():
     parser = argparse.ArgumentParser(description="pin edges and spacing of a placed DEF")
     parser.add_argument("def_file")
     levels.add_argument(parser)
+    add_reference_argument(parser)
     arguments = parser.parse_args()
     try:
         level = levels.select(arguments.level)
         design = layout_reader.read_def(arguments.def_file, want_nets=False)
         centres = pin_centres(arguments.def_file, design)
-        reference = read_reference(level)
+        reference = read_reference(level, arguments.pin_reference)
     except layout_reader.CheckError as error:
         layout_reader.fail_to_run("pin_edges", error)
     except (IndexError, ValueError) as error:

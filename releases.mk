@@ -23,7 +23,10 @@ RELEASES_COMMIT_2.1 := d7e773dd58f699c6a40f72f7c38039718e64eeb8
 # Release 3.0, the compact outline on base revision 4
 RELEASES_COMMIT_3.0 := 40a9afa5ee4dc013c4adcfff3c26c1c3f073deb7
 
-RELEASES_LIST       := 1.0 1.1 1.2 2.0 2.1 $(if $(RELEASES_COMMIT_3.0),3.0)
+# Release 4.0, the half-depth derivative kazbek_sru_h on its base revision 1
+RELEASES_COMMIT_4.0 :=
+
+RELEASES_LIST       := 1.0 1.1 1.2 2.0 2.1 $(if $(RELEASES_COMMIT_3.0),3.0) $(if $(RELEASES_COMMIT_4.0),4.0)
 
 # Goal of each release's own Makefile that ends at its final layout
 RELEASES_GOAL_1.0   := finish
@@ -32,6 +35,11 @@ RELEASES_GOAL_1.2   := release-1.2
 RELEASES_GOAL_2.0   := finish
 RELEASES_GOAL_2.1   := finish
 RELEASES_GOAL_3.0   := finish
+RELEASES_GOAL_4.0   := finish
+
+# Level of the release's own make, where its tree builds both products. The
+# trees before release 4.0 build one product and take no level.
+RELEASES_LEVEL_4.0  := kazbek_sru_h
 
 # Layouts that each release tree builds, and where they lie in it
 RELEASES_LAYOUTS_1.0 := 1.0
@@ -40,6 +48,7 @@ RELEASES_LAYOUTS_1.2 := 1.0 1.1 1.2
 RELEASES_LAYOUTS_2.0 := 2.0
 RELEASES_LAYOUTS_2.1 := 2.1
 RELEASES_LAYOUTS_3.0 := 3.0
+RELEASES_LAYOUTS_4.0 := 4.0
 
 RELEASES_FOLDER_1.0 := build/flow
 RELEASES_FOLDER_1.1 := build/release_1_1/flow
@@ -47,6 +56,7 @@ RELEASES_FOLDER_1.2 := build/release_1_2/flow
 RELEASES_FOLDER_2.0 := build/flow
 RELEASES_FOLDER_2.1 := build/flow
 RELEASES_FOLDER_3.0 := build/flow
+RELEASES_FOLDER_4.0 := build/h/flow
 
 # ------------------------------------------------------------------------------
 # Release make
@@ -67,6 +77,9 @@ RELEASES_REMOVED  = MAKEFLAGS MFLAGS MAKEOVERRIDES GNUMAKEFLAGS \
 # included, which takes its core count from the process affinity. The
 # release's own thread settings are kept.
 RELEASES_MAKE = env $(addprefix -u ,$(RELEASES_REMOVED)) taskset -c $(RELEASES_CPUS) make
+
+# Goal $(2) of release $(1), with the release's level where it has one
+releases_goal = $(strip $(addprefix LEVEL=,$(RELEASES_LEVEL_$(1))) $(2))
 
 RELEASES_VERSIONS := $(RELEASES_CHECKS)/versions.txt
 
@@ -102,7 +115,7 @@ endef
 # stamped inputs and the pass file stay as they are. A layout of release
 # 1.2 or later must also equal its reference on every metal and via layer,
 # which the base-layer comparison does not read.
-RELEASES_WITH_MASKS := 1.2 2.0 2.1 3.0
+RELEASES_WITH_MASKS := 1.2 2.0 2.1 3.0 4.0
 
 define releases_compare
 
@@ -149,14 +162,16 @@ releases-versions:
 define releases_targets
 release-$(1): releases-versions
 	$(call releases_tree,$(1))
-	@echo "release $(1): make $(RELEASES_GOAL_$(1)) in $(RELEASES_ROOT)/$(1) on cores $$(RELEASES_CPUS)"
-	@cd $(RELEASES_ROOT)/$(1) && $$(RELEASES_MAKE) $(RELEASES_GOAL_$(1))
+	@echo "release $(1): make $(call releases_goal,$(1),$(RELEASES_GOAL_$(1))) in $(RELEASES_ROOT)/$(1)" \
+	     "on cores $$(RELEASES_CPUS)"
+	@cd $(RELEASES_ROOT)/$(1) && $$(RELEASES_MAKE) $(call releases_goal,$(1),$(RELEASES_GOAL_$(1)))
 	$(foreach layout,$(RELEASES_LAYOUTS_$(1)),$(call releases_compare,$(1),$(layout)))
 
 release-$(1)-signoff: release-$(1)
 	$(call releases_tree,$(1))
-	@echo "release $(1): make signoff in $(RELEASES_ROOT)/$(1) on cores $$(RELEASES_CPUS)"
-	@cd $(RELEASES_ROOT)/$(1) && $$(RELEASES_MAKE) signoff
+	@echo "release $(1): make $(call releases_goal,$(1),signoff) in $(RELEASES_ROOT)/$(1)" \
+	     "on cores $$(RELEASES_CPUS)"
+	@cd $(RELEASES_ROOT)/$(1) && $$(RELEASES_MAKE) $(call releases_goal,$(1),signoff)
 	$(foreach layout,$(RELEASES_LAYOUTS_$(1)),$(call releases_compare,$(1),$(layout)))
 endef
 $(foreach release,$(RELEASES_LIST),$(eval $(call releases_targets,$(release))))

@@ -576,8 +576,21 @@ proc insert_spare_islands {} {
         lappend domains [expr {$near && $control_near >= $spare(control_share) * $near ? "clk_ctl" : "clk"}]
     }
 
-    # Control and port islands take clk_ctl
-    set extra [concat [spare_control_sites $registers $domain_of] [spare_port_sites]]
+    # Control and port islands take clk_ctl. A centre that falls on a bank or
+    # its halo moves to the nearest point off every bank.
+    set banks [spare_bank_boxes]
+    set extra {}
+    foreach site [concat [spare_control_sites $registers $domain_of] [spare_port_sites]] {
+        lassign $site x y
+        foreach box $banks {
+            lassign $box bx0 by0 bx1 by1
+            if {$x > $bx0 && $x < $bx1 && $y > $by0 && $y < $by1} {
+                set site [spare_off_banks $x $y $banks {*}[spare_inner_core]]
+                break
+            }
+        }
+        lappend extra $site
+    }
     foreach site $extra kind {control control irq ports} {
         puts [format "spares: %s island point at %.2f %.2f" $kind {*}$site]
     }

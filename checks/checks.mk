@@ -34,7 +34,7 @@ CHECK_LEVEL       ?= $(LEVEL)
 # one that the level names (release 3.0's final DEF for kazbek_sru_h). Its
 # floorplan or placed DEF carries the same pins.
 CHECK_PIN_REFERENCE ?=
-CHECK_PIN_OPTIONS   := $(if $(CHECK_PIN_REFERENCE),--pin-reference $(CHECK_PIN_REFERENCE))
+CHECK_PIN_OPTIONS    = $(if $(CHECK_PIN_REFERENCE),--pin-reference $(CHECK_PIN_REFERENCE))
 
 # Final database, its spare-island record and metal revision. A metal-only
 # release names the spares that it uses (none when empty) and its start DEF,

@@ -416,9 +416,33 @@ def off_banks(point, banks, area):
     for _, px, py in sorted(candidates, key=lambda item: item[0]):
         if not (area[0] <= px <= area[2] and area[1] <= py <= area[3]):
             continue
-        if not any(x0 < px < x1 and y0 < py < y1 for x0, y0, x1, y1 in banks):
+        if any(x0 < px < x1 and y0 < py < y1 for x0, y0, x1, y1 in banks):
+            continue
+        # A point on the line where two halos touch has no room either
+        touching = sum(x0 - 1e-6 < px < x1 + 1e-6 and y0 - 1e-6 < py < y1 + 1e-6 for x0, y0, x1, y1 in banks)
+        if touching < 2:
             return px, py
     raise layout_reader.CheckError(f"no point off the banks near ({x:.2f}, {y:.2f})")
+
+
+def bank_boxes(layout, halo):
+    """Banks with their halos."""
+    boxes = []
+    for component in layout.design.components.values():
+        master = layout.masters.get(component.master)
+        if master is not None and master.is_block():
+            width, height = master.width, master.height
+            if component.orient in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            boxes.append((component.x - halo, component.y - halo, component.x + width + halo,
+                          component.y + height + halo))
+    return boxes
+
+
+def inner_core(layout):
+    core = layout.design.core()
+    return (core[0] + CHANNEL_INSET_UM, core[1] + CHANNEL_INSET_UM,
+            core[2] - CHANNEL_INSET_UM, core[3] - CHANNEL_INSET_UM)
 
 
 def grid_points(layout, halo):
@@ -434,18 +458,8 @@ def grid_points(layout, halo):
     bottom = min(spans)
     top = max(row[3] for row in rows)
     row_pitch = (top - bottom) / GRID_ROWS
-    banks = []
-    for component in layout.design.components.values():
-        master = layout.masters.get(component.master)
-        if master is not None and master.is_block():
-            width, height = master.width, master.height
-            if component.orient in ("E", "W", "FE", "FW"):
-                width, height = height, width
-            banks.append((component.x - halo, component.y - halo, component.x + width + halo,
-                          component.y + height + halo))
-    core = layout.design.core()
-    area = (core[0] + CHANNEL_INSET_UM, core[1] + CHANNEL_INSET_UM,
-            core[2] - CHANNEL_INSET_UM, core[3] - CHANNEL_INSET_UM)
+    banks = bank_boxes(layout, halo)
+    area = inner_core(layout)
     points = []
     pitches = []
     for row in range(GRID_ROWS):

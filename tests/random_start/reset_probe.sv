@@ -52,7 +52,12 @@ module sru_reset_probe (
 
 endmodule
 
-bind kazbek_sru_tb sru_reset_probe reset_probe (
+// The bench top is given by the test's file list, the full-depth one by default
+`ifndef RESET_PROBE_BENCH
+`define RESET_PROBE_BENCH kazbek_sru_tb
+`endif
+
+bind `RESET_PROBE_BENCH sru_reset_probe reset_probe (
   .clk               (clk),
   .clk_ctl           (dut.u_clock_reset.clk_ctl),
   .core_reset        (dut.u_clock_reset.core_reset),

@@ -75,6 +75,10 @@ set flow(scan_chains)       16
 set flow(scan_balance)      0.05
 set flow(scan_port_buffer)  BUFx2_ASAP7_75t_R
 set flow(async_ports)       {rst_n ctl_rst_n}
+# A grid point at the end of a row lies on the inner core's edge, and
+# rounding can put it just outside, which sends it to the nearest bank edge.
+# The full-depth level keeps release 3.0's islands, which were placed so.
+set flow(spare_area_slack)  0.0
 
 # ------------------------------------------------------------------------------
 # Clock tree

@@ -234,6 +234,7 @@ proc spare_bank_boxes {} {
 # Nearest point to x y off every bank box and inside the given area, which
 # keeps it clear of the thin rows between a bank and the core edge
 proc spare_off_banks {x y banks xlo ylo xhi yhi} {
+    global flow
     set candidates [list [list 0 $x $y]]
     foreach box $banks {
         lassign $box bx0 by0 bx1 by1
@@ -244,7 +245,8 @@ proc spare_off_banks {x y banks xlo ylo xhi yhi} {
     }
     foreach candidate [lsort -real -index 0 $candidates] {
         lassign $candidate distance px py
-        if {$px < $xlo || $px > $xhi || $py < $ylo || $py > $yhi} continue
+        set slack $flow(spare_area_slack)
+        if {$px < $xlo - $slack || $px > $xhi + $slack || $py < $ylo - $slack || $py > $yhi + $slack} continue
         # A point on the line where two halos touch has no room either
         set inside 0
         set touching 0

@@ -39,7 +39,7 @@ COMMON := flow/common.tcl flow/settings.tcl flow/checks.tcl $(PNR_HOOKS) $(LEVEL
 export FLOW_SETTINGS
 
 .PHONY: all synth floorplan place cts route eco finish gds picture views ci-flow path-classes signoff signoff-level \
-        clean-flow alternate \
+        clean-flow alternate print-level-build \
         clock-tree-report clock-latency guides-map \
         hold-report power-breakdown workload-activity workload-activity-run FORCE
 
@@ -94,6 +94,9 @@ $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.odb
 
 # Continuous integration ends at the placed netlist
 ci-flow: $(FLOW_BUILD)/2_place.odb
+
+print-level-build:
+	@echo $(LEVEL_BUILD)
 
 # Worst setup paths at SS by class of path, on any stage from placement on
 PATHS_STAGE ?= 2_place
@@ -379,9 +382,11 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view
 SIGNOFF_NEEDS_kazbek_sru_1250c := release-2.1 release-2.1-views
 SIGNOFF_NEEDS_kazbek_sru_h     :=
 
+# The lane-width runs, which CI leaves out, run here.
 signoff:
 	$(MAKE) LEVEL=kazbek_sru_1250c signoff-level
 	$(MAKE) LEVEL=kazbek_sru_h signoff-level
+	$(MAKE) test-lanes
 
 signoff-level: finish views $(SIGNOFF_NEEDS_$(LEVEL))
 	signoff run $(SIGNOFF_CONFIG)

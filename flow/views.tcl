@@ -18,7 +18,7 @@ read_lef $platform/lef/$flow(macro_master).lef
 
 # One corner alone in the session, parasitics ahead of the constraints
 proc load_corner {corner} {
-    global build views
+    global build views flow
     foreach file [corner_libraries [string toupper $corner]] {
         read_liberty $file
     }

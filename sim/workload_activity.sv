@@ -3,6 +3,11 @@
 // Bank and clock gate activity of a simulated run
 // ============================================================================
 
+// The design's top is named by the build, the full-depth one by default
+`ifndef SRU_DESIGN_TOP
+`define SRU_DESIGN_TOP kazbek_sru
+`endif
+
 // Bound into the design, never part of the sign-off testbench. Each core
 // edge is counted twice: in the whole run from time zero, as the sign-off
 // activity covers it, and from the end of the power-up reset. An enable is
@@ -121,31 +126,31 @@ module sru_workload_activity #(
   // The gates of a generate block are reached by name, at their own clock
   // nets, so that the count does not rest on the enable wiring above
   for (genvar entry = 0; entry < 32; entry++) begin : g_repack_pulse
-    always @(posedge kazbek_sru.u_repack.g_entry[entry].entry_clock) begin
+    always @(posedge `SRU_DESIGN_TOP.u_repack.g_entry[entry].entry_clock) begin
       if (running) pulses[GROUP_FIRST[3] + entry]++;
     end
   end
 
   for (genvar slot = 0; slot < 8; slot++) begin : g_carry_pulse
-    always @(posedge kazbek_sru.u_carry.g_result[slot].result_clock) begin
+    always @(posedge `SRU_DESIGN_TOP.u_carry.g_result[slot].result_clock) begin
       if (running) pulses[GROUP_FIRST[7] + slot]++;
     end
   end
 
   for (genvar slot = 0; slot < 8; slot++) begin : g_slot_pulse
-    always @(posedge kazbek_sru.u_scatter.g_slot[slot].slot_clock) begin
+    always @(posedge `SRU_DESIGN_TOP.u_scatter.g_slot[slot].slot_clock) begin
       if (running) pulses[GROUP_FIRST[8] + slot]++;
     end
   end
 
   for (genvar bank = 0; bank < 8; bank++) begin : g_bank_pulse
-    always @(posedge kazbek_sru.u_scatter.g_bank[bank].bank_clock) begin
+    always @(posedge `SRU_DESIGN_TOP.u_scatter.g_bank[bank].bank_clock) begin
       if (running) pulses[GROUP_FIRST[9] + bank]++;
     end
   end
 
   for (genvar entry = 0; entry < 3; entry++) begin : g_queue_pulse
-    always @(posedge kazbek_sru.u_drain.g_entry[entry].entry_clock) begin
+    always @(posedge `SRU_DESIGN_TOP.u_drain.g_entry[entry].entry_clock) begin
       if (running) pulses[GROUP_FIRST[11] + entry]++;
     end
   end
@@ -210,7 +215,7 @@ module sru_workload_activity #(
 
 endmodule
 
-bind kazbek_sru sru_workload_activity workload_activity (
+bind `SRU_DESIGN_TOP sru_workload_activity workload_activity (
   .clk               (clk),
   .core_reset        (core_reset),
   .bank_chip_enable  (bank_chip_enable),

@@ -31,8 +31,7 @@ CHECK_MODEL       ?= $(BANK_MODEL)
 CHECK_LEVEL       ?= $(LEVEL)
 
 # Layout whose pin edges, layers and order a derivative keeps, when not the
-# one that the level names (release 3.0's final DEF for kazbek_sru_h). Its
-# floorplan or placed DEF carries the same pins.
+# one that the level names (release 3.0's placed DEF for kazbek_sru_h)
 CHECK_PIN_REFERENCE ?=
 CHECK_PIN_OPTIONS    = $(if $(CHECK_PIN_REFERENCE),--pin-reference $(CHECK_PIN_REFERENCE))
 

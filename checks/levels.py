@@ -131,8 +131,9 @@ FROZEN_WEST_PAIRS = {
 }
 
 # Layout whose pin edges, layers and order a derivative keeps, from the
-# repository root
-RELEASE_3_0_LAYOUT = ("release 3.0", "build/flow/final.def")
+# repository root. The pins are placed at the floorplan, and the placed DEF
+# of the full-depth level is also there in CI, which builds no final DEF.
+RELEASE_3_0_LAYOUT = ("release 3.0", "build/flow/2_place.def")
 
 # ----------------------------------------------------------------------------
 # Levels

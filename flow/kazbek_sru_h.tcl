@@ -11,7 +11,9 @@ set flow(macro_master)      fakeram7_128x64
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-# Die at most 17,890 um2 at the aspect of release 3.0
+# Die at most 17,890 um2 at the aspect of release 3.0, which the cells and
+# banks of the netlist fill to 51% at the start
+set flow(utilization)       0.51
 set flow(core_width)        116.748
 set flow(core_height)       151.740
 set flow(bank_plan)         columns_of_four

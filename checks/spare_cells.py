@@ -313,14 +313,18 @@ def read_used(path):
     return rows
 
 
-def bank_halo(paths):
+def bank_settings(paths):
+    """Bank halo and the slack of the grid area, from the flow settings."""
     settings = {}
     for path in paths:
         floorplan_targets.read_settings(path, settings)
-    try:
-        return float(settings.get("bank_halo"))
-    except (TypeError, ValueError):
-        raise layout_reader.CheckError(f"settings {' '.join(paths)} give no bank halo")
+    values = []
+    for key in ("bank_halo", "spare_area_slack"):
+        try:
+            values.append(float(settings.get(key)))
+        except (TypeError, ValueError):
+            raise layout_reader.CheckError(f"settings {' '.join(paths)} give no {key}")
+    return values
 
 
 def find_islands(design):
@@ -439,13 +443,15 @@ def bank_boxes(layout, halo):
     return boxes
 
 
-def inner_core(layout):
+# A grid point at a row end lies on the inner core's edge, where rounding can
+# put it just outside, so the flow's slack widens the area
+def inner_core(layout, slack):
     core = layout.design.core()
-    return (core[0] + CHANNEL_INSET_UM, core[1] + CHANNEL_INSET_UM,
-            core[2] - CHANNEL_INSET_UM, core[3] - CHANNEL_INSET_UM)
+    inset = CHANNEL_INSET_UM - slack
+    return (core[0] + inset, core[1] + inset, core[2] - inset, core[3] - inset)
 
 
-def grid_points(layout, halo):
+def grid_points(layout, halo, slack):
     """Grid over the standard-cell rows, each grid row across the row ends that
     its band has most often; a point on a bank or its halo moves off it."""
     rows = layout.design.rows
@@ -459,7 +465,7 @@ def grid_points(layout, halo):
     top = max(row[3] for row in rows)
     row_pitch = (top - bottom) / GRID_ROWS
     banks = bank_boxes(layout, halo)
-    area = inner_core(layout)
+    area = inner_core(layout, slack)
     points = []
     pitches = []
     for row in range(GRID_ROWS):
@@ -499,10 +505,10 @@ def port_buffer_point(layout, ports):
     return mean_point(points) if points else None
 
 
-def check_kinds(layout, islands, centres, records, registers, halo, result):
+def check_kinds(layout, islands, centres, records, registers, halo, slack, result):
     failures = []
     lines = []
-    grid, column_pitch, row_pitch = grid_points(layout, halo)
+    grid, column_pitch, row_pitch = grid_points(layout, halo, slack)
     lines.append(f"grid of {GRID_COLUMNS} columns at {column_pitch:.2f} um or more and {GRID_ROWS} rows at "
                  f"{row_pitch:.2f} um, {len(grid)} points off the banks")
 
@@ -1083,7 +1089,7 @@ def main():
     parser.add_argument("--clock", default="clk")
     parser.add_argument("--ctl-gate", default="u_clock_reset.u_ctl_gate")
     parser.add_argument("--settings", nargs="+", default=["flow/settings.tcl"],
-                        help="flow settings holding the bank halo, each file over the ones before it")
+                        help="flow settings holding the bank halo and grid slack, each file over the ones before it")
     parser.add_argument("--lef", nargs="*", default=None)
     parser.add_argument("--json", help="write the items and recomputed figures here")
     parser.add_argument("--used", help="spares that the release uses (spare,master,island,role,function); "
@@ -1104,7 +1110,7 @@ def main():
         listed = read_used(arguments.used) if arguments.used else {}
         start_chains = read_chains(arguments.start_chains, arguments.def_file)[0] if arguments.start_chains else None
         layout = Layout(design, masters, arguments.clock, arguments.ctl_gate)
-        halo = bank_halo(arguments.settings)
+        halo, slack = bank_settings(arguments.settings)
     except layout_reader.CheckError as error:
         layout_reader.fail_to_run("spare_cells", error)
 
@@ -1121,7 +1127,7 @@ def main():
     spares = {c.name for cells in islands.values() for c in cells.values()}
     registers = register_domains(layout, spares)
     try:
-        check_kinds(layout, islands, centres, records, registers, halo, result)
+        check_kinds(layout, islands, centres, records, registers, halo, slack, result)
     except layout_reader.CheckError as error:
         result.add("island count, kinds and domains", [str(error)], [])
     check_reach(layout, islands, centres, result)

@@ -711,3 +711,71 @@ release 3.0.
        from the bits that cross them; no bank turned.
      - Run r29: the congestion map per layer at global route of both
        outlines beside release 2.1's, by the south halves
+
+Rows L1 to L4 come from a review of the plan of release 4.0, the
+half-depth derivative ``kazbek_sru_h`` on eight ``fakeram7_128x64`` banks,
+built beside release 3.0 from one main line with the bank depth as a
+parameter. The plan was read against the project at release 3.0: the
+specification, the interface, the scatter, drain, control and bank wrapper
+RTL, the model, testbench and package, the constraints, the flow and check
+scripts, CI, runs r29 and r30 and the kit's bank views. The plan was fixed
+as stated. The rows are covered by runs r31 to r33, the run records of
+release 4.0.
+
+.. list-table:: Release 4.0 findings
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Both modes' constraints derate ``*/fakeram_256x64``, and the
+       synthesis libraries, the power LEF list and several checks name
+       it. In a ``fakeram7_128x64`` build the derate matches nothing,
+       which stops the floorplan stage, and the checks cannot read the
+       derivative's DEF.
+     - High
+     - The bank master is one setting of each level (``levels.mk``, the
+       flow's level settings, each design description and sign-off
+       configuration). The constraints derate the master of the bank
+       instances themselves, and every check takes the master from the
+       level.
+     - Run r33: the derivative's flow with no unmatched constraint, the
+       early and whole sign-off at ``kazbek_sru_h`` with the derate on all
+       eight banks, and every project check passing on its DEF
+   * - L2
+     - The bench overrides no parameter, so a wrapper around
+       ``kazbek_sru`` would prefix every flattened name, and the carry
+       region, the class table, the spare islands, the clock gates and
+       the power by unit would match nothing.
+     - Medium
+     - Both tops include one body, ``rtl/sru_top.svh``, after their module
+       names, so no wrapper level is formed and every instance name below
+       the top is the same at both depths. The specification states how.
+     - Run r33: 65 carry registers held in the derivative's placement, a
+       class table with every class filled on two layouts, and the spare
+       check passing at ``kazbek_sru_h``
+   * - L3
+     - CI took 978 s at one level, and the second level's checks, bench,
+       coverage, flow to placement and equivalence would take it well
+       over 20 minutes.
+     - Medium
+     - CI runs the front and early checks at both levels and the mutant
+       draw at ``kazbek_sru_h`` only. The lane-width runs move to ``make
+       signoff``.
+     - Run r33: ``.ci/run`` on a clean clone with an empty home folder
+   * - L4
+     - The finish line carries the testbench's line number, so any line
+       added to choose the depth changes all twelve full-depth logs, and
+       the runs that neither read ``REVISION`` nor pass 1,024 results
+       would pass against a build of the other depth.
+     - Medium
+     - The finish line's path and line number may differ from release
+       3.0's, and every run ends with a check of the depth it was built
+       for.
+     - Run r31: the twelve full-depth logs equal to release 3.0's apart
+       from wall and CPU time and the finish line, and all twelve runs
+       failing in each crossed pairing (``make test-crossed``)

@@ -31,3 +31,19 @@ kazbek_sru_1250c,setup_slack_ns,0.093364
 kazbek_sru_1250c,synth_cells,39793
 kazbek_sru_1250c,timed_endpoints,41074
 kazbek_sru_1250c,wire_length_um,397225
+kazbek_sru_h,bench_cycles,3689
+kazbek_sru_h,bench_rate_pct,100.83
+kazbek_sru_h,cell_area_um2,7597.55
+kazbek_sru_h,cell_power_mw,24.393
+kazbek_sru_h,core_area_um2,17715.3
+kazbek_sru_h,die_area_um2,17860.6
+kazbek_sru_h,excepted_endpoints,14
+kazbek_sru_h,exceptions,9
+kazbek_sru_h,hold_slack_ns,0.012405
+kazbek_sru_h,max_delays_ns,10.8
+kazbek_sru_h,period_ns,0.8
+kazbek_sru_h,power_mw,52.5523
+kazbek_sru_h,setup_slack_ns,0.082493
+kazbek_sru_h,synth_cells,39916
+kazbek_sru_h,timed_endpoints,40982
+kazbek_sru_h,wire_length_um,381923

@@ -587,7 +587,10 @@ ps at SS and 128.0 to 138.0 ps at FF. Its insertion delay is at most 350 ps
 on ``clk`` and 420 ps on ``clk_ctl``, and the registers on port paths
 arrive within 40 ps of the block's mean arrival. The top balances to the
 figures of the final routed views of the derivative, as section 2.1
-describes, and the rules of sections 2.2 and 2.3 hold unchanged.
+describes, and the rules of sections 2.2 and 2.3 hold unchanged. Release
+4.0's models carry 215.3 ps at SS and 133.5 ps at FF, its routed insertion
+delay is 240.3 ps on ``clk`` and 232.6 ps on ``clk_ctl``, and its port
+registers arrive within 7.9 ps of the mean (run r33).
 
 13.4 Views
 ----------
@@ -621,6 +624,17 @@ release 3.0, and the total power is recorded beside release 3.0's 52.929
 mW. The static IR drop is held to 2% per rail from the M9 pins, so the
 split of section 6.3 between the top and the block holds. The power, the
 IR drop and the power per bank that the analysis assumes, beside the 3 mW
-basis of section 6.2, are given with the release layout in the Kazbek-SRU
-Release History. The supply pins and the scan chains follow sections 6.1
-and 7.
+basis of section 6.2, are listed below for the release 4.0 layout (run r33).
+
+==========================================  ===============  ===============
+Quantity                                    Release 4.0      Release 3.0
+==========================================  ===============  ===============
+Standard-cell power, workload run           24.393 mW        24.735 mW
+Total power, workload run                   52.552 mW        52.929 mW
+Bank power from the Liberty energy          3.52 mW a bank   3.52 mW a bank
+Static IR drop, VDD / VSS                   1.15% / 1.14%    0.94% / 1.15%
+==========================================  ===============  ===============
+
+The bank power is that of the banks' typical view, which charges every
+clock edge alike, so these figures are estimates. The supply pins and the
+scan chains follow sections 6.1 and 7.

@@ -889,6 +889,10 @@ edge. The placement is set up as listed below.
 - The read channels of section 8.2 stand beside the pin edges of banks 3
   and 7, at the foot of the columns. The band above release 3.0's south
   pair has no counterpart here.
+- The placement density target is 0.60, below release 3.0's 0.62,
+  because the derivative starts at 51% against 58% and the first layouts
+  at 0.62 put their global-route edges over the adjusted capacity above
+  the columns (run r32).
 
 The drain then gathers the 256 read bits of each column by its south
 corner, as in releases 2.1 and 3.0, below the south pins that carry them.
@@ -1015,6 +1019,26 @@ than to the middles. ``make clock-latency`` at the level gives the models'
 figure. Every bank clock must lead its nearest ungated leaf by 30 ps at FF
 at the tree stage and on the routed database, and the registers on port
 paths stay within 40 ps of the mean arrival, 5% of the 800 ps period.
+
+In release 4.0 the pad stands 0.5 of the pin-to-root distance beyond the
+root, and the banks are clocked in pairs along each column, each pair from
+a branch buffer of its own, because a quadrant around the root would put
+three banks of one column on one branch and leave the lowest bank's lead
+under 30 ps. The release layout's figures are listed below (run r33).
+
+==========================================  ===========  ===========
+Quantity                                    Figure       Limit
+==========================================  ===========  ===========
+Latency in the models, SS                   215.3 ps     211.2 to 221.2 ps
+Latency in the models, FF                   133.5 ps     128.0 to 138.0 ps
+``clk`` insertion at the tree stage,        332.1 ps     350 ps
+with derates
+``clk`` and ``clk_ctl`` insertion, routed   240.3 ps,    350 ps, 420 ps
+                                            232.6 ps
+Bank lead at FF, routed                     42.5 ps      30 ps
+Port register skew at SS                    7.9 ps       40 ps
+==========================================  ===========  ===========
+
 
 10 Power grid and IR drop
 =========================

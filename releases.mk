@@ -24,7 +24,7 @@ RELEASES_COMMIT_2.1 := d7e773dd58f699c6a40f72f7c38039718e64eeb8
 RELEASES_COMMIT_3.0 := 40a9afa5ee4dc013c4adcfff3c26c1c3f073deb7
 
 # Release 4.0, the half-depth derivative kazbek_sru_h on its base revision 1
-RELEASES_COMMIT_4.0 :=
+RELEASES_COMMIT_4.0 := dbec698a7e674c91039082f62828d7b7287a341d
 
 RELEASES_LIST       := 1.0 1.1 1.2 2.0 2.1 $(if $(RELEASES_COMMIT_3.0),3.0) $(if $(RELEASES_COMMIT_4.0),4.0)
 

@@ -54,8 +54,8 @@ is 9.5 um wide.
 =========
 
 The table gives both plans. Global-route edges are those over the adjusted
-capacity after the route stage's repair; every one of them still had free
-tracks. Wire is routed wire from ``flow/wire_lengths.py``. Latency is the
+capacity in the global router's final congestion report, before the route
+stage's repair; the router found free tracks on every one of them. Wire is routed wire from ``flow/wire_lengths.py``. Latency is the
 latest clock arrival as the hand-off models carry it (``make
 clock-latency``), of the routed database.
 

@@ -72,3 +72,7 @@ r28,fa78adf,release,100.5,0.0,10.2,,0,7566.1,47332,release 2.1 layout of r27 unc
 r29,22f5155,4_global_route,62.5,0.0,2.5,3,,,47071,tall candidate outline 125.496 x 163.080 um core (die 20622.0 um2): overflow over the adjusted capacity only; routed +64.1 ps; latency 202.2 ps SS and 119.2 ps FF; chosen
 r29,22f5155,4_global_route,65.9,0.0,8.4,13,,,47663,square candidate outline 143.100 x 143.100 um core (die 20632.5 um2): routed +109.6 ps; latency 230.6 ps SS and 136.9 ps FF over the SS window; not chosen
 r30,332e3fb,release,93.4,0.0,13.1,0,0,7651.4,47571,release 3.0 layout on the tall outline (final DEF c6dfae03): band above the south pair; tree BUFx12f to BUFx4 with a BUFx12f pad 0.6 beyond the root; latency 217.2 ps SS and 132.4 ps FF; classes +64.5 ps or more on two layouts; whole sign-off with --record SIGNOFF PASS with 28 passed; cell_power_mw 24.735 (goal 25.0); power 52.929 mW; IR 0.94%/1.15%; views within 0.69 ps; spares rehearsal AXI 455.4 ps and irq 390.1 ps
+r31,0e65693,bench,,,,,,,,testbench at both depths: twelve 256-row logs equal to release 3.0's apart from wall and CPU time and the finish line; twelve 128-row runs pass; make test-crossed 48 runs as expected; coverage 646/646 and 221/221 and mutants 30/30 and 20/20 at both levels
+r32,ba433d8,final,67.6,0.0,12.2,1,0,,46941,kazbek_sru_h columns of four on a 116.748 x 151.740 um core (die 17860.6 um2): 1 edge over the adjusted capacity at global route; latency 219.0 ps SS and 132.7 ps FF; chosen
+r32,ba433d8,4_route,70.3,0.0,13.3,33,0,,47298,kazbek_sru_h south pairs on a 133.002 x 132.840 um core (die 17811.8 um2): 33 edges over the adjusted capacity; tightest area 102% between banks 1 and 2; latency 217.2 ps SS and 131.0 ps FF; not chosen
+r33,f3350ab,release,82.5,0.0,12.4,0,0,7597.6,47706,release 4.0 layout of kazbek_sru_h (final DEF 9bb8494e): no edge short of tracks (4 over the adjusted capacity, 1 after repair); latency 215.3 ps SS and 133.5 ps FF; classes +69.5 ps or more on two layouts; --record SIGNOFF PASS with 28 passed and --release SIGNOFF PASS with 29; cell_power_mw 24.393; power 52.552 mW; IR 1.15%/1.14%; views within 0.68 ps; spares rehearsal AXI 385.7 ps and irq 353.7 ps

@@ -2,15 +2,20 @@
 Kazbek-SRU Release History
 ===========================
 
-``kazbek_sru`` has been released six times as a flat ASAP7 macro. Releases
+``kazbek_sru`` has been released seven times as a flat ASAP7 macro, the
+last time as its half-depth derivative ``kazbek_sru_h``. Releases
 1.0 to 1.2 run at 1.1 GHz (``clk`` 909 ps) on base revision 1. Release 2.0
 is the 1,250 MHz grade (``clk`` 800 ps) on base revision 2, a drop-in for
 release 1.2 with the same outline, signal pins, pin order, supply straps and
 port budgets in ps. Release 2.1 recovers standard-cell power at the same
 grade on base revision 3 and is a drop-in for release 2.0. Release 3.0 puts
 the grade of release 2.1 on a compact outline, 79.9% of release 2.1's die,
-on base revision 4, and is not a drop-in. Each release is rebuilt from its
-own release commit and compared with a committed fingerprint of its layout.
+on base revision 4, and is not a drop-in. Release 4.0 is the first layout of
+``kazbek_sru_h``, a second macro of the same grade, ports and function on
+eight ``fakeram7_128x64`` banks of 128 rows, at base revision 1 of its own.
+Release 3.0 stays the full-depth product, and the main line builds both.
+Each release is rebuilt from its own release commit and compared with a
+committed fingerprint of its layout.
 
 1 Releases
 ==========
@@ -37,6 +42,9 @@ Release  Commit    Made as                                Record                
 3.0      40a9afa   Compact outline on base revision 4:    ``runs/r29_floorplan_3_0.rst``,     Fingerprint equal on every item and mask,
                    columns of three and a south pair,     ``runs/r30_release_3_0.rst``        129 s (run r30)
                    die 20,622.0 um2
+4.0      dbec698   Half-depth derivative on its base      ``runs/r31_bench_depth.rst``,       Fingerprint equal on every item and mask,
+                   revision 1: two columns of four        ``runs/r32_floorplan_4_0.rst``,     129 s (run r33)
+                   banks, die 17,860.6 um2                ``runs/r33_release_4_0.rst``
 =======  ========  =====================================  ==================================  ==========================================
 
 The specification describes the ECOs of releases 1.1 and 1.2 in its
@@ -100,15 +108,16 @@ written against the control RTL and its registers, so it serves every base
 revision whose control RTL it still applies to, and it takes the metal
 revision after the one that the start's revision ties give.
 
-``make fingerprint-release`` then writes the fingerprint of the release
-named by ``FINGERPRINT_RELEASE`` (``eco/release_3_0.fingerprint`` on the main
-line, ``eco/release_2_1.fingerprint`` before it) from the layout in
-``build/flow``, with the commit and the base revision in
-its header, as ``eco/release_2_0.fingerprint`` was written by ``make
-fingerprint-write``. It stops unless the tracked files equal the checked-out
-commit, every stage stamp of the layout is current and a passing rehearsal
-in ``build/rehearsal`` started from the same final DEF. It never writes over
-a fingerprint that exists.
+``make fingerprint-release`` then writes the fingerprint of the level's
+release (``eco/release_3_0.fingerprint`` at ``kazbek_sru_1250c``,
+``eco/release_4_0.fingerprint`` at ``kazbek_sru_h``) from the layout in the
+level's build folder, with the commit and the base revision in its header,
+as ``eco/release_2_0.fingerprint`` was written by ``make
+fingerprint-write``. It stops unless the tracked files equal the
+checked-out commit, every stage stamp of the layout is current, the GDS is
+newer than the DEF and a passing rehearsal in the level's rehearsal folder
+started from the same final DEF. It writes over an existing fingerprint
+only while ``releases.mk`` names no commit for that release.
 
 4 Release 2.0
 =============
@@ -343,7 +352,72 @@ against 25,807.3 um2; setup +93.4 ps, hold +13.1 ps in both modes, latency
 217.2 ps at SS and 132.4 ps at FF, standard-cell power 24.735 mW against
 the 25.0 mW goal (release 2.1: 24.267 mW), and IR drop 0.94% and 1.15%.
 
-7 Figures by release
+7 Release 4.0
+=============
+
+7.1 Changes from release 3.0
+----------------------------
+
+Release 4.0 is a second macro, ``kazbek_sru_h``, with the items listed below
+changed from release 3.0. The ports, pin edges, layers and order, port
+budgets, grade, clock latency windows and every unit but the bank depth
+are those of release 3.0.
+
+======================  ==========================================================
+Item                    Release 4.0
+======================  ==========================================================
+RTL                     The depth as a parameter of one top body; ``kazbek_sru_h``
+                        at 128 rows on ``sru_sram_h``. ``REVISION`` reads
+                        0x53480101
+Function                1,024 results per pass, ``OVERFLOW`` beyond, ``RESULTS``
+                        0 to 1,024, bit 7 of ``drain_req_row`` not read
+Sign-off configuration  ``signoff/kazbek_sru_h.toml`` with the locked limits of
+                        the derivative (die at most 17,890 um2), nothing frozen,
+                        the goals of release 3.0
+Outline                 Core 116.748 x 151.740 um, die 117.288 x 152.280 um
+                        (17,860.6 um2), start stated at 51%
+Floorplan               Two columns of four banks flush west, east and south,
+                        read channels beside the lowest banks' pin edges,
+                        density 0.60
+Clock tree              Release 3.0's tree and pad, the pad 0.5 of the
+                        pin-to-root distance beyond the root, the banks clocked
+                        in pairs along each column
+Spare islands           Base revision 3's 58 islands on a grid fitted to the core
+Testbench               The depth as a parameter, the half-depth bench top
+                        ``kazbek_sru_h_tb``, and a check of the build's depth at
+                        the end of every run
+======================  ==========================================================
+
+7.2 Sign-off
+------------
+
+Release 4.0 was signed off at commit dbec698, on the layout built from the
+same build inputs at f3350ab. ``signoff run signoff/kazbek_sru_h.toml
+--release`` gave SIGNOFF PASS with 29 checks passed and nothing open, and
+``make signoff`` from a clean checkout with empty build and home folders
+ended with exit 0 after 3,906 s, SIGNOFF PASS with 28 checks passed at
+both levels (the lock item not applicable outside the project), every own
+check, the hold report and the LEF comparisons passing, on the final DEFs
+9bb8494e and c6dfae03, the latter release 3.0's (run r33). ``make
+release-4.0`` rebuilt it from dbec698 in 129 s, equal to its fingerprint
+on every item and mask. The bank plan was chosen from two built with the same scripts
+(run r32). The margin was judged on two layouts of the netlist, and the
+worst class is the tree at +69.5 ps on the second. Before the base
+revision 1 fingerprint was committed, the spares rehearsal built release
+1.2's change from spares on a copy of the routed release database: AXI
+385.7 ps and ``irq`` 353.7 ps against 640 ps.
+
+7.3 Figures
+-----------
+
+The figures of the release 4.0 layout against release 3.0 are given in the
+README's table of targets and in run r33. The die is 17,860.6 um2 against
+20,622.0 um2; setup +82.5 ps, hold +12.4 ps in both modes, latency 215.3
+ps at SS and 133.5 ps at FF, standard-cell power 24.393 mW against the
+25.0 mW goal (release 3.0: 24.735 mW), and IR drop 1.15% and 1.14% at
+3.52 mW a bank.
+
+8 Figures by release
 ====================
 
 The figures of releases 2.0 and 1.2 against the targets of the
@@ -372,10 +446,10 @@ Spares rehearsal                640 ps at 1,600 ps           AXI 412.1 ps, ``irq
 Hand-off views                  Models within 5 ps           Within 0.48 ps                         Within 1.04 ps
 ==============================  ===========================  =====================================  ==========================
 
-7 Known weaknesses
+9 Known weaknesses
 ==================
 
-7.1 Release 2.0
+9.1 Release 2.0
 ---------------
 
 The weaknesses of release 2.0 as released are listed below.
@@ -395,7 +469,7 @@ The weaknesses of release 2.0 as released are listed below.
 - The fingerprints of releases 1.0 and 1.1 hold components and base layers
   only, so their rebuilds are not compared on the metal and via layers.
 
-7.2 Release 1.2
+9.2 Release 1.2
 ---------------
 
 The weaknesses of release 1.2, unchanged since its release, are listed
@@ -412,8 +486,8 @@ below.
 - The view parasitics are extracted without the platform's via resistances,
   so the views' SPEF is not the sign-off extraction.
 
-8 Outline
-=========
+10 Outline
+==========
 
 The RTL of release 1.0 was frozen at commit dbdc347, with ``LANES`` at 8,
 which comes nearest the planned 50,000 placed cells

@@ -29,7 +29,7 @@ With the depth at 256 rows, synthesis gives release 3.0's netlist bit for
 bit, and ``make finish`` at ``kazbek_sru_1250c`` gives release 3.0's final
 DEF (SHA-256 c6dfae03), checked at commit ba433d8 and again by the clean
 ``make signoff`` of section 8 at dbec698. The whole sign-off at
-``kazbek_sru_1250c`` on that layout, run at 7b112bf, whose sources and
+``kazbek_sru_1250c`` on that layout, run at 1d01025, whose sources and
 figures for that level equal dbec698's, gave SIGNOFF PASS with 29 checks
 passed. The derivative's settings that would move release
 3.0's layout (the spare grid's slack at the core edge, the banks clocked in

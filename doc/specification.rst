@@ -893,6 +893,9 @@ edge. The placement is set up as listed below.
   because the derivative starts at 51% against 58% and the first layouts
   at 0.62 put their global-route edges over the adjusted capacity above
   the columns (run r32).
+- The carry region stays at 12 by 10 um. It holds the 65 carry registers
+  at the middle of the core, and the carry class keeps +102.6 ps and +73.9
+  ps on the two layouts of run r33.
 
 The drain then gathers the 256 read bits of each column by its south
 corner, as in releases 2.1 and 3.0, below the south pins that carry them.

@@ -106,15 +106,23 @@ set details {}
 # SS setup by path class
 # ------------------------------------------------------------------------------
 # Port paths keep 1,600 - 910 - 50 = 640 ps inside the block, and control
-# register paths 1,600 - 50 ps. The arrival of a path is its budget less its
-# slack, the figure that the release 1.2 record gave for irq. Every class is
-# also judged on all its paths, because the loads that the change adds to
-# existing nets slow paths that do not pass through it.
+# register paths 1,600 - 50 ps. Drain port paths keep 800 - 410 - 25 = 365 ps,
+# core register paths 800 - 25 ps and core to control paths 800 - 50 ps. The
+# arrival of a path is its budget less its slack, the figure that the release
+# 1.2 record gave for irq. Every class is also judged on all its paths,
+# because the loads that the change adds to existing nets slow paths that do
+# not pass through it.
 if {$corner eq "SS"} {
-    set period      [get_property [get_clocks clk_ctl] period]
-    set port_budget [expr {$period - 910 - 50}]
-    set reg_budget  [expr {$period - 50}]
+    set period       [get_property [get_clocks clk_ctl] period]
+    set port_budget  [expr {$period - 910 - 50}]
+    set reg_budget   [expr {$period - 50}]
+    set core_period  [get_property [get_clocks clk] period]
+    set drain_budget [expr {$core_period - 410 - 25}]
+    set core_budget  [expr {$core_period - 25}]
+    set cross_budget [expr {$core_period - 50}]
     puts $out "clk_ctl period: $period ps, port budget $port_budget ps, register budget $reg_budget ps"
+    puts $out "clk period: $core_period ps, drain port budget $drain_budget ps, core register budget $core_budget ps,\
+        core to control budget $cross_budget ps"
     puts $out ""
 
     set control_inputs  [get_ports {axi_awvalid axi_awaddr* axi_wvalid axi_wdata* axi_wstrb* axi_bready axi_arvalid
@@ -126,7 +134,13 @@ if {$corner eq "SS"} {
         "register to AXI pin" $port_budget [list -to $control_outputs] \
         "register to irq"     $port_budget [list -to [get_ports irq]] \
         "control register"    $reg_budget  [list -from [all_registers -clock clk_ctl] \
-                                                 -to [all_registers -clock clk_ctl -data_pins]]]
+                                                 -to [all_registers -clock clk_ctl -data_pins]] \
+        "drain pin to register" $drain_budget [list -from [get_ports {drain_req_valid drain_req_row* drain_rsp_ready}] \
+                                                   -to [all_registers -data_pins]] \
+        "core register"       $core_budget [list -from [all_registers -clock clk] \
+                                                 -to [all_registers -clock clk -data_pins]] \
+        "core to control"     $cross_budget [list -from [all_registers -clock clk] \
+                                                  -to [all_registers -clock clk_ctl -data_pins]]]
     set scopes [list all {}]
     if {[llength $change_nets]} { lappend scopes change [list -through $change_pins] }
 
@@ -188,6 +202,36 @@ if {$corner eq "FF"} {
                 [get_full_name [get_property $path endpoint]] $verdict]
             if {$name eq "change"} { lappend details min [list -through $pins] }
         }
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Clock arrival of the change's registers
+# ------------------------------------------------------------------------------
+# Each register that the change takes from the spares, beside the spread of
+# the drain's request registers, which are port registers of the same pins
+proc clock_pin_arrival {pin} {
+    set ::arrival_pin $pin
+    sta::with_output_to_variable text { report_arrival -digits 1 $::arrival_pin }
+    if {![regexp {r [-0-9.]+:([-0-9.]+)} $text found late]} { error "change_timing: no clock arrival at [get_full_name $pin]" }
+    return $late
+}
+
+set drain_registers [get_cells -quiet {u_drain.request_row* u_drain.request_valid*}]
+set change_registers {}
+foreach pin $change_pins {
+    set cell [get_cells -of_objects $pin]
+    if {[string match SDFH* [get_property [get_lib_cells -of_objects $cell] name]] &&
+        [get_property $pin lib_pin_name] in {D QN}} {
+        lappend change_registers $cell
+    }
+}
+if {[llength $change_registers]} {
+    puts $out ""
+    puts $out [format "%-44s %9s" "register clock arrival" "late ps"]
+    foreach cell [concat $drain_registers [lsort -unique $change_registers]] {
+        set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name==CLK"]
+        puts $out [format "%-44s %9.1f" [get_full_name $cell] [clock_pin_arrival $clock_pin]]
     }
 }
 

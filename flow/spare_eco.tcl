@@ -103,6 +103,25 @@ proc boundary_output_pin {block name} {
     error "spare_eco: port $name is not driven by a port buffer"
 }
 
+# Net of an input port that no cell reads yet, which the change buffers itself
+proc boundary_bare_net {block name} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "spare_eco: port $name not found" }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $net setSigType SIGNAL
+        $bterm connect $net
+    }
+    if {[llength [$net getITerms]]} { error "spare_eco: port $name is read already" }
+    return $net
+}
+
+proc bterm_center {bterm} {
+    set box [$bterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
 proc boundary_pin {block kind object} {
     switch $kind {
         output  { return [boundary_output_pin $block $object] }
@@ -131,10 +150,13 @@ foreach {all master name pins} [regexp -all -inline {\n\s*(\w+_ASAP7_75t_\w+)\s+
 puts "spare_eco: [llength $cone_cells] cone gates in $cone_netlist"
 
 # Boundary: cone inputs on existing nets, outputs cut into existing pins, and
-# the new registers
+# the new registers with their clock domains. Cone instances may be given
+# the island whose spares they take.
 set inputs [dict create]
 set cuts [dict create]
 set registers {}
+set bare_ports {}
+set pinned [dict create]
 set channel [open $cone_boundary]
 foreach line [split [read $channel] "\n"] {
     if {[regexp {^\s*(#|$)} $line]} continue
@@ -145,6 +167,10 @@ foreach line [split [read $channel] "\n"] {
             switch $kind {
                 register { set net [[[boundary_register $object] findITerm QN] getNet] }
                 port     { set net [boundary_port_net $block $object] }
+                bare     {
+                    set net [boundary_bare_net $block $object]
+                    lappend bare_ports [$block findBTerm $object]
+                }
                 default  { set net [[boundary_pin $block $kind $object] getNet] }
             }
             if {$net eq "NULL"} { error "spare_eco: $kind $object of $port has no net" }
@@ -157,7 +183,19 @@ foreach line [split [read $channel] "\n"] {
             dict lappend cuts $port $iterm
         }
         register {
-            lappend registers [lrange $words 1 3]
+            # A register without a domain is a control register
+            if {[lindex $words 2] in {clk clk_ctl}} {
+                lassign $words role name domain next_port qn_port island
+            } else {
+                lassign $words role name next_port qn_port
+                set domain clk_ctl
+                set island ""
+            }
+            lappend registers [list $name $next_port $qn_port $domain $island]
+        }
+        place {
+            lassign $words role instance island
+            dict set pinned $instance $island
         }
         default { error "spare_eco: unknown line in $cone_boundary: $line" }
     }
@@ -192,16 +230,17 @@ set spare_forms {
 }
 set substitute_um 4.0
 
-set flop_islands {}
+set island_domain [dict create]
 set channel [open $island_record]
 gets $channel header
 set columns [split $header ,]
 while {[gets $channel line] >= 0} {
     set record [dict create]
     foreach column $columns value [split $line ,] { dict set record $column $value }
-    if {[dict get $record flop_domain] eq "clk_ctl"} { lappend flop_islands [dict get $record island] }
+    dict set island_domain [dict get $record island] [dict get $record flop_domain]
 }
 close $channel
+set domains_needed [lsort -unique [lmap register $registers {lindex $register 3}]]
 
 # Cells of the start that the change connects to
 set boundary_cells {}
@@ -213,6 +252,7 @@ dict for {port net} $inputs {
 dict for {port iterms} $cuts {
     foreach iterm $iterms { lappend boundary_cells [$iterm getInst] }
 }
+set boundary_points [lmap bterm $bare_ports { bterm_center $bterm }]
 
 # An island is in reach when one of its cells lies within the islands' gate
 # radius of such a cell. A forced list replaces the reach, for gates and
@@ -237,19 +277,26 @@ dict for {island cells} $island_cells {
             lassign [inst_center $other] bx by
             set nearest [expr {min($nearest, hypot($x - $bx, $y - $by))}]
         }
+        foreach point $boundary_points {
+            lassign $point bx by
+            set nearest [expr {min($nearest, hypot($x - $bx, $y - $by))}]
+        }
     }
-    if {$nearest <= $gate_reach_um * 1000} { lappend reach $island }
+    set named [expr {"spare_$island" in [dict values $pinned] ||
+                     "spare_$island" in [lmap register $registers {lindex $register 4}]}]
+    if {$nearest <= $gate_reach_um * 1000 || $named} { lappend reach $island }
 }
 if {[llength $forced_islands]} { puts "spare_eco: islands forced to $forced_islands" }
 
 set free_gates {}
-set free_flops {}
+set free_flops [dict create]
 dict for {island cells} $island_cells {
     foreach cell $cells {
         lassign $cell role inst
         if {[string match flop_* $role]} {
-            if {"spare_$island" in $flop_islands && (![llength $forced_islands] || $island in $reach)} {
-                lappend free_flops $inst
+            set domain [dict get $island_domain spare_$island]
+            if {$domain in $domains_needed && (![llength $forced_islands] || $island in $reach)} {
+                dict lappend free_flops $domain $inst
             }
         } elseif {$role ne "tie" && $island in $reach} {
             lappend free_gates $inst
@@ -294,17 +341,22 @@ if {$inverting_needed > $inverting_present} {
     lappend shortfall "inverting gates [expr {$inverting_needed - $inverting_present}]"
 }
 puts $channel [format "%-10s %6d %10d" inverting $inverting_needed $inverting_present]
-puts $channel [format "%-10s %6d %10d" SDFHx1 [llength $registers] [llength $free_flops]]
-puts $channel "islands in reach: [lmap island [lsort -integer $reach] {format spare_%s $island}]"
-if {[llength $registers] > [llength $free_flops]} {
-    lappend shortfall "SDFHx1 [expr {[llength $registers] - [llength $free_flops]}]"
+foreach domain $domains_needed {
+    set want [llength [lsearch -all -index 3 -exact $registers $domain]]
+    set have [expr {[dict exists $free_flops $domain] ? [llength [dict get $free_flops $domain]] : 0}]
+    puts $channel [format "%-10s %6d %10d  %s flops" SDFHx1 $want $have $domain]
+    if {$want > $have} { lappend shortfall "SDFHx1 on $domain [expr {$want - $have}]" }
+}
+puts $channel "islands in reach: [lmap island [lsort -dictionary $reach] {format spare_%s $island}]"
+dict for {instance island} $pinned {
+    puts $channel "placed: $instance in $island"
 }
 puts $channel "shortfall: [expr {[llength $shortfall] ? [join $shortfall {, }] : {none}}]"
 close $channel
 puts [exec cat $build/spare_count.txt]
 puts "spare_eco: [llength $cone_cells] gates and [llength $registers] flops needed,\
-    [llength $free_gates] spare gates in [llength $reach] islands in reach and [llength $free_flops] spare flops\
-    on ungated clk_ctl leaves"
+    [llength $free_gates] spare gates in [llength $reach] islands in reach and\
+    [join [lmap {domain flops} $free_flops {format "%d %s" [llength $flops] $domain}] { and }] spare flops"
 if {[llength $shortfall]} {
     error "spare_eco: the change cannot be built from the spares in reach, short of [join $shortfall {, }]"
 }
@@ -313,6 +365,9 @@ proc net_points {net} {
     set points {}
     foreach iterm [$net getITerms] {
         lappend points [inst_center [$iterm getInst]]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend points [bterm_center $bterm]
     }
     return $points
 }
@@ -406,10 +461,11 @@ set signal_net [dict create]
 set flop_of [dict create]
 set used {}
 foreach register $registers {
-    lassign $register name next_port qn_port
+    lassign $register name next_port qn_port domain island
     set best ""
     set best_distance 1e30
-    foreach flop $free_flops {
+    foreach flop [dict get $free_flops $domain] {
+        if {$island ne "" && ![string match ${island}_* [$flop getName]]} continue
         lassign [inst_center $flop] x y
         set distance [expr {hypot($x - [lindex $middle 0], $y - [lindex $middle 1])}]
         if {$distance < $best_distance} {
@@ -417,13 +473,14 @@ foreach register $registers {
             set best_distance $distance
         }
     }
-    set free_flops [lsearch -all -inline -not -exact $free_flops $best]
+    if {$best eq ""} { error "spare_eco: no free $domain flop left for $name[expr {$island ne "" ? " in $island" : ""}]" }
+    dict set free_flops $domain [lsearch -all -inline -not -exact [dict get $free_flops $domain] $best]
     set qn [[$best findITerm QN] getNet]
     if {$qn eq "NULL"} { error "spare_eco: spare flop [$best getName] has no QN net" }
     dict set signal_net $qn_port $qn
     dict set flop_of $next_port $best
     lappend used [list $best SDFHx1 $name "register $name"]
-    puts [format "spare_eco: register %s on %s, %.1f um from the cone's inputs" $name [$best getName] \
+    puts [format "spare_eco: %s register %s on %s, %.1f um from the cone's inputs" $domain $name [$best getName] \
         [um $best_distance]]
 }
 
@@ -465,7 +522,9 @@ while {[llength $pending]} {
         if {![dict exists $spare_forms $kind]} { error "spare_eco: no spare form for $master" }
         set best ""
         set best_cost 1e30
+        set island [expr {[dict exists $pinned $name] ? [dict get $pinned $name] : ""}]
         foreach gate $free_gates {
+            if {$island ne "" && ![string match ${island}_* [$gate getName]]} continue
             set spare_kind [cell_kind [[$gate getMaster] getName]]
             set forms [dict get $spare_forms $kind]
             if {![dict exists $forms $spare_kind]} continue
@@ -477,7 +536,7 @@ while {[llength $pending]} {
                 set best_cost $cost
             }
         }
-        if {$best eq ""} { error "spare_eco: no spare left for $name ($master)" }
+        if {$best eq ""} { error "spare_eco: no spare left for $name ($master)[expr {$island ne "" ? " in $island" : ""}]" }
         set free_gates [lsearch -all -inline -not -exact $free_gates $best]
         dict set assigned $name $best
         dict set places $output [inst_center $best]
@@ -574,6 +633,42 @@ foreach record $used {
     puts $channel [join [list [$spare getName] [[$spare getMaster] getName] spare_$island $role $function] ,]
 }
 close $channel
+# Spares left after the change beside the control registers and the drain's
+# request registers, the budget of a later change
+set used_names [lmap record $used {[lindex $record 0] getName}]
+set channel [open $build/spares_left.txt w]
+puts $channel [format "%-22s %-9s %5s %5s  %s" "left in reach of" island gates flops kinds]
+foreach {label pattern} {"control registers" u_control.* "drain requests" u_drain.request_*} {
+    set anchors {}
+    foreach name [dict keys $register_of $pattern] { lappend anchors [inst_center [dict get $register_of $name]] }
+    set total_gates 0
+    set total_flops 0
+    dict for {island cells} $island_cells {
+        set nearest 1e30
+        foreach cell $cells {
+            lassign [inst_center [lindex $cell 1]] x y
+            foreach point $anchors {
+                set nearest [expr {min($nearest, hypot($x - [lindex $point 0], $y - [lindex $point 1]))}]
+            }
+        }
+        if {$nearest > $gate_reach_um * 1000} continue
+        set gates 0
+        set flops 0
+        set kinds {}
+        foreach cell $cells {
+            lassign $cell role inst
+            if {$role eq "tie" || [$inst getName] in $used_names} continue
+            if {[string match flop_* $role]} { incr flops } else { incr gates; lappend kinds $role }
+        }
+        puts $channel [format "%-22s %-9s %5d %5d  %s (%s)" $label spare_$island $gates $flops [join $kinds " "] \
+            [dict get $island_domain spare_$island]]
+        incr total_gates $gates
+        incr total_flops $flops
+    }
+    puts $channel [format "%-22s %-9s %5d %5d" $label total $total_gates $total_flops]
+}
+close $channel
+
 set channel [open $build/cuts.tsv w]
 puts $channel [join {port pin old_net new_net} \t]
 foreach line $cut_lines { puts $channel $line }

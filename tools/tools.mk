@@ -33,11 +33,14 @@ SYNTH_THREADS    := 8
 SYNTH_PARAMETERS ?=
 SYNTH_SCRIPTS    := tools/synth.tcl tools/libraries.tcl tools/design.tcl
 
+# Synthesis into folder $(1) of the RTL files $(3) with include folders $(2).
+# A patched source copy is synthesized by the same command.
+synthesize = $(SYNTH) tools/synth.tcl top=$(DESIGN_TOP) sdc=$(SYNTH_SDC) out=$(1) threads=$(SYNTH_THREADS) \
+                 "parameters=$(SYNTH_PARAMETERS)" "include=$(2)" $(3) 2>&1 | tee $(1)/synth.log
+
 $(SYNTH_NETLIST): $(DESIGN_JSON) $(DESIGN_FILES) $(DESIGN_HEADERS) $(SYNTH_SDC) $(SYNTH_SCRIPTS)
 	@mkdir -p $(SYNTH_DIR)
-	$(SYNTH) tools/synth.tcl top=$(DESIGN_TOP) sdc=$(SYNTH_SDC) out=$(SYNTH_DIR) threads=$(SYNTH_THREADS) \
-	    "parameters=$(SYNTH_PARAMETERS)" "include=$(DESIGN_INCLUDE)" $(DESIGN_FILES) \
-	    2>&1 | tee $(SYNTH_DIR)/synth.log
+	$(call synthesize,$(SYNTH_DIR),$(DESIGN_INCLUDE),$(DESIGN_FILES))
 
 # ------------------------------------------------------------------------------
 # Equivalence
@@ -45,15 +48,18 @@ $(SYNTH_NETLIST): $(DESIGN_JSON) $(DESIGN_FILES) $(DESIGN_HEADERS) $(SYNTH_SDC) 
 # Proves EQUIV_NETLIST equal to the RTL, guided by the synthesis stages. Any
 # outcome but a proof fails the target.
 EQUIV_NETLIST ?= $(LEVEL_BUILD)/flow/2_place.v
-EQUIV_DIR     := $(SYNTH_DIR)/equiv
 EQUIV_THREADS := 4
 EQUIV_WALL_S  := 3600
 
+# Proof that netlist $(1) equals the RTL files $(4) with include folders $(3),
+# guided by the stages of synthesis folder $(2) and run in its equiv folder
+prove_equal = tclsh tools/equiv.tcl top=$(DESIGN_TOP) netlist=$(1) stages=$(2)/stages out=$(2)/equiv \
+                  threads=$(EQUIV_THREADS) wall=$(EQUIV_WALL_S) "parameters=$(SYNTH_PARAMETERS)" \
+                  "include=$(3)" $(4)
+
 .PHONY: equiv
 equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST) tools/equiv.tcl tools/remove_ports.tcl
-	tclsh tools/equiv.tcl top=$(DESIGN_TOP) netlist=$(EQUIV_NETLIST) stages=$(SYNTH_DIR)/stages \
-	    out=$(EQUIV_DIR) threads=$(EQUIV_THREADS) wall=$(EQUIV_WALL_S) \
-	    "parameters=$(SYNTH_PARAMETERS)" "include=$(DESIGN_INCLUDE)" $(DESIGN_FILES)
+	$(call prove_equal,$(EQUIV_NETLIST),$(SYNTH_DIR),$(DESIGN_INCLUDE),$(DESIGN_FILES))
 
 # ------------------------------------------------------------------------------
 # Synthesis of a change cone from the spare islands' gate kinds

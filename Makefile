@@ -378,7 +378,8 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view
 # through its own views the LEF whose pins, edges and order the main line's
 # LEF must keep on its new outline.
 # Both products are signed off, the full-depth one first, since the
-# derivative's LEF is compared with its views.
+# derivative's LEF is compared with its views. Release 4.1 follows, on the
+# derivative's layout that the level has just built and with its LEF.
 SIGNOFF_NEEDS_kazbek_sru_1250c := release-2.1 release-2.1-views
 SIGNOFF_NEEDS_kazbek_sru_h     :=
 
@@ -386,6 +387,7 @@ SIGNOFF_NEEDS_kazbek_sru_h     :=
 signoff:
 	$(MAKE) LEVEL=kazbek_sru_1250c signoff-level
 	$(MAKE) LEVEL=kazbek_sru_h signoff-level
+	$(MAKE) LEVEL=kazbek_sru_h signoff-release-4.1
 	$(MAKE) test-lanes
 
 signoff-level: finish views $(SIGNOFF_NEEDS_$(LEVEL))
@@ -396,3 +398,11 @@ signoff-level: finish views $(SIGNOFF_NEEDS_$(LEVEL))
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.stamp
+
+# ------------------------------------------------------------------------------
+# Release 4.1
+# ------------------------------------------------------------------------------
+# Sources, synthesis, views, checks and sign-off of the ECO, then its layout
+# stages, which read the variables above
+include release_4_1.mk
+-include release_4_1_layout.mk

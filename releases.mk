@@ -26,7 +26,12 @@ RELEASES_COMMIT_3.0 := 40a9afa5ee4dc013c4adcfff3c26c1c3f073deb7
 # Release 4.0, the half-depth derivative kazbek_sru_h on its base revision 1
 RELEASES_COMMIT_4.0 := dbec698a7e674c91039082f62828d7b7287a341d
 
-RELEASES_LIST       := 1.0 1.1 1.2 2.0 2.1 $(if $(RELEASES_COMMIT_3.0),3.0) $(if $(RELEASES_COMMIT_4.0),4.0)
+# Release 4.1, a metal-only ECO on the release 4.0 layout, named once its
+# release commit exists
+RELEASES_COMMIT_4.1 :=
+
+RELEASES_LIST       := 1.0 1.1 1.2 2.0 2.1 $(if $(RELEASES_COMMIT_3.0),3.0) $(if $(RELEASES_COMMIT_4.0),4.0) \
+                       $(if $(RELEASES_COMMIT_4.1),4.1)
 
 # Goal of each release's own Makefile that ends at its final layout
 RELEASES_GOAL_1.0   := finish
@@ -36,10 +41,12 @@ RELEASES_GOAL_2.0   := finish
 RELEASES_GOAL_2.1   := finish
 RELEASES_GOAL_3.0   := finish
 RELEASES_GOAL_4.0   := finish
+RELEASES_GOAL_4.1   := release-4.1
 
 # Level of the release's own make, where its tree builds both products. The
 # trees before release 4.0 build one product and take no level.
 RELEASES_LEVEL_4.0  := kazbek_sru_h
+RELEASES_LEVEL_4.1  := kazbek_sru_h
 
 # Layouts that each release tree builds, and where they lie in it
 RELEASES_LAYOUTS_1.0 := 1.0
@@ -49,6 +56,7 @@ RELEASES_LAYOUTS_2.0 := 2.0
 RELEASES_LAYOUTS_2.1 := 2.1
 RELEASES_LAYOUTS_3.0 := 3.0
 RELEASES_LAYOUTS_4.0 := 4.0
+RELEASES_LAYOUTS_4.1 := 4.0 4.1
 
 RELEASES_FOLDER_1.0 := build/flow
 RELEASES_FOLDER_1.1 := build/release_1_1/flow
@@ -57,6 +65,7 @@ RELEASES_FOLDER_2.0 := build/flow
 RELEASES_FOLDER_2.1 := build/flow
 RELEASES_FOLDER_3.0 := build/flow
 RELEASES_FOLDER_4.0 := build/h/flow
+RELEASES_FOLDER_4.1 := build/h/release_4_1/flow
 
 # ------------------------------------------------------------------------------
 # Release make
@@ -115,7 +124,7 @@ endef
 # stamped inputs and the pass file stay as they are. A layout of release
 # 1.2 or later must also equal its reference on every metal and via layer,
 # which the base-layer comparison does not read.
-RELEASES_WITH_MASKS := 1.2 2.0 2.1 3.0 4.0
+RELEASES_WITH_MASKS := 1.2 2.0 2.1 3.0 4.0 4.1
 
 define releases_compare
 

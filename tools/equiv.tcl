@@ -4,7 +4,7 @@
 
 # Arguments: name=value settings, then the RTL files
 set settings [dict create top kazbek_sru netlist "" stages build/synth/stages out build/synth/equiv \
-                  threads 4 parameters "" include "" wall 3600 scan_outputs scan_out]
+                  threads 4 parameters "" include "" wall 3600 scan_outputs scan_out renames ""]
 set sources {}
 foreach word $argv {
     if {[regexp {^(\w+)=(.*)$} $word -> name value]} {
@@ -63,6 +63,28 @@ if {[catch {exec gatesyn ref --top $top {*}$options --findings $run/in/ref.findi
 # Scan outputs are added at layout, so they leave the netlist copy too.
 exec tclsh $tools/remove_ports.tcl $netlist $run/in/net.v $top {*}[dict get $settings scan_outputs]
 file copy $stages $run/in/stages
+
+# Registers that a metal-only change built from spare flops take the names
+# that synthesis gave them, so the proof pairs them by name as it pairs the
+# rest. Each line of the renames file holds the instance and its new name.
+if {[dict get $settings renames] ne ""} {
+    set channel [open $run/in/net.v]
+    set text [read $channel]
+    close $channel
+    set channel [open [dict get $settings renames]]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^\s*(#|$)} $line]} continue
+        lassign $line instance name
+        set pattern "(\\s)[string map {. \\. $ \\$ [ \\[ ] \\]} $instance](\\s*\\()"
+        if {[regsub -all $pattern $text "\\1\\\\[string map {\\ \\\\ & \\&} $name] \\2" text] != 1} {
+            fail "instance $instance of [dict get $settings renames] is not found once in $netlist"
+        }
+    }
+    close $channel
+    set channel [open $run/in/net.v w]
+    puts -nonewline $channel $text
+    close $channel
+}
 
 # ----------------------------------------------------------------------------
 # Job

@@ -52,10 +52,11 @@ EQUIV_THREADS := 4
 EQUIV_WALL_S  := 3600
 
 # Proof that netlist $(1) equals the RTL files $(4) with include folders $(3),
-# guided by the stages of synthesis folder $(2) and run in its equiv folder
+# guided by the stages of synthesis folder $(2) and run in its equiv folder.
+# File $(5), when given, renames registers built from spare flops.
 prove_equal = tclsh tools/equiv.tcl top=$(DESIGN_TOP) netlist=$(1) stages=$(2)/stages out=$(2)/equiv \
                   threads=$(EQUIV_THREADS) wall=$(EQUIV_WALL_S) "parameters=$(SYNTH_PARAMETERS)" \
-                  "include=$(3)" $(4)
+                  "include=$(3)" $(if $(5),renames=$(5)) $(4)
 
 .PHONY: equiv
 equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST) tools/equiv.tcl tools/remove_ports.tcl

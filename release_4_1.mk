@@ -93,8 +93,13 @@ release-4.1-synth: $(RELEASE_4_1_NETLIST)
 
 # The final netlist of the ECO against the patched RTL, guided by the stages
 # of its synthesis. Any outcome but a proof fails.
-release-4.1-equiv: release-4.1-layout release-4.1-synth
-	$(call prove_equal,$(RELEASE_4_1_FLOW)/final.v,$(RELEASE_4_1_SYNTH),$(RELEASE_4_1_INCLUDE),$(RELEASE_4_1_FILES))
+# Each register built from a spare flop takes its synthesized name first.
+$(RELEASE_4_1_FLOW)/register_names.txt: $(RELEASE_4_1_FLOW)/spares_used.csv $(RELEASE_4_1_NETLIST) \
+                                       eco/register_names.py
+	python3 eco/register_names.py $(RELEASE_4_1_FLOW)/spares_used.csv $(RELEASE_4_1_NETLIST) $@
+
+release-4.1-equiv: release-4.1-layout release-4.1-synth $(RELEASE_4_1_FLOW)/register_names.txt
+	$(call prove_equal,$(RELEASE_4_1_FLOW)/final.v,$(RELEASE_4_1_SYNTH),$(RELEASE_4_1_INCLUDE),$(RELEASE_4_1_FILES),$(RELEASE_4_1_FLOW)/register_names.txt)
 
 # ------------------------------------------------------------------------------
 # Hand-off views

@@ -132,3 +132,5 @@ release-4.1-masks: $(RELEASE_4_1_FLOW)/final.gds $(FINGERPRINT_VERSIONS)
 	    --def $(RELEASE_4_1_FLOW)/final.def --gds $(RELEASE_4_1_FLOW)/final.gds --versions $(FINGERPRINT_VERSIONS) \
 	    --out $(RELEASE_4_1_MASKS)/masks.txt --fingerprint-out $(RELEASE_4_1_MASKS)/fingerprint.txt \
 	    2>&1 | tee $(RELEASE_4_1_MASKS)/masks.log
+	@grep -q '^masks of the change: [A-Z]' $(RELEASE_4_1_MASKS)/masks.log || { \
+	    echo "release-4.1-masks: no mask layer differs from release 4.0, so the change is missing" >&2; exit 1; }

@@ -3,6 +3,7 @@
 # ============================================================================
 
 include = "signoff/kazbek_sru_h.limits.toml"
+name    = "kazbek_sru_h-4_1"
 design  = "$design"
 
 # A stored layout can be judged with -D layout=FOLDER, and its netlist with

@@ -779,3 +779,118 @@ release 4.0.
      - Run r31: the twelve full-depth logs equal to release 3.0's apart
        from wall and CPU time and the finish line, and all twelve runs
        failing in each crossed pairing (``make test-crossed``)
+
+Rows M1 to M5 come from the review of release 4.1, which adds ``STATUS``
+bit 8 ``ROW_ERROR`` and an error interrupt term to ``kazbek_sru_h`` on the
+metal and via layers of release 4.0 (Kazbek-SRU Block Specification,
+section 20). Row M1 was raised by the review of the release 4.0 landing,
+which read the interface's rows by product, the drain and control RTL and
+the derivative's sign-off configuration. Rows M2 to M5 come from a review
+of the plan of release 4.1 against the project at release 4.0: the
+interface's drain and register sections, the specification's spare
+islands, the control, drain and pass RTL, the ECO and rehearsal scripts,
+release 1.2's sources and run r14, run r33 and the derivative's sign-off
+configuration. The plan was fixed as stated. Run r34 is the record of
+release 4.1.
+
+.. list-table:: Release 4.1 findings
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - ``kazbek_sru_h`` does not read bit 7 of ``drain_req_row``. A driver
+       written for the full-depth product that drains rows 0 to 255 after
+       a pass that set ``OVERFLOW`` receives rows 0 to 127 twice, and no
+       status bit, response or interrupt shows it.
+     - Medium
+     - ``STATUS`` bit 8 ``ROW_ERROR``, W1C, set by every request for a row
+       of 128 or more, with a term in the error interrupt, on the metal
+       and via layers of base revision 1. The answer itself is unchanged.
+     - The patched testbench's row error runs at 128 rows on the RTL and
+       on the final netlist, and the sign-off of the release 4.1 ECO
+   * - M2
+     - With a crossing like ``DONE``'s, a burst of requests for rows 128
+       to 255, one per core cycle, keeps the core request and its
+       acknowledge high for the whole burst, so the set term acts at the
+       first control edge alone. A ``STATUS`` write of 0x100 with
+       ``axi_wstrb[1]`` at any later edge of the burst clears the bit,
+       and no later request sets it again. A test with one request at a
+       clearing write passes.
+     - High
+     - Each transferred request's flag is held in two core registers, so
+       that one ``clk_ctl`` edge always takes it, and the control bit is
+       set from them over the clear.
+     - The patched testbench's burst runs, with the clear at each control
+       edge of the burst
+   * - M3
+     - A request for row 200 is transferred at the last edge before the
+       synchronized core reset takes effect. A core register with the
+       core reset is cleared before any ``clk_ctl`` edge takes it, so
+       ``ROW_ERROR`` stays 0, although the core reset must not clear the
+       flag.
+     - Medium
+     - The core registers take no core reset, because their input is the
+       transfer, which the reset already stops.
+     - The patched testbench with the core reset swept over each cycle
+       after such a request
+   * - M4
+     - With ``ROW_ERROR`` in the main line's RTL, CI and ``make signoff`` at
+       ``kazbek_sru_h`` would place and route it as ordinary cells, a
+       layout with new base layers that still reads base revision 1,
+       while the product that ships is the ECO database. The first plan
+       also excepted the revision ties left with open outputs under
+       ``[frozen]``, which fails because the placement item finds no
+       change in a cell that stays in place (run r14).
+     - High
+     - The main line's RTL, model, testbench and scripts stay at release
+       4.0. The 4.1 changes are patches in ``eco/release_4_1`` that the
+       build applies to a copy, signed off with a configuration of their
+       own whose ``[frozen]`` table keeps the base layers, pins, pin
+       order, outline and placement with no exception.
+     - The patches in ``eco/release_4_1`` and the sign-off configuration
+       ``signoff/release_4_1/kazbek_sru_h.toml`` with its ``[frozen]``
+       table
+   * - M5
+     - Release 4.0 has 1,177 port buffers against release 3.0's 1,178,
+       because the unread bit got none, and the ECO stage read an input
+       only through its port buffer. The input's minimum delay is 0 ps
+       against a clock latency of about 133 ps at FF, so the capture
+       register needs hold delay, and as a port register it must sit
+       within 40 ps of the drain's. The ``STATUS`` write term holds
+       ``axi_wstrb[0]``, so the byte-1 clear needs a decode of its own.
+       None of this appears in the synthesized cone.
+     - Medium
+     - The count adds a spare ``BUFx4`` port buffer, hold delay from
+       spare cells sized at FF, the capture register on the ``clk`` leaf
+       of the drain's request registers, a repeater on the route to the
+       control registers and the byte-1 decode. The ECO stage takes a
+       bare input pin and ``clk`` spare flops by the south edge, proved by
+       a rehearsal on a copy of the release 4.0 database.
+     - Run r34: the spare count against the spares in reach (42 gates and
+       four flops, no kind short), the rehearsal, and the hold report at
+       FF (+28.0 ps on the capture register against the 10 ps kept), with
+       the capture register's clock among the arrivals of the drain's
+       request registers
+
+The same review corrected four lesser points of the plan, as listed below.
+
+- The integration notes of release 4.0 call the pin unread. From release
+  4.1 they ask for it to be driven, and the allowance of the unread input
+  goes from the specification and from the 4.1 sign-off configuration.
+- The byte-1 clear decode gives a longer AXI path than the 385.7 ps of
+  the release 4.0 rehearsal. It is timed against the 640 ps of the grade
+  and reaches 397.7 ps in the release 4.1 layout (run r34).
+- No rehearsal had built a core register by the south edge or a crossing
+  of 60 um or more to the control registers. The change places the core
+  registers in ``spare_01`` and ``spare_07`` and a repeater in
+  ``spare_13`` on the route north.
+- Release 4.0 keeps +12.4 ps of hold at FF against the 10 ps kept, and the
+  rehearsal's router rewired one untouched clock net. The wiring of the
+  untouched nets is therefore compared before and after, and every path
+  through a rewired net is timed. In the release 4.1 layout none of the
+  48,691 untouched nets changed its routing (run r34).

@@ -7,7 +7,7 @@ times, once beside each vector core's register file. Each copy is clocked
 from the core clock spine and reached by its control fabric over AXI4-Lite.
 These notes state what the processor top must provide and what it may
 assume. The ports and their timing are specified in the Kazbek-SRU
-Interface document (``doc/interface.rst``).
+Interface document.
 
 A processor that takes shorter passes for a smaller block uses the
 half-depth derivative ``kazbek_sru_h`` instead, a second macro with banks
@@ -361,7 +361,8 @@ on its new outline, reads 0x53520401, base revision 4 with metal revision
 1.
 
 ``kazbek_sru_h`` reads 0x53480101 in its first layout, release 4.0, which
-is the block identifier 0x5348, base revision 1 and metal revision 1. Its
+is the block identifier 0x5348, base revision 1 and metal revision 1.
+Release 4.1 reads 0x53480102, metal revision 2 on the same base layers. Its
 revisions count its own layers, so a driver that serves both products
 tells them apart by the block identifier and takes the result limit from
 it (1,024 results per pass instead of 2,048).
@@ -441,9 +442,9 @@ three this way, with equal fingerprints and SIGNOFF PASS.
 ================
 
 The versions of the tools that build the layout are pinned in the tools
-table of the Kazbek-SRU Tool Set-up document (``tools/README.rst``),
-section 1. A rebuild of a released layout must run exactly those versions,
-and the fingerprint check fails on any other.
+table of the Kazbek-SRU Tool Set-up document, section 1. A rebuild of a
+released layout must run exactly those versions, and the fingerprint check
+fails on any other.
 
 12 Release 1.2
 ==============
@@ -533,10 +534,12 @@ M8, M9, V7, V8 and every pin and label layer are those of release 1.1.
 ``fakeram7_128x64`` banks of 128 rows instead of eight ``fakeram_256x64``
 banks of 256. A pass holds 1,024 results, ``RESULTS`` reads 0 to 1,024,
 ``OVERFLOW`` is set at more than 1,024 non-empty segments, and a drain
-request for a row from 128 to 255 reads the row 128 below it, because bit
-7 of ``drain_req_row`` is not read. The Kazbek-SRU Interface document gives
-these rules in its sections 3.3 and 4.4. Everything else at the ports is
-the same, including the drain response within four cycles.
+request for a row from 128 to 255 reads the row 128 below it, because bits
+6:0 of ``drain_req_row`` alone select the row. Release 4.0 does not read
+bit 7, and from release 4.1 that bit flags the request (section 13.6). The
+Kazbek-SRU Interface document gives these rules in its sections 3.3, 4.4
+and 4.7. Everything else at the ports is the same, including the drain
+response within four cycles.
 
 The macro has a cell name of its own, ``kazbek_sru_h``, in its LEF, GDS,
 netlist, SPEF and timing models, so its views can stand in one library with
@@ -638,3 +641,50 @@ Static IR drop, VDD / VSS                   1.15% / 1.14%    0.94% / 1.15%
 The bank power is that of the banks' typical view, which charges every
 clock edge alike, so these figures are estimates. The supply pins and the
 scan chains follow sections 6.1 and 7.
+
+13.6 Release 4.1
+----------------
+
+Release 4.1 reports a drain request for a row that the derivative's banks
+do not hold. It changes only the metal and via layers of release 4.0, so
+the macro keeps its cell name ``kazbek_sru_h``, its outline, its pins and
+its LEF. The top keeps the base layers and the placement of every copy and
+takes the new GDS, netlist and timing views. ``REVISION`` reads 0x53480102.
+The figures of sections 13.3 and 13.5 are those of release 4.0.
+
+Release 4.0 does not read bit 7 of ``drain_req_row``, so a top may have
+left that pin open. From release 4.1 the bit is read with every request,
+and the top must drive it with the rest of the row, within the 410 ps
+input budget of the drain port. An open pin would set ``ROW_ERROR`` at
+random.
+
+The new bit is listed below. The Kazbek-SRU Interface document gives it in
+sections 4.4, 4.5 and 4.7, with the outcome where a request meets a clear
+or a reset.
+
+===========  ===  ===============  ======  ======================================
+Register     Bit  Name             Access  Meaning
+===========  ===  ===============  ======  ======================================
+``STATUS``   8    ``ROW_ERROR``    W1C     A drain request asked for a row of 128
+                                           or more and was answered with the row
+                                           128 below it
+===========  ===  ===============  ======  ======================================
+
+``irq`` is now (``DONE`` and ``IRQ_ENABLE``) or ((``START_IGNORED`` or
+``ABORTED`` or ``ROW_ERROR``) and ``ERROR_IRQ_ENABLE``), from registers, and
+low during a control reset as before.
+
+A driver drains only the rows that hold results, from row 0, which in the
+derivative lie below row 128. ``ROW_ERROR`` shows that some request went
+past them, as a driver written for 2,048 results would, and that its
+responses repeated rows that the driver had already read. The driver
+discards those responses and mends its row count. It clears the bit by
+writing 0x00000100 to ``STATUS`` with ``axi_wstrb[1]`` set. A write with
+``axi_wstrb[0]`` alone, as a driver of release 4.0 may use to clear
+``DONE``, leaves the bit set. A ``STATUS`` read issued after the last
+response of a drain has been taken shows every row error of that drain.
+
+A driver of release 4.0 that sets ``ERROR_IRQ_ENABLE`` and never clears bit
+8 sees ``irq`` stay high after a row error, because ``irq`` stays high until
+every term that raised it is cleared or disabled. Such a driver must learn
+to clear ``ROW_ERROR`` before the processor takes release 4.1.

@@ -15,7 +15,8 @@ The half-depth derivative ``kazbek_sru_h`` has the same ports, bit for bit,
 and every rule of this document holds for it as well. Its banks hold 128
 rows instead of 256, which changes the rows that a drain request reads
 (section 3.3) and the result limit and revision that the registers report
-(section 4.4).
+(section 4.4). From release 4.1 it also reports a request for a row that
+its banks do not hold (section 4.7).
 
 In this document an edge is a rising edge of ``clk``. A value said to be
 set "at" an edge is the register's value after that edge.
@@ -206,19 +207,24 @@ Only ``drain_rsp_valid`` tells whether it holds a response.
 
 The rows that a request reads in each product are listed below.
 
-==================  ========  ===================  ============================
-Product             Rows      Bits of              Request for row 128 to 255
-                              ``drain_req_row``
-                              read
-==================  ========  ===================  ============================
-``kazbek_sru``      0 to 255  7:0                  Reads that row
-``kazbek_sru_h``    0 to 127  6:0                  Reads the row less 128
-==================  ========  ===================  ============================
+================  ========  ========  ===================  =========================
+Product           Release   Rows      Bits of              Request for row 128 to
+                                      ``drain_req_row``    255
+                                      read
+================  ========  ========  ===================  =========================
+``kazbek_sru``    Every     0 to 255  7:0                  Reads that row
+``kazbek_sru_h``  4.0       0 to 127  6:0                  Reads the row less 128
+``kazbek_sru_h``  4.1       0 to 127  6:0 for the row,     Reads the row less 128
+                                      7 for ``ROW_ERROR``  and sets ``ROW_ERROR``
+================  ========  ========  ===================  =========================
 
-In ``kazbek_sru_h`` bit 7 of ``drain_req_row`` is not read. A request for a
-row from 128 to 255 is transferred and answered like any other, and returns
-the words of the row 128 below it. Result n of a pass lies in bank n mod 8
-at row n div 8, so the rows 0 to 127 hold results 0 to 1,023. After a pass
+In ``kazbek_sru_h`` bits 6:0 of ``drain_req_row`` select the row. A request
+for a row from 128 to 255 is transferred and answered like any other, and
+returns the words of the row 128 below it. Release 4.0 does not read bit 7.
+From release 4.1 a request transferred with bit 7 high also sets
+``ROW_ERROR`` in ``STATUS`` (section 4.7), and its response is the same as
+in release 4.0. Result n of a pass lies in bank n mod 8 at row n div 8, so
+the rows 0 to 127 hold results 0 to 1,023. After a pass
 that drops results past the limit (``OVERFLOW``), those rows hold results 0
 to 1,023 of that pass, and no dropped result has overwritten any of them.
 The timing of sections 3.1 and 3.2 holds at both depths, with the response
@@ -248,7 +254,7 @@ at edge
 
 The fabric may retime ``ctl_phase`` through an even number of core
 registers, at most 4, and use the last one's output as its phase. The
-integration notes (``doc/integration.rst``) describe the arrangement. In
+Kazbek-SRU Integration Notes describe the arrangement in section 3.2. In
 sections 4.2 and 4.3 an edge is a ``clk_ctl`` edge.
 
 4.2 Write channel
@@ -295,10 +301,11 @@ Offset  Register      Access  Content                                Reset
 ======  ============  ======  =====================================  =======
 
 The reset values are those that the control reset sets. In ``STATUS`` it
-clears ``DONE``, ``START_IGNORED``, ``START_PENDING`` and ``ABORTED``. The
-other ``STATUS`` bits and the registers marked core show the core's values,
-which the core reset clears. The fields are listed below. Bits not listed
-read 0 and ignore writes.
+clears ``DONE``, ``START_IGNORED``, ``START_PENDING``, ``ABORTED`` and
+``ROW_ERROR``, which the core reset does not clear. The other ``STATUS``
+bits and the registers marked core show the core's values, which the core
+reset clears. The fields are listed below. Bits not listed read 0 and
+ignore writes.
 
 ============  =====  ====================  ======  ============================
 Register      Bit    Field                 Access  Function
@@ -307,8 +314,9 @@ Register      Bit    Field                 Access  Function
                                                    Reads 0.
 ``CONTROL``   1      ``IRQ_ENABLE``        RW      ``irq`` follows ``DONE``
 ``CONTROL``   2      ``ERROR_IRQ_ENABLE``  RW      ``irq`` follows
-                                                   ``START_IGNORED`` and
-                                                   ``ABORTED``
+                                                   ``START_IGNORED``,
+                                                   ``ABORTED`` and
+                                                   ``ROW_ERROR``
 ``STATUS``    0      ``BUSY``              RO      A pass is running
 ``STATUS``    1      ``DONE``              W1C     A pass has finished
 ``STATUS``    2      ``CORE_RESET``        RO      The core is in reset
@@ -322,6 +330,11 @@ Register      Bit    Field                 Access  Function
                                                    answer
 ``STATUS``    7      ``ABORTED``           W1C     A started pass ended without
                                                    ``DONE``
+``STATUS``    8      ``ROW_ERROR``         W1C     A drain request asked for a
+                                                   row of 128 or more.
+                                                   ``kazbek_sru_h`` from
+                                                   release 4.1 only, and reads
+                                                   0 otherwise
 ``REVISION``  31:16  ``BLOCK_ID``          RO      Block identifier, 0x5352
                                                    or 0x5348
 ``REVISION``  15:8   ``BASE_REVISION``     RO      Revision of the base layers
@@ -329,8 +342,10 @@ Register      Bit    Field                 Access  Function
                                                    via layers
 ============  =====  ====================  ======  ============================
 
-Writes honour ``axi_wstrb`` byte by byte. ``CONTROL`` and the W1C bits of
-``STATUS`` are written only with ``axi_wstrb[0]`` set, and ``VECTORS``
+Writes honour ``axi_wstrb`` byte by byte. ``CONTROL`` and the W1C bits 1,
+5 and 7 of ``STATUS`` are written only with ``axi_wstrb[0]`` set.
+``ROW_ERROR`` lies in byte 1 and is cleared only with ``axi_wstrb[1]`` set,
+so a write with ``axi_wstrb[0]`` alone leaves it as it is. ``VECTORS``
 takes bits 7:0 with ``axi_wstrb[0]`` and bits 15:8 with ``axi_wstrb[1]``.
 A write to a read-only register or field has no effect.
 
@@ -347,16 +362,18 @@ neither reset. A write to ``REVISION`` has no effect and returns OKAY.
 
 ``kazbek_sru_h`` carries the block identifier 0x5348, and its base and
 metal revisions count its own layers, from 1. Its first layout, release
-4.0, reads 0x53480101, base revision 1 with metal revision 1. Software
-tells the two products apart by ``BLOCK_ID`` alone. The values that differ
-between the products are listed below.
+4.0, reads 0x53480101, base revision 1 with metal revision 1. Release 4.1
+changes the metal and via layers alone and reads 0x53480102, metal
+revision 2 on base revision 1. Software tells the two products apart by
+``BLOCK_ID`` alone. The values that differ between the products are listed
+below.
 
 =============================  ======================  ======================
 Item                           ``kazbek_sru``          ``kazbek_sru_h``
 =============================  ======================  ======================
 ``BLOCK_ID``                   0x5352                  0x5348
-``REVISION`` of the latest     0x53520401              0x53480101
-release                        (release 3.0)           (release 4.0)
+``REVISION`` of the latest     0x53520401              0x53480102
+release                        (release 3.0)           (release 4.1)
 Result limit                   2,048                   1,024
 ``OVERFLOW`` set at            More than 2,048         More than 1,024
                                non-empty segments      non-empty segments
@@ -406,12 +423,13 @@ set, and stays high until every term that raised it is cleared or
 disabled.
 
     ``irq`` = (``DONE`` and ``IRQ_ENABLE``) or ((``START_IGNORED`` or
-    ``ABORTED``) and ``ERROR_IRQ_ENABLE``)
+    ``ABORTED`` or ``ROW_ERROR``) and ``ERROR_IRQ_ENABLE``)
 
 Every ``CONTROL`` write with ``axi_wstrb[0]`` set writes both enables. In
 releases 1.0 and 1.1, bit 2 of ``CONTROL`` ignored writes and read 0, so
 software of those releases that writes 1 there now enables the second
-term.
+term. ``ROW_ERROR`` reads 0 in ``kazbek_sru`` and in release 4.0, so its
+term never raises ``irq`` there.
 
 4.6 Aborted passes
 ------------------
@@ -467,6 +485,62 @@ domain is in reset (up to edge r+10) closes the pass, and ``ABORTED``,
 held in reset, is not set. A done request that rises while the control
 domain is in reset is taken only at r+12, so the pass stays open until
 then.
+
+4.7 Row error
+-------------
+
+``ROW_ERROR`` is held in ``kazbek_sru_h`` from release 4.1. It reports a
+drain request for a row of 128 or more, which the banks do not hold and
+which is answered with the row 128 below it (section 3.3). The request and
+its response are exactly as in release 4.0. In ``kazbek_sru`` and in
+release 4.0 the bit reads 0 and ignores writes.
+
+Each request transferred at core edge A with bit 7 of ``drain_req_row``
+high is held for the control domain at edges A+2 and A+3. One of them is a
+``clk_ctl`` edge, and at that edge ``ROW_ERROR`` is set, and ``irq`` rises
+if ``ERROR_IRQ_ENABLE`` is set. Every such request sets the bit in this
+way, each request of a back-to-back burst included. A request below row 128
+leaves it as it is. The rules where the bit meets a clear, a read or a
+reset are listed below. In the table, W and R are the ``clk_ctl`` edges
+that transfer a write and a read, and the reset edges are those of
+sections 6.2 and 6.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - ``STATUS`` write at W with ``axi_wdata[8]`` high and
+       ``axi_wstrb[1]`` set
+     - Clears ``ROW_ERROR``, unless a request is taken at W. Set wins over
+       clear, so requests transferred at core edges W-3 and W-2 leave the
+       bit set at W, and those from W-1 on set it at W+2 or later. The
+       write removes only the requests transferred at W-4 or earlier, and
+       no request is lost.
+   * - ``STATUS`` write with ``axi_wstrb[0]`` alone, or with
+       ``axi_wdata[8]`` low
+     - ``ROW_ERROR`` is unchanged.
+   * - ``STATUS`` read at R, where R sets ``ROW_ERROR``
+     - Returns ``ROW_ERROR`` as 0. The next read returns 1.
+   * - ``STATUS`` read at an R later than the core edge that transfers the
+       response to a request past row 127
+     - Returns ``ROW_ERROR`` as 1, unless a write has cleared it since.
+       The response is transferred at A+3 at the earliest, and the bit is
+       set at A+3 at the latest.
+   * - Request past row 127 transferred at edge 1 or 2 of a core reset
+     - Gets no response (section 6.2), and sets ``ROW_ERROR``. The core
+       reset does not clear the bit, and the two core registers that hold
+       the request for the control domain have no reset.
+   * - Requests past row 127 during a control reset
+     - The control reset clears ``ROW_ERROR`` at E+2 and holds it at 0 up
+       to r+10, so a request taken at those edges is not reported. A
+       request transferred at core edge r+9 or later of the exit sets the
+       bit at r+12 or later.
+
+The two core registers that hold a request for the control domain are 0
+from edge 5 of a core reset. At power-up, with both reset pins asserted,
+that is before the control domain leaves its reset.
 
 5 Handshakes between the clocks
 ===============================
@@ -554,9 +628,10 @@ Edge   Effect of ``rst_n`` falling
 
 Transfers at edges 1 and 2 complete on the port, and the reset at edge 3
 then discards the beats and drain requests taken, so a drain request
-transferred at edge 1 or 2 gets no response. No port transfers at edge 3 or
-later while the core is in reset. The core reset's effect on the handshakes
-is as follows.
+transferred at edge 1 or 2 gets no response. In ``kazbek_sru_h`` from
+release 4.1 such a request for a row of 128 or more still sets
+``ROW_ERROR`` (section 4.7). No port transfers at edge 3 or later while the
+core is in reset. The core reset's effect on the handshakes is as follows.
 
 - A start that is pending at a ``clk_ctl`` edge that samples the core reset
   is dropped and sets ``START_IGNORED``, even if the core had accepted it.
@@ -753,4 +828,12 @@ outcomes listed below. No other pair of requests shares a resource.
      - Not transferred until the pass has written its last result.
    * - Drain requests for rows r and r + 128 in ``kazbek_sru_h``
      - Both read row r, and each gets its own response in request order
-       (section 3.3).
+       (section 3.3). From release 4.1 the second sets ``ROW_ERROR``.
+   * - Drain request past row 127 and a ``STATUS`` write that clears
+       ``ROW_ERROR``, in ``kazbek_sru_h`` from release 4.1
+     - Set wins over clear. A request that the control domain takes at the
+       edge of the write leaves the bit set, and a later one sets it again
+       (section 4.7).
+   * - Drain request past row 127 at edge 1 or 2 of a core reset, in
+       ``kazbek_sru_h`` from release 4.1
+     - No response, and ``ROW_ERROR`` is set (section 4.7).

@@ -22,7 +22,7 @@ are those of ``kazbek_sru``. Release 3.0 stays the full-depth product.
 Where a figure or rule holds for one product alone, this document names
 the product.
 The ports, their timing, the register map and the resets are specified in
-the Kazbek-SRU Interface document (``doc/interface.rst``).
+the Kazbek-SRU Interface document.
 
 1 Units
 =======
@@ -95,7 +95,9 @@ instantiated ``kazbek_sru`` with another depth would put its own instance
 name in front of every flattened name, and the instance patterns of the flow
 and the checks (the carry region, the classes of path, the spare islands,
 the clock gates and the power by unit) would match nothing. At 256 rows the
-RTL synthesizes to the netlist of release 3.0 bit for bit.
+RTL synthesizes to the netlist of release 3.0 bit for bit. The main line
+stays at release 4.0, and release 4.1 sets ``REVISION`` to 0x53480102 in
+its patched copy of the RTL (section 20).
 
 2 Function
 ==========
@@ -192,8 +194,10 @@ and a row. After a pass of more than 1,024 results the banks therefore hold
 results 0 to 1,023, and no later result of the pass overwrites any of them.
 
 ``drain_req_row`` keeps its eight bits, so the ports of ``kazbek_sru_h``
-equal those of ``kazbek_sru`` bit for bit. Bit 7 is not read, and a request
-for row 128 to 255 reads row 0 to 127. A drain response comes within four
+equal those of ``kazbek_sru`` bit for bit. Bits 6:0 select the row, and a
+request for row 128 to 255 reads row 0 to 127. Release 4.0 does not read
+bit 7. From release 4.1 bit 7 sets ``ROW_ERROR`` in ``STATUS`` and leaves
+the answer as it is (section 20). A drain response comes within four
 cycles of its request, and every other rule of the Kazbek-SRU Interface
 document holds at both depths.
 
@@ -508,17 +512,18 @@ numbers are given in the Kazbek-SRU Interface document.
 ``sru_control`` is an AXI4-Lite slave on ``clk_ctl``. It holds the pass
 control bits (start and two interrupt enables), the pass length in vectors,
 the status bits (busy, done, core in reset, overflow, length error, start
-ignored, start pending and, from release 1.2, aborted) and the result and
-segment counts of the last pass. ``irq`` is the done bit masked by its
-enable, or from release 1.2 the start ignored or aborted bit masked by the
-error enable, and stays high until software clears or disables every term
-that raised it. A driver that writes ``START`` and waits for ``irq`` is
-therefore woken by every answer to the start, including a pass that a core
-reset aborted or whose done request it lost. The core side of the pass
-state lives in ``sru_pass`` on ``clk``. A start is a four-phase handshake
-from control to core, and a done is a four-phase handshake from core to
-control. Both cross between the two synchronous clocks and are timed by
-static timing analysis.
+ignored, start pending, from release 1.2 aborted, and in ``kazbek_sru_h``
+from release 4.1 row error) and the result and segment counts of the last
+pass. ``irq`` is the done bit masked by its enable, or from release 1.2 the
+start ignored or aborted bit, and from release 4.1 the row error bit,
+masked by the error enable, and stays high until software clears or
+disables every term that raised it. A driver that writes ``START`` and
+waits for ``irq`` is therefore woken by every answer to the start,
+including a pass that a core reset aborted or whose done request it lost.
+The core side of the pass state lives in ``sru_pass`` on ``clk``. A start
+is a four-phase handshake from control to core, and a done is a four-phase
+handshake from core to control. Both cross between the two synchronous
+clocks and are timed by static timing analysis.
 
 A ``START`` write never finds the start request or the core's acknowledge
 high. A write takes at least three control cycles, and the core answers a
@@ -1096,7 +1101,7 @@ mV (0.65%) on ``VDD`` and 4.15 mV (0.59%) on ``VSS``, against the limit of
 
 The block's drop adds to the processor's drop up to the block's M9 pins.
 How the two levels share the processor's budget is stated in the
-integration notes (``doc/integration.rst``).
+Kazbek-SRU Integration Notes, section 6.3.
 
 11 Scan
 =======
@@ -1392,8 +1397,8 @@ Bank macro and its model    ``fakeram_256x64``,          ``fakeram7_128x64``,
                             ``sim/fakeram_256x64.sv``    ``sim/fakeram7_128x64.sv``
 Die area goal               20,645 um\ :sup:`2`          17,890 um\ :sup:`2`
 Unread input bits allowed   Byte offsets of the AXI      The same, and
-                            addresses, upper half of     ``drain_req_row[7]``
-                            the write data and its       (section 2.4)
+                            addresses, upper half of     ``drain_req_row[7]`` in
+                            the write data and its       release 4.0 (section 2.4)
                             strobes
 LEF compared with           Release 2.1's                Release 3.0's
 Cell power goal             25.0 mW                      25.0 mW
@@ -1402,7 +1407,8 @@ beside
 ==========================  ===========================  ===========================
 
 The derivative is a macro of its own on its own outline, so its
-configuration freezes nothing against a layout of ``kazbek_sru``.
+configuration freezes nothing against a layout of ``kazbek_sru``. Release
+4.1 has a configuration of its own (section 20.4).
 
 The measured figures of sections 3.5 and 7 to 11 come from the layouts of
 releases 1.0 to 1.2 at 909 ps, each judged by a full sign-off run and by the
@@ -2105,6 +2111,11 @@ Release  Change
          (sections 1.1, 2.4, 7.4, 8.4 and 8.5). ``REVISION`` reads
          0x53480101, block identifier 0x5348 with base revision 1 and
          metal revision 1. Release 3.0 stays the full-depth product.
+4.1      ``STATUS`` bit 8 ``ROW_ERROR`` and its ``irq`` term in
+         ``kazbek_sru_h``, for a drain request past the banks' 128 rows,
+         made on the metal and via layers of release 4.0 alone (section
+         20). ``REVISION`` reads 0x53480102. ``drain_req_row[7]`` is read
+         and must be driven.
 =======  ==================================================================
 
 Release 1.0 holds no spare cells, so any logic fix would have needed new
@@ -2127,3 +2138,254 @@ releases 1.0 and 1.1, a write to ``CONTROL`` bit 2 was ignored and the bit
 read 0. From release 1.2 a write of 1 there enables the second ``irq`` term,
 so software that wrote 1 to that bit before now gets an interrupt for an
 ignored start or an aborted pass.
+
+20 Release 4.1 as a metal-only ECO of kazbek_sru_h
+==================================================
+
+Release 4.1 adds ``STATUS`` bit 8 ``ROW_ERROR`` and its ``irq`` term to
+``kazbek_sru_h``, on the metal and via layers of the release 4.0 database
+alone, so that every copy of the derivative's base revision 1 can take it.
+``kazbek_sru`` and release 3.0 do not change.
+
+20.1 Function
+-------------
+
+Release 4.0 does not read bit 7 of ``drain_req_row``, so a request for a
+row from 128 to 255 is answered with the row 128 below it, and nothing in
+the block shows it. A driver written for the full-depth product, or one
+that drains 256 rows after a pass that set ``OVERFLOW``, reads rows 0 to
+127 twice and cannot tell (Kazbek-SRU Design Review, finding M1). Release
+4.1 reports such a request. The changes are listed below. Every other rule
+of release 4.0 holds, and the Kazbek-SRU Interface document gives the edges
+in its section 4.7.
+
+======================  ======================================================
+Item                    Release 4.1
+======================  ======================================================
+``ROW_ERROR``           W1C. Set by every drain request transferred with
+                        ``drain_req_row[7]`` high, each request of a burst
+                        included, and by one transferred at the last edge
+                        before a core reset takes effect. Cleared by a
+                        ``STATUS`` write of 1 in bit 8 with ``axi_wstrb[1]``
+                        and by the control reset, and not by a write with
+                        ``axi_wstrb[0]`` alone or by the core reset. Set wins
+                        over clear.
+``irq``                 (``DONE`` and ``IRQ_ENABLE``) or ((``START_IGNORED``
+                        or ``ABORTED`` or ``ROW_ERROR``) and
+                        ``ERROR_IRQ_ENABLE``), from registers, gated by the
+                        control reset
+Drain request           Transferred and answered as in release 4.0, with the
+                        row 128 below, within four cycles
+``drain_req_row[7]``    Read, so the processor must drive it
+``REVISION``            0x53480102, metal revision 2 on base revision 1
+======================  ======================================================
+
+20.2 Sources and RTL form
+-------------------------
+
+The main line's RTL, model, testbench and scripts stay at release 4.0, so
+that ``make`` rebuilds the release 4.0 layout, which is the start of the
+ECO. The changes of release 4.1 are patches in ``eco/release_4_1``, which
+the build applies to a copy of the sources, as for release 1.2, and the
+release delivers the patched RTL as a plain source set (finding M4).
+
+The change is written in the form that the spares build, as plain
+registers with their set and clear terms in front of D, no clock gate and
+only cell kinds that the islands hold. Its registers are listed below.
+
+======================================  ===========  ========  ======================================
+Register                                Clock        Reset     Function
+======================================  ===========  ========  ======================================
+``u_drain.g_row_error.row_high``        ``clk``      None      ``drain_req_row[7]``, taken every
+                                                               cycle beside the request row
+``u_drain.g_row_error.row_error_now``   ``clk``      None      A transferred request past row 127,
+                                                               one cycle after the request register
+``u_drain.g_row_error.row_error_held``  ``clk``      None      ``row_error_now`` one cycle later
+``u_control.row_error``                 ``clk_ctl``  Control   ``ROW_ERROR``, set from the OR of the
+                                                               two core registers over the byte-1
+                                                               clear
+======================================  ===========  ========  ======================================
+
+The reasons for this form are as follows.
+
+- The OR of the two core registers is high for two core cycles after each
+  request, so one ``clk_ctl`` edge at half the core rate always takes it,
+  through a burst as well. A request-and-acknowledge crossing like
+  ``DONE``'s is not used. Through a burst its request would stay high, its
+  set term would act at the first control edge alone, and a clear at a
+  later edge would erase the later requests (finding M2).
+- The core registers take no core reset. Their input is the transferred
+  request, which the core reset already stops. A reset on them would drop
+  a request transferred at the last edge before the reset takes effect,
+  since no ``clk_ctl`` edge has taken it by then (finding M3).
+- The capture register loads every cycle, so it stays on the ungated
+  ``clk`` leaf of the drain's request registers and is a port register
+  beside them.
+- The clear is decoded anew from the write address and ``axi_wstrb[1]``,
+  because the present ``STATUS`` write term holds ``axi_wstrb[0]``.
+- The paths from the core registers to ``u_control.row_error`` are timed
+  as synchronous paths, as the start and done handshakes are (section 5),
+  because ``clk_ctl`` is generated from ``clk``.
+
+20.3 Spare budget
+-----------------
+
+The change cone, ``eco/release_4_1/change_cone.sv``, is the function
+written between nets of the release 4.0 database, and
+``eco/release_4_1/change_boundary.tsv`` lists its nets, cuts, registers and
+placed instances. Besides the synthesized logic, the cone holds as
+instances what synthesis does not show (finding M5):
+
+- a ``BUFx4`` as the port buffer of ``drain_req_row[7]``, which release
+  4.0 left without one,
+- four cells of hold delay on the input path, sized at FF, because the
+  input's minimum delay is 0 ps against a clock latency of about 133 ps,
+- a ``BUFx4`` repeater on the route north from the drain to the control
+  registers.
+
+The cone is counted against the spares of the 22 islands in reach of the
+cells that it connects to, as listed below. The figures come from the
+release 4.1 layout build (run r34).
+
+=================  ======  ========
+Kind               Needed  In reach
+=================  ======  ========
+AOI22x1            1       22
+BUFx2              2       22
+BUFx4              2       22
+INVx1              12      22
+INVx4              0       22
+NAND2x1            9       44
+NOR2x1             16      44
+OAI22x1            0       22
+XOR2x1             0       22
+SDFHx1 on clk      3       108
+SDFHx1 on clk_ctl  1       8
+=================  ======  ========
+
+As in release 1.2, a gate may take a spare of another inverting kind, so
+the 38 inverting gates are counted against the 176 inverting spares in
+reach. The 42 gates and four flops leave no kind short. The islands in
+reach are ``spare_00`` to ``spare_03``, ``spare_06`` to ``spare_09``,
+``spare_13``, ``spare_14``, ``spare_18``, ``spare_19``, ``spare_24``,
+``spare_25``, ``spare_30``, ``spare_31``, ``spare_36``, ``spare_37`` and the
+``clk_ctl`` islands ``spare_54`` to ``spare_57``. The ECO stage was taught
+to take a bare input pin and ``clk`` spare flops by the south edge, and a
+rehearsal on a copy of the release 4.0 database proved both before the
+change was built (run r34).
+
+20.4 Implementation and sign-off
+--------------------------------
+
+The start is the final database of release 4.0, rebuilt from committed
+files and compared with its fingerprint before any edit. The metal-only
+stage takes 46 spares in 12 islands, as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Island
+     - Spares
+     - Use
+   * - ``spare_01``
+     - 8
+     - Port buffer, three hold delay cells, capture and first core
+       register, two gates of the core flags. It stands by the pin on the
+       south edge.
+   * - ``spare_00``
+     - 1
+     - Fourth hold delay cell
+   * - ``spare_02``
+     - 1
+     - Gate of the core flags
+   * - ``spare_07``
+     - 1
+     - Second core register, in the next island north, because
+       ``spare_01`` holds two flops
+   * - ``spare_13``
+     - 1
+     - Repeater on the route north
+   * - ``spare_55``
+     - 6
+     - ``u_control.row_error`` on a ``clk_ctl`` leaf, and five gates of the
+       logic in the next row
+   * - ``spare_24``, ``spare_30``, ``spare_36``, ``spare_37``,
+       ``spare_56``, ``spare_57``
+     - 28
+     - Gates of the clear decode, the read term, the set over clear and
+       the ``irq`` term, beside the control registers
+
+Two existing nets gain a term, and each is cut at an existing cell's
+input pin. The input of the ``irq`` port buffer now takes the three-term
+OR, and the D input of ``u_control.read_data[8]`` takes the read
+multiplexer with the term of ``ROW_ERROR``.
+The D inputs of the four spare flops leave their islands' tie nets, and
+the flops keep their scan chain places. Metal revision bits 0 and 1 move to
+their twin ties. No cell is added, moved or resized. Only the 85 nets that
+the change touches are routed again, and the routing of the 48,691 other
+nets equals the start's.
+
+The timing of the paths of the change in the release 4.1 layout is listed
+below, at SS with ``clk`` at 800 ps and ``clk_ctl`` at 1,600 ps, and hold
+at FF (run r34).
+
+=======================  ========  ========  ===========  ============================
+Path class               Budget    Arrival   Slack        Endpoint
+=======================  ========  ========  ===========  ============================
+Drain pin to register    365 ps    213.1 ps  +151.9 ps    Capture register
+Core register            775 ps    237.1 ps  +537.9 ps    First core register
+Core to control          750 ps    306.8 ps  +443.2 ps    ``u_control.row_error``
+AXI pin to register      640 ps    397.7 ps  +242.3 ps    ``u_control.read_data[8]``
+Register to ``irq``      640 ps    368.1 ps  +271.9 ps    ``irq``
+Control register         1,550 ps  506.0 ps  +1,044.0 ps  ``u_control.read_data[8]``
+Hold at FF               10 ps               +28.0 ps     Capture register
+=======================  ========  ========  ===========  ============================
+
+The AXI input path reached 329.8 ps and the ``irq`` path 313.7 ps in
+release 4.0, so the clear decode and the third term lengthen them by 67.9
+and 54.4 ps. The capture register's clock arrives at 248.6 ps at SS and
+147.2 ps at FF, within the 245.0 to 248.7 ps and 144.4 to 147.9 ps of the
+drain's request registers.
+
+Release 4.1 is signed off with its own configuration,
+``signoff/release_4_1/kazbek_sru_h.toml``, under the locked limits of
+``kazbek_sru_h``. Its ``[frozen]`` table keeps the base layers, pins, pin
+order, outline and placement of the release 4.0 database with no
+exception, because the revision ties left with open outputs stay in
+place. It drops release 4.0's allowance of ``drain_req_row[7]`` as an
+unread input. Equivalence compares the final netlist with the synthesized
+patched RTL, and the LEF is compared with release 4.0's. The patched
+testbench at 128 rows checks the bit set by a single request, by every
+request of a burst with a clear at each control edge of it, and by a
+request at the last edge before a core reset, with the core reset swept
+over each cycle after it. It also checks the clear by byte 1 and not by
+byte 0, the ``irq`` term, the control reset, the core reset, which leaves
+the bit set, and a request below row 128, which leaves it clear.
+
+20.5 Spares left
+----------------
+
+The spares left after the change are the budget of the next one. Those in
+reach of the control registers and of the drain's request registers are
+listed below (run r34).
+
+=====================  ==================================  =====  ======================
+In reach of            Islands                             Gates  Flops
+=====================  ==================================  =====  ======================
+Control registers      ``spare_12``, ``spare_13``,         131    22 on ``clk``, 7 on
+                       ``spare_18`` to ``spare_20``,              ``clk_ctl``
+                       ``spare_24``, ``spare_25``,
+                       ``spare_30``, ``spare_31``,
+                       ``spare_36``, ``spare_37``,
+                       ``spare_54`` to ``spare_57``
+Drain requests         ``spare_00`` to ``spare_03``,       101    17 on ``clk``
+                       ``spare_06`` to ``spare_09``,
+                       ``spare_13``, ``spare_14``
+=====================  ==================================  =====  ======================
+
+The change drew down the islands next to its ends. ``spare_01`` keeps five
+gates and no flop, ``spare_36`` four gates, ``spare_57`` five and
+``spare_55`` one flop. The nearest ``clk`` flops to the drain pins are
+then the two of ``spare_00``, the two of ``spare_02`` and the one left in
+``spare_07``.

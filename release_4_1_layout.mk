@@ -44,6 +44,9 @@ $(RELEASE_4_1_CHECKS)/start.pass: $(RELEASE_4_1_CHECKS)/start.stamp
 
 release-4.1-start: $(RELEASE_4_1_CHECKS)/start.pass
 
+# The island record is written beside the start's databases by its flow
+$(RELEASE_4_1_START)/spare_islands.csv: $(RELEASE_4_1_START)/final.odb
+
 # ------------------------------------------------------------------------------
 # Change cone
 # ------------------------------------------------------------------------------

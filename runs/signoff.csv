@@ -47,3 +47,19 @@ kazbek_sru_h,setup_slack_ns,0.082493
 kazbek_sru_h,synth_cells,39916
 kazbek_sru_h,timed_endpoints,40982
 kazbek_sru_h,wire_length_um,381923
+kazbek_sru_h-4_1,bench_cycles,3689
+kazbek_sru_h-4_1,bench_rate_pct,100.83
+kazbek_sru_h-4_1,cell_area_um2,7597.55
+kazbek_sru_h-4_1,cell_power_mw,24.3995
+kazbek_sru_h-4_1,core_area_um2,17715.3
+kazbek_sru_h-4_1,die_area_um2,17860.6
+kazbek_sru_h-4_1,excepted_endpoints,14
+kazbek_sru_h-4_1,exceptions,9
+kazbek_sru_h-4_1,hold_slack_ns,0.012405
+kazbek_sru_h-4_1,max_delays_ns,10.8
+kazbek_sru_h-4_1,period_ns,0.8
+kazbek_sru_h-4_1,power_mw,52.5588
+kazbek_sru_h-4_1,setup_slack_ns,0.082493
+kazbek_sru_h-4_1,synth_cells,40000
+kazbek_sru_h-4_1,timed_endpoints,40990
+kazbek_sru_h-4_1,wire_length_um,382546

@@ -2,8 +2,8 @@
 Kazbek-SRU Release History
 ===========================
 
-``kazbek_sru`` has been released seven times as a flat ASAP7 macro, the
-last time as its half-depth derivative ``kazbek_sru_h``. Releases
+``kazbek_sru`` has been released eight times as a flat ASAP7 macro, the
+last two times as its half-depth derivative ``kazbek_sru_h``. Releases
 1.0 to 1.2 run at 1.1 GHz (``clk`` 909 ps) on base revision 1. Release 2.0
 is the 1,250 MHz grade (``clk`` 800 ps) on base revision 2, a drop-in for
 release 1.2 with the same outline, signal pins, pin order, supply straps and
@@ -417,7 +417,51 @@ ps at SS and 133.5 ps at FF, standard-cell power 24.393 mW against the
 25.0 mW goal (release 3.0: 24.735 mW), and IR drop 1.15% and 1.14% at
 3.52 mW a bank.
 
-8 Figures by release
+8 Release 4.1
+=============
+
+8.1 Changes from release 4.0
+----------------------------
+
+Release 4.1 changes the metal and via layers of ``kazbek_sru_h`` alone, so
+that every copy of its base revision 1 can take it. The items listed below
+changed from release 4.0. Outline, pins, LEF, cells, port budgets and the
+drain's answer are those of release 4.0.
+
+======================  ==========================================================
+Item                    Release 4.1
+======================  ==========================================================
+Function                ``STATUS`` bit 8 ``ROW_ERROR``, write-one-to-clear with
+                        ``axi_wstrb[1]``, set by every drain request for a row
+                        of 128 or more, set over clear, cleared by the control
+                        reset and not by the core reset; a third error term of
+                        ``irq``. ``REVISION`` reads 0x53480102
+Sources                 Patches in ``eco/release_4_1`` to a copy of the main
+                        line's RTL, model and testbench, which stay at release
+                        4.0
+Sign-off configuration  ``signoff/release_4_1/kazbek_sru_h.toml``, the locked
+                        limits of the derivative, base layers, pins, pin order,
+                        outline and placement frozen against release 4.0, and
+                        ``drain_req_row[7]`` no longer an unread input
+Layout                  46 spares in 12 islands, 2 cuts, 85 nets routed again,
+                        metal revision bits moved to their twin ties; masks M1
+                        to M7 and V1 to V6
+======================  ==========================================================
+
+8.2 Sign-off
+------------
+
+Release 4.1 was signed off at commit e2c7746 on the layout built from the
+release 4.0 database, whose fingerprint was checked first (run r34).
+``signoff run signoff/release_4_1/kazbek_sru_h.toml --record`` gave SIGNOFF
+PASS with 29 checks passed, and ``--release`` SIGNOFF PASS with 30 checks
+passed and nothing open. Setup is +82.5 ps, hold +12.4 ps in both modes,
+standard-cell power 24.400 mW against the 25.0 mW goal, power 52.559 mW
+and IR drop 1.15%, each within 0.01 of release 4.0's. The change's paths
+keep AXI 397.7 ps and ``irq`` 368.1 ps against 640 ps, the drain pin 213.1
+ps against 365 ps, and hold +28.0 ps at FF through the change.
+
+9 Figures by release
 ====================
 
 The figures of releases 2.0 and 1.2 against the targets of the
@@ -446,11 +490,11 @@ Spares rehearsal                640 ps at 1,600 ps           AXI 412.1 ps, ``irq
 Hand-off views                  Models within 5 ps           Within 0.48 ps                         Within 1.04 ps
 ==============================  ===========================  =====================================  ==========================
 
-9 Known weaknesses
-==================
+10 Known weaknesses
+===================
 
-9.1 Release 2.0
----------------
+10.1 Release 2.0
+----------------
 
 The weaknesses of release 2.0 as released are listed below.
 
@@ -469,8 +513,8 @@ The weaknesses of release 2.0 as released are listed below.
 - The fingerprints of releases 1.0 and 1.1 hold components and base layers
   only, so their rebuilds are not compared on the metal and via layers.
 
-9.2 Release 1.2
----------------
+10.2 Release 1.2
+----------------
 
 The weaknesses of release 1.2, unchanged since its release, are listed
 below.
@@ -486,7 +530,7 @@ below.
 - The view parasitics are extracted without the platform's via resistances,
   so the views' SPEF is not the sign-off extraction.
 
-10 Outline
+11 Outline
 ==========
 
 The RTL of release 1.0 was frozen at commit dbdc347, with ``LANES`` at 8,

@@ -28,7 +28,7 @@ RELEASES_COMMIT_4.0 := dbec698a7e674c91039082f62828d7b7287a341d
 
 # Release 4.1, a metal-only ECO on the release 4.0 layout, named once its
 # release commit exists
-RELEASES_COMMIT_4.1 :=
+RELEASES_COMMIT_4.1 := e2c77463bec5cee57660deeca122fc679af7230f
 
 RELEASES_LIST       := 1.0 1.1 1.2 2.0 2.1 $(if $(RELEASES_COMMIT_3.0),3.0) $(if $(RELEASES_COMMIT_4.0),4.0) \
                        $(if $(RELEASES_COMMIT_4.1),4.1)
@@ -41,7 +41,7 @@ RELEASES_GOAL_2.0   := finish
 RELEASES_GOAL_2.1   := finish
 RELEASES_GOAL_3.0   := finish
 RELEASES_GOAL_4.0   := finish
-RELEASES_GOAL_4.1   := release-4.1
+RELEASES_GOAL_4.1   := release-4.1-layout
 
 # Level of the release's own make, where its tree builds both products. The
 # trees before release 4.0 build one product and take no level.

@@ -14,25 +14,34 @@ budgets, and the bank depth as a parameter:
 | Product | Banks | Results per pass | `REVISION` | Die | Newest release |
 |---|---|---|---|---|---|
 | `kazbek_sru` | eight `fakeram_256x64`, 256 rows | 2,048 | 0x53520401 | 126.036 x 163.620 um, 20,622.0 um2 | 3.0 |
-| `kazbek_sru_h` | eight `fakeram7_128x64`, 128 rows | 1,024 | 0x53480101 | 117.288 x 152.280 um, 17,860.6 um2 | 4.0 |
+| `kazbek_sru_h` | eight `fakeram7_128x64`, 128 rows | 1,024 | 0x53480102 | 117.288 x 152.280 um, 17,860.6 um2 | 4.1 |
 
-The newest release is 4.0, the first layout of the half-depth derivative
-`kazbek_sru_h` (base revision 1, metal revision 1), for a processor that
-takes shorter passes for area. Its die is 86.6% of release 3.0's, and its
-banks stand in two columns of four along the west and east edges, flush with
-the south edge (run r32). Its release layout was built from the build inputs
-of commit f3350ab and released at commit dbec698, and run r33 signs it off.
+The newest release is 4.1, a metal-only change of the half-depth
+derivative `kazbek_sru_h` (base revision 1, metal revision 2). It reports a
+drain request for a row of 128 or more in `STATUS` bit 8 (`ROW_ERROR`) and
+the error interrupt, built from spare cells on the release 4.0 database,
+whose base layers it keeps. It was released at commit e2c7746, and run r34
+signs it off. The RTL, model and testbench changes of release 4.1 are
+patches in `eco/release_4_1`, so the main line still builds release 4.0,
+the derivative's first layout (base revision 1, metal revision 1), for a
+processor that takes shorter passes for area. Its die is 86.6% of release
+3.0's, and its banks stand in two columns of four along the west and east
+edges, flush with the south edge (run r32). Release 4.0's layout was built
+from the build inputs of commit f3350ab and released at commit dbec698, and
+run r33 signs it off.
 Release 3.0 (commit 40a9afa, run r30) stays the full-depth product, and the
 main line's full-depth build gives its final DEF. `make LEVEL=kazbek_sru_h`
 builds the derivative in `build/h`, and the default level builds
 `kazbek_sru`. The release history is in `doc/releases.rst`.
 
-<img src="doc/images/kazbek_sru_h_4_0.png" width="300" alt="Routed layout of release 4.0, run r33">
+<img src="doc/images/kazbek_sru_h_4_1.png" width="300" alt="Routed layout of release 4.1, run r34">
 
-The picture is the routed layout of release 4.0 (run r33, drawn by `make
-LEVEL=kazbek_sru_h picture`): the eight banks, the placed cells, the clock
-nets, the spare islands in red, and the pins on their edges. Release 3.0's
-is `doc/images/kazbek_sru_3_0.png`.
+The picture is the routed layout of release 4.1 (run r34, drawn by `make
+LEVEL=kazbek_sru_h release-4.1-layout`): the eight banks, the placed cells,
+the clock nets, the spare islands in red with the 46 spares that the change
+uses in blue, and the pins on their edges. Release 4.0's is
+`doc/images/kazbek_sru_h_4_0.png` and release 3.0's
+`doc/images/kazbek_sru_3_0.png`.
 
 ## Targets and results
 
@@ -40,36 +49,37 @@ The targets are those of the specification at 800 ps, held by the locked
 `signoff/kazbek_sru_h.limits.toml` and `signoff/kazbek_sru_1250c.limits.toml`,
 and the project's power goal. Every figure is that of a release layout
 (release 4.0's final DEF SHA-256 9bb8494e..., release 3.0's c6dfae03...)
-and names the run that made it.
+and names the run that made it. Release 4.1 keeps release 4.0's outline,
+cells and clock tree, and the rows marked as such hold for it unchanged.
 
-| Target | Limit | Release 4.0, `kazbek_sru_h` | Release 3.0, `kazbek_sru` | Run |
-|---|---|---|---|---|
-| Die area | <= 17,890 um2 (4.0), <= 20,645 um2 (3.0) | 17,860.6 um2 (117.288 x 152.280 um) | 20,622.0 um2 | r33, r30 |
-| Aspect ratio, starting utilization | 1 to 1.3, stated | 1.298, 51.09% (stated 51%) | 1.298, 57.66% | r33, r30 |
-| `clk` setup at SS, 5% OCV, 25 ps uncertainty | slack >= 0 at 800 ps | +82.5 ps | +93.4 ps | r33, r30 |
-| Margin of every class of path (project aim) | 50 ps on two layouts | +69.5 ps or more (flow timing) | +64.5 ps or more | r33, r30 |
-| Hold at FF, both modes | slack >= 10 ps | +12.4 ps func, +12.4 ps shift | +13.1, +13.1 ps | r33, r30 |
-| Latency that the processor balances to | 211.2 to 221.2 ps SS, 128.0 to 138.0 ps FF | 215.3 ps, 133.5 ps | 217.2, 132.4 ps | r33, r30 |
-| Tree-stage insertion estimate with derates | <= 350 ps `clk`, <= 420 ps `clk_ctl` | 332.1 ps, 308.9 ps | 327.3 ps | r33, r30 |
-| Insertion delay `clk`, `clk_ctl` at SS, routed | <= 350 ps, <= 420 ps | 240.3 ps, 232.6 ps | 240.7, 231.1 ps | r33, r30 |
-| Port register skew | 40 ps | 7.9 ps | 14.2 ps | r33, r30 |
-| Bank clock lead at FF, tree stage and routed | >= 30 ps | 43.0 to 65.1 ps, 42.5 to 61.5 ps | 32.4 to 58.9, 35.3 to 58.9 ps | r33, r30 |
-| SLVT share of cells | < 15% | 3.35% | 2.93% | r33, r30 |
-| Pin spacing, west / north and south | >= 0.384 / 0.096 um | 0.384 / 0.096 um | 0.384 / 0.096 um | r33, r30 |
-| LEF against the earlier product | same pins, edges, order | equal to release 3.0's; cell name, outline, places, straps and obstructions changed | equal to release 2.1's, 8 scan pins moved | r33, r30 |
-| Global route overflow | none | no edge short of tracks; 4 edges over the adjusted capacity, 1 after repair | none at first route, 1 edge (adjusted) after repair | r33, r30 |
-| Standard-cell power, workload run (project goal) | <= 25.0 mW | 24.393 mW | 24.735 mW | r33, r30 |
-| Power of the workload run | stated | 52.552 mW (estimate) | 52.929 mW | r33, r30 |
-| Static IR drop per rail | <= 2% | 1.15% VDD, 1.14% VSS at 3.52 mW a bank (estimate) | 0.94%, 1.15% | r33, r30 |
-| Throughput of the workload run | >= 100% | 100.83% | 100.83% | r33, r30 |
-| DRC, LVS, router violations | none | 0, 0, 0 | 0, 0, 0 | r33, r30 |
-| Hand-off views | models within 5 ps | within 0.68 ps | within 0.69 ps | r33, r30 |
-| Spares rehearsal of release 1.2's change | 640 ps at 1,600 ps | AXI 385.7 ps, `irq` 353.7 ps | 455.4, 390.1 ps | r33, r30 |
-| Spare islands | base revision 3's, every register within about 15 um | 58 islands, farthest register 13.9 um | 58, 14.47 um | r33, r30 |
-| Scan chains | 16 within 5% | 16 within 0.17%, shift simulation passes | 16 within 0.16% | r33, r30 |
-| Coverage of lines and branches | >= 90% | 646 of 646, 221 of 221 | 646 of 646, 221 of 221 | r31, r33 |
-| Mutants caught, sign-off draw | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | r31, r33 |
-| Gate-level simulation | 24 runs | 24 of 24 | 24 of 24 | r33, r30 |
+| Target | Limit | Release 4.1, `kazbek_sru_h` | Release 4.0, `kazbek_sru_h` | Release 3.0, `kazbek_sru` | Run |
+| --- | --- | --- | --- | --- | --- |
+| Die area | <= 17,890 um2 (4.0), <= 20,645 um2 (3.0) | as 4.0 | 17,860.6 um2 (117.288 x 152.280 um) | 20,622.0 um2 | r34, r33, r30 |
+| Aspect ratio, starting utilization | 1 to 1.3, stated | as 4.0 | 1.298, 51.09% (stated 51%) | 1.298, 57.66% | r34, r33, r30 |
+| `clk` setup at SS, 5% OCV, 25 ps uncertainty | slack >= 0 at 800 ps | +82.5 ps | +82.5 ps | +93.4 ps | r34, r33, r30 |
+| Margin of every class of path (project aim) | 50 ps on two layouts | change's paths +151.9 ps or more (flow timing) | +69.5 ps or more (flow timing) | +64.5 ps or more | r34, r33, r30 |
+| Hold at FF, both modes | slack >= 10 ps | +12.4 ps func, +12.4 ps shift; +28.0 ps through the change | +12.4 ps func, +12.4 ps shift | +13.1, +13.1 ps | r34, r33, r30 |
+| Latency that the processor balances to | 211.2 to 221.2 ps SS, 128.0 to 138.0 ps FF | 215.2 ps, 133.5 ps | 215.3 ps, 133.5 ps | 217.2, 132.4 ps | r34, r33, r30 |
+| Tree-stage insertion estimate with derates | <= 350 ps `clk`, <= 420 ps `clk_ctl` | as 4.0 (same tree) | 332.1 ps, 308.9 ps | 327.3 ps | r34, r33, r30 |
+| Insertion delay `clk`, `clk_ctl` at SS, routed | <= 350 ps, <= 420 ps | 240.2 ps, 233.3 ps | 240.3 ps, 232.6 ps | 240.7, 231.1 ps | r34, r33, r30 |
+| Port register skew | 40 ps | 7.9 ps | 7.9 ps | 14.2 ps | r34, r33, r30 |
+| Bank clock lead at FF, tree stage and routed | >= 30 ps | as 4.0, 42.5 to 61.4 ps | 43.0 to 65.1 ps, 42.5 to 61.5 ps | 32.4 to 58.9, 35.3 to 58.9 ps | r34, r33, r30 |
+| SLVT share of cells | < 15% | as 4.0 (no cell changed) | 3.35% | 2.93% | r34, r33, r30 |
+| Pin spacing, west / north and south | >= 0.384 / 0.096 um | as 4.0 | 0.384 / 0.096 um | 0.384 / 0.096 um | r34, r33, r30 |
+| LEF against the earlier product | same pins, edges, order | equal to release 4.0's in every item | equal to release 3.0's; cell name, outline, places, straps and obstructions changed | equal to release 2.1's, 8 scan pins moved | r34, r33, r30 |
+| Global route overflow | none | as 4.0; 85 nets routed again, 48,691 unchanged | no edge short of tracks; 4 edges over the adjusted capacity, 1 after repair | none at first route, 1 edge (adjusted) after repair | r34, r33, r30 |
+| Standard-cell power, workload run (project goal) | <= 25.0 mW | 24.400 mW | 24.393 mW | 24.735 mW | r34, r33, r30 |
+| Power of the workload run | stated | 52.559 mW (estimate) | 52.552 mW (estimate) | 52.929 mW | r34, r33, r30 |
+| Static IR drop per rail | <= 2% | 1.15% VDD, 1.14% VSS (estimate) | 1.15% VDD, 1.14% VSS at 3.52 mW a bank (estimate) | 0.94%, 1.15% | r34, r33, r30 |
+| Throughput of the workload run | >= 100% | 100.83% | 100.83% | 100.83% | r34, r33, r30 |
+| DRC, LVS, router violations | none | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | r34, r33, r30 |
+| Hand-off views | models within 5 ps | within 0.69 ps | within 0.68 ps | within 0.69 ps | r34, r33, r30 |
+| Spares rehearsal of release 1.2's change | 640 ps at 1,600 ps | own change: AXI 397.7 ps, `irq` 368.1 ps | AXI 385.7 ps, `irq` 353.7 ps | 455.4, 390.1 ps | r34, r33, r30 |
+| Spare islands | base revision 3's, every register within about 15 um | 46 spares in 12 islands used; 131 gates and 29 flops left near the control registers | 58 islands, farthest register 13.9 um | 58, 14.47 um | r34, r33, r30 |
+| Scan chains | 16 within 5% | 16 unchanged, shift simulation passes | 16 within 0.17%, shift simulation passes | 16 within 0.16% | r34, r33, r30 |
+| Coverage of lines and branches | >= 90% | 657 of 657, 225 of 225 | 646 of 646, 221 of 221 | 646 of 646, 221 of 221 | r34, r31, r33 |
+| Mutants caught, sign-off draw | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | r34, r31, r33 |
+| Gate-level simulation | 24 runs | 24 of 24 | 24 of 24 | 24 of 24 | r34, r33, r30 |
 
 The bank macros have a typical timing view only, so paths through them are
 timed with a 10% derate, and the power and IR figures, which rest on their
@@ -89,13 +99,20 @@ the same way (`levels.mk`). `make signoff` signs off both products: at each
 level it builds the layout and its hand-off views and runs the whole
 sign-off, the project's own checks, the hold report and the LEF comparison
 (with release 2.1 at the full-depth level, with release 3.0's LEF at the
-derivative's), and it then runs the testbench at 6 and 7 lanes (`make
-test-lanes`). `make clock-latency` gives the latency that the models carry
+derivative's). It then signs off the release 4.1 change on the release 4.0
+layout with its own configuration, views and checks, and runs the testbench
+at 6 and 7 lanes (`make test-lanes`). `make LEVEL=kazbek_sru_h release-4.1`
+builds release 4.1 alone: the patched sources and their synthesis in
+`build/h/release_4_1`, the fingerprint check of the release 4.0 start, the
+metal-only stage (`release_4_1_layout.mk`), the views, the equivalence of
+the final netlist with the patched RTL, and the checks. `make clock-latency` gives the latency that the models carry
 without writing the views. `make test-crossed` runs each testbench against
 a build of the other depth, where every run must fail. `make release-4.0`,
 `make release-3.0`, `make release-2.1`, `make release-2.0` and the targets
 of releases 1.0 to 1.2 rebuild those releases from their release commits and
-compare them with their fingerprints.
+compare them with their fingerprints, and `make release-4.1` rebuilds
+release 4.1 from its release commit and holds both its layouts, 4.0 and
+4.1, to theirs.
 
 The test command that continuous integration runs is:
 
@@ -117,11 +134,30 @@ as signed off. Open items stand in `tb/pending`, the one open-items list.
 
 ## Closed and open
 
-The figures below come from the release 4.0 layout, built from the build
-inputs of commit f3350ab and released at commit dbec698, from the release
-3.0 layout of commit 40a9afa, and from the runs that name them.
+The figures below come from the release 4.1 layout of commit e2c7746 (final
+DEF SHA-256 7778d676...), the release 4.0 layout, built from the build
+inputs of commit f3350ab and released at commit dbec698, the release 3.0
+layout of commit 40a9afa, and the runs that name them.
 
 Closed:
+
+- Release 4.1 at commit e2c7746: `signoff run
+  signoff/release_4_1/kazbek_sru_h.toml --release` gives SIGNOFF PASS with
+  30 checks passed and nothing open, and `--record` gave SIGNOFF PASS with
+  29, with base layers, pins, pin order, outline and placement frozen
+  against release 4.0 (run r34). `make release-4.1` rebuilds it from
+  e2c7746, equal to its fingerprint on every item and mask, with the 20
+  base-layer items equal to release 4.0's and the masks M1 to M7 and V1 to
+  V6 of the change.
+- The change was counted against the spares in reach, rehearsed on a copy
+  of the release 4.0 database, and built from 46 spares in 12 islands, with
+  two cuts, no cell added, moved or resized, and the wiring of every
+  untouched net unchanged. Its paths keep AXI 397.7 ps and `irq` 368.1 ps
+  against 640 ps, the drain pin 213.1 ps against 365 ps, and +28.0 ps of
+  hold at FF (run r34).
+- The final netlist of release 4.1 is proved equal to the patched RTL, and
+  the patched testbench covers every case of the change inside its twelve
+  runs, each case seen to fail on a broken copy of the RTL (run r34).
 
 - Release 4.0 at commit dbec698: `signoff run signoff/kazbek_sru_h.toml
   --release` gives SIGNOFF PASS with 29 checks passed and nothing open, and
@@ -174,6 +210,16 @@ Open and known weaknesses:
 - The full-depth level keeps release 3.0's spare islands as placed, with
   the grid's row ends judged outside the core by rounding; the derivative
   corrects it by a setting of its level.
+- The testbench takes at most twelve runs, so release 4.1's cases run at
+  the end of existing runs rather than as runs of their own, and the
+  full-depth testbench was not run on the patched sources, which serve the
+  derivative alone.
+- The own equivalence proof of release 4.1 pairs its four spare flops with
+  their registers by the names that synthesis gave them, from the list of
+  used spares; without the names it ends with no answer.
+- The spares left within reach of the control registers (131 gates, 29
+  flops) and of the drain (101 gates, 17 flops) are the budget of the next
+  change of base revision 1.
 - The weaknesses of earlier releases are listed in `doc/releases.rst`.
 
 ## Documents and tools

@@ -455,7 +455,10 @@ Release 4.1 was signed off at commit e2c7746 on the layout built from the
 release 4.0 database, whose fingerprint was checked first (run r34).
 ``signoff run signoff/release_4_1/kazbek_sru_h.toml --record`` gave SIGNOFF
 PASS with 29 checks passed, and ``--release`` SIGNOFF PASS with 30 checks
-passed and nothing open. Setup is +82.5 ps, hold +12.4 ps in both modes,
+passed and nothing open. ``make release-4.1`` rebuilt both its layouts
+from emptied trees of e2c7746 in 701 s, the release 4.0 start equal to its
+fingerprint and the release 4.1 layout equal to its own on every item and
+mask, and releases 1.0 to 4.0 rebuilt to theirs. Setup is +82.5 ps, hold +12.4 ps in both modes,
 standard-cell power 24.400 mW against the 25.0 mW goal, power 52.559 mW
 and IR drop 1.15%, each within 0.01 of release 4.0's. The change's paths
 keep AXI 397.7 ps and ``irq`` 368.1 ps against 640 ps, the drain pin 213.1

@@ -187,7 +187,18 @@ the patched RTL once the four spare flops carry the names that synthesis
 gave their registers (``eco/register_names.py``). Without those names the
 proof ended with no answer, because it found no partner for them.
 
-8 Not checked
+8 Rebuilds
+==========
+
+``make release-4.1`` (``RELEASES_COMMIT_4.1`` = e2c7746) rebuilt the
+release tree from empty in 701 s on five cores beside another build: the
+release 4.0 start equalled ``eco/release_4_0.fingerprint`` and the 4.1
+layout ``eco/release_4_1.fingerprint``, on every item and mask. Releases
+1.0, 1.1, 1.2, 2.0, 2.1, 3.0 and 4.0 were rebuilt from emptied trees on
+three cores in 192, 291, 440, 218, 209, 194 and 164 s, each equal to its
+fingerprints.
+
+9 Not checked
 =============
 
 The gate-level and RTL runs of the full-depth testbench on the patched

@@ -76,3 +76,4 @@ r31,0e65693,bench,,,,,,,,testbench at both depths: twelve 256-row logs equal to 
 r32,ba433d8,final,67.6,0.0,12.2,1,0,,46941,kazbek_sru_h columns of four on a 116.748 x 151.740 um core (die 17860.6 um2): 1 edge over the adjusted capacity at global route; latency 219.0 ps SS and 132.7 ps FF; chosen
 r32,ba433d8,4_route,70.3,0.0,13.3,33,0,,47298,kazbek_sru_h south pairs on a 133.002 x 132.840 um core (die 17811.8 um2): 33 edges over the adjusted capacity; tightest area 102% between banks 1 and 2; latency 217.2 ps SS and 131.0 ps FF; not chosen
 r33,f3350ab,release,82.5,0.0,12.4,0,0,7597.6,47706,release 4.0 layout of kazbek_sru_h (final DEF 9bb8494e): no edge short of tracks (4 over the adjusted capacity, 1 after repair); latency 215.3 ps SS and 133.5 ps FF; classes +69.5 ps or more on two layouts; --record SIGNOFF PASS with 28 passed and --release SIGNOFF PASS with 29; cell_power_mw 24.393; power 52.552 mW; IR 1.15%/1.14%; views within 0.68 ps; spares rehearsal AXI 385.7 ps and irq 353.7 ps
+r34,e2c7746,release,82.5,0.0,12.4,0,0,7597.6,47706,release 4.1 of kazbek_sru_h (final DEF 7778d676): ROW_ERROR from 46 spares in 12 islands on the release 4.0 database; base layers equal to release 4.0's; change paths AXI 397.7 ps and irq 368.1 ps of 640 and drain pin 213.1 of 365; hold +28.0 ps through the change; --record SIGNOFF PASS with 29 passed and --release SIGNOFF PASS with 30; cell_power_mw 24.400; power 52.559 mW; IR 1.15%/1.14%; views within 0.69 ps

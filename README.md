@@ -145,8 +145,9 @@ Closed:
   signoff/release_4_1/kazbek_sru_h.toml --release` gives SIGNOFF PASS with
   30 checks passed and nothing open, and `--record` gave SIGNOFF PASS with
   29, with base layers, pins, pin order, outline and placement frozen
-  against release 4.0 (run r34). `make release-4.1` rebuilds it from
-  e2c7746, equal to its fingerprint on every item and mask, with the 20
+  against release 4.0 (run r34). `make release-4.1` rebuilds it from an
+  emptied tree of e2c7746 (701 s), equal to its fingerprint on every item
+  and mask, with the 20
   base-layer items equal to release 4.0's and the masks M1 to M7 and V1 to
   V6 of the change.
 - The change was counted against the spares in reach, rehearsed on a copy
@@ -182,7 +183,8 @@ Closed:
   fails in each crossed pairing of bench and build (run r31).
 - The outline, floorplan and pin checks hold each level to its own outline,
   bank master and plan, and fail the other level's layout (run r33).
-- Releases 1.0 to 3.0 still rebuild to their fingerprints (run r33).
+- Releases 1.0 to 4.0 still rebuild to their fingerprints from emptied
+  trees of their release commits (runs r33, r34).
 
 Open and known weaknesses:
 

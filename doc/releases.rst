@@ -455,7 +455,11 @@ Release 4.1 was signed off at commit e2c7746 on the layout built from the
 release 4.0 database, whose fingerprint was checked first (run r34).
 ``signoff run signoff/release_4_1/kazbek_sru_h.toml --record`` gave SIGNOFF
 PASS with 29 checks passed, and ``--release`` SIGNOFF PASS with 30 checks
-passed and nothing open. ``make release-4.1`` rebuilt both its layouts
+passed and nothing open. ``make signoff`` from a clean checkout of
+e2c7746 with empty build and home folders ended with exit 0 after 7,529 s,
+with SIGNOFF PASS for release 3.0, release 4.0 and release 4.1 on the final
+DEFs c6dfae03, 9bb8494e and 7778d676, and every own check passing (run
+r34). ``make release-4.1`` rebuilt both its layouts
 from emptied trees of e2c7746 in 701 s, the release 4.0 start equal to its
 fingerprint and the release 4.1 layout equal to its own on every item and
 mask, and releases 1.0 to 4.0 rebuilt to theirs. Setup is +82.5 ps, hold +12.4 ps in both modes,

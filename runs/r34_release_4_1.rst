@@ -146,7 +146,15 @@ derates). The hold report gives 12.4 ps in both modes, as release 4.0.
 ``signoff run signoff/release_4_1/kazbek_sru_h.toml --record`` gave SIGNOFF
 PASS with 29 checks passed, and wrote the rows of ``kazbek_sru_h-4_1`` in
 ``runs/signoff.csv``. At the release commit e2c7746, ``--release`` gave
-SIGNOFF PASS with 30 checks passed and nothing open.
+SIGNOFF PASS with 30 checks passed and nothing open. ``make signoff`` from a
+clean clone of e2c7746, with empty build and home folders and only PATH in
+the environment, ended with exit 0 after 7,529 s on ten cores, part of the
+time beside other builds. It gave SIGNOFF PASS for release 3.0
+(``kazbek_sru_1250c``, 28 passed, final DEF c6dfae03), release 4.0
+(``kazbek_sru_h``, 28 passed, 9bb8494e) and the release 4.1 change (29
+passed, 7778d676), the lock item not applicable outside the project. Every
+own check, the hold reports, the LEF comparisons, the equivalence of the
+4.1 netlist and the 24 lane-width runs passed.
 
 .. code-block:: text
 

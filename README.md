@@ -145,7 +145,11 @@ Closed:
   signoff/release_4_1/kazbek_sru_h.toml --release` gives SIGNOFF PASS with
   30 checks passed and nothing open, and `--record` gave SIGNOFF PASS with
   29, with base layers, pins, pin order, outline and placement frozen
-  against release 4.0 (run r34). `make release-4.1` rebuilds it from an
+  against release 4.0 (run r34). `make signoff` from a clean clone of
+  e2c7746 with empty build and home folders ended with exit 0 after 7,529
+  s, with SIGNOFF PASS for release 3.0, release 4.0 and the release 4.1
+  change on the final DEFs c6dfae03, 9bb8494e and 7778d676. `make
+  release-4.1` rebuilds it from an
   emptied tree of e2c7746 (701 s), equal to its fingerprint on every item
   and mask, with the 20
   base-layer items equal to release 4.0's and the masks M1 to M7 and V1 to

@@ -206,6 +206,12 @@ layout ``eco/release_4_1.fingerprint``, on every item and mask. Releases
 three cores in 192, 291, 440, 218, 209, 194 and 164 s, each equal to its
 fingerprints.
 
+Continuous integration, with the release 4.1 front checks added and the
+derivative's mutant draw moved onto the patched sources, passed 17 steps
+in 1,648 s on a clean clone of 973d7d3 with an empty home folder, alone on
+the machine at eight threads. The 4.1 front took 343 s. The total is above
+the aim of about 20 minutes.
+
 9 Not checked
 =============
 

@@ -120,13 +120,17 @@ The test command that continuous integration runs is:
 
 At each level, `kazbek_sru_1250c` and then `kazbek_sru_h`, it runs the
 sign-off command on the RTL and testbench (`--only
-lock,design,bench,coverage`, with the mutant draw at `kazbek_sru_h`), the
-four-state reset check of the RTL, the flow through global placement, the
-equivalence of the placed netlist with the RTL, the early sign-off checks
-of the placed design, and the floorplan and scan shift checks. It ends with
-the reset tests with every register starting at random (`make
-test-random-start`). It passed on a clean clone of 66f8a5c with an empty
-home folder: 15 steps in 1,077 s on its default eight threads (run r33).
+lock,design,bench,coverage`), the four-state reset check of the RTL, the
+flow through global placement, the equivalence of the placed netlist with
+the RTL, the early sign-off checks of the placed design, and the floorplan
+and scan shift checks. It then applies the release 4.1 patches and runs the
+same front checks on the patched sources with the derivative's mutant draw
+(`signoff/release_4_1/kazbek_sru_h.toml --only
+lock,design,bench,coverage,mutants`). It ends with the reset tests with
+every register starting at random (`make test-random-start`). It passed on
+a clean clone of 973d7d3 with an empty home folder, alone on the machine:
+17 steps in 1,648 s on its default eight threads (run r34), above the aim
+of about 20 minutes.
 
 `signoff` is a tool that the project needs. It is installed on the build
 machine and is not part of this repository, and only its SIGNOFF PASS counts
@@ -226,6 +230,9 @@ Open and known weaknesses:
 - The spares left within reach of the control registers (131 gates, 29
   flops) and of the drain (101 gates, 17 flops) are the budget of the next
   change of base revision 1.
+- Continuous integration takes 1,648 s with the release 4.1 front checks,
+  above its aim of about 20 minutes, because the front checks of three
+  source sets run one after another.
 - The weaknesses of earlier releases are listed in `doc/releases.rst`.
 
 ## Documents and tools

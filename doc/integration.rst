@@ -223,9 +223,16 @@ The fabric must reset its AXI master with ``ctl_rst_n``, as the reset rule
 of the AMBA AXI and ACE Protocol Specification (section A3.1.2, Reset)
 requires. A transfer that completes at the edge where the block enters
 control reset takes effect, but its response is not returned, and a master
-that was not reset would wait for it. While ``ctl_rst_n`` is low the master
-must keep its valids low. The edge at which the block can first accept a
-transfer after the reset is given in the Interface document.
+that was not reset would wait for it. The master's valids must be low from
+edge E of the control reset (Interface document, section 6.3) until
+``ctl_rst_n`` rises. A master that lowers them later than the pin, through
+a synchronizer of its own, may still complete a transfer at E. The block's
+own AXI outputs follow the reset rule from edge E of the control reset. Up
+to E, ``axi_bvalid``, ``axi_rvalid`` and the readies act as outside reset,
+so a response pending when the pin falls stays valid until E, and a
+protocol monitor that takes ``ctl_rst_n`` as ARESETn checks them from E
+on. The edge at which the block can first accept a transfer after the reset
+is given in the Interface document.
 
 4 Resets
 ========

@@ -388,10 +388,12 @@ are one control edge old. A read returns the sample taken at the
 values that ``DONE``, ``START_PENDING`` and ``START_IGNORED`` took at that
 same edge. While the core is in reset they read 0, except
 ``CORE_RESET``, which reads 1. ``OVERFLOW``, ``LENGTH_ERROR``,
-``RESULTS`` and ``SEGMENTS`` clear when a pass starts and keep their values
-after it ends. ``RESULTS`` stops at the result limit, 2,048 in
-``kazbek_sru`` and 1,024 in ``kazbek_sru_h``, and ``SEGMENTS`` wraps at
-2\ :sup:`32`. ``SEGMENTS`` counts the dropped results as well.
+``RESULTS`` and ``SEGMENTS`` clear at edge n+2 of section 5.1, where the
+pass opens, so the sample taken at that edge still shows the previous
+pass's values beside ``BUSY``. They keep their values after the pass
+ends. ``RESULTS`` stops at the result limit, 2,048 in ``kazbek_sru`` and
+1,024 in ``kazbek_sru_h``, and ``SEGMENTS`` wraps at 2\ :sup:`32`.
+``SEGMENTS`` counts the dropped results as well.
 
 4.5 Start, done and interrupt
 -----------------------------
@@ -587,6 +589,15 @@ D      ``clk_ctl``  First control edge after P+1 (P+2 or P+3). ``DONE`` set,
 D+1    ``clk``      Core sees the acknowledge and clears the done request.
 D+2    ``clk_ctl``  Control sees the request low and clears the acknowledge.
 =====  ===========  ==========================================================
+
+P+1 is at most 10 + 96/``LANES`` edges, rounded down, after the edge that
+accepts the last beat of the pass: 26 at ``LANES`` 6, 23 at 7 and 22 at 8.
+After that edge the four front stages hold at most 64 elements and the
+32-entry buffer at most 32 - ``LANES`` (Kazbek-SRU Block Specification,
+sections 3.1 and 3.4), which leave in at most 96/``LANES`` - 1 full groups,
+rounded down. Every edge up to the closing group emits a group, except at
+most three at which the front moves the last beat towards the buffer, and
+P+1 comes seven edges after the edge that emits the closing group.
 
 The first drain request after the pass can be transferred at P+2 and reads
 the banks at P+3, after the last write. A pass lasts far longer than a done
@@ -789,7 +800,8 @@ outcomes listed below. No other pair of requests shares a resource.
        cycles later at the earliest (section 4.5).
    * - ``START`` during a pass
      - Passed on, ignored by the busy core, ``START_IGNORED`` set. The
-       running pass is not affected.
+       running pass is not affected. The core is busy up to and including
+       edge P+1, so a ``START`` that it sees at P+1 is ignored.
    * - ``START`` with ``VECTORS`` 0
      - Passed on, ignored by the core, ``START_IGNORED`` set.
    * - ``START`` during a core reset

@@ -164,7 +164,8 @@ Status              Condition and effect
 ``RESULTS``         Number of results written in the pass, 0 to 2,048.
 ==================  =========================================================
 
-All four clear when a pass starts and at a core reset, and hold their
+All four clear at a core reset and, when a pass opens, at the edge that
+section 4.4 of the Kazbek-SRU Interface document gives. They hold their
 values after the pass ends. The limits in the table are those of
 ``kazbek_sru``. Section 2.4 gives those of ``kazbek_sru_h``.
 
